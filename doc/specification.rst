@@ -1,0 +1,342 @@
+fundao-qm specification
+=======================
+
+fundao-qm holds the downlink data of 256 UEs between the RLC/PDCP engine and
+the PHY encoder of a small-cell SoC that serves four 400 MHz millimetre-wave
+carriers. PDUs arrive on a 128-bit AXI4-Stream, are packed into 32-byte cells
+and linked onto 1,024 queues (four bearers for each UE). When the MAC scheduler
+grants a UE, an assembly engine drains that UE's queues into a MAC PDU with its
+subheaders and padding, written into newly allocated cells. That chain is the
+buffer of the HARQ process until an ACK returns it to the free list. A NACK
+keeps it for a retransmission grant, which egress streams to the PHY again.
+
+The block is one flat level (``fundao_qm``) on ASAP7 at 1.2288 GHz, with 42
+SRAM macros, memory BIST and full scan. The ports, formats and outcomes seen by
+a user are in the interface chapter, the registers in the registers chapter,
+and the units and their ports in the microarchitecture chapter. This chapter
+explains how the block works and derives its sizes, rates and margins.
+
+A walk through the block
+------------------------
+
+Take a UE 7 with a 600-byte PDU on bearer 1. Its 38 beats enter ingress, and
+enqueue packs the PDU into 19 cells. The PDU's length goes into the first two
+bytes of the first cell, so the PDU needs ``ceil(602 / 32)`` = 19 cells. Every
+cell but the first is written to its bank as soon as it is full, its link
+entry when the next cell has been allocated. The first cell is kept in flops
+until ``ing_tlast``, then written with the length. Only then does enqueue post
+the append, and the descriptor unit links the PDU behind the queue's old tail
+(``{ue 7, bearer 1}`` is queue 29, table 5, row 3). The PDU is now visible.
+
+The scheduler sends a new grant for UE 7, process 2, of 1,000 bytes. The grant
+unit waits until an engine is free and the pool covers 32 new cells, and
+dispatches it. The engine opens queue 28 (bearer 0), finds it empty, closes it
+and opens queue 29. It walks the chain from the head, reads the first cell
+(length 600, subheader of three bytes fits in 1,000), and streams the PDU
+through its byte aligner into new cells. The queue's tail was that PDU, so it
+closes the queue with an empty claim, which succeeds because no PDU arrived
+meanwhile, and frees the 19 source cells in one splice. Bearers 2 and 3 are
+empty. The 397 bytes left become padding (``0x3F`` and zeros). The engine posts
+the HARQ entry of process ``{7, 2}`` and hands the block to egress, which sends
+63 beats, the last one with 8 bytes kept.
+
+The ACK for ``{7, 2}`` clears the process's owned bit and queues a chain free.
+The HARQ unit reads head, tail and length from the table and splices the 32
+cells onto a free list, all in one link write.
+
+Data structures
+---------------
+
+The formats of the cell, the link entry, the queue descriptor and the HARQ entry
+are in the microarchitecture chapter. Their sizes follow from the memories:
+
+====================== ===================== ========= ========================================
+Memory                 Macro                 Count     Contents
+====================== ===================== ========= ========================================
+Data bank              ``fakeram7_256x256``  16        one cell a row, 4,096 cells, 128 KB
+Link memory            ``fakeram7_256x32``   16        one link entry for each cell of its bank
+Queue descriptor table ``fakeregfile_128x64`` 8        128 queues each
+HARQ process table     ``fakeram7_2048x39``  2         2,048 processes each
+====================== ===================== ========= ========================================
+
+A cell pointer is 12 bits (``{bank, row}``). The link entry needs 20 of its
+32 bits. The descriptor stores the tail cell's fill because the link memory has
+no write mask: an append rewrites the old tail's entry whole, as
+``{next, fill, eop}``. The HARQ entry stores the block length in bytes, which
+limits a block to 16,384 bytes.
+
+Every PDU starts in a new cell, because the banks have no write mask and
+appending to a partly filled cell would need a read-modify-write. The cost is
+the unused tail of each PDU's last cell. At the workload's mix (below) a cell
+carries 31.2 block bytes on average.
+
+Cell ownership
+--------------
+
+Every cell is in exactly one place: a free list, a queue, an engine in flight,
+a HARQ chain, or (while a block is sent) egress. These rules keep it so:
+
+1. Updates of one queue by enqueue and by an engine are serialized in the
+   descriptor pipeline of its table. Enqueue rewrites the old tail's link entry
+   before the new tail is written. An engine claims the queue empty only with
+   the tail it last knew. The pipeline grants the claim only if the tail is
+   unchanged, and then the engine frees every cell it consumed, the tail
+   included. If the claim fails, an append has linked a new PDU behind that
+   tail, and the engine learned of it through the append broadcast. An append
+   to an empty queue loads the head, and writes no link.
+2. A free list's emptiness is decided in the one stage that sees both its pop
+   and its splice, so a splice that meets the pop of the last cell loads the
+   head instead of linking behind a cell that has just been handed out.
+3. A new-transmission grant for a process whose owned bit is still set (lost
+   feedback, or the retransmission limit reached) frees the old chain first,
+   and the grant is not started until its table has no free pending.
+4. A HARQ table's free queue runs in order, and a new grant for a process of
+   that table waits until the queue is idle, so a chain free is always read
+   from the table before a later entry write for the same process.
+5. A chain free waits while egress holds that process (queued or being sent),
+   so an ACK or a new grant never frees a block that egress still reads.
+6. After BIST every piece of traffic state in flops is cleared (owned bits,
+   HARQ queues, waiting grants, egress queue, enqueue's PDU in progress) and
+   the free lists and descriptors are rebuilt, so nothing from before the test
+   survives into the new free lists.
+
+Rules 1 and 5 and the second half of rule 6 answer cases found in a second
+review of the plan (see the design review chapter): without the empty claim,
+each drained queue kept its tail cell for good, and with 1,024 queues the pool
+could fall below the reserve floor with nothing left to free.
+
+Reserve and admission
+---------------------
+
+Enqueue takes a cell only while the free pool (cells on the lists, in the
+prefetch FIFOs and in the offer registers) is above ``RESERVE_FLOOR``. The
+grant unit starts a new grant only when the pool, less the cells promised to
+running engines, covers the block. An engine takes exactly
+``ceil(size / 32)`` cells and each take lowers the promise by one.
+
+For every slot's grants to be buildable, the floor must cover one largest block
+for each engine: ``RESERVE_FLOOR >= NUM_ENGINES x ceil(MAX_BLOCK / 32)``. The
+reset values (floor 1,024 cells, ``MAX_BLOCK`` 8,192 bytes, 256 cells) meet it
+at the planned four engines. With the floor met, a waiting grant is never
+starved by ingress: while the pool is above the floor, at most three other
+engines hold promises of at most 768 cells, so 256 remain for the waiting
+grant. Cells come back from engines' source frees and from ACKs.
+
+A grant that cannot be covered waits and is not lost. Waiting new grants sit
+in a FIFO of their own, so retransmission grants, which need no cells and
+whose ACKs free cells, always pass them.
+
+Bandwidth
+---------
+
+The workload draws PDU sizes from 40, 120, 300, 576, 1,000 and 1,500 bytes
+with equal probability. Its cells per PDU are 2, 4, 10, 19, 32 and 47 (mean 19),
+its mean length 589 bytes and its mean subheader 2.67 bytes. At 16 bytes per
+cycle of ingress the block therefore writes 0.52 cells a cycle. In steady state
+egress drains 16 bytes a cycle, so the engines on average also read about 0.52
+source cells and write 0.51 block cells a cycle in total.
+
+==================================== ============ ===========================
+Accesses per cycle                   Sustained    One engine at full speed
+==================================== ============ ===========================
+Bank writes (enqueue, engines)       1.03         0.52 + 1.0
+Bank reads (egress, engines)         1.03         0.5 + 1.0
+Link walk reads                      1.03         0.5 + 1.0
+Link pops (allocations)              1.03         0.52 + 1.0
+Link writes (one per new cell)       1.03         0.52 + 1.0
+Splices (runs, ACKs, drops)          about 0.05   about 0.05
+==================================== ============ ===========================
+
+Over 16 banks the sustained load is 2.06 accesses a cycle (13% of each bank),
+and over 16 link memories 3.1 operations a cycle (19%). An engine assembling at
+full speed reads one cell and writes one cell every cycle, and during a slot's
+burst four engines run together: 4.5 writes and 4.5 reads over 16 banks
+(56%), and about 13.5 link operations over 16 memories (84%). In that burst the
+round-robin arbitration at each memory sets the engines' rates, and the
+workload run reports them. Reads go where their data is. Writes take cells
+from the free lists in rotation, so they spread over the banks.
+
+Link loops. A walk reads a cell's link entry to learn the next cell. A loop
+closed in two cycles would give a reader one cell every second cycle, which at
+31.2 bytes a cell is 15.6 bytes a cycle, short of 16, and for 40-byte PDUs 10.5.
+The link read data therefore goes to the address of the next read within one
+cycle (below, under timing). Pops need no such loop: eight lists, each popping
+every second cycle, give four cells a cycle, and each list keeps four popped
+cells in a FIFO.
+
+Latency
+-------
+
+Retransmission grant to first egress beat, without contention, limit 9:
+
+===== ===========================================================
+Edge  Step
+===== ===========================================================
+E0    grant accepted into the grant unit's input register
+E1    HARQ table samples the address (the owned check runs beside it)
+E2    HARQ output register holds head, tail and length
+E3    egress's read of the head cell granted, bank address register loaded
+E4    bank macro samples the address
+E5    crossbar read mux from the macro pins into egress's response register
+E6    egress output register, ``eg_tvalid`` high
+E7    first beat accepted
+===== ===========================================================
+
+That is 7 cycles, two below the limit. The bank has no output register: the
+macro's 240 ps clock-to-output (with the typical-view derate), the wire to the
+middle band and the 16-to-1 read mux fit in one period.
+
+ACK to an allocatable cell, without contention, with the pool at the floor,
+limit 6:
+
+===== ===========================================================
+Edge  Step
+===== ===========================================================
+E0    ACK accepted into the feedback input register
+E1    HARQ table samples the address, owned bit checked and cleared
+E2    HARQ output register holds head, tail and length
+E3    splice accepted, list head loaded, spliced cell in enqueue's offer
+      register, ``free_count`` raised
+E4    enqueue takes the cell
+E5    ``ing_tready`` high
+E6    next ingress beat accepted
+===== ===========================================================
+
+HARQ table load
+---------------
+
+Each table does one access a cycle. The worst case is one ACK a cycle for
+processes of one table while four engines write entries into it. With 512-byte
+blocks an engine finishes a block every 16 to 32 cycles, so the table sees up
+to 1.25 accesses a cycle. ACKs therefore touch only the owned bits (flops) and
+queue their chain free. Frees read the table in cycles that retransmission reads
+and entry writes leave over. Over a burst of 2,000 ACKs the free queue grows by
+at most the engine writes that take its cycles, about 2,000 x 0.125 = 250
+entries. Each table's free queue holds 256 processes.
+
+Clocks
+------
+
+``clk`` is the 1.2288 GHz core clock, ten times the 122.88 MHz NR reference.
+``clk_cfg`` (614.4 MHz) is divided by two in the SoC's clock controller and
+enters as a port, so the AXI4-Lite master and the block see the same phase at
+the boundary. Its rising edges coincide with every other ``clk`` edge, so every
+path between the two clocks is synchronous and fully timed: from ``clk_cfg`` to
+``clk`` a path has one core period, and from ``clk`` to ``clk_cfg`` one core
+period too (launched on the odd ``clk`` edge). There are no asynchronous clocks.
+
+================== ============ =========== ============================
+Target             ``clk``      ``clk_cfg``  Note
+================== ============ =========== ============================
+Period             813.8 ps     1,627.6 ps
+Insertion delay    380 ps max   450 ps max  at the slow corner
+Skew               60 ps max    60 ps max   over registers and macros
+Uncertainty        25 ps setup, 8 ps hold
+================== ============ =========== ============================
+
+Both clocks enter at the south edge centre. The trunk runs on M6 and M7 under a
+non-default rule, because the north row's clock pins are up to 250 um from the
+port. The kit's macro views need 50 ps of hold on every input at every corner,
+about 20 ps more than a wrapper flop and a collar mux give at FF, so the macros
+are clocked 20 to 25 ps early from their own branches. The 60 ps skew cap is
+then about 25 ps of offset and 35 ps of tree.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs. Each is
+synchronized in its own domain by two flops and then pipelined by two more, so
+every internal reset is synchronous (ASAP7 has no scan flop with an
+asynchronous reset).
+
+The minimum lengths cover every clock, pipeline and handshake that a reset
+clears. ``core_rst`` is active from the fourth ``clk`` edge after ``rst_n``
+falls, and one active edge clears every control flop. The longest handshake in
+the core domain is the AXI4-Lite request, which spans two ``clk_cfg`` cycles
+(four ``clk`` cycles). With 16 ``clk`` cycles, ``core_rst`` is active for at
+least 12 edges, three times that. For ``cfg_rst_n`` the front end's longest
+state (a write waiting for its data, then its response) is cleared in one edge
+of ``cfg_rst``, which is active from the fourth ``clk_cfg`` edge; 8 cycles give
+four active edges.
+
+After ``core_rst`` ends the block rebuilds its free lists (256 cycles, all 16
+link memories in parallel) and clears the descriptors (128 cycles, all eight
+tables in parallel), then raises its readies. That is under 300 cycles.
+
+BIST
+----
+
+March C- (``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``,
+10 operations a row) runs on all 42 macros at once on the core clock, one
+controller for each macro type. The 2,048-row tables set the length at 20,480
+operations. The controllers send compact commands (address, read or write,
+background bit) to the collars, which expand the background into the data and
+compare the read data locally, so no 256-bit BIST bus crosses the die. The
+collars sit at the macro pins, and their input muxes are timed at the full
+period in every functional mode.
+
+A start lowers the readies and waits until enqueue, the engines, egress and the
+grant unit are idle. The march leaves every memory overwritten, so the end of
+BIST clears all traffic state and runs the same initialization as a reset
+before the readies rise.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle at 56% utilization. With 59,300 um2 of macros
+and an estimated 16,000 um2 of standard cells it is about 450 x 300 um. It is
+fixed at RTL freeze from the measured area.
+
+* Data banks 0 to 7 along the north edge and 8 to 15 along the south edge,
+  flush with the edge, in pairs whose pin edges face a shared channel. That
+  channel holds the wrappers' registers, collars and clock gates. The north row
+  is mirrored (MX or R180) so that its clock and address pins face the middle
+  band. The south row leaves a gap at the centre for the AXI4-Lite, test, clock
+  and reset pins, the CSR block and the BIST controllers.
+* The 16 link memories form one cluster at the die centre, in facing pairs,
+  with the link manager around them, so the single-cycle link loops stay short.
+* The eight descriptor tables sit between ingress and the link cluster, west of
+  centre.
+* The two HARQ tables stand in the north-east corner as a facing pair, mirrored
+  so their clock pins are at the bottom, near the grant and feedback pins and
+  egress.
+* Logic fills the middle band and follows the data from west to east: ingress
+  and enqueue, link manager, engines, egress.
+
+Ingress pins are on the west edge, egress on the east edge toward the PHY,
+grants and feedback on the north edge, and the AXI4-Lite, test, clock and reset
+pins on the south edge. Signals route on M1 to M7, and M8 and M9 carry power.
+
+Cell budget
+-----------
+
+First estimates at ``NUM_ENGINES`` = 4, to be replaced by the first synthesis:
+
+============================================= ========
+Part                                          Cells
+============================================= ========
+Crossbar muxes                                18,000
+Bank wrappers and collars                     14,000
+Engines, 4 x 5,000                            20,000
+HARQ owned bits and request queues            10,000
+Link manager                                  6,000
+Ingress, enqueue and egress                   5,000
+Descriptor interface                          2,000
+BIST controllers and other collars            5,000
+CSR and resets                                3,000
+Total                                         83,000
+============================================= ========
+
+Repeaters, the clock tree and hold cells come on top. ``NUM_ENGINES`` is set
+within 1 to 5 to come nearest 85,000 after the first synthesis.
+
+Power
+-----
+
+The grid runs from the M1 rails through M5 and M6 straps to M8 and M9, and the
+block's supply pins are its M9 straps. Each macro gets M5 straps across its M4
+supply stripes. Static IR drop must stay within 3% per rail at the workload's
+power, with macro power at full access taken as 6, 4, 2 and 1.5 mW for a data
+bank, a HARQ table, a descriptor table and a link memory. These macro figures
+are estimates, as are all figures that rest on the kit's typical-only macro
+views.
