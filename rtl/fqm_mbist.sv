@@ -1,0 +1,247 @@
+// BIST controllers, quiesce and initialization sequence
+//
+// After a core reset we start the initialization of the link manager and the
+// descriptor unit, and raise traffic_en once both report done. A BIST start
+// drops traffic_en, waits for the datapath to stay idle, hands every macro to
+// its collar with bist_sel and runs one March C- controller per macro type.
+// When the longest march has drained, we flush the traffic state and run the
+// same initialization again before traffic resumes.
+module fqm_mbist
+  import fqm_pkg::*;
+(
+  input  logic            clk,
+  input  logic            core_rst,
+
+  input  logic            bist_start,
+  input  logic            idle,
+  output logic            traffic_en,
+  output logic            flush,
+  output logic            init_start,
+  input  logic            init_done_link,
+  input  logic            init_done_desc,
+  output logic            init_done,
+
+  output logic            bist_busy,
+  output logic            bist_done,
+  output logic [15:0]     bist_cycles,
+  output logic            bist_sel,
+  output bist_cmd_t [3:0] bist_cmd
+);
+
+  // Wait lengths in cycles
+  localparam int QUIET_CYCLES      = 16;
+  localparam int SELECT_CYCLES     = 2;
+  localparam int DRAIN_CYCLES      = 8;
+  localparam int INIT_GUARD_CYCLES = 4;
+
+  typedef enum logic [2:0] {
+    S_INIT_START,
+    S_INIT_WAIT,
+    S_RUN,
+    S_QUIESCE,
+    S_SELECT,
+    S_MARCH,
+    S_DRAIN,
+    S_FLUSH
+  } state_t;
+
+  state_t     state;
+  logic [4:0] wait_count;
+  logic       march_start;
+  logic [3:0] march_running;
+  logic       counting;
+  logic       init_finished;
+
+  assign march_start = (state == S_SELECT) && (wait_count == 5'(SELECT_CYCLES - 1));
+  assign init_finished = (state == S_INIT_WAIT) && (wait_count == 5'(INIT_GUARD_CYCLES)) && init_done_link && init_done_desc;
+
+  // Mode sequence
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      state      <= S_INIT_START;
+      wait_count <= '0;
+      traffic_en <= 1'b0;
+      flush      <= 1'b0;
+      init_start <= 1'b0;
+      init_done  <= 1'b0;
+      bist_busy  <= 1'b0;
+      bist_done  <= 1'b0;
+      bist_sel   <= 1'b0;
+    end else begin
+      flush      <= 1'b0;
+      init_start <= 1'b0;
+
+      case (state)
+        S_INIT_START: begin
+          init_start <= 1'b1;
+          wait_count <= '0;
+          state      <= S_INIT_WAIT;
+        end
+
+        // The done inputs still show the previous initialization for a cycle
+        // or two after init_start, so we look at them only after the guard.
+        S_INIT_WAIT: begin
+          if (wait_count != 5'(INIT_GUARD_CYCLES)) begin
+            wait_count <= wait_count + 5'd1;
+          end else if (init_finished) begin
+            init_done  <= 1'b1;
+            traffic_en <= 1'b1;
+            bist_done  <= bist_busy;
+            bist_busy  <= 1'b0;
+            state      <= S_RUN;
+          end
+        end
+
+        S_RUN: begin
+          if (bist_start) begin
+            traffic_en <= 1'b0;
+            bist_done  <= 1'b0;
+            wait_count <= '0;
+            state      <= S_QUIESCE;
+          end
+        end
+
+        // Beats and grants already inside the readies can still reach an
+        // idle unit for a few cycles, so idle must hold for a while.
+        S_QUIESCE: begin
+          if (!idle) begin
+            wait_count <= '0;
+          end else if (wait_count == 5'(QUIET_CYCLES - 1)) begin
+            bist_sel   <= 1'b1;
+            bist_busy  <= 1'b1;
+            wait_count <= '0;
+            state      <= S_SELECT;
+          end else begin
+            wait_count <= wait_count + 5'd1;
+          end
+        end
+
+        S_SELECT: begin
+          wait_count <= wait_count + 5'd1;
+          if (march_start) begin
+            state <= S_MARCH;
+          end
+        end
+
+        S_MARCH: begin
+          wait_count <= '0;
+          if (march_running == 4'b0000) begin
+            state <= S_DRAIN;
+          end
+        end
+
+        // The collars compare the last reads four edges after the command
+        // leaves here, and their compare stops with their copy of bist_sel.
+        S_DRAIN: begin
+          wait_count <= wait_count + 5'd1;
+          if (wait_count == 5'(DRAIN_CYCLES - 1)) begin
+            bist_sel <= 1'b0;
+            flush    <= 1'b1;
+            state    <= S_FLUSH;
+          end
+        end
+
+        S_FLUSH: begin
+          init_start <= 1'b1;
+          wait_count <= '0;
+          state      <= S_INIT_WAIT;
+        end
+
+        default: begin
+          state <= S_INIT_START;
+        end
+      endcase
+    end
+  end
+
+  // Cycle count from the start pulse to bist_done
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      counting    <= 1'b0;
+      bist_cycles <= '0;
+    end else if (state == S_RUN && bist_start) begin
+      counting    <= 1'b1;
+      bist_cycles <= 16'd1;
+    end else if (counting) begin
+      if (bist_cycles != 16'hffff) begin
+        bist_cycles <= bist_cycles + 16'd1;
+      end
+      if (init_finished) begin
+        counting <= 1'b0;
+      end
+    end
+  end
+
+  // March C- controllers: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+  for (genvar t = 0; t < 4; t++) begin : g_march
+    localparam int ROWS = (t == 3) ? HARQ_ROWS : (t == 2) ? 128 : BANK_ROWS;
+
+    logic        running;
+    logic [2:0]  element;
+    logic        second;
+    logic [10:0] addr;
+    logic        down;
+    logic        single;
+    logic        last_row;
+
+    assign down     = (element == 3'd3) || (element == 3'd4);
+    assign single   = (element == 3'd0) || (element == 3'd5);
+    assign last_row = down ? (addr == 11'd0) : (addr == 11'(ROWS - 1));
+
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        running <= 1'b0;
+      end else if (march_start) begin
+        running <= 1'b1;
+      end else if (running && (single || second) && last_row && element == 3'd5) begin
+        running <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_rst || march_start) begin
+        element <= 3'd0;
+        second  <= 1'b0;
+        addr    <= '0;
+      end else if (running) begin
+        if (!single && !second) begin
+          second <= 1'b1;
+        end else begin
+          second <= 1'b0;
+          if (last_row) begin
+            element <= element + 3'd1;
+            addr    <= (element == 3'd2 || element == 3'd3) ? 11'(ROWS - 1) : 11'd0;
+          end else if (down) begin
+            addr <= addr - 11'd1;
+          end else begin
+            addr <= addr + 11'd1;
+          end
+        end
+      end
+    end
+
+    // Command register
+    logic        cmd_valid;
+    logic        cmd_write;
+    logic        cmd_bg;
+    logic [10:0] cmd_addr;
+
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        cmd_valid <= 1'b0;
+        cmd_write <= 1'b0;
+        cmd_bg    <= 1'b0;
+        cmd_addr  <= '0;
+      end else begin
+        cmd_valid <= running;
+        cmd_write <= (element == 3'd0) || second;
+        cmd_bg    <= second ? (element == 3'd1 || element == 3'd3) : (element == 3'd2 || element == 3'd4);
+        cmd_addr  <= addr;
+      end
+    end
+
+    assign bist_cmd[t] = {cmd_valid, cmd_write, cmd_bg, cmd_addr};
+    assign march_running[t] = running;
+  end
+
+endmodule
