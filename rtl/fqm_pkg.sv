@@ -45,7 +45,7 @@ package fqm_pkg;
   // Link entry, one per cell, 32 bits with even parity in bit 31
   typedef struct packed {
     logic        parity;
-    logic [10:0] zero;
+    logic [11:0] zero;
     logic        eob;
     logic        eop;
     logic [4:0]  fill_m1;

@@ -306,7 +306,7 @@ module fundao_qm
     .clk             (clk),
     .core_rst        (core_rst),
     .bist_start      (bist_start),
-    .idle            (enqueue_idle & egress_idle & grant_idle & (&eng_idle)),
+    .idle            (enqueue_idle & egress_idle & grant_idle & (&eng_idle) & (&harq_free_idle)),
     .traffic_en      (traffic_en),
     .flush           (flush),
     .init_start      (init_start),

@@ -1,0 +1,148 @@
+// One data bank: the 256 x 256 macro with its access registers, BIST collar
+// and clock gate. The crossbar hands us a granted access in the request cycle,
+// and we register it here so that every macro input is one mux away from a
+// flop. The writers' data registers and the collar's background pattern meet
+// in a single one-hot mux in front of wd_in. Read data leaves straight from
+// the macro pins; the crossbar's read mux registers it.
+module fqm_mem_bank
+  import fqm_pkg::*;
+#(
+  parameter int NUM_WRITERS = 5
+) (
+  input  logic                                  clk,
+  input  logic                                  core_rst,
+  input  logic                                  scan_en,
+
+  // Granted access, loaded at the grant edge
+  input  logic                                  req_valid,
+  input  logic                                  req_write,
+  input  logic [7:0]                            req_row,
+  input  logic [NUM_WRITERS-1:0]                req_writer,
+  input  logic [NUM_WRITERS-1:0][CELL_BITS-1:0] write_data,
+  output logic [CELL_BITS-1:0]                  read_data,
+
+  // BIST
+  input  logic                                  bist_sel,
+  input  bist_cmd_t                             bist_cmd,
+  output logic                                  bist_fail,
+  output logic [10:0]                           bist_fail_addr
+);
+
+  // Functional access registers
+  logic                   ce_q;
+  logic                   we_q;
+  logic [7:0]             row_q;
+  logic [NUM_WRITERS-1:0] writer_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ce_q     <= 1'b0;
+      we_q     <= 1'b0;
+      writer_q <= '0;
+    end else begin
+      ce_q     <= req_valid;
+      we_q     <= req_valid & req_write;
+      writer_q <= bist_sel ? '0 : req_writer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      row_q <= req_row;
+    end
+  end
+
+  // Collar command copy
+  logic      bist_sel_q;
+  bist_cmd_t cmd_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      bist_sel_q <= 1'b0;
+      cmd_q      <= '0;
+    end else begin
+      bist_sel_q <= bist_sel;
+      cmd_q      <= bist_cmd;
+    end
+  end
+
+  // Macro input muxes
+  logic                 ram_ce;
+  logic                 ram_we;
+  logic [7:0]           ram_addr;
+  logic [CELL_BITS-1:0] ram_wd;
+  logic [CELL_BITS-1:0] ram_rd;
+
+  assign ram_ce   = bist_sel_q ? cmd_q.valid : ce_q;
+  assign ram_we   = bist_sel_q ? cmd_q.write : we_q;
+  assign ram_addr = bist_sel_q ? cmd_q.addr[7:0] : row_q;
+
+  // The local bist_sel copy is the select of the pattern arm, so the
+  // writer arms are held off while it is set to keep the mux one-hot.
+  always_comb begin
+    ram_wd = {CELL_BITS{bist_sel_q & cmd_q.bg}};
+    for (int w = 0; w < NUM_WRITERS; w++) begin
+      ram_wd = ram_wd | ({CELL_BITS{writer_q[w]}} & write_data[w]);
+    end
+  end
+
+  // Clock gate for the macro
+  logic gclk;
+
+  fqm_clkgate u_clkgate (
+    .clk     (clk),
+    .en      (ce_q | bist_sel_q),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  fakeram7_256x256 u_ram (
+    .clk     (gclk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_wd),
+    .rd_out  (ram_rd)
+  );
+
+  assign read_data = ram_rd;
+
+  // Read comparator, one stage behind the command
+  logic       check_q;
+  logic       check_bg_q;
+  logic [7:0] check_row_q;
+  logic       mismatch;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      check_q <= 1'b0;
+    end else begin
+      check_q <= bist_sel_q & cmd_q.valid & ~cmd_q.write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_bg_q  <= cmd_q.bg;
+    check_row_q <= cmd_q.addr[7:0];
+  end
+
+  assign mismatch = check_q & (ram_rd != {CELL_BITS{check_bg_q}});
+
+  // Sticky result, cleared as bist_sel rises
+  logic [7:0] fail_row_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || (bist_sel && !bist_sel_q)) begin
+      bist_fail  <= 1'b0;
+      fail_row_q <= '0;
+    end else if (mismatch) begin
+      bist_fail <= 1'b1;
+      if (!bist_fail) begin
+        fail_row_q <= check_row_q;
+      end
+    end
+  end
+
+  assign bist_fail_addr = {3'b000, fail_row_q};
+
+endmodule

@@ -1,0 +1,184 @@
+// The 16 data banks and the 256-bit crossbar between them and the readers and
+// writers. Each bank runs its own round-robin arbiter over every port that
+// wants it, and the grants go back as the readies in the same cycle. A read
+// comes back a fixed two edges after its grant, so each reader only tracks
+// which bank it is waiting on and the responses stay in order.
+module fqm_xbar
+  import fqm_pkg::*;
+#(
+  parameter int NUM_READERS = 5,
+  parameter int NUM_WRITERS = 5
+) (
+  input  logic                                  clk,
+  input  logic                                  core_rst,
+  input  logic                                  scan_en,
+
+  // Bank reads
+  input  logic [NUM_READERS-1:0]                rd_req_valid,
+  input  ptr_t [NUM_READERS-1:0]                rd_req_ptr,
+  output logic [NUM_READERS-1:0]                rd_req_ready,
+  output logic [NUM_READERS-1:0]                rd_resp_valid,
+  output logic [NUM_READERS-1:0][CELL_BITS-1:0] rd_resp_data,
+
+  // Bank writes
+  input  logic [NUM_WRITERS-1:0]                wr_req_valid,
+  input  ptr_t [NUM_WRITERS-1:0]                wr_req_ptr,
+  input  logic [NUM_WRITERS-1:0][CELL_BITS-1:0] wr_req_data,
+  output logic [NUM_WRITERS-1:0]                wr_req_ready,
+
+  // BIST
+  input  logic                                  bist_sel,
+  input  bist_cmd_t                             bist_cmd,
+  output logic [NUM_BANKS-1:0]                  bist_fail,
+  output logic [NUM_BANKS-1:0][10:0]            bist_fail_addr
+);
+
+  localparam int NR = NUM_READERS;
+  localparam int NW = NUM_WRITERS;
+  localparam int NP = NR + NW;
+
+  // Ports in arbiter order, readers first
+  logic [NP-1:0]       port_valid;
+  logic [NP-1:0][3:0]  port_bank;
+  logic [NP-1:0][7:0]  port_row;
+
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      port_valid[r] = rd_req_valid[r];
+      port_bank[r]  = rd_req_ptr[r][11:8];
+      port_row[r]   = rd_req_ptr[r][7:0];
+    end
+    for (int w = 0; w < NW; w++) begin
+      port_valid[NR+w] = wr_req_valid[w];
+      port_bank[NR+w]  = wr_req_ptr[w][11:8];
+      port_row[NR+w]   = wr_req_ptr[w][7:0];
+    end
+  end
+
+  // Writers' data registers
+  // We load these on valid instead of on the grant, to keep the grant off a
+  // 256-flop enable. The payload is held until the grant, so the macro still
+  // writes the granted data at the next edge.
+  logic [NW-1:0][CELL_BITS-1:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < NW; w++) begin
+      if (wr_req_valid[w]) begin
+        write_data_q[w] <= wr_req_data[w];
+      end
+    end
+  end
+
+  // Per-bank arbitration and banks
+  logic [NUM_BANKS-1:0][NP-1:0]        grant;
+  logic [NUM_BANKS-1:0][CELL_BITS-1:0] bank_data;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    logic [NP-1:0] bank_req;
+    logic [7:0]    bank_row;
+
+    always_comb begin
+      for (int p = 0; p < NP; p++) begin
+        bank_req[p] = port_valid[p] & (port_bank[p] == 4'(b));
+      end
+    end
+
+    fqm_rr_arb #(
+      .N (NP)
+    ) u_arb (
+      .clk      (clk),
+      .core_rst (core_rst),
+      .req      (bank_req),
+      .grant    (grant[b])
+    );
+
+    always_comb begin
+      bank_row = '0;
+      for (int p = 0; p < NP; p++) begin
+        bank_row = bank_row | ({8{grant[b][p]}} & port_row[p]);
+      end
+    end
+
+    fqm_mem_bank #(
+      .NUM_WRITERS (NW)
+    ) u_mem (
+      .clk            (clk),
+      .core_rst       (core_rst),
+      .scan_en        (scan_en),
+      .req_valid      (|bank_req),
+      .req_write      (|grant[b][NP-1:NR]),
+      .req_row        (bank_row),
+      .req_writer     (grant[b][NP-1:NR]),
+      .write_data     (write_data_q),
+      .read_data      (bank_data[b]),
+      .bist_sel       (bist_sel),
+      .bist_cmd       (bist_cmd),
+      .bist_fail      (bist_fail[b]),
+      .bist_fail_addr (bist_fail_addr[b])
+    );
+  end
+
+  // Readies
+  always_comb begin
+    rd_req_ready = '0;
+    wr_req_ready = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      rd_req_ready = rd_req_ready | grant[b][NR-1:0];
+      wr_req_ready = wr_req_ready | grant[b][NP-1:NR];
+    end
+  end
+
+  // Read return pipeline
+  // The bank number is decoded to a one-hot select while the macro reads, so
+  // the response mux after the macro pins is a plain AND-OR.
+  logic [NR-1:0]                 issue_q;
+  logic [NR-1:0][3:0]            issue_bank_q;
+  logic [NR-1:0]                 return_q;
+  logic [NR-1:0][NUM_BANKS-1:0]  return_sel_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      issue_q  <= '0;
+      return_q <= '0;
+    end else begin
+      issue_q  <= rd_req_ready;
+      return_q <= issue_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < NR; r++) begin
+      issue_bank_q[r] <= port_bank[r];
+      return_sel_q[r] <= NUM_BANKS'(1) << issue_bank_q[r];
+    end
+  end
+
+  // Response registers
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      rd_resp_valid <= '0;
+    end else begin
+      rd_resp_valid <= return_q;
+    end
+  end
+
+  logic [NR-1:0][CELL_BITS-1:0] return_data;
+
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      return_data[r] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        return_data[r] = return_data[r] | ({CELL_BITS{return_sel_q[r][b]}} & bank_data[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < NR; r++) begin
+      if (return_q[r]) begin
+        rd_resp_data[r] <= return_data[r];
+      end
+    end
+  end
+
+endmodule
