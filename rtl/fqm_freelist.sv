@@ -1,0 +1,131 @@
+// One free list of the link manager with its prefetch FIFO. A pop pushes the
+// head cell into the FIFO and reads the head's link entry, whose raw data
+// gives the new head one cycle later. The last cell is popped without a read,
+// which lets a splice in the same cycle load the head instead of linking.
+module fqm_freelist
+  import fqm_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          core_rst,
+  input  logic                          clear,
+  input  logic                          enable,
+
+  // Contents after initialization
+  input  logic                          init_load,
+  input  ptr_t                          init_head,
+  input  ptr_t                          init_tail,
+
+  // Splice decided by the link manager
+  input  logic                          splice_load,
+  input  logic                          splice_fast,
+  input  logic                          splice_link,
+  input  ptr_t                          splice_head,
+  input  ptr_t                          splice_tail,
+  input  logic [COUNT_W-1:0]            splice_count,
+
+  // Head read
+  output logic                          pop_last,
+  output logic                          read_req,
+  output logic                          read_skip,
+  output ptr_t                          read_ptr,
+  input  logic                          read_grant,
+  input  logic [NUM_BANKS-1:0][31:0]    mem_raw,
+
+  // State seen by the splice logic
+  output logic                          empty,
+  output ptr_t                          tail,
+
+  // Prefetched cells
+  output logic                          fifo_valid,
+  output ptr_t                          fifo_ptr,
+  input  logic                          fifo_take
+);
+
+  localparam int DEPTH = 4;
+
+  ptr_t               head_q;
+  ptr_t               tail_q;
+  logic [COUNT_W-1:0] count_q;
+  logic               skip_q;
+  logic               pend_q;
+  logic [3:0]         pend_mem_q;
+  logic [2:0]         fifo_count;
+
+  // Pop decision, from registered state only
+  logic pop_ok;
+  logic pop_read;
+  logic pop_done;
+
+  assign pop_ok    = enable & (count_q != '0) & ~skip_q & ~pend_q & (fifo_count < 3'(DEPTH));
+  assign pop_last  = pop_ok & (count_q == COUNT_W'(1));
+  assign pop_read  = pop_ok & (count_q != COUNT_W'(1));
+  assign read_req  = pop_read | (enable & skip_q & ~pend_q);
+  assign read_skip = skip_q;
+  assign read_ptr  = head_q;
+  assign pop_done  = pop_last | (pop_read & read_grant);
+
+  assign empty = count_q == '0;
+  assign tail  = tail_q;
+
+  // A skip read follows the fast path, where the spliced head went straight
+  // to an offer and the list still has to learn the cell after it.
+  always_ff @(posedge clk) begin
+    if (core_rst || clear) begin
+      count_q <= '0;
+      skip_q  <= 1'b0;
+      pend_q  <= 1'b0;
+    end else if (init_load) begin
+      count_q <= COUNT_W'(2 * BANK_ROWS);
+      skip_q  <= 1'b0;
+      pend_q  <= 1'b0;
+    end else begin
+      pend_q <= read_req & read_grant;
+      if (splice_load) begin
+        count_q <= splice_count;
+        skip_q  <= 1'b0;
+      end else if (splice_fast) begin
+        count_q <= splice_count - COUNT_W'(1);
+        skip_q  <= splice_count != COUNT_W'(1);
+      end else begin
+        count_q <= count_q - COUNT_W'(pop_done) + (splice_link ? splice_count : '0);
+        if (read_grant) begin
+          skip_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_load) begin
+      head_q <= init_head;
+      tail_q <= init_tail;
+    end else begin
+      if (splice_load || splice_fast) begin
+        head_q <= splice_head;
+      end else if (pend_q) begin
+        head_q <= mem_raw[pend_mem_q][11:0];
+      end
+      if (splice_load || splice_fast || splice_link) begin
+        tail_q <= splice_tail;
+      end
+    end
+    pend_mem_q <= head_q[11:8];
+  end
+
+  fqm_fifo #(
+    .WIDTH (PTR_W),
+    .DEPTH (DEPTH)
+  ) u_fifo (
+    .clk        (clk),
+    .core_rst   (core_rst),
+    .clear      (clear),
+    .push       (pop_done),
+    .push_data  (head_q),
+    .pop        (fifo_take),
+    .head_valid (fifo_valid),
+    .head_data  (fifo_ptr),
+    .count      (fifo_count),
+    .full       ()
+  );
+
+endmodule
