@@ -206,13 +206,20 @@ HARQ table load
 ---------------
 
 Each table does one access a cycle. The worst case is one ACK a cycle for
-processes of one table while four engines write entries into it. With 512-byte
-blocks an engine finishes a block every 16 to 32 cycles, so the table sees up
-to 1.25 accesses a cycle. ACKs therefore touch only the owned bits (flops) and
-queue their chain free. Frees read the table in cycles that retransmission reads
-and entry writes leave over. Over a burst of 2,000 ACKs the free queue grows by
-at most the engine writes that take its cycles, about 2,000 x 0.125 = 250
-entries. Each table's free queue holds 256 processes.
+processes of one table while the engines write entries into it. An engine can
+finish a 512-byte block every 16 cycles, so for a short while the table sees
+more than one access a cycle. ACKs therefore touch only the owned bits (flops)
+and queue their chain free. Frees read the table in cycles that retransmission
+reads and entry writes leave over.
+
+Entry writes are paced by egress, which drains 16 bytes a cycle: with 512-byte
+blocks one block leaves every 32 cycles, and at most the eight blocks of the
+egress queue and one for each engine wait besides. Over a burst of 2,000 ACKs
+that is at most 2,000 / 32 + 8 + 4 = 75 entry writes, so the free queue grows
+by at most 75 entries. Each table's free queue holds 128 processes. A burst of
+retransmission grants during an ACK burst takes table cycles too (at most one
+every two cycles for one-cell blocks). Then ``fb_ready`` may fall, and no
+feedback is lost.
 
 Clocks
 ------

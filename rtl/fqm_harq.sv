@@ -1,0 +1,704 @@
+// HARQ process tables. Each process has an owned bit in flops, and each of the
+// two 1RW tables serves one access per cycle: a retransmission read first, then
+// an engine's entry write, then a chain free. An ACK only touches the owned
+// bits and queues its free, and frees read the table in the cycles left over.
+// Reads for retransmissions and for an ACK that meets an empty queue are issued
+// as the request arrives. The owned bit is looked up in the next cycle, from a
+// register, while the macro reads, and the data is dropped when the process
+// turns out not to be owned.
+module fqm_harq
+  import fqm_pkg::*;
+#(
+  parameter int NUM_ENGINES = 4
+) (
+  input  logic                                clk,
+  input  logic                                core_rst,
+  input  logic                                scan_en,
+  input  logic                                flush,
+
+  // Commands from the grant unit
+  input  logic                                hc_valid,
+  input  logic                                hc_retx,
+  input  logic [PID_W-1:0]                    hc_pid,
+  input  logic [15:0]                         hc_tag,
+  output logic                                hc_ready,
+  output logic [HARQ_TABLES-1:0]              free_idle,
+
+  // Feedback
+  input  logic                                fbk_valid,
+  input  logic [PID_W-1:0]                    fbk_pid,
+  input  logic                                fbk_ack,
+  output logic                                fbk_ready,
+
+  // Entry writes from the engines
+  input  logic [NUM_ENGINES-1:0]              hw_valid,
+  input  logic [NUM_ENGINES-1:0][PID_W-1:0]   hw_pid,
+  input  harq_t [NUM_ENGINES-1:0]             hw_entry,
+  output logic [NUM_ENGINES-1:0]              hw_ready,
+
+  // Retransmissions to egress
+  output logic                                er_valid,
+  output logic [PID_W-1:0]                    er_pid,
+  output ptr_t                                er_head,
+  output ptr_t                                er_tail,
+  output logic [13:0]                         er_len_m1,
+  output logic [15:0]                         er_tag,
+  input  logic                                er_ready,
+
+  // Processes that egress still reads
+  input  logic [EG_HOLDS-1:0]                 eg_hold_valid,
+  input  logic [EG_HOLDS-1:0][PID_W-1:0]      eg_hold_pid,
+
+  // Chain frees to the free lists
+  output logic                                sp_valid,
+  output ptr_t                                sp_head,
+  output ptr_t                                sp_tail,
+  output logic [COUNT_W-1:0]                  sp_count,
+  input  logic                                sp_ready,
+
+  input  logic                                err_inject,
+  output logic [NUM_ERRS-1:0]                 err_event,
+
+  // BIST
+  input  logic                                bist_sel,
+  input  bist_cmd_t                           bist_cmd,
+  output logic [HARQ_TABLES-1:0]              bist_fail,
+  output logic [HARQ_TABLES-1:0][10:0]        bist_fail_addr
+);
+
+  localparam int NE       = NUM_ENGINES;
+  localparam int NT       = HARQ_TABLES;
+  localparam int ROW_W    = PID_W - 1;
+  localparam int FQ_DEPTH = 128;
+  localparam int FQ_W     = $clog2(FQ_DEPTH);
+  localparam int ER_DEPTH = 2;
+  localparam int SP_DEPTH = 3;
+  localparam int SP_W     = 2;
+  localparam int NUM_CAND = 2 * NT + 1;
+
+  typedef struct packed {
+    logic [PID_W-1:0] pid;
+    logic [15:0]      tag;
+    harq_t            entry;
+  } retx_t;
+
+  typedef struct packed {
+    ptr_t               head;
+    ptr_t               tail;
+    logic [COUNT_W-1:0] count;
+  } splice_t;
+
+  // Table ports
+  logic [NT-1:0]            table_ce;
+  logic [NT-1:0]            table_we;
+  logic [NT-1:0][ROW_W-1:0] table_addr;
+  harq_t [NT-1:0]           table_wdata;
+  harq_t [NT-1:0]           table_rdata;
+
+  logic [NUM_PROCS-1:0] owned;
+
+  // Command stage
+  logic             h_valid;
+  logic             h_retx;
+  logic [PID_W-1:0] h_pid;
+  logic [15:0]      h_tag;
+
+  // Retransmission data stage and its overflow entries
+  logic                 d_valid;
+  logic                 d_table;
+  logic [PID_W-1:0]     d_pid;
+  logic [15:0]          d_tag;
+  harq_t                d_entry;
+  retx_t [ER_DEPTH-1:0] er_fifo;
+  logic                 er_wr;
+  logic                 er_rd;
+  logic [1:0]           er_count;
+  logic [ER_DEPTH-1:0]  er_slot_valid;
+
+  // Feedback stage, and the ACKs that found their process owned
+  logic             g_valid;
+  logic             g_ack;
+  logic             g_owned;
+  logic             g_spec;
+  logic [PID_W-1:0] g_pid;
+  logic             g2_valid;
+  logic [PID_W-1:0] g2_pid;
+  logic [NT-1:0]    g_push;
+
+  // Releases waiting for their free
+  logic [NT-1:0]            release_valid;
+  logic [NT-1:0][ROW_W-1:0] release_row;
+
+  // Free queues, an array behind a head register
+  logic [NT-1:0][FQ_DEPTH-1:0][ROW_W-1:0] fq_mem;
+  logic [NT-1:0][FQ_W-1:0]                fq_wr;
+  logic [NT-1:0][FQ_W-1:0]                fq_rd;
+  logic [NT-1:0][FQ_W:0]                  fq_stored;
+  logic [NT-1:0]                          fq_head_valid;
+  logic [NT-1:0][ROW_W-1:0]               fq_head_row;
+  logic [NT-1:0][FQ_W+1:0]                fq_count;
+  logic [NT-1:0]                          fq_pop;
+
+  // Free read stages and splice overflow entries
+  logic                   fm_valid;
+  logic                   fm_table;
+  logic                   fm_spec;
+  logic                   fd_valid;
+  logic                   fd_table;
+  harq_t                  fd_entry;
+  splice_t [SP_DEPTH-1:0] sp_fifo;
+  logic [SP_W-1:0]        sp_wr;
+  logic [SP_W-1:0]        sp_rd;
+  logic [SP_W-1:0]        sp_fill;
+
+  // Command acceptance
+  logic          hc_table;
+  logic [2:0]    retx_inflight;
+  logic          retx_room;
+  logic          release_room;
+  logic          hc_take;
+  logic [NT-1:0] retx_block;
+  logic [NT-1:0] retx_read;
+
+  assign hc_table      = hc_pid[0];
+  assign retx_inflight = 3'(h_valid & h_retx) + 3'(d_valid) + 3'(er_count);
+  assign retx_room     = retx_inflight < 3'(ER_DEPTH);
+  assign release_room  = ~release_valid[hc_table] & ~(h_valid & ~h_retx & (h_pid[0] == hc_table));
+  assign hc_ready      = hc_retx ? retx_room : release_room;
+  assign hc_take       = hc_valid & hc_ready;
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      retx_block[t] = hc_valid & hc_retx & (hc_table == 1'(t));
+      retx_read[t]  = retx_block[t] & retx_room;
+    end
+  end
+
+  // Feedback acceptance, with room kept for the ACKs in the two stages
+  logic          fbk_take;
+  logic          ack_take;
+  logic [NT-1:0] g_pending;
+
+  always_comb begin
+    fbk_ready = 1'b1;
+    for (int t = 0; t < NT; t++) begin
+      g_pending[t] = g_valid & g_ack & (g_pid[0] == 1'(t));
+      if ((fq_count[t] + (FQ_W + 2)'(g_pending[t]) + (FQ_W + 2)'(g_push[t])) >= (FQ_W + 2)'(FQ_DEPTH)) begin
+        fbk_ready = 1'b0;
+      end
+    end
+  end
+
+  assign fbk_take = fbk_valid & fbk_ready;
+  assign ack_take = fbk_take & fbk_ack;
+
+  // Owned lookups, one cycle after each port
+  logic h_lookup;
+  logic h_owned;
+
+  assign h_lookup = owned[h_pid];
+  assign g_owned  = owned[g_pid];
+
+  // The two stages look at the table of owned bits in the same cycle and their
+  // clears land at the same edge. When an ACK and a release meet on one
+  // process, the ACK keeps the free and the release does nothing.
+  assign h_owned = h_lookup & ~(~h_retx & g_valid & g_ack & (g_pid == h_pid));
+
+  // Entry writes, one engine per table in rotation
+  logic [NT-1:0][NE-1:0]    hw_cand;
+  logic [NT-1:0][NE-1:0]    hw_after;
+  logic [NT-1:0][NE-1:0]    hw_masked;
+  logic [NT-1:0][NE-1:0]    hw_pick;
+  logic [NT-1:0]            hw_write;
+  logic [NT-1:0][ROW_W-1:0] hw_row;
+  harq_t [NT-1:0]           hw_data;
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      for (int e = 0; e < NE; e++) begin
+        hw_cand[t][e] = hw_valid[e] & (hw_pid[e][0] == 1'(t));
+      end
+      hw_masked[t] = hw_cand[t] & hw_after[t];
+      hw_pick[t]   = '0;
+      for (int e = NE - 1; e >= 0; e--) begin
+        if (hw_cand[t][e]) begin
+          hw_pick[t] = NE'(1) << e;
+        end
+      end
+      for (int e = NE - 1; e >= 0; e--) begin
+        if (hw_masked[t][e]) begin
+          hw_pick[t] = NE'(1) << e;
+        end
+      end
+      hw_write[t] = (|hw_cand[t]) & ~retx_block[t];
+      hw_row[t]   = '0;
+      hw_data[t]  = '0;
+      for (int e = 0; e < NE; e++) begin
+        if (hw_pick[t][e]) begin
+          hw_row[t]  = hw_pid[e][PID_W-1:1];
+          hw_data[t] = hw_entry[e];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < NE; e++) begin
+      hw_ready[e] = 1'b0;
+      for (int t = 0; t < NT; t++) begin
+        if (hw_write[t] && hw_pick[t][e]) begin
+          hw_ready[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NT; t++) begin
+      if (core_rst) begin
+        hw_after[t] <= '1;
+      end else if (hw_write[t]) begin
+        for (int e = 0; e < NE; e++) begin
+          hw_after[t][e] <= 1'b0;
+          for (int w = 0; w < e; w++) begin
+            if (hw_pick[t][w]) begin
+              hw_after[t][e] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Parity injection on the next entry write
+  logic          inject_pending;
+  logic [NT-1:0] inject_now;
+
+  assign inject_now[0] = inject_pending & hw_write[0];
+  assign inject_now[1] = inject_pending & hw_write[1] & ~hw_write[0];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      inject_pending <= 1'b0;
+    end else if (err_inject) begin
+      inject_pending <= 1'b1;
+    end else if (|hw_write) begin
+      inject_pending <= 1'b0;
+    end
+  end
+
+  // Held processes: egress and retransmissions on their way to it
+  logic [NUM_CAND-1:0][PID_W-1:0] cand_pid;
+  logic [NUM_CAND-1:0]            held;
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      cand_pid[t]      = {fq_head_row[t], 1'(t)};
+      cand_pid[NT + t] = {release_row[t], 1'(t)};
+    end
+    cand_pid[2 * NT] = fbk_pid;
+  end
+
+  always_comb begin
+    for (int k = 0; k < NUM_CAND; k++) begin
+      held[k] = (h_valid & h_retx & (h_pid == cand_pid[k]))
+              | (d_valid & (d_pid == cand_pid[k]));
+      for (int i = 0; i < ER_DEPTH; i++) begin
+        if (er_slot_valid[i] && er_fifo[i].pid == cand_pid[k]) begin
+          held[k] = 1'b1;
+        end
+      end
+      for (int i = 0; i < EG_HOLDS; i++) begin
+        if (eg_hold_valid[i] && eg_hold_pid[i] == cand_pid[k]) begin
+          held[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Free issue: a release first, then the queue head, then an ACK that finds
+  // its table's queue empty. One free a cycle, limited by splice room.
+  logic [NT-1:0]            spec_ok;
+  logic [NT-1:0]            use_release;
+  logic [NT-1:0]            use_queue;
+  logic [NT-1:0]            use_spec;
+  logic [NT-1:0]            free_want;
+  logic [NT-1:0]            free_pick;
+  logic [NT-1:0]            free_issue;
+  logic [NT-1:0][ROW_W-1:0] free_row;
+  logic                     free_turn;
+  logic                     spec_issue;
+  logic [2:0]               sp_inflight;
+  logic                     sp_room;
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      spec_ok[t]     = ack_take
+                     & (fbk_pid[0] == 1'(t))
+                     & (fq_count[t] == '0)
+                     & ~(g_pending[t] & ~g_spec)
+                     & ~g_push[t]
+                     & ~held[2 * NT];
+      use_release[t] = release_valid[t] & ~held[NT + t];
+      use_queue[t]   = ~use_release[t] & fq_head_valid[t] & ~held[t];
+      use_spec[t]    = ~use_release[t] & ~use_queue[t] & spec_ok[t];
+      free_want[t]   = ~retx_block[t] & ~hw_write[t] & (use_release[t] | use_queue[t] | use_spec[t]);
+      if (use_release[t]) begin
+        free_row[t] = release_row[t];
+      end else if (use_queue[t]) begin
+        free_row[t] = fq_head_row[t];
+      end else begin
+        free_row[t] = fbk_pid[PID_W-1:1];
+      end
+    end
+  end
+
+  assign sp_inflight  = 3'(fm_valid) + 3'(fd_valid) + 3'(sp_fill);
+  assign sp_room      = sp_inflight < 3'(SP_DEPTH);
+  assign free_pick[0] = free_want[0] & (~free_want[1] | ~free_turn);
+  assign free_pick[1] = free_want[1] & (~free_want[0] | free_turn);
+  assign free_issue   = sp_room ? free_pick : '0;
+  assign fq_pop       = free_issue & use_queue;
+  assign spec_issue   = |(free_issue & use_spec);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      free_turn <= 1'b0;
+    end else if (free_issue[0]) begin
+      free_turn <= 1'b1;
+    end else if (free_issue[1]) begin
+      free_turn <= 1'b0;
+    end
+  end
+
+  // Table access
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      table_ce[t]           = retx_read[t] | hw_write[t] | free_issue[t];
+      table_we[t]           = hw_write[t];
+      table_wdata[t]        = hw_data[t];
+      table_wdata[t].parity = (^hw_data[t][37:0]) ^ inject_now[t];
+      if (retx_block[t]) begin
+        table_addr[t] = hc_pid[PID_W-1:1];
+      end else if (hw_write[t]) begin
+        table_addr[t] = hw_row[t];
+      end else begin
+        table_addr[t] = free_row[t];
+      end
+    end
+  end
+
+  for (genvar t = 0; t < NT; t++) begin : g_table
+    fqm_mem_harq u_mem (
+      .clk            (clk),
+      .core_rst       (core_rst),
+      .scan_en        (scan_en),
+      .ce             (table_ce[t]),
+      .we             (table_we[t]),
+      .addr           (table_addr[t]),
+      .wdata          (table_wdata[t]),
+      .rdata          (table_rdata[t]),
+      .bist_sel       (bist_sel),
+      .bist_cmd       (bist_cmd),
+      .bist_fail      (bist_fail[t]),
+      .bist_fail_addr (bist_fail_addr[t])
+    );
+  end
+
+  // Owned bits, as 64 rows of 64 with a row and a column line per port. Reset
+  // and flush drive every line of the ACK port, so that the clear needs no
+  // gate of its own in each bit.
+  localparam int SIDE = 64;
+
+  logic             owned_wipe;
+  logic [SIDE-1:0]  ack_row;
+  logic [SIDE-1:0]  ack_col;
+  logic [SIDE-1:0]  release_row_line;
+  logic [SIDE-1:0]  release_col_line;
+  logic [NT-1:0][SIDE-1:0] set_row;
+  logic [NT-1:0][SIDE-1:0] set_col;
+  logic [NUM_PROCS-1:0]    owned_next;
+
+  assign owned_wipe = core_rst | flush;
+
+  always_comb begin
+    for (int i = 0; i < SIDE; i++) begin
+      ack_row[i]          = owned_wipe | (g_valid & g_ack & (g_pid[11:6] == 6'(i)));
+      ack_col[i]          = owned_wipe | (g_pid[5:0] == 6'(i));
+      release_row_line[i] = h_valid & ~h_retx & (h_pid[11:6] == 6'(i));
+      release_col_line[i] = h_pid[5:0] == 6'(i);
+      for (int t = 0; t < NT; t++) begin
+        set_row[t][i] = ~owned_wipe & hw_write[t] & (hw_row[t][10:5] == 6'(i));
+        set_col[t][i] = {hw_row[t][4:0], 1'(t)} == 6'(i);
+      end
+    end
+  end
+
+  for (genvar r = 0; r < SIDE; r++) begin : g_owned_row
+    for (genvar c = 0; c < SIDE; c++) begin : g_owned_col
+      assign owned_next[r * SIDE + c] = (owned[r * SIDE + c]
+                                         & ~(ack_row[r] & ack_col[c])
+                                         & ~(release_row_line[r] & release_col_line[c]))
+                                      | (set_row[c % NT][r] & set_col[c % NT][c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owned <= owned_next;
+  end
+
+  // Command stage
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      h_valid <= 1'b0;
+    end else begin
+      h_valid <= hc_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h_retx <= hc_retx;
+    h_pid  <= hc_pid;
+    h_tag  <= hc_tag;
+  end
+
+  // Releases that found their process owned
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NT; t++) begin
+      if (core_rst || flush) begin
+        release_valid[t] <= 1'b0;
+      end else if (h_valid && !h_retx && h_owned && h_pid[0] == 1'(t)) begin
+        release_valid[t] <= 1'b1;
+      end else if (free_issue[t] && use_release[t]) begin
+        release_valid[t] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NT; t++) begin
+      if (h_valid && !h_retx && h_pid[0] == 1'(t)) begin
+        release_row[t] <= h_pid[PID_W-1:1];
+      end
+    end
+  end
+
+  // Feedback stage
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      g_valid  <= 1'b0;
+      g2_valid <= 1'b0;
+    end else begin
+      g_valid  <= fbk_take;
+      g2_valid <= g_valid & g_ack & g_owned & ~g_spec;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    g_pid  <= fbk_pid;
+    g_ack  <= fbk_ack;
+    g_spec <= spec_issue;
+    g2_pid <= g_pid;
+  end
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      g_push[t] = g2_valid & (g2_pid[0] == 1'(t));
+    end
+  end
+
+  // Free queues
+  logic [NT-1:0] fq_refill;
+  logic [NT-1:0] fq_to_head;
+  logic [NT-1:0] fq_to_mem;
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      fq_count[t]   = (FQ_W + 2)'(fq_stored[t]) + (FQ_W + 2)'(fq_head_valid[t]);
+      fq_refill[t]  = (~fq_head_valid[t] | fq_pop[t]) & (fq_stored[t] != '0);
+      fq_to_head[t] = g_push[t] & ~fq_head_valid[t] & (fq_stored[t] == '0);
+      fq_to_mem[t]  = g_push[t] & ~fq_to_head[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NT; t++) begin
+      if (core_rst || flush) begin
+        fq_wr[t]         <= '0;
+        fq_rd[t]         <= '0;
+        fq_stored[t]     <= '0;
+        fq_head_valid[t] <= 1'b0;
+      end else begin
+        if (fq_refill[t]) begin
+          fq_rd[t] <= fq_rd[t] + 1'b1;
+        end
+        if (fq_to_mem[t]) begin
+          fq_wr[t] <= fq_wr[t] + 1'b1;
+        end
+        fq_stored[t]     <= fq_stored[t] + (FQ_W + 1)'(fq_to_mem[t]) - (FQ_W + 1)'(fq_refill[t]);
+        fq_head_valid[t] <= fq_refill[t] | fq_to_head[t] | (fq_head_valid[t] & ~fq_pop[t]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NT; t++) begin
+      if (fq_refill[t]) begin
+        fq_head_row[t] <= fq_mem[t][fq_rd[t]];
+      end else if (fq_to_head[t]) begin
+        fq_head_row[t] <= g2_pid[PID_W-1:1];
+      end
+      if (fq_to_mem[t]) begin
+        fq_mem[t][fq_wr[t]] <= g2_pid[PID_W-1:1];
+      end
+    end
+  end
+
+  // Free read stages
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      fm_valid <= 1'b0;
+      fd_valid <= 1'b0;
+    end else begin
+      fm_valid <= |free_issue;
+      fd_valid <= fm_valid & (~fm_spec | g_owned);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fm_table <= free_issue[1];
+    fm_spec  <= spec_issue;
+    fd_table <= fm_table;
+  end
+
+  assign fd_entry = table_rdata[fd_table];
+
+  // Splices, straight from the table output unless some are waiting
+  splice_t fd_splice;
+  splice_t sp_out;
+  logic    sp_push;
+  logic    sp_pop;
+
+  assign fd_splice.head  = fd_entry.head;
+  assign fd_splice.tail  = fd_entry.tail;
+  assign fd_splice.count = COUNT_W'(fd_entry.len_m1[13:5]) + 1'b1;
+
+  assign sp_out   = (sp_fill != '0) ? sp_fifo[sp_rd] : fd_splice;
+  assign sp_valid = (sp_fill != '0) | fd_valid;
+  assign sp_head  = sp_out.head;
+  assign sp_tail  = sp_out.tail;
+  assign sp_count = sp_out.count;
+  assign sp_push  = fd_valid & ((sp_fill != '0) | ~sp_ready);
+  assign sp_pop   = (sp_fill != '0) & sp_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      sp_wr   <= '0;
+      sp_rd   <= '0;
+      sp_fill <= '0;
+    end else begin
+      if (sp_push) begin
+        sp_wr <= (sp_wr == SP_W'(SP_DEPTH - 1)) ? '0 : sp_wr + 1'b1;
+      end
+      if (sp_pop) begin
+        sp_rd <= (sp_rd == SP_W'(SP_DEPTH - 1)) ? '0 : sp_rd + 1'b1;
+      end
+      sp_fill <= sp_fill + SP_W'(sp_push) - SP_W'(sp_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sp_push) begin
+      sp_fifo[sp_wr] <= fd_splice;
+    end
+  end
+
+  // Retransmission data stage
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= h_valid & h_retx & h_owned;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_table <= h_pid[0];
+    d_pid   <= h_pid;
+    d_tag   <= h_tag;
+  end
+
+  assign d_entry = table_rdata[d_table];
+
+  // Retransmissions to egress, straight from the table output unless some
+  // are waiting
+  retx_t d_retx;
+  retx_t er_out;
+  logic  er_push;
+  logic  er_pop;
+
+  assign d_retx.pid   = d_pid;
+  assign d_retx.tag   = d_tag;
+  assign d_retx.entry = d_entry;
+
+  assign er_out    = (er_count != '0) ? er_fifo[er_rd] : d_retx;
+  assign er_valid  = (er_count != '0) | d_valid;
+  assign er_pid    = er_out.pid;
+  assign er_head   = er_out.entry.head;
+  assign er_tail   = er_out.entry.tail;
+  assign er_len_m1 = er_out.entry.len_m1;
+  assign er_tag    = er_out.tag;
+  assign er_push   = d_valid & ((er_count != '0) | ~er_ready);
+  assign er_pop    = (er_count != '0) & er_ready;
+
+  assign er_slot_valid[0] = (er_count == 2'd2) | ((er_count == 2'd1) & ~er_rd);
+  assign er_slot_valid[1] = (er_count == 2'd2) | ((er_count == 2'd1) & er_rd);
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      er_wr    <= 1'b0;
+      er_rd    <= 1'b0;
+      er_count <= '0;
+    end else begin
+      if (er_push) begin
+        er_wr <= ~er_wr;
+      end
+      if (er_pop) begin
+        er_rd <= ~er_rd;
+      end
+      er_count <= er_count + 2'(er_push) - 2'(er_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (er_push) begin
+      er_fifo[er_wr] <= d_retx;
+    end
+  end
+
+  // Free pending per table
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      free_idle[t] = (fq_count[t] == '0)
+                   & ~release_valid[t]
+                   & ~(h_valid & ~h_retx & (h_pid[0] == 1'(t)))
+                   & ~g_pending[t]
+                   & ~g_push[t]
+                   & ~(fm_valid & (fm_table == 1'(t)))
+                   & ~(fd_valid & (fd_table == 1'(t)));
+    end
+  end
+
+  // Events
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      err_event <= '0;
+    end else begin
+      err_event                   <= '0;
+      err_event[ERR_RETX_UNOWNED] <= h_valid & h_retx & ~h_owned;
+      err_event[ERR_FB_UNOWNED]   <= g_valid & ~g_owned;
+      err_event[ERR_HARQ_PARITY]  <= (d_valid & (^d_entry)) | (fd_valid & (^fd_entry));
+    end
+  end
+
+endmodule

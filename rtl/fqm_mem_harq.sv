@@ -1,0 +1,128 @@
+// One HARQ table: the 2048 x 39 macro with its BIST collar, output register
+// and clock gate. The caller presents the access combinationally in the cycle
+// before the macro edge, so ce, we, addr and wdata go through the collar mux
+// straight to the pins.
+module fqm_mem_harq
+  import fqm_pkg::*;
+(
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+
+  // Functional access
+  input  logic        ce,
+  input  logic        we,
+  input  logic [10:0] addr,
+  input  logic [38:0] wdata,
+  output logic [38:0] rdata,
+
+  // BIST
+  input  logic        bist_sel,
+  input  bist_cmd_t   bist_cmd,
+  output logic        bist_fail,
+  output logic [10:0] bist_fail_addr
+);
+
+  // Collar command copy
+  logic      bist_sel_q;
+  bist_cmd_t cmd_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      bist_sel_q <= 1'b0;
+      cmd_q      <= '0;
+    end else begin
+      bist_sel_q <= bist_sel;
+      cmd_q      <= bist_cmd;
+    end
+  end
+
+  // Macro input muxes
+  logic        ram_ce;
+  logic        ram_we;
+  logic [10:0] ram_addr;
+  logic [38:0] ram_wd;
+  logic [38:0] ram_rd;
+
+  assign ram_ce   = bist_sel_q ? cmd_q.valid : ce;
+  assign ram_we   = bist_sel_q ? cmd_q.write : we;
+  assign ram_addr = bist_sel_q ? cmd_q.addr : addr;
+  assign ram_wd   = bist_sel_q ? {39{cmd_q.bg}} : wdata;
+
+  // Clock gate for the macro and the output register
+  logic read_q;
+  logic gclk;
+
+  fqm_clkgate u_clkgate (
+    .clk     (clk),
+    .en      (ce | read_q | bist_sel_q),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  fakeram7_2048x39 u_ram (
+    .clk     (gclk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_wd),
+    .rd_out  (ram_rd)
+  );
+
+  // Output register, loaded in the cycle after a read
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= ram_ce & ~ram_we;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (read_q) begin
+      rdata <= ram_rd;
+    end
+  end
+
+  // Read comparator, two stages behind the command
+  logic        check_q;
+  logic        check_bg_q;
+  logic [10:0] check_addr_q;
+  logic        compare_q;
+  logic        compare_bg_q;
+  logic [10:0] compare_addr_q;
+  logic        mismatch;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      check_q   <= 1'b0;
+      compare_q <= 1'b0;
+    end else begin
+      check_q   <= bist_sel_q & cmd_q.valid & ~cmd_q.write;
+      compare_q <= check_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_bg_q     <= cmd_q.bg;
+    check_addr_q   <= cmd_q.addr;
+    compare_bg_q   <= check_bg_q;
+    compare_addr_q <= check_addr_q;
+  end
+
+  assign mismatch = compare_q & (rdata != {39{compare_bg_q}});
+
+  // Sticky result, cleared as bist_sel rises
+  always_ff @(posedge clk) begin
+    if (core_rst || (bist_sel && !bist_sel_q)) begin
+      bist_fail      <= 1'b0;
+      bist_fail_addr <= '0;
+    end else if (mismatch) begin
+      bist_fail <= 1'b1;
+      if (!bist_fail) begin
+        bist_fail_addr <= compare_addr_q;
+      end
+    end
+  end
+
+endmodule
