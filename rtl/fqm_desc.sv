@@ -1,10 +1,10 @@
-// Queue descriptors live in eight register-file tables, each with its own
-// pipeline of read, data, compute and write, so every operation on a queue sees
-// the result of the one before it. Compute takes the descriptor from the output
-// register or from one of the three younger results that have not reached the
-// macro yet. An append that rewrites the old tail's link or splices its cells
-// back holds the whole pipeline of its table until the link manager has taken
-// that request, and only then broadcasts.
+// Queue descriptors live in eight register-file tables (queue q in table
+// q[2:0], row q[9:3]), and one pipeline of read, data, compute and write serves
+// them all, so exactly one operation enters per cycle. Compute takes the
+// descriptor from the data register or from one of the three younger results
+// that have not reached the macro yet, matched by queue id. An append that
+// rewrites the old tail's link or splices its cells back waits in the write
+// stage until the link manager has taken the request, and holds the pipeline.
 module fqm_desc
   import fqm_pkg::*;
 #(
@@ -96,7 +96,7 @@ module fqm_desc
   // the append tail or the claimed last cell, flag the drop or empty bit.
   typedef struct packed {
     logic [1:0]          kind;
-    logic [6:0]          row;
+    logic [QID_W-1:0]    qid;
     logic [EW-1:0]       engine;
     ptr_t                ptr_a;
     ptr_t                ptr_b;
@@ -131,506 +131,410 @@ module fqm_desc
 
   assign init_done = init_done_q;
 
-  // Per-table state seen by the shared logic
-  logic [NT-1:0]                 table_open;
-  logic [NT-1:0]                 advance;
-  logic [NT-1:0]                 w_valid;
-  logic [NT-1:0]                 w_write;
-  logic [NT-1:0]                 w_need_link;
-  logic [NT-1:0]                 w_need_splice;
-  logic [NT-1:0]                 w_inject;
-  logic [NT-1:0][62:0]           w_desc;
-  ptr_t [NT-1:0]                 w_old_tail;
-  logic [NT-1:0][4:0]            w_old_fill_m1;
-  ptr_t [NT-1:0]                 w_head;
-  ptr_t [NT-1:0]                 w_tail;
-  logic [NT-1:0][6:0]            w_cells;
-  logic [NT-1:0]                 link_done;
-  logic [NT-1:0]                 splice_done;
-  logic [NT-1:0]                 inject_now;
-  logic [NT-1:0]                 c_leaving;
-  op_t  [NT-1:0]                 c_op;
-  logic [NT-1:0]                 c_ok;
-  logic [NT-1:0]                 c_count_drop;
-  logic [NT-1:0]                 c_bad_parity;
+  // Pipeline state used ahead of its stage
+  logic                advance;
+  logic                c_valid_q;
+  op_t                 c_op_q;
+  logic                w_valid_q;
+  logic                w_write_q;
+  logic                w_need_link_q;
+  logic                w_need_splice_q;
+  logic                w_broadcast_q;
+  logic                w_inject_q;
+  logic [QID_W-1:0]    w_qid_q;
+  logic [62:0]         w_desc_q;
+  ptr_t                w_old_tail_q;
+  logic [4:0]          w_old_fill_m1_q;
+  ptr_t                w_head_q;
+  ptr_t                w_tail_q;
+  logic [6:0]          w_cells_q;
+  logic                h1_valid_q;
+  logic [QID_W-1:0]    h1_qid_q;
+  logic [62:0]         h1_desc_q;
+  logic [62:0]         h2_desc_q;
 
-  // Source selection per table: appends, closes, opens, status reads
-  logic [NT-1:0]         grant_app;
-  logic [NT-1:0][NE-1:0] grant_close;
-  logic [NT-1:0][NE-1:0] grant_open;
-  logic [NT-1:0]         grant_status;
-  logic [NT-1:0]         accept;
-  op_t  [NT-1:0]         chosen;
+  // The pipeline moves on in the cycle after the link manager took the
+  // request, so its ready reaches two flags and not the stage enables.
+  assign advance = ~(w_need_link_q | w_need_splice_q);
+
+  // Source selection: appends, closes, opens, status reads
+  logic          offered;
+  logic          accept;
+  logic          pipe_open;
+  logic          grant_app;
+  logic [NE-1:0] grant_close;
+  logic [NE-1:0] grant_open;
+  logic          grant_status;
+  op_t           chosen;
 
   always_comb begin
-    for (int t = 0; t < NT; t++) begin
-      logic taken;
-      grant_app[t]    = 1'b0;
-      grant_close[t]  = '0;
-      grant_open[t]   = '0;
-      grant_status[t] = 1'b0;
-      chosen[t]       = '0;
-      taken           = 1'b0;
+    offered      = 1'b0;
+    grant_app    = 1'b0;
+    grant_close  = '0;
+    grant_open   = '0;
+    grant_status = 1'b0;
+    chosen       = '0;
 
-      if (app_valid && app_qid[2:0] == 3'(t)) begin
-        taken              = 1'b1;
-        grant_app[t]       = 1'b1;
-        chosen[t].kind     = OP_APPEND;
-        chosen[t].row      = app_qid[9:3];
-        chosen[t].ptr_a    = app_head;
-        chosen[t].ptr_b    = app_tail;
-        chosen[t].fill_m1  = app_tail_fill_m1;
-        chosen[t].cells    = app_cells;
-        chosen[t].flag     = app_drop;
-        chosen[t].amount   = QBYTES_W'(app_bytes);
-      end
-      for (int e = 0; e < NE; e++) begin
-        if (!taken && ec_valid[e] && ec_qid[e][2:0] == 3'(t)) begin
-          taken             = 1'b1;
-          grant_close[t][e] = 1'b1;
-          chosen[t].kind    = OP_CLOSE;
-          chosen[t].row     = ec_qid[e][9:3];
-          chosen[t].engine  = EW'(e);
-          chosen[t].ptr_a   = ec_head[e];
-          chosen[t].ptr_b   = ec_last[e];
-          chosen[t].flag    = ec_empty[e];
-          chosen[t].amount  = ec_bytes[e];
-        end
-      end
-      for (int e = 0; e < NE; e++) begin
-        if (!taken && eo_valid[e] && eo_qid[e][2:0] == 3'(t)) begin
-          taken            = 1'b1;
-          grant_open[t][e] = 1'b1;
-          chosen[t].kind   = OP_OPEN;
-          chosen[t].row    = eo_qid[e][9:3];
-          chosen[t].engine = EW'(e);
-        end
-      end
-      if (!taken && qs_valid && qs_qid[2:0] == 3'(t)) begin
-        taken           = 1'b1;
-        grant_status[t] = 1'b1;
-        chosen[t].kind  = OP_STATUS;
-        chosen[t].row   = qs_qid[9:3];
-      end
+    if (app_valid) begin
+      offered         = 1'b1;
+      grant_app       = 1'b1;
+      chosen.kind     = OP_APPEND;
+      chosen.qid      = app_qid;
+      chosen.ptr_a    = app_head;
+      chosen.ptr_b    = app_tail;
+      chosen.fill_m1  = app_tail_fill_m1;
+      chosen.cells    = app_cells;
+      chosen.flag     = app_drop;
+      chosen.amount   = QBYTES_W'(app_bytes);
+    end
 
-      accept[t]       = taken & table_open[t];
-      grant_app[t]    = grant_app[t] & table_open[t];
-      grant_close[t]  = grant_close[t] & {NE{table_open[t]}};
-      grant_open[t]   = grant_open[t] & {NE{table_open[t]}};
-      grant_status[t] = grant_status[t] & table_open[t];
+    for (int e = 0; e < NE; e++) begin
+      if (!offered && ec_valid[e]) begin
+        offered        = 1'b1;
+        grant_close[e] = 1'b1;
+        chosen.kind    = OP_CLOSE;
+        chosen.qid     = ec_qid[e];
+        chosen.engine  = EW'(e);
+        chosen.ptr_a   = ec_head[e];
+        chosen.ptr_b   = ec_last[e];
+        chosen.flag    = ec_empty[e];
+        chosen.amount  = ec_bytes[e];
+      end
+    end
+
+    for (int e = 0; e < NE; e++) begin
+      if (!offered && eo_valid[e]) begin
+        offered       = 1'b1;
+        grant_open[e] = 1'b1;
+        chosen.kind   = OP_OPEN;
+        chosen.qid    = eo_qid[e];
+        chosen.engine = EW'(e);
+      end
+    end
+
+    if (!offered && qs_valid) begin
+      offered      = 1'b1;
+      grant_status = 1'b1;
+      chosen.kind  = OP_STATUS;
+      chosen.qid   = qs_qid;
     end
   end
 
-  always_comb begin
-    app_ready = |grant_app;
-    qs_ready  = |grant_status;
-    ec_ready  = '0;
-    eo_ready  = '0;
-    for (int t = 0; t < NT; t++) begin
-      ec_ready = ec_ready | grant_close[t];
-      eo_ready = eo_ready | grant_open[t];
-    end
-  end
-
-  // Room under the limit for the offered append, worked out during the read
-  logic [QBYTES_W:0] app_room;
-
-  assign app_room = {1'b0, queue_limit} - (QBYTES_W + 1)'(app_bytes);
+  // Nothing enters while the write stage waits, so a held pipeline never has
+  // a read in flight and the table outputs stay put.
+  assign pipe_open = init_done_q & advance;
+  assign accept    = offered & pipe_open;
+  assign app_ready = grant_app & pipe_open;
+  assign ec_ready  = grant_close & {NE{pipe_open}};
+  assign eo_ready  = grant_open & {NE{pipe_open}};
+  assign qs_ready  = grant_status & pipe_open;
 
   // Tables
+  logic [NT-1:0][63:0] table_data;
+  logic [63:0]         write_data;
+  logic [6:0]          write_row;
+
+  assign write_row  = init_busy_q ? init_row_q : w_qid_q[9:3];
+  assign write_data = init_busy_q ? 64'd0 : {(^w_desc_q) ^ w_inject_q, w_desc_q};
+
   for (genvar t = 0; t < NT; t++) begin : g_table
+    logic read_here;
+    logic write_here;
 
-    // Write stage and the two results behind it
-    logic        w_valid_q;
-    logic [6:0]  w_row_q;
-    logic        h1_valid_q;
-    logic [6:0]  h1_row_q;
-    logic [62:0] h1_desc_q;
-    logic [62:0] h2_desc_q;
-
-    // Read stage
-    logic [63:0] read_data;
-    logic        mem_write;
-    logic [6:0]  mem_write_row;
-    logic [63:0] mem_write_data;
-    logic        write_parity;
-
-    // A table takes no new operation while its write stage waits for the
-    // link manager, so that a stalled pipeline never has a read in flight.
-    assign table_open[t] = init_done_q & ~init_busy_q & advance[t];
-
-    assign write_parity   = (^w_desc[t]) ^ w_inject[t] ^ inject_now[t];
-    assign mem_write      = init_busy_q | (w_valid[t] & w_write[t]);
-    assign mem_write_row  = init_busy_q ? init_row_q : w_row_q;
-    assign mem_write_data = init_busy_q ? 64'd0 : {write_parity, w_desc[t]};
+    assign read_here  = accept & (chosen.qid[2:0] == 3'(t));
+    assign write_here = init_busy_q | (advance & w_write_q & (w_qid_q[2:0] == 3'(t)));
 
     fqm_mem_desc u_mem (
       .clk            (clk),
       .core_rst       (core_rst),
       .scan_en        (scan_en),
-      .rd_en          (accept[t]),
-      .rd_row         (chosen[t].row),
-      .rd_data        (read_data),
-      .wr_en          (mem_write),
-      .wr_row         (mem_write_row),
-      .wr_data        (mem_write_data),
+      .rd_en          (read_here),
+      .rd_row         (chosen.qid[9:3]),
+      .rd_data        (table_data[t]),
+      .wr_en          (write_here),
+      .wr_row         (write_row),
+      .wr_data        (write_data),
       .bist_sel       (bist_sel),
       .bist_cmd       (bist_cmd),
       .bist_fail      (bist_fail[t]),
       .bist_fail_addr (bist_fail_addr[t])
     );
-
-    // Data stage
-    logic                d_valid_q;
-    op_t                 d_op_q;
-    logic [QBYTES_W:0]   d_room_q;
-    logic [2:0]          d_match;
-    logic [QBYTES_W-1:0] d_operand;
-
-    // Compute stage
-    logic                c_valid_q;
-    op_t                 c_op_q;
-    logic                c_first_q;
-    logic [2:0]          c_match_q;
-    logic [QBYTES_W-1:0] c_operand_q;
-    logic [QBYTES_W:0]   c_room_q;
-    logic [62:0]         c_hold_q;
-
-    // Bypass compares are worked out a stage early, against the results that
-    // will sit in write, history 1 and history 2. A close subtracts its bytes
-    // as the inverted amount plus a carry.
-    assign d_match[0] = c_valid_q & (c_op_q.row == d_op_q.row);
-    assign d_match[1] = w_valid_q & (w_row_q == d_op_q.row);
-    assign d_match[2] = h1_valid_q & (h1_row_q == d_op_q.row);
-    assign d_operand  = (d_op_q.kind == OP_APPEND) ? d_op_q.amount : ~d_op_q.amount;
-
-    always_ff @(posedge clk) begin
-      if (core_rst || init_start) begin
-        d_valid_q <= 1'b0;
-      end else if (advance[t]) begin
-        d_valid_q <= accept[t];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (advance[t] && accept[t]) begin
-        d_op_q   <= chosen[t];
-        d_room_q <= app_room;
-      end
-    end
-
-    // Descriptor update
-    // While the stage is held, the output register already carries the next
-    // read, so the descriptor of the first cycle is kept in c_hold_q.
-    desc_t       current;
-    desc_t       updated;
-    logic        over;
-    logic [15:0] drops_inc;
-    logic        write_back;
-    logic        need_link;
-    logic        need_splice;
-    logic        broadcast;
-    logic        ok;
-    logic        count_drop;
-
-    always_comb begin
-      current = '0;
-      if (!c_first_q) begin
-        current[62:0] = c_hold_q;
-      end else if (c_match_q[0]) begin
-        current[62:0] = w_desc[t];
-      end else if (c_match_q[1]) begin
-        current[62:0] = h1_desc_q;
-      end else if (c_match_q[2]) begin
-        current[62:0] = h2_desc_q;
-      end else begin
-        current[62:0] = read_data[62:0];
-      end
-    end
-
-    assign over      = c_room_q[QBYTES_W] | (current.bytes > c_room_q[QBYTES_W-1:0]);
-    assign drops_inc = (&current.drops) ? current.drops : current.drops + 16'd1;
-
-    always_comb begin
-      updated     = current;
-      write_back  = 1'b0;
-      need_link   = 1'b0;
-      need_splice = 1'b0;
-      broadcast   = 1'b0;
-      ok          = 1'b1;
-      count_drop  = 1'b0;
-      case (c_op_q.kind)
-        OP_APPEND: begin
-          if (c_op_q.flag || over) begin
-            need_splice = 1'b1;
-            if (!c_op_q.flag) begin
-              count_drop    = 1'b1;
-              write_back    = 1'b1;
-              updated.drops = drops_inc;
-            end
-          end else begin
-            write_back           = 1'b1;
-            broadcast            = 1'b1;
-            need_link            = current.nonempty;
-            if (!current.nonempty) begin
-              updated.head = c_op_q.ptr_a;
-            end
-            updated.tail         = c_op_q.ptr_b;
-            updated.tail_fill_m1 = c_op_q.fill_m1;
-            updated.nonempty     = 1'b1;
-            updated.bytes        = current.bytes + c_operand_q;
-          end
-        end
-        OP_CLOSE: begin
-          if (c_op_q.flag) begin
-            ok = current.tail == c_op_q.ptr_b;
-            if (ok) begin
-              write_back       = 1'b1;
-              updated.nonempty = 1'b0;
-              updated.bytes    = current.bytes + c_operand_q + QBYTES_W'(1);
-            end
-          end else begin
-            write_back    = 1'b1;
-            updated.head  = c_op_q.ptr_a;
-            updated.bytes = current.bytes + c_operand_q + QBYTES_W'(1);
-          end
-        end
-        default: begin
-        end
-      endcase
-    end
-
-    assign c_op[t]         = c_op_q;
-    assign c_ok[t]         = ok;
-    assign c_count_drop[t] = count_drop;
-    assign c_leaving[t]    = advance[t] & c_valid_q;
-    assign c_bad_parity[t] = c_valid_q & c_first_q & (c_match_q == 3'd0) & (^read_data);
-
-    always_ff @(posedge clk) begin
-      if (core_rst || init_start) begin
-        c_valid_q <= 1'b0;
-        c_first_q <= 1'b0;
-      end else if (advance[t]) begin
-        c_valid_q <= d_valid_q;
-        c_first_q <= 1'b1;
-      end else begin
-        c_first_q <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      c_hold_q <= current[62:0];
-      if (advance[t] && d_valid_q) begin
-        c_op_q      <= d_op_q;
-        c_match_q   <= d_match;
-        c_operand_q <= d_operand;
-        c_room_q    <= d_room_q;
-      end
-    end
-
-    // Write stage
-    logic        w_write_q;
-    logic        w_need_link_q;
-    logic        w_need_splice_q;
-    logic        w_broadcast_q;
-    logic        w_inject_q;
-    logic [62:0] w_desc_q;
-    ptr_t        w_old_tail_q;
-    logic [4:0]  w_old_fill_m1_q;
-    ptr_t        w_head_q;
-    ptr_t        w_tail_q;
-    logic [6:0]  w_cells_q;
-
-    // The pipeline moves on in the cycle after the request was taken, so the
-    // link manager's ready reaches two flags and not the stage enables.
-    assign advance[t] = ~(w_valid_q & (w_need_link_q | w_need_splice_q));
-
-    always_ff @(posedge clk) begin
-      if (core_rst || init_start) begin
-        w_valid_q       <= 1'b0;
-        w_need_link_q   <= 1'b0;
-        w_need_splice_q <= 1'b0;
-        w_broadcast_q   <= 1'b0;
-        w_inject_q      <= 1'b0;
-        h1_valid_q      <= 1'b0;
-      end else if (advance[t]) begin
-        w_valid_q       <= c_valid_q;
-        w_need_link_q   <= c_valid_q & need_link;
-        w_need_splice_q <= c_valid_q & need_splice;
-        w_broadcast_q   <= c_valid_q & broadcast;
-        w_inject_q      <= 1'b0;
-        h1_valid_q      <= w_valid_q;
-      end else begin
-        if (link_done[t]) begin
-          w_need_link_q <= 1'b0;
-        end
-        if (splice_done[t]) begin
-          w_need_splice_q <= 1'b0;
-        end
-        if (inject_now[t]) begin
-          w_inject_q <= 1'b1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (advance[t]) begin
-        h1_row_q  <= w_row_q;
-        h1_desc_q <= w_desc_q;
-        h2_desc_q <= h1_desc_q;
-      end
-      if (advance[t] && c_valid_q) begin
-        w_write_q       <= write_back;
-        w_row_q         <= c_op_q.row;
-        w_desc_q        <= updated[62:0];
-        w_old_tail_q    <= current.nonempty ? current.tail : '1;
-        w_old_fill_m1_q <= current.tail_fill_m1;
-        w_head_q        <= c_op_q.ptr_a;
-        w_tail_q        <= c_op_q.ptr_b;
-        w_cells_q       <= c_op_q.cells;
-      end
-    end
-
-    assign w_valid[t]       = w_valid_q;
-    assign w_write[t]       = w_write_q;
-    assign w_need_link[t]   = w_valid_q & w_need_link_q;
-    assign w_need_splice[t] = w_valid_q & w_need_splice_q;
-    assign w_inject[t]      = w_inject_q;
-    assign w_desc[t]        = w_desc_q;
-    assign w_old_tail[t]    = w_old_tail_q;
-    assign w_old_fill_m1[t] = w_old_fill_m1_q;
-    assign w_head[t]        = w_head_q;
-    assign w_tail[t]        = w_tail_q;
-    assign w_cells[t]       = w_cells_q;
-
-    // Broadcast as the append leaves the write stage
-    always_ff @(posedge clk) begin
-      if (core_rst || init_start) begin
-        bc_valid[t] <= 1'b0;
-      end else begin
-        bc_valid[t] <= advance[t] & w_valid_q & w_broadcast_q;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (advance[t] && w_valid_q && w_broadcast_q) begin
-        bc_qid[t]      <= {w_row_q, 3'(t)};
-        bc_old_tail[t] <= w_old_tail_q;
-        bc_head[t]     <= w_head_q;
-        bc_tail[t]     <= w_tail_q;
-      end
-    end
-
   end
 
-  // Old tail rewrites and splices
-  // Each port serves one table at a time from an owner register, so its valid
-  // and payload come from flops. The next owner is picked in rotation at the
-  // edge that retires the current one.
-  logic [NT-1:0] link_request;
-  logic [NT-1:0] splice_request;
-  logic          link_busy_q;
-  logic [2:0]    link_owner_q;
-  logic [NT-1:0] link_mine_q;
-  logic          splice_busy_q;
-  logic [2:0]    splice_owner_q;
-  logic [NT-1:0] splice_mine_q;
-  logic [NT-1:0] link_waiting;
-  logic [NT-1:0] splice_waiting;
-
-  assign link_request   = w_need_link;
-  assign splice_request = w_need_splice;
-
-  function automatic logic [2:0] rotate_pick(input logic [NT-1:0] request, input logic [2:0] last);
-    logic [2:0] pick;
-    logic       found;
-    pick  = last;
-    found = 1'b0;
-    for (int i = 1; i <= NT; i++) begin
-      logic [2:0] index;
-      index = 3'(32'(last) + i);
-      if (!found && request[index]) begin
-        pick  = index;
-        found = 1'b1;
-      end
-    end
-    return pick;
-  endfunction
-
-  assign lw_valid = link_busy_q;
-  assign lw_ptr   = w_old_tail[link_owner_q];
-
-  always_comb begin
-    lw_data         = '0;
-    lw_data.next    = w_head[link_owner_q];
-    lw_data.fill_m1 = w_old_fill_m1[link_owner_q];
-    lw_data.eop     = 1'b1;
-  end
-
-  assign sp_valid = splice_busy_q;
-  assign sp_head  = w_head[splice_owner_q];
-  assign sp_tail  = w_tail[splice_owner_q];
-  assign sp_count = COUNT_W'(w_cells[splice_owner_q]);
-
-  assign link_done      = link_mine_q & {NT{lw_ready}};
-  assign splice_done    = splice_mine_q & {NT{sp_ready}};
-  assign link_waiting   = link_request & ~link_mine_q;
-  assign splice_waiting = splice_request & ~splice_mine_q;
+  // Data stage
+  logic              d_valid_q;
+  op_t               d_op_q;
+  logic [63:0]       d_read;
+  logic [QBYTES_W:0] d_room_q;
+  logic [3:0]        d_pick;
+  logic              d_over;
 
   always_ff @(posedge clk) begin
     if (core_rst || init_start) begin
-      link_busy_q    <= 1'b0;
-      link_owner_q   <= '0;
-      link_mine_q    <= '0;
-      splice_busy_q  <= 1'b0;
-      splice_owner_q <= '0;
-      splice_mine_q  <= '0;
-    end else begin
-      if (!link_busy_q || lw_ready) begin
-        link_busy_q  <= |link_waiting;
-        link_owner_q <= rotate_pick(link_waiting, link_owner_q);
-        link_mine_q  <= NT'(|link_waiting) << rotate_pick(link_waiting, link_owner_q);
-      end
-      if (!splice_busy_q || sp_ready) begin
-        splice_busy_q  <= |splice_waiting;
-        splice_owner_q <= rotate_pick(splice_waiting, splice_owner_q);
-        splice_mine_q  <= NT'(|splice_waiting) << rotate_pick(splice_waiting, splice_owner_q);
-      end
+      d_valid_q <= 1'b0;
+    end else if (advance) begin
+      d_valid_q <= accept;
     end
   end
 
-  // Parity error injection
-  // The flag goes to the lowest table whose write stage writes, and stays
-  // with that result while it waits, because a held result is written again
-  // every cycle.
-  logic inject_pending_q;
+  // The room under the limit for an append is subtracted as it is read, so
+  // that the data stage has only the compare left.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      d_op_q   <= chosen;
+      d_room_q <= {1'b0, queue_limit} - (QBYTES_W + 1)'(app_bytes);
+    end
+  end
+
+  assign d_read = table_data[d_op_q.qid[2:0]];
+
+  // Descriptor source, one-hot. The first three are the results that will sit
+  // in write, history 1 and history 2 when this operation computes, and the
+  // youngest match wins.
+  always_comb begin
+    d_pick = 4'b1000;
+    if (c_valid_q && c_op_q.qid == d_op_q.qid) begin
+      d_pick = 4'b0001;
+    end else if (w_valid_q && w_qid_q == d_op_q.qid) begin
+      d_pick = 4'b0010;
+    end else if (h1_valid_q && h1_qid_q == d_op_q.qid) begin
+      d_pick = 4'b0100;
+    end
+  end
+
+  // The limit check is done here for every source but the youngest, whose
+  // result is still being computed, to keep it off the compute path.
+  desc_t w_view;
+  desc_t h1_view;
+  desc_t read_view;
+
+  assign w_view    = {1'b0, w_desc_q};
+  assign h1_view   = {1'b0, h1_desc_q};
+  assign read_view = d_read;
 
   always_comb begin
-    logic found;
-    found      = 1'b0;
-    inject_now = '0;
-    for (int t = 0; t < NT; t++) begin
-      if (!found && inject_pending_q && w_valid[t] && w_write[t] && !w_inject[t]) begin
-        inject_now[t] = 1'b1;
-        found         = 1'b1;
-      end
+    logic [QBYTES_W-1:0] bytes;
+    if (d_pick[1]) begin
+      bytes = w_view.bytes;
+    end else if (d_pick[2]) begin
+      bytes = h1_view.bytes;
+    end else begin
+      bytes = read_view.bytes;
+    end
+    d_over = d_room_q[QBYTES_W] | (bytes > d_room_q[QBYTES_W-1:0]);
+  end
+
+  // Compute stage
+  logic [3:0]        c_pick_q;
+  logic [QBYTES_W:0] c_room_q;
+  logic              c_over_q;
+  logic [63:0]       c_data_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_start) begin
+      c_valid_q <= 1'b0;
+    end else if (advance) begin
+      c_valid_q <= d_valid_q;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      c_op_q   <= d_op_q;
+      c_pick_q <= d_pick;
+      c_room_q <= d_room_q;
+      c_over_q <= d_over;
+      c_data_q <= d_read;
+    end
+  end
+
+  // Descriptor update
+  desc_t               current;
+  desc_t               updated;
+  logic                over;
+  logic [QBYTES_W-1:0] operand;
+  logic [QBYTES_W-1:0] bytes_next;
+  logic [15:0]         drops_next;
+  logic                write_back;
+  logic                need_link;
+  logic                need_splice;
+  logic                broadcast;
+  logic                count_drop;
+  logic                leaving;
+
+  always_comb begin
+    current[63]   = 1'b0;
+    current[62:0] = ({63{c_pick_q[0]}} & w_desc_q)
+                  | ({63{c_pick_q[1]}} & h1_desc_q)
+                  | ({63{c_pick_q[2]}} & h2_desc_q)
+                  | ({63{c_pick_q[3]}} & c_data_q[62:0]);
+  end
+
+  // A close subtracts its bytes as the inverted amount plus a carry.
+  assign operand    = (c_op_q.kind == OP_CLOSE) ? ~c_op_q.amount : c_op_q.amount;
+  assign bytes_next = current.bytes + operand + QBYTES_W'(c_op_q.kind == OP_CLOSE);
+  assign over       = c_pick_q[0] ? c_room_q[QBYTES_W] | (w_view.bytes > c_room_q[QBYTES_W-1:0])
+                                  : c_over_q;
+  assign drops_next = (&current.drops) ? current.drops : current.drops + 16'd1;
+
+  always_comb begin
+    updated     = current;
+    write_back  = 1'b0;
+    need_link   = 1'b0;
+    need_splice = 1'b0;
+    broadcast   = 1'b0;
+    count_drop  = 1'b0;
+    case (c_op_q.kind)
+      OP_APPEND: begin
+        if (c_op_q.flag || over) begin
+          need_splice = 1'b1;
+          if (!c_op_q.flag) begin
+            count_drop    = 1'b1;
+            write_back    = 1'b1;
+            updated.drops = drops_next;
+          end
+        end else begin
+          write_back           = 1'b1;
+          broadcast            = 1'b1;
+          need_link            = current.nonempty;
+          if (!current.nonempty) begin
+            updated.head = c_op_q.ptr_a;
+          end
+          updated.tail         = c_op_q.ptr_b;
+          updated.tail_fill_m1 = c_op_q.fill_m1;
+          updated.nonempty     = 1'b1;
+          updated.bytes        = bytes_next;
+        end
+      end
+      OP_CLOSE: begin
+        if (!c_op_q.flag) begin
+          write_back    = 1'b1;
+          updated.head  = c_op_q.ptr_a;
+          updated.bytes = bytes_next;
+        end else if (current.tail == c_op_q.ptr_b) begin
+          write_back       = 1'b1;
+          updated.nonempty = 1'b0;
+          updated.bytes    = bytes_next;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign leaving = advance & c_valid_q;
+
+  // Parity error injection
+  // The flag rides with the next result that will be written, and the pending
+  // bit clears as it is handed over.
+  logic inject_pending_q;
+  logic inject_take;
+
+  assign inject_take = leaving & write_back & inject_pending_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       inject_pending_q <= 1'b0;
-    end else if (err_inject) begin
-      inject_pending_q <= 1'b1;
-    end else if (|inject_now) begin
-      inject_pending_q <= 1'b0;
+    end else begin
+      inject_pending_q <= err_inject | (inject_pending_q & ~inject_take);
     end
   end
 
-  // Responses, one cycle after compute
-  logic [NE-1:0][2:0] open_table_q;
-  logic [2:0]         status_table_q;
+  // Write stage
+  // The table is written once, in the cycle the result leaves this stage.
+  always_ff @(posedge clk) begin
+    if (core_rst || init_start) begin
+      w_valid_q       <= 1'b0;
+      w_write_q       <= 1'b0;
+      w_need_link_q   <= 1'b0;
+      w_need_splice_q <= 1'b0;
+      w_broadcast_q   <= 1'b0;
+      w_inject_q      <= 1'b0;
+    end else if (advance) begin
+      w_valid_q       <= c_valid_q;
+      w_write_q       <= c_valid_q & write_back;
+      w_need_link_q   <= c_valid_q & need_link;
+      w_need_splice_q <= c_valid_q & need_splice;
+      w_broadcast_q   <= c_valid_q & broadcast;
+      w_inject_q      <= inject_take;
+    end else begin
+      if (lw_ready) begin
+        w_need_link_q <= 1'b0;
+      end
+      if (sp_ready) begin
+        w_need_splice_q <= 1'b0;
+      end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      w_qid_q         <= c_op_q.qid;
+      w_desc_q        <= updated[62:0];
+      w_old_tail_q    <= current.nonempty ? current.tail : '1;
+      w_old_fill_m1_q <= current.tail_fill_m1;
+      w_head_q        <= c_op_q.ptr_a;
+      w_tail_q        <= c_op_q.ptr_b;
+      w_cells_q       <= c_op_q.cells;
+    end
+  end
+
+  // Old tail rewrite and splice, straight from the write stage
+  assign lw_valid = w_need_link_q;
+  assign lw_ptr   = w_old_tail_q;
+
+  always_comb begin
+    lw_data         = '0;
+    lw_data.next    = w_head_q;
+    lw_data.fill_m1 = w_old_fill_m1_q;
+    lw_data.eop     = 1'b1;
+  end
+
+  assign sp_valid = w_need_splice_q;
+  assign sp_head  = w_head_q;
+  assign sp_tail  = w_tail_q;
+  assign sp_count = COUNT_W'(w_cells_q);
+
+  // History of written results
+  // History 1 also carries the broadcast, which is valid for the one cycle
+  // after its append left the write stage.
+  ptr_t bc_old_tail_q;
+  ptr_t bc_head_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_start) begin
+      h1_valid_q <= 1'b0;
+      bc_valid   <= '0;
+    end else begin
+      if (advance) begin
+        h1_valid_q <= w_valid_q;
+      end
+      for (int t = 0; t < NT; t++) begin
+        bc_valid[t] <= advance & w_broadcast_q & (w_qid_q[2:0] == 3'(t));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      h1_qid_q      <= w_qid_q;
+      h1_desc_q     <= w_desc_q;
+      h2_desc_q     <= h1_desc_q;
+      bc_old_tail_q <= w_old_tail_q;
+      bc_head_q     <= w_head_q;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      bc_qid[t]      = h1_qid_q;
+      bc_old_tail[t] = bc_old_tail_q;
+      bc_head[t]     = bc_head_q;
+      bc_tail[t]     = h1_view.tail;
+    end
+  end
+
+  // Responses, one cycle after compute, with the result in the write stage
   always_ff @(posedge clk) begin
     if (core_rst || init_start) begin
       eo_resp_valid <= '0;
@@ -639,44 +543,22 @@ module fqm_desc
       parity_err    <= 1'b0;
       drop_event    <= 1'b0;
     end else begin
-      eo_resp_valid <= '0;
-      ec_resp_valid <= '0;
-      qs_resp_valid <= 1'b0;
-      parity_err    <= |c_bad_parity;
-      drop_event    <= |(c_leaving & c_count_drop);
-      for (int t = 0; t < NT; t++) begin
-        if (c_leaving[t]) begin
-          case (c_op[t].kind)
-            OP_OPEN:   eo_resp_valid[c_op[t].engine] <= 1'b1;
-            OP_CLOSE:  ec_resp_valid[c_op[t].engine] <= 1'b1;
-            OP_STATUS: qs_resp_valid                 <= 1'b1;
-            default: begin
-            end
-          endcase
-        end
+      for (int e = 0; e < NE; e++) begin
+        eo_resp_valid[e] <= leaving & (c_op_q.kind == OP_OPEN) & (c_op_q.engine == EW'(e));
+        ec_resp_valid[e] <= leaving & (c_op_q.kind == OP_CLOSE) & (c_op_q.engine == EW'(e));
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < NT; t++) begin
-      if (c_leaving[t]) begin
-        case (c_op[t].kind)
-          OP_OPEN:   open_table_q[c_op[t].engine] <= 3'(t);
-          OP_CLOSE:  ec_resp_ok[c_op[t].engine]   <= c_ok[t];
-          OP_STATUS: status_table_q               <= 3'(t);
-          default: begin
-          end
-        endcase
-      end
+      qs_resp_valid <= leaving & (c_op_q.kind == OP_STATUS);
+      parity_err    <= leaving & c_pick_q[3] & (^c_data_q);
+      drop_event    <= leaving & count_drop;
     end
   end
 
   always_comb begin
     for (int e = 0; e < NE; e++) begin
-      eo_resp_desc[e] = {1'b0, w_desc[open_table_q[e]]};
+      eo_resp_desc[e] = {1'b0, w_desc_q};
+      ec_resp_ok[e]   = w_write_q;
     end
-    qs_resp = {1'b0, w_desc[status_table_q]};
+    qs_resp = {1'b0, w_desc_q};
   end
 
 endmodule
