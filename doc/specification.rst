@@ -116,11 +116,12 @@ running engines, covers the block. An engine takes exactly
 
 For every slot's grants to be buildable, the floor must cover one largest block
 for each engine: ``RESERVE_FLOOR >= NUM_ENGINES x ceil(MAX_BLOCK / 32)``. The
-reset values (floor 1,024 cells, ``MAX_BLOCK`` 8,192 bytes, 256 cells) meet it
-at the planned four engines. With the floor met, a waiting grant is never
-starved by ingress: while the pool is above the floor, at most three other
-engines hold promises of at most 768 cells, so 256 remain for the waiting
-grant. Cells come back from engines' source frees and from ACKs.
+reset values (floor ``NUM_ENGINES x 256`` cells, ``MAX_BLOCK`` 8,192 bytes, 256
+cells) meet it. With the floor met, a waiting grant is never starved by
+ingress. With four engines, for example, the floor is 1,024 cells, at most
+three other engines hold promises of at most 768 cells while the pool is above
+the floor, so 256 remain for the waiting grant. Cells come back from engines'
+source frees and from ACKs.
 
 A grant that cannot be covered waits and is not lost. Waiting new grants sit
 in a FIFO of their own, so retransmission grants, which need no cells and
@@ -317,7 +318,7 @@ pins on the south edge. Signals route on M1 to M7, and M8 and M9 carry power.
 Cell budget
 -----------
 
-First estimates at ``NUM_ENGINES`` = 4, to be replaced by the first synthesis:
+The plan's first estimates at ``NUM_ENGINES`` = 4 were:
 
 ============================================= ========
 Part                                          Cells
@@ -334,8 +335,12 @@ CSR and resets                                3,000
 Total                                         83,000
 ============================================= ========
 
-Repeaters, the clock tree and hold cells come on top. ``NUM_ENGINES`` is set
-within 1 to 5 to come nearest 85,000 after the first synthesis.
+Repeaters, the clock tree and hold cells come on top. The first synthesis
+came out far above these figures in the fixed part of the design (crossbar,
+HARQ owned bits, link manager). After the first area fixes the design is
+112,800 cells at one engine and 140,300 at two, so ``NUM_ENGINES`` is 1, the
+count nearest 85,000 and the largest that sign-off fits on the build machine
+(runs, "First synthesis count").
 
 Power
 -----

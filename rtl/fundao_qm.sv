@@ -2,7 +2,7 @@
 module fundao_qm
   import fqm_pkg::*;
 #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 1
 ) (
   input  logic         clk,
   input  logic         clk_cfg,
