@@ -127,7 +127,7 @@ Bits    Field         Meaning
 63:48   reserved      must be 0
 ======= ============= ==========================================================
 
-The process id is ``{ue, harq}`` (``grt_data[11:0]``).
+The process id is ``{ue, harq}``, that is ``{grt_data[7:0], grt_data[11:8]}``.
 
 **New grant.** The block of exactly ``size`` bytes is built from the UE's
 queues, bearer 0 first, then 1, 2 and 3. From each queue PDUs are taken from

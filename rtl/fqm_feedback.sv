@@ -73,7 +73,7 @@ module fqm_feedback
   end
 
   assign fbk_valid = head_valid;
-  assign fbk_pid   = head_data[PID_W-1:0];
+  assign fbk_pid   = {head_data[7:0], head_data[11:8]};
   assign fbk_ack   = head_data[12];
 
   // Events

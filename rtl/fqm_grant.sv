@@ -65,7 +65,7 @@ module fqm_grant
 
   assign arrive              = grt_valid & grt_ready;
   assign incoming.retx       = grt_data[12];
-  assign incoming.pid        = grt_data[11:0];
+  assign incoming.pid        = {grt_data[7:0], grt_data[11:8]};
   assign incoming.bytes      = grt_data[31:16];
   assign incoming.tag        = grt_data[47:32];
   assign incoming.format_err = (|grt_data[15:13])

@@ -402,8 +402,13 @@ module fqm_harq_tb;
     end
   endfunction
 
+  // Port fields: harq in bits 11:8, ue in bits 7:0
+  function automatic logic [11:0] port_pid(input int pid);
+    return {4'(pid), 8'(pid >> 4)};
+  endfunction
+
   function automatic logic [63:0] grant_word(input int pid, input bit retx, input int bytes, input int tag);
-    return {16'h0, 16'(tag), 16'(bytes), 3'b000, retx, 12'(pid)};
+    return {16'h0, 16'(tag), 16'(bytes), 3'b000, retx, port_pid(pid)};
   endfunction
 
   // Everything behavioural runs here, in one block, so that each edge sees
@@ -432,7 +437,7 @@ module fqm_harq_tb;
         end
       end
       if (fb_valid && fb_ready) begin
-        ack_accept_cycle[int'(fb_data[11:0])] = cycle;
+        ack_accept_cycle[int'({fb_data[7:0], fb_data[11:8]})] = cycle;
         void'(fb_q.pop_front());
       end
 
@@ -710,7 +715,7 @@ module fqm_harq_tb;
   endtask
 
   task automatic send_fb(input int pid, input bit ack);
-    fb_q.push_back({19'h0, ack, 12'(pid)});
+    fb_q.push_back({19'h0, ack, port_pid(pid)});
   endtask
 
   function automatic bit quiet();
@@ -926,7 +931,7 @@ module fqm_harq_tb;
     exp_err[ERR_GRANT_FORMAT]++;
     send_grant(pid_of(80, 0), 1'b0, 4097, 4);
     exp_err[ERR_GRANT_SIZE]++;
-    fb_q.push_back(32'h0000_4000 | 32'(pid_of(80, 0)));
+    fb_q.push_back(32'h0000_4000 | 32'(port_pid(pid_of(80, 0))));
     exp_err[ERR_FB_FORMAT]++;
     wait_quiet("malformed");
     check(owned_count() == 0, "malformed grants changed nothing");
