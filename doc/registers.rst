@@ -47,6 +47,7 @@ Offset Name               Access Reset
 ====== ================== ====== ============
 0x0000 ID                 RO     0x46514D31
 0x0004 STATUS             RO     0
+0x0008 CONFIG             RO     NUM_ENGINES
 0x0010 RESERVE_FLOOR      RW     NUM_ENGINES x 256
 0x0014 MAX_BLOCK          RW     8192
 0x0018 QUEUE_LIMIT        RW     16384
@@ -95,6 +96,15 @@ Bits  Field      Description
 3     bist_done  The last BIST run has ended, until the next start
 ===== ========== ====================================================
 
+**CONFIG** (0x0008, RO)
+
+===== =========== ==========================================
+Bits  Field       Description
+===== =========== ==========================================
+2:0   engines     ``NUM_ENGINES``, the number of assembly engines
+31:3  reserved    0
+===== =========== ==========================================
+
 ``init_done`` stays high through BIST. ``traffic_en`` is low from a BIST
 start until ``bist_done`` rises.
 
@@ -104,8 +114,8 @@ Configuration
 The configuration registers drive the core directly, and a new value takes
 effect in the cycle after the write.
 
-**RESERVE_FLOOR** (0x0010, RW, reset NUM_ENGINES x 256, which is 1024 with
-four engines)
+**RESERVE_FLOOR** (0x0010, RW, reset NUM_ENGINES x 256, which is 256 with
+one engine)
 
 ===== ============= ==============================================
 Bits  Field         Description

@@ -64,6 +64,7 @@ module fqm_csr
   // Register offsets
   localparam logic [15:0] A_ID              = 16'h0000;
   localparam logic [15:0] A_STATUS          = 16'h0004;
+  localparam logic [15:0] A_CONFIG          = 16'h0008;
   localparam logic [15:0] A_RESERVE_FLOOR   = 16'h0010;
   localparam logic [15:0] A_MAX_BLOCK       = 16'h0014;
   localparam logic [15:0] A_QUEUE_LIMIT     = 16'h0018;
@@ -185,6 +186,7 @@ module fqm_csr
     case (word_addr)
       A_ID,
       A_STATUS,
+      A_CONFIG,
       A_RESERVE_FLOOR,
       A_MAX_BLOCK,
       A_QUEUE_LIMIT,
@@ -381,6 +383,7 @@ module fqm_csr
     case (word_addr)
       A_ID:              misc_value = ID_VALUE;
       A_STATUS:          misc_value = {28'd0, bist_done, bist_busy, traffic_en, init_done};
+      A_CONFIG:          misc_value = 32'(NUM_ENGINES);
       A_RESERVE_FLOOR:   misc_value = 32'(reserve_floor);
       A_MAX_BLOCK:       misc_value = 32'(max_block);
       A_QUEUE_LIMIT:     misc_value = 32'(queue_limit);

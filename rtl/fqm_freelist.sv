@@ -1,7 +1,8 @@
 // One free list of the link manager with its prefetch FIFO. A pop pushes the
 // head cell into the FIFO and reads the head's link entry, whose raw data
 // gives the new head one cycle later. The last cell is popped without a read,
-// which lets a splice in the same cycle load the head instead of linking.
+// which lets a splice in the same cycle load the head instead of linking. The
+// spliced count arrives one cycle after the splice, from a register.
 module fqm_freelist
   import fqm_pkg::*;
 (
@@ -15,18 +16,20 @@ module fqm_freelist
   input  ptr_t                          init_head,
   input  ptr_t                          init_tail,
 
-  // Splice decided by the link manager
+  // Splice decided by the link manager, and its count a cycle later
   input  logic                          splice_load,
   input  logic                          splice_fast,
   input  logic                          splice_link,
   input  ptr_t                          splice_head,
   input  ptr_t                          splice_tail,
-  input  logic [COUNT_W-1:0]            splice_count,
+  input  logic                          add_valid,
+  input  logic                          add_fast,
+  input  logic [COUNT_W-1:0]            add_count,
 
   // Head read
+  input  logic                          hold,
   output logic                          pop_last,
   output logic                          read_req,
-  output logic                          read_skip,
   output ptr_t                          read_ptr,
   input  logic                          read_grant,
   input  logic [NUM_BANKS-1:0][31:0]    mem_raw,
@@ -51,16 +54,16 @@ module fqm_freelist
   logic [3:0]         pend_mem_q;
   logic [2:0]         fifo_count;
 
-  // Pop decision, from registered state only
+  // Pop decision, from registered state only. No pop while a spliced count
+  // is still to be added, because count_q is low by that count.
   logic pop_ok;
   logic pop_read;
   logic pop_done;
 
-  assign pop_ok    = enable & (count_q != '0) & ~skip_q & ~pend_q & (fifo_count < 3'(DEPTH));
+  assign pop_ok    = enable & (count_q != '0) & ~skip_q & ~pend_q & ~add_valid & (fifo_count < 3'(DEPTH));
   assign pop_last  = pop_ok & (count_q == COUNT_W'(1));
   assign pop_read  = pop_ok & (count_q != COUNT_W'(1));
-  assign read_req  = pop_read | (enable & skip_q & ~pend_q);
-  assign read_skip = skip_q;
+  assign read_req  = (pop_read | (enable & skip_q & ~pend_q)) & ~hold;
   assign read_ptr  = head_q;
   assign pop_done  = pop_last | (pop_read & read_grant);
 
@@ -69,6 +72,13 @@ module fqm_freelist
 
   // A skip read follows the fast path, where the spliced head went straight
   // to an offer and the list still has to learn the cell after it.
+  // Both counts are formed from registers, and the pop only selects one
+  logic [COUNT_W-1:0] count_kept;
+  logic [COUNT_W-1:0] count_less;
+
+  assign count_kept = count_q + (add_valid ? add_count : '0);
+  assign count_less = count_kept - COUNT_W'(1);
+
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
       count_q <= '0;
@@ -79,18 +89,14 @@ module fqm_freelist
       skip_q  <= 1'b0;
       pend_q  <= 1'b0;
     end else begin
-      pend_q <= read_req & read_grant;
-      if (splice_load) begin
-        count_q <= splice_count;
-        skip_q  <= 1'b0;
-      end else if (splice_fast) begin
-        count_q <= splice_count - COUNT_W'(1);
-        skip_q  <= splice_count != COUNT_W'(1);
-      end else begin
-        count_q <= count_q - COUNT_W'(pop_done) + (splice_link ? splice_count : '0);
-        if (read_grant) begin
-          skip_q <= 1'b0;
-        end
+      pend_q  <= read_req & read_grant;
+      count_q <= (pop_done || (add_valid && add_fast)) ? count_less : count_kept;
+      if (add_valid && add_fast) begin
+        skip_q <= add_count != COUNT_W'(1);
+      end else if (splice_load) begin
+        skip_q <= 1'b0;
+      end else if (read_grant) begin
+        skip_q <= 1'b0;
       end
     end
   end

@@ -1,9 +1,11 @@
 // Link and free-list manager: the 16 link memories, eight free lists with
 // prefetch FIFOs, the allocators' offer registers, splices, link writes and
-// the chain walkers. Each memory does one operation a cycle. Queued writes,
-// skip reads, pops and walk retries are chosen from flops, and only the
-// walkers' same-cycle continuations come from the raw macro data, so the link
-// loop is a select, a fixed priority and a mux in front of the address pins.
+// the chain walkers. Link writes and splice link writes wait in one register
+// per source, and every memory picks one operation a cycle from registered
+// requests (walk retries, writes, list reads). Only the walkers' same-cycle
+// continuations come from the raw macro data, and they take a memory that the
+// registered pick leaves idle, so the walk loop is a select, a decode, a fixed
+// priority and the address mux.
 module fqm_linkmgr
   import fqm_pkg::*;
 #(
@@ -67,37 +69,30 @@ module fqm_linkmgr
   localparam int NWS = NLW + 1;
   localparam int SPLICE_SRC = NLW;
 
-  // Even parity over bits 30:0 of a memory word
-  function automatic logic [31:0] with_parity(input logic [31:0] word, input logic invert);
-    logic [31:0] result;
-    result     = word;
-    result[31] = ^word[30:0] ^ invert;
-    return result;
-  endfunction
+  // Stored write entry: parity, eob, eop, fill_m1 and next
+  localparam int WORD_W = 20;
 
-  function automatic logic [NR-1:0] first_walker(input logic [NR-1:0] req);
-    logic [NR-1:0] result;
-    for (int i = 0; i < NR; i++) begin
-      result[i] = req[i];
-      for (int j = 0; j < i; j++) begin
-        result[i] = result[i] & ~req[j];
-      end
+  function automatic logic [NB-1:0] bank_onehot(input ptr_t ptr);
+    logic [NB-1:0] result;
+    for (int m = 0; m < NB; m++) begin
+      result[m] = ptr[11:8] == 4'(m);
     end
     return result;
   endfunction
 
-  function automatic logic [31:0] link_word(input link_t link);
-    logic [31:0] word;
-    word        = '0;
-    word[11:0]  = link.next;
-    word[16:12] = link.fill_m1;
-    word[17]    = link.eop;
-    word[18]    = link.eob;
-    word[30:19] = 12'(link.zero);
+  function automatic logic [WORD_W-1:0] stored_word(input ptr_t next, input logic [4:0] fill_m1, input logic eop, input logic eob);
+    logic [WORD_W-1:0] word;
+    word = {1'b0, eob, eop, fill_m1, next};
+    word[WORD_W-1] = ^word[WORD_W-2:0];
     return word;
   endfunction
 
-  // Initialization
+  function automatic logic [31:0] memory_word(input logic [WORD_W-1:0] word);
+    return {word[19], 12'h000, word[18:0]};
+  endfunction
+
+  // Initialization, started a cycle after init_start
+  logic       init_q;
   logic       init_busy_q;
   logic [7:0] init_row_q;
   logic       init_done_q;
@@ -110,18 +105,25 @@ module fqm_linkmgr
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      init_q      <= 1'b0;
       init_busy_q <= 1'b0;
       init_done_q <= 1'b0;
       init_row_q  <= '0;
-    end else if (init_start) begin
-      init_busy_q <= 1'b1;
-      init_done_q <= 1'b0;
-      init_row_q  <= '0;
-    end else if (init_busy_q) begin
-      init_row_q <= init_row_q + 8'd1;
-      if (init_last) begin
-        init_busy_q <= 1'b0;
-        init_done_q <= 1'b1;
+    end else begin
+      init_q <= init_start;
+      if (init_start) begin
+        init_done_q <= 1'b0;
+      end
+      if (init_q) begin
+        init_busy_q <= 1'b1;
+        init_done_q <= 1'b0;
+        init_row_q  <= '0;
+      end else if (init_busy_q) begin
+        init_row_q <= init_row_q + 8'd1;
+        if (init_last) begin
+          init_busy_q <= 1'b0;
+          init_done_q <= 1'b1;
+        end
       end
     end
   end
@@ -134,20 +136,36 @@ module fqm_linkmgr
   logic [NB-1:0][31:0] mem_raw;
   logic [NB-1:0][31:0] mem_rdata;
 
+  // Write registers, one per link writer and one for splice link writes
+  logic [NWS-1:0]             write_valid_q;
+  ptr_t [NWS-1:0]             write_ptr_q;
+  logic [NWS-1:0][NB-1:0]     write_sel_q;
+  logic [NWS-1:0][WORD_W-1:0] write_word_q;
+  logic [NWS-1:0][NWS-1:0]    write_after_q;
+  logic [NWS-1:0]             write_ready;
+  logic [NWS-1:0]             write_eligible;
+  logic [NWS-1:0]             write_issue;
+  logic [NWS-1:0]             write_accept;
+  ptr_t [NWS-1:0]             write_new_ptr;
+  logic [NWS-1:0][WORD_W-1:0] write_new_word;
+  logic [2:0]                 splice_write_list_q;
+
   // Walkers
-  logic [NR-1:0] cont_valid;
-  ptr_t [NR-1:0] cont_ptr;
-  logic [NR-1:0] cont_grant;
-  logic [NR-1:0] retry_valid;
-  ptr_t [NR-1:0] retry_ptr;
-  logic [NR-1:0] retry_grant;
-  logic [NR-1:0] walk_kill;
+  logic [NR-1:0]         write_hit;
+  ptr_t [NR-1:0]         walker_read_ptr;
+  logic [NR-1:0][NB-1:0] cont_req;
+  logic [NR-1:0][7:0]    cont_row;
+  logic [NR-1:0]         cont_grant;
+  logic [NR-1:0]         retry_valid;
+  ptr_t [NR-1:0]         retry_ptr;
+  logic [NR-1:0]         retry_grant;
+  logic [NR-1:0]         walk_kill;
 
   for (genvar r = 0; r < NR; r++) begin : g_walker
     fqm_walker u_walker (
       .clk         (clk),
       .core_rst    (core_rst),
-      .clear       (init_start),
+      .clear       (init_q),
       .walk_start  (walk_start[r]),
       .walk_first  (walk_first[r]),
       .walk_last   (walk_last[r]),
@@ -158,14 +176,26 @@ module fqm_linkmgr
       .walk_ready  (walk_ready[r]),
       .mem_raw     (mem_raw),
       .mem_rdata   (mem_rdata),
+      .write_hit   (write_hit[r]),
       .kill        (walk_kill[r]),
-      .cont_valid  (cont_valid[r]),
-      .cont_ptr    (cont_ptr[r]),
+      .read_ptr    (walker_read_ptr[r]),
+      .cont_req    (cont_req[r]),
+      .cont_row    (cont_row[r]),
       .cont_grant  (cont_grant[r]),
       .retry_valid (retry_valid[r]),
       .retry_ptr   (retry_ptr[r]),
       .retry_grant (retry_grant[r])
     );
+  end
+
+  // A walk read that met a pending link write to its cell is repeated
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      write_hit[r] = 1'b0;
+      for (int w = 0; w < NLW; w++) begin
+        write_hit[r] = write_hit[r] | (write_valid_q[w] & (write_ptr_q[w] == walker_read_ptr[r]));
+      end
+    end
   end
 
   // Free lists
@@ -177,9 +207,14 @@ module fqm_linkmgr
   ptr_t               splice_tail;
   logic [COUNT_W-1:0] splice_count;
 
+  logic               add_valid_q;
+  logic               add_fast_q;
+  logic [2:0]         add_list_q;
+  logic [COUNT_W-1:0] add_count_q;
+
+  logic [NL-1:0] list_hold;
   logic [NL-1:0] list_pop_last;
   logic [NL-1:0] list_read_req;
-  logic [NL-1:0] list_read_skip;
   ptr_t [NL-1:0] list_read_ptr;
   logic [NL-1:0] list_read_grant;
   logic [NL-1:0] list_empty;
@@ -192,7 +227,7 @@ module fqm_linkmgr
     fqm_freelist u_list (
       .clk          (clk),
       .core_rst     (core_rst),
-      .clear        (init_start),
+      .clear        (init_q),
       .enable       (traffic),
       .init_load    (init_last),
       .init_head    (ptr_t'({4'(2 * k), 8'h00})),
@@ -202,10 +237,12 @@ module fqm_linkmgr
       .splice_link  (splice_link & (list_sel_q == 3'(k))),
       .splice_head  (splice_head),
       .splice_tail  (splice_tail),
-      .splice_count (splice_count),
+      .add_valid    (add_valid_q & (add_list_q == 3'(k))),
+      .add_fast     (add_fast_q),
+      .add_count    (add_count_q),
+      .hold         (list_hold[k]),
       .pop_last     (list_pop_last[k]),
       .read_req     (list_read_req[k]),
-      .read_skip    (list_read_skip[k]),
       .read_ptr     (list_read_ptr[k]),
       .read_grant   (list_read_grant[k]),
       .mem_raw      (mem_raw),
@@ -217,30 +254,45 @@ module fqm_linkmgr
     );
   end
 
-  // Splice source and mode
+  // A list reads a head only when no write to that cell is pending. Its own
+  // splice link write may target the head, so that one holds the list as a
+  // whole.
+  always_comb begin
+    for (int k = 0; k < NL; k++) begin
+      list_hold[k] = write_valid_q[SPLICE_SRC] & (splice_write_list_q == 3'(k));
+      for (int w = 0; w < NLW; w++) begin
+        list_hold[k] = list_hold[k] | (write_valid_q[w] & (write_ptr_q[w] == list_read_ptr[k]));
+      end
+    end
+  end
+
+  // Splice mode, decided from registers before the request is seen
+  logic          pool_empty;
+  logic          mode_fast;
+  logic          mode_load;
+  logic          splice_open;
   logic [NS-1:0] splice_grant;
   logic          splice_any;
-  logic          splice_link_want;
-  logic          splice_link_won;
-  logic          splice_accept;
-  ptr_t          splice_at_tail;
 
-  assign splice_any       = traffic & (|sp_valid);
-  assign splice_fast      = splice_any & (free_count == '0);
-  assign splice_load      = splice_any & ~splice_fast & (list_empty[list_sel_q] | list_pop_last[list_sel_q]);
-  assign splice_link_want = splice_any & ~splice_fast & ~splice_load;
-  assign splice_link      = splice_link_want & splice_link_won;
-  assign splice_accept    = splice_fast | splice_load | splice_link;
-  assign splice_at_tail   = list_tail[list_sel_q];
+  assign pool_empty  = (free_count == '0) & ~add_valid_q;
+  assign mode_fast   = pool_empty;
+  assign mode_load   = ~pool_empty & (list_empty[list_sel_q] | list_pop_last[list_sel_q]);
+  assign splice_open = traffic & (mode_fast | mode_load | ~write_valid_q[SPLICE_SRC]);
 
   fqm_rr_arb #(
     .N (NS)
   ) u_splice_arb (
     .clk      (clk),
     .core_rst (core_rst),
-    .req      (sp_valid & {NS{splice_accept}}),
+    .req      (sp_valid & {NS{splice_open}}),
     .grant    (splice_grant)
   );
+
+  assign sp_ready    = splice_grant;
+  assign splice_any  = |splice_grant;
+  assign splice_fast = splice_any & mode_fast;
+  assign splice_load = splice_any & mode_load;
+  assign splice_link = splice_any & ~mode_fast & ~mode_load;
 
   always_comb begin
     splice_head  = '0;
@@ -253,27 +305,88 @@ module fqm_linkmgr
     end
   end
 
-  assign sp_ready = splice_grant;
+  // The spliced count reaches the list and free_count a cycle later
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      list_sel_q  <= '0;
+      add_valid_q <= 1'b0;
+    end else begin
+      add_valid_q <= splice_any;
+      if (splice_any) begin
+        list_sel_q <= list_sel_q + 3'd1;
+      end
+    end
+    add_fast_q  <= splice_fast;
+    add_list_q  <= list_sel_q;
+    add_count_q <= splice_count;
+  end
+
+  // Write registers
+  always_comb begin
+    for (int w = 0; w < NWS; w++) begin
+      write_ready[w]    = traffic & (~write_valid_q[w] | write_issue[w]);
+      write_eligible[w] = write_valid_q[w] & ~(|write_after_q[w]);
+    end
+    for (int w = 0; w < NLW; w++) begin
+      write_accept[w]   = lw_valid[w] & write_ready[w];
+      write_new_ptr[w]  = lw_ptr[w];
+      write_new_word[w] = stored_word(lw_data[w].next, lw_data[w].fill_m1, lw_data[w].eop, lw_data[w].eob);
+    end
+    write_accept[SPLICE_SRC]   = splice_link;
+    write_new_ptr[SPLICE_SRC]  = list_tail[list_sel_q];
+    write_new_word[SPLICE_SRC] = stored_word(splice_head, 5'd0, 1'b0, 1'b0);
+  end
+
+  assign lw_ready = write_ready[NLW-1:0];
 
   always_ff @(posedge clk) begin
-    if (core_rst || init_start) begin
-      list_sel_q <= '0;
-    end else if (splice_accept) begin
-      list_sel_q <= list_sel_q + 3'd1;
+    if (core_rst || init_q) begin
+      write_valid_q <= '0;
+    end else begin
+      write_valid_q <= (write_valid_q & ~write_issue) | write_accept;
     end
   end
 
-  // Link parity error injection goes to the first functional write accepted
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < NWS; w++) begin
+      if (write_accept[w]) begin
+        write_ptr_q[w]  <= write_new_ptr[w];
+        write_sel_q[w]  <= bank_onehot(write_new_ptr[w]);
+        write_word_q[w] <= write_new_word[w];
+      end
+    end
+    if (splice_link) begin
+      splice_write_list_q <= list_sel_q;
+    end
+  end
+
+  // Two writes to one cell from different sources issue in the order they
+  // were accepted: a new write waits for every older one to the same cell.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < NWS; w++) begin
+      for (int v = 0; v < NWS; v++) begin
+        if (core_rst || init_q || v == w) begin
+          write_after_q[w][v] <= 1'b0;
+        end else if (write_accept[w]) begin
+          write_after_q[w][v] <= write_valid_q[v] & ~write_issue[v] & (write_ptr_q[v] == write_new_ptr[w]);
+        end else if (write_issue[v]) begin
+          write_after_q[w][v] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Link parity error injection goes to the first functional write issued
   logic          inject_q;
-  logic [NB-1:0] write_accept;
+  logic [NB-1:0] write_issue_m;
   logic [NB-1:0] write_inject;
 
   always_comb begin
     logic seen;
     seen = 1'b0;
     for (int m = 0; m < NB; m++) begin
-      write_inject[m] = inject_q & write_accept[m] & ~seen;
-      seen            = seen | write_accept[m];
+      write_inject[m] = inject_q & write_issue_m[m] & ~seen;
+      seen            = seen | write_issue_m[m];
     end
   end
 
@@ -282,26 +395,14 @@ module fqm_linkmgr
       inject_q <= 1'b0;
     end else if (err_inject) begin
       inject_q <= 1'b1;
-    end else if (|write_accept) begin
+    end else if (|write_issue_m) begin
       inject_q <= 1'b0;
     end
   end
 
-  // Link write words, parity computed once per source ahead of the memory
-  // muxes. Injection inverts the parity bit of the accepted word.
-  logic [NWS-1:0][31:0] source_word;
-
-  always_comb begin
-    for (int w = 0; w < NLW; w++) begin
-      source_word[w] = with_parity(link_word(lw_data[w]), 1'b0);
-    end
-    source_word[SPLICE_SRC] = with_parity({20'h0, splice_head}, 1'b0);
-  end
-
-  // Per-memory grants gathered for the walkers and lists
+  // Grants gathered from the memories
   logic [NB-1:0][NR-1:0]  cont_grant_m;
   logic [NB-1:0][NR-1:0]  retry_grant_m;
-  logic [NB-1:0][NR-1:0]  kill_m;
   logic [NB-1:0][NL-1:0]  list_grant_m;
   logic [NB-1:0][NWS-1:0] write_grant_m;
   logic [NB-1:0]          parity_bad;
@@ -309,97 +410,63 @@ module fqm_linkmgr
   always_comb begin
     cont_grant      = '0;
     retry_grant     = '0;
-    walk_kill       = '0;
     list_read_grant = '0;
-    lw_ready        = '0;
-    splice_link_won = 1'b0;
+    write_issue     = '0;
     for (int m = 0; m < NB; m++) begin
       cont_grant      = cont_grant | cont_grant_m[m];
       retry_grant     = retry_grant | retry_grant_m[m];
-      walk_kill       = walk_kill | kill_m[m];
       list_read_grant = list_read_grant | list_grant_m[m];
-      lw_ready        = lw_ready | write_grant_m[m][NLW-1:0];
-      splice_link_won = splice_link_won | write_grant_m[m][SPLICE_SRC];
+      write_issue     = write_issue | write_grant_m[m];
+    end
+  end
+
+  // Bank of every registered read request
+  logic [NR-1:0][NB-1:0] retry_sel;
+  logic [NL-1:0][NB-1:0] list_sel;
+
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      retry_sel[r] = bank_onehot(retry_ptr[r]) & {NB{retry_valid[r]}};
+    end
+    for (int k = 0; k < NL; k++) begin
+      list_sel[k] = bank_onehot(list_read_ptr[k]) & {NB{list_read_req[k]}};
     end
   end
 
   for (genvar m = 0; m < NB; m++) begin : g_link
-    // Write queue, two entries, head in entry 0
-    logic [1:0]       wq_valid;
-    logic [1:0][7:0]  wq_row;
-    logic [1:0][31:0] wq_data;
-
-    // Reads requested from flops
-    logic [NL-1:0] pop_req;
-    logic [NL-1:0] pop_win;
-    logic [NL-1:0] skip_req;
-    logic [NL-1:0] skip_win;
-    logic [NR-1:0] retry_req;
-    logic [NR-1:0] retry_win;
-
-    always_comb begin
-      for (int k = 0; k < NL; k++) begin
-        pop_req[k]  = list_read_req[k] & ~list_read_skip[k] & (list_read_ptr[k][11:8] == 4'(m));
-        skip_req[k] = list_read_req[k] & list_read_skip[k] & (list_read_ptr[k][11:8] == 4'(m));
-      end
-      for (int r = 0; r < NR; r++) begin
-        retry_req[r] = retry_valid[r] & (retry_ptr[r][11:8] == 4'(m));
-      end
-      skip_win = skip_req & ~(skip_req - NL'(1));
-    end
-
-    // Write sources
+    // Registered requests of this memory
+    logic [NR-1:0]  retry_req;
     logic [NWS-1:0] write_req;
-    logic [NWS-1:0] write_win;
-    logic [7:0]     accept_row;
-    logic [31:0]    accept_word;
-    logic           room;
-
-    // List reads and walk retries wait for an empty write queue, because a
-    // cell just spliced may still have its own link write queued here. While
-    // a skip read, a pop or a retry waits, no new write is taken.
-    logic drain_q;
-
-    assign room = traffic & ~wq_valid[1] & ~drain_q & ~(|skip_req);
+    logic [NL-1:0]  pop_req;
+    logic [2:0]     kind_req;
 
     always_comb begin
-      for (int w = 0; w < NLW; w++) begin
-        write_req[w] = lw_valid[w] & (lw_ptr[w][11:8] == 4'(m));
-      end
-      write_req[SPLICE_SRC] = splice_link_want & (splice_at_tail[11:8] == 4'(m));
-    end
-
-    fqm_rr_arb #(
-      .N (NWS)
-    ) u_write_arb (
-      .clk      (clk),
-      .core_rst (core_rst),
-      .req      (write_req & {NWS{room}}),
-      .grant    (write_win)
-    );
-
-    assign write_grant_m[m] = write_win;
-    assign write_accept[m]  = |write_win;
-
-    always_comb begin
-      accept_row  = write_win[SPLICE_SRC] ? splice_at_tail[7:0] : 8'h00;
-      accept_word = '0;
-      for (int w = 0; w < NLW; w++) begin
-        accept_row = accept_row | ({8{write_win[w]}} & lw_ptr[w][7:0]);
+      for (int r = 0; r < NR; r++) begin
+        retry_req[r] = retry_sel[r][m];
       end
       for (int w = 0; w < NWS; w++) begin
-        accept_word = accept_word | ({32{write_win[w]}} & source_word[w]);
+        write_req[w] = write_eligible[w] & write_sel_q[w][m];
       end
-      accept_word[31] = accept_word[31] ^ write_inject[m];
+      for (int k = 0; k < NL; k++) begin
+        pop_req[k] = list_sel[k][m];
+      end
+      kind_req = {3{traffic}} & {|pop_req, |write_req, |retry_req};
     end
 
+    // Walk retries, writes and list reads take turns, and each kind rotates
+    // among its own requesters
+    logic [2:0]     kind_win;
+    logic [NR-1:0]  retry_win;
+    logic [NWS-1:0] write_win;
+    logic [NL-1:0]  pop_win;
+
     fqm_rr_arb #(
-      .N (NL)
-    ) u_pop_arb (
+      .N (3)
+    ) u_kind_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (pop_req),
-      .grant    (pop_win)
+      .req      (kind_req),
+      .grant    (kind_win)
     );
 
     fqm_rr_arb #(
@@ -407,133 +474,85 @@ module fqm_linkmgr
     ) u_retry_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (retry_req),
+      .req      (retry_req & {NR{kind_win[0]}}),
       .grant    (retry_win)
     );
 
-    // Registered choice: queued writes, then a skip read, pops and walk
-    // retries, which all need an empty write queue
-    logic       urgent_q;
-    logic       pick_skip;
-    logic       pick_write;
-    logic       pick_pop;
-    logic       pick_retry;
-    logic       pick_any;
-    logic [7:0] pick_row;
+    fqm_rr_arb #(
+      .N (NWS)
+    ) u_write_arb (
+      .clk      (clk),
+      .core_rst (core_rst),
+      .req      (write_req & {NWS{kind_win[1]}}),
+      .grant    (write_win)
+    );
+
+    fqm_rr_arb #(
+      .N (NL)
+    ) u_pop_arb (
+      .clk      (clk),
+      .core_rst (core_rst),
+      .req      (pop_req & {NL{kind_win[2]}}),
+      .grant    (pop_win)
+    );
+
+    logic                    pick_any;
+    logic [7:0]              pick_row;
+    logic [WORD_W-1:0]       pick_word;
 
     always_comb begin
-      pick_write = traffic & wq_valid[0];
-      pick_skip  = traffic & ~wq_valid[0] & (|skip_req);
-      pick_pop   = traffic & ~wq_valid[0] & ~(|skip_req) & (|pop_req);
-      pick_retry = traffic & ~wq_valid[0] & ~(|skip_req) & ~(|pop_req) & (|retry_req);
-      pick_any   = pick_skip | pick_write | pick_pop | pick_retry;
-      pick_row   = init_busy_q ? init_row_q : wq_row[0];
+      pick_any  = |kind_req;
+      pick_row  = init_busy_q ? init_row_q : 8'h00;
+      pick_word = '0;
+      for (int r = 0; r < NR; r++) begin
+        pick_row = pick_row | ({8{retry_win[r]}} & retry_ptr[r][7:0]);
+      end
+      for (int w = 0; w < NWS; w++) begin
+        pick_row  = pick_row | ({8{write_win[w]}} & write_ptr_q[w][7:0]);
+        pick_word = pick_word | ({WORD_W{write_win[w]}} & write_word_q[w]);
+      end
       for (int k = 0; k < NL; k++) begin
-        if ((pick_skip && skip_win[k]) || (pick_pop && pop_win[k])) begin
-          pick_row = list_read_ptr[k][7:0];
-        end
-      end
-      for (int r = 0; r < NR; r++) begin
-        if (pick_retry && retry_win[r]) begin
-          pick_row = retry_ptr[r][7:0];
-        end
+        pick_row = pick_row | ({8{pop_win[k]}} & list_read_ptr[k][7:0]);
       end
     end
 
-    // Continuations, fixed priority with egress first
-    logic [NR-1:0] cont_req;
-    logic [NR-1:0] cont_win;
-    logic          cont_open;
-    logic          cont_any;
-    logic [7:0]    cont_row;
+    assign retry_grant_m[m] = retry_win;
+    assign write_grant_m[m] = write_win;
+    assign list_grant_m[m]  = pop_win;
+    assign write_issue_m[m] = kind_win[1];
 
-    assign cont_open = traffic & ~urgent_q;
+    // Continuations take the memory when the registered pick leaves it idle,
+    // egress first, then the engines in order
+    logic [NR-1:0] cont_first;
+    logic          cont_any;
+    logic [7:0]    cont_addr;
 
     always_comb begin
       for (int r = 0; r < NR; r++) begin
-        cont_req[r] = cont_valid[r] & (cont_ptr[r][11:8] == 4'(m));
+        cont_first[r] = cont_req[r][m];
+        for (int q = 0; q < r; q++) begin
+          cont_first[r] = cont_first[r] & ~cont_req[q][m];
+        end
       end
-      cont_win = first_walker(cont_req) & {NR{cont_open}};
-      cont_any = |cont_win;
-      cont_row = '0;
+      cont_any  = |cont_first;
+      cont_addr = '0;
       for (int r = 0; r < NR; r++) begin
-        cont_row = cont_row | ({8{cont_win[r]}} & cont_ptr[r][7:0]);
+        cont_addr = cont_addr | ({8{cont_first[r]}} & cont_row[r]);
       end
     end
+
+    assign cont_grant_m[m] = cont_first & {NR{traffic & ~pick_any}};
 
     // Issue
-    logic issue_pick;
     ptr_t init_next;
 
-    assign issue_pick = pick_any & ~cont_any;
-    assign init_next  = (m % 2 == 0) ? ptr_t'({4'(m + 1), init_row_q}) : ptr_t'({4'(m - 1), init_row_q + 8'd1});
+    assign init_next = (m % 2 == 0) ? ptr_t'({4'(m + 1), init_row_q}) : ptr_t'({4'(m - 1), init_row_q + 8'd1});
 
-    assign mem_ce[m]    = init_busy_q | cont_any | pick_any;
-    assign mem_we[m]    = init_busy_q | (issue_pick & pick_write);
-    assign mem_addr[m]  = cont_any ? cont_row : pick_row;
-    assign mem_wdata[m] = init_busy_q ? with_parity({20'h0, init_next}, 1'b0) : wq_data[0];
-
-    assign cont_grant_m[m]  = cont_win;
-    assign retry_grant_m[m] = retry_win & {NR{issue_pick & pick_retry}};
-    assign list_grant_m[m]  = (pop_win & {NL{issue_pick & pick_pop}}) | (skip_win & {NL{issue_pick & pick_skip}});
-
-    // A registered request that lost to a continuation goes first next cycle
-    always_ff @(posedge clk) begin
-      if (core_rst || init_start) begin
-        urgent_q <= 1'b0;
-        drain_q  <= 1'b0;
-      end else begin
-        urgent_q <= pick_any & cont_any;
-        drain_q  <= wq_valid[0] & (|{pop_req, retry_req});
-      end
-    end
-
-    // Write queue update
-    logic       wq_shift;
-    logic [1:0] wq_valid_shifted;
-
-    assign wq_shift         = issue_pick & pick_write;
-    assign wq_valid_shifted = wq_shift ? {1'b0, wq_valid[1]} : wq_valid;
-
-    always_ff @(posedge clk) begin
-      if (core_rst || init_start) begin
-        wq_valid <= '0;
-      end else begin
-        wq_valid <= wq_valid_shifted | {write_accept[m] & wq_valid_shifted[0], write_accept[m] & ~wq_valid_shifted[0]};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (wq_shift) begin
-        wq_row[0]    <= wq_row[1];
-        wq_data[0]   <= wq_data[1];
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (write_accept[m] && (wq_valid_shifted[0] == (i == 1))) begin
-          wq_row[i]    <= accept_row;
-          wq_data[i]   <= accept_word;
-        end
-      end
-    end
-
-    // A walk read that met a queued write to its row is repeated
-    logic          walk_read_q;
-    logic [7:0]    walk_row_q;
-    logic [NR-1:0] walk_owner_q;
-    logic          row_hit;
-
-    always_ff @(posedge clk) begin
-      if (core_rst) begin
-        walk_read_q <= 1'b0;
-      end else begin
-        walk_read_q <= cont_any | (issue_pick & pick_retry);
-      end
-      walk_row_q   <= mem_addr[m];
-      walk_owner_q <= cont_any ? cont_win : retry_win;
-    end
-
-    assign row_hit   = (wq_valid[0] & (wq_row[0] == walk_row_q)) | (wq_valid[1] & (wq_row[1] == walk_row_q));
-    assign kill_m[m] = walk_owner_q & {NR{walk_read_q & row_hit}};
+    assign mem_ce[m]    = init_busy_q | pick_any | (traffic & cont_any);
+    assign mem_we[m]    = init_busy_q | kind_win[1];
+    assign mem_addr[m]  = (init_busy_q | pick_any) ? pick_row : cont_addr;
+    assign mem_wdata[m] = init_busy_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0))
+                                      : (memory_word(pick_word) ^ {write_inject[m], 31'h0});
 
     // Parity of every functional read
     logic read1_q;
@@ -576,38 +595,48 @@ module fqm_linkmgr
     end
   end
 
-  // Offers, refilled from the prefetch FIFOs in rotation
-  logic [NA-1:0]      offer_valid_q;
-  ptr_t [NA-1:0]      offer_ptr_q;
-  logic [NA-1:0]      take;
-  logic [NA-1:0]      need;
-  logic [NA-1:0][3:0] alloc_pos;
-  logic [NA-1:0][3:0] alloc_rank;
-  logic [NL-1:0][3:0] fifo_pos;
-  logic [NL-1:0][3:0] fifo_rank;
+  // Offers. Every allocator is matched with a prefetch FIFO from registered
+  // state alone, empty offers first, each group counted from a rotating
+  // start, and a take only enables the load and the FIFO pop. The
+  // allocators' start moves once per turn of the lists' start, so that every
+  // allocator meets every list whatever NA.
+
+  logic [NA-1:0]         offer_valid_q;
+  ptr_t [NA-1:0]         offer_ptr_q;
+  logic [NA-1:0]         take;
+  logic [NA-1:0]         open;
+  logic [NA-1:0][3:0]    alloc_pos;
+  logic [NA-1:0][3:0]    alloc_rank;
+  logic [3:0]            offers_empty;
+  logic [NL-1:0][3:0]    fifo_pos;
+  logic [NL-1:0][3:0]    fifo_rank;
   logic [NA-1:0][NL-1:0] refill;
-  logic [3:0]         alloc_start_q;
-  logic [2:0]         fifo_start_q;
+  logic [NA-1:0]         refill_any;
+  ptr_t [NA-1:0]         refill_ptr;
+  logic [3:0]            alloc_start_q;
+  logic [2:0]            fifo_start_q;
 
   assign take = alloc_take & offer_valid_q;
-  assign need = {NA{traffic}} & (~offer_valid_q | take);
+  assign open = ~offer_valid_q | take;
 
-  // The k-th allocator needing a cell, counted from the rotating start, gets
-  // the k-th non-empty FIFO counted from its own rotating start.
   always_comb begin
     for (int a = 0; a < NA; a++) begin
       alloc_pos[a] = (4'(a) >= alloc_start_q) ? 4'(a) - alloc_start_q : 4'(a + NA) - alloc_start_q;
     end
-    for (int k = 0; k < NL; k++) begin
-      fifo_pos[k] = 4'(3'(k) - fifo_start_q);
+    offers_empty = '0;
+    for (int a = 0; a < NA; a++) begin
+      offers_empty = offers_empty + 4'(!offer_valid_q[a]);
     end
     for (int a = 0; a < NA; a++) begin
-      alloc_rank[a] = '0;
+      alloc_rank[a] = offer_valid_q[a] ? offers_empty : 4'd0;
       for (int b = 0; b < NA; b++) begin
-        if (need[b] && alloc_pos[b] < alloc_pos[a]) begin
+        if (offer_valid_q[b] == offer_valid_q[a] && alloc_pos[b] < alloc_pos[a]) begin
           alloc_rank[a] = alloc_rank[a] + 4'd1;
         end
       end
+    end
+    for (int k = 0; k < NL; k++) begin
+      fifo_pos[k] = 4'(3'(k) - fifo_start_q);
     end
     for (int k = 0; k < NL; k++) begin
       fifo_rank[k] = '0;
@@ -618,41 +647,42 @@ module fqm_linkmgr
       end
     end
     for (int a = 0; a < NA; a++) begin
+      refill_ptr[a] = '0;
       for (int k = 0; k < NL; k++) begin
-        refill[a][k] = need[a] & fifo_valid[k] & (alloc_rank[a] == fifo_rank[k]);
+        refill[a][k]  = traffic & fifo_valid[k] & (alloc_rank[a] == fifo_rank[k]);
+        refill_ptr[a] = refill_ptr[a] | ({PTR_W{refill[a][k]}} & fifo_ptr[k]);
       end
+      refill_any[a] = |refill[a];
     end
     fifo_take = '0;
     for (int a = 0; a < NA; a++) begin
-      fifo_take = fifo_take | refill[a];
+      fifo_take = fifo_take | (refill[a] & {NL{open[a]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || init_start) begin
+    if (core_rst || init_q) begin
       alloc_start_q <= '0;
       fifo_start_q  <= '0;
     end else begin
-      alloc_start_q <= (alloc_start_q == 4'(NA - 1)) ? 4'd0 : alloc_start_q + 4'd1;
-      fifo_start_q  <= fifo_start_q + 3'd1;
+      fifo_start_q <= fifo_start_q + 3'd1;
+      if (fifo_start_q == 3'd7) begin
+        alloc_start_q <= (alloc_start_q == 4'(NA - 1)) ? 4'd0 : alloc_start_q + 4'd1;
+      end
     end
   end
 
   // With the pool empty, the spliced head goes straight to an offer
   always_ff @(posedge clk) begin
     for (int a = 0; a < NA; a++) begin
-      if (core_rst || init_start) begin
+      if (core_rst || init_q) begin
         offer_valid_q[a] <= 1'b0;
       end else if (splice_fast && alloc_start_q == 4'(a)) begin
         offer_valid_q[a] <= 1'b1;
         offer_ptr_q[a]   <= splice_head;
-      end else if (|refill[a]) begin
+      end else if (open[a] && refill_any[a]) begin
         offer_valid_q[a] <= 1'b1;
-        for (int k = 0; k < NL; k++) begin
-          if (refill[a][k]) begin
-            offer_ptr_q[a] <= fifo_ptr[k];
-          end
-        end
+        offer_ptr_q[a]   <= refill_ptr[a];
       end else if (take[a]) begin
         offer_valid_q[a] <= 1'b0;
       end
@@ -662,24 +692,38 @@ module fqm_linkmgr
   assign alloc_valid = offer_valid_q;
   assign alloc_ptr   = offer_ptr_q;
 
-  // Pool size
-  logic [COUNT_W-1:0] free_count_q;
-  logic [COUNT_W-1:0] taken;
+  // Pool size. A splice is counted a cycle after its acceptance, except on
+  // the fast path, where the pool was empty and the count is simply loaded.
+  logic [COUNT_W-1:0]         free_count_q;
+  logic [COUNT_W-1:0]         free_base;
+  logic [NA:0][COUNT_W-1:0]   free_minus;
+  logic [NA:0]                taken_is;
+  logic [COUNT_W-1:0]         free_next;
 
   always_comb begin
-    taken = '0;
+    int taken;
+    free_base = free_count_q + ((add_valid_q && !add_fast_q) ? add_count_q : '0);
+    taken     = 0;
     for (int a = 0; a < NA; a++) begin
-      taken = taken + COUNT_W'(take[a]);
+      taken = taken + int'(take[a]);
+    end
+    free_next = '0;
+    for (int n = 0; n <= NA; n++) begin
+      free_minus[n] = free_base - COUNT_W'(n);
+      taken_is[n]   = taken == n;
+      free_next     = free_next | ({COUNT_W{taken_is[n]}} & free_minus[n]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst || init_start) begin
+    if (core_rst || init_q) begin
       free_count_q <= '0;
     end else if (init_last) begin
       free_count_q <= COUNT_W'(NUM_CELLS);
+    end else if (splice_fast) begin
+      free_count_q <= splice_count;
     end else begin
-      free_count_q <= free_count_q - taken + (splice_accept ? splice_count : '0);
+      free_count_q <= free_next;
     end
   end
 

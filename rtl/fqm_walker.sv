@@ -1,37 +1,39 @@
-// One chain walker of the link manager. Each read's raw macro data gives the
-// next cell, which we offer to that memory as a continuation in the same
+// One chain walker of the link manager. The raw macro data of each read gives
+// the next cell, which we offer to its memory as a continuation in the same
 // cycle. A continuation that loses, or that has no room ahead of the reader,
-// waits in a registered retry, and entries reach the reader through a
-// four-entry FIFO.
+// waits in a registered retry. Entries reach the reader through a four-entry
+// FIFO of link fields, and the cell pointer of the head entry is kept apart.
 module fqm_walker
   import fqm_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  core_rst,
-  input  logic                  clear,
+  input  logic                       clk,
+  input  logic                       core_rst,
+  input  logic                       clear,
 
   // Walk port
-  input  logic                  walk_start,
-  input  ptr_t                  walk_first,
-  input  ptr_t                  walk_last,
-  input  logic                  walk_stop,
-  output logic                  walk_valid,
-  output ptr_t                  walk_ptr,
-  output link_t                 walk_link,
-  input  logic                  walk_ready,
+  input  logic                       walk_start,
+  input  ptr_t                       walk_first,
+  input  ptr_t                       walk_last,
+  input  logic                       walk_stop,
+  output logic                       walk_valid,
+  output ptr_t                       walk_ptr,
+  output link_t                      walk_link,
+  input  logic                       walk_ready,
 
   // Link memory read data, raw at the pins and registered
   input  logic [NUM_BANKS-1:0][31:0] mem_raw,
   input  logic [NUM_BANKS-1:0][31:0] mem_rdata,
 
   // Reads towards the memories
-  input  logic                  kill,
-  output logic                  cont_valid,
-  output ptr_t                  cont_ptr,
-  input  logic                  cont_grant,
-  output logic                  retry_valid,
-  output ptr_t                  retry_ptr,
-  input  logic                  retry_grant
+  input  logic                       write_hit,
+  output logic                       kill,
+  output ptr_t                       read_ptr,
+  output logic [NUM_BANKS-1:0]       cont_req,
+  output logic [7:0]                 cont_row,
+  input  logic                       cont_grant,
+  output logic                       retry_valid,
+  output ptr_t                       retry_ptr,
+  input  logic                       retry_grant
 );
 
   localparam int DEPTH = 4;
@@ -40,14 +42,17 @@ module fqm_walker
   assign restart = clear | walk_stop | walk_start;
 
   // Walk state
-  ptr_t last_q;
-  logic retry_q;
-  ptr_t retry_ptr_q;
-  logic raw_q;
-  ptr_t raw_ptr_q;
-  logic raw_last_q;
-  logic data_q;
-  ptr_t data_ptr_q;
+  ptr_t                 last_q;
+  logic                 retry_q;
+  ptr_t                 retry_ptr_q;
+  logic                 raw_q;
+  ptr_t                 raw_ptr_q;
+  logic [NUM_BANKS-1:0] raw_sel_q;
+  logic                 raw_last_q;
+  logic                 data_q;
+  logic [NUM_BANKS-1:0] data_sel_q;
+  ptr_t                 data_next_q;
+  logic                 data_eob_q;
 
   // Room ahead of the reader
   logic [2:0] fifo_count;
@@ -55,26 +60,52 @@ module fqm_walker
 
   assign room = (fifo_count + 3'(raw_q) + 3'(data_q)) < 3'(DEPTH);
 
-  // Continuation from the raw read data
-  logic [31:0] raw_word;
-  ptr_t        raw_next;
-  logic        more;
+  // Next pointer and eob from the macro that holds the current read
+  ptr_t raw_next;
+  logic raw_eob;
 
-  assign raw_word   = mem_raw[raw_ptr_q[11:8]];
-  assign raw_next   = raw_word[11:0];
-  assign more       = raw_q & ~kill & ~raw_last_q & ~raw_word[18];
-  assign cont_valid = more & room & ~restart;
-  assign cont_ptr   = raw_next;
+  always_comb begin
+    raw_next = '0;
+    raw_eob  = 1'b0;
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      raw_next = raw_next | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][11:0]);
+      raw_eob  = raw_eob | (raw_sel_q[m] & mem_raw[m][18]);
+    end
+  end
+
+  // Continuation. A restart does not withdraw it, to keep walk_start and
+  // walk_stop out of the loop; the read is issued and its data dropped.
+  logic more;
+  logic go;
+
+  assign kill     = raw_q & write_hit;
+  assign read_ptr = raw_ptr_q;
+  assign more     = raw_q & ~write_hit & ~raw_last_q & ~raw_eob;
+  assign go       = more & room;
+  assign cont_row = raw_next[7:0];
+
+  always_comb begin
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      cont_req[m] = go & (raw_next[11:8] == 4'(m));
+    end
+  end
 
   assign retry_valid = retry_q & room;
   assign retry_ptr   = retry_ptr_q;
 
   // Issue
-  logic issue;
-  ptr_t issue_ptr;
+  logic                 issue;
+  ptr_t                 issue_ptr;
+  logic [NUM_BANKS-1:0] retry_sel;
+
+  always_comb begin
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      retry_sel[m] = retry_ptr_q[11:8] == 4'(m);
+    end
+  end
 
   assign issue     = cont_grant | retry_grant;
-  assign issue_ptr = cont_grant ? cont_ptr : retry_ptr_q;
+  assign issue_ptr = cont_grant ? raw_next : retry_ptr_q;
 
   always_ff @(posedge clk) begin
     if (core_rst || restart) begin
@@ -83,8 +114,8 @@ module fqm_walker
       retry_q <= walk_start & ~clear;
     end else begin
       raw_q  <= issue;
-      data_q <= raw_q & ~kill;
-      if (raw_q && (kill || (more && !cont_grant))) begin
+      data_q <= raw_q & ~write_hit;
+      if (raw_q && (write_hit || (more && !cont_grant))) begin
         retry_q <= 1'b1;
       end else if (retry_grant) begin
         retry_q <= 1'b0;
@@ -92,40 +123,50 @@ module fqm_walker
     end
   end
 
-  // A killed read is repeated for the same cell, because a write to its row
-  // was still queued when the macro read it.
+  // A killed read is repeated for the same cell, because a write to it was
+  // still pending when the macro read it.
   always_ff @(posedge clk) begin
     if (restart) begin
       last_q      <= walk_last;
       retry_ptr_q <= walk_first;
-    end else if (raw_q && kill) begin
+    end else if (raw_q && write_hit) begin
       retry_ptr_q <= raw_ptr_q;
     end else if (more && !cont_grant) begin
       retry_ptr_q <= raw_next;
     end
     if (issue) begin
       raw_ptr_q  <= issue_ptr;
+      raw_sel_q  <= cont_grant ? cont_req : retry_sel;
       raw_last_q <= issue_ptr == last_q;
     end
-    data_ptr_q <= raw_ptr_q;
+    data_sel_q  <= raw_sel_q;
+    data_next_q <= raw_next;
+    data_eob_q  <= raw_eob;
   end
 
-  // Entries towards the reader
-  logic [31:0]         data_word;
-  logic                fifo_valid;
-  logic [PTR_W+20-1:0] fifo_head;
+  // The rest of the entry comes from the output register
+  logic [6:0] data_rest;
 
-  assign data_word = mem_rdata[data_ptr_q[11:8]];
+  always_comb begin
+    data_rest = '0;
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      data_rest = data_rest | ({7{data_sel_q[m]}} & {mem_rdata[m][31], mem_rdata[m][17:12]});
+    end
+  end
+
+  // Entries towards the reader: parity, eob, eop, fill_m1 and next
+  logic        fifo_valid;
+  logic [19:0] fifo_head;
 
   fqm_fifo #(
-    .WIDTH (PTR_W + 20),
+    .WIDTH (20),
     .DEPTH (DEPTH)
   ) u_fifo (
     .clk        (clk),
     .core_rst   (core_rst),
     .clear      (restart),
     .push       (data_q),
-    .push_data  ({data_ptr_q, data_word[31], data_word[18:0]}),
+    .push_data  ({data_rest[6], data_eob_q, data_rest[5:0], data_next_q}),
     .pop        (walk_valid & walk_ready),
     .head_valid (fifo_valid),
     .head_data  (fifo_head),
@@ -133,9 +174,19 @@ module fqm_walker
     .full       ()
   );
 
-  // The zero field is not kept in the FIFO
+  // The head entry's cell is the next field of the entry before it
+  ptr_t head_ptr_q;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      head_ptr_q <= walk_first;
+    end else if (walk_valid && walk_ready) begin
+      head_ptr_q <= fifo_head[11:0];
+    end
+  end
+
   assign walk_valid = fifo_valid;
-  assign walk_ptr   = fifo_head[PTR_W+19:20];
+  assign walk_ptr   = head_ptr_q;
 
   always_comb begin
     walk_link         = '0;

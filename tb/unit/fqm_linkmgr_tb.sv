@@ -190,6 +190,9 @@ module fqm_linkmgr_tb;
     return chain_cell[id][chain_len[id] - 1];
   endfunction
   int       cycle = 0;
+  // A splice reaches free_count one edge after its acceptance, except on
+  // the fast path
+  int       splice_lag = 0;
   bit       auto_splice = 1'b0;
   bit       parity_expected = 1'b0;
   int       parity_seen = 0;
@@ -226,8 +229,8 @@ module fqm_linkmgr_tb;
   end
 
   // Directed meeting of a splice and the pop of a list's last cell. With
-  // every prefetch FIFO full, allocator 0 takes its offer when the refill
-  // rotation points at the list that the next splice will go to.
+  // every prefetch FIFO full, allocator 0 takes its offer when its refill
+  // comes from the list that the next splice will go to.
   bit   meet_mode = 1'b0;
   bit   meet_armed = 1'b0;
   int   meet_chain = -1;
@@ -245,7 +248,7 @@ module fqm_linkmgr_tb;
     for (int a = 0; a < NA; a++) begin
       alloc_take[a] = alloc_valid[a] && ($urandom_range(99) < take_pct[a]);
     end
-    if (meet_mode && !meet_armed && alloc_valid[0] && dut.fifo_start_q == dut.list_sel_q) begin
+    if (meet_mode && !meet_armed && alloc_valid[0] && dut.refill[0][dut.list_sel_q]) begin
       alloc_take[0] = 1'b1;
       meet_armed    = 1'b1;
     end
@@ -270,13 +273,14 @@ module fqm_linkmgr_tb;
       stop_pulse[r]  = 1'b0;
     end
     if (init_done && !core_rst) begin
-      check(free_count == COUNT_W'(NUM_CELLS - n_alloc), $sformatf("free_count %0d, model %0d", free_count, NUM_CELLS - n_alloc));
+      check(free_count == COUNT_W'(NUM_CELLS - n_alloc - splice_lag), $sformatf("free_count %0d, model %0d", free_count, NUM_CELLS - n_alloc - splice_lag));
     end
   end
 
   // Check on the rising edge
   always @(posedge clk) begin
     cycle++;
+    splice_lag = 0;
     if (!core_rst) begin
       for (int a = 0; a < NA; a++) begin
         if (alloc_valid[a] && alloc_take[a]) begin
@@ -317,6 +321,7 @@ module fqm_linkmgr_tb;
           int id;
           sp = sp_buf[s][sp_rd[s] % QMAX];
           sp_rd[s]++;
+          if (!dut.splice_fast) splice_lag += sp.count;
           id = -1;
           for (int c = 0; c < next_chain; c++) begin
             if (chain_live[c] && chain_cell[c][0] == sp.head && chain_len[c] == sp.count) id = c;
@@ -702,7 +707,11 @@ module fqm_linkmgr_tb;
           e.ptr = b; e.link = item.data;  exp_push(0, e);
           e.ptr = c; e.link = written[c]; exp_push(0, e);
         end
-        wait_cycles(12);
+        // b's write and walker 0's read of b wait their turns at bank 1
+        wait_cycles(3);
+        t0 = cycle;
+        while (exp_count(0) > 0 && cycle - t0 < 100) @(posedge clk);
+        check(exp_count(0) == 0, "walk after a write finished");
       end
       wait_walks(600);
       wait_writes_done(600);
@@ -911,11 +920,13 @@ module fqm_linkmgr_tb;
     begin
       int meets_before;
       bit ready;
+      // The offers are filled first, so that each list then keeps exactly
+      // one of the five cells spliced to it
       for (int i = 0; i < NA + 4 * NUM_LISTS + NUM_LISTS; i++) begin
         id = chain_new();
         chain_add(id, pool.pop_front());
         splice_chain(id, i % NS);
-        wait_cycles(1);
+        wait_cycles((i == NA - 1) ? 20 : 1);
       end
       wait_writes_done(500);
       wait_cycles(20);
@@ -923,7 +934,7 @@ module fqm_linkmgr_tb;
       for (int k = 0; k < NUM_LISTS; k++) begin
         if (dut.list_empty[k]) ready = 1'b0;
       end
-      check(ready, "offers and FIFOs full with cells left on every list");
+      check(ready, $sformatf("offers and FIFOs full with cells left on every list (offers %b, FIFOs %b, empty lists %b)", alloc_valid, dut.fifo_valid, dut.list_empty));
       meets_before     = meet_count;
       meet_chain = chain_new();
       chain_add(meet_chain, pool.pop_front());
