@@ -101,11 +101,17 @@ module fqm_enqueue
   logic       room;
   logic       cell_ok;
   logic       accept;
+  logic       data_taken;
+  logic       last_taken;
+  logic       chain_taken;
+  logic       end_taken;
 
-  assign room = ~(load_data & data_valid_q)
-              & ~(load_last & last_valid_q)
-              & ~(load_chain & chain_valid_q)
-              & ~(load_end & end_valid_q)
+  // A register whose write is taken in this cycle can load again at once,
+  // so a one-cycle bank conflict does not stall ingress.
+  assign room = ~(load_data & data_valid_q & ~data_taken)
+              & ~(load_last & last_valid_q & ~last_taken)
+              & ~(load_chain & chain_valid_q & ~chain_taken)
+              & ~(load_end & end_valid_q & ~end_taken)
               & ~(bt_first & head_pending_q[buffer_q])
               & ~(bt_last & slot_valid_q[1]);
 
@@ -208,11 +214,11 @@ module fqm_enqueue
   logic [143:0]         last_cell_q;
 
   always_ff @(posedge clk) begin
-    if (bt_valid && load_data && !data_valid_q) begin
+    if (bt_valid && load_data && (!data_valid_q || data_taken)) begin
       data_ptr_q  <= cell_ptr_q;
       data_cell_q <= {bt_data[111:0], even_q, carry_q};
     end
-    if (bt_valid && load_last && !last_valid_q) begin
+    if (bt_valid && load_last && (!last_valid_q || last_taken)) begin
       last_ptr_q  <= spill ? alloc_ptr : cell_ptr_q;
       last_cell_q <= spill ? {128'd0, bt_data[127:112]} : {bt_data, carry_q};
     end
@@ -242,8 +248,6 @@ module fqm_enqueue
   logic [1:0] wr_sel_q;
   logic [1:0] wr_sel;
   logic       head_sel;
-  logic       data_taken;
-  logic       last_taken;
   logic [1:0] head_taken;
 
   assign head_sel = (&head_pending_q) ? buffer_q : head_pending_q[1];
@@ -300,8 +304,6 @@ module fqm_enqueue
   logic lw_locked_q;
   logic lw_end_q;
   logic lw_end;
-  logic chain_taken;
-  logic end_taken;
 
   assign lw_end   = lw_locked_q ? lw_end_q : ~chain_valid_q;
   assign lw_valid = chain_valid_q | end_valid_q;
