@@ -21,10 +21,12 @@ module fqm_clkrst (
   );
 
   // A pulse of one cycle at the synchronizer output still gives two cycles
-  // of core_rst.
+  // of core_rst. In test mode the pin skips the synchronizer but still goes
+  // through the last flop, so that the reset tree starts at a register and
+  // the pin reaches no other flop.
   always_ff @(posedge clk) begin
     core_stretch <= core_sync;
-    core_rst_q   <= core_sync | core_stretch;
+    core_rst_q   <= test_mode ? ~rst_n : (core_sync | core_stretch);
   end
 
   // AXI4-Lite domain
@@ -40,11 +42,10 @@ module fqm_clkrst (
 
   always_ff @(posedge clk_cfg) begin
     cfg_stretch <= cfg_sync;
-    cfg_rst_q   <= cfg_sync | cfg_stretch;
+    cfg_rst_q   <= test_mode ? ~cfg_rst_n : (cfg_sync | cfg_stretch);
   end
 
-  // Scan drives the resets straight from the pins
-  assign core_rst = test_mode ? ~rst_n : core_rst_q;
-  assign cfg_rst  = test_mode ? ~cfg_rst_n : cfg_rst_q;
+  assign core_rst = core_rst_q;
+  assign cfg_rst  = cfg_rst_q;
 
 endmodule
