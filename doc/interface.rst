@@ -61,21 +61,25 @@ Reset      Minimum low time          Effect of this reset alone
 ========== ========================= =================================================
 ``rst_n``  16 ``clk`` cycles         Clears the core: every queue, free list, process
                                      and engine, the configuration registers and the
-                                     counters. All readies are low from the fourth
-                                     ``clk`` edge after ``rst_n`` falls. After
-                                     ``rst_n`` rises, the block initializes and raises
-                                     ``ing_tready``, ``grt_ready`` and ``fb_ready``
-                                     within 300 cycles. The AXI4-Lite front end
-                                     accepts no new transfer (``awready`` and
-                                     ``arready`` low) from the fourth ``clk`` edge
-                                     after ``rst_n`` falls until the initialization
-                                     ends. A transfer that it had already accepted is
-                                     completed with ``SLVERR`` and has no effect.
-``cfg_rst_n`` 8 ``clk_cfg`` cycles   Clears the AXI4-Lite front end only. A transfer in
-                                     progress is abandoned without a response. Its
-                                     ``valid`` outputs are low from the third
-                                     ``clk_cfg`` edge after ``cfg_rst_n`` falls. The
-                                     core, its registers and all traffic go on.
+                                     counters. ``ing_tready``, ``grt_ready`` and
+                                     ``fb_ready`` are low from the third ``clk`` edge
+                                     after ``rst_n`` falls, and the AXI4-Lite front end
+                                     accepts no transfer from the sixth. The core
+                                     logic is reset from the seventh edge, so no port
+                                     takes a transfer while the logic behind it is in
+                                     reset. After ``rst_n`` rises, the block
+                                     initializes and raises ``ing_tready``,
+                                     ``grt_ready`` and ``fb_ready`` within 300 cycles,
+                                     and the AXI4-Lite front end accepts transfers
+                                     again. A transfer that it accepted just before
+                                     the reset is completed with ``SLVERR`` and has no
+                                     effect.
+``cfg_rst_n`` 8 ``clk_cfg`` cycles   Clears the AXI4-Lite front end only. It accepts no
+                                     new transfer from the third ``clk_cfg`` edge after
+                                     ``cfg_rst_n`` falls. A transfer in progress is
+                                     abandoned without a response, and the ``valid``
+                                     outputs are low from the fourth edge. The core,
+                                     its registers and all traffic go on.
 ========== ========================= =================================================
 
 Both resets together clear everything, and the block comes up as after

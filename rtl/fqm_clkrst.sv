@@ -1,18 +1,28 @@
 // Reset synchronizers of the core and AXI4-Lite domains
+//
+// Each reset pin goes through a two-flop synchronizer and then a short
+// pipeline. The hold output rises straight from the synchronizer and closes
+// the ports, and the reset itself reaches the logic a few edges later, so
+// that no port accepts a transfer while the logic behind it is in reset.
 module fqm_clkrst (
   input  logic clk,
   input  logic clk_cfg,
   input  logic rst_n,
   input  logic cfg_rst_n,
   input  logic test_mode,
+  output logic core_hold,
   output logic core_rst,
+  output logic cfg_hold,
   output logic cfg_rst
 );
 
   // Core domain
-  logic core_sync;
-  logic core_stretch;
-  logic core_rst_q;
+  // The front end may raise a ready on the clk_cfg edge right after the hold
+  // and take a transfer one clk_cfg cycle later, so the core reset trails the
+  // hold by four edges.
+  logic       core_sync;
+  logic [2:0] core_delay;
+  logic       core_rst_q;
 
   fqm_sync u_core_sync (
     .clk (clk),
@@ -20,18 +30,19 @@ module fqm_clkrst (
     .q   (core_sync)
   );
 
-  // A pulse of one cycle at the synchronizer output still gives two cycles
-  // of core_rst. In test mode the pin skips the synchronizer but still goes
-  // through the last flop, so that the reset tree starts at a register and
-  // the pin reaches no other flop.
+  // In test mode the pin skips the synchronizer but still goes through the
+  // last flop, so that the reset tree starts at a register.
   always_ff @(posedge clk) begin
-    core_stretch <= core_sync;
-    core_rst_q   <= test_mode ? ~rst_n : (core_sync | core_stretch);
+    core_delay <= {core_delay[1:0], core_sync};
+    core_rst_q <= test_mode ? ~rst_n : core_delay[2];
   end
+
+  // The hold lasts until the reset itself is on, however short the pulse
+  assign core_hold = core_sync | (|core_delay) | core_rst_q;
+  assign core_rst  = core_rst_q;
 
   // AXI4-Lite domain
   logic cfg_sync;
-  logic cfg_stretch;
   logic cfg_rst_q;
 
   fqm_sync u_cfg_sync (
@@ -41,11 +52,10 @@ module fqm_clkrst (
   );
 
   always_ff @(posedge clk_cfg) begin
-    cfg_stretch <= cfg_sync;
-    cfg_rst_q   <= test_mode ? ~cfg_rst_n : (cfg_sync | cfg_stretch);
+    cfg_rst_q <= test_mode ? ~cfg_rst_n : cfg_sync;
   end
 
-  assign core_rst = core_rst_q;
+  assign cfg_hold = cfg_sync | cfg_rst_q;
   assign cfg_rst  = cfg_rst_q;
 
 endmodule

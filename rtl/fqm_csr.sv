@@ -13,7 +13,9 @@ module fqm_csr
   input  logic                        clk,
   input  logic                        clk_cfg,
   input  logic                        core_rst,
+  input  logic                        core_hold,
   input  logic                        cfg_rst,
+  input  logic                        cfg_hold,
 
   // AXI4-Lite
   input  logic [15:0]                 cfg_awaddr,
@@ -104,6 +106,7 @@ module fqm_csr
   fqm_csr_axi u_axi (
     .clk_cfg     (clk_cfg),
     .cfg_rst     (cfg_rst),
+    .cfg_hold    (cfg_hold),
     .cfg_awaddr  (cfg_awaddr),
     .cfg_awvalid (cfg_awvalid),
     .cfg_awready (cfg_awready),
@@ -140,8 +143,8 @@ module fqm_csr
       core_open <= 1'b0;
       bist_open <= 1'b0;
     end else begin
-      core_open <= traffic_en;
-      bist_open <= init_done;
+      core_open <= traffic_en & ~core_hold;
+      bist_open <= init_done & ~core_hold;
     end
   end
 

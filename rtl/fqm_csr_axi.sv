@@ -8,6 +8,7 @@
 module fqm_csr_axi (
   input  logic        clk_cfg,
   input  logic        cfg_rst,
+  input  logic        cfg_hold,
 
   input  logic [15:0] cfg_awaddr,
   input  logic        cfg_awvalid,
@@ -63,8 +64,9 @@ module fqm_csr_axi (
     return (addr[15:10] == 6'd0 && addr[9:8] != 2'd0) || addr[15:3] == 13'd0;
   endfunction
 
-  assign write_ok = cfg_awvalid && cfg_wvalid && (core_open || (bist_open && bist_register(cfg_awaddr)));
-  assign read_ok  = cfg_arvalid && (core_open || (bist_open && bist_register(cfg_araddr)));
+  // No new transfer is taken once a reset of either domain is on its way
+  assign write_ok = cfg_awvalid && cfg_wvalid && !cfg_hold && (core_open || (bist_open && bist_register(cfg_awaddr)));
+  assign read_ok  = cfg_arvalid && !cfg_hold && (core_open || (bist_open && bist_register(cfg_araddr)));
 
   always_ff @(posedge clk_cfg) begin
     if (cfg_rst) begin

@@ -73,7 +73,9 @@ module fundao_qm
   assign scan_out = '0;
 
   // Clocks and resets
+  logic core_hold;
   logic core_rst;
+  logic cfg_hold;
   logic cfg_rst;
 
   fqm_clkrst u_clkrst (
@@ -82,7 +84,9 @@ module fundao_qm
     .rst_n     (rst_n),
     .cfg_rst_n (cfg_rst_n),
     .test_mode (test_mode),
+    .core_hold (core_hold),
     .core_rst  (core_rst),
+    .cfg_hold  (cfg_hold),
     .cfg_rst   (cfg_rst)
   );
 
@@ -93,6 +97,7 @@ module fundao_qm
   logic [2:0]             cfg_err_inject;
   logic                   bist_start;
   logic                   traffic_en;
+  logic                   ports_open;
   logic                   flush;
   logic                   init_start;
   logic                   init_done;
@@ -246,6 +251,9 @@ module fundao_qm
   logic                           err_desc_parity;
   logic                           err_queue_drop;
 
+  // The ports close as soon as a core reset is seen, ahead of the reset
+  assign ports_open = traffic_en & ~core_hold;
+
   assign err_event = err_ingress
                    | err_grant
                    | err_harq
@@ -262,6 +270,8 @@ module fundao_qm
     .clk_cfg         (clk_cfg),
     .core_rst        (core_rst),
     .cfg_rst         (cfg_rst),
+    .cfg_hold        (cfg_hold),
+    .core_hold       (core_hold),
     .cfg_awaddr      (cfg_awaddr),
     .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),
@@ -286,7 +296,7 @@ module fundao_qm
     .err_inject      (cfg_err_inject),
     .bist_start      (bist_start),
     .init_done       (init_done),
-    .traffic_en      (traffic_en),
+    .traffic_en      (ports_open),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_cycles     (bist_cycles),
@@ -324,7 +334,7 @@ module fundao_qm
   fqm_ingress u_ingress (
     .clk         (clk),
     .core_rst    (core_rst),
-    .traffic_en  (traffic_en),
+    .traffic_en  (ports_open),
     .flush       (flush),
     .ing_tdata   (ing_tdata),
     .ing_tkeep   (ing_tkeep),
@@ -507,7 +517,7 @@ module fundao_qm
   ) u_grant (
     .clk            (clk),
     .core_rst       (core_rst),
-    .traffic_en     (traffic_en),
+    .traffic_en     (ports_open),
     .flush          (flush),
     .max_block      (cfg_max_block),
     .free_count     (free_count),
@@ -656,7 +666,7 @@ module fundao_qm
   fqm_feedback u_feedback (
     .clk         (clk),
     .core_rst    (core_rst),
-    .traffic_en  (traffic_en),
+    .traffic_en  (ports_open),
     .fb_data     (fb_data),
     .fb_valid    (fb_valid),
     .fb_ready    (fb_ready),

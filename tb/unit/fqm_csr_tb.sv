@@ -68,7 +68,9 @@ module fqm_csr_tb;
   // Resets
   logic rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
+  logic core_hold;
   logic core_rst;
+  logic cfg_hold;
   logic cfg_rst;
 
   fqm_clkrst u_clkrst (
@@ -77,7 +79,9 @@ module fqm_csr_tb;
     .rst_n     (rst_n),
     .cfg_rst_n (cfg_rst_n),
     .test_mode (1'b0),
+    .core_hold (core_hold),
     .core_rst  (core_rst),
+    .cfg_hold  (cfg_hold),
     .cfg_rst   (cfg_rst)
   );
 
@@ -217,7 +221,9 @@ module fqm_csr_tb;
     .clk            (clk),
     .clk_cfg        (clk_cfg),
     .core_rst       (core_rst),
+    .core_hold      (core_hold),
     .cfg_rst        (cfg_rst),
+    .cfg_hold       (cfg_hold),
     .cfg_awaddr     (cfg_awaddr),
     .cfg_awvalid    (cfg_awvalid),
     .cfg_awready    (cfg_awready),
