@@ -1,0 +1,100 @@
+# Implementation stages of fundao_qm, included by the top Makefile
+
+# Set once, while this file is the last one read
+ifndef PROJECT_ROOT
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+FLOW_HOME    ?= /opt/orfs/flow
+BUILD_FLOW   ?= $(PROJECT_ROOT)/build/flow
+SYNTH_DIR    ?= $(PROJECT_ROOT)/build/synth
+NUM_CORES    ?= 8
+
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/fqm_pkg.sv \
+             $(filter-out %/fqm_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+SIGNOFF_CONFIG ?= signoff/fundao_qm.toml
+
+# Cells barred in synthesis and in every repair. The platform sets its own list
+# inside the flow, so this one goes on the flow's command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHLx* DLLx* \
+                DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+       WORK_HOME=$(BUILD_FLOW)/orfs SYNTH_NETLIST=$(SYNTH_DIR)/fundao_qm.v NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_RESULTS = $(BUILD_FLOW)/orfs/results/asap7/fundao_qm/base
+STAMPS       = $(BUILD_FLOW)/stamps
+
+SYNTH_INPUTS     = $(RTL_FILES) $(PROJECT_ROOT)/constraints/func.sdc \
+                   $(SYNTHESIS_SCRIPT) $(PROJECT_ROOT)/tools/tools.mk
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk \
+                   $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl pins.tcl \
+                     scan_swap.tcl taps.tcl pdn.tcl)
+PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
+                   $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+.PHONY: synth floorplan place early check_floorplan FORCE
+
+synth: $(SYNTH_DIR)/fundao_qm.v
+floorplan: $(BUILD_FLOW)/floorplan.odb
+place: $(BUILD_FLOW)/place.def
+
+# Content stamps
+# A stamp is rewritten only when the sums of its inputs change, so a stage
+# reruns for a new input and never for a new time stamp alone.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(FLOW_DONT_USE))
+
+# The layout steps may depend on the thread count, so it counts as an input.
+$(STAMPS)/floorplan: $(SYNTH_DIR)/fundao_qm.v FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
+
+$(STAMPS)/place: $(BUILD_FLOW)/floorplan.odb FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
+
+# Synthesis
+$(SYNTH_DIR)/fundao_qm.v: $(STAMPS)/synth
+	mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  $(SYNTH) $(SYNTHESIS_SCRIPT) $@.tmp $(SYNTH_DIR)/cells.rpt $(NUM_CORES) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	mv $@.tmp $@
+
+# Floorplan, macros, pins, scan flops, taps and power grid
+$(BUILD_FLOW)/floorplan.odb: $(STAMPS)/floorplan
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(BUILD_FLOW)/floorplan.sdc
+	cp $(ORFS_RESULTS)/outline.txt $(BUILD_FLOW)/outline.txt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_stage.tcl \
+	  REPORT_DB=2_floorplan.odb REPORT_SDC=2_floorplan.sdc > $(BUILD_FLOW)/floorplan_report.txt
+
+# Global and detailed placement
+$(BUILD_FLOW)/place.odb: $(STAMPS)/place
+	cp $(BUILD_FLOW)/floorplan.odb $(ORFS_RESULTS)/2_floorplan.odb
+	cp $(BUILD_FLOW)/floorplan.sdc $(ORFS_RESULTS)/2_floorplan.sdc
+	$(ORFS) do-place
+	cp $(ORFS_RESULTS)/3_place.odb $@
+	cp $(ORFS_RESULTS)/3_place.sdc $(BUILD_FLOW)/place.sdc
+	cp $(ORFS_RESULTS)/scan_chains.txt $(BUILD_FLOW)/scan_chains.txt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_stage.tcl \
+	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc > $(BUILD_FLOW)/place_report.txt
+
+$(BUILD_FLOW)/place.def: $(BUILD_FLOW)/place.odb
+	DB_FILE=$< DEF_FILE=$@ $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/flow/write_def.tcl
+
+# Checks before routing
+early: $(BUILD_FLOW)/place.def
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $<
+
+check_floorplan: $(BUILD_FLOW)/place.odb
+	DB_FILE=$< OUTLINE_FILE=$(BUILD_FLOW)/outline.txt \
+	  MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \
+	  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
+	  $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/scripts/check_floorplan.tcl

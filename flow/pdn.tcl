@@ -1,0 +1,40 @@
+# fundao_qm power grid, M1 rails to M9 supply pins
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The M9 straps are the block's supply pins. M7 carries signals only and M8
+# runs parallel to M6, so M6 reaches M9 through via stacks, and M8 joins M9.
+# The M5 and M6 straps start half a pitch in, so that none hugs the die edge
+# where the pins are.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0 \
+  -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the deck's cut spacing above M6, so the cuts get
+# wider pitches: 0.34 um across the V6 arrays and 0.114 um on V8.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+# Every SRAM has its supply as M4 stripes across its width. M5 straps over
+# each macro cross them and meet the core grid's M6.
+set macro_masters {fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64 fakeram7_2048x39}
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

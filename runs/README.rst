@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow at full size, from synthesis to the stage
+named. Runs 01 to 04 used a placeholder netlist with the real ports, the 42
+SRAMs at their real instance names and about 24,000 flops, while the units were
+being written. It is kept out of the project. From run 05 on, the netlist is
+synthesized from ``rtl/``.
+
+Setup figures are the worst over the slow and fast corners, with scan flops,
+clock gates, derates and uncertainty in, and before any clock tree. Hold is
+read with ideal clocks. Overflow is the global placer's density overflow, since
+no run has routed yet, so there is no DRC count either.
+
+===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
+Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS ns    Hold ps   Overflow Record
+===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
+01    placeholder grid (failed)       93,342                                                             `01-grid.rst`_
+02    placeholder pins (failed)       93,342                                                             `02-pins.rst`_
+03    placeholder placed              114,416   18,441   57.24%                                 0.100    `03-macros.rst`_
+04    placeholder placed              115,639   18,491   57.39%  -424       -65       -11.0     0.100    `04-checks.rst`_
+05a   RTL         placed              285,163   37,739   59.14%  -1,139     -5,553    -3.3      0.099    `05-rtl-first.rst`_
+05b   RTL         placed, stitched    259,571   34,018   59.17%  -1,377     -7,450    +5.9      0.100    `05-rtl-first.rst`_
+05c   RTL         placed, stitched    262,412   34,236   59.30%  -907       -5,930    -1.9      0.099    `05-rtl-first.rst`_
+06    RTL (05c)   placed, stitched    269,298   34,782   59.65%  -1,158     -6,415    +2.8      0.096    `06-linkmgr-region.rst`_
+07    RTL         placed, stitched    146,874   19,436   58.10%  -601       -1,299    -2.3      0.099    `07-rtl-stitched.rst`_
+===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
+
+Cells are those after placement, repair buffers included, without taps, end
+caps and the SRAMs. Area is their area, and utilization counts cells, taps and
+SRAMs over the core. The outline itself is drawn at 56% from the synthesized
+area (``build/flow/outline.txt``).
+
+.. _01-grid.rst: 01-grid.rst
+.. _02-pins.rst: 02-pins.rst
+.. _03-macros.rst: 03-macros.rst
+.. _04-checks.rst: 04-checks.rst
+.. _05-rtl-first.rst: 05-rtl-first.rst
+.. _06-linkmgr-region.rst: 06-linkmgr-region.rst
+.. _07-rtl-stitched.rst: 07-rtl-stitched.rst
