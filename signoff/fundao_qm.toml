@@ -1,0 +1,61 @@
+include = "signoff/fundao_qm.limits.toml"
+design = "design.json"
+patience = 3
+
+# clk_cfg is divided from clk outside the block and enters phase-aligned
+related_clocks = [["clk", "clk_cfg"]]
+
+[files]
+synth = "build/synth/fundao_qm.v"
+def = "build/flow/final/6_final.def"
+gds = "build/flow/final/6_final.gds"
+
+# Kit macros with our own models
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester holds the resets static in shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
