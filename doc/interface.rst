@@ -187,6 +187,10 @@ Feedback
 ``fb_data`` fields: ``[7:0]`` ue, ``[11:8]`` harq, ``[12]`` ack (1 = ACK,
 0 = NACK), ``[31:13]`` reserved, must be 0. One feedback is accepted per cycle.
 
+Feedback always refers to the latest transmission of its process. The
+scheduler must not send feedback for a transmission once it has sent a new
+grant for the same process: such feedback would be taken for the new block.
+
 ============================================ ==================================================
 Case                                         Outcome
 ============================================ ==================================================

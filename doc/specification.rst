@@ -100,6 +100,14 @@ a HARQ chain, or (while a block is sent) egress. These rules keep it so:
    the free lists and descriptors are rebuilt, so nothing from before the test
    survives into the new free lists.
 
+The Murphi models (models chapter) settled three details that these rules
+leave open. The descriptor pipeline's compute stage bypasses the write stage
+and the rows written at the last two edges, because a read and a write of one
+row at the same edge return the old row. The pop of a list's last cell reads
+no link entry, so a splice in the same cycle can load the head without being
+overwritten. An engine that opens an empty queue forgets that queue's stale
+tail, and an engine that took nothing from a queue sends no close.
+
 Rules 1 and 5 and the second half of rule 6 answer cases found in a second
 review of the plan (see the design review chapter): without the empty claim,
 each drained queue kept its tail cell for good, and with 1,024 queues the pool
