@@ -96,13 +96,12 @@ module fqm_asm
   input  logic                                  ef_ready
 );
 
-  // Bank reads in flight or buffered. Five covers the read loop, so the
+  // Bank reads in flight or buffered. Six cover the read loop, so the
   // engine can take one cell per cycle.
-  localparam int READ_DEPTH  = 5;
-  localparam int WALK_DEPTH  = 2;
-  localparam int ALLOC_DEPTH = 2;
-  localparam int LINK_DEPTH  = 2;
-  localparam int OUT_DEPTH   = 2;
+  localparam int READ_DEPTH  = 6;
+  localparam int WALK_DEPTH  = 3;
+  localparam int ALLOC_DEPTH = 4;
+  localparam int LINK_DEPTH  = 4;
   localparam int READ_CNT_W  = $clog2(READ_DEPTH + 1);
 
   typedef enum logic [3:0] {
@@ -143,6 +142,7 @@ module fqm_asm
   logic gclk;
   logic busy_q;
   logic ready_q;
+  logic setup_q;
   logic dispatch;
   logic finish;
 
@@ -152,14 +152,18 @@ module fqm_asm
     if (core_rst) begin
       busy_q  <= 1'b0;
       ready_q <= 1'b0;
-    end else if (dispatch) begin
-      busy_q  <= 1'b1;
-      ready_q <= 1'b0;
-    end else if (finish) begin
-      busy_q  <= 1'b0;
-      ready_q <= 1'b1;
+      setup_q <= 1'b0;
     end else begin
-      ready_q <= ~busy_q;
+      setup_q <= dispatch;
+      if (dispatch) begin
+        busy_q  <= 1'b1;
+        ready_q <= 1'b0;
+      end else if (finish) begin
+        busy_q  <= 1'b0;
+        ready_q <= 1'b1;
+      end else begin
+        ready_q <= ~busy_q;
+      end
     end
   end
 
@@ -188,13 +192,20 @@ module fqm_asm
   logic [15:0]         bytes_left_q;
   logic [14:0]         pad_left_q;
   logic                pad_mark_q;
+  logic [4:0]          pad_round_q;
+  logic signed [16:0]  left_m2_q;
+  logic signed [16:0]  left_m3_q;
+  logic signed [16:0]  room_after;
+  logic                take;
 
   logic [QID_W-1:0]    qid;
   logic [2:0]          table_sel;
+  logic                running;
 
   assign qid       = {pid_q[11:4], bearer_q};
   assign table_sel = qid[2:0];
   assign ue        = pid_q[11:4];
+  assign running   = (state_q == ST_RUN);
 
   // ---------------------------------------------------------------------------
   // Signals shared between the sections below
@@ -209,17 +220,12 @@ module fqm_asm
 
   logic                 read_load;
   logic                 meta_pop;
-  logic                 meta_head_valid;
   cell_meta_t           meta_head;
   logic [READ_CNT_W-1:0] meta_count;
 
-  logic                 data_push;
-  logic                 data_pop;
-  logic                 data_head_valid;
-  logic [CELL_BITS-1:0] data_head;
-
   logic                 head_valid;
   logic [CELL_BITS-1:0] head_cell;
+  logic                 head_long;
   logic                 consume;
   logic                 run_take;
 
@@ -232,8 +238,7 @@ module fqm_asm
   logic                 item_take;
 
   logic                 out_push;
-  logic                 out_full;
-  logic                 out_valid;
+  logic                 out_room;
   logic                 ptr_valid;
   ptr_t                 ptr_head;
   logic                 cell_valid;
@@ -245,26 +250,97 @@ module fqm_asm
   logic                 close_idle;
   logic                 close_start;
 
+  // Block set-up. The grant fields are loaded in every cycle the engine is
+  // ready, which keeps dsp_valid off these enables. Length and cell count
+  // need a carry chain, so they follow from bytes_q one cycle later.
+  always_ff @(posedge gclk) begin
+    if (setup_q) begin
+      len_m1_q <= 14'(bytes_q - 16'd1);
+      cells_q  <= cells_for_bytes(bytes_q);
+    end
+
+    if (ready_q) begin
+      pid_q        <= dsp_pid;
+      tag_q        <= dsp_tag;
+      bytes_q      <= dsp_bytes;
+      bytes_left_q <= dsp_bytes;
+      left_m2_q    <= $signed(17'(dsp_bytes)) - 17'sd2;
+      left_m3_q    <= $signed(17'(dsp_bytes)) - 17'sd3;
+      pad_round_q  <= 5'd0 - dsp_bytes[4:0];
+      bearer_q     <= 2'd0;
+    end else begin
+      if (run_take && take && meta_head.first) begin
+        bytes_left_q <= 16'(room_after);
+        left_m2_q    <= room_after - 17'sd2;
+        left_m3_q    <= room_after - 17'sd3;
+      end
+      if (state_q == ST_NEXT && bearer_q != 2'd3) begin
+        bearer_q <= bearer_q + 2'd1;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Append broadcasts
 
-  logic       watch_q;
-  ptr_t       known_tail_q;
-  ptr_t       walk_end_q;
-  logic       ext_valid_q;
-  ptr_t       ext_head_q;
-  logic       bc_match;
-  ptr_t       bc_sel_head;
-  ptr_t       bc_sel_tail;
+  logic                   watch_q;
+  ptr_t                   known_tail_q;
+  ptr_t                   known_tail;
+  ptr_t                   walk_end_q;
+  logic                   ext_valid_q;
+  ptr_t                   ext_head_q;
+  ptr_t                   ext_head;
+  logic                   tail_moved_q;
+  logic                   head_moved_q;
+  ptr_t                   bc_head_q;
+  ptr_t                   bc_tail_q;
+  logic [DESC_TABLES-1:0] table_hot_q;
+  logic                   bc_sel_valid;
+  logic [QID_W-1:0]       bc_sel_qid;
+  ptr_t                   bc_sel_old_tail;
+  ptr_t                   bc_sel_head;
+  ptr_t                   bc_sel_tail;
+  logic                   bc_match;
+
+  // One-hot copy of the open queue's table. It follows qid one cycle late,
+  // which is early enough: the watch opens three cycles after a bearer change
+  // at the earliest.
+  always_ff @(posedge gclk) begin
+    table_hot_q <= DESC_TABLES'(1) << table_sel;
+  end
+
+  always_comb begin
+    bc_sel_valid    = 1'b0;
+    bc_sel_qid      = '0;
+    bc_sel_old_tail = '0;
+    bc_sel_head     = '0;
+    bc_sel_tail     = '0;
+    for (int t = 0; t < DESC_TABLES; t++) begin
+      bc_sel_valid    = bc_sel_valid | (table_hot_q[t] & bc_valid[t]);
+      bc_sel_qid      = bc_sel_qid | ({QID_W{table_hot_q[t]}} & bc_qid[t]);
+      bc_sel_old_tail = bc_sel_old_tail | ({PTR_W{table_hot_q[t]}} & bc_old_tail[t]);
+      bc_sel_head     = bc_sel_head | ({PTR_W{table_hot_q[t]}} & bc_head[t]);
+      bc_sel_tail     = bc_sel_tail | ({PTR_W{table_hot_q[t]}} & bc_tail[t]);
+    end
+  end
 
   // A broadcast for the open queue whose old tail is the tail we know means
   // that tail now links to bc_head.
-  assign bc_sel_head = bc_head[table_sel];
-  assign bc_sel_tail = bc_tail[table_sel];
-  assign bc_match    = watch_q
-                     & bc_valid[table_sel]
-                     & (bc_qid[table_sel] == qid)
-                     & (bc_old_tail[table_sel] == known_tail_q);
+  assign bc_match = watch_q
+                  & bc_sel_valid
+                  & (bc_sel_qid == qid)
+                  & (bc_sel_old_tail == known_tail);
+
+  // The match only sets a flag. The selected broadcast is registered in
+  // every cycle and taken over from the flag in the next one, which keeps
+  // the compare off the pointer registers' enables.
+  assign known_tail = tail_moved_q ? bc_tail_q : known_tail_q;
+  assign ext_head   = head_moved_q ? bc_head_q : ext_head_q;
+
+  always_ff @(posedge gclk) begin
+    bc_head_q <= bc_sel_head;
+    bc_tail_q <= bc_sel_tail;
+  end
 
   // ---------------------------------------------------------------------------
   // Walk control
@@ -274,20 +350,24 @@ module fqm_asm
   ptr_t       walk_last_q;
   logic       walk_stop_q;
   logic       walk_ready_q;
+  logic       walk_ready_port_q;
+  logic       walk_ready_next;
   logic       walk_active_q;
   logic       next_first_q;
   logic [3:0] walk_seg_q;
   logic [3:0] parse_seg_q;
+  logic       open_wait;
   logic       open_hit;
   logic       resume;
   logic       segment_done;
 
-  assign open_hit     = (state_q == ST_OPEN_WAIT) & eo_resp_valid & eo_resp_desc.nonempty;
+  assign open_wait    = (state_q == ST_OPEN_WAIT);
+  assign open_hit     = open_wait & eo_resp_valid & eo_resp_desc.nonempty;
   assign segment_done = walk_push & walk_entry.seg_end;
 
   // The walker ends at the tail it was given. If an append moved the tail
   // since, a new walk picks up from the appended head.
-  assign resume = (state_q == ST_RUN)
+  assign resume = running
                 & ~walk_active_q
                 & ~walk_start_q
                 & ext_valid_q
@@ -299,26 +379,32 @@ module fqm_asm
   assign walk_entry.fill_m1 = walk_link.fill_m1;
   assign walk_entry.ptr     = walk_ptr;
 
-  assign walk_push  = walk_valid & walk_ready_q & (state_q == ST_RUN) & ~walk_stop_q;
+  assign walk_push  = walk_valid & walk_ready_q & running & ~walk_stop_q;
   assign walk_clear = (state_q == ST_DRAIN);
+
+  // The ready counts a push in every cycle it was high and ignores pops, so
+  // it needs only local flops. The FIFO has one entry more to keep one push a
+  // cycle. The port has its own copy, which can be placed near the walker.
+  assign walk_ready_next = walk_clear | ((32'(walk_count) + 32'(walk_ready_q)) < WALK_DEPTH);
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
-      walk_start_q  <= 1'b0;
-      walk_stop_q   <= 1'b0;
-      walk_ready_q  <= 1'b0;
-      walk_active_q <= 1'b0;
-      watch_q       <= 1'b0;
-      ext_valid_q   <= 1'b0;
+      walk_start_q      <= 1'b0;
+      walk_stop_q       <= 1'b0;
+      walk_ready_q      <= 1'b0;
+      walk_ready_port_q <= 1'b0;
+      walk_active_q     <= 1'b0;
+      watch_q           <= 1'b0;
+      ext_valid_q       <= 1'b0;
+      tail_moved_q      <= 1'b0;
+      head_moved_q      <= 1'b0;
     end else begin
-      walk_start_q <= 1'b0;
-      walk_stop_q  <= 1'b0;
-
-      if (walk_clear) begin
-        walk_ready_q <= 1'b1;
-      end else begin
-        walk_ready_q <= (32'(walk_count) + 32'(walk_push) - 32'(walk_pop)) < WALK_DEPTH;
-      end
+      tail_moved_q      <= bc_match & ~open_wait;
+      head_moved_q      <= bc_match & (~ext_valid_q | resume) & ~open_wait;
+      walk_start_q      <= 1'b0;
+      walk_stop_q       <= 1'b0;
+      walk_ready_q      <= walk_ready_next;
+      walk_ready_port_q <= walk_ready_next;
 
       if (segment_done) begin
         walk_active_q <= 1'b0;
@@ -345,39 +431,37 @@ module fqm_asm
     end
   end
 
+  // These follow the descriptor for as long as we wait for it, so that
+  // eo_resp_valid only reaches the few flops that start the walk.
   always_ff @(posedge gclk) begin
-    if (open_hit) begin
+    if (open_wait) begin
       walk_first_q <= eo_resp_desc.head;
       walk_last_q  <= eo_resp_desc.tail;
       walk_end_q   <= eo_resp_desc.tail;
-      known_tail_q <= eo_resp_desc.tail;
+      // An empty queue's tail field is stale and may name a reused cell
+      known_tail_q <= eo_resp_desc.nonempty ? eo_resp_desc.tail : '1;
       walk_seg_q   <= '0;
       next_first_q <= 1'b1;
     end else begin
       if (resume) begin
-        walk_first_q <= ext_head_q;
-        walk_last_q  <= known_tail_q;
-        walk_end_q   <= known_tail_q;
+        walk_first_q <= ext_head;
+        walk_last_q  <= known_tail;
+        walk_end_q   <= known_tail;
         walk_seg_q   <= walk_seg_q + 4'd1;
       end
-      if (bc_match) begin
-        known_tail_q <= bc_sel_tail;
-      end
+      known_tail_q <= known_tail;
       if (walk_push) begin
         next_first_q <= walk_link.eop;
       end
     end
-
-    if (bc_match && (!ext_valid_q || resume)) begin
-      ext_head_q <= bc_sel_head;
-    end
+    ext_head_q <= ext_head;
   end
 
   assign walk_start = walk_start_q;
   assign walk_first = walk_first_q;
   assign walk_last  = walk_last_q;
   assign walk_stop  = walk_stop_q;
-  assign walk_ready = walk_ready_q;
+  assign walk_ready = walk_ready_port_q;
 
   fqm_fifo #(
     .WIDTH (META_W),
@@ -396,39 +480,59 @@ module fqm_asm
   );
 
   // ---------------------------------------------------------------------------
-  // Bank reads
+  // Bank read requests
 
-  logic rd_valid_q;
-  ptr_t rd_ptr_q;
-  logic credit;
+  // Two request slots used in turn. A new read goes into a free slot, so the
+  // crossbar's grant (rd_ready, late in the cycle) only moves the head and
+  // clears one valid flop.
+  logic [1:0] rd_slot_valid_q;
+  ptr_t [1:0] rd_slot_ptr_q;
+  logic       rd_head_q;
+  logic       rd_tail_q;
+  logic       rd_accept;
+  logic       credit;
 
-  // A credit is a slot in the read data FIFO. It comes back in the cycle the
-  // oldest read leaves, so a full FIFO still issues one read a cycle.
+  // A credit is a slot in the read data buffer. It comes back in the cycle
+  // the oldest read leaves, so a full buffer still issues one read a cycle.
   assign credit    = (32'(meta_count) < READ_DEPTH) | meta_pop;
-  assign read_load = (state_q == ST_RUN)
+  assign read_load = running
                    & walk_head_valid
                    & credit
-                   & (~rd_valid_q | rd_ready);
+                   & ~rd_slot_valid_q[rd_tail_q];
   assign walk_pop  = read_load;
+  assign rd_valid  = rd_slot_valid_q[rd_head_q];
+  assign rd_ptr    = rd_slot_ptr_q[rd_head_q];
+  assign rd_accept = rd_valid & rd_ready;
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
-      rd_valid_q <= 1'b0;
-    end else if (read_load) begin
-      rd_valid_q <= 1'b1;
-    end else if (rd_ready) begin
-      rd_valid_q <= 1'b0;
+      rd_slot_valid_q <= '0;
+      rd_head_q       <= 1'b0;
+      rd_tail_q       <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (read_load && rd_tail_q == 1'(k)) begin
+          rd_slot_valid_q[k] <= 1'b1;
+        end else if (rd_accept && rd_head_q == 1'(k)) begin
+          rd_slot_valid_q[k] <= 1'b0;
+        end
+      end
+      if (read_load) begin
+        rd_tail_q <= ~rd_tail_q;
+      end
+      if (rd_accept) begin
+        rd_head_q <= ~rd_head_q;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (read_load) begin
-      rd_ptr_q <= walk_head.ptr;
+    for (int k = 0; k < 2; k++) begin
+      if (read_load && rd_tail_q == 1'(k)) begin
+        rd_slot_ptr_q[k] <= walk_head.ptr;
+      end
     end
   end
-
-  assign rd_valid = rd_valid_q;
-  assign rd_ptr   = rd_ptr_q;
 
   fqm_fifo #(
     .WIDTH (META_W),
@@ -440,80 +544,108 @@ module fqm_asm
     .push       (read_load),
     .push_data  (walk_head),
     .pop        (meta_pop),
-    .head_valid (meta_head_valid),
+    .head_valid (),
     .head_data  (meta_head),
     .count      (meta_count),
     .full       ()
   );
 
-  // Read data, with a bypass past the FIFO when it is empty
-  assign head_valid = data_head_valid | rd_resp_valid;
-  assign head_cell  = data_head_valid ? data_head : rd_resp_data;
-  assign data_pop   = consume & data_head_valid;
-  assign data_push  = rd_resp_valid & ~(consume & ~data_head_valid);
-  assign meta_pop   = consume;
+  // ---------------------------------------------------------------------------
+  // Read data buffer
 
-  fqm_fifo #(
-    .WIDTH (CELL_BITS),
-    .DEPTH (READ_DEPTH)
-  ) u_data_fifo (
-    .clk        (gclk),
-    .core_rst   (core_rst),
-    .clear      (1'b0),
-    .push       (data_push),
-    .push_data  (rd_resp_data),
-    .pop        (data_pop),
-    .head_valid (data_head_valid),
-    .head_data  (data_head),
-    .count      (),
-    .full       ()
-  );
+  // Responses land in a ring of READ_DEPTH cells with one-hot pointers, so a
+  // pop moves a pointer instead of shifting 256-bit entries.
+  logic [READ_DEPTH-1:0]                cell_full_q;
+  logic [READ_DEPTH-1:0]                cell_wr_q;
+  logic [READ_DEPTH-1:0]                cell_rd_q;
+  logic [READ_DEPTH-1:0][CELL_BITS-1:0] cell_data_q;
+  logic [READ_DEPTH-1:0]                cell_long_q;
+
+  assign meta_pop = consume;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      cell_full_q <= '0;
+      cell_wr_q   <= READ_DEPTH'(1);
+      cell_rd_q   <= READ_DEPTH'(1);
+    end else begin
+      cell_full_q <= (cell_full_q & ~({READ_DEPTH{consume}} & cell_rd_q))
+                   | ({READ_DEPTH{rd_resp_valid}} & cell_wr_q);
+      if (rd_resp_valid) begin
+        cell_wr_q <= {cell_wr_q[READ_DEPTH-2:0], cell_wr_q[READ_DEPTH-1]};
+      end
+      if (consume) begin
+        cell_rd_q <= {cell_rd_q[READ_DEPTH-2:0], cell_rd_q[READ_DEPTH-1]};
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < READ_DEPTH; k++) begin
+      if (rd_resp_valid && cell_wr_q[k]) begin
+        cell_data_q[k] <= rd_resp_data;
+        cell_long_q[k] <= |rd_resp_data[10:8];
+      end
+    end
+  end
+
+  always_comb begin
+    head_valid = 1'b0;
+    head_cell  = '0;
+    head_long  = 1'b0;
+    for (int k = 0; k < READ_DEPTH; k++) begin
+      head_valid = head_valid | (cell_rd_q[k] & cell_full_q[k]);
+      head_cell  = head_cell | ({CELL_BITS{cell_rd_q[k]}} & cell_data_q[k]);
+      head_long  = head_long | (cell_rd_q[k] & cell_long_q[k]);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Parse: PDU selection and subheaders
 
   logic [10:0]          pdu_len;
-  logic                 long_header;
-  logic [11:0]          need;
+  logic signed [16:0]   pdu_room;
   logic                 fits;
-  logic                 take;
   logic                 more_queued;
   logic [7:0]           lcid_short;
   logic [7:0]           lcid_long;
   logic [QBYTES_W-1:0]  used_bytes_q;
-  logic [QBYTES_W-1:0]  used_bytes_next;
+  logic [QBYTES_W-1:0]  used_bytes_add;
   logic [COUNT_W-1:0]   used_cells_q;
   ptr_t                 run_head_q;
   ptr_t                 last_ptr_q;
 
-  assign pdu_len     = head_cell[10:0];
-  assign long_header = |pdu_len[10:8];
-  assign need        = 12'(pdu_len) + (long_header ? 12'd3 : 12'd2);
-  assign fits        = 16'(need) <= bytes_left_q;
-  assign lcid_short  = {2'b00, 6'd4 + 6'(bearer_q)};
-  assign lcid_long   = {2'b01, 6'd4 + 6'(bearer_q)};
+  assign pdu_len    = head_cell[10:0];
+  // A PDU fits when its length is at most the bytes left less its subheader.
+  // Both differences are kept in registers, so no adder sits before the
+  // compare.
+  assign pdu_room   = head_long ? left_m3_q : left_m2_q;
+  assign room_after = pdu_room - 17'(pdu_len);
+  assign fits       = $signed(17'(pdu_len)) <= pdu_room;
+  assign lcid_short = {2'b00, 6'd4 + 6'(bearer_q)};
+  assign lcid_long  = {2'b01, 6'd4 + 6'(bearer_q)};
 
   // More of the queue is on its way when a later walk has started or an
   // append was seen past the tail that this cell ends.
   assign more_queued = (walk_seg_q != parse_seg_q) | ext_valid_q;
 
-  assign run_take   = (state_q == ST_RUN) & head_valid & parse_free;
+  assign run_take   = running & head_valid & parse_free;
   assign consume    = run_take | ((state_q == ST_DRAIN) & head_valid);
   assign take       = ~(meta_head.first & ~fits);
   assign stop_nofit = run_take & meta_head.first & ~fits;
   assign stop_tail  = run_take & take & meta_head.eop & meta_head.seg_end & ~more_queued;
   assign stop_now   = stop_nofit | stop_tail;
 
-  assign used_bytes_next = used_bytes_q + ((meta_head.first & take) ? QBYTES_W'(pdu_len) : '0);
+  assign used_bytes_add = used_bytes_q + (meta_head.first ? QBYTES_W'(pdu_len) : '0);
 
   always_ff @(posedge gclk) begin
-    if (open_hit) begin
+    if (open_wait) begin
       run_head_q   <= eo_resp_desc.head;
       used_bytes_q <= '0;
       used_cells_q <= '0;
       parse_seg_q  <= '0;
     end else if (run_take && take) begin
-      used_bytes_q <= used_bytes_next;
+      used_bytes_q <= used_bytes_add;
       used_cells_q <= used_cells_q + COUNT_W'(1);
       last_ptr_q   <= meta_head.ptr;
       if (meta_head.seg_end) begin
@@ -525,9 +657,6 @@ module fqm_asm
   // Parse register, also loaded with padding at the end of the block
   logic       pad_load;
   logic [5:0] pad_bytes;
-  logic [4:0] pad_round;
-
-  assign pad_round = 5'd0 - bytes_q[4:0];
 
   assign pad_bytes = (pad_left_q >= 15'd32) ? 6'd32 : 6'(pad_left_q);
   assign pad_load  = (state_q == ST_PAD) & parse_free & (pad_left_q != '0);
@@ -538,7 +667,7 @@ module fqm_asm
       header_pending_q <= 1'b0;
     end else if (run_take && take) begin
       parse_valid_q    <= 1'b1;
-      header_pending_q <= meta_head.first & long_header;
+      header_pending_q <= meta_head.first & head_long;
     end else if (pad_load) begin
       parse_valid_q    <= 1'b1;
       header_pending_q <= 1'b0;
@@ -551,12 +680,15 @@ module fqm_asm
     end
   end
 
+  // The data is loaded on every cell taken from the buffer, also one that
+  // does not fit. That keeps the fit decision off 256 enables; parse_valid_q
+  // stays low for such a cell.
   always_ff @(posedge gclk) begin
-    if (run_take && take) begin
-      if (meta_head.first && long_header) begin
+    if (run_take) begin
+      header_q <= {pdu_len[7:0], 5'b00000, pdu_len[10:8], lcid_long};
+      if (meta_head.first && head_long) begin
         parse_data_q     <= {16'h0000, head_cell[CELL_BITS-1:16]};
         parse_bytes_m1_q <= 5'd29;
-        header_q         <= {pdu_len[7:0], 5'b00000, pdu_len[10:8], lcid_long};
       end else if (meta_head.first) begin
         parse_data_q     <= {head_cell[CELL_BITS-1:16], pdu_len[7:0], lcid_short};
         parse_bytes_m1_q <= meta_head.fill_m1;
@@ -571,7 +703,7 @@ module fqm_asm
   end
 
   // ---------------------------------------------------------------------------
-  // Aligner and output cells
+  // Aligner
 
   logic [CELL_BITS-1:0] item_data;
   logic [4:0]           item_bytes_m1;
@@ -587,100 +719,144 @@ module fqm_asm
     .item_data     (item_data),
     .item_bytes_m1 (item_bytes_m1),
     .item_take     (item_take),
-    .cell_room     (~out_full & ptr_valid),
+    .cell_room     (out_room & ptr_valid),
     .cell_valid    (cell_valid),
     .cell_data     (cell_data)
   );
 
   assign out_push = cell_valid;
 
-  fqm_fifo #(
-    .WIDTH (PTR_W + CELL_BITS),
-    .DEPTH (OUT_DEPTH)
-  ) u_out_fifo (
-    .clk        (gclk),
-    .core_rst   (core_rst),
-    .clear      (1'b0),
-    .push       (out_push),
-    .push_data  ({ptr_head, cell_data}),
-    .pop        (wr_valid & wr_ready),
-    .head_valid (out_valid),
-    .head_data  ({wr_ptr, wr_data}),
-    .count      (),
-    .full       (out_full)
-  );
+  // ---------------------------------------------------------------------------
+  // Bank write pair
 
-  assign wr_valid = out_valid;
+  // Output cells alternate between two registers. A cell is only written
+  // into a free one, so the crossbar's write grant (wr_ready, late in the
+  // cycle) moves the head and one valid flop and never a 256-bit enable.
+  logic [1:0]                  out_valid_q;
+  logic [1:0][CELL_BITS-1:0]   out_data_q;
+  ptr_t [1:0]                  out_ptr_q;
+  logic                        out_head_q;
+  logic                        out_tail_q;
+  logic                        wr_accept;
+
+  assign out_room  = ~out_valid_q[out_tail_q];
+  assign wr_valid  = out_valid_q[out_head_q];
+  assign wr_ptr    = out_ptr_q[out_head_q];
+  assign wr_data   = out_data_q[out_head_q];
+  assign wr_accept = wr_valid & wr_ready;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      out_valid_q <= '0;
+      out_head_q  <= 1'b0;
+      out_tail_q  <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (out_push && out_tail_q == 1'(k)) begin
+          out_valid_q[k] <= 1'b1;
+        end else if (wr_accept && out_head_q == 1'(k)) begin
+          out_valid_q[k] <= 1'b0;
+        end
+      end
+      if (out_push) begin
+        out_tail_q <= ~out_tail_q;
+      end
+      if (wr_accept) begin
+        out_head_q <= ~out_head_q;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (out_push && out_tail_q == 1'(k)) begin
+        out_data_q[k] <= cell_data;
+        out_ptr_q[k]  <= ptr_head;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Allocation and block links
 
+  // A taken cell passes a register before it is counted, queued and linked,
+  // so the allocator's offer (alloc_valid) reaches only two flops. The limits
+  // on take_en_q assume a take in every cycle it was high.
   logic               take_en_q;
   logic               take_cell;
+  logic               new_cell_valid_q;
+  ptr_t               new_cell_q;
   logic [COUNT_W-1:0] taken_q;
   logic [COUNT_W-1:0] written_q;
+  logic               all_written_q;
   ptr_t               first_cell_q;
   ptr_t               prev_cell_q;
   logic               last_link_q;
+  logic               all_taken_q;
   logic               link_push;
   logic               last_link_push;
   link_t              link_entry;
-  logic [1:0]         ptr_count;
-  logic [1:0]         link_count;
+  logic [2:0]         ptr_count;
+  logic [2:0]         link_count;
   logic               link_full;
   logic               link_valid;
-  logic               link_done;
   logic               write_done;
   logic               taking;
 
   assign take_cell      = take_en_q & alloc_valid;
   assign alloc_take     = take_cell;
-  assign link_push      = take_cell & (taken_q != '0);
-  assign last_link_push = ~last_link_q & (taken_q == cells_q) & ~link_full & taking;
+  assign link_push      = new_cell_valid_q & (taken_q != '0);
+  assign last_link_push = ~last_link_q & all_taken_q & ~link_full & taking;
+  assign taking         = (state_q != ST_IDLE) & (state_q != ST_POST) & ~setup_q;
 
   always_comb begin
     link_entry = '0;
     if (link_push) begin
-      link_entry.next    = alloc_ptr;
+      link_entry.next    = new_cell_q;
       link_entry.fill_m1 = 5'd31;
     end else begin
-      link_entry.fill_m1 = 5'(bytes_q - 16'd1);
+      link_entry.fill_m1 = len_m1_q[4:0];
       link_entry.eob     = 1'b1;
     end
   end
 
-  assign taking = (state_q != ST_IDLE) & (state_q != ST_POST);
-
   always_ff @(posedge gclk) begin
     if (core_rst) begin
-      take_en_q <= 1'b0;
+      take_en_q        <= 1'b0;
+      new_cell_valid_q <= 1'b0;
     end else begin
-      take_en_q <= taking
-                 & ~dispatch
-                 & ((taken_q + COUNT_W'(take_cell)) < cells_q)
-                 & ((32'(ptr_count) + 32'(take_cell) - 32'(out_push)) < ALLOC_DEPTH)
-                 & ((32'(link_count) + 32'(link_push | last_link_push)
-                     - 32'(link_valid & lw_ready)) < LINK_DEPTH);
+      new_cell_valid_q <= take_cell;
+      take_en_q        <= taking
+                        & ((taken_q + COUNT_W'(new_cell_valid_q) + COUNT_W'(take_en_q)) < cells_q)
+                        & ((32'(ptr_count) + 32'(new_cell_valid_q) + 32'(take_en_q)) < ALLOC_DEPTH)
+                        & ((32'(link_count) + 32'(new_cell_valid_q) + 32'(take_en_q)) < LINK_DEPTH);
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (dispatch) begin
+    new_cell_q <= alloc_ptr;
+  end
+
+  always_ff @(posedge gclk) begin
+    all_taken_q   <= (taken_q == cells_q) & ~ready_q & ~setup_q;
+    all_written_q <= (written_q == cells_q) & ~ready_q & ~setup_q;
+
+    if (ready_q) begin
       taken_q     <= '0;
       written_q   <= '0;
       last_link_q <= 1'b0;
     end else begin
-      if (take_cell) begin
+      if (new_cell_valid_q) begin
         taken_q     <= taken_q + COUNT_W'(1);
-        prev_cell_q <= alloc_ptr;
+        prev_cell_q <= new_cell_q;
         if (taken_q == '0) begin
-          first_cell_q <= alloc_ptr;
+          first_cell_q <= new_cell_q;
         end
       end
       if (last_link_push) begin
         last_link_q <= 1'b1;
       end
-      if (wr_valid && wr_ready) begin
+      if (out_push) begin
         written_q <= written_q + COUNT_W'(1);
       end
     end
@@ -693,8 +869,8 @@ module fqm_asm
     .clk        (gclk),
     .core_rst   (core_rst),
     .clear      (1'b0),
-    .push       (take_cell),
-    .push_data  (alloc_ptr),
+    .push       (new_cell_valid_q),
+    .push_data  (new_cell_q),
     .pop        (out_push),
     .head_valid (ptr_valid),
     .head_data  (ptr_head),
@@ -702,55 +878,110 @@ module fqm_asm
     .full       ()
   );
 
-  fqm_fifo #(
-    .WIDTH (PTR_W + $bits(link_t)),
-    .DEPTH (LINK_DEPTH)
-  ) u_link_fifo (
-    .clk        (gclk),
-    .core_rst   (core_rst),
-    .clear      (1'b0),
-    .push       (link_push | last_link_push),
-    .push_data  ({prev_cell_q, link_entry}),
-    .pop        (link_valid & lw_ready),
-    .head_valid (link_valid),
-    .head_data  ({lw_ptr, lw_data}),
-    .count      (link_count),
-    .full       (link_full)
-  );
+  // Link writes wait in a ring like the read data, so lw_ready only moves
+  // the read pointer and clears a full flag.
+  logic [LINK_DEPTH-1:0]        link_full_q;
+  logic [LINK_DEPTH-1:0]        link_wr_q;
+  logic [LINK_DEPTH-1:0]        link_rd_q;
+  ptr_t [LINK_DEPTH-1:0]        link_ptr_q;
+  link_t [LINK_DEPTH-1:0]       link_data_q;
+  logic                         link_in;
+  logic                         link_out;
 
-  assign lw_valid   = link_valid;
-  assign link_done  = last_link_q & ~link_valid;
-  assign write_done = (written_q == cells_q);
+  assign link_in  = link_push | last_link_push;
+  assign link_out = link_valid & lw_ready;
+  assign lw_valid = link_valid;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      link_full_q <= '0;
+      link_wr_q   <= LINK_DEPTH'(1);
+      link_rd_q   <= LINK_DEPTH'(1);
+    end else begin
+      link_full_q <= (link_full_q & ~({LINK_DEPTH{link_out}} & link_rd_q))
+                   | ({LINK_DEPTH{link_in}} & link_wr_q);
+      if (link_in) begin
+        link_wr_q <= {link_wr_q[LINK_DEPTH-2:0], link_wr_q[LINK_DEPTH-1]};
+      end
+      if (link_out) begin
+        link_rd_q <= {link_rd_q[LINK_DEPTH-2:0], link_rd_q[LINK_DEPTH-1]};
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < LINK_DEPTH; k++) begin
+      if (link_in && link_wr_q[k]) begin
+        link_ptr_q[k]  <= prev_cell_q;
+        link_data_q[k] <= link_entry;
+      end
+    end
+  end
+
+  always_comb begin
+    link_valid = 1'b0;
+    link_full  = 1'b0;
+    link_count = '0;
+    lw_ptr     = '0;
+    lw_data    = '0;
+    for (int k = 0; k < LINK_DEPTH; k++) begin
+      link_valid = link_valid | (link_rd_q[k] & link_full_q[k]);
+      link_full  = link_full | (link_wr_q[k] & link_full_q[k]);
+      link_count = link_count + 3'(link_full_q[k]);
+      lw_ptr     = lw_ptr | ({PTR_W{link_rd_q[k]}} & link_ptr_q[k]);
+      lw_data    = lw_data | ({$bits(link_t){link_rd_q[k]}} & link_data_q[k]);
+    end
+  end
+
+  // Every cell has gone into the write pair and the pair is empty
+  assign write_done = all_written_q & ~|out_valid_q;
 
   // ---------------------------------------------------------------------------
   // Close and splice
 
-  close_state_t       close_q;
-  logic               ec_valid_q;
-  logic [QID_W-1:0]   ec_qid_q;
-  ptr_t               ec_head_q;
-  logic               ec_empty_q;
-  ptr_t               ec_last_q;
-  logic [QBYTES_W-1:0] ec_bytes_q;
-  logic [2:0]         close_table_q;
-  ptr_t               close_head_q;
-  logic [COUNT_W-1:0] close_cells_q;
-  logic               close_ext_valid_q;
-  ptr_t               close_ext_head_q;
-  logic               close_match;
-  logic               sp_valid_q;
+  close_state_t           close_q;
+  logic                   ec_valid_q;
+  logic [QID_W-1:0]       ec_qid_q;
+  ptr_t                   ec_head_q;
+  logic                   ec_empty_q;
+  ptr_t                   ec_last_q;
+  logic [QBYTES_W-1:0]    ec_bytes_q;
+  logic [DESC_TABLES-1:0] close_hot_q;
+  ptr_t                   close_head_q;
+  logic [COUNT_W-1:0]     close_cells_q;
+  logic                   close_ext_valid_q;
+  ptr_t                   close_ext_head_q;
+  logic                   close_match;
+  logic                   sp_valid_q;
+  logic                   cl_bc_valid;
+  logic [QID_W-1:0]       cl_bc_qid;
+  ptr_t                   cl_bc_old_tail;
+  ptr_t                   cl_bc_head;
 
   assign close_idle  = (close_q == CL_IDLE);
   assign close_start = stop_tail | (stop_nofit & (used_cells_q != '0));
+
+  always_comb begin
+    cl_bc_valid    = 1'b0;
+    cl_bc_qid      = '0;
+    cl_bc_old_tail = '0;
+    cl_bc_head     = '0;
+    for (int t = 0; t < DESC_TABLES; t++) begin
+      cl_bc_valid    = cl_bc_valid | (close_hot_q[t] & bc_valid[t]);
+      cl_bc_qid      = cl_bc_qid | ({QID_W{close_hot_q[t]}} & bc_qid[t]);
+      cl_bc_old_tail = cl_bc_old_tail | ({PTR_W{close_hot_q[t]}} & bc_old_tail[t]);
+      cl_bc_head     = cl_bc_head | ({PTR_W{close_hot_q[t]}} & bc_head[t]);
+    end
+  end
 
   // An empty claim fails only when an append landed behind the last cell we
   // took, so we keep watching for it until the response.
   assign close_match = ((close_q == CL_REQ) | (close_q == CL_WAIT))
                      & ec_empty_q
                      & ~close_ext_valid_q
-                     & bc_valid[close_table_q]
-                     & (bc_qid[close_table_q] == ec_qid_q)
-                     & (bc_old_tail[close_table_q] == ec_last_q);
+                     & cl_bc_valid
+                     & (cl_bc_qid == ec_qid_q)
+                     & (cl_bc_old_tail == ec_last_q);
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
@@ -795,22 +1026,28 @@ module fqm_asm
     end
   end
 
+  // While the close is idle these registers are loaded with every cell the
+  // parse stage takes, so only the selects wait for the fit decision. They
+  // hold from the edge that starts the close.
   always_ff @(posedge gclk) begin
-    if (close_idle && close_start) begin
+    if (close_idle && run_take) begin
       ec_qid_q          <= qid;
       ec_empty_q        <= stop_tail;
       ec_head_q         <= meta_head.ptr;
       ec_last_q         <= stop_tail ? meta_head.ptr : last_ptr_q;
-      ec_bytes_q        <= stop_tail ? used_bytes_next : used_bytes_q;
+      ec_bytes_q        <= stop_tail ? used_bytes_add : used_bytes_q;
       close_cells_q     <= stop_tail ? used_cells_q + COUNT_W'(1) : used_cells_q;
-      close_table_q     <= table_sel;
+      close_hot_q       <= table_hot_q;
       close_head_q      <= run_head_q;
       close_ext_valid_q <= stop_tail & bc_match;
       close_ext_head_q  <= bc_sel_head;
     end else begin
+      // The head is taken from every broadcast until one matches, then held
+      if (!close_idle && !close_ext_valid_q) begin
+        close_ext_head_q <= cl_bc_head;
+      end
       if (close_match) begin
         close_ext_valid_q <= 1'b1;
-        close_ext_head_q  <= bc_head[close_table_q];
       end
       if (close_q == CL_RETRY) begin
         ec_empty_q <= 1'b0;
@@ -889,7 +1126,7 @@ module fqm_asm
           end
         end
         ST_END: begin
-          if (write_done && link_done) begin
+          if (write_done && last_link_q && !link_valid) begin
             state_q    <= ST_POST;
             hw_valid_q <= 1'b1;
             ef_valid_q <= 1'b1;
@@ -917,27 +1154,10 @@ module fqm_asm
                 & (meta_count == '0);
 
   always_ff @(posedge gclk) begin
-    if (dispatch) begin
-      pid_q        <= dsp_pid;
-      tag_q        <= dsp_tag;
-      bytes_q      <= dsp_bytes;
-      len_m1_q     <= 14'(dsp_bytes - 16'd1);
-      cells_q      <= cells_for_bytes(dsp_bytes);
-      bytes_left_q <= dsp_bytes;
-      bearer_q     <= 2'd0;
-    end else begin
-      if (run_take && take && meta_head.first) begin
-        bytes_left_q <= bytes_left_q - 16'(need);
-      end
-      if (state_q == ST_NEXT && bearer_q != 2'd3) begin
-        bearer_q <= bearer_q + 2'd1;
-      end
-    end
-
     // Padding runs to the end of the last cell. Only the bytes up to the
     // block size count, the rest are zeros that egress drops.
     if ((state_q == ST_CHECK && bytes_left_q < 16'd3) || (state_q == ST_NEXT && bearer_q == 2'd3)) begin
-      pad_left_q <= 15'(bytes_left_q) + 15'(pad_round);
+      pad_left_q <= 15'(bytes_left_q) + 15'(pad_round_q);
       pad_mark_q <= (bytes_left_q != '0);
     end else if (pad_load) begin
       pad_left_q <= pad_left_q - 15'(pad_bytes);

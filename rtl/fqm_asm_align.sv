@@ -17,6 +17,7 @@ module fqm_asm_align
 
   logic [CELL_BITS-1:0]   acc_q;
   logic [4:0]             fill_q;
+  logic [CELL_BYTES-1:0]  keep_q;
 
   logic [5:0]             total;
   logic                   emit;
@@ -37,9 +38,10 @@ module fqm_asm_align
     end
   end
 
+  // Bytes below the fill, kept as a mask beside fill_q
   always_comb begin
     for (int i = 0; i < CELL_BYTES; i++) begin
-      acc_kept[8*i +: 8] = (5'(i) < fill_q) ? acc_q[8*i +: 8] : 8'h00;
+      acc_kept[8*i +: 8] = keep_q[i] ? acc_q[8*i +: 8] : 8'h00;
     end
   end
 
@@ -51,8 +53,12 @@ module fqm_asm_align
   always_ff @(posedge clk) begin
     if (core_rst) begin
       fill_q <= '0;
+      keep_q <= '0;
     end else if (item_take) begin
       fill_q <= total[4:0];
+      for (int i = 0; i < CELL_BYTES; i++) begin
+        keep_q[i] <= 5'(i) < total[4:0];
+      end
     end
   end
 

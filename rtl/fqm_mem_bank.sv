@@ -1,9 +1,9 @@
 // One data bank: the 256 x 256 macro with its access registers, BIST collar
 // and clock gate. The crossbar hands us a granted access in the request cycle,
 // and we register it here so that every macro input is one mux away from a
-// flop. The writers' data registers and the collar's background pattern meet
-// in a single one-hot mux in front of wd_in. Read data leaves straight from
-// the macro pins; the crossbar's read mux registers it.
+// flop. The write data comes from the crossbar's copy of the writers' data
+// registers for this bank row, and read data leaves straight from the macro
+// pins into the crossbar's row registers.
 module fqm_mem_bank
   import fqm_pkg::*;
 #(
@@ -53,15 +53,20 @@ module fqm_mem_bank
   end
 
   // Collar command copy
+  // The pattern arm of the write data mux has its own select flop, so that
+  // bist_sel_q drives only the control and address muxes and not 256 pins.
   logic      bist_sel_q;
+  logic      pattern_q;
   bist_cmd_t cmd_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       bist_sel_q <= 1'b0;
+      pattern_q  <= 1'b0;
       cmd_q      <= '0;
     end else begin
       bist_sel_q <= bist_sel;
+      pattern_q  <= bist_sel & bist_cmd.bg;
       cmd_q      <= bist_cmd;
     end
   end
@@ -77,10 +82,9 @@ module fqm_mem_bank
   assign ram_we   = bist_sel_q ? cmd_q.write : we_q;
   assign ram_addr = bist_sel_q ? cmd_q.addr[7:0] : row_q;
 
-  // The local bist_sel copy is the select of the pattern arm, so the
-  // writer arms are held off while it is set to keep the mux one-hot.
+  // The writer arms are held off while bist_sel is set to keep the mux one-hot.
   always_comb begin
-    ram_wd = {CELL_BITS{bist_sel_q & cmd_q.bg}};
+    ram_wd = {CELL_BITS{pattern_q}};
     for (int w = 0; w < NUM_WRITERS; w++) begin
       ram_wd = ram_wd | ({CELL_BITS{writer_q[w]}} & write_data[w]);
     end
@@ -107,11 +111,24 @@ module fqm_mem_bank
 
   assign read_data = ram_rd;
 
-  // Read comparator, one stage behind the command
-  logic       check_q;
-  logic       check_bg_q;
-  logic [7:0] check_row_q;
-  logic       mismatch;
+  // Read comparator
+  // We reduce each 64-bit word to a flag in the cycle after the macro samples
+  // a read, and OR the flags into the sticky result one cycle later. A word is
+  // checked for any one or any zero, so the background bit selects among four
+  // flags instead of entering 256 XORs.
+  localparam int CHECK_WORDS = 4;
+  localparam int WORD_BITS   = CELL_BITS / CHECK_WORDS;
+
+  logic                   check_q;
+  logic                   check_bg_q;
+  logic [7:0]             check_row_q;
+  logic [CHECK_WORDS-1:0] word_fail;
+  logic [CHECK_WORDS-1:0] word_fail_q;
+  logic [7:0]             fail_candidate_q;
+  logic                   clear;
+  logic                   mismatch;
+
+  assign clear = bist_sel & ~bist_sel_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -126,19 +143,43 @@ module fqm_mem_bank
     check_row_q <= cmd_q.addr[7:0];
   end
 
-  assign mismatch = check_q & (ram_rd != {CELL_BITS{check_bg_q}});
+  always_comb begin
+    for (int w = 0; w < CHECK_WORDS; w++) begin
+      if (check_bg_q) begin
+        word_fail[w] = ~&ram_rd[w*WORD_BITS +: WORD_BITS];
+      end else begin
+        word_fail[w] = |ram_rd[w*WORD_BITS +: WORD_BITS];
+      end
+    end
+  end
+
+  // A word flag still in flight as bist_sel rises belongs to the previous
+  // run, so it is dropped together with the result.
+  always_ff @(posedge clk) begin
+    if (core_rst || clear) begin
+      word_fail_q <= '0;
+    end else begin
+      word_fail_q <= {CHECK_WORDS{check_q}} & word_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fail_candidate_q <= check_row_q;
+  end
+
+  assign mismatch = |word_fail_q;
 
   // Sticky result, cleared as bist_sel rises
   logic [7:0] fail_row_q;
 
   always_ff @(posedge clk) begin
-    if (core_rst || (bist_sel && !bist_sel_q)) begin
+    if (core_rst || clear) begin
       bist_fail  <= 1'b0;
       fail_row_q <= '0;
     end else if (mismatch) begin
       bist_fail <= 1'b1;
       if (!bist_fail) begin
-        fail_row_q <= check_row_q;
+        fail_row_q <= fail_candidate_q;
       end
     end
   end

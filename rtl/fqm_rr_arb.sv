@@ -11,36 +11,33 @@ module fqm_rr_arb #(
   // Requesters above the last winner, all ones after reset
   logic [N-1:0] mask_q;
   logic [N-1:0] masked;
-  logic [N-1:0] grant_masked;
-  logic [N-1:0] grant_plain;
 
   assign masked = req & mask_q;
 
-  // Both lowest-set searches run side by side to keep the grant shallow.
+  // Requests below each position
+  logic [N-1:0] below_masked;
+  logic [N-1:0] below_plain;
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      grant_masked[i] = masked[i];
-      grant_plain[i]  = req[i];
+      below_masked[i] = 1'b0;
+      below_plain[i]  = 1'b0;
       for (int j = 0; j < i; j++) begin
-        grant_masked[i] = grant_masked[i] & ~masked[j];
-        grant_plain[i]  = grant_plain[i] & ~req[j];
+        below_masked[i] = below_masked[i] | masked[j];
+        below_plain[i]  = below_plain[i] | req[j];
       end
     end
   end
 
-  assign grant = (|masked) ? grant_masked : grant_plain;
+  // Lowest request wins, masked ones first
+  assign grant = (|masked) ? (masked & ~below_masked) : (req & ~below_plain);
 
   // Rotate past the winner
+  // The positions above the winner are the ones with a request below them,
+  // so the next mask needs no grant search.
   logic [N-1:0] mask_next;
 
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      mask_next[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        mask_next[i] = mask_next[i] | grant[j];
-      end
-    end
-  end
+  assign mask_next = (|masked) ? below_masked : below_plain;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

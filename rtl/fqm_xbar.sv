@@ -1,7 +1,7 @@
 // The 16 data banks and the 256-bit crossbar between them and the readers and
 // writers. Each bank runs its own round-robin arbiter over every port that
 // wants it, and the grants go back as the readies in the same cycle. A read
-// comes back a fixed two edges after its grant, so each reader only tracks
+// comes back a fixed three edges after its grant, so each reader only tracks
 // which bank it is waiting on and the responses stay in order.
 module fqm_xbar
   import fqm_pkg::*;
@@ -55,18 +55,19 @@ module fqm_xbar
     end
   end
 
-  // Writers' data registers
-  // We load these on valid instead of on the grant, to keep the grant off a
-  // 256-flop enable. The payload is held until the grant, so the macro still
-  // writes the granted data at the next edge.
-  logic [NW-1:0][CELL_BITS-1:0] write_data_q;
+  // Writers' data registers, one copy per bank row
+  // Each copy feeds the eight banks of one edge of the die, which halves the
+  // fan-out and the wire of every data bit. The copies load every cycle: the
+  // payload is steady up to its grant edge, and the macro writes at the next
+  // edge, before the copy can change.
+  localparam int ROW_BANKS = NUM_BANKS / 2;
+
+  logic [NW-1:0][CELL_BITS-1:0] write_data_north_q;
+  logic [NW-1:0][CELL_BITS-1:0] write_data_south_q;
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < NW; w++) begin
-      if (wr_req_valid[w]) begin
-        write_data_q[w] <= wr_req_data[w];
-      end
-    end
+    write_data_north_q <= wr_req_data;
+    write_data_south_q <= wr_req_data;
   end
 
   // Per-bank arbitration and banks
@@ -109,7 +110,7 @@ module fqm_xbar
       .req_write      (|grant[b][NP-1:NR]),
       .req_row        (bank_row),
       .req_writer     (grant[b][NP-1:NR]),
-      .write_data     (write_data_q),
+      .write_data     ((b < ROW_BANKS) ? write_data_north_q : write_data_south_q),
       .read_data      (bank_data[b]),
       .bist_sel       (bist_sel),
       .bist_cmd       (bist_cmd),
@@ -129,20 +130,27 @@ module fqm_xbar
   end
 
   // Read return pipeline
-  // The bank number is decoded to a one-hot select while the macro reads, so
-  // the response mux after the macro pins is a plain AND-OR.
+  // The bank number is decoded to a one-hot select while the macro reads.
+  // Read data is registered once per reader in each bank row, next to the
+  // banks, and the row registers are merged into the response register one
+  // cycle later. The macro's clock-to-output, the wire along the row and the
+  // 8-to-1 mux then share the first cycle, and the wire to the middle band the
+  // second.
   logic [NR-1:0]                 issue_q;
   logic [NR-1:0][3:0]            issue_bank_q;
   logic [NR-1:0]                 return_q;
   logic [NR-1:0][NUM_BANKS-1:0]  return_sel_q;
+  logic [NR-1:0]                 staged_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       issue_q  <= '0;
       return_q <= '0;
+      staged_q <= '0;
     end else begin
       issue_q  <= rd_req_ready;
       return_q <= issue_q;
+      staged_q <= return_q;
     end
   end
 
@@ -153,31 +161,42 @@ module fqm_xbar
     end
   end
 
+  // Row registers
+  // These and the response registers load every cycle. A reader with nothing
+  // due gets all zeros, so the two rows merge with a plain OR.
+  logic [NR-1:0][CELL_BITS-1:0] north_data;
+  logic [NR-1:0][CELL_BITS-1:0] south_data;
+  logic [NR-1:0][CELL_BITS-1:0] north_data_q;
+  logic [NR-1:0][CELL_BITS-1:0] south_data_q;
+
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      north_data[r] = '0;
+      south_data[r] = '0;
+      for (int b = 0; b < ROW_BANKS; b++) begin
+        north_data[r] = north_data[r] | ({CELL_BITS{return_sel_q[r][b]}} & bank_data[b]);
+        south_data[r] = south_data[r] | ({CELL_BITS{return_sel_q[r][ROW_BANKS+b]}} & bank_data[ROW_BANKS+b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    north_data_q <= north_data;
+    south_data_q <= south_data;
+  end
+
   // Response registers
   always_ff @(posedge clk) begin
     if (core_rst) begin
       rd_resp_valid <= '0;
     end else begin
-      rd_resp_valid <= return_q;
-    end
-  end
-
-  logic [NR-1:0][CELL_BITS-1:0] return_data;
-
-  always_comb begin
-    for (int r = 0; r < NR; r++) begin
-      return_data[r] = '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        return_data[r] = return_data[r] | ({CELL_BITS{return_sel_q[r][b]}} & bank_data[b]);
-      end
+      rd_resp_valid <= staged_q;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < NR; r++) begin
-      if (return_q[r]) begin
-        rd_resp_data[r] <= return_data[r];
-      end
+      rd_resp_data[r] <= north_data_q[r] | south_data_q[r];
     end
   end
 

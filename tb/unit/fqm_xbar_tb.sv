@@ -15,9 +15,9 @@ module fqm_xbar_tb;
   localparam int NEARBY   = 3;
   localparam int DISTINCT = 4;
 
-  // A response is registered three edges after its grant and sampled here
+  // A response is registered three edges after its grant edge and seen here
   // at the edge after that.
-  localparam int SEEN_AFTER = 3;
+  localparam int SEEN_AFTER = 4;
 
   logic clk = 1'b0;
   logic core_rst = 1'b1;
