@@ -1,6 +1,6 @@
-// One free list of the link manager with its prefetch FIFO. A pop pushes the
-// head cell into the FIFO and reads the head's link entry, whose raw data
-// gives the new head one cycle later. The last cell is popped without a read,
+// One free list of the link manager with its prefetch FIFO. A pop reads the
+// head's link entry, and in the next cycle the head cell goes into the FIFO
+// while the raw read data gives the new head. The last cell is popped without a read,
 // which lets a splice in the same cycle load the head instead of linking. The
 // spliced count arrives one cycle after the splice, from a register.
 module fqm_freelist
@@ -51,6 +51,7 @@ module fqm_freelist
   logic [COUNT_W-1:0] count_q;
   logic               skip_q;
   logic               pend_q;
+  logic               pend_pop_q;
   logic [3:0]         pend_mem_q;
   logic [2:0]         fifo_count;
 
@@ -65,7 +66,7 @@ module fqm_freelist
   assign pop_read  = pop_ok & (count_q != COUNT_W'(1));
   assign read_req  = (pop_read | (enable & skip_q & ~pend_q)) & ~hold;
   assign read_ptr  = head_q;
-  assign pop_done  = pop_last | (pop_read & read_grant);
+  assign pop_done  = pop_last | pend_pop_q;
 
   assign empty = count_q == '0;
   assign tail  = tail_q;
@@ -81,16 +82,19 @@ module fqm_freelist
 
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
-      count_q <= '0;
-      skip_q  <= 1'b0;
-      pend_q  <= 1'b0;
+      count_q    <= '0;
+      skip_q     <= 1'b0;
+      pend_q     <= 1'b0;
+      pend_pop_q <= 1'b0;
     end else if (init_load) begin
-      count_q <= COUNT_W'(2 * BANK_ROWS);
-      skip_q  <= 1'b0;
-      pend_q  <= 1'b0;
+      count_q    <= COUNT_W'(2 * BANK_ROWS);
+      skip_q     <= 1'b0;
+      pend_q     <= 1'b0;
+      pend_pop_q <= 1'b0;
     end else begin
-      pend_q  <= read_req & read_grant;
-      count_q <= (pop_done || (add_valid && add_fast)) ? count_less : count_kept;
+      pend_q     <= read_req & read_grant;
+      pend_pop_q <= pop_read & read_grant;
+      count_q    <= (pop_done || (add_valid && add_fast)) ? count_less : count_kept;
       if (add_valid && add_fast) begin
         skip_q <= add_count != COUNT_W'(1);
       end else if (splice_load) begin

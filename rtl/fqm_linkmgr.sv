@@ -1,7 +1,8 @@
 // Link and free-list manager: the 16 link memories, eight free lists with
 // prefetch FIFOs, the allocators' offer registers, splices, link writes and
-// the chain walkers. Link writes and splice link writes wait in one register
-// per source, and every memory picks one operation a cycle from registered
+// the chain walkers. Link writes wait in one register per writer with a skid
+// entry behind it (so lw_ready is a flop), splice link writes in one register
+// per free list, and every memory picks one operation a cycle from registered
 // requests (walk retries, writes, list reads). Only the walkers' same-cycle
 // continuations come from the raw macro data, and they take a memory that the
 // registered pick leaves idle, so the walk loop is a select, a decode, a fixed
@@ -66,7 +67,7 @@ module fqm_linkmgr
   localparam int NS  = NE + 2;
   localparam int NB  = NUM_BANKS;
   localparam int NL  = NUM_LISTS;
-  localparam int NWS = NLW + 1;
+  localparam int NWS = NLW + NL;
   localparam int SPLICE_SRC = NLW;
 
   // Stored write entry: parity, eob, eop, fill_m1 and next
@@ -136,23 +137,31 @@ module fqm_linkmgr
   logic [NB-1:0][31:0] mem_raw;
   logic [NB-1:0][31:0] mem_rdata;
 
-  // Write registers, one per link writer and one for splice link writes
-  logic [NWS-1:0]             write_valid_q;
-  ptr_t [NWS-1:0]             write_ptr_q;
-  logic [NWS-1:0][NB-1:0]     write_sel_q;
-  logic [NWS-1:0][WORD_W-1:0] write_word_q;
-  logic [NWS-1:0][NWS-1:0]    write_after_q;
-  logic [NWS-1:0]             write_ready;
-  logic [NWS-1:0]             write_eligible;
-  logic [NWS-1:0]             write_issue;
-  logic [NWS-1:0]             write_accept;
-  ptr_t [NWS-1:0]             write_new_ptr;
-  logic [NWS-1:0][WORD_W-1:0] write_new_word;
-  logic [2:0]                 splice_write_list_q;
+  // Write registers, one per link writer and one per free list for splice
+  // link writes, and a skid entry behind each link writer's register. Slots
+  // 0 to NWS-1 are the registers (splices from SPLICE_SRC), slots NWS and up
+  // the skid entries.
+  localparam int NSLOT = NWS + NLW;
+
+  logic [NWS-1:0]              write_valid_q;
+  ptr_t [NWS-1:0]              write_ptr_q;
+  logic [NWS-1:0][NB-1:0]      write_sel_q;
+  logic [NWS-1:0][WORD_W-1:0]  write_word_q;
+  logic [NLW-1:0]              skid_valid_q;
+  ptr_t [NLW-1:0]              skid_ptr_q;
+  logic [NLW-1:0][WORD_W-1:0]  skid_word_q;
+  logic [NLW-1:0]              lw_ready_q;
+  logic [NSLOT-1:0][NSLOT-1:0] write_after_q;
+  logic [NWS-1:0]              write_eligible;
+  logic [NWS-1:0]              write_issue;
+  logic [NWS-1:0]              write_accept;
+  ptr_t [NWS-1:0]              write_new_ptr;
+  logic [NWS-1:0][WORD_W-1:0]  write_new_word;
 
   // Walkers
-  logic [NR-1:0]         write_hit;
-  ptr_t [NR-1:0]         walker_read_ptr;
+  logic [NR-1:0]         cont_hit;
+  logic [NR-1:0]         retry_hit;
+  ptr_t [NR-1:0]         cont_ptr;
   logic [NR-1:0][NB-1:0] cont_req;
   logic [NR-1:0][7:0]    cont_row;
   logic [NR-1:0]         cont_grant;
@@ -176,9 +185,10 @@ module fqm_linkmgr
       .walk_ready  (walk_ready[r]),
       .mem_raw     (mem_raw),
       .mem_rdata   (mem_rdata),
-      .write_hit   (write_hit[r]),
+      .cont_hit    (cont_hit[r]),
+      .retry_hit   (retry_hit[r]),
       .kill        (walk_kill[r]),
-      .read_ptr    (walker_read_ptr[r]),
+      .cont_ptr    (cont_ptr[r]),
       .cont_req    (cont_req[r]),
       .cont_row    (cont_row[r]),
       .cont_grant  (cont_grant[r]),
@@ -188,12 +198,21 @@ module fqm_linkmgr
     );
   end
 
-  // A walk read that met a pending link write to its cell is repeated
+  // A walk read that meets a pending link write to its cell is repeated.
+  // The check runs on both candidates of the issue cycle, against the write
+  // registers, the skid entries and the writes being accepted, so that the
+  // walk loop carries no comparator.
   always_comb begin
     for (int r = 0; r < NR; r++) begin
-      write_hit[r] = 1'b0;
+      cont_hit[r]  = 1'b0;
+      retry_hit[r] = 1'b0;
       for (int w = 0; w < NLW; w++) begin
-        write_hit[r] = write_hit[r] | (write_valid_q[w] & (write_ptr_q[w] == walker_read_ptr[r]));
+        cont_hit[r]  = cont_hit[r] | (write_valid_q[w] & (write_ptr_q[w] == cont_ptr[r]))
+                                   | (skid_valid_q[w] & (skid_ptr_q[w] == cont_ptr[r]))
+                                   | (write_accept[w] & (lw_ptr[w] == cont_ptr[r]));
+        retry_hit[r] = retry_hit[r] | (write_valid_q[w] & (write_ptr_q[w] == retry_ptr[r]))
+                                    | (skid_valid_q[w] & (skid_ptr_q[w] == retry_ptr[r]))
+                                    | (write_accept[w] & (lw_ptr[w] == retry_ptr[r]));
       end
     end
   end
@@ -259,9 +278,10 @@ module fqm_linkmgr
   // whole.
   always_comb begin
     for (int k = 0; k < NL; k++) begin
-      list_hold[k] = write_valid_q[SPLICE_SRC] & (splice_write_list_q == 3'(k));
+      list_hold[k] = write_valid_q[SPLICE_SRC + k];
       for (int w = 0; w < NLW; w++) begin
-        list_hold[k] = list_hold[k] | (write_valid_q[w] & (write_ptr_q[w] == list_read_ptr[k]));
+        list_hold[k] = list_hold[k] | (write_valid_q[w] & (write_ptr_q[w] == list_read_ptr[k]))
+                                    | (skid_valid_q[w] & (skid_ptr_q[w] == list_read_ptr[k]));
       end
     end
   end
@@ -277,7 +297,11 @@ module fqm_linkmgr
   assign pool_empty  = (free_count == '0) & ~add_valid_q;
   assign mode_fast   = pool_empty;
   assign mode_load   = ~pool_empty & (list_empty[list_sel_q] | list_pop_last[list_sel_q]);
-  assign splice_open = traffic & (mode_fast | mode_load | ~write_valid_q[SPLICE_SRC]);
+  // Whether a splice only loads a list head is known late, so every splice
+  // but the fast path waits while the chosen list's splice link write is
+  // pending. The lists take splices in rotation, so each register has eight
+  // cycles to issue before its list comes round again.
+  assign splice_open = traffic & (pool_empty | ~write_valid_q[SPLICE_SRC + 32'(list_sel_q)]);
 
   fqm_rr_arb #(
     .N (NS)
@@ -321,56 +345,127 @@ module fqm_linkmgr
     add_count_q <= splice_count;
   end
 
-  // Write registers
+  // Write registers. lw_ready comes from a flop: a writer may send while its
+  // skid entry is empty, and the write lands in the register if that is free
+  // or issuing, else in the skid entry.
+  logic [NLW-1:0] write_free;
+  logic [NLW-1:0] skid_move;
+  logic [NLW-1:0] load_main;
+  logic [NLW-1:0] load_skid;
+
   always_comb begin
     for (int w = 0; w < NWS; w++) begin
-      write_ready[w]    = traffic & (~write_valid_q[w] | write_issue[w]);
       write_eligible[w] = write_valid_q[w] & ~(|write_after_q[w]);
     end
     for (int w = 0; w < NLW; w++) begin
-      write_accept[w]   = lw_valid[w] & write_ready[w];
+      write_accept[w]   = lw_valid[w] & lw_ready_q[w];
       write_new_ptr[w]  = lw_ptr[w];
       write_new_word[w] = stored_word(lw_data[w].next, lw_data[w].fill_m1, lw_data[w].eop, lw_data[w].eob);
+      write_free[w]     = ~write_valid_q[w] | write_issue[w];
+      skid_move[w]      = skid_valid_q[w] & write_free[w];
+      load_main[w]      = write_accept[w] & write_free[w];
+      load_skid[w]      = write_accept[w] & ~write_free[w];
     end
-    write_accept[SPLICE_SRC]   = splice_link;
-    write_new_ptr[SPLICE_SRC]  = list_tail[list_sel_q];
-    write_new_word[SPLICE_SRC] = stored_word(splice_head, 5'd0, 1'b0, 1'b0);
+    for (int k = 0; k < NL; k++) begin
+      write_accept[SPLICE_SRC + k]   = splice_link & (list_sel_q == 3'(k));
+      write_new_ptr[SPLICE_SRC + k]  = list_tail[k];
+      write_new_word[SPLICE_SRC + k] = stored_word(splice_head, 5'd0, 1'b0, 1'b0);
+    end
   end
 
-  assign lw_ready = write_ready[NLW-1:0];
+  assign lw_ready = lw_ready_q;
 
   always_ff @(posedge clk) begin
     if (core_rst || init_q) begin
       write_valid_q <= '0;
+      skid_valid_q  <= '0;
+      lw_ready_q    <= '0;
     end else begin
-      write_valid_q <= (write_valid_q & ~write_issue) | write_accept;
+      for (int w = 0; w < NLW; w++) begin
+        write_valid_q[w] <= (write_valid_q[w] & ~write_issue[w]) | skid_valid_q[w] | write_accept[w];
+        skid_valid_q[w]  <= (skid_valid_q[w] & ~write_free[w]) | load_skid[w];
+        lw_ready_q[w]    <= (traffic | init_last) & ~init_start & ~((skid_valid_q[w] & ~write_free[w]) | load_skid[w]);
+      end
+      for (int x = SPLICE_SRC; x < NWS; x++) begin
+        write_valid_q[x] <= (write_valid_q[x] & ~write_issue[x]) | write_accept[x];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < NWS; w++) begin
-      if (write_accept[w]) begin
+    for (int w = 0; w < NLW; w++) begin
+      if (skid_move[w]) begin
+        write_ptr_q[w]  <= skid_ptr_q[w];
+        write_sel_q[w]  <= bank_onehot(skid_ptr_q[w]);
+        write_word_q[w] <= skid_word_q[w];
+      end else if (load_main[w]) begin
         write_ptr_q[w]  <= write_new_ptr[w];
         write_sel_q[w]  <= bank_onehot(write_new_ptr[w]);
         write_word_q[w] <= write_new_word[w];
       end
+      if (load_skid[w]) begin
+        skid_ptr_q[w]  <= write_new_ptr[w];
+        skid_word_q[w] <= write_new_word[w];
+      end
     end
-    if (splice_link) begin
-      splice_write_list_q <= list_sel_q;
+    for (int x = SPLICE_SRC; x < NWS; x++) begin
+      if (write_accept[x]) begin
+        write_ptr_q[x]  <= write_new_ptr[x];
+        write_sel_q[x]  <= bank_onehot(write_new_ptr[x]);
+        write_word_q[x] <= write_new_word[x];
+      end
     end
   end
 
   // Two writes to one cell from different sources issue in the order they
   // were accepted: a new write waits for every older one to the same cell.
+  // An older entry that moves from a skid slot to its register takes its
+  // ordering bits along. Nothing waits for a splice link write, because its
+  // cell is the tail of a free list, which no writer owns and which its list
+  // does not pop while the write is pending.
+  ptr_t [NSLOT-1:0] slot_ptr;
+  logic [NSLOT-1:0] slot_new;
+  logic [NSLOT-1:0] slot_kept;
+  logic [NSLOT-1:0] slot_moved;
+  ptr_t [NSLOT-1:0] slot_new_ptr;
+  int               slot_origin [NSLOT];
+
+  always_comb begin
+    for (int x = 0; x < NWS; x++) begin
+      slot_ptr[x]     = write_ptr_q[x];
+      slot_new_ptr[x] = write_new_ptr[x];
+      slot_origin[x]  = x;
+      slot_moved[x]   = 1'b0;
+      slot_kept[x]    = write_valid_q[x] & ~write_issue[x];
+      slot_new[x]     = (x >= SPLICE_SRC) ? write_accept[x] : 1'b0;
+    end
+    for (int w = 0; w < NLW; w++) begin
+      slot_ptr[NWS + w]     = skid_ptr_q[w];
+      slot_new_ptr[NWS + w] = write_new_ptr[w];
+      slot_origin[NWS + w]  = NWS + w;
+      slot_kept[NWS + w]    = skid_valid_q[w] & ~write_free[w];
+      slot_moved[NWS + w]   = 1'b0;
+      slot_new[NWS + w]     = load_skid[w];
+      slot_new[w]           = load_main[w];
+      slot_moved[w]         = skid_move[w];
+      if (skid_move[w]) begin
+        slot_origin[w] = NWS + w;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int w = 0; w < NWS; w++) begin
-      for (int v = 0; v < NWS; v++) begin
-        if (core_rst || init_q || v == w) begin
-          write_after_q[w][v] <= 1'b0;
-        end else if (write_accept[w]) begin
-          write_after_q[w][v] <= write_valid_q[v] & ~write_issue[v] & (write_ptr_q[v] == write_new_ptr[w]);
-        end else if (write_issue[v]) begin
-          write_after_q[w][v] <= 1'b0;
+    for (int x = 0; x < NSLOT; x++) begin
+      for (int y = 0; y < NSLOT; y++) begin
+        if (core_rst || init_q || x == y || (y >= SPLICE_SRC && y < NWS)) begin
+          write_after_q[x][y] <= 1'b0;
+        end else if (slot_new[x]) begin
+          write_after_q[x][y] <= (slot_kept[y] & (slot_ptr[y] == slot_new_ptr[x]))
+                               | (slot_moved[y] & (slot_ptr[slot_origin[y]] == slot_new_ptr[x]));
+        end else if (slot_kept[y] || slot_moved[y]) begin
+          write_after_q[x][y] <= write_after_q[slot_origin[x]][slot_origin[y]];
+        end else begin
+          write_after_q[x][y] <= 1'b0;
         end
       end
     end
@@ -587,11 +682,17 @@ module fqm_linkmgr
     );
   end
 
+  // The check is registered at each memory before the 16 are combined,
+  // because rd_data leaves a gated clock at the die centre.
+  logic [NB-1:0] parity_bad_q;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      parity_err <= 1'b0;
+      parity_bad_q <= '0;
+      parity_err   <= 1'b0;
     end else begin
-      parity_err <= |parity_bad;
+      parity_bad_q <= parity_bad;
+      parity_err   <= |parity_bad_q;
     end
   end
 

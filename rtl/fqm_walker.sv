@@ -24,10 +24,12 @@ module fqm_walker
   input  logic [NUM_BANKS-1:0][31:0] mem_raw,
   input  logic [NUM_BANKS-1:0][31:0] mem_rdata,
 
-  // Reads towards the memories
-  input  logic                       write_hit,
+  // Reads towards the memories, and whether each candidate meets a
+  // pending link write
+  input  logic                       cont_hit,
+  input  logic                       retry_hit,
   output logic                       kill,
-  output ptr_t                       read_ptr,
+  output ptr_t                       cont_ptr,
   output logic [NUM_BANKS-1:0]       cont_req,
   output logic [7:0]                 cont_row,
   input  logic                       cont_grant,
@@ -49,6 +51,7 @@ module fqm_walker
   ptr_t                 raw_ptr_q;
   logic [NUM_BANKS-1:0] raw_sel_q;
   logic                 raw_last_q;
+  logic                 raw_hit_q;
   logic                 data_q;
   logic [NUM_BANKS-1:0] data_sel_q;
   ptr_t                 data_next_q;
@@ -78,9 +81,9 @@ module fqm_walker
   logic more;
   logic go;
 
-  assign kill     = raw_q & write_hit;
-  assign read_ptr = raw_ptr_q;
-  assign more     = raw_q & ~write_hit & ~raw_last_q & ~raw_eob;
+  assign kill     = raw_q & raw_hit_q;
+  assign cont_ptr = raw_next;
+  assign more     = raw_q & ~raw_hit_q & ~raw_last_q & ~raw_eob;
   assign go       = more & room;
   assign cont_row = raw_next[7:0];
 
@@ -104,7 +107,13 @@ module fqm_walker
     end
   end
 
-  assign issue     = cont_grant | retry_grant;
+  // Both candidates are compared ahead of the grant, which only selects
+  logic cont_last;
+  logic retry_last;
+
+  assign cont_last  = raw_next == last_q;
+  assign retry_last = retry_ptr_q == last_q;
+  assign issue      = cont_grant | retry_grant;
   assign issue_ptr = cont_grant ? raw_next : retry_ptr_q;
 
   always_ff @(posedge clk) begin
@@ -114,8 +123,8 @@ module fqm_walker
       retry_q <= walk_start & ~clear;
     end else begin
       raw_q  <= issue;
-      data_q <= raw_q & ~write_hit;
-      if (raw_q && (write_hit || (more && !cont_grant))) begin
+      data_q <= raw_q & ~raw_hit_q;
+      if (raw_q && (raw_hit_q || (more && !cont_grant))) begin
         retry_q <= 1'b1;
       end else if (retry_grant) begin
         retry_q <= 1'b0;
@@ -129,7 +138,7 @@ module fqm_walker
     if (restart) begin
       last_q      <= walk_last;
       retry_ptr_q <= walk_first;
-    end else if (raw_q && write_hit) begin
+    end else if (raw_q && raw_hit_q) begin
       retry_ptr_q <= raw_ptr_q;
     end else if (more && !cont_grant) begin
       retry_ptr_q <= raw_next;
@@ -137,7 +146,8 @@ module fqm_walker
     if (issue) begin
       raw_ptr_q  <= issue_ptr;
       raw_sel_q  <= cont_grant ? cont_req : retry_sel;
-      raw_last_q <= issue_ptr == last_q;
+      raw_last_q <= cont_grant ? cont_last : retry_last;
+      raw_hit_q  <= cont_grant ? cont_hit : retry_hit;
     end
     data_sel_q  <= raw_sel_q;
     data_next_q <= raw_next;
@@ -154,25 +164,44 @@ module fqm_walker
     end
   end
 
-  // Entries towards the reader: parity, eob, eop, fill_m1 and next
-  logic        fifo_valid;
-  logic [19:0] fifo_head;
+  // Entries towards the reader: parity, eob, eop, fill_m1 and next. The
+  // entries stay where they were written and a pop only moves the read
+  // pointer, because walk_ready arrives late from the reader and should not
+  // drive the enables of every entry.
+  logic [DEPTH-1:0][19:0] entry_q;
+  logic [1:0]             write_index_q;
+  logic [1:0]             read_index_q;
+  logic [2:0]             fifo_count_q;
+  logic                   pop;
+  logic                   fifo_valid;
+  logic [19:0]            fifo_head;
 
-  fqm_fifo #(
-    .WIDTH (20),
-    .DEPTH (DEPTH)
-  ) u_fifo (
-    .clk        (clk),
-    .core_rst   (core_rst),
-    .clear      (restart),
-    .push       (data_q),
-    .push_data  ({data_rest[6], data_eob_q, data_rest[5:0], data_next_q}),
-    .pop        (walk_valid & walk_ready),
-    .head_valid (fifo_valid),
-    .head_data  (fifo_head),
-    .count      (fifo_count),
-    .full       ()
-  );
+  assign pop        = walk_valid & walk_ready;
+  assign fifo_count = fifo_count_q;
+  assign fifo_valid = fifo_count_q != 3'd0;
+  assign fifo_head  = entry_q[read_index_q];
+
+  always_ff @(posedge clk) begin
+    if (core_rst || restart) begin
+      write_index_q <= '0;
+      read_index_q  <= '0;
+      fifo_count_q  <= '0;
+    end else begin
+      if (data_q) begin
+        write_index_q <= write_index_q + 2'd1;
+      end
+      if (pop) begin
+        read_index_q <= read_index_q + 2'd1;
+      end
+      fifo_count_q <= fifo_count_q + 3'(data_q) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_q) begin
+      entry_q[write_index_q] <= {data_rest[6], data_eob_q, data_rest[5:0], data_next_q};
+    end
+  end
 
   // The head entry's cell is the next field of the entry before it
   ptr_t head_ptr_q;
@@ -180,7 +209,7 @@ module fqm_walker
   always_ff @(posedge clk) begin
     if (restart) begin
       head_ptr_q <= walk_first;
-    end else if (walk_valid && walk_ready) begin
+    end else if (pop) begin
       head_ptr_q <= fifo_head[11:0];
     end
   end

@@ -205,6 +205,9 @@ module fqm_linkmgr_tb;
   int       meet_count = 0;
   int       fast_count = 0;
   int       kill_count = 0;
+  bit       burst_watch = 1'b0;
+  int       burst_valid = 0;
+  int       burst_accepted = 0;
   bit       start_pulse [NR];
   bit       stop_pulse [NR];
   ptr_t     start_first [NR];
@@ -375,6 +378,10 @@ module fqm_linkmgr_tb;
         end else begin
           pop_wait[k] = 0;
         end
+      end
+      if (burst_watch && sp_valid[0]) begin
+        burst_valid++;
+        if (sp_ready[0]) burst_accepted++;
       end
       if (dut.splice_load && dut.list_pop_last[dut.list_sel_q]) meet_count++;
       if (dut.splice_fast) fast_count++;
@@ -881,6 +888,29 @@ module fqm_linkmgr_tb;
     $display("splices meeting the pop of a list's last cell: %0d", meet_count);
     check(max_lw_wait <= 16, "link writes served within 16 cycles");
     check(max_pop_wait <= 16, "pops served within 16 cycles");
+
+    // Splice burst on port 0 while the allocators pop, as under an ACK burst
+    $display("phase at cycle %0d: %s", cycle, "splice burst");
+    begin
+      int burst [$];
+      int n;
+      n = (pool.size() >= 1600) ? 800 : pool.size() / 2;
+      for (int i = 0; i < n; i++) burst.push_back(build_chain(2, 1'b0, i % NLW));
+      wait_writes_done(3000);
+      wait_cycles(4);
+      for (int a = 0; a < NA; a++) take_pct[a] = 30;
+      burst_valid    = 0;
+      burst_accepted = 0;
+      burst_watch    = 1'b1;
+      foreach (burst[i]) splice_chain(burst[i], 0);
+      wait_writes_done(3000);
+      burst_watch = 1'b0;
+      for (int a = 0; a < NA; a++) take_pct[a] = 0;
+      wait_cycles(2);
+      $display("splice burst: %0d splices accepted in %0d cycles", burst_accepted, burst_valid);
+      check(n >= 400, $sformatf("splice burst of %0d chains", n));
+      check(burst_accepted == burst_valid, "one splice accepted every cycle of the burst");
+    end
 
     // Return the pool cells still held by the bench, then allocate all again
     $display("phase at cycle %0d: %s", cycle, "return and reallocate");
