@@ -184,16 +184,22 @@ Edge  Step
 E0    grant accepted into the grant unit's input register
 E1    HARQ table samples the address (the owned check runs beside it)
 E2    HARQ output register holds head, tail and length
-E3    egress's read of the head cell granted, bank address register loaded
-E4    bank macro samples the address
-E5    crossbar read mux from the macro pins into egress's response register
-E6    egress output register, ``eg_tvalid`` high
-E7    first beat accepted
+E3    egress's current-block registers loaded
+E4    egress's read of the head cell granted, bank address register loaded
+E5    bank macro samples the address
+E6    crossbar row register, from the macro pins through the row's 8-to-1 mux
+E7    egress's response register, the OR of the two row registers
+E8    egress output register, ``eg_tvalid`` high
+E9    first beat accepted
 ===== ===========================================================
 
-That is 7 cycles, two below the limit. The bank has no output register: the
-macro's 240 ps clock-to-output (with the typical-view derate), the wire to the
-middle band and the 16-to-1 read mux fit in one period.
+That is 9 cycles, exactly the limit. Egress registers the request (E3) before
+it reads, because a read request straight from the HARQ output register ran
+through egress into the crossbar's arbitration and on into the engines in one
+cycle. The bank has no output register, and the macro's 240 ps clock-to-output
+(with the typical-view derate), the wire across the die and a 16-to-1 mux do
+not fit in one period. The crossbar therefore registers the read data in each
+bank row first (E6) and crosses to the middle band in the next cycle (E7).
 
 ACK to an allocatable cell, without contention, with the pool at the floor,
 limit 6:

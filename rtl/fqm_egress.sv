@@ -1,8 +1,10 @@
 // Egress. Finished blocks and retransmissions wait in an eight-entry request
-// queue. The block being fetched reads its head cell at once and walks its
-// chain for the rest, and reads are only issued while the cell buffer has room
-// for their data, because bank responses cannot be held off. Cells leave as
-// two 16-byte beats through a beat register and a register for the high half.
+// queue, or go straight into the current-block registers when it is empty.
+// The current block reads its head cell and walks its chain for the rest,
+// with every bank read and walk request driven from registers here, and reads
+// are only issued while the cell buffer has room for their data, because bank
+// responses cannot be held off. Cells leave as two 16-byte beats through a
+// beat stage and a two-register output skid.
 module fqm_egress
   import fqm_pkg::*;
 #(
@@ -90,17 +92,16 @@ module fqm_egress
     logic [15:0]  tag;
   } beat_t;
 
-  // Incoming requests, retransmissions first, then engines in rotation
+  // Incoming requests, the retransmission first, then engines in rotation
   request_t [NE-1:0] ef_request;
   request_t          er_request;
-  request_t          in_request;
+  request_t          ef_chosen;
   logic [NE-1:0]     ef_after;
   logic [NE-1:0]     ef_masked;
   logic [NE-1:0]     ef_pick;
-  logic              in_valid;
-  logic              in_take;
   logic [Q_W:0]      q_count;
-  logic              q_room;
+  logic              er_take;
+  logic              ef_take;
 
   always_comb begin
     for (int e = 0; e < NE; e++) begin
@@ -135,27 +136,27 @@ module fqm_egress
   end
 
   always_comb begin
-    in_request = er_request;
-    if (!er_valid) begin
-      in_request = '0;
-      for (int e = 0; e < NE; e++) begin
-        if (ef_pick[e]) begin
-          in_request = ef_request[e];
-        end
+    ef_chosen = '0;
+    for (int e = 0; e < NE; e++) begin
+      if (ef_pick[e]) begin
+        ef_chosen = ef_request[e];
       end
     end
   end
 
-  assign q_room   = q_count != (Q_W + 1)'(EG_DEPTH);
-  assign in_valid = er_valid | (|ef_valid);
-  assign in_take  = in_valid & q_room;
-  assign er_ready = q_room;
-  assign ef_ready = (q_room && !er_valid) ? ef_pick : '0;
+  // An engine block needs room for two, so that its ready does not wait
+  // for er_valid from the HARQ unit. Both can be taken in one cycle.
+  // Engine blocks always pass through the queue, which costs them a cycle
+  // when it is empty.
+  assign er_ready = q_count != (Q_W + 1)'(EG_DEPTH);
+  assign ef_ready = (q_count < (Q_W + 1)'(EG_DEPTH - 1)) ? ef_pick : '0;
+  assign er_take  = er_valid & er_ready;
+  assign ef_take  = |(ef_valid & ef_ready);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ef_after <= '1;
-    end else if (q_room && !er_valid && (|ef_valid)) begin
+    end else if (ef_take) begin
       for (int e = 0; e < NE; e++) begin
         ef_after[e] <= 1'b0;
         for (int w = 0; w < e; w++) begin
@@ -173,94 +174,130 @@ module fqm_egress
   logic        cur_head_done;
   logic        cur_walking;
   logic [8:0]  cur_left;
+  logic [8:0]  walk_left;
   logic        cur_done;
   logic        cur_open;
 
-  // Request queue
+  // Request queue. A retransmission goes into the current-block registers
+  // when those are open and nothing waits. Everything else is queued, the
+  // retransmission ahead of an engine block of the same cycle.
   request_t [EG_DEPTH-1:0] q_mem;
   logic [EG_DEPTH-1:0]     q_slot_valid;
   logic [Q_W-1:0]          q_wr;
+  logic [Q_W-1:0]          q_wr_next;
   logic [Q_W-1:0]          q_rd;
-  logic                    q_push;
   logic                    q_pop;
   logic                    load_in;
+  logic                    er_push;
+  logic [Q_W-1:0]          ef_slot;
+  logic [1:0]              pushes;
 
-  // The next block is only loaded once the current one has left, so that the
-  // late bank grant does not reach the queue and the block registers.
-  assign cur_open = ~cur_valid;
-  assign q_pop    = cur_open & (q_count != '0);
-  assign load_in  = cur_open & (q_count == '0) & in_take;
-  assign q_push   = in_take & ~load_in;
+  assign cur_open  = ~cur_valid;
+  assign q_pop     = cur_open & (q_count != '0);
+  assign load_in   = cur_open & (q_count == '0) & er_valid;
+  assign er_push   = er_take & ~load_in;
+  assign ef_slot   = er_push ? q_wr_next : q_wr;
+  assign pushes    = 2'(er_push) + 2'(ef_take);
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       q_wr         <= '0;
+      q_wr_next    <= Q_W'(1);
       q_rd         <= '0;
       q_count      <= '0;
       q_slot_valid <= '0;
     end else begin
-      if (q_push) begin
-        q_wr               <= q_wr + 1'b1;
+      q_wr      <= q_wr + Q_W'(pushes);
+      q_wr_next <= q_wr_next + Q_W'(pushes);
+      if (er_push) begin
         q_slot_valid[q_wr] <= 1'b1;
+      end
+      if (ef_take) begin
+        q_slot_valid[ef_slot] <= 1'b1;
       end
       if (q_pop) begin
         q_rd               <= q_rd + 1'b1;
         q_slot_valid[q_rd] <= 1'b0;
       end
-      q_count <= q_count + (Q_W + 1)'(q_push) - (Q_W + 1)'(q_pop);
+      q_count <= q_count + (Q_W + 1)'(pushes) - (Q_W + 1)'(q_pop);
+    end
+  end
+
+  // The two free slots at the write pointer are written every cycle, and
+  // only the pointer moves with the valids.
+  logic er_first;
+
+  assign er_first = er_valid & ~(cur_open & (q_count == '0));
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < EG_DEPTH; i++) begin
+      if (er_ready && q_wr == Q_W'(i)) begin
+        q_mem[i] <= er_first ? er_request : ef_chosen;
+      end else if (q_count < (Q_W + 1)'(EG_DEPTH - 1) && q_wr_next == Q_W'(i)) begin
+        q_mem[i] <= ef_chosen;
+      end
+    end
+  end
+
+  // Next pointers taken from the walker, two entries, so that walk_ready
+  // comes from registers and still allows one read a cycle
+  ptr_t [1:0]  next_ptr;
+  logic [1:0]  next_count;
+  logic        next_room;
+  logic        walk_take;
+  logic        walk_read;
+
+  assign next_room  = next_count != 2'd2;
+  assign walk_ready = cur_valid & cur_walking & (walk_left != '0) & next_room;
+  assign walk_take  = walk_valid & walk_ready;
+  assign walk_start = cur_valid & ~cur_walking & (cur_left != '0);
+  assign walk_first = cur.head;
+  assign walk_last  = cur.tail;
+
+  // The walk is stopped once the last needed entry is taken, so the tail's
+  // own entry is never waited for.
+  assign walk_stop = walk_take & (walk_left == 9'd1);
+
+  // Reads
+  logic [CB_W:0] info_count;
+  logic          credit;
+  logic          granted;
+  logic          read_last;
+
+  assign credit    = info_count != (CB_W + 1)'(CELLBUF);
+  assign rd_valid  = cur_valid & credit & (~cur_head_done | (next_count != '0));
+  assign rd_ptr    = cur_head_done ? next_ptr[0] : cur.head;
+  assign granted   = rd_valid & rd_ready;
+  assign walk_read = granted & cur_head_done;
+  assign read_last = cur_head_done ? (cur_left == 9'd1) : (cur.len_m1[13:5] == '0);
+  assign cur_done  = granted & read_last;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      next_count <= '0;
+    end else begin
+      next_count <= next_count + 2'(walk_take) - 2'(walk_read);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (q_push) begin
-      q_mem[q_wr] <= in_request;
+    if (walk_read) begin
+      next_ptr[0] <= next_ptr[1];
+    end
+    if (walk_take) begin
+      if (next_count == 2'd0 || (next_count == 2'd1 && walk_read)) begin
+        next_ptr[0] <= walk_link.next;
+      end else begin
+        next_ptr[1] <= walk_link.next;
+      end
     end
   end
-
-  // Reads: the head cell from the request itself when nothing is queued, so
-  // a retransmission asks for it in the cycle its er_valid rises
-  logic [CB_W:0] info_count;
-  logic          credit;
-  logic          bypass;
-  logic          head_request;
-  logic          walk_request;
-  logic          granted;
-  request_t      read_block;
-  logic          read_last;
-
-  assign credit       = info_count != (CB_W + 1)'(CELLBUF);
-  assign bypass       = ~cur_valid & (q_count == '0) & in_valid;
-  assign head_request = cur_valid & ~cur_head_done;
-  assign walk_request = cur_valid & cur_head_done & cur_walking & (cur_left != '0) & walk_valid;
-
-  assign rd_valid = credit & (head_request | walk_request | bypass);
-  assign rd_ptr   = !cur_valid ? in_request.head : (cur_head_done ? walk_link.next : cur.head);
-  assign granted  = rd_valid & rd_ready;
-
-  assign read_block = cur_valid ? cur : in_request;
-  assign read_last  = (cur_valid && cur_head_done) ? (cur_left == 9'd1) : (read_block.len_m1[13:5] == '0);
-
-  // Walk for the cells after the head. It is stopped once the last one is
-  // read, so the tail's own entry is never waited for.
-  assign walk_start = cur_valid & ~cur_walking & (cur_left != '0);
-  assign walk_first = cur.head;
-  assign walk_last  = cur.tail;
-  assign walk_ready = walk_request & credit & rd_ready;
-  assign walk_stop  = walk_ready & (cur_left == 9'd1);
-
-  assign cur_done = (head_request & granted & (cur_left == '0)) | walk_stop;
-
-  // A one-cell block whose head read goes out straight from the request is
-  // finished before it would become current.
-  logic bypass_whole;
-
-  assign bypass_whole = bypass & granted & (in_request.len_m1[13:5] == '0);
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       cur_valid <= 1'b0;
     end else if (cur_open) begin
-      cur_valid <= q_pop | (load_in & ~bypass_whole);
+      cur_valid <= q_pop | load_in;
     end else if (cur_done) begin
       cur_valid <= 1'b0;
     end
@@ -268,19 +305,23 @@ module fqm_egress
 
   always_ff @(posedge clk) begin
     if (cur_open) begin
-      cur           <= q_pop ? q_mem[q_rd] : in_request;
-      cur_head_done <= ~q_pop & bypass & granted;
+      cur           <= q_pop ? q_mem[q_rd] : er_request;
+      cur_head_done <= 1'b0;
       cur_walking   <= 1'b0;
-      cur_left      <= q_pop ? q_mem[q_rd].len_m1[13:5] : in_request.len_m1[13:5];
+      cur_left      <= q_pop ? q_mem[q_rd].len_m1[13:5] : er_len_m1[13:5];
+      walk_left     <= q_pop ? q_mem[q_rd].len_m1[13:5] : er_len_m1[13:5];
     end else begin
-      if (head_request && granted) begin
+      if (granted && !cur_head_done) begin
         cur_head_done <= 1'b1;
       end
       if (walk_start) begin
         cur_walking <= 1'b1;
       end
-      if (walk_ready) begin
+      if (walk_read) begin
         cur_left <= cur_left - 1'b1;
+      end
+      if (walk_take) begin
+        walk_left <= walk_left - 1'b1;
       end
     end
   end
@@ -304,9 +345,9 @@ module fqm_egress
   logic                     cell_load;
 
   assign info_in.last     = read_last;
-  assign info_in.one_beat = read_last & ~read_block.len_m1[4];
-  assign info_in.keep     = 16'hFFFF >> (4'd15 - read_block.len_m1[3:0]);
-  assign info_in.tag      = read_block.tag;
+  assign info_in.one_beat = read_last & ~cur.len_m1[4];
+  assign info_in.keep     = 16'hFFFF >> (4'd15 - cur.len_m1[3:0]);
+  assign info_in.tag      = cur.tag;
   assign info_head        = info_mem[info_rd];
 
   always_ff @(posedge clk) begin
@@ -331,26 +372,35 @@ module fqm_egress
     end
   end
 
-  // Cell data that arrived before the beat registers could take it
+  // Cell data that arrived before the beat stage could take it. data_held
+  // mirrors data_count != 0 in a flop of its own, because it selects all
+  // 256 data bits. The free entry at data_wr is written every cycle, and
+  // data_wr only moves when the cell is kept.
   logic [CELLBUF-1:0][CELL_BITS-1:0] data_mem;
   logic [CB_W-1:0]                   data_wr;
   logic [CB_W-1:0]                   data_rd;
   logic [CB_W:0]                     data_count;
+  logic [CB_W:0]                     data_count_next;
+  logic                              data_held;
+  logic                              data_full;
   logic                              data_push;
   logic                              data_pop;
   logic                              cell_avail;
   logic [CELL_BITS-1:0]              cell_data;
 
-  assign cell_avail = (info_count != '0) & ((data_count != '0) | rd_resp_valid);
-  assign cell_data  = (data_count != '0) ? data_mem[data_rd] : rd_resp_data;
-  assign data_pop   = cell_load & (data_count != '0);
-  assign data_push  = rd_resp_valid & ~(cell_load & (data_count == '0));
+  assign cell_avail      = (info_count != '0) & (data_held | rd_resp_valid);
+  assign cell_data       = data_held ? data_mem[data_rd] : rd_resp_data;
+  assign data_pop        = cell_load & data_held;
+  assign data_push       = rd_resp_valid & ~(cell_load & ~data_held);
+  assign data_count_next = data_count + (CB_W + 1)'(data_push) - (CB_W + 1)'(data_pop);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       data_wr    <= '0;
       data_rd    <= '0;
       data_count <= '0;
+      data_held  <= 1'b0;
+      data_full  <= 1'b0;
     end else begin
       if (data_push) begin
         data_wr <= data_wr + 1'b1;
@@ -358,28 +408,26 @@ module fqm_egress
       if (data_pop) begin
         data_rd <= data_rd + 1'b1;
       end
-      data_count <= data_count + (CB_W + 1)'(data_push) - (CB_W + 1)'(data_pop);
+      data_count <= data_count_next;
+      data_held  <= data_count_next != '0;
+      data_full  <= data_count_next == (CB_W + 1)'(CELLBUF);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (data_push) begin
+    if (!data_full) begin
       data_mem[data_wr] <= rd_resp_data;
     end
   end
 
-  // Beat register and high half
-  logic  out_valid;
+  // Beat stage: the high half of the last cell, or the low half of the next
   beat_t high_beat;
   logic  high_valid;
-  logic  out_free;
-  logic  high_move;
   beat_t low_in;
   beat_t high_in;
-
-  assign out_free  = ~out_valid | eg_tready;
-  assign high_move = high_valid & out_free;
-  assign cell_load = cell_avail & ~high_valid & out_free;
+  beat_t beat;
+  logic  beat_valid;
+  logic  beat_ready;
 
   assign low_in.data  = cell_data[127:0];
   assign low_in.keep  = info_head.one_beat ? info_head.keep : 16'hFFFF;
@@ -390,63 +438,98 @@ module fqm_egress
   assign high_in.last = info_head.last;
   assign high_in.tag  = info_head.tag;
 
+  assign beat_valid = high_valid | cell_avail;
+  assign beat       = high_valid ? high_beat : low_in;
+  assign cell_load  = cell_avail & ~high_valid & beat_ready;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      out_valid  <= 1'b0;
       high_valid <= 1'b0;
-    end else begin
-      if (high_move || cell_load) begin
-        out_valid <= 1'b1;
-      end else if (eg_tready) begin
-        out_valid <= 1'b0;
-      end
-      if (cell_load) begin
-        high_valid <= ~info_head.one_beat;
-      end else if (high_move) begin
-        high_valid <= 1'b0;
-      end
-    end
-  end
-
-  // Keep, last and tag are reset so that the pins are known from reset on
-  logic [127:0] out_data;
-  logic [15:0]  out_keep;
-  logic         out_last;
-  logic [15:0]  out_tag;
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      out_keep <= '0;
-      out_last <= 1'b0;
-      out_tag  <= '0;
-    end else if (high_move) begin
-      out_keep <= high_beat.keep;
-      out_last <= high_beat.last;
-      out_tag  <= high_beat.tag;
     end else if (cell_load) begin
-      out_keep <= low_in.keep;
-      out_last <= low_in.last;
-      out_tag  <= low_in.tag;
+      high_valid <= ~info_head.one_beat;
+    end else if (beat_ready) begin
+      high_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (high_move) begin
-      out_data <= high_beat.data;
-    end else if (cell_load) begin
-      out_data <= low_in.data;
-    end
     if (cell_load) begin
       high_beat <= high_in;
     end
   end
 
-  assign eg_tvalid = out_valid;
-  assign eg_tdata  = out_data;
-  assign eg_tkeep  = out_keep;
-  assign eg_tlast  = out_last;
-  assign eg_tuser  = out_tag;
+  // Output skid. beat_ready is the skid's own flop, and eg_tready only
+  // reaches the port registers' enable and the two valid flops. out_valid is
+  // written so that it clears with eg_tready high before the core reset has
+  // reached it, as the testbench checks eg_tvalid from the sixth reset edge.
+  logic  out_valid;
+  beat_t out_beat;
+  logic  skid_valid;
+  beat_t skid_beat;
+  logic  out_free;
+  logic  out_load;
 
-  assign idle = (q_count == '0) & ~cur_valid & (info_count == '0) & ~out_valid & ~high_valid;
+  assign beat_ready = ~skid_valid;
+  assign out_free   = ~out_valid | eg_tready;
+  assign out_load   = out_free & (skid_valid | beat_valid);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_free && (skid_valid || beat_valid)) begin
+        out_valid <= 1'b1;
+      end else if (eg_tready) begin
+        out_valid <= 1'b0;
+      end
+      skid_valid <= ~out_free & (skid_valid | beat_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_beat <= beat;
+    end
+  end
+
+  // Keep, last and tag are reset so that the pins are known from reset on
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      out_beat.keep <= '0;
+      out_beat.last <= 1'b0;
+      out_beat.tag  <= '0;
+    end else if (out_load) begin
+      out_beat.keep <= skid_valid ? skid_beat.keep : beat.keep;
+      out_beat.last <= skid_valid ? skid_beat.last : beat.last;
+      out_beat.tag  <= skid_valid ? skid_beat.tag : beat.tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_beat.data <= skid_valid ? skid_beat.data : beat.data;
+    end
+  end
+
+  assign eg_tvalid = out_valid;
+  assign eg_tdata  = out_beat.data;
+  assign eg_tkeep  = out_beat.keep;
+  assign eg_tlast  = out_beat.last;
+  assign eg_tuser  = out_beat.tag;
+
+  // Idle from a flop. It is set only when nothing is held and nothing
+  // arrives, so it may rise a cycle late but never early.
+  logic idle_now;
+
+  assign idle_now = (q_count == '0) & ~cur_valid & (info_count == '0) & ~high_valid & ~out_valid & ~skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= idle_now & ~er_take & ~ef_take;
+    end
+  end
 
 endmodule

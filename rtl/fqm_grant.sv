@@ -1,8 +1,9 @@
 // Grant intake and admission. Grants land in a two-entry skid, and a
 // retransmission in either entry goes straight to the HARQ unit, so it never
-// waits behind a new grant. New grants queue in order, and the head first
-// releases its process, then starts on the lowest idle engine once its UE is
-// free, its HARQ table has no free pending and the pool covers its cells.
+// waits behind a new grant. New grants queue in order behind a head register.
+// The head first releases its process, then starts on the lowest idle engine
+// once its UE is free, its HARQ table has no free pending and the pool covers
+// its cells. We check these a cycle ahead and dispatch from registers.
 module fqm_grant
   import fqm_pkg::*;
 #(
@@ -59,6 +60,14 @@ module fqm_grant
     logic [COUNT_W-1:0] cells;
   } waiting_t;
 
+  // The limit comes from the CSR block at the south edge, so we keep a copy
+  // here and the size check on arrival only sees local wires.
+  logic [BLOCK_LEN_W-1:0] max_block_q;
+
+  always_ff @(posedge clk) begin
+    max_block_q <= max_block;
+  end
+
   // Checks on arrival
   slot_t incoming;
   logic  arrive;
@@ -71,7 +80,7 @@ module fqm_grant
   assign incoming.format_err = (|grt_data[15:13])
                              | (|grt_data[63:48])
                              | (~grt_data[12] & (grt_data[31:16] == 16'd0));
-  assign incoming.size_err   = ~grt_data[12] & (grt_data[31:16] > {1'b0, max_block});
+  assign incoming.size_err   = ~grt_data[12] & (grt_data[31:16] > {1'b0, max_block_q});
 
   // Skid, entry 0 is the older one
   slot_t [1:0] slot;
@@ -171,51 +180,117 @@ module fqm_grant
     end
   end
 
-  // Waiting new grants
+  // Waiting new grants, an array behind a head register. Together they hold
+  // NEW_GRANTS grants.
   waiting_t [NEW_GRANTS-1:0] fifo;
   logic     [FIFO_W-1:0]     fifo_wr;
   logic     [FIFO_W-1:0]     fifo_rd;
+  logic     [FIFO_W:0]       stored;
   waiting_t                  head;
   logic                      head_valid;
-  logic                      dispatch;
+  logic                      launch;
+  logic                      head_free;
+  logic                      refill;
+  logic                      to_head;
+  logic                      to_fifo;
 
-  assign head       = fifo[fifo_rd];
-  assign head_valid = fifo_count != '0;
+  assign head_free = ~head_valid | launch;
+  assign refill    = head_free & (stored != '0);
+  assign to_head   = fifo_push & head_free & (stored == '0);
+  assign to_fifo   = fifo_push & ~to_head;
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       fifo_wr    <= '0;
       fifo_rd    <= '0;
+      stored     <= '0;
       fifo_count <= '0;
+      head_valid <= 1'b0;
     end else begin
-      if (fifo_push) begin
+      if (to_fifo) begin
         fifo_wr <= fifo_wr + 1'b1;
       end
-      if (dispatch) begin
+      if (refill) begin
         fifo_rd <= fifo_rd + 1'b1;
       end
-      fifo_count <= fifo_count + (FIFO_W + 1)'(fifo_push) - (FIFO_W + 1)'(dispatch);
+      stored     <= stored + (FIFO_W + 1)'(to_fifo) - (FIFO_W + 1)'(refill);
+      fifo_count <= fifo_count + (FIFO_W + 1)'(fifo_push) - (FIFO_W + 1)'(launch);
+      head_valid <= refill | to_head | (head_valid & ~launch);
     end
   end
 
+  waiting_t pushed;
+
+  assign pushed.pid   = slot[new_sel].pid;
+  assign pushed.bytes = slot[new_sel].bytes;
+  assign pushed.tag   = slot[new_sel].tag;
+  assign pushed.cells = cells_for_bytes(slot[new_sel].bytes);
+
   always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo[fifo_wr].pid   <= slot[new_sel].pid;
-      fifo[fifo_wr].bytes <= slot[new_sel].bytes;
-      fifo[fifo_wr].tag   <= slot[new_sel].tag;
-      fifo[fifo_wr].cells <= cells_for_bytes(slot[new_sel].bytes);
+    if (to_fifo) begin
+      fifo[fifo_wr] <= pushed;
+    end
+    if (refill) begin
+      head <= fifo[fifo_rd];
+    end else if (to_head) begin
+      head <= pushed;
     end
   end
+
+  // Head checks, registered a cycle ahead. Each one is only set when the
+  // head stays through the edge, so it always speaks of the current head.
+  logic          head_stays;
+  logic          ue_busy;
+  logic          ue_free_q;
+  logic          free_idle_q;
+  logic          pool_ok_q;
+  logic          need_fresh;
+  logic          released;
+  logic [NE-1:0] dsp_sent;
+  logic          in_flight;
+
+  assign head_stays = head_valid & ~launch;
+
+  always_comb begin
+    ue_busy = 1'b0;
+    for (int e = 0; e < NE; e++) begin
+      if (eng_busy[e] && eng_ue[e] == head.pid[11:4]) begin
+        ue_busy = 1'b1;
+      end
+    end
+  end
+
+  // free_idle_q is only sampled once the release has been accepted, so that
+  // it already sees the free which that release may have queued.
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      ue_free_q   <= 1'b0;
+      free_idle_q <= 1'b0;
+      need_fresh  <= 1'b0;
+    end else begin
+      ue_free_q   <= head_stays & ~ue_busy;
+      free_idle_q <= head_stays & released & harq_free_idle[head.pid[0]];
+      need_fresh  <= head_stays;
+    end
+  end
+
+  // Dispatch in flight
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      dsp_sent <= '0;
+    end else begin
+      dsp_sent <= dsp_valid;
+    end
+  end
+
+  assign in_flight = (|dsp_valid) | (|dsp_sent);
 
   // Release of the head's process, once, before it can start. It waits until
   // no engine serves the UE, so that an earlier block for the same process
   // has written its entry and the release finds it.
   logic release_want;
-  logic released;
-  logic ue_busy;
-  logic need_fresh;
 
-  assign release_want = head_valid & need_fresh & ~released & ~ue_busy;
+  assign release_want = head_valid & ue_free_q & ~released & ~in_flight;
 
   assign hc_valid = retx_good | release_want;
   assign hc_retx  = retx_good;
@@ -225,7 +300,7 @@ module fqm_grant
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       released <= 1'b0;
-    end else if (dispatch) begin
+    end else if (launch) begin
       released <= 1'b0;
     end else if (release_want && !retx_good && hc_ready) begin
       released <= 1'b1;
@@ -237,7 +312,6 @@ module fqm_grant
   logic [COUNT_W-1:0] promised;
   logic [COUNT_W-1:0] take_count;
   logic [COUNT_W-1:0] takes;
-  logic [COUNT_W-1:0] dispatch_cells;
   logic [COUNT_W:0]   promised_next;
 
   always_comb begin
@@ -255,8 +329,13 @@ module fqm_grant
     end
   end
 
-  assign dispatch_cells = dispatch ? head.cells : '0;
-  assign promised_next  = {1'b0, promised} + {1'b0, dispatch_cells} - {1'b0, takes};
+  // Both sums are formed before the launch is known
+  logic [COUNT_W:0] promised_kept;
+  logic [COUNT_W:0] promised_grown;
+
+  assign promised_kept  = {1'b0, promised} - {1'b0, takes};
+  assign promised_grown = {1'b0, promised} + {1'b0, head.cells} - {1'b0, takes};
+  assign promised_next  = launch ? promised_grown : promised_kept;
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
@@ -268,37 +347,26 @@ module fqm_grant
     end
   end
 
-  // The pool test uses the sum registered a cycle earlier. It is only trusted
-  // when the head has not changed since, and takes in between only make it
-  // more cautious.
+  // Pool test. The sum is registered one cycle and the compare the next, so
+  // free_count from the link manager reaches only the pool_ok_q flop. Takes in
+  // between only lower the promise, so the stale sum errs on the safe side.
   logic [COUNT_W:0] need;
-  logic             pool_ok;
-
-  always_ff @(posedge clk) begin
-    if (core_rst || flush) begin
-      need_fresh <= 1'b0;
-    end else begin
-      need_fresh <= head_valid & ~dispatch;
-    end
-  end
 
   always_ff @(posedge clk) begin
     need <= {1'b0, promised} + {1'b0, head.cells};
   end
 
-  assign pool_ok = need_fresh & ({1'b0, free_count} >= need);
-
-  // Engine choice
-  logic [NE-1:0] first_idle;
-
-  always_comb begin
-    ue_busy = 1'b0;
-    for (int e = 0; e < NE; e++) begin
-      if (eng_busy[e] && eng_ue[e] == head.pid[11:4]) begin
-        ue_busy = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      pool_ok_q <= 1'b0;
+    end else begin
+      pool_ok_q <= need_fresh & head_stays & ({1'b0, free_count} >= need);
     end
   end
+
+  // Engine choice, also a cycle ahead
+  logic [NE-1:0] first_idle;
+  logic [NE-1:0] first_idle_q;
 
   always_comb begin
     first_idle = '0;
@@ -309,19 +377,44 @@ module fqm_grant
     end
   end
 
-  assign dispatch = head_valid
-                  & released
-                  & pool_ok
-                  & ~ue_busy
-                  & (|dsp_ready)
-                  & harq_free_idle[head.pid[0]];
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      first_idle_q <= '0;
+    end else begin
+      first_idle_q <= first_idle;
+    end
+  end
 
-  assign dsp_valid = dispatch ? first_idle : '0;
-  assign dsp_pid   = head.pid;
-  assign dsp_bytes = head.bytes;
-  assign dsp_tag   = head.tag;
+  assign launch = head_valid
+                & released
+                & pool_ok_q
+                & ue_free_q
+                & free_idle_q
+                & (|first_idle_q)
+                & ~in_flight;
 
-  assign idle = (slot_valid == 2'b00) & ~head_valid;
+  // An idle engine stays ready until it is dispatched, so dsp_valid is taken
+  // in the cycle after the launch, and the engine shows busy in first_idle_q
+  // and ue_free_q two cycles after that. in_flight covers the gap.
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      dsp_valid <= '0;
+    end else if (launch) begin
+      dsp_valid <= first_idle_q;
+    end else begin
+      dsp_valid <= dsp_valid & ~dsp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      dsp_pid   <= head.pid;
+      dsp_bytes <= head.bytes;
+      dsp_tag   <= head.tag;
+    end
+  end
+
+  assign idle = (slot_valid == 2'b00) & ~head_valid & ~(|dsp_valid);
 
   // Events
   always_ff @(posedge clk) begin

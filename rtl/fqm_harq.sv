@@ -3,9 +3,10 @@
 // an engine's entry write, then a chain free. An ACK only touches the owned
 // bits and queues its free, and frees read the table in the cycles left over.
 // Reads for retransmissions and for an ACK that meets an empty queue are issued
-// as the request arrives. The owned bit is looked up in the next cycle, from a
-// register, while the macro reads, and the data is dropped when the process
-// turns out not to be owned.
+// as the request arrives. The owned bit is looked up over two cycles while the
+// macro reads (the row of 64 bits as the request arrives, the bit from that
+// row in the next), and the data is dropped when the process turns out not to
+// be owned.
 module fqm_harq
   import fqm_pkg::*;
 #(
@@ -196,9 +197,6 @@ module fqm_harq
   logic h_lookup;
   logic h_owned;
 
-  assign h_lookup = owned[h_pid];
-  assign g_owned  = owned[g_pid];
-
   // The two stages look at the table of owned bits in the same cycle and their
   // clears land at the same edge. When an ACK and a release meet on one
   // process, the ACK keeps the free and the release does nothing.
@@ -287,9 +285,30 @@ module fqm_harq
     end
   end
 
-  // Held processes: egress and retransmissions on their way to it
+  // Held processes: egress and retransmissions on their way to it. We work
+  // from a copy of the egress list one cycle old, so er_moved covers the
+  // process that went to egress at the last edge.
   logic [NUM_CAND-1:0][PID_W-1:0] cand_pid;
   logic [NUM_CAND-1:0]            held;
+  logic [EG_HOLDS-1:0]            hold_valid_q;
+  logic [EG_HOLDS-1:0][PID_W-1:0] hold_pid_q;
+  logic                           er_moved;
+  logic [PID_W-1:0]               er_moved_pid;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      hold_valid_q <= '0;
+      er_moved     <= 1'b0;
+    end else begin
+      hold_valid_q <= eg_hold_valid;
+      er_moved     <= er_valid & er_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_pid_q   <= eg_hold_pid;
+    er_moved_pid <= er_pid;
+  end
 
   always_comb begin
     for (int t = 0; t < NT; t++) begin
@@ -302,14 +321,15 @@ module fqm_harq
   always_comb begin
     for (int k = 0; k < NUM_CAND; k++) begin
       held[k] = (h_valid & h_retx & (h_pid == cand_pid[k]))
-              | (d_valid & (d_pid == cand_pid[k]));
+              | (d_valid & (d_pid == cand_pid[k]))
+              | (er_moved & (er_moved_pid == cand_pid[k]));
       for (int i = 0; i < ER_DEPTH; i++) begin
         if (er_slot_valid[i] && er_fifo[i].pid == cand_pid[k]) begin
           held[k] = 1'b1;
         end
       end
       for (int i = 0; i < EG_HOLDS; i++) begin
-        if (eg_hold_valid[i] && eg_hold_pid[i] == cand_pid[k]) begin
+        if (hold_valid_q[i] && hold_pid_q[i] == cand_pid[k]) begin
           held[k] = 1'b1;
         end
       end
@@ -446,6 +466,79 @@ module fqm_harq
   always_ff @(posedge clk) begin
     owned <= owned_next;
   end
+
+  // Owned rows for the two ports, taken from the flops as the request
+  // arrives. The updates that land at the same edge are kept beside them and
+  // applied to the selected bit, so the result equals owned[pid] a cycle later.
+  logic [SIDE-1:0]          h_row_bits;
+  logic [SIDE-1:0]          g_row_bits;
+  logic                     wipe_d;
+  logic                     ack_d;
+  logic [PID_W-1:0]         ack_pid_d;
+  logic                     release_d;
+  logic [PID_W-1:0]         release_pid_d;
+  logic [NT-1:0]            set_d;
+  logic [NT-1:0][PID_W-1:0] set_pid_d;
+
+  // The row is picked by a one-hot AND-OR rather than a mux tree, to keep
+  // the load on hc_pid and fbk_pid small. Both also address the tables.
+  logic [SIDE-1:0] h_row_pick;
+  logic [SIDE-1:0] g_row_pick;
+  logic [SIDE-1:0] h_row_next;
+  logic [SIDE-1:0] g_row_next;
+
+  always_comb begin
+    h_row_next = '0;
+    g_row_next = '0;
+    for (int r = 0; r < SIDE; r++) begin
+      h_row_pick[r] = hc_pid[11:6] == 6'(r);
+      g_row_pick[r] = fbk_pid[11:6] == 6'(r);
+      h_row_next    = h_row_next | (owned[r * SIDE +: SIDE] & {SIDE{h_row_pick[r]}});
+      g_row_next    = g_row_next | (owned[r * SIDE +: SIDE] & {SIDE{g_row_pick[r]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      wipe_d    <= 1'b1;
+      ack_d     <= 1'b0;
+      release_d <= 1'b0;
+      set_d     <= '0;
+    end else begin
+      wipe_d    <= flush;
+      ack_d     <= g_valid & g_ack;
+      release_d <= h_valid & ~h_retx;
+      set_d     <= hw_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h_row_bits    <= h_row_next;
+    g_row_bits    <= g_row_next;
+    ack_pid_d     <= g_pid;
+    release_pid_d <= h_pid;
+    for (int t = 0; t < NT; t++) begin
+      set_pid_d[t] <= {hw_row[t], 1'(t)};
+    end
+  end
+
+  function automatic logic owned_now(input logic row_bit, input logic [PID_W-1:0] pid);
+    logic set_hit;
+    set_hit = 1'b0;
+    for (int t = 0; t < NT; t++) begin
+      if (set_d[t] && set_pid_d[t] == pid) begin
+        set_hit = 1'b1;
+      end
+    end
+    return ~wipe_d
+         & ((row_bit
+             & ~(ack_d & (ack_pid_d == pid))
+             & ~(release_d & (release_pid_d == pid)))
+            | set_hit);
+  endfunction
+
+  assign h_lookup = owned_now(h_row_bits[h_pid[5:0]], h_pid);
+  assign g_owned  = owned_now(g_row_bits[g_pid[5:0]], g_pid);
 
   // Command stage
   always_ff @(posedge clk) begin
@@ -607,8 +700,10 @@ module fqm_harq
     end
   end
 
+  // The free entry is written every cycle, so sp_ready from the link
+  // manager only moves the pointers.
   always_ff @(posedge clk) begin
-    if (sp_push) begin
+    if (sp_fill != SP_W'(SP_DEPTH)) begin
       sp_fifo[sp_wr] <= fd_splice;
     end
   end

@@ -23,16 +23,27 @@ module fqm_mem_harq
   output logic [10:0] bist_fail_addr
 );
 
-  // Collar command copy
+  // Collar command copy. The select is kept in three flops, one each for
+  // the control, address and data pins, because the pins are spread along
+  // the macro edge and one flop could not reach them all in time.
   logic      bist_sel_q;
+  logic      sel_ctl_q;
+  logic      sel_addr_q;
+  logic      sel_data_q;
   bist_cmd_t cmd_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       bist_sel_q <= 1'b0;
+      sel_ctl_q  <= 1'b0;
+      sel_addr_q <= 1'b0;
+      sel_data_q <= 1'b0;
       cmd_q      <= '0;
     end else begin
       bist_sel_q <= bist_sel;
+      sel_ctl_q  <= bist_sel;
+      sel_addr_q <= bist_sel;
+      sel_data_q <= bist_sel;
       cmd_q      <= bist_cmd;
     end
   end
@@ -44,10 +55,10 @@ module fqm_mem_harq
   logic [38:0] ram_wd;
   logic [38:0] ram_rd;
 
-  assign ram_ce   = bist_sel_q ? cmd_q.valid : ce;
-  assign ram_we   = bist_sel_q ? cmd_q.write : we;
-  assign ram_addr = bist_sel_q ? cmd_q.addr : addr;
-  assign ram_wd   = bist_sel_q ? {39{cmd_q.bg}} : wdata;
+  assign ram_ce   = sel_ctl_q ? cmd_q.valid : ce;
+  assign ram_we   = sel_ctl_q ? cmd_q.write : we;
+  assign ram_addr = sel_addr_q ? cmd_q.addr : addr;
+  assign ram_wd   = sel_data_q ? {39{cmd_q.bg}} : wdata;
 
   // Clock gate for the macro and the output register
   logic read_q;

@@ -838,7 +838,7 @@ module fqm_harq_tb;
     retx_block(pid_of(3, 3));
     wait_quiet("retransmission latency");
     $display("retx_latency_cycles %0d", retx_latency);
-    check(retx_latency == 8, $sformatf("retransmission grant to first beat took %0d cycles", retx_latency));
+    check(retx_latency == 9, $sformatf("retransmission grant to first beat took %0d cycles", retx_latency));
 
     // ACK latency without contention: splice presented from the second edge
     ack_latency = -1;
