@@ -79,4 +79,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/link_region.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# Timing repair after placement
+# Setup is judged after this repair, so it runs on every endpoint.
+export TNS_END_PERCENT = 100

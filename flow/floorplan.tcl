@@ -174,15 +174,5 @@ for {set pair 0} {$pair < 2} {incr pair} {
   put_macro [find_macro fakeregfile_128x64 u_desc.g_table [expr {5 + 2 * $pair}]] $x_right $desc_y R0
 }
 
-# Routing channels
-# The strips between the link cluster and the bank rows carry the link loops
-# and the crossbar's east-west wires. Soft blockages keep the placer's cells
-# out of them, while legalization and repair may still use them.
-foreach {y_low y_high} [list $bank_h $link_y \
-                             [expr {$link_y + $link_cluster_h}] [expr {$die_h - $bank_h}]] {
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($link_x * $dbu)}] [expr {round($y_low * $dbu)}] \
-    [expr {round(($link_x + $link_cluster_w) * $dbu)}] [expr {round($y_high * $dbu)}]]
-  $blockage setSoft
-}
+
 

@@ -31,6 +31,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk \
                    $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl pins.tcl \
                      scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
+                   $(PROJECT_ROOT)/flow/link_region.tcl \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 .PHONY: synth floorplan place early check_floorplan FORCE
@@ -79,12 +80,12 @@ $(BUILD_FLOW)/floorplan.odb: $(STAMPS)/floorplan
 $(BUILD_FLOW)/place.odb: $(STAMPS)/place
 	cp $(BUILD_FLOW)/floorplan.odb $(ORFS_RESULTS)/2_floorplan.odb
 	cp $(BUILD_FLOW)/floorplan.sdc $(ORFS_RESULTS)/2_floorplan.sdc
-	$(ORFS) do-place
-	cp $(ORFS_RESULTS)/3_place.odb $@
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $@
 	cp $(ORFS_RESULTS)/3_place.sdc $(BUILD_FLOW)/place.sdc
 	cp $(ORFS_RESULTS)/scan_chains.txt $(BUILD_FLOW)/scan_chains.txt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_stage.tcl \
-	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc > $(BUILD_FLOW)/place_report.txt
+	  REPORT_DB=3_6_place_repair_timing.odb REPORT_SDC=3_place.sdc > $(BUILD_FLOW)/place_report.txt
 
 $(BUILD_FLOW)/place.def: $(BUILD_FLOW)/place.odb
 	DB_FILE=$< DEF_FILE=$@ $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/flow/write_def.tcl
