@@ -18,7 +18,7 @@ module fakeram7_256x256 (
     string name;
     stuck = 1'b0;
     if ($value$plusargs("mem_fault=%s", name)) begin
-      stuck = (name == "fakeram7_256x256");
+      stuck = (name == "fakeram7_256x256") || (name == "all");
     end
     for (int r = 0; r < ROWS; r++) begin
       mem[r] = 'x;

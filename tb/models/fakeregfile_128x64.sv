@@ -21,7 +21,7 @@ module fakeregfile_128x64 (
     string name;
     stuck = 1'b0;
     if ($value$plusargs("mem_fault=%s", name)) begin
-      stuck = (name == "fakeregfile_128x64");
+      stuck = (name == "fakeregfile_128x64") || (name == "all");
     end
     for (int r = 0; r < ROWS; r++) begin
       mem[r] = 'x;
