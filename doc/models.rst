@@ -142,7 +142,7 @@ choice unless a note says otherwise.
   undefined so that any use of it is caught.
 * The release of a new grant's process waits until no engine serves the UE
   (M1), and every waiting new grant sends its release, not only the FIFO head
-  (M2). The RTL releases from the head only.
+  (M2). The RTL does the same.
 * A PDU cut off by a BIST start leaves enqueue waiting for beats, and that
   counts as idle for the BIST start. Otherwise BIST would wait for beats that
   ingress no longer accepts.

@@ -87,12 +87,18 @@ a HARQ chain, or (while a block is sent) egress. These rules keep it so:
 2. A free list's emptiness is decided in the one stage that sees both its pop
    and its splice, so a splice that meets the pop of the last cell loads the
    head instead of linking behind a cell that has just been handed out.
-3. A new-transmission grant for a process whose owned bit is still set (lost
-   feedback, or the retransmission limit reached) frees the old chain first,
-   and the grant is not started until its table has no free pending.
-4. A HARQ table's free queue runs in order, and a new grant for a process of
-   that table waits until the queue is idle, so a chain free is always read
-   from the table before a later entry write for the same process.
+3. Every waiting new-transmission grant releases its process once, before it
+   is started, and frees the old chain if the owned bit is still set (lost
+   feedback, or the retransmission limit reached). Releases go out in FIFO
+   order as soon as no engine serves the grant's UE and no older waiting grant
+   is for the same process. A grant does not wait until it reaches the FIFO
+   head, because a head that waits for cells may need the very cells that a
+   release further back would free.
+4. A HARQ table's free queue runs in order, and an engine's entry write for a
+   process waits while a free for that process is queued or on its way to the
+   queue, so a chain free is always read from the table before a later entry
+   write for the same process. Writes for the table's other processes go
+   ahead, so a burst of ACKs into one table does not hold up its new blocks.
 5. A chain free waits while egress holds that process (queued or being sent),
    so an ACK or a new grant never frees a block that egress still reads.
 6. After BIST every piece of traffic state in flops is cleared (owned bits,

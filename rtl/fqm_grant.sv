@@ -1,9 +1,10 @@
 // Grant intake and admission. Grants land in a two-entry skid, and a
 // retransmission in either entry goes straight to the HARQ unit, so it never
-// waits behind a new grant. New grants queue in order behind a head register.
-// The head first releases its process, then starts on the lowest idle engine
-// once its UE is free, its HARQ table has no free pending and the pool covers
-// its cells. We check these a cycle ahead and dispatch from registers.
+// waits behind a new grant. New grants queue in order behind a head register,
+// and each of them releases its process once no engine serves its UE. The
+// head starts on the lowest idle engine once it is released, its UE is free
+// and the pool covers its cells. We check these a cycle ahead and dispatch
+// from registers.
 module fqm_grant
   import fqm_pkg::*;
 #(
@@ -242,7 +243,6 @@ module fqm_grant
   logic          head_stays;
   logic          ue_busy;
   logic          ue_free_q;
-  logic          free_idle_q;
   logic          pool_ok_q;
   logic          need_fresh;
   logic          released;
@@ -260,17 +260,13 @@ module fqm_grant
     end
   end
 
-  // free_idle_q is only sampled once the release has been accepted, so that
-  // it already sees the free which that release may have queued.
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
-      ue_free_q   <= 1'b0;
-      free_idle_q <= 1'b0;
-      need_fresh  <= 1'b0;
+      ue_free_q  <= 1'b0;
+      need_fresh <= 1'b0;
     end else begin
-      ue_free_q   <= head_stays & ~ue_busy;
-      free_idle_q <= head_stays & released & harq_free_idle[head.pid[0]];
-      need_fresh  <= head_stays;
+      ue_free_q  <= head_stays & ~ue_busy;
+      need_fresh <= head_stays;
     end
   end
 
@@ -285,24 +281,160 @@ module fqm_grant
 
   assign in_flight = (|dsp_valid) | (|dsp_sent);
 
-  // Release of the head's process, once, before it can start. It waits until
-  // no engine serves the UE, so that an earlier block for the same process
-  // has written its entry and the release finds it.
-  logic release_want;
+  // Array entry checks, registered like the head's. An entry just written or
+  // just moved to the head reads as busy for that cycle.
+  logic [NEW_GRANTS-1:0]             fifo_live;
+  logic [NEW_GRANTS-1:0]             fifo_released;
+  logic [NEW_GRANTS-1:0]             fifo_written;
+  logic [NEW_GRANTS-1:0]             fifo_leaving;
+  logic [NEW_GRANTS-1:0][FIFO_W-1:0] fifo_age;
+  logic [NEW_GRANTS-1:0]             fifo_busy;
+  logic [NEW_GRANTS-1:0]             fifo_ue_free;
+  logic [NEW_GRANTS-1:0]             fifo_repeat_next;
+  logic [NEW_GRANTS-1:0]             fifo_repeat;
 
-  assign release_want = head_valid & ue_free_q & ~released & ~in_flight;
+  always_comb begin
+    for (int i = 0; i < NEW_GRANTS; i++) begin
+      fifo_written[i] = to_fifo & (fifo_wr == FIFO_W'(i));
+      fifo_leaving[i] = refill & (fifo_rd == FIFO_W'(i));
+      fifo_age[i]     = FIFO_W'(i) - fifo_rd;
+    end
+  end
 
-  assign hc_valid = retx_good | release_want;
+  always_comb begin
+    for (int i = 0; i < NEW_GRANTS; i++) begin
+      fifo_busy[i] = 1'b0;
+      for (int e = 0; e < NE; e++) begin
+        if (eng_busy[e] && eng_ue[e] == fifo[i].pid[11:4]) begin
+          fifo_busy[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // An entry also waits while an older grant for the same process waits,
+  // because the block of that grant has to be built before this release can
+  // free it.
+  always_comb begin
+    for (int i = 0; i < NEW_GRANTS; i++) begin
+      fifo_repeat_next[i] = head_valid & (head.pid == fifo[i].pid);
+      for (int j = 0; j < NEW_GRANTS; j++) begin
+        if (j != i && fifo_live[j] && fifo_age[j] < fifo_age[i] && fifo[j].pid == fifo[i].pid) begin
+          fifo_repeat_next[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      fifo_live    <= '0;
+      fifo_ue_free <= '0;
+      fifo_repeat  <= '0;
+    end else begin
+      fifo_live    <= (fifo_live & ~fifo_leaving) | fifo_written;
+      fifo_ue_free <= fifo_live & ~fifo_written & ~fifo_leaving & ~fifo_busy;
+      fifo_repeat  <= fifo_repeat_next;
+    end
+  end
+
+  // Releases. Every waiting grant releases its process once, oldest first,
+  // as soon as no engine serves its UE. The choice is registered, so hc_pid
+  // comes from a flop. hc_ready reaches only the offer valid and two more
+  // flops: the taken offer is marked in its entry one edge later, and the
+  // offer skips that cycle.
+  logic                  head_can_release;
+  logic [NEW_GRANTS-1:0] fifo_can_release;
+  logic                  fifo_pick_valid;
+  logic [FIFO_W-1:0]     fifo_pick;
+  logic                  offer_valid;
+  logic                  offer_head;
+  logic [FIFO_W-1:0]     offer_index;
+  logic [PID_W-1:0]      offer_pid;
+  logic                  release_live;
+  logic                  release_take;
+  logic                  taken;
+  logic                  taken_head;
+  logic [FIFO_W-1:0]     taken_index;
+  logic [NEW_GRANTS-1:0] taken_entry;
+
+  always_comb begin
+    for (int i = 0; i < NEW_GRANTS; i++) begin
+      taken_entry[i] = taken & ~taken_head & (taken_index == FIFO_W'(i));
+    end
+  end
+
+  assign head_can_release = head_valid & ~released & ue_free_q & ~(taken & taken_head);
+  assign fifo_can_release = fifo_live
+                          & ~fifo_released
+                          & ~taken_entry
+                          & fifo_ue_free
+                          & ~fifo_repeat
+                          & ~fifo_leaving;
+
+  always_comb begin
+    fifo_pick_valid = 1'b0;
+    fifo_pick       = '0;
+    for (int k = NEW_GRANTS - 1; k >= 0; k--) begin
+      if (fifo_can_release[fifo_rd + FIFO_W'(k)]) begin
+        fifo_pick_valid = 1'b1;
+        fifo_pick       = fifo_rd + FIFO_W'(k);
+      end
+    end
+  end
+
+  assign release_live = offer_valid & ~in_flight;
+  assign release_take = release_live & ~retx_good & hc_ready;
+
+  // in_flight also clears the offer, because the UE checks behind it are two
+  // registers old and do not yet show the engine just dispatched.
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      offer_valid <= 1'b0;
+      taken       <= 1'b0;
+    end else begin
+      offer_valid <= (head_can_release | fifo_pick_valid) & ~release_take & ~in_flight;
+      taken       <= release_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_head  <= head_can_release;
+    offer_index <= fifo_pick;
+    offer_pid   <= head_can_release ? head.pid : fifo[fifo_pick].pid;
+    taken_head  <= offer_head;
+    taken_index <= offer_index;
+  end
+
+  assign hc_valid = retx_good | release_live;
   assign hc_retx  = retx_good;
-  assign hc_pid   = retx_good ? slot[retx_sel].pid : head.pid;
+  assign hc_pid   = retx_good ? slot[retx_sel].pid : offer_pid;
   assign hc_tag   = slot[retx_sel].tag;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NEW_GRANTS; i++) begin
+      if (core_rst || flush || fifo_written[i]) begin
+        fifo_released[i] <= 1'b0;
+      end else if (taken_entry[i]) begin
+        fifo_released[i] <= 1'b1;
+      end
+    end
+  end
+
+  // A grant moving up to the head keeps its release, also one taken at this
+  // edge or at the last.
+  logic moving_taken;
+
+  assign moving_taken = (release_take & ~offer_head & (offer_index == fifo_rd)) | taken_entry[fifo_rd];
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       released <= 1'b0;
-    end else if (launch) begin
+    end else if (refill) begin
+      released <= fifo_released[fifo_rd] | moving_taken;
+    end else if (to_head || launch) begin
       released <= 1'b0;
-    end else if (release_want && !retx_good && hc_ready) begin
+    end else if (taken && taken_head) begin
       released <= 1'b1;
     end
   end
@@ -389,7 +521,6 @@ module fqm_grant
                 & released
                 & pool_ok_q
                 & ue_free_q
-                & free_idle_q
                 & (|first_idle_q)
                 & ~in_flight;
 

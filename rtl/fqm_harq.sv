@@ -2,6 +2,7 @@
 // two 1RW tables serves one access per cycle: a retransmission read first, then
 // an engine's entry write, then a chain free. An ACK only touches the owned
 // bits and queues its free, and frees read the table in the cycles left over.
+// An entry write waits while a free for its own process is still pending.
 // Reads for retransmissions and for an ACK that meets an empty queue are issued
 // as the request arrives. The owned bit is looked up over two cycles while the
 // macro reads (the row of 64 bits as the request arrives, the bit from that
@@ -139,6 +140,7 @@ module fqm_harq
   logic [NT-1:0][ROW_W-1:0]               fq_head_row;
   logic [NT-1:0][FQ_W+1:0]                fq_count;
   logic [NT-1:0]                          fq_pop;
+  logic [NT-1:0][FQ_DEPTH-1:0]            fq_live;
 
   // Free read stages and splice overflow entries
   logic                   fm_valid;
@@ -211,10 +213,12 @@ module fqm_harq
   logic [NT-1:0][ROW_W-1:0] hw_row;
   harq_t [NT-1:0]           hw_data;
 
+  logic [NE-1:0] hw_clear;
+
   always_comb begin
     for (int t = 0; t < NT; t++) begin
       for (int e = 0; e < NE; e++) begin
-        hw_cand[t][e] = hw_valid[e] & (hw_pid[e][0] == 1'(t));
+        hw_cand[t][e] = hw_valid[e] & hw_clear[e] & (hw_pid[e][0] == 1'(t));
       end
       hw_masked[t] = hw_cand[t] & hw_after[t];
       hw_pick[t]   = '0;
@@ -634,6 +638,40 @@ module fqm_harq
     end
   end
 
+  // Array entries not yet moved to the head register. The bit is cleared one
+  // edge after the move, to keep the late refill off these flops. For that
+  // cycle the process shows in the head and in the array, which can only hold
+  // a write longer, and the write pointer cannot reach the entry before then.
+  logic [NT-1:0]           fq_moved;
+  logic [NT-1:0][FQ_W-1:0] fq_moved_index;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      fq_moved <= '0;
+    end else begin
+      fq_moved <= fq_refill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fq_moved_index <= fq_rd;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NT; t++) begin
+      if (core_rst || flush) begin
+        fq_live[t] <= '0;
+      end else begin
+        if (fq_moved[t]) begin
+          fq_live[t][fq_moved_index[t]] <= 1'b0;
+        end
+        if (fq_to_mem[t]) begin
+          fq_live[t][fq_wr[t]] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < NT; t++) begin
       if (fq_refill[t]) begin
@@ -644,6 +682,53 @@ module fqm_harq
       if (fq_to_mem[t]) begin
         fq_mem[t][fq_wr[t]] <= g2_pid[PID_W-1:1];
       end
+    end
+  end
+
+  // Entry write hold. A write for process P waits while a free for P is on
+  // its way to the table (command and feedback ports, release, feedback
+  // stages, free queue), so that the free reads the old entry first. The
+  // compare runs on a copy of hw_pid from the last edge and counts only while
+  // the request stays unchanged, so every write waits at least one cycle.
+  logic [NE-1:0][PID_W-1:0] hw_pid_q;
+  logic [NE-1:0]            hw_same;
+  logic [NE-1:0]            hw_pending;
+
+  always_comb begin
+    for (int e = 0; e < NE; e++) begin
+      hw_same[e]    = hw_pid[e] == hw_pid_q[e];
+      hw_pending[e] = (hc_valid & ~hc_retx & (hc_pid == hw_pid_q[e]))
+                    | (fbk_valid & fbk_ack & (fbk_pid == hw_pid_q[e]))
+                    | (h_valid & ~h_retx & (h_pid == hw_pid_q[e]))
+                    | (g_valid & g_ack & (g_pid == hw_pid_q[e]))
+                    | (g2_valid & (g2_pid == hw_pid_q[e]));
+      for (int t = 0; t < NT; t++) begin
+        if (hw_pid_q[e][0] == 1'(t)) begin
+          if (release_valid[t] && release_row[t] == hw_pid_q[e][PID_W-1:1]) begin
+            hw_pending[e] = 1'b1;
+          end
+          if (fq_head_valid[t] && fq_head_row[t] == hw_pid_q[e][PID_W-1:1]) begin
+            hw_pending[e] = 1'b1;
+          end
+          for (int k = 0; k < FQ_DEPTH; k++) begin
+            if (fq_live[t][k] && fq_mem[t][k] == hw_pid_q[e][PID_W-1:1]) begin
+              hw_pending[e] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hw_pid_q <= hw_pid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      hw_clear <= '0;
+    end else begin
+      hw_clear <= hw_valid & ~hw_ready & hw_same & ~hw_pending;
     end
   end
 

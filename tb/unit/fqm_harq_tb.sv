@@ -314,6 +314,8 @@ module fqm_harq_tb;
   int releases_freed = 0;
   int hw_writes = 0;
   int hw_last_cycle = 0;
+  int hw_write_cycle [int];
+  int dispatch_cycle [int];
   int last_read_cycle [NUM_PROCS];
   int splice_cycle [NUM_PROCS];
   bit block_start = 1'b1;
@@ -450,6 +452,7 @@ module fqm_harq_tb;
           model_chain[hw_pid[e]] = hw_entry[e];
           hw_writes++;
           hw_last_cycle = cycle;
+          hw_write_cycle[int'(hw_pid[e])] = cycle;
           current = hw_entry[e].head;
           for (int i = 0; i < cells_of(hw_entry[e].len_m1); i++) begin
             cell_state[current] = CELL_CHAIN;
@@ -593,6 +596,7 @@ module fqm_harq_tb;
           ENG_IDLE: begin
             if (dsp_valid[e]) begin
               check(dsp_ready[e], "dispatch to a busy engine");
+              dispatch_cycle[int'(dsp_pid)] = cycle;
               eng_pid[e]   = dsp_pid;
               eng_bytes[e] = dsp_bytes;
               eng_tag[e]   = dsp_tag;
@@ -782,6 +786,7 @@ module fqm_harq_tb;
 
   initial begin
     int start;
+    int releases;
 
     for (int c = 0; c < NUM_CELLS; c++) begin
       cell_state[c]    = CELL_FREE;
@@ -961,30 +966,112 @@ module fqm_harq_tb;
       new_block(pid_of(252 + e, 14), 512);
     end
     repeat (60) @(posedge clk);
-    start = hw_writes;
+    eng_delay  = 4;
+    start      = hw_writes;
     measure_fb = 1'b1;
     fb_high    = 0;
     fb_taken   = 0;
     for (int i = 0; i < 2000; i++) begin
       send_fb(pid_of(i % 256, 2 * (i / 256)), 1'b1);
     end
+
+    // New blocks for other processes of the same table start during the
+    // burst, and their entry writes land while the ACKs still arrive. So do
+    // the four blocks above where fewer engines held them back.
+    for (int i = 0; i < 8; i++) begin
+      new_block(pid_of(208 + i, 14), 64);
+    end
     while (fb_q.size() > 0) begin
       @(posedge clk);
     end
     measure_fb = 1'b0;
-    eng_delay  = 4;
     $display("feedback_per_cycle %0.4f (%0d in %0d cycles, %0d entry writes during the burst)",
              real'(fb_taken) / fb_high, fb_taken, fb_high, hw_writes - start);
     check(real'(fb_taken) / fb_high >= 0.99, "feedback rate in one table");
-    // New grants in the burst's table wait for its frees, so only the blocks
-    // that were already running finish during the burst.
-    check(hw_writes - start == ((NE < 4) ? NE : 4), "entry writes landed during the burst");
+    check(hw_writes - start == 12, "entry writes landed during the burst");
     wait_quiet("burst");
     for (int e = 0; e < 4; e++) begin
       send_fb(pid_of(252 + e, 14), 1'b1);
     end
+    for (int i = 0; i < 8; i++) begin
+      send_fb(pid_of(208 + i, 14), 1'b1);
+    end
     wait_quiet("burst tail");
     check(pool.size() == NUM_CELLS, $sformatf("pool holds %0d cells after the burst", pool.size()));
+
+    // An entry write waits for the queued free of its own process. Splices
+    // are held off so that the ACKed frees stay queued, and the process ACKed
+    // last gets a new block at once. Another process of the table is written
+    // in the meantime. Its grant goes first so that one engine is enough.
+    for (int i = 0; i < 7; i++) begin
+      new_block(pid_of(100 + i, 7), 96);
+    end
+    wait_quiet("queued free setup");
+    hw_write_cycle.delete();
+    dispatch_cycle.delete();
+    sp_ready_pct = 0;
+    repeat (2) @(posedge clk);
+    for (int i = 0; i < 7; i++) begin
+      send_fb(pid_of(100 + i, 7), 1'b1);
+    end
+    while (fb_q.size() > 0 || fbk_valid) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    new_block(pid_of(110, 7), 200);
+    new_block(pid_of(106, 7), 200);
+    start = cycle;
+    while (!hw_write_cycle.exists(pid_of(110, 7)) && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    check(hw_write_cycle.exists(pid_of(110, 7)), "entry write of a process with no free waited for the splices");
+    repeat (100) @(posedge clk);
+    check(dispatch_cycle.exists(pid_of(106, 7)), "new grant behind its own queued free was dispatched");
+    check(!hw_write_cycle.exists(pid_of(106, 7)), "entry write went ahead of its own queued free");
+    start = cycle;
+    sp_ready_pct = 100;
+    wait_quiet("queued free");
+    check(hw_write_cycle.exists(pid_of(106, 7)) && hw_write_cycle[pid_of(106, 7)] > start,
+          "entry write landed once the splices ran");
+    check(splice_cycle[pid_of(106, 7)] <= hw_write_cycle[pid_of(106, 7)] + 2,
+          "old chain freed before the new entry");
+    send_fb(pid_of(106, 7), 1'b1);
+    send_fb(pid_of(110, 7), 1'b1);
+    wait_quiet("queued free ACKs");
+    check(pool.size() == NUM_CELLS, $sformatf("pool holds %0d cells after the queued free", pool.size()));
+
+    // The FIFO head waits for cells that only a release further back can
+    // free. The pool is emptied by 32 blocks of 128 cells, one of them owned
+    // by the process of the two later grants. The second of those must not
+    // release before the first has been built, or the first block is lost.
+    for (int i = 0; i < 32; i++) begin
+      new_block(pid_of(120 + i, 1), 4096);
+    end
+    wait_quiet("empty pool");
+    check(pool.size() == 0, $sformatf("pool holds %0d cells before the waiting head", pool.size()));
+    dispatch_cycle.delete();
+    new_block(pid_of(170, 2), 2048);
+    repeat (20) @(posedge clk);
+    check(!dispatch_cycle.exists(pid_of(170, 2)), "head grant started without cells");
+    start = cycle;
+    releases = releases_freed;
+    new_block(pid_of(120, 1), 64);
+    new_block(pid_of(120, 1), 33);
+    while (!(dispatch_cycle.exists(pid_of(170, 2)) && dispatch_cycle.exists(pid_of(120, 1))) && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    $display("release_behind_head_cycles %0d", cycle - start);
+    check(dispatch_cycle.exists(pid_of(170, 2)) && dispatch_cycle.exists(pid_of(120, 1)),
+          "release behind a waiting head freed its cells");
+    wait_quiet("release behind the head");
+    check(releases_freed == releases + 2, "both grants behind the head released a chain");
+    for (int p = 0; p < NUM_PROCS; p++) begin
+      if (model_owned[p]) begin
+        send_fb(p, 1'b1);
+      end
+    end
+    wait_quiet("release behind the head ACKs");
+    check(pool.size() == NUM_CELLS, $sformatf("pool holds %0d cells after the waiting head", pool.size()));
 
     // Mixed traffic with random stalls everywhere
     rd_ready_pct = 70;
