@@ -115,7 +115,19 @@ module fqm_enqueue
               & ~(bt_first & head_pending_q[buffer_q])
               & ~(bt_last & slot_valid_q[1]);
 
-  assign cell_ok    = alloc_valid & (free_count > reserve_floor);
+  // free_count shows a take one edge late, so a take in the last cycle
+  // raises the bar by one and the pool never drops below the floor.
+  logic took_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      took_q <= 1'b0;
+    end else begin
+      took_q <= alloc_take;
+    end
+  end
+
+  assign cell_ok    = alloc_valid & (free_count > reserve_floor + COUNT_W'(took_q));
   assign bt_ready   = room & (~need_cell | cell_ok);
   assign accept     = bt_valid & bt_ready;
   assign alloc_take = accept & need_cell;
