@@ -1,8 +1,9 @@
 // One free list of the link manager with its prefetch FIFO. A pop reads the
 // head's link entry, and in the next cycle the head cell goes into the FIFO
-// while the raw read data gives the new head. The last cell is popped without a read,
-// which lets a splice in the same cycle load the head instead of linking. The
-// spliced count arrives one cycle after the splice, from a register.
+// while the raw read data gives the new head. The last cell is popped without
+// a read, which lets a splice in the same cycle load the head instead of
+// linking. The spliced count arrives one cycle after the splice, from a
+// register.
 module fqm_freelist
   import fqm_pkg::*;
 (
@@ -53,7 +54,7 @@ module fqm_freelist
   logic               pend_q;
   logic               pend_pop_q;
   logic [3:0]         pend_mem_q;
-  logic [2:0]         fifo_count;
+  logic               fifo_full;
 
   // Pop decision, from registered state only. No pop while a spliced count
   // is still to be added, because count_q is low by that count.
@@ -61,7 +62,7 @@ module fqm_freelist
   logic pop_read;
   logic pop_done;
 
-  assign pop_ok    = enable & (count_q != '0) & ~skip_q & ~pend_q & ~add_valid & (fifo_count < 3'(DEPTH));
+  assign pop_ok    = enable & (count_q != '0) & ~skip_q & ~pend_q & ~add_valid & ~fifo_full;
   assign pop_last  = pop_ok & (count_q == COUNT_W'(1));
   assign pop_read  = pop_ok & (count_q != COUNT_W'(1));
   assign read_req  = (pop_read | (enable & skip_q & ~pend_q)) & ~hold;
@@ -73,12 +74,15 @@ module fqm_freelist
 
   // A skip read follows the fast path, where the spliced head went straight
   // to an offer and the list still has to learn the cell after it.
-  // Both counts are formed from registers, and the pop only selects one
+  // Both counts are formed from registers, and the pop only selects one.
+  // The decrement is folded into the sum, which is one three-input adder.
+  logic [COUNT_W-1:0] count_added;
   logic [COUNT_W-1:0] count_kept;
   logic [COUNT_W-1:0] count_less;
 
-  assign count_kept = count_q + (add_valid ? add_count : '0);
-  assign count_less = count_kept - COUNT_W'(1);
+  assign count_added = add_valid ? add_count : '0;
+  assign count_kept  = count_q + count_added;
+  assign count_less  = count_q + count_added + {COUNT_W{1'b1}};
 
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
@@ -134,8 +138,8 @@ module fqm_freelist
     .pop        (fifo_take),
     .head_valid (fifo_valid),
     .head_data  (fifo_ptr),
-    .count      (fifo_count),
-    .full       ()
+    .count      (),
+    .full       (fifo_full)
   );
 
 endmodule

@@ -1,12 +1,11 @@
 // Link and free-list manager: the 16 link memories, eight free lists with
 // prefetch FIFOs, the allocators' offer registers, splices, link writes and
-// the chain walkers. Link writes wait in one register per writer with a skid
-// entry behind it (so lw_ready is a flop), splice link writes in one register
-// per free list, and every memory picks one operation a cycle from registered
-// requests (walk retries, writes, list reads). Only the walkers' same-cycle
-// continuations come from the raw macro data, and they take a memory that the
-// registered pick leaves idle, so the walk loop is a select, a decode, a fixed
-// priority and the address mux.
+// the chain walkers. Link writes wait in one register per writer (with a skid
+// entry behind it) or per free list, move oldest first into a one-entry write
+// stage at their memory, and issue from there. Every memory picks one
+// operation a cycle from registered requests, and a walker's continuation from
+// the raw macro data takes a memory that this pick leaves idle, so the walk
+// loop is a select, a decode, a fixed priority and the address mux.
 module fqm_linkmgr
   import fqm_pkg::*;
 #(
@@ -70,8 +69,9 @@ module fqm_linkmgr
   localparam int NWS = NLW + NL;
   localparam int SPLICE_SRC = NLW;
 
-  // Stored write entry: parity, eob, eop, fill_m1 and next
-  localparam int WORD_W = 20;
+  // Pending write entry: eob, eop, fill_m1 and next. Parity is added at the
+  // memory, from the write stage, to keep the XOR tree off the write inputs.
+  localparam int WORD_W = 19;
 
   function automatic logic [NB-1:0] bank_onehot(input ptr_t ptr);
     logic [NB-1:0] result;
@@ -82,14 +82,11 @@ module fqm_linkmgr
   endfunction
 
   function automatic logic [WORD_W-1:0] stored_word(input ptr_t next, input logic [4:0] fill_m1, input logic eop, input logic eob);
-    logic [WORD_W-1:0] word;
-    word = {1'b0, eob, eop, fill_m1, next};
-    word[WORD_W-1] = ^word[WORD_W-2:0];
-    return word;
+    return {eob, eop, fill_m1, next};
   endfunction
 
-  function automatic logic [31:0] memory_word(input logic [WORD_W-1:0] word);
-    return {word[19], 12'h000, word[18:0]};
+  function automatic logic [31:0] memory_word(input logic [WORD_W-1:0] word, input logic flip);
+    return {(^word) ^ flip, 12'h000, word};
   endfunction
 
   // Initialization, started a cycle after init_start
@@ -151,24 +148,31 @@ module fqm_linkmgr
   ptr_t [NLW-1:0]              skid_ptr_q;
   logic [NLW-1:0][WORD_W-1:0]  skid_word_q;
   logic [NLW-1:0]              lw_ready_q;
-  logic [NSLOT-1:0][NSLOT-1:0] write_after_q;
-  logic [NWS-1:0]              write_eligible;
+  logic [NSLOT-1:0][NSLOT-1:0] older_q;
   logic [NWS-1:0]              write_issue;
   logic [NWS-1:0]              write_accept;
   ptr_t [NWS-1:0]              write_new_ptr;
   logic [NWS-1:0][WORD_W-1:0]  write_new_word;
 
+  // Write stage, one entry per memory
+  logic [NB-1:0]              stage_valid_q;
+  logic [NB-1:0][7:0]         stage_row_q;
+  logic [NB-1:0][WORD_W-1:0]  stage_word_q;
+  logic [NB-1:0]              stage_flip_q;
+  logic [NB-1:0]              stage_free;
+  logic [NB-1:0]              stage_fill;
+  logic [NB-1:0]              stage_issue;
+
   // Walkers
-  logic [NR-1:0]         cont_hit;
-  logic [NR-1:0]         retry_hit;
-  ptr_t [NR-1:0]         cont_ptr;
+  ptr_t [NR-1:0]         check_ptr;
+  logic [NR-1:0]         check_hit;
+  logic [NR-1:0]         walk_reading;
   logic [NR-1:0][NB-1:0] cont_req;
   logic [NR-1:0][7:0]    cont_row;
   logic [NR-1:0]         cont_grant;
   logic [NR-1:0]         retry_valid;
   ptr_t [NR-1:0]         retry_ptr;
   logic [NR-1:0]         retry_grant;
-  logic [NR-1:0]         walk_kill;
 
   for (genvar r = 0; r < NR; r++) begin : g_walker
     fqm_walker u_walker (
@@ -185,10 +189,9 @@ module fqm_linkmgr
       .walk_ready  (walk_ready[r]),
       .mem_raw     (mem_raw),
       .mem_rdata   (mem_rdata),
-      .cont_hit    (cont_hit[r]),
-      .retry_hit   (retry_hit[r]),
-      .kill        (walk_kill[r]),
-      .cont_ptr    (cont_ptr[r]),
+      .reading     (walk_reading[r]),
+      .check_ptr   (check_ptr[r]),
+      .check_hit   (check_hit[r]),
       .cont_req    (cont_req[r]),
       .cont_row    (cont_row[r]),
       .cont_grant  (cont_grant[r]),
@@ -198,21 +201,22 @@ module fqm_linkmgr
     );
   end
 
-  // A walk read that meets a pending link write to its cell is repeated.
-  // The check runs on both candidates of the issue cycle, against the write
-  // registers, the skid entries and the writes being accepted, so that the
-  // walk loop carries no comparator.
+  // Pending write to a cell, looked up in the write stage of its memory
+  function automatic logic staged(input ptr_t ptr, input logic [NB-1:0] valid, input logic [NB-1:0][7:0] row);
+    return valid[ptr[11:8]] & (row[ptr[11:8]] == ptr[7:0]);
+  endfunction
+
+  // A walk read that met a pending link write to its cell is repeated. The
+  // check is made from the walker's registered pointer in the cycle the data
+  // leaves the macro, one cycle after the issue, so the writes accepted at
+  // the read's own edge are already in the registers. The walker acts on the
+  // result one cycle later, which keeps the compare out of the walk loop.
   always_comb begin
     for (int r = 0; r < NR; r++) begin
-      cont_hit[r]  = 1'b0;
-      retry_hit[r] = 1'b0;
+      check_hit[r] = staged(check_ptr[r], stage_valid_q, stage_row_q);
       for (int w = 0; w < NLW; w++) begin
-        cont_hit[r]  = cont_hit[r] | (write_valid_q[w] & (write_ptr_q[w] == cont_ptr[r]))
-                                   | (skid_valid_q[w] & (skid_ptr_q[w] == cont_ptr[r]))
-                                   | (write_accept[w] & (lw_ptr[w] == cont_ptr[r]));
-        retry_hit[r] = retry_hit[r] | (write_valid_q[w] & (write_ptr_q[w] == retry_ptr[r]))
-                                    | (skid_valid_q[w] & (skid_ptr_q[w] == retry_ptr[r]))
-                                    | (write_accept[w] & (lw_ptr[w] == retry_ptr[r]));
+        check_hit[r] = check_hit[r] | (write_valid_q[w] & (write_ptr_q[w] == check_ptr[r]))
+                                    | (skid_valid_q[w] & (skid_ptr_q[w] == check_ptr[r]));
       end
     end
   end
@@ -230,6 +234,7 @@ module fqm_linkmgr
   logic               add_fast_q;
   logic [2:0]         add_list_q;
   logic [COUNT_W-1:0] add_count_q;
+  logic [COUNT_W-1:0] add_term_q;
 
   logic [NL-1:0] list_hold;
   logic [NL-1:0] list_pop_last;
@@ -275,10 +280,10 @@ module fqm_linkmgr
 
   // A list reads a head only when no write to that cell is pending. Its own
   // splice link write may target the head, so that one holds the list as a
-  // whole.
+  // whole while it waits in its register.
   always_comb begin
     for (int k = 0; k < NL; k++) begin
-      list_hold[k] = write_valid_q[SPLICE_SRC + k];
+      list_hold[k] = write_valid_q[SPLICE_SRC + k] | staged(list_read_ptr[k], stage_valid_q, stage_row_q);
       for (int w = 0; w < NLW; w++) begin
         list_hold[k] = list_hold[k] | (write_valid_q[w] & (write_ptr_q[w] == list_read_ptr[k]))
                                     | (skid_valid_q[w] & (skid_ptr_q[w] == list_read_ptr[k]));
@@ -345,18 +350,23 @@ module fqm_linkmgr
     add_count_q <= splice_count;
   end
 
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q || !splice_any || mode_fast) begin
+      add_term_q <= '0;
+    end else begin
+      add_term_q <= splice_count;
+    end
+  end
+
   // Write registers. lw_ready comes from a flop: a writer may send while its
   // skid entry is empty, and the write lands in the register if that is free
-  // or issuing, else in the skid entry.
+  // or moving to its stage, else in the skid entry.
   logic [NLW-1:0] write_free;
   logic [NLW-1:0] skid_move;
   logic [NLW-1:0] load_main;
   logic [NLW-1:0] load_skid;
 
   always_comb begin
-    for (int w = 0; w < NWS; w++) begin
-      write_eligible[w] = write_valid_q[w] & ~(|write_after_q[w]);
-    end
     for (int w = 0; w < NLW; w++) begin
       write_accept[w]   = lw_valid[w] & lw_ready_q[w];
       write_new_ptr[w]  = lw_ptr[w];
@@ -417,39 +427,69 @@ module fqm_linkmgr
     end
   end
 
-  // Two writes to one cell from different sources issue in the order they
-  // were accepted: a new write waits for every older one to the same cell.
-  // An older entry that moves from a skid slot to its register takes its
-  // ordering bits along. Nothing waits for a splice link write, because its
-  // cell is the tail of a free list, which no writer owns and which its list
-  // does not pop while the write is pending.
-  ptr_t [NSLOT-1:0] slot_ptr;
-  logic [NSLOT-1:0] slot_new;
-  logic [NSLOT-1:0] slot_kept;
-  logic [NSLOT-1:0] slot_moved;
-  ptr_t [NSLOT-1:0] slot_new_ptr;
-  int               slot_origin [NSLOT];
+  // Write order. Every pending write knows which ones were accepted before
+  // it (same-cycle arrivals are ordered by slot), and only the oldest write
+  // held for a memory moves to its stage. Two writes to one cell therefore
+  // reach the memory in the order they were accepted, without comparing
+  // cells. An entry that moves from a skid slot to its register takes its
+  // row and column along.
+  logic [NSLOT-1:0]      slot_occupied;
+  logic [NSLOT-1:0][3:0] slot_bank;
+  logic [NSLOT-1:0]      slot_new;
+  logic [NSLOT-1:0]      slot_kept;
+  logic [NSLOT-1:0]      slot_moved;
+  logic [NWS-1:0]        write_blocked;
 
   always_comb begin
     for (int x = 0; x < NWS; x++) begin
-      slot_ptr[x]     = write_ptr_q[x];
-      slot_new_ptr[x] = write_new_ptr[x];
-      slot_origin[x]  = x;
-      slot_moved[x]   = 1'b0;
-      slot_kept[x]    = write_valid_q[x] & ~write_issue[x];
-      slot_new[x]     = (x >= SPLICE_SRC) ? write_accept[x] : 1'b0;
+      slot_occupied[x] = write_valid_q[x];
+      slot_bank[x]     = write_ptr_q[x][11:8];
     end
     for (int w = 0; w < NLW; w++) begin
-      slot_ptr[NWS + w]     = skid_ptr_q[w];
-      slot_new_ptr[NWS + w] = write_new_ptr[w];
-      slot_origin[NWS + w]  = NWS + w;
-      slot_kept[NWS + w]    = skid_valid_q[w] & ~write_free[w];
-      slot_moved[NWS + w]   = 1'b0;
-      slot_new[NWS + w]     = load_skid[w];
-      slot_new[w]           = load_main[w];
-      slot_moved[w]         = skid_move[w];
+      slot_occupied[NWS + w] = skid_valid_q[w];
+      slot_bank[NWS + w]     = skid_ptr_q[w][11:8];
+    end
+    for (int x = 0; x < NWS; x++) begin
+      write_blocked[x] = 1'b0;
+      for (int y = 0; y < NSLOT; y++) begin
+        write_blocked[x] = write_blocked[x] | (older_q[x][y] & slot_occupied[y] & (slot_bank[y] == slot_bank[x]));
+      end
+      write_issue[x] = write_valid_q[x] & ~write_blocked[x] & (|(write_sel_q[x] & stage_free));
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < NWS; x++) begin
+      slot_moved[x] = 1'b0;
+      slot_kept[x]  = write_valid_q[x] & ~write_issue[x];
+      slot_new[x]   = (x >= SPLICE_SRC) ? write_accept[x] : 1'b0;
+    end
+    for (int w = 0; w < NLW; w++) begin
+      slot_kept[NWS + w]  = skid_valid_q[w] & ~write_free[w];
+      slot_moved[NWS + w] = 1'b0;
+      slot_new[NWS + w]   = load_skid[w];
+      slot_new[w]         = load_main[w];
+      slot_moved[w]       = skid_move[w];
+    end
+  end
+
+  // Rows and columns after a skid entry moves up
+  logic [NSLOT-1:0][NSLOT-1:0] older_rows;
+  logic [NSLOT-1:0][NSLOT-1:0] older_moved;
+
+  always_comb begin
+    older_rows = older_q;
+    for (int w = 0; w < NLW; w++) begin
       if (skid_move[w]) begin
-        slot_origin[w] = NWS + w;
+        older_rows[w] = older_q[NWS + w];
+      end
+    end
+    older_moved = older_rows;
+    for (int x = 0; x < NSLOT; x++) begin
+      for (int w = 0; w < NLW; w++) begin
+        if (skid_move[w]) begin
+          older_moved[x][w] = older_rows[x][NWS + w];
+        end
       end
     end
   end
@@ -457,31 +497,47 @@ module fqm_linkmgr
   always_ff @(posedge clk) begin
     for (int x = 0; x < NSLOT; x++) begin
       for (int y = 0; y < NSLOT; y++) begin
-        if (core_rst || init_q || x == y || (y >= SPLICE_SRC && y < NWS)) begin
-          write_after_q[x][y] <= 1'b0;
+        if (core_rst || init_q || x == y) begin
+          older_q[x][y] <= 1'b0;
         end else if (slot_new[x]) begin
-          write_after_q[x][y] <= (slot_kept[y] & (slot_ptr[y] == slot_new_ptr[x]))
-                               | (slot_moved[y] & (slot_ptr[slot_origin[y]] == slot_new_ptr[x]));
+          older_q[x][y] <= slot_kept[y] | slot_moved[y] | (slot_new[y] & (y < x));
         end else if (slot_kept[y] || slot_moved[y]) begin
-          write_after_q[x][y] <= write_after_q[slot_origin[x]][slot_origin[y]];
+          older_q[x][y] <= older_moved[x][y];
         end else begin
-          write_after_q[x][y] <= 1'b0;
+          older_q[x][y] <= 1'b0;
         end
       end
     end
   end
 
-  // Link parity error injection goes to the first functional write issued
+  // Stage fill. A memory's stage takes a write when it is empty, or when it
+  // is sure to issue in this cycle, which is known from registers alone.
+  logic [NB-1:0][7:0]        fill_row;
+  logic [NB-1:0][WORD_W-1:0] fill_word;
+
+  always_comb begin
+    for (int m = 0; m < NB; m++) begin
+      stage_fill[m] = 1'b0;
+      fill_row[m]   = '0;
+      fill_word[m]  = '0;
+      for (int x = 0; x < NWS; x++) begin
+        stage_fill[m] = stage_fill[m] | (write_issue[x] & write_sel_q[x][m]);
+        fill_row[m]   = fill_row[m] | ({8{write_issue[x] & write_sel_q[x][m]}} & write_ptr_q[x][7:0]);
+        fill_word[m]  = fill_word[m] | ({WORD_W{write_issue[x] & write_sel_q[x][m]}} & write_word_q[x]);
+      end
+    end
+  end
+
+  // Link parity error injection goes to the first write that enters a stage
   logic          inject_q;
-  logic [NB-1:0] write_issue_m;
   logic [NB-1:0] write_inject;
 
   always_comb begin
     logic seen;
     seen = 1'b0;
     for (int m = 0; m < NB; m++) begin
-      write_inject[m] = inject_q & write_issue_m[m] & ~seen;
-      seen            = seen | write_issue_m[m];
+      write_inject[m] = inject_q & stage_fill[m] & ~seen;
+      seen            = seen | stage_fill[m];
     end
   end
 
@@ -490,8 +546,23 @@ module fqm_linkmgr
       inject_q <= 1'b0;
     end else if (err_inject) begin
       inject_q <= 1'b1;
-    end else if (|write_issue_m) begin
+    end else if (|stage_fill) begin
       inject_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      stage_valid_q <= '0;
+    end else begin
+      stage_valid_q <= (stage_valid_q & ~stage_issue) | stage_fill;
+    end
+    for (int m = 0; m < NB; m++) begin
+      if (stage_fill[m]) begin
+        stage_row_q[m]  <= fill_row[m];
+        stage_word_q[m] <= fill_word[m];
+        stage_flip_q[m] <= write_inject[m];
+      end
     end
   end
 
@@ -499,25 +570,23 @@ module fqm_linkmgr
   logic [NB-1:0][NR-1:0]  cont_grant_m;
   logic [NB-1:0][NR-1:0]  retry_grant_m;
   logic [NB-1:0][NL-1:0]  list_grant_m;
-  logic [NB-1:0][NWS-1:0] write_grant_m;
   logic [NB-1:0]          parity_bad;
 
   always_comb begin
     cont_grant      = '0;
     retry_grant     = '0;
     list_read_grant = '0;
-    write_issue     = '0;
     for (int m = 0; m < NB; m++) begin
       cont_grant      = cont_grant | cont_grant_m[m];
       retry_grant     = retry_grant | retry_grant_m[m];
       list_read_grant = list_read_grant | list_grant_m[m];
-      write_issue     = write_issue | write_grant_m[m];
     end
   end
 
   // Bank of every registered read request
   logic [NR-1:0][NB-1:0] retry_sel;
   logic [NL-1:0][NB-1:0] list_sel;
+  logic                  walks_reading;
 
   always_comb begin
     for (int r = 0; r < NR; r++) begin
@@ -528,35 +597,49 @@ module fqm_linkmgr
     end
   end
 
+  assign walks_reading = |walk_reading;
+
   for (genvar m = 0; m < NB; m++) begin : g_link
     // Registered requests of this memory
-    logic [NR-1:0]  retry_req;
-    logic [NWS-1:0] write_req;
-    logic [NL-1:0]  pop_req;
-    logic [2:0]     kind_req;
+    logic [NR-1:0] retry_req;
+    logic [NL-1:0] pop_req;
 
     always_comb begin
       for (int r = 0; r < NR; r++) begin
         retry_req[r] = retry_sel[r][m];
       end
-      for (int w = 0; w < NWS; w++) begin
-        write_req[w] = write_eligible[w] & write_sel_q[w][m];
-      end
       for (int k = 0; k < NL; k++) begin
         pop_req[k] = list_sel[k][m];
       end
-      kind_req = {3{traffic}} & {|pop_req, |write_req, |retry_req};
     end
 
-    // Walk retries, writes and list reads take turns, and each kind rotates
-    // among its own requesters
-    logic [2:0]     kind_win;
-    logic [NR-1:0]  retry_win;
-    logic [NWS-1:0] write_win;
-    logic [NL-1:0]  pop_win;
+    // The staged write goes first unless a read lost to it in the last
+    // cycle, so that reads and writes alternate under load. Walk retries and
+    // list reads take turns, and each kind rotates among its own requesters.
+    logic          read_waited_q;
+    logic          write_first;
+    logic          write_go;
+    logic [1:0]    kind_req;
+    logic [1:0]    kind_win;
+    logic [NR-1:0] retry_win;
+    logic [NL-1:0] pop_win;
+
+    assign write_first    = stage_valid_q[m] & ~read_waited_q;
+    assign kind_req       = {2{traffic & ~write_first}} & {|pop_req, |retry_req};
+    assign write_go       = traffic & stage_valid_q[m] & (write_first | ~(|kind_req));
+    assign stage_free[m]  = ~stage_valid_q[m] | (traffic & write_first);
+    assign stage_issue[m] = write_go;
+
+    always_ff @(posedge clk) begin
+      if (core_rst || init_q) begin
+        read_waited_q <= 1'b0;
+      end else begin
+        read_waited_q <= write_go & ((|pop_req) | (|retry_req));
+      end
+    end
 
     fqm_rr_arb #(
-      .N (3)
+      .N (2)
     ) u_kind_arb (
       .clk      (clk),
       .core_rst (core_rst),
@@ -574,37 +657,24 @@ module fqm_linkmgr
     );
 
     fqm_rr_arb #(
-      .N (NWS)
-    ) u_write_arb (
-      .clk      (clk),
-      .core_rst (core_rst),
-      .req      (write_req & {NWS{kind_win[1]}}),
-      .grant    (write_win)
-    );
-
-    fqm_rr_arb #(
       .N (NL)
     ) u_pop_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (pop_req & {NL{kind_win[2]}}),
+      .req      (pop_req & {NL{kind_win[1]}}),
       .grant    (pop_win)
     );
 
-    logic                    pick_any;
-    logic [7:0]              pick_row;
-    logic [WORD_W-1:0]       pick_word;
+    logic       pick_any;
+    logic [7:0] pick_row;
 
+    // Whether the pick takes the memory does not wait for the pick itself
     always_comb begin
-      pick_any  = |kind_req;
-      pick_row  = init_busy_q ? init_row_q : 8'h00;
-      pick_word = '0;
+      pick_any = traffic & (stage_valid_q[m] | (|retry_req) | (|pop_req));
+      pick_row = init_busy_q ? init_row_q : 8'h00;
+      pick_row = pick_row | ({8{write_go}} & stage_row_q[m]);
       for (int r = 0; r < NR; r++) begin
         pick_row = pick_row | ({8{retry_win[r]}} & retry_ptr[r][7:0]);
-      end
-      for (int w = 0; w < NWS; w++) begin
-        pick_row  = pick_row | ({8{write_win[w]}} & write_ptr_q[w][7:0]);
-        pick_word = pick_word | ({WORD_W{write_win[w]}} & write_word_q[w]);
       end
       for (int k = 0; k < NL; k++) begin
         pick_row = pick_row | ({8{pop_win[k]}} & list_read_ptr[k][7:0]);
@@ -612,9 +682,7 @@ module fqm_linkmgr
     end
 
     assign retry_grant_m[m] = retry_win;
-    assign write_grant_m[m] = write_win;
     assign list_grant_m[m]  = pop_win;
-    assign write_issue_m[m] = kind_win[1];
 
     // Continuations take the memory when the registered pick leaves it idle,
     // egress first, then the engines in order
@@ -623,13 +691,14 @@ module fqm_linkmgr
     logic [7:0]    cont_addr;
 
     always_comb begin
+      cont_any = 1'b0;
       for (int r = 0; r < NR; r++) begin
+        cont_any      = cont_any | cont_req[r][m];
         cont_first[r] = cont_req[r][m];
         for (int q = 0; q < r; q++) begin
           cont_first[r] = cont_first[r] & ~cont_req[q][m];
         end
       end
-      cont_any  = |cont_first;
       cont_addr = '0;
       for (int r = 0; r < NR; r++) begin
         cont_addr = cont_addr | ({8{cont_first[r]}} & cont_row[r]);
@@ -638,37 +707,45 @@ module fqm_linkmgr
 
     assign cont_grant_m[m] = cont_first & {NR{traffic & ~pick_any}};
 
-    // Issue
+    // Issue. The write data is the stage whatever the pick, because only
+    // we_in decides whether it is written.
     ptr_t init_next;
+    logic gate_en;
 
     assign init_next = (m % 2 == 0) ? ptr_t'({4'(m + 1), init_row_q}) : ptr_t'({4'(m - 1), init_row_q + 8'd1});
 
     assign mem_ce[m]    = init_busy_q | pick_any | (traffic & cont_any);
-    assign mem_we[m]    = init_busy_q | kind_win[1];
+    assign mem_we[m]    = init_busy_q | write_go;
     assign mem_addr[m]  = (init_busy_q | pick_any) ? pick_row : cont_addr;
-    assign mem_wdata[m] = init_busy_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0))
-                                      : (memory_word(pick_word) ^ {write_inject[m], 31'h0});
+    assign mem_wdata[m] = init_busy_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0), 1'b0)
+                                      : memory_word(stage_word_q[m], stage_flip_q[m]);
 
-    // Parity of every functional read
-    logic read1_q;
-    logic read2_q;
+    // The clock gate opens for any walker with a read at the pins, because
+    // its continuation may pick any memory and is known too late for the
+    // gate's enable.
+    assign gate_en = init_busy_q | stage_valid_q[m] | (|retry_req) | (|pop_req) | (traffic & walks_reading);
+
+    // Parity of every functional read, taken from the pins
+    logic read_q;
+    logic parity_raw_q;
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
-        read1_q <= 1'b0;
-        read2_q <= 1'b0;
+        read_q       <= 1'b0;
+        parity_raw_q <= 1'b0;
       end else begin
-        read1_q <= ~init_busy_q & mem_ce[m] & ~mem_we[m];
-        read2_q <= read1_q;
+        read_q       <= ~init_busy_q & mem_ce[m] & ~mem_we[m];
+        parity_raw_q <= read_q & (^mem_raw[m]);
       end
     end
 
-    assign parity_bad[m] = read2_q & (^mem_rdata[m]);
+    assign parity_bad[m] = parity_raw_q;
 
     fqm_mem_link u_mem (
       .clk            (clk),
       .core_rst       (core_rst),
       .scan_en        (scan_en),
+      .gate_en        (gate_en),
       .ce             (mem_ce[m]),
       .we             (mem_we[m]),
       .addr           (mem_addr[m]),
@@ -682,8 +759,7 @@ module fqm_linkmgr
     );
   end
 
-  // The check is registered at each memory before the 16 are combined,
-  // because rd_data leaves a gated clock at the die centre.
+  // Each memory registers its parity check before the 16 are combined
   logic [NB-1:0] parity_bad_q;
 
   always_ff @(posedge clk) begin
@@ -795,22 +871,22 @@ module fqm_linkmgr
 
   // Pool size. A splice is counted a cycle after its acceptance, except on
   // the fast path, where the pool was empty and the count is simply loaded.
+  // The count to add is registered with the splice, so every candidate sum
+  // is one three-input adder from flops.
   logic [COUNT_W-1:0]         free_count_q;
-  logic [COUNT_W-1:0]         free_base;
   logic [NA:0][COUNT_W-1:0]   free_minus;
   logic [NA:0]                taken_is;
   logic [COUNT_W-1:0]         free_next;
 
   always_comb begin
     int taken;
-    free_base = free_count_q + ((add_valid_q && !add_fast_q) ? add_count_q : '0);
-    taken     = 0;
+    taken = 0;
     for (int a = 0; a < NA; a++) begin
       taken = taken + int'(take[a]);
     end
     free_next = '0;
     for (int n = 0; n <= NA; n++) begin
-      free_minus[n] = free_base - COUNT_W'(n);
+      free_minus[n] = free_count_q + add_term_q - COUNT_W'(n);
       taken_is[n]   = taken == n;
       free_next     = free_next | ({COUNT_W{taken_is[n]}} & free_minus[n]);
     end

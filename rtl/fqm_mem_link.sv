@@ -8,7 +8,9 @@ module fqm_mem_link
   input  logic        core_rst,
   input  logic        scan_en,
 
-  // Functional access, sampled by the macro at the next edge
+  // Functional access, sampled by the macro at the next edge. gate_en must
+  // be high whenever ce is, and may be high without it.
+  input  logic        gate_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -54,7 +56,7 @@ module fqm_mem_link
 
   fqm_clkgate u_clkgate (
     .clk     (clk),
-    .en      (ce | read_q | bist_sel_q),
+    .en      (gate_en | read_q | bist_sel_q),
     .test_en (scan_en),
     .gclk    (gclk)
   );

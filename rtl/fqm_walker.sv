@@ -1,8 +1,10 @@
 // One chain walker of the link manager. The raw macro data of each read gives
 // the next cell, which we offer to its memory as a continuation in the same
-// cycle. A continuation that loses, or that has no room ahead of the reader,
-// waits in a registered retry. Entries reach the reader through a four-entry
-// FIFO of link fields, and the cell pointer of the head entry is kept apart.
+// cycle, and a continuation that loses or has no room waits in a registered
+// retry. A read whose cell still had a write pending is found a cycle later,
+// and then it and the continuation made from it are dropped and the cell is
+// read again. Entries reach the reader through a four-entry FIFO of link
+// fields, with the head entry's cell pointer kept apart.
 module fqm_walker
   import fqm_pkg::*;
 (
@@ -24,12 +26,13 @@ module fqm_walker
   input  logic [NUM_BANKS-1:0][31:0] mem_raw,
   input  logic [NUM_BANKS-1:0][31:0] mem_rdata,
 
-  // Reads towards the memories, and whether each candidate meets a
-  // pending link write
-  input  logic                       cont_hit,
-  input  logic                       retry_hit,
-  output logic                       kill,
-  output ptr_t                       cont_ptr,
+  // The cell whose data is at the pins, and whether a link write to it was
+  // pending when the macro read it
+  output logic                       reading,
+  output ptr_t                       check_ptr,
+  input  logic                       check_hit,
+
+  // Reads towards the memories
   output logic [NUM_BANKS-1:0]       cont_req,
   output logic [7:0]                 cont_row,
   input  logic                       cont_grant,
@@ -43,7 +46,7 @@ module fqm_walker
   logic restart;
   assign restart = clear | walk_stop | walk_start;
 
-  // Walk state
+  // Walk state. raw_q and retry_q are never set together.
   ptr_t                 last_q;
   logic                 retry_q;
   ptr_t                 retry_ptr_q;
@@ -51,11 +54,15 @@ module fqm_walker
   ptr_t                 raw_ptr_q;
   logic [NUM_BANKS-1:0] raw_sel_q;
   logic                 raw_last_q;
-  logic                 raw_hit_q;
   logic                 data_q;
+  logic                 data_hit_q;
+  ptr_t                 data_ptr_q;
   logic [NUM_BANKS-1:0] data_sel_q;
   ptr_t                 data_next_q;
   logic                 data_eob_q;
+
+  assign reading   = raw_q;
+  assign check_ptr = raw_ptr_q;
 
   // Room ahead of the reader
   logic [2:0] fifo_count;
@@ -64,8 +71,9 @@ module fqm_walker
   assign room = (fifo_count + 3'(raw_q) + 3'(data_q)) < 3'(DEPTH);
 
   // Next pointer and eob from the macro that holds the current read
-  ptr_t raw_next;
-  logic raw_eob;
+  ptr_t                 raw_next;
+  logic                 raw_eob;
+  logic [NUM_BANKS-1:0] next_sel;
 
   always_comb begin
     raw_next = '0;
@@ -74,31 +82,30 @@ module fqm_walker
       raw_next = raw_next | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][11:0]);
       raw_eob  = raw_eob | (raw_sel_q[m] & mem_raw[m][18]);
     end
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      next_sel[m] = raw_next[11:8] == 4'(m);
+    end
   end
+
+  // A hit on the entry in the data stage drops it, and with it the read
+  // made from its data, which is now at the pins.
+  logic kill;
+  assign kill = data_q & data_hit_q;
 
   // Continuation. A restart does not withdraw it, to keep walk_start and
   // walk_stop out of the loop; the read is issued and its data dropped.
   logic more;
   logic go;
 
-  assign kill     = raw_q & raw_hit_q;
-  assign cont_ptr = raw_next;
-  assign more     = raw_q & ~raw_hit_q & ~raw_last_q & ~raw_eob;
+  assign more     = raw_q & ~kill & ~raw_last_q & ~raw_eob;
   assign go       = more & room;
   assign cont_row = raw_next[7:0];
+  assign cont_req = next_sel & {NUM_BANKS{go}};
 
-  always_comb begin
-    for (int m = 0; m < NUM_BANKS; m++) begin
-      cont_req[m] = go & (raw_next[11:8] == 4'(m));
-    end
-  end
-
-  assign retry_valid = retry_q & room;
+  assign retry_valid = retry_q & room & ~kill;
   assign retry_ptr   = retry_ptr_q;
 
-  // Issue
-  logic                 issue;
-  ptr_t                 issue_ptr;
+  // Retry bank
   logic [NUM_BANKS-1:0] retry_sel;
 
   always_comb begin
@@ -107,24 +114,15 @@ module fqm_walker
     end
   end
 
-  // Both candidates are compared ahead of the grant, which only selects
-  logic cont_last;
-  logic retry_last;
-
-  assign cont_last  = raw_next == last_q;
-  assign retry_last = retry_ptr_q == last_q;
-  assign issue      = cont_grant | retry_grant;
-  assign issue_ptr = cont_grant ? raw_next : retry_ptr_q;
-
   always_ff @(posedge clk) begin
     if (core_rst || restart) begin
       raw_q   <= 1'b0;
       data_q  <= 1'b0;
       retry_q <= walk_start & ~clear;
     end else begin
-      raw_q  <= issue;
-      data_q <= raw_q & ~raw_hit_q;
-      if (raw_q && (raw_hit_q || (more && !cont_grant))) begin
+      raw_q  <= cont_grant | retry_grant;
+      data_q <= raw_q & ~kill;
+      if (kill || (more && !cont_grant)) begin
         retry_q <= 1'b1;
       end else if (retry_grant) begin
         retry_q <= 1'b0;
@@ -132,23 +130,23 @@ module fqm_walker
     end
   end
 
-  // A killed read is repeated for the same cell, because a write to it was
-  // still pending when the macro read it.
+  // The read registers load in every cycle and matter only after an issue.
+  // With a read at the pins the issue can only be its continuation, and
+  // otherwise only the retry.
   always_ff @(posedge clk) begin
     if (restart) begin
       last_q      <= walk_last;
       retry_ptr_q <= walk_first;
-    end else if (raw_q && raw_hit_q) begin
-      retry_ptr_q <= raw_ptr_q;
-    end else if (more && !cont_grant) begin
+    end else if (kill) begin
+      retry_ptr_q <= data_ptr_q;
+    end else if (raw_q) begin
       retry_ptr_q <= raw_next;
     end
-    if (issue) begin
-      raw_ptr_q  <= issue_ptr;
-      raw_sel_q  <= cont_grant ? cont_req : retry_sel;
-      raw_last_q <= cont_grant ? cont_last : retry_last;
-      raw_hit_q  <= cont_grant ? cont_hit : retry_hit;
-    end
+    data_hit_q  <= check_hit;
+    raw_ptr_q   <= raw_q ? raw_next : retry_ptr_q;
+    raw_sel_q   <= raw_q ? next_sel : retry_sel;
+    raw_last_q  <= raw_q ? (raw_next == last_q) : (retry_ptr_q == last_q);
+    data_ptr_q  <= raw_ptr_q;
     data_sel_q  <= raw_sel_q;
     data_next_q <= raw_next;
     data_eob_q  <= raw_eob;
@@ -172,10 +170,12 @@ module fqm_walker
   logic [1:0]             write_index_q;
   logic [1:0]             read_index_q;
   logic [2:0]             fifo_count_q;
+  logic                   push;
   logic                   pop;
   logic                   fifo_valid;
   logic [19:0]            fifo_head;
 
+  assign push       = data_q & ~data_hit_q;
   assign pop        = walk_valid & walk_ready;
   assign fifo_count = fifo_count_q;
   assign fifo_valid = fifo_count_q != 3'd0;
@@ -187,18 +187,18 @@ module fqm_walker
       read_index_q  <= '0;
       fifo_count_q  <= '0;
     end else begin
-      if (data_q) begin
+      if (push) begin
         write_index_q <= write_index_q + 2'd1;
       end
       if (pop) begin
         read_index_q <= read_index_q + 2'd1;
       end
-      fifo_count_q <= fifo_count_q + 3'(data_q) - 3'(pop);
+      fifo_count_q <= fifo_count_q + 3'(push) - 3'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (data_q) begin
+    if (push) begin
       entry_q[write_index_q] <= {data_rest[6], data_eob_q, data_rest[5:0], data_next_q};
     end
   end

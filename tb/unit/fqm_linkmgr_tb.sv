@@ -385,8 +385,15 @@ module fqm_linkmgr_tb;
       end
       if (dut.splice_load && dut.list_pop_last[dut.list_sel_q]) meet_count++;
       if (dut.splice_fast) fast_count++;
-      if (|dut.walk_kill) kill_count++;
+      if (|walk_kill) kill_count++;
     end
+  end
+
+  // Walk reads dropped for a pending write
+  logic [NR-1:0] walk_kill;
+
+  for (genvar r = 0; r < NR; r++) begin : g_kill
+    assign walk_kill[r] = dut.g_walker[r].u_walker.kill;
   end
 
   // Helpers
