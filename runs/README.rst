@@ -24,6 +24,9 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 05c   RTL         placed, stitched    262,412   34,236   59.30%  -907       -5,930    -1.9      0.099    `05-rtl-first.rst`_
 06    RTL (05c)   placed, stitched    269,298   34,782   59.65%  -1,158     -6,415    +2.8      0.096    `06-linkmgr-region.rst`_
 07    RTL         placed, stitched    146,874   19,436   58.10%  -601       -1,299    -2.3      0.099    `07-rtl-stitched.rst`_
+08    RTL         placed, repaired    143,240   20,528   57.26%  -246       -244.8    +7.7               `08-link-region-repair.rst`_
+09    RTL         placed, repaired    148,447            57.02%  -354                                    `09-port-regions.rst`_
+10    RTL         placed, repaired    148,886   21,355   57.04%  -231       -94.3     +8.7               `10-timing-round.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -36,5 +39,8 @@ area (``build/flow/outline.txt``).
 .. _03-macros.rst: 03-macros.rst
 .. _04-checks.rst: 04-checks.rst
 .. _05-rtl-first.rst: 05-rtl-first.rst
+.. _08-link-region-repair.rst: 08-link-region-repair.rst
+.. _09-port-regions.rst: 09-port-regions.rst
+.. _10-timing-round.rst: 10-timing-round.rst
 .. _06-linkmgr-region.rst: 06-linkmgr-region.rst
 .. _07-rtl-stitched.rst: 07-rtl-stitched.rst
