@@ -27,6 +27,7 @@ model: $(addprefix $(MODEL_OUT)/,$(addsuffix .log,$(MODELS)))
 
 $(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m
 	@mkdir -p $(MODEL_OUT)
+	@command -v $(RUMUR) >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(RUMUR) $< --output $@
 
 $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
