@@ -386,10 +386,10 @@ module fqm_egress
   logic                              data_push;
   logic                              data_pop;
   logic                              cell_avail;
-  logic [CELL_BITS-1:0]              cell_data;
+  logic [127:0]                      cell_high;
 
   assign cell_avail      = (info_count != '0) & (data_held | rd_resp_valid);
-  assign cell_data       = data_held ? data_mem[data_rd] : rd_resp_data;
+  assign cell_high       = data_held ? data_mem[data_rd][255:128] : rd_resp_data[255:128];
   assign data_pop        = cell_load & data_held;
   assign data_push       = rd_resp_valid & ~(cell_load & ~data_held);
   assign data_count_next = data_count + (CB_W + 1)'(data_push) - (CB_W + 1)'(data_pop);
@@ -423,23 +423,17 @@ module fqm_egress
   // Beat stage: the high half of the last cell, or the low half of the next
   beat_t high_beat;
   logic  high_valid;
-  beat_t low_in;
   beat_t high_in;
   beat_t beat;
   logic  beat_valid;
   logic  beat_ready;
 
-  assign low_in.data  = cell_data[127:0];
-  assign low_in.keep  = info_head.one_beat ? info_head.keep : 16'hFFFF;
-  assign low_in.last  = info_head.one_beat;
-  assign low_in.tag   = info_head.tag;
-  assign high_in.data = cell_data[255:128];
+  assign high_in.data = cell_high;
   assign high_in.keep = info_head.last ? info_head.keep : 16'hFFFF;
   assign high_in.last = info_head.last;
   assign high_in.tag  = info_head.tag;
 
   assign beat_valid = high_valid | cell_avail;
-  assign beat       = high_valid ? high_beat : low_in;
   assign cell_load  = cell_avail & ~high_valid & beat_ready;
 
   always_ff @(posedge clk) begin
@@ -458,33 +452,67 @@ module fqm_egress
     end
   end
 
-  // Output skid. beat_ready is the skid's own flop, and eg_tready only
-  // reaches the port registers' enable and the two valid flops. out_valid is
-  // written so that it clears with eg_tready high before the core reset has
-  // reached it, as the testbench checks eg_tvalid from the sixth reset edge.
+  // Output skid. eg_tready reaches only out_valid, skid_valid and the load
+  // enable of out_beat. The port registers load whenever they are free,
+  // whether or not a beat is there, so that beat_valid (late, from
+  // rd_resp_valid) stays off the 161-flop enable. out_valid is written so
+  // that it clears with eg_tready high before the core reset has reached it,
+  // as the testbench checks eg_tvalid from the sixth reset edge.
   logic  out_valid;
   beat_t out_beat;
   logic  skid_valid;
   beat_t skid_beat;
   logic  out_free;
-  logic  out_load;
+  logic  from_skid;
+  logic  from_high;
+  logic  from_held;
+  logic  from_resp;
+  beat_t out_next;
+  logic  beat_waiting;
 
-  assign beat_ready = ~skid_valid;
-  assign out_free   = ~out_valid | eg_tready;
-  assign out_load   = out_free & (skid_valid | beat_valid);
+  assign beat_ready   = ~skid_valid;
+  assign beat_waiting = skid_valid | beat_valid;
+  assign out_free     = ~out_valid | eg_tready;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (out_free && (skid_valid || beat_valid)) begin
+      if (out_free && beat_waiting) begin
         out_valid <= 1'b1;
       end else if (eg_tready) begin
         out_valid <= 1'b0;
       end
-      skid_valid <= ~out_free & (skid_valid | beat_valid);
+      skid_valid <= ~out_free & beat_waiting;
     end
+  end
+
+  // Beat source, one-hot from flops. The low half of a cell that is not held
+  // comes straight from rd_resp_data, because a register here would cost the
+  // retransmission a cycle, so that input goes through a single AND-OR level.
+  assign from_skid = skid_valid;
+  assign from_high = ~skid_valid & high_valid;
+  assign from_held = ~skid_valid & ~high_valid & data_held;
+  assign from_resp = ~skid_valid & ~high_valid & ~data_held;
+
+  always_comb begin
+    beat.keep = info_head.one_beat ? info_head.keep : 16'hFFFF;
+    beat.last = info_head.one_beat;
+    beat.tag  = info_head.tag;
+    if (high_valid) begin
+      beat.keep = high_beat.keep;
+      beat.last = high_beat.last;
+      beat.tag  = high_beat.tag;
+    end
+    beat.data = {128{from_high}} & high_beat.data
+              | {128{from_held}} & data_mem[data_rd][127:0]
+              | {128{from_resp}} & rd_resp_data[127:0];
+  end
+
+  always_comb begin
+    out_next      = skid_valid ? skid_beat : beat;
+    out_next.data = {128{from_skid}} & skid_beat.data | beat.data;
   end
 
   always_ff @(posedge clk) begin
@@ -493,22 +521,21 @@ module fqm_egress
     end
   end
 
-  // Keep, last and tag are reset so that the pins are known from reset on
+  // Keep, last and tag are loaded as zero while no beat waits, which makes
+  // the pins known from the second reset edge on. They take no reset of
+  // their own, so that eg_tready stays one gate from the enable of all 161
+  // flops.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      out_beat.keep <= '0;
-      out_beat.last <= 1'b0;
-      out_beat.tag  <= '0;
-    end else if (out_load) begin
-      out_beat.keep <= skid_valid ? skid_beat.keep : beat.keep;
-      out_beat.last <= skid_valid ? skid_beat.last : beat.last;
-      out_beat.tag  <= skid_valid ? skid_beat.tag : beat.tag;
+    if (out_free) begin
+      out_beat.keep <= beat_waiting ? out_next.keep : '0;
+      out_beat.last <= beat_waiting & out_next.last;
+      out_beat.tag  <= beat_waiting ? out_next.tag : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_beat.data <= skid_valid ? skid_beat.data : beat.data;
+    if (out_free) begin
+      out_beat.data <= out_next.data;
     end
   end
 

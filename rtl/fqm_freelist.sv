@@ -1,9 +1,10 @@
 // One free list of the link manager with its prefetch FIFO. A pop reads the
 // head's link entry, and in the next cycle the head cell goes into the FIFO
-// while the raw read data gives the new head. The last cell is popped without
-// a read, which lets a splice in the same cycle load the head instead of
-// linking. The spliced count arrives one cycle after the splice, from a
-// register.
+// while the raw read data gives the new head, unless hold shows that a link
+// write to the head was pending, in which case the read is simply repeated.
+// The last cell is popped without a read, which lets a splice in the same
+// cycle load the head instead of linking. The spliced count arrives one cycle
+// after the splice, from a register.
 module fqm_freelist
   import fqm_pkg::*;
 (
@@ -27,7 +28,7 @@ module fqm_freelist
   input  logic                          add_fast,
   input  logic [COUNT_W-1:0]            add_count,
 
-  // Head read
+  // Head read, and whether the read in flight met a pending write
   input  logic                          hold,
   output logic                          pop_last,
   output logic                          read_req,
@@ -58,16 +59,25 @@ module fqm_freelist
 
   // Pop decision, from registered state only. No pop while a spliced count
   // is still to be added, because count_q is low by that count.
+  logic hold_q;
   logic pop_ok;
   logic pop_read;
   logic pop_done;
+  logic read_good;
 
   assign pop_ok    = enable & (count_q != '0) & ~skip_q & ~pend_q & ~add_valid & ~fifo_full;
   assign pop_last  = pop_ok & (count_q == COUNT_W'(1));
   assign pop_read  = pop_ok & (count_q != COUNT_W'(1));
-  assign read_req  = (pop_read | (enable & skip_q & ~pend_q)) & ~hold;
+  assign read_req  = (pop_read | (enable & skip_q & ~pend_q)) & ~hold_q;
   assign read_ptr  = head_q;
-  assign pop_done  = pop_last | pend_pop_q;
+
+  // The head is checked for pending writes in the cycle its data is at the
+  // pins, not before the request, to keep the compares out of the memory's
+  // arbitration. A hit drops the data and the list asks again. The request
+  // only looks at last cycle's check (hold_q), so that a held list does not
+  // keep taking reads from the memory while its write waits.
+  assign read_good = pend_q & ~hold;
+  assign pop_done  = pop_last | (pend_pop_q & ~hold);
 
   assign empty = count_q == '0;
   assign tail  = tail_q;
@@ -83,6 +93,14 @@ module fqm_freelist
   assign count_added = add_valid ? add_count : '0;
   assign count_kept  = count_q + count_added;
   assign count_less  = count_q + count_added + {COUNT_W{1'b1}};
+
+  always_ff @(posedge clk) begin
+    if (core_rst || clear) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= enable & hold;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
@@ -103,7 +121,7 @@ module fqm_freelist
         skip_q <= add_count != COUNT_W'(1);
       end else if (splice_load) begin
         skip_q <= 1'b0;
-      end else if (read_grant) begin
+      end else if (read_good) begin
         skip_q <= 1'b0;
       end
     end
@@ -116,7 +134,7 @@ module fqm_freelist
     end else begin
       if (splice_load || splice_fast) begin
         head_q <= splice_head;
-      end else if (pend_q) begin
+      end else if (read_good) begin
         head_q <= mem_raw[pend_mem_q][11:0];
       end
       if (splice_load || splice_fast || splice_link) begin

@@ -46,15 +46,6 @@ module fqm_grant
   localparam int FIFO_W = $clog2(NEW_GRANTS);
 
   typedef struct packed {
-    logic             retx;
-    logic             format_err;
-    logic             size_err;
-    logic [PID_W-1:0] pid;
-    logic [15:0]      bytes;
-    logic [15:0]      tag;
-  } slot_t;
-
-  typedef struct packed {
     logic [PID_W-1:0]   pid;
     logic [15:0]        bytes;
     logic [15:0]        tag;
@@ -62,42 +53,54 @@ module fqm_grant
   } waiting_t;
 
   // The limit comes from the CSR block at the south edge, so we keep a copy
-  // here and the size check on arrival only sees local wires.
+  // here and the size check only sees local wires.
   logic [BLOCK_LEN_W-1:0] max_block_q;
 
   always_ff @(posedge clk) begin
     max_block_q <= max_block;
   end
 
-  // Checks on arrival
-  slot_t incoming;
-  logic  arrive;
+  // Skid, entry 0 is the older one. Grants are stored as they arrive and
+  // checked from the skid, because grt_data comes late from the pins.
+  logic [1:0][63:0]       slot;
+  logic [1:0]             slot_valid;
+  logic [1:0]             slot_retx;
+  logic [1:0][PID_W-1:0]  slot_pid;
+  logic [1:0][15:0]       slot_bytes;
+  logic [1:0][15:0]       slot_tag;
+  logic [1:0]             slot_format_err;
+  logic [1:0]             slot_size_err;
+  logic                   arrive;
 
-  assign arrive              = grt_valid & grt_ready;
-  assign incoming.retx       = grt_data[12];
-  assign incoming.pid        = {grt_data[7:0], grt_data[11:8]};
-  assign incoming.bytes      = grt_data[31:16];
-  assign incoming.tag        = grt_data[47:32];
-  assign incoming.format_err = (|grt_data[15:13])
-                             | (|grt_data[63:48])
-                             | (~grt_data[12] & (grt_data[31:16] == 16'd0));
-  assign incoming.size_err   = ~grt_data[12] & (grt_data[31:16] > {1'b0, max_block_q});
+  assign arrive = grt_valid & grt_ready;
 
-  // Skid, entry 0 is the older one
-  slot_t [1:0] slot;
-  logic  [1:0] slot_valid;
+  // Checks
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      slot_retx[i]       = slot[i][12];
+      slot_pid[i]        = {slot[i][7:0], slot[i][11:8]};
+      slot_bytes[i]      = slot[i][31:16];
+      slot_tag[i]        = slot[i][47:32];
+      slot_format_err[i] = (|slot[i][15:13])
+                         | (|slot[i][63:48])
+                         | (~slot_retx[i] & (slot_bytes[i] == 16'd0));
+      slot_size_err[i]   = ~slot_retx[i] & (slot_bytes[i] > {1'b0, max_block_q});
+    end
+  end
 
-  // Retransmission candidate
+  // Retransmission candidate. retx_sel and retx_here are flops, and hc_pid
+  // has its own copies of both, so that it is two lightly loaded mux levels
+  // from registers on its way to the HARQ row lookup.
   logic retx_sel;
   logic retx_here;
+  logic pid_sel;
+  logic pid_retx;
   logic retx_good;
   logic retx_drop;
   logic retx_leave;
 
-  assign retx_sel   = ~(slot_valid[0] & slot[0].retx);
-  assign retx_here  = slot_valid[retx_sel] & slot[retx_sel].retx;
-  assign retx_good  = retx_here & ~slot[retx_sel].format_err;
-  assign retx_drop  = retx_here & slot[retx_sel].format_err;
+  assign retx_good  = retx_here & ~slot_format_err[retx_sel];
+  assign retx_drop  = retx_here & slot_format_err[retx_sel];
   assign retx_leave = retx_drop | (retx_good & hc_ready);
 
   // New-grant candidate
@@ -108,9 +111,9 @@ module fqm_grant
   logic             fifo_push;
   logic [FIFO_W:0]  fifo_count;
 
-  assign new_sel   = ~(slot_valid[0] & ~slot[0].retx);
-  assign new_here  = slot_valid[new_sel] & ~slot[new_sel].retx;
-  assign new_bad   = slot[new_sel].format_err | slot[new_sel].size_err;
+  assign new_sel   = ~(slot_valid[0] & ~slot_retx[0]);
+  assign new_here  = slot_valid[new_sel] & ~slot_retx[new_sel];
+  assign new_bad   = slot_format_err[new_sel] | slot_size_err[new_sel];
 
   // Only one drop reaches the event vector per cycle, so a bad new grant
   // waits a cycle behind a bad retransmission.
@@ -121,8 +124,9 @@ module fqm_grant
   logic [1:0] leave;
   logic       keep0;
   logic       keep1;
-  slot_t [1:0] slot_next;
-  logic  [1:0] slot_valid_next;
+  logic [1:0] slot_valid_next;
+  logic       load0;
+  logic       load1;
 
   always_comb begin
     leave = 2'b00;
@@ -137,28 +141,13 @@ module fqm_grant
   assign keep0 = slot_valid[0] & ~leave[0];
   assign keep1 = slot_valid[1] & ~leave[1];
 
+  // Entry 0 takes entry 1 or the pins, entry 1 only the pins
+  assign load0 = ~keep0 & (keep1 | arrive);
+  assign load1 = arrive & (keep0 ^ keep1);
+
   always_comb begin
-    slot_next       = slot;
-    slot_valid_next = 2'b00;
-    if (keep0) begin
-      slot_valid_next[0] = 1'b1;
-      if (keep1) begin
-        slot_valid_next[1] = 1'b1;
-      end else if (arrive) begin
-        slot_next[1]       = incoming;
-        slot_valid_next[1] = 1'b1;
-      end
-    end else if (keep1) begin
-      slot_next[0]       = slot[1];
-      slot_valid_next[0] = 1'b1;
-      if (arrive) begin
-        slot_next[1]       = incoming;
-        slot_valid_next[1] = 1'b1;
-      end
-    end else if (arrive) begin
-      slot_next[0]       = incoming;
-      slot_valid_next[0] = 1'b1;
-    end
+    slot_valid_next[0] = keep0 | keep1 | arrive;
+    slot_valid_next[1] = (keep0 & keep1) | load1;
   end
 
   always_ff @(posedge clk) begin
@@ -170,7 +159,35 @@ module fqm_grant
   end
 
   always_ff @(posedge clk) begin
-    slot <= slot_next;
+    if (load0) begin
+      slot[0] <= keep1 ? slot[1] : grt_data;
+    end
+    if (load1) begin
+      slot[1] <= grt_data;
+    end
+  end
+
+  // Retransmission select for the next cycle. Only the retransmission flag
+  // of grt_data is looked at here.
+  logic [1:0] retx_next;
+  logic       retx_sel_next;
+
+  assign retx_next[0]  = load0 ? (keep1 ? slot_retx[1] : grt_data[12]) : slot_retx[0];
+  assign retx_next[1]  = load1 ? grt_data[12] : slot_retx[1];
+  assign retx_sel_next = ~(slot_valid_next[0] & retx_next[0]);
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      retx_sel  <= 1'b1;
+      retx_here <= 1'b0;
+      pid_sel   <= 1'b1;
+      pid_retx  <= 1'b0;
+    end else begin
+      retx_sel  <= retx_sel_next;
+      retx_here <= slot_valid_next[retx_sel_next] & retx_next[retx_sel_next];
+      pid_sel   <= retx_sel_next;
+      pid_retx  <= slot_valid_next[retx_sel_next] & retx_next[retx_sel_next];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -222,10 +239,10 @@ module fqm_grant
 
   waiting_t pushed;
 
-  assign pushed.pid   = slot[new_sel].pid;
-  assign pushed.bytes = slot[new_sel].bytes;
-  assign pushed.tag   = slot[new_sel].tag;
-  assign pushed.cells = cells_for_bytes(slot[new_sel].bytes);
+  assign pushed.pid   = slot_pid[new_sel];
+  assign pushed.bytes = slot_bytes[new_sel];
+  assign pushed.tag   = slot_tag[new_sel];
+  assign pushed.cells = cells_for_bytes(slot_bytes[new_sel]);
 
   always_ff @(posedge clk) begin
     if (to_fifo) begin
@@ -384,7 +401,7 @@ module fqm_grant
   end
 
   assign release_live = offer_valid & ~in_flight;
-  assign release_take = release_live & ~retx_good & hc_ready;
+  assign release_take = release_live & ~retx_here & hc_ready;
 
   // in_flight also clears the offer, because the UE checks behind it are two
   // registers old and do not yet show the engine just dispatched.
@@ -406,10 +423,12 @@ module fqm_grant
     taken_index <= offer_index;
   end
 
-  assign hc_valid = retx_good | release_live;
+  // A retransmission that is dropped for its format also holds back the
+  // release for that cycle, so that hc_pid can be selected by retx_here.
+  assign hc_valid = retx_good | (release_live & ~retx_here);
   assign hc_retx  = retx_good;
-  assign hc_pid   = retx_good ? slot[retx_sel].pid : offer_pid;
-  assign hc_tag   = slot[retx_sel].tag;
+  assign hc_pid   = pid_retx ? slot_pid[pid_sel] : offer_pid;
+  assign hc_tag   = slot_tag[retx_sel];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NEW_GRANTS; i++) begin
@@ -553,8 +572,8 @@ module fqm_grant
       err_event <= '0;
     end else begin
       err_event                   <= '0;
-      err_event[ERR_GRANT_FORMAT] <= retx_drop | (new_leave & slot[new_sel].format_err);
-      err_event[ERR_GRANT_SIZE]   <= new_leave & ~slot[new_sel].format_err & slot[new_sel].size_err;
+      err_event[ERR_GRANT_FORMAT] <= retx_drop | (new_leave & slot_format_err[new_sel]);
+      err_event[ERR_GRANT_SIZE]   <= new_leave & ~slot_format_err[new_sel] & slot_size_err[new_sel];
     end
   end
 

@@ -278,9 +278,10 @@ module fqm_linkmgr
     );
   end
 
-  // A list reads a head only when no write to that cell is pending. Its own
-  // splice link write may target the head, so that one holds the list as a
-  // whole while it waits in its register.
+  // A list's head read is repeated when a write to that cell was pending,
+  // checked like the walkers' reads in the cycle the data is at the pins. Its
+  // own splice link write may target the head, so that one counts as a hit
+  // for the list as a whole while it waits in its register.
   always_comb begin
     for (int k = 0; k < NL; k++) begin
       list_hold[k] = write_valid_q[SPLICE_SRC + k] | staged(list_read_ptr[k], stage_valid_q, stage_row_q);
@@ -687,13 +688,10 @@ module fqm_linkmgr
     // Continuations take the memory when the registered pick leaves it idle,
     // egress first, then the engines in order
     logic [NR-1:0] cont_first;
-    logic          cont_any;
     logic [7:0]    cont_addr;
 
     always_comb begin
-      cont_any = 1'b0;
       for (int r = 0; r < NR; r++) begin
-        cont_any      = cont_any | cont_req[r][m];
         cont_first[r] = cont_req[r][m];
         for (int q = 0; q < r; q++) begin
           cont_first[r] = cont_first[r] & ~cont_req[q][m];
@@ -714,28 +712,41 @@ module fqm_linkmgr
 
     assign init_next = (m % 2 == 0) ? ptr_t'({4'(m + 1), init_row_q}) : ptr_t'({4'(m - 1), init_row_q + 8'd1});
 
-    assign mem_ce[m]    = init_busy_q | pick_any | (traffic & cont_any);
+    // The enable does not wait for the walk loop. While any walker has data at
+    // the pins every memory is read, and a read that no continuation wanted
+    // returns data nobody looks at. Only the address carries the loop.
+    assign mem_ce[m]    = init_busy_q | pick_any | (traffic & walks_reading);
     assign mem_we[m]    = init_busy_q | write_go;
     assign mem_addr[m]  = (init_busy_q | pick_any) ? pick_row : cont_addr;
     assign mem_wdata[m] = init_busy_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0), 1'b0)
                                       : memory_word(stage_word_q[m], stage_flip_q[m]);
 
-    // The clock gate opens for any walker with a read at the pins, because
-    // its continuation may pick any memory and is known too late for the
-    // gate's enable.
     assign gate_en = init_busy_q | stage_valid_q[m] | (|retry_req) | (|pop_req) | (traffic & walks_reading);
 
-    // Parity of every functional read, taken from the pins
+    // Parity of every functional read that someone asked for, taken from the
+    // output register. A continuation read is known from the walker that now
+    // has this memory at its pins.
+    logic pick_read_q;
+    logic cont_read;
     logic read_q;
     logic parity_raw_q;
 
+    always_comb begin
+      cont_read = 1'b0;
+      for (int r = 0; r < NR; r++) begin
+        cont_read = cont_read | (walk_reading[r] & (check_ptr[r][11:8] == 4'(m)));
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (core_rst) begin
+        pick_read_q  <= 1'b0;
         read_q       <= 1'b0;
         parity_raw_q <= 1'b0;
       end else begin
-        read_q       <= ~init_busy_q & mem_ce[m] & ~mem_we[m];
-        parity_raw_q <= read_q & (^mem_raw[m]);
+        pick_read_q  <= ~init_busy_q & pick_any & ~write_go;
+        read_q       <= pick_read_q | cont_read;
+        parity_raw_q <= read_q & (^mem_rdata[m]);
       end
     end
 

@@ -102,15 +102,23 @@ module fqm_walker
   assign cont_row = raw_next[7:0];
   assign cont_req = next_sel & {NUM_BANKS{go}};
 
+  // After a read the retry pointer is the cell its data named, which
+  // raw_ptr_q already holds in the next cycle. We point at raw_ptr_q then
+  // instead of loading the raw data into the retry register as well, because
+  // that load sat behind the restart and kill priority on the macro pins.
+  logic follow_q;
+  ptr_t retry_cell;
+
+  assign retry_cell  = follow_q ? raw_ptr_q : retry_ptr_q;
   assign retry_valid = retry_q & room & ~kill;
-  assign retry_ptr   = retry_ptr_q;
+  assign retry_ptr   = retry_cell;
 
   // Retry bank
   logic [NUM_BANKS-1:0] retry_sel;
 
   always_comb begin
     for (int m = 0; m < NUM_BANKS; m++) begin
-      retry_sel[m] = retry_ptr_q[11:8] == 4'(m);
+      retry_sel[m] = retry_cell[11:8] == 4'(m);
     end
   end
 
@@ -137,15 +145,18 @@ module fqm_walker
     if (restart) begin
       last_q      <= walk_last;
       retry_ptr_q <= walk_first;
+      follow_q    <= 1'b0;
     end else if (kill) begin
       retry_ptr_q <= data_ptr_q;
-    end else if (raw_q) begin
-      retry_ptr_q <= raw_next;
+      follow_q    <= 1'b0;
+    end else begin
+      retry_ptr_q <= retry_cell;
+      follow_q    <= raw_q;
     end
     data_hit_q  <= check_hit;
-    raw_ptr_q   <= raw_q ? raw_next : retry_ptr_q;
+    raw_ptr_q   <= raw_q ? raw_next : retry_cell;
     raw_sel_q   <= raw_q ? next_sel : retry_sel;
-    raw_last_q  <= raw_q ? (raw_next == last_q) : (retry_ptr_q == last_q);
+    raw_last_q  <= raw_q ? (raw_next == last_q) : (retry_cell == last_q);
     data_ptr_q  <= raw_ptr_q;
     data_sel_q  <= raw_sel_q;
     data_next_q <= raw_next;

@@ -276,7 +276,8 @@ report pin_layers [expr {[llength $bad_layers] == 0}] "[llength $bad_layers] por
 
 # Scan chains
 # Each chain is traced from scan_in to scan_out through SI pins, the lockup
-# latch and any buffers or inverters that repair put on the way.
+# latch and any buffers or inverters that repair put on the way (repair also
+# uses the clock inverters, CKINVDC, on data nets).
 proc next_scan_pins {net} {
   set found {}
   set seen [dict create]
@@ -299,7 +300,7 @@ proc next_scan_pins {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
