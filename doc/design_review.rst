@@ -8,7 +8,7 @@ fix (or why there is none) and the test or run that covers it. A test marked
 *pending* is written down in the test plan but has not run on the design yet.
 Every bench case named here runs in the testbench's ``review``, ``bist``,
 ``workload``, ``short40``, ``latency`` and ``feedback_burst`` runs, and all of
-them pass in the simulator at seed 1 on the RTL of the run table's run 10.
+them pass in the simulator at seed 1 on the RTL of the run table's run 11.
 
 First review
 ------------
@@ -183,5 +183,5 @@ Second review
      - medium
      - No fallback is planned: the single-cycle loop is built, and its timing
        is judged at placement.
-     - Placed timing of the walk loop (runs 05 to 10; after repair in run 10
-       the loop's side paths still miss by up to 190 ps, *pending*)
+     - Placed timing of the walk loop (runs 05 to 11; after repair in run 11
+       the loop itself misses by 215 ps across the cluster, *pending*)

@@ -27,6 +27,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 08    RTL         placed, repaired    143,240   20,528   57.26%  -246       -244.8    +7.7               `08-link-region-repair.rst`_
 09    RTL         placed, repaired    148,447            57.02%  -354                                    `09-port-regions.rst`_
 10    RTL         placed, repaired    148,886   21,355   57.04%  -231       -94.3     +8.7               `10-timing-round.rst`_
+11    RTL         placed, repaired    152,139   21,654   57.25%  -215       -192.3    +3.6               `11-timing-round.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -42,5 +43,6 @@ area (``build/flow/outline.txt``).
 .. _08-link-region-repair.rst: 08-link-region-repair.rst
 .. _09-port-regions.rst: 09-port-regions.rst
 .. _10-timing-round.rst: 10-timing-round.rst
+.. _11-timing-round.rst: 11-timing-round.rst
 .. _06-linkmgr-region.rst: 06-linkmgr-region.rst
 .. _07-rtl-stitched.rst: 07-rtl-stitched.rst
