@@ -331,6 +331,14 @@ fixed at RTL freeze from the measured area.
 * Logic fills the middle band and follows the data from west to east: ingress
   and enqueue, link manager, engines, egress.
 
+Flat synthesis leaves the link loop's next-pointer and arbitration logic
+without a module name, and the placer first pulled it between the south data
+banks, so the loop crossed the die twice. The flow therefore finds that logic
+by connection (the combinational cones after every link memory output and
+before every input) and holds it, with the link manager's registers, in a
+region reaching 30 um around the link cluster. The outline from the current
+netlist is 461.7 x 307.8 um.
+
 Ingress pins are on the west edge, egress on the east edge toward the PHY,
 grants and feedback on the north edge, and the AXI4-Lite, test, clock and reset
 pins on the south edge. Signals route on M1 to M7, and M8 and M9 carry power.
