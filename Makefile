@@ -27,7 +27,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j 8 --out $(BUILD)/signoff/mutants
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
@@ -35,7 +35,7 @@ coverage:
 # Continuous integration
 # The flow runs at full size through placement, then the early sign-off and
 # the floorplan check judge the placed design.
-ci: bench place check_floorplan early
+ci: bench mutants place check_floorplan early
 
 # Whole sign-off
 # Routing and GDS are not in the flow yet, so the whole run reports those
