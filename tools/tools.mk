@@ -15,3 +15,8 @@ SIMULATOR_ARGS ?= sim
 # Equivalence
 EQUIVALENCE      ?= eqcheck
 EQUIVALENCE_ARGS ?= --config
+
+# Clock tree builder
+# The router's tree builder trades skew for slack unless it is bounded. The
+# skew cap of 60 ps holds about 25 ps for the early macro clocks.
+CTS_TOOL_ARGS ?= -max_skew 35
