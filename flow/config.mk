@@ -46,11 +46,13 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # The flow wants a first outline before its footprint hook. floorplan.tcl then
-# draws the real one from the netlist's area, with the targets below.
+# draws the real one from the netlist's area, with the settings below. The
+# target outline is 56% at 1.5:1, but at 56% global routing overflowed in the
+# bank channels (run 12), so the first full pass is laid out at 45%.
 export CORE_UTILIZATION      = 56
 export CORE_ASPECT_RATIO     = 0.6667
 export CORE_MARGIN           = 0
-export FLOORPLAN_UTILIZATION = 56
+export FLOORPLAN_UTILIZATION = 45
 export FLOORPLAN_ASPECT      = 1.5
 export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
@@ -85,3 +87,24 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 # Timing repair after placement
 # Setup is judged after this repair, so it runs on every endpoint.
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The builder makes the register trees. The hooks then read the SDC again, so
+# that port budgets count from the built tree, and repair setup and hold
+# themselves.
+export FLOW_DIR
+export FLOW_SDC               = $(PROJECT_ROOT)/constraints/func.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+export HOLD_SLACK_MARGIN      = 5
+
+# Global route
+# The trunk nets (those that reach no register or macro) keep to M6 and M7.
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Final report
+# M8 and M9 carry only the supply and have no resistance in the platform,
+# which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

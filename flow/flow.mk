@@ -23,6 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(BUILD_FLOW)/orfs SYNTH_NETLIST=$(SYNTH_DIR)/fundao_qm.v NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_RESULTS = $(BUILD_FLOW)/orfs/results/asap7/fundao_qm/base
+ORFS_REPORTS = $(BUILD_FLOW)/orfs/reports/asap7/fundao_qm/base
 STAMPS       = $(BUILD_FLOW)/stamps
 
 SYNTH_INPUTS     = $(RTL_FILES) $(PROJECT_ROOT)/constraints/func.sdc \
@@ -33,12 +34,24 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk \
 PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/link_region.tcl \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl
+CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
+                   $(PROJECT_ROOT)/constraints/func.sdc \
+                   $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_offsets.tcl macro_clocks.tcl)
+GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(PROJECT_ROOT)/flow/config.mk \
+                   $(PROJECT_ROOT)/flow/fastroute.tcl
+ROUTE_INPUTS     = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk
+FINAL_INPUTS     = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk \
+                   $(PROJECT_ROOT)/flow/final_pre.tcl
 
-.PHONY: synth floorplan place early check_floorplan FORCE
+.PHONY: synth floorplan place cts grt route final clock_report early check_floorplan FORCE
 
 synth: $(SYNTH_DIR)/fundao_qm.v
 floorplan: $(BUILD_FLOW)/floorplan.odb
 place: $(BUILD_FLOW)/place.def
+cts: $(BUILD_FLOW)/cts.odb
+grt: $(BUILD_FLOW)/grt.odb
+route: $(BUILD_FLOW)/route.odb
+final: $(BUILD_FLOW)/final.def
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage
@@ -58,6 +71,18 @@ $(STAMPS)/floorplan: $(SYNTH_DIR)/fundao_qm.v FORCE
 
 $(STAMPS)/place: $(BUILD_FLOW)/floorplan.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
+
+$(STAMPS)/cts: $(BUILD_FLOW)/place.odb FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
+
+$(STAMPS)/grt: $(BUILD_FLOW)/cts.odb FORCE
+	$(call content_stamp,$(GRT_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
+
+$(STAMPS)/route: $(BUILD_FLOW)/grt.odb FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
+
+$(STAMPS)/final: $(BUILD_FLOW)/route.odb FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
 
 # Synthesis
 $(SYNTH_DIR)/fundao_qm.v: $(STAMPS)/synth
@@ -90,6 +115,46 @@ $(BUILD_FLOW)/place.odb: $(STAMPS)/place
 $(BUILD_FLOW)/place.def: $(BUILD_FLOW)/place.odb
 	DB_FILE=$< DEF_FILE=$@ $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/flow/write_def.tcl
 
+# Clock tree, early macro clocks and timing repair
+# Each stage starts from the saved database of the one before, copied back
+# under the flow's own name.
+$(BUILD_FLOW)/cts.odb: $(STAMPS)/cts
+	cp $(BUILD_FLOW)/place.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(BUILD_FLOW)/place.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD_FLOW)/cts.sdc
+	cp $(ORFS_REPORTS)/4_clock_offsets*.txt $(ORFS_REPORTS)/4_macro_clocks.txt $(BUILD_FLOW)/
+
+# Global route with repair on its parasitics
+$(BUILD_FLOW)/grt.odb: $(STAMPS)/grt
+	cp $(BUILD_FLOW)/cts.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(BUILD_FLOW)/cts.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(BUILD_FLOW)/grt.sdc
+	cp $(ORFS_RESULTS)/route.guide $(BUILD_FLOW)/route.guide
+
+# Detailed route and fill cells
+$(BUILD_FLOW)/route.odb: $(STAMPS)/route
+	cp $(BUILD_FLOW)/grt.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(BUILD_FLOW)/grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	cp $(BUILD_FLOW)/route.guide $(ORFS_RESULTS)/route.guide
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD_FLOW)/route.sdc
+
+# Metal fill, final netlist, DEF, parasitics and GDS
+$(BUILD_FLOW)/final.def: $(STAMPS)/final
+	cp $(BUILD_FLOW)/route.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD_FLOW)/route.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD_FLOW)/final.odb
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD_FLOW)/final.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD_FLOW)/final.sdc
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD_FLOW)/final.gds
+	cp $(ORFS_RESULTS)/6_final.def $@
+
 # Checks before routing
 early: $(BUILD_FLOW)/place.def
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $<
@@ -99,3 +164,11 @@ check_floorplan: $(BUILD_FLOW)/place.odb
 	  MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \
 	  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
 	  $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Clock tree figures on the extracted final layout
+clock_report: $(BUILD_FLOW)/final.def
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl \
+	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc CLOCK_REPORT=$(BUILD_FLOW)/clock_report.txt \
+	  > $(BUILD_FLOW)/clock_report.log 2>&1 || { tail -20 $(BUILD_FLOW)/clock_report.log; exit 1; }
+	cat $(BUILD_FLOW)/clock_report.txt
+	tail -1 $(BUILD_FLOW)/clock_report.txt | grep -q '^PASS'

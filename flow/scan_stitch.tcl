@@ -1,9 +1,9 @@
 # Stitch the scan flops into 24 chains by location
 
-# Runs after global placement. Core flops are ordered in bands from north to
-# south, each band in a serpentine by x, and the clk_cfg flops follow them, so
-# that only the chain holding the change of clock needs a lockup latch. The
-# chains are cut to lengths that differ by at most one.
+# Runs after global placement. Core flops are cut into bands from north to
+# south, one band a chain, and the clk_cfg flops close the last chain, so that
+# only that chain needs a lockup latch. The chains' lengths differ by at most
+# one.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 24
@@ -78,22 +78,58 @@ foreach inst [$block getInsts] {
 }
 set total [expr {[llength $core_flops] + [llength $cfg_flops]}]
 
-# Serpentine order
-proc serpentine {flops bands} {
-  set by_y [lsort -integer -decreasing -index 2 $flops]
-  set per_band [expr {int(ceil(double([llength $by_y]) / $bands))}]
-  set order {}
-  for {set band 0} {$band < $bands} {incr band} {
-    set part [lrange $by_y [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]
-    if {$band % 2 == 0} {
-      lappend order {*}[lsort -integer -increasing -index 1 $part]
-    } else {
-      lappend order {*}[lsort -integer -decreasing -index 1 $part]
+# Chain lengths
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+}
+
+# Band order
+# Each chain takes one band of flops, from north to south. It starts and ends
+# below its scan pins' x: a loop west along the band's lower half and back
+# along its upper half, then a loop east along the upper half and back along
+# the lower one. The last flop therefore sits in the middle of the band and
+# reaches scan_out within the functional output budget.
+proc band_order {flops pin_x} {
+  set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+  set mid_y [lindex $ys [expr {[llength $ys] / 2}]]
+  set parts [dict create lower_west {} upper_west {} upper_east {} lower_east {}]
+  foreach flop $flops {
+    lassign $flop inst x y
+    set side [expr {$x < $pin_x ? "west" : "east"}]
+    set half [expr {$y < $mid_y ? "lower" : "upper"}]
+    dict lappend parts ${half}_$side $flop
+  }
+  return [concat \
+    [lsort -integer -decreasing -index 1 [dict get $parts lower_west]] \
+    [lsort -integer -increasing -index 1 [dict get $parts upper_west]] \
+    [lsort -integer -increasing -index 1 [dict get $parts upper_east]] \
+    [lsort -integer -decreasing -index 1 [dict get $parts lower_east]]]
+}
+
+proc pin_x {block name} {
+  set bterm [$block findBTerm $name]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      return [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
-  return $order
+  error "$name has no pin shape"
 }
-set order [concat [serpentine $core_flops $chain_count] [serpentine $cfg_flops 1]]
+
+set by_y [lsort -integer -decreasing -index 2 $core_flops]
+set order {}
+set taken 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [lindex $lengths $chain]
+  if {$chain == $chain_count - 1} {
+    set length [expr {$length - [llength $cfg_flops]}]
+  }
+  set band [lrange $by_y $taken [expr {$taken + $length - 1}]]
+  incr taken $length
+  lappend order {*}[band_order $band [pin_x $block "scan_out\[$chain\]"]]
+}
+lappend order {*}[band_order $cfg_flops [pin_x $block "scan_out\[[expr {$chain_count - 1}]\]"]]
 set first_cfg [llength $core_flops]
 
 # First stage of a reset synchronizer: D comes from an input port, at most
@@ -112,12 +148,13 @@ proc first_stage {inst} {
 }
 
 # Chains
+set scan_en [[$block findBTerm scan_en] getNet]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set start 0
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  set length [lindex $lengths $chain]
   # No chain may end on a synchronizer's first stage.
   set last [expr {$start + $length - 1}]
   if {[first_stage [lindex $order $last 0]]} {
@@ -153,13 +190,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set feed [[$inst findITerm QN] getNet]
   }
 
-  # The last flop drives scan_out through a buffer, since its QN net is a
+  # The last flop drives scan_out through an AND with scan_en, so that
+  # scan_out holds 0 outside shift, as the interface states. Its QN net is a
   # functional net of its own.
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-  $buffer setLocation {*}[[lindex $order [expr {$start + $length - 1}] 0] getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $scan_out
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+  $gate setLocation {*}[[lindex $order [expr {$start + $length - 1}] 0] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $feed
+  [$gate findITerm B] connect $scan_en
+  [$gate findITerm Y] connect $scan_out
   set start [expr {$start + $length}]
 }
 close $record

@@ -7,8 +7,8 @@ related_clocks = [["clk", "clk_cfg"]]
 
 [files]
 synth = "build/synth/fundao_qm.v"
-def = "build/flow/final/6_final.def"
-gds = "build/flow/final/6_final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Kit macros with our own models
 [[macro]]
