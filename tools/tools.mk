@@ -15,3 +15,6 @@ SIMULATOR_ARGS ?= sim
 # Equivalence
 EQUIVALENCE      ?= eqcheck
 EQUIVALENCE_ARGS ?= --config
+
+# Gate-level runs of the netlist checks (scripts/checks.mk)
+GATE_SIMULATION ?= $(PROJECT_ROOT)/tools/gatesim.sh
