@@ -42,3 +42,4 @@ ci: bench mutants place check_floorplan early
 # checks as failing until they are.
 signoff: place
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+-include scripts/checks.mk
