@@ -13,7 +13,7 @@ CHECK_THREADS   ?= 3
 SLVT_LIMIT      ?= 35
 MACRO_SLACK_STRICT ?= 0
 
-CHECKS        = $(PROJECT_ROOT)/build/checks
+CHECKS        ?= $(PROJECT_ROOT)/build/checks
 CHECK_NETLIST ?= $(CHECKS)/$(notdir $(basename $(CHECK_DB))).v
 CELL_MODELS   = $(CHECKS)/cells/asap7_cells.v
 KIT_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -55,7 +55,7 @@ scan_flush: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CELL_MODELS)
 	{ cat $(CHECKS)/scan_flush/trace.txt 2>/dev/null || echo "error: scan trace ended without a report"; \
 	  echo; sed -n '/^chain [0-9 ]*\(:\| length\)/p; /result:/p; /rror/p' $(CHECKS)/scan_flush/simulation.log 2>/dev/null; \
 	  echo "run time $$((SECONDS - start)) s"; \
-	  $(call verdict,scan_flush,$$((trace + flush)),24 chains traced and flushed,trace $$trace simulation $$flush); \
+	  $(call verdict,scan_flush,$$((trace + flush)),24 chains traced and flushed,trace status $$trace and flush status $$flush with the errors above); \
 	} > $(CHECKS)/scan_flush.txt; \
 	tail -1 $(CHECKS)/scan_flush.txt; [ $$((trace + flush)) -eq 0 ]
 
@@ -70,7 +70,7 @@ reset_sim: $(CHECK_NETLIST) $(CELL_MODELS)
 	{ echo "netlist $(CHECK_NETLIST)"; echo; \
 	  sed -n '/^power-up/,$$p' simulation.log | grep -v "^\s*Time:"; \
 	  echo "run time $$((SECONDS - start)) s"; \
-	  $(call verdict,reset_sim,$$status,every control output known after reset,see the unknown ports above); \
+	  $(call verdict,reset_sim,$$status,every control output known after reset,$$(sed -n 's/.*reset result: //p' simulation.log | grep . || echo no result from the simulator)); \
 	} > $(CHECKS)/reset_sim.txt; \
 	tail -1 $(CHECKS)/reset_sim.txt; [ $$status -eq 0 ]
 

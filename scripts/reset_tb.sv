@@ -138,7 +138,8 @@ module reset_tb;
         failures++;
       end
     end
-    $display("readies ing_tready, grt_ready and fb_ready all high from cycle %0d", ready_cycle);
+    $display("readies ing_tready, grt_ready and fb_ready all high from cycle %s",
+             ready_cycle < 0 ? "(never)" : $sformatf("%0d", ready_cycle));
     $display("scan_out (not checked) at the end: %b", scan_out);
     if (unknown_at_start == 0) begin
       $error("reset result: the netlist did not start from an unknown state");

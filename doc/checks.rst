@@ -1,0 +1,301 @@
+Netlist and layout checks
+=========================
+
+fundao_qm carries 25,542 scan flops on 24 chains, 42 SRAM macros and cells of
+three threshold voltages. The sign-off times, proves and simulates the design,
+but it does not trace or flush the scan chains, run the netlist from an unknown
+state, break slack down by macro pin, or count cells by Vt. We make those four
+checks ourselves. Each reads the placed or routed database (or the netlist
+written from it), writes its report to ``build/checks/NAME.txt`` and ends that
+report with one ``PASS`` or ``FAIL`` line. A check that cannot run, for want of
+a file, a tool or a result line, fails.
+
+Running the checks
+------------------
+
+``make checks`` runs all four on ``build/flow/place.odb``. Each can also run
+alone (``make scan_flush``, ``make reset_sim``, ``make macro_slack``,
+``make vt_share``). The database is only read, so no check reruns the flow. For
+the routed design the database, chain record and the extracted parasitics of
+each corner are named on the command line, for example::
+
+    make checks CHECK_DB=build/flow/final/6_final.odb \
+        CHECK_SPEF_SLOW=SLOW.spef CHECK_SPEF_FAST=FAST.spef
+
+==================== ================================ ==========================================
+Variable             Default                          Use
+==================== ================================ ==========================================
+``CHECK_DB``         ``build/flow/place.odb``         database under test
+``CHECK_CHAINS``     ``build/flow/scan_chains.txt``   chain record of the stitch step
+``CHECK_NETLIST``    ``build/checks/place.v``         netlist, written from ``CHECK_DB`` by the
+                                                      router unless given
+``CHECK_SDC``        ``constraints/func.sdc``         constraints of the slack table
+``CHECK_SPEF_SLOW``  empty                            parasitics at the slow corner; empty means
+                                                      an estimate from placement
+``CHECK_SPEF_FAST``  empty                            parasitics at the fast corner; empty means
+                                                      the slow file, or the estimate
+``CHECK_THREADS``    3                                threads of the router and the simulator
+``SLVT_LIMIT``       35                               largest SLVT share in percent
+``MACRO_SLACK_STRICT`` 0                              1 makes negative macro slack fail the target
+``CHECKS``           ``build/checks``                 folder of the reports
+==================== ================================ ==========================================
+
+The netlist is named after the database (``place.v``, ``6_final.v``), so moving
+between databases never leaves a stale netlist behind.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Check
+     - Input
+     - Pass rule
+     - Seen to fail on
+   * - ``scan_flush``
+     - netlist, chain record, the kit's cell models, the bench's macro models
+     - Every chain traces from ``scan_out`` back to its own ``scan_in`` through
+       scan flops, buffers, inverters and lockup latches, with the length and
+       order of the chain record, and every flop is on exactly one chain. A
+       flush of 3,195 shifts gives on each ``scan_out`` the bit sent
+       ``LENGTH`` cycles earlier, inverted where the chain holds an odd number
+       of inversions.
+     - a copy of the netlist with one scan input of chain 5 moved past a flop
+   * - ``reset_sim``
+     - netlist, the kit's cell models, the bench's macro models
+     - Starting unknown, with both resets low for their minimum length, every
+       control output is 0 or 1 in each of the 600 cycles after the release,
+       and each data output is known whenever its valid is high.
+     - a copy of the netlist whose ``ing_tready`` register holds its own state
+       instead of taking its reset
+   * - ``macro_slack``
+     - database, slow and fast Liberty, ``constraints/func.sdc``, parasitics
+       if given
+     - All 42 macros are present (16, 16, 8 and 2 of the four types) and each
+       pin group of each macro has a timed path. Negative slack is counted and
+       reported, and fails only with ``MACRO_SLACK_STRICT=1``.
+     - a copy of the database with bank 3's address pins disconnected
+   * - ``vt_share``
+     - netlist
+     - Every standard cell has a readable flavour, and SLVT cells are at most
+       35% of the standard cells.
+     - a limit of 1%, and a netlist with one cell renamed without its flavour
+
+Scan flush
+----------
+
+The flush first traces each chain in the netlist itself. Starting at
+``scan_out[i]`` it walks back from each net to its driver: through a buffer
+(``BUF``, ``HB``) or an inverter (``INV``, ``CKINV``) to its input, through a
+scan flop from ``QN`` to ``SI``, and through a lockup latch from ``Q`` to
+``D``. It must arrive at ``scan_in[i]``. Any other driver, an open pin, another
+chain's scan input or a plain flop stops the trace with an error. The flops found
+are compared with the chain record in number and order, and any flop of the
+netlist that no chain reached is listed.
+
+Every SDFH stores the inverse of its selected input, and the repair after
+placement has put inverters as well as buffers on some scan paths. The trace
+therefore counts every inversion on the way. On the placed netlist chains 0 to
+5 come out inverted and chains 6 to 23 true:
+
+======== ========= ================= ============
+Chains   Flops     Inversions        ``scan_out``
+======== ========= ================= ============
+0 to 5   1,065     1,083 to 1,135    inverted
+6 to 23  1,064     1,068 to 1,106    true
+======== ========= ================= ============
+
+Chain 23 holds the only lockup latch, where its core flops hand over to the
+``clk_cfg`` flops. The latch is open while the clock is low and adds no cycle.
+
+The testbench then shifts with ``scan_en`` and ``test_mode`` high and both clock
+ports on one 10 ns tester clock. Each chain gets its own PRBS-31 stream, whose
+period is far longer than a run, so that no chain can pass by shifting a
+pattern that repeats at its own length. ``scan_in`` changes and ``scan_out`` is
+read at the falling edge. A bit sent at cycle ``c`` must come out at cycle
+``c + LENGTH``, where ``LENGTH`` is the recorded length, so a chain cut short or
+lengthened in the netlist fails the flush as well as the trace. The run lasts
+three lengths of the longest chain (3,195 shifts), which compares 2,130 or
+2,131 bits on each chain after it has filled. A failing chain is reported with
+its number and first mismatching cycle.
+
+The simulator runs the netlist in four states with specify blocks off. Its cell
+models are a copy of the kit's RVT models, made in ``build/checks/cells`` at run
+time and renamed for LVT and SLVT. In that copy every register and latch gets a
+10 ps clock-to-output delay. Without it, a flop behind a clock gate or a deeper
+clock buffer would see its edge one delta after its scan neighbour had already
+changed, and would shift two bits in one cycle. The placed netlist flushed
+cleanly with and without the delay, but the routed one will have a clock tree.
+The macros use the bench's own models.
+
+Four-state reset
+----------------
+
+The testbench starts every flop and every macro output unknown. It checks that
+the ten control outputs are indeed unknown before the first clock edge, so that
+a run which did not start from X cannot pass. Both clocks run at their
+functional periods, ``clk_cfg`` rising on every other rising edge of ``clk``.
+``scan_en``, ``test_mode`` and every valid are held low, and every ready and
+``eg_tready`` high. ``rst_n`` and ``cfg_rst_n`` are low from power-up for their
+minimum lengths from the interface chapter ("Clocks and resets"), 16 ``clk``
+cycles and 8 ``clk_cfg`` cycles, and rise together at a falling edge of
+``clk``. The outputs are then read a quarter period after each of the next 600
+rising edges, which covers the initialization of under 300 cycles with room to
+spare.
+
+The ports count as follows. The interface chapter states that all readies and
+valids come straight from flops, so they must be known in every cycle. A data
+bus means something only while its valid is high, so it is checked in those
+cycles only.
+
+================================== ============ ==========================================
+Port                               Checked      Reason
+================================== ============ ==========================================
+``ing_tready``                     every cycle  ready of the ingress stream
+``grt_ready``, ``fb_ready``        every cycle  readies of grants and feedback
+``eg_tvalid``                      every cycle  valid of the egress stream
+``cfg_awready``, ``cfg_wready``,   every cycle  AXI4-Lite readies
+``cfg_arready``
+``cfg_bvalid``, ``cfg_rvalid``     every cycle  AXI4-Lite valids
+``cfg_irq``                        every cycle  level interrupt, read by the SoC at any
+                                                time
+``eg_tdata``, ``eg_tkeep``,        while        qualified by ``eg_tvalid``
+``eg_tlast``, ``eg_tuser``         valid high
+``cfg_bresp``                      while        qualified by ``cfg_bvalid``
+                                   valid high
+``cfg_rdata``, ``cfg_rresp``       while        qualified by ``cfg_rvalid``
+                                   valid high
+``scan_out``                       never        scan data, read only while ``scan_en``
+                                                is high
+================================== ============ ==========================================
+
+Note that the interface chapter gives ``scan_out`` as 0 in functional use, which
+the stitched netlist does not do. Each ``scan_out`` follows the last flop of its
+chain through a buffer, and on the placed netlist 14 of the 24 were still
+unknown after the 600 idle cycles. The check prints their values and does not
+judge them.
+
+The report also gives the first cycle in which ``ing_tready``, ``grt_ready``
+and ``fb_ready`` are all high. On the placed netlist that is cycle 266.
+
+Per-macro slack
+---------------
+
+The router loads the database with the slow and fast Liberty of the flow
+(``SLOW_LIB_FILES`` and ``FAST_LIB_FILES``, read from the flow's settings) and
+times mode func with ``constraints/func.sdc``. Parasitics come from the SPEF
+files when they are given, and are otherwise estimated from placement with the
+platform's layer values. The clocks are ideal while the ``clk`` port still
+drives the registers directly (more than 64 loads) and propagated once a tree
+hangs from it, and the report says which.
+
+For each macro the table gives five worst slacks in ps:
+
+=========== ===================================== ==================================== =======
+Column      ``fakeram7_*``                        ``fakeregfile_128x64``               Corner
+=========== ===================================== ==================================== =======
+address     setup at ``addr_in``                  setup at ``raddr_in``, ``waddr_in``  slow
+wdata       setup at ``wd_in``                    setup at ``wdata_in``, ``wmask_in``  slow
+control     setup at ``ce_in``, ``we_in``         setup at ``wen_in``, ``ren_in``      slow
+rdata       setup of paths from ``rd_out``        setup of paths from ``rdata_out``    slow
+hold        hold at every input but the clocks    hold at every input but the clocks   fast
+=========== ===================================== ==================================== =======
+
+A group with no timed path reads ``untimed`` and fails the check, as do a
+missing pin group and a count of macros other than 16 ``fakeram7_256x256``, 16
+``fakeram7_256x32``, 8 ``fakeregfile_128x64`` and 2 ``fakeram7_2048x39``. The
+script exits 1 for such a failure, 2 when everything is timed but some slack is
+negative, and 0 otherwise. The target passes on 2 and prints the count of
+negative entries, because a negative slack is a miss of the design and not of
+the check. ``MACRO_SLACK_STRICT=1`` makes it fail on 2 as well.
+
+Vt share
+--------
+
+The share is counted over the instances of the netlist. Macros, tap cells,
+fill and decap cells are left out, and every other cell must end in
+``_ASAP7_75t_L``, ``_ASAP7_75t_R`` or ``_ASAP7_75t_SL``. A cell without one of
+these endings fails the check by name. Tie cells are standard cells here, which
+is why the count is 564 above the cell count of the flow's stage report.
+
+Results on the placed design
+----------------------------
+
+All four passed on ``build/flow/place.odb`` from ``make place NUM_CORES=3``.
+The times are wall-clock times of each target alone, with the netlist already
+written (writing it takes under a second).
+
+=============== ======= ============================================================
+Check           Time    Result
+=============== ======= ============================================================
+``scan_flush``  8 s     25,542 flops on 24 chains, as recorded; every chain clean
+                        over 3,195 shifts
+``reset_sim``   1 s     all 17 port groups known for 600 cycles; readies high from
+                        cycle 266
+``macro_slack`` 6 s     all 42 macros and 210 entries timed; 61 entries negative
+``vt_share``    4 s     LVT 25.43%, RVT 57.55%, SLVT 17.02% of 152,703 cells
+=============== ======= ============================================================
+
+The 61 negative entries are the placed design's known misses, around the
+single-cycle link loops of the specification ("Bandwidth"). Every link
+memory misses at its address pins, by 153 to 215 ps, and at its read data. The
+worst hold entry at the fast corner is 3.6 ps at bank 0, before any clock tree.
+
+How each check was seen to fail
+-------------------------------
+
+Each check was run once on a broken input, with the reports in
+``build/checks/broken``. ``scripts/rewire.py`` makes the broken netlists.
+
+Scan flush. The scan input of chain 5's flop 500 was moved onto the scan input
+net of flop 499, which leaves flop 499 out of the chain::
+
+    python3 scripts/rewire.py build/checks/place.v build/checks/broken/chain5_cut.v \
+        --chain-flop build/flow/scan_chains.txt 5 500 --pin SI --net-of-chain-flop 499 SI
+    make scan_flush CHECKS=$PWD/build/checks/broken CHECK_NETLIST=$PWD/build/checks/broken/chain5_cut.v
+
+::
+
+    error: chain 5 has 1064 flops in the netlist, 1065 in the chain record
+    error: chain 5 leaves the recorded order at position 499
+    error: flop u_linkmgr.g_list[6].u_list.head_q[3]$_DFFE_PP_ (SDFHx2_ASAP7_75t_SL) is on no chain
+    chain 5: first mismatch at cycle 1068: expected 0 (sent at cycle 3), got 1
+    FAIL scan_flush: trace status 1 and flush status 1 with the errors above
+
+Four-state reset. The register behind ``ing_tready`` had its D input tied to its
+own QN, so that it never takes its reset::
+
+    python3 scripts/rewire.py build/checks/place.v build/checks/broken/tready_no_reset.v \
+        --flop-behind ing_tready --pin D --net-of . QN
+    make reset_sim CHECKS=$PWD/build/checks/broken CHECK_NETLIST=$PWD/build/checks/broken/tready_no_reset.v
+
+::
+
+    ing_tready is unknown at cycle 0
+    FAIL reset_sim: 1 ports unknown after reset
+
+Per-macro slack. A copy of the database had the eight ``addr_in`` pins of bank 3
+disconnected by an odb script (``dbITerm disconnect`` on each)::
+
+    u_xbar.g_bank[3].u_mem.u_ram   fakeram7_256x256   untimed   153.8   164.1   57.4   67.4
+    error: u_xbar.g_bank[3].u_mem.u_ram address: no timed path
+    FAIL macro_slack: router exit 1, 1 errors in the report
+
+Vt share. ``make vt_share SLVT_LIMIT=1`` gave
+``FAIL vt_share: SLVT 17.02% (limit 1%), 1 errors``. A netlist in which one
+``BUFx2_ASAP7_75t_SL`` was renamed ``BUFx2_ASAP7_75t`` gave::
+
+    error: 1 cells of BUFx2_ASAP7_75t have no readable flavour, first input895
+    FAIL vt_share: SLVT 17.02% (limit 35%), 1 errors
+
+Limits
+------
+
+The flush and the reset run have no timing. They show the connections and the
+reset logic, and the sign-off's shift-mode timing covers the rest. The macro
+table on the placed design rests on estimated parasitics and ideal clocks, and
+its figures move once the tree and the extracted parasitics are in. The reset
+run offers no traffic, so it says nothing about a data output whose valid
+never rose.
