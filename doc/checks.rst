@@ -296,6 +296,9 @@ Limits
 The flush and the reset run have no timing. They show the connections and the
 reset logic, and the sign-off's shift-mode timing covers the rest. The macro
 table on the placed design rests on estimated parasitics and ideal clocks, and
-its figures move once the tree and the extracted parasitics are in. The reset
+its figures move once the tree and the extracted parasitics are in. The fast
+RVT library describes the A-to-Y arcs of six XOR and XNOR cells differently from
+the slow one, and the timer leaves those arcs out at the fast corner, here as in
+the flow's own stage reports. The reset
 run offers no traffic, so it says nothing about a data output whose valid
 never rose.

@@ -42,13 +42,14 @@ endef
 # Scan flush
 scan_flush: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan_flush
+	@rm -f $(CHECKS)/scan_flush/*
 	@start=$$SECONDS; trace=0; flush=0; \
 	python3 $(PROJECT_ROOT)/scripts/scan_trace.py $(CHECK_NETLIST) $(CHECK_CHAINS) \
 	  --header $(CHECKS)/scan_flush/scan_chains.svh \
 	  --report $(CHECKS)/scan_flush/trace.txt > /dev/null 2>&1 || trace=$$?; \
 	if [ -s $(CHECKS)/scan_flush/scan_chains.svh ]; then \
 	  cd $(CHECKS)/scan_flush && SIMULATOR=$(SIMULATOR) $(GATE_SIMULATION) scan_flush_tb $(CHECK_THREADS) . \
-	    $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(PROJECT_ROOT)/scripts/scan_flush_tb.sv \
+	    $(CELL_MODELS) $(abspath $(CHECK_NETLIST)) $(MACRO_MODELS) $(PROJECT_ROOT)/scripts/scan_flush_tb.sv \
 	    > simulation.log 2>&1 || flush=$$?; \
 	  grep -q "^flush result: 24 chains clean" simulation.log || flush=1; \
 	else flush=1; fi; \
@@ -62,9 +63,10 @@ scan_flush: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CELL_MODELS)
 # Four-state reset
 reset_sim: $(CHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/reset_sim
+	@rm -f $(CHECKS)/reset_sim/*
 	@start=$$SECONDS; status=0; \
 	cd $(CHECKS)/reset_sim && SIMULATOR=$(SIMULATOR) $(GATE_SIMULATION) reset_tb $(CHECK_THREADS) . \
-	  $(CELL_MODELS) $(CHECK_NETLIST) $(MACRO_MODELS) $(PROJECT_ROOT)/scripts/reset_tb.sv \
+	  $(CELL_MODELS) $(abspath $(CHECK_NETLIST)) $(MACRO_MODELS) $(PROJECT_ROOT)/scripts/reset_tb.sv \
 	  > simulation.log 2>&1 || status=$$?; \
 	grep -q "^reset result: all" simulation.log || status=1; \
 	{ echo "netlist $(CHECK_NETLIST)"; echo; \

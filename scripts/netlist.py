@@ -15,6 +15,7 @@ class Netlist:
         self.instances = {}
         self.drivers = {}
         self.loads = {}
+        self.assigns = {}
 
 
 def unescape(name):
@@ -66,7 +67,12 @@ def read(path):
                     for bit in bits(name, width):
                         netlist.ports[bit] = word
         elif word == "assign":
-            raise ValueError(f"{path}: assign statements are not read")
+            target = unescape(take())
+            if take() != "=":
+                raise ValueError(f"{path}: cannot read the assignment to {target}")
+            netlist.assigns[target] = unescape(take())
+            if take() != ";":
+                raise ValueError(f"{path}: assignment to {target} is not a plain connection")
         elif word == "endmodule":
             break
         else:

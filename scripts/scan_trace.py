@@ -36,8 +36,7 @@ def read_record(path):
 
 def trace(design, chain):
     """Cells from scan_in to scan_out, and the inversions between them."""
-    port = f"scan_out[{chain}]"
-    net = port
+    net = f"scan_out[{chain}]"
     cells = []
     inversions = 0
     steps = 0
@@ -46,6 +45,12 @@ def trace(design, chain):
             break
         if net in design.ports and design.ports[net] == "input":
             raise ValueError(f"chain {chain} reaches input port {net}")
+        steps += 1
+        if steps > 100000:
+            raise ValueError(f"chain {chain} loops")
+        if net in design.assigns:
+            net = design.assigns[net]
+            continue
         if net not in design.drivers:
             raise ValueError(f"chain {chain}: net {net} has no driver")
         instance, pin = design.drivers[net]
@@ -69,9 +74,6 @@ def trace(design, chain):
             raise ValueError(f"chain {chain}: {net} is driven by {instance} ({cell}.{pin})")
         if net is None:
             raise ValueError(f"chain {chain}: {instance} has its scan input open")
-        steps += 1
-        if steps > 100000:
-            raise ValueError(f"chain {chain} loops")
     cells.reverse()
     return cells, inversions
 
