@@ -22,23 +22,43 @@ each corner are named on the command line, for example::
     make checks CHECK_DB=build/flow/final/6_final.odb \
         CHECK_SPEF_SLOW=SLOW.spef CHECK_SPEF_FAST=FAST.spef
 
-==================== ================================ ==========================================
-Variable             Default                          Use
-==================== ================================ ==========================================
-``CHECK_DB``         ``build/flow/place.odb``         database under test
-``CHECK_CHAINS``     ``build/flow/scan_chains.txt``   chain record of the stitch step
-``CHECK_NETLIST``    ``build/checks/place.v``         netlist, written from ``CHECK_DB`` by the
-                                                      router unless given
-``CHECK_SDC``        ``constraints/func.sdc``         constraints of the slack table
-``CHECK_SPEF_SLOW``  empty                            parasitics at the slow corner; empty means
-                                                      an estimate from placement
-``CHECK_SPEF_FAST``  empty                            parasitics at the fast corner; empty means
-                                                      the slow file, or the estimate
-``CHECK_THREADS``    3                                threads of the router and the simulator
-``SLVT_LIMIT``       35                               largest SLVT share in percent
-``MACRO_SLACK_STRICT`` 0                              1 makes negative macro slack fail the target
-``CHECKS``           ``build/checks``                 folder of the reports
-==================== ================================ ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Variable
+     - Default
+     - Use
+   * - ``CHECK_DB``
+     - ``build/flow/place.odb``
+     - database under test
+   * - ``CHECK_CHAINS``
+     - ``build/flow/scan_chains.txt``
+     - chain record of the stitch step
+   * - ``CHECK_NETLIST``
+     - ``build/checks/place.v``
+     - netlist, written from ``CHECK_DB`` by the router unless given
+   * - ``CHECK_SDC``
+     - ``constraints/func.sdc``
+     - constraints of the slack table
+   * - ``CHECK_SPEF_SLOW``
+     - empty
+     - parasitics at the slow corner, estimated from placement when empty
+   * - ``CHECK_SPEF_FAST``
+     - empty
+     - parasitics at the fast corner, the slow file or the estimate when empty
+   * - ``CHECK_THREADS``
+     - 3
+     - threads of the router and the simulator
+   * - ``SLVT_LIMIT``
+     - 35
+     - largest SLVT share in percent
+   * - ``MACRO_SLACK_STRICT``
+     - 0
+     - 1 makes negative macro slack fail the target
+   * - ``CHECKS``
+     - ``build/checks``
+     - folder of the reports
 
 The netlist is named after the database (``place.v``, ``6_final.v``), so moving
 between databases never leaves a stale netlist behind.
@@ -230,11 +250,11 @@ written (writing it takes under a second).
 =============== ======= ============================================================
 Check           Time    Result
 =============== ======= ============================================================
-``scan_flush``  8 s     25,542 flops on 24 chains, as recorded; every chain clean
-                        over 3,195 shifts
-``reset_sim``   1 s     all 17 port groups known for 600 cycles; readies high from
+``scan_flush``  8 s     25,542 flops on 24 chains, as recorded, and every chain
+                        clean over 3,195 shifts
+``reset_sim``   1 s     all 17 port groups known for 600 cycles, readies high from
                         cycle 266
-``macro_slack`` 6 s     all 42 macros and 210 entries timed; 61 entries negative
+``macro_slack`` 6 s     all 42 macros and 210 entries timed, 61 entries negative
 ``vt_share``    4 s     LVT 25.43%, RVT 57.55%, SLVT 17.02% of 152,703 cells
 =============== ======= ============================================================
 
@@ -282,6 +302,9 @@ disconnected by an odb script (``dbITerm disconnect`` on each)::
     u_xbar.g_bank[3].u_mem.u_ram   fakeram7_256x256   untimed   153.8   164.1   57.4   67.4
     error: u_xbar.g_bank[3].u_mem.u_ram address: no timed path
     FAIL macro_slack: router exit 1, 1 errors in the report
+
+On the good database, ``make macro_slack MACRO_SLACK_STRICT=1`` gave
+``FAIL macro_slack: 61 of 210 entries negative, and MACRO_SLACK_STRICT=1``.
 
 Vt share. ``make vt_share SLVT_LIMIT=1`` gave
 ``FAIL vt_share: SLVT 17.02% (limit 1%), 1 errors``. A netlist in which one

@@ -81,6 +81,7 @@ reset_sim: $(CHECK_NETLIST) $(CELL_MODELS)
 # negative, a design miss that fails the target only with MACRO_SLACK_STRICT=1.
 macro_slack: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/macro_slack.txt.tmp
 	@start=$$SECONDS; status=0; \
 	THREADS=$(CHECK_THREADS) DB_FILE=$(CHECK_DB) SDC_FILE=$(CHECK_SDC) \
 	  SPEF_SLOW='$(CHECK_SPEF_SLOW)' SPEF_FAST='$(CHECK_SPEF_FAST)' \
@@ -91,11 +92,15 @@ macro_slack: $(CHECK_DB)
 	  || status=$$?; \
 	{ cat $(CHECKS)/macro_slack.txt.tmp 2>/dev/null | grep -v "^\(PASS\|FAIL\) "; \
 	  echo "run time $$((SECONDS - start)) s"; \
-	  if grep -q "^PASS macro_slack" $(CHECKS)/macro_slack.txt.tmp 2>/dev/null && \
-	     { [ $$status -eq 0 ] || { [ $$status -eq 2 ] && [ "$(MACRO_SLACK_STRICT)" != 1 ]; }; }; then \
+	  errors=$$(grep -c '^error:' $(CHECKS)/macro_slack.txt.tmp 2>/dev/null); \
+	  if ! grep -q "^PASS macro_slack" $(CHECKS)/macro_slack.txt.tmp 2>/dev/null; then \
+	    echo "FAIL macro_slack: router exit $$status, $${errors:-no} errors in the report"; \
+	  elif [ $$status -eq 2 ] && [ "$(MACRO_SLACK_STRICT)" = 1 ]; then \
+	    echo "FAIL macro_slack: $$(sed -n 's/^negative entries: //p' $(CHECKS)/macro_slack.txt.tmp) entries negative, and MACRO_SLACK_STRICT=1"; \
+	  elif [ $$status -eq 0 ] || [ $$status -eq 2 ]; then \
 	    grep "^PASS macro_slack" $(CHECKS)/macro_slack.txt.tmp; \
 	  else \
-	    echo "FAIL macro_slack: router exit $$status, $$(grep -c '^error:' $(CHECKS)/macro_slack.txt.tmp 2>/dev/null || echo no) errors in the report"; \
+	    echo "FAIL macro_slack: router exit $$status after its table"; \
 	  fi; \
 	} > $(CHECKS)/macro_slack.txt; \
 	rm -f $(CHECKS)/macro_slack.txt.tmp; \
@@ -104,6 +109,7 @@ macro_slack: $(CHECK_DB)
 # Vt share
 vt_share: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/vt_share.txt
 	@python3 $(PROJECT_ROOT)/scripts/vt_share.py $(CHECK_NETLIST) --slvt-limit $(SLVT_LIMIT) \
 	  --report $(CHECKS)/vt_share.txt > /dev/null 2>&1; status=$$?; \
 	grep -q "^\(PASS\|FAIL\) vt_share" $(CHECKS)/vt_share.txt 2>/dev/null \

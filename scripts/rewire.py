@@ -43,7 +43,7 @@ def main():
     new = parser.add_mutually_exclusive_group(required=True)
     new.add_argument("--net")
     new.add_argument("--net-of", nargs=2, metavar=("INSTANCE", "PIN"),
-                     help="the net on a pin of another instance; '.' is the instance itself")
+                     help="the net on a pin of another instance, or of this one when INSTANCE is '.'")
     new.add_argument("--net-of-chain-flop", nargs=2, metavar=("POSITION", "PIN"),
                      help="the net on a pin of another flop of the same chain")
     arguments = parser.parse_args()
