@@ -20,3 +20,6 @@ EQUIVALENCE_ARGS ?= --config
 # The router's tree builder trades skew for slack unless it is bounded. The
 # skew cap of 60 ps holds about 25 ps for the early macro clocks.
 CTS_TOOL_ARGS ?= -max_skew 35
+
+# Gate-level runs of the netlist checks (scripts/checks.mk)
+GATE_SIMULATION ?= $(PROJECT_ROOT)/tools/gatesim.sh
