@@ -100,11 +100,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN      = 5
 
-# Global route
+# Routing layers and capacity, read by the routability-driven placement too.
 # The trunk nets (those that reach no register or macro) keep to M6 and M7.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
-# Final report
-# M8 and M9 carry only the supply and have no resistance in the platform,
-# which stops the drop analysis of the final report.
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+# Global route, detailed route and the final stage
+include $(FLOW_DIR)/route.mk

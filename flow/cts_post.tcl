@@ -12,7 +12,20 @@ report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_before.txt
 # The macros' input hold needs them about 22 ps ahead of the registers.
 source $::env(FLOW_DIR)/macro_clocks.tcl
 place_macro_clocks 22 $::env(REPORTS_DIR)/4_macro_clocks.txt
+global_connect
 report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_moved.txt
+
+# Setup repair resized tree buffers down (a BUFx12f became a BUFx3 with
+# 344 ps of delay), so the built tree is kept as it is.
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(clkbuf_|clkload|macro_clock_)} [$inst getName]] \
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $tree_cells]
+puts "cts_post: [llength $tree_cells] clock tree cells kept"
 
 repair_timing_helper
 detailed_placement

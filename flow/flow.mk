@@ -32,18 +32,19 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk \
                    $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl pins.tcl \
                      scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
-                   $(PROJECT_ROOT)/flow/link_region.tcl \
+                   $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/fastroute.tcl \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/constraints/func.sdc \
                    $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_offsets.tcl macro_clocks.tcl)
 GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(PROJECT_ROOT)/flow/config.mk \
-                   $(PROJECT_ROOT)/flow/fastroute.tcl
-ROUTE_INPUTS     = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk
+                   $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/fastroute.tcl
+ROUTE_INPUTS     = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk \
+                   $(PROJECT_ROOT)/flow/route.mk
 FINAL_INPUTS     = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk \
-                   $(PROJECT_ROOT)/flow/final_pre.tcl
+                   $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route final clock_report early check_floorplan FORCE
+.PHONY: synth floorplan place cts grt route final clock_report route_check early check_floorplan FORCE
 
 synth: $(SYNTH_DIR)/fundao_qm.v
 floorplan: $(BUILD_FLOW)/floorplan.odb
@@ -172,3 +173,12 @@ clock_report: $(BUILD_FLOW)/final.def
 	  > $(BUILD_FLOW)/clock_report.log 2>&1 || { tail -20 $(BUILD_FLOW)/clock_report.log; exit 1; }
 	cat $(BUILD_FLOW)/clock_report.txt
 	tail -1 $(BUILD_FLOW)/clock_report.txt | grep -q '^PASS'
+
+# Checks on the routed design, against the misses that signoff/pending lists
+route_check: $(BUILD_FLOW)/final.def
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/route_check.tcl \
+	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc ROUTE_CHECK=$(BUILD_FLOW)/route_check.txt \
+	  ROUTE_DRC=$(ORFS_REPORTS)/5_route_drc.rpt PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
+	  > $(BUILD_FLOW)/route_check.log 2>&1 || { tail -20 $(BUILD_FLOW)/route_check.log; exit 1; }
+	cat $(BUILD_FLOW)/route_check.txt
+	tail -1 $(BUILD_FLOW)/route_check.txt | grep -q '^PASS'

@@ -141,12 +141,69 @@ proc move_up {iterms probe target} {
   return [pin_arrival $probe clk]
 }
 
+# One branch for all macros of a master: a buffer at their centre drives a
+# gate of each macro's own, so that paths from one of these macros to another
+# see no skew between them. The buffer's input then moves up the tree.
+proc shared_branch {master_name target log} {
+  set block [ord::get_db_block]
+  set gates {}
+  set probe ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set gate [branch_gate [$iterm getNet]]
+    if {$gate eq "NULL"} {
+      error "[$inst getName] has no clock gate on its branch"
+    }
+    if {[branch_sinks [[$gate findITerm GCLK] getNet]] != 1} {
+      set gate [copy_gate $gate [list $iterm]]
+    } elseif {[[$gate findITerm GCLK] getNet] ne [$iterm getNet]} {
+      reconnect $iterm [[$gate findITerm GCLK] getNet]
+    }
+    lappend gates $gate
+    if {$probe eq ""} {
+      set probe [sta_pin $iterm]
+    }
+  }
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] gx gy
+    incr x $gx
+    incr y $gy
+  }
+  set start [[[lindex $gates 0] findITerm CLK] getNet]
+  set name "macro_clock_$master_name"
+  make_instance $name [get_lib_cells */BUFx12f_ASAP7_75t_SL]
+  set buffer [$block findInst $name]
+  $buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+  $buffer setPlacementStatus PLACED
+  connect_pin [get_nets [$start getName]] [sta_pin [$buffer findITerm A]]
+  make_net "${name}_net"
+  set net [$block findNet "${name}_net"]
+  connect_pin [get_nets [$net getName]] [sta_pin [$buffer findITerm Y]]
+  foreach gate $gates {
+    reconnect [$gate findITerm CLK] $net
+  }
+  estimate_parasitics -placement
+  set at [move_up [list [$buffer findITerm A]] $probe $target]
+  puts $log [format "branch %s: %d macros, buffer input on %s, arrival %.1f" \
+    $master_name [llength $gates] [[[$buffer findITerm A] getNet] getName] $at]
+  foreach gate $gates {
+    set_dont_touch [get_cells [$gate getName]]
+  }
+  set_dont_touch [get_cells $name]
+}
+
 proc place_macro_clocks {offset log_file} {
   set log [open $log_file w]
   set target [expr {$::clock_mean(clk) - $offset}]
   puts $log [format "target %.1f (mean register arrival %.1f less %.1f)" $target $::clock_mean(clk) $offset]
+  shared_branch fakeram7_256x32 $target $log
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match fake* [[$inst getMaster] getName]]} {
+    if {![string match fake* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "fakeram7_256x32"} {
       continue
     }
     set iterms {}
