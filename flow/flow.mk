@@ -40,7 +40,7 @@ CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
 GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/fastroute.tcl
 ROUTE_INPUTS     = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk \
-                   $(PROJECT_ROOT)/flow/route.mk
+                   $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/detail_route.tcl
 FINAL_INPUTS     = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/final_pre.tcl
 
@@ -141,7 +141,10 @@ $(BUILD_FLOW)/route.odb: $(STAMPS)/route
 	cp $(BUILD_FLOW)/grt.odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(BUILD_FLOW)/grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
 	cp $(BUILD_FLOW)/route.guide $(ORFS_RESULTS)/route.guide
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/detail_route.tcl > $(BUILD_FLOW)/detail_route.log 2>&1 \
+	  || { tail -20 $(BUILD_FLOW)/detail_route.log; exit 1; }
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/5_route_unrouted.txt $(BUILD_FLOW)/
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD_FLOW)/route.sdc
 

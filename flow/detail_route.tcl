@@ -1,0 +1,27 @@
+# Detailed route
+# The flow's own step stops without saving when nets stay unrouted. This one
+# saves the database either way and records what is left, so that a pass
+# that does not close can still be measured and signed off as it stands.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 -verbose 1
+
+# Signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set record [open $::env(REPORTS_DIR)/5_route_unrouted.txt w]
+puts $record "unrouted_nets $unrouted"
+close $record
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
