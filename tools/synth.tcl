@@ -45,7 +45,12 @@ read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 # would otherwise be folded away.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize
+# Stages for the equivalence check
+# They go beside the netlist and leave it unchanged. Old ones are removed first,
+# because a stage that a new run skips would otherwise stay behind.
+set stage_dir [file join [file dirname $netlist] stages]
+file delete -force $stage_dir
+synthesize -stages $stage_dir
 report_results
 report_cell_usage > $cell_report
 write_netlist $netlist
