@@ -15,3 +15,6 @@ SIMULATOR_ARGS ?= sim
 # Equivalence
 EQUIVALENCE      ?= eqcheck
 EQUIVALENCE_ARGS ?= --config
+
+# Equivalence targets and the checker's options
+include $(dir $(lastword $(MAKEFILE_LIST)))equiv.mk
