@@ -110,12 +110,14 @@ def main():
         f"liberty_files: {yaml_list(args.liberty)}",
         "coarse_cells: true",
         "mode: replace",
-        # Every x of the reference comes from a unique case with no match.
+        # An x of the RTL (a unique case with no match, a read past the end of
+        # an array) is a don't-care here, as it is for synthesis.
         "golden_x: dont_care",
         "no_guess: true",
         f"clock: {yaml_list(args.clock)}",
     ]
-    # Two clocks: the guard against pulses would refuse every path between them.
+    # The guard against pulses stays off with two clocks. With it on, the
+    # placed netlist ran 13 minutes and ended without an answer.
     if len(args.clock) > 1:
         lines.append("control_rule: off")
     if constants:
