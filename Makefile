@@ -35,7 +35,7 @@ coverage:
 # Continuous integration
 # The flow runs at full size through placement, then the early sign-off and
 # the floorplan check judge the placed design.
-ci: bench mutants place check_floorplan early
+ci: bench mutants place check_floorplan early equiv
 
 # Whole sign-off
 # Routing and GDS are not in the flow yet, so the whole run reports those
