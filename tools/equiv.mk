@@ -52,7 +52,7 @@ define equiv_run
 	cd $$work || exit 1; SECONDS=0; \
 	timeout $$(($(EQUIV_WALL_S) + 300)) $(EQUIVALENCE) $(EQUIVALENCE_ARGS) job.yaml > checker.log 2>&1; \
 	status=$$?; \
-	grep -h 'Verdict:' checker.log | cut -c1-400; \
+	grep -h 'Verdict:\|Found difference for' checker.log | cut -c1-400; \
 	echo "equiv: $(1), exit $$status after $$SECONDS s, in $$work"; \
 	if [ $$status -ne 0 ]; then \
 	  echo "equiv: $(1) not proved (1 differs, 2 no answer, 3 to 5 refused, 124 timed out)"; exit 1; \
