@@ -1,4 +1,7 @@
-# Netlist of a placed or routed database, for the netlist checks
-set_thread_count $::env(THREADS)
+# Netlist of a placed or routed database, for the netlist checks and the
+# equivalence proof
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
 read_db $::env(DB_FILE)
 write_verilog $::env(NETLIST_FILE)

@@ -23,3 +23,6 @@ CTS_TOOL_ARGS ?= -max_skew 35
 
 # Gate-level runs of the netlist checks (scripts/checks.mk)
 GATE_SIMULATION ?= $(PROJECT_ROOT)/tools/gatesim.sh
+
+# Equivalence targets and the checker's options
+include $(dir $(lastword $(MAKEFILE_LIST)))equiv.mk
