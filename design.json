@@ -75,7 +75,8 @@
       "+test=errors",
       "+test=review",
       "+test=feedback_burst",
-      "+test=csr"
+      "+test=csr",
+      "+test=harq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,6 +2,7 @@
 
   localparam int REG_ID              = 16'h0000;
   localparam int REG_STATUS          = 16'h0004;
+  localparam int REG_CONFIG          = 16'h0008;
   localparam int REG_RESERVE_FLOOR   = 16'h0010;
   localparam int REG_MAX_BLOCK       = 16'h0014;
   localparam int REG_QUEUE_LIMIT     = 16'h0018;
@@ -42,12 +43,14 @@
   int num_engines = 4;
   int reset_floor = 1024;
   localparam int RESET_MAX_BLOCK     = 8192;
+  localparam int BIST_FIXED_CYCLES   = 20510;
   localparam int RESET_QUEUE_LIMIT   = 16384;
 
   function automatic string reg_name(int addr);
     case (addr)
       REG_ID:              return "ID";
       REG_STATUS:          return "STATUS";
+      REG_CONFIG:          return "CONFIG";
       REG_RESERVE_FLOOR:   return "RESERVE_FLOOR";
       REG_MAX_BLOCK:       return "MAX_BLOCK";
       REG_QUEUE_LIMIT:     return "QUEUE_LIMIT";

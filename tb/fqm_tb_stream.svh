@@ -348,6 +348,7 @@
 
   // Grant monitor
   longint grt_accepted;
+  longint grt_last_accept;
 
   function automatic void grt_monitor();
     logic [63:0] word;
@@ -360,6 +361,7 @@
 
     if (!(grt_valid && grt_ready)) return;
     grt_accepted++;
+    grt_last_accept = cycle;
     word = grt_data;
     ue = word[7:0];
     pid = {word[7:0], word[11:8]};

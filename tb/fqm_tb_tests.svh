@@ -588,30 +588,94 @@
   endtask
 
   // BIST with traffic around it
-  task automatic run_bist(output logic [31:0] status, output logic [31:0] cycles);
-    longint start = cycle;
+  function automatic bit bist_done_seen();
+    return !bist_requested;
+  endfunction
+
+  task automatic start_bist();
     bist_requested = 1'b1;
     reg_write(REG_BIST_CTRL, 32'h1);
-    do begin
+  endtask
+
+  task automatic finish_bist(longint start, output logic [31:0] status, output logic [31:0] cycles);
+    logic [31:0] state;
+    reg_read(REG_BIST_STATUS, status);
+    while (!status[BIST_STATUS_DONE] && cycle - start < 60000) begin
       wait_cycles(400);
       reg_read(REG_BIST_STATUS, status);
-    end while (!status[BIST_STATUS_DONE] && cycle - start < 60000);
+    end
     if (!status[BIST_STATUS_DONE]) fail("BIST never finished");
     reg_read(REG_BIST_CYCLES, cycles);
     while (bist_requested && cycle - start < 62000) @(negedge clk);
     if (bist_requested) fail("readies never came back after BIST");
+    reg_read(REG_STATUS, state);
+    if (state[3:0] != 4'b1011)
+      fail($sformatf("STATUS 0x%08x after BIST, expected init_done, traffic_en and bist_done alone", state));
   endtask
 
-  function automatic bit bist_done_seen();
-    return !bist_requested;
-  endfunction
+  task automatic run_bist(output logic [31:0] status, output logic [31:0] cycles);
+    longint start = cycle;
+    start_bist();
+    wait_cycles(400);
+    finish_bist(start, status, cycles);
+  endtask
+
+  // While BIST runs, ID, STATUS and 0x0100 to 0x03FF answer at once
+  task automatic bist_open_access(int addr, bit write, logic [31:0] data, logic [1:0] expected,
+                                  output logic [31:0] read_data);
+    logic [1:0] resp;
+    bit         done;
+    if (write) axi_write(16'(addr), data, 4'hF, resp, done);
+    else axi_read(16'(addr), read_data, resp, done);
+    if (!done || resp != expected)
+      fail($sformatf("%s of 0x%04x during BIST answered %0d, expected %0d", write ? "write" : "read", addr,
+                     resp, expected));
+    if (bist_done_seen())
+      fail($sformatf("%s of 0x%04x waited for the end of BIST", write ? "write" : "read", addr));
+  endtask
+
+  task automatic bist_open_checks();
+    logic [31:0] data;
+    longint      start = cycle;
+    bist_open_access(REG_ID, 1'b0, 0, RESP_OKAY, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads 0x%08x during BIST", data));
+    bist_open_access(REG_STATUS, 1'b0, 0, RESP_OKAY, data);
+    if (data[3:0] != 4'b0001 && data[3:0] != 4'b0101)
+      fail($sformatf("STATUS 0x%08x during BIST, expected init_done and no traffic_en", data));
+    bist_open_access(REG_BIST_FAIL_ADDR0 + 4 * (NUM_MACROS - 1), 1'b0, 0, RESP_OKAY, data);
+    bist_open_access(16'h0114, 1'b0, 0, RESP_SLVERR, data);
+    bist_open_access(16'h03FC, 1'b0, 0, RESP_SLVERR, data);
+    bist_open_access(16'h03FC, 1'b1, 32'h1, RESP_SLVERR, data);
+    bist_open_access(REG_BIST_STATUS, 1'b1, '1, RESP_OKAY, data);
+    bist_open_access(REG_BIST_CTRL, 1'b1, 32'h1, RESP_OKAY, data);
+    do begin
+      bist_open_access(REG_BIST_STATUS, 1'b0, 0, RESP_OKAY, data);
+    end while (!data[BIST_STATUS_BUSY] && !data[BIST_STATUS_DONE] && cycle - start < 10000);
+    if (data[2:0] != 3'b001) fail($sformatf("BIST_STATUS 0x%08x during BIST, expected busy alone", data));
+    bist_open_access(REG_STATUS, 1'b0, 0, RESP_OKAY, data);
+    if (data[3:0] != 4'b0101) fail($sformatf("STATUS 0x%08x during the march, expected init_done and bist_busy", data));
+  endtask
+
+  // Every other register waits for bist_done
+  task automatic bist_closed_access(int addr, bit write, logic [31:0] data, logic [1:0] expected);
+    logic [31:0] read_data;
+    logic [1:0]  resp;
+    bit          done;
+    if (write) axi_write(16'(addr), data, 4'hF, resp, done);
+    else axi_read(16'(addr), read_data, resp, done);
+    if (!done || resp != expected)
+      fail($sformatf("%s of 0x%04x after BIST answered %0d, expected %0d", write ? "write" : "read", addr,
+                     resp, expected));
+    if (!bist_done_seen())
+      fail($sformatf("%s of 0x%04x went through during BIST", write ? "write" : "read", addr));
+  endtask
 
   task automatic check_bist_pass(logic [31:0] status, logic [31:0] cycles);
     logic [31:0] fail_lo;
     logic [31:0] fail_hi;
     reg_read(REG_BIST_FAIL_LO, fail_lo);
     reg_read(REG_BIST_FAIL_HI, fail_hi);
-    if (!status[BIST_STATUS_PASS]) fail($sformatf("BIST_STATUS 0x%08x without pass", status));
+    if (status[2:0] != 3'b110) fail($sformatf("BIST_STATUS 0x%08x, expected done and pass without busy", status));
     if (fail_lo != 0 || fail_hi[9:0] != 0)
       fail($sformatf("BIST failing macros 0x%03x%08x", fail_hi[9:0], fail_lo));
     if (cycles >= 40000) fail($sformatf("BIST_CYCLES %0d, budget 40,000", cycles));
@@ -646,15 +710,19 @@
     start_scheduler(0, 4);
     wait_cycles(3000);
     reg_write(REG_IRQ_MASK, 1 << IRQ_MASK_BIST_DONE);
-    fork
-      run_bist(status, cycles);
-      begin
-        wait_cycles(600);
-        reg_write(REG_QUEUE_LIMIT, 12345);
-        if (!bist_done_seen()) fail("a write to QUEUE_LIMIT went through during BIST");
-        model.queue_limit = 12345;
-      end
-    join
+    begin
+      longint start = cycle;
+      start_bist();
+      bist_open_checks();
+      fork
+        bist_closed_access(REG_MAX_BLOCK, 1'b0, 0, RESP_OKAY);
+        begin
+          bist_closed_access(REG_QUEUE_LIMIT, 1'b1, 12345, RESP_OKAY);
+          model.queue_limit = 12345;
+        end
+      join
+      finish_bist(start, status, cycles);
+    end
     figure("bist_cycles", cycles);
     check_bist_pass(status, cycles);
     reg_expect(REG_QUEUE_LIMIT, 12345, '1, "after BIST: ");
@@ -677,6 +745,22 @@
 
     subcase("full pool after BIST");
     full_pool_pass(8, "after BIST");
+
+    // The collars take over from whatever the datapath left in row 0, and
+    // the flush must clear the free queues' positions too
+    subcase("second BIST with row 0 of every memory in use and frees queued before it");
+    for (int q = 0; q < 8; q++) send_pdu(q, 60 + 10 * q);
+    wait_idle(5000, "row 0");
+    tag = grant_new(0, 64);
+    wait_tag(tag);
+    tag = grant_new(1, 64);
+    wait_tag(tag);
+    for (int t = 0; t < 2; t++) free_queue_ring(t, '{1951, 1952, 1953}, 1, "before the second BIST");
+    run_bist(status, cycles);
+    check_bist_pass(status, cycles);
+    check_free("after the second BIST");
+    for (int t = 0; t < 2; t++) free_queue_ring(t, '{1961, 1962, 1963}, 1, "after the second BIST");
+    settle("after the second BIST");
   endtask
 
   task automatic test_bist_fault();
@@ -688,12 +772,23 @@
 
     subcase("BIST with a stuck bit at row 5 of every macro");
     if (!$value$plusargs("mem_fault=%s", fault)) note("no +mem_fault given");
-    run_bist(status, cycles);
+    begin
+      longint start = cycle;
+      start_bist();
+      fork
+        bist_closed_access(16'h0500, 1'b0, 0, RESP_SLVERR);
+        bist_closed_access(16'h0400, 1'b1, 32'h1, RESP_SLVERR);
+      join
+      finish_bist(start, status, cycles);
+    end
     figure("bist_fault_cycles", cycles);
+    if (cycles < BIST_FIXED_CYCLES + 257 || cycles > BIST_FIXED_CYCLES + 264)
+      fail($sformatf("BIST_CYCLES %0d from an idle datapath, expected %0d plus 257 to 264 cycles of initialization",
+                     cycles, BIST_FIXED_CYCLES));
     reg_read(REG_BIST_FAIL_LO, fail_lo);
     reg_read(REG_BIST_FAIL_HI, fail_hi);
-    if (!status[BIST_STATUS_DONE] || status[BIST_STATUS_PASS])
-      fail($sformatf("BIST_STATUS 0x%08x, expected done without pass", status));
+    if (status[2:0] != 3'b010)
+      fail($sformatf("BIST_STATUS 0x%08x, expected done alone", status));
     if (fail_lo != 32'hFFFF_FFFF || fail_hi[9:0] != 10'h3FF)
       fail($sformatf("BIST failing macros 0x%03x%08x, expected all 42", fail_hi[9:0], fail_lo));
     for (int m = 0; m < NUM_MACROS; m++)
@@ -874,9 +969,37 @@
     wait_idle(5000, "first accesses after reset");
     check_free("after both resets");
     settle("after both resets");
+
+    // In test mode each pin skips its synchronizer and reaches the core one
+    // edge later
+    subcase("resets in test mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(8);
+    send_pdu(23 * 4, 150);
+    wait_idle(5000, "test mode");
+    core_reset(8, 1'b1);
+    check_after_core_reset("both resets in test mode");
+    short_traffic(16, 800, "traffic in test mode");
+    fork
+      axi_read(REG_FREE_COUNT, data, resp, done);
+      begin
+        cfg_tick();
+        cfg_reset(4);
+        first_read(REG_QUEUE_LIMIT, RESET_QUEUE_LIMIT, 32'h1FFFF, "first access after cfg_rst_n in test mode");
+      end
+    join
+    core_reset(8);
+    check_after_core_reset("rst_n alone in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(8);
+    short_traffic(20, 800, "traffic after test mode");
   endtask
 
   // Error cases
+  int counter_aliases[3] = '{16'h0400, 16'h8000, 16'hFC00};
+
   task automatic test_errors();
     int tag;
     int pid;
@@ -1000,6 +1123,52 @@
     reg_write(REG_QUEUE_LIMIT, 32'h0000_0000, 4'b0000);
     reg_expect(REG_QUEUE_LIMIT, 32'h0001_CDAB, 32'h1FFFF, "after a write with no strobe: ");
     set_queue_limit(RESET_QUEUE_LIMIT);
+
+    // Writes everywhere else, aliases of the counters in the upper pages
+    // included, must leave every counter as it was
+    subcase("each error counter cleared by its own write alone");
+    begin
+      logic [31:0] counts[NUM_ERRS];
+      logic [31:0] value;
+      for (int k = 0; k < NUM_ERRS; k++) begin
+        reg_read(REG_ERR_COUNT0 + 4 * k, counts[k]);
+        counts[k] &= 32'hFFFF;
+        if (counts[k] == 0) fail($sformatf("no %s event before the counter clears", error_name(k)));
+      end
+      for (int addr = 0; addr < 16'h0400; addr += 4) begin
+        logic [31:0] data = '1;
+        if (addr >= REG_ERR_COUNT0 && addr < REG_ERR_COUNT0 + 4 * NUM_ERRS) continue;
+        case (addr)
+          REG_RESERVE_FLOOR, REG_MAX_BLOCK, REG_QUEUE_LIMIT, REG_IRQ_MASK, REG_QSTAT_SEL: reg_read(addr, data);
+          REG_ERR_STATUS, REG_ERR_INJECT, REG_BIST_CTRL: data = '0;
+          default: ;
+        endcase
+        axi_write(16'(addr), data, 4'hF, resp, done);
+        if (!done) fail($sformatf("write to 0x%04x got no response", addr));
+      end
+      for (int k = 0; k < NUM_ERRS; k++)
+        foreach (counter_aliases[i]) begin
+          axi_write(16'(REG_ERR_COUNT0 + 4 * k + counter_aliases[i]), '1, 4'hF, resp, done);
+          if (!done || resp != RESP_SLVERR)
+            fail($sformatf("write to unmapped 0x%04x answered %0d", REG_ERR_COUNT0 + 4 * k + counter_aliases[i], resp));
+        end
+      for (int k = 0; k < NUM_ERRS; k++)
+        reg_expect(REG_ERR_COUNT0 + 4 * k, counts[k], 32'hFFFF, "after writes to every other address: ");
+      for (int k = 0; k < NUM_ERRS; k++) begin
+        axi_write(16'(REG_ERR_COUNT0 + 4 * k), '1, 4'b0000, resp, done);
+        reg_expect(REG_ERR_COUNT0 + 4 * k, counts[k], 32'hFFFF, "after a write with no strobe: ");
+        reg_write(REG_ERR_COUNT0 + 4 * k, '0, 4'b0100);
+        counts[k] = 0;
+        for (int j = 0; j < NUM_ERRS; j++)
+          reg_expect(REG_ERR_COUNT0 + 4 * j, counts[j], 32'hFFFF, $sformatf("after clearing ERR_COUNT_%0d: ", k));
+      end
+      foreach (model.err_min[k]) begin
+        model.err_min[k] = 0;
+        model.err_max[k] = 0;
+      end
+      reg_write(REG_ERR_STATUS, (1 << NUM_ERRS) - 1);
+      reg_expect(REG_ERR_STATUS, 0, '1, "after clearing every bit: ");
+    end
     settle("errors end");
   endtask
 
@@ -1394,6 +1563,7 @@
     subcase("reset values");
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_STATUS, (1 << STATUS_INIT_DONE) | (1 << STATUS_TRAFFIC_EN), 32'hF);
+    reg_expect(REG_CONFIG, num_engines);
     reg_expect(REG_RESERVE_FLOOR, reset_floor);
     reg_expect(REG_MAX_BLOCK, RESET_MAX_BLOCK);
     reg_expect(REG_QUEUE_LIMIT, RESET_QUEUE_LIMIT);
@@ -1429,7 +1599,7 @@
     reg_expect(REG_QSTAT_SEL, 10'h2A5, 32'h3FF);
 
     subcase("read-only registers ignore writes");
-    ro_regs = '{REG_ID, REG_STATUS, REG_FREE_COUNT, REG_QSTAT_VALID, REG_QSTAT_HEAD_TAIL, REG_QSTAT_BYTES,
+    ro_regs = '{REG_ID, REG_STATUS, REG_CONFIG, REG_FREE_COUNT, REG_QSTAT_VALID, REG_QSTAT_HEAD_TAIL, REG_QSTAT_BYTES,
                 REG_QSTAT_DROPS, REG_BIST_STATUS, REG_BIST_CYCLES, REG_BIST_FAIL_LO, REG_BIST_FAIL_HI};
     for (int m = 0; m < NUM_MACROS; m++) ro_regs.push_back(REG_BIST_FAIL_ADDR0 + 4 * m);
     foreach (ro_regs[i]) expect_unchanged(ro_regs[i], '1);

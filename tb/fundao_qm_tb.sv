@@ -155,6 +155,7 @@ module fundao_qm_tb;
   `include "fqm_tb_axi.svh"
   `include "fqm_tb_checks.svh"
   `include "fqm_tb_tests.svh"
+  `include "fqm_tb_harq.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -192,6 +193,7 @@ module fundao_qm_tb;
       "review":         test_review();
       "feedback_burst": test_feedback_burst();
       "csr":            test_csr();
+      "harq":           test_harq();
       "smoke":          test_smoke();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,0 +1,210 @@
+// HARQ free queues, entry writes and feedback races
+
+  // The holder's block must outlast what egress reads ahead while
+  // eg_tready is low, so that egress still holds it.
+  localparam int HOLD_BYTES = 320;
+  localparam int HOLD_WAIT  = 70;
+
+  function automatic int table_pid(int table_index, int row);
+    return row * 2 + table_index;
+  endfunction
+
+  // Egress holds the holder's retransmission, the holder's ACK waits at the
+  // head of its table's free queue and the ACK of pid is queued behind it.
+  // A new grant for pid then finishes while that free is still queued, so
+  // its entry write must wait for it.
+  task automatic held_free_step(int holder, int pid, bit check_hold, string what);
+    int          retx_tag;
+    int          block_tag;
+    longint      fb0;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+
+    eg_ready_percent = 0;
+    retx_tag = grant_retx(holder);
+    while (!(eg_tvalid && eg_tuser == 16'(retx_tag))) @(negedge clk);
+    if (check_hold) reg_read(REG_FREE_COUNT, count_before);
+    fb0 = fb_accepted;
+    send_fb(holder, 1'b1);
+    send_fb(pid, 1'b1);
+    while (fb_accepted < fb0 + 2) @(negedge clk);
+    if (check_hold) begin
+      wait_cycles(20);
+      reg_read(REG_FREE_COUNT, count_after);
+      if (count_after != count_before)
+        fail($sformatf("%s: FREE_COUNT went from %0d to %0d while egress held process %0d", what,
+                       count_before, count_after, holder));
+    end
+    block_tag = grant_new(pid, HOLD_BYTES);
+    wait_cycles(HOLD_WAIT);
+    eg_ready_percent = 100;
+    wait_tag(retx_tag, 2000);
+    wait_tag(block_tag, 2000);
+  endtask
+
+  // Walks a ring of processes of one table: step i holds the queue with
+  // ring[i] and writes the entry of ring[i + 1]. Every step moves the
+  // queue's write position by one.
+  task automatic free_queue_ring(int table_index, int rows[$], int check_every, string what);
+    int ring[$];
+    foreach (rows[i]) ring.push_back(table_pid(table_index, rows[i]));
+    void'(grant_new(ring[0], HOLD_BYTES));
+    for (int i = 1; i < ring.size(); i++) void'(grant_new(ring[i], 32));
+    wait_idle(40000, what, 1'b0);
+    for (int i = 0; i + 1 < ring.size(); i++)
+      held_free_step(ring[i], ring[i + 1], check_every > 0 && i % check_every == 0, what);
+    wait_cycles(40);
+    check_free(what);
+    send_fb(ring[ring.size() - 1], 1'b1);
+    wait_idle(5000, what, 1'b0);
+  endtask
+
+  // Rows for a sweep of all 128 queue positions, then the same positions
+  // again with every row bit inverted
+  function automatic void sweep_rows(int holder_row, output int rows[$]);
+    rows.delete();
+    rows.push_back(holder_row);
+    for (int i = 0; i < 128; i++) rows.push_back((i * 613 + 77) % 1024);
+    for (int i = 0; i < 128; i++) rows.push_back(2047 - (i * 613 + 77) % 1024);
+  endfunction
+
+  // A burst of frees reaches the lists at about one splice every two
+  // cycles, after the last beat of egress, so FREE_COUNT is read until the
+  // frees have landed
+  task automatic check_free_settled(string what, int limit = 2000);
+    logic [31:0] value;
+    int          low;
+    int          high;
+    longint      start = cycle;
+    model.cells_in_use(low, high);
+    do reg_read(REG_FREE_COUNT, value);
+    while ((value > NUM_CELLS - low || value < NUM_CELLS - high) && cycle - start < limit);
+    check_free(what);
+  endtask
+
+  task automatic harq_core_reset(string what);
+    sched_on = 1'b0;
+    clear_drivers();
+    core_reset(16);
+    check_after_core_reset(what);
+  endtask
+
+  // Retransmission or new grant offset cycles after the ACK of the same
+  // process. A new grant never comes first: feedback after it would be taken
+  // for the new block.
+  task automatic ack_race(int pid, bit retx, int offset, string what);
+    int     fb_gap = (offset < 0) ? -offset : 0;
+    int     grant_gap = (offset > 0) ? offset : 0;
+    int     tag;
+    longint fb0;
+    longint grt0;
+    longint distance;
+
+    if (!model.owned[pid]) begin
+      tag = grant_new(pid, 64);
+      wait_tag(tag);
+    end
+    @(negedge clk);
+    fb0 = fb_accepted;
+    grt0 = grt_accepted;
+    send_fb(pid, 1'b1, fb_gap);
+    if (retx) tag = grant_retx(pid, grant_gap);
+    else tag = grant_new(pid, 96, grant_gap);
+    while (fb_accepted == fb0 || grt_accepted == grt0) @(negedge clk);
+    distance = grt_last_accept - fb_last_accept;
+    if (distance != offset)
+      fail($sformatf("%s: grant taken %0d cycles after the ACK, meant %0d", what, distance, offset));
+    wait_idle(5000, what, 1'b0);
+    check_free($sformatf("%s, %s %0d cycles after the ACK", what, retx ? "retransmission" : "new grant",
+                         distance));
+  endtask
+
+  task automatic test_harq();
+    int rows[$];
+    int tag;
+
+    subcase("free queue positions across a core reset");
+    for (int t = 0; t < 2; t++) begin
+      rows = '{1901, 1902, 1903, 1904};
+      free_queue_ring(t, rows, 1, "before the core reset");
+    end
+    harq_core_reset("free queue across a core reset");
+    for (int t = 0; t < 2; t++) begin
+      rows = '{1911, 1912, 1913, 1914};
+      free_queue_ring(t, rows, 1, "after the core reset");
+    end
+
+    for (int t = 0; t < 2; t++) begin
+      subcase($sformatf("entry writes held by a queued free, every position of table %0d", t));
+      sweep_rows(1920 + t, rows);
+      free_queue_ring(t, rows, 16, $sformatf("table %0d sweep", t));
+    end
+
+    subcase("free queue full, fb_ready falls and no feedback is lost");
+    begin
+      int     owners[$];
+      int     holder = table_pid(0, 1990);
+      int     retx_tag;
+      longint low_cycles = 0;
+      tag = grant_new(holder, HOLD_BYTES);
+      for (int i = 0; i < 140; i++) begin
+        owners.push_back(table_pid(0, 1200 + i));
+        void'(grant_new(owners[i], 32));
+      end
+      wait_idle(20000, "free queue full", 1'b0);
+      eg_ready_percent = 0;
+      retx_tag = grant_retx(holder);
+      while (!(eg_tvalid && eg_tuser == 16'(retx_tag))) @(negedge clk);
+      send_fb(holder, 1'b1);
+      foreach (owners[i]) send_fb(owners[i], 1'b1);
+      send_fb(table_pid(1, 1200), 1'b0);
+      repeat (400) begin
+        @(negedge clk);
+        if (fb_valid && !fb_ready) low_cycles++;
+      end
+      if (low_cycles == 0) fail("free queue full: fb_ready never fell");
+      if (fb_queue.size() == 0) fail("free queue full: every ACK was taken while egress held the queue head");
+      note($sformatf("free queue full: fb_ready low for %0d cycles with feedback waiting", low_cycles));
+      eg_ready_percent = 100;
+      wait_idle(20000, "free queue full", 1'b0);
+      check_free_settled("free queue full");
+      check_errors("free queue full");
+    end
+
+    subcase("ACK then retransmission or new grant of the same process");
+    for (int offset = -3; offset <= 6; offset++) begin
+      if (offset == 0) continue;
+      ack_race(table_pid(offset & 1, 1700 + offset + 3), 1'b1, offset, "ACK race");
+      if (offset > 0) ack_race(table_pid(offset & 1, 1720 + offset), 1'b0, offset, "ACK race");
+    end
+    for (int gap = 0; gap < 4; gap++) begin
+      int pid = table_pid(gap & 1, 1740 + gap);
+      tag = grant_new(pid, 64);
+      wait_tag(tag);
+      send_fb(pid, 1'b1);
+      send_fb(pid, 1'b1, gap);
+      wait_idle(5000, "repeated ACK", 1'b0);
+      check_free($sformatf("second ACK %0d cycles after the first", gap + 1));
+    end
+    check_errors("ACK races");
+
+    subcase("retransmissions while egress's request queue is full");
+    begin
+      int owners[$];
+      for (int i = 0; i < 14; i++) begin
+        owners.push_back(table_pid(i & 1, 1760 + i));
+        void'(grant_new(owners[i], 48 + 16 * i));
+      end
+      wait_idle(20000, "egress queue full", 1'b0);
+      eg_ready_percent = 0;
+      foreach (owners[i]) void'(grant_retx(owners[i]));
+      wait_cycles(300);
+      eg_ready_percent = 100;
+      wait_idle(20000, "egress queue full", 1'b0);
+      eg_ready_percent = 25;
+      foreach (owners[i]) void'(grant_retx(owners[i]));
+      wait_idle(20000, "egress queue full", 1'b0);
+      eg_ready_percent = 100;
+    end
+    settle("harq end");
+  endtask
