@@ -563,28 +563,68 @@
       set_ingress(40, 8, 1000);
       wait_ingress_stall();
       check_floor("at the floor");
-      foreach (owners[i]) begin
-        longint fb0 = fb_accepted;
-        longint resume0 = ing_resume_cycle;
-        longint latency;
-        send_fb(owners[i], 1'b1);
-        while (fb_accepted == fb0) @(negedge clk);
-        while (ing_resume_cycle == resume0 && cycle - fb_last_accept < 200) @(negedge clk);
-        latency = ing_resume_cycle - fb_last_accept;
-        if (fb_accepted != fb0 + 1 || ing_resume_cycle == resume0) begin
-          fail($sformatf("ACK of process %0d did not restart ingress", owners[i]));
-          continue;
-        end
-        note($sformatf("ACK of process %0d: next ingress beat %0d cycles later", owners[i], latency));
-        if (latency > worst_ack) worst_ack = latency;
-        wait_ingress_stall();
-      end
+      ack_restarts(owners, worst_ack);
       figure("ack_to_alloc_cycles", worst_ack);
       if (worst_ack > 6) fail($sformatf("ACK to allocation %0d cycles, limit 6", worst_ack));
       ing_auto = 1'b0;
       set_floor(reset_floor);
     end
+    settle("after ACK to allocation");
+
+    // With the floor at 0 the lists run dry. The interface bounds ACK to
+    // allocation only with the pool at a floor, and here the last cells can
+    // wait in the engines' offer registers, out of enqueue's reach, so the
+    // restart is only required to happen and its time is printed.
+    subcase("ingress at a floor of 0");
+    begin
+      int          owners[$];
+      int          reserve[$];
+      longint      worst_empty = 0;
+      logic [31:0] value;
+      for (int i = 0; i < 4; i++) begin
+        owners.push_back(32 * 16 + i);
+        void'(grant_new(32 * 16 + i, 512));
+        reserve.push_back(33 * 16 + i);
+        void'(grant_new(33 * 16 + i, 2048));
+      end
+      wait_idle(20000, "floor 0 blocks");
+      set_floor(0);
+      set_ingress(48, 8, 1000);
+      wait_ingress_stall();
+      reg_read(REG_FREE_COUNT, value);
+      if (value > num_engines)
+        fail($sformatf("floor 0: ingress stalled with FREE_COUNT %0d, more than the engines' offers hold", value));
+      else
+        note($sformatf("floor 0: ingress stalled with FREE_COUNT %0d", value));
+      ack_restarts(owners, worst_empty);
+      note($sformatf("floor 0: next ingress beat at most %0d cycles after an ACK", worst_empty));
+      ing_auto = 1'b0;
+      foreach (reserve[i]) send_fb(reserve[i], 1'b1);
+      wait_idle(5000, "floor 0");
+      set_floor(reset_floor);
+    end
     settle("latency end");
+  endtask
+
+  // Each ACK frees a block while ingress waits at the floor
+  task automatic ack_restarts(int owners[$], output longint worst);
+    worst = 0;
+    foreach (owners[i]) begin
+      longint fb0 = fb_accepted;
+      longint resume0 = ing_resume_cycle;
+      longint latency;
+      send_fb(owners[i], 1'b1);
+      while (fb_accepted == fb0) @(negedge clk);
+      while (ing_resume_cycle == resume0 && cycle - fb_last_accept < 200) @(negedge clk);
+      latency = ing_resume_cycle - fb_last_accept;
+      if (fb_accepted != fb0 + 1 || ing_resume_cycle == resume0) begin
+        fail($sformatf("ACK of process %0d did not restart ingress", owners[i]));
+        continue;
+      end
+      note($sformatf("ACK of process %0d: next ingress beat %0d cycles later", owners[i], latency));
+      if (latency > worst) worst = latency;
+      wait_ingress_stall();
+    end
   endtask
 
   // BIST with traffic around it
