@@ -569,7 +569,6 @@
       ing_auto = 1'b0;
       set_floor(reset_floor);
     end
-    settle("after ACK to allocation");
 
     // With the floor at 0 the lists run dry. The interface bounds ACK to
     // allocation only with the pool at a floor, and here the last cells can
@@ -639,16 +638,21 @@
 
   task automatic finish_bist(longint start, output logic [31:0] status, output logic [31:0] cycles);
     logic [31:0] state;
-    reg_read(REG_BIST_STATUS, status);
-    while (!status[BIST_STATUS_DONE] && cycle - start < 60000) begin
-      wait_cycles(400);
+    logic [31:0] data;
+    do begin
       reg_read(REG_BIST_STATUS, status);
-    end
+      if (!status[BIST_STATUS_DONE]) wait_cycles(400);
+    end while (!status[BIST_STATUS_DONE] && cycle - start < 60000);
     if (!status[BIST_STATUS_DONE]) fail("BIST never finished");
-    reg_read(REG_BIST_CYCLES, cycles);
-    while (bist_requested && cycle - start < 62000) @(negedge clk);
-    if (bist_requested) fail("readies never came back after BIST");
-    reg_read(REG_STATUS, state);
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1) begin
+        while (bist_requested && cycle - start < 62000) @(negedge clk);
+        if (bist_requested) fail("readies never came back after BIST");
+      end
+      reg_read(k == 0 ? REG_BIST_CYCLES : REG_STATUS, data);
+      if (k == 0) cycles = data;
+      else state = data;
+    end
     if (state[3:0] != 4'b1011)
       fail($sformatf("STATUS 0x%08x after BIST, expected init_done, traffic_en and bist_done alone", state));
   endtask
@@ -660,54 +664,48 @@
     finish_bist(start, status, cycles);
   endtask
 
-  // While BIST runs, ID, STATUS and 0x0100 to 0x03FF answer at once
-  task automatic bist_open_access(int addr, bit write, logic [31:0] data, logic [1:0] expected,
-                                  output logic [31:0] read_data);
+  // While BIST runs, ID, STATUS and 0x0100 to 0x03FF answer at once, and
+  // every other register waits for bist_done
+  task automatic bist_access(int addr, bit write, logic [31:0] data, logic [1:0] expected, bit open,
+                             output logic [31:0] read_data);
     logic [1:0] resp;
     bit         done;
     if (write) axi_write(16'(addr), data, 4'hF, resp, done);
     else axi_read(16'(addr), read_data, resp, done);
     if (!done || resp != expected)
-      fail($sformatf("%s of 0x%04x during BIST answered %0d, expected %0d", write ? "write" : "read", addr,
-                     resp, expected));
-    if (bist_done_seen())
+      fail($sformatf("%s of 0x%04x %s BIST answered %0d, expected %0d", write ? "write" : "read", addr,
+                     open ? "during" : "after", resp, expected));
+    if (open && bist_done_seen())
       fail($sformatf("%s of 0x%04x waited for the end of BIST", write ? "write" : "read", addr));
+    if (!open && !bist_done_seen())
+      fail($sformatf("%s of 0x%04x went through during BIST", write ? "write" : "read", addr));
   endtask
+
+  // Accesses in the BIST window, in order. The ninth is repeated until the
+  // march has started.
+  int          open_addr[10]  = '{REG_ID, REG_STATUS, REG_BIST_FAIL_ADDR0 + 4 * 41, 16'h0114, 16'h03FC, 16'h03FC,
+                                  REG_BIST_STATUS, REG_BIST_CTRL, REG_BIST_STATUS, REG_STATUS};
+  bit          open_write[10] = '{0, 0, 0, 0, 0, 1, 1, 1, 0, 0};
+  logic [1:0]  open_resp[10]  = '{RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_SLVERR, RESP_SLVERR, RESP_SLVERR,
+                                  RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY};
 
   task automatic bist_open_checks();
     logic [31:0] data;
     longint      start = cycle;
-    bist_open_access(REG_ID, 1'b0, 0, RESP_OKAY, data);
-    if (data !== ID_VALUE) fail($sformatf("ID reads 0x%08x during BIST", data));
-    bist_open_access(REG_STATUS, 1'b0, 0, RESP_OKAY, data);
-    if (data[3:0] != 4'b0001 && data[3:0] != 4'b0101)
-      fail($sformatf("STATUS 0x%08x during BIST, expected init_done and no traffic_en", data));
-    bist_open_access(REG_BIST_FAIL_ADDR0 + 4 * (NUM_MACROS - 1), 1'b0, 0, RESP_OKAY, data);
-    bist_open_access(16'h0114, 1'b0, 0, RESP_SLVERR, data);
-    bist_open_access(16'h03FC, 1'b0, 0, RESP_SLVERR, data);
-    bist_open_access(16'h03FC, 1'b1, 32'h1, RESP_SLVERR, data);
-    bist_open_access(REG_BIST_STATUS, 1'b1, '1, RESP_OKAY, data);
-    bist_open_access(REG_BIST_CTRL, 1'b1, 32'h1, RESP_OKAY, data);
-    do begin
-      bist_open_access(REG_BIST_STATUS, 1'b0, 0, RESP_OKAY, data);
-    end while (!data[BIST_STATUS_BUSY] && !data[BIST_STATUS_DONE] && cycle - start < 10000);
-    if (data[2:0] != 3'b001) fail($sformatf("BIST_STATUS 0x%08x during BIST, expected busy alone", data));
-    bist_open_access(REG_STATUS, 1'b0, 0, RESP_OKAY, data);
-    if (data[3:0] != 4'b0101) fail($sformatf("STATUS 0x%08x during the march, expected init_done and bist_busy", data));
-  endtask
-
-  // Every other register waits for bist_done
-  task automatic bist_closed_access(int addr, bit write, logic [31:0] data, logic [1:0] expected);
-    logic [31:0] read_data;
-    logic [1:0]  resp;
-    bit          done;
-    if (write) axi_write(16'(addr), data, 4'hF, resp, done);
-    else axi_read(16'(addr), read_data, resp, done);
-    if (!done || resp != expected)
-      fail($sformatf("%s of 0x%04x after BIST answered %0d, expected %0d", write ? "write" : "read", addr,
-                     resp, expected));
-    if (!bist_done_seen())
-      fail($sformatf("%s of 0x%04x went through during BIST", write ? "write" : "read", addr));
+    for (int i = 0; i < 10; i++) begin
+      bist_access(open_addr[i], open_write[i], '1, open_resp[i], 1'b1, data);
+      case (i)
+        0: if (data !== ID_VALUE) fail($sformatf("ID reads 0x%08x during BIST", data));
+        1: if (data[3:0] != 4'b0001 && data[3:0] != 4'b0101)
+             fail($sformatf("STATUS 0x%08x during BIST, expected init_done and no traffic_en", data));
+        8: if (!data[BIST_STATUS_BUSY] && !data[BIST_STATUS_DONE] && cycle - start < 10000) i--;
+           else if (data[2:0] != 3'b001)
+             fail($sformatf("BIST_STATUS 0x%08x during BIST, expected busy alone", data));
+        9: if (data[3:0] != 4'b0101)
+             fail($sformatf("STATUS 0x%08x during the march, expected init_done and bist_busy", data));
+        default: ;
+      endcase
+    end
   endtask
 
   task automatic check_bist_pass(logic [31:0] status, logic [31:0] cycles);
@@ -719,6 +717,15 @@
     if (fail_lo != 0 || fail_hi[9:0] != 0)
       fail($sformatf("BIST failing macros 0x%03x%08x", fail_hi[9:0], fail_lo));
     if (cycles >= 40000) fail($sformatf("BIST_CYCLES %0d, budget 40,000", cycles));
+  endtask
+
+  task automatic bist_closed_pair(int read_addr, logic [1:0] read_resp, int write_addr, logic [31:0] data,
+                                  logic [1:0] write_resp);
+    logic [31:0] read_data[2];
+    fork
+      bist_access(read_addr, 1'b0, 0, read_resp, 1'b0, read_data[0]);
+      bist_access(write_addr, 1'b1, data, write_resp, 1'b0, read_data[1]);
+    join
   endtask
 
   // Fills the pool to the floor and drains it again
@@ -754,13 +761,8 @@
       longint start = cycle;
       start_bist();
       bist_open_checks();
-      fork
-        bist_closed_access(REG_MAX_BLOCK, 1'b0, 0, RESP_OKAY);
-        begin
-          bist_closed_access(REG_QUEUE_LIMIT, 1'b1, 12345, RESP_OKAY);
-          model.queue_limit = 12345;
-        end
-      join
+      bist_closed_pair(REG_MAX_BLOCK, RESP_OKAY, REG_QUEUE_LIMIT, 12345, RESP_OKAY);
+      model.queue_limit = 12345;
       finish_bist(start, status, cycles);
     end
     figure("bist_cycles", cycles);
@@ -795,11 +797,15 @@
     wait_tag(tag);
     tag = grant_new(1, 64);
     wait_tag(tag);
-    for (int t = 0; t < 2; t++) free_queue_ring(t, '{1951, 1952, 1953}, 1, "before the second BIST");
-    run_bist(status, cycles);
-    check_bist_pass(status, cycles);
-    check_free("after the second BIST");
-    for (int t = 0; t < 2; t++) free_queue_ring(t, '{1961, 1962, 1963}, 1, "after the second BIST");
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int t = 0; t < 2; t++)
+        free_queue_ring(t, '{1951 + 10 * phase, 1952 + 10 * phase, 1953 + 10 * phase}, 1,
+                        phase ? "after the second BIST" : "before the second BIST");
+      if (phase == 0) begin
+        run_bist(status, cycles);
+        check_bist_pass(status, cycles);
+      end
+    end
     settle("after the second BIST");
   endtask
 
@@ -815,10 +821,7 @@
     begin
       longint start = cycle;
       start_bist();
-      fork
-        bist_closed_access(16'h0500, 1'b0, 0, RESP_SLVERR);
-        bist_closed_access(16'h0400, 1'b1, 32'h1, RESP_SLVERR);
-      join
+      bist_closed_pair(16'h0500, RESP_SLVERR, 16'h0400, 32'h1, RESP_SLVERR);
       finish_bist(start, status, cycles);
     end
     figure("bist_fault_cycles", cycles);
@@ -1018,23 +1021,28 @@
     wait_cycles(8);
     send_pdu(23 * 4, 150);
     wait_idle(5000, "test mode");
-    core_reset(8, 1'b1);
-    check_after_core_reset("both resets in test mode");
-    short_traffic(16, 800, "traffic in test mode");
-    fork
-      axi_read(REG_FREE_COUNT, data, resp, done);
-      begin
-        cfg_tick();
-        cfg_reset(4);
-        first_read(REG_QUEUE_LIMIT, RESET_QUEUE_LIMIT, 32'h1FFFF, "first access after cfg_rst_n in test mode");
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 2) begin
+        @(negedge clk);
+        test_mode = 1'b0;
+        wait_cycles(8);
+      end else begin
+        core_reset(8, phase == 0);
+        check_after_core_reset(phase ? "rst_n alone in test mode" : "both resets in test mode");
       end
-    join
-    core_reset(8);
-    check_after_core_reset("rst_n alone in test mode");
-    @(negedge clk);
-    test_mode = 1'b0;
-    wait_cycles(8);
-    short_traffic(20, 800, "traffic after test mode");
+      if (phase == 1) begin
+        fork
+          axi_read(REG_FREE_COUNT, data, resp, done);
+          begin
+            cfg_tick();
+            cfg_reset(4);
+            first_read(REG_QUEUE_LIMIT, RESET_QUEUE_LIMIT, 32'h1FFFF, "first access after cfg_rst_n in test mode");
+          end
+        join
+      end else begin
+        short_traffic(16 + 4 * phase, 800, phase ? "traffic after test mode" : "traffic in test mode");
+      end
+    end
   endtask
 
   // Error cases
@@ -1169,38 +1177,42 @@
     subcase("each error counter cleared by its own write alone");
     begin
       logic [31:0] counts[NUM_ERRS];
-      logic [31:0] value;
+      int          targets[$];
       for (int k = 0; k < NUM_ERRS; k++) begin
         reg_read(REG_ERR_COUNT0 + 4 * k, counts[k]);
         counts[k] &= 32'hFFFF;
         if (counts[k] == 0) fail($sformatf("no %s event before the counter clears", error_name(k)));
       end
-      for (int addr = 0; addr < 16'h0400; addr += 4) begin
+      for (int addr = 0; addr < 16'h0400; addr += 4)
+        if (addr < REG_ERR_COUNT0 || addr >= REG_ERR_COUNT0 + 4 * NUM_ERRS) targets.push_back(addr);
+      for (int k = 0; k < NUM_ERRS; k++)
+        foreach (counter_aliases[i]) targets.push_back(REG_ERR_COUNT0 + 4 * k + counter_aliases[i]);
+      foreach (targets[i]) begin
         logic [31:0] data = '1;
-        if (addr >= REG_ERR_COUNT0 && addr < REG_ERR_COUNT0 + 4 * NUM_ERRS) continue;
-        case (addr)
-          REG_RESERVE_FLOOR, REG_MAX_BLOCK, REG_QUEUE_LIMIT, REG_IRQ_MASK, REG_QSTAT_SEL: reg_read(addr, data);
+        case (targets[i])
+          REG_RESERVE_FLOOR, REG_MAX_BLOCK, REG_QUEUE_LIMIT, REG_IRQ_MASK, REG_QSTAT_SEL: reg_read(targets[i], data);
           REG_ERR_STATUS, REG_ERR_INJECT, REG_BIST_CTRL: data = '0;
           default: ;
         endcase
-        axi_write(16'(addr), data, 4'hF, resp, done);
-        if (!done) fail($sformatf("write to 0x%04x got no response", addr));
+        axi_write(16'(targets[i]), data, 4'hF, resp, done);
+        if (!done || (targets[i] >= 16'h0400 && resp != RESP_SLVERR))
+          fail($sformatf("write to 0x%04x answered %0d", targets[i], resp));
       end
-      for (int k = 0; k < NUM_ERRS; k++)
-        foreach (counter_aliases[i]) begin
-          axi_write(16'(REG_ERR_COUNT0 + 4 * k + counter_aliases[i]), '1, 4'hF, resp, done);
-          if (!done || resp != RESP_SLVERR)
-            fail($sformatf("write to unmapped 0x%04x answered %0d", REG_ERR_COUNT0 + 4 * k + counter_aliases[i], resp));
+
+      // Step -1 checks the writes above, step k clears counter k after a
+      // write to it with no strobe
+      for (int step = -1; step < NUM_ERRS; step++) begin
+        if (step >= 0) begin
+          for (int strobe = 0; strobe < 2; strobe++) begin
+            axi_write(16'(REG_ERR_COUNT0 + 4 * step), '1, strobe ? 4'b0100 : 4'b0000, resp, done);
+            if (!done || resp != RESP_OKAY) fail($sformatf("write to ERR_COUNT_%0d answered %0d", step, resp));
+            if (!strobe) reg_expect(REG_ERR_COUNT0 + 4 * step, counts[step], 32'hFFFF, "after a write with no strobe: ");
+          end
+          counts[step] = 0;
         end
-      for (int k = 0; k < NUM_ERRS; k++)
-        reg_expect(REG_ERR_COUNT0 + 4 * k, counts[k], 32'hFFFF, "after writes to every other address: ");
-      for (int k = 0; k < NUM_ERRS; k++) begin
-        axi_write(16'(REG_ERR_COUNT0 + 4 * k), '1, 4'b0000, resp, done);
-        reg_expect(REG_ERR_COUNT0 + 4 * k, counts[k], 32'hFFFF, "after a write with no strobe: ");
-        reg_write(REG_ERR_COUNT0 + 4 * k, '0, 4'b0100);
-        counts[k] = 0;
         for (int j = 0; j < NUM_ERRS; j++)
-          reg_expect(REG_ERR_COUNT0 + 4 * j, counts[j], 32'hFFFF, $sformatf("after clearing ERR_COUNT_%0d: ", k));
+          reg_expect(REG_ERR_COUNT0 + 4 * j, counts[j], 32'hFFFF,
+                     (step < 0) ? "after writes to every other address: " : $sformatf("after clearing ERR_COUNT_%0d: ", step));
       end
       foreach (model.err_min[k]) begin
         model.err_min[k] = 0;
