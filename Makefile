@@ -7,17 +7,19 @@ TOP      := fundao_qm
 SIGNOFF  := signoff
 CONFIG   := signoff/$(TOP).toml
 BUILD    := build
+MUTANT_JOBS ?= 8
 
 include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 
-.PHONY: help ci bench mutants coverage signoff
+.PHONY: help ci layout_ci bench mutants coverage signoff
 
 help:
-	@echo "make ci        checks that CI runs (bench, mutants, flow through placement, early sign-off)"
+	@echo "make ci        checks that CI runs (bench, mutants, coverage, the flow to GDS and the layout checks)"
 	@echo "make bench     sign-off's lock, design and bench checks"
-	@echo "make mutants   sign-off's mutant check"
+	@echo "make mutants   sign-off's mutant check (MUTANT_JOBS=8 threads)"
+	@echo "make coverage  sign-off's coverage check"
 	@echo "make early     sign-off's early checks on the placed design"
 	@echo "make signoff   every level from a clean build, then the whole sign-off"
 	@echo "make model     the Murphi models (outside CI)"
@@ -27,19 +29,27 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants -j 8 --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/mutants
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 # Continuous integration
-# The flow runs at full size through placement, then the early sign-off and
-# the floorplan check judge the placed design.
-ci: bench mutants place check_floorplan early equiv
+# The three function checks build their own benches side by side, beside the
+# flow at full size to GDS. The floorplan check and the early sign-off judge
+# the placed design; the route check, clock report, equivalence proof and the
+# netlist checks judge the final one.
+ci:
+	$(MAKE) -j 4 bench mutants coverage layout_ci
 
-# Whole sign-off
-# Routing and GDS are not in the flow yet, so the whole run reports those
-# checks as failing until they are.
-signoff: place
+# The layout's checks run one after the other: the flow's stages share one
+# work folder.
+layout_ci:
+	$(MAKE) -j 1 place check_floorplan early final route_check clock_report
+	$(MAKE) -j 1 equiv EQUIV_NETLIST=$(abspath $(BUILD))/flow/final.v
+	$(MAKE) -j 1 checks CHECK_DB=$(BUILD)/flow/final.odb
+
+# Whole sign-off on the final layout
+signoff: final
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
 -include scripts/checks.mk

@@ -159,6 +159,9 @@ $(BUILD_FLOW)/final.def: $(STAMPS)/final
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD_FLOW)/final.gds
 	cp $(ORFS_RESULTS)/6_final.def $@
 
+$(BUILD_FLOW)/final.v $(BUILD_FLOW)/final.odb $(BUILD_FLOW)/final.gds: $(BUILD_FLOW)/final.def
+	@test -f $@
+
 # Checks before routing
 early: $(BUILD_FLOW)/place.def
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $<

@@ -563,58 +563,169 @@
       set_ingress(40, 8, 1000);
       wait_ingress_stall();
       check_floor("at the floor");
-      foreach (owners[i]) begin
-        longint fb0 = fb_accepted;
-        longint resume0 = ing_resume_cycle;
-        longint latency;
-        send_fb(owners[i], 1'b1);
-        while (fb_accepted == fb0) @(negedge clk);
-        while (ing_resume_cycle == resume0 && cycle - fb_last_accept < 200) @(negedge clk);
-        latency = ing_resume_cycle - fb_last_accept;
-        if (fb_accepted != fb0 + 1 || ing_resume_cycle == resume0) begin
-          fail($sformatf("ACK of process %0d did not restart ingress", owners[i]));
-          continue;
-        end
-        note($sformatf("ACK of process %0d: next ingress beat %0d cycles later", owners[i], latency));
-        if (latency > worst_ack) worst_ack = latency;
-        wait_ingress_stall();
-      end
+      ack_restarts(owners, worst_ack);
       figure("ack_to_alloc_cycles", worst_ack);
       if (worst_ack > 6) fail($sformatf("ACK to allocation %0d cycles, limit 6", worst_ack));
       ing_auto = 1'b0;
       set_floor(reset_floor);
     end
+
+    // With the floor at 0 the lists run dry. The interface bounds ACK to
+    // allocation only with the pool at a floor, and here the last cells can
+    // wait in the engines' offer registers, out of enqueue's reach, so the
+    // restart is only required to happen and its time is printed.
+    subcase("ingress at a floor of 0");
+    begin
+      int          owners[$];
+      int          reserve[$];
+      longint      worst_empty = 0;
+      logic [31:0] value;
+      for (int i = 0; i < 4; i++) begin
+        owners.push_back(32 * 16 + i);
+        void'(grant_new(32 * 16 + i, 512));
+        reserve.push_back(33 * 16 + i);
+        void'(grant_new(33 * 16 + i, 2048));
+      end
+      wait_idle(20000, "floor 0 blocks");
+      set_floor(0);
+      set_ingress(48, 8, 1000);
+      wait_ingress_stall();
+      reg_read(REG_FREE_COUNT, value);
+      if (value > num_engines)
+        fail($sformatf("floor 0: ingress stalled with FREE_COUNT %0d, more than the engines' offers hold", value));
+      else
+        note($sformatf("floor 0: ingress stalled with FREE_COUNT %0d", value));
+      ack_restarts(owners, worst_empty);
+      note($sformatf("floor 0: next ingress beat at most %0d cycles after an ACK", worst_empty));
+      ing_auto = 1'b0;
+      foreach (reserve[i]) send_fb(reserve[i], 1'b1);
+      wait_idle(5000, "floor 0");
+      set_floor(reset_floor);
+    end
     settle("latency end");
   endtask
 
-  // BIST with traffic around it
-  task automatic run_bist(output logic [31:0] status, output logic [31:0] cycles);
-    longint start = cycle;
-    bist_requested = 1'b1;
-    reg_write(REG_BIST_CTRL, 32'h1);
-    do begin
-      wait_cycles(400);
-      reg_read(REG_BIST_STATUS, status);
-    end while (!status[BIST_STATUS_DONE] && cycle - start < 60000);
-    if (!status[BIST_STATUS_DONE]) fail("BIST never finished");
-    reg_read(REG_BIST_CYCLES, cycles);
-    while (bist_requested && cycle - start < 62000) @(negedge clk);
-    if (bist_requested) fail("readies never came back after BIST");
+  // Each ACK frees a block while ingress waits at the floor
+  task automatic ack_restarts(int owners[$], output longint worst);
+    worst = 0;
+    foreach (owners[i]) begin
+      longint fb0 = fb_accepted;
+      longint resume0 = ing_resume_cycle;
+      longint latency;
+      send_fb(owners[i], 1'b1);
+      while (fb_accepted == fb0) @(negedge clk);
+      while (ing_resume_cycle == resume0 && cycle - fb_last_accept < 200) @(negedge clk);
+      latency = ing_resume_cycle - fb_last_accept;
+      if (fb_accepted != fb0 + 1 || ing_resume_cycle == resume0) begin
+        fail($sformatf("ACK of process %0d did not restart ingress", owners[i]));
+        continue;
+      end
+      note($sformatf("ACK of process %0d: next ingress beat %0d cycles later", owners[i], latency));
+      if (latency > worst) worst = latency;
+      wait_ingress_stall();
+    end
   endtask
 
+  // BIST with traffic around it
   function automatic bit bist_done_seen();
     return !bist_requested;
   endfunction
+
+  task automatic start_bist();
+    bist_requested = 1'b1;
+    reg_write(REG_BIST_CTRL, 32'h1);
+  endtask
+
+  task automatic finish_bist(longint start, output logic [31:0] status, output logic [31:0] cycles);
+    logic [31:0] state;
+    logic [31:0] data;
+    do begin
+      reg_read(REG_BIST_STATUS, status);
+      if (!status[BIST_STATUS_DONE]) wait_cycles(400);
+    end while (!status[BIST_STATUS_DONE] && cycle - start < 60000);
+    if (!status[BIST_STATUS_DONE]) fail("BIST never finished");
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1) begin
+        while (bist_requested && cycle - start < 62000) @(negedge clk);
+        if (bist_requested) fail("readies never came back after BIST");
+      end
+      reg_read(k == 0 ? REG_BIST_CYCLES : REG_STATUS, data);
+      if (k == 0) cycles = data;
+      else state = data;
+    end
+    if (state[3:0] != 4'b1011)
+      fail($sformatf("STATUS 0x%08x after BIST, expected init_done, traffic_en and bist_done alone", state));
+  endtask
+
+  task automatic run_bist(output logic [31:0] status, output logic [31:0] cycles);
+    longint start = cycle;
+    start_bist();
+    wait_cycles(400);
+    finish_bist(start, status, cycles);
+  endtask
+
+  // While BIST runs, ID, STATUS and 0x0100 to 0x03FF answer at once, and
+  // every other register waits for bist_done
+  task automatic bist_access(int addr, bit write, logic [31:0] data, logic [1:0] expected, bit open,
+                             output logic [31:0] read_data);
+    logic [1:0] resp;
+    bit         done;
+    if (write) axi_write(16'(addr), data, 4'hF, resp, done);
+    else axi_read(16'(addr), read_data, resp, done);
+    if (!done || resp != expected)
+      fail($sformatf("%s of 0x%04x %s BIST answered %0d, expected %0d", write ? "write" : "read", addr,
+                     open ? "during" : "after", resp, expected));
+    if (open && bist_done_seen())
+      fail($sformatf("%s of 0x%04x waited for the end of BIST", write ? "write" : "read", addr));
+    if (!open && !bist_done_seen())
+      fail($sformatf("%s of 0x%04x went through during BIST", write ? "write" : "read", addr));
+  endtask
+
+  // Accesses in the BIST window, in order. The ninth is repeated until the
+  // march has started.
+  int          open_addr[10]  = '{REG_ID, REG_STATUS, REG_BIST_FAIL_ADDR0 + 4 * 41, 16'h0114, 16'h03FC, 16'h03FC,
+                                  REG_BIST_STATUS, REG_BIST_CTRL, REG_BIST_STATUS, REG_STATUS};
+  bit          open_write[10] = '{0, 0, 0, 0, 0, 1, 1, 1, 0, 0};
+  logic [1:0]  open_resp[10]  = '{RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_SLVERR, RESP_SLVERR, RESP_SLVERR,
+                                  RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY};
+
+  task automatic bist_open_checks();
+    logic [31:0] data;
+    longint      start = cycle;
+    for (int i = 0; i < 10; i++) begin
+      bist_access(open_addr[i], open_write[i], '1, open_resp[i], 1'b1, data);
+      case (i)
+        0: if (data !== ID_VALUE) fail($sformatf("ID reads 0x%08x during BIST", data));
+        1: if (data[3:0] != 4'b0001 && data[3:0] != 4'b0101)
+             fail($sformatf("STATUS 0x%08x during BIST, expected init_done and no traffic_en", data));
+        8: if (!data[BIST_STATUS_BUSY] && !data[BIST_STATUS_DONE] && cycle - start < 10000) i--;
+           else if (data[2:0] != 3'b001)
+             fail($sformatf("BIST_STATUS 0x%08x during BIST, expected busy alone", data));
+        9: if (data[3:0] != 4'b0101)
+             fail($sformatf("STATUS 0x%08x during the march, expected init_done and bist_busy", data));
+        default: ;
+      endcase
+    end
+  endtask
 
   task automatic check_bist_pass(logic [31:0] status, logic [31:0] cycles);
     logic [31:0] fail_lo;
     logic [31:0] fail_hi;
     reg_read(REG_BIST_FAIL_LO, fail_lo);
     reg_read(REG_BIST_FAIL_HI, fail_hi);
-    if (!status[BIST_STATUS_PASS]) fail($sformatf("BIST_STATUS 0x%08x without pass", status));
+    if (status[2:0] != 3'b110) fail($sformatf("BIST_STATUS 0x%08x, expected done and pass without busy", status));
     if (fail_lo != 0 || fail_hi[9:0] != 0)
       fail($sformatf("BIST failing macros 0x%03x%08x", fail_hi[9:0], fail_lo));
     if (cycles >= 40000) fail($sformatf("BIST_CYCLES %0d, budget 40,000", cycles));
+  endtask
+
+  task automatic bist_closed_pair(int read_addr, logic [1:0] read_resp, int write_addr, logic [31:0] data,
+                                  logic [1:0] write_resp);
+    logic [31:0] read_data[2];
+    fork
+      bist_access(read_addr, 1'b0, 0, read_resp, 1'b0, read_data[0]);
+      bist_access(write_addr, 1'b1, data, write_resp, 1'b0, read_data[1]);
+    join
   endtask
 
   // Fills the pool to the floor and drains it again
@@ -646,15 +757,14 @@
     start_scheduler(0, 4);
     wait_cycles(3000);
     reg_write(REG_IRQ_MASK, 1 << IRQ_MASK_BIST_DONE);
-    fork
-      run_bist(status, cycles);
-      begin
-        wait_cycles(600);
-        reg_write(REG_QUEUE_LIMIT, 12345);
-        if (!bist_done_seen()) fail("a write to QUEUE_LIMIT went through during BIST");
-        model.queue_limit = 12345;
-      end
-    join
+    begin
+      longint start = cycle;
+      start_bist();
+      bist_open_checks();
+      bist_closed_pair(REG_MAX_BLOCK, RESP_OKAY, REG_QUEUE_LIMIT, 12345, RESP_OKAY);
+      model.queue_limit = 12345;
+      finish_bist(start, status, cycles);
+    end
     figure("bist_cycles", cycles);
     check_bist_pass(status, cycles);
     reg_expect(REG_QUEUE_LIMIT, 12345, '1, "after BIST: ");
@@ -677,6 +787,26 @@
 
     subcase("full pool after BIST");
     full_pool_pass(8, "after BIST");
+
+    // The collars take over from whatever the datapath left in row 0, and
+    // the flush must clear the free queues' positions too
+    subcase("second BIST with row 0 of every memory in use and frees queued before it");
+    for (int q = 0; q < 8; q++) send_pdu(q, 60 + 10 * q);
+    wait_idle(5000, "row 0");
+    tag = grant_new(0, 64);
+    wait_tag(tag);
+    tag = grant_new(1, 64);
+    wait_tag(tag);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int t = 0; t < 2; t++)
+        free_queue_ring(t, '{1951 + 10 * phase, 1952 + 10 * phase, 1953 + 10 * phase}, 1,
+                        phase ? "after the second BIST" : "before the second BIST");
+      if (phase == 0) begin
+        run_bist(status, cycles);
+        check_bist_pass(status, cycles);
+      end
+    end
+    settle("after the second BIST");
   endtask
 
   task automatic test_bist_fault();
@@ -688,12 +818,20 @@
 
     subcase("BIST with a stuck bit at row 5 of every macro");
     if (!$value$plusargs("mem_fault=%s", fault)) note("no +mem_fault given");
-    run_bist(status, cycles);
+    begin
+      longint start = cycle;
+      start_bist();
+      bist_closed_pair(16'h0500, RESP_SLVERR, 16'h0400, 32'h1, RESP_SLVERR);
+      finish_bist(start, status, cycles);
+    end
     figure("bist_fault_cycles", cycles);
+    if (cycles < BIST_FIXED_CYCLES + 257 || cycles > BIST_FIXED_CYCLES + 264)
+      fail($sformatf("BIST_CYCLES %0d from an idle datapath, expected %0d plus 257 to 264 cycles of initialization",
+                     cycles, BIST_FIXED_CYCLES));
     reg_read(REG_BIST_FAIL_LO, fail_lo);
     reg_read(REG_BIST_FAIL_HI, fail_hi);
-    if (!status[BIST_STATUS_DONE] || status[BIST_STATUS_PASS])
-      fail($sformatf("BIST_STATUS 0x%08x, expected done without pass", status));
+    if (status[2:0] != 3'b010)
+      fail($sformatf("BIST_STATUS 0x%08x, expected done alone", status));
     if (fail_lo != 32'hFFFF_FFFF || fail_hi[9:0] != 10'h3FF)
       fail($sformatf("BIST failing macros 0x%03x%08x, expected all 42", fail_hi[9:0], fail_lo));
     for (int m = 0; m < NUM_MACROS; m++)
@@ -874,9 +1012,42 @@
     wait_idle(5000, "first accesses after reset");
     check_free("after both resets");
     settle("after both resets");
+
+    // In test mode each pin skips its synchronizer and reaches the core one
+    // edge later
+    subcase("resets in test mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(8);
+    send_pdu(23 * 4, 150);
+    wait_idle(5000, "test mode");
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 2) begin
+        @(negedge clk);
+        test_mode = 1'b0;
+        wait_cycles(8);
+      end else begin
+        core_reset(8, phase == 0);
+        check_after_core_reset(phase ? "rst_n alone in test mode" : "both resets in test mode");
+      end
+      if (phase == 1) begin
+        fork
+          axi_read(REG_FREE_COUNT, data, resp, done);
+          begin
+            cfg_tick();
+            cfg_reset(4);
+            first_read(REG_QUEUE_LIMIT, RESET_QUEUE_LIMIT, 32'h1FFFF, "first access after cfg_rst_n in test mode");
+          end
+        join
+      end else begin
+        short_traffic(16 + 4 * phase, 800, phase ? "traffic after test mode" : "traffic in test mode");
+      end
+    end
   endtask
 
   // Error cases
+  int counter_aliases[3] = '{16'h0400, 16'h8000, 16'hFC00};
+
   task automatic test_errors();
     int tag;
     int pid;
@@ -1000,6 +1171,56 @@
     reg_write(REG_QUEUE_LIMIT, 32'h0000_0000, 4'b0000);
     reg_expect(REG_QUEUE_LIMIT, 32'h0001_CDAB, 32'h1FFFF, "after a write with no strobe: ");
     set_queue_limit(RESET_QUEUE_LIMIT);
+
+    // Writes everywhere else, aliases of the counters in the upper pages
+    // included, must leave every counter as it was
+    subcase("each error counter cleared by its own write alone");
+    begin
+      logic [31:0] counts[NUM_ERRS];
+      int          targets[$];
+      for (int k = 0; k < NUM_ERRS; k++) begin
+        reg_read(REG_ERR_COUNT0 + 4 * k, counts[k]);
+        counts[k] &= 32'hFFFF;
+        if (counts[k] == 0) fail($sformatf("no %s event before the counter clears", error_name(k)));
+      end
+      for (int addr = 0; addr < 16'h0400; addr += 4)
+        if (addr < REG_ERR_COUNT0 || addr >= REG_ERR_COUNT0 + 4 * NUM_ERRS) targets.push_back(addr);
+      for (int k = 0; k < NUM_ERRS; k++)
+        foreach (counter_aliases[i]) targets.push_back(REG_ERR_COUNT0 + 4 * k + counter_aliases[i]);
+      foreach (targets[i]) begin
+        logic [31:0] data = '1;
+        case (targets[i])
+          REG_RESERVE_FLOOR, REG_MAX_BLOCK, REG_QUEUE_LIMIT, REG_IRQ_MASK, REG_QSTAT_SEL: reg_read(targets[i], data);
+          REG_ERR_STATUS, REG_ERR_INJECT, REG_BIST_CTRL: data = '0;
+          default: ;
+        endcase
+        axi_write(16'(targets[i]), data, 4'hF, resp, done);
+        if (!done || (targets[i] >= 16'h0400 && resp != RESP_SLVERR))
+          fail($sformatf("write to 0x%04x answered %0d", targets[i], resp));
+      end
+
+      // Step -1 checks the writes above, step k clears counter k after a
+      // write to it with no strobe
+      for (int step = -1; step < NUM_ERRS; step++) begin
+        if (step >= 0) begin
+          for (int strobe = 0; strobe < 2; strobe++) begin
+            axi_write(16'(REG_ERR_COUNT0 + 4 * step), '1, strobe ? 4'b0100 : 4'b0000, resp, done);
+            if (!done || resp != RESP_OKAY) fail($sformatf("write to ERR_COUNT_%0d answered %0d", step, resp));
+            if (!strobe) reg_expect(REG_ERR_COUNT0 + 4 * step, counts[step], 32'hFFFF, "after a write with no strobe: ");
+          end
+          counts[step] = 0;
+        end
+        for (int j = 0; j < NUM_ERRS; j++)
+          reg_expect(REG_ERR_COUNT0 + 4 * j, counts[j], 32'hFFFF,
+                     (step < 0) ? "after writes to every other address: " : $sformatf("after clearing ERR_COUNT_%0d: ", step));
+      end
+      foreach (model.err_min[k]) begin
+        model.err_min[k] = 0;
+        model.err_max[k] = 0;
+      end
+      reg_write(REG_ERR_STATUS, (1 << NUM_ERRS) - 1);
+      reg_expect(REG_ERR_STATUS, 0, '1, "after clearing every bit: ");
+    end
     settle("errors end");
   endtask
 
@@ -1394,6 +1615,7 @@
     subcase("reset values");
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_STATUS, (1 << STATUS_INIT_DONE) | (1 << STATUS_TRAFFIC_EN), 32'hF);
+    reg_expect(REG_CONFIG, num_engines);
     reg_expect(REG_RESERVE_FLOOR, reset_floor);
     reg_expect(REG_MAX_BLOCK, RESET_MAX_BLOCK);
     reg_expect(REG_QUEUE_LIMIT, RESET_QUEUE_LIMIT);
@@ -1429,7 +1651,7 @@
     reg_expect(REG_QSTAT_SEL, 10'h2A5, 32'h3FF);
 
     subcase("read-only registers ignore writes");
-    ro_regs = '{REG_ID, REG_STATUS, REG_FREE_COUNT, REG_QSTAT_VALID, REG_QSTAT_HEAD_TAIL, REG_QSTAT_BYTES,
+    ro_regs = '{REG_ID, REG_STATUS, REG_CONFIG, REG_FREE_COUNT, REG_QSTAT_VALID, REG_QSTAT_HEAD_TAIL, REG_QSTAT_BYTES,
                 REG_QSTAT_DROPS, REG_BIST_STATUS, REG_BIST_CYCLES, REG_BIST_FAIL_LO, REG_BIST_FAIL_HI};
     for (int m = 0; m < NUM_MACROS; m++) ro_regs.push_back(REG_BIST_FAIL_ADDR0 + 4 * m);
     foreach (ro_regs[i]) expect_unchanged(ro_regs[i], '1);
