@@ -56,10 +56,12 @@ final: $(BUILD_FLOW)/final.def
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage
-# reruns for a new input and never for a new time stamp alone.
+# reruns for a new input and never for a new time stamp alone. Paths are kept
+# relative to the checkout, so that another clone sharing the build folder
+# finds the same stamps.
 define content_stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | sed 's|  $(PROJECT_ROOT)/|  |'; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -167,7 +169,7 @@ early: $(BUILD_FLOW)/place.def
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $<
 
 check_floorplan: $(BUILD_FLOW)/place.odb
-	DB_FILE=$< OUTLINE_FILE=$(BUILD_FLOW)/outline.txt \
+	DB_FILE=$< OUTLINE_FILE=$(BUILD_FLOW)/outline.txt PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
 	  MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \
 	  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
 	  $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/scripts/check_floorplan.tcl

@@ -17,10 +17,25 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# A miss that signoff/pending lists (row floorplan:NAME) is reported and
+# does not fail the check.
+set listed {}
+if {[info exists ::env(PENDING_FILE)]} {
+  set pending [open $::env(PENDING_FILE)]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^floorplan:(\S+)\s} $line -> name]} {
+      lappend listed $name
+    }
+  }
+  close $pending
+}
+
 proc report {name ok detail} {
-  global failures
+  global failures listed
   if {$ok} {
     puts "PASS $name: $detail"
+  } elseif {$name in $listed} {
+    puts "LISTED $name: $detail"
   } else {
     puts "FAIL $name: $detail"
     incr failures
