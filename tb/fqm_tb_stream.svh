@@ -298,6 +298,7 @@
   longint ing_valid_cycles;
   longint ing_stall_cycles;
   longint ing_last_accept;
+  longint ing_last_tlast_beat;
   longint ing_resume_cycle;
   bit     ing_was_stalled;
   int     ing_discarded_beats;
@@ -312,6 +313,7 @@
     end
 
     ing_beats_total++;
+    if (ing_tlast) ing_last_tlast_beat = ing_beats_total;
     ing_last_accept = cycle;
     if (ing_was_stalled) ing_resume_cycle = cycle;
     ing_was_stalled = 1'b0;

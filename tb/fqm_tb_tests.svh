@@ -732,12 +732,17 @@
   task automatic full_pool_pass(int first_ue, string what);
     int low;
     int high;
+    int slack;
     set_ingress(first_ue, 8, 0);
     wait_ingress_stall();
     ing_auto = 1'b0;
     check_floor($sformatf("%s at the floor", what));
     model.cells_in_use(low, high);
-    if (low > NUM_CELLS - model.reserve_floor)
+    // The model counts a PDU's cells once its last beat is accepted, but the
+    // two-beat ingress buffer may still hold that beat and the one before,
+    // whose cell enqueue may not take at the floor. That leaves one cell.
+    slack = (ing_beats_total - ing_last_tlast_beat < 2) ? 1 : 0;
+    if (low > NUM_CELLS - model.reserve_floor + slack)
       fail($sformatf("%s: %0d cells queued with the floor at %0d", what, low, model.reserve_floor));
     settle(what);
   endtask
