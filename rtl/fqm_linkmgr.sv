@@ -167,11 +167,12 @@ module fqm_linkmgr
   ptr_t [NR-1:0]         check_ptr;
   logic [NR-1:0]         check_hit;
   logic [NR-1:0]         walk_reading;
-  logic [NR-1:0][NB-1:0] cont_req;
-  logic [NR-1:0][7:0]    cont_row;
+  logic [NR-1:0]         cont_claim;
+  ptr_t [NR-1:0]         cont_cell;
   logic [NR-1:0]         cont_grant;
   logic [NR-1:0]         retry_valid;
   ptr_t [NR-1:0]         retry_ptr;
+  logic [NR-1:0][NB-1:0] retry_sel;
   logic [NR-1:0]         retry_grant;
 
   for (genvar r = 0; r < NR; r++) begin : g_walker
@@ -192,11 +193,12 @@ module fqm_linkmgr
       .reading     (walk_reading[r]),
       .check_ptr   (check_ptr[r]),
       .check_hit   (check_hit[r]),
-      .cont_req    (cont_req[r]),
-      .cont_row    (cont_row[r]),
+      .cont_claim  (cont_claim[r]),
+      .cont_cell   (cont_cell[r]),
       .cont_grant  (cont_grant[r]),
       .retry_valid (retry_valid[r]),
       .retry_ptr   (retry_ptr[r]),
+      .retry_sel   (retry_sel[r]),
       .retry_grant (retry_grant[r])
     );
   end
@@ -269,7 +271,7 @@ module fqm_linkmgr
       .read_req     (list_read_req[k]),
       .read_ptr     (list_read_ptr[k]),
       .read_grant   (list_read_grant[k]),
-      .mem_raw      (mem_raw),
+      .mem_rdata    (mem_rdata),
       .empty        (list_empty[k]),
       .tail         (list_tail[k]),
       .fifo_valid   (fifo_valid[k]),
@@ -584,50 +586,63 @@ module fqm_linkmgr
     end
   end
 
-  // Bank of every registered read request
-  logic [NR-1:0][NB-1:0] retry_sel;
+  // Banks of the list reads and of the continuation claims
   logic [NL-1:0][NB-1:0] list_sel;
+  logic [NR-1:0][NB-1:0] claim_at;
   logic                  walks_reading;
+  logic                  bist_q;
 
   always_comb begin
-    for (int r = 0; r < NR; r++) begin
-      retry_sel[r] = bank_onehot(retry_ptr[r]) & {NB{retry_valid[r]}};
-    end
     for (int k = 0; k < NL; k++) begin
       list_sel[k] = bank_onehot(list_read_ptr[k]) & {NB{list_read_req[k]}};
+    end
+    for (int r = 0; r < NR; r++) begin
+      claim_at[r] = bank_onehot(cont_cell[r]) & {NB{cont_claim[r]}};
     end
   end
 
   assign walks_reading = |walk_reading;
 
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      bist_q <= 1'b0;
+    end else begin
+      bist_q <= bist_sel;
+    end
+  end
+
+  logic [NB-1:0][7:0] mem_cont;
+
   for (genvar m = 0; m < NB; m++) begin : g_link
-    // Registered requests of this memory
-    logic [NR-1:0] retry_req;
-    logic [NL-1:0] pop_req;
+    // Registered read requests of this memory, walk retries first
+    localparam int NQ = NR + NL;
+
+    logic [NQ-1:0]      read_req;
+    logic [NQ-1:0][7:0] read_row;
 
     always_comb begin
       for (int r = 0; r < NR; r++) begin
-        retry_req[r] = retry_sel[r][m];
+        read_req[r] = retry_valid[r] & retry_sel[r][m];
+        read_row[r] = retry_ptr[r][7:0];
       end
       for (int k = 0; k < NL; k++) begin
-        pop_req[k] = list_sel[k][m];
+        read_req[NR + k] = list_sel[k][m];
+        read_row[NR + k] = list_read_ptr[k][7:0];
       end
     end
 
     // The staged write goes first unless a read lost to it in the last
-    // cycle, so that reads and writes alternate under load. Walk retries and
-    // list reads take turns, and each kind rotates among its own requesters.
+    // cycle, so that reads and writes alternate under load. The reads
+    // rotate in one ring.
     logic          read_waited_q;
+    logic          any_read;
     logic          write_first;
     logic          write_go;
-    logic [1:0]    kind_req;
-    logic [1:0]    kind_win;
-    logic [NR-1:0] retry_win;
-    logic [NL-1:0] pop_win;
+    logic [NQ-1:0] read_win;
 
+    assign any_read       = |read_req;
     assign write_first    = stage_valid_q[m] & ~read_waited_q;
-    assign kind_req       = {2{traffic & ~write_first}} & {|pop_req, |retry_req};
-    assign write_go       = traffic & stage_valid_q[m] & (write_first | ~(|kind_req));
+    assign write_go       = traffic & stage_valid_q[m] & (write_first | ~any_read);
     assign stage_free[m]  = ~stage_valid_q[m] | (traffic & write_first);
     assign stage_issue[m] = write_go;
 
@@ -635,75 +650,66 @@ module fqm_linkmgr
       if (core_rst || init_q) begin
         read_waited_q <= 1'b0;
       end else begin
-        read_waited_q <= write_go & ((|pop_req) | (|retry_req));
+        read_waited_q <= write_go & any_read;
       end
     end
 
     fqm_rr_arb #(
-      .N (2)
-    ) u_kind_arb (
+      .N (NQ)
+    ) u_read_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (kind_req),
-      .grant    (kind_win)
+      .req      (read_req & {NQ{traffic & ~write_first}}),
+      .grant    (read_win)
     );
 
-    fqm_rr_arb #(
-      .N (NR)
-    ) u_retry_arb (
-      .clk      (clk),
-      .core_rst (core_rst),
-      .req      (retry_req & {NR{kind_win[0]}}),
-      .grant    (retry_win)
-    );
+    assign retry_grant_m[m] = read_win[NR-1:0];
+    assign list_grant_m[m]  = read_win[NQ-1:NR];
 
-    fqm_rr_arb #(
-      .N (NL)
-    ) u_pop_arb (
-      .clk      (clk),
-      .core_rst (core_rst),
-      .req      (pop_req & {NL{kind_win[1]}}),
-      .grant    (pop_win)
-    );
+    // Initialization, with a copy of the busy flag at every memory
+    logic init_here_q;
 
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        init_here_q <= 1'b0;
+      end else begin
+        init_here_q <= init_q | (init_here_q & (init_row_q != 8'hff));
+      end
+    end
+
+    // Registered pick. Whether it takes the memory does not wait for the
+    // pick itself.
     logic       pick_any;
+    logic       cont_shut;
     logic [7:0] pick_row;
 
-    // Whether the pick takes the memory does not wait for the pick itself
     always_comb begin
-      pick_any = traffic & (stage_valid_q[m] | (|retry_req) | (|pop_req));
-      pick_row = init_busy_q ? init_row_q : 8'h00;
-      pick_row = pick_row | ({8{write_go}} & stage_row_q[m]);
-      for (int r = 0; r < NR; r++) begin
-        pick_row = pick_row | ({8{retry_win[r]}} & retry_ptr[r][7:0]);
-      end
-      for (int k = 0; k < NL; k++) begin
-        pick_row = pick_row | ({8{pop_win[k]}} & list_read_ptr[k][7:0]);
+      pick_any  = traffic & (stage_valid_q[m] | any_read);
+      cont_shut = ~traffic | bist_q | pick_any;
+      pick_row  = {8{write_go}} & stage_row_q[m];
+      for (int q = 0; q < NQ; q++) begin
+        pick_row = pick_row | ({8{read_win[q]}} & read_row[q]);
       end
     end
 
-    assign retry_grant_m[m] = retry_win;
-    assign list_grant_m[m]  = pop_win;
-
-    // Continuations take the memory when the registered pick leaves it idle,
-    // egress first, then the engines in order
-    logic [NR-1:0] cont_first;
-    logic [7:0]    cont_addr;
+    // Continuations take the memory when the registered pick leaves it
+    // idle, egress first, then the engines in order. The row from the pins
+    // meets only this AND-OR and the OR in the collar on its way to the
+    // address. cont_shut comes from registers and is known early.
+    logic [NR-1:0] cont_take;
 
     always_comb begin
+      mem_cont[m] = '0;
       for (int r = 0; r < NR; r++) begin
-        cont_first[r] = cont_req[r][m];
+        cont_take[r] = claim_at[r][m] & ~cont_shut;
         for (int q = 0; q < r; q++) begin
-          cont_first[r] = cont_first[r] & ~cont_req[q][m];
+          cont_take[r] = cont_take[r] & ~claim_at[q][m];
         end
-      end
-      cont_addr = '0;
-      for (int r = 0; r < NR; r++) begin
-        cont_addr = cont_addr | ({8{cont_first[r]}} & cont_row[r]);
+        mem_cont[m] = mem_cont[m] | ({8{cont_take[r]}} & cont_cell[r][7:0]);
       end
     end
 
-    assign cont_grant_m[m] = cont_first & {NR{traffic & ~pick_any}};
+    assign cont_grant_m[m] = cont_take;
 
     // Issue. The write data is the stage whatever the pick, because only
     // we_in decides whether it is written.
@@ -715,13 +721,13 @@ module fqm_linkmgr
     // The enable does not wait for the walk loop. While any walker has data at
     // the pins every memory is read, and a read that no continuation wanted
     // returns data nobody looks at. Only the address carries the loop.
-    assign mem_ce[m]    = init_busy_q | pick_any | (traffic & walks_reading);
-    assign mem_we[m]    = init_busy_q | write_go;
-    assign mem_addr[m]  = (init_busy_q | pick_any) ? pick_row : cont_addr;
-    assign mem_wdata[m] = init_busy_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0), 1'b0)
+    assign mem_ce[m]    = init_here_q | pick_any | (traffic & walks_reading);
+    assign mem_we[m]    = init_here_q | write_go;
+    assign mem_addr[m]  = init_here_q ? init_row_q : pick_row;
+    assign mem_wdata[m] = init_here_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0), 1'b0)
                                       : memory_word(stage_word_q[m], stage_flip_q[m]);
 
-    assign gate_en = init_busy_q | stage_valid_q[m] | (|retry_req) | (|pop_req) | (traffic & walks_reading);
+    assign gate_en = init_here_q | stage_valid_q[m] | any_read | (traffic & walks_reading);
 
     // Parity of every functional read that someone asked for, taken from the
     // output register. A continuation read is known from the walker that now
@@ -744,7 +750,7 @@ module fqm_linkmgr
         read_q       <= 1'b0;
         parity_raw_q <= 1'b0;
       end else begin
-        pick_read_q  <= ~init_busy_q & pick_any & ~write_go;
+        pick_read_q  <= ~init_here_q & pick_any & ~write_go;
         read_q       <= pick_read_q | cont_read;
         parity_raw_q <= read_q & (^mem_rdata[m]);
       end
@@ -760,6 +766,7 @@ module fqm_linkmgr
       .ce             (mem_ce[m]),
       .we             (mem_we[m]),
       .addr           (mem_addr[m]),
+      .cont_addr      (mem_cont[m]),
       .wdata          (mem_wdata[m]),
       .rd_raw         (mem_raw[m]),
       .rd_data        (mem_rdata[m]),
@@ -783,19 +790,23 @@ module fqm_linkmgr
     end
   end
 
-  // Offers. Every allocator is matched with a prefetch FIFO from registered
-  // state alone, empty offers first, each group counted from a rotating
-  // start, and a take only enables the load and the FIFO pop. The
+  // Offers. Each allocator has an offer register with a spare behind it, and
+  // the spare is full only while the offer is. Every allocator with an empty
+  // spare is matched with a prefetch FIFO from registered state alone, empty
+  // offers first, each group counted from a rotating start. A take therefore
+  // never reaches the FIFOs. It only moves the spare or the new cell into the
+  // offer, so an allocator can still take a cell every cycle. The
   // allocators' start moves once per turn of the lists' start, so that every
   // allocator meets every list whatever NA.
 
   logic [NA-1:0]         offer_valid_q;
   ptr_t [NA-1:0]         offer_ptr_q;
+  logic [NA-1:0]         spare_valid_q;
+  ptr_t [NA-1:0]         spare_ptr_q;
   logic [NA-1:0]         take;
-  logic [NA-1:0]         open;
+  logic [NA-1:0][1:0]    alloc_class;
   logic [NA-1:0][3:0]    alloc_pos;
   logic [NA-1:0][3:0]    alloc_rank;
-  logic [3:0]            offers_empty;
   logic [NL-1:0][3:0]    fifo_pos;
   logic [NL-1:0][3:0]    fifo_rank;
   logic [NA-1:0][NL-1:0] refill;
@@ -805,20 +816,16 @@ module fqm_linkmgr
   logic [2:0]            fifo_start_q;
 
   assign take = alloc_take & offer_valid_q;
-  assign open = ~offer_valid_q | take;
 
   always_comb begin
     for (int a = 0; a < NA; a++) begin
-      alloc_pos[a] = (4'(a) >= alloc_start_q) ? 4'(a) - alloc_start_q : 4'(a + NA) - alloc_start_q;
-    end
-    offers_empty = '0;
-    for (int a = 0; a < NA; a++) begin
-      offers_empty = offers_empty + 4'(!offer_valid_q[a]);
+      alloc_pos[a]   = (4'(a) >= alloc_start_q) ? 4'(a) - alloc_start_q : 4'(a + NA) - alloc_start_q;
+      alloc_class[a] = {spare_valid_q[a], offer_valid_q[a]};
     end
     for (int a = 0; a < NA; a++) begin
-      alloc_rank[a] = offer_valid_q[a] ? offers_empty : 4'd0;
+      alloc_rank[a] = '0;
       for (int b = 0; b < NA; b++) begin
-        if (offer_valid_q[b] == offer_valid_q[a] && alloc_pos[b] < alloc_pos[a]) begin
+        if (alloc_class[b] < alloc_class[a] || (alloc_class[b] == alloc_class[a] && alloc_pos[b] < alloc_pos[a])) begin
           alloc_rank[a] = alloc_rank[a] + 4'd1;
         end
       end
@@ -837,14 +844,14 @@ module fqm_linkmgr
     for (int a = 0; a < NA; a++) begin
       refill_ptr[a] = '0;
       for (int k = 0; k < NL; k++) begin
-        refill[a][k]  = traffic & fifo_valid[k] & (alloc_rank[a] == fifo_rank[k]);
+        refill[a][k]  = traffic & ~spare_valid_q[a] & fifo_valid[k] & (alloc_rank[a] == fifo_rank[k]);
         refill_ptr[a] = refill_ptr[a] | ({PTR_W{refill[a][k]}} & fifo_ptr[k]);
       end
       refill_any[a] = |refill[a];
     end
     fifo_take = '0;
     for (int a = 0; a < NA; a++) begin
-      fifo_take = fifo_take | (refill[a] & {NL{open[a]}});
+      fifo_take = fifo_take | refill[a];
     end
   end
 
@@ -865,14 +872,23 @@ module fqm_linkmgr
     for (int a = 0; a < NA; a++) begin
       if (core_rst || init_q) begin
         offer_valid_q[a] <= 1'b0;
+        spare_valid_q[a] <= 1'b0;
       end else if (splice_fast && alloc_start_q == 4'(a)) begin
         offer_valid_q[a] <= 1'b1;
         offer_ptr_q[a]   <= splice_head;
-      end else if (open[a] && refill_any[a]) begin
-        offer_valid_q[a] <= 1'b1;
+      end else if (spare_valid_q[a]) begin
+        if (take[a]) begin
+          offer_ptr_q[a]   <= spare_ptr_q[a];
+          spare_valid_q[a] <= 1'b0;
+        end
+      end else if (offer_valid_q[a] && !take[a]) begin
+        if (refill_any[a]) begin
+          spare_valid_q[a] <= 1'b1;
+          spare_ptr_q[a]   <= refill_ptr[a];
+        end
+      end else begin
+        offer_valid_q[a] <= refill_any[a];
         offer_ptr_q[a]   <= refill_ptr[a];
-      end else if (take[a]) begin
-        offer_valid_q[a] <= 1'b0;
       end
     end
   end
@@ -883,11 +899,21 @@ module fqm_linkmgr
   // Pool size. A splice is counted a cycle after its acceptance, except on
   // the fast path, where the pool was empty and the count is simply loaded.
   // The count to add is registered with the splice, so every candidate sum
-  // is one three-input adder from flops.
+  // comes from flops, and the takes only pick one.
   logic [COUNT_W-1:0]         free_count_q;
   logic [NA:0][COUNT_W-1:0]   free_minus;
-  logic [NA:0]                taken_is;
   logic [COUNT_W-1:0]         free_next;
+
+  for (genvar n = 0; n <= NA; n++) begin : g_free_sum
+    fqm_sum3 #(
+      .WIDTH (COUNT_W)
+    ) u_sum (
+      .a   (free_count_q),
+      .b   (add_term_q),
+      .c   (-COUNT_W'(n)),
+      .sum (free_minus[n])
+    );
+  end
 
   always_comb begin
     int taken;
@@ -897,9 +923,7 @@ module fqm_linkmgr
     end
     free_next = '0;
     for (int n = 0; n <= NA; n++) begin
-      free_minus[n] = free_count_q + add_term_q - COUNT_W'(n);
-      taken_is[n]   = taken == n;
-      free_next     = free_next | ({COUNT_W{taken_is[n]}} & free_minus[n]);
+      free_next = free_next | ({COUNT_W{taken == n}} & free_minus[n]);
     end
   end
 

@@ -32,12 +32,14 @@ module fqm_walker
   output ptr_t                       check_ptr,
   input  logic                       check_hit,
 
-  // Reads towards the memories
-  output logic [NUM_BANKS-1:0]       cont_req,
-  output logic [7:0]                 cont_row,
+  // Reads towards the memories. cont_claim comes from registers and says
+  // that the walker may continue to cont_cell, which comes from the pins.
+  output logic                       cont_claim,
+  output ptr_t                       cont_cell,
   input  logic                       cont_grant,
   output logic                       retry_valid,
   output ptr_t                       retry_ptr,
+  output logic [NUM_BANKS-1:0]       retry_sel,
   input  logic                       retry_grant
 );
 
@@ -70,6 +72,14 @@ module fqm_walker
 
   assign room = (fifo_count + 3'(raw_q) + 3'(data_q)) < 3'(DEPTH);
 
+  function automatic logic [NUM_BANKS-1:0] bank_onehot(input ptr_t ptr);
+    logic [NUM_BANKS-1:0] result;
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      result[m] = ptr[11:8] == 4'(m);
+    end
+    return result;
+  endfunction
+
   // Next pointer and eob from the macro that holds the current read
   ptr_t                 raw_next;
   logic                 raw_eob;
@@ -82,9 +92,7 @@ module fqm_walker
       raw_next = raw_next | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][11:0]);
       raw_eob  = raw_eob | (raw_sel_q[m] & mem_raw[m][18]);
     end
-    for (int m = 0; m < NUM_BANKS; m++) begin
-      next_sel[m] = raw_next[11:8] == 4'(m);
-    end
+    next_sel = bank_onehot(raw_next);
   end
 
   // A hit on the entry in the data stage drops it, and with it the read
@@ -92,15 +100,19 @@ module fqm_walker
   logic kill;
   assign kill = data_q & data_hit_q;
 
-  // Continuation. A restart does not withdraw it, to keep walk_start and
-  // walk_stop out of the loop; the read is issued and its data dropped.
+  // Continuation. The claim is made from registers, and eob only decides
+  // whether a granted read counts, so that the raw data reaches the memories
+  // through the pointer select alone. A memory granted to an entry with eob
+  // set reads a row nobody uses. A restart does not withdraw the claim, to
+  // keep walk_start and walk_stop out of the loop; the read is issued and its
+  // data dropped.
   logic more;
-  logic go;
+  logic issued;
 
-  assign more     = raw_q & ~kill & ~raw_last_q & ~raw_eob;
-  assign go       = more & room;
-  assign cont_row = raw_next[7:0];
-  assign cont_req = next_sel & {NUM_BANKS{go}};
+  assign cont_claim = raw_q & ~kill & ~raw_last_q & room;
+  assign cont_cell  = raw_next;
+  assign more       = raw_q & ~kill & ~raw_last_q & ~raw_eob;
+  assign issued     = cont_grant & ~raw_eob;
 
   // After a read the retry pointer is the cell its data named, which
   // raw_ptr_q already holds in the next cycle. We point at raw_ptr_q then
@@ -113,14 +125,10 @@ module fqm_walker
   assign retry_valid = retry_q & room & ~kill;
   assign retry_ptr   = retry_cell;
 
-  // Retry bank
-  logic [NUM_BANKS-1:0] retry_sel;
+  // Retry bank, one-hot from registers
+  logic [NUM_BANKS-1:0] retry_sel_q;
 
-  always_comb begin
-    for (int m = 0; m < NUM_BANKS; m++) begin
-      retry_sel[m] = retry_cell[11:8] == 4'(m);
-    end
-  end
+  assign retry_sel = follow_q ? raw_sel_q : retry_sel_q;
 
   always_ff @(posedge clk) begin
     if (core_rst || restart) begin
@@ -128,9 +136,9 @@ module fqm_walker
       data_q  <= 1'b0;
       retry_q <= walk_start & ~clear;
     end else begin
-      raw_q  <= cont_grant | retry_grant;
+      raw_q  <= issued | retry_grant;
       data_q <= raw_q & ~kill;
-      if (kill || (more && !cont_grant)) begin
+      if (kill || (more && !issued)) begin
         retry_q <= 1'b1;
       end else if (retry_grant) begin
         retry_q <= 1'b0;
@@ -145,12 +153,15 @@ module fqm_walker
     if (restart) begin
       last_q      <= walk_last;
       retry_ptr_q <= walk_first;
+      retry_sel_q <= bank_onehot(walk_first);
       follow_q    <= 1'b0;
     end else if (kill) begin
       retry_ptr_q <= data_ptr_q;
+      retry_sel_q <= data_sel_q;
       follow_q    <= 1'b0;
     end else begin
       retry_ptr_q <= retry_cell;
+      retry_sel_q <= retry_sel;
       follow_q    <= raw_q;
     end
     data_hit_q  <= check_hit;

@@ -227,13 +227,13 @@ module fqm_linkmgr_tb;
   always @(posedge clk) begin
     if (b_watch != '1) begin
       if (lw_valid[0] && lw_ready[0] && lw_ptr[0] == b_watch) b_accept_cycle = cycle;
-      if (dut.mem_ce[b_watch[11:8]] && !dut.mem_we[b_watch[11:8]] && dut.mem_addr[b_watch[11:8]] == b_watch[7:0]) b_read_cycle = cycle;
+      if (dut.mem_ce[b_watch[11:8]] && !dut.mem_we[b_watch[11:8]] && (dut.mem_addr[b_watch[11:8]] | dut.mem_cont[b_watch[11:8]]) == b_watch[7:0]) b_read_cycle = cycle;
     end
   end
 
   // Directed meeting of a splice and the pop of a list's last cell. With
-  // every prefetch FIFO full, allocator 0 takes its offer when its refill
-  // comes from the list that the next splice will go to.
+  // every prefetch FIFO full, allocator 0 takes cells until a refill comes
+  // from the list that the next splice will go to.
   bit   meet_mode = 1'b0;
   bit   meet_armed = 1'b0;
   int   meet_chain = -1;
@@ -251,9 +251,12 @@ module fqm_linkmgr_tb;
     for (int a = 0; a < NA; a++) begin
       alloc_take[a] = alloc_valid[a] && ($urandom_range(99) < take_pct[a]);
     end
-    if (meet_mode && !meet_armed && alloc_valid[0] && dut.refill[0][dut.list_sel_q]) begin
-      alloc_take[0] = 1'b1;
-      meet_armed    = 1'b1;
+    if (meet_mode && !meet_armed) begin
+      if (dut.fifo_take[dut.list_sel_q]) begin
+        meet_armed = 1'b1;
+      end else begin
+        alloc_take[0] = alloc_valid[0];
+      end
     end
     for (int w = 0; w < NLW; w++) begin
       lw_valid[w] = lw_count(w) > 0;
@@ -957,13 +960,13 @@ module fqm_linkmgr_tb;
     begin
       int meets_before;
       bit ready;
-      // The offers are filled first, so that each list then keeps exactly
-      // one of the five cells spliced to it
-      for (int i = 0; i < NA + 4 * NUM_LISTS + NUM_LISTS; i++) begin
+      // The offers and spares are filled first, so that each list then keeps
+      // exactly one of the five cells spliced to it
+      for (int i = 0; i < 2 * NA + 4 * NUM_LISTS + NUM_LISTS; i++) begin
         id = chain_new();
         chain_add(id, pool.pop_front());
         splice_chain(id, i % NS);
-        wait_cycles((i == NA - 1) ? 20 : 1);
+        wait_cycles((i == 2 * NA - 1) ? 20 : 1);
       end
       wait_writes_done(500);
       wait_cycles(20);
