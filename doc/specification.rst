@@ -176,7 +176,7 @@ closed in two cycles would give a reader one cell every second cycle, which at
 31.2 bytes a cell is 15.6 bytes a cycle, short of 16, and for 40-byte PDUs 10.5.
 The link read data therefore goes to the address of the next read within one
 cycle (below, under timing). Pops need no such loop: eight lists, each popping
-every second cycle, give four cells a cycle, and each list keeps four popped
+every third cycle, give 2.67 cells a cycle, and each list keeps four popped
 cells in a FIFO.
 
 Latency

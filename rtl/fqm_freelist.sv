@@ -52,6 +52,8 @@ module fqm_freelist
   ptr_t               head_q;
   ptr_t               tail_q;
   logic [COUNT_W-1:0] count_q;
+  logic               count_zero_q;
+  logic               count_one_q;
   logic               skip_q;
   logic               pend_q;
   logic               pend_pop_q;
@@ -69,9 +71,9 @@ module fqm_freelist
   logic read_good;
 
   assign busy      = pend_q | check_q;
-  assign pop_ok    = enable & (count_q != '0) & ~skip_q & ~busy & ~add_valid & ~fifo_full;
-  assign pop_last  = pop_ok & (count_q == COUNT_W'(1));
-  assign pop_read  = pop_ok & (count_q != COUNT_W'(1));
+  assign pop_ok    = enable & ~count_zero_q & ~skip_q & ~busy & ~add_valid & ~fifo_full;
+  assign pop_last  = pop_ok & count_one_q;
+  assign pop_read  = pop_ok & ~count_one_q;
   assign read_req  = (pop_read | (enable & skip_q & ~busy)) & ~hold_q;
   assign read_ptr  = head_q;
 
@@ -83,13 +85,13 @@ module fqm_freelist
   assign read_good = check_q & ~hold_q;
   assign pop_done  = pop_last | (check_pop_q & ~hold_q);
 
-  assign empty = count_q == '0;
+  assign empty = count_zero_q;
   assign tail  = tail_q;
 
   // A skip read follows the fast path, where the spliced head went straight
   // to an offer and the list still has to learn the cell after it.
-  // Both counts are formed from registers, and the pop only selects one.
-  // The decrement is folded into the sum, which is one three-input adder.
+  // The decrement is folded into the sum, which is one three-input adder,
+  // and the compares with 0 and 1 are registered behind it.
   logic [COUNT_W-1:0] count_added;
   logic [COUNT_W-1:0] count_next;
 
@@ -114,14 +116,18 @@ module fqm_freelist
 
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
-      count_q     <= '0;
+      count_q      <= '0;
+      count_zero_q <= 1'b1;
+      count_one_q  <= 1'b0;
       skip_q      <= 1'b0;
       pend_q      <= 1'b0;
       pend_pop_q  <= 1'b0;
       check_q     <= 1'b0;
       check_pop_q <= 1'b0;
     end else if (init_load) begin
-      count_q     <= COUNT_W'(2 * BANK_ROWS);
+      count_q      <= COUNT_W'(2 * BANK_ROWS);
+      count_zero_q <= 1'b0;
+      count_one_q  <= 1'b0;
       skip_q      <= 1'b0;
       pend_q      <= 1'b0;
       pend_pop_q  <= 1'b0;
@@ -132,7 +138,9 @@ module fqm_freelist
       pend_pop_q  <= pop_read & read_grant;
       check_q     <= pend_q;
       check_pop_q <= pend_pop_q;
-      count_q     <= count_next;
+      count_q      <= count_next;
+      count_zero_q <= count_next == '0;
+      count_one_q  <= count_next == COUNT_W'(1);
       if (add_valid && add_fast) begin
         skip_q <= add_count != COUNT_W'(1);
       end else if (splice_load) begin

@@ -94,12 +94,14 @@ module fqm_linkmgr
   logic       init_busy_q;
   logic [7:0] init_row_q;
   logic       init_done_q;
+  logic       init_done_next;
   logic       init_last;
   logic       traffic;
 
-  assign init_last = init_busy_q & (init_row_q == 8'hff);
-  assign traffic   = init_done_q;
-  assign init_done = init_done_q;
+  assign init_last      = init_busy_q & (init_row_q == 8'hff);
+  assign init_done_next = ~init_start & ~init_q & (init_done_q | init_last);
+  assign traffic        = init_done_q;
+  assign init_done      = init_done_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -108,19 +110,15 @@ module fqm_linkmgr
       init_done_q <= 1'b0;
       init_row_q  <= '0;
     end else begin
-      init_q <= init_start;
-      if (init_start) begin
-        init_done_q <= 1'b0;
-      end
+      init_q      <= init_start;
+      init_done_q <= init_done_next;
       if (init_q) begin
         init_busy_q <= 1'b1;
-        init_done_q <= 1'b0;
         init_row_q  <= '0;
       end else if (init_busy_q) begin
         init_row_q <= init_row_q + 8'd1;
         if (init_last) begin
           init_busy_q <= 1'b0;
-          init_done_q <= 1'b1;
         end
       end
     end
@@ -280,17 +278,39 @@ module fqm_linkmgr
     );
   end
 
-  // A list's head read is repeated when a write to that cell was pending,
-  // checked like the walkers' reads in the cycle the data is at the pins. Its
-  // own splice link write may target the head, so that one counts as a hit
-  // for the list as a whole while it waits in its register.
+  // A list's head read is repeated when any write to the head's memory was
+  // pending, checked in the cycle the data is at the pins. The flag of each
+  // memory is registered and also takes the link writes accepted at that
+  // edge, so it covers every write accepted up to the edge at which the macro
+  // sampled the read. Comparing whole cells would cost eight lists a compare
+  // against every write slot, and a repeated pop is cheap. The list's own
+  // splice link write may target the head, so that one counts as a hit for
+  // the list as a whole while it waits in its register.
+  logic [NB-1:0] write_here;
+  logic [NB-1:0] write_here_q;
+
+  always_comb begin
+    write_here = stage_valid_q;
+    for (int x = 0; x < NWS; x++) begin
+      write_here = write_here | (write_sel_q[x] & {NB{write_valid_q[x]}});
+    end
+    for (int w = 0; w < NLW; w++) begin
+      write_here = write_here | (bank_onehot(skid_ptr_q[w]) & {NB{skid_valid_q[w]}})
+                              | (bank_onehot(lw_ptr[w]) & {NB{write_accept[w]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      write_here_q <= '0;
+    end else begin
+      write_here_q <= write_here;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < NL; k++) begin
-      list_hold[k] = write_valid_q[SPLICE_SRC + k] | staged(list_read_ptr[k], stage_valid_q, stage_row_q);
-      for (int w = 0; w < NLW; w++) begin
-        list_hold[k] = list_hold[k] | (write_valid_q[w] & (write_ptr_q[w] == list_read_ptr[k]))
-                                    | (skid_valid_q[w] & (skid_ptr_q[w] == list_read_ptr[k]));
-      end
+      list_hold[k] = write_valid_q[SPLICE_SRC + k] | (|(write_here_q & bank_onehot(list_read_ptr[k])));
     end
   end
 
@@ -590,7 +610,6 @@ module fqm_linkmgr
   logic [NL-1:0][NB-1:0] list_sel;
   logic [NR-1:0][NB-1:0] claim_at;
   logic                  walks_reading;
-  logic                  bist_q;
 
   always_comb begin
     for (int k = 0; k < NL; k++) begin
@@ -603,17 +622,27 @@ module fqm_linkmgr
 
   assign walks_reading = |walk_reading;
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      bist_q <= 1'b0;
-    end else begin
-      bist_q <= bist_sel;
-    end
-  end
-
   logic [NB-1:0][7:0] mem_cont;
 
   for (genvar m = 0; m < NB; m++) begin : g_link
+    // Copies of the initialization and traffic flags at every memory, because
+    // the shared ones fan out across the whole cluster
+    logic init_here_q;
+    logic traffic_here_q;
+    logic open_here_q;
+
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        init_here_q    <= 1'b0;
+        traffic_here_q <= 1'b0;
+        open_here_q    <= 1'b0;
+      end else begin
+        init_here_q    <= init_q | (init_here_q & (init_row_q != 8'hff));
+        traffic_here_q <= init_done_next;
+        open_here_q    <= init_done_next & ~bist_sel;
+      end
+    end
+
     // Registered read requests of this memory, walk retries first
     localparam int NQ = NR + NL;
 
@@ -642,8 +671,8 @@ module fqm_linkmgr
 
     assign any_read       = |read_req;
     assign write_first    = stage_valid_q[m] & ~read_waited_q;
-    assign write_go       = traffic & stage_valid_q[m] & (write_first | ~any_read);
-    assign stage_free[m]  = ~stage_valid_q[m] | (traffic & write_first);
+    assign write_go       = traffic_here_q & stage_valid_q[m] & (write_first | ~any_read);
+    assign stage_free[m]  = ~stage_valid_q[m] | (traffic_here_q & write_first);
     assign stage_issue[m] = write_go;
 
     always_ff @(posedge clk) begin
@@ -659,23 +688,13 @@ module fqm_linkmgr
     ) u_read_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (read_req & {NQ{traffic & ~write_first}}),
+      .req      (read_req & {NQ{traffic_here_q & ~write_first}}),
       .grant    (read_win)
     );
 
     assign retry_grant_m[m] = read_win[NR-1:0];
     assign list_grant_m[m]  = read_win[NQ-1:NR];
 
-    // Initialization, with a copy of the busy flag at every memory
-    logic init_here_q;
-
-    always_ff @(posedge clk) begin
-      if (core_rst) begin
-        init_here_q <= 1'b0;
-      end else begin
-        init_here_q <= init_q | (init_here_q & (init_row_q != 8'hff));
-      end
-    end
 
     // Registered pick. Whether it takes the memory does not wait for the
     // pick itself.
@@ -684,8 +703,8 @@ module fqm_linkmgr
     logic [7:0] pick_row;
 
     always_comb begin
-      pick_any  = traffic & (stage_valid_q[m] | any_read);
-      cont_shut = ~traffic | bist_q | pick_any;
+      pick_any  = traffic_here_q & (stage_valid_q[m] | any_read);
+      cont_shut = ~open_here_q | pick_any;
       pick_row  = {8{write_go}} & stage_row_q[m];
       for (int q = 0; q < NQ; q++) begin
         pick_row = pick_row | ({8{read_win[q]}} & read_row[q]);
@@ -721,13 +740,13 @@ module fqm_linkmgr
     // The enable does not wait for the walk loop. While any walker has data at
     // the pins every memory is read, and a read that no continuation wanted
     // returns data nobody looks at. Only the address carries the loop.
-    assign mem_ce[m]    = init_here_q | pick_any | (traffic & walks_reading);
+    assign mem_ce[m]    = init_here_q | pick_any | (traffic_here_q & walks_reading);
     assign mem_we[m]    = init_here_q | write_go;
     assign mem_addr[m]  = init_here_q ? init_row_q : pick_row;
     assign mem_wdata[m] = init_here_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0), 1'b0)
                                       : memory_word(stage_word_q[m], stage_flip_q[m]);
 
-    assign gate_en = init_here_q | stage_valid_q[m] | any_read | (traffic & walks_reading);
+    assign gate_en = init_here_q | stage_valid_q[m] | any_read | (traffic_here_q & walks_reading);
 
     // Parity of every functional read that someone asked for, taken from the
     // output register. A continuation read is known from the walker that now
