@@ -28,6 +28,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 09    RTL         placed, repaired    148,447            57.02%  -354                                    `09-port-regions.rst`_
 10    RTL         placed, repaired    148,886   21,355   57.04%  -231       -94.3     +8.7               `10-timing-round.rst`_
 11    RTL         placed, repaired    152,139   21,654   57.25%  -215       -192.3    +3.6               `11-timing-round.rst`_
+12    RTL         placed, repaired    149,800   21,345   57.84%  -329       -154.5    +1.9               `12-link-loop.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -44,5 +45,6 @@ area (``build/flow/outline.txt``).
 .. _09-port-regions.rst: 09-port-regions.rst
 .. _10-timing-round.rst: 10-timing-round.rst
 .. _11-timing-round.rst: 11-timing-round.rst
+.. _12-link-loop.rst: 12-link-loop.rst
 .. _06-linkmgr-region.rst: 06-linkmgr-region.rst
 .. _07-rtl-stitched.rst: 07-rtl-stitched.rst
