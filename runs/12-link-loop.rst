@@ -63,4 +63,9 @@ Bench figures with the simulator at seed 1 on commit a43ceeb, against run 11's
 RTL: workload ingress 15.99 (15.98), egress 15.99 (15.99), assembly 23.1
 (23.3) bytes a cycle; short40 ingress 15.93 (15.97), egress 15.95 (14.50),
 assembly 23.8 (23.9); retransmission latency 9 and ACK to allocation 6
-cycles, unchanged. The mutant check and the early sign-off were not run.
+cycles, unchanged. The sign-off bench in Verilator on the same commit passes
+nine of the ten runs and fails ``review``: "second review 4: 3841 cells queued
+with the floor at 256", one cell over the floor after the BIST case. The
+simulator passes that run at seeds 1 to 3, and run 11's RTL passes it there
+too. Whether the RTL or the bench's accounting of the cut PDU is at fault is
+not known yet. The mutant check and the early sign-off were not run.
