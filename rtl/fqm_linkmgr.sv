@@ -3,9 +3,10 @@
 // the chain walkers. Link writes wait in one register per writer (with a skid
 // entry behind it) or per free list, move oldest first into a one-entry write
 // stage at their memory, and issue from there. Every memory picks one
-// operation a cycle from registered requests, and a walker's continuation from
-// the raw macro data takes a memory that this pick leaves idle, so the walk
-// loop is a select, a decode, a fixed priority and the address mux.
+// operation a cycle from registered requests, walk reads included, so no path
+// runs from a macro's pins to another macro's address in one cycle. A link
+// write also stores a hint, the cell that the writer's allocator handed out
+// after the written next cell, which lets the walkers keep two reads going.
 module fqm_linkmgr
   import fqm_pkg::*;
 #(
@@ -69,9 +70,10 @@ module fqm_linkmgr
   localparam int NWS = NLW + NL;
   localparam int SPLICE_SRC = NLW;
 
-  // Pending write entry: eob, eop, fill_m1 and next. Parity is added at the
-  // memory, from the write stage, to keep the XOR tree off the write inputs.
-  localparam int WORD_W = 19;
+  // Pending write entry: hint, eob, eop, fill_m1 and next. Parity is added
+  // at the memory, from the write stage, to keep the XOR tree off the write
+  // inputs.
+  localparam int WORD_W = 31;
 
   function automatic logic [NB-1:0] bank_onehot(input ptr_t ptr);
     logic [NB-1:0] result;
@@ -81,12 +83,12 @@ module fqm_linkmgr
     return result;
   endfunction
 
-  function automatic logic [WORD_W-1:0] stored_word(input ptr_t next, input logic [4:0] fill_m1, input logic eop, input logic eob);
-    return {eob, eop, fill_m1, next};
+  function automatic logic [WORD_W-1:0] stored_word(input ptr_t hint, input ptr_t next, input logic [4:0] fill_m1, input logic eop, input logic eob);
+    return {hint, eob, eop, fill_m1, next};
   endfunction
 
   function automatic logic [31:0] memory_word(input logic [WORD_W-1:0] word, input logic flip);
-    return {(^word) ^ flip, 12'h000, word};
+    return {(^word) ^ flip, word};
   endfunction
 
   // Initialization, started a cycle after init_start
@@ -151,6 +153,7 @@ module fqm_linkmgr
   logic [NWS-1:0]              write_accept;
   ptr_t [NWS-1:0]              write_new_ptr;
   logic [NWS-1:0][WORD_W-1:0]  write_new_word;
+  ptr_t [NLW-1:0]              write_hint;
 
   // Write stage, one entry per memory
   logic [NB-1:0]              stage_valid_q;
@@ -164,14 +167,11 @@ module fqm_linkmgr
   // Walkers
   ptr_t [NR-1:0]         check_ptr;
   logic [NR-1:0]         check_hit;
-  logic [NR-1:0]         walk_reading;
-  logic [NR-1:0]         cont_claim;
-  ptr_t [NR-1:0]         cont_cell;
-  logic [NR-1:0]         cont_grant;
-  logic [NR-1:0]         retry_valid;
-  ptr_t [NR-1:0]         retry_ptr;
-  logic [NR-1:0][NB-1:0] retry_sel;
-  logic [NR-1:0]         retry_grant;
+  logic [NR-1:0]         walk_read_valid;
+  ptr_t [NR-1:0]         walk_read_ptr;
+  logic [NR-1:0][NB-1:0] walk_read_sel;
+  logic [NR-1:0]         walk_read_waited;
+  logic [NR-1:0]         walk_read_grant;
 
   for (genvar r = 0; r < NR; r++) begin : g_walker
     fqm_walker u_walker (
@@ -188,16 +188,13 @@ module fqm_linkmgr
       .walk_ready  (walk_ready[r]),
       .mem_raw     (mem_raw),
       .mem_rdata   (mem_rdata),
-      .reading     (walk_reading[r]),
       .check_ptr   (check_ptr[r]),
       .check_hit   (check_hit[r]),
-      .cont_claim  (cont_claim[r]),
-      .cont_cell   (cont_cell[r]),
-      .cont_grant  (cont_grant[r]),
-      .retry_valid (retry_valid[r]),
-      .retry_ptr   (retry_ptr[r]),
-      .retry_sel   (retry_sel[r]),
-      .retry_grant (retry_grant[r])
+      .read_valid  (walk_read_valid[r]),
+      .read_ptr    (walk_read_ptr[r]),
+      .read_sel    (walk_read_sel[r]),
+      .read_waited (walk_read_waited[r]),
+      .read_grant  (walk_read_grant[r])
     );
   end
 
@@ -393,7 +390,7 @@ module fqm_linkmgr
     for (int w = 0; w < NLW; w++) begin
       write_accept[w]   = lw_valid[w] & lw_ready_q[w];
       write_new_ptr[w]  = lw_ptr[w];
-      write_new_word[w] = stored_word(lw_data[w].next, lw_data[w].fill_m1, lw_data[w].eop, lw_data[w].eob);
+      write_new_word[w] = stored_word(write_hint[w], lw_data[w].next, lw_data[w].fill_m1, lw_data[w].eop, lw_data[w].eob);
       write_free[w]     = ~write_valid_q[w] | write_issue[w];
       skid_move[w]      = skid_valid_q[w] & write_free[w];
       load_main[w]      = write_accept[w] & write_free[w];
@@ -402,7 +399,7 @@ module fqm_linkmgr
     for (int k = 0; k < NL; k++) begin
       write_accept[SPLICE_SRC + k]   = splice_link & (list_sel_q == 3'(k));
       write_new_ptr[SPLICE_SRC + k]  = list_tail[k];
-      write_new_word[SPLICE_SRC + k] = stored_word(splice_head, 5'd0, 1'b0, 1'b0);
+      write_new_word[SPLICE_SRC + k] = stored_word(splice_head, splice_head, 5'd0, 1'b0, 1'b0);
     end
   end
 
@@ -590,88 +587,86 @@ module fqm_linkmgr
   end
 
   // Grants gathered from the memories
-  logic [NB-1:0][NR-1:0]  cont_grant_m;
-  logic [NB-1:0][NR-1:0]  retry_grant_m;
+  logic [NB-1:0][NR-1:0]  walk_grant_m;
   logic [NB-1:0][NL-1:0]  list_grant_m;
   logic [NB-1:0]          parity_bad;
 
   always_comb begin
-    cont_grant      = '0;
-    retry_grant     = '0;
+    walk_read_grant = '0;
     list_read_grant = '0;
     for (int m = 0; m < NB; m++) begin
-      cont_grant      = cont_grant | cont_grant_m[m];
-      retry_grant     = retry_grant | retry_grant_m[m];
+      walk_read_grant = walk_read_grant | walk_grant_m[m];
       list_read_grant = list_read_grant | list_grant_m[m];
     end
   end
 
-  // Banks of the list reads and of the continuation claims
+  // Banks of the list reads
   logic [NL-1:0][NB-1:0] list_sel;
-  logic [NR-1:0][NB-1:0] claim_at;
-  logic                  walks_reading;
 
   always_comb begin
     for (int k = 0; k < NL; k++) begin
       list_sel[k] = bank_onehot(list_read_ptr[k]) & {NB{list_read_req[k]}};
     end
-    for (int r = 0; r < NR; r++) begin
-      claim_at[r] = bank_onehot(cont_cell[r]) & {NB{cont_claim[r]}};
-    end
   end
-
-  assign walks_reading = |walk_reading;
-
-  logic [NB-1:0][7:0] mem_cont;
 
   for (genvar m = 0; m < NB; m++) begin : g_link
     // Copies of the initialization and traffic flags at every memory, because
     // the shared ones fan out across the whole cluster
     logic init_here_q;
     logic traffic_here_q;
-    logic open_here_q;
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
         init_here_q    <= 1'b0;
         traffic_here_q <= 1'b0;
-        open_here_q    <= 1'b0;
       end else begin
         init_here_q    <= init_q | (init_here_q & (init_row_q != 8'hff));
         traffic_here_q <= init_done_next;
-        open_here_q    <= init_done_next & ~bist_sel;
       end
     end
 
-    // Registered read requests of this memory, walk retries first
+    // Registered read requests of this memory, walks first
     localparam int NQ = NR + NL;
 
     logic [NQ-1:0]      read_req;
+    logic [NQ-1:0]      read_urgent;
     logic [NQ-1:0][7:0] read_row;
 
     always_comb begin
       for (int r = 0; r < NR; r++) begin
-        read_req[r] = retry_valid[r] & retry_sel[r][m];
-        read_row[r] = retry_ptr[r][7:0];
+        read_req[r]    = walk_read_valid[r] & walk_read_sel[r][m];
+        read_urgent[r] = read_req[r] & walk_read_waited[r];
+        read_row[r]    = walk_read_ptr[r][7:0];
       end
       for (int k = 0; k < NL; k++) begin
-        read_req[NR + k] = list_sel[k][m];
-        read_row[NR + k] = list_read_ptr[k][7:0];
+        read_req[NR + k]    = list_sel[k][m];
+        read_urgent[NR + k] = list_sel[k][m];
+        read_row[NR + k]    = list_read_ptr[k][7:0];
       end
     end
 
-    // The staged write goes first unless a read lost to it in the last
-    // cycle, so that reads and writes alternate under load. The reads
-    // rotate in one ring.
+    // The staged write goes first unless a list read or a walk read that
+    // has already waited a cycle lost to it in the last cycle, so that
+    // reads and writes alternate under load. A walk read in its first cycle
+    // only takes a memory that nothing else wants, because the walkers read
+    // every cycle and would otherwise hold back the link writes and, behind
+    // them, the pops. List reads go before walk reads for the same reason,
+    // and each group rotates in one ring.
     logic          read_waited_q;
     logic          any_read;
+    logic          any_urgent;
+    logic          any_list;
     logic          write_first;
     logic          write_go;
+    logic [NQ-1:0] read_open;
     logic [NQ-1:0] read_win;
 
     assign any_read       = |read_req;
+    assign any_urgent     = |read_urgent;
+    assign any_list       = |read_req[NQ-1:NR];
+    assign read_open      = read_req & ~{{NL{1'b0}}, {NR{any_list}}};
     assign write_first    = stage_valid_q[m] & ~read_waited_q;
-    assign write_go       = traffic_here_q & stage_valid_q[m] & (write_first | ~any_read);
+    assign write_go       = traffic_here_q & stage_valid_q[m] & (write_first | ~any_urgent);
     assign stage_free[m]  = ~stage_valid_q[m] | (traffic_here_q & write_first);
     assign stage_issue[m] = write_go;
 
@@ -679,7 +674,7 @@ module fqm_linkmgr
       if (core_rst || init_q) begin
         read_waited_q <= 1'b0;
       end else begin
-        read_waited_q <= write_go & any_read;
+        read_waited_q <= write_go & any_urgent;
       end
     end
 
@@ -688,47 +683,24 @@ module fqm_linkmgr
     ) u_read_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (read_req & {NQ{traffic_here_q & ~write_first}}),
+      .req      (read_open & {NQ{traffic_here_q & ~write_go}}),
       .grant    (read_win)
     );
 
-    assign retry_grant_m[m] = read_win[NR-1:0];
-    assign list_grant_m[m]  = read_win[NQ-1:NR];
+    assign walk_grant_m[m] = read_win[NR-1:0];
+    assign list_grant_m[m] = read_win[NQ-1:NR];
 
-
-    // Registered pick. Whether it takes the memory does not wait for the
-    // pick itself.
+    // Registered pick
     logic       pick_any;
-    logic       cont_shut;
     logic [7:0] pick_row;
 
     always_comb begin
-      pick_any  = traffic_here_q & (stage_valid_q[m] | any_read);
-      cont_shut = ~open_here_q | pick_any;
-      pick_row  = {8{write_go}} & stage_row_q[m];
+      pick_any = traffic_here_q & (stage_valid_q[m] | any_read);
+      pick_row = {8{write_go}} & stage_row_q[m];
       for (int q = 0; q < NQ; q++) begin
         pick_row = pick_row | ({8{read_win[q]}} & read_row[q]);
       end
     end
-
-    // Continuations take the memory when the registered pick leaves it
-    // idle, egress first, then the engines in order. The row from the pins
-    // meets only this AND-OR and the OR in the collar on its way to the
-    // address. cont_shut comes from registers and is known early.
-    logic [NR-1:0] cont_take;
-
-    always_comb begin
-      mem_cont[m] = '0;
-      for (int r = 0; r < NR; r++) begin
-        cont_take[r] = claim_at[r][m] & ~cont_shut;
-        for (int q = 0; q < r; q++) begin
-          cont_take[r] = cont_take[r] & ~claim_at[q][m];
-        end
-        mem_cont[m] = mem_cont[m] | ({8{cont_take[r]}} & cont_cell[r][7:0]);
-      end
-    end
-
-    assign cont_grant_m[m] = cont_take;
 
     // Issue. The write data is the stage whatever the pick, because only
     // we_in decides whether it is written.
@@ -737,31 +709,18 @@ module fqm_linkmgr
 
     assign init_next = (m % 2 == 0) ? ptr_t'({4'(m + 1), init_row_q}) : ptr_t'({4'(m - 1), init_row_q + 8'd1});
 
-    // The enable does not wait for the walk loop. While any walker has data at
-    // the pins every memory is read, and a read that no continuation wanted
-    // returns data nobody looks at. Only the address carries the loop.
-    assign mem_ce[m]    = init_here_q | pick_any | (traffic_here_q & walks_reading);
+    assign mem_ce[m]    = init_here_q | pick_any;
     assign mem_we[m]    = init_here_q | write_go;
     assign mem_addr[m]  = init_here_q ? init_row_q : pick_row;
-    assign mem_wdata[m] = init_here_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0), 1'b0)
+    assign mem_wdata[m] = init_here_q ? memory_word(stored_word(init_next, init_next, 5'd0, 1'b0, 1'b0), 1'b0)
                                       : memory_word(stage_word_q[m], stage_flip_q[m]);
 
-    assign gate_en = init_here_q | stage_valid_q[m] | any_read | (traffic_here_q & walks_reading);
+    assign gate_en = init_here_q | stage_valid_q[m] | any_read;
 
-    // Parity of every functional read that someone asked for, taken from the
-    // output register. A continuation read is known from the walker that now
-    // has this memory at its pins.
+    // Parity of every functional read, taken from the output register
     logic pick_read_q;
-    logic cont_read;
     logic read_q;
     logic parity_raw_q;
-
-    always_comb begin
-      cont_read = 1'b0;
-      for (int r = 0; r < NR; r++) begin
-        cont_read = cont_read | (walk_reading[r] & (check_ptr[r][11:8] == 4'(m)));
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
@@ -770,7 +729,7 @@ module fqm_linkmgr
         parity_raw_q <= 1'b0;
       end else begin
         pick_read_q  <= ~init_here_q & pick_any & ~write_go;
-        read_q       <= pick_read_q | cont_read;
+        read_q       <= pick_read_q;
         parity_raw_q <= read_q & (^mem_rdata[m]);
       end
     end
@@ -785,7 +744,6 @@ module fqm_linkmgr
       .ce             (mem_ce[m]),
       .we             (mem_we[m]),
       .addr           (mem_addr[m]),
-      .cont_addr      (mem_cont[m]),
       .wdata          (mem_wdata[m]),
       .rd_raw         (mem_raw[m]),
       .rd_data        (mem_rdata[m]),
@@ -914,6 +872,78 @@ module fqm_linkmgr
 
   assign alloc_valid = offer_valid_q;
   assign alloc_ptr   = offer_ptr_q;
+
+  // Hints. A writer links its cells in the order its allocator handed them
+  // out, so the cell after the written next cell is most likely the one
+  // taken after it, or the offer if next was the last take. The walkers
+  // check every hint before they use the data it led to, so a wrong one only
+  // costs a read. Splices store next as their hint, which is never right.
+  localparam int HISTORY = 3;
+  localparam int STARTS  = 4;
+  localparam int APPEND  = NLW - 1;
+
+  ptr_t [NA-1:0][HISTORY-1:0] taken_q;
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < NA; a++) begin
+      if (core_rst) begin
+        taken_q[a] <= '0;
+      end else if (take[a]) begin
+        taken_q[a] <= {taken_q[a][HISTORY-2:0], offer_ptr_q[a]};
+      end
+    end
+  end
+
+  // An append links a new PDU behind a queue's old tail, and its hint is
+  // the PDU's second cell. Enqueue's link write of a PDU's first cell is
+  // the one that does not continue its previous write, and the last few
+  // of those are kept with their next cell.
+  ptr_t                last_next_q;
+  logic [STARTS-1:0]   start_valid_q;
+  ptr_t [STARTS-1:0]   start_cell_q;
+  ptr_t [STARTS-1:0]   start_next_q;
+  logic                chain_start;
+
+  assign chain_start = write_accept[0] & ~lw_data[0].eop & (lw_ptr[0] != last_next_q);
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      start_valid_q <= '0;
+    end else if (chain_start) begin
+      start_valid_q <= {start_valid_q[STARTS-2:0], 1'b1};
+    end
+    if (chain_start) begin
+      start_cell_q <= {start_cell_q[STARTS-2:0], lw_ptr[0]};
+      start_next_q <= {start_next_q[STARTS-2:0], lw_data[0].next};
+    end
+    if (write_accept[0] && !lw_data[0].eop) begin
+      last_next_q <= lw_data[0].next;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < NLW; w++) begin
+      write_hint[w] = lw_data[w].next;
+    end
+    for (int i = STARTS - 1; i >= 0; i--) begin
+      if (start_valid_q[i] && lw_data[APPEND].next == start_cell_q[i]) begin
+        write_hint[APPEND] = start_next_q[i];
+      end
+    end
+    for (int a = 0; a < NA; a++) begin
+      for (int i = HISTORY - 1; i > 0; i--) begin
+        if (lw_data[a].next == taken_q[a][i]) begin
+          write_hint[a] = taken_q[a][i - 1];
+        end
+      end
+      if (offer_valid_q[a] && lw_data[a].next == taken_q[a][0]) begin
+        write_hint[a] = offer_ptr_q[a];
+      end
+      if (offer_valid_q[a] && spare_valid_q[a] && lw_data[a].next == offer_ptr_q[a]) begin
+        write_hint[a] = spare_ptr_q[a];
+      end
+    end
+  end
 
   // Pool size. A splice is counted a cycle after its acceptance, except on
   // the fast path, where the pool was empty and the count is simply loaded.

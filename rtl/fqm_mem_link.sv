@@ -1,8 +1,7 @@
 // One link memory: the 256 x 32 macro with its BIST collar, output register
 // and clock gate. The link manager drives the functional access in the issue
-// cycle, and rd_raw leaves the macro pins unregistered for the walk loops.
-// The walk loop's row comes in on cont_addr apart from the registered access
-// and is ORed in after the collar, so it passes no mux here.
+// cycle, and rd_raw leaves the macro pins unregistered for the walkers, which
+// register it.
 module fqm_mem_link
   import fqm_pkg::*;
 (
@@ -11,13 +10,11 @@ module fqm_mem_link
   input  logic        scan_en,
 
   // Functional access, sampled by the macro at the next edge. gate_en must
-  // be high whenever ce is, and may be high without it. cont_addr must be
-  // zero in BIST and whenever addr is in use.
+  // be high whenever ce is, and may be high without it.
   input  logic        gate_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
-  input  logic [7:0]  cont_addr,
   input  logic [31:0] wdata,
   output logic [31:0] rd_raw,
   output logic [31:0] rd_data,
@@ -51,7 +48,7 @@ module fqm_mem_link
 
   assign ram_ce   = bist_sel_q ? cmd_q.valid : ce;
   assign ram_we   = bist_sel_q ? cmd_q.write : we;
-  assign ram_addr = (bist_sel_q ? cmd_q.addr[7:0] : addr) | cont_addr;
+  assign ram_addr = bist_sel_q ? cmd_q.addr[7:0] : addr;
   assign ram_wd   = bist_sel_q ? {32{cmd_q.bg}} : wdata;
 
   // Clock gate for the macro and the output register

@@ -1,10 +1,13 @@
-// One chain walker of the link manager. The raw macro data of each read gives
-// the next cell, which we offer to its memory as a continuation in the same
-// cycle, and a continuation that loses or has no room waits in a registered
-// retry. A read whose cell still had a write pending is found a cycle later,
-// and then it and the continuation made from it are dropped and the cell is
-// read again. Entries reach the reader through a four-entry FIFO of link
-// fields, with the head entry's cell pointer kept apart.
+// One chain walker of the link manager. Every read is issued from registers,
+// so the next pointer of an entry reaches a memory two cycles after the read
+// of that entry. To still read one cell a cycle we keep two reads going: the
+// read after next starts from the entry's hint, the link manager's guess at
+// the cell two ahead, and the guess is checked against the next pointer of
+// the entry in between while that entry is at the pins. A wrong guess costs
+// the read it started. A read whose cell still had a write pending is found
+// a cycle after its data, and then it and the reads behind it are dropped and
+// the cell is read again. Entries reach the reader through a four-entry FIFO
+// of link fields, with the head entry's cell pointer kept apart.
 module fqm_walker
   import fqm_pkg::*;
 (
@@ -28,19 +31,15 @@ module fqm_walker
 
   // The cell whose data is at the pins, and whether a link write to it was
   // pending when the macro read it
-  output logic                       reading,
   output ptr_t                       check_ptr,
   input  logic                       check_hit,
 
-  // Reads towards the memories. cont_claim comes from registers and says
-  // that the walker may continue to cont_cell, which comes from the pins.
-  output logic                       cont_claim,
-  output ptr_t                       cont_cell,
-  input  logic                       cont_grant,
-  output logic                       retry_valid,
-  output ptr_t                       retry_ptr,
-  output logic [NUM_BANKS-1:0]       retry_sel,
-  input  logic                       retry_grant
+  // Read request, from registers, and whether it already lost a cycle
+  output logic                       read_valid,
+  output ptr_t                       read_ptr,
+  output logic [NUM_BANKS-1:0]       read_sel,
+  output logic                       read_waited,
+  input  logic                       read_grant
 );
 
   localparam int DEPTH = 4;
@@ -48,10 +47,26 @@ module fqm_walker
   logic restart;
   assign restart = clear | walk_stop | walk_start;
 
-  // Walk state. raw_q and retry_q are never set together.
+  function automatic logic [NUM_BANKS-1:0] bank_onehot(input ptr_t ptr);
+    logic [NUM_BANKS-1:0] result;
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      result[m] = ptr[11:8] == 4'(m);
+    end
+    return result;
+  endfunction
+
+  // Walk state. The next read (cell, bank, a guess or known, the chain's
+  // last cell), the guess for the read after it, the read at the pins and
+  // the entry in the data stage.
   ptr_t                 last_q;
-  logic                 retry_q;
-  ptr_t                 retry_ptr_q;
+  logic                 next_q;
+  ptr_t                 next_ptr_q;
+  logic [NUM_BANKS-1:0] next_sel_q;
+  logic                 next_guess_q;
+  logic                 next_last_q;
+  logic                 ahead_q;
+  ptr_t                 ahead_ptr_q;
+  logic [NUM_BANKS-1:0] ahead_sel_q;
   logic                 raw_q;
   ptr_t                 raw_ptr_q;
   logic [NUM_BANKS-1:0] raw_sel_q;
@@ -63,7 +78,6 @@ module fqm_walker
   ptr_t                 data_next_q;
   logic                 data_eob_q;
 
-  assign reading   = raw_q;
   assign check_ptr = raw_ptr_q;
 
   // Room ahead of the reader
@@ -72,102 +86,158 @@ module fqm_walker
 
   assign room = (fifo_count + 3'(raw_q) + 3'(data_q)) < 3'(DEPTH);
 
-  function automatic logic [NUM_BANKS-1:0] bank_onehot(input ptr_t ptr);
-    logic [NUM_BANKS-1:0] result;
-    for (int m = 0; m < NUM_BANKS; m++) begin
-      result[m] = ptr[11:8] == 4'(m);
-    end
-    return result;
-  endfunction
-
-  // Next pointer and eob from the macro that holds the current read
+  // Next pointer, hint and eob of the read at the pins
   ptr_t                 raw_next;
+  ptr_t                 raw_hint;
   logic                 raw_eob;
-  logic [NUM_BANKS-1:0] next_sel;
+  logic [NUM_BANKS-1:0] raw_next_sel;
+  logic [NUM_BANKS-1:0] raw_hint_sel;
 
   always_comb begin
     raw_next = '0;
+    raw_hint = '0;
     raw_eob  = 1'b0;
     for (int m = 0; m < NUM_BANKS; m++) begin
       raw_next = raw_next | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][11:0]);
+      raw_hint = raw_hint | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][30:19]);
       raw_eob  = raw_eob | (raw_sel_q[m] & mem_raw[m][18]);
     end
-    next_sel = bank_onehot(raw_next);
+    raw_next_sel = bank_onehot(raw_next);
+    raw_hint_sel = bank_onehot(raw_hint);
   end
 
-  // A hit on the entry in the data stage drops it, and with it the read
-  // made from its data, which is now at the pins.
+  // A hit on the entry in the data stage drops it and every read behind it
   logic kill;
   assign kill = data_q & data_hit_q;
 
-  // Continuation. The claim is made from registers, and eob only decides
-  // whether a granted read counts, so that the raw data reaches the memories
-  // through the pointer select alone. A memory granted to an entry with eob
-  // set reads a row nobody uses. A restart does not withdraw the claim, to
-  // keep walk_start and walk_stop out of the loop; the read is issued and its
-  // data dropped.
-  logic more;
-  logic issued;
+  logic waited_q;
 
-  assign cont_claim = raw_q & ~kill & ~raw_last_q & room;
-  assign cont_cell  = raw_next;
-  assign more       = raw_q & ~kill & ~raw_last_q & ~raw_eob;
-  assign issued     = cont_grant & ~raw_eob;
+  assign read_valid  = next_q & room & ~kill;
+  assign read_ptr    = next_ptr_q;
+  assign read_sel    = next_sel_q;
+  assign read_waited = waited_q;
 
-  // After a read the retry pointer is the cell its data named, which
-  // raw_ptr_q already holds in the next cycle. We point at raw_ptr_q then
-  // instead of loading the raw data into the retry register as well, because
-  // that load sat behind the restart and kill priority on the macro pins.
-  logic follow_q;
-  ptr_t retry_cell;
+  // With a live entry at the pins, a guessed next read is checked against
+  // its next pointer. A wrong guess that was granted in this cycle is
+  // dropped with its data.
+  logic live;
+  logic chain_end;
+  logic wrong;
+  logic issue;
 
-  assign retry_cell  = follow_q ? raw_ptr_q : retry_ptr_q;
-  assign retry_valid = retry_q & room & ~kill;
-  assign retry_ptr   = retry_cell;
+  assign live      = raw_q & ~kill;
+  assign chain_end = raw_last_q | raw_eob;
+  assign wrong     = next_guess_q & (next_ptr_q != raw_next);
+  assign issue     = read_valid & read_grant;
 
-  // Retry bank, one-hot from registers
-  logic [NUM_BANKS-1:0] retry_sel_q;
+  // Which pointer the next read takes
+  logic load_next;
+  logic load_hint;
+  logic load_ahead;
+  logic load_retry;
+  logic next_clear;
+  logic keep_next;
 
-  assign retry_sel = follow_q ? raw_sel_q : retry_sel_q;
+  always_comb begin
+    load_next  = 1'b0;
+    load_hint  = 1'b0;
+    load_ahead = 1'b0;
+    load_retry = 1'b0;
+    next_clear = 1'b0;
+    keep_next  = 1'b0;
+    if (kill) begin
+      load_retry = 1'b1;
+    end else if (live) begin
+      if (chain_end) begin
+        next_clear = 1'b1;
+      end else if (!next_q || wrong) begin
+        load_next = 1'b1;
+      end else if (issue) begin
+        load_hint  = ~next_last_q;
+        next_clear = next_last_q;
+      end else begin
+        keep_next = 1'b1;
+      end
+    end else if (issue) begin
+      load_ahead = ahead_q & ~next_last_q;
+      next_clear = ~ahead_q | next_last_q;
+    end else begin
+      keep_next = 1'b1;
+    end
+  end
+
+  // A granted read counts unless the walk ends before it, its cell was a
+  // wrong guess, or a kill drops it
+  logic raw_keep;
+  assign raw_keep = issue & ~kill & ~(live & (chain_end | wrong));
 
   always_ff @(posedge clk) begin
     if (core_rst || restart) begin
-      raw_q   <= 1'b0;
-      data_q  <= 1'b0;
-      retry_q <= walk_start & ~clear;
+      next_q       <= walk_start & ~clear & ~core_rst;
+      next_guess_q <= 1'b0;
+      ahead_q      <= 1'b0;
+      raw_q        <= 1'b0;
+      data_q       <= 1'b0;
+      waited_q     <= 1'b0;
     end else begin
-      raw_q  <= issued | retry_grant;
-      data_q <= raw_q & ~kill;
-      if (kill || (more && !issued)) begin
-        retry_q <= 1'b1;
-      end else if (retry_grant) begin
-        retry_q <= 1'b0;
+      raw_q    <= raw_keep;
+      data_q   <= live;
+      waited_q <= read_valid & ~read_grant;
+      if (load_retry || load_next) begin
+        next_q       <= 1'b1;
+        next_guess_q <= 1'b0;
+      end else if (load_hint || load_ahead) begin
+        next_q       <= 1'b1;
+        next_guess_q <= 1'b1;
+      end else if (next_clear) begin
+        next_q       <= 1'b0;
+        next_guess_q <= 1'b0;
+      end else if (live) begin
+        next_guess_q <= 1'b0;
+      end
+      if (kill) begin
+        ahead_q <= 1'b0;
+      end else if (live) begin
+        ahead_q <= ~chain_end & (load_next | keep_next);
+      end else if (issue) begin
+        ahead_q <= 1'b0;
       end
     end
   end
 
-  // The read registers load in every cycle and matter only after an issue.
-  // With a read at the pins the issue can only be its continuation, and
-  // otherwise only the retry.
   always_ff @(posedge clk) begin
     if (restart) begin
       last_q      <= walk_last;
-      retry_ptr_q <= walk_first;
-      retry_sel_q <= bank_onehot(walk_first);
-      follow_q    <= 1'b0;
-    end else if (kill) begin
-      retry_ptr_q <= data_ptr_q;
-      retry_sel_q <= data_sel_q;
-      follow_q    <= 1'b0;
-    end else begin
-      retry_ptr_q <= retry_cell;
-      retry_sel_q <= retry_sel;
-      follow_q    <= raw_q;
+      next_ptr_q  <= walk_first;
+      next_sel_q  <= bank_onehot(walk_first);
+      next_last_q <= walk_first == walk_last;
+    end else if (load_retry) begin
+      next_ptr_q  <= data_ptr_q;
+      next_sel_q  <= data_sel_q;
+      next_last_q <= data_ptr_q == last_q;
+    end else if (load_next) begin
+      next_ptr_q  <= raw_next;
+      next_sel_q  <= raw_next_sel;
+      next_last_q <= raw_next == last_q;
+    end else if (load_hint) begin
+      next_ptr_q  <= raw_hint;
+      next_sel_q  <= raw_hint_sel;
+      next_last_q <= raw_hint == last_q;
+    end else if (load_ahead) begin
+      next_ptr_q  <= ahead_ptr_q;
+      next_sel_q  <= ahead_sel_q;
+      next_last_q <= ahead_ptr_q == last_q;
+    end
+    if (live) begin
+      ahead_ptr_q <= raw_hint;
+      ahead_sel_q <= raw_hint_sel;
+    end
+    if (issue) begin
+      raw_ptr_q  <= next_ptr_q;
+      raw_sel_q  <= next_sel_q;
+      raw_last_q <= next_last_q;
     end
     data_hit_q  <= check_hit;
-    raw_ptr_q   <= raw_q ? raw_next : retry_cell;
-    raw_sel_q   <= raw_q ? next_sel : retry_sel;
-    raw_last_q  <= raw_q ? (raw_next == last_q) : (retry_cell == last_q);
     data_ptr_q  <= raw_ptr_q;
     data_sel_q  <= raw_sel_q;
     data_next_q <= raw_next;
