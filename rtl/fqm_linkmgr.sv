@@ -651,20 +651,18 @@ module fqm_linkmgr
     // only takes a memory that nothing else wants, because the walkers read
     // every cycle and would otherwise hold back the link writes and, behind
     // them, the pops. List reads go before walk reads for the same reason,
-    // and each group rotates in one ring.
+    // and each group rotates in a ring of its own.
     logic          read_waited_q;
     logic          any_read;
     logic          any_urgent;
     logic          any_list;
     logic          write_first;
     logic          write_go;
-    logic [NQ-1:0] read_open;
     logic [NQ-1:0] read_win;
 
     assign any_read       = |read_req;
     assign any_urgent     = |read_urgent;
     assign any_list       = |read_req[NQ-1:NR];
-    assign read_open      = read_req & ~{{NL{1'b0}}, {NR{any_list}}};
     assign write_first    = stage_valid_q[m] & ~read_waited_q;
     assign write_go       = traffic_here_q & stage_valid_q[m] & (write_first | ~any_urgent);
     assign stage_free[m]  = ~stage_valid_q[m] | (traffic_here_q & write_first);
@@ -679,12 +677,21 @@ module fqm_linkmgr
     end
 
     fqm_rr_arb #(
-      .N (NQ)
-    ) u_read_arb (
+      .N (NL)
+    ) u_list_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (read_open & {NQ{traffic_here_q & ~write_go}}),
-      .grant    (read_win)
+      .req      (read_req[NQ-1:NR] & {NL{traffic_here_q & ~write_go}}),
+      .grant    (read_win[NQ-1:NR])
+    );
+
+    fqm_rr_arb #(
+      .N (NR)
+    ) u_walk_arb (
+      .clk      (clk),
+      .core_rst (core_rst),
+      .req      (read_req[NR-1:0] & {NR{traffic_here_q & ~write_go & ~any_list}}),
+      .grant    (read_win[NR-1:0])
     );
 
     assign walk_grant_m[m] = read_win[NR-1:0];

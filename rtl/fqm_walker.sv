@@ -6,7 +6,7 @@
 // the entry in between while that entry is at the pins. A wrong guess costs
 // the read it started. A read whose cell still had a write pending is found
 // a cycle after its data, and then it and the reads behind it are dropped and
-// the cell is read again. Entries reach the reader through a four-entry FIFO
+// the cell is read again. Entries reach the reader through an eight-entry FIFO
 // of link fields, with the head entry's cell pointer kept apart.
 module fqm_walker
   import fqm_pkg::*;
@@ -42,7 +42,7 @@ module fqm_walker
   input  logic                       read_grant
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
 
   logic restart;
   assign restart = clear | walk_stop | walk_start;
@@ -80,13 +80,23 @@ module fqm_walker
 
   assign check_ptr = raw_ptr_q;
 
-  // Room ahead of the reader
-  logic [2:0] fifo_count;
-  logic       room;
+  // Room ahead of the reader. The flag is registered and counts every
+  // entry that may be in the FIFO or in flight after this edge, ignoring the
+  // reader's pops, so that the request comes straight from flops. The FIFO
+  // is deep enough that this never holds back a walk at one read a cycle.
+  logic [3:0] fifo_count;
+  logic       room_q;
 
-  assign room = (fifo_count + 3'(raw_q) + 3'(data_q)) < 3'(DEPTH);
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      room_q <= 1'b0;
+    end else begin
+      room_q <= (fifo_count + 4'(raw_q) + 4'(data_q) + 4'd1) < 4'(DEPTH);
+    end
+  end
 
-  // Next pointer, hint and eob of the read at the pins
+  // Next pointer, hint and eob of the read at the pins. The banks of next
+  // and hint are decoded at every memory's pins, ahead of the select.
   ptr_t                 raw_next;
   ptr_t                 raw_hint;
   logic                 raw_eob;
@@ -94,16 +104,18 @@ module fqm_walker
   logic [NUM_BANKS-1:0] raw_hint_sel;
 
   always_comb begin
-    raw_next = '0;
-    raw_hint = '0;
-    raw_eob  = 1'b0;
+    raw_next     = '0;
+    raw_hint     = '0;
+    raw_eob      = 1'b0;
+    raw_next_sel = '0;
+    raw_hint_sel = '0;
     for (int m = 0; m < NUM_BANKS; m++) begin
-      raw_next = raw_next | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][11:0]);
-      raw_hint = raw_hint | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][30:19]);
-      raw_eob  = raw_eob | (raw_sel_q[m] & mem_raw[m][18]);
+      raw_next     = raw_next | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][11:0]);
+      raw_hint     = raw_hint | ({PTR_W{raw_sel_q[m]}} & mem_raw[m][30:19]);
+      raw_eob      = raw_eob | (raw_sel_q[m] & mem_raw[m][18]);
+      raw_next_sel = raw_next_sel | ({NUM_BANKS{raw_sel_q[m]}} & bank_onehot(mem_raw[m][11:0]));
+      raw_hint_sel = raw_hint_sel | ({NUM_BANKS{raw_sel_q[m]}} & bank_onehot(mem_raw[m][30:19]));
     end
-    raw_next_sel = bank_onehot(raw_next);
-    raw_hint_sel = bank_onehot(raw_hint);
   end
 
   // A hit on the entry in the data stage drops it and every read behind it
@@ -112,7 +124,7 @@ module fqm_walker
 
   logic waited_q;
 
-  assign read_valid  = next_q & room & ~kill;
+  assign read_valid  = next_q & room_q & ~kill;
   assign read_ptr    = next_ptr_q;
   assign read_sel    = next_sel_q;
   assign read_waited = waited_q;
@@ -259,9 +271,9 @@ module fqm_walker
   // pointer, because walk_ready arrives late from the reader and should not
   // drive the enables of every entry.
   logic [DEPTH-1:0][19:0] entry_q;
-  logic [1:0]             write_index_q;
-  logic [1:0]             read_index_q;
-  logic [2:0]             fifo_count_q;
+  logic [2:0]             write_index_q;
+  logic [2:0]             read_index_q;
+  logic [3:0]             fifo_count_q;
   logic                   push;
   logic                   pop;
   logic                   fifo_valid;
@@ -270,7 +282,7 @@ module fqm_walker
   assign push       = data_q & ~data_hit_q;
   assign pop        = walk_valid & walk_ready;
   assign fifo_count = fifo_count_q;
-  assign fifo_valid = fifo_count_q != 3'd0;
+  assign fifo_valid = fifo_count_q != 4'd0;
   assign fifo_head  = entry_q[read_index_q];
 
   always_ff @(posedge clk) begin
@@ -280,12 +292,12 @@ module fqm_walker
       fifo_count_q  <= '0;
     end else begin
       if (push) begin
-        write_index_q <= write_index_q + 2'd1;
+        write_index_q <= write_index_q + 3'd1;
       end
       if (pop) begin
-        read_index_q <= read_index_q + 2'd1;
+        read_index_q <= read_index_q + 3'd1;
       end
-      fifo_count_q <= fifo_count_q + 3'(push) - 3'(pop);
+      fifo_count_q <= fifo_count_q + 4'(push) - 4'(pop);
     end
   end
 
