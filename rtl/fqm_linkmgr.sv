@@ -229,7 +229,7 @@ module fqm_linkmgr
 
   logic               add_valid_q;
   logic               add_fast_q;
-  logic [2:0]         add_list_q;
+  logic [NL-1:0]      add_here_q;
   logic [COUNT_W-1:0] add_count_q;
   logic [COUNT_W-1:0] add_term_q;
 
@@ -258,7 +258,7 @@ module fqm_linkmgr
       .splice_link  (splice_link & (list_sel_q == 3'(k))),
       .splice_head  (splice_head),
       .splice_tail  (splice_tail),
-      .add_valid    (add_valid_q & (add_list_q == 3'(k))),
+      .add_valid    (add_here_q[k]),
       .add_fast     (add_fast_q),
       .add_count    (add_count_q),
       .hold         (list_hold[k]),
@@ -354,19 +354,24 @@ module fqm_linkmgr
     end
   end
 
-  // The spliced count reaches the list and free_count a cycle later
+  // The spliced count reaches the list and free_count a cycle later. Each
+  // list also gets its own registered flag, because the list's pop request
+  // waits for it on the way to the memory arbitration.
   always_ff @(posedge clk) begin
     if (core_rst || init_q) begin
       list_sel_q  <= '0;
       add_valid_q <= 1'b0;
+      add_here_q  <= '0;
     end else begin
       add_valid_q <= splice_any;
+      for (int k = 0; k < NL; k++) begin
+        add_here_q[k] <= splice_any & (list_sel_q == 3'(k));
+      end
       if (splice_any) begin
         list_sel_q <= list_sel_q + 3'd1;
       end
     end
     add_fast_q  <= splice_fast;
-    add_list_q  <= list_sel_q;
     add_count_q <= splice_count;
   end
 
