@@ -706,6 +706,14 @@ module fqm_linkmgr_tb;
     wait_cycles(6);
     check(!walk_valid[NR - 1], "no entry of the stopped walk");
 
+    // A walk that ends at walk_last inside the ordered chain, where the read
+    // after the last cell is already guessed when the last one is issued
+    expect_walk(0, id, 9);
+    start_walk(0, chain_cell[id][0], chain_cell[id][8], 1'b0);
+    wait_walks(200);
+    wait_cycles(10);
+    check(!walk_valid[0], "walk ends at walk_last inside a hinted chain");
+
     // Walks started right after a link write. Walkers 2 to 4 keep bank 1
     // busy with a chain of their own, and writers 1 to 5 keep its write queue
     // full, so that walker 0 can read b while b's write is still queued.
