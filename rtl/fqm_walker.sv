@@ -55,15 +55,15 @@ module fqm_walker
     return result;
   endfunction
 
-  // Walk state. The next read (cell, bank, a guess or known, the chain's
-  // last cell), the guess for the read after it, the read at the pins and
-  // the entry in the data stage.
+  // Walk state. The next read (cell, bank, a guess or known, and where its
+  // cell is held), the guess for the read after it, the read at the pins
+  // and the entry in the data stage.
   ptr_t                 last_q;
   logic                 next_q;
   ptr_t                 next_ptr_q;
   logic [NUM_BANKS-1:0] next_sel_q;
   logic                 next_guess_q;
-  logic                 next_last_q;
+  logic [1:0]           next_from_q;
   logic                 ahead_q;
   ptr_t                 ahead_ptr_q;
   logic [NUM_BANKS-1:0] ahead_sel_q;
@@ -76,6 +76,7 @@ module fqm_walker
   ptr_t                 data_ptr_q;
   logic [NUM_BANKS-1:0] data_sel_q;
   ptr_t                 data_next_q;
+  logic [NUM_BANKS-1:0] data_next_sel_q;
   logic                 data_eob_q;
 
   assign check_ptr = raw_ptr_q;
@@ -122,11 +123,41 @@ module fqm_walker
   logic kill;
   assign kill = data_q & data_hit_q;
 
+  // The next read's cell. A cell taken from the pins is left in the
+  // registers that the pins load at every edge (the data stage's next and
+  // the hint ahead), and copied into next_ptr_q one edge later if it is
+  // still waiting, so the pins drive no multiplexer into the next read.
+  localparam logic [1:0] FROM_HELD = 2'd0;
+  localparam logic [1:0] FROM_NEXT = 2'd1;
+  localparam logic [1:0] FROM_HINT = 2'd2;
+
+  ptr_t                 next_cell;
+  logic [NUM_BANKS-1:0] next_cell_sel;
+  logic                 next_last;
+
+  always_comb begin
+    case (next_from_q)
+      FROM_NEXT: begin
+        next_cell     = data_next_q;
+        next_cell_sel = data_next_sel_q;
+      end
+      FROM_HINT: begin
+        next_cell     = ahead_ptr_q;
+        next_cell_sel = ahead_sel_q;
+      end
+      default: begin
+        next_cell     = next_ptr_q;
+        next_cell_sel = next_sel_q;
+      end
+    endcase
+    next_last = next_cell == last_q;
+  end
+
   logic waited_q;
 
   assign read_valid  = next_q & room_q & ~kill;
-  assign read_ptr    = next_ptr_q;
-  assign read_sel    = next_sel_q;
+  assign read_ptr    = next_cell;
+  assign read_sel    = next_cell_sel;
   assign read_waited = waited_q;
 
   // With a live entry at the pins, a guessed next read is checked against
@@ -139,7 +170,7 @@ module fqm_walker
 
   assign live      = raw_q & ~kill;
   assign chain_end = raw_last_q | raw_eob;
-  assign wrong     = next_guess_q & (next_ptr_q != raw_next);
+  assign wrong     = next_guess_q & (next_cell != raw_next);
   assign issue     = read_valid & read_grant;
 
   // Which pointer the next read takes
@@ -165,14 +196,14 @@ module fqm_walker
       end else if (!next_q || wrong) begin
         load_next = 1'b1;
       end else if (issue) begin
-        load_hint  = ~next_last_q;
-        next_clear = next_last_q;
+        load_hint  = ~next_last;
+        next_clear = next_last;
       end else begin
         keep_next = 1'b1;
       end
     end else if (issue) begin
-      load_ahead = ahead_q & ~next_last_q;
-      next_clear = ~ahead_q | next_last_q;
+      load_ahead = ahead_q & ~next_last;
+      next_clear = ~ahead_q | next_last;
     end else begin
       keep_next = 1'b1;
     end
@@ -187,6 +218,7 @@ module fqm_walker
     if (core_rst || restart) begin
       next_q       <= walk_start & ~clear & ~core_rst;
       next_guess_q <= 1'b0;
+      next_from_q  <= FROM_HELD;
       ahead_q      <= 1'b0;
       raw_q        <= 1'b0;
       data_q       <= 1'b0;
@@ -207,6 +239,13 @@ module fqm_walker
       end else if (live) begin
         next_guess_q <= 1'b0;
       end
+      if (load_next) begin
+        next_from_q <= FROM_NEXT;
+      end else if (load_hint) begin
+        next_from_q <= FROM_HINT;
+      end else begin
+        next_from_q <= FROM_HELD;
+      end
       if (kill) begin
         ahead_q <= 1'b0;
       end else if (live) begin
@@ -219,41 +258,34 @@ module fqm_walker
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      last_q      <= walk_last;
-      next_ptr_q  <= walk_first;
-      next_sel_q  <= bank_onehot(walk_first);
-      next_last_q <= walk_first == walk_last;
+      last_q     <= walk_last;
+      next_ptr_q <= walk_first;
+      next_sel_q <= bank_onehot(walk_first);
     end else if (load_retry) begin
-      next_ptr_q  <= data_ptr_q;
-      next_sel_q  <= data_sel_q;
-      next_last_q <= data_ptr_q == last_q;
-    end else if (load_next) begin
-      next_ptr_q  <= raw_next;
-      next_sel_q  <= raw_next_sel;
-      next_last_q <= raw_next == last_q;
-    end else if (load_hint) begin
-      next_ptr_q  <= raw_hint;
-      next_sel_q  <= raw_hint_sel;
-      next_last_q <= raw_hint == last_q;
+      next_ptr_q <= data_ptr_q;
+      next_sel_q <= data_sel_q;
     end else if (load_ahead) begin
-      next_ptr_q  <= ahead_ptr_q;
-      next_sel_q  <= ahead_sel_q;
-      next_last_q <= ahead_ptr_q == last_q;
+      next_ptr_q <= ahead_ptr_q;
+      next_sel_q <= ahead_sel_q;
+    end else begin
+      next_ptr_q <= next_cell;
+      next_sel_q <= next_cell_sel;
     end
     if (live) begin
       ahead_ptr_q <= raw_hint;
       ahead_sel_q <= raw_hint_sel;
     end
     if (issue) begin
-      raw_ptr_q  <= next_ptr_q;
-      raw_sel_q  <= next_sel_q;
-      raw_last_q <= next_last_q;
+      raw_ptr_q  <= next_cell;
+      raw_sel_q  <= next_cell_sel;
+      raw_last_q <= next_last;
     end
     data_hit_q  <= check_hit;
     data_ptr_q  <= raw_ptr_q;
     data_sel_q  <= raw_sel_q;
-    data_next_q <= raw_next;
-    data_eob_q  <= raw_eob;
+    data_next_q     <= raw_next;
+    data_next_sel_q <= raw_next_sel;
+    data_eob_q      <= raw_eob;
   end
 
   // The rest of the entry comes from the output register
