@@ -29,12 +29,16 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 10    RTL         placed, repaired    148,886   21,355   57.04%  -231       -94.3     +8.7               `10-timing-round.rst`_
 11    RTL         placed, repaired    152,139   21,654   57.25%  -215       -192.3    +3.6               `11-timing-round.rst`_
 12    RTL         placed, repaired    149,800   21,345   57.84%  -329       -154.5    +1.9               `12-link-loop.rst`_
+13a   RTL (12)    placed, repaired    146,488   21,000   45.96%  -208       -38.3     +6.7               `13-two-cycle-loops.rst`_
+13b   RTL         placed, repaired    151,920   21,832   45.85%  -157       -25.4     +4.8               `13-two-cycle-loops.rst`_
+13c   RTL         placed, repaired    154,045   21,973   45.93%  -263       -46.1     +5.5               `13-two-cycle-loops.rst`_
+13d   RTL         placed, repaired    156,243   22,163   46.04%  -124       -89.9     +2.5               `13-two-cycle-loops.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
 caps and the SRAMs. Area is their area, and utilization counts cells, taps and
 SRAMs over the core. The outline itself is drawn at 56% from the synthesized
-area (``build/flow/outline.txt``).
+area (``build/flow/outline.txt``), and at 45% from run 13 on.
 
 .. _01-grid.rst: 01-grid.rst
 .. _02-pins.rst: 02-pins.rst
@@ -46,5 +50,6 @@ area (``build/flow/outline.txt``).
 .. _10-timing-round.rst: 10-timing-round.rst
 .. _11-timing-round.rst: 11-timing-round.rst
 .. _12-link-loop.rst: 12-link-loop.rst
+.. _13-two-cycle-loops.rst: 13-two-cycle-loops.rst
 .. _06-linkmgr-region.rst: 06-linkmgr-region.rst
 .. _07-rtl-stitched.rst: 07-rtl-stitched.rst
