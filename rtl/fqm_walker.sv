@@ -1,13 +1,11 @@
 // One chain walker of the link manager. Every read is issued from registers,
-// so the next pointer of an entry reaches a memory two cycles after the read
-// of that entry. To still read one cell a cycle we keep two reads going: the
-// read after next starts from the entry's hint, the link manager's guess at
-// the cell two ahead, and the guess is checked against the next pointer of
-// the entry in between while that entry is at the pins. A wrong guess costs
-// the read it started. A read whose cell still had a write pending is found
-// a cycle after its data, and then it and the reads behind it are dropped and
-// the cell is read again. Entries reach the reader through an eight-entry FIFO
-// of link fields, with the head entry's cell pointer kept apart.
+// so an entry's next pointer reaches a memory two cycles after the entry is
+// read, and we keep two reads going to still read a cell a cycle: the read
+// after next starts from the entry's hint, the link manager's guess at the
+// cell two ahead, which is checked against the next pointer of the entry in
+// between while that entry is at the pins. A read whose cell still had a
+// write pending is dropped with the reads behind it and issued again, and
+// entries reach the reader through an eight-entry FIFO.
 module fqm_walker
   import fqm_pkg::*;
 (
