@@ -820,16 +820,32 @@ module fqm_asm
     end
   end
 
+  // The limits are compared for none, one and two cells on their way, and
+  // a copy of new_cell_valid_q picks the result, so the widely loaded
+  // new_cell_valid_q stays off the compares.
+  logic       take_seen_q;
+  logic [2:0] take_room;
+  logic [1:0] take_ahead;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      take_room[k] = ((taken_q + COUNT_W'(k)) < cells_q)
+                   & ((32'(ptr_count) + k) < ALLOC_DEPTH)
+                   & ((32'(link_count) + k) < LINK_DEPTH);
+    end
+  end
+
+  assign take_ahead = 2'(take_seen_q) + 2'(take_en_q);
+
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       take_en_q        <= 1'b0;
       new_cell_valid_q <= 1'b0;
+      take_seen_q      <= 1'b0;
     end else begin
       new_cell_valid_q <= take_cell;
-      take_en_q        <= taking
-                        & ((taken_q + COUNT_W'(new_cell_valid_q) + COUNT_W'(take_en_q)) < cells_q)
-                        & ((32'(ptr_count) + 32'(new_cell_valid_q) + 32'(take_en_q)) < ALLOC_DEPTH)
-                        & ((32'(link_count) + 32'(new_cell_valid_q) + 32'(take_en_q)) < LINK_DEPTH);
+      take_seen_q      <= take_cell;
+      take_en_q        <= taking & take_room[take_ahead];
     end
   end
 
