@@ -690,29 +690,31 @@ module fqm_harq
   // stages, free queue), so that the free reads the old entry first. The
   // compare runs on a copy of hw_pid from the last edge and counts only while
   // the request stays unchanged, so every write waits at least one cycle.
-  logic [NE-1:0][PID_W-1:0] hw_pid_q;
-  logic [NE-1:0]            hw_same;
-  logic [NE-1:0]            hw_pending;
+  // The free queue arrays are compared a cycle earlier and registered, in
+  // four groups per table with their own copies of the process. Frees only
+  // reach the arrays through the second feedback stage, which that compare
+  // covers too, so with hw_pid steady over two edges the registered result
+  // and the direct compares of the other places miss nothing.
+  localparam int FQ_GROUPS = 4;
+  localparam int FQ_GROUP  = FQ_DEPTH / FQ_GROUPS;
+
+  logic [NE-1:0][PID_W-1:0]                         hw_pid_q;
+  logic [NE-1:0][NT-1:0][FQ_GROUPS-1:0][PID_W-1:0]  hw_pid_copy_q;
+  logic [NE-1:0][NT-1:0][FQ_GROUPS-1:0]             hw_group_hit;
+  logic [NE-1:0][NT-1:0][FQ_GROUPS-1:0]             hw_group_hit_q;
+  logic [NE-1:0]                                    hw_g2_hit_q;
+  logic [NE-1:0]                                    hw_same;
+  logic [NE-1:0]                                    hw_same_q;
+  logic [NE-1:0]                                    hw_pending;
 
   always_comb begin
     for (int e = 0; e < NE; e++) begin
-      hw_same[e]    = hw_pid[e] == hw_pid_q[e];
-      hw_pending[e] = (hc_valid & ~hc_retx & (hc_pid == hw_pid_q[e]))
-                    | (fbk_valid & fbk_ack & (fbk_pid == hw_pid_q[e]))
-                    | (h_valid & ~h_retx & (h_pid == hw_pid_q[e]))
-                    | (g_valid & g_ack & (g_pid == hw_pid_q[e]))
-                    | (g2_valid & (g2_pid == hw_pid_q[e]));
       for (int t = 0; t < NT; t++) begin
-        if (hw_pid_q[e][0] == 1'(t)) begin
-          if (release_valid[t] && release_row[t] == hw_pid_q[e][PID_W-1:1]) begin
-            hw_pending[e] = 1'b1;
-          end
-          if (fq_head_valid[t] && fq_head_row[t] == hw_pid_q[e][PID_W-1:1]) begin
-            hw_pending[e] = 1'b1;
-          end
-          for (int k = 0; k < FQ_DEPTH; k++) begin
-            if (fq_live[t][k] && fq_mem[t][k] == hw_pid_q[e][PID_W-1:1]) begin
-              hw_pending[e] = 1'b1;
+        for (int g = 0; g < FQ_GROUPS; g++) begin
+          hw_group_hit[e][t][g] = 1'b0;
+          for (int k = g * FQ_GROUP; k < (g + 1) * FQ_GROUP; k++) begin
+            if (fq_live[t][k] && {fq_mem[t][k], 1'(t)} == hw_pid_copy_q[e][t][g]) begin
+              hw_group_hit[e][t][g] = 1'b1;
             end
           end
         end
@@ -721,14 +723,43 @@ module fqm_harq
   end
 
   always_ff @(posedge clk) begin
-    hw_pid_q <= hw_pid;
+    for (int e = 0; e < NE; e++) begin
+      hw_pid_q[e]       <= hw_pid[e];
+      hw_pid_copy_q[e]  <= {(NT * FQ_GROUPS){hw_pid[e]}};
+      hw_group_hit_q[e] <= hw_group_hit[e];
+      hw_g2_hit_q[e]    <= g2_valid & (g2_pid == hw_pid_q[e]);
+      hw_same_q[e]      <= hw_same[e];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < NE; e++) begin
+      hw_same[e]    = hw_pid[e] == hw_pid_q[e];
+      hw_pending[e] = (hc_valid & ~hc_retx & (hc_pid == hw_pid_q[e]))
+                    | (fbk_valid & fbk_ack & (fbk_pid == hw_pid_q[e]))
+                    | (h_valid & ~h_retx & (h_pid == hw_pid_q[e]))
+                    | (g_valid & g_ack & (g_pid == hw_pid_q[e]))
+                    | (g2_valid & (g2_pid == hw_pid_q[e]))
+                    | hw_g2_hit_q[e]
+                    | (|hw_group_hit_q[e]);
+      for (int t = 0; t < NT; t++) begin
+        if (hw_pid_q[e][0] == 1'(t)) begin
+          if (release_valid[t] && release_row[t] == hw_pid_q[e][PID_W-1:1]) begin
+            hw_pending[e] = 1'b1;
+          end
+          if (fq_head_valid[t] && fq_head_row[t] == hw_pid_q[e][PID_W-1:1]) begin
+            hw_pending[e] = 1'b1;
+          end
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       hw_clear <= '0;
     end else begin
-      hw_clear <= hw_valid & ~hw_ready & hw_same & ~hw_pending;
+      hw_clear <= hw_valid & ~hw_ready & hw_same & hw_same_q & ~hw_pending;
     end
   end
 
