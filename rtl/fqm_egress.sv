@@ -619,27 +619,20 @@ module fqm_egress
 
   // Keep, last and tag are loaded as zero while no beat waits, which makes
   // the pins known from the second reset edge on. They take no reset of
-  // their own, so that eg_tready stays one gate from the select of all 161
-  // flops. The port register drives the pins alone, and a copy of it keeps
-  // the beat through a stall, so that nothing but the pins loads out_beat.
-  beat_t out_load;
-  beat_t out_hold;
-
-  always_comb begin
-    out_load      = out_next;
-    out_load.keep = beat_waiting ? out_next.keep : '0;
-    out_load.last = beat_waiting & out_next.last;
-    out_load.tag  = beat_waiting ? out_next.tag : '0;
-  end
-
+  // their own, so that eg_tready stays one gate from the enable of all 161
+  // flops.
   always_ff @(posedge clk) begin
     if (out_free) begin
-      out_hold <= out_load;
+      out_beat.keep <= beat_waiting ? out_next.keep : '0;
+      out_beat.last <= beat_waiting & out_next.last;
+      out_beat.tag  <= beat_waiting ? out_next.tag : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_beat <= out_free ? out_load : out_hold;
+    if (out_free) begin
+      out_beat.data <= out_next.data;
+    end
   end
 
   assign eg_tvalid = out_valid;
