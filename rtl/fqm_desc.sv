@@ -306,32 +306,22 @@ module fqm_desc
   // result is still being computed, to keep it off the compute path.
   desc_t w_view;
   desc_t h1_view;
+  desc_t read_view;
 
   assign w_view    = {1'b0, w_desc_q};
   assign h1_view   = {1'b0, h1_desc_q};
-
-  // Each table's bytes are compared at its own pins, and the one-bit results
-  // are selected, so the table select and the compare do not follow in line.
-  logic [NT-1:0] table_over;
+  assign read_view = d_read;
 
   always_comb begin
-    for (int t = 0; t < NT; t++) begin
-      desc_t table_view;
-      table_view    = table_data[t];
-      table_over[t] = table_view.bytes > d_room_q[QBYTES_W-1:0];
-    end
-  end
-
-  always_comb begin
-    logic over_bytes;
+    logic [QBYTES_W-1:0] bytes;
     if (d_pick[1]) begin
-      over_bytes = w_view.bytes > d_room_q[QBYTES_W-1:0];
+      bytes = w_view.bytes;
     end else if (d_pick[2]) begin
-      over_bytes = h1_view.bytes > d_room_q[QBYTES_W-1:0];
+      bytes = h1_view.bytes;
     end else begin
-      over_bytes = table_over[d_op_q.qid[2:0]];
+      bytes = read_view.bytes;
     end
-    d_over = d_room_q[QBYTES_W] | over_bytes;
+    d_over = d_room_q[QBYTES_W] | (bytes > d_room_q[QBYTES_W-1:0]);
   end
 
   // Compute stage
