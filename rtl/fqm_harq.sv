@@ -115,6 +115,7 @@ module fqm_harq
   logic                 er_wr;
   logic                 er_rd;
   logic [1:0]           er_count;
+  logic                 er_held;
   logic [ER_DEPTH-1:0]  er_slot_valid;
 
   // Feedback stage, and the ACKs that found their process owned
@@ -148,7 +149,6 @@ module fqm_harq
   logic                   fm_spec;
   logic                   fd_valid;
   logic                   fd_table;
-  harq_t                  fd_entry;
   splice_t [SP_DEPTH-1:0] sp_fifo;
   logic [SP_W-1:0]        sp_wr;
   logic [SP_W-1:0]        sp_rd;
@@ -763,14 +763,22 @@ module fqm_harq
     end
   end
 
-  // Free read stages
+  // Free read stages. The splice port has its own valid flop and its own
+  // copy of the table select, and each table's cell count is formed before
+  // the select, so that the link manager sees little more than the wire.
+  logic fd_valid_next;
+  logic fd_sel;
+  logic sp_valid_q;
+
+  assign fd_valid_next = fm_valid & (~fm_spec | g_owned);
+
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       fm_valid <= 1'b0;
       fd_valid <= 1'b0;
     end else begin
       fm_valid <= |free_issue;
-      fd_valid <= fm_valid & (~fm_spec | g_owned);
+      fd_valid <= fd_valid_next;
     end
   end
 
@@ -778,33 +786,43 @@ module fqm_harq
     fm_table <= free_issue[1];
     fm_spec  <= spec_issue;
     fd_table <= fm_table;
+    fd_sel   <= fm_table;
   end
 
-  assign fd_entry = table_rdata[fd_table];
 
   // Splices, straight from the table output unless some are waiting
-  splice_t fd_splice;
-  splice_t sp_out;
-  logic    sp_push;
-  logic    sp_pop;
+  splice_t [NT-1:0]      table_splice;
+  splice_t               fd_splice;
+  splice_t               sp_out;
+  logic                  sp_push;
+  logic                  sp_pop;
+  logic [SP_W-1:0]       sp_fill_next;
 
-  assign fd_splice.head  = fd_entry.head;
-  assign fd_splice.tail  = fd_entry.tail;
-  assign fd_splice.count = COUNT_W'(fd_entry.len_m1[13:5]) + 1'b1;
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      table_splice[t].head  = table_rdata[t].head;
+      table_splice[t].tail  = table_rdata[t].tail;
+      table_splice[t].count = COUNT_W'(table_rdata[t].len_m1[13:5]) + 1'b1;
+    end
+  end
 
-  assign sp_out   = (sp_fill != '0) ? sp_fifo[sp_rd] : fd_splice;
-  assign sp_valid = (sp_fill != '0) | fd_valid;
-  assign sp_head  = sp_out.head;
-  assign sp_tail  = sp_out.tail;
-  assign sp_count = sp_out.count;
-  assign sp_push  = fd_valid & ((sp_fill != '0) | ~sp_ready);
-  assign sp_pop   = (sp_fill != '0) & sp_ready;
+  assign fd_splice    = table_splice[fd_sel];
+  assign sp_out       = (sp_fill != '0) ? sp_fifo[sp_rd] : fd_splice;
+  assign sp_valid     = sp_valid_q;
+  assign sp_head      = sp_out.head;
+  assign sp_tail      = sp_out.tail;
+  assign sp_count     = sp_out.count;
+  assign sp_push      = fd_valid & ((sp_fill != '0) | ~sp_ready);
+  assign sp_pop       = (sp_fill != '0) & sp_ready;
+  assign sp_fill_next = sp_fill + SP_W'(sp_push) - SP_W'(sp_pop);
 
+  // sp_valid_q equals fd_valid | (sp_fill != 0), formed from their next values
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
-      sp_wr   <= '0;
-      sp_rd   <= '0;
-      sp_fill <= '0;
+      sp_wr      <= '0;
+      sp_rd      <= '0;
+      sp_fill    <= '0;
+      sp_valid_q <= 1'b0;
     end else begin
       if (sp_push) begin
         sp_wr <= (sp_wr == SP_W'(SP_DEPTH - 1)) ? '0 : sp_wr + 1'b1;
@@ -812,7 +830,8 @@ module fqm_harq
       if (sp_pop) begin
         sp_rd <= (sp_rd == SP_W'(SP_DEPTH - 1)) ? '0 : sp_rd + 1'b1;
       end
-      sp_fill <= sp_fill + SP_W'(sp_push) - SP_W'(sp_pop);
+      sp_fill    <= sp_fill_next;
+      sp_valid_q <= fd_valid_next | (sp_fill_next != '0);
     end
   end
 
@@ -852,7 +871,7 @@ module fqm_harq
   assign d_retx.tag   = d_tag;
   assign d_retx.entry = d_entry;
 
-  assign er_out    = (er_count != '0) ? er_fifo[er_rd] : d_retx;
+  assign er_out    = er_held ? er_fifo[er_rd] : d_retx;
   assign er_valid  = (er_count != '0) | d_valid;
   assign er_pid    = er_out.pid;
   assign er_head   = er_out.entry.head;
@@ -865,11 +884,18 @@ module fqm_harq
   assign er_slot_valid[0] = (er_count == 2'd2) | ((er_count == 2'd1) & ~er_rd);
   assign er_slot_valid[1] = (er_count == 2'd2) | ((er_count == 2'd1) & er_rd);
 
+  // er_held mirrors er_count != 0 in a flop of its own, because it selects
+  // all the retransmission fields on their way to egress.
+  logic [1:0] er_count_next;
+
+  assign er_count_next = er_count + 2'(er_push) - 2'(er_pop);
+
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       er_wr    <= 1'b0;
       er_rd    <= 1'b0;
       er_count <= '0;
+      er_held  <= 1'b0;
     end else begin
       if (er_push) begin
         er_wr <= ~er_wr;
@@ -877,7 +903,8 @@ module fqm_harq
       if (er_pop) begin
         er_rd <= ~er_rd;
       end
-      er_count <= er_count + 2'(er_push) - 2'(er_pop);
+      er_count <= er_count_next;
+      er_held  <= er_count_next != '0;
     end
   end
 
@@ -900,7 +927,16 @@ module fqm_harq
     end
   end
 
-  // Events
+  // Events. Parity is checked on each table's output register, before the
+  // select.
+  logic [NT-1:0] table_parity_bad;
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      table_parity_bad[t] = ^table_rdata[t];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       err_event <= '0;
@@ -908,7 +944,7 @@ module fqm_harq
       err_event                   <= '0;
       err_event[ERR_RETX_UNOWNED] <= h_valid & h_retx & ~h_owned;
       err_event[ERR_FB_UNOWNED]   <= g_valid & ~g_owned;
-      err_event[ERR_HARQ_PARITY]  <= (d_valid & (^d_entry)) | (fd_valid & (^fd_entry));
+      err_event[ERR_HARQ_PARITY]  <= (d_valid & table_parity_bad[d_table]) | (fd_valid & table_parity_bad[fd_table]);
     end
   end
 
