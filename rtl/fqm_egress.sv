@@ -66,7 +66,7 @@ module fqm_egress
 
   localparam int NE      = NUM_ENGINES;
   localparam int Q_W     = $clog2(EG_DEPTH);
-  localparam int CELLBUF = 4;
+  localparam int CELLBUF = 5;
   localparam int CB_W    = $clog2(CELLBUF);
 
   typedef struct packed {
@@ -263,35 +263,40 @@ module fqm_egress
   assign walk_take  = walk_valid & walk_ready_q;
   assign walk_more  = (walk_left > 9'd1) | ((walk_left == 9'd1) & ~walk_take);
 
-  // Read request register. rd_ready from the crossbar reaches only this
-  // register, the next-pointer read side, the read counters and cur_valid.
-  // The grant is registered before it is booked for the beats, while the
-  // block stays in the current-block registers.
-  logic          rd_valid_q;
-  ptr_t          rd_ptr_q;
-  logic          rd_last_q;
-  logic          granted;
-  logic          granted_q;
-  logic          granted_last_q;
-  logic [CB_W:0] info_count;
-  logic          credit;
-  logic          rd_load;
-  logic          block_in;
-  request_t      block_next;
-  logic          head_want;
-  logic          walk_want;
-  logic          next_want;
-  ptr_t          next_read;
-  logic          next_last;
+  // Read requests, two slots used in turn. rd_valid and rd_ptr show the
+  // front slot, and a grant only clears it and turns to the other one, so
+  // rd_ready from the crossbar reaches three flops, cur_valid and the grant
+  // flop. Slots are filled from registered state alone: the front one when it
+  // is empty, otherwise the back one. The grant is registered before it is
+  // booked for the beats, while the block stays in the current-block
+  // registers.
+  logic [1:0]       slot_valid;
+  ptr_t [1:0]       slot_ptr;
+  logic [1:0]       slot_last;
+  logic             front;
+  logic             granted;
+  logic             granted_q;
+  logic             granted_last_q;
+  logic [CB_W:0]    info_count;
+  logic [CB_W+1:0]  booked;
+  logic             credit;
+  logic             fill;
+  logic             fill_slot;
+  logic             block_in;
+  request_t         block_next;
+  logic             head_want;
+  logic             walk_want;
+  ptr_t             next_read;
+  logic             next_last;
 
-  assign rd_valid  = rd_valid_q;
-  assign rd_ptr    = rd_ptr_q;
-  assign granted   = rd_valid_q & rd_ready;
-  assign rd_load   = ~rd_valid_q | rd_ready;
+  assign rd_valid = slot_valid[front];
+  assign rd_ptr   = slot_ptr[front];
+  assign granted  = rd_valid & rd_ready;
 
-  // Every granted cell, booked or not, and the one presented count against
-  // the cell buffer.
-  assign credit = (info_count + (CB_W + 1)'(granted_q) + (CB_W + 1)'(rd_valid_q)) < (CB_W + 1)'(CELLBUF);
+  // Granted cells, booked or not, and both slots count against the cell
+  // buffer
+  assign booked = (CB_W + 2)'(info_count) + (CB_W + 2)'(granted_q) + (CB_W + 2)'(slot_valid[0]) + (CB_W + 2)'(slot_valid[1]);
+  assign credit = booked < (CB_W + 2)'(CELLBUF);
 
   // Next read: the head of a block as it is loaded, a head that waited for
   // credit, or the next pointer from the ring. An entry taken from the walker
@@ -301,7 +306,8 @@ module fqm_egress
   assign block_next = q_pop ? q_mem[q_rd] : er_request;
   assign head_want  = cur_valid & ~cur_head_done;
   assign walk_want  = cur_valid & cur_head_done & (cur_left != '0) & ((next_count != '0) | walk_take);
-  assign next_want  = credit & (block_in | head_want | walk_want);
+  assign fill_slot  = slot_valid[front] ? ~front : front;
+  assign fill       = credit & ~slot_valid[fill_slot] & (block_in | head_want | walk_want);
 
   always_comb begin
     if (block_in) begin
@@ -319,21 +325,28 @@ module fqm_egress
     end
   end
 
-  assign walk_read = rd_load & credit & walk_want;
-  assign cur_done  = granted & rd_last_q;
+  assign walk_read = fill & walk_want;
+  assign cur_done  = granted & slot_last[front];
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
-      rd_valid_q <= 1'b0;
+      slot_valid <= '0;
+      front      <= 1'b0;
     end else begin
-      rd_valid_q <= next_want | (rd_valid_q & ~rd_ready);
+      if (granted) begin
+        slot_valid[front] <= 1'b0;
+        front             <= ~front;
+      end
+      if (fill) begin
+        slot_valid[fill_slot] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_load) begin
-      rd_ptr_q  <= next_read;
-      rd_last_q <= next_last;
+    if (fill) begin
+      slot_ptr[fill_slot]  <= next_read;
+      slot_last[fill_slot] <= next_last;
     end
   end
 
@@ -347,7 +360,7 @@ module fqm_egress
   end
 
   always_ff @(posedge clk) begin
-    granted_last_q <= rd_last_q;
+    granted_last_q <= slot_last[front];
   end
 
   // Walk control
@@ -401,12 +414,12 @@ module fqm_egress
   always_ff @(posedge clk) begin
     if (cur_open) begin
       cur           <= block_next;
-      cur_head_done <= rd_load & credit;
+      cur_head_done <= fill;
       cur_walking   <= 1'b0;
       cur_left      <= block_next.len_m1[13:5];
       walk_left     <= block_next.len_m1[13:5];
     end else begin
-      if (rd_load && credit && head_want) begin
+      if (fill && head_want) begin
         cur_head_done <= 1'b1;
       end
       if (walk_start_q) begin
@@ -453,10 +466,10 @@ module fqm_egress
       info_count <= '0;
     end else begin
       if (granted_q) begin
-        info_wr <= info_wr + 1'b1;
+        info_wr <= (info_wr == CB_W'(CELLBUF - 1)) ? '0 : info_wr + 1'b1;
       end
       if (cell_load) begin
-        info_rd <= info_rd + 1'b1;
+        info_rd <= (info_rd == CB_W'(CELLBUF - 1)) ? '0 : info_rd + 1'b1;
       end
       info_count <= info_count + (CB_W + 1)'(granted_q) - (CB_W + 1)'(cell_load);
     end
@@ -470,11 +483,16 @@ module fqm_egress
 
   // Cell data that arrived before the beat stage could take it. data_held
   // mirrors data_count != 0 in a flop of its own, because it selects all
-  // 256 data bits. The free entry at data_wr is written every cycle, and
-  // data_wr only moves when the cell is kept.
+  // 256 data bits, and the read pointer is kept once for each 64-bit slice
+  // for the same reason. The free entry at data_wr is written every cycle,
+  // and data_wr only moves when the cell is kept.
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = CELL_BITS / SLICES;
+
   logic [CELLBUF-1:0][CELL_BITS-1:0] data_mem;
   logic [CB_W-1:0]                   data_wr;
-  logic [CB_W-1:0]                   data_rd;
+  logic [SLICES-1:0][CB_W-1:0]       data_rd;
+  logic [CELL_BITS-1:0]              data_head;
   logic [CB_W:0]                     data_count;
   logic [CB_W:0]                     data_count_next;
   logic                              data_held;
@@ -485,7 +503,13 @@ module fqm_egress
   logic [127:0]                      cell_high;
 
   assign cell_avail      = (info_count != '0) & (data_held | rd_resp_valid);
-  assign cell_high       = data_held ? data_mem[data_rd][255:128] : rd_resp_data[255:128];
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      data_head[k*SLICE_BITS +: SLICE_BITS] = data_mem[data_rd[k]][k*SLICE_BITS +: SLICE_BITS];
+    end
+  end
+
+  assign cell_high       = data_held ? data_head[255:128] : rd_resp_data[255:128];
   assign data_pop        = cell_load & data_held;
   assign data_push       = rd_resp_valid & ~(cell_load & ~data_held);
   assign data_count_next = data_count + (CB_W + 1)'(data_push) - (CB_W + 1)'(data_pop);
@@ -499,10 +523,12 @@ module fqm_egress
       data_full  <= 1'b0;
     end else begin
       if (data_push) begin
-        data_wr <= data_wr + 1'b1;
+        data_wr <= (data_wr == CB_W'(CELLBUF - 1)) ? '0 : data_wr + 1'b1;
       end
       if (data_pop) begin
-        data_rd <= data_rd + 1'b1;
+        for (int k = 0; k < SLICES; k++) begin
+          data_rd[k] <= (data_rd[k] == CB_W'(CELLBUF - 1)) ? '0 : data_rd[k] + 1'b1;
+        end
       end
       data_count <= data_count_next;
       data_held  <= data_count_next != '0;
@@ -602,7 +628,7 @@ module fqm_egress
       beat.tag  = high_beat.tag;
     end
     beat.data = {128{from_high}} & high_beat.data
-              | {128{from_held}} & data_mem[data_rd][127:0]
+              | {128{from_held}} & data_head[127:0]
               | {128{from_resp}} & rd_resp_data[127:0];
   end
 
