@@ -209,8 +209,9 @@ module fqm_mbist
     logic        single;
     logic        step;
     logic        last_row;
+    logic        next_down;
+    logic [10:0] next_start;
 
-    assign down   = (element == 3'd3) || (element == 3'd4);
     assign single = (element == 3'd0) || (element == 3'd5);
     assign step   = single || second;
 
@@ -224,13 +225,19 @@ module fqm_mbist
       end
     end
 
-    // last_row is a flop, set as the address steps onto the element's last
-    // row. A new element always starts away from it.
+    // The address counter sees only flops: last_row is set as the address
+    // steps onto the element's last row, and the direction and start row of
+    // the next element are kept ready. A new element always starts away from
+    // its last row.
+    assign next_down  = (element == 3'd2) || (element == 3'd3);
+    assign next_start = next_down ? 11'(ROWS - 1) : 11'd0;
+
     always_ff @(posedge clk) begin
       if (core_rst || march_start) begin
         element  <= 3'd0;
         second   <= 1'b0;
         addr     <= '0;
+        down     <= 1'b0;
         last_row <= 1'b0;
       end else if (running) begin
         if (!step) begin
@@ -239,7 +246,8 @@ module fqm_mbist
           second <= 1'b0;
           if (last_row) begin
             element  <= element + 3'd1;
-            addr     <= (element == 3'd2 || element == 3'd3) ? 11'(ROWS - 1) : 11'd0;
+            addr     <= next_start;
+            down     <= next_down;
             last_row <= 1'b0;
           end else if (down) begin
             addr     <= addr - 11'd1;
