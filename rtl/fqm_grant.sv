@@ -565,7 +565,15 @@ module fqm_grant
     end
   end
 
-  assign idle = (slot_valid == 2'b00) & ~head_valid & ~(|dsp_valid);
+  // Idle from a flop. Once empty, the unit only leaves idle through a grant
+  // taken from the port, so idle may rise a cycle late but never early.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (slot_valid == 2'b00) & ~head_valid & ~(|dsp_valid) & ~arrive;
+    end
+  end
 
   // Events
   always_ff @(posedge clk) begin
