@@ -407,15 +407,25 @@ module fqm_csr
   end
 
   // BIST fail addresses. The 42 results come from every corner of the die,
-  // so the entry is picked from the early address over two registers, which
-  // are settled by the time the request's edge is seen.
-  logic [5:0]  fail_pick_index;
-  logic [10:0] fail_pick;
+  // so the entry is picked from the early address in two steps, first within
+  // each group of eight macros and then among the groups. The registers are
+  // settled by the time the request's edge is seen.
+  localparam int FAIL_GROUPS = 8;
+
+  logic [5:0]                        fail_pick_index;
+  logic [2:0]                        fail_pick_group;
+  logic [FAIL_GROUPS-1:0][10:0]      fail_group_q;
+  logic [10:0]                       fail_pick;
 
   always_ff @(posedge clk) begin
     fail_pick_index <= 6'(early_addr[9:2] - A_BIST_FAIL_ADDR0[9:2]);
-    fail_pick       <= fail_addr_table[fail_pick_index];
+    fail_pick_group <= fail_pick_index[5:3];
+    for (int g = 0; g < FAIL_GROUPS; g++) begin
+      fail_group_q[g] <= fail_addr_table[g * 8 + int'(fail_pick_index[2:0])];
+    end
   end
+
+  assign fail_pick = fail_group_q[fail_pick_group];
 
   // Response, held until the next request. The front end samples it one
   // clk cycle after the request edge, so we register the three groups of
