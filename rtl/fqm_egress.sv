@@ -263,40 +263,35 @@ module fqm_egress
   assign walk_take  = walk_valid & walk_ready_q;
   assign walk_more  = (walk_left > 9'd1) | ((walk_left == 9'd1) & ~walk_take);
 
-  // Read requests, two slots used in turn. rd_valid and rd_ptr show the
-  // front slot, and a grant only clears it and turns to the other one, so
-  // rd_ready from the crossbar reaches three flops, cur_valid and the grant
-  // flop. Slots are filled from registered state alone: the front one when it
-  // is empty, otherwise the back one. The grant is registered before it is
-  // booked for the beats, while the block stays in the current-block
-  // registers.
-  logic [1:0]       slot_valid;
-  ptr_t [1:0]       slot_ptr;
-  logic [1:0]       slot_last;
-  logic             front;
-  logic             granted;
-  logic             granted_q;
-  logic             granted_last_q;
-  logic [CB_W:0]    info_count;
-  logic [CB_W+1:0]  booked;
-  logic             credit;
-  logic             fill;
-  logic             fill_slot;
-  logic             block_in;
-  request_t         block_next;
-  logic             head_want;
-  logic             walk_want;
-  ptr_t             next_read;
-  logic             next_last;
+  // Read request register. rd_ready from the crossbar reaches only this
+  // register, the next-pointer read side, the read counters and cur_valid.
+  // The grant is registered before it is booked for the beats, while the
+  // block stays in the current-block registers.
+  logic          rd_valid_q;
+  ptr_t          rd_ptr_q;
+  logic          rd_last_q;
+  logic          granted;
+  logic          granted_q;
+  logic          granted_last_q;
+  logic [CB_W:0] info_count;
+  logic          credit;
+  logic          rd_load;
+  logic          block_in;
+  request_t      block_next;
+  logic          head_want;
+  logic          walk_want;
+  logic          next_want;
+  ptr_t          next_read;
+  logic          next_last;
 
-  assign rd_valid = slot_valid[front];
-  assign rd_ptr   = slot_ptr[front];
-  assign granted  = rd_valid & rd_ready;
+  assign rd_valid  = rd_valid_q;
+  assign rd_ptr    = rd_ptr_q;
+  assign granted   = rd_valid_q & rd_ready;
+  assign rd_load   = ~rd_valid_q | rd_ready;
 
-  // Granted cells, booked or not, and both slots count against the cell
-  // buffer
-  assign booked = (CB_W + 2)'(info_count) + (CB_W + 2)'(granted_q) + (CB_W + 2)'(slot_valid[0]) + (CB_W + 2)'(slot_valid[1]);
-  assign credit = booked < (CB_W + 2)'(CELLBUF);
+  // Every granted cell, booked or not, and the one presented count against
+  // the cell buffer.
+  assign credit = (info_count + (CB_W + 1)'(granted_q) + (CB_W + 1)'(rd_valid_q)) < (CB_W + 1)'(CELLBUF);
 
   // Next read: the head of a block as it is loaded, a head that waited for
   // credit, or the next pointer from the ring. An entry taken from the walker
@@ -306,8 +301,7 @@ module fqm_egress
   assign block_next = q_pop ? q_mem[q_rd] : er_request;
   assign head_want  = cur_valid & ~cur_head_done;
   assign walk_want  = cur_valid & cur_head_done & (cur_left != '0) & ((next_count != '0) | walk_take);
-  assign fill_slot  = slot_valid[front] ? ~front : front;
-  assign fill       = credit & ~slot_valid[fill_slot] & (block_in | head_want | walk_want);
+  assign next_want  = credit & (block_in | head_want | walk_want);
 
   always_comb begin
     if (block_in) begin
@@ -325,28 +319,21 @@ module fqm_egress
     end
   end
 
-  assign walk_read = fill & walk_want;
-  assign cur_done  = granted & slot_last[front];
+  assign walk_read = rd_load & credit & walk_want;
+  assign cur_done  = granted & rd_last_q;
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
-      slot_valid <= '0;
-      front      <= 1'b0;
+      rd_valid_q <= 1'b0;
     end else begin
-      if (granted) begin
-        slot_valid[front] <= 1'b0;
-        front             <= ~front;
-      end
-      if (fill) begin
-        slot_valid[fill_slot] <= 1'b1;
-      end
+      rd_valid_q <= next_want | (rd_valid_q & ~rd_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill) begin
-      slot_ptr[fill_slot]  <= next_read;
-      slot_last[fill_slot] <= next_last;
+    if (rd_load) begin
+      rd_ptr_q  <= next_read;
+      rd_last_q <= next_last;
     end
   end
 
@@ -360,7 +347,7 @@ module fqm_egress
   end
 
   always_ff @(posedge clk) begin
-    granted_last_q <= slot_last[front];
+    granted_last_q <= rd_last_q;
   end
 
   // Walk control
@@ -414,12 +401,12 @@ module fqm_egress
   always_ff @(posedge clk) begin
     if (cur_open) begin
       cur           <= block_next;
-      cur_head_done <= fill;
+      cur_head_done <= rd_load & credit;
       cur_walking   <= 1'b0;
       cur_left      <= block_next.len_m1[13:5];
       walk_left     <= block_next.len_m1[13:5];
     end else begin
-      if (fill && head_want) begin
+      if (rd_load && credit && head_want) begin
         cur_head_done <= 1'b1;
       end
       if (walk_start_q) begin
