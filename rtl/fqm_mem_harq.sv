@@ -124,11 +124,22 @@ module fqm_mem_harq
   // The compare is registered once before the sticky result, because the
   // output register sits with the unit's logic and the result with the
   // collar. A flag still in flight as bist_sel rises belongs to the previous
-  // run and is dropped with the result.
+  // run and is dropped with the result. The clear is taken from the collar's
+  // own copies of bist_sel, one edge after the select rises, which is still
+  // well before the first read of the march is compared.
+  logic        bist_sel_q2;
   logic        clear;
   logic [10:0] mismatch_addr_q;
 
-  assign clear = bist_sel & ~bist_sel_q;
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      bist_sel_q2 <= 1'b0;
+    end else begin
+      bist_sel_q2 <= bist_sel_q;
+    end
+  end
+
+  assign clear = bist_sel_q & ~bist_sel_q2;
 
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
