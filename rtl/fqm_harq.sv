@@ -797,6 +797,7 @@ module fqm_harq
   logic                  sp_push;
   logic                  sp_pop;
   logic [SP_W-1:0]       sp_fill_next;
+  logic                  sp_held;
 
   always_comb begin
     for (int t = 0; t < NT; t++) begin
@@ -807,7 +808,7 @@ module fqm_harq
   end
 
   assign fd_splice    = table_splice[fd_sel];
-  assign sp_out       = (sp_fill != '0) ? sp_fifo[sp_rd] : fd_splice;
+  assign sp_out       = sp_held ? sp_fifo[sp_rd] : fd_splice;
   assign sp_valid     = sp_valid_q;
   assign sp_head      = sp_out.head;
   assign sp_tail      = sp_out.tail;
@@ -816,12 +817,14 @@ module fqm_harq
   assign sp_pop       = (sp_fill != '0) & sp_ready;
   assign sp_fill_next = sp_fill + SP_W'(sp_push) - SP_W'(sp_pop);
 
-  // sp_valid_q equals fd_valid | (sp_fill != 0), formed from their next values
+  // sp_valid_q equals fd_valid | (sp_fill != 0) and sp_held equals
+  // sp_fill != 0, both formed from the next values
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       sp_wr      <= '0;
       sp_rd      <= '0;
       sp_fill    <= '0;
+      sp_held    <= 1'b0;
       sp_valid_q <= 1'b0;
     end else begin
       if (sp_push) begin
@@ -831,6 +834,7 @@ module fqm_harq
         sp_rd <= (sp_rd == SP_W'(SP_DEPTH - 1)) ? '0 : sp_rd + 1'b1;
       end
       sp_fill    <= sp_fill_next;
+      sp_held    <= sp_fill_next != '0;
       sp_valid_q <= fd_valid_next | (sp_fill_next != '0);
     end
   end
