@@ -151,10 +151,18 @@ $(BUILD_FLOW)/route.odb: $(STAMPS)/route
 	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD_FLOW)/route.sdc
 
 # Metal fill, final netlist, DEF, parasitics and GDS
+# The final report writes the database, DEF and netlist before it extracts.
+# Its extraction refuses a layout with shorts; that error is kept in
+# final_report_error.txt, which the route check then reports.
 $(BUILD_FLOW)/final.def: $(STAMPS)/final
 	cp $(BUILD_FLOW)/route.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(BUILD_FLOW)/route.sdc $(ORFS_RESULTS)/5_route.sdc
-	$(ORFS) do-finish do-gds
+	rm -f $(BUILD_FLOW)/final_report_error.txt
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) do-6_report > $(BUILD_FLOW)/final_report.log 2>&1 || \
+	  grep -m1 ERROR $(BUILD_FLOW)/final_report.log > $(BUILD_FLOW)/final_report_error.txt
+	test $(ORFS_RESULTS)/6_final.def -nt $(ORFS_RESULTS)/6_1_fill.odb
+	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD_FLOW)/final.odb
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD_FLOW)/final.v
 	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD_FLOW)/final.sdc
