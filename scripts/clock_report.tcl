@@ -6,12 +6,18 @@ load_design $::env(REPORT_DB) $::env(REPORT_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Where the extractor refuses the layout (shorts), the figures are read on
+# placement estimates instead, marked so, and the report fails.
+set failures {}
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  estimate_parasitics -placement
+  lappend failures "no extracted parasitics ($message): figures below are placement estimates"
+}
 
 set limits [dict create clk 380.0 clk_cfg 450.0]
 set skew_limit 60.0
 set out [open $::env(CLOCK_REPORT) w]
-set failures {}
 
 # Early and late arrival of the rising edge at one clock pin. Insertion and
 # skew are taken from the late arrivals, so the derates do not count as skew.

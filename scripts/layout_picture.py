@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Draw a placed or routed DEF as a PNG: macros by kind, cells by unit.
 
-usage: layout_picture.py DEF OUT.png [--width PIXELS] [--lef FILE ...]
+usage: layout_picture.py DEF OUT.png [--width PIXELS] --lef FILE ... [--markers DRC.rpt]
 """
 import argparse
 import re
@@ -105,6 +105,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--markers", help="router DRC report; each marker is drawn as a black square")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -143,6 +144,19 @@ def main():
     for box in macros:
         fill(*box)
 
+    # Router markers, 3 pixels wide so that single ones show
+    marker_count = 0
+    if args.markers:
+        half = 1.5 / scale
+        with open(args.markers) as report:
+            for line in report:
+                found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+                if found:
+                    mx = (float(found.group(1)) + float(found.group(3))) / 2
+                    my = (float(found.group(2)) + float(found.group(4))) / 2
+                    fill(mx - half, my - half, mx + half, my + half, (0, 0, 0))
+                    marker_count += 1
+
     # Die edge
     for px in range(width):
         for py in (0, height - 1):
@@ -154,7 +168,8 @@ def main():
     write_png(args.png_file, width, height, pixels)
     if missing:
         print("no LEF size for: " + ", ".join(sorted(missing)[:10]))
-    print(f"{args.png_file}: {width} x {height} pixels, {len(comps)} components, {len(macros)} macros")
+    print(f"{args.png_file}: {width} x {height} pixels, {len(comps)} components, {len(macros)} macros"
+          + (f", {marker_count} markers" if args.markers else ""))
 
 
 if __name__ == "__main__":

@@ -130,11 +130,17 @@ if {![file exists $drc_file]} {
 }
 
 # Slack on extracted parasitics: setup at SS, hold at FF
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-verdict setup_slack [expr {$setup >= 0}] [format "worst setup slack %.1f ps" $setup]
-verdict hold_slack [expr {$hold >= 0}] [format "worst hold slack %.1f ps" $hold]
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  verdict extraction 0 "the extractor refused the layout: $message"
+  verdict setup_slack 0 "not measured without parasitics"
+  verdict hold_slack 0 "not measured without parasitics"
+} else {
+  verdict extraction 1 "parasitics extracted"
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  verdict setup_slack [expr {$setup >= 0}] [format "worst setup slack %.1f ps" $setup]
+  verdict hold_slack [expr {$hold >= 0}] [format "worst hold slack %.1f ps" $hold]
+}
 
 puts $out [expr {$failures ? "FAIL route check: $failures unlisted misses" : "PASS route check"}]
 close $out

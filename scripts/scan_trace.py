@@ -34,6 +34,27 @@ def read_record(path):
     return chains
 
 
+AND2 = re.compile(r"^AND2x")
+
+
+def from_port(design, net, port):
+    """True if the net is the port, through buffers and plain assignments."""
+    for _ in range(1000):
+        if net == port:
+            return True
+        if net in design.assigns:
+            net = design.assigns[net]
+            continue
+        if net not in design.drivers:
+            return False
+        instance, pin = design.drivers[net]
+        cell, pins = design.instances[instance][0], design.instances[instance][1]
+        if not (BUFFER.match(cell) and pin == "Y"):
+            return False
+        net = pins.get("A")
+    return False
+
+
 def trace(design, chain):
     """Cells from scan_in to scan_out, and the inversions between them."""
     net = f"scan_out[{chain}]"
@@ -70,6 +91,11 @@ def trace(design, chain):
             net = pins.get("A")
         elif BUFFER.match(cell) and pin == "Y":
             net = pins.get("A")
+        elif AND2.match(cell) and pin == "Y" and from_port(design, pins.get("B"), "scan_en"):
+            # The chain's end is gated with scan_en, which the flush holds high.
+            net = pins.get("A")
+        elif AND2.match(cell) and pin == "Y" and from_port(design, pins.get("A"), "scan_en"):
+            net = pins.get("B")
         else:
             raise ValueError(f"chain {chain}: {net} is driven by {instance} ({cell}.{pin})")
         if net is None:
