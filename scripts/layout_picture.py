@@ -150,7 +150,7 @@ def main():
         half = 1.5 / scale
         with open(args.markers) as report:
             for line in report:
-                found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+                found = re.search(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)", line)
                 if found:
                     mx = (float(found.group(1)) + float(found.group(3))) / 2
                     my = (float(found.group(2)) + float(found.group(4))) / 2
