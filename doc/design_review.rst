@@ -122,13 +122,17 @@ budgets.
      - North-row clock pins at their north ends give about 425 ps of insertion.
      - medium
      - North row mirrored; HARQ pair mirrored; trunk on M6 and M7.
-     - Clock tree run (*pending*)
+     - Run 13: the north banks' clock pins at 284 to 299 ps at the slow corner
+       (placement estimates), under 380 ps. The register tree itself reaches
+       511 ps and stays open.
    * - B3
      - At FF a macro input needs about 20 ps more hold than a flop and a collar
        mux give, on about 6,200 pins.
      - medium
      - Macros clocked 20 to 25 ps early from their own branches.
-     - First routed pass (*pending*)
+     - Run 13: macros 9 to 31 ps early; 4,410 hold buffers after the tree
+       and hold met on placement estimates. Hold on extracted parasitics is
+       the sign-off's (``signoff/pending``).
    * - B4
      - Link memory load counted at 7.5 instead of about 10.5 operations a cycle.
      - medium

@@ -174,7 +174,7 @@ $(BUILD_FLOW)/final.v $(BUILD_FLOW)/final.odb $(BUILD_FLOW)/final.gds: $(BUILD_F
 
 # Checks before routing
 early: $(BUILD_FLOW)/place.def
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $<
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 check_floorplan: $(BUILD_FLOW)/place.odb
 	DB_FILE=$< OUTLINE_FILE=$(BUILD_FLOW)/outline.txt PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \

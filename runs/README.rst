@@ -8,9 +8,11 @@ being written. It is kept out of the project. From run 05 on, the netlist is
 synthesized from ``rtl/``.
 
 Setup figures are the worst over the slow and fast corners, with scan flops,
-clock gates, derates and uncertainty in, and before any clock tree. Hold is
-read with ideal clocks. Overflow is the global placer's density overflow, since
-no run has routed yet, so there is no DRC count either.
+clock gates, derates and uncertainty in. Up to run 12 they are read at
+placement, before any clock tree, with hold at ideal clocks. Overflow is the
+global placer's density overflow up to run 11, and from run 12 on the global
+router's, in tracks. Runs 14 to 16 were made on branches while run 13 went
+ahead on run 11's RTL; their RTL is in main's history, not in its tree.
 
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS ns    Hold ps   Overflow Record
@@ -28,10 +30,20 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 09    RTL         placed, repaired    148,447            57.02%  -354                                    `09-port-regions.rst`_
 10    RTL         placed, repaired    148,886   21,355   57.04%  -231       -94.3     +8.7               `10-timing-round.rst`_
 11    RTL         placed, repaired    152,139   21,654   57.25%  -215       -192.3    +3.6               `11-timing-round.rst`_
+12    RTL (11)    global route                           57.2%   -299                           381,333  `12-outline-routability.rst`_
+13    RTL (11)    routed, GDS         148,409   21,291   46.12%  -266       -190.7    +8.3      23,765   `13-first-full-pass.rst`_
+14    branch      placed, repaired    149,800   21,345   57.84%  -329       -154.5    +1.9               `14-link-loop-branch.rst`_
+15a   branch (14) placed, repaired    146,488   21,000   45.96%  -208       -38.3     +6.7               `15-two-cycle-loops-branch.rst`_
+15b   branch      placed, repaired    151,920   21,832   45.85%  -157       -25.4     +4.8               `15-two-cycle-loops-branch.rst`_
+15c   branch      placed, repaired    154,045   21,973   45.93%  -263       -46.1     +5.5               `15-two-cycle-loops-branch.rst`_
+15d   branch      placed, repaired    156,243   22,163   46.04%  -124       -89.9     +2.5               `15-two-cycle-loops-branch.rst`_
+16    branch      placed, repaired                               -181                                    `16-units-branch.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
-caps and the SRAMs. Area is their area, and utilization counts cells, taps and
+caps and the SRAMs. Run 13's figures are those at placement; after the tree
+it had -290 ps of setup slack and 4,410 hold buffers, on global routes
+-851 ps, and detailed routing left 1,636 DRC markers. Area is their area, and utilization counts cells, taps and
 SRAMs over the core. The outline itself is drawn at 56% from the synthesized
 area (``build/flow/outline.txt``).
 
@@ -46,3 +58,8 @@ area (``build/flow/outline.txt``).
 .. _11-timing-round.rst: 11-timing-round.rst
 .. _06-linkmgr-region.rst: 06-linkmgr-region.rst
 .. _07-rtl-stitched.rst: 07-rtl-stitched.rst
+.. _12-outline-routability.rst: 12-outline-routability.rst
+.. _13-first-full-pass.rst: 13-first-full-pass.rst
+.. _14-link-loop-branch.rst: 14-link-loop-branch.rst
+.. _15-two-cycle-loops-branch.rst: 15-two-cycle-loops-branch.rst
+.. _16-units-branch.rst: 16-units-branch.rst

@@ -59,3 +59,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan lockup and unused address bits
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 23 passes from the clk tree to the clk_cfg tree; it is open while clk is low, so the clk_cfg flop after it samples data launched half a period earlier"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32 bits wide at word-aligned offsets, so address bits 1:0 are ignored (register map, introduction)"

@@ -1,0 +1,100 @@
+Run 13: first full pass
+=======================
+
+Run 13 takes run 11's RTL (``NUM_ENGINES`` = 1) through every stage once, at
+the 45% outline that run 12 chose: synthesis, floorplan, placement with
+repair, the clock tree with early macro clocks, global and detailed routing,
+fill, the final netlist and DEF, and the GDS. The flow is that of commit
+021e54d, and the sign-off run was made on its result. The pass is dirty on
+purpose, so that every check has run on the real design.
+
+Clock tree
+----------
+
+The tree builder makes the register trees (bounded at 35 ps of skew). The
+hook then moves each bank, descriptor and HARQ table's clock gate up its
+branch until the macro clock pin comes 22 ps ahead of the mean register
+arrival, copying a gate that also clocks registers, and hangs all 16 link
+memories on one branch of their own, so that the walk loop sees no skew from
+one link memory to the next. The first try let setup repair touch the tree:
+it sized a BUFx12f of the trunk down to a BUFx3 (344 ps on one stage), the
+mean register arrival rose from 315 to 402 ps and hold repair added 30,024
+buffers. With the tree cells kept from repair, the figures at placement
+estimates were:
+
+======================================== =================
+Figure                                   Run 13
+======================================== =================
+Register clock arrival (mean, min, max)  324, 304, 454 ps
+Macro clock offsets, banks and tables    -31 to -9 ps
+Link memory branch                       293.2 ps (target 293.4)
+Hold buffers after the tree              4,410
+Setup WNS after the tree's repair        -290 ps
+======================================== =================
+
+The register tree itself spreads over 150 ps. The builder reports a skew of
+178 ps, most of it between the branches behind the clock gates and the free
+ones, and the clock report on the final layout (placement estimates, since
+extraction was refused, see below) reads 258 to 511 ps of late arrival at
+the slow corner. Insertion and skew both miss their targets.
+
+Routing
+-------
+
+Global routing without repair ended with 23,765 tracks of overflow, 3.4% of
+the die above what detailed routing can fill, tightest at (179, 318) um.
+Repair after global routing (buffering 4,232 long nets) raised the overflow
+to 51,125 tracks and stopped the incremental route, so the first pass runs
+without it. Setup on global-route parasitics was -851 ps (TNS -1,281 ns): the
+detours around the hot spots are long and nothing buffered them.
+
+Detailed routing stopped itself after 18 rounds and 52 minutes, at 1,636
+markers, because the count no longer fell (1,245 to 1,339 over the last 16
+passes). The flow's own step then stopped without saving, so the step was
+rewritten to save the database either way. Every signal net has wires::
+
+    Lef58EolKeepOut 459   Lef58SpacingEndOfLine 353   Short 296
+    Metal Spacing 248     Corner Spacing 118          DeadEnd 83
+    Cut Spacing 66        Min Area 9                  Cut Short 2    Open 2
+
+898 of the markers lie in one spot, x 140 to 210 um in the north bank row,
+in and over the channel between banks 2 and 3. The nets there belong to the
+crossbar's north return: ``north_data_q`` gathers 256 bits from each of the
+eight north banks for each reader, and placement put that AND-OR and its
+registers in one channel, so 2,048 wires converge on it. Another 635 lie
+over the descriptor tables' west pair (x 90 to 135 um, y 110 to 230 um),
+where the router named ``u_desc.g_table[4]`` as the block with the most wires
+over it. The picture in the README marks them.
+
+The final report's extractor refused the layout (``RCX-0577``, 493 faults of
+shorts between nets), so the flow has no extracted timing of its own. The
+sign-off command extracts for itself.
+
+Own checks on the final layout
+------------------------------
+
+=================== ============================================================
+Check               Result on run 13
+=================== ============================================================
+Floorplan           aspect 1.5, keep-outs, pin sides, macro orientation, 24
+                    chains of 1,064 or 1,065 flops pass; utilization 44.95%
+                    against 56% is listed
+Scan flush          PASS: 24 chains, 25,542 flops, flushed on the final netlist
+Four-state reset    PASS: every control output known after reset
+Vt share            PASS: SLVT 16.65% of cells (limit 35%)
+Macro pin slack     all 42 macros timed, 83 of 210 pin groups negative
+                    (placement estimates)
+Route check         constraints, endpoints, macros, supplies and wiring pass;
+                    1,636 router markers, extraction refused, slack unmeasured
+Clock report        insertion 511 ps (limit 380) and skew 253 ps (limit 60) at
+                    the slow corner, 4,417 hold cells, on placement estimates
+=================== ============================================================
+
+Next
+----
+
+The routing hot spot needs the north and south return multiplexers spread
+along the middle band (a region for ``u_xbar`` return logic, or a tree of
+per-pair stages), and the register tree a balance between gated and free
+branches. Timing on this RTL is far from closed; the branch rounds (runs 14
+to 16) come first.
