@@ -9,8 +9,10 @@ rounds 395,666 tracks were still over::
 
     M6  2,428,618 tracks  demand 1,730,075  (71.2%)  congestion 229,109
     Total                                   (47.2%)  congestion 381,333
-    GRT-9012  31% of the die asks for more than detailed routing can fill,
-              up to 311% near (152.8, 4.6) um
+
+The router judged 31% of the die to ask for more than detailed routing can
+fill, up to 311% near (152.8, 4.6) um (its messages are in
+``tools/logs/first-full-pass.txt``).
 
 The overflow sits in the bank channels, north and south, and at their mouths
 on the middle band. Each channel between a facing pair of banks carries the

@@ -66,9 +66,10 @@ over the descriptor tables' west pair (x 90 to 135 um, y 110 to 230 um),
 where the router named ``u_desc.g_table[4]`` as the block with the most wires
 over it. The picture in the README marks them.
 
-The final report's extractor refused the layout (``RCX-0577``, 493 faults of
-shorts between nets), so the flow has no extracted timing of its own. The
-sign-off command extracts for itself.
+The final report's extractor refused the layout (493 faults, shorts between
+nets), so the flow has no extracted timing of its own. The sign-off command
+extracts for itself. The router's messages behind these figures are in
+``tools/logs/first-full-pass.txt``.
 
 Own checks on the final layout
 ------------------------------

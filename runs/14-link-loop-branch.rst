@@ -37,7 +37,7 @@ Hold WNS, ideal clocks (ps)                     +3.6       +1.9
 =============================================== ========== ==========
 
 The worst path is now in egress, outside the link manager, and the repair
-again stopped early on it (``RSZ-9960``), which costs every other path some
+again stopped early on it (the repair judged the target out of reach), which costs every other path some
 repair. The link manager's worst paths are the loop itself::
 
     -232.4  u_linkmgr.g_link[8].u_mem.u_ram/rd_out[11] -> u_linkmgr.g_walker[1].u_walker.retry_q
