@@ -292,7 +292,29 @@ report pin_layers [expr {[llength $bad_layers] == 0}] "[llength $bad_layers] por
 # Scan chains
 # Each chain is traced from scan_in to scan_out through SI pins, the lockup
 # latch and any buffers or inverters that repair put on the way (repair also
-# uses the clock inverters, CKINVDC, on data nets).
+# uses the clock inverters, CKINVDC, on data nets), and through the AND that
+# gates each chain's end with scan_en.
+proc from_scan_en {net} {
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc next_scan_pins {net} {
   set found {}
   set seen [dict create]
@@ -315,7 +337,8 @@ proc next_scan_pins {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]
+                || ([string match AND2* $master] && $pin eq "A" && [from_scan_en [[$inst findITerm B] getNet]])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
