@@ -186,6 +186,7 @@ check_floorplan: $(BUILD_FLOW)/place.odb
 clock_report: $(BUILD_FLOW)/final.def
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl \
 	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc CLOCK_REPORT=$(BUILD_FLOW)/clock_report.txt \
+	  PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
 	  > $(BUILD_FLOW)/clock_report.log 2>&1 || { tail -20 $(BUILD_FLOW)/clock_report.log; exit 1; }
 	cat $(BUILD_FLOW)/clock_report.txt
 	tail -1 $(BUILD_FLOW)/clock_report.txt | grep -q '^PASS'

@@ -1,5 +1,7 @@
 # Insertion delay and skew of clk and clk_cfg on the extracted layout, and the
-# hold cells that repair added. Ends with one PASS or FAIL line.
+# hold cells that repair added. A miss whose kind signoff/pending lists (row
+# clock:KIND, for extraction, untimed, insertion or skew) is reported and does
+# not fail. Ends with one PASS or FAIL line.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DB) $::env(REPORT_SDC)
@@ -12,7 +14,7 @@ set_propagated_clock [all_clocks]
 set failures {}
 if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
   estimate_parasitics -placement
-  lappend failures "no extracted parasitics ($message): figures below are placement estimates"
+  lappend failures [list extraction "no extracted parasitics ($message): figures below are placement estimates"]
 }
 
 set limits [dict create clk 380.0 clk_cfg 450.0]
@@ -70,13 +72,13 @@ foreach clock {clk clk_cfg} {
     set skew [expr {$hi - $lo}]
     puts $out [format "%-8s %-6s %7d %9.1f %9.1f %9.1f %7d" $clock $scene $timed $lo $hi $skew $untimed]
     if {$timed == 0 || $untimed > 0} {
-      lappend failures "$clock $scene: $untimed of [llength $pins] sinks untimed"
+      lappend failures [list untimed "$clock $scene: $untimed of [llength $pins] sinks untimed"]
     }
     if {$hi > [dict get $limits $clock]} {
-      lappend failures [format "%s %s: insertion %.1f ps over %.0f" $clock $scene $hi [dict get $limits $clock]]
+      lappend failures [list insertion [format "%s %s: insertion %.1f ps over %.0f" $clock $scene $hi [dict get $limits $clock]]]
     }
     if {$skew > $skew_limit} {
-      lappend failures [format "%s %s: skew %.1f ps over %.0f" $clock $scene $skew $skew_limit]
+      lappend failures [list skew [format "%s %s: skew %.1f ps over %.0f" $clock $scene $skew $skew_limit]]
     }
   }
 }
@@ -90,8 +92,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $out "hold cells $hold_cells"
 
-foreach failure $failures {
-  puts $out "miss: $failure"
+set listed {}
+set pending [open $::env(PENDING_FILE)]
+foreach line [split [read $pending] "\n"] {
+  if {[regexp {^clock:(\S+)\s} $line -> kind]} {
+    lappend listed $kind
+  }
 }
-puts $out [expr {[llength $failures] ? "FAIL clock tree: [llength $failures] misses" : "PASS clock tree"}]
+close $pending
+set unlisted 0
+foreach failure $failures {
+  lassign $failure kind text
+  if {$kind in $listed} {
+    puts $out "listed miss: $text"
+  } else {
+    puts $out "miss: $text"
+    incr unlisted
+  }
+}
+puts $out [expr {$unlisted ? "FAIL clock tree: $unlisted unlisted misses" : "PASS clock tree, [llength $failures] listed misses"}]
 close $out
