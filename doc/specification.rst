@@ -337,7 +337,12 @@ banks, so the loop crossed the die twice. The flow therefore finds that logic
 by connection (the combinational cones after every link memory output and
 before every input) and holds it, with the link manager's registers, in a
 region reaching 30 um around the link cluster. The outline from the current
-netlist is 461.7 x 307.8 um.
+netlist at 56% is 461.7 x 307.8 um, but it does not route: each bank channel
+carries the read and write data of two banks (about 1,100 wires) to the middle
+band, and the banks leave only M6 for horizontal wires over them. Global
+routing overflowed by 381,333 tracks there (runs, "Run 12"). The first full
+pass is therefore laid out at 45% (513.5 x 342.4 um), and the target outline
+stays open until the channels or the crossbar's return paths are reworked.
 
 Ingress pins are on the west edge, egress on the east edge toward the PHY,
 grants and feedback on the north edge, and the AXI4-Lite, test, clock and reset
