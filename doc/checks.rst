@@ -109,8 +109,9 @@ Scan flush
 The flush first traces each chain in the netlist itself. Starting at
 ``scan_out[i]`` it walks back from each net to its driver: through a buffer
 (``BUF``, ``HB``) or an inverter (``INV``, ``CKINV``) to its input, through a
-scan flop from ``QN`` to ``SI``, and through a lockup latch from ``Q`` to
-``D``. It must arrive at ``scan_in[i]``. Any other driver, an open pin, another
+scan flop from ``QN`` to ``SI``, through a lockup latch from ``Q`` to
+``D``, and through the AND that gates the chain's end with ``scan_en``. It must
+arrive at ``scan_in[i]``. Any other driver, an open pin, another
 chain's scan input or a plain flop stops the trace with an error. The flops found
 are compared with the chain record in number and order, and any flop of the
 netlist that no chain reached is listed.
@@ -191,11 +192,12 @@ Port                               Checked      Reason
                                                 is high
 ================================== ============ ==========================================
 
-Note that the interface chapter gives ``scan_out`` as 0 in functional use, which
-the stitched netlist does not do. Each ``scan_out`` follows the last flop of its
-chain through a buffer, and on the placed netlist 14 of the 24 were still
-unknown after the 600 idle cycles. The check prints their values and does not
-judge them.
+The interface chapter gives ``scan_out`` as 0 in functional use. The first
+stitched netlists did not do that: each ``scan_out`` followed the last flop of
+its chain through a buffer, and 14 of the 24 were still unknown after the 600
+idle cycles. The stitch now gates each chain's end with ``scan_en``, so
+``scan_out`` is 0 outside shift. The check prints the values and does not judge
+them.
 
 The report also gives the first cycle in which ``ing_tready``, ``grt_ready``
 and ``fb_ready`` are all high. On the placed netlist that is cycle 266.
