@@ -115,7 +115,17 @@ crossings   4 of 6: the check takes ``u_clkrst.core_rst_q`` as stage 1
             of the ``rst_n`` synchronizer, feeding 733 flops besides
             stage 2
 lvs         5 of 7: 199 shorts (one to VDD) and 2 opens of 160,817 nets
+rtl         4 of 6: the 16 link memories' clock pins (and 2 more macro
+            inputs) differ from the RTL, because the hook moved them to
+            copied clock gates; 52 registers' next states undecided
+gatesim     0 of 22: from seed 2 (random start) every run on the
+            synthesized netlist finds the AXI4-Lite ready still high 5
+            clk edges after ``rst_n`` fell between ``clk_cfg`` edges
 =========== ===========================================================
+
+The copied clock gates are the likely reason why the equivalence proofs after
+the clock tree give no answer too; the next pass should reach the early macro
+clocks without copying a gate, or copy it in the RTL.
 
 With the sign-off's extracted parasitics (SS and FF), the per-macro report
 has 111 of 210 pin groups negative, against 83 on placement estimates.
