@@ -24,6 +24,7 @@
     "rtl/fqm_mem_harq.sv",
     "rtl/fqm_mem_link.sv",
     "rtl/fqm_rr_arb.sv",
+    "rtl/fqm_sum3.sv",
     "rtl/fqm_sync.sv",
     "rtl/fqm_walker.sv",
     "rtl/fqm_xbar.sv",

@@ -185,7 +185,14 @@ Second review
      - The two-cycle fallback for the link loop cannot reach 16 bytes a cycle
        on one queue of 40-byte PDUs.
      - medium
-     - No fallback is planned: the single-cycle loop is built, and its timing
-       is judged at placement.
-     - Placed timing of the walk loop (runs 05 to 11; after repair in run 11
-       the loop itself misses by 215 ps across the cluster, *pending*)
+     - The single-cycle loop missed by about 195 ps at placement in run 12,
+       so the two-cycle loop is built with two reads of one chain in flight:
+       each link entry carries a checked guess at the cell after next
+       (microarchitecture, link manager walks). On one queue of 40-byte PDUs
+       every guess is right and a walk keeps one cell a cycle. Where PDUs of
+       several queues interleave, a queue walk loses about one cycle at each
+       PDU join. The free lists stay at eight, because pops already run from
+       registers.
+     - Unit bench walker rate case; bench ``workload`` and ``short40``
+       figures; placed timing in run 13, where the walker's paths still miss
+       (*pending*)

@@ -171,13 +171,21 @@ round-robin arbitration at each memory sets the engines' rates, and the
 workload run reports them. Reads go where their data is. Writes take cells
 from the free lists in rotation, so they spread over the banks.
 
-Link loops. A walk reads a cell's link entry to learn the next cell. A loop
-closed in two cycles would give a reader one cell every second cycle, which at
-31.2 bytes a cell is 15.6 bytes a cycle, short of 16, and for 40-byte PDUs 10.5.
-The link read data therefore goes to the address of the next read within one
-cycle (below, under timing). Pops need no such loop: eight lists, each popping
-every second cycle, give four cells a cycle, and each list keeps four popped
-cells in a FIFO.
+Link loops. A walk reads a cell's link entry to learn the next cell. The link
+macro's 240 ps clock-to-output and about 300 ps of wire across the link cluster
+leave no time for the arbitration and the address of the next read in the same
+cycle, so a walk uses an entry's next pointer two cycles after reading it. One
+chain walked that way gives a reader one cell every second cycle, which at 31.2
+bytes a cell is 15.6 bytes a cycle, short of 16, and for 40-byte PDUs 10.5.
+Each walker therefore keeps two reads of its chain going on alternate cycles.
+The link manager stores in every link entry a guess at the cell after next
+(the cell that the writer's allocator handed out next), and the walker checks
+the guess against the entry in between before it uses the data. Inside a PDU
+or a block the guess is right. A queue walk loses about one cycle where two
+PDUs join that were not enqueued one after the other, which at the workload's
+19 cells a PDU costs about 5% of an engine's read rate at full speed. Pops
+need no such pairing: eight lists, each popping every third cycle, give 2.67
+cells a cycle, and each list keeps four popped cells in a FIFO.
 
 Latency
 -------
@@ -322,7 +330,7 @@ fixed at RTL freeze from the measured area.
   band. The south row leaves a gap at the centre for the AXI4-Lite, test, clock
   and reset pins, the CSR block and the BIST controllers.
 * The 16 link memories form one cluster at the die centre, in facing pairs,
-  with the link manager around them, so the single-cycle link loops stay short.
+  with the link manager around them, so the link loops stay short.
 * The eight descriptor tables sit between ingress and the link cluster, west of
   centre.
 * The two HARQ tables stand in the north-east corner as a facing pair, mirrored

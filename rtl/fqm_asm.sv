@@ -196,6 +196,9 @@ module fqm_asm
   logic signed [16:0]  left_m2_q;
   logic signed [16:0]  left_m3_q;
   logic signed [16:0]  room_after;
+  logic signed [16:0]  pdu_room;
+  logic [11:0]         head_len_p2;
+  logic [11:0]         head_len_p3;
   logic                take;
 
   logic [QID_W-1:0]    qid;
@@ -271,8 +274,8 @@ module fqm_asm
     end else begin
       if (run_take && take && meta_head.first) begin
         bytes_left_q <= 16'(room_after);
-        left_m2_q    <= room_after - 17'sd2;
-        left_m3_q    <= room_after - 17'sd3;
+        left_m2_q    <= pdu_room - 17'(head_len_p2);
+        left_m3_q    <= pdu_room - 17'(head_len_p3);
       end
       if (state_q == ST_NEXT && bearer_q != 2'd3) begin
         bearer_q <= bearer_q + 2'd1;
@@ -560,6 +563,8 @@ module fqm_asm
   logic [READ_DEPTH-1:0]                cell_rd_q;
   logic [READ_DEPTH-1:0][CELL_BITS-1:0] cell_data_q;
   logic [READ_DEPTH-1:0]                cell_long_q;
+  logic [READ_DEPTH-1:0][11:0]          cell_len_p2_q;
+  logic [READ_DEPTH-1:0][11:0]          cell_len_p3_q;
 
   assign meta_pop = consume;
 
@@ -583,20 +588,28 @@ module fqm_asm
   always_ff @(posedge gclk) begin
     for (int k = 0; k < READ_DEPTH; k++) begin
       if (rd_resp_valid && cell_wr_q[k]) begin
-        cell_data_q[k] <= rd_resp_data;
-        cell_long_q[k] <= |rd_resp_data[10:8];
+        cell_data_q[k]   <= rd_resp_data;
+        cell_long_q[k]   <= |rd_resp_data[10:8];
+        cell_len_p2_q[k] <= 12'(rd_resp_data[10:0]) + 12'd2;
+        cell_len_p3_q[k] <= 12'(rd_resp_data[10:0]) + 12'd3;
       end
     end
   end
 
+  // The length plus each subheader is formed as the cell arrives, so the
+  // bytes left after a PDU need one subtract, not two in a row.
   always_comb begin
-    head_valid = 1'b0;
-    head_cell  = '0;
-    head_long  = 1'b0;
+    head_valid  = 1'b0;
+    head_cell   = '0;
+    head_long   = 1'b0;
+    head_len_p2 = '0;
+    head_len_p3 = '0;
     for (int k = 0; k < READ_DEPTH; k++) begin
-      head_valid = head_valid | (cell_rd_q[k] & cell_full_q[k]);
-      head_cell  = head_cell | ({CELL_BITS{cell_rd_q[k]}} & cell_data_q[k]);
-      head_long  = head_long | (cell_rd_q[k] & cell_long_q[k]);
+      head_valid  = head_valid | (cell_rd_q[k] & cell_full_q[k]);
+      head_cell   = head_cell | ({CELL_BITS{cell_rd_q[k]}} & cell_data_q[k]);
+      head_long   = head_long | (cell_rd_q[k] & cell_long_q[k]);
+      head_len_p2 = head_len_p2 | ({12{cell_rd_q[k]}} & cell_len_p2_q[k]);
+      head_len_p3 = head_len_p3 | ({12{cell_rd_q[k]}} & cell_len_p3_q[k]);
     end
   end
 
@@ -604,7 +617,6 @@ module fqm_asm
   // Parse: PDU selection and subheaders
 
   logic [10:0]          pdu_len;
-  logic signed [16:0]   pdu_room;
   logic                 fits;
   logic                 more_queued;
   logic [7:0]           lcid_short;
@@ -820,16 +832,32 @@ module fqm_asm
     end
   end
 
+  // The limits are compared for none, one and two cells on their way, and
+  // a copy of new_cell_valid_q picks the result, so the widely loaded
+  // new_cell_valid_q stays off the compares.
+  logic       take_seen_q;
+  logic [2:0] take_room;
+  logic [1:0] take_ahead;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      take_room[k] = ((taken_q + COUNT_W'(k)) < cells_q)
+                   & ((32'(ptr_count) + k) < ALLOC_DEPTH)
+                   & ((32'(link_count) + k) < LINK_DEPTH);
+    end
+  end
+
+  assign take_ahead = 2'(take_seen_q) + 2'(take_en_q);
+
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       take_en_q        <= 1'b0;
       new_cell_valid_q <= 1'b0;
+      take_seen_q      <= 1'b0;
     end else begin
       new_cell_valid_q <= take_cell;
-      take_en_q        <= taking
-                        & ((taken_q + COUNT_W'(new_cell_valid_q) + COUNT_W'(take_en_q)) < cells_q)
-                        & ((32'(ptr_count) + 32'(new_cell_valid_q) + 32'(take_en_q)) < ALLOC_DEPTH)
-                        & ((32'(link_count) + 32'(new_cell_valid_q) + 32'(take_en_q)) < LINK_DEPTH);
+      take_seen_q      <= take_cell;
+      take_en_q        <= taking & take_room[take_ahead];
     end
   end
 

@@ -4,16 +4,19 @@
 // pipeline. The hold output rises straight from the synchronizer and closes
 // the ports, and the reset itself reaches the logic a few edges later, so
 // that no port accepts a transfer while the logic behind it is in reset.
-module fqm_clkrst (
-  input  logic clk,
-  input  logic clk_cfg,
-  input  logic rst_n,
-  input  logic cfg_rst_n,
-  input  logic test_mode,
-  output logic core_hold,
-  output logic core_rst,
-  output logic cfg_hold,
-  output logic cfg_rst
+module fqm_clkrst #(
+  parameter int NUM_TREES = 1
+) (
+  input  logic                 clk,
+  input  logic                 clk_cfg,
+  input  logic                 rst_n,
+  input  logic                 cfg_rst_n,
+  input  logic                 test_mode,
+  output logic                 core_hold,
+  output logic                 core_rst,
+  output logic [NUM_TREES-1:0] core_rst_tree,
+  output logic                 cfg_hold,
+  output logic                 cfg_rst
 );
 
   // Core domain
@@ -40,6 +43,13 @@ module fqm_clkrst (
   // The hold lasts until the reset itself is on, however short the pulse
   assign core_hold = core_sync | (|core_delay) | core_rst_q;
   assign core_rst  = core_rst_q;
+
+  // Reset trees. Each unit gets its own copy of the last flop, loaded from
+  // the same stage, so that the copy can sit among the unit's flops and the
+  // reset still reaches every unit at the same edge.
+  always_ff @(posedge clk) begin
+    core_rst_tree <= {NUM_TREES{test_mode ? ~rst_n : core_delay[2]}};
+  end
 
   // AXI4-Lite domain
   logic cfg_sync;

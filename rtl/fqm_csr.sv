@@ -98,6 +98,7 @@ module fqm_csr
   logic        req;
   logic        req_write;
   logic [15:0] req_addr;
+  logic [15:0] early_addr;
   logic [31:0] req_wdata;
   logic [3:0]  req_wstrb;
   logic [31:0] resp_data;
@@ -131,6 +132,7 @@ module fqm_csr
     .req         (req),
     .req_write   (req_write),
     .req_addr    (req_addr),
+    .early_addr  (early_addr),
     .req_wdata   (req_wdata),
     .req_wstrb   (req_wstrb),
     .resp_data   (resp_data),
@@ -174,7 +176,6 @@ module fqm_csr
   logic        hit_err_count;
   logic [3:0]  err_index;
   logic        hit_fail_addr;
-  logic [5:0]  fail_index;
   logic        mapped;
 
   assign word_addr     = {req_addr[15:2], 2'b00};
@@ -182,7 +183,6 @@ module fqm_csr
   assign low_page      = req_addr[15:10] == 6'd0;
   assign err_index     = 4'(word - A_ERR_COUNT0[9:2]);
   assign hit_err_count = low_page && word >= A_ERR_COUNT0[9:2] && word < 8'(A_ERR_COUNT0[9:2] + NUM_ERRS);
-  assign fail_index    = 6'(word - A_BIST_FAIL_ADDR0[9:2]);
   assign hit_fail_addr = low_page && word >= A_BIST_FAIL_ADDR0[9:2] && word < 8'(A_BIST_FAIL_ADDR0[9:2] + NUM_MACROS);
 
   always_comb begin
@@ -406,6 +406,27 @@ module fqm_csr
     endcase
   end
 
+  // BIST fail addresses. The 42 results come from every corner of the die,
+  // so the entry is picked from the early address in two steps, first within
+  // each group of eight macros and then among the groups. The registers are
+  // settled by the time the request's edge is seen.
+  localparam int FAIL_GROUPS = 8;
+
+  logic [5:0]                        fail_pick_index;
+  logic [2:0]                        fail_pick_group;
+  logic [FAIL_GROUPS-1:0][10:0]      fail_group_q;
+  logic [10:0]                       fail_pick;
+
+  always_ff @(posedge clk) begin
+    fail_pick_index <= 6'(early_addr[9:2] - A_BIST_FAIL_ADDR0[9:2]);
+    fail_pick_group <= fail_pick_index[5:3];
+    for (int g = 0; g < FAIL_GROUPS; g++) begin
+      fail_group_q[g] <= fail_addr_table[g * 8 + int'(fail_pick_index[2:0])];
+    end
+  end
+
+  assign fail_pick = fail_group_q[fail_pick_group];
+
   // Response, held until the next request. The front end samples it one
   // clk cycle after the request edge, so we register the three groups of
   // the read mux at that edge and leave only the group select for the
@@ -429,7 +450,7 @@ module fqm_csr
       read_fail  <= read_strobe && hit_fail_addr;
       misc_q     <= read_strobe ? misc_value : '0;
       count_q    <= count_table[err_index];
-      fail_q     <= fail_addr_table[fail_index];
+      fail_q     <= fail_pick;
       resp_error <= !mapped;
     end
   end

@@ -4,7 +4,9 @@
 // of a write, and pass it to the core side as a request that is high for
 // one clk_cfg cycle. The core acts on the request's rising edge and its
 // response is sampled one clk_cfg cycle later, which works because every
-// clk_cfg edge is also a clk edge. All readies and outputs come from flops.
+// clk_cfg edge is also a clk edge. The address is also passed on one clk_cfg
+// cycle ahead of the request, as soon as the transfer is chosen, so the core
+// can decode it early. All readies and outputs come from flops.
 module fqm_csr_axi (
   input  logic        clk_cfg,
   input  logic        cfg_rst,
@@ -36,6 +38,7 @@ module fqm_csr_axi (
   output logic        req,
   output logic        req_write,
   output logic [15:0] req_addr,
+  output logic [15:0] early_addr,
   output logic [31:0] req_wdata,
   output logic [3:0]  req_wstrb,
   input  logic [31:0] resp_data,
@@ -83,6 +86,7 @@ module fqm_csr_axi (
       req         <= 1'b0;
       req_write   <= 1'b0;
       req_addr    <= '0;
+      early_addr  <= '0;
       req_wdata   <= '0;
       req_wstrb   <= '0;
     end else begin
@@ -92,9 +96,11 @@ module fqm_csr_axi (
           if (write_ok && !(read_ok && read_first)) begin
             cfg_awready <= 1'b1;
             cfg_wready  <= 1'b1;
+            early_addr  <= cfg_awaddr;
             state       <= F_WRITE;
           end else if (read_ok) begin
             cfg_arready <= 1'b1;
+            early_addr  <= cfg_araddr;
             state       <= F_READ;
           end
         end

@@ -302,25 +302,19 @@ module fqm_desc
     end
   end
 
-  // The limit check is done here for every source but the youngest, whose
-  // result is still being computed, to keep it off the compute path.
+  // The limit check is done here for the two older results, to keep it off
+  // the compute path. The youngest result is still being computed, and the
+  // table data come straight from the macro pins, so those two are compared
+  // in the compute stage, each against flops.
   desc_t w_view;
   desc_t h1_view;
-  desc_t read_view;
 
-  assign w_view    = {1'b0, w_desc_q};
-  assign h1_view   = {1'b0, h1_desc_q};
-  assign read_view = d_read;
+  assign w_view  = {1'b0, w_desc_q};
+  assign h1_view = {1'b0, h1_desc_q};
 
   always_comb begin
     logic [QBYTES_W-1:0] bytes;
-    if (d_pick[1]) begin
-      bytes = w_view.bytes;
-    end else if (d_pick[2]) begin
-      bytes = h1_view.bytes;
-    end else begin
-      bytes = read_view.bytes;
-    end
+    bytes  = d_pick[1] ? w_view.bytes : h1_view.bytes;
     d_over = d_room_q[QBYTES_W] | (bytes > d_room_q[QBYTES_W-1:0]);
   end
 
@@ -373,8 +367,12 @@ module fqm_desc
   // A close subtracts its bytes as the inverted amount plus a carry.
   assign operand    = (c_op_q.kind == OP_CLOSE) ? ~c_op_q.amount : c_op_q.amount;
   assign bytes_next = current.bytes + operand + QBYTES_W'(c_op_q.kind == OP_CLOSE);
+  desc_t c_view;
+
+  assign c_view     = c_data_q;
   assign over       = c_pick_q[0] ? c_room_q[QBYTES_W] | (w_view.bytes > c_room_q[QBYTES_W-1:0])
-                                  : c_over_q;
+                    : c_pick_q[3] ? c_room_q[QBYTES_W] | (c_view.bytes > c_room_q[QBYTES_W-1:0])
+                    : c_over_q;
   assign drops_next = (&current.drops) ? current.drops : current.drops + 16'd1;
 
   always_comb begin

@@ -66,7 +66,7 @@ module fqm_egress
 
   localparam int NE      = NUM_ENGINES;
   localparam int Q_W     = $clog2(EG_DEPTH);
-  localparam int CELLBUF = 4;
+  localparam int CELLBUF = 5;
   localparam int CB_W    = $clog2(CELLBUF);
 
   typedef struct packed {
@@ -239,57 +239,152 @@ module fqm_egress
     end
   end
 
-  // Next pointers taken from the walker, two entries, so that walk_ready
-  // comes from registers and still allows one read a cycle
-  ptr_t [1:0]  next_ptr;
-  logic [1:0]  next_count;
-  logic        next_room;
-  logic        walk_take;
-  logic        walk_read;
+  // Next pointers taken from the walker. walk_ready is a flop that counts a
+  // take in every cycle it was high and no read, so the ring has four
+  // entries for one read a cycle.
+  localparam int NEXT_DEPTH = 4;
 
-  assign next_room  = next_count != 2'd2;
-  assign walk_ready = cur_valid & cur_walking & (walk_left != '0) & next_room;
-  assign walk_take  = walk_valid & walk_ready;
-  assign walk_start = cur_valid & ~cur_walking & (cur_left != '0);
+  ptr_t [NEXT_DEPTH-1:0] next_ptr;
+  logic [1:0]            next_wr;
+  logic [1:0]            next_rd;
+  logic [2:0]            next_count;
+  logic                  walk_ready_q;
+  logic                  walk_start_q;
+  logic                  walk_stop_q;
+  logic                  walk_take;
+  logic                  walk_read;
+  logic                  walk_more;
+
+  assign walk_ready = walk_ready_q;
+  assign walk_start = walk_start_q;
+  assign walk_stop  = walk_stop_q;
   assign walk_first = cur.head;
   assign walk_last  = cur.tail;
+  assign walk_take  = walk_valid & walk_ready_q;
+  assign walk_more  = (walk_left > 9'd1) | ((walk_left == 9'd1) & ~walk_take);
 
-  // The walk is stopped once the last needed entry is taken, so the tail's
-  // own entry is never waited for.
-  assign walk_stop = walk_take & (walk_left == 9'd1);
-
-  // Reads
+  // Read request register. rd_ready from the crossbar reaches only this
+  // register, the next-pointer read side, the read counters and cur_valid.
+  // The grant is registered before it is booked for the beats, while the
+  // block stays in the current-block registers.
+  logic          rd_valid_q;
+  ptr_t          rd_ptr_q;
+  logic          rd_last_q;
+  logic          granted;
+  logic          granted_q;
+  logic          granted_last_q;
   logic [CB_W:0] info_count;
   logic          credit;
-  logic          granted;
-  logic          read_last;
+  logic          rd_load;
+  logic          block_in;
+  request_t      block_next;
+  logic          head_want;
+  logic          walk_want;
+  logic          next_want;
+  ptr_t          next_read;
+  logic          next_last;
 
-  assign credit    = info_count != (CB_W + 1)'(CELLBUF);
-  assign rd_valid  = cur_valid & credit & (~cur_head_done | (next_count != '0));
-  assign rd_ptr    = cur_head_done ? next_ptr[0] : cur.head;
-  assign granted   = rd_valid & rd_ready;
-  assign walk_read = granted & cur_head_done;
-  assign read_last = cur_head_done ? (cur_left == 9'd1) : (cur.len_m1[13:5] == '0);
-  assign cur_done  = granted & read_last;
+  assign rd_valid  = rd_valid_q;
+  assign rd_ptr    = rd_ptr_q;
+  assign granted   = rd_valid_q & rd_ready;
+  assign rd_load   = ~rd_valid_q | rd_ready;
+
+  // Every granted cell, booked or not, and the one presented count against
+  // the cell buffer.
+  assign credit = (info_count + (CB_W + 1)'(granted_q) + (CB_W + 1)'(rd_valid_q)) < (CB_W + 1)'(CELLBUF);
+
+  // Next read: the head of a block as it is loaded, a head that waited for
+  // credit, or the next pointer from the ring. An entry taken from the walker
+  // into an empty ring can be read at once, and it passes through the ring
+  // entry at the write pointer.
+  assign block_in   = cur_open & (q_pop | load_in);
+  assign block_next = q_pop ? q_mem[q_rd] : er_request;
+  assign head_want  = cur_valid & ~cur_head_done;
+  assign walk_want  = cur_valid & cur_head_done & (cur_left != '0) & ((next_count != '0) | walk_take);
+  assign next_want  = credit & (block_in | head_want | walk_want);
+
+  always_comb begin
+    if (block_in) begin
+      next_read = block_next.head;
+      next_last = block_next.len_m1[13:5] == '0;
+    end else if (head_want) begin
+      next_read = cur.head;
+      next_last = cur.len_m1[13:5] == '0;
+    end else if (next_count != '0) begin
+      next_read = next_ptr[next_rd];
+      next_last = cur_left == 9'd1;
+    end else begin
+      next_read = walk_link.next;
+      next_last = cur_left == 9'd1;
+    end
+  end
+
+  assign walk_read = rd_load & credit & walk_want;
+  assign cur_done  = granted & rd_last_q;
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
-      next_count <= '0;
+      rd_valid_q <= 1'b0;
     end else begin
-      next_count <= next_count + 2'(walk_take) - 2'(walk_read);
+      rd_valid_q <= next_want | (rd_valid_q & ~rd_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_read) begin
-      next_ptr[0] <= next_ptr[1];
+    if (rd_load) begin
+      rd_ptr_q  <= next_read;
+      rd_last_q <= next_last;
     end
-    if (walk_take) begin
-      if (next_count == 2'd0 || (next_count == 2'd1 && walk_read)) begin
-        next_ptr[0] <= walk_link.next;
-      end else begin
-        next_ptr[1] <= walk_link.next;
+  end
+
+  // A grant at a flush edge still returns its cell, so these are not flushed
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      granted_q <= 1'b0;
+    end else begin
+      granted_q <= granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_last_q <= rd_last_q;
+  end
+
+  // Walk control
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      walk_start_q <= 1'b0;
+      walk_ready_q <= 1'b0;
+      walk_stop_q  <= 1'b0;
+    end else begin
+      walk_start_q <= block_in & (block_next.len_m1[13:5] != '0);
+      walk_ready_q <= ~cur_open
+                    & (cur_walking | walk_start_q)
+                    & walk_more
+                    & ((next_count + 3'(walk_take)) < 3'(NEXT_DEPTH));
+      walk_stop_q  <= walk_take & (walk_left == 9'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      next_wr    <= '0;
+      next_rd    <= '0;
+      next_count <= '0;
+    end else begin
+      if (walk_take) begin
+        next_wr <= next_wr + 1'b1;
       end
+      if (walk_read) begin
+        next_rd <= next_rd + 1'b1;
+      end
+      next_count <= next_count + 3'(walk_take) - 3'(walk_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_take) begin
+      next_ptr[next_wr] <= walk_link.next;
     end
   end
 
@@ -305,16 +400,16 @@ module fqm_egress
 
   always_ff @(posedge clk) begin
     if (cur_open) begin
-      cur           <= q_pop ? q_mem[q_rd] : er_request;
-      cur_head_done <= 1'b0;
+      cur           <= block_next;
+      cur_head_done <= rd_load & credit;
       cur_walking   <= 1'b0;
-      cur_left      <= q_pop ? q_mem[q_rd].len_m1[13:5] : er_len_m1[13:5];
-      walk_left     <= q_pop ? q_mem[q_rd].len_m1[13:5] : er_len_m1[13:5];
+      cur_left      <= block_next.len_m1[13:5];
+      walk_left     <= block_next.len_m1[13:5];
     end else begin
-      if (granted && !cur_head_done) begin
+      if (rd_load && credit && head_want) begin
         cur_head_done <= 1'b1;
       end
-      if (walk_start) begin
+      if (walk_start_q) begin
         cur_walking <= 1'b1;
       end
       if (walk_read) begin
@@ -336,7 +431,8 @@ module fqm_egress
     hold_pid[EG_DEPTH]   = cur.pid;
   end
 
-  // Cell facts, in read order
+  // Cell facts, in read order, booked one edge after the grant while the
+  // block is still current
   cell_info_t [CELLBUF-1:0] info_mem;
   logic [CB_W-1:0]          info_wr;
   logic [CB_W-1:0]          info_rd;
@@ -344,8 +440,8 @@ module fqm_egress
   cell_info_t               info_head;
   logic                     cell_load;
 
-  assign info_in.last     = read_last;
-  assign info_in.one_beat = read_last & ~cur.len_m1[4];
+  assign info_in.last     = granted_last_q;
+  assign info_in.one_beat = granted_last_q & ~cur.len_m1[4];
   assign info_in.keep     = 16'hFFFF >> (4'd15 - cur.len_m1[3:0]);
   assign info_in.tag      = cur.tag;
   assign info_head        = info_mem[info_rd];
@@ -356,29 +452,34 @@ module fqm_egress
       info_rd    <= '0;
       info_count <= '0;
     end else begin
-      if (granted) begin
-        info_wr <= info_wr + 1'b1;
+      if (granted_q) begin
+        info_wr <= (info_wr == CB_W'(CELLBUF - 1)) ? '0 : info_wr + 1'b1;
       end
       if (cell_load) begin
-        info_rd <= info_rd + 1'b1;
+        info_rd <= (info_rd == CB_W'(CELLBUF - 1)) ? '0 : info_rd + 1'b1;
       end
-      info_count <= info_count + (CB_W + 1)'(granted) - (CB_W + 1)'(cell_load);
+      info_count <= info_count + (CB_W + 1)'(granted_q) - (CB_W + 1)'(cell_load);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (granted) begin
+    if (granted_q) begin
       info_mem[info_wr] <= info_in;
     end
   end
 
   // Cell data that arrived before the beat stage could take it. data_held
   // mirrors data_count != 0 in a flop of its own, because it selects all
-  // 256 data bits. The free entry at data_wr is written every cycle, and
-  // data_wr only moves when the cell is kept.
+  // 256 data bits, and the read pointer is kept once for each 64-bit slice
+  // for the same reason. The free entry at data_wr is written every cycle,
+  // and data_wr only moves when the cell is kept.
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = CELL_BITS / SLICES;
+
   logic [CELLBUF-1:0][CELL_BITS-1:0] data_mem;
   logic [CB_W-1:0]                   data_wr;
-  logic [CB_W-1:0]                   data_rd;
+  logic [SLICES-1:0][CB_W-1:0]       data_rd;
+  logic [CELL_BITS-1:0]              data_head;
   logic [CB_W:0]                     data_count;
   logic [CB_W:0]                     data_count_next;
   logic                              data_held;
@@ -389,7 +490,13 @@ module fqm_egress
   logic [127:0]                      cell_high;
 
   assign cell_avail      = (info_count != '0) & (data_held | rd_resp_valid);
-  assign cell_high       = data_held ? data_mem[data_rd][255:128] : rd_resp_data[255:128];
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      data_head[k*SLICE_BITS +: SLICE_BITS] = data_mem[data_rd[k]][k*SLICE_BITS +: SLICE_BITS];
+    end
+  end
+
+  assign cell_high       = data_held ? data_head[255:128] : rd_resp_data[255:128];
   assign data_pop        = cell_load & data_held;
   assign data_push       = rd_resp_valid & ~(cell_load & ~data_held);
   assign data_count_next = data_count + (CB_W + 1)'(data_push) - (CB_W + 1)'(data_pop);
@@ -403,10 +510,12 @@ module fqm_egress
       data_full  <= 1'b0;
     end else begin
       if (data_push) begin
-        data_wr <= data_wr + 1'b1;
+        data_wr <= (data_wr == CB_W'(CELLBUF - 1)) ? '0 : data_wr + 1'b1;
       end
       if (data_pop) begin
-        data_rd <= data_rd + 1'b1;
+        for (int k = 0; k < SLICES; k++) begin
+          data_rd[k] <= (data_rd[k] == CB_W'(CELLBUF - 1)) ? '0 : data_rd[k] + 1'b1;
+        end
       end
       data_count <= data_count_next;
       data_held  <= data_count_next != '0;
@@ -506,7 +615,7 @@ module fqm_egress
       beat.tag  = high_beat.tag;
     end
     beat.data = {128{from_high}} & high_beat.data
-              | {128{from_held}} & data_mem[data_rd][127:0]
+              | {128{from_held}} & data_head[127:0]
               | {128{from_resp}} & rd_resp_data[127:0];
   end
 

@@ -1,10 +1,11 @@
 // One free list of the link manager with its prefetch FIFO. A pop reads the
-// head's link entry, and in the next cycle the head cell goes into the FIFO
-// while the raw read data gives the new head, unless hold shows that a link
-// write to the head was pending, in which case the read is simply repeated.
-// The last cell is popped without a read, which lets a splice in the same
-// cycle load the head instead of linking. The spliced count arrives one cycle
-// after the splice, from a register.
+// head's link entry. The link manager checks the head against the pending
+// writes while the data is at the macro pins, and in the cycle after that
+// the head cell goes into the FIFO and the memory's output register gives
+// the new head, unless the check found a pending write to the head, in which
+// case the read is simply repeated. The last cell is popped without a read,
+// which lets a splice in the same cycle load the head instead of linking. The
+// spliced count arrives one cycle after the splice, from a register.
 module fqm_freelist
   import fqm_pkg::*;
 (
@@ -28,13 +29,13 @@ module fqm_freelist
   input  logic                          add_fast,
   input  logic [COUNT_W-1:0]            add_count,
 
-  // Head read, and whether the read in flight met a pending write
+  // Head read, and whether the head has a pending write
   input  logic                          hold,
   output logic                          pop_last,
   output logic                          read_req,
   output ptr_t                          read_ptr,
   input  logic                          read_grant,
-  input  logic [NUM_BANKS-1:0][31:0]    mem_raw,
+  input  logic [NUM_BANKS-1:0][31:0]    mem_rdata,
 
   // State seen by the splice logic
   output logic                          empty,
@@ -51,48 +52,59 @@ module fqm_freelist
   ptr_t               head_q;
   ptr_t               tail_q;
   logic [COUNT_W-1:0] count_q;
+  logic               count_zero_q;
+  logic               count_one_q;
   logic               skip_q;
   logic               pend_q;
   logic               pend_pop_q;
-  logic [3:0]         pend_mem_q;
+  logic               check_q;
+  logic               check_pop_q;
   logic               fifo_full;
 
   // Pop decision, from registered state only. No pop while a spliced count
   // is still to be added, because count_q is low by that count.
   logic hold_q;
+  logic busy;
   logic pop_ok;
   logic pop_read;
   logic pop_done;
   logic read_good;
 
-  assign pop_ok    = enable & (count_q != '0) & ~skip_q & ~pend_q & ~add_valid & ~fifo_full;
-  assign pop_last  = pop_ok & (count_q == COUNT_W'(1));
-  assign pop_read  = pop_ok & (count_q != COUNT_W'(1));
-  assign read_req  = (pop_read | (enable & skip_q & ~pend_q)) & ~hold_q;
+  assign busy      = pend_q | check_q;
+  assign pop_ok    = enable & ~count_zero_q & ~skip_q & ~busy & ~add_valid & ~fifo_full;
+  assign pop_last  = pop_ok & count_one_q;
+  assign pop_read  = pop_ok & ~count_one_q;
+  assign read_req  = (pop_read | (enable & skip_q & ~busy)) & ~hold_q;
   assign read_ptr  = head_q;
 
   // The head is checked for pending writes in the cycle its data is at the
-  // pins, not before the request, to keep the compares out of the memory's
-  // arbitration. A hit drops the data and the list asks again. The request
-  // only looks at last cycle's check (hold_q), so that a held list does not
-  // keep taking reads from the memory while its write waits.
-  assign read_good = pend_q & ~hold;
-  assign pop_done  = pop_last | (pend_pop_q & ~hold);
+  // pins (pend_q), and the result is registered with the data. In the next
+  // cycle (check_q) a hit drops the data and the list asks again. The request
+  // also looks at last cycle's check, so that a held list does not keep
+  // taking reads from the memory while its write waits.
+  assign read_good = check_q & ~hold_q;
+  assign pop_done  = pop_last | (check_pop_q & ~hold_q);
 
-  assign empty = count_q == '0;
+  assign empty = count_zero_q;
   assign tail  = tail_q;
 
   // A skip read follows the fast path, where the spliced head went straight
   // to an offer and the list still has to learn the cell after it.
-  // Both counts are formed from registers, and the pop only selects one.
-  // The decrement is folded into the sum, which is one three-input adder.
+  // The decrement is folded into the sum, which is one three-input adder,
+  // and the compares with 0 and 1 are registered behind it.
   logic [COUNT_W-1:0] count_added;
-  logic [COUNT_W-1:0] count_kept;
-  logic [COUNT_W-1:0] count_less;
+  logic [COUNT_W-1:0] count_next;
 
   assign count_added = add_valid ? add_count : '0;
-  assign count_kept  = count_q + count_added;
-  assign count_less  = count_q + count_added + {COUNT_W{1'b1}};
+
+  fqm_sum3 #(
+    .WIDTH (COUNT_W)
+  ) u_count_sum (
+    .a   (count_q),
+    .b   (count_added),
+    .c   ({COUNT_W{pop_done | (add_valid & add_fast)}}),
+    .sum (count_next)
+  );
 
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
@@ -104,19 +116,31 @@ module fqm_freelist
 
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
-      count_q    <= '0;
-      skip_q     <= 1'b0;
-      pend_q     <= 1'b0;
-      pend_pop_q <= 1'b0;
+      count_q      <= '0;
+      count_zero_q <= 1'b1;
+      count_one_q  <= 1'b0;
+      skip_q      <= 1'b0;
+      pend_q      <= 1'b0;
+      pend_pop_q  <= 1'b0;
+      check_q     <= 1'b0;
+      check_pop_q <= 1'b0;
     end else if (init_load) begin
-      count_q    <= COUNT_W'(2 * BANK_ROWS);
-      skip_q     <= 1'b0;
-      pend_q     <= 1'b0;
-      pend_pop_q <= 1'b0;
+      count_q      <= COUNT_W'(2 * BANK_ROWS);
+      count_zero_q <= 1'b0;
+      count_one_q  <= 1'b0;
+      skip_q      <= 1'b0;
+      pend_q      <= 1'b0;
+      pend_pop_q  <= 1'b0;
+      check_q     <= 1'b0;
+      check_pop_q <= 1'b0;
     end else begin
-      pend_q     <= read_req & read_grant;
-      pend_pop_q <= pop_read & read_grant;
-      count_q    <= (pop_done || (add_valid && add_fast)) ? count_less : count_kept;
+      pend_q      <= read_req & read_grant;
+      pend_pop_q  <= pop_read & read_grant;
+      check_q     <= pend_q;
+      check_pop_q <= pend_pop_q;
+      count_q      <= count_next;
+      count_zero_q <= count_next == '0;
+      count_one_q  <= count_next == COUNT_W'(1);
       if (add_valid && add_fast) begin
         skip_q <= add_count != COUNT_W'(1);
       end else if (splice_load) begin
@@ -124,6 +148,16 @@ module fqm_freelist
       end else if (read_good) begin
         skip_q <= 1'b0;
       end
+    end
+  end
+
+  // Next head from the output register of the head's memory
+  ptr_t next_head;
+
+  always_comb begin
+    next_head = '0;
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      next_head = next_head | ({PTR_W{head_q[11:8] == 4'(m)}} & mem_rdata[m][11:0]);
     end
   end
 
@@ -135,13 +169,12 @@ module fqm_freelist
       if (splice_load || splice_fast) begin
         head_q <= splice_head;
       end else if (read_good) begin
-        head_q <= mem_raw[pend_mem_q][11:0];
+        head_q <= next_head;
       end
       if (splice_load || splice_fast || splice_link) begin
         tail_q <= splice_tail;
       end
     end
-    pend_mem_q <= head_q[11:8];
   end
 
   fqm_fifo #(

@@ -463,7 +463,6 @@ module fqm_grant
   logic [COUNT_W-1:0] promised;
   logic [COUNT_W-1:0] take_count;
   logic [COUNT_W-1:0] takes;
-  logic [COUNT_W:0]   promised_next;
 
   always_comb begin
     take_count = '0;
@@ -480,21 +479,23 @@ module fqm_grant
     end
   end
 
-  // Both sums are formed before the launch is known
-  logic [COUNT_W:0] promised_kept;
-  logic [COUNT_W:0] promised_grown;
+  // Both sums are formed and clamped at zero before the launch is known, so
+  // the launch only picks one of them.
+  logic [COUNT_W:0]   promised_kept;
+  logic [COUNT_W:0]   promised_grown;
+  logic [COUNT_W-1:0] kept_clamped;
+  logic [COUNT_W-1:0] grown_clamped;
 
   assign promised_kept  = {1'b0, promised} - {1'b0, takes};
   assign promised_grown = {1'b0, promised} + {1'b0, head.cells} - {1'b0, takes};
-  assign promised_next  = launch ? promised_grown : promised_kept;
+  assign kept_clamped   = promised_kept[COUNT_W] ? '0 : promised_kept[COUNT_W-1:0];
+  assign grown_clamped  = promised_grown[COUNT_W] ? '0 : promised_grown[COUNT_W-1:0];
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       promised <= '0;
-    end else if (promised_next[COUNT_W]) begin
-      promised <= '0;
     end else begin
-      promised <= promised_next[COUNT_W-1:0];
+      promised <= launch ? grown_clamped : kept_clamped;
     end
   end
 
@@ -564,7 +565,15 @@ module fqm_grant
     end
   end
 
-  assign idle = (slot_valid == 2'b00) & ~head_valid & ~(|dsp_valid);
+  // Idle from a flop. Once empty, the unit only leaves idle through a grant
+  // taken from the port, so idle may rise a cycle late but never early.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (slot_valid == 2'b00) & ~head_valid & ~(|dsp_valid) & ~arrive;
+    end
+  end
 
   // Events
   always_ff @(posedge clk) begin

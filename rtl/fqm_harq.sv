@@ -115,6 +115,7 @@ module fqm_harq
   logic                 er_wr;
   logic                 er_rd;
   logic [1:0]           er_count;
+  logic                 er_held;
   logic [ER_DEPTH-1:0]  er_slot_valid;
 
   // Feedback stage, and the ACKs that found their process owned
@@ -148,7 +149,6 @@ module fqm_harq
   logic                   fm_spec;
   logic                   fd_valid;
   logic                   fd_table;
-  harq_t                  fd_entry;
   splice_t [SP_DEPTH-1:0] sp_fifo;
   logic [SP_W-1:0]        sp_wr;
   logic [SP_W-1:0]        sp_rd;
@@ -690,29 +690,31 @@ module fqm_harq
   // stages, free queue), so that the free reads the old entry first. The
   // compare runs on a copy of hw_pid from the last edge and counts only while
   // the request stays unchanged, so every write waits at least one cycle.
-  logic [NE-1:0][PID_W-1:0] hw_pid_q;
-  logic [NE-1:0]            hw_same;
-  logic [NE-1:0]            hw_pending;
+  // The free queue arrays are compared a cycle earlier and registered, in
+  // four groups per table with their own copies of the process. Frees only
+  // reach the arrays through the second feedback stage, which that compare
+  // covers too, so with hw_pid steady over two edges the registered result
+  // and the direct compares of the other places miss nothing.
+  localparam int FQ_GROUPS = 4;
+  localparam int FQ_GROUP  = FQ_DEPTH / FQ_GROUPS;
+
+  logic [NE-1:0][PID_W-1:0]                         hw_pid_q;
+  logic [NE-1:0][NT-1:0][FQ_GROUPS-1:0][PID_W-1:0]  hw_pid_copy_q;
+  logic [NE-1:0][NT-1:0][FQ_GROUPS-1:0]             hw_group_hit;
+  logic [NE-1:0][NT-1:0][FQ_GROUPS-1:0]             hw_group_hit_q;
+  logic [NE-1:0]                                    hw_g2_hit_q;
+  logic [NE-1:0]                                    hw_same;
+  logic [NE-1:0]                                    hw_same_q;
+  logic [NE-1:0]                                    hw_pending;
 
   always_comb begin
     for (int e = 0; e < NE; e++) begin
-      hw_same[e]    = hw_pid[e] == hw_pid_q[e];
-      hw_pending[e] = (hc_valid & ~hc_retx & (hc_pid == hw_pid_q[e]))
-                    | (fbk_valid & fbk_ack & (fbk_pid == hw_pid_q[e]))
-                    | (h_valid & ~h_retx & (h_pid == hw_pid_q[e]))
-                    | (g_valid & g_ack & (g_pid == hw_pid_q[e]))
-                    | (g2_valid & (g2_pid == hw_pid_q[e]));
       for (int t = 0; t < NT; t++) begin
-        if (hw_pid_q[e][0] == 1'(t)) begin
-          if (release_valid[t] && release_row[t] == hw_pid_q[e][PID_W-1:1]) begin
-            hw_pending[e] = 1'b1;
-          end
-          if (fq_head_valid[t] && fq_head_row[t] == hw_pid_q[e][PID_W-1:1]) begin
-            hw_pending[e] = 1'b1;
-          end
-          for (int k = 0; k < FQ_DEPTH; k++) begin
-            if (fq_live[t][k] && fq_mem[t][k] == hw_pid_q[e][PID_W-1:1]) begin
-              hw_pending[e] = 1'b1;
+        for (int g = 0; g < FQ_GROUPS; g++) begin
+          hw_group_hit[e][t][g] = 1'b0;
+          for (int k = g * FQ_GROUP; k < (g + 1) * FQ_GROUP; k++) begin
+            if (fq_live[t][k] && {fq_mem[t][k], 1'(t)} == hw_pid_copy_q[e][t][g]) begin
+              hw_group_hit[e][t][g] = 1'b1;
             end
           end
         end
@@ -721,25 +723,62 @@ module fqm_harq
   end
 
   always_ff @(posedge clk) begin
-    hw_pid_q <= hw_pid;
+    for (int e = 0; e < NE; e++) begin
+      hw_pid_q[e]       <= hw_pid[e];
+      hw_pid_copy_q[e]  <= {(NT * FQ_GROUPS){hw_pid[e]}};
+      hw_group_hit_q[e] <= hw_group_hit[e];
+      hw_g2_hit_q[e]    <= g2_valid & (g2_pid == hw_pid_q[e]);
+      hw_same_q[e]      <= hw_same[e];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < NE; e++) begin
+      hw_same[e]    = hw_pid[e] == hw_pid_q[e];
+      hw_pending[e] = (hc_valid & ~hc_retx & (hc_pid == hw_pid_q[e]))
+                    | (fbk_valid & fbk_ack & (fbk_pid == hw_pid_q[e]))
+                    | (h_valid & ~h_retx & (h_pid == hw_pid_q[e]))
+                    | (g_valid & g_ack & (g_pid == hw_pid_q[e]))
+                    | (g2_valid & (g2_pid == hw_pid_q[e]))
+                    | hw_g2_hit_q[e]
+                    | (|hw_group_hit_q[e]);
+      for (int t = 0; t < NT; t++) begin
+        if (hw_pid_q[e][0] == 1'(t)) begin
+          if (release_valid[t] && release_row[t] == hw_pid_q[e][PID_W-1:1]) begin
+            hw_pending[e] = 1'b1;
+          end
+          if (fq_head_valid[t] && fq_head_row[t] == hw_pid_q[e][PID_W-1:1]) begin
+            hw_pending[e] = 1'b1;
+          end
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       hw_clear <= '0;
     end else begin
-      hw_clear <= hw_valid & ~hw_ready & hw_same & ~hw_pending;
+      hw_clear <= hw_valid & ~hw_ready & hw_same & hw_same_q & ~hw_pending;
     end
   end
 
-  // Free read stages
+  // Free read stages. The splice port has its own valid flop and its own
+  // copy of the table select, and each table's cell count is formed before
+  // the select, so that the link manager sees little more than the wire.
+  logic fd_valid_next;
+  logic fd_sel;
+  logic sp_valid_q;
+
+  assign fd_valid_next = fm_valid & (~fm_spec | g_owned);
+
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       fm_valid <= 1'b0;
       fd_valid <= 1'b0;
     end else begin
       fm_valid <= |free_issue;
-      fd_valid <= fm_valid & (~fm_spec | g_owned);
+      fd_valid <= fd_valid_next;
     end
   end
 
@@ -747,33 +786,46 @@ module fqm_harq
     fm_table <= free_issue[1];
     fm_spec  <= spec_issue;
     fd_table <= fm_table;
+    fd_sel   <= fm_table;
   end
 
-  assign fd_entry = table_rdata[fd_table];
 
   // Splices, straight from the table output unless some are waiting
-  splice_t fd_splice;
-  splice_t sp_out;
-  logic    sp_push;
-  logic    sp_pop;
+  splice_t [NT-1:0]      table_splice;
+  splice_t               fd_splice;
+  splice_t               sp_out;
+  logic                  sp_push;
+  logic                  sp_pop;
+  logic [SP_W-1:0]       sp_fill_next;
+  logic                  sp_held;
 
-  assign fd_splice.head  = fd_entry.head;
-  assign fd_splice.tail  = fd_entry.tail;
-  assign fd_splice.count = COUNT_W'(fd_entry.len_m1[13:5]) + 1'b1;
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      table_splice[t].head  = table_rdata[t].head;
+      table_splice[t].tail  = table_rdata[t].tail;
+      table_splice[t].count = COUNT_W'(table_rdata[t].len_m1[13:5]) + 1'b1;
+    end
+  end
 
-  assign sp_out   = (sp_fill != '0) ? sp_fifo[sp_rd] : fd_splice;
-  assign sp_valid = (sp_fill != '0) | fd_valid;
-  assign sp_head  = sp_out.head;
-  assign sp_tail  = sp_out.tail;
-  assign sp_count = sp_out.count;
-  assign sp_push  = fd_valid & ((sp_fill != '0) | ~sp_ready);
-  assign sp_pop   = (sp_fill != '0) & sp_ready;
+  assign fd_splice    = table_splice[fd_sel];
+  assign sp_out       = sp_held ? sp_fifo[sp_rd] : fd_splice;
+  assign sp_valid     = sp_valid_q;
+  assign sp_head      = sp_out.head;
+  assign sp_tail      = sp_out.tail;
+  assign sp_count     = sp_out.count;
+  assign sp_push      = fd_valid & ((sp_fill != '0) | ~sp_ready);
+  assign sp_pop       = (sp_fill != '0) & sp_ready;
+  assign sp_fill_next = sp_fill + SP_W'(sp_push) - SP_W'(sp_pop);
 
+  // sp_valid_q equals fd_valid | (sp_fill != 0) and sp_held equals
+  // sp_fill != 0, both formed from the next values
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
-      sp_wr   <= '0;
-      sp_rd   <= '0;
-      sp_fill <= '0;
+      sp_wr      <= '0;
+      sp_rd      <= '0;
+      sp_fill    <= '0;
+      sp_held    <= 1'b0;
+      sp_valid_q <= 1'b0;
     end else begin
       if (sp_push) begin
         sp_wr <= (sp_wr == SP_W'(SP_DEPTH - 1)) ? '0 : sp_wr + 1'b1;
@@ -781,7 +833,9 @@ module fqm_harq
       if (sp_pop) begin
         sp_rd <= (sp_rd == SP_W'(SP_DEPTH - 1)) ? '0 : sp_rd + 1'b1;
       end
-      sp_fill <= sp_fill + SP_W'(sp_push) - SP_W'(sp_pop);
+      sp_fill    <= sp_fill_next;
+      sp_held    <= sp_fill_next != '0;
+      sp_valid_q <= fd_valid_next | (sp_fill_next != '0);
     end
   end
 
@@ -821,7 +875,7 @@ module fqm_harq
   assign d_retx.tag   = d_tag;
   assign d_retx.entry = d_entry;
 
-  assign er_out    = (er_count != '0) ? er_fifo[er_rd] : d_retx;
+  assign er_out    = er_held ? er_fifo[er_rd] : d_retx;
   assign er_valid  = (er_count != '0) | d_valid;
   assign er_pid    = er_out.pid;
   assign er_head   = er_out.entry.head;
@@ -834,11 +888,18 @@ module fqm_harq
   assign er_slot_valid[0] = (er_count == 2'd2) | ((er_count == 2'd1) & ~er_rd);
   assign er_slot_valid[1] = (er_count == 2'd2) | ((er_count == 2'd1) & er_rd);
 
+  // er_held mirrors er_count != 0 in a flop of its own, because it selects
+  // all the retransmission fields on their way to egress.
+  logic [1:0] er_count_next;
+
+  assign er_count_next = er_count + 2'(er_push) - 2'(er_pop);
+
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       er_wr    <= 1'b0;
       er_rd    <= 1'b0;
       er_count <= '0;
+      er_held  <= 1'b0;
     end else begin
       if (er_push) begin
         er_wr <= ~er_wr;
@@ -846,7 +907,8 @@ module fqm_harq
       if (er_pop) begin
         er_rd <= ~er_rd;
       end
-      er_count <= er_count + 2'(er_push) - 2'(er_pop);
+      er_count <= er_count_next;
+      er_held  <= er_count_next != '0;
     end
   end
 
@@ -869,7 +931,16 @@ module fqm_harq
     end
   end
 
-  // Events
+  // Events. Parity is checked on each table's output register, before the
+  // select.
+  logic [NT-1:0] table_parity_bad;
+
+  always_comb begin
+    for (int t = 0; t < NT; t++) begin
+      table_parity_bad[t] = ^table_rdata[t];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       err_event <= '0;
@@ -877,7 +948,7 @@ module fqm_harq
       err_event                   <= '0;
       err_event[ERR_RETX_UNOWNED] <= h_valid & h_retx & ~h_owned;
       err_event[ERR_FB_UNOWNED]   <= g_valid & ~g_owned;
-      err_event[ERR_HARQ_PARITY]  <= (d_valid & (^d_entry)) | (fd_valid & (^fd_entry));
+      err_event[ERR_HARQ_PARITY]  <= (d_valid & table_parity_bad[d_table]) | (fd_valid & table_parity_bad[fd_table]);
     end
   end
 

@@ -3,9 +3,10 @@
 // the chain walkers. Link writes wait in one register per writer (with a skid
 // entry behind it) or per free list, move oldest first into a one-entry write
 // stage at their memory, and issue from there. Every memory picks one
-// operation a cycle from registered requests, and a walker's continuation from
-// the raw macro data takes a memory that this pick leaves idle, so the walk
-// loop is a select, a decode, a fixed priority and the address mux.
+// operation a cycle from registered requests, walk reads included, so no path
+// runs from a macro's pins to another macro's address in one cycle. A link
+// write also stores a hint, the cell that the writer's allocator handed out
+// after the written next cell, which lets the walkers keep two reads going.
 module fqm_linkmgr
   import fqm_pkg::*;
 #(
@@ -69,9 +70,10 @@ module fqm_linkmgr
   localparam int NWS = NLW + NL;
   localparam int SPLICE_SRC = NLW;
 
-  // Pending write entry: eob, eop, fill_m1 and next. Parity is added at the
-  // memory, from the write stage, to keep the XOR tree off the write inputs.
-  localparam int WORD_W = 19;
+  // Pending write entry: hint, eob, eop, fill_m1 and next. Parity is added
+  // at the memory, from the write stage, to keep the XOR tree off the write
+  // inputs.
+  localparam int WORD_W = 31;
 
   function automatic logic [NB-1:0] bank_onehot(input ptr_t ptr);
     logic [NB-1:0] result;
@@ -81,12 +83,12 @@ module fqm_linkmgr
     return result;
   endfunction
 
-  function automatic logic [WORD_W-1:0] stored_word(input ptr_t next, input logic [4:0] fill_m1, input logic eop, input logic eob);
-    return {eob, eop, fill_m1, next};
+  function automatic logic [WORD_W-1:0] stored_word(input ptr_t hint, input ptr_t next, input logic [4:0] fill_m1, input logic eop, input logic eob);
+    return {hint, eob, eop, fill_m1, next};
   endfunction
 
   function automatic logic [31:0] memory_word(input logic [WORD_W-1:0] word, input logic flip);
-    return {(^word) ^ flip, 12'h000, word};
+    return {(^word) ^ flip, word};
   endfunction
 
   // Initialization, started a cycle after init_start
@@ -94,12 +96,14 @@ module fqm_linkmgr
   logic       init_busy_q;
   logic [7:0] init_row_q;
   logic       init_done_q;
+  logic       init_done_next;
   logic       init_last;
   logic       traffic;
 
-  assign init_last = init_busy_q & (init_row_q == 8'hff);
-  assign traffic   = init_done_q;
-  assign init_done = init_done_q;
+  assign init_last      = init_busy_q & (init_row_q == 8'hff);
+  assign init_done_next = ~init_start & ~init_q & (init_done_q | init_last);
+  assign traffic        = init_done_q;
+  assign init_done      = init_done_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -108,19 +112,15 @@ module fqm_linkmgr
       init_done_q <= 1'b0;
       init_row_q  <= '0;
     end else begin
-      init_q <= init_start;
-      if (init_start) begin
-        init_done_q <= 1'b0;
-      end
+      init_q      <= init_start;
+      init_done_q <= init_done_next;
       if (init_q) begin
         init_busy_q <= 1'b1;
-        init_done_q <= 1'b0;
         init_row_q  <= '0;
       end else if (init_busy_q) begin
         init_row_q <= init_row_q + 8'd1;
         if (init_last) begin
           init_busy_q <= 1'b0;
-          init_done_q <= 1'b1;
         end
       end
     end
@@ -153,6 +153,7 @@ module fqm_linkmgr
   logic [NWS-1:0]              write_accept;
   ptr_t [NWS-1:0]              write_new_ptr;
   logic [NWS-1:0][WORD_W-1:0]  write_new_word;
+  ptr_t [NLW-1:0]              write_hint;
 
   // Write stage, one entry per memory
   logic [NB-1:0]              stage_valid_q;
@@ -166,13 +167,11 @@ module fqm_linkmgr
   // Walkers
   ptr_t [NR-1:0]         check_ptr;
   logic [NR-1:0]         check_hit;
-  logic [NR-1:0]         walk_reading;
-  logic [NR-1:0][NB-1:0] cont_req;
-  logic [NR-1:0][7:0]    cont_row;
-  logic [NR-1:0]         cont_grant;
-  logic [NR-1:0]         retry_valid;
-  ptr_t [NR-1:0]         retry_ptr;
-  logic [NR-1:0]         retry_grant;
+  logic [NR-1:0]         walk_read_valid;
+  ptr_t [NR-1:0]         walk_read_ptr;
+  logic [NR-1:0][NB-1:0] walk_read_sel;
+  logic [NR-1:0]         walk_read_waited;
+  logic [NR-1:0]         walk_read_grant;
 
   for (genvar r = 0; r < NR; r++) begin : g_walker
     fqm_walker u_walker (
@@ -189,15 +188,13 @@ module fqm_linkmgr
       .walk_ready  (walk_ready[r]),
       .mem_raw     (mem_raw),
       .mem_rdata   (mem_rdata),
-      .reading     (walk_reading[r]),
       .check_ptr   (check_ptr[r]),
       .check_hit   (check_hit[r]),
-      .cont_req    (cont_req[r]),
-      .cont_row    (cont_row[r]),
-      .cont_grant  (cont_grant[r]),
-      .retry_valid (retry_valid[r]),
-      .retry_ptr   (retry_ptr[r]),
-      .retry_grant (retry_grant[r])
+      .read_valid  (walk_read_valid[r]),
+      .read_ptr    (walk_read_ptr[r]),
+      .read_sel    (walk_read_sel[r]),
+      .read_waited (walk_read_waited[r]),
+      .read_grant  (walk_read_grant[r])
     );
   end
 
@@ -232,7 +229,7 @@ module fqm_linkmgr
 
   logic               add_valid_q;
   logic               add_fast_q;
-  logic [2:0]         add_list_q;
+  logic [NL-1:0]      add_here_q;
   logic [COUNT_W-1:0] add_count_q;
   logic [COUNT_W-1:0] add_term_q;
 
@@ -261,7 +258,7 @@ module fqm_linkmgr
       .splice_link  (splice_link & (list_sel_q == 3'(k))),
       .splice_head  (splice_head),
       .splice_tail  (splice_tail),
-      .add_valid    (add_valid_q & (add_list_q == 3'(k))),
+      .add_valid    (add_here_q[k]),
       .add_fast     (add_fast_q),
       .add_count    (add_count_q),
       .hold         (list_hold[k]),
@@ -269,7 +266,7 @@ module fqm_linkmgr
       .read_req     (list_read_req[k]),
       .read_ptr     (list_read_ptr[k]),
       .read_grant   (list_read_grant[k]),
-      .mem_raw      (mem_raw),
+      .mem_rdata    (mem_rdata),
       .empty        (list_empty[k]),
       .tail         (list_tail[k]),
       .fifo_valid   (fifo_valid[k]),
@@ -278,17 +275,39 @@ module fqm_linkmgr
     );
   end
 
-  // A list's head read is repeated when a write to that cell was pending,
-  // checked like the walkers' reads in the cycle the data is at the pins. Its
-  // own splice link write may target the head, so that one counts as a hit
-  // for the list as a whole while it waits in its register.
+  // A list's head read is repeated when any write to the head's memory was
+  // pending, checked in the cycle the data is at the pins. The flag of each
+  // memory is registered and also takes the link writes accepted at that
+  // edge, so it covers every write accepted up to the edge at which the macro
+  // sampled the read. Comparing whole cells would cost eight lists a compare
+  // against every write slot, and a repeated pop is cheap. The list's own
+  // splice link write may target the head, so that one counts as a hit for
+  // the list as a whole while it waits in its register.
+  logic [NB-1:0] write_here;
+  logic [NB-1:0] write_here_q;
+
+  always_comb begin
+    write_here = stage_valid_q;
+    for (int x = 0; x < NWS; x++) begin
+      write_here = write_here | (write_sel_q[x] & {NB{write_valid_q[x]}});
+    end
+    for (int w = 0; w < NLW; w++) begin
+      write_here = write_here | (bank_onehot(skid_ptr_q[w]) & {NB{skid_valid_q[w]}})
+                              | (bank_onehot(lw_ptr[w]) & {NB{write_accept[w]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      write_here_q <= '0;
+    end else begin
+      write_here_q <= write_here;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < NL; k++) begin
-      list_hold[k] = write_valid_q[SPLICE_SRC + k] | staged(list_read_ptr[k], stage_valid_q, stage_row_q);
-      for (int w = 0; w < NLW; w++) begin
-        list_hold[k] = list_hold[k] | (write_valid_q[w] & (write_ptr_q[w] == list_read_ptr[k]))
-                                    | (skid_valid_q[w] & (skid_ptr_q[w] == list_read_ptr[k]));
-      end
+      list_hold[k] = write_valid_q[SPLICE_SRC + k] | (|(write_here_q & bank_onehot(list_read_ptr[k])));
     end
   end
 
@@ -335,19 +354,24 @@ module fqm_linkmgr
     end
   end
 
-  // The spliced count reaches the list and free_count a cycle later
+  // The spliced count reaches the list and free_count a cycle later. Each
+  // list also gets its own registered flag, because the list's pop request
+  // waits for it on the way to the memory arbitration.
   always_ff @(posedge clk) begin
     if (core_rst || init_q) begin
       list_sel_q  <= '0;
       add_valid_q <= 1'b0;
+      add_here_q  <= '0;
     end else begin
       add_valid_q <= splice_any;
+      for (int k = 0; k < NL; k++) begin
+        add_here_q[k] <= splice_any & (list_sel_q == 3'(k));
+      end
       if (splice_any) begin
         list_sel_q <= list_sel_q + 3'd1;
       end
     end
     add_fast_q  <= splice_fast;
-    add_list_q  <= list_sel_q;
     add_count_q <= splice_count;
   end
 
@@ -371,7 +395,7 @@ module fqm_linkmgr
     for (int w = 0; w < NLW; w++) begin
       write_accept[w]   = lw_valid[w] & lw_ready_q[w];
       write_new_ptr[w]  = lw_ptr[w];
-      write_new_word[w] = stored_word(lw_data[w].next, lw_data[w].fill_m1, lw_data[w].eop, lw_data[w].eob);
+      write_new_word[w] = stored_word(write_hint[w], lw_data[w].next, lw_data[w].fill_m1, lw_data[w].eop, lw_data[w].eob);
       write_free[w]     = ~write_valid_q[w] | write_issue[w];
       skid_move[w]      = skid_valid_q[w] & write_free[w];
       load_main[w]      = write_accept[w] & write_free[w];
@@ -380,7 +404,7 @@ module fqm_linkmgr
     for (int k = 0; k < NL; k++) begin
       write_accept[SPLICE_SRC + k]   = splice_link & (list_sel_q == 3'(k));
       write_new_ptr[SPLICE_SRC + k]  = list_tail[k];
-      write_new_word[SPLICE_SRC + k] = stored_word(splice_head, 5'd0, 1'b0, 1'b0);
+      write_new_word[SPLICE_SRC + k] = stored_word(splice_head, splice_head, 5'd0, 1'b0, 1'b0);
     end
   end
 
@@ -568,142 +592,127 @@ module fqm_linkmgr
   end
 
   // Grants gathered from the memories
-  logic [NB-1:0][NR-1:0]  cont_grant_m;
-  logic [NB-1:0][NR-1:0]  retry_grant_m;
+  logic [NB-1:0][NR-1:0]  walk_grant_m;
   logic [NB-1:0][NL-1:0]  list_grant_m;
   logic [NB-1:0]          parity_bad;
 
   always_comb begin
-    cont_grant      = '0;
-    retry_grant     = '0;
+    walk_read_grant = '0;
     list_read_grant = '0;
     for (int m = 0; m < NB; m++) begin
-      cont_grant      = cont_grant | cont_grant_m[m];
-      retry_grant     = retry_grant | retry_grant_m[m];
+      walk_read_grant = walk_read_grant | walk_grant_m[m];
       list_read_grant = list_read_grant | list_grant_m[m];
     end
   end
 
-  // Bank of every registered read request
-  logic [NR-1:0][NB-1:0] retry_sel;
+  // Banks of the list reads
   logic [NL-1:0][NB-1:0] list_sel;
-  logic                  walks_reading;
 
   always_comb begin
-    for (int r = 0; r < NR; r++) begin
-      retry_sel[r] = bank_onehot(retry_ptr[r]) & {NB{retry_valid[r]}};
-    end
     for (int k = 0; k < NL; k++) begin
       list_sel[k] = bank_onehot(list_read_ptr[k]) & {NB{list_read_req[k]}};
     end
   end
 
-  assign walks_reading = |walk_reading;
-
   for (genvar m = 0; m < NB; m++) begin : g_link
-    // Registered requests of this memory
-    logic [NR-1:0] retry_req;
-    logic [NL-1:0] pop_req;
+    // Copies of the initialization and traffic flags at every memory, because
+    // the shared ones fan out across the whole cluster
+    logic init_here_q;
+    logic traffic_here_q;
 
-    always_comb begin
-      for (int r = 0; r < NR; r++) begin
-        retry_req[r] = retry_sel[r][m];
-      end
-      for (int k = 0; k < NL; k++) begin
-        pop_req[k] = list_sel[k][m];
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        init_here_q    <= 1'b0;
+        traffic_here_q <= 1'b0;
+      end else begin
+        init_here_q    <= init_q | (init_here_q & (init_row_q != 8'hff));
+        traffic_here_q <= init_done_next;
       end
     end
 
-    // The staged write goes first unless a read lost to it in the last
-    // cycle, so that reads and writes alternate under load. Walk retries and
-    // list reads take turns, and each kind rotates among its own requesters.
+    // Registered read requests of this memory, walks first
+    localparam int NQ = NR + NL;
+
+    logic [NQ-1:0]      read_req;
+    logic [NQ-1:0]      read_urgent;
+    logic [NQ-1:0][7:0] read_row;
+
+    always_comb begin
+      for (int r = 0; r < NR; r++) begin
+        read_req[r]    = walk_read_valid[r] & walk_read_sel[r][m];
+        read_urgent[r] = read_req[r] & walk_read_waited[r];
+        read_row[r]    = walk_read_ptr[r][7:0];
+      end
+      for (int k = 0; k < NL; k++) begin
+        read_req[NR + k]    = list_sel[k][m];
+        read_urgent[NR + k] = list_sel[k][m];
+        read_row[NR + k]    = list_read_ptr[k][7:0];
+      end
+    end
+
+    // The staged write goes first unless a list read or a walk read that
+    // has already waited a cycle lost to it in the last cycle, so that
+    // reads and writes alternate under load. A walk read in its first cycle
+    // only takes a memory that nothing else wants, because the walkers read
+    // every cycle and would otherwise hold back the link writes and, behind
+    // them, the pops. List reads go before walk reads for the same reason,
+    // and each group rotates in a ring of its own.
     logic          read_waited_q;
+    logic          any_read;
+    logic          any_urgent;
+    logic          any_list;
     logic          write_first;
     logic          write_go;
-    logic [1:0]    kind_req;
-    logic [1:0]    kind_win;
-    logic [NR-1:0] retry_win;
-    logic [NL-1:0] pop_win;
+    logic [NQ-1:0] read_win;
 
+    assign any_read       = |read_req;
+    assign any_urgent     = |read_urgent;
+    assign any_list       = |read_req[NQ-1:NR];
     assign write_first    = stage_valid_q[m] & ~read_waited_q;
-    assign kind_req       = {2{traffic & ~write_first}} & {|pop_req, |retry_req};
-    assign write_go       = traffic & stage_valid_q[m] & (write_first | ~(|kind_req));
-    assign stage_free[m]  = ~stage_valid_q[m] | (traffic & write_first);
+    assign write_go       = traffic_here_q & stage_valid_q[m] & (write_first | ~any_urgent);
+    assign stage_free[m]  = ~stage_valid_q[m] | (traffic_here_q & write_first);
     assign stage_issue[m] = write_go;
 
     always_ff @(posedge clk) begin
       if (core_rst || init_q) begin
         read_waited_q <= 1'b0;
       end else begin
-        read_waited_q <= write_go & ((|pop_req) | (|retry_req));
+        read_waited_q <= write_go & any_urgent;
       end
     end
 
     fqm_rr_arb #(
-      .N (2)
-    ) u_kind_arb (
+      .N (NL)
+    ) u_list_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (kind_req),
-      .grant    (kind_win)
+      .req      (read_req[NQ-1:NR] & {NL{traffic_here_q & ~write_go}}),
+      .grant    (read_win[NQ-1:NR])
     );
 
     fqm_rr_arb #(
       .N (NR)
-    ) u_retry_arb (
+    ) u_walk_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (retry_req & {NR{kind_win[0]}}),
-      .grant    (retry_win)
+      .req      (read_req[NR-1:0] & {NR{traffic_here_q & ~write_go & ~any_list}}),
+      .grant    (read_win[NR-1:0])
     );
 
-    fqm_rr_arb #(
-      .N (NL)
-    ) u_pop_arb (
-      .clk      (clk),
-      .core_rst (core_rst),
-      .req      (pop_req & {NL{kind_win[1]}}),
-      .grant    (pop_win)
-    );
+    assign walk_grant_m[m] = read_win[NR-1:0];
+    assign list_grant_m[m] = read_win[NQ-1:NR];
 
+    // Registered pick
     logic       pick_any;
     logic [7:0] pick_row;
 
-    // Whether the pick takes the memory does not wait for the pick itself
     always_comb begin
-      pick_any = traffic & (stage_valid_q[m] | (|retry_req) | (|pop_req));
-      pick_row = init_busy_q ? init_row_q : 8'h00;
-      pick_row = pick_row | ({8{write_go}} & stage_row_q[m]);
-      for (int r = 0; r < NR; r++) begin
-        pick_row = pick_row | ({8{retry_win[r]}} & retry_ptr[r][7:0]);
-      end
-      for (int k = 0; k < NL; k++) begin
-        pick_row = pick_row | ({8{pop_win[k]}} & list_read_ptr[k][7:0]);
+      pick_any = traffic_here_q & (stage_valid_q[m] | any_read);
+      pick_row = {8{write_go}} & stage_row_q[m];
+      for (int q = 0; q < NQ; q++) begin
+        pick_row = pick_row | ({8{read_win[q]}} & read_row[q]);
       end
     end
-
-    assign retry_grant_m[m] = retry_win;
-    assign list_grant_m[m]  = pop_win;
-
-    // Continuations take the memory when the registered pick leaves it idle,
-    // egress first, then the engines in order
-    logic [NR-1:0] cont_first;
-    logic [7:0]    cont_addr;
-
-    always_comb begin
-      for (int r = 0; r < NR; r++) begin
-        cont_first[r] = cont_req[r][m];
-        for (int q = 0; q < r; q++) begin
-          cont_first[r] = cont_first[r] & ~cont_req[q][m];
-        end
-      end
-      cont_addr = '0;
-      for (int r = 0; r < NR; r++) begin
-        cont_addr = cont_addr | ({8{cont_first[r]}} & cont_row[r]);
-      end
-    end
-
-    assign cont_grant_m[m] = cont_first & {NR{traffic & ~pick_any}};
 
     // Issue. The write data is the stage whatever the pick, because only
     // we_in decides whether it is written.
@@ -712,31 +721,18 @@ module fqm_linkmgr
 
     assign init_next = (m % 2 == 0) ? ptr_t'({4'(m + 1), init_row_q}) : ptr_t'({4'(m - 1), init_row_q + 8'd1});
 
-    // The enable does not wait for the walk loop. While any walker has data at
-    // the pins every memory is read, and a read that no continuation wanted
-    // returns data nobody looks at. Only the address carries the loop.
-    assign mem_ce[m]    = init_busy_q | pick_any | (traffic & walks_reading);
-    assign mem_we[m]    = init_busy_q | write_go;
-    assign mem_addr[m]  = (init_busy_q | pick_any) ? pick_row : cont_addr;
-    assign mem_wdata[m] = init_busy_q ? memory_word(stored_word(init_next, 5'd0, 1'b0, 1'b0), 1'b0)
+    assign mem_ce[m]    = init_here_q | pick_any;
+    assign mem_we[m]    = init_here_q | write_go;
+    assign mem_addr[m]  = init_here_q ? init_row_q : pick_row;
+    assign mem_wdata[m] = init_here_q ? memory_word(stored_word(init_next, init_next, 5'd0, 1'b0, 1'b0), 1'b0)
                                       : memory_word(stage_word_q[m], stage_flip_q[m]);
 
-    assign gate_en = init_busy_q | stage_valid_q[m] | (|retry_req) | (|pop_req) | (traffic & walks_reading);
+    assign gate_en = init_here_q | stage_valid_q[m] | any_read;
 
-    // Parity of every functional read that someone asked for, taken from the
-    // output register. A continuation read is known from the walker that now
-    // has this memory at its pins.
+    // Parity of every functional read, taken from the output register
     logic pick_read_q;
-    logic cont_read;
     logic read_q;
     logic parity_raw_q;
-
-    always_comb begin
-      cont_read = 1'b0;
-      for (int r = 0; r < NR; r++) begin
-        cont_read = cont_read | (walk_reading[r] & (check_ptr[r][11:8] == 4'(m)));
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
@@ -744,8 +740,8 @@ module fqm_linkmgr
         read_q       <= 1'b0;
         parity_raw_q <= 1'b0;
       end else begin
-        pick_read_q  <= ~init_busy_q & pick_any & ~write_go;
-        read_q       <= pick_read_q | cont_read;
+        pick_read_q  <= ~init_here_q & pick_any & ~write_go;
+        read_q       <= pick_read_q;
         parity_raw_q <= read_q & (^mem_rdata[m]);
       end
     end
@@ -783,19 +779,23 @@ module fqm_linkmgr
     end
   end
 
-  // Offers. Every allocator is matched with a prefetch FIFO from registered
-  // state alone, empty offers first, each group counted from a rotating
-  // start, and a take only enables the load and the FIFO pop. The
+  // Offers. Each allocator has an offer register with a spare behind it, and
+  // the spare is full only while the offer is. Every allocator with an empty
+  // spare is matched with a prefetch FIFO from registered state alone, empty
+  // offers first, each group counted from a rotating start. A take therefore
+  // never reaches the FIFOs. It only moves the spare or the new cell into the
+  // offer, so an allocator can still take a cell every cycle. The
   // allocators' start moves once per turn of the lists' start, so that every
   // allocator meets every list whatever NA.
 
   logic [NA-1:0]         offer_valid_q;
   ptr_t [NA-1:0]         offer_ptr_q;
+  logic [NA-1:0]         spare_valid_q;
+  ptr_t [NA-1:0]         spare_ptr_q;
   logic [NA-1:0]         take;
-  logic [NA-1:0]         open;
+  logic [NA-1:0][1:0]    alloc_class;
   logic [NA-1:0][3:0]    alloc_pos;
   logic [NA-1:0][3:0]    alloc_rank;
-  logic [3:0]            offers_empty;
   logic [NL-1:0][3:0]    fifo_pos;
   logic [NL-1:0][3:0]    fifo_rank;
   logic [NA-1:0][NL-1:0] refill;
@@ -805,20 +805,16 @@ module fqm_linkmgr
   logic [2:0]            fifo_start_q;
 
   assign take = alloc_take & offer_valid_q;
-  assign open = ~offer_valid_q | take;
 
   always_comb begin
     for (int a = 0; a < NA; a++) begin
-      alloc_pos[a] = (4'(a) >= alloc_start_q) ? 4'(a) - alloc_start_q : 4'(a + NA) - alloc_start_q;
-    end
-    offers_empty = '0;
-    for (int a = 0; a < NA; a++) begin
-      offers_empty = offers_empty + 4'(!offer_valid_q[a]);
+      alloc_pos[a]   = (4'(a) >= alloc_start_q) ? 4'(a) - alloc_start_q : 4'(a + NA) - alloc_start_q;
+      alloc_class[a] = {spare_valid_q[a], offer_valid_q[a]};
     end
     for (int a = 0; a < NA; a++) begin
-      alloc_rank[a] = offer_valid_q[a] ? offers_empty : 4'd0;
+      alloc_rank[a] = '0;
       for (int b = 0; b < NA; b++) begin
-        if (offer_valid_q[b] == offer_valid_q[a] && alloc_pos[b] < alloc_pos[a]) begin
+        if (alloc_class[b] < alloc_class[a] || (alloc_class[b] == alloc_class[a] && alloc_pos[b] < alloc_pos[a])) begin
           alloc_rank[a] = alloc_rank[a] + 4'd1;
         end
       end
@@ -837,14 +833,14 @@ module fqm_linkmgr
     for (int a = 0; a < NA; a++) begin
       refill_ptr[a] = '0;
       for (int k = 0; k < NL; k++) begin
-        refill[a][k]  = traffic & fifo_valid[k] & (alloc_rank[a] == fifo_rank[k]);
+        refill[a][k]  = traffic & ~spare_valid_q[a] & fifo_valid[k] & (alloc_rank[a] == fifo_rank[k]);
         refill_ptr[a] = refill_ptr[a] | ({PTR_W{refill[a][k]}} & fifo_ptr[k]);
       end
       refill_any[a] = |refill[a];
     end
     fifo_take = '0;
     for (int a = 0; a < NA; a++) begin
-      fifo_take = fifo_take | (refill[a] & {NL{open[a]}});
+      fifo_take = fifo_take | refill[a];
     end
   end
 
@@ -865,14 +861,23 @@ module fqm_linkmgr
     for (int a = 0; a < NA; a++) begin
       if (core_rst || init_q) begin
         offer_valid_q[a] <= 1'b0;
+        spare_valid_q[a] <= 1'b0;
       end else if (splice_fast && alloc_start_q == 4'(a)) begin
         offer_valid_q[a] <= 1'b1;
         offer_ptr_q[a]   <= splice_head;
-      end else if (open[a] && refill_any[a]) begin
-        offer_valid_q[a] <= 1'b1;
+      end else if (spare_valid_q[a]) begin
+        if (take[a]) begin
+          offer_ptr_q[a]   <= spare_ptr_q[a];
+          spare_valid_q[a] <= 1'b0;
+        end
+      end else if (offer_valid_q[a] && !take[a]) begin
+        if (refill_any[a]) begin
+          spare_valid_q[a] <= 1'b1;
+          spare_ptr_q[a]   <= refill_ptr[a];
+        end
+      end else begin
+        offer_valid_q[a] <= refill_any[a];
         offer_ptr_q[a]   <= refill_ptr[a];
-      end else if (take[a]) begin
-        offer_valid_q[a] <= 1'b0;
       end
     end
   end
@@ -880,14 +885,96 @@ module fqm_linkmgr
   assign alloc_valid = offer_valid_q;
   assign alloc_ptr   = offer_ptr_q;
 
+  // Hints. A writer links its cells in the order its allocator handed them
+  // out, so the cell after the written next cell is most likely the one
+  // taken after it, or the offer if next was the last take. The walkers
+  // check every hint before they use the data it led to, so a wrong one only
+  // costs a read. Splices store next as their hint, which is never right.
+  localparam int HISTORY = 3;
+  localparam int STARTS  = 4;
+  localparam int APPEND  = NLW - 1;
+
+  ptr_t [NA-1:0][HISTORY-1:0] taken_q;
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < NA; a++) begin
+      if (core_rst) begin
+        taken_q[a] <= '0;
+      end else if (take[a]) begin
+        taken_q[a] <= {taken_q[a][HISTORY-2:0], offer_ptr_q[a]};
+      end
+    end
+  end
+
+  // An append links a new PDU behind a queue's old tail, and its hint is
+  // the PDU's second cell. Enqueue's link write of a PDU's first cell is
+  // the one that does not continue its previous write, and the last few
+  // of those are kept with their next cell.
+  ptr_t                last_next_q;
+  logic [STARTS-1:0]   start_valid_q;
+  ptr_t [STARTS-1:0]   start_cell_q;
+  ptr_t [STARTS-1:0]   start_next_q;
+  logic                chain_start;
+
+  assign chain_start = write_accept[0] & ~lw_data[0].eop & (lw_ptr[0] != last_next_q);
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      start_valid_q <= '0;
+    end else if (chain_start) begin
+      start_valid_q <= {start_valid_q[STARTS-2:0], 1'b1};
+    end
+    if (chain_start) begin
+      start_cell_q <= {start_cell_q[STARTS-2:0], lw_ptr[0]};
+      start_next_q <= {start_next_q[STARTS-2:0], lw_data[0].next};
+    end
+    if (write_accept[0] && !lw_data[0].eop) begin
+      last_next_q <= lw_data[0].next;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < NLW; w++) begin
+      write_hint[w] = lw_data[w].next;
+    end
+    for (int i = STARTS - 1; i >= 0; i--) begin
+      if (start_valid_q[i] && lw_data[APPEND].next == start_cell_q[i]) begin
+        write_hint[APPEND] = start_next_q[i];
+      end
+    end
+    for (int a = 0; a < NA; a++) begin
+      for (int i = HISTORY - 1; i > 0; i--) begin
+        if (lw_data[a].next == taken_q[a][i]) begin
+          write_hint[a] = taken_q[a][i - 1];
+        end
+      end
+      if (offer_valid_q[a] && lw_data[a].next == taken_q[a][0]) begin
+        write_hint[a] = offer_ptr_q[a];
+      end
+      if (offer_valid_q[a] && spare_valid_q[a] && lw_data[a].next == offer_ptr_q[a]) begin
+        write_hint[a] = spare_ptr_q[a];
+      end
+    end
+  end
+
   // Pool size. A splice is counted a cycle after its acceptance, except on
   // the fast path, where the pool was empty and the count is simply loaded.
   // The count to add is registered with the splice, so every candidate sum
-  // is one three-input adder from flops.
+  // comes from flops, and the takes only pick one.
   logic [COUNT_W-1:0]         free_count_q;
   logic [NA:0][COUNT_W-1:0]   free_minus;
-  logic [NA:0]                taken_is;
   logic [COUNT_W-1:0]         free_next;
+
+  for (genvar n = 0; n <= NA; n++) begin : g_free_sum
+    fqm_sum3 #(
+      .WIDTH (COUNT_W)
+    ) u_sum (
+      .a   (free_count_q),
+      .b   (add_term_q),
+      .c   (-COUNT_W'(n)),
+      .sum (free_minus[n])
+    );
+  end
 
   always_comb begin
     int taken;
@@ -897,9 +984,7 @@ module fqm_linkmgr
     end
     free_next = '0;
     for (int n = 0; n <= NA; n++) begin
-      free_minus[n] = free_count_q + add_term_q - COUNT_W'(n);
-      taken_is[n]   = taken == n;
-      free_next     = free_next | ({COUNT_W{taken_is[n]}} & free_minus[n]);
+      free_next = free_next | ({COUNT_W{taken == n}} & free_minus[n]);
     end
   end
 

@@ -8,24 +8,27 @@
 // same initialization again before traffic resumes.
 module fqm_mbist
   import fqm_pkg::*;
-(
-  input  logic            clk,
-  input  logic            core_rst,
+#(
+  parameter int NUM_FLUSH = 1
+) (
+  input  logic                 clk,
+  input  logic                 core_rst,
 
-  input  logic            bist_start,
-  input  logic            idle,
-  output logic            traffic_en,
-  output logic            flush,
-  output logic            init_start,
-  input  logic            init_done_link,
-  input  logic            init_done_desc,
-  output logic            init_done,
+  input  logic                 bist_start,
+  input  logic                 idle,
+  output logic                 traffic_en,
+  output logic                 flush,
+  output logic [NUM_FLUSH-1:0] flush_tree,
+  output logic                 init_start,
+  input  logic                 init_done_link,
+  input  logic                 init_done_desc,
+  output logic                 init_done,
 
-  output logic            bist_busy,
-  output logic            bist_done,
-  output logic [15:0]     bist_cycles,
-  output logic            bist_sel,
-  output bist_cmd_t [3:0] bist_cmd
+  output logic                 bist_busy,
+  output logic                 bist_done,
+  output logic [15:0]          bist_cycles,
+  output logic                 bist_sel,
+  output bist_cmd_t [3:0]      bist_cmd
 );
 
   // Wait lengths in cycles
@@ -51,9 +54,34 @@ module fqm_mbist
   logic [3:0] march_running;
   logic       counting;
   logic       init_finished;
+  logic       flush_now;
+  logic       idle_q;
 
   assign march_start = (state == S_SELECT) && (wait_count == 5'(SELECT_CYCLES - 1));
   assign init_finished = (state == S_INIT_WAIT) && (wait_count == 5'(INIT_GUARD_CYCLES)) && init_done_link && init_done_desc;
+  assign flush_now = (state == S_DRAIN) && (wait_count == 5'(DRAIN_CYCLES - 1));
+
+  // The idle inputs come from all over the die, so they are registered
+  // first. The quiet period is long enough that the extra edge changes
+  // nothing but the start of the select.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= idle;
+    end
+  end
+
+  // Flush, with one copy for each unit that it clears
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      flush      <= 1'b0;
+      flush_tree <= '0;
+    end else begin
+      flush      <= flush_now;
+      flush_tree <= {NUM_FLUSH{flush_now}};
+    end
+  end
 
   // Mode sequence
   always_ff @(posedge clk) begin
@@ -61,14 +89,12 @@ module fqm_mbist
       state      <= S_INIT_START;
       wait_count <= '0;
       traffic_en <= 1'b0;
-      flush      <= 1'b0;
       init_start <= 1'b0;
       init_done  <= 1'b0;
       bist_busy  <= 1'b0;
       bist_done  <= 1'b0;
       bist_sel   <= 1'b0;
     end else begin
-      flush      <= 1'b0;
       init_start <= 1'b0;
 
       case (state)
@@ -104,7 +130,7 @@ module fqm_mbist
         // Beats and grants already inside the readies can still reach an
         // idle unit for a few cycles, so idle must hold for a while.
         S_QUIESCE: begin
-          if (!idle) begin
+          if (!idle_q) begin
             wait_count <= '0;
           end else if (wait_count == 5'(QUIET_CYCLES - 1)) begin
             bist_sel   <= 1'b1;
@@ -134,9 +160,8 @@ module fqm_mbist
         // leaves here, and their compare stops with their copy of bist_sel.
         S_DRAIN: begin
           wait_count <= wait_count + 5'd1;
-          if (wait_count == 5'(DRAIN_CYCLES - 1)) begin
+          if (flush_now) begin
             bist_sel <= 1'b0;
-            flush    <= 1'b1;
             state    <= S_FLUSH;
           end
         end
@@ -182,39 +207,54 @@ module fqm_mbist
     logic [10:0] addr;
     logic        down;
     logic        single;
+    logic        step;
     logic        last_row;
+    logic        next_down;
+    logic [10:0] next_start;
 
-    assign down     = (element == 3'd3) || (element == 3'd4);
-    assign single   = (element == 3'd0) || (element == 3'd5);
-    assign last_row = down ? (addr == 11'd0) : (addr == 11'(ROWS - 1));
+    assign single = (element == 3'd0) || (element == 3'd5);
+    assign step   = single || second;
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
         running <= 1'b0;
       end else if (march_start) begin
         running <= 1'b1;
-      end else if (running && (single || second) && last_row && element == 3'd5) begin
+      end else if (running && step && last_row && element == 3'd5) begin
         running <= 1'b0;
       end
     end
 
+    // The address counter sees only flops: last_row is set as the address
+    // steps onto the element's last row, and the direction and start row of
+    // the next element are kept ready. A new element always starts away from
+    // its last row.
+    assign next_down  = (element == 3'd2) || (element == 3'd3);
+    assign next_start = next_down ? 11'(ROWS - 1) : 11'd0;
+
     always_ff @(posedge clk) begin
       if (core_rst || march_start) begin
-        element <= 3'd0;
-        second  <= 1'b0;
-        addr    <= '0;
+        element  <= 3'd0;
+        second   <= 1'b0;
+        addr     <= '0;
+        down     <= 1'b0;
+        last_row <= 1'b0;
       end else if (running) begin
-        if (!single && !second) begin
+        if (!step) begin
           second <= 1'b1;
         end else begin
           second <= 1'b0;
           if (last_row) begin
-            element <= element + 3'd1;
-            addr    <= (element == 3'd2 || element == 3'd3) ? 11'(ROWS - 1) : 11'd0;
+            element  <= element + 3'd1;
+            addr     <= next_start;
+            down     <= next_down;
+            last_row <= 1'b0;
           end else if (down) begin
-            addr <= addr - 11'd1;
+            addr     <= addr - 11'd1;
+            last_row <= addr == 11'd1;
           end else begin
-            addr <= addr + 11'd1;
+            addr     <= addr + 11'd1;
+            last_row <= addr == 11'(ROWS - 2);
           end
         end
       end

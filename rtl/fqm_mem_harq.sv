@@ -95,7 +95,7 @@ module fqm_mem_harq
     end
   end
 
-  // Read comparator, two stages behind the command
+  // Read comparator, two stages behind the command, and its result a third
   logic        check_q;
   logic        check_bg_q;
   logic [10:0] check_addr_q;
@@ -121,17 +121,47 @@ module fqm_mem_harq
     compare_addr_q <= check_addr_q;
   end
 
-  assign mismatch = compare_q & (rdata != {39{compare_bg_q}});
+  // The compare is registered once before the sticky result, because the
+  // output register sits with the unit's logic and the result with the
+  // collar. A flag still in flight as bist_sel rises belongs to the previous
+  // run and is dropped with the result. The clear is taken from the collar's
+  // own copies of bist_sel, one edge after the select rises, which is still
+  // well before the first read of the march is compared.
+  logic        bist_sel_q2;
+  logic        clear;
+  logic [10:0] mismatch_addr_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      bist_sel_q2 <= 1'b0;
+    end else begin
+      bist_sel_q2 <= bist_sel_q;
+    end
+  end
+
+  assign clear = bist_sel_q & ~bist_sel_q2;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || clear) begin
+      mismatch <= 1'b0;
+    end else begin
+      mismatch <= compare_q & (rdata != {39{compare_bg_q}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mismatch_addr_q <= compare_addr_q;
+  end
 
   // Sticky result, cleared as bist_sel rises
   always_ff @(posedge clk) begin
-    if (core_rst || (bist_sel && !bist_sel_q)) begin
+    if (core_rst || clear) begin
       bist_fail      <= 1'b0;
       bist_fail_addr <= '0;
     end else if (mismatch) begin
       bist_fail <= 1'b1;
       if (!bist_fail) begin
-        bist_fail_addr <= compare_addr_q;
+        bist_fail_addr <= mismatch_addr_q;
       end
     end
   end

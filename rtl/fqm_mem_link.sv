@@ -1,6 +1,7 @@
 // One link memory: the 256 x 32 macro with its BIST collar, output register
 // and clock gate. The link manager drives the functional access in the issue
-// cycle, and rd_raw leaves the macro pins unregistered for the walk loops.
+// cycle, and rd_raw leaves the macro pins unregistered for the walkers, which
+// register it.
 module fqm_mem_link
   import fqm_pkg::*;
 (

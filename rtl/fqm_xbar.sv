@@ -139,7 +139,7 @@ module fqm_xbar
   logic [NR-1:0]                 issue_q;
   logic [NR-1:0][3:0]            issue_bank_q;
   logic [NR-1:0]                 return_q;
-  logic [NR-1:0][NUM_BANKS-1:0]  return_sel_q;
+  logic [NR-1:0][NUM_BANKS-1:0]  return_sel_next;
   logic [NR-1:0]                 staged_q;
 
   always_ff @(posedge clk) begin
@@ -154,10 +154,25 @@ module fqm_xbar
     end
   end
 
+  // The bank select is kept once for each 64-bit slice of a row register, so
+  // that no select flop drives more than 64 mux gates.
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = CELL_BITS / SLICES;
+
+  logic [NR-1:0][SLICES-1:0][NUM_BANKS-1:0] return_sel_q;
+
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      return_sel_next[r] = NUM_BANKS'(1) << issue_bank_q[r];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < NR; r++) begin
       issue_bank_q[r] <= port_bank[r];
-      return_sel_q[r] <= NUM_BANKS'(1) << issue_bank_q[r];
+      for (int k = 0; k < SLICES; k++) begin
+        return_sel_q[r][k] <= return_sel_next[r];
+      end
     end
   end
 
@@ -173,9 +188,13 @@ module fqm_xbar
     for (int r = 0; r < NR; r++) begin
       north_data[r] = '0;
       south_data[r] = '0;
-      for (int b = 0; b < ROW_BANKS; b++) begin
-        north_data[r] = north_data[r] | ({CELL_BITS{return_sel_q[r][b]}} & bank_data[b]);
-        south_data[r] = south_data[r] | ({CELL_BITS{return_sel_q[r][ROW_BANKS+b]}} & bank_data[ROW_BANKS+b]);
+      for (int k = 0; k < SLICES; k++) begin
+        for (int b = 0; b < ROW_BANKS; b++) begin
+          north_data[r][k*SLICE_BITS +: SLICE_BITS] = north_data[r][k*SLICE_BITS +: SLICE_BITS]
+            | ({SLICE_BITS{return_sel_q[r][k][b]}} & bank_data[b][k*SLICE_BITS +: SLICE_BITS]);
+          south_data[r][k*SLICE_BITS +: SLICE_BITS] = south_data[r][k*SLICE_BITS +: SLICE_BITS]
+            | ({SLICE_BITS{return_sel_q[r][k][ROW_BANKS+b]}} & bank_data[ROW_BANKS+b][k*SLICE_BITS +: SLICE_BITS]);
+        end
       end
     end
   end

@@ -73,21 +73,48 @@ module fundao_qm
   assign scan_out = '0;
 
   // Clocks and resets
-  logic core_hold;
-  logic core_rst;
-  logic cfg_hold;
-  logic cfg_rst;
+  // Every unit takes the core reset from its own copy of the last reset flop,
+  // and every unit that is flushed from its own copy of the flush flop.
+  localparam int RST_CSR      = 0;
+  localparam int RST_MBIST    = 1;
+  localparam int RST_INGRESS  = 2;
+  localparam int RST_ENQUEUE  = 3;
+  localparam int RST_DESC     = 4;
+  localparam int RST_LINKMGR  = 5;
+  localparam int RST_XBAR     = 6;
+  localparam int RST_GRANT    = 7;
+  localparam int RST_HARQ     = 8;
+  localparam int RST_FEEDBACK = 9;
+  localparam int RST_EGRESS   = 10;
+  localparam int RST_ENGINE0  = 11;
+  localparam int NUM_RST      = RST_ENGINE0 + NE;
 
-  fqm_clkrst u_clkrst (
-    .clk       (clk),
-    .clk_cfg   (clk_cfg),
-    .rst_n     (rst_n),
-    .cfg_rst_n (cfg_rst_n),
-    .test_mode (test_mode),
-    .core_hold (core_hold),
-    .core_rst  (core_rst),
-    .cfg_hold  (cfg_hold),
-    .cfg_rst   (cfg_rst)
+  localparam int FLUSH_INGRESS = 0;
+  localparam int FLUSH_ENQUEUE = 1;
+  localparam int FLUSH_GRANT   = 2;
+  localparam int FLUSH_HARQ    = 3;
+  localparam int FLUSH_EGRESS  = 4;
+  localparam int NUM_FLUSH     = 5;
+
+  logic                 core_hold;
+  logic                 core_rst;
+  logic [NUM_RST-1:0]   unit_rst;
+  logic                 cfg_hold;
+  logic                 cfg_rst;
+
+  fqm_clkrst #(
+    .NUM_TREES (NUM_RST)
+  ) u_clkrst (
+    .clk           (clk),
+    .clk_cfg       (clk_cfg),
+    .rst_n         (rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .test_mode     (test_mode),
+    .core_hold     (core_hold),
+    .core_rst      (core_rst),
+    .core_rst_tree (unit_rst),
+    .cfg_hold      (cfg_hold),
+    .cfg_rst       (cfg_rst)
   );
 
   // Configuration and status
@@ -99,6 +126,7 @@ module fundao_qm
   logic                   traffic_en;
   logic                   ports_open;
   logic                   flush;
+  logic [NUM_FLUSH-1:0]   unit_flush;
   logic                   init_start;
   logic                   init_done;
   logic                   init_done_link;
@@ -268,7 +296,7 @@ module fundao_qm
   ) u_csr (
     .clk             (clk),
     .clk_cfg         (clk_cfg),
-    .core_rst        (core_rst),
+    .core_rst        (unit_rst[RST_CSR]),
     .cfg_rst         (cfg_rst),
     .cfg_hold        (cfg_hold),
     .core_hold       (core_hold),
@@ -312,13 +340,16 @@ module fundao_qm
   );
 
   // BIST controllers, quiesce and initialization
-  fqm_mbist u_mbist (
+  fqm_mbist #(
+    .NUM_FLUSH (NUM_FLUSH)
+  ) u_mbist (
     .clk             (clk),
-    .core_rst        (core_rst),
+    .core_rst        (unit_rst[RST_MBIST]),
     .bist_start      (bist_start),
     .idle            (enqueue_idle & egress_idle & grant_idle & (&eng_idle) & (&harq_free_idle)),
     .traffic_en      (traffic_en),
     .flush           (flush),
+    .flush_tree      (unit_flush),
     .init_start      (init_start),
     .init_done_link  (init_done_link),
     .init_done_desc  (init_done_desc),
@@ -333,9 +364,9 @@ module fundao_qm
   // Ingress framing
   fqm_ingress u_ingress (
     .clk         (clk),
-    .core_rst    (core_rst),
+    .core_rst    (unit_rst[RST_INGRESS]),
     .traffic_en  (ports_open),
-    .flush       (flush),
+    .flush       (unit_flush[FLUSH_INGRESS]),
     .ing_tdata   (ing_tdata),
     .ing_tkeep   (ing_tkeep),
     .ing_tlast   (ing_tlast),
@@ -355,8 +386,8 @@ module fundao_qm
   // Enqueue
   fqm_enqueue u_enqueue (
     .clk              (clk),
-    .core_rst         (core_rst),
-    .flush            (flush),
+    .core_rst         (unit_rst[RST_ENQUEUE]),
+    .flush            (unit_flush[FLUSH_ENQUEUE]),
     .free_count       (free_count),
     .reserve_floor    (cfg_reserve_floor),
     .bt_valid         (bt_valid),
@@ -394,7 +425,7 @@ module fundao_qm
     .NUM_ENGINES (NE)
   ) u_desc (
     .clk              (clk),
-    .core_rst         (core_rst),
+    .core_rst         (unit_rst[RST_DESC]),
     .scan_en          (scan_en),
     .init_start       (init_start),
     .init_done        (init_done_desc),
@@ -455,7 +486,7 @@ module fundao_qm
     .NUM_ENGINES (NE)
   ) u_linkmgr (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (unit_rst[RST_LINKMGR]),
     .scan_en        (scan_en),
     .init_start     (init_start),
     .init_done      (init_done_link),
@@ -494,7 +525,7 @@ module fundao_qm
     .NUM_WRITERS (NW)
   ) u_xbar (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (unit_rst[RST_XBAR]),
     .scan_en        (scan_en),
     .rd_req_valid   (rd_req_valid),
     .rd_req_ptr     (rd_req_ptr),
@@ -516,9 +547,9 @@ module fundao_qm
     .NUM_ENGINES (NE)
   ) u_grant (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (unit_rst[RST_GRANT]),
     .traffic_en     (ports_open),
-    .flush          (flush),
+    .flush          (unit_flush[FLUSH_GRANT]),
     .max_block      (cfg_max_block),
     .free_count     (free_count),
     .grt_data       (grt_data),
@@ -546,7 +577,7 @@ module fundao_qm
   for (genvar e = 0; e < NE; e++) begin : g_engine
     fqm_asm u_asm (
       .clk           (clk),
-      .core_rst      (core_rst),
+      .core_rst      (unit_rst[RST_ENGINE0 + e]),
       .scan_en       (scan_en),
       .dsp_valid     (dsp_valid[e]),
       .dsp_ready     (dsp_ready[e]),
@@ -623,9 +654,9 @@ module fundao_qm
     .NUM_ENGINES (NE)
   ) u_harq (
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst       (unit_rst[RST_HARQ]),
     .scan_en        (scan_en),
-    .flush          (flush),
+    .flush          (unit_flush[FLUSH_HARQ]),
     .hc_valid       (hc_valid),
     .hc_retx        (hc_retx),
     .hc_pid         (hc_pid),
@@ -665,7 +696,7 @@ module fundao_qm
   // ACK/NACK intake
   fqm_feedback u_feedback (
     .clk         (clk),
-    .core_rst    (core_rst),
+    .core_rst    (unit_rst[RST_FEEDBACK]),
     .traffic_en  (ports_open),
     .fb_data     (fb_data),
     .fb_valid    (fb_valid),
@@ -682,8 +713,8 @@ module fundao_qm
     .NUM_ENGINES (NE)
   ) u_egress (
     .clk           (clk),
-    .core_rst      (core_rst),
-    .flush         (flush),
+    .core_rst      (unit_rst[RST_EGRESS]),
+    .flush         (unit_flush[FLUSH_EGRESS]),
     .ef_valid      (ef_valid),
     .ef_pid        (ef_pid),
     .ef_head       (ef_head),

@@ -231,9 +231,34 @@ module fqm_linkmgr_tb;
     end
   end
 
+  // A chain linked in allocation order, as the writers link theirs. Each
+  // cell that allocator 1 takes is linked behind the one before it by link
+  // writer 1, so every hint the link manager stores is right.
+  bit order_mode = 1'b0;
+  int order_id;
+  int order_n;
+
+  function automatic void order_take(input ptr_t p);
+    lw_item_t item;
+    item.chain = order_id;
+    if (chain_len[order_id] > 0) begin
+      item.ptr  = chain_tail(order_id);
+      item.data = random_link(p, 1'b0);
+      lw_push(1, item);
+    end
+    chain_add(order_id, p);
+    if (chain_len[order_id] == order_n) begin
+      item.ptr    = p;
+      item.data   = random_link(12'h000, 1'b1);
+      lw_push(1, item);
+      order_mode  = 1'b0;
+      take_pct[1] = 0;
+    end
+  endfunction
+
   // Directed meeting of a splice and the pop of a list's last cell. With
-  // every prefetch FIFO full, allocator 0 takes its offer when its refill
-  // comes from the list that the next splice will go to.
+  // every prefetch FIFO full, allocator 0 takes cells until a refill comes
+  // from the list that the next splice will go to.
   bit   meet_mode = 1'b0;
   bit   meet_armed = 1'b0;
   int   meet_chain = -1;
@@ -251,9 +276,12 @@ module fqm_linkmgr_tb;
     for (int a = 0; a < NA; a++) begin
       alloc_take[a] = alloc_valid[a] && ($urandom_range(99) < take_pct[a]);
     end
-    if (meet_mode && !meet_armed && alloc_valid[0] && dut.refill[0][dut.list_sel_q]) begin
-      alloc_take[0] = 1'b1;
-      meet_armed    = 1'b1;
+    if (meet_mode && !meet_armed) begin
+      if (dut.fifo_take[dut.list_sel_q]) begin
+        meet_armed = 1'b1;
+      end else begin
+        alloc_take[0] = alloc_valid[0];
+      end
     end
     for (int w = 0; w < NLW; w++) begin
       lw_valid[w] = lw_count(w) > 0;
@@ -290,7 +318,11 @@ module fqm_linkmgr_tb;
           check(!allocated[alloc_ptr[a]], $sformatf("cell %03h handed out twice", alloc_ptr[a]));
           allocated[alloc_ptr[a]] = 1'b1;
           n_alloc++;
-          pool.push_back(alloc_ptr[a]);
+          if (order_mode && a == 1) begin
+            order_take(alloc_ptr[a]);
+          end else begin
+            pool.push_back(alloc_ptr[a]);
+          end
         end
       end
 
@@ -606,8 +638,28 @@ module fqm_linkmgr_tb;
     wait_cycles(10);
     check(!walk_valid[NR - 1], "walk ends at walk_last");
 
-    // Walker rate with no other traffic
-    id = build_chain(40, 1'b1, 1);
+    // Walker rate with no other traffic, on forty cells linked in the order
+    // allocator 1 hands them out. The cells come back on every list, and
+    // the other offers and spares keep some of them.
+    for (int i = 0; i < NUM_LISTS; i++) ids.push_back(build_chain(8, 1'b0, -1));
+    wait_writes_done(400);
+    for (int i = 0; i < NUM_LISTS; i++) splice_chain(ids.pop_back(), i % NS);
+    wait_writes_done(100);
+    wait_cycles(20);
+    id = chain_new();
+    order_id = id;
+    order_n  = 40;
+    chain_lw_left[id] = 40;
+    order_mode  = 1'b1;
+    take_pct[1] = 100;
+    t0 = cycle;
+    while (order_mode && cycle - t0 < 400) @(posedge clk);
+    check(!order_mode, "forty cells taken by allocator 1");
+    for (int a = 0; a < NA; a++) take_pct[a] = 100;
+    t0 = cycle;
+    while (n_alloc < NUM_CELLS && cycle - t0 < 200) @(posedge clk);
+    for (int a = 0; a < NA; a++) take_pct[a] = 0;
+    check(n_alloc == NUM_CELLS, "pool empty again after the ordered chain");
     wait_writes_done(400);
     wait_cycles(2);
     for (int r = 0; r < NR; r++) begin
@@ -615,11 +667,13 @@ module fqm_linkmgr_tb;
       expect_walk(r, id, 40);
       start_walk(r, chain_cell[id][0], 12'hfff, 1'b0);
       wait_walks(200);
-      ok = delivered_n[r] == 40;
-      for (int i = 1; i < 40; i++) begin
+      // The second cell is read from the first entry's next pointer, and
+      // from the third on every read starts from a hint
+      ok = delivered_n[r] == 40 && delivered_at[r][1] == delivered_at[r][0] + 2;
+      for (int i = 2; i < 40; i++) begin
         if (delivered_at[r][i] != delivered_at[r][i - 1] + 1) ok = 1'b0;
       end
-      check(ok, $sformatf("walker %0d delivers one entry a cycle", r));
+      check(ok, $sformatf("walker %0d delivers one entry a cycle from the second on", r));
       wait_cycles(3);
     end
 
@@ -651,6 +705,14 @@ module fqm_linkmgr_tb;
     wait_walks(200);
     wait_cycles(6);
     check(!walk_valid[NR - 1], "no entry of the stopped walk");
+
+    // A walk that ends at walk_last inside the ordered chain, where the read
+    // after the last cell is already guessed when the last one is issued
+    expect_walk(0, id, 9);
+    start_walk(0, chain_cell[id][0], chain_cell[id][8], 1'b0);
+    wait_walks(200);
+    wait_cycles(10);
+    check(!walk_valid[0], "walk ends at walk_last inside a hinted chain");
 
     // Walks started right after a link write. Walkers 2 to 4 keep bank 1
     // busy with a chain of their own, and writers 1 to 5 keep its write queue
@@ -754,7 +816,7 @@ module fqm_linkmgr_tb;
       wait_writes_done(300);
       wait_cycles(3);
       kill_count = 0;
-      for (int d = 0; d < 16; d++) begin
+      for (int d = 0; d < 32; d++) begin
         old_link = written[b];
         item.chain = -1;
         item.ptr   = b;
@@ -823,6 +885,7 @@ module fqm_linkmgr_tb;
       for (int c = 0; c < next_chain; c++) if (fid < 0 && chain_live[c] && chain_len[c] >= 3) fid = c;
       head = chain_cell[fid][0];
       n    = chain_len[fid];
+      fast_count = 0;
       splice_chain(fid, NS - 1);
       @(posedge clk);
       while (!sp_valid[NS - 1]) @(posedge clk);
@@ -957,13 +1020,13 @@ module fqm_linkmgr_tb;
     begin
       int meets_before;
       bit ready;
-      // The offers are filled first, so that each list then keeps exactly
-      // one of the five cells spliced to it
-      for (int i = 0; i < NA + 4 * NUM_LISTS + NUM_LISTS; i++) begin
+      // The offers and spares are filled first, so that each list then keeps
+      // exactly one of the five cells spliced to it
+      for (int i = 0; i < 2 * NA + 4 * NUM_LISTS + NUM_LISTS; i++) begin
         id = chain_new();
         chain_add(id, pool.pop_front());
         splice_chain(id, i % NS);
-        wait_cycles((i == NA - 1) ? 20 : 1);
+        wait_cycles((i == 2 * NA - 1) ? 20 : 1);
       end
       wait_writes_done(500);
       wait_cycles(20);

@@ -388,10 +388,11 @@ module fqm_mbist_tb;
     check(init_done_drops == 0, "init_done held through BIST");
     check_results();
 
-    // A start while busy is ignored, and idle low delays the select
+    // A start while busy is ignored, and idle low delays the select. The
+    // controller registers idle, so the quiet count restarts one edge late.
     run_bist(40, 9000, measured);
     $display("bist_cycles with idle low for 40 cycles: %0d", measured);
-    check(measured == BASE_CYCLES + 40, $sformatf("idle low delays the select by 40 cycles (%0d)", measured));
+    check(measured == BASE_CYCLES + 41, $sformatf("idle low delays the select by 41 cycles (%0d)", measured));
     check_results();
 
     // Core reset in the middle of a march
