@@ -60,7 +60,7 @@ module fqm_mem_harq
   assign ram_addr = sel_addr_q ? cmd_q.addr : addr;
   assign ram_wd   = sel_data_q ? {39{cmd_q.bg}} : wdata;
 
-  // Clock gate for the macro and the output register
+  // Clock gate for the macro
   logic read_q;
   logic gclk;
 
@@ -69,6 +69,17 @@ module fqm_mem_harq
     .en      (ce | read_q | bist_sel_q),
     .test_en (scan_en),
     .gclk    (gclk)
+  );
+
+  // The output register has a gate of its own, so that the macro's gate
+  // drives the macro alone and can be moved up the clock tree.
+  logic reg_gclk;
+
+  fqm_clkgate u_reg_clkgate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (scan_en),
+    .gclk    (reg_gclk)
   );
 
   fakeram7_2048x39 u_ram (
@@ -89,7 +100,7 @@ module fqm_mem_harq
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge reg_gclk) begin
     if (read_q) begin
       rdata <= ram_rd;
     end

@@ -51,7 +51,7 @@ module fqm_mem_link
   assign ram_addr = bist_sel_q ? cmd_q.addr[7:0] : addr;
   assign ram_wd   = bist_sel_q ? {32{cmd_q.bg}} : wdata;
 
-  // Clock gate for the macro and the output register
+  // Clock gate for the macro
   logic read_q;
   logic gclk;
 
@@ -60,6 +60,17 @@ module fqm_mem_link
     .en      (gate_en | read_q | bist_sel_q),
     .test_en (scan_en),
     .gclk    (gclk)
+  );
+
+  // The output register has a gate of its own, so that the macro's gate
+  // drives the macro alone and can be moved up the clock tree.
+  logic reg_gclk;
+
+  fqm_clkgate u_reg_clkgate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (scan_en),
+    .gclk    (reg_gclk)
   );
 
   fakeram7_256x32 u_ram (
@@ -80,7 +91,7 @@ module fqm_mem_link
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge reg_gclk) begin
     if (read_q) begin
       rd_data <= rd_raw;
     end
