@@ -90,6 +90,12 @@ module fqm_csr_axi (
       req_wdata   <= '0;
       req_wstrb   <= '0;
     end else begin
+      // A ready lasts one cycle in any state, so that one left high by the
+      // power-up state drops at the first edge, ahead of cfg_rst.
+      cfg_awready <= 1'b0;
+      cfg_wready  <= 1'b0;
+      cfg_arready <= 1'b0;
+
       case (state)
         // Reads and writes take turns when both wait
         F_IDLE: begin
@@ -106,8 +112,6 @@ module fqm_csr_axi (
         end
 
         F_WRITE: begin
-          cfg_awready <= 1'b0;
-          cfg_wready  <= 1'b0;
           if (cfg_awvalid && cfg_wvalid) begin
             req        <= 1'b1;
             req_write  <= 1'b1;
@@ -122,7 +126,6 @@ module fqm_csr_axi (
         end
 
         F_READ: begin
-          cfg_arready <= 1'b0;
           if (cfg_arvalid) begin
             req        <= 1'b1;
             req_write  <= 1'b0;
