@@ -80,9 +80,7 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 # bounded to one period of its clock, and hold is cut because the synchronizer
 # resolves an arrival at any time. The zero input delays only give the paths
 # a launching clock, so that no endpoint is left unconstrained, and the bound
-# then measures the wire and buffers from the pin. Synthesis merges the
-# test_mode bypass in u_clkrst into the D logic of the reset registers, where
-# case analysis cannot cut it, so the bound covers those registers too.
+# then measures the wire and buffers from the pin.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$cfg_edge 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 813.8 -from [get_ports rst_n]

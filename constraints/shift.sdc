@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
 # scan_en is held high for the whole shift, so every scan flop takes SI and
-# every clock gate is open. test_mode is high in every test mode, which hands
-# both internal resets to their pins.
+# every clock gate is open. test_mode is high in every test mode, which takes
+# the core reset straight from its synchronizer.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

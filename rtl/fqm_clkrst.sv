@@ -33,11 +33,11 @@ module fqm_clkrst #(
     .q   (core_sync)
   );
 
-  // In test mode the pin skips the synchronizer but still goes through the
-  // last flop, so that the reset tree starts at a register.
+  // In test mode the reset skips the delay flops but keeps the
+  // synchronizer, so that the pin reaches no flop but the first stage.
   always_ff @(posedge clk) begin
     core_delay <= {core_delay[1:0], core_sync};
-    core_rst_q <= test_mode ? ~rst_n : core_delay[2];
+    core_rst_q <= test_mode ? core_sync : core_delay[2];
   end
 
   // The hold lasts until the reset itself is on, however short the pulse
@@ -48,7 +48,7 @@ module fqm_clkrst #(
   // the same stage, so that the copy can sit among the unit's flops and the
   // reset still reaches every unit at the same edge.
   always_ff @(posedge clk) begin
-    core_rst_tree <= {NUM_TREES{test_mode ? ~rst_n : core_delay[2]}};
+    core_rst_tree <= {NUM_TREES{test_mode ? core_sync : core_delay[2]}};
   end
 
   // AXI4-Lite domain
@@ -62,7 +62,7 @@ module fqm_clkrst #(
   );
 
   always_ff @(posedge clk_cfg) begin
-    cfg_rst_q <= test_mode ? ~cfg_rst_n : cfg_sync;
+    cfg_rst_q <= cfg_sync;
   end
 
   assign cfg_hold = cfg_sync | cfg_rst_q;

@@ -51,7 +51,7 @@ reason = "asynchronous reset pins, each synchronized by two flops in its own dom
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester holds the resets static in shift"
+reason = "test_mode shortens the core reset pipeline behind its synchronizer, and the tester holds both resets static in shift"
 
 # Scan
 [[inserted]]

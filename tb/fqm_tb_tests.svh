@@ -1018,8 +1018,8 @@
     check_free("after both resets");
     settle("after both resets");
 
-    // In test mode each pin skips its synchronizer and reaches the core one
-    // edge later
+    // In test mode the core reset skips its delay flops, so pulses shorter
+    // than the functional minimum still reset the block
     subcase("resets in test mode");
     @(negedge clk);
     test_mode = 1'b1;
