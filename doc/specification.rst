@@ -123,7 +123,7 @@ Reserve and admission
 ---------------------
 
 Enqueue takes a cell only while the free pool (cells on the lists, in the
-prefetch FIFOs and in the offer registers) is above ``RESERVE_FLOOR``. The
+prefetch FIFOs and in the allocators' offer and spare registers) is above ``RESERVE_FLOOR``. The
 grant unit starts a new grant only when the pool, less the cells promised to
 running engines, covers the block. An engine takes exactly
 ``ceil(size / 32)`` cells and each take lowers the promise by one.
