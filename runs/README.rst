@@ -38,6 +38,8 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 15c   branch      placed, repaired    154,045   21,973   45.93%  -263       -46.1     +5.5               `15-two-cycle-loops-branch.rst`_
 15d   branch      placed, repaired    156,243   22,163   46.04%  -124       -89.9     +2.5               `15-two-cycle-loops-branch.rst`_
 16    branch      placed, repaired                               -181                                    `16-units-branch.rst`_
+17a   RTL         global route        156,706   22,457   46.20%  -202       -141.3    +8.3      1,785    `17-routing-congestion.rst`_
+17b   RTL (17a)   global route        156,580            46.16%  -197                           9,562    `17-routing-congestion.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -63,3 +65,4 @@ area (``build/flow/outline.txt``).
 .. _14-link-loop-branch.rst: 14-link-loop-branch.rst
 .. _15-two-cycle-loops-branch.rst: 15-two-cycle-loops-branch.rst
 .. _16-units-branch.rst: 16-units-branch.rst
+.. _17-routing-congestion.rst: 17-routing-congestion.rst
