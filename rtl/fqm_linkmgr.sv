@@ -166,6 +166,7 @@ module fqm_linkmgr
 
   // Walkers
   ptr_t [NR-1:0]         check_ptr;
+  logic [NR-1:0][NB-1:0] check_sel;
   logic [NR-1:0]         check_hit;
   logic [NR-1:0]         walk_read_valid;
   ptr_t [NR-1:0]         walk_read_ptr;
@@ -189,6 +190,7 @@ module fqm_linkmgr
       .mem_raw     (mem_raw),
       .mem_rdata   (mem_rdata),
       .check_ptr   (check_ptr[r]),
+      .check_sel   (check_sel[r]),
       .check_hit   (check_hit[r]),
       .read_valid  (walk_read_valid[r]),
       .read_ptr    (walk_read_ptr[r]),
@@ -198,11 +200,6 @@ module fqm_linkmgr
     );
   end
 
-  // Pending write to a cell, looked up in the write stage of its memory
-  function automatic logic staged(input ptr_t ptr, input logic [NB-1:0] valid, input logic [NB-1:0][7:0] row);
-    return valid[ptr[11:8]] & (row[ptr[11:8]] == ptr[7:0]);
-  endfunction
-
   // A walk read that met a pending link write to its cell is repeated. The
   // check is made from the walker's registered pointer in the cycle the data
   // leaves the macro, one cycle after the issue, so the writes accepted at
@@ -210,7 +207,10 @@ module fqm_linkmgr
   // result one cycle later, which keeps the compare out of the walk loop.
   always_comb begin
     for (int r = 0; r < NR; r++) begin
-      check_hit[r] = staged(check_ptr[r], stage_valid_q, stage_row_q);
+      check_hit[r] = 1'b0;
+      for (int m = 0; m < NB; m++) begin
+        check_hit[r] = check_hit[r] | (check_sel[r][m] & stage_valid_q[m] & (stage_row_q[m] == check_ptr[r][7:0]));
+      end
       for (int w = 0; w < NLW; w++) begin
         check_hit[r] = check_hit[r] | (write_valid_q[w] & (write_ptr_q[w] == check_ptr[r]))
                                     | (skid_valid_q[w] & (skid_ptr_q[w] == check_ptr[r]));
@@ -245,11 +245,23 @@ module fqm_linkmgr
   logic [NL-1:0] fifo_take;
 
   for (genvar k = 0; k < NL; k++) begin : g_list
+    // Each list has its own copy of the traffic flag, which reaches the
+    // memory arbitration through the list's request
+    logic traffic_list_q;
+
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        traffic_list_q <= 1'b0;
+      end else begin
+        traffic_list_q <= init_done_next;
+      end
+    end
+
     fqm_freelist u_list (
       .clk          (clk),
       .core_rst     (core_rst),
       .clear        (init_q),
-      .enable       (traffic),
+      .enable       (traffic_list_q),
       .init_load    (init_last),
       .init_head    (ptr_t'({4'(2 * k), 8'h00})),
       .init_tail    (ptr_t'({4'(2 * k + 1), 8'hff})),
@@ -313,13 +325,14 @@ module fqm_linkmgr
 
   // Splice mode, decided from registers before the request is seen
   logic          pool_empty;
+  logic          free_zero_q;
   logic          mode_fast;
   logic          mode_load;
   logic          splice_open;
   logic [NS-1:0] splice_grant;
   logic          splice_any;
 
-  assign pool_empty  = (free_count == '0) & ~add_valid_q;
+  assign pool_empty  = free_zero_q & ~add_valid_q;
   assign mode_fast   = pool_empty;
   assign mode_load   = ~pool_empty & (list_empty[list_sel_q] | list_pop_last[list_sel_q]);
   // Whether a splice only loads a list head is known late, so every splice
@@ -464,6 +477,7 @@ module fqm_linkmgr
   logic [NSLOT-1:0]      slot_kept;
   logic [NSLOT-1:0]      slot_moved;
   logic [NWS-1:0]        write_blocked;
+  logic [NWS-1:0]        write_oldest;
 
   always_comb begin
     for (int x = 0; x < NWS; x++) begin
@@ -479,7 +493,8 @@ module fqm_linkmgr
       for (int y = 0; y < NSLOT; y++) begin
         write_blocked[x] = write_blocked[x] | (older_q[x][y] & slot_occupied[y] & (slot_bank[y] == slot_bank[x]));
       end
-      write_issue[x] = write_valid_q[x] & ~write_blocked[x] & (|(write_sel_q[x] & stage_free));
+      write_oldest[x] = write_valid_q[x] & ~write_blocked[x];
+      write_issue[x]  = write_oldest[x] & (|(write_sel_q[x] & stage_free));
     end
   end
 
@@ -537,19 +552,23 @@ module fqm_linkmgr
 
   // Stage fill. A memory's stage takes a write when it is empty, or when it
   // is sure to issue in this cycle, which is known from registers alone.
+  // Only one write held for a memory is the oldest, so the data is picked
+  // by that alone, and whether the stage is free only enables the load.
+  logic [NB-1:0]             fill_any;
   logic [NB-1:0][7:0]        fill_row;
   logic [NB-1:0][WORD_W-1:0] fill_word;
 
   always_comb begin
     for (int m = 0; m < NB; m++) begin
-      stage_fill[m] = 1'b0;
-      fill_row[m]   = '0;
-      fill_word[m]  = '0;
+      fill_any[m]  = 1'b0;
+      fill_row[m]  = '0;
+      fill_word[m] = '0;
       for (int x = 0; x < NWS; x++) begin
-        stage_fill[m] = stage_fill[m] | (write_issue[x] & write_sel_q[x][m]);
-        fill_row[m]   = fill_row[m] | ({8{write_issue[x] & write_sel_q[x][m]}} & write_ptr_q[x][7:0]);
-        fill_word[m]  = fill_word[m] | ({WORD_W{write_issue[x] & write_sel_q[x][m]}} & write_word_q[x]);
+        fill_any[m]  = fill_any[m] | (write_oldest[x] & write_sel_q[x][m]);
+        fill_row[m]  = fill_row[m] | ({8{write_oldest[x] & write_sel_q[x][m]}} & write_ptr_q[x][7:0]);
+        fill_word[m] = fill_word[m] | ({WORD_W{write_oldest[x] & write_sel_q[x][m]}} & write_word_q[x]);
       end
+      stage_fill[m] = fill_any[m] & stage_free[m];
     end
   end
 
@@ -592,15 +611,13 @@ module fqm_linkmgr
   end
 
   // Grants gathered from the memories
-  logic [NB-1:0][NR-1:0]  walk_grant_m;
   logic [NB-1:0][NL-1:0]  list_grant_m;
+  logic [NB-1:0]          walk_open;
   logic [NB-1:0]          parity_bad;
 
   always_comb begin
-    walk_read_grant = '0;
     list_read_grant = '0;
     for (int m = 0; m < NB; m++) begin
-      walk_read_grant = walk_read_grant | walk_grant_m[m];
       list_read_grant = list_read_grant | list_grant_m[m];
     end
   end
@@ -611,6 +628,55 @@ module fqm_linkmgr
   always_comb begin
     for (int k = 0; k < NL; k++) begin
       list_sel[k] = bank_onehot(list_read_ptr[k]) & {NB{list_read_req[k]}};
+    end
+  end
+
+  // Walk reads. A memory is open to walks in a cycle when it has neither a
+  // write to issue nor a list read, which depends on neither walker. Walkers
+  // that ask for the same open memory are ordered from one rotating turn
+  // shared by all memories, so every walker finds its grant from its own
+  // select and the open flags, and the memories work out the same winner
+  // from the requests. The grant then never waits for a memory's answer.
+  localparam int TURN_W = (NR > 1) ? $clog2(NR) : 1;
+
+  logic [TURN_W-1:0]     walk_turn_q;
+  logic [NR-1:0][NR-1:0] walk_ahead;
+  logic [NB-1:0][NR-1:0] walk_win;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || walk_turn_q == TURN_W'(NR - 1)) begin
+      walk_turn_q <= '0;
+    end else begin
+      walk_turn_q <= walk_turn_q + TURN_W'(1);
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      for (int q = 0; q < NR; q++) begin
+        walk_ahead[r][q] = ((q + NR - int'(walk_turn_q)) % NR) < ((r + NR - int'(walk_turn_q)) % NR);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      walk_read_grant[r] = walk_read_valid[r] & (|(walk_read_sel[r] & walk_open));
+      for (int q = 0; q < NR; q++) begin
+        if (walk_ahead[r][q] && walk_read_valid[q] && (|(walk_read_sel[r] & walk_read_sel[q]))) begin
+          walk_read_grant[r] = 1'b0;
+        end
+      end
+    end
+    for (int m = 0; m < NB; m++) begin
+      for (int r = 0; r < NR; r++) begin
+        walk_win[m][r] = walk_open[m] & walk_read_valid[r] & walk_read_sel[r][m];
+        for (int q = 0; q < NR; q++) begin
+          if (walk_ahead[r][q] && walk_read_valid[q] && walk_read_sel[q][m]) begin
+            walk_win[m][r] = 1'b0;
+          end
+        end
+      end
     end
   end
 
@@ -630,47 +696,42 @@ module fqm_linkmgr
       end
     end
 
-    // Registered read requests of this memory, walks first
-    localparam int NQ = NR + NL;
-
-    logic [NQ-1:0]      read_req;
-    logic [NQ-1:0]      read_urgent;
-    logic [NQ-1:0][7:0] read_row;
+    // Read requests of this memory
+    logic [NR-1:0] walk_req;
+    logic [NR-1:0] walk_urgent;
+    logic [NL-1:0] list_req;
 
     always_comb begin
       for (int r = 0; r < NR; r++) begin
-        read_req[r]    = walk_read_valid[r] & walk_read_sel[r][m];
-        read_urgent[r] = read_req[r] & walk_read_waited[r];
-        read_row[r]    = walk_read_ptr[r][7:0];
+        walk_req[r]    = walk_read_valid[r] & walk_read_sel[r][m];
+        walk_urgent[r] = walk_req[r] & walk_read_waited[r];
       end
       for (int k = 0; k < NL; k++) begin
-        read_req[NR + k]    = list_sel[k][m];
-        read_urgent[NR + k] = list_sel[k][m];
-        read_row[NR + k]    = list_read_ptr[k][7:0];
+        list_req[k] = list_sel[k][m];
       end
     end
 
     // The staged write goes first unless a list read or a walk read that
     // has already waited a cycle lost to it in the last cycle, so that
-    // reads and writes alternate under load. A walk read in its first cycle
-    // only takes a memory that nothing else wants, because the walkers read
-    // every cycle and would otherwise hold back the link writes and, behind
-    // them, the pops. List reads go before walk reads for the same reason,
-    // and each group rotates in a ring of its own.
+    // reads and writes alternate under load. The write then sits out that
+    // cycle even if the read has gone, which keeps every request out of the
+    // write decision. A walk read in its first cycle does not make the write
+    // wait, because the walkers read every cycle and would otherwise hold
+    // back the link writes and, behind them, the pops. List reads go before
+    // walk reads for the same reason, and rotate in a ring.
     logic          read_waited_q;
-    logic          any_read;
+    logic          any_walk;
     logic          any_urgent;
     logic          any_list;
-    logic          write_first;
     logic          write_go;
-    logic [NQ-1:0] read_win;
+    logic [NL-1:0] list_win;
 
-    assign any_read       = |read_req;
-    assign any_urgent     = |read_urgent;
-    assign any_list       = |read_req[NQ-1:NR];
-    assign write_first    = stage_valid_q[m] & ~read_waited_q;
-    assign write_go       = traffic_here_q & stage_valid_q[m] & (write_first | ~any_urgent);
-    assign stage_free[m]  = ~stage_valid_q[m] | (traffic_here_q & write_first);
+    assign any_walk       = |walk_req;
+    assign any_list       = |list_req;
+    assign any_urgent     = any_list | (|walk_urgent);
+    assign write_go       = traffic_here_q & stage_valid_q[m] & ~read_waited_q;
+    assign walk_open[m]   = traffic_here_q & ~write_go & ~any_list;
+    assign stage_free[m]  = ~stage_valid_q[m] | write_go;
     assign stage_issue[m] = write_go;
 
     always_ff @(posedge clk) begin
@@ -686,31 +747,25 @@ module fqm_linkmgr
     ) u_list_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (read_req[NQ-1:NR] & {NL{traffic_here_q & ~write_go}}),
-      .grant    (read_win[NQ-1:NR])
+      .req      (list_req & {NL{traffic_here_q & ~write_go}}),
+      .grant    (list_win)
     );
 
-    fqm_rr_arb #(
-      .N (NR)
-    ) u_walk_arb (
-      .clk      (clk),
-      .core_rst (core_rst),
-      .req      (read_req[NR-1:0] & {NR{traffic_here_q & ~write_go & ~any_list}}),
-      .grant    (read_win[NR-1:0])
-    );
+    assign list_grant_m[m] = list_win;
 
-    assign walk_grant_m[m] = read_win[NR-1:0];
-    assign list_grant_m[m] = read_win[NQ-1:NR];
-
-    // Registered pick
+    // Pick. The walk rows come last, because the walkers' requests arrive
+    // late.
     logic       pick_any;
     logic [7:0] pick_row;
 
     always_comb begin
-      pick_any = traffic_here_q & (stage_valid_q[m] | any_read);
+      pick_any = write_go | (traffic_here_q & (any_list | any_walk));
       pick_row = {8{write_go}} & stage_row_q[m];
-      for (int q = 0; q < NQ; q++) begin
-        pick_row = pick_row | ({8{read_win[q]}} & read_row[q]);
+      for (int k = 0; k < NL; k++) begin
+        pick_row = pick_row | ({8{list_win[k]}} & list_read_ptr[k][7:0]);
+      end
+      for (int r = 0; r < NR; r++) begin
+        pick_row = pick_row | ({8{walk_win[m][r]}} & walk_read_ptr[r][7:0]);
       end
     end
 
@@ -727,26 +782,31 @@ module fqm_linkmgr
     assign mem_wdata[m] = init_here_q ? memory_word(stored_word(init_next, init_next, 5'd0, 1'b0, 1'b0), 1'b0)
                                       : memory_word(stage_word_q[m], stage_flip_q[m]);
 
-    assign gate_en = init_here_q | stage_valid_q[m] | any_read;
+    assign gate_en = init_here_q | stage_valid_q[m] | any_list | any_walk;
 
-    // Parity of every functional read, taken from the output register
-    logic pick_read_q;
-    logic read_q;
-    logic parity_raw_q;
+    // Parity of every functional read, taken from the output register. The
+    // output register also feeds the walkers and the lists, so its bits are
+    // spread out, and each byte's parity is registered before the four are
+    // combined.
+    logic       pick_read_q;
+    logic       read_q;
+    logic [3:0] parity_byte_q;
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
-        pick_read_q  <= 1'b0;
-        read_q       <= 1'b0;
-        parity_raw_q <= 1'b0;
+        pick_read_q   <= 1'b0;
+        read_q        <= 1'b0;
+        parity_byte_q <= '0;
       end else begin
-        pick_read_q  <= ~init_here_q & pick_any & ~write_go;
-        read_q       <= pick_read_q;
-        parity_raw_q <= read_q & (^mem_rdata[m]);
+        pick_read_q <= ~init_here_q & pick_any & ~write_go;
+        read_q      <= pick_read_q;
+        for (int b = 0; b < 4; b++) begin
+          parity_byte_q[b] <= read_q & (^mem_rdata[m][8*b +: 8]);
+        end
       end
     end
 
-    assign parity_bad[m] = parity_raw_q;
+    assign parity_bad[m] = ^parity_byte_q;
 
     fqm_mem_link u_mem (
       .clk            (clk),
@@ -894,15 +954,32 @@ module fqm_linkmgr
   localparam int STARTS  = 4;
   localparam int APPEND  = NLW - 1;
 
+  // The takes arrive late, so the history shifts one edge after a take,
+  // from a copy of the offer, and the lookup adds the cell taken in the last
+  // cycle in front of it.
   ptr_t [NA-1:0][HISTORY-1:0] taken_q;
+  ptr_t [NA-1:0][HISTORY-1:0] taken;
+  logic [NA-1:0]              took_q;
+  ptr_t [NA-1:0]              took_ptr_q;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < NA; a++) begin
       if (core_rst) begin
+        took_q[a]  <= 1'b0;
         taken_q[a] <= '0;
-      end else if (take[a]) begin
-        taken_q[a] <= {taken_q[a][HISTORY-2:0], offer_ptr_q[a]};
+      end else begin
+        took_q[a] <= take[a];
+        if (took_q[a]) begin
+          taken_q[a] <= {taken_q[a][HISTORY-2:0], took_ptr_q[a]};
+        end
       end
+      took_ptr_q[a] <= offer_ptr_q[a];
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < NA; a++) begin
+      taken[a] = took_q[a] ? {taken_q[a][HISTORY-2:0], took_ptr_q[a]} : taken_q[a];
     end
   end
 
@@ -944,11 +1021,11 @@ module fqm_linkmgr
     end
     for (int a = 0; a < NA; a++) begin
       for (int i = HISTORY - 1; i > 0; i--) begin
-        if (lw_data[a].next == taken_q[a][i]) begin
-          write_hint[a] = taken_q[a][i - 1];
+        if (lw_data[a].next == taken[a][i]) begin
+          write_hint[a] = taken[a][i - 1];
         end
       end
-      if (offer_valid_q[a] && lw_data[a].next == taken_q[a][0]) begin
+      if (offer_valid_q[a] && lw_data[a].next == taken[a][0]) begin
         write_hint[a] = offer_ptr_q[a];
       end
       if (offer_valid_q[a] && spare_valid_q[a] && lw_data[a].next == offer_ptr_q[a]) begin
@@ -960,10 +1037,14 @@ module fqm_linkmgr
   // Pool size. A splice is counted a cycle after its acceptance, except on
   // the fast path, where the pool was empty and the count is simply loaded.
   // The count to add is registered with the splice, so every candidate sum
-  // comes from flops, and the takes only pick one.
+  // comes from flops, and the takes only pick one. Enqueue's take comes
+  // last, because it arrives latest, and the zero flag of the splice mode
+  // is picked the same way.
   logic [COUNT_W-1:0]         free_count_q;
   logic [NA:0][COUNT_W-1:0]   free_minus;
-  logic [COUNT_W-1:0]         free_next;
+  logic [NA:0]                free_minus_zero;
+  logic [1:0][COUNT_W-1:0]    free_next;
+  logic [1:0]                 free_next_zero;
 
   for (genvar n = 0; n <= NA; n++) begin : g_free_sum
     fqm_sum3 #(
@@ -974,29 +1055,41 @@ module fqm_linkmgr
       .c   (-COUNT_W'(n)),
       .sum (free_minus[n])
     );
+
+    assign free_minus_zero[n] = free_minus[n] == '0;
   end
 
   always_comb begin
-    int taken;
-    taken = 0;
-    for (int a = 0; a < NA; a++) begin
-      taken = taken + int'(take[a]);
+    int others;
+    others = 0;
+    for (int a = 1; a < NA; a++) begin
+      others = others + int'(take[a]);
     end
-    free_next = '0;
-    for (int n = 0; n <= NA; n++) begin
-      free_next = free_next | ({COUNT_W{taken == n}} & free_minus[n]);
+    free_next      = '0;
+    free_next_zero = '0;
+    for (int n = 0; n < NA; n++) begin
+      if (others == n) begin
+        free_next[0]      = free_minus[n];
+        free_next_zero[0] = free_minus_zero[n];
+        free_next[1]      = offer_valid_q[0] ? free_minus[n + 1] : free_minus[n];
+        free_next_zero[1] = offer_valid_q[0] ? free_minus_zero[n + 1] : free_minus_zero[n];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_rst || init_q) begin
       free_count_q <= '0;
+      free_zero_q  <= 1'b1;
     end else if (init_last) begin
       free_count_q <= COUNT_W'(NUM_CELLS);
+      free_zero_q  <= 1'b0;
     end else if (splice_fast) begin
       free_count_q <= splice_count;
+      free_zero_q  <= splice_count == '0;
     end else begin
-      free_count_q <= free_next;
+      free_count_q <= free_next[alloc_take[0]];
+      free_zero_q  <= free_next_zero[alloc_take[0]];
     end
   end
 

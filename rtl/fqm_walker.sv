@@ -30,6 +30,7 @@ module fqm_walker
   // The cell whose data is at the pins, and whether a link write to it was
   // pending when the macro read it
   output ptr_t                       check_ptr,
+  output logic [NUM_BANKS-1:0]       check_sel,
   input  logic                       check_hit,
 
   // Read request, from registers, and whether it already lost a cycle
@@ -62,6 +63,7 @@ module fqm_walker
   logic [NUM_BANKS-1:0] next_sel_q;
   logic                 next_guess_q;
   logic [1:0]           next_from_q;
+  logic [1:0]           next_from_sel_q;
   logic                 ahead_q;
   ptr_t                 ahead_ptr_q;
   logic [NUM_BANKS-1:0] ahead_sel_q;
@@ -78,6 +80,7 @@ module fqm_walker
   logic                 data_eob_q;
 
   assign check_ptr = raw_ptr_q;
+  assign check_sel = raw_sel_q;
 
   // Room ahead of the reader. The flag is registered and counts every
   // entry that may be in the FIFO or in flight after this edge, ignoring the
@@ -133,22 +136,29 @@ module fqm_walker
   logic [NUM_BANKS-1:0] next_cell_sel;
   logic                 next_last;
 
+  // The select has a source register of its own, because it fans out to all
+  // 16 memories. Each source is compared with the walk's last cell ahead of
+  // the multiplexer.
   always_comb begin
     case (next_from_q)
       FROM_NEXT: begin
-        next_cell     = data_next_q;
-        next_cell_sel = data_next_sel_q;
+        next_cell = data_next_q;
+        next_last = data_next_q == last_q;
       end
       FROM_HINT: begin
-        next_cell     = ahead_ptr_q;
-        next_cell_sel = ahead_sel_q;
+        next_cell = ahead_ptr_q;
+        next_last = ahead_ptr_q == last_q;
       end
       default: begin
-        next_cell     = next_ptr_q;
-        next_cell_sel = next_sel_q;
+        next_cell = next_ptr_q;
+        next_last = next_ptr_q == last_q;
       end
     endcase
-    next_last = next_cell == last_q;
+    case (next_from_sel_q)
+      FROM_NEXT: next_cell_sel = data_next_sel_q;
+      FROM_HINT: next_cell_sel = ahead_sel_q;
+      default:   next_cell_sel = next_sel_q;
+    endcase
   end
 
   logic waited_q;
@@ -217,6 +227,7 @@ module fqm_walker
       next_q       <= walk_start & ~clear & ~core_rst;
       next_guess_q <= 1'b0;
       next_from_q  <= FROM_HELD;
+      next_from_sel_q <= FROM_HELD;
       ahead_q      <= 1'b0;
       raw_q        <= 1'b0;
       data_q       <= 1'b0;
@@ -238,11 +249,14 @@ module fqm_walker
         next_guess_q <= 1'b0;
       end
       if (load_next) begin
-        next_from_q <= FROM_NEXT;
+        next_from_q     <= FROM_NEXT;
+        next_from_sel_q <= FROM_NEXT;
       end else if (load_hint) begin
-        next_from_q <= FROM_HINT;
+        next_from_q     <= FROM_HINT;
+        next_from_sel_q <= FROM_HINT;
       end else begin
-        next_from_q <= FROM_HELD;
+        next_from_q     <= FROM_HELD;
+        next_from_sel_q <= FROM_HELD;
       end
       if (kill) begin
         ahead_q <= 1'b0;
@@ -273,11 +287,9 @@ module fqm_walker
       ahead_ptr_q <= raw_hint;
       ahead_sel_q <= raw_hint_sel;
     end
-    if (issue) begin
-      raw_ptr_q  <= next_cell;
-      raw_sel_q  <= next_cell_sel;
-      raw_last_q <= next_last;
-    end
+    raw_ptr_q  <= next_cell;
+    raw_sel_q  <= next_cell_sel;
+    raw_last_q <= next_last;
     data_hit_q  <= check_hit;
     data_ptr_q  <= raw_ptr_q;
     data_sel_q  <= raw_sel_q;
@@ -299,7 +311,8 @@ module fqm_walker
   // Entries towards the reader: parity, eob, eop, fill_m1 and next. The
   // entries stay where they were written and a pop only moves the read
   // pointer, because walk_ready arrives late from the reader and should not
-  // drive the enables of every entry.
+  // drive the enables of every entry. The head entry is also kept in a
+  // register of its own, so that walk_link leaves from flops.
   logic [DEPTH-1:0][19:0] entry_q;
   logic [2:0]             write_index_q;
   logic [2:0]             read_index_q;
@@ -307,13 +320,16 @@ module fqm_walker
   logic                   push;
   logic                   pop;
   logic                   fifo_valid;
-  logic [19:0]            fifo_head;
+  logic [19:0]            head_entry_q;
+  logic [19:0]            push_entry;
+  logic [19:0]            head_stay;
+  logic [19:0]            head_advance;
 
   assign push       = data_q & ~data_hit_q;
   assign pop        = walk_valid & walk_ready;
   assign fifo_count = fifo_count_q;
   assign fifo_valid = fifo_count_q != 4'd0;
-  assign fifo_head  = entry_q[read_index_q];
+  assign push_entry = {data_rest[6], data_eob_q, data_rest[5:0], data_next_q};
 
   always_ff @(posedge clk) begin
     if (core_rst || restart) begin
@@ -333,8 +349,18 @@ module fqm_walker
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_q[write_index_q] <= {data_rest[6], data_eob_q, data_rest[5:0], data_next_q};
+      entry_q[write_index_q] <= push_entry;
     end
+  end
+
+  // Head entry after this edge. It is the entry pushed now if that lands
+  // at the new read pointer, which only happens with an empty FIFO, or
+  // with one entry that is popped.
+  assign head_stay    = (push && fifo_count_q == 4'd0) ? push_entry : entry_q[read_index_q];
+  assign head_advance = (push && fifo_count_q == 4'd1) ? push_entry : entry_q[read_index_q + 3'd1];
+
+  always_ff @(posedge clk) begin
+    head_entry_q <= pop ? head_advance : head_stay;
   end
 
   // The head entry's cell is the next field of the entry before it
@@ -344,7 +370,7 @@ module fqm_walker
     if (restart) begin
       head_ptr_q <= walk_first;
     end else if (pop) begin
-      head_ptr_q <= fifo_head[11:0];
+      head_ptr_q <= head_entry_q[11:0];
     end
   end
 
@@ -353,11 +379,11 @@ module fqm_walker
 
   always_comb begin
     walk_link         = '0;
-    walk_link.next    = fifo_head[11:0];
-    walk_link.fill_m1 = fifo_head[16:12];
-    walk_link.eop     = fifo_head[17];
-    walk_link.eob     = fifo_head[18];
-    walk_link.parity  = fifo_head[19];
+    walk_link.next    = head_entry_q[11:0];
+    walk_link.fill_m1 = head_entry_q[16:12];
+    walk_link.eop     = head_entry_q[17];
+    walk_link.eob     = head_entry_q[18];
+    walk_link.parity  = head_entry_q[19];
   end
 
 endmodule
