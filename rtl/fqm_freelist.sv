@@ -34,6 +34,7 @@ module fqm_freelist
   output logic                          pop_last,
   output logic                          read_req,
   output ptr_t                          read_ptr,
+  output logic [NUM_BANKS-1:0]          read_sel,
   input  logic                          read_grant,
   input  logic [NUM_BANKS-1:0][31:0]    mem_rdata,
 
@@ -50,6 +51,7 @@ module fqm_freelist
   localparam int DEPTH = 4;
 
   ptr_t               head_q;
+  logic [NUM_BANKS-1:0] head_sel_q;
   ptr_t               tail_q;
   logic [COUNT_W-1:0] count_q;
   logic               count_zero_q;
@@ -76,6 +78,7 @@ module fqm_freelist
   assign pop_read  = pop_ok & ~count_one_q;
   assign read_req  = (pop_read | (enable & skip_q & ~busy)) & ~hold_q;
   assign read_ptr  = head_q;
+  assign read_sel  = head_sel_q;
 
   // The head is checked for pending writes in the cycle its data is at the
   // pins (pend_q), and the result is registered with the data. In the next
@@ -90,21 +93,41 @@ module fqm_freelist
 
   // A skip read follows the fast path, where the spliced head went straight
   // to an offer and the list still has to learn the cell after it.
-  // The decrement is folded into the sum, which is one three-input adder,
-  // and the compares with 0 and 1 are registered behind it.
+  // The decrement is folded into the sum, and both sums are made ahead of
+  // the pop, which arrives late, so that it only picks one of them and the
+  // compares with 0 and 1 behind it.
   logic [COUNT_W-1:0] count_added;
+  logic [COUNT_W-1:0] count_same;
+  logic [COUNT_W-1:0] count_less;
   logic [COUNT_W-1:0] count_next;
+  logic               count_dec;
+  logic               next_zero;
+  logic               next_one;
 
   assign count_added = add_valid ? add_count : '0;
+  assign count_dec   = pop_done | (add_valid & add_fast);
 
   fqm_sum3 #(
     .WIDTH (COUNT_W)
-  ) u_count_sum (
+  ) u_count_same (
     .a   (count_q),
     .b   (count_added),
-    .c   ({COUNT_W{pop_done | (add_valid & add_fast)}}),
-    .sum (count_next)
+    .c   ('0),
+    .sum (count_same)
   );
+
+  fqm_sum3 #(
+    .WIDTH (COUNT_W)
+  ) u_count_less (
+    .a   (count_q),
+    .b   (count_added),
+    .c   ('1),
+    .sum (count_less)
+  );
+
+  assign count_next = count_dec ? count_less : count_same;
+  assign next_zero  = count_dec ? (count_less == '0) : (count_same == '0);
+  assign next_one   = count_dec ? (count_less == COUNT_W'(1)) : (count_same == COUNT_W'(1));
 
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
@@ -139,8 +162,8 @@ module fqm_freelist
       check_q     <= pend_q;
       check_pop_q <= pend_pop_q;
       count_q      <= count_next;
-      count_zero_q <= count_next == '0;
-      count_one_q  <= count_next == COUNT_W'(1);
+      count_zero_q <= next_zero;
+      count_one_q  <= next_one;
       if (add_valid && add_fast) begin
         skip_q <= add_count != COUNT_W'(1);
       end else if (splice_load) begin
@@ -151,25 +174,37 @@ module fqm_freelist
     end
   end
 
-  // Next head from the output register of the head's memory
+  // Next head from the output register of the head's memory. The head's
+  // bank is kept decoded beside it for the memory arbitration.
+  function automatic logic [NUM_BANKS-1:0] bank_onehot(input ptr_t ptr);
+    logic [NUM_BANKS-1:0] result;
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      result[m] = ptr[11:8] == 4'(m);
+    end
+    return result;
+  endfunction
+
   ptr_t next_head;
 
   always_comb begin
     next_head = '0;
     for (int m = 0; m < NUM_BANKS; m++) begin
-      next_head = next_head | ({PTR_W{head_q[11:8] == 4'(m)}} & mem_rdata[m][11:0]);
+      next_head = next_head | ({PTR_W{head_sel_q[m]}} & mem_rdata[m][11:0]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (init_load) begin
-      head_q <= init_head;
-      tail_q <= init_tail;
+      head_q     <= init_head;
+      head_sel_q <= bank_onehot(init_head);
+      tail_q     <= init_tail;
     end else begin
       if (splice_load || splice_fast) begin
-        head_q <= splice_head;
+        head_q     <= splice_head;
+        head_sel_q <= bank_onehot(splice_head);
       end else if (read_good) begin
-        head_q <= next_head;
+        head_q     <= next_head;
+        head_sel_q <= bank_onehot(next_head);
       end
       if (splice_load || splice_fast || splice_link) begin
         tail_q <= splice_tail;

@@ -237,6 +237,7 @@ module fqm_linkmgr
   logic [NL-1:0] list_pop_last;
   logic [NL-1:0] list_read_req;
   ptr_t [NL-1:0] list_read_ptr;
+  logic [NL-1:0][NB-1:0] list_read_sel;
   logic [NL-1:0] list_read_grant;
   logic [NL-1:0] list_empty;
   ptr_t [NL-1:0] list_tail;
@@ -277,6 +278,7 @@ module fqm_linkmgr
       .pop_last     (list_pop_last[k]),
       .read_req     (list_read_req[k]),
       .read_ptr     (list_read_ptr[k]),
+      .read_sel     (list_read_sel[k]),
       .read_grant   (list_read_grant[k]),
       .mem_rdata    (mem_rdata),
       .empty        (list_empty[k]),
@@ -319,7 +321,7 @@ module fqm_linkmgr
 
   always_comb begin
     for (int k = 0; k < NL; k++) begin
-      list_hold[k] = write_valid_q[SPLICE_SRC + k] | (|(write_here_q & bank_onehot(list_read_ptr[k])));
+      list_hold[k] = write_valid_q[SPLICE_SRC + k] | (|(write_here_q & list_read_sel[k]));
     end
   end
 
@@ -627,7 +629,7 @@ module fqm_linkmgr
 
   always_comb begin
     for (int k = 0; k < NL; k++) begin
-      list_sel[k] = bank_onehot(list_read_ptr[k]) & {NB{list_read_req[k]}};
+      list_sel[k] = list_read_sel[k] & {NB{list_read_req[k]}};
     end
   end
 
