@@ -123,6 +123,45 @@ gatesim     0 of 22: from seed 2 (random start) every run on the
             clk edges after ``rst_n`` fell between ``clk_cfg`` edges
 =========== ===========================================================
 
+The checks that this run had not reported were run again on the same layout
+and RTL later that day, with ``--only`` and three cores (2 h 31 min). Their
+results complete the pass's sign-off:
+
+=========== ===========================================================
+Check       Result
+=========== ===========================================================
+structure   7 of 8; the eighth is a stale open-item row
+equiv       6 of 7 (final netlist equal to the synthesized one); the
+            seventh is a stale open-item row
+macros      19 of 20; the twentieth is a stale open-item row
+power       4 of 5, 278 mW; the fifth is a stale open-item row
+corners     14 of 15; the fifteenth is a stale open-item row
+sdc         pass (30 of 30)
+constrained pass (26 of 26)
+exceptions  pass (3 of 3)
+crossings   4 of 6, as in the whole run
+electrical  0 of 19: at SS 2,593 pins over the slew limit (worst the
+            bank clock gates' ``SE`` pins, 2.82 ns against 0.32) and 45
+            pins over the capacitance limit (66.9 fF against 46.1)
+parasitics  0 of 3: 2 of 160,415 loaded nets open
+routing     3 of 42: 2 open nets and the router's markers by rule, most
+            on M4 at x 106.4 um along the west descriptor tables
+slack       39 of 54: setup -565 ps at SS (``u_xbar.return_sel_q`` to
+            ``north_data_q``, 6,019 endpoints), hold -138 ps at FF
+            (link memory ``rd_out`` to ``rd_data``, 2,807 endpoints)
+clocks      15 of 24: port register skew 139 ps against 40.7 ps (371 of
+            647 port registers), clock slew 71.7 ps at TT against 60
+ir          0 of 2: static drop 4.86% on VDD and 4.90% on VSS at the
+            link memories 10 and 11, against 3%
+goals       0 of 7: the bench's figures are not measured in an
+            ``--only`` run without the bench
+=========== ===========================================================
+
+DRC never reported: in the whole run the deck had finished 57 of its 364
+windows, with the router's marker classes (misplaced vias on V5 under M6 in
+the bank 2 and 3 channel, parallel-run spacing on M4 and M5) by far the most
+frequent.
+
 The copied clock gates are the likely reason why the equivalence proofs after
 the clock tree give no answer too; the next pass should reach the early macro
 clocks without copying a gate, or copy it in the RTL.
