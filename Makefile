@@ -36,10 +36,9 @@ coverage:
 
 # Continuous integration
 # The three function checks build their own benches side by side, beside the
-# flow at full size to GDS. The floorplan check, the early sign-off and the
-# equivalence proof judge the placed design; the route check, clock report and
-# the netlist checks judge the final one. The proof of the final netlist gave
-# no answer in 819 s (run 13) and stays open in signoff/pending.
+# flow at full size to GDS. The floorplan check and the early sign-off judge
+# the placed design; the route check, the clock report, the equivalence proof
+# and the netlist checks judge the final one.
 ci:
 	$(MAKE) -j 4 bench mutants coverage layout_ci
 
@@ -47,7 +46,7 @@ ci:
 # work folder.
 layout_ci:
 	$(MAKE) -j 1 place check_floorplan early final route_check clock_report
-	$(MAKE) -j 1 equiv
+	$(MAKE) -j 1 equiv EQUIV_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) -j 1 checks CHECK_DB=$(BUILD)/flow/final.odb
 
 # Whole sign-off on the final layout

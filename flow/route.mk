@@ -7,6 +7,12 @@
 # first full pass repairs after the clock tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The top of the bank 2 and 3 channel asks for about 30 tracks more than the
+# router leaves free there (run 19), and a smaller reserve on M4 to M7 only
+# spread the overflow. Global routing goes on with that overflow, so that the
+# detailed router's markers show what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
+
 # Final report
 # M8 and M9 carry only the supply and have no resistance in the platform,
 # which stops the drop analysis of the final report.
