@@ -38,16 +38,21 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 15c   branch      placed, repaired    154,045   21,973   45.93%  -263       -46.1     +5.5               `15-two-cycle-loops-branch.rst`_
 15d   branch      placed, repaired    156,243   22,163   46.04%  -124       -89.9     +2.5               `15-two-cycle-loops-branch.rst`_
 16    branch      placed, repaired                               -181                                    `16-units-branch.rst`_
-17a   RTL         global route        156,706   22,457   46.20%  -202       -141.3    +8.3      1,785    `17-routing-congestion.rst`_
+17a   RTL         global route        140,679   22,457   46.20%  -202       -141.3    +8.3      1,785    `17-routing-congestion.rst`_
 17b   RTL (17a)   global route        156,580            46.16%  -197                           9,562    `17-routing-congestion.rst`_
+18    RTL         routed, GDS         140,679   22,457   46.20%  -202       -141.3    +8.3      1,624    `18-merged-rounds.rst`_
+19    RTL         detailed route      143,305   22,664   46.32%  -31        -1.1      +8.2               `19-link-manager-round.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
 caps and the SRAMs. Run 13's figures are those at placement; after the tree
 it had -290 ps of setup slack and 4,410 hold buffers, on global routes
--851 ps, and detailed routing left 1,636 DRC markers. Area is their area, and utilization counts cells, taps and
-SRAMs over the core. The outline itself is drawn at 56% from the synthesized
-area (``build/flow/outline.txt``).
+-851 ps, and detailed routing left 1,636 DRC markers. Runs 18 and 19 are
+read at placement too; after the tree run 18 had -565 ps and 8,802 hold
+buffers, run 19 -587 ps and 9,962, and run 18's detailed routing left 103
+markers. Area is their area, and utilization counts cells, taps and SRAMs over
+the core. The outline is drawn at 45% from the synthesized area
+(``build/flow/outline.txt``).
 
 .. _01-grid.rst: 01-grid.rst
 .. _02-pins.rst: 02-pins.rst
@@ -66,3 +71,5 @@ area (``build/flow/outline.txt``).
 .. _15-two-cycle-loops-branch.rst: 15-two-cycle-loops-branch.rst
 .. _16-units-branch.rst: 16-units-branch.rst
 .. _17-routing-congestion.rst: 17-routing-congestion.rst
+.. _18-merged-rounds.rst: 18-merged-rounds.rst
+.. _19-link-manager-round.rst: 19-link-manager-round.rst
