@@ -41,7 +41,8 @@ top of the bank 2 and 3 channel, where about 3,600 nets must cross and the
 router leaves about 30 tracks fewer. A smaller reserve on M4 to M7 alone
 (20% instead of 25%) spread the overflow to 11% of the die, so it was not
 kept. Global routing now goes on with the overflow, and the detailed router
-was clearing its markers when this record was written (3,617 after 8 rounds).
+stopped after 7 rounds with 2,980 markers, because the count no longer fell
+fast enough (run 18 left 103).
 
 The units round on branch h/units2 (commit 9fe02ba: egress port registers in
 a placement region beside the east pins, one-hot row selects for the owned

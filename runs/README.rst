@@ -41,7 +41,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 17a   RTL         global route        140,679   22,457   46.20%  -202       -141.3    +8.3      1,785    `17-routing-congestion.rst`_
 17b   RTL (17a)   global route        156,580            46.16%  -197                           9,562    `17-routing-congestion.rst`_
 18    RTL         routed, GDS         140,679   22,457   46.20%  -202       -141.3    +8.3      1,624    `18-merged-rounds.rst`_
-19    RTL         detailed route      143,305   22,664   46.32%  -31        -1.1      +8.2               `19-link-manager-round.rst`_
+19    RTL         routed, GDS         143,305   22,664   46.32%  -31        -1.1      +8.2               `19-link-manager-round.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
