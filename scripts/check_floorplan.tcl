@@ -293,12 +293,15 @@ report pin_layers [expr {[llength $bad_layers] == 0}] "[llength $bad_layers] por
 # Each chain is traced from scan_in to scan_out through SI pins, the lockup
 # latch and any buffers or inverters that repair put on the way (repair also
 # uses the clock inverters, CKINVDC, on data nets), and through the AND that
-# gates each chain's end with scan_en.
+# gates each chain's end with scan_en. Repair may buffer scan_en with
+# inverter pairs, so the enable is followed through buffers and inverters and
+# must arrive with its own polarity.
 proc from_scan_en {net} {
+  set inversions 0
   for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_en"} {
-        return 1
+        return [expr {$inversions % 2 == 0}]
       }
     }
     set driver NULL
@@ -307,7 +310,13 @@ proc from_scan_en {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB|CKBUF)} $master]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
