@@ -38,10 +38,12 @@ AND2 = re.compile(r"^AND2x")
 
 
 def from_port(design, net, port):
-    """True if the net is the port, through buffers and plain assignments."""
+    """True if the net is the port with its own polarity, through buffers,
+    inverter pairs and plain assignments."""
+    inversions = 0
     for _ in range(1000):
         if net == port:
-            return True
+            return inversions % 2 == 0
         if net in design.assigns:
             net = design.assigns[net]
             continue
@@ -49,7 +51,11 @@ def from_port(design, net, port):
             return False
         instance, pin = design.drivers[net]
         cell, pins = design.instances[instance][0], design.instances[instance][1]
-        if not (BUFFER.match(cell) and pin == "Y"):
+        if pin != "Y":
+            return False
+        if INVERTER.match(cell):
+            inversions += 1
+        elif not BUFFER.match(cell):
             return False
         net = pins.get("A")
     return False
