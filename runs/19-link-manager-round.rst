@@ -49,3 +49,9 @@ a placement region beside the east pins, one-hot row selects for the owned
 bits, precomputed walk counters in egress and several smaller moves) placed
 at -102.9 ps on its own, with every ``eg_tdata`` path met. It is not merged:
 its two placements were not repeated on top of this round.
+
+On the final layout the route check passes with its listed misses (2,980
+router markers, extraction refused with 1,138 faults, so no extracted slack),
+and the clock report gives, on estimates, an insertion delay of 745.9 ps and a
+skew of 257.9 ps at the slow corner (445.4 and 155.1 ps at the fast one) with
+9,972 hold cells. The final netlist is proved equal to the RTL in 40 s.
