@@ -110,8 +110,10 @@ The flush first traces each chain in the netlist itself. Starting at
 ``scan_out[i]`` it walks back from each net to its driver: through a buffer
 (``BUF``, ``HB``) or an inverter (``INV``, ``CKINV``) to its input, through a
 scan flop from ``QN`` to ``SI``, through a lockup latch from ``Q`` to
-``D``, and through the AND that gates the chain's end with ``scan_en``. It must
-arrive at ``scan_in[i]``. Any other driver, an open pin, another
+``D``, and through the AND that gates the chain's end with ``scan_en``. The
+AND's other input must come from ``scan_en`` through buffers and an even
+number of inverters, because repair may buffer the enable with inverter pairs
+(run 19). The trace must arrive at ``scan_in[i]``. Any other driver, an open pin, another
 chain's scan input or a plain flop stops the trace with an error. The flops found
 are compared with the chain record in number and order, and any flop of the
 netlist that no chain reached is listed.
