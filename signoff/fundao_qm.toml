@@ -47,12 +47,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode shortens the core reset pipeline behind its synchronizer, and the tester holds both resets static in shift"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
