@@ -52,6 +52,13 @@ lock        pass
 size        pass
 structure   pass (7 of 7)
 design      pass (14 of 14)
+placement   pass (4 of 4)
+bench       pass (15 of 15)
+equiv       pass (6 of 6)
+grid        pass (7 of 7)
+crossings   5 of 6: the reset crossing now passes; the entry for shift
+            mode matched nothing, because the check searches no crossing
+            in shift mode, and it has since been removed
 antenna     not applicable (the kit has no antenna rules)
 rebuilt     not applicable (no view listed)
 frozen      not applicable (nothing frozen)
