@@ -59,6 +59,9 @@ grid        pass (7 of 7)
 crossings   5 of 6: the reset crossing now passes; the entry for shift
             mode matched nothing, because the check searches no crossing
             in shift mode, and it has since been removed
+coverage    pass (3 of 3)
+gatesim     pass (22 of 22), with the AXI4-Lite readies now dropping
+            in any state
 antenna     not applicable (the kit has no antenna rules)
 rebuilt     not applicable (no view listed)
 frozen      not applicable (nothing frozen)
