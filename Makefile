@@ -49,7 +49,14 @@ layout_ci:
 	$(MAKE) -j 1 equiv EQUIV_NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) -j 1 checks CHECK_DB=$(BUILD)/flow/final.odb
 
-# Whole sign-off on the final layout
+# Whole sign-off on the final layout, then the project's own checks on it.
+# Every step runs even when one before it fails, and the target fails if any
+# of them did.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) -j 1 route_check clock_report || status=1; \
+	$(MAKE) -j 1 equiv EQUIV_NETLIST=$(BUILD)/flow/final.v || status=1; \
+	$(MAKE) -j 1 checks CHECK_DB=$(BUILD)/flow/final.odb || status=1; \
+	exit $$status
 -include scripts/checks.mk
