@@ -288,6 +288,27 @@ net of flop 499, which leaves flop 499 out of the chain::
     chain 5: first mismatch at cycle 1068: expected 0 (sent at cycle 3), got 1
     FAIL scan_flush: trace status 1 and flush status 1 with the errors above
 
+The enable's polarity at the chain's end gate was seen failing too, in the
+flush's trace and in the floorplan check. On run 19's final netlist the ``B``
+input of chain 5's end gate was moved to ``net43271``, which the enable's
+repair tree drives through one inverter::
+
+    python3 scripts/rewire.py build/checks/final.v build/checks/broken/chain5_enable_inverted.v \
+        --instance scan_out_gate_5 --pin B --net net43271
+    python3 scripts/scan_trace.py build/checks/broken/chain5_enable_inverted.v build/flow/scan_chains.txt \
+        --header /tmp/chains.svh --report /tmp/trace.txt
+
+::
+
+    error: chain 5: scan_out[5] is driven by scan_out_gate_5 (AND2x2_ASAP7_75t_L.Y)
+    trace errors: 22
+
+A copy of run 19's placed database with an ``INVx2`` put between the enable
+and the same gate (an odb script: ``dbInst_create``, ``dbNet_create`` and
+the gate's ``B`` moved to the inverter's output) made the floorplan check
+report ``FAIL scan_chains: 24 chains, 1 broken 5:0`` and exit with status 1.
+The unchanged database passed with 24 chains and none broken.
+
 Four-state reset. The register behind ``ing_tready`` had its D input tied to its
 own QN, so that it never takes its reset::
 
