@@ -29,12 +29,23 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grid
+# Macro grids
 # Every SRAM has its supply as M4 stripes across its width. M5 straps over
 # each macro cross them and meet the core grid's M6.
-set macro_masters {fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64 fakeram7_2048x39}
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+set edge_masters {fakeram7_256x256 fakeram7_2048x39}
+define_pdn_grid -name macros -macro -cells $edge_masters -voltage_domains CORE \
   -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The link memories and descriptor tables are only 8.36 um wide and stand in
+# the densest logic, so two thin straps each left them 4.9% below the supply
+# (run 13). Wider straps at a quarter of the pitch give each M4 stripe six via
+# arrays to M5 instead of two.
+set middle_masters {fakeram7_256x32 fakeregfile_128x64}
+define_pdn_grid -name middle_macros -macro -cells $middle_masters -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid middle_macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid middle_macros -layers {M4 M5}
+add_pdn_connect -grid middle_macros -layers {M5 M6}
