@@ -83,6 +83,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/link_region.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/test_enables.tcl
 
 # Timing repair after placement
 # Setup is judged after this repair, so it runs on every endpoint.

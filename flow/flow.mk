@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk \
                      scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/fastroute.tcl \
-                   $(PROJECT_ROOT)/flow/scan_stitch.tcl
+                   $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/constraints/func.sdc \
                    $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_offsets.tcl macro_clocks.tcl)
