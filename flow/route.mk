@@ -7,10 +7,12 @@
 # first full pass repairs after the clock tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The top of the bank 2 and 3 channel asks for about 30 tracks more than the
-# router leaves free there (run 19), and a smaller reserve on M4 to M7 only
-# spread the overflow. Global routing goes on with that overflow, so that the
-# detailed router's markers show what is left.
+# The top of the bank 2 and 3 channel asked for about 30 tracks more than the
+# router left free there (run 19). route_layers.tcl lowers the reserve on the
+# layers without cell pins for global routing alone, which clears that
+# overflow (run 21). Global routing still goes on with any overflow, so that
+# the detailed router's markers show what is left.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
 
 # Final report
