@@ -42,6 +42,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 17b   RTL (17a)   global route        156,580            46.16%  -197                           9,562    `17-routing-congestion.rst`_
 18    RTL         routed, GDS         140,679   22,457   46.20%  -202       -141.3    +8.3      1,624    `18-merged-rounds.rst`_
 19    RTL         routed, GDS         143,305   22,664   46.32%  -31        -1.1      +8.2               `19-link-manager-round.rst`_
+21    RTL (19)    routed, GDS                            46.32%  -10.8      -0.1      +6.6      0        `21-routing-grid.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -73,3 +74,4 @@ the core. The outline is drawn at 45% from the synthesized area
 .. _17-routing-congestion.rst: 17-routing-congestion.rst
 .. _18-merged-rounds.rst: 18-merged-rounds.rst
 .. _19-link-manager-round.rst: 19-link-manager-round.rst
+.. _21-routing-grid.rst: 21-routing-grid.rst
