@@ -146,9 +146,10 @@ Sign-off
 ``make route_check`` passes with its listed misses (950 router markers, the
 extractor refused, slack not measured). The sign-off's electrical, ir and
 routing checks were started on the final layout
-(``--only electrical,ir,routing``). When this record was written only the
-functional mode's SS and FF timing sessions had reported; the electrical
-figures below are read from their reports, at SS:
+(``--only electrical,ir,routing``) and stopped after 40 minutes, while the
+workload's netlist for the power figure was still compiling. By then only
+the functional mode's SS and FF timing sessions had written their reports,
+and the electrical figures below are read from them, at SS:
 
 =============================== =============== ===============
 Figure                          Run 13          Run 21
@@ -162,8 +163,8 @@ Pins over the capacitance limit 45              12
 
 The worst ``SE`` pins left are crossbar flops at the channel tops
 (``rd_resp_data``, ``return_sel_q``, ``south_data_q``), where the router's
-markers and detours are. The ir and routing checks and the other modes had
-not reported, so the sign-off's drop on the new grid is not known yet.
+markers and detours are. The ir and routing checks and the other modes gave
+no verdict, so the sign-off's drop on the new grid is not known yet.
 
 Not done
 --------
