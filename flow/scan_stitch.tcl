@@ -147,6 +147,14 @@ proc first_stage {inst} {
   return [expr {[llength [$input getBTerms]] > 0}]
 }
 
+# Nor may one feed the lockup latch, which the crossing check reads as a
+# second load on the synchronizer's first stage (run 19).
+set before_lockup [expr {$first_cfg - 1}]
+if {$before_lockup > 0 && [first_stage [lindex $order $before_lockup 0]]} {
+  set order [lreplace $order [expr {$before_lockup - 1}] $before_lockup \
+    [lindex $order $before_lockup] [lindex $order [expr {$before_lockup - 1}]]]
+}
+
 # Chains
 set scan_en [[$block findBTerm scan_en] getNet]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
