@@ -1,7 +1,5 @@
-# After the tree: port budgets against the built tree, early macro clocks, repair
+# After the tree: early macro clocks, clk_cfg balance, port budgets, repair
 
-# The SDC counts port budgets from the mean register clock arrival, which
-# exists only now, so it is read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -15,11 +13,24 @@ place_macro_clocks 22 $::env(REPORTS_DIR)/4_macro_clocks.txt
 global_connect
 report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_moved.txt
 
+# clk_cfg has a tree of a hundred registers, far shorter than that of clk.
+# Paths between the two clocks are synchronous, so clk_cfg is delayed to the
+# mean of clk.
+source $::env(FLOW_DIR)/clock_balance.tcl
+balance_clock clk_cfg clk BUFx2_ASAP7_75t_SL $::env(REPORTS_DIR)/4_clock_balance.txt
+global_connect
+
+# The SDC counts port budgets from the mean register clock arrival, which
+# exists only now, so it is read again.
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_balanced.txt
+
 # Setup repair resized tree buffers down (a BUFx12f became a BUFx3 with
 # 344 ps of delay), so the built tree is kept as it is.
 set tree_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(clkbuf_|clkload|macro_clock_)} [$inst getName]] \
+  if {[regexp {^(clkbuf_|clkload|macro_clock_|clk_cfg_delay)} [$inst getName]] \
       || [string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_cells [$inst getName]
   }

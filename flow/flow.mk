@@ -36,7 +36,8 @@ PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/constraints/func.sdc \
-                   $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_offsets.tcl macro_clocks.tcl)
+                   $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_offsets.tcl \
+                     clock_balance.tcl macro_clocks.tcl)
 GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/fastroute.tcl
 ROUTE_INPUTS     = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk \
@@ -127,7 +128,8 @@ $(BUILD_FLOW)/cts.odb: $(STAMPS)/cts
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD_FLOW)/cts.sdc
-	cp $(ORFS_REPORTS)/4_clock_offsets*.txt $(ORFS_REPORTS)/4_macro_clocks.txt $(BUILD_FLOW)/
+	cp $(ORFS_REPORTS)/4_clock_offsets*.txt $(ORFS_REPORTS)/4_clock_balance.txt \
+	  $(ORFS_REPORTS)/4_macro_clocks.txt $(BUILD_FLOW)/
 
 # Global route with repair on its parasitics
 $(BUILD_FLOW)/grt.odb: $(STAMPS)/grt

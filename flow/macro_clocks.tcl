@@ -1,10 +1,13 @@
 # Early macro clocks
 #
-# Each macro clock pin is moved up its branch of the built tree, one buffer or
-# inverter pair at a time, to the net whose arrival comes nearest the target
-# offset before the mean register arrival. A bank or table clock gate that
-# drives nothing but its macro is moved up the same way. A gate that also
-# clocks registers stays where the tree builder put it.
+# Each macro's clock gate keeps the branch that the builder made below it,
+# and gets a tap buffer of its own in front. The tap moves up the built tree,
+# and is sized, until the macro pin comes nearest the target offset before the
+# mean register arrival. Each tap stands beside the pin of its net that lies
+# nearest the gate, so the trunk nets see only a buffer input on a short stub
+# and the register branches keep their balance. Moving the gates themselves up
+# the tree (run 19) loaded the trunk nets and spread the registers by another
+# 30 ps.
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -15,6 +18,10 @@ proc clock_driver {net} {
   return NULL
 }
 
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
 # Input net one stage up the tree, or NULL at a gate, a port or a cell of
 # another kind. Inverters are stepped over in pairs, to keep the polarity.
 proc parent_net {net} {
@@ -23,11 +30,10 @@ proc parent_net {net} {
     return NULL
   }
   set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(BUF|HB)} $master]} {
+  if {[is_tree_buffer $inst]} {
     return [[$inst findITerm A] getNet]
   }
-  if {[regexp {^INV} $master]} {
+  if {[regexp {^INV} [[$inst getMaster] getName]]} {
     set upper [[$inst findITerm A] getNet]
     set upper_driver [clock_driver $upper]
     if {$upper_driver ne "NULL" && [regexp {^INV} [[[$upper_driver getInst] getMaster] getName]]} {
@@ -73,29 +79,6 @@ proc branch_sinks {net} {
   return $count
 }
 
-# A copy of a clock gate beside the macro, with the same enable, test enable
-# and clock, driving only the given macro pins
-proc copy_gate {gate iterms} {
-  set name "[$gate getName]_macro"
-  set master [$gate getMaster]
-  make_instance $name [get_lib_cells */[$master getName]]
-  set copy [[ord::get_db_block] findInst $name]
-  lassign [[[lindex $iterms 0] getInst] getLocation] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  foreach pin {ENA SE CLK} {
-    connect_pin [get_nets [[[$gate findITerm $pin] getNet] getName]] [sta_pin [$copy findITerm $pin]]
-  }
-  make_net "${name}_gclk"
-  set net [[ord::get_db_block] findNet "${name}_gclk"]
-  connect_pin [get_nets [$net getName]] [sta_pin [$copy findITerm GCLK]]
-  foreach iterm $iterms {
-    reconnect $iterm $net
-  }
-  estimate_parasitics -placement
-  return $copy
-}
-
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -103,132 +86,108 @@ proc sta_pin {iterm} {
 # Through the timer's own netlist edits, so that arrivals follow the move
 proc reconnect {iterm net} {
   set pin [sta_pin $iterm]
-  disconnect_pin [get_nets [[$iterm getNet] getName]] $pin
+  if {[$iterm getNet] ne "NULL"} {
+    disconnect_pin [get_nets [[$iterm getNet] getName]] $pin
+  }
   connect_pin [get_nets [$net getName]] $pin
 }
 
-# Moves the given pins to the net up the branch whose arrival at probe comes
-# nearest to target; returns the arrival reached.
-proc move_up {iterms probe target} {
-  set best_net [[lindex $iterms 0] getNet]
-  set best_at [pin_arrival $probe clk]
-  set net $best_net
-  while {1} {
-    set up [parent_net $net]
-    if {$up eq "NULL"} {
-      break
-    }
-    foreach iterm $iterms {
-      reconnect $iterm $up
-    }
-    estimate_parasitics -placement
-    set at [pin_arrival $probe clk]
-    if {abs($at - $target) < abs($best_at - $target)} {
-      set best_net $up
-      set best_at $at
-    }
-    if {$at <= $target} {
-      break
-    }
-    set net $up
-  }
-  foreach iterm $iterms {
-    if {[$iterm getNet] ne $best_net} {
-      reconnect $iterm $best_net
-    }
-  }
-  estimate_parasitics -placement
-  return [pin_arrival $probe clk]
-}
+# Tap buffer sizes tried at the two best nets. Hooks are sourced inside a
+# proc, so the list is global.
+set ::macro_tap_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
-# One branch for all macros of a master: a buffer at their centre drives a
-# gate of each macro's own, so that paths from one of these macros to another
-# see no skew between them. The buffer's input then moves up the tree.
-proc shared_branch {master_name target log} {
-  set block [ord::get_db_block]
-  set gates {}
-  set probe ""
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+# Tap buffer input on the given net, the buffer beside the net's pin nearest
+# the gate
+proc tap_on {tap gate net cell} {
+  if {[[$tap getMaster] getName] ne $cell} {
+    replace_cell [get_cells [$tap getName]] [get_lib_cells */$cell]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set best 1e18
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $tap} {
       continue
     }
-    set iterm [$inst findITerm clk]
-    set gate [branch_gate [$iterm getNet]]
-    if {$gate eq "NULL"} {
-      error "[$inst getName] has no clock gate on its branch"
-    }
-    if {[branch_sinks [[$gate findITerm GCLK] getNet]] != 1} {
-      set gate [copy_gate $gate [list $iterm]]
-    } elseif {[[$gate findITerm GCLK] getNet] ne [$iterm getNet]} {
-      reconnect $iterm [[$gate findITerm GCLK] getNet]
-    }
-    lappend gates $gate
-    if {$probe eq ""} {
-      set probe [sta_pin $iterm]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best} {
+      set best $distance
+      $tap setLocation $x $y
     }
   }
-  set x 0
-  set y 0
-  foreach gate $gates {
-    lassign [$gate getLocation] gx gy
-    incr x $gx
-    incr y $gy
-  }
-  set start [[[lindex $gates 0] findITerm CLK] getNet]
-  set name "macro_clock_$master_name"
-  make_instance $name [get_lib_cells */BUFx12f_ASAP7_75t_SL]
-  set buffer [$block findInst $name]
-  $buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
-  $buffer setPlacementStatus PLACED
-  connect_pin [get_nets [$start getName]] [sta_pin [$buffer findITerm A]]
-  make_net "${name}_net"
-  set net [$block findNet "${name}_net"]
-  connect_pin [get_nets [$net getName]] [sta_pin [$buffer findITerm Y]]
-  foreach gate $gates {
-    reconnect [$gate findITerm CLK] $net
-  }
+  $tap setPlacementStatus PLACED
+  reconnect [$tap findITerm A] $net
   estimate_parasitics -placement
-  set at [move_up [list [$buffer findITerm A]] $probe $target]
-  puts $log [format "branch %s: %d macros, buffer input on %s, arrival %.1f" \
-    $master_name [llength $gates] [[[$buffer findITerm A] getNet] getName] $at]
-  foreach gate $gates {
-    set_dont_touch [get_cells [$gate getName]]
+  return [pin_arrival $::macro_probe clk]
+}
+
+proc macro_branch {inst target log} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach name {clk wclk rclk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend iterms $iterm
+    }
   }
+  set ::macro_probe [sta_pin [lindex $iterms 0]]
+  set before [pin_arrival $::macro_probe clk]
+
+  # Every macro has a clock gate of its own in the RTL.
+  set gate [branch_gate [[lindex $iterms 0] getNet]]
+  if {$gate eq "NULL" || [branch_sinks [[$gate findITerm GCLK] getNet]] != [llength $iterms]} {
+    error "[$inst getName] has no clock gate of its own"
+  }
+
+  set name "macro_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  make_instance $name [get_lib_cells */[lindex $::macro_tap_cells 1]]
+  set tap [$block findInst $name]
+  make_net "${name}_net"
+  connect_pin [get_nets "${name}_net"] [sta_pin [$tap findITerm Y]]
+  set net [[$gate findITerm CLK] getNet]
+  reconnect [$gate findITerm CLK] [$block findNet "${name}_net"]
+
+  # Up the tree while the macro is late and each step gains
+  set tried {}
+  set last 1e9
+  while {$net ne "NULL"} {
+    set at [tap_on $tap $gate $net [lindex $::macro_tap_cells 1]]
+    lappend tried [list [expr {abs($at - $target)}] $net]
+    if {$at <= $target || $at >= $last} {
+      break
+    }
+    set last $at
+    set net [parent_net $net]
+  }
+
+  # Best net and size of the two nearest
+  set best ""
+  set best_gap 1e9
+  foreach entry [lrange [lsort -real -index 0 $tried] 0 1] {
+    set net [lindex $entry 1]
+    foreach cell $::macro_tap_cells {
+      set gap [expr {abs([tap_on $tap $gate $net $cell] - $target)}]
+      if {$gap < $best_gap} {
+        set best_gap $gap
+        set best [list $net $cell]
+      }
+    }
+  }
+  set at [tap_on $tap $gate {*}$best]
   set_dont_touch [get_cells $name]
+  puts $log [format "%s %.1f -> %.1f offset %.1f, %s on %s" [$inst getName] $before $at \
+    [expr {$at - $::clock_mean(clk)}] [lindex $best 1] [[lindex $best 0] getName]]
 }
 
 proc place_macro_clocks {offset log_file} {
   set log [open $log_file w]
   set target [expr {$::clock_mean(clk) - $offset}]
   puts $log [format "target %.1f (mean register arrival %.1f less %.1f)" $target $::clock_mean(clk) $offset]
-  shared_branch fakeram7_256x32 $target $log
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match fake* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "fakeram7_256x32"} {
-      continue
+    if {[string match fake* [[$inst getMaster] getName]]} {
+      macro_branch $inst $target $log
     }
-    set iterms {}
-    foreach name {clk wclk rclk} {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend iterms $iterm
-      }
-    }
-    set probe [sta_pin [lindex $iterms 0]]
-    set before [pin_arrival $probe clk]
-
-    # Up the branch below the clock gate
-    set at [move_up $iterms $probe $target]
-
-    # Then the gate itself, if the macro is all that its branch clocks.
-    # A gate that also clocks registers gets a copy for the macro alone.
-    set gate [branch_gate [[lindex $iterms 0] getNet]]
-    if {$at > $target && $gate ne "NULL"} {
-      if {[branch_sinks [[$gate findITerm GCLK] getNet]] != [llength $iterms]} {
-        set gate [copy_gate $gate $iterms]
-      }
-      set at [move_up [list [$gate findITerm CLK]] $probe $target]
-    }
-    puts $log [format "%s %.1f -> %.1f offset %.1f" [$inst getName] $before $at [expr {$at - $::clock_mean(clk)}]]
   }
   close $log
 }
