@@ -24,3 +24,8 @@ foreach region [$block getRegions] {
 # choice of RVT cells gave an insertion delay of 480 ps at SS, LVT cells 370 ps
 # and SLVT cells 300 ps.
 set_cts_config -buf_list [lmap size {4 6f 8 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
+
+# Every trunk level gets the non-default rule (double width and spacing), not
+# only the upper half, so that the trunk's delay on M6 and M7 follows the
+# estimates at global route.
+set_cts_config -apply_ndr full
