@@ -92,18 +92,23 @@ proc reconnect {iterm net} {
   connect_pin [get_nets [$net getName]] $pin
 }
 
-# Tap buffer sizes tried at the two best nets. Hooks are sourced inside a
-# proc, so the list is global.
-set ::macro_tap_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Tap buffer sizes tried at the two best nets, and the size that walks up
+# the tree. A macro that comes out early can take a BUFx2 delay beside its
+# gate, which fills the gap of about 30 ps between two levels of the tree.
+# Hooks are sourced inside a proc, so the lists are global.
+set ::macro_tap_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set ::macro_tap_walk BUFx12f_ASAP7_75t_SL
+set ::macro_delay_cell BUFx2_ASAP7_75t_SL
 
-# Tap buffer input on the given net, the buffer beside the net's pin nearest
-# the gate
-proc tap_on {tap gate net cell} {
-  if {[[$tap getMaster] getName] ne $cell} {
-    replace_cell [get_cells [$tap getName]] [get_lib_cells */$cell]
-  }
+# Longest wire from a tap to its gate, in database units. Longer tap wires
+# came out up to 33 ps earlier on global routes than on the placement
+# estimates (run 20: 143 um to bank 5), so those banks stay on a lower net.
+set ::macro_tap_reach 80000
+
+# Pin of a net nearest the gate, other than the tap's own: {distance x y}
+proc nearest_pin {net gate tap} {
   lassign [$gate getLocation] gate_x gate_y
-  set best 1e18
+  set best [list 1e18 $gate_x $gate_y]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {$inst eq $tap} {
@@ -111,15 +116,36 @@ proc tap_on {tap gate net cell} {
     }
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$distance < $best} {
-      set best $distance
-      $tap setLocation $x $y
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
     }
   }
+  return $best
+}
+
+# Tap buffer input on the given net, the buffer beside the net's pin nearest
+# the gate
+proc tap_on {tap gate net cell} {
+  if {[[$tap getMaster] getName] ne $cell} {
+    replace_cell [get_cells [$tap getName]] [get_lib_cells */$cell]
+  }
+  lassign [nearest_pin $net $gate $tap] distance x y
+  $tap setLocation $x $y
   $tap setPlacementStatus PLACED
   reconnect [$tap findITerm A] $net
   estimate_parasitics -placement
   return [pin_arrival $::macro_probe clk]
+}
+
+# Gate clock from the tap, or through the delay buffer
+proc gate_source {gate tap delay use_delay} {
+  set net [[$tap findITerm Y] getNet]
+  if {$use_delay} {
+    set net [[$delay findITerm Y] getNet]
+  }
+  if {[[$gate findITerm CLK] getNet] ne $net} {
+    reconnect [$gate findITerm CLK] $net
+  }
 }
 
 proc macro_branch {inst target log} {
@@ -140,44 +166,76 @@ proc macro_branch {inst target log} {
     error "[$inst getName] has no clock gate of its own"
   }
 
+  # Tap buffer, and the delay buffer beside the gate
   set name "macro_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  make_instance $name [get_lib_cells */[lindex $::macro_tap_cells 1]]
+  make_instance $name [get_lib_cells */$::macro_tap_walk]
   set tap [$block findInst $name]
   make_net "${name}_net"
   connect_pin [get_nets "${name}_net"] [sta_pin [$tap findITerm Y]]
+  make_instance ${name}_delay [get_lib_cells */$::macro_delay_cell]
+  set delay [$block findInst ${name}_delay]
+  connect_pin [get_nets "${name}_net"] [sta_pin [$delay findITerm A]]
+  make_net "${name}_delay_net"
+  connect_pin [get_nets "${name}_delay_net"] [sta_pin [$delay findITerm Y]]
+  $delay setLocation {*}[$gate getLocation]
+  $delay setPlacementStatus PLACED
   set net [[$gate findITerm CLK] getNet]
-  reconnect [$gate findITerm CLK] [$block findNet "${name}_net"]
+  gate_source $gate $tap $delay 0
 
   # Up the tree while the macro is late and each step gains
   set tried {}
   set last 1e9
   while {$net ne "NULL"} {
-    set at [tap_on $tap $gate $net [lindex $::macro_tap_cells 1]]
+    set at [tap_on $tap $gate $net $::macro_tap_walk]
     lappend tried [list [expr {abs($at - $target)}] $net]
     if {$at <= $target || $at >= $last} {
       break
     }
     set last $at
     set net [parent_net $net]
+    if {$net ne "NULL" && [lindex [nearest_pin $net $gate $tap] 0] > $::macro_tap_reach} {
+      break
+    }
   }
 
-  # Best net and size of the two nearest
+  # Best net, size and delay of the two nearest nets
   set best ""
   set best_gap 1e9
   foreach entry [lrange [lsort -real -index 0 $tried] 0 1] {
     set net [lindex $entry 1]
     foreach cell $::macro_tap_cells {
-      set gap [expr {abs([tap_on $tap $gate $net $cell] - $target)}]
-      if {$gap < $best_gap} {
-        set best_gap $gap
-        set best [list $net $cell]
+      gate_source $gate $tap $delay 0
+      set at [tap_on $tap $gate $net $cell]
+      set choices [list [list $at 0]]
+      if {$at < $target} {
+        gate_source $gate $tap $delay 1
+        estimate_parasitics -placement
+        lappend choices [list [pin_arrival $::macro_probe clk] 1]
+      }
+      foreach choice $choices {
+        lassign $choice at use_delay
+        if {abs($at - $target) < $best_gap} {
+          set best_gap [expr {abs($at - $target)}]
+          set best [list $net $cell $use_delay]
+        }
       }
     }
   }
-  set at [tap_on $tap $gate {*}$best]
-  set_dont_touch [get_cells $name]
-  puts $log [format "%s %.1f -> %.1f offset %.1f, %s on %s" [$inst getName] $before $at \
-    [expr {$at - $::clock_mean(clk)}] [lindex $best 1] [[lindex $best 0] getName]]
+  lassign $best net cell use_delay
+  gate_source $gate $tap $delay $use_delay
+  set at [tap_on $tap $gate $net $cell]
+  set kept [list $name]
+  if {$use_delay} {
+    lappend kept ${name}_delay
+  } else {
+    delete_instance [get_cells ${name}_delay]
+    delete_net [get_nets ${name}_delay_net]
+    estimate_parasitics -placement
+    set at [pin_arrival $::macro_probe clk]
+  }
+  set_dont_touch [get_cells $kept]
+  puts $log [format "%s %.1f -> %.1f offset %.1f, %s%s on %s" [$inst getName] $before $at \
+    [expr {$at - $::clock_mean(clk)}] $cell [expr {$use_delay ? " and delay" : ""}] [$net getName]]
 }
 
 proc place_macro_clocks {offset log_file} {
