@@ -45,7 +45,7 @@ ROUTE_INPUTS     = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk \
 FINAL_INPUTS     = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route final clock_report route_check early check_floorplan FORCE
+.PHONY: synth floorplan place cts grt route final clock_report tree_report route_check early check_floorplan FORCE
 
 synth: $(SYNTH_DIR)/fundao_qm.v
 floorplan: $(BUILD_FLOW)/floorplan.odb
@@ -192,6 +192,19 @@ clock_report: $(BUILD_FLOW)/final.def
 	  > $(BUILD_FLOW)/clock_report.log 2>&1 || { tail -20 $(BUILD_FLOW)/clock_report.log; exit 1; }
 	cat $(BUILD_FLOW)/clock_report.txt
 	tail -1 $(BUILD_FLOW)/clock_report.txt | grep -q '^PASS'
+
+# Clock figures and slack after the tree (TREE_STAGE=cts) or on global routes
+# (TREE_STAGE=grt), read on estimates from a copy of the stage's database
+TREE_STAGE ?= cts
+tree_report: $(BUILD_FLOW)/$(TREE_STAGE).odb
+	cp $< $(ORFS_RESULTS)/tree_report.odb
+	cp $(BUILD_FLOW)/$(TREE_STAGE).sdc $(ORFS_RESULTS)/tree_report.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/tree_report.tcl \
+	  REPORT_DB=tree_report.odb REPORT_SDC=tree_report.sdc \
+	  TREE_PARASITICS=$(if $(filter grt,$(TREE_STAGE)),global_routing,placement) \
+	  TREE_REPORT=$(BUILD_FLOW)/tree_report_$(TREE_STAGE).txt \
+	  > $(BUILD_FLOW)/tree_report_$(TREE_STAGE).log 2>&1 || { tail -20 $(BUILD_FLOW)/tree_report_$(TREE_STAGE).log; exit 1; }
+	cat $(BUILD_FLOW)/tree_report_$(TREE_STAGE).txt
 
 # Checks on the routed design, against the misses that signoff/pending lists
 route_check: $(BUILD_FLOW)/final.def
