@@ -6,7 +6,9 @@ Run 20 rebuilds the clock trees on run 19's placement (same netlist, same
 settings are unchanged, so every figure below comes from the tree and the
 repair after it. Clock figures are late arrivals at the register and macro
 clock pins, on placement estimates at the tree stage and on global-route
-estimates after global route. Setup is the worst over the slow and fast
+estimates after global route, as ``make tree_report`` reads them
+(``TREE_STAGE=cts`` or ``grt``). Run 19's figures were read by the same
+script from its saved databases. Setup is the worst over the slow and fast
 corners, hold the worst at the fast one.
 
 Causes
