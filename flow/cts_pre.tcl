@@ -20,9 +20,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# The tree is built of SLVT buffers. On run 19's placement the builder's own
-# choice of RVT cells gave an insertion delay of 480 ps at SS, LVT cells 370 ps
-# and SLVT cells 300 ps.
+# The tree is built of SLVT buffers. On run 19's placement, with the region
+# taken off, the builder's own choice of RVT cells gave an insertion delay of
+# 500 ps at SS, LVT cells 370 ps and SLVT cells 295 ps.
 set_cts_config -buf_list [lmap size {4 6f 8 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
 
 # Every trunk level gets the non-default rule (double width and spacing), not

@@ -32,9 +32,9 @@ The builder chose RVT buffers (BUFx10 family) and a binary trunk 10 to 13
 levels deep. On the same placement, with the region taken off, the tree
 reaches 499 ps at SS with RVT cells, 368 ps with LVT and 296 ps with SLVT.
 
-``clk_cfg`` has 107 registers and a tree of two levels, so it arrived at
-81 ps against about 280 ps for ``clk``, and every path between the two clocks
-carried that difference as skew.
+``clk_cfg`` has 107 registers and a short tree of its own. In run 19 it
+arrived at 181 to 183 ps at SS against a register mean of 577 ps for ``clk``,
+and every path between the two clocks carried that difference as skew.
 
 The macro hook then moved each macro pin or gate up the tree onto trunk nets.
 With a balanced tree that loaded the trunk nets and spread the registers from
@@ -46,15 +46,17 @@ Fixes
 ``flow/cts_pre.tcl`` takes the placement regions off before the tree, builds
 it of SLVT buffers (``set_cts_config -buf_list``, BUFx4 to BUFx24) and gives
 every trunk level the non-default rule (``-apply_ndr full``), so all 276
-trunk nets route on M6 and M7 at double width and spacing.
+trunk nets are routed at double width and spacing, their guides mostly on M6
+and M7.
 
 ``flow/macro_clocks.tcl`` leaves each macro's gate and the buffer below it as
 built and puts a tap buffer in front of the gate. The tap walks up the tree,
 standing beside the pin of each net that lies nearest the gate, while the
 macro is later than 22 ps before the register mean. At the two best nets it
 is sized (BUFx2, BUFx4, BUFx12f or BUFx24), and an early macro may take a
-BUFx2 beside its gate. No tap wire runs over 80 um: longer ones came out up to
-33 ps earlier on global routes than on the estimates (bank 5, 143 um).
+BUFx2 beside its gate. A tap does not move up to a net that comes no nearer
+than 80 um to the gate, because longer tap wires came out up to 33 ps earlier
+on global routes than on the estimates (bank 5, 143 um).
 
 ``flow/clock_balance.tcl`` then puts BUFx2 SLVT buffers between the
 ``clk_cfg`` port and its tree, one at a time, until its register mean is
