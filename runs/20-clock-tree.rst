@@ -2,7 +2,8 @@ Run 20: clock trees
 ===================
 
 Run 20 rebuilds the clock trees on run 19's placement (same netlist, same
-``place.odb``) and goes as far as global route. The RTL and the placement
+``place.odb``). Five runs went to global route and the last of them to GDS.
+The RTL and the placement
 settings are unchanged, so every figure below comes from the tree and the
 repair after it. Clock figures are late arrivals at the register and macro
 clock pins, on placement estimates at the tree stage and on global-route
@@ -152,10 +153,22 @@ bank channels (``u_xbar.north_data_q``, ``u_xbar.g_bank[12].u_mem.word_fail_q``)
 which the flow does not repair after global route. Run 19 read -1,126 ps
 there, so this is no change of the tree's.
 
-Detailed routing, extraction, the clock report on the final layout and the
-sign-off's clocks check (port register skew, clock slew at the typical
-corner) were not run on this tree. The rows in ``signoff/pending`` for the
-clock report still give run 19's figures.
+Run 20e was then routed and taken to GDS with the flow of commit 25648d4
+(``make clock_report``). The detailed router stopped after 7 rounds with 2,942
+markers (run 19: 2,980), and the extractor again refuses the layout
+(1,114 faults), so the clock report reads placement estimates::
+
+  clock    corner   sinks    min_ps    max_ps   skew_ps untimed
+  clk      slow     27463     238.6     303.3      64.7       0
+  clk      fast     27463     155.1     205.0      50.0       0
+  clk_cfg  slow       107     293.2     296.9       3.8       0
+  clk_cfg  fast       107     177.4     183.8       6.4       0
+  hold cells 1218
+
+Insertion now passes there, so its row in ``signoff/pending`` is gone, and
+the skew row gives these figures. No extracted slack, no sign-off clocks check
+(port register skew, clock slew at the typical corner) and no equivalence
+proof of the final netlist were run on this layout.
 
 Runs 20b to 20e took about 6 minutes at the tree stage (4 of them in the
 macro hook) and 2 minutes at global route, at 8 threads.

@@ -42,7 +42,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 17b   RTL (17a)   global route        156,580            46.16%  -197                           9,562    `17-routing-congestion.rst`_
 18    RTL         routed, GDS         140,679   22,457   46.20%  -202       -141.3    +8.3      1,624    `18-merged-rounds.rst`_
 19    RTL         routed, GDS         143,305   22,664   46.32%  -31        -1.1      +8.2               `19-link-manager-round.rst`_
-20    RTL (19)    global route        143,305   22,664   46.32%  -31        -1.1      +8.2               `20-clock-tree.rst`_
+20    RTL (19)    routed, GDS         143,305   22,664   46.32%  -31        -1.1      +8.2               `20-clock-tree.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -53,7 +53,8 @@ read at placement too; after the tree run 18 had -565 ps and 8,802 hold
 buffers, run 19 -587 ps and 9,962, and run 18's detailed routing left 103
 markers. Run 20 rebuilds the tree on run 19's placement, so its placed
 figures are run 19's. After its tree, setup is +9.1 ps with 1,208 hold
-buffers, and -758 ps on global routes. Area is their area, and utilization
+buffers, and -758 ps on global routes, and its detailed routing left 2,942
+markers. Area is their area, and utilization
 counts cells, taps and SRAMs over the core. The outline is drawn at 45% from
 the synthesized area (``build/flow/outline.txt``).
 
