@@ -36,7 +36,8 @@ PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/constraints/func.sdc \
-                   $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_offsets.tcl macro_clocks.tcl)
+                   $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_offsets.tcl \
+                     clock_balance.tcl macro_clocks.tcl)
 GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/fastroute.tcl \
                    $(PROJECT_ROOT)/flow/route_layers.tcl
@@ -45,7 +46,7 @@ ROUTE_INPUTS     = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk \
 FINAL_INPUTS     = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route final clock_report route_check early check_floorplan FORCE
+.PHONY: synth floorplan place cts grt route final clock_report tree_report route_check early check_floorplan FORCE
 
 synth: $(SYNTH_DIR)/fundao_qm.v
 floorplan: $(BUILD_FLOW)/floorplan.odb
@@ -128,7 +129,8 @@ $(BUILD_FLOW)/cts.odb: $(STAMPS)/cts
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD_FLOW)/cts.sdc
-	cp $(ORFS_REPORTS)/4_clock_offsets*.txt $(ORFS_REPORTS)/4_macro_clocks.txt $(BUILD_FLOW)/
+	cp $(ORFS_REPORTS)/4_clock_offsets*.txt $(ORFS_REPORTS)/4_clock_balance.txt \
+	  $(ORFS_REPORTS)/4_macro_clocks.txt $(BUILD_FLOW)/
 
 # Global route with repair on its parasitics
 $(BUILD_FLOW)/grt.odb: $(STAMPS)/grt
@@ -191,6 +193,19 @@ clock_report: $(BUILD_FLOW)/final.def
 	  > $(BUILD_FLOW)/clock_report.log 2>&1 || { tail -20 $(BUILD_FLOW)/clock_report.log; exit 1; }
 	cat $(BUILD_FLOW)/clock_report.txt
 	tail -1 $(BUILD_FLOW)/clock_report.txt | grep -q '^PASS'
+
+# Clock figures and slack after the tree (TREE_STAGE=cts) or on global routes
+# (TREE_STAGE=grt), read on estimates from a copy of the stage's database
+TREE_STAGE ?= cts
+tree_report: $(BUILD_FLOW)/$(TREE_STAGE).odb
+	cp $< $(ORFS_RESULTS)/tree_report.odb
+	cp $(BUILD_FLOW)/$(TREE_STAGE).sdc $(ORFS_RESULTS)/tree_report.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/tree_report.tcl \
+	  REPORT_DB=tree_report.odb REPORT_SDC=tree_report.sdc \
+	  TREE_PARASITICS=$(if $(filter grt,$(TREE_STAGE)),global_routing,placement) \
+	  TREE_REPORT=$(BUILD_FLOW)/tree_report_$(TREE_STAGE).txt \
+	  > $(BUILD_FLOW)/tree_report_$(TREE_STAGE).log 2>&1 || { tail -20 $(BUILD_FLOW)/tree_report_$(TREE_STAGE).log; exit 1; }
+	cat $(BUILD_FLOW)/tree_report_$(TREE_STAGE).txt
 
 # Checks on the routed design, against the misses that signoff/pending lists
 route_check: $(BUILD_FLOW)/final.def
