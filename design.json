@@ -77,7 +77,8 @@
       "+test=review",
       "+test=feedback_burst",
       "+test=csr",
-      "+test=harq"
+      "+test=harq",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

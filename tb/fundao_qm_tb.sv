@@ -156,6 +156,7 @@ module fundao_qm_tb;
   `include "fqm_tb_checks.svh"
   `include "fqm_tb_tests.svh"
   `include "fqm_tb_harq.svh"
+  `include "fqm_tb_corners.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -194,6 +195,7 @@ module fundao_qm_tb;
       "feedback_burst": test_feedback_burst();
       "csr":            test_csr();
       "harq":           test_harq();
+      "corners":        test_corners();
       "smoke":          test_smoke();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
