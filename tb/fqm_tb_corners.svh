@@ -23,7 +23,7 @@
   task automatic queue_room(string what);
     int limit = 1000;
     int qid = 170 * 4 + 1;
-    int lengths[$] = '{1001, 1000, 1, 600, 1500, 2000};
+    int lengths[$] = '{1001, 1000, 1, 1500, 2000, 600};
     set_queue_limit(limit);
     foreach (lengths[i]) begin
       send_pdu(qid + 4 * (i / 3), lengths[i], 40);
