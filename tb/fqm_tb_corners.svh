@@ -1,17 +1,17 @@
 // Corner cases at timing edges: claims, queue room, reset edges, BIST cut by reset
 
   // A PDU appended while the engine claims its queue empty
-  task automatic claim_race(int ue, int first_length, int gap);
+  task automatic claim_race(int ue, int bearer, int first_length, int gap);
     int      pid = free_pid(ue);
     ing_item item;
     if (pid < 0) begin
       ack_all("claim race");
       pid = free_pid(ue);
     end
-    send_pdu(ue * 4, first_length);
+    send_pdu(ue * 4 + bearer, first_length);
     wait_idle(5000, "claim race setup");
     @(negedge clk);
-    item = make_pdu(ue * 4, 12);
+    item = make_pdu(ue * 4 + bearer, 12);
     item.gap = gap;
     ing_queue.push_back(item);
     void'(grant_new(pid, 64));
@@ -120,7 +120,11 @@
 
   task automatic test_corners();
     subcase("PDU appended while the engine claims its queue empty");
-    for (int gap = 0; gap < 48; gap++) claim_race(160 + (gap & 3), 10 + (gap & 15), gap);
+    // Queue q sits in descriptor table q % 8, and each table has its own
+    // broadcast, so the sweep runs on a queue of every table
+    for (int table_index = 0; table_index < 8; table_index++)
+      for (int gap = 0; gap < 56; gap++)
+        claim_race(160 + (table_index >> 2) + 2 * (gap & 1), table_index & 3, 10 + (gap & 15), gap);
     drain_all("claim race");
     check_free("claim race");
     check_errors("claim race");
