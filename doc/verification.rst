@@ -66,6 +66,10 @@ Run                What it covers
 ``harq``           entry writes held behind queued frees at every free-queue
                    position, a full free queue, ACK races and a full egress
                    request queue
+``corners``        a PDU appended while an engine claims its queue empty, a
+                   queue filled to the byte at its limit, BIST cut by
+                   ``rst_n`` at the end of a march element, and ``rst_n`` in
+                   the middle of a block
 ================== ==============================================================
 
 The ``harq`` run needs a word of explanation. An engine's entry write for a
@@ -89,6 +93,38 @@ is then free), and a new grant from 1 to 6 cycles after it. A retransmission
 that comes after the ACK must be refused with ``RETX_UNOWNED``, and a new
 grant must not free the old block a second time.
 
+The ``corners`` run times its stimulus to the cycle, so each case is worth
+a few words.
+
+* **Empty claim that fails.** An engine that takes the last PDU of a queue
+  claims the queue empty with the tail it knows. If a PDU is appended in
+  the few cycles between that take and the claim, the claim must fail and
+  the engine closes the queue on the new PDU's head. The case puts a
+  12-byte PDU behind a short one and grants 64 bytes, with the new PDU
+  started 0 to 55 cycles after the grant, on a queue of each of the eight
+  descriptor tables (each table has its own broadcast). About nine gaps in
+  each sweep make the claim fail. Every new PDU is then drained by later
+  grants, whose blocks the model checks byte for byte. The O1 sweep of the ``review`` run
+  covers the same drain, but none of its claims fails.
+* **Queue room.** With ``QUEUE_LIMIT`` at 1,000 bytes, PDUs of 1,001 and
+  then 1,000 bytes go to an empty queue (the first is dropped, the second
+  fills the queue to the limit), and a 1-byte PDU behind them is dropped.
+  PDUs of 1,500 and 2,000 bytes on an empty queue are dropped too, and the
+  same boundaries are repeated with PDUs back to back, so that the
+  descriptor is taken from the pipeline instead of the table.
+* **BIST cut in mid-march.** The march starts 17 cycles after the readies
+  fall (the fixed part of ``BIST_CYCLES`` in the register map), so the run
+  can place the seventh edge after the fall of ``rst_n``, where the core
+  reset acts, on the last row of an element of the 256-row march. Three cuts
+  land on elements 1, 2 and 3, one cycle later in the element each time.
+  After each, a whole BIST from an idle datapath must pass, with
+  ``BIST_CYCLES`` of 20,510 plus 257 to 264.
+* **Reset in the middle of a block.** The core logic is reset from the
+  seventh edge after ``rst_n`` falls (interface chapter, "Clocks and
+  resets"). With ``eg_tready`` held high, egress must therefore go on
+  sending the block, with the right bytes, at each of edges 1 to 7, and
+  ``eg_tvalid`` must be low after the seventh.
+
 Mutants and coverage
 --------------------
 
@@ -97,36 +133,79 @@ and the runs must catch 26 and 14 of them. The coverage check asks for 90%
 of the RTL's lines and of its branches over all runs together. No coverage
 exclusion is needed.
 
-================================ =========== ======================
-Check                            Bar         Result
-================================ =========== ======================
-Mutants, all modules             26 of 30    27 of 30
-Mutants, control logic           14 of 20    20 of 20
-Line coverage                    90%         98.6% (2,570 of 2,606)
-Branch coverage                  90%         96.6% (1,051 of 1,088)
-================================ =========== ======================
+================================ =========== ===================== =====================
+Check                            Bar         Eleven runs           With ``corners``
+================================ =========== ===================== =====================
+Mutants, all modules             26 of 30    23 of 30              25 of 30
+Mutants, control logic           14 of 20    17 of 20              18 of 20
+================================ =========== ===================== =====================
 
-The mutant figures are from the draw on the RTL of run 11, with the eleven
-runs. The coverage figures are from the ten runs before the ``harq`` run and
-the new cases were added, so they are a lower bound for the present bench.
-Among the lines that those runs did not reach were the HARQ unit's entry
-write hold against the free-queue array, its retransmission overflow
-entries and the feedback skid, all of which the ``harq`` run now
-exercises.
+Both columns are the draw on the frozen RTL (commit 7367d76). The second is
+the mutant check on the bench of commit 1047841, whose ``corners`` run
+caught the BIST last-row reset, the ``test_mode`` select of the reset trees
+and the queue room's sign bit. The claim race of that commit swept queues
+of descriptor tables 0 and 4 only, and the close-head mutant sits on the
+broadcast of another table, so it survived. The sweep now covers a queue of
+every table. A copy of the RTL with that mutant on each table in turn fails
+the run in the simulator, but the mutant check has not been repeated on it,
+so 26 of 30 is expected and not yet measured.
 
-The three survivors cannot be caught from the ports by a run that keeps to
-the interface chapter:
+The survivors below cannot be caught from the ports by a run that keeps to
+the interface chapter, or only by one that settles a point the chapter leaves
+open:
 
-* The pop arbiter of a link memory losing one mask bit only changes which
-  free list pops first when two lists have their heads in the same link
-  memory. The cells handed out differ, but every block and every count is
-  still right.
-* Enqueue dropping its wait for the last cell's link write lets the append
-  go out before that write is accepted. That only matters if the link write
-  port stays blocked for several cycles while the descriptor pipeline and an
-  engine reach the cell. The link manager's ready for that port falls only
-  while its skid entry waits, and no run ever sees it low.
-* The feedback skid keeping its head entry through a core reset. The HARQ
-  unit takes that entry in the second cycle of the reset, when its free
-  queues are empty, and drops it. A core reset of a single edge would show
-  it, but ``rst_n`` must be low for at least 16 cycles.
+* **HARQ release bypass.** The lookup of a retransmission must see a
+  release of the same process that landed at the edge before. That needs a
+  retransmission of process P handed to the HARQ unit in the cycle after a
+  new grant's release of P, that is, a retransmission accepted just after a
+  new grant for its own process. The interface chapter does not say whether
+  such a retransmission sends the old block (retransmissions pass waiting
+  new grants) or is refused (the new grant frees the old block first). The
+  model keeps P owned until the new block leaves egress, and the runs avoid
+  the case.
+* **Enqueue's wait for the last link write.** Dropping it lets the append go
+  out before the last cell's link write is accepted. That only matters if
+  the link write port stays blocked for several cycles while the descriptor
+  pipeline and an engine reach the cell. The link manager's ready for that
+  port falls only while its skid entry waits, and no run ever sees it low.
+* **Arbiter reset mask.** After every core reset the link memories are
+  initialized and list k starts with its head in link memory 2k. The first
+  list read at link memory 10 is therefore list 5's alone, and it rewrites
+  the mask before another list can reach that memory, so the reset value of
+  the mask's bit 1 never decides a grant.
+* **Feedback head reset.** The feedback skid keeps its head entry through a
+  core reset. The HARQ unit takes that entry in the second cycle of the
+  reset, when its free queues are empty, and drops it. A core reset of a
+  single edge would show it, but ``rst_n`` must be low for at least 16
+  cycles.
+* **Link write hints (control).** Inverting the condition that records
+  enqueue's last ``next`` only spoils the hints that an append stores, so a
+  walk loses a cycle at some PDU joins. The specification gives no cycle
+  count for a walk, and the rates keep their margins.
+* **Entry write hold against the second feedback stage (control).** The
+  registered compare covers an ACK whose free moves from the second
+  feedback stage into the free queue array while an engine's entry write
+  for the same process is about to go. Feedback must come before the new
+  grant of its process, so such an ACK has either left that stage long
+  before the block is built, or, if it waited in the feedback skid, finds the
+  process already released by the new grant (see the open case below).
+
+Open case: an ACK held in the feedback skid
+-------------------------------------------
+
+One case that the interface chapter settles fails on the frozen RTL, and is
+not in the bench yet, because a failing run would also fail the mutant
+check, which needs every run to pass without a mutant. Egress holds a
+retransmission of process A of table 0 (``eg_tready`` low), and the ACKs of
+A and of 127 other owned processes of table 0 fill that table's free queue.
+An ACK for an owned process B of table 0 is then accepted at ``fb_*`` and
+waits in the feedback skid, because the HARQ unit takes no feedback while the
+free queue is full. A new grant for B follows 20 cycles later. The ACK was
+accepted first, so B's block must be freed once, the new grant must find B
+not owned, and no error may be counted. The RTL frees the block once and
+builds the new one, but the new grant's release clears B before the ACK
+reaches the HARQ unit, and the ACK then counts ``FB_UNOWNED``. A simulator
+run of this stimulus reads ``ERR_COUNT.FB_UNOWNED`` = 1 with
+``FREE_COUNT`` right. The interface puts no limit on how long an accepted
+ACK may wait, so the scheduler cannot avoid the case.
+
