@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Draw a placed or routed DEF as a PNG: macros by kind, cells by unit.
 
-usage: layout_picture.py DEF OUT.png [--width PIXELS] --lef FILE ... [--markers DRC.rpt]
+usage: layout_picture.py DEF OUT.png [--width PIXELS] [--window X0 Y0 X1 Y1] --lef FILE ... [--markers DRC.rpt]
 """
 import argparse
 import re
@@ -104,6 +104,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in microns")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--markers", help="router DRC report; each marker is drawn as a black square")
     args = parser.parse_args()
@@ -113,13 +115,15 @@ def main():
     if die is None or not comps:
         raise SystemExit("no die area or no placed components in " + args.def_file)
 
-    x0, y0, x1, y1 = die
+    x0, y0, x1, y1 = args.window if args.window else die
     scale = args.width / (x1 - x0)
     width = args.width
     height = int(round((y1 - y0) * scale))
     pixels = bytearray([255, 255, 255] * width * height)
 
     def fill(ux0, uy0, ux1, uy1, colour):
+        if ux1 < x0 or ux0 > x1 or uy1 < y0 or uy0 > y1:
+            return
         px0 = max(0, int((ux0 - x0) * scale))
         px1 = min(width, max(px0 + 1, int((ux1 - x0) * scale)))
         py0 = max(0, int((y1 - uy1) * scale))
