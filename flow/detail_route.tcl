@@ -10,6 +10,31 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1
 
+# Second call
+# The router ends a call once its count of violations stops falling. On run
+# 22a's database a second call took the count from 334 to 298.
+proc marker_count {report} {
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+set first_count [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+if {$first_count > 0} {
+  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_first.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 5 -verbose 1
+}
+puts "detail_route: $first_count markers after the first call,\
+  [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt] at the end"
+
 # Signal nets with two or more pins and no wire
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
