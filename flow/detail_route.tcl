@@ -11,8 +11,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1
 
 # Second call
-# The router ends a call once its count of violations stops falling. On run
-# 22a's database a second call took the count from 334 to 298.
+# The router ends a call once its count of violations stops falling. In run
+# 22 a second call on the same wires took the count from 334 to 253.
 proc marker_count {report} {
   set count 0
   set handle [open $report]
