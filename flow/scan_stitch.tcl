@@ -117,6 +117,19 @@ proc pin_x {block name} {
   error "$name has no pin shape"
 }
 
+# A point inside the core next to a port's pin
+proc pin_location {block name} {
+  set core [$block getCoreArea]
+  foreach pin [[$block findBTerm $name] getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+      return [list $x $y]
+    }
+  }
+  error "$name has no pin shape"
+}
+
 set by_y [lsort -integer -decreasing -index 2 $core_flops]
 set order {}
 set taken 0
@@ -206,7 +219,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $feed
   [$gate findITerm B] connect $scan_en
-  [$gate findITerm Y] connect $scan_out
+
+  # The port gets a buffer of its own beside its pin. Repair buffers no port
+  # that the SDC holds constant, and scan_out is constant outside shift
+  # (run 19's whole sign-off found all 24 unbuffered).
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[pin_location $block "scan_out\[$chain\]"]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $scan_out
   set start [expr {$start + $length}]
 }
 close $record
