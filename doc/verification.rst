@@ -133,22 +133,21 @@ and the runs must catch 26 and 14 of them. The coverage check asks for 90%
 of the RTL's lines and of its branches over all runs together. No coverage
 exclusion is needed.
 
-================================ =========== ===================== =====================
-Check                            Bar         Eleven runs           With ``corners``
-================================ =========== ===================== =====================
-Mutants, all modules             26 of 30    23 of 30              25 of 30
-Mutants, control logic           14 of 20    17 of 20              18 of 20
-================================ =========== ===================== =====================
+================================ =========== ============ ================ ================
+Check                            Bar         Eleven runs  ``corners``,     ``corners``,
+                                                          commit 1047841   commit 0542dec
+================================ =========== ============ ================ ================
+Mutants, all modules             26 of 30    23 of 30     25 of 30         26 of 30
+Mutants, control logic           14 of 20    17 of 20     18 of 20         18 of 20
+================================ =========== ============ ================ ================
 
-Both columns are the draw on the frozen RTL (commit 7367d76). The second is
-the mutant check on the bench of commit 1047841, whose ``corners`` run
-caught the BIST last-row reset, the ``test_mode`` select of the reset trees
-and the queue room's sign bit. The claim race of that commit swept queues
-of descriptor tables 0 and 4 only, and the close-head mutant sits on the
-broadcast of another table, so it survived. The sweep now covers a queue of
-every table. A copy of the RTL with that mutant on each table in turn fails
-the run in the simulator, but the mutant check has not been repeated on it,
-so 26 of 30 is expected and not yet measured.
+Every column is the draw on the frozen RTL (commit 7367d76). The ``corners``
+run of commit 1047841 caught the BIST last-row reset, the ``test_mode``
+select of the reset trees and the queue room's sign bit. Its claim race
+swept queues of descriptor tables 0 and 4 only, and the close-head mutant
+sits on the broadcast of another table, so it survived. The sweep of commit
+0542dec covers a queue of every table and catches it too, so the mutant
+check passes (``make mutants`` at six threads, 2,507 s).
 
 Coverage over the twelve runs of commit 0542dec is 99.5% of lines and
 98.0% of branches (bar 90%). The bench of that commit passes all twelve
