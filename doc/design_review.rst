@@ -92,8 +92,10 @@ budgets.
        macro pin and leaves the select untimed.
      - high
      - No case analysis on a collar select or macro pin in any mode.
-     - Sign-off exceptions record; per-macro slack report (*pending*, needs the
-       routed design)
+     - Run 19's whole sign-off: exceptions (3 of 3) and macros (19 of 19)
+       pass in all three modes. Per-macro slack on run 23's final layout: 0
+       of 210 pin groups negative, on placement estimates; extracted figures
+       are *pending*.
    * - L4
      - BIST with traffic loses a grant, and after a passing march every link
        word is 0, so the first pop links cell 0 to itself.
@@ -123,16 +125,20 @@ budgets.
      - medium
      - North row mirrored; HARQ pair mirrored; trunk on M6 and M7.
      - Run 13: the north banks' clock pins at 284 to 299 ps at the slow corner
-       (placement estimates), under 380 ps. The register tree itself reaches
-       511 ps and stays open.
+       (placement estimates). Run 23, with the tree of run 20: every ``clk``
+       sink at most 334 ps at SS on the final layout (placement estimates),
+       under 380 ps. Extracted figures are *pending*.
    * - B3
      - At FF a macro input needs about 20 ps more hold than a flop and a collar
        mux give, on about 6,200 pins.
      - medium
      - Macros clocked 20 to 25 ps early from their own branches.
-     - Run 13: macros 9 to 31 ps early; 4,410 hold buffers after the tree
-       and hold met on placement estimates. Hold on extracted parasitics is
-       the sign-off's (``signoff/pending``).
+     - Run 13: macros 9 to 31 ps early; 4,410 hold buffers. Run 19's whole
+       sign-off: hold -129 ps at SS into the link memories' capture
+       registers, which the tree clocked late (run 20 found the cause). Run
+       20: 44 of 50 macro clock pins 17 to 32 ps early; run 23: 1,642 hold
+       cells, hold met on placement estimates. Hold on extracted parasitics
+       is *pending*.
    * - B4
      - Link memory load counted at 7.5 instead of about 10.5 operations a cycle.
      - medium
