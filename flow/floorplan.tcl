@@ -52,6 +52,15 @@ set die_w [expr {round($aspect * $die_h / $site_w) * $site_w}]
 set die_h [format %.3f $die_h]
 set die_w [format %.3f $die_w]
 
+# The outline is fixed from the RTL freeze on: it is the one that the frozen
+# netlist gives at 45% (runs 19 and 23). A netlist that would now draw
+# another one stops the flow, so the outline never moves unseen.
+set fixed_w 516.780
+set fixed_h 344.520
+if {$die_w != $fixed_w || $die_h != $fixed_h} {
+  error "the netlist gives an outline of $die_w x $die_h um, not the fixed $fixed_w x $fixed_h um"
+}
+
 initialize_floorplan -die_area "0 0 $die_w $die_h" -core_area "0 0 $die_w $die_h" \
   -site [$site getName]
 source $::env(MAKE_TRACKS)

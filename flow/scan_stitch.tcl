@@ -145,19 +145,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 lappend order {*}[band_order $cfg_flops [pin_x $block "scan_out\[[expr {$chain_count - 1}]\]"]]
 set first_cfg [llength $core_flops]
 
-# First stage of a reset synchronizer: D comes from an input port, at most
-# through one inverter or buffer
+# First stage of a reset synchronizer: D comes from an input port through
+# buffers and inverters only (the port's input buffer and the polarity
+# inverter, in run 23)
 proc first_stage {inst} {
   set net [[$inst findITerm D] getNet]
-  if {[llength [$net getBTerms]]} {
-    return 1
+  for {set step 0} {$step < 8} {incr step} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(INV|BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
-    return 0
-  }
-  set input [[[$driver getInst] findITerm A] getNet]
-  return [expr {[llength [$input getBTerms]] > 0}]
+  return 0
 }
 
 # Nor may one feed the lockup latch, which the crossing check reads as a
