@@ -66,3 +66,23 @@ routing. The router's markers keep extraction from the flow, so the flow has
 no routed slack of its own. No whole sign-off has run on this layout; the
 checks that run 19's whole run left open were run on it alone (see the
 README for their results).
+
+Outline fixed
+-------------
+
+From the RTL freeze on, ``flow/floorplan.tcl`` holds the outline at
+516.78 x 344.52 um, the one that the frozen netlist draws at 45%. The
+floorplan still derives the outline from the netlist and stops if the two
+differ. With ``FLOORPLAN_UTILIZATION=44`` on the command line the floorplan
+stage stopped with::
+
+    the netlist gives an outline of 523.260 x 348.840 um, not the fixed 516.780 x 344.520 um
+
+Repair after global routing
+---------------------------
+
+One trial turned the repair after global routing on again
+(``SKIP_INCREMENTAL_REPAIR = 0``) on run 23's tree. Setup on global routes
+went from -573 to -486 ps and TNS from -91.7 to -67.0 ns, with 3,401 hold
+cells instead of 1,642, but the incremental routes ended with an overflow of
+985 tracks, which would come back as router markers. It was not kept.
