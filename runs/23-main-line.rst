@@ -8,7 +8,8 @@ reserves, run 22's second router call, and two changes to the scan stitch
 that run 19's whole sign-off called for (no synchronizer first stage ahead
 of the lockup latch, and a buffer of its own for every ``scan_out``). The
 placement settings are run 21's, since run 22's channel-top keep-outs cost
-40 ps of placed setup. Its database is the one that CI's layout chain reads.
+40 ps of placed setup. Run 24 followed it with the outline fixed and one
+more stitch fix, and replaced it as the main line's layout.
 
 Results
 -------
@@ -63,9 +64,11 @@ Not done
 Setup after global routing (-573 ps) still comes from the crossbar's read
 data around the channel tops, and the flow repairs nothing after global
 routing. The router's markers keep extraction from the flow, so the flow has
-no routed slack of its own. No whole sign-off has run on this layout; the
-checks that run 19's whole run left open were run on it alone (see the
-README for their results).
+no routed slack of its own. No whole sign-off has run on this layout. The
+sign-off's crossings check, started on it alone, failed as on run 19
+(``u_core_sync.meta`` still ahead of the lockup latch, because the stitch's
+test stepped over the inverter but not the port's input buffer before it);
+that run was stopped once run 24 was ready.
 
 Outline fixed
 -------------

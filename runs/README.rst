@@ -46,6 +46,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 21    RTL (19)    routed, GDS                            46.32%  -10.8      -0.1      +6.6      0        `21-routing-grid.rst`_
 22    branch (21) routed, GDS                            46.32%  -50.8      -1.3      +7.6      1        `22-channel-tops.rst`_
 23    RTL (19)    routed, GDS                            46.32%  -30.7      -0.4      +6.6      0        `23-main-line.rst`_
+24    RTL (19)    routed, GDS                            46.35%  -38.4      -1.0      +6.2               `24-main-line-fixed-outline.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -59,7 +60,9 @@ figures are run 19's. After its tree, setup is +9.1 ps with 1,208 hold
 buffers, and -758 ps on global routes, and its detailed routing left 2,942
 markers. Run 22 is a branch whose keep-outs were not kept. Run 23 is the
 main line after runs 20 to 22: +1.9 ps after its tree with 1,642 hold
-buffers, -573 ps on global routes, and 344 router markers. Run 19's whole
+buffers, -573 ps on global routes, and 344 router markers. Run 24 fixes the outline
+and the stitch: -34.7 ps after its tree with 1,033 hold buffers, -597 ps on
+global routes and 195 router markers. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
 counts cells, taps and SRAMs over the core. The outline is drawn at 45% from
 the synthesized area (``build/flow/outline.txt``).
@@ -87,4 +90,5 @@ the synthesized area (``build/flow/outline.txt``).
 .. _21-routing-grid.rst: 21-routing-grid.rst
 .. _22-channel-tops.rst: 22-channel-tops.rst
 .. _23-main-line.rst: 23-main-line.rst
+.. _24-main-line-fixed-outline.rst: 24-main-line-fixed-outline.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
