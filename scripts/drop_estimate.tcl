@@ -1,7 +1,7 @@
 # Static drop estimate of the supply grid on a placed or routed database
 #
-# Run with the router: DB_FILE=build/flow/place.odb OUT_PREFIX=DIR/drop
-# laypnr -exit scripts/drop_estimate.tcl. It writes OUT_PREFIX_VDD.csv and
+# Run with the router, as $(ROUTER) $(ROUTER_ARGS) scripts/drop_estimate.tcl
+# with DB_FILE=build/flow/place.odb and OUT_PREFIX=DIR/drop. It writes OUT_PREFIX_VDD.csv and
 # OUT_PREFIX_VSS.csv (the voltage at each instance pin) and prints each net's
 # worst drop. Cells draw power in proportion to their area and each SRAM its
 # full-access power, so the figures rank grids and places; the sign-off's ir
