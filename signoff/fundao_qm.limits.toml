@@ -117,3 +117,9 @@ max = 6
 [[goal]]
 figure = "bench_bist_cycles"
 max = 39999
+
+# Outline, fixed at RTL freeze: 56% of the frozen netlist's 80,100 um2 of
+# cells and SRAMs, which at 1.5:1 is about 463 x 309 um
+[[goal]]
+figure = "die_area_um2"
+max = 143100
