@@ -11,6 +11,7 @@ MUTANT_JOBS ?= 8
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include model/murphi/model.mk
 
 .PHONY: help ci layout_ci bench mutants coverage signoff
@@ -22,6 +23,7 @@ help:
 	@echo "make coverage  sign-off's coverage check"
 	@echo "make early     sign-off's early checks on the placed design"
 	@echo "make signoff   every level from a clean build, then the whole sign-off"
+	@echo "make views     hand-off views of the final layout in build/views, matched against it"
 	@echo "make model     the Murphi models (outside CI)"
 
 # Function
