@@ -38,7 +38,7 @@ VIEW_MODELS  = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(
 VIEW_SPEFS   = $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))
 VIEW_SDC_LOGS = $(patsubst $(VIEWS)/%.sdc,$(VIEWS)/work/read_%.log,$(VIEW_SDCS))
 VIEW_FILES   = $(VIEWS)/fundao_qm.gds $(VIEWS)/fundao_qm.lef $(VIEWS)/fundao_qm_pins.csv \
-               $(VIEWS)/fundao_qm.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS) \
+               $(VIEWS)/fundao_qm.v $(VIEWS)/fundao_qm_scan_chains.txt $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS) \
                $(VIEWS)/fundao_qm_bist_registers.json
 
 VIEW_ENV = VIEW_THREADS=$(VIEW_THREADS) VIEW_DB=$(VIEW_DB) PROJECT_ROOT=$(PROJECT_ROOT)
@@ -67,6 +67,10 @@ $(VIEWS)/fundao_qm.gds: $(VIEW_LAYOUT)/final.gds
 	cp $< $@
 
 $(VIEWS)/fundao_qm.v: $(VIEW_LAYOUT)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/fundao_qm_scan_chains.txt: $(VIEW_LAYOUT)/scan_chains.txt
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
