@@ -1,0 +1,329 @@
+Integration notes
+=================
+
+``fundao_qm`` is one flat hardened block of 516.78 x 344.52 um on ASAP7. Its
+ports sit on all four edges, ingress on the west, egress on the east, grants
+and feedback on the north, and the AXI4-Lite, clock, reset and test pins on
+the south. Its supply comes in on the M9 straps. The chip takes it as the
+views that ``make views`` writes to ``build/views`` from the final layout. The
+figures below name the run that made them. The block is not yet signed off,
+and run 24's layout still carries router shorts, so the views of run 24 were
+built to try the scripts and are not for hand-over.
+
+Views
+-----
+
+``make views`` reads ``build/flow/final.odb`` and the DEF, netlist, GDS and
+chain record that the flow's final stage writes beside it. It never reruns a
+layout stage, so ``make final`` comes first. Each timing view is written in a
+session with one corner loaded, because with several corners the fast view
+would get the slow clock-to-output.
+
+=================================== ===================================================
+File                                Contents
+=================================== ===================================================
+``fundao_qm.gds``                   layout, merged with the kit's standard cells
+``fundao_qm.lef``                   abstract: outline, pins on their layers,
+                                    obstructions
+``fundao_qm_pins.csv``              pin order: every signal port with its edge, index
+                                    along the edge, layer and rectangle (um)
+``fundao_qm.v``                     final netlist
+``fundao_qm_scan_chains.txt``       chain record: each chain's length and flops in
+                                    shift order
+``fundao_qm_ss.spef``,              parasitics from the flow's extraction rules
+``fundao_qm_ff.spef``
+``fundao_qm_MODE_CORNER.sdc``       standalone constraints of ``func``, ``shift`` and
+                                    ``bist`` at ``ss`` and ``ff``
+``fundao_qm_MODE_CORNER.lib``       boundary timing model of ``func`` and ``shift`` at
+                                    ``ss`` and ``ff``
+``fundao_qm_bist_registers.json``   BIST registers with their fields, and the macro
+                                    numbering
+``match.txt``                       the matching script's report
+=================================== ===================================================
+
+Note the following about individual views:
+
+* The kit has no layout of its SRAMs, so the four SRAM cells
+  (``fakeram7_256x256``, ``fakeram7_256x32``, ``fakeregfile_128x64``,
+  ``fakeram7_2048x39``) are empty in the GDS, as the flow's merge allows. The
+  chip must merge the memory layouts by these cell names.
+* The BIST mode has the functional budgets (its constraints read the
+  functional ones unchanged), so the ``func`` model serves it too.
+* The timing models are written from the standalone constraints without
+  ``set_driving_cell``, because the model would otherwise count the clock
+  port's driving buffer into every arc. Their ``area`` is the cells' area,
+  and the outline comes from the LEF.
+* The kit has one set of extraction rules, so the two SPEF files differ only in
+  their corner name.
+* The register map is generated from the register map chapter by
+  ``scripts/register_map.py``, which stops where the map and the BIST section
+  disagree.
+
+The views are written from extracted parasitics. On a layout that the
+extractor refuses, ``make views`` fails at the SPEF with the extractor's
+message and leaves no file. ``make views VIEW_PARASITICS=placement`` then
+builds the rest from placement estimates, without SPEF, and every SDC and
+model says so in its header. That is how run 24's views were made.
+
+Clocks
+------
+
+``clk`` (813.8 ps) is the core clock. ``clk_cfg`` (1,627.6 ps) is its
+divide-by-two from the SoC's clock controller, and the block's constraints
+define both at phase 0 on their pins. The SoC must therefore deliver the two
+in phase at the boundary, with every other ``clk`` rising edge on a
+``clk_cfg`` rising edge. All paths between the two clocks are synchronous and
+timed, with one core period in each direction, and the block has no
+asynchronous clock. Both pins are on M5 at the centre of the south edge, at
+x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in run 24.
+
+In scan shift the tester drives one 100 MHz clock on both pins.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is
+synchronized by two flops in its own clock domain and pipelined by two more,
+so every reset inside the block is synchronous. Both clocks must run while a
+reset is applied and released.
+
+============== ======================= ================================================
+Reset          Minimum low time        Clears
+============== ======================= ================================================
+``rst_n``      16 ``clk`` cycles       the core: queues, free lists, processes,
+                                       configuration registers, counters
+``cfg_rst_n``  8 ``clk_cfg`` cycles    the AXI4-Lite front end alone
+============== ======================= ================================================
+
+After ``rst_n`` rises the block initializes and raises ``ing_tready``,
+``grt_ready`` and ``fb_ready`` within 300 cycles. The interface chapter
+("Clocks and resets") gives the cycle-by-cycle behaviour of each reset alone.
+The wire from each reset pin to its first synchronizer stage is bounded to one
+period of its clock, and hold is not checked, so the SoC can drive either
+reset from any clock.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. An
+input budget of 330 ps, for example, lets the SoC's path to the pin take
+330 ps from the edge at which the block's registers see the clock on average.
+An output budget is the time that the SoC's path from the pin to its capture
+register may take. Every minimum is 0.
+
+=============================== ====== =========== ========== ===========
+Ports                           Edge   Clock       Input (ps) Output (ps)
+=============================== ====== =========== ========== ===========
+``ing_*``                       west   ``clk``     330        330
+``grt_*``, ``fb_*``             north  ``clk``     370        370
+``eg_*``                        east   ``clk``     410        410
+``cfg_*``                       south  ``clk_cfg`` 730        730
+``scan_en``, ``test_mode``,     south  ``clk``     370
+``scan_in``
+``scan_out``                    south  ``clk``                410
+=============================== ====== =========== ========== ===========
+
+These hold in modes ``func`` and ``bist``. In ``shift`` every port has 3,000 ps
+in and out on the 10 ns clock. The block assumes a ``BUFx2_ASAP7_75t_L``
+driving each input, a ``BUFx8_ASAP7_75t_L`` driving each clock pin and 10 fF
+on each output.
+
+The standalone SDC files carry the budgets as delays from the ideal clock
+edge, with the mean arrival added to input delays and taken from output
+delays. The mean arrivals of run 24's views (placement estimates, see
+"Views") were:
+
+=========== =========== ===========
+Clock       SS (ps)     FF (ps)
+=========== =========== ===========
+``clk``     280.8       184.8
+``clk_cfg`` 286.2       177.7
+=========== =========== ===========
+
+The ingress input at SS, for example, reads ``set_input_delay -clock clk
+-max 610.8``.
+
+Insertion delay
+---------------
+
+The MAC scheduler and the PHY encoder run on ``clk`` next to this block, and
+the SoC balances its tree to them against the block's insertion delay. The
+specification limits it at SS to 380 ps on ``clk`` and 450 ps on ``clk_cfg``,
+with a skew of at most 60 ps. Run 24's clock report reads 325.3 ps of
+insertion on ``clk`` at SS, and a skew of 70.4 ps at SS and 49.5 ps at FF.
+Those are placement estimates, because the extractor refuses run 24's layout,
+and the skew is an open item. The timing models carry the tree in every arc,
+so a top timed with them needs no latency of its own for the block. A top
+that balances by latency should use the mean arrivals above.
+
+Supply
+------
+
+The supply pins are the M9 straps, 1.6 um wide and running the whole height
+from the south edge to the north edge. In run 24 there are 24 of each net,
+every 21.6 um, with ``VSS`` at x = 1.2 um and ``VDD`` at x = 4.4 um plus
+multiples of 21.6 um. Below them the grid has M8 straps, M5 and M6 straps at a
+10.8 um pitch and the M1 and M2 rails, and each SRAM has its own M5 straps.
+Where the rails and straps meet the outline, the LEF lists their ends as small
+``VDD`` and ``VSS`` shapes on M1, M2, M5, M6 and M8. The chip connects on M9.
+
+The block's sign-off limits static IR drop to 3% per rail, measured with every
+M9 strap held at the supply along its whole length. This block takes the whole
+of the specification's 3% for itself, and the drop in the SoC's grid up to the
+straps adds to it. No share is yet set aside for the level above, and any
+share it takes lowers the block's own limit. Run 19's sign-off measured 4.0%
+on ``VDD`` and 4.2% on ``VSS``, and our estimate on run 21's placement, with
+the denser grid over the middle macros, reads 3.3% and 3.5%. The drop is an
+open item.
+
+Pin order
+---------
+
+The pin order is the view ``fundao_qm_pins.csv``. Each row gives a port, its
+direction, its edge, its index along the edge (west and east from south to
+north, north and south from west to east), its layer and its rectangle in um.
+Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.048 um. Each bus
+runs from bit 0 in the order below. In run 24:
+
+====== ======= ===== ====================== ===========================================
+Edge   Pins    Layer Stretch (um)           Order
+====== ======= ===== ====================== ===========================================
+west   157     M4    y = 119.616 to 127.128 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
+                                            ``ing_tlast``, ``ing_tvalid``,
+                                            ``ing_tready``
+north  100     M5    x = 429.504 to 434.280 ``grt_data``, ``grt_valid``, ``grt_ready``,
+                                            ``fb_data``, ``fb_valid``, ``fb_ready``
+east   163     M4    y = 88.704 to 96.504   ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
+                                            ``eg_tlast``, ``eg_tvalid``, ``eg_tready``
+south  115     M5    x = 221.712 to 227.208 the AXI4-Lite channels, ``cfg_awaddr`` first,
+                                            ending with ``cfg_irq``
+south  2       M5    x = 257.424 to 259.368 ``clk``, ``clk_cfg``
+south  52      M5    x = 264.960 to 267.432 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
+                                            ``test_mode``, ``scan_in``, ``scan_out``
+====== ======= ===== ====================== ===========================================
+
+The north pins stand between the north bank row and the HARQ tables, and the
+east pins below the HARQ tables.
+
+BIST
+----
+
+Memory BIST runs March C- on all 42 macros at once on ``clk``. It is started
+and read over AXI4-Lite, and it takes the memories away from the traffic, so
+every queue and HARQ buffer is lost. A run goes as follows:
+
+1. Read ``STATUS`` (0x0004) until ``traffic_en`` (bit 1) is set. A start is
+   taken only then.
+2. To be told of the end by ``cfg_irq``, set ``IRQ_MASK.bist_mask`` (bit 16 of
+   0x0024).
+3. Write 1 to ``BIST_CTRL`` (0x0100). The block lowers its readies at once
+   and lets the transfers inside it finish before the march.
+4. Poll ``BIST_STATUS`` (0x0104) until ``done`` (bit 1) is set, or wait for
+   ``cfg_irq``. Meanwhile only ``ID``, ``STATUS`` and offsets 0x0100 to
+   0x03FF accept an access, and other accesses wait.
+5. Read the result in ``BIST_STATUS.pass`` (bit 2), and for a fail the flags
+   and addresses below.
+
+==================== ============== =================================================
+Register             Offset         Result
+==================== ============== =================================================
+``BIST_STATUS``      0x0104         ``busy`` (bit 0), ``done`` (bit 1), ``pass``
+                                    (bit 2)
+``BIST_CYCLES``      0x0108         ``clk`` cycles from the start to ``done``
+``BIST_FAIL_LO``     0x010C         fail flags of macros 0 to 31
+``BIST_FAIL_HI``     0x0110         fail flags of macros 32 to 41 (bits 9:0)
+``BIST_FAIL_ADDR_n`` 0x0200 + 4n    first failing row of macro n (bits 10:0)
+==================== ============== =================================================
+
+Macros 0 to 15 are the data banks, 16 to 31 the link memories, 32 to 39 the
+descriptor tables and 40 and 41 the HARQ tables. For example, bit 3 of
+``BIST_FAIL_LO`` set means that data bank 3 failed, and ``BIST_FAIL_ADDR_3``
+(0x020C) holds its first failing row. A run from an idle datapath takes
+20,510 cycles plus about 260 for the initialization, and the testbench
+measured 21,915 in run 19's sign-off. After the run the block initializes as
+after a reset and raises its readies again.
+
+Scan
+----
+
+The block has full scan in 24 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+In functional use the SoC ties ``scan_en`` and ``test_mode`` low, and
+``scan_out`` is then 0. To shift, the tester holds ``scan_en`` and
+``test_mode`` high and drives one 100 MHz clock on ``clk`` and ``clk_cfg``.
+The flush testbench changes ``scan_in`` and reads ``scan_out`` at the falling
+edge, and a tester can do the same. With
+``test_mode`` high the core reset comes straight from its synchronizer. Only
+shift is a signed-off mode, so the views do not time a capture at speed.
+
+The ASAP7 scan flop has only an inverted output, and repair puts inverters as
+well as buffers on scan paths, so whether a chain inverts changes from layout
+to layout. The test program must take lengths, order and inversion from the
+final netlist and ``fundao_qm_scan_chains.txt``. In run 24's final netlist
+(traced by ``scripts/scan_trace.py``):
+
+========== ======= ============= ===================================================
+Chains     Flops   ``scan_out``  Note
+========== ======= ============= ===================================================
+0 to 21    1,145   inverted
+22         1,144   true
+23         1,144   true          one lockup latch, where the ``clk`` flops hand over
+                                 to the ``clk_cfg`` flops
+========== ======= ============= ===================================================
+
+The chains hold 27,478 flops in all, and the flush of run 24's final netlist
+passes.
+
+Keep-out and straps from the level above
+----------------------------------------
+
+The LEF obstructs every layer from M1 to M9 over the whole outline (its
+obstructions reach 0.023 um past the south and north edges), so the chip
+routes nothing across the block. The signal pins reach 0.084 um into the
+outline, and the chip's wires reach them from outside. The block's rows and
+rails run to the outline, because its core has no margin, so the chip keeps
+its own cells and rails off the block by a halo of its choosing.
+
+The M9 straps end at the south and north edges. The chip either continues
+them across those edges on the same x positions or lands bumps on them. The
+block's drop figures assume each strap held at the supply along its whole
+length, which bumps over the block come closest to.
+
+Checking the views
+------------------
+
+``scripts/match_views.py`` closes ``make views`` and fails it on any
+mismatch. It compares:
+
+* the GDS with the DEF: top cell ``fundao_qm``, a cell for every master that
+  the DEF places, and shapes in each cell but those that the flow allows empty;
+* the LEF with the DEF: the size against the die area, and every pin's
+  direction, use and shapes (layer and rectangle);
+* each timing model with the netlist: one cell ``fundao_qm``, and every pin's
+  name and direction against the ports;
+* each SDC with the netlist: read by the router on the final netlist with no
+  warning or error, and no ``source``, absolute path or clock-arrival helper
+  left in the file;
+* the pin order with the LEF: every signal pin on its edge, with the same
+  layer and rectangle, and the index in order along each edge.
+
+The timing values of the models and the SPEF's contents are not compared with
+anything.
+
+On run 24, ``make views`` failed at the SS parasitics after 27 s, because the
+extractor refused the layout for its shorts (101 faults). With
+``VIEW_PARASITICS=placement`` it built the other views from an empty
+``build/views`` in 154 s on 2 threads, and all 13 comparisons passed. The four
+SRAM cells were reported empty in the GDS.
+
+The script was seen to fail on three bad inputs:
+
+=============================================== =====================================
+Bad input                                       Result
+=============================================== =====================================
+a copy of run 24's LEF with ``clk`` moved       ``lef`` and ``pins`` fail, naming
+0.096 um east                                   ``clk`` with both rectangles
+a copy of run 24's ``func`` SDC at SS with      ``sdc`` fails with the router's two
+``eg_tready`` written ``eg_tready_n``           warnings that the port is not found
+a copy of the register map chapter with         the register map stops, naming
+``BIST_CYCLES`` at 0x010C in its section        ``BIST_CYCLES``
+=============================================== =====================================
