@@ -129,19 +129,28 @@ driving each input, a ``BUFx8_ASAP7_75t_L`` driving each clock pin and 10 fF
 on each output.
 
 The standalone SDC files carry the budgets as delays from the ideal clock
-edge, with the mean arrival added to input delays and taken from output
-delays. The mean arrivals of run 24's views (placement estimates, see
-"Views") were:
+edge. Each delay adds the clock arrival at the register nearest the mean,
+which is the reference that the mode's own constraints name. The timer takes
+that register's late arrival for an input's maximum and an output's minimum,
+and its early arrival otherwise, so the files do the same. Run 24's views
+(placement estimates, see "Views") gave:
 
-=========== =========== ===========
-Clock       SS (ps)     FF (ps)
-=========== =========== ===========
-``clk``     280.8       184.8
-``clk_cfg`` 286.2       177.7
-=========== =========== ===========
+=========== ====== =========== ============ ===========
+Clock       Corner Mean (ps)   Early (ps)   Late (ps)
+=========== ====== =========== ============ ===========
+``clk``     SS     280.8       259.6        302.0
+``clk``     FF     184.8       172.3        197.3
+``clk_cfg`` SS     286.2       266.3        305.6
+``clk_cfg`` FF     177.7       166.2        189.0
+=========== ====== =========== ============ ===========
 
 The ingress input at SS, for example, reads ``set_input_delay -clock clk
--max 610.8``.
+-max 632.0``. We timed a few ports of run 24 at SS with the mode's own
+constraints and with the standalone file. Inputs read the same slack within
+0.1 ps. Outputs read less with the standalone file (12.6 ps at
+``ing_tready``, 34.2 ps at ``cfg_rdata[3]``), because the timer credits the
+clock path that the reference register shares with the launching register,
+and a plain number cannot.
 
 Insertion delay
 ---------------
@@ -154,7 +163,7 @@ insertion on ``clk`` at SS, and a skew of 70.4 ps at SS and 49.5 ps at FF.
 Those are placement estimates, because the extractor refuses run 24's layout,
 and the skew is an open item. The timing models carry the tree in every arc,
 so a top timed with them needs no latency of its own for the block. A top
-that balances by latency should use the mean arrivals above.
+that balances by latency should use the mean arrivals in the table above.
 
 Supply
 ------
@@ -309,21 +318,24 @@ mismatch. It compares:
 The timing values of the models and the SPEF's contents are not compared with
 anything.
 
-On run 24, ``make views`` failed at the SS parasitics after 27 s, because the
+On run 24, ``make views`` failed at the SS parasitics after 28 s, because the
 extractor refused the layout for its shorts (101 faults). With
 ``VIEW_PARASITICS=placement`` it built the other views from an empty
-``build/views`` in 154 s on 2 threads, and all 13 comparisons passed. The four
+``build/views`` in 151 s on 2 threads, and all 13 comparisons passed. The four
 SRAM cells were reported empty in the GDS.
 
-The script was seen to fail on three bad inputs:
+The script was seen to fail on four bad inputs, each a copy of one of run
+24's views or of the register map chapter in a scratch folder:
 
 =============================================== =====================================
 Bad input                                       Result
 =============================================== =====================================
-a copy of run 24's LEF with ``clk`` moved       ``lef`` and ``pins`` fail, naming
-0.096 um east                                   ``clk`` with both rectangles
-a copy of run 24's ``func`` SDC at SS with      ``sdc`` fails with the router's two
-``eg_tready`` written ``eg_tready_n``           warnings that the port is not found
-a copy of the register map chapter with         the register map stops, naming
-``BIST_CYCLES`` at 0x010C in its section        ``BIST_CYCLES``
+the LEF with ``clk`` moved 0.096 um east        ``lef`` and ``pins`` fail, naming
+                                                ``clk`` with both rectangles
+the ``func`` model at SS with ``rst_n`` given   ``liberty`` fails on ``rst_n``
+as an output
+the ``func`` SDC at SS with ``eg_tready``       ``sdc`` fails with the router's two
+written ``eg_tready_n``                         warnings that the port is not found
+the register map chapter with ``BIST_CYCLES``   the register map stops, naming
+at 0x010C in its section                        ``BIST_CYCLES``
 =============================================== =====================================
