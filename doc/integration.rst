@@ -14,8 +14,8 @@ Views
 -----
 
 ``make views`` reads ``build/flow/final.odb`` and the DEF, netlist, GDS and
-chain record that the flow's final stage writes beside it. It never reruns a
-layout stage, so ``make final`` comes first. Each timing view is written in a
+chain record that the flow leaves beside it. It never reruns a layout stage,
+so ``make final`` comes first. Each timing view is written in a
 session with one corner loaded, because with several corners the fast view
 would get the slow clock-to-output.
 
