@@ -4,8 +4,8 @@ Netlist and layout checks
 fundao_qm carries 25,542 scan flops on 24 chains, 42 SRAM macros and cells of
 three threshold voltages. The sign-off times, proves and simulates the design,
 but it does not trace or flush the scan chains, run the netlist from an unknown
-state, break slack down by macro pin, or count cells by Vt. We make those four
-checks ourselves. Each reads the placed or routed database (or the netlist
+state, run a whole BIST on the netlist, break slack down by macro pin, or count
+cells by Vt. We make those five checks ourselves. Each reads the placed or routed database (or the netlist
 written from it), writes its report to ``build/checks/NAME.txt`` and ends that
 report with one ``PASS`` or ``FAIL`` line. A check that cannot run, for want of
 a file, a tool or a result line, fails.
@@ -13,9 +13,9 @@ a file, a tool or a result line, fails.
 Running the checks
 ------------------
 
-``make checks`` runs all four on ``build/flow/place.odb``. Each can also run
-alone (``make scan_flush``, ``make reset_sim``, ``make macro_slack``,
-``make vt_share``). The database is only read, so no check reruns the flow. For
+``make checks`` runs all of them on ``build/flow/place.odb``. Each can also run
+alone (``make scan_flush``, ``make reset_sim``, ``make bist_sim``,
+``make bist_fault_sim``, ``make macro_slack``, ``make vt_share``). The database is only read, so no check reruns the flow. For
 the routed design the database, chain record and the extracted parasitics of
 each corner are named on the command line, for example::
 
@@ -53,6 +53,15 @@ each corner are named on the command line, for example::
    * - ``SLVT_LIMIT``
      - 35
      - largest SLVT share in percent
+   * - ``BIST_FAULTS``
+     - empty
+     - stuck bits for ``bist_sim``, as ``PATH:ROW,...``
+   * - ``BIST_EXPECT``
+     - empty
+     - macros that ``bist_sim`` must see failing, as ``MACRO:ROW,...``
+   * - ``BIST_TIMEOUT``
+     - 900
+     - wall-clock limit of one BIST run in seconds
    * - ``MACRO_SLACK_STRICT``
      - 0
      - 1 makes negative macro slack fail the target
@@ -90,6 +99,18 @@ Summary
        and each data output is known whenever its valid is high.
      - a copy of the netlist whose ``ing_tready`` register holds its own state
        instead of taking its reset
+   * - ``bist_sim``
+     - netlist, the kit's cell models, the bench's macro models
+     - Started over AXI4-Lite after a reset from an unknown state, BIST ends
+       with ``done`` and ``pass``, no fail flag, ``BIST_CYCLES`` and the
+       interrupt under 40,000 cycles, and the core back in traffic.
+     - the four stuck bits of ``bist_fault_sim`` without the expectation, a
+       wall-clock limit of 5 s, and a missing netlist
+   * - ``bist_fault_sim``
+     - the same, with a stuck bit in one macro of each type
+     - Exactly the four macros with a stuck bit fail, each at the row of its
+       fault, and every other check of ``bist_sim`` holds.
+     - (as ``bist_sim``)
    * - ``macro_slack``
      - database, slow and fast Liberty, ``constraints/func.sdc``, parasitics
        if given
@@ -204,6 +225,52 @@ them.
 The report also gives the first cycle in which ``ing_tready``, ``grt_ready``
 and ``fb_ready`` are all high. On the placed netlist that is cycle 266.
 
+Full BIST run
+-------------
+
+The exit criteria ask for the whole BIST on the routed netlist. The
+testbench (``scripts/bist_tb.sv``) starts every flop and macro output unknown,
+holds both resets low for their minimum lengths and then programs the block
+exactly as the register map's BIST section describes it. It polls ``STATUS``
+until ``traffic_en`` is high, sets ``IRQ_MASK.bist_mask``, writes 1 to
+``BIST_CTRL`` and polls ``BIST_STATUS`` every 512 ``clk`` cycles until
+``done`` is set. It then reads ``BIST_CYCLES``, ``BIST_FAIL_LO``,
+``BIST_FAIL_HI`` and the ``BIST_FAIL_ADDR_n`` of every flagged macro, and
+finally ``STATUS`` again, which must read ``init_done``, ``traffic_en`` and
+``bist_done`` alone. The traffic ports stay idle. Both clocks run at their
+functional periods, and the cycle count is checked twice: ``BIST_CYCLES`` as
+the register gives it, and the ``clk`` cycles from the write of ``BIST_CTRL``
+to the rise of ``cfg_irq`` at the port. Both must stay under the
+specification's 40,000.
+
+The run has **zero delay**. The cells are the kit's models with the 10 ps
+clock-to-output of the scan flush, specify blocks are off and no SDF is read,
+so the run shows the connections, the controllers, the collars and the
+register path, and the sign-off's timing in mode bist covers the rest. The
+report says so in its second line.
+
+The macros are the bench's models. ``+mem_fault_at=PATH:ROW,...`` sticks bit 0
+of row ``ROW`` at 1 in each instance whose name contains ``PATH``, and
+``+expect_fail=MACRO:ROW,...`` tells the testbench which macros, in the
+register map's numbering, must fail and at which first row. Every flag must
+then match exactly, so a fault that lands in the wrong macro, a macro number
+that the collars map wrongly or a wrong fail address all fail the run.
+``bist_fault_sim`` puts one fault in a macro of each type:
+
+================================= ======== ======= =============================
+Instance                          Macro    Row     Why this row
+================================= ======== ======= =============================
+``u_xbar.g_bank[13]``             13       200     upper address bits of a bank
+``u_linkmgr.g_link[6]``           22       77      a link memory in the middle
+``u_desc.g_table[5]``             37       100     the two-port register file
+``u_harq.g_table[1]``             41       1500    above row 255, bits 8 to 10
+================================= ======== ======= =============================
+
+The report ends in ``FAIL`` when the simulator exits with an error, when the
+log has no ``bist result: pass`` line, or when the run takes longer than
+``BIST_TIMEOUT`` seconds of wall-clock time. The testbench itself gives up
+after 60,000 cycles in any wait.
+
 Per-macro slack
 ---------------
 
@@ -267,6 +334,26 @@ single-cycle link loops of the specification ("Bandwidth"). Every link
 memory misses at its address pins, by 153 to 215 ps, and at its read data. The
 worst hold entry at the fast corner is 3.6 ps at bank 0, before any clock tree.
 
+Results on run 24's final layout
+--------------------------------
+
+The BIST runs used the netlist written from run 24's ``final.odb``
+(``make bist_sim bist_fault_sim CHECK_DB=build/flow/final.odb``, three
+threads). Times are wall-clock times of each run, compile included.
+
+=================== ======= ==========================================================
+Check               Time    Result
+=================== ======= ==========================================================
+``bist_sim``        16 s    all 42 macros pass, ``BIST_CYCLES`` 20,768, ``cfg_irq``
+                            20,778 cycles after the write of ``BIST_CTRL``
+``bist_fault_sim``  15 s    exactly macros 13, 22, 37 and 41 fail, at rows 200, 77, 100
+                            and 1500, ``BIST_CYCLES`` 20,768
+=================== ======= ==========================================================
+
+The core was initialized at cycle 291 after the release of the resets, and
+``BIST_CYCLES`` is the register map's 20,510 plus 258, as in the bench's
+``bist_fault`` run on the RTL. Both runs have zero delay.
+
 How each check was seen to fail
 -------------------------------
 
@@ -321,6 +408,19 @@ own QN, so that it never takes its reset::
     ing_tready is unknown at cycle 0
     FAIL reset_sim: 1 ports unknown after reset
 
+Full BIST run. The four stuck bits of ``bist_fault_sim`` were planted without
+telling the testbench (``make bist_sim BIST_FAULTS=...`` with the same list)::
+
+    failing: data bank 13 (macro 13) at row 200
+    error: data bank 13 (macro 13) fails, but is not expected to
+    ...
+    error: BIST_STATUS.pass is 0 with 0 macros expected to fail
+    FAIL bist_sim: simulator status 1, 5 errors, 4 macros failing, BIST_CYCLES 20768
+
+``make bist_sim BIST_TIMEOUT=5`` gave ``FAIL bist_sim: time-out after 5 s``,
+and a netlist that does not exist (``CHECK_NETLIST=build/checks/absent.v``)
+stopped make before the run.
+
 Per-macro slack. A copy of the database had the eight ``addr_in`` pins of bank 3
 disconnected by an odb script (``dbITerm disconnect`` on each)::
 
@@ -341,7 +441,7 @@ Vt share. ``make vt_share SLVT_LIMIT=1`` gave
 Limits
 ------
 
-The flush and the reset run have no timing. They show the connections and the
+The flush, the reset run and the BIST runs have no timing. They show the connections and the
 reset logic, and the sign-off's shift-mode timing covers the rest. The macro
 table on the placed design rests on estimated parasitics and ideal clocks, and
 its figures move once the tree and the extracted parasitics are in. The fast

@@ -19,9 +19,9 @@ CELL_MODELS   = $(CHECKS)/cells/asap7_cells.v
 KIT_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS  = $(sort $(wildcard $(PROJECT_ROOT)/tb/models/fake*.sv))
 
-.PHONY: checks scan_flush reset_sim macro_slack vt_share
+.PHONY: checks scan_flush reset_sim bist_sim bist_fault_sim macro_slack vt_share
 
-checks: scan_flush reset_sim macro_slack vt_share
+checks: scan_flush reset_sim bist_sim bist_fault_sim macro_slack vt_share
 
 # Shared inputs
 $(CHECKS)/%.v: $(CHECK_DB) $(PROJECT_ROOT)/scripts/write_netlist.tcl
@@ -75,6 +75,46 @@ reset_sim: $(CHECK_NETLIST) $(CELL_MODELS)
 	  $(call verdict,reset_sim,$$status,every control output known after reset,$$(sed -n 's/.*reset result: //p' simulation.log | grep . || echo no result from the simulator)); \
 	} > $(CHECKS)/reset_sim.txt; \
 	tail -1 $(CHECKS)/reset_sim.txt; [ $$status -eq 0 ]
+
+# Full BIST run
+# The stuck-bit run plants one fault in a macro of each type and names the
+# macros (register map numbering) and rows that must fail. Variables are
+# passed by name because the lists hold commas.
+BIST_TIMEOUT      ?= 900
+BIST_FAULTS       ?=
+BIST_EXPECT       ?=
+BIST_FAULT_LIST   = u_xbar.g_bank[13]:200,u_linkmgr.g_link[6]:77,u_desc.g_table[5]:100,u_harq.g_table[1]:1500
+BIST_FAULT_EXPECT = 13:200,22:77,37:100,41:1500
+
+define bist_run
+	@mkdir -p $(CHECKS)/$(1)
+	@rm -f $(CHECKS)/$(1)/*
+	@start=$$SECONDS; status=0; \
+	cd $(CHECKS)/$(1) && SIMULATOR=$(SIMULATOR) timeout $(BIST_TIMEOUT) $(GATE_SIMULATION) bist_tb $(CHECK_THREADS) . \
+	  $(CELL_MODELS) $(abspath $(CHECK_NETLIST)) $(MACRO_MODELS) $(PROJECT_ROOT)/scripts/bist_tb.sv \
+	  $(if $($(2)),'+mem_fault_at=$($(2))') $(if $($(3)),'+expect_fail=$($(3))') \
+	  > simulation.log 2>&1 || status=$$?; \
+	if ! grep -q "^bist result: pass" simulation.log && [ $$status -eq 0 ]; then status=1; fi; \
+	cycles=$$(sed -n 's/^BIST_CYCLES //p' simulation.log); \
+	{ echo "netlist $(CHECK_NETLIST)"; \
+	  echo "delays: none (zero-delay cell models with a 10 ps clock-to-output, no SDF)"; \
+	  echo "stuck bits: $(or $($(2)),none)"; \
+	  echo "expected to fail: $(or $($(3)),none)"; echo; \
+	  grep -v "^\s*Time:\|warning" simulation.log; \
+	  echo "run time $$((SECONDS - start)) s"; \
+	  if [ $$status -eq 124 ]; then echo "FAIL $(1): time-out after $(BIST_TIMEOUT) s"; \
+	  else $(call verdict,$(1),$$status,BIST_CYCLES $$cycles of 40000$(comma) $(4),simulator status $$status$(comma) $$(sed -n 's/.*bist result: //p' simulation.log | grep . || echo no result from the simulator)); fi; \
+	} > $(CHECKS)/$(1).txt; \
+	tail -1 $(CHECKS)/$(1).txt; [ $$status -eq 0 ]
+endef
+
+comma := ,
+
+bist_sim: $(CHECK_NETLIST) $(CELL_MODELS)
+	$(call bist_run,bist_sim,BIST_FAULTS,BIST_EXPECT,$(if $(BIST_EXPECT),failing macros as expected,all 42 macros pass))
+
+bist_fault_sim: $(CHECK_NETLIST) $(CELL_MODELS)
+	$(call bist_run,bist_fault_sim,BIST_FAULT_LIST,BIST_FAULT_EXPECT,exactly the four faulty macros fail at their rows)
 
 # Per-macro slack
 # Exit 2 of the script means every group was timed and some slack is
