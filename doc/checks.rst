@@ -19,8 +19,8 @@ alone (``make scan_flush``, ``make reset_sim``, ``make bist_sim``,
 the routed design the database, chain record and the extracted parasitics of
 each corner are named on the command line, for example::
 
-    make checks CHECK_DB=build/flow/final/6_final.odb \
-        CHECK_SPEF_SLOW=SLOW.spef CHECK_SPEF_FAST=FAST.spef
+    make checks CHECK_DB=build/flow/final.odb \
+        CHECK_SPEF_SLOW=SS.spef CHECK_SPEF_FAST=FF.spef
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +43,10 @@ each corner are named on the command line, for example::
      - constraints of the slack table
    * - ``CHECK_SPEF_SLOW``
      - empty
-     - parasitics at the slow corner, estimated from placement when empty
+     - parasitics at the slow corner
    * - ``CHECK_SPEF_FAST``
      - empty
-     - parasitics at the fast corner, the slow file or the estimate when empty
+     - parasitics at the fast corner (both empty: estimated from placement)
    * - ``CHECK_THREADS``
      - 3
      - threads of the router and the simulator
@@ -113,11 +113,14 @@ Summary
      - (as ``bist_sim``)
    * - ``macro_slack``
      - database, slow and fast Liberty, ``constraints/func.sdc``, parasitics
-       if given
-     - All 42 macros are present (16, 16, 8 and 2 of the four types) and each
-       pin group of each macro has a timed path. Negative slack is counted and
-       reported, and fails only with ``MACRO_SLACK_STRICT=1``.
-     - a copy of the database with bank 3's address pins disconnected
+       of each corner if given
+     - All 42 macros are present under their names, every pin group of each
+       macro has a timed path at each check, and a given SPEF is read and
+       annotates every loaded driver. Negative slack is listed, and fails only
+       with ``MACRO_SLACK_STRICT=1``.
+     - a copy of the database without HARQ table 1, a missing fast-corner
+       SPEF, a missing SDC (no report), and bank 3's address pins
+       disconnected
    * - ``vt_share``
      - netlist
      - Every standard cell has a readable flavour, and SLVT cells are at most
@@ -276,31 +279,37 @@ Per-macro slack
 
 The router loads the database with the slow and fast Liberty of the flow
 (``SLOW_LIB_FILES`` and ``FAST_LIB_FILES``, read from the flow's settings) and
-times mode func with ``constraints/func.sdc``. Parasitics come from the SPEF
-files when they are given, and are otherwise estimated from placement with the
-platform's layer values. The clocks are ideal while the ``clk`` port still
-drives the registers directly (more than 64 loads) and propagated once a tree
-hangs from it, and the report says which.
+times mode func with ``constraints/func.sdc``. Each corner reads its own SPEF
+(``read_spef -corner``). When neither file is given, parasitics are estimated
+from placement with the platform's layer values and the report says so. A
+named file that is missing or unreadable fails the check, as does a file
+that leaves a loaded driver without parasitics. Drivers without loads (the
+four unused address bits, unused full-adder outputs and idle clock leaves,
+422 on run 24) have no wire in the file and are counted apart. The clocks
+are ideal while the ``clk`` port still drives the registers directly (more
+than 64 loads) and propagated once a tree hangs from it.
 
-For each macro the table gives five worst slacks in ps:
+For each macro and each of four pin groups the table gives the worst setup
+slack at the slow corner (``S``) and the worst hold slack at the slow
+(``HS``) and fast (``HF``) corners, in ps:
 
-=========== ===================================== ==================================== =======
-Column      ``fakeram7_*``                        ``fakeregfile_128x64``               Corner
-=========== ===================================== ==================================== =======
-address     setup at ``addr_in``                  setup at ``raddr_in``, ``waddr_in``  slow
-wdata       setup at ``wd_in``                    setup at ``wdata_in``, ``wmask_in``  slow
-control     setup at ``ce_in``, ``we_in``         setup at ``wen_in``, ``ren_in``      slow
-rdata       setup of paths from ``rd_out``        setup of paths from ``rdata_out``    slow
-hold        hold at every input but the clocks    hold at every input but the clocks   fast
-=========== ===================================== ==================================== =======
+=========== ===================================== ====================================
+Group       ``fakeram7_*``                        ``fakeregfile_128x64``
+=========== ===================================== ====================================
+addr        ``addr_in``                           ``raddr_in``, ``waddr_in``
+wdata       ``wd_in``                             ``wdata_in``, ``wmask_in``
+rdata       paths that start at ``rd_out``        paths that start at ``rdata_out``
+ctrl        ``ce_in``, ``we_in``                  ``wen_in``, ``ren_in``
+=========== ===================================== ====================================
 
-A group with no timed path reads ``untimed`` and fails the check, as do a
-missing pin group and a count of macros other than 16 ``fakeram7_256x256``, 16
-``fakeram7_256x32``, 8 ``fakeregfile_128x64`` and 2 ``fakeram7_2048x39``. The
-script exits 1 for such a failure, 2 when everything is timed but some slack is
-negative, and 0 otherwise. The target passes on 2 and prints the count of
-negative entries, because a negative slack is a miss of the design and not of
-the check. ``MACRO_SLACK_STRICT=1`` makes it fail on 2 as well.
+Macros are listed by their number in the register map. Each of the 42 must be
+found under its instance name with its master, and the design must hold no
+other macro. Every negative entry is listed by name. A group with no timed
+path reads ``untimed`` and fails the check, as does a missing pin group. The
+script exits 1 for such a failure, 2 when everything is timed but some slack
+is negative, and 0 otherwise. The target passes on 2 and prints the count of
+negative entries, because a negative slack is a miss of the design and not
+of the check. ``MACRO_SLACK_STRICT=1`` makes it fail on 2 as well.
 
 Vt share
 --------
@@ -314,7 +323,9 @@ is why the count is 564 above the cell count of the flow's stage report.
 Results on the placed design
 ----------------------------
 
-All four passed on ``build/flow/place.odb`` from ``make place NUM_CORES=3``.
+All four passed on ``build/flow/place.odb`` from ``make place NUM_CORES=3``,
+with the macro table's earlier five columns (four setup groups and one hold
+column at the fast corner).
 The times are wall-clock times of each target alone, with the netlist already
 written (writing it takes under a second).
 
@@ -353,6 +364,25 @@ Check               Time    Result
 The core was initialized at cycle 291 after the release of the resets, and
 ``BIST_CYCLES`` is the register map's 20,510 plus 258, as in the bench's
 ``bist_fault`` run on the RTL. Both runs have zero delay.
+
+``make macro_slack`` on the same database read the parasitics that the
+sign-off command extracted from run 24's final DEF (its SS and FF files, which
+are identical) and took 16 s. Every loaded driver was annotated, all 42 macros
+and 504 entries were timed, and 20 entries are negative, all of them setup at
+SS on the data banks:
+
+============================ ================ ======================================
+Group                        Negative entries Worst
+============================ ================ ======================================
+read data, banks 4 to 15     12               -420.5 ps (bank 12)
+write data, banks 4 to 7,    8                -118.9 ps (bank 15)
+12 to 15
+============================ ================ ======================================
+
+Address setup is met on every macro (worst 7.3 ps, link memory 12), and hold
+is met at both corners on every pin group (worst 8.7 ps at FF, write data of
+link memory 4). The read data of the banks is the crossbar path that the
+router detours around the tops of the bank channels (run 24's record).
 
 How each check was seen to fail
 -------------------------------
@@ -421,14 +451,28 @@ telling the testbench (``make bist_sim BIST_FAULTS=...`` with the same list)::
 and a netlist that does not exist (``CHECK_NETLIST=build/checks/absent.v``)
 stopped make before the run.
 
-Per-macro slack. A copy of the database had the eight ``addr_in`` pins of bank 3
+Per-macro slack. A copy of run 24's database without HARQ table 1
+(``odb::dbInst_destroy`` on it), then a fast-corner SPEF that does not exist,
+then an SDC that does not exist, each with the other inputs as above::
+
+    error: macro 41 (u_harq.g_table[1].u_mem.u_ram) is missing
+    error: 41 macros in the design, expected 42
+    FAIL macro_slack: router exit 1, 2 errors in the report
+
+    error: SPEF build/parasitics/absent.spef of the fast corner is missing
+    FAIL macro_slack: router exit 1, 1 errors in the report
+
+    FAIL macro_slack: router exit 1, no errors in the report
+
+The last run ended before its report was written, and the target failed on
+the missing verdict. Earlier, on the placed database, a copy had the eight ``addr_in`` pins of bank 3
 disconnected by an odb script (``dbITerm disconnect`` on each)::
 
     u_xbar.g_bank[3].u_mem.u_ram   fakeram7_256x256   untimed   153.8   164.1   57.4   67.4
     error: u_xbar.g_bank[3].u_mem.u_ram address: no timed path
     FAIL macro_slack: router exit 1, 1 errors in the report
 
-On the good database, ``make macro_slack MACRO_SLACK_STRICT=1`` gave
+On the good placed database, ``make macro_slack MACRO_SLACK_STRICT=1`` gave
 ``FAIL macro_slack: 61 of 210 entries negative, and MACRO_SLACK_STRICT=1``.
 
 Vt share. ``make vt_share SLVT_LIMIT=1`` gave

@@ -4,18 +4,29 @@ set_thread_count $::env(THREADS)
 set report_file $::env(REPORT_FILE)
 set failures {}
 
-# Expected macros
-set expected [dict create \
-  fakeram7_256x256 16 fakeram7_256x32 16 fakeregfile_128x64 8 fakeram7_2048x39 2]
+# Expected macros, in the register map's numbering
+set expected {}
+for {set i 0} {$i < 16} {incr i} {
+  lappend expected [list "u_xbar.g_bank\[$i\].u_mem.u_ram" fakeram7_256x256 $i]
+}
+for {set i 0} {$i < 16} {incr i} {
+  lappend expected [list "u_linkmgr.g_link\[$i\].u_mem.u_ram" fakeram7_256x32 [expr {16 + $i}]]
+}
+for {set i 0} {$i < 8} {incr i} {
+  lappend expected [list "u_desc.g_table\[$i\].u_mem.u_ram" fakeregfile_128x64 [expr {32 + $i}]]
+}
+for {set i 0} {$i < 2} {incr i} {
+  lappend expected [list "u_harq.g_table\[$i\].u_mem.u_ram" fakeram7_2048x39 [expr {40 + $i}]]
+}
 
 # Pin groups of each macro type
-set groups {address write_data control read_data}
+set groups {address write_data read_data control}
 set pin_groups [dict create \
   fakeram7 [dict create \
-    address {addr_in} write_data {wd_in} control {ce_in we_in} read_data {rd_out}] \
+    address {addr_in} write_data {wd_in} read_data {rd_out} control {ce_in we_in}] \
   fakeregfile [dict create \
-    address {raddr_in waddr_in} write_data {wdata_in wmask_in} control {wen_in ren_in} \
-    read_data {rdata_out}]]
+    address {raddr_in waddr_in} write_data {wdata_in wmask_in} read_data {rdata_out} \
+    control {wen_in ren_in}]]
 
 # Libraries, database and constraints
 define_corners slow fast
@@ -40,15 +51,54 @@ if {$clock_loads <= 64} {
 }
 
 # Parasitics
-if {$::env(SPEF_SLOW) ne ""} {
-  set spef_fast [expr {$::env(SPEF_FAST) ne "" ? $::env(SPEF_FAST) : $::env(SPEF_SLOW)}]
-  read_spef -corner slow $::env(SPEF_SLOW)
-  read_spef -corner fast $spef_fast
-  set parasitics_note "read from $::env(SPEF_SLOW) (slow) and $spef_fast (fast)"
-} else {
+# Each corner reads its own file. Naming one corner's file and not the
+# other's is an error, and so is a file that leaves drivers unannotated.
+set spef [dict create slow $::env(SPEF_SLOW) fast $::env(SPEF_FAST)]
+if {[dict get $spef slow] eq "" && [dict get $spef fast] eq ""} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-  set parasitics_note "estimated from placement"
+  set parasitics_note "estimated from placement (no SPEF given)"
+} else {
+  set parasitics_note "extracted:"
+  dict for {corner file} $spef {
+    if {$file eq ""} {
+      lappend failures "no SPEF for the $corner corner"
+    } elseif {![file readable $file]} {
+      lappend failures "SPEF $file of the $corner corner is missing"
+    } elseif {[catch {read_spef -corner $corner $file} message]} {
+      lappend failures "SPEF $file of the $corner corner not read: $message"
+    } else {
+      append parasitics_note " $corner $file"
+    }
+  }
+
+  # Drivers without loads (unused ports, spare outputs, idle clock leaves)
+  # have no wire in the file, so only loaded drivers count.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    lappend failures "no parasitic annotation count: [string trim $annotation]"
+  } else {
+    set loaded {}
+    foreach line [split $annotation \n] {
+      set name [string trim $line]
+      if {$name eq "" || [string match Found* $name]} {
+        continue
+      }
+      set object [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
+      set net [expr {$object eq "" ? "" : [get_nets -quiet -of_objects $object]}]
+      if {$object eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+        lappend loaded $name
+      }
+    }
+    append parasitics_note ", [llength $loaded] loaded drivers unannotated\
+      ([expr {$unannotated - [llength $loaded]}] without loads), $partial in part"
+    if {[llength $loaded] + $partial > 0} {
+      lappend failures "[llength $loaded] loaded drivers without parasitics (first [lindex $loaded 0]) and $partial with them in part"
+    }
+  }
 }
 
 proc worst_slack {args} {
@@ -69,42 +119,41 @@ proc format_slack {slack} {
   return [format %.1f $slack]
 }
 
-# Macros by type
+# Macros
 set macros {}
-foreach inst [get_cells -filter "ref_name =~ fake*" *] {
-  set master [get_property $inst ref_name]
-  if {[dict exists $expected $master]} {
-    lappend macros [list [get_full_name $inst] $master $inst]
+foreach entry $expected {
+  lassign $entry name master number
+  set inst [get_cells -quiet $name]
+  if {[llength $inst] != 1} {
+    lappend failures "macro $number ($name) is missing"
+  } elseif {[get_property $inst ref_name] ne $master} {
+    lappend failures "macro $number ($name) is a [get_property $inst ref_name], expected $master"
   } else {
-    lappend failures "[get_full_name $inst] is an unexpected $master"
+    lappend macros [list $name $master $number $inst]
   }
 }
-set macros [lsort -index 0 -dictionary $macros]
-foreach master [dict keys $expected] {
-  set count [llength [lsearch -all -index 1 $macros $master]]
-  if {$count != [dict get $expected $master]} {
-    lappend failures "$count instances of $master, expected [dict get $expected $master]"
-  }
+set all_macros [get_cells -quiet -filter "ref_name =~ fake*" *]
+if {[llength $all_macros] != [llength $expected]} {
+  lappend failures "[llength $all_macros] macros in the design, expected [llength $expected]"
 }
 
 # Slack table
+# Setup at the slow corner, hold at both. Input groups are timed at their
+# pins, read data on the paths that start at the macro's outputs.
+set checks {{setup slow max} {hold slow min} {hold fast min}}
+set corner_names [dict create slow SS fast FF]
 set rows {}
-set negative 0
+set misses {}
 set entries 0
 foreach macro $macros {
-  lassign $macro name master inst
+  lassign $macro name master number inst
   set family [expr {[string match fakeregfile* $master] ? "fakeregfile" : "fakeram7"}]
-  set row [list $name $master]
+  set row [list $number $name]
 
-  # Pins by port name, since instance names hold brackets
   set by_port [dict create]
-  set data_inputs {}
   foreach pin [get_pins -of_objects $inst] {
     set port [regsub {\[\d+\]$} [lindex [split [get_full_name $pin] /] end] ""]
     dict lappend by_port $port $pin
-    if {[get_property $pin direction] eq "input" && $port ni {clk rclk wclk}} {
-      lappend data_inputs $pin
-    }
   }
 
   foreach group $groups {
@@ -115,59 +164,60 @@ foreach macro $macros {
       }
     }
     if {[llength $pins] == 0} {
-      lappend failures "$name has no $group pins"
-      lappend row missing
+      lappend failures "macro $number ($name) has no $group pins"
+      lappend row missing missing missing
       continue
     }
-    if {$group eq "read_data"} {
-      set slack [worst_slack -through $pins -corner slow -path_delay max]
-    } else {
-      set slack [worst_slack -to $pins -corner slow -path_delay max]
+    foreach check $checks {
+      lassign $check kind corner delay
+      if {$group eq "read_data"} {
+        set slack [worst_slack -through $pins -corner $corner -path_delay $delay]
+      } else {
+        set slack [worst_slack -to $pins -corner $corner -path_delay $delay]
+      }
+      set label "macro $number ($name) $group $kind at [dict get $corner_names $corner]"
+      if {$slack eq ""} {
+        lappend failures "$label: no timed path"
+      } elseif {$slack < 0} {
+        lappend misses "$label: [format_slack $slack] ps"
+      }
+      incr entries
+      lappend row [format_slack $slack]
     }
-    if {$slack eq ""} {
-      lappend failures "$name $group: no timed path"
-    } elseif {$slack < 0} {
-      incr negative
-    }
-    incr entries
-    lappend row [format_slack $slack]
   }
-
-  set hold [worst_slack -to $data_inputs -corner fast -path_delay min]
-  if {$hold eq ""} {
-    lappend failures "$name inputs: no timed hold path"
-  } elseif {$hold < 0} {
-    incr negative
-  }
-  incr entries
-  lappend row [format_slack $hold]
   lappend rows $row
 }
 
 # Report
 set report [open $report_file w]
-set header [format "%-44s %-20s %9s %9s %9s %9s %9s" \
-  macro type address wdata control rdata hold]
+set columns {}
+foreach group {addr wdata rdata ctrl} {
+  lappend columns "$group/S" "$group/HS" "$group/HF"
+}
+set layout "%-3s %-32s [string repeat {%8s } 12]"
 foreach channel [list stdout $report] {
   puts $channel "database $::env(DB_FILE)"
   puts $channel "constraints $::env(SDC_FILE), mode func"
-  puts $channel "setup at the slow corner, hold at the fast corner, slack in ps"
   puts $channel "clocks $clock_note"
   puts $channel "parasitics $parasitics_note"
+  puts $channel "slack in ps: S setup at SS, HS hold at SS, HF hold at FF"
   puts $channel ""
-  puts $channel $header
+  puts $channel [format $layout # macro {*}$columns]
   foreach row $rows {
-    puts $channel [format "%-44s %-20s %9s %9s %9s %9s %9s" {*}$row]
+    puts $channel [format $layout {*}$row]
   }
   puts $channel ""
+  foreach miss $misses {
+    puts $channel "negative: $miss"
+  }
   foreach failure $failures {
     puts $channel "error: $failure"
   }
-  puts $channel "negative entries: $negative of $entries"
+  puts $channel "negative entries: [llength $misses] of $entries"
   if {[llength $failures]} {
-    puts $channel "FAIL macro_slack: [llength $failures] errors, [llength $macros] macros"
+    puts $channel "FAIL macro_slack: [llength $failures] errors, [llength $macros] of [llength $expected] macros timed"
   } else {
-    puts $channel "PASS macro_slack: [llength $macros] macros, every pin group timed, $negative of $entries entries negative"
+    puts $channel "PASS macro_slack: [llength $macros] macros, every pin group timed, [llength $misses] of $entries entries negative"
   }
 }
 close $report
@@ -175,7 +225,7 @@ close $report
 if {[llength $failures]} {
   exit 1
 }
-if {$negative} {
+if {[llength $misses]} {
   exit 2
 }
 exit 0
