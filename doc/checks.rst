@@ -320,6 +320,62 @@ fill and decap cells are left out, and every other cell must end in
 these endings fails the check by name. Tie cells are standard cells here, which
 is why the count is 564 above the cell count of the flow's stage report.
 
+Workload power
+--------------
+
+``make power`` is a report rather than a pass-or-fail check of a target, and
+``make checks`` does not run it. It gives the power of a routed database at
+the two corners of the specification's targets, SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C), from the activity of the bench's ``workload`` run on the
+netlist written from that database. The bench runs unchanged, with the
+netlist in place of the RTL, inside a wrapper (``scripts/power_dump.sv``) that
+dumps the netlist's own nets over the run's rate window. That window is the
+6,000 cycles over which the bench measures the ingress and egress rates,
+cycles 2,311 to 8,311 of the run (``POWER_FROM`` and ``POWER_TO``). The netlist
+is flat, so its top level holds every net, and each net's activity is given
+to every pin on it. The target fails when the run does not end with
+``BENCH PASS``, when the bench reports another window, when the timer leaves
+a pin without activity from the dump, or when a report lacks its totals.
+
+The registers start at random values (``START_STATE=random:1``) instead of
+unknown. From an unknown start the bench fails at cycles 5 and 6 with
+``eg_tvalid`` unknown: it checks the control outputs from the sixth edge after
+``rst_n`` falls, and the interface chapter resets the core logic from the
+seventh, so a netlist that starts unknown still holds X there. The activity
+in the window does not depend on the start.
+
+Power is computed by the router's timer with the flow's slow and fast
+Liberty, the SDC of mode func, propagated clocks and each corner's SPEF (both
+empty: estimated from placement). The kit's SRAM views are typical-only
+(25 C, 0.7 V), so the macro figure is the same at both corners and is an
+estimate. The report also gives the total with the specification's macro
+power at full access (6, 4, 2 and 1.5 mW for a data bank, a HARQ table, a
+descriptor table and a link memory, 144 mW for the 42 macros) in place of
+the Liberty's, which is an estimate as well.
+
+On run 24's final layout, with the sign-off's extracted parasitics, the run
+took 294 s at two threads (``make power CHECK_DB=build/flow/final.odb``), the
+bench passed with the same rates as on the RTL, and every one of 713,647 pins
+took its activity from the dump. Power in mW:
+
+====== ======= ========== ============= ======= ========= ========== ===================
+Corner Total   Sequential Combinational Clock   Macros    Standard   Standard cells and
+                                                (TT)      cells      144 mW of macros
+====== ======= ========== ============= ======= ========= ========== ===================
+SS     105.8   33.8       28.5          15.7    27.8      78.0       222.0
+FF     148.3   53.7       42.1          24.8    27.8      120.5      264.5
+====== ======= ========== ============= ======= ========= ========== ===================
+
+Leakage is 7.6 mW at SS and 5.6 mW at FF, of which 5.4 mW is the macros'.
+Both macro columns are estimates.
+
+The target was seen to fail three times on the same database:
+``POWER_TIMEOUT=10`` gave ``FAIL power: simulation time-out after 10 s``, a
+fast-corner SPEF that does not exist gave ``error: no readable SPEF for the
+fast corner`` and ``FAIL power: router exit 1, 1 errors``, and
+``POWER_FROM=2000`` gave ``FAIL power: the bench's rate window is not cycles
+2000 to 8311``.
+
 Results on the placed design
 ----------------------------
 

@@ -19,7 +19,7 @@ CELL_MODELS   = $(CHECKS)/cells/asap7_cells.v
 KIT_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS  = $(sort $(wildcard $(PROJECT_ROOT)/tb/models/fake*.sv))
 
-.PHONY: checks scan_flush reset_sim bist_sim bist_fault_sim macro_slack vt_share
+.PHONY: checks scan_flush reset_sim bist_sim bist_fault_sim macro_slack vt_share power
 
 checks: scan_flush reset_sim bist_sim bist_fault_sim macro_slack vt_share
 
@@ -145,6 +145,57 @@ macro_slack: $(CHECK_DB)
 	} > $(CHECKS)/macro_slack.txt; \
 	rm -f $(CHECKS)/macro_slack.txt.tmp; \
 	tail -1 $(CHECKS)/macro_slack.txt; grep -q "^PASS" <(tail -1 $(CHECKS)/macro_slack.txt)
+
+# Workload power
+# The bench's workload run drives the netlist from a random register start,
+# because the bench judges eg_tvalid from the sixth edge of a core reset and a
+# netlist that starts unknown is only reset from the seventh. Net activity is
+# dumped over the run's rate window, which the bench reports and which must
+# match POWER_FROM and POWER_TO.
+POWER_FROM    ?= 2311
+POWER_TO      ?= 8311
+POWER_TIMEOUT ?= 1800
+
+power: $(CHECK_NETLIST) $(CELL_MODELS) $(CHECK_DB)
+	@mkdir -p $(CHECKS)/power
+	@rm -f $(CHECKS)/power/* $(CHECKS)/power.txt.tmp
+	@start=$$SECONDS; status=0; \
+	cd $(CHECKS)/power && SIMULATOR=$(SIMULATOR) START_STATE=random:1 timeout $(POWER_TIMEOUT) \
+	  $(GATE_SIMULATION) power_dump $(CHECK_THREADS) $(PROJECT_ROOT)/tb \
+	  $(PROJECT_ROOT)/rtl/fqm_pkg.sv $(CELL_MODELS) $(abspath $(CHECK_NETLIST)) $(MACRO_MODELS) \
+	  $(PROJECT_ROOT)/model/fqm_model.sv $(PROJECT_ROOT)/tb/fundao_qm_tb.sv $(PROJECT_ROOT)/scripts/power_dump.sv \
+	  +test=workload +period_ns=0.8138 +dump_file=$(CHECKS)/power/workload.vcd \
+	  +dump_from=$(POWER_FROM) +dump_to=$(POWER_TO) > simulation.log 2>&1 || status=$$?; \
+	window="window of $$(($(POWER_TO) - $(POWER_FROM))) cycles"; \
+	begin_ps=$$(sed -n 's/^dump: from cycle $(POWER_FROM) at \([0-9]*\) ps$$/\1/p' simulation.log); \
+	end_ps=$$(sed -n 's/^dump: to cycle $(POWER_TO) at \([0-9]*\) ps$$/\1/p' simulation.log); \
+	if [ $$status -eq 124 ]; then error="simulation time-out after $(POWER_TIMEOUT) s"; \
+	elif [ $$status -ne 0 ]; then error="simulator status $$status"; \
+	elif grep -q "BENCH FAIL" simulation.log || ! grep -q "^BENCH PASS" simulation.log; then error="the workload run did not pass"; \
+	elif ! grep -q "^\[$(POWER_TO)\] $$window" simulation.log; then error="the bench's rate window is not cycles $(POWER_FROM) to $(POWER_TO)"; \
+	elif [ -z "$$begin_ps" ] || [ -z "$$end_ps" ]; then error="no dump window in the simulation log"; \
+	else error=""; fi; \
+	if [ -z "$$error" ]; then \
+	  cd $(PROJECT_ROOT) && THREADS=$(CHECK_THREADS) DB_FILE=$(CHECK_DB) SDC_FILE=$(CHECK_SDC) \
+	    SPEF_SLOW='$(CHECK_SPEF_SLOW)' SPEF_FAST='$(CHECK_SPEF_FAST)' \
+	    VCD_FILE=$(CHECKS)/power/workload.vcd VCD_SCOPE=power_dump/bench/dut \
+	    VCD_BEGIN_PS=$$begin_ps VCD_END_PS=$$end_ps \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT_FILE=$(CHECKS)/power.txt.tmp \
+	    SLOW_LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	    FAST_LIB_FILES="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+	    $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/scripts/power.tcl > $(CHECKS)/power/power.log 2>&1 || status=$$?; \
+	fi; \
+	{ echo "netlist $(CHECK_NETLIST), bench run workload from a random register start"; \
+	  grep "^FIGURE\|^BENCH\|^\[$(POWER_TO)\] window\|^dump:" $(CHECKS)/power/simulation.log; \
+	  cat $(CHECKS)/power.txt.tmp 2>/dev/null | grep -v "^\(PASS\|FAIL\) "; \
+	  echo "run time $$((SECONDS - start)) s"; \
+	  if [ -n "$$error" ]; then echo "FAIL power: $$error"; \
+	  elif grep -q "^PASS power" $(CHECKS)/power.txt.tmp 2>/dev/null && [ $$status -eq 0 ]; then grep "^PASS power" $(CHECKS)/power.txt.tmp; \
+	  else errors=$$(grep -c '^error:' $(CHECKS)/power.txt.tmp 2>/dev/null); \
+	    echo "FAIL power: router exit $$status, $${errors:-no report and no} errors"; fi; \
+	} > $(CHECKS)/power.txt; \
+	rm -f $(CHECKS)/power.txt.tmp; \
+	tail -1 $(CHECKS)/power.txt; grep -q "^PASS" <(tail -1 $(CHECKS)/power.txt)
 
 # Vt share
 vt_share: $(CHECK_NETLIST)
