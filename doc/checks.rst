@@ -438,7 +438,10 @@ write data, banks 4 to 7,    8                -118.9 ps (bank 15)
 Address setup is met on every macro (worst 7.3 ps, link memory 12), and hold
 is met at both corners on every pin group (worst 8.7 ps at FF, write data of
 link memory 4). The read data of the banks is the crossbar path that the
-router detours around the tops of the bank channels (run 24's record).
+router detours around the tops of the bank channels (run 24's record). The
+SDC of mode bist reads the functional constraints unchanged, and the same run
+with ``CHECK_SDC=constraints/bist.sdc`` gave the same 20 entries, so these
+paths are timed with the BIST collars' muxes in place in both modes.
 
 How each check was seen to fail
 -------------------------------

@@ -1,4 +1,4 @@
-# Worst slack at the pins of every SRAM macro, mode func
+# Worst slack at the pins of every SRAM macro
 
 set_thread_count $::env(THREADS)
 set report_file $::env(REPORT_FILE)
@@ -197,7 +197,7 @@ foreach group {addr wdata rdata ctrl} {
 set layout "%-3s %-32s [string repeat {%8s } 12]"
 foreach channel [list stdout $report] {
   puts $channel "database $::env(DB_FILE)"
-  puts $channel "constraints $::env(SDC_FILE), mode func"
+  puts $channel "constraints $::env(SDC_FILE)"
   puts $channel "clocks $clock_note"
   puts $channel "parasitics $parasitics_note"
   puts $channel "slack in ps: S setup at SS, HS hold at SS, HF hold at FF"
