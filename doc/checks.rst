@@ -4,8 +4,8 @@ Netlist and layout checks
 fundao_qm carries 25,542 scan flops on 24 chains, 42 SRAM macros and cells of
 three threshold voltages. The sign-off times, proves and simulates the design,
 but it does not trace or flush the scan chains, run the netlist from an unknown
-state, break slack down by macro pin, or count cells by Vt. We make those four
-checks ourselves. Each reads the placed or routed database (or the netlist
+state, run a whole BIST on the netlist, break slack down by macro pin, or count
+cells by Vt. We make those five checks ourselves. Each reads the placed or routed database (or the netlist
 written from it), writes its report to ``build/checks/NAME.txt`` and ends that
 report with one ``PASS`` or ``FAIL`` line. A check that cannot run, for want of
 a file, a tool or a result line, fails.
@@ -13,14 +13,14 @@ a file, a tool or a result line, fails.
 Running the checks
 ------------------
 
-``make checks`` runs all four on ``build/flow/place.odb``. Each can also run
-alone (``make scan_flush``, ``make reset_sim``, ``make macro_slack``,
-``make vt_share``). The database is only read, so no check reruns the flow. For
+``make checks`` runs all of them on ``build/flow/place.odb``. Each can also run
+alone (``make scan_flush``, ``make reset_sim``, ``make bist_sim``,
+``make bist_fault_sim``, ``make macro_slack``, ``make vt_share``). The database is only read, so no check reruns the flow. For
 the routed design the database, chain record and the extracted parasitics of
 each corner are named on the command line, for example::
 
-    make checks CHECK_DB=build/flow/final/6_final.odb \
-        CHECK_SPEF_SLOW=SLOW.spef CHECK_SPEF_FAST=FAST.spef
+    make checks CHECK_DB=build/flow/final.odb \
+        CHECK_SPEF_SLOW=SS.spef CHECK_SPEF_FAST=FF.spef
 
 .. list-table::
    :header-rows: 1
@@ -43,16 +43,25 @@ each corner are named on the command line, for example::
      - constraints of the slack table
    * - ``CHECK_SPEF_SLOW``
      - empty
-     - parasitics at the slow corner, estimated from placement when empty
+     - parasitics at the slow corner
    * - ``CHECK_SPEF_FAST``
      - empty
-     - parasitics at the fast corner, the slow file or the estimate when empty
+     - parasitics at the fast corner (both empty: estimated from placement)
    * - ``CHECK_THREADS``
      - 3
      - threads of the router and the simulator
    * - ``SLVT_LIMIT``
      - 35
      - largest SLVT share in percent
+   * - ``BIST_FAULTS``
+     - empty
+     - stuck bits for ``bist_sim``, as ``PATH:ROW,...``
+   * - ``BIST_EXPECT``
+     - empty
+     - macros that ``bist_sim`` must see failing, as ``MACRO:ROW,...``
+   * - ``BIST_TIMEOUT``
+     - 900
+     - wall-clock limit of one BIST run in seconds
    * - ``MACRO_SLACK_STRICT``
      - 0
      - 1 makes negative macro slack fail the target
@@ -90,13 +99,28 @@ Summary
        and each data output is known whenever its valid is high.
      - a copy of the netlist whose ``ing_tready`` register holds its own state
        instead of taking its reset
+   * - ``bist_sim``
+     - netlist, the kit's cell models, the bench's macro models
+     - Started over AXI4-Lite after a reset from an unknown state, BIST ends
+       with ``done`` and ``pass``, no fail flag, ``BIST_CYCLES`` and the
+       interrupt under 40,000 cycles, and the core back in traffic.
+     - the four stuck bits of ``bist_fault_sim`` without the expectation, a
+       wall-clock limit of 5 s, and a missing netlist
+   * - ``bist_fault_sim``
+     - the same, with a stuck bit in one macro of each type
+     - Exactly the four macros with a stuck bit fail, each at the row of its
+       fault, and every other check of ``bist_sim`` holds.
+     - (as ``bist_sim``)
    * - ``macro_slack``
      - database, slow and fast Liberty, ``constraints/func.sdc``, parasitics
-       if given
-     - All 42 macros are present (16, 16, 8 and 2 of the four types) and each
-       pin group of each macro has a timed path. Negative slack is counted and
-       reported, and fails only with ``MACRO_SLACK_STRICT=1``.
-     - a copy of the database with bank 3's address pins disconnected
+       of each corner if given
+     - All 42 macros are present under their names, every pin group of each
+       macro has a timed path at each check, and a given SPEF is read and
+       annotates every loaded driver. Negative slack is listed, and fails only
+       with ``MACRO_SLACK_STRICT=1``.
+     - a copy of the database without HARQ table 1, a missing fast-corner
+       SPEF, a missing SDC (no report), and bank 3's address pins
+       disconnected
    * - ``vt_share``
      - netlist
      - Every standard cell has a readable flavour, and SLVT cells are at most
@@ -204,36 +228,88 @@ them.
 The report also gives the first cycle in which ``ing_tready``, ``grt_ready``
 and ``fb_ready`` are all high. On the placed netlist that is cycle 266.
 
+Full BIST run
+-------------
+
+The exit criteria ask for the whole BIST on the routed netlist. The
+testbench (``scripts/bist_tb.sv``) starts every flop and macro output unknown,
+holds both resets low for their minimum lengths and then programs the block
+exactly as the register map's BIST section describes it. It polls ``STATUS``
+until ``traffic_en`` is high, sets ``IRQ_MASK.bist_mask``, writes 1 to
+``BIST_CTRL`` and polls ``BIST_STATUS`` every 512 ``clk`` cycles until
+``done`` is set. It then reads ``BIST_CYCLES``, ``BIST_FAIL_LO``,
+``BIST_FAIL_HI`` and the ``BIST_FAIL_ADDR_n`` of every flagged macro, and
+finally ``STATUS`` again, which must read ``init_done``, ``traffic_en`` and
+``bist_done`` alone. The traffic ports stay idle. Both clocks run at their
+functional periods, and the cycle count is checked twice: ``BIST_CYCLES`` as
+the register gives it, and the ``clk`` cycles from the write of ``BIST_CTRL``
+to the rise of ``cfg_irq`` at the port. Both must stay under the
+specification's 40,000.
+
+The run has **zero delay**. The cells are the kit's models with the 10 ps
+clock-to-output of the scan flush, specify blocks are off and no SDF is read,
+so the run shows the connections, the controllers, the collars and the
+register path, and the sign-off's timing in mode bist covers the rest. The
+report says so in its second line.
+
+The macros are the bench's models. ``+mem_fault_at=PATH:ROW,...`` sticks bit 0
+of row ``ROW`` at 1 in each instance whose name contains ``PATH``, and
+``+expect_fail=MACRO:ROW,...`` tells the testbench which macros, in the
+register map's numbering, must fail and at which first row. Every flag must
+then match exactly, so a fault that lands in the wrong macro, a macro number
+that the collars map wrongly or a wrong fail address all fail the run.
+``bist_fault_sim`` puts one fault in a macro of each type:
+
+================================= ======== ======= =============================
+Instance                          Macro    Row     Why this row
+================================= ======== ======= =============================
+``u_xbar.g_bank[13]``             13       200     upper address bits of a bank
+``u_linkmgr.g_link[6]``           22       77      a link memory in the middle
+``u_desc.g_table[5]``             37       100     the two-port register file
+``u_harq.g_table[1]``             41       1500    above row 255, bits 8 to 10
+================================= ======== ======= =============================
+
+The report ends in ``FAIL`` when the simulator exits with an error, when the
+log has no ``bist result: pass`` line, or when the run takes longer than
+``BIST_TIMEOUT`` seconds of wall-clock time. The testbench itself gives up
+after 60,000 cycles in any wait.
+
 Per-macro slack
 ---------------
 
 The router loads the database with the slow and fast Liberty of the flow
 (``SLOW_LIB_FILES`` and ``FAST_LIB_FILES``, read from the flow's settings) and
-times mode func with ``constraints/func.sdc``. Parasitics come from the SPEF
-files when they are given, and are otherwise estimated from placement with the
-platform's layer values. The clocks are ideal while the ``clk`` port still
-drives the registers directly (more than 64 loads) and propagated once a tree
-hangs from it, and the report says which.
+times mode func with ``constraints/func.sdc``. Each corner reads its own SPEF
+(``read_spef -corner``). When neither file is given, parasitics are estimated
+from placement with the platform's layer values and the report says so. A
+named file that is missing or unreadable fails the check, as does a file
+that leaves a loaded driver without parasitics. Drivers without loads (the
+four unused address bits, unused full-adder outputs and idle clock leaves,
+422 on run 24) have no wire in the file and are counted apart. The clocks
+are ideal while the ``clk`` port still drives the registers directly (more
+than 64 loads) and propagated once a tree hangs from it.
 
-For each macro the table gives five worst slacks in ps:
+For each macro and each of four pin groups the table gives the worst setup
+slack at the slow corner (``S``) and the worst hold slack at the slow
+(``HS``) and fast (``HF``) corners, in ps:
 
-=========== ===================================== ==================================== =======
-Column      ``fakeram7_*``                        ``fakeregfile_128x64``               Corner
-=========== ===================================== ==================================== =======
-address     setup at ``addr_in``                  setup at ``raddr_in``, ``waddr_in``  slow
-wdata       setup at ``wd_in``                    setup at ``wdata_in``, ``wmask_in``  slow
-control     setup at ``ce_in``, ``we_in``         setup at ``wen_in``, ``ren_in``      slow
-rdata       setup of paths from ``rd_out``        setup of paths from ``rdata_out``    slow
-hold        hold at every input but the clocks    hold at every input but the clocks   fast
-=========== ===================================== ==================================== =======
+=========== ===================================== ====================================
+Group       ``fakeram7_*``                        ``fakeregfile_128x64``
+=========== ===================================== ====================================
+addr        ``addr_in``                           ``raddr_in``, ``waddr_in``
+wdata       ``wd_in``                             ``wdata_in``, ``wmask_in``
+rdata       paths that start at ``rd_out``        paths that start at ``rdata_out``
+ctrl        ``ce_in``, ``we_in``                  ``wen_in``, ``ren_in``
+=========== ===================================== ====================================
 
-A group with no timed path reads ``untimed`` and fails the check, as do a
-missing pin group and a count of macros other than 16 ``fakeram7_256x256``, 16
-``fakeram7_256x32``, 8 ``fakeregfile_128x64`` and 2 ``fakeram7_2048x39``. The
-script exits 1 for such a failure, 2 when everything is timed but some slack is
-negative, and 0 otherwise. The target passes on 2 and prints the count of
-negative entries, because a negative slack is a miss of the design and not of
-the check. ``MACRO_SLACK_STRICT=1`` makes it fail on 2 as well.
+Macros are listed by their number in the register map. Each of the 42 must be
+found under its instance name with its master, and the design must hold no
+other macro. Every negative entry is listed by name. A group with no timed
+path reads ``untimed`` and fails the check, as does a missing pin group. The
+script exits 1 for such a failure, 2 when everything is timed but some slack
+is negative, and 0 otherwise. The target passes on 2 and prints the count of
+negative entries, because a negative slack is a miss of the design and not
+of the check. ``MACRO_SLACK_STRICT=1`` makes it fail on 2 as well.
 
 Vt share
 --------
@@ -244,10 +320,68 @@ fill and decap cells are left out, and every other cell must end in
 these endings fails the check by name. Tie cells are standard cells here, which
 is why the count is 564 above the cell count of the flow's stage report.
 
+Workload power
+--------------
+
+``make power`` is a report rather than a pass-or-fail check of a target, and
+``make checks`` does not run it. It gives the power of a routed database at
+the two corners of the specification's targets, SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C), from the activity of the bench's ``workload`` run on the
+netlist written from that database. The bench runs unchanged, with the
+netlist in place of the RTL, inside a wrapper (``scripts/power_dump.sv``) that
+dumps the netlist's own nets over the run's rate window. That window is the
+6,000 cycles over which the bench measures the ingress and egress rates,
+cycles 2,311 to 8,311 of the run (``POWER_FROM`` and ``POWER_TO``). The netlist
+is flat, so its top level holds every net, and each net's activity is given
+to every pin on it. The target fails when the run does not end with
+``BENCH PASS``, when the bench reports another window, when the timer leaves
+a pin without activity from the dump, or when a report lacks its totals.
+
+The registers start at random values (``START_STATE=random:1``) instead of
+unknown. From an unknown start the bench fails at cycles 5 and 6 with
+``eg_tvalid`` unknown: it checks the control outputs from the sixth edge after
+``rst_n`` falls, and the interface chapter resets the core logic from the
+seventh, so a netlist that starts unknown still holds X there. The activity
+in the window does not depend on the start.
+
+Power is computed by the router's timer with the flow's slow and fast
+Liberty, the SDC of mode func, propagated clocks and each corner's SPEF (both
+empty: estimated from placement). The kit's SRAM views are typical-only
+(25 C, 0.7 V), so the macro figure is the same at both corners and is an
+estimate. The report also gives the total with the specification's macro
+power at full access (6, 4, 2 and 1.5 mW for a data bank, a HARQ table, a
+descriptor table and a link memory, 144 mW for the 42 macros) in place of
+the Liberty's, which is an estimate as well.
+
+On run 24's final layout, with the sign-off's extracted parasitics, the run
+took 294 s at two threads (``make power CHECK_DB=build/flow/final.odb``), the
+bench passed with the same rates as on the RTL, and every one of 713,647 pins
+took its activity from the dump. Power in mW:
+
+====== ======= ========== ============= ======= ========= ========== ===================
+Corner Total   Sequential Combinational Clock   Macros    Standard   Standard cells and
+                                                (TT)      cells      144 mW of macros
+====== ======= ========== ============= ======= ========= ========== ===================
+SS     105.8   33.8       28.5          15.7    27.8      78.0       222.0
+FF     148.3   53.7       42.1          24.8    27.8      120.5      264.5
+====== ======= ========== ============= ======= ========= ========== ===================
+
+Leakage is 7.6 mW at SS and 5.6 mW at FF, of which 5.4 mW is the macros'.
+Both macro columns are estimates.
+
+The target was seen to fail three times on the same database:
+``POWER_TIMEOUT=10`` gave ``FAIL power: simulation time-out after 10 s``, a
+fast-corner SPEF that does not exist gave ``error: no readable SPEF for the
+fast corner`` and ``FAIL power: router exit 1, 1 errors``, and
+``POWER_FROM=2000`` gave ``FAIL power: the bench's rate window is not cycles
+2000 to 8311``.
+
 Results on the placed design
 ----------------------------
 
-All four passed on ``build/flow/place.odb`` from ``make place NUM_CORES=3``.
+All four passed on ``build/flow/place.odb`` from ``make place NUM_CORES=3``,
+with the macro table's earlier five columns (four setup groups and one hold
+column at the fast corner).
 The times are wall-clock times of each target alone, with the netlist already
 written (writing it takes under a second).
 
@@ -266,6 +400,48 @@ The 61 negative entries are the placed design's known misses, around the
 single-cycle link loops of the specification ("Bandwidth"). Every link
 memory misses at its address pins, by 153 to 215 ps, and at its read data. The
 worst hold entry at the fast corner is 3.6 ps at bank 0, before any clock tree.
+
+Results on run 24's final layout
+--------------------------------
+
+The BIST runs used the netlist written from run 24's ``final.odb``
+(``make bist_sim bist_fault_sim CHECK_DB=build/flow/final.odb``, three
+threads). Times are wall-clock times of each run, compile included.
+
+=================== ======= ==========================================================
+Check               Time    Result
+=================== ======= ==========================================================
+``bist_sim``        16 s    all 42 macros pass, ``BIST_CYCLES`` 20,768, ``cfg_irq``
+                            20,778 cycles after the write of ``BIST_CTRL``
+``bist_fault_sim``  15 s    exactly macros 13, 22, 37 and 41 fail, at rows 200, 77, 100
+                            and 1500, ``BIST_CYCLES`` 20,768
+=================== ======= ==========================================================
+
+The core was initialized at cycle 291 after the release of the resets, and
+``BIST_CYCLES`` is the register map's 20,510 plus 258, as in the bench's
+``bist_fault`` run on the RTL. Both runs have zero delay.
+
+``make macro_slack`` on the same database read the parasitics that the
+sign-off command extracted from run 24's final DEF (its SS and FF files, which
+are identical) and took 16 s. Every loaded driver was annotated, all 42 macros
+and 504 entries were timed, and 20 entries are negative, all of them setup at
+SS on the data banks:
+
+============================ ================ ======================================
+Group                        Negative entries Worst
+============================ ================ ======================================
+read data, banks 4 to 15     12               -420.5 ps (bank 12)
+write data, banks 4 to 7,    8                -118.9 ps (bank 15)
+12 to 15
+============================ ================ ======================================
+
+Address setup is met on every macro (worst 7.3 ps, link memory 12), and hold
+is met at both corners on every pin group (worst 8.7 ps at FF, write data of
+link memory 4). The read data of the banks is the crossbar path that the
+router detours around the tops of the bank channels (run 24's record). The
+SDC of mode bist reads the functional constraints unchanged, and the same run
+with ``CHECK_SDC=constraints/bist.sdc`` gave the same 20 entries, so these
+paths are timed with the BIST collars' muxes in place in both modes.
 
 How each check was seen to fail
 -------------------------------
@@ -321,14 +497,41 @@ own QN, so that it never takes its reset::
     ing_tready is unknown at cycle 0
     FAIL reset_sim: 1 ports unknown after reset
 
-Per-macro slack. A copy of the database had the eight ``addr_in`` pins of bank 3
+Full BIST run. The four stuck bits of ``bist_fault_sim`` were planted without
+telling the testbench (``make bist_sim BIST_FAULTS=...`` with the same list)::
+
+    failing: data bank 13 (macro 13) at row 200
+    error: data bank 13 (macro 13) fails, but is not expected to
+    ...
+    error: BIST_STATUS.pass is 0 with 0 macros expected to fail
+    FAIL bist_sim: simulator status 1, 5 errors, 4 macros failing, BIST_CYCLES 20768
+
+``make bist_sim BIST_TIMEOUT=5`` gave ``FAIL bist_sim: time-out after 5 s``,
+and a netlist that does not exist (``CHECK_NETLIST=build/checks/absent.v``)
+stopped make before the run.
+
+Per-macro slack. A copy of run 24's database without HARQ table 1
+(``odb::dbInst_destroy`` on it), then a fast-corner SPEF that does not exist,
+then an SDC that does not exist, each with the other inputs as above::
+
+    error: macro 41 (u_harq.g_table[1].u_mem.u_ram) is missing
+    error: 41 macros in the design, expected 42
+    FAIL macro_slack: router exit 1, 2 errors in the report
+
+    error: SPEF build/parasitics/absent.spef of the fast corner is missing
+    FAIL macro_slack: router exit 1, 1 errors in the report
+
+    FAIL macro_slack: router exit 1, no errors in the report
+
+The last run ended before its report was written, and the target failed on
+the missing verdict. Earlier, on the placed database, a copy had the eight ``addr_in`` pins of bank 3
 disconnected by an odb script (``dbITerm disconnect`` on each)::
 
     u_xbar.g_bank[3].u_mem.u_ram   fakeram7_256x256   untimed   153.8   164.1   57.4   67.4
     error: u_xbar.g_bank[3].u_mem.u_ram address: no timed path
     FAIL macro_slack: router exit 1, 1 errors in the report
 
-On the good database, ``make macro_slack MACRO_SLACK_STRICT=1`` gave
+On the good placed database, ``make macro_slack MACRO_SLACK_STRICT=1`` gave
 ``FAIL macro_slack: 61 of 210 entries negative, and MACRO_SLACK_STRICT=1``.
 
 Vt share. ``make vt_share SLVT_LIMIT=1`` gave
@@ -341,7 +544,7 @@ Vt share. ``make vt_share SLVT_LIMIT=1`` gave
 Limits
 ------
 
-The flush and the reset run have no timing. They show the connections and the
+The flush, the reset run and the BIST runs have no timing. They show the connections and the
 reset logic, and the sign-off's shift-mode timing covers the rest. The macro
 table on the placed design rests on estimated parasitics and ideal clocks, and
 its figures move once the tree and the extracted parasitics are in. The fast
