@@ -62,9 +62,6 @@ each corner are named on the command line, for example::
    * - ``BIST_TIMEOUT``
      - 900
      - wall-clock limit of one BIST run in seconds
-   * - ``MACRO_SLACK_STRICT``
-     - 0
-     - 1 makes negative macro slack fail the target
    * - ``CHECKS``
      - ``build/checks``
      - folder of the reports
@@ -116,8 +113,8 @@ Summary
        of each corner if given
      - All 42 macros are present under their names, every pin group of each
        macro has a timed path at each check, and a given SPEF is read and
-       annotates every loaded driver. Negative slack is listed, and fails only
-       with ``MACRO_SLACK_STRICT=1``.
+       annotates every loaded driver. Negative slack is listed, and fails
+       unless ``signoff/pending`` lists it under ``per_macro_pin_slack``.
      - a copy of the database without HARQ table 1, a missing fast-corner
        SPEF, a missing SDC (no report), and bank 3's address pins
        disconnected
@@ -307,9 +304,10 @@ found under its instance name with its master, and the design must hold no
 other macro. Every negative entry is listed by name. A group with no timed
 path reads ``untimed`` and fails the check, as does a missing pin group. The
 script exits 1 for such a failure, 2 when everything is timed but some slack
-is negative, and 0 otherwise. The target passes on 2 and prints the count of
-negative entries, because a negative slack is a miss of the design and not
-of the check. ``MACRO_SLACK_STRICT=1`` makes it fail on 2 as well.
+is negative, and 0 otherwise. On 2 the target fails unless
+``signoff/pending`` has a ``per_macro_pin_slack`` row, the same rule as the
+route check's, and with that row it passes and prints the count of negative
+entries. A row left in place once nothing is negative fails it too.
 
 Vt share
 --------
@@ -531,8 +529,9 @@ disconnected by an odb script (``dbITerm disconnect`` on each)::
     error: u_xbar.g_bank[3].u_mem.u_ram address: no timed path
     FAIL macro_slack: router exit 1, 1 errors in the report
 
-On the good placed database, ``make macro_slack MACRO_SLACK_STRICT=1`` gave
-``FAIL macro_slack: 61 of 210 entries negative, and MACRO_SLACK_STRICT=1``.
+On run 24's final database, with the ``per_macro_pin_slack`` row taken out of
+a copy of ``signoff/pending``, ``make macro_slack`` gave
+``FAIL macro_slack: 8 of 504 entries negative, not listed in signoff/pending``.
 
 Vt share. ``make vt_share SLVT_LIMIT=1`` gave
 ``FAIL vt_share: SLVT 17.02% (limit 1%), 1 errors``. A netlist in which one

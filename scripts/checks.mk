@@ -11,7 +11,6 @@ CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 CHECK_THREADS   ?= 3
 SLVT_LIMIT      ?= 35
-MACRO_SLACK_STRICT ?= 0
 
 CHECKS        ?= $(PROJECT_ROOT)/build/checks
 CHECK_NETLIST ?= $(CHECKS)/$(notdir $(basename $(CHECK_DB))).v
@@ -118,7 +117,8 @@ bist_fault_sim: $(CHECK_NETLIST) $(CELL_MODELS)
 
 # Per-macro slack
 # Exit 2 of the script means every group was timed and some slack is
-# negative, a design miss that fails the target only with MACRO_SLACK_STRICT=1.
+# negative. That fails the target unless signoff/pending lists the miss under
+# per_macro_pin_slack, as the route check does for its own rows.
 macro_slack: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/macro_slack.txt.tmp
@@ -135,8 +135,12 @@ macro_slack: $(CHECK_DB)
 	  errors=$$(grep -c '^error:' $(CHECKS)/macro_slack.txt.tmp 2>/dev/null); \
 	  if ! grep -q "^PASS macro_slack" $(CHECKS)/macro_slack.txt.tmp 2>/dev/null; then \
 	    echo "FAIL macro_slack: router exit $$status, $${errors:-no} errors in the report"; \
-	  elif [ $$status -eq 2 ] && [ "$(MACRO_SLACK_STRICT)" = 1 ]; then \
-	    echo "FAIL macro_slack: $$(sed -n 's/^negative entries: //p' $(CHECKS)/macro_slack.txt.tmp) entries negative, and MACRO_SLACK_STRICT=1"; \
+	  elif [ $$status -eq 2 ] && ! grep -q '^per_macro_pin_slack ' $(PROJECT_ROOT)/signoff/pending; then \
+	    echo "FAIL macro_slack: $$(sed -n 's/^negative entries: //p' $(CHECKS)/macro_slack.txt.tmp) entries negative, not listed in signoff/pending"; \
+	  elif [ $$status -eq 2 ]; then \
+	    echo "PASS macro_slack: $$(sed -n 's/^negative entries: //p' $(CHECKS)/macro_slack.txt.tmp) entries negative, listed in signoff/pending"; \
+	  elif [ $$status -eq 0 ] && grep -q '^per_macro_pin_slack ' $(PROJECT_ROOT)/signoff/pending; then \
+	    echo "FAIL macro_slack: no entry negative, but signoff/pending still lists per_macro_pin_slack"; \
 	  elif [ $$status -eq 0 ] || [ $$status -eq 2 ]; then \
 	    grep "^PASS macro_slack" $(CHECKS)/macro_slack.txt.tmp; \
 	  else \
