@@ -168,6 +168,13 @@ building a block for                         (the two blocks never share a PDU)
 Retransmission for a process not owned       dropped, ``ERR_STATUS.RETX_UNOWNED``
 Retransmission while new grants wait         passes them: retransmissions never wait behind
                                              new grants
+New grant for an owned process, then a       the new grant releases the process at the fourth
+retransmission for it                        edge after the edge that accepted it, or later
+                                             while another new grant waits or is being built.
+                                             A retransmission accepted before the release
+                                             sends the old block, and one accepted at the
+                                             release edge or later is refused
+                                             (``RETX_UNOWNED``)
 New grant while the free pool cannot cover   waits, not lost; later new grants wait behind it
 it
 ============================================ ==================================================

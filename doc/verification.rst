@@ -93,6 +93,16 @@ is then free), and a new grant from 1 to 6 cycles after it. A retransmission
 that comes after the ACK must be refused with ``RETX_UNOWNED``, and a new
 grant must not free the old block a second time.
 
+The release races send a retransmission 1 to 6 cycles after a new grant for
+the same owned process, on each table, with nothing else on the grant path.
+The interface chapter puts the release at the fourth edge after the edge that
+accepts the new grant, so the retransmissions at 1 to 3 cycles must send the
+old block and those at 4 to 6 must be refused. The one at 4 cycles reaches the
+HARQ unit in the cycle after the release, so the owned lookup must take the
+release that landed at the edge before (the release bypass). The model keeps
+the release edge of each process for this, and fails the run if a
+retransmission comes while that edge is not known.
+
 The ``corners`` run times its stimulus to the cycle, so each case is worth
 a few words.
 

@@ -81,6 +81,12 @@ package fqm_model;
     // New grants accepted and not yet seen at egress, per UE
     int       pending_new[256];
 
+    // A new grant for an owned process releases it at the fourth edge
+    // after the edge that accepted it, when the grant path is quiet. Zero
+    // means no release on its way, -1 a release whose edge is not known.
+    localparam int RELEASE_EDGES = 4;
+    longint   release_due[NUM_PROCS];
+
     int       next_pdu_id;
     int       pdus_in;
     int       pdus_out;
@@ -111,6 +117,7 @@ package fqm_model;
       foreach (owned[p]) begin
         owned[p] = 0;
         stored[p].delete();
+        release_due[p] = 0;
       end
       foreach (pending_new[u]) pending_new[u] = 0;
     endfunction
@@ -418,10 +425,35 @@ package fqm_model;
     function void store_block(int pid, bytes_t block);
       owned[pid] = 1;
       stored[pid] = block;
+      release_due[pid] = 0;
       blocks_new++;
     endfunction
 
-    function bit retx_ok(int pid);
+    // New grant accepted. The release edge is known only when no other new
+    // grant waits or is being built.
+    function void new_grant(int pid, longint cycle);
+      int outstanding = 0;
+      foreach (pending_new[u]) outstanding += pending_new[u];
+      if (!owned[pid]) return;
+      release_due[pid] = (outstanding == 0) ? cycle + RELEASE_EDGES : -1;
+    endfunction
+
+    // A retransmission accepted before the release sends the stored block
+    // and moves the release by a cycle when it takes the command port in
+    // the release's own cycle, so the edge is then no longer known.
+    function bit retx_ok(int pid, longint cycle, output bit unknown);
+      unknown = 0;
+      if (owned[pid] && release_due[pid] != 0) begin
+        if (release_due[pid] < 0) begin
+          unknown = 1;
+        end else if (cycle >= release_due[pid]) begin
+          owned[pid] = 0;
+          stored[pid].delete();
+          release_due[pid] = 0;
+        end else begin
+          release_due[pid] = -1;
+        end
+      end
       if (!owned[pid]) begin
         count_error(ERR_RETX_UNOWNED);
         return 0;

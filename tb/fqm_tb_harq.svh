@@ -119,6 +119,31 @@
                          distance));
   endtask
 
+  // Retransmission offset cycles after a new grant for the same owned
+  // process, with nothing else on the grant path. One accepted before the
+  // new grant's release sends the old block, one accepted at or after it is
+  // refused (interface chapter, "Grants").
+  task automatic release_race(int pid, int offset, string what);
+    int     tag;
+    longint grt0;
+    longint first;
+    if (!model.owned[pid]) begin
+      tag = grant_new(pid, 64);
+      wait_tag(tag);
+    end
+    wait_idle(5000, what, 1'b0);
+    grt0 = grt_accepted;
+    void'(grant_new(pid, 96));
+    void'(grant_retx(pid, offset - 1));
+    while (grt_accepted == grt0) @(negedge clk);
+    first = grt_last_accept;
+    while (grt_accepted == grt0 + 1) @(negedge clk);
+    if (grt_last_accept - first != offset)
+      fail($sformatf("%s: retransmission taken %0d cycles after the new grant, meant %0d", what,
+                     grt_last_accept - first, offset));
+    wait_idle(5000, what, 1'b0);
+  endtask
+
   task automatic test_harq();
     int rows[$];
     int tag;
@@ -193,6 +218,13 @@
       wait_idle(5000, "repeated ACK", 1'b0);
       check_free($sformatf("second ACK %0d cycles after the first", gap + 1));
     end
+
+    subcase("new grant then retransmission of the same process");
+    for (int offset = 1; offset <= 6; offset++)
+      for (int t = 0; t < 2; t++)
+        release_race(table_pid(t, 1790 + offset), offset, $sformatf("release race, table %0d", t));
+    check_free("release race");
+    check_errors("release race");
 
     subcase("retransmissions while egress's request queue is full");
     begin

@@ -381,9 +381,15 @@
       done_by_tag[tag] = null;
       return;
     end
-    if (retx && !model.retx_ok(pid)) begin
-      done_by_tag[tag] = null;
-      return;
+    if (retx) begin
+      bit unknown;
+      bit sent = model.retx_ok(pid, cycle, unknown);
+      if (unknown)
+        fail($sformatf("bench sent a retransmission for process %0d while its release edge is not known", pid));
+      if (!sent) begin
+        done_by_tag[tag] = null;
+        return;
+      end
     end
 
     if (sb_by_tag.exists(tag)) fail($sformatf("bench reused tag %0d", tag));
@@ -398,6 +404,7 @@
       rec.stored_block = model.stored[pid];
       rec.size = rec.stored_block.size();
     end else begin
+      model.new_grant(pid, cycle);
       model.pending_new[ue]++;
       sb_ue_tags[ue].push_back(tag);
     end
