@@ -73,12 +73,12 @@
       "+test=bist",
       "+test=bist_fault +mem_fault=all",
       "+test=resets",
-      "+test=errors",
+      "+test=registers",
       "+test=review",
       "+test=feedback_burst",
-      "+test=csr",
       "+test=harq",
-      "+test=corners"
+      "+test=corners",
+      "+test=feedback_skid"
     ]
   },
   "spec": "doc/specification.rst",

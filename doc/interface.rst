@@ -210,6 +210,10 @@ ACK while egress sends or holds that block   the block is sent intact; its cells
 ACK and retransmission for one process       if the ACK is accepted first the retransmission
                                              is refused (``RETX_UNOWNED``); in the same cycle
                                              the order is free
+ACK, then a new grant for its process        the block is freed once, the new grant finds the
+                                             process not owned and no error is counted, also
+                                             while the accepted ACK still waits inside the
+                                             block (a full free queue holds feedback back)
 ============================================ ==================================================
 
 Egress

@@ -41,7 +41,7 @@ Run                What it covers
 ================== ==============================================================
 ``workload``       the workload mix on six UEs with a scheduler of grants, ACKs,
                    NACKs and retransmissions; ingress, egress, feedback and
-                   assembly rates
+                   assembly rates, and egress over blocks already built
 ``short40``        the same with 40-byte PDUs
 ``latency``        retransmission latency and ACK to allocation, against their
                    limits of 9 and 6 cycles, and ingress at a reserve floor of 0
@@ -54,23 +54,30 @@ Run                What it covers
 ``resets``         ``rst_n`` and ``cfg_rst_n`` alone and together in
                    mid-traffic, in every cycle of an AXI4-Lite transfer, and
                    both in test mode
-``errors``         every error kind, the queue limit, the reserve floor, parity
-                   injection, unmapped addresses, byte strobes, and each
-                   counter cleared by its own write alone
+``registers``      reset values, read-write and read-only registers, the
+                   interrupt and the queue status read, then every error kind,
+                   the queue limit, the reserve floor, parity injection,
+                   unmapped addresses, byte strobes, and each counter cleared
+                   by its own write alone
 ``review``         the cases of the design review (see the design review
                    chapter)
 ``feedback_burst`` one ACK a cycle into one HARQ table while blocks are built
                    into it
-``csr``            reset values, read-write and read-only registers, the
-                   interrupt and the queue status read
 ``harq``           entry writes held behind queued frees at every free-queue
-                   position, a full free queue, ACK races and a full egress
+                   position, a full free queue, ACK races, retransmissions
+                   just after a new grant of their process, and a full egress
                    request queue
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
                    the middle of a block
+``feedback_skid``  an ACK held in the feedback skid while a new grant of its
+                   process arrives (a known miss, see below)
 ================== ==============================================================
+
+The sign-off command runs at most twelve runs, so the register checks and the
+error cases share the ``registers`` run (``+test=csr`` and ``+test=errors``
+still run each half alone).
 
 The ``harq`` run needs a word of explanation. An engine's entry write for a
 process must wait while a free for that process is queued (rule 4 of "Cell
@@ -201,24 +208,33 @@ open:
   for the same process is about to go. Feedback must come before the new
   grant of its process, so such an ACK has either left that stage long
   before the block is built, or, if it waited in the feedback skid, finds the
-  process already released by the new grant (see the open case below).
+  process already released by the new grant (see the known misses below).
 
-Open case: an ACK held in the feedback skid
--------------------------------------------
+Known misses
+------------
 
-One case that the interface chapter settles fails on the frozen RTL, and is
-not in the bench yet, because a failing run would also fail the mutant
-check, which needs every run to pass without a mutant. Egress holds a
-retransmission of process A of table 0 (``eg_tready`` low), and the ACKs of
-A and of 127 other owned processes of table 0 fill that table's free queue.
-An ACK for an owned process B of table 0 is then accepted at ``fb_*`` and
-waits in the feedback skid, because the HARQ unit takes no feedback while the
-free queue is full. A new grant for B follows 20 cycles later. The ACK was
-accepted first, so B's block must be freed once, the new grant must find B
-not owned, and no error may be counted. The RTL frees the block once and
-builds the new one, but the new grant's release clears B before the ACK
-reaches the HARQ unit, and the ACK then counts ``FB_UNOWNED``. A simulator
-run of this stimulus reads ``ERR_COUNT.FB_UNOWNED`` = 1 with
-``FREE_COUNT`` right. The interface puts no limit on how long an accepted
-ACK may wait, so the scheduler cannot avoid the case.
+These runs fail on the frozen RTL and stay in the bench. Each has a row in
+``signoff/pending``.
 
+* **An ACK held in the feedback skid** (``feedback_skid``). Egress holds a
+  retransmission of process A of table 0 (``eg_tready`` low), and the ACKs of
+  A and of 127 other owned processes of table 0 fill that table's free queue.
+  The ACK of an owned process B of table 0 is then accepted and waits in the
+  feedback skid, because the HARQ unit takes no feedback while the free queue
+  is full. One more ACK fills the second skid entry, and the run checks that
+  ``fb_ready`` is low, which shows that B's ACK is held. A new grant for B
+  follows 20 cycles later. The ACK was accepted first, so B's block must be
+  freed once, the new grant must find B not owned, and no error may be
+  counted (interface chapter, "Feedback"). The RTL frees the block once and
+  builds the new one, but the new grant's release clears B before the ACK
+  reaches the HARQ unit, and the ACK then counts ``FB_UNOWNED``. The
+  interface puts no limit on how long an accepted ACK may wait, so the
+  scheduler cannot avoid the case. On the frozen RTL the run ends with::
+
+    [6175] feedback skid: FREE_COUNT 4094
+    [6255] BENCH FAIL feedback skid: ERR_COUNT FB_UNOWNED is 1, expected 0 to 0
+    [6255] BENCH FAIL feedback skid: ERR_STATUS.FB_UNOWNED set with no event
+    BENCH FAIL: 2 failures
+
+  Because this run fails with no mutant on, the mutant check fails too until
+  the RTL is fixed.

@@ -246,3 +246,54 @@
     end
     settle("harq end");
   endtask
+
+  // An ACK for process late waits in the feedback skid, because egress holds
+  // the head of table 0's free queue and 127 more ACKs fill the queue. A new
+  // grant for late follows. The ACK was accepted first, so it frees the old
+  // block, the new grant finds late not owned, and no error is counted.
+  task automatic test_feedback_skid();
+    int     owners[$];
+    int     holder = table_pid(0, 1990);
+    int     late = table_pid(0, 1500);
+    int     retx_tag;
+    int     tag;
+    longint fb0;
+    longint start;
+
+    subcase("ACK held in the feedback skid, then a new grant for its process");
+    void'(grant_new(holder, HOLD_BYTES));
+    void'(grant_new(late, 64));
+    for (int i = 0; i < 140; i++) begin
+      owners.push_back(table_pid(0, 1200 + i));
+      void'(grant_new(owners[i], 32));
+    end
+    wait_idle(20000, "skid setup", 1'b0);
+
+    eg_ready_percent = 0;
+    retx_tag = grant_retx(holder);
+    while (!(eg_tvalid && eg_tuser == 16'(retx_tag))) @(negedge clk);
+    fb0 = fb_accepted;
+    send_fb(holder, 1'b1);
+    for (int i = 0; i < 127; i++) send_fb(owners[i], 1'b1);
+    send_fb(late, 1'b1);
+    send_fb(owners[127], 1'b1);
+    start = cycle;
+    while (fb_accepted < fb0 + 129 && cycle - start < 2000) @(negedge clk);
+    if (fb_accepted < fb0 + 129)
+      fail($sformatf("feedback skid: %0d of 129 ACKs accepted with table 0's free queue filling",
+                     fb_accepted - fb0));
+
+    // The ACK behind late's fills the second skid entry, which shows that
+    // late's ACK is held
+    wait_cycles(20);
+    if (fb_ready || fb_accepted != fb0 + 130)
+      fail($sformatf("feedback skid: fb_ready %b with %0d ACKs accepted, the ACK of %0d is not held",
+                     fb_ready, fb_accepted - fb0, late));
+    tag = grant_new(late, 64);
+    wait_cycles(20);
+    eg_ready_percent = 100;
+    for (int i = 128; i < 140; i++) send_fb(owners[i], 1'b1);
+    wait_idle(20000, "feedback skid", 1'b0);
+    check_free_settled("feedback skid");
+    check_errors("feedback skid");
+  endtask

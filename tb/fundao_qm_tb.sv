@@ -194,7 +194,12 @@ module fundao_qm_tb;
       "review":         test_review();
       "feedback_burst": test_feedback_burst();
       "csr":            test_csr();
+      "registers": begin
+        test_csr();
+        test_errors();
+      end
       "harq":           test_harq();
+      "feedback_skid":  test_feedback_skid();
       "corners":        test_corners();
       "smoke":          test_smoke();
       default:          fail($sformatf("unknown test %s", test_name));
