@@ -514,9 +514,20 @@
 
   initial eg_trace = $test$plusargs("eg_trace");
 
+  // Cycles in which egress had nothing to send: inside a block, or between
+  // blocks with a new grant accepted whose block had not yet left
+  longint eg_starved;
+  longint eg_starved_inside;
+  longint eg_starved_waiting;
+
   function automatic void eg_monitor();
     if (!eg_tready) eg_ready_low++;
     else eg_ready_cycles++;
+    if (eg_tready && !eg_tvalid) begin
+      eg_starved++;
+      if (eg_mon_active) eg_starved_inside++;
+      else if (outstanding_new() > 0) eg_starved_waiting++;
+    end
     if (!(eg_tvalid && eg_tready)) return;
     if (eg_trace)
       note($sformatf("egress beat tag %0d keep %04x last %b data %032x", eg_tuser, eg_tkeep, eg_tlast, eg_tdata));

@@ -456,6 +456,10 @@
     real    egress_rate;
     real    feedback_rate;
     real    assembly_rate = 1.0e9;
+    real    built_rate;
+    longint starved0;
+    longint inside0;
+    longint waiting0;
 
     subcase(short40 ? "40-byte PDUs" : "workload mix 40 to 1,500 bytes");
     set_max_block(12288);
@@ -470,9 +474,15 @@
     bytes0 = eg_bytes_total;
     ready0 = eg_ready_cycles;
     stalls0 = ing_stall_cycles;
+    starved0 = eg_starved;
+    inside0 = eg_starved_inside;
+    waiting0 = eg_starved_waiting;
     start_pool_watch();
     wait_cycles(6000);
     pool_watch = 1'b0;
+    note($sformatf("window: eg_tvalid low in %0d of %0d cycles with eg_tready high, %0d inside a block, %0d between blocks with a new grant outstanding",
+                   eg_starved - starved0, eg_ready_cycles - ready0, eg_starved_inside - inside0,
+                   eg_starved_waiting - waiting0));
     note($sformatf("window of %0d cycles: ingress stalled %0d cycles, FREE_COUNT at least %0d (floor %0d)",
                    cycle - t0, ing_stall_cycles - stalls0, pool_low, model.reserve_floor));
     ingress_rate = 16.0 * real'(ing_beats_total - beats0) / real'(ing_valid_cycles - valid0);
@@ -515,7 +525,49 @@
       wait_idle(20000, "assembly sample");
     end
     figure($sformatf("assembly%s_bytes_per_cycle", suffix), assembly_rate);
+
+    subcase("egress over blocks already built");
+    egress_over_built(short40, built_rate);
+    figure($sformatf("egress%s_built_bytes_per_cycle", suffix), built_rate);
     settle("workload end");
+  endtask
+
+  // Egress alone: eg_tready stays low while six blocks of the run's PDUs are
+  // built and queued for egress, then stays high. The rate runs from the
+  // first beat to the last.
+  task automatic egress_over_built(bit short40, output real rate);
+    int     tags[$];
+    longint bytes0;
+    longint start;
+    longint first;
+    longint idle = 0;
+    ing_auto = 1'b0;
+    for (int sample = 0; sample < 6; sample++) begin
+      int ue = 12 + sample;
+      while (model.ue_block_bytes(ue) < 4096 + 1500) begin
+        send_pdu(ue * 4 + $urandom_range(3, 0), short40 ? 40 : workload_sizes[$urandom_range(5, 0)]);
+        if (ing_queue.size() > 8) wait_cycles(100);
+      end
+    end
+    wait_idle(20000, "built blocks fill");
+    eg_ready_percent = 0;
+    for (int sample = 0; sample < 6; sample++) tags.push_back(grant_new((12 + sample) * 16, 4096));
+    wait_cycles(4000);
+    @(negedge clk);
+    eg_ready_percent = 100;
+    bytes0 = eg_bytes_total;
+    start = cycle;
+    while (eg_bytes_total == bytes0 && cycle - start < 100) @(negedge clk);
+    first = cycle;
+    while (!done_by_tag.exists(tags[5]) && cycle - start < 5000) begin
+      @(negedge clk);
+      if (!eg_tvalid) idle++;
+    end
+    if (!done_by_tag.exists(tags[5])) fail("blocks already built did not leave egress");
+    rate = real'(eg_bytes_total - bytes0) / real'(cycle - first + 1);
+    note($sformatf("egress over built blocks: %0d bytes in %0d cycles, eg_tvalid low in %0d of them",
+                   eg_bytes_total - bytes0, cycle - first + 1, idle));
+    wait_idle(20000, "built blocks");
   endtask
 
   // Retransmission latency and ACK to allocation
