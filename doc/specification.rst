@@ -187,6 +187,24 @@ PDUs join that were not enqueued one after the other, which at the workload's
 need no such pairing: eight lists, each popping every third cycle, give 2.67
 cells a cycle, and each list keeps four popped cells in a FIFO.
 
+Egress with 40-byte PDUs. The bench's ``short40`` run reads 11.9 bytes a cycle
+at egress (``egress40_bytes_per_cycle``) against the 16 that egress must
+sustain. That figure measures the supply of built blocks, not the egress unit.
+In the run's 6,000-cycle window, with ``eg_tready`` held high, egress had
+nothing to send in 1,541 cycles. Only 29 of them fell inside a block, and in
+each of the other 1,512 a new grant had been accepted whose block was not yet
+built, so the grant pattern did not starve egress either. Over six blocks of
+4,096 bytes, built from 40-byte PDUs while ``eg_tready`` was held low, egress
+sends 24,576 bytes in 1,536 cycles, that is 16.0 bytes a cycle
+(``egress40_built_bytes_per_cycle``, same run). The one engine
+(``NUM_ENGINES`` = 1) therefore builds blocks of 40-byte PDUs more slowly than
+egress drains them while ingress writes 16 bytes a cycle of such PDUs. With the
+rest of the block quiet it builds them at 22.6 bytes a cycle
+(``assembly40_bytes_per_cycle``). We have not split the loss under load
+between the link walks, the arbitration at the banks and link memories and
+the steps of each grant. With the workload mix egress reads 16.0 bytes a cycle
+in the same window (``workload`` run).
+
 Latency
 -------
 

@@ -79,6 +79,15 @@ The sign-off command runs at most twelve runs, so the register checks and the
 error cases share the ``registers`` run (``+test=csr`` and ``+test=errors``
 still run each half alone).
 
+Both workload runs measure egress twice. The rate window (6,000 cycles
+under the scheduler) gives egress as the scheduler and the engines feed it,
+and the run notes how many of the window's cycles found egress with nothing
+to send, inside a block or between blocks while a new grant waited for its
+block. Afterwards six blocks of 4,096 bytes are built while ``eg_tready`` is
+held low, and egress is then timed from their first beat to their last, which
+isolates egress from the supply of blocks. With 40-byte PDUs the window reads
+11.9 bytes a cycle but the built blocks 16.0 (specification, "Bandwidth").
+
 The ``harq`` run needs a word of explanation. An engine's entry write for a
 process must wait while a free for that process is queued (rule 4 of "Cell
 ownership" in the specification). We make the free wait by letting egress
