@@ -179,19 +179,32 @@ Coverage over the twelve runs of commit 0542dec is 99.5% of lines and
 98.0% of branches (bar 90%). The bench of that commit passes all twelve
 runs in Verilator, in 22.8 seconds together.
 
-The survivors below cannot be caught from the ports by a run that keeps to
-the interface chapter, or only by one that settles a point the chapter leaves
-open:
+With ``feedback_skid`` in the bench (commit 28525cf), the bench check passes
+eleven runs and fails ``feedback_skid`` as listed, and the twelve runs take
+28.1 seconds together. The mutant check then stops before its draw, because
+every run must pass with no mutant on, so it gives no figures until the RTL
+is fixed (``make mutants``, open on its row). Coverage was not measured on
+this bench: the compiler building the coverage bench was killed for lack of
+memory after 44 minutes, before any run.
+
+The release bypass below now has a test in the ``harq`` run. It was checked
+against a copy of the HARQ unit with the bypass term removed, built locally
+in Verilator: the run fails with two 64-byte blocks that no accepted grant
+carries (the retransmissions at 4 cycles on each table) and
+``RETX_UNOWNED`` at 10 instead of 12. The mutant check has not yet drawn it
+on this bench.
+
+The survivors of the draw on commit 0542dec are listed below. Apart from
+the first, they cannot be caught from the ports by a run that keeps to the
+interface chapter:
 
 * **HARQ release bypass.** The lookup of a retransmission must see a
   release of the same process that landed at the edge before. That needs a
   retransmission of process P handed to the HARQ unit in the cycle after a
-  new grant's release of P, that is, a retransmission accepted just after a
-  new grant for its own process. The interface chapter does not say whether
-  such a retransmission sends the old block (retransmissions pass waiting
-  new grants) or is refused (the new grant frees the old block first). The
-  model keeps P owned until the new block leaves egress, and the runs avoid
-  the case.
+  new grant's release of P, that is, a retransmission accepted 4 cycles
+  after a new grant for its own process. The interface chapter now settles
+  the outcome (the release at the fourth edge), and the release races of the
+  ``harq`` run test it.
 * **Enqueue's wait for the last link write.** Dropping it lets the append go
   out before the last cell's link write is accepted. That only matters if
   the link write port stays blocked for several cycles while the descriptor
@@ -218,6 +231,9 @@ open:
   grant of its process, so such an ACK has either left that stage long
   before the block is built, or, if it waited in the feedback skid, finds the
   process already released by the new grant (see the known misses below).
+  Once the RTL frees the block through that ACK, ``feedback_skid`` holds the
+  entry write of the new block behind the ACK as it passes the second stage,
+  so that run is expected to reach this mutant.
 
 Known misses
 ------------
