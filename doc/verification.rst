@@ -41,7 +41,7 @@ Run                What it covers
 ================== ==============================================================
 ``workload``       the workload mix on six UEs with a scheduler of grants, ACKs,
                    NACKs and retransmissions; ingress, egress, feedback and
-                   assembly rates
+                   assembly rates, and egress over blocks already built
 ``short40``        the same with 40-byte PDUs
 ``latency``        retransmission latency and ACK to allocation, against their
                    limits of 9 and 6 cycles, and ingress at a reserve floor of 0
@@ -54,23 +54,39 @@ Run                What it covers
 ``resets``         ``rst_n`` and ``cfg_rst_n`` alone and together in
                    mid-traffic, in every cycle of an AXI4-Lite transfer, and
                    both in test mode
-``errors``         every error kind, the queue limit, the reserve floor, parity
-                   injection, unmapped addresses, byte strobes, and each
-                   counter cleared by its own write alone
+``registers``      reset values, read-write and read-only registers, the
+                   interrupt and the queue status read, then every error kind,
+                   the queue limit, the reserve floor, parity injection,
+                   unmapped addresses, byte strobes, and each counter cleared
+                   by its own write alone
 ``review``         the cases of the design review (see the design review
                    chapter)
 ``feedback_burst`` one ACK a cycle into one HARQ table while blocks are built
                    into it
-``csr``            reset values, read-write and read-only registers, the
-                   interrupt and the queue status read
 ``harq``           entry writes held behind queued frees at every free-queue
-                   position, a full free queue, ACK races and a full egress
+                   position, a full free queue, ACK races, retransmissions
+                   just after a new grant of their process, and a full egress
                    request queue
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
                    the middle of a block
+``feedback_skid``  an ACK held in the feedback skid while a new grant of its
+                   process arrives (a known miss, see below)
 ================== ==============================================================
+
+The sign-off command runs at most twelve runs, so the register checks and the
+error cases share the ``registers`` run (``+test=csr`` and ``+test=errors``
+still run each half alone).
+
+Both workload runs measure egress twice. The rate window (6,000 cycles
+under the scheduler) gives egress as the scheduler and the engines feed it,
+and the run notes how many of the window's cycles found egress with nothing
+to send, inside a block or between blocks while a new grant waited for its
+block. Afterwards six blocks of 4,096 bytes are built while ``eg_tready`` is
+held low, and egress is then timed from their first beat to their last, which
+isolates egress from the supply of blocks. With 40-byte PDUs the window reads
+11.9 bytes a cycle but the built blocks 16.0 (specification, "Bandwidth").
 
 The ``harq`` run needs a word of explanation. An engine's entry write for a
 process must wait while a free for that process is queued (rule 4 of "Cell
@@ -92,6 +108,16 @@ the ACK of the same process (the same cycle is left out, because the order
 is then free), and a new grant from 1 to 6 cycles after it. A retransmission
 that comes after the ACK must be refused with ``RETX_UNOWNED``, and a new
 grant must not free the old block a second time.
+
+The release races send a retransmission 1 to 6 cycles after a new grant for
+the same owned process, on each table, with nothing else on the grant path.
+The interface chapter puts the release at the fourth edge after the edge that
+accepts the new grant, so the retransmissions at 1 to 3 cycles must send the
+old block and those at 4 to 6 must be refused. The one at 4 cycles reaches the
+HARQ unit in the cycle after the release, so the owned lookup must take the
+release that landed at the edge before (the release bypass). The model keeps
+the release edge of each process for this, and fails the run if a
+retransmission comes while that edge is not known.
 
 The ``corners`` run times its stimulus to the cycle, so each case is worth
 a few words.
@@ -153,19 +179,32 @@ Coverage over the twelve runs of commit 0542dec is 99.5% of lines and
 98.0% of branches (bar 90%). The bench of that commit passes all twelve
 runs in Verilator, in 22.8 seconds together.
 
-The survivors below cannot be caught from the ports by a run that keeps to
-the interface chapter, or only by one that settles a point the chapter leaves
-open:
+With ``feedback_skid`` in the bench (commit 28525cf), the bench check passes
+eleven runs and fails ``feedback_skid`` as listed, and the twelve runs take
+28.1 seconds together. The mutant check then stops before its draw, because
+every run must pass with no mutant on, so it gives no figures until the RTL
+is fixed (``make mutants``, open on its row). Coverage was not measured on
+this bench: the compiler building the coverage bench was killed for lack of
+memory after 44 minutes, before any run.
+
+The release bypass below now has a test in the ``harq`` run. It was checked
+against a copy of the HARQ unit with the bypass term removed, built locally
+in Verilator: the run fails with two 64-byte blocks that no accepted grant
+carries (the retransmissions at 4 cycles on each table) and
+``RETX_UNOWNED`` at 10 instead of 12. The mutant check has not yet drawn it
+on this bench.
+
+The survivors of the draw on commit 0542dec are listed below. Apart from
+the first, they cannot be caught from the ports by a run that keeps to the
+interface chapter:
 
 * **HARQ release bypass.** The lookup of a retransmission must see a
   release of the same process that landed at the edge before. That needs a
   retransmission of process P handed to the HARQ unit in the cycle after a
-  new grant's release of P, that is, a retransmission accepted just after a
-  new grant for its own process. The interface chapter does not say whether
-  such a retransmission sends the old block (retransmissions pass waiting
-  new grants) or is refused (the new grant frees the old block first). The
-  model keeps P owned until the new block leaves egress, and the runs avoid
-  the case.
+  new grant's release of P, that is, a retransmission accepted 4 cycles
+  after a new grant for its own process. The interface chapter now settles
+  the outcome (the release at the fourth edge), and the release races of the
+  ``harq`` run test it.
 * **Enqueue's wait for the last link write.** Dropping it lets the append go
   out before the last cell's link write is accepted. That only matters if
   the link write port stays blocked for several cycles while the descriptor
@@ -191,24 +230,36 @@ open:
   for the same process is about to go. Feedback must come before the new
   grant of its process, so such an ACK has either left that stage long
   before the block is built, or, if it waited in the feedback skid, finds the
-  process already released by the new grant (see the open case below).
+  process already released by the new grant (see the known misses below).
+  Once the RTL frees the block through that ACK, ``feedback_skid`` holds the
+  entry write of the new block behind the ACK as it passes the second stage,
+  so that run is expected to reach this mutant.
 
-Open case: an ACK held in the feedback skid
--------------------------------------------
+Known misses
+------------
 
-One case that the interface chapter settles fails on the frozen RTL, and is
-not in the bench yet, because a failing run would also fail the mutant
-check, which needs every run to pass without a mutant. Egress holds a
-retransmission of process A of table 0 (``eg_tready`` low), and the ACKs of
-A and of 127 other owned processes of table 0 fill that table's free queue.
-An ACK for an owned process B of table 0 is then accepted at ``fb_*`` and
-waits in the feedback skid, because the HARQ unit takes no feedback while the
-free queue is full. A new grant for B follows 20 cycles later. The ACK was
-accepted first, so B's block must be freed once, the new grant must find B
-not owned, and no error may be counted. The RTL frees the block once and
-builds the new one, but the new grant's release clears B before the ACK
-reaches the HARQ unit, and the ACK then counts ``FB_UNOWNED``. A simulator
-run of this stimulus reads ``ERR_COUNT.FB_UNOWNED`` = 1 with
-``FREE_COUNT`` right. The interface puts no limit on how long an accepted
-ACK may wait, so the scheduler cannot avoid the case.
+These runs fail on the frozen RTL and stay in the bench. Each has a row in
+``signoff/pending``.
 
+* **An ACK held in the feedback skid** (``feedback_skid``). Egress holds a
+  retransmission of process A of table 0 (``eg_tready`` low), and the ACKs of
+  A and of 127 other owned processes of table 0 fill that table's free queue.
+  The ACK of an owned process B of table 0 is then accepted and waits in the
+  feedback skid, because the HARQ unit takes no feedback while the free queue
+  is full. One more ACK fills the second skid entry, and the run checks that
+  ``fb_ready`` is low, which shows that B's ACK is held. A new grant for B
+  follows 20 cycles later. The ACK was accepted first, so B's block must be
+  freed once, the new grant must find B not owned, and no error may be
+  counted (interface chapter, "Feedback"). The RTL frees the block once and
+  builds the new one, but the new grant's release clears B before the ACK
+  reaches the HARQ unit, and the ACK then counts ``FB_UNOWNED``. The
+  interface puts no limit on how long an accepted ACK may wait, so the
+  scheduler cannot avoid the case. On the frozen RTL the run ends with::
+
+    [6175] feedback skid: FREE_COUNT 4094
+    [6255] BENCH FAIL feedback skid: ERR_COUNT FB_UNOWNED is 1, expected 0 to 0
+    [6255] BENCH FAIL feedback skid: ERR_STATUS.FB_UNOWNED set with no event
+    BENCH FAIL: 2 failures
+
+  Because this run fails with no mutant on, the mutant check fails too until
+  the RTL is fixed.

@@ -119,6 +119,31 @@
                          distance));
   endtask
 
+  // Retransmission offset cycles after a new grant for the same owned
+  // process, with nothing else on the grant path. One accepted before the
+  // new grant's release sends the old block, one accepted at or after it is
+  // refused (interface chapter, "Grants").
+  task automatic release_race(int pid, int offset, string what);
+    int     tag;
+    longint grt0;
+    longint first;
+    if (!model.owned[pid]) begin
+      tag = grant_new(pid, 64);
+      wait_tag(tag);
+    end
+    wait_idle(5000, what, 1'b0);
+    grt0 = grt_accepted;
+    void'(grant_new(pid, 96));
+    void'(grant_retx(pid, offset - 1));
+    while (grt_accepted == grt0) @(negedge clk);
+    first = grt_last_accept;
+    while (grt_accepted == grt0 + 1) @(negedge clk);
+    if (grt_last_accept - first != offset)
+      fail($sformatf("%s: retransmission taken %0d cycles after the new grant, meant %0d", what,
+                     grt_last_accept - first, offset));
+    wait_idle(5000, what, 1'b0);
+  endtask
+
   task automatic test_harq();
     int rows[$];
     int tag;
@@ -194,6 +219,13 @@
       check_free($sformatf("second ACK %0d cycles after the first", gap + 1));
     end
 
+    subcase("new grant then retransmission of the same process");
+    for (int offset = 1; offset <= 6; offset++)
+      for (int t = 0; t < 2; t++)
+        release_race(table_pid(t, 1790 + offset), offset, $sformatf("release race, table %0d", t));
+    check_free("release race");
+    check_errors("release race");
+
     subcase("retransmissions while egress's request queue is full");
     begin
       int owners[$];
@@ -213,4 +245,55 @@
       eg_ready_percent = 100;
     end
     settle("harq end");
+  endtask
+
+  // An ACK for process late waits in the feedback skid, because egress holds
+  // the head of table 0's free queue and 127 more ACKs fill the queue. A new
+  // grant for late follows. The ACK was accepted first, so it frees the old
+  // block, the new grant finds late not owned, and no error is counted.
+  task automatic test_feedback_skid();
+    int     owners[$];
+    int     holder = table_pid(0, 1990);
+    int     late = table_pid(0, 1500);
+    int     retx_tag;
+    int     tag;
+    longint fb0;
+    longint start;
+
+    subcase("ACK held in the feedback skid, then a new grant for its process");
+    void'(grant_new(holder, HOLD_BYTES));
+    void'(grant_new(late, 64));
+    for (int i = 0; i < 140; i++) begin
+      owners.push_back(table_pid(0, 1200 + i));
+      void'(grant_new(owners[i], 32));
+    end
+    wait_idle(20000, "skid setup", 1'b0);
+
+    eg_ready_percent = 0;
+    retx_tag = grant_retx(holder);
+    while (!(eg_tvalid && eg_tuser == 16'(retx_tag))) @(negedge clk);
+    fb0 = fb_accepted;
+    send_fb(holder, 1'b1);
+    for (int i = 0; i < 127; i++) send_fb(owners[i], 1'b1);
+    send_fb(late, 1'b1);
+    send_fb(owners[127], 1'b1);
+    start = cycle;
+    while (fb_accepted < fb0 + 129 && cycle - start < 2000) @(negedge clk);
+    if (fb_accepted < fb0 + 129)
+      fail($sformatf("feedback skid: %0d of 129 ACKs accepted with table 0's free queue filling",
+                     fb_accepted - fb0));
+
+    // The ACK behind late's fills the second skid entry, which shows that
+    // late's ACK is held
+    wait_cycles(20);
+    if (fb_ready || fb_accepted != fb0 + 130)
+      fail($sformatf("feedback skid: fb_ready %b with %0d ACKs accepted, the ACK of %0d is not held",
+                     fb_ready, fb_accepted - fb0, late));
+    tag = grant_new(late, 64);
+    wait_cycles(20);
+    eg_ready_percent = 100;
+    for (int i = 128; i < 140; i++) send_fb(owners[i], 1'b1);
+    wait_idle(20000, "feedback skid", 1'b0);
+    check_free_settled("feedback skid");
+    check_errors("feedback skid");
   endtask

@@ -381,9 +381,15 @@
       done_by_tag[tag] = null;
       return;
     end
-    if (retx && !model.retx_ok(pid)) begin
-      done_by_tag[tag] = null;
-      return;
+    if (retx) begin
+      bit unknown;
+      bit sent = model.retx_ok(pid, cycle, unknown);
+      if (unknown)
+        fail($sformatf("bench sent a retransmission for process %0d while its release edge is not known", pid));
+      if (!sent) begin
+        done_by_tag[tag] = null;
+        return;
+      end
     end
 
     if (sb_by_tag.exists(tag)) fail($sformatf("bench reused tag %0d", tag));
@@ -398,6 +404,7 @@
       rec.stored_block = model.stored[pid];
       rec.size = rec.stored_block.size();
     end else begin
+      model.new_grant(pid, cycle);
       model.pending_new[ue]++;
       sb_ue_tags[ue].push_back(tag);
     end
@@ -507,9 +514,20 @@
 
   initial eg_trace = $test$plusargs("eg_trace");
 
+  // Cycles in which egress had nothing to send: inside a block, or between
+  // blocks with a new grant accepted whose block had not yet left
+  longint eg_starved;
+  longint eg_starved_inside;
+  longint eg_starved_waiting;
+
   function automatic void eg_monitor();
     if (!eg_tready) eg_ready_low++;
     else eg_ready_cycles++;
+    if (eg_tready && !eg_tvalid) begin
+      eg_starved++;
+      if (eg_mon_active) eg_starved_inside++;
+      else if (outstanding_new() > 0) eg_starved_waiting++;
+    end
     if (!(eg_tvalid && eg_tready)) return;
     if (eg_trace)
       note($sformatf("egress beat tag %0d keep %04x last %b data %032x", eg_tuser, eg_tkeep, eg_tlast, eg_tdata));
