@@ -1,9 +1,9 @@
 // One data bank: the 256 x 256 macro with its access registers, BIST collar
-// and clock gate. The crossbar hands us a granted access in the request cycle,
+// and clock gates. The crossbar hands us a granted access in the request cycle,
 // and we register it here so that every macro input is one mux away from a
 // flop. The write data comes from the crossbar's copy of the writers' data
-// registers for this bank row, and read data leaves straight from the macro
-// pins into the crossbar's row registers.
+// registers for this bank row. Read data is registered once, right at the
+// macro pins, and the crossbar and the BIST compare both take it from there.
 module fqm_mem_bank
   import fqm_pkg::*;
 #(
@@ -28,11 +28,17 @@ module fqm_mem_bank
   output logic [10:0]                           bist_fail_addr
 );
 
+  // The write data selects are kept once for each 64-bit slice of wd_in, so
+  // that no select flop drives more than 64 mux gates and each copy can sit
+  // beside its slice of the pins.
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = CELL_BITS / SLICES;
+
   // Functional access registers
-  logic                   ce_q;
-  logic                   we_q;
-  logic [7:0]             row_q;
-  logic [NUM_WRITERS-1:0] writer_q;
+  logic                               ce_q;
+  logic                               we_q;
+  logic [7:0]                         row_q;
+  logic [SLICES-1:0][NUM_WRITERS-1:0] writer_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -42,7 +48,9 @@ module fqm_mem_bank
     end else begin
       ce_q     <= req_valid;
       we_q     <= req_valid & req_write;
-      writer_q <= bist_sel ? '0 : req_writer;
+      for (int k = 0; k < SLICES; k++) begin
+        writer_q[k] <= bist_sel ? '0 : req_writer;
+      end
     end
   end
 
@@ -53,20 +61,20 @@ module fqm_mem_bank
   end
 
   // Collar command copy
-  // The pattern arm of the write data mux has its own select flop, so that
+  // The pattern arm of the write data mux has its own select flops, so that
   // bist_sel_q drives only the control and address muxes and not 256 pins.
-  logic      bist_sel_q;
-  logic      pattern_q;
-  bist_cmd_t cmd_q;
+  logic              bist_sel_q;
+  logic [SLICES-1:0] pattern_q;
+  bist_cmd_t         cmd_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       bist_sel_q <= 1'b0;
-      pattern_q  <= 1'b0;
+      pattern_q  <= '0;
       cmd_q      <= '0;
     end else begin
       bist_sel_q <= bist_sel;
-      pattern_q  <= bist_sel & bist_cmd.bg;
+      pattern_q  <= {SLICES{bist_sel & bist_cmd.bg}};
       cmd_q      <= bist_cmd;
     end
   end
@@ -84,9 +92,12 @@ module fqm_mem_bank
 
   // The writer arms are held off while bist_sel is set to keep the mux one-hot.
   always_comb begin
-    ram_wd = {CELL_BITS{pattern_q}};
-    for (int w = 0; w < NUM_WRITERS; w++) begin
-      ram_wd = ram_wd | ({CELL_BITS{writer_q[w]}} & write_data[w]);
+    for (int k = 0; k < SLICES; k++) begin
+      ram_wd[k*SLICE_BITS +: SLICE_BITS] = {SLICE_BITS{pattern_q[k]}};
+      for (int w = 0; w < NUM_WRITERS; w++) begin
+        ram_wd[k*SLICE_BITS +: SLICE_BITS] = ram_wd[k*SLICE_BITS +: SLICE_BITS]
+          | ({SLICE_BITS{writer_q[k][w]}} & write_data[w][k*SLICE_BITS +: SLICE_BITS]);
+      end
     end
   end
 
@@ -109,16 +120,47 @@ module fqm_mem_bank
     .rd_out  (ram_rd)
   );
 
-  assign read_data = ram_rd;
+  // Read data register
+  // Every rd_out pin drives one flop here and nothing else, so the layout can
+  // place the flop beside the pin. Its clock gate opens only in the cycle
+  // after the macro samples a read, functional or BIST, because rd_out
+  // changes only then.
+  logic                 read_q;
+  logic                 read_gclk;
+  logic [CELL_BITS-1:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= ram_ce & ~ram_we;
+    end
+  end
+
+  fqm_clkgate u_read_clkgate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    read_data_q <= ram_rd;
+  end
+
+  assign read_data = read_data_q;
 
   // Read comparator
-  // We reduce each 64-bit word to a flag in the cycle after the macro samples
-  // a read, and OR the flags into the sticky result one cycle later. A word is
-  // checked for any one or any zero, so the background bit selects among four
-  // flags instead of entering 256 XORs.
+  // We reduce each 64-bit word of read_data_q to a flag in the cycle after
+  // it loads, and OR the flags into the sticky result one cycle later. A word
+  // is checked for any one or any zero, so the background bit selects among
+  // four flags instead of entering 256 XORs.
   localparam int CHECK_WORDS = 4;
   localparam int WORD_BITS   = CELL_BITS / CHECK_WORDS;
 
+  logic                   sample_q;
+  logic                   sample_bg_q;
+  logic [7:0]             sample_row_q;
   logic                   check_q;
   logic                   check_bg_q;
   logic [7:0]             check_row_q;
@@ -130,31 +172,45 @@ module fqm_mem_bank
 
   assign clear = bist_sel & ~bist_sel_q;
 
+  // Compare pipeline
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      check_q <= 1'b0;
+      sample_q <= 1'b0;
     end else begin
-      check_q <= bist_sel_q & cmd_q.valid & ~cmd_q.write;
+      sample_q <= bist_sel_q & cmd_q.valid & ~cmd_q.write;
     end
   end
 
   always_ff @(posedge clk) begin
-    check_bg_q  <= cmd_q.bg;
-    check_row_q <= cmd_q.addr[7:0];
+    sample_bg_q  <= cmd_q.bg;
+    sample_row_q <= cmd_q.addr[7:0];
+  end
+
+  // A compare still in flight as bist_sel rises belongs to the previous run,
+  // so it is dropped together with the result.
+  always_ff @(posedge clk) begin
+    if (core_rst || clear) begin
+      check_q <= 1'b0;
+    end else begin
+      check_q <= sample_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_bg_q  <= sample_bg_q;
+    check_row_q <= sample_row_q;
   end
 
   always_comb begin
     for (int w = 0; w < CHECK_WORDS; w++) begin
       if (check_bg_q) begin
-        word_fail[w] = ~&ram_rd[w*WORD_BITS +: WORD_BITS];
+        word_fail[w] = ~&read_data_q[w*WORD_BITS +: WORD_BITS];
       end else begin
-        word_fail[w] = |ram_rd[w*WORD_BITS +: WORD_BITS];
+        word_fail[w] = |read_data_q[w*WORD_BITS +: WORD_BITS];
       end
     end
   end
 
-  // A word flag still in flight as bist_sel rises belongs to the previous
-  // run, so it is dropped together with the result.
   always_ff @(posedge clk) begin
     if (core_rst || clear) begin
       word_fail_q <= '0;

@@ -130,15 +130,14 @@ module fqm_xbar
   end
 
   // Read return pipeline
-  // The bank number is decoded to a one-hot select while the macro reads.
-  // Read data is registered once per reader in each bank row, next to the
-  // banks, and the row registers are merged into the response register one
-  // cycle later. The macro's clock-to-output, the wire along the row and the
-  // 8-to-1 mux then share the first cycle, and the wire to the middle band the
-  // second.
+  // The bank number is decoded to a one-hot select while the bank registers
+  // the macro's read data. In the next cycle that register's output runs
+  // along the bank row and through the 16-to-1 mux into the reader's response
+  // register, so the macro's clock-to-output has a cycle of its own.
   logic [NR-1:0]                 issue_q;
   logic [NR-1:0][3:0]            issue_bank_q;
   logic [NR-1:0]                 return_q;
+  logic [NR-1:0][3:0]            return_bank_q;
   logic [NR-1:0][NUM_BANKS-1:0]  return_sel_next;
   logic [NR-1:0]                 staged_q;
 
@@ -154,7 +153,7 @@ module fqm_xbar
     end
   end
 
-  // The bank select is kept once for each 64-bit slice of a row register, so
+  // The bank select is kept once for each 64-bit slice of the response, so
   // that no select flop drives more than 64 mux gates.
   localparam int SLICES     = 4;
   localparam int SLICE_BITS = CELL_BITS / SLICES;
@@ -163,26 +162,26 @@ module fqm_xbar
 
   always_comb begin
     for (int r = 0; r < NR; r++) begin
-      return_sel_next[r] = NUM_BANKS'(1) << issue_bank_q[r];
+      return_sel_next[r] = NUM_BANKS'(1) << return_bank_q[r];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < NR; r++) begin
-      issue_bank_q[r] <= port_bank[r];
+      issue_bank_q[r]  <= port_bank[r];
+      return_bank_q[r] <= issue_bank_q[r];
       for (int k = 0; k < SLICES; k++) begin
         return_sel_q[r][k] <= return_sel_next[r];
       end
     end
   end
 
-  // Row registers
-  // These and the response registers load every cycle. A reader with nothing
-  // due gets all zeros, so the two rows merge with a plain OR.
+  // Row muxes
+  // Each row's eight banks are merged on their own and the two rows are ORed
+  // last. The select is one-hot over both rows, so the row that holds no
+  // selected bank gives zeros.
   logic [NR-1:0][CELL_BITS-1:0] north_data;
   logic [NR-1:0][CELL_BITS-1:0] south_data;
-  logic [NR-1:0][CELL_BITS-1:0] north_data_q;
-  logic [NR-1:0][CELL_BITS-1:0] south_data_q;
 
   always_comb begin
     for (int r = 0; r < NR; r++) begin
@@ -199,11 +198,6 @@ module fqm_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    north_data_q <= north_data;
-    south_data_q <= south_data;
-  end
-
   // Response registers
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -215,7 +209,7 @@ module fqm_xbar
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < NR; r++) begin
-      rd_resp_data[r] <= north_data_q[r] | south_data_q[r];
+      rd_resp_data[r] <= north_data[r] | south_data[r];
     end
   end
 
