@@ -66,3 +66,29 @@ Inferring clock gates from register enables in synthesis would take the
 one-engine design from 112,800 to 95,400 cells (1,102 gates). It is not used
 yet, because the inferred gates' scan enables would have to be wired to
 ``scan_en`` and the tree builder balances gated branches poorly.
+
+Bank read data register
+-----------------------
+
+The bank read data register (``read_data_q``, microarchitecture, "Unit:
+fqm_xbar") was added after the RTL freeze, to take the macro's
+clock-to-output out of the crossbar's read return. Both rows below come from
+the project's synthesis script at ``NUM_ENGINES`` = 1, run one after the
+other with the same tool version.
+
+=================================================== ========== ========== ============
+RTL                                                 Cells      Registers  Area um2
+=================================================== ========== ========== ============
+Frozen RTL, commit 7367d76 (run 19's netlist)       131,046    27,478     77,407.6
+Read data registered at the bank pins, row          136,122    30,879     78,527.9
+registers removed, write selects per slice
+=================================================== ========== ========== ============
+
+Area includes the 42 macros. Of the 3,401 added registers, 3,072 are the
+difference between ``read_data_q`` (4,096) and the row registers (1,024).
+The rest are the bank number and BIST compare stages and the write select
+copies. The design also gains 16 clock gates (61 to 77) and about 1,400
+inverters. Synthesis estimates its worst slack by ideal clocks and fan-out
+wires alone: -238 ps before, in the HARQ unit, and -300 ps after, in the
+link manager's walker. Neither says anything about the bank read path, whose
+cost lies in the layout's wires. No layout was run on the new netlist.
