@@ -201,8 +201,8 @@ E2    HARQ output register holds head, tail and length
 E3    egress's current-block registers loaded
 E4    egress's read of the head cell granted, bank address register loaded
 E5    bank macro samples the address
-E6    crossbar row register, from the macro pins through the row's 8-to-1 mux
-E7    egress's response register, the OR of the two row registers
+E6    bank's read data register, beside the macro pins
+E7    egress's response register, through the crossbar's 16-to-1 mux
 E8    egress output register, ``eg_tvalid`` high
 E9    first beat accepted
 ===== ===========================================================
@@ -210,10 +210,10 @@ E9    first beat accepted
 That is 9 cycles, exactly the limit. Egress registers the request (E3) before
 it reads, because a read request straight from the HARQ output register ran
 through egress into the crossbar's arbitration and on into the engines in one
-cycle. The bank has no output register, and the macro's 240 ps clock-to-output
-(with the typical-view derate), the wire across the die and a 16-to-1 mux do
-not fit in one period. The crossbar therefore registers the read data in each
-bank row first (E6) and crosses to the middle band in the next cycle (E7).
+cycle. The macro's 240 ps clock-to-output (with the typical-view derate), the
+wire across the die and a 16-to-1 mux do not fit in one period. Each bank
+therefore registers its read data beside the macro pins (E6), and the data
+crosses the bank row and the mux to the middle band in the next cycle (E7).
 
 ACK to an allocatable cell, without contention, with the pool at the floor,
 limit 6:
@@ -382,6 +382,17 @@ HARQ owned bits, link manager). After the first area fixes the design is
 112,800 cells at one engine and 140,300 at two, so ``NUM_ENGINES`` is 1, the
 count nearest 85,000 and the largest that sign-off fits on the build machine
 (runs, "First synthesis count").
+
+Registering the bank read data beside the macro pins (microarchitecture,
+"Unit: fqm_xbar") took the synthesized design from 131,046 cells (run 19's
+netlist) to 136,122 at ``NUM_ENGINES`` = 1 (runs, "First synthesis count").
+Of the 5,076 added cells, 3,401 are registers: the 4,096 flops of
+``read_data_q`` in place of the 1,024 row register flops, the longer BIST
+compare and bank number pipelines, and the write selects kept for each 64-bit
+slice. Most of the rest are 16 clock gates and about 1,400 inverters, because
+the kit's scan flops have only an inverting output. Cell area grew from
+77,408 to 78,528 um2 (macros included), which raises the utilization of the
+fixed outline by about 0.6 points.
 
 Power
 -----
