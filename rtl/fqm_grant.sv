@@ -38,6 +38,9 @@ module fqm_grant
   input  logic                        hc_ready,
   input  logic [HARQ_TABLES-1:0]      harq_free_idle,
 
+  input  logic [1:0]                  fb_held_valid,
+  input  logic [1:0][PID_W-1:0]       fb_held_pid,
+
   output logic                        idle,
   output logic [NUM_ERRS-1:0]         err_event
 );
@@ -355,6 +358,27 @@ module fqm_grant
     end
   end
 
+  // Feedback still in the feedback skid. An ACK or NACK accepted before a new
+  // grant has to reach the HARQ unit ahead of that grant's release, or the
+  // release clears the process and the feedback then finds it not owned. The
+  // skid can hold feedback for as long as a free queue stays full, so a
+  // release waits while either entry is for its process. The flags are
+  // registered like the UE checks and only ever hold a release longer.
+  function automatic logic fb_held(input logic [PID_W-1:0] pid);
+    return (fb_held_valid[0] & (fb_held_pid[0] == pid))
+         | (fb_held_valid[1] & (fb_held_pid[1] == pid));
+  endfunction
+
+  logic                  head_fb_held;
+  logic [NEW_GRANTS-1:0] fifo_fb_held;
+
+  always_ff @(posedge clk) begin
+    head_fb_held <= fb_held(head.pid);
+    for (int i = 0; i < NEW_GRANTS; i++) begin
+      fifo_fb_held[i] <= fb_held(fifo[i].pid);
+    end
+  end
+
   // Releases. Every waiting grant releases its process once, oldest first,
   // as soon as no engine serves its UE. The choice is registered, so hc_pid
   // comes from a flop. hc_ready reaches only the offer valid and two more
@@ -381,11 +405,12 @@ module fqm_grant
     end
   end
 
-  assign head_can_release = head_valid & ~released & ue_free_q & ~(taken & taken_head);
+  assign head_can_release = head_valid & ~released & ue_free_q & ~head_fb_held & ~(taken & taken_head);
   assign fifo_can_release = fifo_live
                           & ~fifo_released
                           & ~taken_entry
                           & fifo_ue_free
+                          & ~fifo_fb_held
                           & ~fifo_repeat
                           & ~fifo_leaving;
 

@@ -262,6 +262,8 @@ module fundao_qm
   logic [PID_W-1:0]               fbk_pid;
   logic                           fbk_ack;
   logic                           fbk_ready;
+  logic [1:0]                     fb_held_valid;
+  logic [1:0][PID_W-1:0]          fb_held_pid;
 
   logic [EG_HOLDS-1:0]            eg_hold_valid;
   logic [EG_HOLDS-1:0][PID_W-1:0] eg_hold_pid;
@@ -569,6 +571,8 @@ module fundao_qm
     .hc_tag         (hc_tag),
     .hc_ready       (hc_ready),
     .harq_free_idle (harq_free_idle),
+    .fb_held_valid  (fb_held_valid),
+    .fb_held_pid    (fb_held_pid),
     .idle           (grant_idle),
     .err_event      (err_grant)
   );
@@ -705,6 +709,8 @@ module fundao_qm
     .fbk_pid     (fbk_pid),
     .fbk_ack     (fbk_ack),
     .fbk_ready   (fbk_ready),
+    .held_valid  (fb_held_valid),
+    .held_pid    (fb_held_pid),
     .err_event   (err_feedback)
   );
 
