@@ -46,13 +46,12 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # The flow wants a first outline before its footprint hook. floorplan.tcl then
-# draws the real one from the netlist's area, with the settings below. The
-# target outline is 56% at 1.5:1, but at 56% global routing overflowed in the
-# bank channels (run 12), so the first full pass is laid out at 45%.
+# draws the real one from the netlist's area at the specification's 56% and
+# 1.5:1.
 export CORE_UTILIZATION      = 56
 export CORE_ASPECT_RATIO     = 0.6667
 export CORE_MARGIN           = 0
-export FLOORPLAN_UTILIZATION = 45
+export FLOORPLAN_UTILIZATION = 56
 export FLOORPLAN_ASPECT      = 1.5
 export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl

@@ -38,25 +38,26 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# A rectangle of FLOORPLAN_ASPECT (width over height) at FLOORPLAN_UTILIZATION
-# percent, the height a whole number of rows and the width of sites.
-# place_macro puts a flipped SRAM's top edge 0.024 um past a multiple of the
-# 0.048 um M4 pitch, so that its pins sit on tracks. A row count of 4 modulo 8
-# puts the die's top edge there too, and the north macros stay flush with it.
+# The largest rectangle of FLOORPLAN_ASPECT (width over height) that holds the
+# netlist at FLOORPLAN_UTILIZATION percent or more, the height a whole number
+# of rows and the width of sites. The row count is 4 modulo 8, so that the
+# die's top edge lies 0.024 um past a multiple of the 0.048 um M4 pitch, as
+# the banks' top and bottom edges must for their pins to sit on tracks (see
+# the data banks below).
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect $::env(FLOORPLAN_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round((sqrt($core_area / $aspect) / $row_h - 4) / 8) * 8 + 4}]
+set rows [expr {int(floor((sqrt($core_area / $aspect) / $row_h - 4) / 8)) * 8 + 4}]
 set die_h [expr {$rows * $row_h}]
 set die_w [expr {round($aspect * $die_h / $site_w) * $site_w}]
 set die_h [format %.3f $die_h]
 set die_w [format %.3f $die_w]
 
-# The outline is fixed from the RTL freeze on: it is the one that the frozen
-# netlist gives at 45% (runs 19 and 23). A netlist that would now draw
+# The outline is fixed: it is the one that the frozen netlist gives at 56%
+# (56.5% exactly), within the locked die area of 143,100 um2. A netlist that would now draw
 # another one stops the flow, so the outline never moves unseen.
-set fixed_w 516.780
-set fixed_h 344.520
+set fixed_w 461.700
+set fixed_h 307.800
 if {$die_w != $fixed_w || $die_h != $fixed_h} {
   error "the netlist gives an outline of $die_w x $die_h um, not the fixed $fixed_w x $fixed_h um"
 }
@@ -117,6 +118,19 @@ put_macro [find_macro fakeram7_2048x39 u_harq.g_table 1] [expr {$die_w - $harq_w
 # Pairs face each other across a wrapper channel and neighbouring pairs stand
 # back to back. The width west of the grant pins sets the channel, and the
 # south row puts what is left into its centre gap.
+#
+# A bank's read data leaves from the 37 um of its pin edge next to the clock
+# pin's far end, write data from the middle and the address and clock from the
+# other end. Both rows turn their read data towards the middle band (north R0
+# and MY, south R180 and MX), so the row's read registers stand at the mouth
+# of each channel and the address and clock pins at the die edge.
+#
+# place_macro moves a bank so that its M4 pins sit on tracks: every bank edge
+# must lie 0.024 um past a multiple of 0.048 um. With the row count above the
+# die's top edge is such a line, so both rows stand 0.024 um in from the
+# die edge.
+set north_y [expr {$die_h - $bank_h - 0.024}]
+set south_y 0.024
 set north_end [expr {$harq_x - $north_pin_gap}]
 set bank_channel [expr {floor(($north_end - 8 * $bank_w) / 4 / $site_w) * $site_w}]
 if {$bank_channel < $pin_channel} {
@@ -126,10 +140,9 @@ set pair_w [expr {2 * $bank_w + $bank_channel}]
 
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$pair * $pair_w}]
-  set y [expr {$die_h - $bank_h}]
-  put_macro [find_macro fakeram7_256x256 u_xbar.g_bank [expr {2 * $pair}]] $x $y R180
+  put_macro [find_macro fakeram7_256x256 u_xbar.g_bank [expr {2 * $pair}]] $x $north_y MY
   put_macro [find_macro fakeram7_256x256 u_xbar.g_bank [expr {2 * $pair + 1}]] \
-    [expr {$x + $bank_w + $bank_channel}] $y MX
+    [expr {$x + $bank_w + $bank_channel}] $north_y R0
 }
 
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -138,9 +151,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
   } else {
     set x [expr {$die_w - (4 - $pair) * $pair_w}]
   }
-  put_macro [find_macro fakeram7_256x256 u_xbar.g_bank [expr {8 + 2 * $pair}]] $x 0 MY
+  put_macro [find_macro fakeram7_256x256 u_xbar.g_bank [expr {8 + 2 * $pair}]] $x $south_y R180
   put_macro [find_macro fakeram7_256x256 u_xbar.g_bank [expr {9 + 2 * $pair}]] \
-    [expr {$x + $bank_w + $bank_channel}] 0 R0
+    [expr {$x + $bank_w + $bank_channel}] $south_y MX
 }
 set south_gap [expr {$die_w - 4 * $pair_w}]
 

@@ -1,7 +1,7 @@
 # Holds a placed fundao_qm and the flow's settings to the floorplan and scan targets
 
 set target_utilization 56.0
-set utilization_tolerance 0.5
+set die_area_limit 143100.0
 set target_aspect 1.5
 set aspect_tolerance 0.01
 set keep_out 2.16
@@ -67,8 +67,10 @@ foreach {key value} [read $record] {
 close $record
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set outline_utilization [expr {100.0 * ([dict get $outline cell_area_um2] + [dict get $outline macro_area_um2]) / $core_area}]
-report utilization [expr {abs($outline_utilization - $target_utilization) <= $utilization_tolerance}] \
+report utilization [expr {$outline_utilization >= $target_utilization}] \
   "[format %.2f $outline_utilization]% of the core for the synthesized cells and macros, target $target_utilization%"
+report die_area [expr {$die_w * $die_h <= $die_area_limit}] \
+  "[format %.0f [expr {$die_w * $die_h}]] um2, at most [format %.0f $die_area_limit] um2"
 
 # Placed utilization, for the record
 set placed_area 0.0
@@ -98,28 +100,30 @@ proc find_macro {master_name pattern index} {
   return NULL
 }
 
-# Side of the signal pins (west or east) and of the clock pin (top or bottom)
-proc pin_sides {inst signal_pin clock_pin} {
+# Side of the signal pins (west or east), and whether a pin is in the top or
+# bottom half
+proc pin_sides {inst signal_pin end_pin} {
   set box [$inst getBBox]
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set signal [[$inst findITerm $signal_pin] getBBox]
-  set clock [[$inst findITerm $clock_pin] getBBox]
+  set end [[$inst findITerm $end_pin] getBBox]
   set pins [expr {[$signal xMin] < $centre_x ? "west" : "east"}]
-  set clock_side [expr {[$clock yMin] > $centre_y ? "top" : "bottom"}]
-  return [list $pins $clock_side]
+  set end_side [expr {[$end yMin] > $centre_y ? "top" : "bottom"}]
+  return [list $pins $end_side]
 }
 
 report macro_count [expr {$macro_count == 42}] "$macro_count macros"
 
+# Banks are judged by their read data pins, the other macros by their clock.
 set types {
-  bank fakeram7_256x256 u_xbar.g_bank 16 {addr_in[0]} clk
+  bank fakeram7_256x256 u_xbar.g_bank 16 {addr_in[0]} {rd_out[128]}
   link fakeram7_256x32 u_linkmgr.g_link 16 {addr_in[0]} clk
   desc fakeregfile_128x64 u_desc.g_table 8 {raddr_in[0]} rclk
   harq fakeram7_2048x39 u_harq.g_table 2 {addr_in[0]} clk
 }
 set macros [dict create]
-foreach {kind master pattern count signal_pin clock_pin} $types {
+foreach {kind master pattern count signal_pin end_pin} $types {
   for {set index 0} {$index < $count} {incr index} {
     set inst [find_macro $master $pattern $index]
     if {$inst eq "NULL"} {
@@ -127,15 +131,15 @@ foreach {kind master pattern count signal_pin clock_pin} $types {
       continue
     }
     set box [$inst getBBox]
-    lassign [pin_sides $inst $signal_pin $clock_pin] pins clock_side
+    lassign [pin_sides $inst $signal_pin $end_pin] pins end_side
     dict set macros $kind$index [list [microns [$box xMin]] [microns [$box yMin]] \
-      [microns [$box xMax]] [microns [$box yMax]] $pins $clock_side [$inst getPlacementStatus]]
+      [microns [$box xMax]] [microns [$box yMax]] $pins $end_side [$inst getPlacementStatus]]
   }
 }
 
 proc macro_field {name field} {
   global macros
-  set index [lsearch {x0 y0 x1 y1 pins clock status} $field]
+  set index [lsearch {x0 y0 x1 y1 pins end status} $field]
   return [lindex [dict get $macros $name] $index]
 }
 
@@ -153,15 +157,16 @@ proc check_pair {first second} {
   report pair_$first$second $ok "pins [macro_field $first pins] and [macro_field $second pins]"
 }
 
-# Data banks: rows flush with the north and south edges, clocks towards the middle band
+# Data banks: rows along the north and south edges (within the 0.024 um that
+# puts their pins on tracks), read data towards the middle band
 for {set bank 0} {$bank < 16} {incr bank} {
   if {![dict exists $macros bank$bank]} continue
   if {$bank < 8} {
-    set ok [expr {abs([macro_field bank$bank y1] - $die_h) < 0.01 && [macro_field bank$bank clock] eq "bottom"}]
-    report row_bank$bank $ok "top at [macro_field bank$bank y1] um, clock pin at the [macro_field bank$bank clock]"
+    set ok [expr {abs([macro_field bank$bank y1] - $die_h) < 0.05 && [macro_field bank$bank end] eq "bottom"}]
+    report row_bank$bank $ok "top at [macro_field bank$bank y1] um, read data at the [macro_field bank$bank end]"
   } else {
-    set ok [expr {[macro_field bank$bank y0] < 0.01 && [macro_field bank$bank clock] eq "top"}]
-    report row_bank$bank $ok "bottom at [macro_field bank$bank y0] um, clock pin at the [macro_field bank$bank clock]"
+    set ok [expr {[macro_field bank$bank y0] < 0.05 && [macro_field bank$bank end] eq "top"}]
+    report row_bank$bank $ok "bottom at [macro_field bank$bank y0] um, read data at the [macro_field bank$bank end]"
   }
   if {$bank % 2 == 0 && [dict exists $macros bank[expr {$bank + 1}]]} {
     check_pair bank$bank bank[expr {$bank + 1}]
@@ -181,8 +186,8 @@ if {[dict exists $macros harq0] && [dict exists $macros harq1]} {
   check_pair harq0 harq1
   set ok [expr {abs([macro_field harq0 y1] - $die_h) < 0.01 && abs([macro_field harq1 y1] - $die_h) < 0.01 &&
                 abs([macro_field harq1 x1] - $die_w) < 0.01 &&
-                [macro_field harq0 clock] eq "bottom" && [macro_field harq1 clock] eq "bottom"}]
-  report corner_harq $ok "north-east corner, clock pins at the [macro_field harq0 clock] and [macro_field harq1 clock]"
+                [macro_field harq0 end] eq "bottom" && [macro_field harq1 end] eq "bottom"}]
+  report corner_harq $ok "north-east corner, clock pins at the [macro_field harq0 end] and [macro_field harq1 end]"
 }
 
 # Link memories: one cluster around the die centre, facing pairs
