@@ -11,6 +11,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin 30.0
+set corridor 10.8
 set cone_limit 40000
 
 proc stops_cone {inst} {
@@ -42,11 +43,30 @@ foreach inst $links {
   set x1 [expr {max($x1, [$box xMax])}]
   set y1 [expr {max($y1, [$box yMax])}]
 }
-set die [$block getDieArea]
-set x0 [expr {max([$die xMin], $x0 - round($margin * $dbu))}]
-set y0 [expr {max([$die yMin], $y0 - round($margin * $dbu))}]
-set x1 [expr {min([$die xMax], $x1 + round($margin * $dbu))}]
-set y1 [expr {min([$die yMax], $y1 + round($margin * $dbu))}]
+# Bank rows above and below the cluster
+set south_top [[$block getDieArea] yMin]
+set north_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > $y1} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  } elseif {[$box yMax] < $y0} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+}
+
+# At 56% the band between the bank rows is only 22 um taller than the cluster
+# on each side. The region then stops a corridor short of each bank row, to
+# leave room there for the cells that connect the west and east halves. Run
+# 25a's region reached into the rows, and its edge cells and that traffic
+# overflowed the router along the south row.
+set x0 [expr {max([[$block getDieArea] xMin], $x0 - round($margin * $dbu))}]
+set x1 [expr {min([[$block getDieArea] xMax], $x1 + round($margin * $dbu))}]
+set y0 [expr {max($south_top + round($corridor * $dbu), $y0 - round($margin * $dbu))}]
+set y1 [expr {min($north_bottom - round($corridor * $dbu), $y1 + round($margin * $dbu))}]
 
 # Cones after the outputs and before the inputs
 set members [dict create]
