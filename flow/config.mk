@@ -46,12 +46,12 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # The flow wants a first outline before its footprint hook. floorplan.tcl then
-# draws the real one from the netlist's area at the specification's 56% and
-# 1.5:1.
+# draws the real one at 1.5:1 within the locked die area, which is 56% of the
+# netlist at the RTL freeze.
 export CORE_UTILIZATION      = 56
 export CORE_ASPECT_RATIO     = 0.6667
 export CORE_MARGIN           = 0
-export FLOORPLAN_UTILIZATION = 56
+export FLOORPLAN_DIE_AREA    = 143100
 export FLOORPLAN_ASPECT      = 1.5
 export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl

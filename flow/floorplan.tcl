@@ -38,28 +38,26 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The largest rectangle of FLOORPLAN_ASPECT (width over height) that holds the
-# netlist at FLOORPLAN_UTILIZATION percent or more, the height a whole number
-# of rows and the width of sites. The row count is 4 modulo 8, so that the
-# die's top edge lies 0.024 um past a multiple of the 0.048 um M4 pitch, as
-# the banks' top and bottom edges must for their pins to sit on tracks (see
-# the data banks below).
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+# The largest rectangle of FLOORPLAN_ASPECT (width over height) within
+# FLOORPLAN_DIE_AREA, the height a whole number of rows and the width of
+# sites. The row count is 4 modulo 8, so that the die's top edge lies 0.024 um
+# past a multiple of the 0.048 um M4 pitch, as the banks' top and bottom edges
+# must for their pins to sit on tracks (see the data banks below).
 set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(floor((sqrt($core_area / $aspect) / $row_h - 4) / 8)) * 8 + 4}]
+set rows [expr {int(floor((sqrt($::env(FLOORPLAN_DIE_AREA) / $aspect) / $row_h - 4) / 8)) * 8 + 4}]
 set die_h [expr {$rows * $row_h}]
 set die_w [expr {round($aspect * $die_h / $site_w) * $site_w}]
 set die_h [format %.3f $die_h]
 set die_w [format %.3f $die_w]
 
-# The outline is fixed: it is the one that the frozen netlist gives at 56%
-# (56.5% exactly), within the locked die area of 143,100 um2. A netlist that would now draw
-# another one stops the flow, so the outline never moves unseen.
+# The outline is fixed at the RTL freeze. The frozen netlist fills 56.5% of
+# it, and a later netlist is judged by its utilization, not by a new outline.
+# Settings that would now draw another outline stop the flow, so the outline
+# never moves unseen.
 set fixed_w 461.700
 set fixed_h 307.800
 if {$die_w != $fixed_w || $die_h != $fixed_h} {
-  error "the netlist gives an outline of $die_w x $die_h um, not the fixed $fixed_w x $fixed_h um"
+  error "the settings give an outline of $die_w x $die_h um, not the fixed $fixed_w x $fixed_h um"
 }
 
 initialize_floorplan -die_area "0 0 $die_w $die_h" -core_area "0 0 $die_w $die_h" \
