@@ -81,7 +81,9 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/link_region.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/bank_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/read_register_rows.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/test_enables.tcl
 
 # Timing repair after placement

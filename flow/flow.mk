@@ -32,7 +32,8 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk \
                    $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl pins.tcl \
                      scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
-                   $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/fastroute.tcl \
+                   $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/bank_registers.tcl \
+                   $(PROJECT_ROOT)/flow/read_register_rows.tcl $(PROJECT_ROOT)/flow/fastroute.tcl \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/constraints/func.sdc \

@@ -5,6 +5,7 @@ set die_area_limit 143100.0
 set target_aspect 1.5
 set aspect_tolerance 0.01
 set keep_out 2.16
+set read_reach 15.0
 set min_layer M1
 set max_layer M7
 
@@ -222,6 +223,45 @@ for {set table 0} {$table < 8} {incr table} {
   }
 }
 report desc_west $desc_ok "descriptor tables between the west edge and the link cluster"
+
+# Read registers: every bank read data pin drives one flop close beside it
+set read_pins 0
+set far_pins {}
+set reaches {}
+for {set bank 0} {$bank < 16} {incr bank} {
+  set inst [find_macro fakeram7_256x256 u_xbar.g_bank $bank]
+  if {$inst eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {rd_out*} [[$iterm getMTerm] getName]]} continue
+    incr read_pins
+    set pin [$iterm getBBox]
+    set flops {}
+    if {[$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [string match {*read_data_q*} [[$load getInst] getName]]} {
+          lappend flops [$load getInst]
+        }
+      }
+    }
+    if {[llength $flops] != 1} {
+      lappend far_pins "bank$bank/[[$iterm getMTerm] getName]:[llength $flops]"
+      continue
+    }
+    set box [[lindex $flops 0] getBBox]
+    set reach [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+                              + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+    lappend reaches $reach
+    if {$reach > $read_reach} {
+      lappend far_pins "bank$bank/[[$iterm getMTerm] getName]:[format %.1f $reach]"
+    }
+  }
+}
+set reaches [lsort -real $reaches]
+set median [expr {[llength $reaches] ? [lindex $reaches [expr {[llength $reaches] / 2}]] : 0.0}]
+set longest [expr {[llength $reaches] ? [lindex $reaches end] : 0.0}]
+report read_registers [expr {$read_pins == 4096 && [llength $far_pins] == 0}] \
+  "$read_pins read data pins, [llength $far_pins] without a read_data_q flop within $read_reach um\
+  (median [format %.1f $median] um, longest [format %.1f $longest] um) [lrange $far_pins 0 4]"
 
 # Keep-outs: no cell within the halo of a macro
 set boxes {}
