@@ -271,8 +271,8 @@ Uncertainty        25 ps setup, 8 ps hold
 ================== ============ =========== ============================
 
 Both clocks enter at the south edge centre. The trunk runs on M6 and M7 under a
-non-default rule, because the north row's clock pins are up to 250 um from the
-port. The kit's macro views need 50 ps of hold on every input at every corner,
+non-default rule, because the north row's clock pins stand at the north edge,
+up to 505 um of wire from the port (bank 0). The kit's macro views need 50 ps of hold on every input at every corner,
 about 20 ps more than a wrapper flop and a collar mux give at FF, so the macros
 are clocked 20 to 25 ps early from their own branches. The 60 ps skew cap is
 then about 25 ps of offset and 35 ps of tree.
@@ -321,14 +321,22 @@ Floorplan
 
 The outline is a 1.5:1 rectangle at 56% utilization. With 59,300 um2 of macros
 and an estimated 16,000 um2 of standard cells it is about 450 x 300 um. It is
-fixed at RTL freeze from the measured area.
+fixed at RTL freeze from the measured area: 80,300 um2 of cells (flops counted
+as scan flops) and SRAMs at 56% is 143,100 um2, the locked die area. The
+largest 1.5:1 outline of whole rows within it is 461.7 x 307.8 um (1,140 rows
+of 0.27 um), which the frozen netlist fills to 56.5% and the netlist with the
+bank read registers to 57.5%.
 
-* Data banks 0 to 7 along the north edge and 8 to 15 along the south edge,
-  flush with the edge, in pairs whose pin edges face a shared channel. That
-  channel holds the wrappers' registers, collars and clock gates. The north row
-  is mirrored (MX or R180) so that its clock and address pins face the middle
-  band. The south row leaves a gap at the centre for the AXI4-Lite, test, clock
-  and reset pins, the CSR block and the BIST controllers.
+* Data banks 0 to 7 along the north edge and 8 to 15 along the south edge, in
+  pairs whose pin edges face a shared channel. A bank's pins lie on one side
+  edge, read data in the 37 um at one end, write data in the middle, and
+  address, enables and clock in the last 5 um. Both rows turn the read data
+  end towards the middle band (north MY and R0, south R180 and MX), so the
+  clock pins are at the die edge. Each bank registers its read data right at
+  the macro (``read_data_q``), and the channel holds those flops, the
+  wrappers' registers, the write data muxes, collars and clock gates. The
+  south row leaves a gap at the centre for the AXI4-Lite, test, clock and
+  reset pins, the CSR block and the BIST controllers.
 * The 16 link memories form one cluster at the die centre, in facing pairs,
   with the link manager around them, so the link loops stay short.
 * The eight descriptor tables sit between ingress and the link cluster, west of
@@ -344,13 +352,26 @@ without a module name, and the placer first pulled it between the south data
 banks, so the loop crossed the die twice. The flow therefore finds that logic
 by connection (the combinational cones after every link memory output and
 before every input) and holds it, with the link manager's registers, in a
-region reaching 30 um around the link cluster. The outline from the current
-netlist at 56% is 461.7 x 307.8 um, but it does not route: each bank channel
-carries the read and write data of two banks (about 1,100 wires) to the middle
-band, and the banks leave only M6 for horizontal wires over them. Global
-routing overflowed by 381,333 tracks there (runs, "Run 12"). The first full
-pass is therefore laid out at 45% (513.5 x 342.4 um), and the target outline
-stays open until the channels or the crossbar's return paths are reworked.
+region reaching 30 um around the link cluster, but stopping 10.8 um short of
+each bank row. The band between the rows is only 22 um taller than the
+cluster on each side, and a region reaching into the rows left the traffic
+between the west and east halves no room (runs, "Run 25").
+
+The bank wrappers are held the same way. Their registers keep their names,
+and the gates between the macro pins and those registers are found by
+connection. Each bank's wrapper goes into a region 6.48 um wide along its
+pin edge, outside the 2.16 um halo, and before detailed placement every
+``read_data_q`` flop is moved level with the pin that drives it. In run 25d
+the flops stood a median 4.3 um from their pins, 12.4 um at most. Gates that
+feed several banks (the buffers of a row's write data) stay free.
+
+Before the read registers, each bank channel carried the raw read data of
+two banks from the die edge end, and the crossbar's row multiplexers
+gathered at the channel tops. At 56% global routing overflowed by 381,333
+tracks there (runs, "Run 12"), and at 45% the detailed router left markers
+there (runs 17 to 24). With the read data registered beside the pins at the
+middle band end, the 56% outline routes globally with 24 tracks of overflow
+(runs, "Run 25"). Detailed routing at this outline has not finished yet.
 
 Ingress pins are on the west edge, egress on the east edge toward the PHY,
 grants and feedback on the north edge, and the AXI4-Lite, test, clock and reset

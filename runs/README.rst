@@ -47,6 +47,10 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 22    branch (21) routed, GDS                            46.32%  -50.8      -1.3      +7.6      1        `22-channel-tops.rst`_
 23    RTL (19)    routed, GDS                            46.32%  -30.7      -0.4      +6.6      0        `23-main-line.rst`_
 24    RTL (19)    routed, GDS                            46.35%  -38.4      -1.0      +6.2               `24-main-line-fixed-outline.rst`_
+25a   RTL (19)    global route                           56.50%  -1,061     -1,825    -14.3     20,617   `25-outline-56.rst`_
+25b   RTL         global route        178,844   25,522   57.46%  -517       -286      -25.7     20       `25-outline-56.rst`_
+25c   RTL         global route                           57.46%  -653       -725      -41.3     917      `25-outline-56.rst`_
+25d   RTL         global route                           57.46%  -634       -485      -17.7     24       `25-outline-56.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -62,10 +66,16 @@ markers. Run 22 is a branch whose keep-outs were not kept. Run 23 is the
 main line after runs 20 to 22: +1.9 ps after its tree with 1,642 hold
 buffers, -573 ps on global routes, and 344 router markers. Run 24 fixes the outline
 and the stitch: -34.7 ps after its tree with 1,033 hold buffers, -597 ps on
-global routes and 195 router markers. Run 19's whole
+global routes and 195 router markers. From run 25 on, the
+outline is 461.7 x 307.8 um (the locked die area), the RTL from 25b on has the
+bank read registers, and WNS, TNS and hold are read on global routes (the
+tree report), since placed figures decided nothing in runs 19 to 24. Placed, runs 25a
+to 25d were at -112.5, -271.3, -306.2 and -276.3 ps. Run 25c's detailed
+route was stopped after four iterations (25,420 markers). Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
-counts cells, taps and SRAMs over the core. The outline is drawn at 45% from
-the synthesized area (``build/flow/outline.txt``).
+counts cells, taps and SRAMs over the core. Up to run 24 the outline is drawn
+at 45% from the synthesized area, and from run 25 on the utilization is that
+of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 
 .. _01-grid.rst: 01-grid.rst
 .. _02-pins.rst: 02-pins.rst
@@ -91,4 +101,5 @@ the synthesized area (``build/flow/outline.txt``).
 .. _22-channel-tops.rst: 22-channel-tops.rst
 .. _23-main-line.rst: 23-main-line.rst
 .. _24-main-line-fixed-outline.rst: 24-main-line-fixed-outline.rst
+.. _25-outline-56.rst: 25-outline-56.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
