@@ -41,9 +41,9 @@ CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
 GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/fastroute.tcl \
                    $(PROJECT_ROOT)/flow/route_layers.tcl
-ROUTE_INPUTS     = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk \
+ROUTE_INPUTS     = $(BUILD_FLOW)/grt_repair.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/detail_route.tcl
-FINAL_INPUTS     = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk \
+FINAL_INPUTS     = $(BUILD_FLOW)/eco.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route final clock_report tree_report route_check early check_floorplan FORCE
@@ -83,10 +83,10 @@ $(STAMPS)/cts: $(BUILD_FLOW)/place.odb FORCE
 $(STAMPS)/grt: $(BUILD_FLOW)/cts.odb FORCE
 	$(call content_stamp,$(GRT_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
 
-$(STAMPS)/route: $(BUILD_FLOW)/grt.odb FORCE
+$(STAMPS)/route: $(BUILD_FLOW)/grt_repair.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
 
-$(STAMPS)/final: $(BUILD_FLOW)/route.odb FORCE
+$(STAMPS)/final: $(BUILD_FLOW)/eco.odb FORCE
 	$(call content_stamp,$(FINAL_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
 
 # Synthesis
@@ -132,7 +132,7 @@ $(BUILD_FLOW)/cts.odb: $(STAMPS)/cts
 	cp $(ORFS_REPORTS)/4_clock_offsets*.txt $(ORFS_REPORTS)/4_clock_balance.txt \
 	  $(ORFS_REPORTS)/4_macro_clocks.txt $(BUILD_FLOW)/
 
-# Global route with repair on its parasitics
+# Global route
 $(BUILD_FLOW)/grt.odb: $(STAMPS)/grt
 	cp $(BUILD_FLOW)/cts.odb $(ORFS_RESULTS)/4_cts.odb
 	cp $(BUILD_FLOW)/cts.sdc $(ORFS_RESULTS)/4_cts.sdc
@@ -141,11 +141,11 @@ $(BUILD_FLOW)/grt.odb: $(STAMPS)/grt
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(BUILD_FLOW)/grt.sdc
 	cp $(ORFS_RESULTS)/route.guide $(BUILD_FLOW)/route.guide
 
-# Detailed route and fill cells
+# Detailed route and fill cells, from the database repaired on global routes
 $(BUILD_FLOW)/route.odb: $(STAMPS)/route
-	cp $(BUILD_FLOW)/grt.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(BUILD_FLOW)/grt_repair.odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(BUILD_FLOW)/grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
-	cp $(BUILD_FLOW)/route.guide $(ORFS_RESULTS)/route.guide
+	cp $(BUILD_FLOW)/grt_repair.guide $(ORFS_RESULTS)/route.guide
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/detail_route.tcl > $(BUILD_FLOW)/detail_route.log 2>&1 \
 	  || { tail -20 $(BUILD_FLOW)/detail_route.log; exit 1; }
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/5_route_unrouted.txt $(BUILD_FLOW)/
@@ -153,13 +153,13 @@ $(BUILD_FLOW)/route.odb: $(STAMPS)/route
 	cp $(ORFS_RESULTS)/5_route.odb $@
 	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD_FLOW)/route.sdc
 
-# Metal fill, final netlist, DEF, parasitics and GDS
+# Metal fill, final netlist, DEF, parasitics and GDS, from the ECO's database
 # The final report writes the database, DEF and netlist before it extracts.
 # Its extraction refuses a layout with shorts; that error is kept in
 # final_report_error.txt, which the route check then reports.
 $(BUILD_FLOW)/final.def: $(STAMPS)/final
-	cp $(BUILD_FLOW)/route.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(BUILD_FLOW)/route.sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(BUILD_FLOW)/eco.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD_FLOW)/eco.sdc $(ORFS_RESULTS)/5_route.sdc
 	rm -f $(BUILD_FLOW)/final_report_error.txt
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) do-6_report > $(BUILD_FLOW)/final_report.log 2>&1 || \
@@ -174,6 +174,8 @@ $(BUILD_FLOW)/final.def: $(STAMPS)/final
 
 $(BUILD_FLOW)/final.v $(BUILD_FLOW)/final.odb $(BUILD_FLOW)/final.gds: $(BUILD_FLOW)/final.def
 	@test -f $@
+
+include $(PROJECT_ROOT)/flow/closing.mk
 
 # Checks before routing
 early: $(BUILD_FLOW)/place.def
@@ -202,7 +204,7 @@ tree_report: $(BUILD_FLOW)/$(TREE_STAGE).odb
 	cp $(BUILD_FLOW)/$(TREE_STAGE).sdc $(ORFS_RESULTS)/tree_report.sdc
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/tree_report.tcl \
 	  REPORT_DB=tree_report.odb REPORT_SDC=tree_report.sdc \
-	  TREE_PARASITICS=$(if $(filter grt,$(TREE_STAGE)),global_routing,placement) \
+	  TREE_PARASITICS=$(if $(filter grt grt_repair,$(TREE_STAGE)),global_routing,placement) \
 	  TREE_REPORT=$(BUILD_FLOW)/tree_report_$(TREE_STAGE).txt \
 	  > $(BUILD_FLOW)/tree_report_$(TREE_STAGE).log 2>&1 || { tail -20 $(BUILD_FLOW)/tree_report_$(TREE_STAGE).log; exit 1; }
 	cat $(BUILD_FLOW)/tree_report_$(TREE_STAGE).txt
@@ -211,7 +213,7 @@ tree_report: $(BUILD_FLOW)/$(TREE_STAGE).odb
 route_check: $(BUILD_FLOW)/final.def
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/route_check.tcl \
 	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc ROUTE_CHECK=$(BUILD_FLOW)/route_check.txt \
-	  ROUTE_DRC=$(ORFS_REPORTS)/5_route_drc.rpt PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
+	  ROUTE_DRC=$(BUILD_FLOW)/eco_drc.rpt PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
 	  > $(BUILD_FLOW)/route_check.log 2>&1 || { tail -20 $(BUILD_FLOW)/route_check.log; exit 1; }
 	cat $(BUILD_FLOW)/route_check.txt
 	tail -1 $(BUILD_FLOW)/route_check.txt | grep -q '^PASS'

@@ -2,9 +2,9 @@
 # that a change here reruns only these stages
 
 # Global route
-# Repair after global routing added 4,232 buffers and raised the overflow from
-# 23,765 to 51,125 tracks, which stopped the incremental route (run 13). The
-# first full pass repairs after the clock tree only.
+# The flow's own repair after global routing added 4,232 buffers and raised
+# the overflow from 23,765 to 51,125 tracks (run 13), so it stays off. The
+# repair on global routes is a stage of its own (closing.mk).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The top of the bank 2 and 3 channel asked for about 30 tracks more than the
