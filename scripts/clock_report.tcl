@@ -9,12 +9,18 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Where the extractor refuses the layout (shorts), the figures are read on
-# placement estimates instead, marked so, and the report fails.
+# Where the router's extractor refuses the layout (shorts), the figures are
+# read on OpenROAD's extraction of the same DEF (FINAL_SPEF) if there is one,
+# else on placement estimates. Either way the refusal stays a miss.
 set failures {}
 if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-  estimate_parasitics -placement
-  lappend failures [list extraction "no extracted parasitics ($message): figures below are placement estimates"]
+  if {[info exists ::env(FINAL_SPEF)] && [file exists $::env(FINAL_SPEF)]} {
+    read_spef $::env(FINAL_SPEF)
+    lappend failures [list extraction "the router's extractor refused the layout ($message): figures below are from [file tail $::env(FINAL_SPEF)]"]
+  } else {
+    estimate_parasitics -placement
+    lappend failures [list extraction "no extracted parasitics ($message): figures below are placement estimates"]
+  }
 }
 
 set limits [dict create clk 380.0 clk_cfg 450.0]

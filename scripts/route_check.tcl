@@ -130,16 +130,27 @@ if {![file exists $drc_file]} {
 }
 
 # Slack on extracted parasitics: setup at SS, hold at FF
+# Where the router's extractor refuses the layout, OpenROAD's extraction of
+# the same DEF (FINAL_SPEF) is read, if there is one.
+set source ""
 if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
   verdict extraction 0 "the extractor refused the layout: $message"
+  if {[info exists ::env(FINAL_SPEF)] && [file exists $::env(FINAL_SPEF)]} {
+    read_spef $::env(FINAL_SPEF)
+    set source " on [file tail $::env(FINAL_SPEF)]"
+  }
+} else {
+  verdict extraction 1 "parasitics extracted"
+  set source " on the router's extraction"
+}
+if {$source eq ""} {
   verdict setup_slack 0 "not measured without parasitics"
   verdict hold_slack 0 "not measured without parasitics"
 } else {
-  verdict extraction 1 "parasitics extracted"
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  verdict setup_slack [expr {$setup >= 0}] [format "worst setup slack %.1f ps" $setup]
-  verdict hold_slack [expr {$hold >= 0}] [format "worst hold slack %.1f ps" $hold]
+  verdict setup_slack [expr {$setup >= 0}] [format "worst setup slack %.1f ps%s" $setup $source]
+  verdict hold_slack [expr {$hold >= 0}] [format "worst hold slack %.1f ps%s" $hold $source]
 }
 
 puts $out [expr {$failures ? "FAIL route check: $failures unlisted misses" : "PASS route check"}]
