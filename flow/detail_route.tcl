@@ -25,28 +25,46 @@ proc marker_count {report} {
   return $count
 }
 
-set first_count [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
-if {$first_count > 0} {
-  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_first.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 5 -verbose 1
-}
-puts "detail_route: $first_count markers after the first call,\
-  [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt] at the end"
-
 # Signal nets with two or more pins and no wire
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
+proc record_unrouted {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
+  set record [open $::env(REPORTS_DIR)/5_route_unrouted.txt w]
+  puts $record "unrouted_nets $unrouted"
+  close $record
 }
-set record [open $::env(REPORTS_DIR)/5_route_unrouted.txt w]
-puts $record "unrouted_nets $unrouted"
-close $record
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The second call is kept only when it ends with fewer markers. In run 26c
+# it took the first call's 185 markers to 19,234, so the first call's
+# database is saved and put back in that case.
+set first_count [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+record_unrouted
+if {$first_count == 0} {
+  puts "detail_route: no markers after the first call"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  return
+}
+file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_first.rpt
+file copy -force $::env(REPORTS_DIR)/5_route_unrouted.txt $::env(REPORTS_DIR)/5_route_unrouted_first.txt
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_first.odb
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 -verbose 1
+set second_count [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "detail_route: $first_count markers after the first call, $second_count after the second"
+if {$second_count < $first_count} {
+  record_unrouted
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+} else {
+  puts "detail_route: the first call's database is kept"
+  file copy -force $::env(REPORTS_DIR)/5_route_drc_first.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+  file copy -force $::env(REPORTS_DIR)/5_route_unrouted_first.txt $::env(REPORTS_DIR)/5_route_unrouted.txt
+  file copy -force $::env(RESULTS_DIR)/5_2_route_first.odb $::env(RESULTS_DIR)/5_2_route.odb
+}
