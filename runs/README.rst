@@ -47,6 +47,10 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 22    branch (21) routed, GDS                            46.32%  -50.8      -1.3      +7.6      1        `22-channel-tops.rst`_
 23    RTL (19)    routed, GDS                            46.32%  -30.7      -0.4      +6.6      0        `23-main-line.rst`_
 24    RTL (19)    routed, GDS                            46.35%  -38.4      -1.0      +6.2               `24-main-line-fixed-outline.rst`_
+26a   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+26b   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+26c   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+26d   RTL (19)    routed, ECO, GDS    157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -62,7 +66,11 @@ markers. Run 22 is a branch whose keep-outs were not kept. Run 23 is the
 main line after runs 20 to 22: +1.9 ps after its tree with 1,642 hold
 buffers, -573 ps on global routes, and 344 router markers. Run 24 fixes the outline
 and the stitch: -34.7 ps after its tree with 1,033 hold buffers, -597 ps on
-global routes and 195 router markers. Run 19's whole
+global routes and 195 router markers. Runs 26a to 26d add a repair on global routes
+and an ECO after routing to run 24's flow, with the same placement and tree.
+Run 26d has -529.6 ps on global routes after Vt swaps, 185 router markers,
+-325.4 ps routed on the flow's own extraction, and 2,570 markers after its
+ECO. Runs 26a to 26c were stopped in detailed routing. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
 counts cells, taps and SRAMs over the core. The outline is drawn at 45% from
 the synthesized area (``build/flow/outline.txt``).
@@ -91,4 +99,5 @@ the synthesized area (``build/flow/outline.txt``).
 .. _22-channel-tops.rst: 22-channel-tops.rst
 .. _23-main-line.rst: 23-main-line.rst
 .. _24-main-line-fixed-outline.rst: 24-main-line-fixed-outline.rst
+.. _26-repair-after-routing.rst: 26-repair-after-routing.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
