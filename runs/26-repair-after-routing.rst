@@ -157,7 +157,13 @@ since the router's extractor still refuses it::
   hold cells 1750
 
 Setup after the ECO is 50 ps worse on extraction than the timer's estimate
-of it (-238.8 ps), because the rerouted nets detour at the channel tops. The
+of it (-238.8 ps), because the rerouted nets detour at the channel tops. Run 26e set the ECO's hold margin to -1 ps, so
+that hold repair only mends ends that fail. It added no hold buffers,
+changed 1,049 cells and rerouted 1,868 nets, and ended at -288.5 ps of setup
+and +1.3 ps of hold on extraction, with 1,055 hold cells in all. The router's
+markers still rose, to 2,751 (1,833 at the bank 4 and 5 channel top and 730
+at bank 2 and 3), so the buffers for slew are what the channel tops cannot
+take, not the hold buffers. The clock report read as in run 26d. The
 same clock report on run 24's final layout, read with the sign-off's SPEF,
 gave 76.0 ps of skew at SS and 53.6 ps at FF.
 
@@ -206,13 +212,12 @@ rerouting or leave router markers, so what remains needs the placement of
 the crossbar's return logic or a change in the RTL (registering bank read
 data at the macros). The ECO's buffers for slew and its hold buffers raise
 the router's markers from 185 to 2,570 at the same spots, so the ECO as it
-stands trades routing for electrical limits. Its hold repair pads ends that
-already meet hold, which cost 695 buffers here.
+stands trades routing for electrical limits.
 
 The hold miss of -0.7 ps in shift at FF (``cfg_rst_n``) is not seen by the
 flow, which repairs with the functional SDC only. The ``clk`` skew of
 75.4 ps against 60 counts the macros, which are clocked early on purpose,
 and the late east half of the trunk, so it is the tree's to mend. The
-sign-off's clock check passes. The ECO's result has not been through the sign-off
+sign-off's clock check passes. The ECO's results have not been through the sign-off
 yet, and neither the equivalence proof nor the netlist checks were run on
-run 26d's final netlist.
+the final netlists of runs 26d and 26e.

@@ -51,6 +51,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 26b   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
 26c   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
 26d   RTL (19)    routed, ECO, GDS    157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+26e   RTL (19)    routed, ECO, GDS    157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -70,7 +71,8 @@ global routes and 195 router markers. Runs 26a to 26d add a repair on global rou
 and an ECO after routing to run 24's flow, with the same placement and tree.
 Run 26d has -529.6 ps on global routes after Vt swaps, 185 router markers,
 -325.4 ps routed on the flow's own extraction, and 2,570 markers after its
-ECO. Runs 26a to 26c were stopped in detailed routing. Run 19's whole
+ECO. Run 26e reruns the ECO without padding hold (-288.5 ps, 2,751 markers).
+Runs 26a to 26c were stopped in detailed routing. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
 counts cells, taps and SRAMs over the core. The outline is drawn at 45% from
 the synthesized area (``build/flow/outline.txt``).
