@@ -202,3 +202,127 @@ Second review
      - Unit bench walker rate case; bench ``workload`` and ``short40``
        figures; placed timing in run 13, where the walker's paths still miss
        (*pending*)
+
+Review of the bank read data register
+-------------------------------------
+
+This review covers the change that registers each data bank's read data at the
+macro pins (``read_data_q``, with its own clock gate), removes the crossbar's
+row registers, feeds the BIST compare from ``read_data_q`` through one more
+stage and keeps the write data selects once per 64-bit slice. It was worked
+from the requirements, the specification, the microarchitecture chapter
+("Memory wrappers and BIST collars", "Unit: fqm_xbar") and the RTL and
+document differences of the change, with its synthesis count (runs, "First
+synthesis count"), and the engines' and egress's use of ``rd_resp_data``. Most
+cases were worked through on paper. Three things were run on the changed RTL
+and nothing was committed from them: a directed simulation of the crossbar
+with two readers and two writers (read return, back-to-back reads, read after
+write, a BIST failure on row 5 and a run restarted one cycle later), the
+project's synthesis at ``NUM_ENGINES`` = 1 with a count of the gates in the
+cone of every ``rd_resp_data`` bit, and the testbench, which passed (16 of 16
+items, retransmission latency 9 cycles, ACK to allocatable cell 6, full BIST
+run 21,915 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Synthesis does not keep the two row terms of the read mux, so they
+       cannot be gathered at the rows' inner edges. In the netlist of the
+       change (136,122 cells), the last gate of ``rd_resp_data`` bit 0 of
+       reader 0 is a five-input AND of terms over banks 1 to 6, bank 0, banks
+       7 to 9, banks 10 to 12 and banks 13 to 15, so bank 7's
+       ``read_data_q[0]`` meets banks 8 and 9 in one gate. In 464 of the 512
+       response bits three north and four south nets reach the gates that
+       join the rows, and no bit has one net for each row. Each row then
+       sends three to four wires for every response bit to the middle band
+       instead of one, about 1,500 to 2,000 a row instead of 512, next to the
+       bank channels where global routing already overflowed at the target
+       outline.
+     - medium
+     - Put each row's eight-to-one into a module of its own that synthesis
+       keeps as a boundary, so the last gate of every response bit has one
+       north and one south input, and count this on every new netlist.
+     - Cone count on the next netlist (*pending*)
+   * - R2
+     - The read port text says that ``rd_resp_data`` without
+       ``rd_resp_valid`` holds the last read data of the bank the reader last
+       asked for. The select follows ``rd_req_ptr`` in every cycle, valid or
+       not. A reader reads bank 5 and then drives a pointer into bank 9 with
+       ``rd_req_valid`` low. From the edge after its response,
+       ``rd_resp_data`` shows bank 9's ``read_data_q``, which is unknown until
+       bank 9 is first read and then holds whatever any reader or BIST read
+       there last.
+     - low
+     - State that ``rd_resp_data`` is undefined without ``rd_resp_valid``.
+       The engines and egress take it only with the valid, so the RTL stays.
+     - Directed simulation above (bank 9's unknown data, then its cell, on
+       the idle reader)
+   * - R3
+     - The reason given for keeping the write data registers away from the
+       pins is wrong in its first branch. If only writes took one more edge,
+       a write granted at edge t would reach the macro at t+2, together with
+       a read of any row of that bank granted at t+1. The two accesses collide
+       on one edge of a single-port macro, and no read returns old data.
+     - low
+     - Reword: the arbiter would have to keep the bank free in the cycle
+       after every write grant, which costs bank cycles in a slot's burst.
+       The decision to keep the row copies stands.
+     - Text only
+   * - R4
+     - The specification's cell budget says the 1,120 um2 of added cell area
+       raises the utilization of the fixed outline by about 0.6 points. On
+       the fixed outline (461.7 x 307.8 um, 142,110 um2) it goes from 54.5%
+       to 55.3%, which is 0.8 points. The 0.6 points belong to the 45% layout
+       outline (513.5 x 342.4 um).
+     - low
+     - Correct the figure.
+     - Text only
+
+The new second cycle of the read return was recomputed at SS from the kit's
+SS views and the platform's wire resistance and capacitance, with the wire
+repeated every 90 to 100 um. The farthest ``rd_out`` pins are at the outer
+edge of an end bank, so the route from such a bank to a response register
+at the die centre is about 350 um, and about 550 um to a register at the
+east end of the middle band, where egress sits.
+
+================================================ ============ ============
+Step (ps)                                        Centre       East end
+================================================ ============ ============
+``read_data_q`` clock-to-output and wire         298          425
+16-to-1 AND-OR (three gate levels)               156          156
+Setup                                            20           20
+5% OCV on the data path                          24           30
+Uncertainty                                      25           25
+OCV on the clock paths, skew allowance           90           90
+Slack against 813.8                              +201         +68
+================================================ ============ ============
+
+On the 45% layout outline the two slacks are +172 and +21 ps. The path
+therefore closes where every reader's response register and select copies sit
+in the middle band near the die centre, each row's eight-to-one sits at the
+middle of the row's inner edge (which needs R1 fixed) and the
+``read_data_q`` nets are repeated. Egress's response register must not sit
+at the east end with egress. Its next cycle, about 260 um from the centre to
+egress's output register, then has more than 300 ps to spare. The write data
+path, with each row's copy at the middle of the row's inner edge, keeps about
+280 ps of slack at the macro's 50 ps setup and 25 ps early clock.
+
+Cases worked without a fault: the three-edge read return for both readers,
+for back-to-back reads of one bank by two readers and for a read one cycle
+after a write of the same row (all three also simulated), the read data
+register's clock gate in consecutive reads, after BIST and in scan shift and
+capture, with no unknown or stale data reaching a response with its valid or
+the BIST compare, the BIST fail flag and address five edges after the
+controller's command for the first and last read of a run, the clear when a
+run starts one cycle after another (simulated), the banks' march length
+against the 40,000-cycle limit (the whole run measured 21,915 cycles), the added flops (3,400 counted, 3,401
+synthesized, every ``rd_out`` pin with one load) and the wrapper's address
+and write select registers, and the read, write and address paths against the
+full-period BIST requirement with no timing exception in the change.
