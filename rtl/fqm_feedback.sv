@@ -16,6 +16,7 @@ module fqm_feedback
   input  logic                fbk_ready,
 
   output logic [1:0]          held_valid,
+  output logic [1:0]          held_ack,
   output logic [1:0][PID_W-1:0] held_pid,
 
   output logic [NUM_ERRS-1:0] err_event
@@ -79,8 +80,9 @@ module fqm_feedback
   assign fbk_pid   = {head_data[7:0], head_data[11:8]};
   assign fbk_ack   = head_data[12];
 
-  // Both entries, for the grant unit's release check
+  // Both entries, for the release and retransmission checks
   assign held_valid  = {skid_valid, head_valid};
+  assign held_ack    = {skid_data[12], head_data[12]};
   assign held_pid[0] = {head_data[7:0], head_data[11:8]};
   assign held_pid[1] = {skid_data[7:0], skid_data[11:8]};
 

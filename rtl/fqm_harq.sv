@@ -32,6 +32,11 @@ module fqm_harq
   input  logic                                fbk_ack,
   output logic                                fbk_ready,
 
+  // Both entries of the feedback skid
+  input  logic [1:0]                          fb_held_valid,
+  input  logic [1:0]                          fb_held_ack,
+  input  logic [1:0][PID_W-1:0]               fb_held_pid,
+
   // Entry writes from the engines
   input  logic [NUM_ENGINES-1:0]              hw_valid,
   input  logic [NUM_ENGINES-1:0][PID_W-1:0]   hw_pid,
@@ -199,10 +204,35 @@ module fqm_harq
   logic h_lookup;
   logic h_owned;
 
+  // ACKs in the feedback skid, one edge old
+  logic [1:0]            skid_ack_q;
+  logic [1:0][PID_W-1:0] skid_pid_q;
+  logic                  h_skid_ack;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      skid_ack_q <= '0;
+    end else begin
+      skid_ack_q <= fb_held_valid & fb_held_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_pid_q <= fb_held_pid;
+  end
+
+  assign h_skid_ack = (skid_ack_q[0] & (skid_pid_q[0] == h_pid))
+                    | (skid_ack_q[1] & (skid_pid_q[1] == h_pid));
+
   // The two stages look at the table of owned bits in the same cycle and their
   // clears land at the same edge. When an ACK and a release meet on one
   // process, the ACK keeps the free and the release does nothing.
-  assign h_owned = h_lookup & ~(~h_retx & g_valid & g_ack & (g_pid == h_pid));
+  // A retransmission is also refused when an ACK for its process sat in the
+  // feedback skid as the command was accepted. That ACK came first, but it
+  // clears the owned bit only after this lookup.
+  assign h_owned = h_lookup
+                 & ~(~h_retx & g_valid & g_ack & (g_pid == h_pid))
+                 & ~(h_retx & h_skid_ack);
 
   // Entry writes, one engine per table in rotation
   logic [NT-1:0][NE-1:0]    hw_cand;

@@ -263,6 +263,7 @@ module fundao_qm
   logic                           fbk_ack;
   logic                           fbk_ready;
   logic [1:0]                     fb_held_valid;
+  logic [1:0]                     fb_held_ack;
   logic [1:0][PID_W-1:0]          fb_held_pid;
 
   logic [EG_HOLDS-1:0]            eg_hold_valid;
@@ -671,6 +672,9 @@ module fundao_qm
     .fbk_pid        (fbk_pid),
     .fbk_ack        (fbk_ack),
     .fbk_ready      (fbk_ready),
+    .fb_held_valid  (fb_held_valid),
+    .fb_held_ack    (fb_held_ack),
+    .fb_held_pid    (fb_held_pid),
     .hw_valid       (hw_valid),
     .hw_pid         (hw_pid),
     .hw_entry       (hw_entry),
@@ -710,6 +714,7 @@ module fundao_qm
     .fbk_ack     (fbk_ack),
     .fbk_ready   (fbk_ready),
     .held_valid  (fb_held_valid),
+    .held_ack    (fb_held_ack),
     .held_pid    (fb_held_pid),
     .err_event   (err_feedback)
   );
