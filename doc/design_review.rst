@@ -260,8 +260,9 @@ run 21,915 cycles).
        bank 9 is first read and then holds whatever any reader or BIST read
        there last.
      - low
-     - State that ``rd_resp_data`` is undefined without ``rd_resp_valid``.
-       The engines and egress take it only with the valid, so the RTL stays.
+     - State that ``rd_resp_data`` is undefined without ``rd_resp_valid``
+       (microarchitecture, read port). The engines and egress take it only
+       with the valid, so the RTL stays.
      - Directed simulation above (bank 9's unknown data, then its cell, on
        the idle reader)
    * - R3
@@ -271,9 +272,10 @@ run 21,915 cycles).
        a read of any row of that bank granted at t+1. The two accesses collide
        on one edge of a single-port macro, and no read returns old data.
      - low
-     - Reword: the arbiter would have to keep the bank free in the cycle
-       after every write grant, which costs bank cycles in a slot's burst.
-       The decision to keep the row copies stands.
+     - Reworded in the microarchitecture chapter: the arbiter would have to
+       keep the bank free in the cycle after every write grant, which costs
+       bank cycles in a slot's burst. The decision to keep the row copies
+       stands.
      - Text only
    * - R4
      - The specification's cell budget says the 1,120 um2 of added cell area
@@ -282,7 +284,7 @@ run 21,915 cycles).
        to 55.3%, which is 0.8 points. The 0.6 points belong to the 45% layout
        outline (513.5 x 342.4 um).
      - low
-     - Correct the figure.
+     - Corrected in the specification (0.8 points, 54.5% to 55.3%).
      - Text only
 
 The new second cycle of the read return was recomputed at SS from the kit's

@@ -431,7 +431,7 @@ compare and bank number pipelines, and the write selects kept for each 64-bit
 slice. Most of the rest are 16 clock gates and about 1,400 inverters, because
 the kit's scan flops have only an inverting output. Cell area grew from
 77,408 to 78,528 um2 (macros included), which raises the utilization of the
-fixed outline by about 0.6 points.
+fixed outline (461.7 x 307.8 um) by 0.8 points, from 54.5% to 55.3%.
 
 Power
 -----
