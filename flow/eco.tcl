@@ -56,16 +56,16 @@ foreach inst [$block getInsts] {
 # Setup is mended by Vt swaps alone, which keep every wire. Sizing to larger
 # cells moved neighbours and, with the buffers for slew, had 5,661 nets
 # routed again on run 24 and left 3,084 router markers (run 26 record).
-# Slew and capacitance need buffers, but no cell may grow. At a hold margin
-# of zero the repair also pads ends that meet hold narrowly (695 buffers at
-# +1.3 ps in run 26d), so the margin is set just under zero.
+# Slew and capacitance need buffers, but no cell may grow. Hold is repaired
+# to a margin of zero: just under zero (run 26e) left an end at -0.2 ps on
+# run 30's final layout.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0
 record $report "after Vt swaps"
 set_opt_config -limit_sizing_area 1.0
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -hold -hold_margin -1
+repair_timing -hold -hold_margin 0
 detailed_placement
 record $report "after edits, new nets estimated"
 
