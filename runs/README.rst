@@ -56,6 +56,9 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 26c   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
 26d   RTL (19)    routed, ECO, GDS    157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
 26e   RTL (19)    routed, ECO, GDS    157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+27    RTL         routed, ECO, GDS                               -464       -752.9    -39.5     21       `27-merged-line.rst`_
+28    RTL         routed, ECO, GDS    168,280   26,049   57.55%  -1,340     -1,650.8  -26.1     2,157    `27-merged-line.rst`_
+30    RTL         routed, ECO, GDS    156,879   24,683   45.94%  -506       -284.2    -21.6     4        `27-merged-line.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -81,7 +84,11 @@ and an ECO after routing to run 24's flow, with the same placement and tree.
 Run 26d has -529.6 ps on global routes after Vt swaps, 185 router markers,
 -325.4 ps routed on the flow's own extraction, and 2,570 markers after its
 ECO. Run 26e reruns the ECO without padding hold (-288.5 ps, 2,751 markers).
-Runs 26a to 26c were stopped in detailed routing. Run 19's whole
+Runs 26a to 26c were stopped in detailed routing. Runs 27, 28 and 30 are the
+merged line (bank read registers, turned banks, both repair stages and the
+feedback fixes): at 56% run 27 left 955 router markers and run 28, on a
+netlist one small fix apart, 462,539; at 45% run 30 left 549 and ends at
+-280.2 ps on the final layout, so the flow keeps the 45% outline. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
 counts cells, taps and SRAMs over the core. Up to run 24 the outline is drawn
 at 45% from the synthesized area, and from run 25 on the utilization is that
@@ -113,4 +120,5 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _24-main-line-fixed-outline.rst: 24-main-line-fixed-outline.rst
 .. _25-outline-56.rst: 25-outline-56.rst
 .. _26-repair-after-routing.rst: 26-repair-after-routing.rst
+.. _27-merged-line.rst: 27-merged-line.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
