@@ -15,7 +15,7 @@ Figure                         Run 27       Run 28       Run 30
 ============================== ============ ============ ============
 RTL                            625ad78      ab48065      ab48065
 Outline (um)                   461.7x307.8  461.7x307.8  516.8x344.5
-Utilization, synthesized                   57.6%        45.9%
+Utilization, synthesized                    57.6%        45.9%
 Setup at placement (ps)                     -181.9       -506.5
 Setup on global routes (ps)    -464.4       -1,339.5     -506.1
 After the Vt swaps (ps)        -371.5       -952.8       -295.6
