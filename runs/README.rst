@@ -58,7 +58,12 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 26e   RTL (19)    routed, ECO, GDS    157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
 27    RTL         routed, ECO, GDS                               -464       -752.9    -39.5     21       `27-merged-line.rst`_
 28    RTL         routed, ECO, GDS    168,280   26,049   57.55%  -1,340     -1,650.8  -26.1     2,157    `27-merged-line.rst`_
+29a   RTL (27)    detailed route                         57.55%  -371.5     -483.4    -39.5     21       `29-pin-edges.rst`_
+29b   RTL (27)    detailed route                         57.55%  -578.0     -350.6    -15.2     738      `29-pin-edges.rst`_
+29c   RTL (27)    routed, ECO                            57.55%  -371.5     -483.4    -39.5     21       `29-pin-edges.rst`_
+29d   RTL (27)    routed, ECO                            57.55%  -371.5     -483.4    -39.5     21       `29-pin-edges.rst`_
 30    RTL         routed, ECO, GDS    156,879   24,683   45.94%  -506       -284.2    -21.6     4        `27-merged-line.rst`_
+31    RTL         routed, ECO, GDS                       45.94%  -765       -365.5    -23.6     2        `29-pin-edges.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -88,7 +93,15 @@ Runs 26a to 26c were stopped in detailed routing. Runs 27, 28 and 30 are the
 merged line (bank read registers, turned banks, both repair stages and the
 feedback fixes): at 56% run 27 left 955 router markers and run 28, on a
 netlist one small fix apart, 462,539; at 45% run 30 left 549 and ends at
--280.2 ps on the final layout, so the flow keeps the 45% outline. Run 19's whole
+-280.2 ps on the final layout, so the flow keeps the 45% outline. Run 29a routes run 27's repaired global routes with the descriptor tables and link memories moved by
+a few nanometres to where the new floorplan puts them (430 router markers
+against run 27's 955), so its WNS, TNS, hold and overflow are run 27's on
+global routes after the Vt swaps. Run 29b is the flow from the new floorplan
+at 4 threads, read at the same point, and was stopped in detailed routing. Runs
+29c and 29d rerun the ECO with a second router call, on the routed databases
+of runs 27 and 29a (1,361 and 1,234 markers after it). Run 31 takes both
+through the whole flow at 45%: 322 router markers but 419.9 ps of clock
+insertion and 6,780 hold cells, so the main line keeps run 30's flow. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
 counts cells, taps and SRAMs over the core. Up to run 24 the outline is drawn
 at 45% from the synthesized area, and from run 25 on the utilization is that
@@ -121,4 +134,5 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _25-outline-56.rst: 25-outline-56.rst
 .. _26-repair-after-routing.rst: 26-repair-after-routing.rst
 .. _27-merged-line.rst: 27-merged-line.rst
+.. _29-pin-edges.rst: 29-pin-edges.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
