@@ -47,6 +47,23 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 22    branch (21) routed, GDS                            46.32%  -50.8      -1.3      +7.6      1        `22-channel-tops.rst`_
 23    RTL (19)    routed, GDS                            46.32%  -30.7      -0.4      +6.6      0        `23-main-line.rst`_
 24    RTL (19)    routed, GDS                            46.35%  -38.4      -1.0      +6.2               `24-main-line-fixed-outline.rst`_
+25a   RTL (19)    global route                           56.50%  -1,061     -1,825    -14.3     20,617   `25-outline-56.rst`_
+25b   RTL         global route        178,844   25,522   57.46%  -517       -286      -25.7     20       `25-outline-56.rst`_
+25c   RTL         global route                           57.46%  -653       -725      -41.3     917      `25-outline-56.rst`_
+25d   RTL         global route                           57.46%  -634       -485      -17.7     24       `25-outline-56.rst`_
+26a   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+26b   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+26c   RTL (19)    detailed route      157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+26d   RTL (19)    routed, ECO, GDS    157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+26e   RTL (19)    routed, ECO, GDS    157,444            46.35%  -38.4      -1.0      +6.2      0        `26-repair-after-routing.rst`_
+27    RTL         routed, ECO, GDS                               -464       -752.9    -39.5     21       `27-merged-line.rst`_
+28    RTL         routed, ECO, GDS    168,280   26,049   57.55%  -1,340     -1,650.8  -26.1     2,157    `27-merged-line.rst`_
+29a   RTL (27)    detailed route                         57.55%  -371.5     -483.4    -39.5     21       `29-pin-edges.rst`_
+29b   RTL (27)    detailed route                         57.55%  -578.0     -350.6    -15.2     738      `29-pin-edges.rst`_
+29c   RTL (27)    routed, ECO                            57.55%  -371.5     -483.4    -39.5     21       `29-pin-edges.rst`_
+29d   RTL (27)    routed, ECO                            57.55%  -371.5     -483.4    -39.5     21       `29-pin-edges.rst`_
+30    RTL         routed, ECO, GDS    156,879   24,683   45.94%  -506       -284.2    -21.6     4        `27-merged-line.rst`_
+31    RTL         routed, ECO, GDS                       45.94%  -765       -365.5    -23.6     2        `29-pin-edges.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -62,10 +79,33 @@ markers. Run 22 is a branch whose keep-outs were not kept. Run 23 is the
 main line after runs 20 to 22: +1.9 ps after its tree with 1,642 hold
 buffers, -573 ps on global routes, and 344 router markers. Run 24 fixes the outline
 and the stitch: -34.7 ps after its tree with 1,033 hold buffers, -597 ps on
-global routes and 195 router markers. Run 19's whole
+global routes and 195 router markers. From run 25 on, the
+outline is 461.7 x 307.8 um (the locked die area), the RTL from 25b on has the
+bank read registers, and WNS, TNS and hold are read on global routes (the
+tree report), since placed figures decided nothing in runs 19 to 24. Placed, runs 25a
+to 25d were at -112.5, -271.3, -306.2 and -276.3 ps. Run 25c's detailed
+route was stopped after four iterations (25,420 markers). Runs 26a to 26d add a repair on global routes
+and an ECO after routing to run 24's flow, with the same placement and tree.
+Run 26d has -529.6 ps on global routes after Vt swaps, 185 router markers,
+-325.4 ps routed on the flow's own extraction, and 2,570 markers after its
+ECO. Run 26e reruns the ECO without padding hold (-288.5 ps, 2,751 markers).
+Runs 26a to 26c were stopped in detailed routing. Runs 27, 28 and 30 are the
+merged line (bank read registers, turned banks, both repair stages and the
+feedback fixes): at 56% run 27 left 955 router markers and run 28, on a
+netlist one small fix apart, 462,539; at 45% run 30 left 549 and ends at
+-280.2 ps on the final layout, so the flow keeps the 45% outline. Run 29a routes run 27's repaired global routes with the descriptor tables and link memories moved by
+a few nanometres to where the new floorplan puts them (430 router markers
+against run 27's 955), so its WNS, TNS, hold and overflow are run 27's on
+global routes after the Vt swaps. Run 29b is the flow from the new floorplan
+at 4 threads, read at the same point, and was stopped in detailed routing. Runs
+29c and 29d rerun the ECO with a second router call, on the routed databases
+of runs 27 and 29a (1,361 and 1,234 markers after it). Run 31 takes both
+through the whole flow at 45%: 322 router markers but 419.9 ps of clock
+insertion and 6,780 hold cells, so the main line keeps run 30's flow. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
-counts cells, taps and SRAMs over the core. The outline is drawn at 45% from
-the synthesized area (``build/flow/outline.txt``).
+counts cells, taps and SRAMs over the core. Up to run 24 the outline is drawn
+at 45% from the synthesized area, and from run 25 on the utilization is that
+of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 
 .. _01-grid.rst: 01-grid.rst
 .. _02-pins.rst: 02-pins.rst
@@ -91,4 +131,8 @@ the synthesized area (``build/flow/outline.txt``).
 .. _22-channel-tops.rst: 22-channel-tops.rst
 .. _23-main-line.rst: 23-main-line.rst
 .. _24-main-line-fixed-outline.rst: 24-main-line-fixed-outline.rst
+.. _25-outline-56.rst: 25-outline-56.rst
+.. _26-repair-after-routing.rst: 26-repair-after-routing.rst
+.. _27-merged-line.rst: 27-merged-line.rst
+.. _29-pin-edges.rst: 29-pin-edges.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
