@@ -343,7 +343,11 @@ fixed at RTL freeze from the measured area: 80,300 um2 of cells (flops counted
 as scan flops) and SRAMs at 56% is 143,100 um2, the locked die area. The
 largest 1.5:1 outline of whole rows within it is 461.7 x 307.8 um (1,140 rows
 of 0.27 um), which the frozen netlist fills to 56.5% and the netlist with the
-bank read registers to 57.5%.
+bank read registers to 57.5%. No layout at that outline has routed yet (runs
+25, 27 and 28: 955 router markers at best, and 462,539 on a netlist one small
+RTL fix apart), so the flow draws the 45% outline of run 24, 516.78 x
+344.52 um (1,276 rows), which the present netlist fills to 45.9%, and the
+die area and the utilization stand as misses.
 
 * Data banks 0 to 7 along the north edge and 8 to 15 along the south edge, in
   pairs whose pin edges face a shared channel. A bank's pins lie on one side
@@ -389,7 +393,9 @@ gathered at the channel tops. At 56% global routing overflowed by 381,333
 tracks there (runs, "Run 12"), and at 45% the detailed router left markers
 there (runs 17 to 24). With the read data registered beside the pins at the
 middle band end, the 56% outline routes globally with 24 tracks of overflow
-(runs, "Run 25"). Detailed routing at this outline has not finished yet.
+(runs, "Run 25"), but the detailed router left 955 markers there (run 27),
+most of them vias dropped onto the descriptor tables' pins beside the
+tables' own supply stripes (runs, "Run 29"). At 45% it leaves 549 (run 30).
 
 Ingress pins are on the west edge, egress on the east edge toward the PHY,
 grants and feedback on the north edge, and the AXI4-Lite, test, clock and reset
@@ -431,7 +437,7 @@ compare and bank number pipelines, and the write selects kept for each 64-bit
 slice. Most of the rest are 16 clock gates and about 1,400 inverters, because
 the kit's scan flops have only an inverting output. Cell area grew from
 77,408 to 78,528 um2 (macros included), which raises the utilization of the
-fixed outline (461.7 x 307.8 um) by 0.8 points, from 54.5% to 55.3%.
+56% outline (461.7 x 307.8 um) by 0.8 points, from 54.5% to 55.3%.
 
 Power
 -----
