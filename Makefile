@@ -49,7 +49,7 @@ ci:
 layout_ci:
 	$(MAKE) -j 1 place check_floorplan early final route_check clock_report
 	$(MAKE) -j 1 equiv EQUIV_NETLIST=$(BUILD)/flow/final.v
-	$(MAKE) -j 1 checks CHECK_DB=$(BUILD)/flow/final.odb
+	$(MAKE) -j 1 checks CHECK_DB=$(BUILD)/flow/final.odb CHECK_SPEF_SLOW=$(abspath $(BUILD))/flow/final.spef CHECK_SPEF_FAST=$(abspath $(BUILD))/flow/final.spef
 
 # Whole sign-off on the final layout, then the project's own checks on it.
 # Every step runs even when one before it fails, and the target fails if any
@@ -59,6 +59,6 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) -j 1 route_check clock_report || status=1; \
 	$(MAKE) -j 1 equiv EQUIV_NETLIST=$(BUILD)/flow/final.v || status=1; \
-	$(MAKE) -j 1 checks CHECK_DB=$(BUILD)/flow/final.odb || status=1; \
+	$(MAKE) -j 1 checks CHECK_DB=$(BUILD)/flow/final.odb CHECK_SPEF_SLOW=$(abspath $(BUILD))/flow/final.spef CHECK_SPEF_FAST=$(abspath $(BUILD))/flow/final.spef || status=1; \
 	exit $$status
 -include scripts/checks.mk

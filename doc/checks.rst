@@ -22,6 +22,10 @@ each corner are named on the command line, for example::
     make checks CHECK_DB=build/flow/final.odb \
         CHECK_SPEF_SLOW=SS.spef CHECK_SPEF_FAST=FF.spef
 
+CI's layout chain and ``make signoff`` pass ``build/flow/final.spef``, the
+extraction of the final DEF that the route check writes, for both corners,
+because the kit has one set of extraction rules.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 30 46
