@@ -53,10 +53,34 @@ and the utilization listed as misses, because no layout at 56% has routed.
 The bank read data that ran -420 ps at SS on run 24 now has +498 ps or more
 at every bank (``make macro_slack`` on run 30). The paths that miss are
 elsewhere: the write data of banks 6, 7 and 13 to 15 (worst -96.9 ps), the
-address of link memories 0 to 12 (worst -77.6 ps) and, at -280 ps, paths
-that the sign-off slice of run 30 lists. Clock skew rose from 76 ps (run 26)
+address of link memories 0 to 12 (worst -77.6 ps) and, at -280 ps, the link
+manager paths below. Clock skew rose from 76 ps (run 26)
 to 96.5 ps, because the turned banks now have their clock pins at the die
 edges.
+
+A second build of run 30's flow, from an empty stage cache in the main line's
+own build folder, gave every figure above again to the digit (549 router
+markers, 796 after the ECO, -280.2 ps, +4.8 ps, 2,396 hold cells). On that
+build CI's layout chain passes with its listed misses: the floorplan check,
+the early sign-off, the route check, the clock report, the equivalence proof
+of the final netlist (46 s), the scan flush, the four-state reset, the BIST
+runs on the final netlist (20,768 cycles, and the four planted faults found),
+macro slack on the final extraction (33 of 504 negative) and the Vt share
+(19.8% SLVT).
+
+The sign-off slice on run 30 (``--only slack,electrical,ir``) found setup
+-280.7 ps at SS in func and bist, on 2,240 of 67,492 endpoints, -16.6 ps at
+TT on one endpoint, and none at FF. The worst path runs from
+``u_linkmgr.write_word_q`` to ``stage_word_q`` through a BUFx2 that drives
+55.6 fF of wire (287 ps in the next stage) and a BUFx4f that drives 49.9 fF
+(221 ps). Buffers sized at placement for shorter wires are left that way,
+because the ECO mends setup by Vt swaps alone. Output setup misses by
+168.7 ps at ``eg_tdata[10]`` (25 of 207 outputs). Hold is met in func and
+bist at every corner, and misses by 9.4 to 18.1 ps in shift mode on the path
+from ``rst_n`` to the core reset synchronizer, which the flow's repairs,
+working on the functional constraints, do not see. Slew is over the limit at
+236 pins at SS (worst 865 ps against 320, at the input of an ECO buffer), and
+capacitance and fanout are met.
 
 Not checked here: the whole sign-off, and the sign-off's drc, lvs and
 routing checks on any of these layouts. Run 28's layout was not kept.
