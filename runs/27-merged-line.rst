@@ -80,7 +80,9 @@ bist at every corner, and misses by 9.4 to 18.1 ps in shift mode on the path
 from ``rst_n`` to the core reset synchronizer, which the flow's repairs,
 working on the functional constraints, do not see. Slew is over the limit at
 236 pins at SS (worst 865 ps against 320, at the input of an ECO buffer), and
-capacitance and fanout are met.
+capacitance and fanout are met. The static drop passes on both rails,
+2.44% on VDD and 2.51% on VSS against 3% (run 24: 3.245% on VSS), so its
+open item is removed.
 
 Not checked here: the whole sign-off, and the sign-off's drc, lvs and
 routing checks on any of these layouts. Run 28's layout was not kept.
