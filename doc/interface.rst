@@ -205,16 +205,48 @@ ACK for an owned process                     block freed, process no longer owne
 NACK for an owned process                    nothing changes (a retransmission grant follows)
 ACK or NACK for a process not owned          ignored, ``ERR_STATUS.FB_UNOWNED``
 Reserved bit set                             ignored, ``ERR_STATUS.FB_FORMAT``
-ACK while egress sends or holds that block   the block is sent intact; its cells are freed
-                                             after egress has read its last cell
-ACK and retransmission for one process       if the ACK is accepted first the retransmission
-                                             is refused (``RETX_UNOWNED``); in the same cycle
-                                             the order is free
+ACK while egress presents or sends that      the block is sent intact, and its cells are
+block                                        freed after egress has read its last cell
+ACK, then a retransmission for its process   retransmission refused (``RETX_UNOWNED``), also
+                                             while the accepted ACK still waits inside the
+                                             block
+Retransmission, then an ACK for its process  order free until egress presents the
+                                             retransmission's first beat (``eg_tvalid`` with
+                                             its tag), see below
+ACK and retransmission in the same cycle     order free, see below
 ACK, then a new grant for its process        the block is freed once, the new grant finds the
                                              process not owned and no error is counted, also
                                              while the accepted ACK still waits inside the
                                              block (a full free queue holds feedback back)
 ============================================ ==================================================
+
+A retransmission grant normally reaches the process's buffer in the cycle
+after it is accepted. It can wait inside the block, though, while earlier
+blocks fill egress (``eg_tready`` low, for example), and for a cycle behind
+other retransmissions. An ACK for the same process that is accepted in that
+time can then be applied first. So for an ACK accepted in the same cycle as a
+retransmission grant of its process, or later but before egress presents the
+retransmission's first beat, the block allows either outcome:
+
+===================================== ===============================================
+Outcome                               What is seen
+===================================== ===============================================
+Block sent, then freed                the stored block leaves egress unchanged with the
+                                      retransmission's tag, and its cells are freed
+                                      after egress has read the last one
+Retransmission refused                no beat carries the retransmission's tag,
+                                      ``ERR_COUNT.RETX_UNOWNED`` counts one and
+                                      ``ERR_STATUS.RETX_UNOWNED`` is set, and the ACK
+                                      frees the block
+===================================== ===============================================
+
+In both, the ACK counts no error, the process is not owned afterwards and
+``FREE_COUNT`` ends at the same value. Either outcome serves the scheduler,
+because feedback refers to the latest transmission of its process. An ACK sent
+before the retransmission is on air acknowledges the earlier transmission, and
+the retransmission is then not needed. A scheduler that wants the block sent
+whatever happens must send the ACK only after egress has presented the first
+beat.
 
 Egress
 ------

@@ -87,6 +87,12 @@ package fqm_model;
     localparam int RELEASE_EDGES = 4;
     longint   release_due[NUM_PROCS];
 
+    // Retransmissions that found the process owned and whose first beat
+    // has not yet left egress. An ACK for the process accepted meanwhile
+    // may be applied ahead of them, so each then either leaves or is
+    // refused with RETX_UNOWNED.
+    int       retx_waiting[NUM_PROCS];
+
     int       next_pdu_id;
     int       pdus_in;
     int       pdus_out;
@@ -118,6 +124,7 @@ package fqm_model;
         owned[p] = 0;
         stored[p].delete();
         release_due[p] = 0;
+        retx_waiting[p] = 0;
       end
       foreach (pending_new[u]) pending_new[u] = 0;
     endfunction
@@ -458,18 +465,38 @@ package fqm_model;
         count_error(ERR_RETX_UNOWNED);
         return 0;
       end
+      retx_waiting[pid]++;
       return 1;
     endfunction
 
-    function void feedback(int pid, bit ack);
+    // Returns how many waiting retransmissions the feedback overtakes. Each
+    // of them adds one possible RETX_UNOWNED until it is seen at egress or
+    // known to be refused.
+    function int feedback(int pid, bit ack);
+      int overtaken = 0;
       if (!owned[pid]) begin
         count_error(ERR_FB_UNOWNED);
-        return;
+        return 0;
       end
       if (ack) begin
         owned[pid] = 0;
         stored[pid].delete();
+        overtaken = retx_waiting[pid];
+        retx_waiting[pid] = 0;
+        err_max[ERR_RETX_UNOWNED] += overtaken;
       end
+      return overtaken;
+    endfunction
+
+    // First beat of a retransmission at egress
+    function void retx_started(int pid, bit overtaken);
+      if (overtaken) err_max[ERR_RETX_UNOWNED]--;
+      else if (retx_waiting[pid] > 0) retx_waiting[pid]--;
+    endfunction
+
+    // An overtaken retransmission that never left
+    function void retx_refused();
+      err_min[ERR_RETX_UNOWNED]++;
     endfunction
 
   endclass

@@ -30,6 +30,8 @@
     longint first_cycle;
     longint last_cycle;
     bytes_t stored_block;
+    bit     started;
+    bit     overtaken;
   endclass
 
   function automatic bytes_t random_bytes(int length);
@@ -278,8 +280,32 @@
     ing_queue.push_back(item);
   endfunction
 
+  // Blocks that must still leave egress. A retransmission overtaken by an
+  // ACK may never leave, so it is not counted.
   function automatic int outstanding_blocks();
-    return sb_by_tag.size();
+    int count = 0;
+    foreach (sb_by_tag[tag]) if (!sb_by_tag[tag].overtaken) count++;
+    return count;
+  endfunction
+
+  function automatic int overtaken_waiting();
+    int count = 0;
+    foreach (sb_by_tag[tag]) if (sb_by_tag[tag].overtaken) count++;
+    return count;
+  endfunction
+
+  // Once egress has been quiet for a while, an overtaken retransmission
+  // that never started was refused
+  function automatic void settle_overtaken();
+    int tags[$];
+    foreach (sb_by_tag[tag]) if (sb_by_tag[tag].overtaken && !sb_by_tag[tag].started) tags.push_back(tag);
+    foreach (tags[i]) begin
+      note($sformatf("retransmission of process %0d (tag %0d) overtaken by its ACK and refused",
+                     sb_by_tag[tags[i]].pid, tags[i]));
+      model.retx_refused();
+      done_by_tag[tags[i]] = null;
+      sb_by_tag.delete(tags[i]);
+    end
   endfunction
 
   function automatic int outstanding_new();
@@ -421,6 +447,7 @@
     logic [31:0] word;
     int          pid;
     bit          ack;
+    int          overtaken;
 
     if (!fb_valid) fb_valid_low++;
     else fb_valid_cycles++;
@@ -434,7 +461,20 @@
       model.count_error(ERR_FB_FORMAT);
       return;
     end
-    model.feedback(pid, ack);
+    overtaken = model.feedback(pid, ack);
+    if (overtaken > 0) begin
+      int marked = 0;
+      foreach (sb_by_tag[tag]) begin
+        grant_rec rec = sb_by_tag[tag];
+        if (rec.retx && rec.pid == pid && !rec.started && !rec.overtaken) begin
+          rec.overtaken = 1'b1;
+          marked++;
+        end
+      end
+      if (marked != overtaken)
+        fail($sformatf("ACK of process %0d overtakes %0d retransmissions in the model, %0d in the scoreboard",
+                       pid, overtaken, marked));
+    end
     if (ack) begin
       pid_busy[pid] = 1'b0;
       acks_accepted++;
@@ -472,6 +512,8 @@
     end
     rec = sb_by_tag[eg_mon_tag];
     sb_by_tag.delete(eg_mon_tag);
+    if (rec.overtaken) note($sformatf("retransmission of process %0d (tag %0d) overtaken by its ACK and sent",
+                                      rec.pid, rec.tag));
     rec.first_cycle = eg_mon_first;
     rec.last_cycle = cycle;
 
@@ -527,6 +569,14 @@
       eg_starved++;
       if (eg_mon_active) eg_starved_inside++;
       else if (outstanding_new() > 0) eg_starved_waiting++;
+    end
+    // A retransmission counts as started once egress presents its first beat
+    if (eg_tvalid && !eg_mon_active && sb_by_tag.exists(eg_tuser)) begin
+      grant_rec rec = sb_by_tag[eg_tuser];
+      if (rec.retx && !rec.started) begin
+        rec.started = 1'b1;
+        model.retx_started(rec.pid, rec.overtaken);
+      end
     end
     if (!(eg_tvalid && eg_tready)) return;
     if (eg_trace)

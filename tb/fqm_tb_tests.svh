@@ -53,7 +53,8 @@
     if (grt_current != null) return 1'b1;
     if (fb_queue.size() != 0) return 1'b1;
     if (fb_current != null) return 1'b1;
-    if (sb_by_tag.size() != 0) return 1'b1;
+    if (outstanding_blocks() != 0) return 1'b1;
+    if (overtaken_waiting() != 0 && eg_tvalid) return 1'b1;
     return eg_mon_active;
   endfunction
 
@@ -70,11 +71,12 @@
       end
       if (cycle - last_progress > 5000 || cycle - start > limit) begin
         fail($sformatf("%s: traffic stuck (ingress %b, %0d grants queued, %0d feedback queued, %0d blocks outstanding, egress %b)",
-                       what, ing_busy(), grt_queue.size(), fb_queue.size(), sb_by_tag.size(), eg_mon_active));
+                       what, ing_busy(), grt_queue.size(), fb_queue.size(), outstanding_blocks(), eg_mon_active));
         return;
       end
     end
     wait_cycles(100);
+    settle_overtaken();
   endtask
 
   // Waits for ingress to stall with ing_tvalid high
