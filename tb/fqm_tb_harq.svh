@@ -5,6 +5,12 @@
   localparam int HOLD_BYTES = 320;
   localparam int HOLD_WAIT  = 70;
 
+  // Retransmissions ahead of the one that the ACK may overtake. With
+  // eg_tready low, egress and the HARQ unit's retransmission path take 17
+  // retransmissions of 32-byte blocks, so one behind 17 or 18 waits in the
+  // grant unit.
+  int overtake_ahead[4] = '{0, 16, 17, 18};
+
   function automatic int table_pid(int table_index, int row);
     return row * 2 + table_index;
   endfunction
@@ -247,27 +253,30 @@
     settle("harq end");
   endtask
 
-  // An ACK for process late waits in the feedback skid, because egress holds
-  // the head of table 0's free queue and 127 more ACKs fill the queue. A new
-  // grant for late follows. The ACK was accepted first, so it frees the old
-  // block, the new grant finds late not owned, and no error is counted.
-  task automatic test_feedback_skid();
-    int     owners[$];
-    int     holder = table_pid(0, 1990);
-    int     late = table_pid(0, 1500);
-    int     retx_tag;
-    int     tag;
-    longint fb0;
-    longint start;
+  // Feedback for process late waits in the feedback skid, because egress
+  // holds the head of table 0's free queue and 127 more ACKs fill the
+  // queue. The two feedbacks after them fill both skid entries, so fb_ready
+  // falls. A new grant or a retransmission for late follows. The held
+  // feedback was accepted first, so a held ACK frees the old block, the new
+  // grant finds late not owned, and a retransmission is refused.
+  task automatic held_feedback(int first_pid, bit first_ack, int second_pid, bit second_ack, bit retx,
+                               string what);
+    int       owners[$];
+    int       holder = table_pid(0, 1990);
+    int       late = table_pid(0, 1500);
+    int       retx_tag;
+    int       tag;
+    bit       refused;
+    longint   fb0;
+    longint   start;
 
-    subcase("ACK held in the feedback skid, then a new grant for its process");
     void'(grant_new(holder, HOLD_BYTES));
     void'(grant_new(late, 64));
     for (int i = 0; i < 140; i++) begin
       owners.push_back(table_pid(0, 1200 + i));
       void'(grant_new(owners[i], 32));
     end
-    wait_idle(20000, "skid setup", 1'b0);
+    wait_idle(20000, what, 1'b0);
 
     eg_ready_percent = 0;
     retx_tag = grant_retx(holder);
@@ -275,25 +284,100 @@
     fb0 = fb_accepted;
     send_fb(holder, 1'b1);
     for (int i = 0; i < 127; i++) send_fb(owners[i], 1'b1);
-    send_fb(late, 1'b1);
-    send_fb(owners[127], 1'b1);
+    send_fb(first_pid, first_ack);
+    send_fb(second_pid, second_ack);
     start = cycle;
     while (fb_accepted < fb0 + 129 && cycle - start < 2000) @(negedge clk);
     if (fb_accepted < fb0 + 129)
-      fail($sformatf("feedback skid: %0d of 129 ACKs accepted with table 0's free queue filling",
+      fail($sformatf("%s: %0d of 129 feedbacks accepted with table 0's free queue filling", what,
                      fb_accepted - fb0));
 
-    // The ACK behind late's fills the second skid entry, which shows that
-    // late's ACK is held
     wait_cycles(20);
     if (fb_ready || fb_accepted != fb0 + 130)
-      fail($sformatf("feedback skid: fb_ready %b with %0d ACKs accepted, the ACK of %0d is not held",
-                     fb_ready, fb_accepted - fb0, late));
-    tag = grant_new(late, 64);
+      fail($sformatf("%s: fb_ready %b with %0d feedbacks accepted, the last two are not held", what, fb_ready,
+                     fb_accepted - fb0));
+    if (retx) tag = grant_retx(late);
+    else tag = grant_new(late, 64);
     wait_cycles(20);
     eg_ready_percent = 100;
     for (int i = 128; i < 140; i++) send_fb(owners[i], 1'b1);
-    wait_idle(20000, "feedback skid", 1'b0);
-    check_free_settled("feedback skid");
+    wait_idle(20000, what, 1'b0);
+
+    // An ACK of late in either entry refuses the retransmission
+    refused = (first_pid == late && first_ack) || (second_pid == late && second_ack);
+    if (!done_by_tag.exists(tag))
+      fail($sformatf("%s: grant with tag %0d neither sent nor refused", what, tag));
+    else if (retx && refused && done_by_tag[tag] != null)
+      fail($sformatf("%s: retransmission sent behind a held ACK", what));
+    else if (done_by_tag[tag] == null && !(retx && refused))
+      fail($sformatf("%s: %s for process %0d not sent", what, retx ? "retransmission" : "new grant", late));
+    check_free_settled(what);
+    check_errors(what);
+    ack_all(what);
+  endtask
+
+  // A retransmission for late waits for room at egress behind ahead others,
+  // and the ACK of late is accepted 60 cycles after it. The interface leaves
+  // the order free until the block's first beat leaves, so the scoreboard
+  // takes a sent block or a RETX_UNOWNED refusal and checks either in full.
+  task automatic overtaken_retx(int ahead, string what);
+    int     owners[$];
+    int     late = table_pid(0, 1600);
+    int     tag;
+    longint grt0;
+    longint start;
+
+    for (int i = 0; i < ahead; i++) begin
+      owners.push_back(table_pid(1, 1300 + i));
+      void'(grant_new(owners[i], 32));
+    end
+    void'(grant_new(late, 64));
+    wait_idle(20000, what, 1'b0);
+
+    eg_ready_percent = 0;
+    grt0 = grt_accepted;
+    foreach (owners[i]) void'(grant_retx(owners[i]));
+    tag = grant_retx(late);
+    start = cycle;
+    while (grt_accepted < grt0 + ahead + 1 && cycle - start < 2000) @(negedge clk);
+    if (grt_accepted < grt0 + ahead + 1)
+      fail($sformatf("%s: %0d of %0d retransmissions accepted with egress held", what, grt_accepted - grt0,
+                     ahead + 1));
+    wait_cycles(60);
+    send_fb(late, 1'b1);
+    wait_cycles(40);
+    eg_ready_percent = 100;
+    wait_idle(20000, what, 1'b0);
+
+    if (!done_by_tag.exists(tag))
+      fail($sformatf("%s: retransmission with tag %0d neither sent nor refused", what, tag));
+    else
+      note($sformatf("%s: retransmission %s", what, (done_by_tag[tag] == null) ? "refused" : "sent"));
+    check_free_settled(what);
+    check_errors(what);
+    ack_all(what);
+  endtask
+
+  task automatic test_feedback_skid();
+    int late = table_pid(0, 1500);
+    int other = table_pid(0, 1200 + 127);
+
+    subcase("ACK held in the feedback skid, then a new grant for its process");
+    held_feedback(late, 1'b1, other, 1'b1, 1'b0, "ACK in the first skid entry, new grant");
+    held_feedback(other, 1'b1, late, 1'b1, 1'b0, "ACK in the second skid entry, new grant");
+
+    subcase("feedback held in the feedback skid, then a retransmission for its process");
+    held_feedback(late, 1'b1, other, 1'b1, 1'b1, "ACK in the first skid entry, retransmission");
+    held_feedback(other, 1'b1, late, 1'b1, 1'b1, "ACK in the second skid entry, retransmission");
+    held_feedback(late, 1'b0, other, 1'b1, 1'b1, "NACK in the first skid entry, retransmission");
+    held_feedback(other, 1'b1, late, 1'b0, 1'b1, "NACK in the second skid entry, retransmission");
+    held_feedback(late, 1'b1, late, 1'b0, 1'b1, "ACK then NACK in the skid, retransmission");
+    held_feedback(late, 1'b0, late, 1'b1, 1'b1, "NACK then ACK in the skid, retransmission");
+
+    subcase("retransmission waiting for egress, then an ACK for its process");
+    foreach (overtake_ahead[i])
+      overtaken_retx(overtake_ahead[i], $sformatf("ACK behind a retransmission with %0d ahead", overtake_ahead[i]));
+
+    check_free("feedback skid");
     check_errors("feedback skid");
   endtask
