@@ -19,7 +19,13 @@ Monitors on every port pass what was accepted to the reference model
 (``fqm_model``), which keeps each queue's PDUs, the owned processes with
 their stored blocks, and the error counts. Counts whose order the
 specification leaves free (a PDU that meets the queue limit while an engine
-drains that queue, for example) are kept as a range.
+drains that queue, for example) are kept as a range. A retransmission whose
+process gets an ACK before egress presents its first beat may be sent or
+refused (interface chapter, "Feedback"). The scoreboard then allows one more
+``RETX_UNOWNED`` and settles the case when the block appears, or when egress
+has been quiet for 100 cycles without it. A block that appears must equal the
+stored block and leaves the count where it was, and one that never appears
+must raise the count by exactly one.
 
 Each block leaving egress is checked against its grant by tag. A new block
 must hold the PDUs that the fit rule allows from the UE's queues in bearer
@@ -71,8 +77,10 @@ Run                What it covers
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
                    the middle of a block
-``feedback_skid``  an ACK held in the feedback skid while a new grant of its
-                   process arrives (a known miss, see below)
+``feedback_skid``  an ACK or NACK held in either entry of the feedback skid
+                   while a new grant or a retransmission of its process
+                   arrives, and an ACK that may overtake a retransmission
+                   waiting for egress
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so the register checks and the
@@ -104,10 +112,12 @@ same steps run before and after a core reset, and in the ``bist`` run before
 and after the second BIST, because both must clear the queue positions.
 
 The ACK races send a retransmission from 3 cycles before to 6 cycles after
-the ACK of the same process (the same cycle is left out, because the order
-is then free), and a new grant from 1 to 6 cycles after it. A retransmission
-that comes after the ACK must be refused with ``RETX_UNOWNED``, and a new
-grant must not free the old block a second time.
+the ACK of the same process (the same cycle is left out), and a new grant
+from 1 to 6 cycles after it. A retransmission that comes after the ACK must
+be refused with ``RETX_UNOWNED``, and a new grant must not free the old block
+a second time. A retransmission 1 to 3 cycles before the ACK may be sent or
+refused, because the ACK comes before egress presents its first beat, and
+the run prints which outcome it saw.
 
 The release races send a retransmission 1 to 6 cycles after a new grant for
 the same owned process, on each table, with nothing else on the grant path.
@@ -118,6 +128,39 @@ HARQ unit in the cycle after the release, so the owned lookup must take the
 release that landed at the edge before (the release bypass). The model keeps
 the release edge of each process for this, and fails the run if a
 retransmission comes while that edge is not known.
+
+The ``feedback_skid`` run holds feedback in the feedback skid on purpose.
+Egress holds a retransmission of process A of table 0 (``eg_tready`` low),
+and the ACKs of A and of 127 other owned processes of table 0 fill that
+table's free queue, so the HARQ unit takes no more feedback. The next two
+feedbacks wait in the two skid entries, and the run checks that ``fb_ready``
+is then low. One or both of them are for an owned process B of table 0, and
+a grant for B follows 20 cycles later. Egress is then let go, and the run
+checks the grant's outcome, ``FREE_COUNT`` and every error counter. The
+feedback was accepted before the grant, so the interface chapter ("Grants"
+and "Feedback") fixes each outcome. C below is one more owned process of
+table 0.
+
+===================== ================ ===============================================
+Held (first, second)  Then             Expected
+===================== ================ ===============================================
+ACK of B, ACK of C    new grant for B  old block freed once, new block built, no error
+ACK of C, ACK of B    new grant for B  the same
+ACK of B, ACK of C    retransmission   refused with ``RETX_UNOWNED``, no block sent
+ACK of C, ACK of B    retransmission   the same
+NACK of B, ACK of C   retransmission   stored block sent, no error
+ACK of C, NACK of B   retransmission   the same
+ACK of B, NACK of B   retransmission   refused, and the NACK counts ``FB_UNOWNED``
+NACK of B, ACK of B   retransmission   refused, no other error
+===================== ================ ===============================================
+
+The run ends with the order that the interface leaves free. With
+``eg_tready`` low, 0, 16, 17 or 18 retransmissions of 32-byte blocks are
+granted, then a retransmission for B, and an ACK for B follows 60 cycles
+after B's grant was accepted. Egress and the HARQ unit's retransmission path
+take 17 such retransmissions, so behind 17 or 18 the one for B waits in the
+grant unit and the ACK can reach the HARQ unit first. The scoreboard accepts
+both outcomes and checks each as described under "The testbench".
 
 The ``corners`` run times its stimulus to the cycle, so each case is worth
 a few words.
@@ -179,13 +222,25 @@ Coverage over the twelve runs of commit 0542dec is 99.5% of lines and
 98.0% of branches (bar 90%). The bench of that commit passes all twelve
 runs in Verilator, in 22.8 seconds together.
 
-With ``feedback_skid`` in the bench (commit 28525cf), the bench check passes
-eleven runs and fails ``feedback_skid`` as listed, and the twelve runs take
-28.1 seconds together. The mutant check then stops before its draw, because
-every run must pass with no mutant on, so it gives no figures until the RTL
-is fixed (``make mutants``, open on its row). Coverage was not measured on
-this bench: the compiler building the coverage bench was killed for lack of
-memory after 44 minutes, before any run.
+``feedback_skid`` entered the bench at commit 28525cf with its first case
+alone (an ACK held in the first skid entry, then a new grant). It failed on
+the frozen RTL, because the new grant's release cleared B before the held
+ACK reached the HARQ unit, and the ACK then counted ``FB_UNOWNED``::
+
+    [6175] feedback skid: FREE_COUNT 4094
+    [6255] BENCH FAIL feedback skid: ERR_COUNT FB_UNOWNED is 1, expected 0 to 0
+    [6255] BENCH FAIL feedback skid: ERR_STATUS.FB_UNOWNED set with no event
+    BENCH FAIL: 2 failures
+
+Two RTL changes fixed the held feedback. Commit 625ad78 holds a new grant's
+release while either skid entry holds feedback for its process, and commit
+ab48065 refuses a retransmission while an ACK of its process is in the skid.
+Before ab48065 the RTL sent B's stored block again for a retransmission
+behind a held ACK and read ``ERR_COUNT.RETX_UNOWNED`` 0 where 1 is due. That
+was seen in runs of an uncommitted copy of the testbench with the same
+stimulus, and the committed retransmission cases have not been run on that
+RTL. One bench check on the merged RTL, with the first case alone, passed
+16 of 16 items.
 
 The release bypass below now has a test in the ``harq`` run. It was checked
 against a copy of the HARQ unit with the bypass term removed, built locally
@@ -228,38 +283,9 @@ interface chapter:
   registered compare covers an ACK whose free moves from the second
   feedback stage into the free queue array while an engine's entry write
   for the same process is about to go. Feedback must come before the new
-  grant of its process, so such an ACK has either left that stage long
-  before the block is built, or, if it waited in the feedback skid, finds the
-  process already released by the new grant (see the known misses below).
-  Once the RTL frees the block through that ACK, ``feedback_skid`` holds the
-  entry write of the new block behind the ACK as it passes the second stage,
-  so that run is expected to reach this mutant.
-
-Known misses
-------------
-
-These runs fail on the frozen RTL and stay in the bench. Each has a row in
-``signoff/pending``.
-
-* **An ACK held in the feedback skid** (``feedback_skid``). Egress holds a
-  retransmission of process A of table 0 (``eg_tready`` low), and the ACKs of
-  A and of 127 other owned processes of table 0 fill that table's free queue.
-  The ACK of an owned process B of table 0 is then accepted and waits in the
-  feedback skid, because the HARQ unit takes no feedback while the free queue
-  is full. One more ACK fills the second skid entry, and the run checks that
-  ``fb_ready`` is low, which shows that B's ACK is held. A new grant for B
-  follows 20 cycles later. The ACK was accepted first, so B's block must be
-  freed once, the new grant must find B not owned, and no error may be
-  counted (interface chapter, "Feedback"). The RTL frees the block once and
-  builds the new one, but the new grant's release clears B before the ACK
-  reaches the HARQ unit, and the ACK then counts ``FB_UNOWNED``. The
-  interface puts no limit on how long an accepted ACK may wait, so the
-  scheduler cannot avoid the case. On the frozen RTL the run ends with::
-
-    [6175] feedback skid: FREE_COUNT 4094
-    [6255] BENCH FAIL feedback skid: ERR_COUNT FB_UNOWNED is 1, expected 0 to 0
-    [6255] BENCH FAIL feedback skid: ERR_STATUS.FB_UNOWNED set with no event
-    BENCH FAIL: 2 failures
-
-  Because this run fails with no mutant on, the mutant check fails too until
-  the RTL is fixed.
+  grant of its process, so such an ACK has left that stage long before the
+  block is built. An ACK that waited in the feedback skid holds the new
+  grant's release (commit 625ad78), and the release comes at least three
+  edges after the ACK left the skid, with the dispatch and the whole build
+  still to come. So we do not expect the cases of ``feedback_skid`` to
+  reach it. The mutant check has not been run on this bench.
