@@ -155,14 +155,42 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 set south_gap [expr {$die_w - 4 * $pair_w}]
 
+# Pin edges of the narrow macros against the M5 tracks
+# A macro's M4 supply stripes end 0.024 um from its pins. With an M5 track
+# just inside the pin edge, the router drops vias onto the pins from it and
+# their M4 landings break corner and end-of-line spacing to those stripe ends
+# (run 27: 651 markers along descriptor tables 0 and 4, whose pin edge lay
+# 2 nm east of a track). Each cluster's first east pin edge is therefore put
+# a quarter pitch west of a track. Since the channel is an odd number of half
+# pitches and the pairs repeat at whole pitches, the cluster's other pin edges
+# then have a track a quarter pitch outside them too, and back to back
+# neighbours stand 8 nm apart.
+set m5_pattern [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridPatternX 0]
+set m5_origin [microns [lindex $m5_pattern 0]]
+set m5_pitch [microns [lindex $m5_pattern 2]]
+if {abs(fmod($pin_channel / $m5_pitch, 1.0) - 0.5) > 1e-6} {
+  error "a $pin_channel um pin channel is not an odd number of half M5 pitches"
+}
+
+proc east_pin_edge {x origin pitch} {
+  set target [expr {$origin - $pitch / 4}]
+  set steps [expr {round(($x - $target) / $pitch)}]
+  return [expr {round(($target + $steps * $pitch) * 1000) / 1000.0}]
+}
+
+proc pitch_multiple {width pitch} {
+  return [expr {round(ceil($width / $pitch - 1e-6) * $pitch * 1000) / 1000.0}]
+}
+
 # Link memories, die centre
 # Two rows of four facing pairs, links 0 to 7 above (near their north banks)
 # and 8 to 15 below, with the clock pins towards the row between them.
 set link_row_gap 10.8
-set link_pair_w [expr {2 * $link_w + $pin_channel}]
+set link_pair_w [pitch_multiple [expr {2 * $link_w + $pin_channel}] $m5_pitch]
 set link_cluster_w [expr {4 * $link_pair_w}]
 set link_cluster_h [expr {2 * $link_h + $link_row_gap}]
-set link_x [expr {round(($die_w - $link_cluster_w) / 2 / $site_w) * $site_w}]
+set link_x [expr {[east_pin_edge [expr {($die_w - $link_cluster_w) / 2 + $link_w}] $m5_origin $m5_pitch] \
+  - $link_w}]
 set link_y [expr {round(($die_h - $link_cluster_h) / 2 / $row_h) * $row_h}]
 
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -179,9 +207,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Two rows of two facing pairs between ingress and the link cluster.
 set desc_gap 27.0
 set desc_row_gap 10.8
-set desc_pair_w [expr {2 * $desc_w + $pin_channel}]
+set desc_pair_w [pitch_multiple [expr {2 * $desc_w + $pin_channel}] $m5_pitch]
 set desc_cluster_h [expr {2 * $desc_h + $desc_row_gap}]
-set desc_x [expr {round(($link_x - $desc_gap - 2 * $desc_pair_w) / $site_w) * $site_w}]
+set desc_x [expr {[east_pin_edge [expr {$link_x - $desc_gap - 2 * $desc_pair_w + $desc_w}] $m5_origin $m5_pitch] \
+  - $desc_w}]
 set desc_y [expr {round(($die_h - $desc_cluster_h) / 2 / $row_h) * $row_h}]
 
 for {set pair 0} {$pair < 2} {incr pair} {
@@ -194,5 +223,10 @@ for {set pair 0} {$pair < 2} {incr pair} {
   put_macro [find_macro fakeregfile_128x64 u_desc.g_table [expr {5 + 2 * $pair}]] $x_right $desc_y R0
 }
 
+# Channels of the bank rows that no macro pin faces take no cells.
+source $::env(FLOW_DIR)/channels.tcl
 
-
+# Settings of the router's own, if it has any, stay in the database.
+if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
+  source $::env(ROUTER_SETTINGS_TCL)
+}
