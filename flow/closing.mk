@@ -27,15 +27,17 @@ $(BUILD_FLOW)/grt_repair.odb: $(STAMPS)/grt_repair
 	cat $(BUILD_FLOW)/grt_repair.txt
 
 # ECO on the routed design
-# Parasitics come from extraction of the routed DEF. Pointing ECO_SPEF_SLOW
-# and ECO_SPEF_FAST at other files (the sign-off's parasitics folder) skips
-# that step.
+# The ECO script comes from tools.mk when the router has a repair of routed
+# timing of its own, which extracts for itself. flow/eco.tcl reads parasitics
+# from extraction of the routed DEF. Pointing ECO_SPEF_SLOW and ECO_SPEF_FAST
+# at other files (the sign-off's parasitics folder) skips that step.
+ECO_SCRIPT    ?= $(PROJECT_ROOT)/flow/eco.tcl
 EXTRACTOR     ?= openroad
 ECO_SPEF_SLOW ?= $(BUILD_FLOW)/route.spef
 ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 
 ECO_INPUTS = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/route.mk \
-             $(PROJECT_ROOT)/flow/closing.mk $(PROJECT_ROOT)/flow/eco.tcl \
+             $(PROJECT_ROOT)/flow/closing.mk $(ECO_SCRIPT) $(PROJECT_ROOT)/flow/reset_hold.tcl \
              $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/route_layers.tcl
 
 .PHONY: eco
@@ -58,7 +60,7 @@ $(BUILD_FLOW)/eco.odb: $(STAMPS)/eco $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	cp $(BUILD_FLOW)/route.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(BUILD_FLOW)/route.sdc $(ORFS_RESULTS)/5_route.sdc
 	rm -f $(ORFS_REPORTS)/congestion_eco.rpt
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 	  > $(BUILD_FLOW)/eco.log 2>&1 || { tail -20 $(BUILD_FLOW)/eco.log; exit 1; }
 	cp $(ORFS_REPORTS)/5_4_eco.txt $(BUILD_FLOW)/eco.txt

@@ -23,6 +23,7 @@ global_connect
 # The SDC counts port budgets from the mean register clock arrival, which
 # exists only now, so it is read again.
 read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/reset_hold.tcl
 estimate_parasitics -placement
 report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_balanced.txt
 

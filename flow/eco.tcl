@@ -3,6 +3,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(FLOW_DIR)/reset_hold.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/route_layers.tcl
