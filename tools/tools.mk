@@ -16,6 +16,15 @@ SIMULATOR_ARGS ?= sim
 EQUIVALENCE      ?= eqcheck
 EQUIVALENCE_ARGS ?= --config
 
+# Settings of the router's own, which the floorplan stage sources and the
+# database keeps for every later stage
+export ROUTER_SETTINGS_TCL ?= $(PROJECT_ROOT)/tools/router_settings.tcl
+
+# ECO on the routed design: the router's own repair of routed timing, which
+# routes and extracts again after each round and takes back bad rounds.
+# flow/eco.tcl is the ECO in OpenROAD's commands alone.
+ECO_SCRIPT ?= $(PROJECT_ROOT)/tools/routed_repair.tcl
+
 # Clock tree builder
 # The router's tree builder trades skew for slack unless it is bounded. The
 # skew cap of 60 ps holds about 25 ps for the early macro clocks.
