@@ -258,14 +258,19 @@
   // queue. The two feedbacks after them fill both skid entries, so fb_ready
   // falls. A new grant or a retransmission for late follows. The held
   // feedback was accepted first, so a held ACK frees the old block, the new
-  // grant finds late not owned, and a retransmission is refused.
+  // grant finds late not owned, and a retransmission is refused. With
+  // behind set, a new grant for the process of the other skid entry comes
+  // first. Its release waits for that entry's ACK, so it holds the head of
+  // the grant unit's waiting grants, and late's new grant waits in the array
+  // behind it, whose release must wait for late's feedback on its own.
   task automatic held_feedback(int first_pid, bit first_ack, int second_pid, bit second_ack, bit retx,
-                               string what);
+                               string what, bit behind = 1'b0);
     int       owners[$];
     int       holder = table_pid(0, 1990);
     int       late = table_pid(0, 1500);
     int       retx_tag;
     int       tag;
+    int       ahead_tag;
     bit       refused;
     longint   fb0;
     longint   start;
@@ -296,6 +301,7 @@
     if (fb_ready || fb_accepted != fb0 + 130)
       fail($sformatf("%s: fb_ready %b with %0d feedbacks accepted, the last two are not held", what, fb_ready,
                      fb_accepted - fb0));
+    if (behind) ahead_tag = grant_new((first_pid == late) ? second_pid : first_pid, 64);
     if (retx) tag = grant_retx(late);
     else tag = grant_new(late, 64);
     wait_cycles(20);
@@ -311,6 +317,8 @@
       fail($sformatf("%s: retransmission sent behind a held ACK", what));
     else if (done_by_tag[tag] == null && !(retx && refused))
       fail($sformatf("%s: %s for process %0d not sent", what, retx ? "retransmission" : "new grant", late));
+    if (behind && !(done_by_tag.exists(ahead_tag) && done_by_tag[ahead_tag] != null))
+      fail($sformatf("%s: new grant ahead of late's, tag %0d, not sent", what, ahead_tag));
     check_free_settled(what);
     check_errors(what);
     ack_all(what);
@@ -365,6 +373,10 @@
     subcase("ACK held in the feedback skid, then a new grant for its process");
     held_feedback(late, 1'b1, other, 1'b1, 1'b0, "ACK in the first skid entry, new grant");
     held_feedback(other, 1'b1, late, 1'b1, 1'b0, "ACK in the second skid entry, new grant");
+
+    subcase("ACK held in the feedback skid, then a new grant for its process waiting behind another");
+    held_feedback(late, 1'b1, other, 1'b1, 1'b0, "ACK in the first skid entry, new grant behind another", 1'b1);
+    held_feedback(other, 1'b1, late, 1'b1, 1'b0, "ACK in the second skid entry, new grant behind another", 1'b1);
 
     subcase("feedback held in the feedback skid, then a retransmission for its process");
     held_feedback(late, 1'b1, other, 1'b1, 1'b1, "ACK in the first skid entry, retransmission");
