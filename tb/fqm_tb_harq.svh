@@ -263,8 +263,12 @@
   // first. Its release waits for that entry's ACK, so it holds the head of
   // the grant unit's waiting grants, and late's new grant waits in the array
   // behind it, whose release must wait for late's feedback on its own.
+  // With shift 0 or more, shift + 1 new grants for processes of table 1 are
+  // accepted back to back before egress stops. The first takes the head and
+  // each later one an array entry, so late's grant then lands shift entries
+  // further along the array than it would have.
   task automatic held_feedback(int first_pid, bit first_ack, int second_pid, bit second_ack, bit retx,
-                               string what, bit behind = 1'b0);
+                               string what, bit behind = 1'b0, int shift = -1);
     int       owners[$];
     int       holder = table_pid(0, 1990);
     int       late = table_pid(0, 1500);
@@ -282,6 +286,10 @@
       void'(grant_new(owners[i], 32));
     end
     wait_idle(20000, what, 1'b0);
+    if (shift >= 0) begin
+      for (int i = 0; i <= shift; i++) void'(grant_new(table_pid(1, 1800 + i), 16));
+      wait_idle(20000, what, 1'b0);
+    end
 
     eg_ready_percent = 0;
     retx_tag = grant_retx(holder);
@@ -374,9 +382,23 @@
     held_feedback(late, 1'b1, other, 1'b1, 1'b0, "ACK in the first skid entry, new grant");
     held_feedback(other, 1'b1, late, 1'b1, 1'b0, "ACK in the second skid entry, new grant");
 
-    subcase("ACK held in the feedback skid, then a new grant for its process waiting behind another");
-    held_feedback(late, 1'b1, other, 1'b1, 1'b0, "ACK in the first skid entry, new grant behind another", 1'b1);
-    held_feedback(other, 1'b1, late, 1'b1, 1'b0, "ACK in the second skid entry, new grant behind another", 1'b1);
+    // Each entry of the grant unit's array has its own copy of the compare,
+    // and the array's position is not seen at the ports. A core reset puts
+    // it at entry 0, the same steps then move it the same way, and the
+    // shift moves late's grant to each of the eight entries in turn.
+    subcase("ACK held in the feedback skid, then a new grant for its process waiting behind another, in every array entry");
+    for (int shift = 0; shift < NEW_GRANTS; shift++)
+      for (int entry = 0; entry < 2; entry++) begin
+        harq_core_reset($sformatf("new grant behind another, shift %0d", shift));
+        if (entry == 0)
+          held_feedback(late, 1'b1, other, 1'b1, 1'b0,
+                        $sformatf("ACK in the first skid entry, new grant behind another, shift %0d", shift),
+                        1'b1, shift);
+        else
+          held_feedback(other, 1'b1, late, 1'b1, 1'b0,
+                        $sformatf("ACK in the second skid entry, new grant behind another, shift %0d", shift),
+                        1'b1, shift);
+      end
 
     subcase("feedback held in the feedback skid, then a retransmission for its process");
     held_feedback(late, 1'b1, other, 1'b1, 1'b1, "ACK in the first skid entry, retransmission");
