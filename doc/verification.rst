@@ -79,8 +79,9 @@ Run                What it covers
                    the middle of a block
 ``feedback_skid``  an ACK or NACK held in either entry of the feedback skid
                    while a new grant or a retransmission of its process
-                   arrives, and an ACK that may overtake a retransmission
-                   waiting for egress
+                   arrives, also a new grant that waits behind another in
+                   each entry of the grant unit's array, and an ACK that may
+                   overtake a retransmission waiting for egress
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so the register checks and the
@@ -152,7 +153,28 @@ NACK of B, ACK of C   retransmission   stored block sent, no error
 ACK of C, NACK of B   retransmission   the same
 ACK of B, NACK of B   retransmission   refused, and the NACK counts ``FB_UNOWNED``
 NACK of B, ACK of B   retransmission   refused, no other error
+ACK of B, ACK of C    new grant for C, both old blocks freed once, both new blocks built,
+                      then for B       no error
+ACK of C, ACK of B    new grant for C, the same
+                      then for B
 ===================== ================ ===============================================
+
+The last two rows put B's grant in the grant unit's array of waiting new
+grants rather than in its head register. C's grant comes first and takes the
+head, where its release waits for C's held ACK, so B's grant waits in the
+array behind it, and its release must wait for B's held feedback on its own.
+Each array entry has its own copy of that check, and which entry B's grant
+takes is not seen at the ports. So each of the two rows is repeated eight
+times, each time after a core reset, which puts the array's write position
+at entry 0. In repetition s (0 to 7), s + 1 new grants for processes of
+table 1 are accepted back to back once the processes are set up, before
+egress is stopped. The first of them takes the head and each later one an
+array entry, so the write position moves by s and B's grant lands in a
+different entry each time. This was checked on eight copies of the grant
+unit, each with the check of the second skid entry broken in one array entry
+only: each copy first fails in one repetition of the second row, a different
+one for each copy (entry k at s = (k - 5) mod 8, see "Survivors on commit
+973d8ae").
 
 The run ends with the order that the interface leaves free. With
 ``eg_tready`` low, 0, 16, 17 or 18 retransmissions of 32-byte blocks are
@@ -301,9 +323,8 @@ survivors, read from the mutant check's notes:
 
 * ``fqm_grant.sv``, the compare of the second feedback skid entry against a
   grant's process inverted (``fifo_fb_held``). The bench of that commit held
-  B's ACK in the first entry only. The present ``feedback_skid`` also holds it
-  in the second entry, which should reach this mutant; the check has not been
-  run on the present bench.
+  B's ACK in the first entry only. Holding it in the second entry, as the
+  bench of commit 973d8ae does, did not reach it either (see below).
 * ``fqm_enqueue.sv``, bit 3 of the kept mask stuck at 0 (``mask_kept``).
 * ``fqm_rr_arb.sv``, bit 1 of the arbiter's reset mask inverted at link
   memory 10 (the arbiter reset mask above).
@@ -313,3 +334,81 @@ survivors, read from the mutant check's notes:
   inverted (the link write hints above).
 * ``fqm_harq.sv``, the entry write hold against the second feedback stage
   stuck at 0 (above).
+
+Survivors on commit 973d8ae
+---------------------------
+
+CI's mutant check on commit 973d8ae (the bench with the held-feedback cases
+against retransmissions) passes with 26 of 30 over all modules and 18 of 20
+in control logic, and left the same six survivors. Each one was then made by
+hand in a scratch copy of the RTL outside the repository and run in Poppy
+(seed 1, one thread) on the bench of this change. The sign-off command's
+mutant and coverage checks have not been rerun on this bench, so the figures
+under "Mutants and coverage" and in the README are still those of the draws
+before it.
+
+* **Held-feedback compare of the array entries** (``fqm_grant.sv:368``,
+  ``fifo_fb_held``), now caught by ``feedback_skid``. The cases of commit
+  973d8ae never reached it: a new grant that finds the grant unit idle goes
+  straight into the head register, whose check (``head_fb_held``) has its
+  own copy of the compare, so holding B's ACK in the second skid entry
+  tested the head's copy alone. The new rows of ``feedback_skid`` ("new grant
+  for C, then for B") put B's grant in the array. With the compare inverted
+  in every array entry, the run fails at the first repetition of the second
+  row::
+
+      [27503] BENCH FAIL ACK in the second skid entry, new grant behind another, shift 0: ERR_COUNT FB_UNOWNED is 1, expected 0 to 0
+      [27503] BENCH FAIL ACK in the second skid entry, new grant behind another, shift 0: ERR_STATUS.FB_UNOWNED set with no event
+
+  With it inverted in one entry alone, the run fails at the repetition that
+  puts B's grant in that entry, for each of the eight entries (entry 5 at
+  shift 0, cycle 26,243, to entry 4 at shift 7, cycle 124,913), with the
+  same ``FB_UNOWNED`` line. The ``feedback_skid`` run of commit 973d8ae
+  passes on the copy with every entry inverted, as the mutant check found,
+  and the new run passes on the real RTL. With the first entry's compare
+  inverted instead (no survivor, a check of the mirrored row), the first row
+  fails in the same way.
+* **Enqueue's wait for the last link write** (``fqm_enqueue.sv:424``,
+  ``mask_kept`` bit 3 stuck at 0), not reachable. Besides a low ``lw_ready``,
+  the end link write also waits a cycle when a chain write is presented with
+  it, because the chain write has the port first. But the append also waits
+  for the PDU's bank writes and its first cell, and those have always taken
+  longer: a probe in a scratch simulation of all twelve runs found 243 cycles
+  in which the oldest append still waited for its end link write, none in
+  which that was all it waited for, and no cycle with enqueue's link write
+  presented and ``lw_ready`` low. An append sent a cycle early would still
+  only matter if an engine read that cell's link before the write landed.
+  All twelve runs pass on the mutated copy.
+* **Arbiter reset mask** (``fqm_rr_arb.sv:44`` at link memory 10), not
+  reachable. The same probe showed the first request at that arbiter after
+  each of the 20 core resets of the ``resets``, ``bist``, ``harq`` and
+  ``corners`` runs, power-up included: it was list 5's alone every time. All
+  twelve runs pass on the mutated copy.
+* **Feedback head reset** (``fqm_feedback.sv:57``), not reachable, for the
+  reason above. Poppy's four-state runs do fail on the mutated copy (11 of
+  12, "unknown control output" or "traffic stuck"), but only because the
+  head's valid flop starts unknown and the skid's ``if`` keeps it unknown.
+  From either value a real flop gives the same state from the reset's second
+  cycle on, and the copy passes ``resets`` and ``workload`` from three random
+  two-state starts (``--two-state=random:1`` to ``3``). Verilator, which the
+  mutant check uses, starts every flop at a value, so the four-state failure
+  is no test.
+* **Link write hints** (``fqm_linkmgr.sv:1010``), not reachable as a
+  failure. All twelve runs pass on the mutated copy, and its assembly
+  figures stay within the spread of the samples: 22.97 bytes a cycle in
+  ``workload`` (22.10 on the real RTL in the same simulator) and 22.67 in
+  ``short40`` (22.67), against the 16 of the interface chapter.
+* **Entry write hold against the second feedback stage**
+  (``fqm_harq.sv:760``, ``hw_g2_hit_q`` stuck at 0), not reachable, for the
+  reason above. An ACK that finds the process owned comes before the new
+  grant's release, which clears it, and only this entry write makes it owned
+  again. The probe found no cycle, in all twelve runs, with an entry write
+  presented while the registered compare was set. All twelve runs pass on
+  the mutated copy.
+
+What was run for this section: the twelve runs in Poppy on the real RTL
+(all pass) and on each mutated copy (results above); ``feedback_skid`` on the
+eight single-entry copies of the first survivor; and the sign-off command's
+bench check (``--only lock,design,bench``, Verilator) on the bench of this
+change, whose result is not yet recorded here. Not run: the sign-off
+command's mutant and coverage checks, and the mutated copies in Verilator.
