@@ -409,6 +409,10 @@ before it.
 What was run for this section: the twelve runs in Poppy on the real RTL
 (all pass) and on each mutated copy (results above); ``feedback_skid`` on the
 eight single-entry copies of the first survivor; and the sign-off command's
-bench check (``--only lock,design,bench``, Verilator) on the bench of this
-change, whose result is not yet recorded here. Not run: the sign-off
-command's mutant and coverage checks, and the mutated copies in Verilator.
+bench check (``--only lock,design,bench``, Verilator, two threads) on the
+RTL of commit 973d8ae with the bench of commit 9fa53ca, which passed 16 of 16
+items with the same figures as before. The check took 8,232 seconds on the
+loaded build machine, nearly all of it the Verilator build; the twelve runs
+take 30.9 seconds together (``feedback_skid`` 5.2 of them, 134 us of
+simulated time), within the sign-off command's 40. Not run: the sign-off command's mutant and
+coverage checks, and the mutated copies in Verilator.
