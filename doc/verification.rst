@@ -341,11 +341,11 @@ Survivors on commit 973d8ae
 CI's mutant check on commit 973d8ae (the bench with the held-feedback cases
 against retransmissions) passes with 26 of 30 over all modules and 18 of 20
 in control logic, and left the same six survivors. Each one was then made by
-hand in a scratch copy of the RTL outside the repository and run in Poppy
-(seed 1, one thread) on the bench of this change. The sign-off command's
-mutant and coverage checks have not been rerun on this bench, so the figures
-under "Mutants and coverage" and in the README are still those of the draws
-before it.
+hand in a scratch copy of the RTL outside the repository and run in the simulator
+(seed 1, one thread) on the bench of this change. CI's coverage check on
+commit 973d8ae gave 99.5% of lines and 98.1% of branches. The sign-off
+command's mutant and coverage checks have not been rerun on the bench of
+this change.
 
 * **Held-feedback compare of the array entries** (``fqm_grant.sv:368``,
   ``fifo_fb_held``), now caught by ``feedback_skid``. The cases of commit
@@ -385,12 +385,12 @@ before it.
   ``corners`` runs, power-up included: it was list 5's alone every time. All
   twelve runs pass on the mutated copy.
 * **Feedback head reset** (``fqm_feedback.sv:57``), not reachable, for the
-  reason above. Poppy's four-state runs do fail on the mutated copy (11 of
+  reason above. The simulator's four-state runs do fail on the mutated copy (11 of
   12, "unknown control output" or "traffic stuck"), but only because the
   head's valid flop starts unknown and the skid's ``if`` keeps it unknown.
   From either value a real flop gives the same state from the reset's second
   cycle on, and the copy passes ``resets`` and ``workload`` from three random
-  two-state starts (``--two-state=random:1`` to ``3``). Verilator, which the
+  two-state starts (seeds 1 to 3). Verilator, which the
   mutant check uses, starts every flop at a value, so the four-state failure
   is no test.
 * **Link write hints** (``fqm_linkmgr.sv:1010``), not reachable as a
@@ -406,7 +406,7 @@ before it.
   presented while the registered compare was set. All twelve runs pass on
   the mutated copy.
 
-What was run for this section: the twelve runs in Poppy on the real RTL
+What was run for this section: the twelve runs in the simulator on the real RTL
 (all pass) and on each mutated copy (results above); ``feedback_skid`` on the
 eight single-entry copies of the first survivor; and the sign-off command's
 bench check (``--only lock,design,bench``, Verilator, two threads) on the
@@ -416,3 +416,19 @@ loaded build machine, nearly all of it the Verilator build; the twelve runs
 take 30.9 seconds together (``feedback_skid`` 5.2 of them, 134 us of
 simulated time), within the sign-off command's 40. Not run: the sign-off command's mutant and
 coverage checks, and the mutated copies in Verilator.
+
+Open point: feedback at a block's first beat
+--------------------------------------------
+
+A probe outside the repository sent an ACK of process B in the cycle in which
+egress presents the first beat of a new block's first transmission for B. No
+run sends feedback that early, and the RTL and the reference model disagree
+there. The RTL frees the block without an error in the usual case, but for a
+128-byte block built behind a queued free of B it counted ``FB_UNOWNED`` and
+kept the block. The reference model counts ``FB_UNOWNED`` every time, because
+it takes the process as owned only from the block's last beat. The interface
+chapter reads both ways ("the process is then owned" once the block is sent,
+against an ACK "while egress presents or sends that block"), so the case
+stays open until the interface chapter settles it and the RTL or the model
+follows.
+
