@@ -64,6 +64,12 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 29d   RTL (27)    routed, ECO                            57.55%  -371.5     -483.4    -39.5     21       `29-pin-edges.rst`_
 30    RTL         routed, ECO, GDS    156,879   24,683   45.94%  -506       -284.2    -21.6     4        `27-merged-line.rst`_
 31    RTL         routed, ECO, GDS                       45.94%  -765       -365.5    -23.6     2        `29-pin-edges.rst`_
+32    RTL (30)    routed, ECO, GDS    169,085   26,055   45.94%  -309.0     -306.6    -36.9     3        `32-channels-and-repairs.rst`_
+33    RTL (30)    routed, ECO, GDS    169,917   26,290   45.94%  -278.6     -171.6    -3.8      0        `32-channels-and-repairs.rst`_
+34    RTL (30)    routed, ECO, GDS    169,917   26,290   45.94%  -278.6     -171.6    -3.8      0        `32-channels-and-repairs.rst`_
+35    RTL (30)    routed, ECO, GDS    169,322   26,062   45.94%  -348.8     -191.6    -19.2     0        `32-channels-and-repairs.rst`_
+36    RTL (30)    routed, ECO, GDS    169,322   26,062   45.94%  -348.8     -191.6    -19.2     0        `32-channels-and-repairs.rst`_
+37    RTL (30)    routed, ECO, GDS    169,322   26,062   45.94%  -348.8     -191.6    -19.2     0        `32-channels-and-repairs.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -101,7 +107,13 @@ at 4 threads, read at the same point, and was stopped in detailed routing. Runs
 29c and 29d rerun the ECO with a second router call, on the routed databases
 of runs 27 and 29a (1,361 and 1,234 markers after it). Run 31 takes both
 through the whole flow at 45%: 322 router markers but 419.9 ps of clock
-insertion and 6,780 hold cells, so the main line keeps run 30's flow. Run 19's whole
+insertion and 6,780 hold cells, so the main line keeps run 30's flow. Runs 32 to
+36 block the bank-row channel that no macro pins face (32), price speed higher
+in the repairs (33), take the router's routed repair as the ECO (34) and the
+narrow macros' pin edges of run 29 (35, and 36 as the committed main line at
+8 threads). Run 36 ends at -144.3 ps on the final layout with hold +1.1 ps
+and 540 router markers. Run 37 repeats run 36's ECO with two changes that
+gave the same figures, and was not kept. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
 counts cells, taps and SRAMs over the core. Up to run 24 the outline is drawn
 at 45% from the synthesized area, and from run 25 on the utilization is that
@@ -135,4 +147,5 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _26-repair-after-routing.rst: 26-repair-after-routing.rst
 .. _27-merged-line.rst: 27-merged-line.rst
 .. _29-pin-edges.rst: 29-pin-edges.rst
+.. _32-channels-and-repairs.rst: 32-channels-and-repairs.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
