@@ -45,7 +45,8 @@ ECO_INPUTS = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk $(PROJECT_RO
 eco: $(BUILD_FLOW)/eco.odb
 
 $(STAMPS)/eco: $(BUILD_FLOW)/route.odb FORCE
-	$(call content_stamp,$(ECO_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+	$(call content_stamp,$(ECO_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES) \
+	  $(patsubst $(PROJECT_ROOT)/%,%,$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)))
 
 $(BUILD_FLOW)/route.spef: $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/extract.tcl
 	DB_FILE=$< DEF_FILE=$(BUILD_FLOW)/route.def $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/flow/write_def.tcl \
