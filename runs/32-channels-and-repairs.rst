@@ -209,17 +209,17 @@ Setup at TT and FF             met              met              met
 Output setup at SS (ps)        -34.7, 11 of 207 -85.5, 18 of 207 -84.1, 18 of 207
 Hold, every mode and corner    met, shift too   -1.6 ps at FF    met (+1.0 ps at
                                                 (3 endpoints)    FF)
-Slew pins over, SS / TT / FF   79 / 1 / 1       350 / 139 / 96   386 / 159 / 113
+Slew pins over, SS / TT / FF   79 / 1 / 1       350 / 139 / 96   385 / 158 / 112
 Port buffers                   met              ``grt_valid``    ``grt_valid``
                                                 without one      without one
 Capacitance                    met              met              met
 ============================== ================ ================ ================
 
-Run 36's slice was read from its reports while the command finished the
-functional slow corner; its bist mode at SS gives the setup, output and slew
-figures above. An earlier slice of run 36 with ``ir`` added spent over an
-hour building the activity bench and was not waited for, so static IR drop
-was last measured on run 30 (2.44% VDD, 2.51% VSS).
+Run 36's slice passed 50 of 54 slack items (setup and output setup at SS
+fail in func and bist) and 9 of 19 electrical items. A slice of run 36 with
+``ir`` added spent over an hour building the activity bench and was not
+waited for, so static IR drop was last measured on run 30 (2.44% VDD, 2.51%
+VSS).
 
 Not checked here: the whole sign-off, and the sign-off's drc, lvs and
 routing checks on these layouts.
