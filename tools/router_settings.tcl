@@ -7,5 +7,9 @@
 # 80 to 130 ps a stage once routed. The core has room for more than twice
 # the cells, so speed is priced high, and the repairs go on closing the ends
 # within reach where the worst one stays missed.
-set_opt_config -area_per_period 20 -close_reachable 1
+#
+# Every port keeps a buffer of its own: on run 36 the repairs merged the
+# input buffer of grt_valid into its first gate, and the sign-off's
+# port_buffers item failed on it.
+set_opt_config -area_per_period 20 -close_reachable 1 -keep_port_buffers 1
 report_opt_config
