@@ -9,15 +9,20 @@ estimate_parasitics -global_routing
 
 set ::stage_start [clock seconds]
 set report [open $::env(REPORTS_DIR)/5_1_grt_repair.txt w]
+proc violators {kind} {
+  with_output_to_variable text [list report_check_types -$kind -violators]
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
 proc record {report label} {
-  puts $report [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  puts $report [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, slew %d, capacitance %d" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+    [violators max_slew] [violators max_capacitance]]
   flush $report
 }
 record $report before
 
-# Vt swaps only
-# Repairs that add cells (repair_design, rebuffering) put wires into the top
+# Vt swaps for setup
+# Setup repairs that add cells (repair_design, rebuffering) put wires into the top
 # of the bank 2 and 3 channel, which is full. The incremental route then
 # detours the crossbar's read data around it on M2 and M3, and undoes most of
 # the gain: on run 24's global routes full repair ended at -457 ps after
@@ -28,12 +33,21 @@ record $report before
 # -match_cell_footprint does not restrict sizing (run 26b): the moves are
 # limited to Vt swaps instead. Hold is left to the ECO.
 global_route -start_incremental
+# Slew and capacitance
+# Global routes give the first wires that the placement's repairs did not
+# see: run 36 had 448 pins over the slew limit at SS on them after the Vt
+# swaps (up to 790 ps against 320), and 385 were left at the sign-off. The
+# channel tops that kept cell-adding repairs out of this stage are now under
+# hard blockages (flow/channels.tcl), so the buffers go beside the nets. A
+# margin of 10% covers the difference to the routed wires.
+repair_design -slew_margin 10 -cap_margin 10
+record $report "after slew and capacitance repair"
 repair_timing -setup -sequence vt_swap -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt
 estimate_parasitics -global_routing
-record $report "after Vt swaps"
+record $report "after the repairs, routed again"
 
 # Overflow of the incremental route, from its report, which the router writes
 # only when some gcell edge is over capacity
