@@ -176,23 +176,62 @@ module fqm_xbar
     end
   end
 
-  // Row muxes
-  // Each row's eight banks are merged on their own and the two rows are ORed
-  // last. The select is one-hot over both rows, so the row that holds no
-  // selected bank gives zeros.
-  logic [NR-1:0][CELL_BITS-1:0] north_data;
-  logic [NR-1:0][CELL_BITS-1:0] south_data;
+  // Read return by place
+  // The mux is built in three levels that follow the floorplan's bank rows.
+  // The banks stand in pairs whose pin edges face the same channel (0 and 1,
+  // 2 and 3, and so on to 14 and 15), where their read registers stand; each
+  // pair is merged there. Each quarter of the die (a row's west or east
+  // half) merges its two pairs, and the reader's register ORs the four
+  // quarters. The pair and quarter terms are kept as nets, so that synthesis
+  // does not regroup banks from both rows and both ends of the die in one
+  // gate, as it did on run 36 (banks 7, 8 and 9 in one input of a gate, and
+  // the select and data of the worst path crossing the die twice). The
+  // select is one-hot over all banks, so every term that holds no selected
+  // bank gives zeros.
+  localparam int NUM_GROUPS   = NUM_BANKS / 2;
+  localparam int NUM_QUARTERS = 4;
+
+  // Banks of each group, and groups of each quarter (north west, north east,
+  // south west, south east)
+  localparam logic [NUM_GROUPS-1:0][NUM_BANKS-1:0] GROUP_BANKS = {
+    16'b1100_0000_0000_0000,  // 7: banks 14 and 15
+    16'b0011_0000_0000_0000,  // 6: banks 12 and 13
+    16'b0000_1100_0000_0000,  // 5: banks 10 and 11
+    16'b0000_0011_0000_0000,  // 4: banks 8 and 9
+    16'b0000_0000_1100_0000,  // 3: banks 6 and 7
+    16'b0000_0000_0011_0000,  // 2: banks 4 and 5
+    16'b0000_0000_0000_1100,  // 1: banks 2 and 3
+    16'b0000_0000_0000_0011   // 0: banks 0 and 1
+  };
+  localparam logic [NUM_QUARTERS-1:0][NUM_GROUPS-1:0] QUARTER_GROUPS = {
+    8'b1100_0000,             // south east: groups 6 and 7
+    8'b0011_0000,             // south west: groups 4 and 5
+    8'b0000_1100,             // north east: groups 2 and 3
+    8'b0000_0011              // north west: groups 0 and 1
+  };
+
+  (* keep *) logic [NR-1:0][NUM_GROUPS-1:0][CELL_BITS-1:0]   group_data;
+  (* keep *) logic [NR-1:0][NUM_QUARTERS-1:0][CELL_BITS-1:0] quarter_data;
 
   always_comb begin
     for (int r = 0; r < NR; r++) begin
-      north_data[r] = '0;
-      south_data[r] = '0;
-      for (int k = 0; k < SLICES; k++) begin
-        for (int b = 0; b < ROW_BANKS; b++) begin
-          north_data[r][k*SLICE_BITS +: SLICE_BITS] = north_data[r][k*SLICE_BITS +: SLICE_BITS]
-            | ({SLICE_BITS{return_sel_q[r][k][b]}} & bank_data[b][k*SLICE_BITS +: SLICE_BITS]);
-          south_data[r][k*SLICE_BITS +: SLICE_BITS] = south_data[r][k*SLICE_BITS +: SLICE_BITS]
-            | ({SLICE_BITS{return_sel_q[r][k][ROW_BANKS+b]}} & bank_data[ROW_BANKS+b][k*SLICE_BITS +: SLICE_BITS]);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        group_data[r][g] = '0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (GROUP_BANKS[g][b]) begin
+            for (int k = 0; k < SLICES; k++) begin
+              group_data[r][g][k*SLICE_BITS +: SLICE_BITS] = group_data[r][g][k*SLICE_BITS +: SLICE_BITS]
+                | ({SLICE_BITS{return_sel_q[r][k][b]}} & bank_data[b][k*SLICE_BITS +: SLICE_BITS]);
+            end
+          end
+        end
+      end
+      for (int q = 0; q < NUM_QUARTERS; q++) begin
+        quarter_data[r][q] = '0;
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          if (QUARTER_GROUPS[q][g]) begin
+            quarter_data[r][q] = quarter_data[r][q] | group_data[r][g];
+          end
         end
       end
     end
@@ -209,7 +248,7 @@ module fqm_xbar
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < NR; r++) begin
-      rd_resp_data[r] <= north_data[r] | south_data[r];
+      rd_resp_data[r] <= quarter_data[r][0] | quarter_data[r][1] | quarter_data[r][2] | quarter_data[r][3];
     end
   end
 
