@@ -27,6 +27,22 @@ proc stops_cone {inst} {
 # Cells of a bank wrapper by name, bank index by macro
 set wrapper_cells [dict create]
 set macros [dict create]
+# The readers' bank selects (return_sel_q, [reader][slice][bank], bank
+# fastest) drive the AND-OR gates of their bank's group in the channel. The
+# placer left them beside the bank number's decoder: on run 40's global
+# routes the select for bank 7 stood 200 um west of its gates, and four
+# repeaters on that wire took 300 ps of the worst read return path. They
+# join their bank's strip; the decoder's wire to them has a cycle of its own.
+set select_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_xbar\.return_sel_q\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    dict lappend wrapper_cells [expr {$index % 16}] $inst
+    incr select_count
+  }
+}
+if {$select_count == 0 || $select_count % 16 != 0} {
+  error "found $select_count bank select registers (u_xbar.return_sel_q), expected a multiple of 16"
+}
 foreach inst [$block getInsts] {
   if {![regexp {^u_xbar\.g_bank\\?\[(\d+)\\?\]\.u_mem\.(.*)$} [$inst getName] -> bank rest]} {
     continue
