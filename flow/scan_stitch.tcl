@@ -192,7 +192,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   drop_constant_driver $scan_out
 
-  set feed $scan_in
+  # The port gets a buffer of its own beside its pin, as scan_out does. The
+  # repairs give scan_in none, since the SDC holds it in every mode but
+  # shift, and on run 41 scan_in[23] drove a flop's scan input straight,
+  # which the sign-off's port_buffers check failed.
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  $buffer setLocation {*}[pin_location $block "scan_in\[$chain\]"]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $scan_in
+  set feed [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $feed
   puts $record "chain $chain length $length"
   for {set position $start} {$position < $start + $length} {incr position} {
     set inst [lindex $order $position 0]
