@@ -7,7 +7,7 @@ VIEWS           ?= $(BUILD)/views
 VIEW_LAYOUT     ?= $(BUILD)/flow
 VIEW_DB         ?= $(VIEW_LAYOUT)/final.odb
 VIEW_THREADS    ?= 2
-VIEW_PARASITICS ?= extracted
+VIEW_PARASITICS ?= openroad
 PYTHON_EXE      ?= python3
 
 VIEW_MODES   = func shift bist
@@ -22,15 +22,22 @@ VIEW_RCX_RULES  = $(eval VIEW_RCX_RULES := $(call flow_setting,RCX_RULES))$(VIEW
 VIEW_SET_RC     = $(eval VIEW_SET_RC := $(call flow_setting,SET_RC_TCL))$(VIEW_SET_RC)
 VIEW_GDS_EMPTY  = $(eval VIEW_GDS_EMPTY := $(call flow_setting,GDS_ALLOW_EMPTY))$(VIEW_GDS_EMPTY)
 
-# Extracted parasitics are the views' own. VIEW_PARASITICS=placement builds
-# the rest from placement estimates, without SPEF, to try the scripts on a
-# layout that the extractor refuses.
+# Extracted parasitics are the views' own. The router's extractor refuses a
+# layout with the router's shorts, which every layout so far has (run 43), so
+# by default (VIEW_PARASITICS=openroad) the views take the flow's own
+# extraction of the final DEF (build/flow/final.spef, flow/extract.tcl), the
+# one that the route check and the clock report read (make route_check makes
+# it). The kit has one set of extraction rules, so both corners get that file. VIEW_PARASITICS=extracted
+# has the router extract each corner instead, and VIEW_PARASITICS=placement
+# builds the rest from placement estimates, without SPEF.
 ifeq ($(VIEW_PARASITICS),extracted)
+view_spef = $(VIEWS)/fundao_qm_$(1).spef
+else ifeq ($(VIEW_PARASITICS),openroad)
 view_spef = $(VIEWS)/fundao_qm_$(1).spef
 else ifeq ($(VIEW_PARASITICS),placement)
 view_spef =
 else
-$(error VIEW_PARASITICS is extracted or placement, not $(VIEW_PARASITICS))
+$(error VIEW_PARASITICS is openroad, extracted or placement, not $(VIEW_PARASITICS))
 endif
 
 VIEW_SDCS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fundao_qm_$(mode)_$(corner).sdc))
@@ -85,6 +92,11 @@ $(VIEWS)/fundao_qm.lef $(VIEWS)/fundao_qm_pins.csv &: $(VIEW_DB) $(PROJECT_ROOT)
 	mv $(VIEWS)/work/fundao_qm.lef $(VIEWS)/work/fundao_qm_pins.csv $(VIEWS)/
 
 # Parasitics
+ifeq ($(VIEW_PARASITICS),openroad)
+$(VIEWS)/fundao_qm_%.spef: $(VIEW_LAYOUT)/final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+else
 # The extractor refuses a layout with shorts. The target then fails with its
 # message and leaves no file behind.
 $(VIEWS)/fundao_qm_%.spef: $(VIEW_DB) $(PROJECT_ROOT)/flow/view_extract.tcl
@@ -98,6 +110,7 @@ $(VIEWS)/fundao_qm_%.spef: $(VIEW_DB) $(PROJECT_ROOT)/flow/view_extract.tcl
 	       rm -f $(VIEWS)/work/$(notdir $@); exit 1; }
 	test -s $(VIEWS)/work/$(notdir $@)
 	mv $(VIEWS)/work/$(notdir $@) $@
+endif
 
 # Constraints and timing models, one corner a session
 # A mode's SDC may source the others, so each reads all of them.
