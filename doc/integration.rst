@@ -7,8 +7,8 @@ and feedback on the north, and the AXI4-Lite, clock, reset and test pins on
 the south. Its supply comes in on the M9 straps. The chip takes it as the
 views that ``make views`` writes to ``build/views`` from the final layout. The
 figures below name the run that made them. The block is not yet signed off,
-and run 24's layout still carries router shorts, so the views of run 24 were
-built to try the scripts and are not for hand-over.
+and run 43's layout still carries 98 router markers (shorts among them), so
+its views show what the hand-over will hold and are not for hand-over.
 
 Views
 -----
@@ -59,11 +59,16 @@ Note the following about individual views:
   ``scripts/register_map.py``, which stops where the map and the BIST section
   disagree.
 
-The views are written from extracted parasitics. On a layout that the
-extractor refuses, ``make views`` fails at the SPEF with the extractor's
-message and leaves no file. ``make views VIEW_PARASITICS=placement`` then
-builds the rest from placement estimates, without SPEF, and every SDC and
-model says so in its header. That is how run 24's views were made.
+The views are written from extracted parasitics. The router's extractor
+refuses a layout with shorts, so by default (``VIEW_PARASITICS=openroad``)
+the views take the flow's own extraction of the final DEF
+(``build/flow/final.spef``, which ``make route_check`` writes), the one that
+the route check and the clock report read; run 43's views were made so.
+``VIEW_PARASITICS=extracted`` has the router extract each corner instead, and
+fails at the SPEF with the extractor's message on a layout that it refuses.
+``VIEW_PARASITICS=placement`` builds the rest from placement estimates,
+without SPEF, and every SDC and model says so in its header; that is how run
+24's views were made.
 
 Clocks
 ------
@@ -75,7 +80,7 @@ in phase at the boundary, with every other ``clk`` rising edge on a
 ``clk_cfg`` rising edge. All paths between the two clocks are synchronous and
 timed, with one core period in each direction, and the block has no
 asynchronous clock. Both pins are on M5 at the centre of the south edge, at
-x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in run 24.
+x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in run 43.
 
 In scan shift the tester drives one 100 MHz clock on both pins.
 
@@ -132,20 +137,20 @@ The standalone SDC files carry the budgets as delays from the ideal clock
 edge. Each delay adds the clock arrival at the register nearest the mean,
 which is the reference that the mode's own constraints name. The timer takes
 that register's late arrival for an input's maximum and an output's minimum,
-and its early arrival otherwise, so the files do the same. Run 24's views
-(placement estimates, see "Views") gave:
+and its early arrival otherwise, so the files do the same. Run 43's views
+(extracted parasitics, see "Views") gave:
 
 =========== ====== =========== ============ ===========
 Clock       Corner Mean (ps)   Early (ps)   Late (ps)
 =========== ====== =========== ============ ===========
-``clk``     SS     280.8       259.6        302.0
-``clk``     FF     184.8       172.3        197.3
-``clk_cfg`` SS     286.2       266.3        305.6
-``clk_cfg`` FF     177.7       166.2        189.0
+``clk``     SS     303.0       280.7        325.2
+``clk``     FF     207.3       193.0        221.5
+``clk_cfg`` SS     310.1       289.0        331.1
+``clk_cfg`` FF     196.1       182.9        207.6
 =========== ====== =========== ============ ===========
 
-The ingress input at SS, for example, reads ``set_input_delay -clock clk
--max 632.0``. We timed a few ports of run 24 at SS with the mode's own
+On run 24's views the ingress input at SS, for example, read
+``set_input_delay -clock clk -max 632.0``. We timed a few ports of run 24 at SS with the mode's own
 constraints and with the standalone file. Inputs read the same slack within
 0.1 ps. Outputs read less with the standalone file (12.6 ps at
 ``ing_tready``, 34.2 ps at ``cfg_rdata[3]``), because the timer credits the
@@ -158,10 +163,10 @@ Insertion delay
 The MAC scheduler and the PHY encoder run on ``clk`` next to this block, and
 the SoC balances its tree to them against the block's insertion delay. The
 specification limits it at SS to 380 ps on ``clk`` and 450 ps on ``clk_cfg``,
-with a skew of at most 60 ps. Run 24's clock report reads 325.3 ps of
-insertion on ``clk`` at SS, and a skew of 70.4 ps at SS and 49.5 ps at FF.
-Those are placement estimates, because the extractor refuses run 24's layout,
-and the skew is an open item. The timing models carry the tree in every arc,
+with a skew of at most 60 ps. Run 43's clock report, on the flow's extraction
+of the final DEF, reads 359.6 ps of insertion on ``clk`` at SS (registers
+between 284.8 and 359.6 ps), and a skew of 74.9 ps at SS and 57.4 ps at FF.
+The skew at SS is an open item. The timing models carry the tree in every arc,
 so a top timed with them needs no latency of its own for the block. A top
 that balances by latency should use the mean arrivals in the table above.
 
@@ -169,7 +174,7 @@ Supply
 ------
 
 The supply pins are the M9 straps, 1.6 um wide and running the whole height
-from the south edge to the north edge. In run 24 there are 24 of each net,
+from the south edge to the north edge. In run 43 there are 24 of each net,
 every 21.6 um, with ``VSS`` at x = 1.2 um and ``VDD`` at x = 4.4 um plus
 multiples of 21.6 um. Below them the grid has M8 straps, M5 and M6 straps at a
 10.8 um pitch and the M1 and M2 rails, and each SRAM has its own M5 straps.
@@ -181,9 +186,9 @@ M9 strap held at the supply along its whole length. This block takes the whole
 of the specification's 3% for itself, and the drop in the SoC's grid up to the
 straps adds to it. No share is yet set aside for the level above, and any
 share it takes lowers the block's own limit. Run 19's sign-off measured 4.0%
-on ``VDD`` and 4.2% on ``VSS``, and our estimate on run 21's placement, with
-the denser grid over the middle macros, reads 3.3% and 3.5%. The drop is an
-open item.
+on ``VDD`` and 4.2% on ``VSS``; with the denser grid over the middle macros
+the sign-off's ir check measured 2.44% and 2.51% on run 30's layout. It has
+not been measured on run 43.
 
 Pin order
 ---------
@@ -192,22 +197,22 @@ The pin order is the view ``fundao_qm_pins.csv``. Each row gives a port, its
 direction, its edge, its index along the edge (west and east from south to
 north, north and south from west to east), its layer and its rectangle in um.
 Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.048 um. Each bus
-runs from bit 0 in the order below. In run 24:
+runs from bit 0 in the order below. In run 43:
 
 ====== ======= ===== ====================== ===========================================
 Edge   Pins    Layer Stretch (um)           Order
 ====== ======= ===== ====================== ===========================================
-west   157     M4    y = 119.616 to 127.128 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
+west   157     M4    y = 116.448 to 123.960 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
                                             ``ing_tlast``, ``ing_tvalid``,
                                             ``ing_tready``
 north  100     M5    x = 429.504 to 434.280 ``grt_data``, ``grt_valid``, ``grt_ready``,
                                             ``fb_data``, ``fb_valid``, ``fb_ready``
-east   163     M4    y = 88.704 to 96.504   ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
+east   163     M4    y = 102.720 to 110.520 ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
                                             ``eg_tlast``, ``eg_tvalid``, ``eg_tready``
-south  115     M5    x = 221.712 to 227.208 the AXI4-Lite channels, ``cfg_awaddr`` first,
+south  115     M5    x = 215.856 to 221.352 the AXI4-Lite channels, ``cfg_awaddr`` first,
                                             ending with ``cfg_irq``
 south  2       M5    x = 257.424 to 259.368 ``clk``, ``clk_cfg``
-south  52      M5    x = 264.960 to 267.432 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
+south  52      M5    x = 263.184 to 265.656 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
                                             ``test_mode``, ``scan_in``, ``scan_out``
 ====== ======= ===== ====================== ===========================================
 
@@ -267,20 +272,21 @@ shift is a signed-off mode, so the views do not time a capture at speed.
 The ASAP7 scan flop has only an inverted output, and repair puts inverters as
 well as buffers on scan paths, so whether a chain inverts changes from layout
 to layout. The test program must take lengths, order and inversion from the
-final netlist and ``fundao_qm_scan_chains.txt``. In run 24's final netlist
+final netlist and ``fundao_qm_scan_chains.txt``. In run 43's final netlist
 (traced by ``scripts/scan_trace.py``):
 
 ========== ======= ============= ===================================================
 Chains     Flops   ``scan_out``  Note
 ========== ======= ============= ===================================================
-0 to 21    1,145   inverted
-22         1,144   true
-23         1,144   true          one lockup latch, where the ``clk`` flops hand over
+0          1,289   inverted
+1 to 22    1,288   true
+23         1,288   true          one lockup latch, where the ``clk`` flops hand over
                                  to the ``clk_cfg`` flops
 ========== ======= ============= ===================================================
 
-The chains hold 27,478 flops in all, and the flush of run 24's final netlist
-passes.
+The chains hold 30,913 flops in all, and the flush of run 43's final netlist
+passes. Each ``scan_in`` and ``scan_out`` has a buffer of its own beside its
+pin.
 
 Keep-out and straps from the level above
 ----------------------------------------
@@ -317,6 +323,10 @@ mismatch. It compares:
 
 The timing values of the models and the SPEF's contents are not compared with
 anything.
+
+On run 43, ``make views`` built every view from an empty ``build/views`` in
+117 s, with the flow's extraction as the SPEF, and all 13 comparisons passed;
+the four SRAM cells were reported empty in the GDS, as the flow allows.
 
 On run 24, ``make views`` failed at the SS parasitics after 28 s, because the
 extractor refused the layout for its shorts (101 faults). With
