@@ -1,9 +1,9 @@
-Runs 38 to 43: the read return built by place
+Runs 38 to 44: the read return built by place
 =============================================
 
 Run 36's sign-off slice missed setup by 144.2 ps at SS on the crossbar's read
 return (``return_sel_q`` to ``rd_resp_data``), and 385 pins were over the slew
-limit. Runs 38 to 43 went after both causes. All ran at 8 threads, on the 45%
+limit. Runs 38 to 44 went after both causes. All ran at 8 threads, on the 45%
 outline, from the floorplan on (runs 41 and 43 reused run 40's floorplan,
 whose inputs are the same).
 
@@ -210,6 +210,52 @@ larger cause of the misses, with the link manager's write staging logic
 (about 350 ps of gates in one cycle) the other. The router's markers are at
 the north mouth of the channel of banks 2 and 3 (33) and along the
 descriptor tables' pin edges.
+
+The sign-off slices (``--only slack,electrical``):
+
+============================== ================ ================ ================
+Check                          Run 36           Run 41           Run 43
+============================== ================ ================ ================
+Setup at SS (ps), endpoints    -144.2, 1,279    -112.8, 469      -80.0, 281
+Setup at TT and FF             met              met              met
+Output setup at SS             -84.1 ps, 18 of  met              met
+                               207
+Hold, every mode and corner    met              met (+4.9 ps)    met (+4.7 ps)
+Slew pins over, SS / TT / FF   385 / 158 / 112  44 / 10 / 4      36 / 0 / 0
+Port buffers                   ``grt_valid``    ``scan_in[23]``  met
+                               without one      without one
+Capacitance                    met              met              met
+Items passed                   50 of 54, 9 of   52 of 54, 9 of   52 of 54, 16 of
+                               19               19               19
+============================== ================ ================ ================
+
+Both slices of this record took about 35 minutes. The worst setup path of
+run 43's slice is the one above, ``write_ptr_q[33]`` to ``inject_q``.
+
+On run 43's final layout the netlist checks pass: the final netlist is proved
+equal to the RTL in 34 s, BIST runs the march on all 42 macros in 20,768
+cycles (zero delay) and the fault run reports exactly the four faulty macros,
+scan flush and the reset check pass, SLVT is 27.17% of cells, and 5 of 504
+macro pin entries are negative (write data of banks 6 and 7 at -3.6 and -14.7
+ps, address of link memories 4, 7 and 8 at -14.7, -22.6 and -9.3 ps). Power
+from the sustained workload's activity is 111.9 mW at SS with the kit's
+typical-only SRAM views (estimates; 228.8 mW with the specification's 144 mW
+for the macros). ``make views`` built every view in 117 s and matched them
+against the layout.
+
+Run 44: a tighter bound on the clock tree
+-----------------------------------------
+
+Routing adds about 40 ps to the skew that the tree builder estimates (run 43:
+74.9 ps at SS on the final layout against its bound of 35). Run 44 set the
+bound to 20 ps (``CTS_TOOL_ARGS``), from synthesis on (that setting lives
+in the tools' make include, which synthesis reads). On the final layout skew
+fell to 63.2 ps at SS and 52.3 ps at FF, insertion was 363.1 ps, setup -66.5
+ps and hold +4.7 ps, but the router left 783 markers after both calls and 589
+after the ECO (run 43: 302 and 98), and the global route had 3 tracks of
+overflow. It was read with the route check and the clock report only, and
+was not taken into the main line in this landing; the bound is the next
+step for the skew, with the markers to be found and fixed first.
 
 Run 43 is the main line of this landing. Not run here: the whole sign-off,
 and the sign-off's drc, lvs, routing and ir checks on these layouts.

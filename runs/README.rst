@@ -70,6 +70,13 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 35    RTL (30)    routed, ECO, GDS    169,322   26,062   45.94%  -348.8     -191.6    -19.2     0        `32-channels-and-repairs.rst`_
 36    RTL (30)    routed, ECO, GDS    169,322   26,062   45.94%  -348.8     -191.6    -19.2     0        `32-channels-and-repairs.rst`_
 37    RTL (30)    routed, ECO, GDS    169,322   26,062   45.94%  -348.8     -191.6    -19.2     0        `32-channels-and-repairs.rst`_
+38    RTL (30)    global route        169,679   25,986   45.94%  -406.4     -301.5    -22.2     30       `38-read-return.rst`_
+39    RTL         detailed route      160,875   24,829           -252.3     -69.2     -15.7     8        `38-read-return.rst`_
+40    RTL         routed, ECO, GDS    160,648   24,800   46.02%  -304.0     -107.9    -59.6     0        `38-read-return.rst`_
+41    RTL (40)    routed, ECO, GDS    159,835   24,933   46.02%  -215.0     -64.5     -33.2     0        `38-read-return.rst`_
+42    RTL (40)    global route                         46.02%  -215.0     -64.5     -33.2     0        `38-read-return.rst`_
+43    RTL (40)    routed, ECO, GDS    159,913   24,774   46.02%  -224.4     -95.8     -9.7      0        `38-read-return.rst`_
+44    RTL (40)    routed, ECO, GDS    159,913   24,774   46.02%  -204.3     -76.2     -6.8      3        `38-read-return.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -113,7 +120,18 @@ in the repairs (33), take the router's routed repair as the ECO (34) and the
 narrow macros' pin edges of run 29 (35, and 36 as the committed main line at
 8 threads). Run 36 ends at -144.3 ps on the final layout with hold +1.1 ps
 and 540 router markers. Run 37 repeats run 36's ECO with two changes that
-gave the same figures, and was not kept. Run 19's whole
+gave the same figures, and was not kept. Runs 38 to 44 build the crossbar's read
+return by place: run 38 let placement rebuild cones (not kept) and added slew
+repair on global routes, run 39 kept group terms of neighbouring banks, run 40
+groups the two banks that face one channel (placed at -103.9 ps), run 41 puts
+the readers' bank selects beside their banks (-112.9 ps on the final
+layout, 248 router markers), run 42 tried the router's clock tree repair on
+run 41's global routes, which changed nothing, and run 43, the main line,
+gives every scan input a port buffer (-82.6 ps, 98 router markers); run 44
+tightens the clock tree's skew bound (skew 63.2 ps, -66.5 ps, but 589
+router markers), and is not yet taken in. From run 38 on,
+WNS, TNS and hold are read on global routes before the repairs, and cells
+and area are the placement report's, less its 13,514 taps. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
 counts cells, taps and SRAMs over the core. Up to run 24 the outline is drawn
 at 45% from the synthesized area, and from run 25 on the utilization is that
@@ -148,4 +166,5 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _27-merged-line.rst: 27-merged-line.rst
 .. _29-pin-edges.rst: 29-pin-edges.rst
 .. _32-channels-and-repairs.rst: 32-channels-and-repairs.rst
+.. _38-read-return.rst: 38-read-return.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
