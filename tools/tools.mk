@@ -20,6 +20,9 @@ EQUIVALENCE_ARGS ?= --config
 # database keeps for every later stage
 export ROUTER_SETTINGS_TCL ?= $(PROJECT_ROOT)/tools/router_settings.tcl
 
+# Wire values that every stage loads with the design
+export LAYER_PARASITICS_FILE ?= $(PROJECT_ROOT)/tools/parasitics.tcl
+
 # ECO on the routed design: the router's own repair of routed timing, which
 # routes and extracts again after each round and takes back bad rounds.
 # flow/eco.tcl is the ECO in OpenROAD's commands alone.
