@@ -1,7 +1,7 @@
 # Stages after global routing: repair on global routes, and the ECO on the
 # routed design. Included by flow.mk.
 
-GRT_REPAIR_INPUTS = $(BUILD_FLOW)/grt.odb $(PROJECT_ROOT)/flow/config.mk \
+GRT_REPAIR_INPUTS = $(BUILD_FLOW)/grt.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                     $(PROJECT_ROOT)/flow/closing.mk $(PROJECT_ROOT)/flow/grt_repair.tcl \
                     $(PROJECT_ROOT)/flow/route_layers.tcl
 
@@ -36,7 +36,7 @@ EXTRACTOR     ?= openroad
 ECO_SPEF_SLOW ?= $(BUILD_FLOW)/route.spef
 ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 
-ECO_INPUTS = $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/route.mk \
+ECO_INPUTS = $(BUILD_FLOW)/route.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/route.mk \
              $(PROJECT_ROOT)/flow/closing.mk $(ECO_SCRIPT) $(PROJECT_ROOT)/flow/reset_hold.tcl \
              $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/route_layers.tcl
 

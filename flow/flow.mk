@@ -29,22 +29,23 @@ STAMPS       = $(BUILD_FLOW)/stamps
 SYNTH_INPUTS     = $(RTL_FILES) $(PROJECT_ROOT)/constraints/func.sdc \
                    $(SYNTHESIS_SCRIPT) $(PROJECT_ROOT)/tools/tools.mk
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk $(ROUTER_SETTINGS_TCL) \
+                   $(LAYER_PARASITICS_FILE) \
                    $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl channels.tcl pins.tcl \
                      scan_swap.tcl taps.tcl pdn.tcl)
-PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(PROJECT_ROOT)/flow/config.mk \
+PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/bank_registers.tcl \
                    $(PROJECT_ROOT)/flow/read_register_rows.tcl $(PROJECT_ROOT)/flow/fastroute.tcl \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl
-CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(PROJECT_ROOT)/flow/config.mk \
+CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/constraints/func.sdc \
                    $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl reset_hold.tcl clock_offsets.tcl \
                      clock_balance.tcl macro_clocks.tcl)
-GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(PROJECT_ROOT)/flow/config.mk \
+GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/fastroute.tcl \
                    $(PROJECT_ROOT)/flow/route_layers.tcl
 ROUTE_INPUTS     = $(BUILD_FLOW)/grt_repair.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/detail_route.tcl
-FINAL_INPUTS     = $(BUILD_FLOW)/eco.odb $(PROJECT_ROOT)/flow/config.mk \
+FINAL_INPUTS     = $(BUILD_FLOW)/eco.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route final clock_report tree_report route_check early check_floorplan FORCE
