@@ -32,10 +32,17 @@ proc record {report label} {
 # extraction of the final DEF, which the route check and the sign-off read,
 # differs from the repair's own: run 34 read -2.9 ps there where the repair
 # read +0.3 ps, and run 35b -1.7 ps at a link memory's write data where the
-# repair, held to 5 ps, read +4.9 ps.
+# repair, held to 5 ps, read +4.9 ps. With -all_gains the rounds go on for
+# small gains near the target, where run 45's repair stopped at -14 ps.
 remove_fillers
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 10 \
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 10 -all_gains \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED)]
+
+# The router's own mending of the markers that the last route left (run 43's
+# final layout: 98 to 68 in 18 s; a second call mended none). The report is
+# then written anew from the mended wiring.
+puts $report "router markers mended, [finish_route] left"
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 # The extractor refuses a layout with shorts (RCX-0577). The figures are
 # then those of the repair's own working parasitics, and say so.
 if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
