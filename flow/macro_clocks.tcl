@@ -180,6 +180,7 @@ proc macro_branch {inst target log} {
   $delay setLocation {*}[$gate getLocation]
   $delay setPlacementStatus PLACED
   set net [[$gate findITerm CLK] getNet]
+  set old_net $net
   gate_source $gate $tap $delay 0
 
   # Up the tree while the macro is late and each step gains
@@ -232,6 +233,22 @@ proc macro_branch {inst target log} {
     delete_net [get_nets ${name}_delay_net]
     estimate_parasitics -placement
     set at [pin_arrival $::macro_probe clk]
+  }
+
+  # Back to the builder's branch when no tap comes nearer the target. A
+  # macro whose tree nets lie beyond the tap's reach came out 35 to 60 ps
+  # late that way (run 46: descriptor tables 0, 3, 5, 6 and 7).
+  if {abs($at - $target) >= abs($before - $target)} {
+    reconnect [$gate findITerm CLK] $old_net
+    delete_instance [get_cells $kept]
+    delete_net [get_nets "${name}_net"]
+    if {$use_delay} {
+      delete_net [get_nets "${name}_delay_net"]
+    }
+    estimate_parasitics -placement
+    set at [pin_arrival $::macro_probe clk]
+    puts $log [format "%s %.1f kept, offset %.1f" [$inst getName] $at [expr {$at - $::clock_mean(clk)}]]
+    return
   }
   set_dont_touch [get_cells $kept]
   puts $log [format "%s %.1f -> %.1f offset %.1f, %s%s on %s" [$inst getName] $before $at \
