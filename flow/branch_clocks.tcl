@@ -186,7 +186,10 @@ proc place_branch_clocks {log_file} {
   set heads {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master] && [regexp {^(clkbuf_|gate_clock_|macro_clock_|branch_clock_)} [$inst getName]]} {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    if {[regexp {^(BUF|HB)} $master] && [regexp {^clkbuf_} [$inst getName]]} {
       set pins {A Y}
     } elseif {[string match ICG* $master]} {
       set pins {CLK GCLK}
@@ -204,6 +207,9 @@ proc place_branch_clocks {log_file} {
       continue
     }
     set parent [clock_driver $in]
+    if {$parent ne "NULL" && [[$parent getInst] isDoNotTouch]} {
+      continue
+    }
     if {$parent ne "NULL"} {
       lassign [net_lateness $in] parent_late parent_count
       if {$parent_late > $::branch_tolerance} {
