@@ -30,8 +30,10 @@ ECO_SCRIPT ?= $(PROJECT_ROOT)/tools/routed_repair.tcl
 
 # Clock tree builder
 # The router's tree builder trades skew for slack unless it is bounded. The
-# skew cap of 60 ps holds about 25 ps for the early macro clocks.
-CTS_TOOL_ARGS ?= -max_skew 35
+# skew cap of 60 ps holds about 25 ps for the early macro clocks. A bound of
+# 20 ps gave 68.1 ps of skew on the final layout where 35 gave 86.8 (runs 48
+# and 49), with 98 router markers against 66.
+CTS_TOOL_ARGS ?= -max_skew 20
 
 # Gate-level runs of the netlist checks (scripts/checks.mk)
 GATE_SIMULATION ?= $(PROJECT_ROOT)/tools/gatesim.sh
