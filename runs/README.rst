@@ -77,6 +77,11 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 42    RTL (40)    global route                         46.02%  -215.0     -64.5     -33.2     0        `38-read-return.rst`_
 43    RTL (40)    routed, ECO, GDS    159,913   24,774   46.02%  -224.4     -95.8     -9.7      0        `38-read-return.rst`_
 44    RTL (40)    routed, ECO, GDS    159,913   24,774   46.02%  -204.3     -76.2     -6.8      3        `38-read-return.rst`_
+45    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -207.1     -69.3     -5.5      0        `45-forecast-estimates.rst`_
+46    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -188.3     -54.2     -2.3      0        `45-forecast-estimates.rst`_
+47    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -203.9     -37.4     0.6       0        `45-forecast-estimates.rst`_
+48    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -169.4     -30.9     -8.3      0        `45-forecast-estimates.rst`_
+49    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -174.4     -80.8     -1.3      0        `45-forecast-estimates.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -129,7 +134,13 @@ layout, 248 router markers), run 42 tried the router's clock tree repair on
 run 41's global routes, which changed nothing, and run 43, the main line,
 gives every scan input a port buffer (-82.6 ps, 98 router markers); run 44
 tightens the clock tree's skew bound (skew 63.2 ps, -66.5 ps, but 589
-router markers), and is not yet taken in. From run 38 on,
+router markers). Run 45 has every stage's estimates forecast the
+extraction (-14.4 ps on its final layout); run 46 moves late register clock
+gates up the tree and mends router markers at the end of the routed repair;
+run 47 is run 46 with the skew bound at 20 ps; run 48 keeps a macro's own
+branch where no tap does better and moves late branches up the tree; run
+49, the main line, is run 48 with the bound at 20 ps (+2.5 ps, skew 68.1
+ps, 98 router markers). Runs 46 to 49 reuse run 45's placement. From run 38 on,
 WNS, TNS and hold are read on global routes before the repairs, and cells
 and area are the placement report's, less its 13,514 taps. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
@@ -167,4 +178,5 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _29-pin-edges.rst: 29-pin-edges.rst
 .. _32-channels-and-repairs.rst: 32-channels-and-repairs.rst
 .. _38-read-return.rst: 38-read-return.rst
+.. _45-forecast-estimates.rst: 45-forecast-estimates.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
