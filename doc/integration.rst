@@ -7,7 +7,7 @@ and feedback on the north, and the AXI4-Lite, clock, reset and test pins on
 the south. Its supply comes in on the M9 straps. The chip takes it as the
 views that ``make views`` writes to ``build/views`` from the final layout. The
 figures below name the run that made them. The block is not yet signed off,
-and run 43's layout still carries 98 router markers (shorts among them), so
+and run 49's layout still carries 98 router markers (shorts among them), so
 its views show what the hand-over will hold and are not for hand-over.
 
 Views
@@ -63,7 +63,7 @@ The views are written from extracted parasitics. The router's extractor
 refuses a layout with shorts, so by default (``VIEW_PARASITICS=openroad``)
 the views take the flow's own extraction of the final DEF
 (``build/flow/final.spef``, which ``make route_check`` writes), the one that
-the route check and the clock report read; run 43's views were made so.
+the route check and the clock report read; run 49's views were made so.
 ``VIEW_PARASITICS=extracted`` has the router extract each corner instead, and
 fails at the SPEF with the extractor's message on a layout that it refuses.
 ``VIEW_PARASITICS=placement`` builds the rest from placement estimates,
@@ -80,7 +80,7 @@ in phase at the boundary, with every other ``clk`` rising edge on a
 ``clk_cfg`` rising edge. All paths between the two clocks are synchronous and
 timed, with one core period in each direction, and the block has no
 asynchronous clock. Both pins are on M5 at the centre of the south edge, at
-x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in run 43.
+x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in run 49.
 
 In scan shift the tester drives one 100 MHz clock on both pins.
 
@@ -137,16 +137,16 @@ The standalone SDC files carry the budgets as delays from the ideal clock
 edge. Each delay adds the clock arrival at the register nearest the mean,
 which is the reference that the mode's own constraints name. The timer takes
 that register's late arrival for an input's maximum and an output's minimum,
-and its early arrival otherwise, so the files do the same. Run 43's views
+and its early arrival otherwise, so the files do the same. Run 49's views
 (extracted parasitics, see "Views") gave:
 
 =========== ====== =========== ============ ===========
 Clock       Corner Mean (ps)   Early (ps)   Late (ps)
 =========== ====== =========== ============ ===========
-``clk``     SS     303.0       280.7        325.2
-``clk``     FF     207.3       193.0        221.5
-``clk_cfg`` SS     310.1       289.0        331.1
-``clk_cfg`` FF     196.1       182.9        207.6
+``clk``     SS     286.2       264.7        307.6
+``clk``     FF     197.1       183.1        211.1
+``clk_cfg`` SS     284.5       264.9        303.5
+``clk_cfg`` FF     185.0       173.0        196.8
 =========== ====== =========== ============ ===========
 
 On run 24's views the ingress input at SS, for example, read
@@ -163,10 +163,10 @@ Insertion delay
 The MAC scheduler and the PHY encoder run on ``clk`` next to this block, and
 the SoC balances its tree to them against the block's insertion delay. The
 specification limits it at SS to 380 ps on ``clk`` and 450 ps on ``clk_cfg``,
-with a skew of at most 60 ps. Run 43's clock report, on the flow's extraction
-of the final DEF, reads 359.6 ps of insertion on ``clk`` at SS (registers
-between 284.8 and 359.6 ps), and a skew of 74.9 ps at SS and 57.4 ps at FF.
-The skew at SS is an open item. The timing models carry the tree in every arc,
+with a skew of at most 60 ps. Run 49's clock report, on the flow's extraction
+of the final DEF, reads 331.7 ps of insertion on ``clk`` at SS (register and
+macro clock pins between 263.6 and 331.7 ps), and a skew of 68.1 ps at SS and
+62.3 ps at FF. The skew is an open item at both corners. The timing models carry the tree in every arc,
 so a top timed with them needs no latency of its own for the block. A top
 that balances by latency should use the mean arrivals in the table above.
 
@@ -174,7 +174,7 @@ Supply
 ------
 
 The supply pins are the M9 straps, 1.6 um wide and running the whole height
-from the south edge to the north edge. In run 43 there are 24 of each net,
+from the south edge to the north edge. In run 49 there are 24 of each net,
 every 21.6 um, with ``VSS`` at x = 1.2 um and ``VDD`` at x = 4.4 um plus
 multiples of 21.6 um. Below them the grid has M8 straps, M5 and M6 straps at a
 10.8 um pitch and the M1 and M2 rails, and each SRAM has its own M5 straps.
@@ -188,7 +188,7 @@ straps adds to it. No share is yet set aside for the level above, and any
 share it takes lowers the block's own limit. Run 19's sign-off measured 4.0%
 on ``VDD`` and 4.2% on ``VSS``; with the denser grid over the middle macros
 the sign-off's ir check measured 2.44% and 2.51% on run 30's layout. It has
-not been measured on run 43.
+not been measured on runs 43 to 49, which have the same grid.
 
 Pin order
 ---------
@@ -197,22 +197,22 @@ The pin order is the view ``fundao_qm_pins.csv``. Each row gives a port, its
 direction, its edge, its index along the edge (west and east from south to
 north, north and south from west to east), its layer and its rectangle in um.
 Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.048 um. Each bus
-runs from bit 0 in the order below. In run 43:
+runs from bit 0 in the order below. In run 49:
 
 ====== ======= ===== ====================== ===========================================
 Edge   Pins    Layer Stretch (um)           Order
 ====== ======= ===== ====================== ===========================================
-west   157     M4    y = 116.448 to 123.960 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
+west   157     M4    y = 115.680 to 123.192 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
                                             ``ing_tlast``, ``ing_tvalid``,
                                             ``ing_tready``
 north  100     M5    x = 429.504 to 434.280 ``grt_data``, ``grt_valid``, ``grt_ready``,
                                             ``fb_data``, ``fb_valid``, ``fb_ready``
-east   163     M4    y = 102.720 to 110.520 ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
+east   163     M4    y = 104.640 to 112.440 ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
                                             ``eg_tlast``, ``eg_tvalid``, ``eg_tready``
 south  115     M5    x = 215.856 to 221.352 the AXI4-Lite channels, ``cfg_awaddr`` first,
                                             ending with ``cfg_irq``
 south  2       M5    x = 257.424 to 259.368 ``clk``, ``clk_cfg``
-south  52      M5    x = 263.184 to 265.656 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
+south  52      M5    x = 262.224 to 264.696 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
                                             ``test_mode``, ``scan_in``, ``scan_out``
 ====== ======= ===== ====================== ===========================================
 
@@ -272,7 +272,7 @@ shift is a signed-off mode, so the views do not time a capture at speed.
 The ASAP7 scan flop has only an inverted output, and repair puts inverters as
 well as buffers on scan paths, so whether a chain inverts changes from layout
 to layout. The test program must take lengths, order and inversion from the
-final netlist and ``fundao_qm_scan_chains.txt``. In run 43's final netlist
+final netlist and ``fundao_qm_scan_chains.txt``. In run 49's final netlist
 (traced by ``scripts/scan_trace.py``):
 
 ========== ======= ============= ===================================================
@@ -284,7 +284,7 @@ Chains     Flops   ``scan_out``  Note
                                  to the ``clk_cfg`` flops
 ========== ======= ============= ===================================================
 
-The chains hold 30,913 flops in all, and the flush of run 43's final netlist
+The chains hold 30,913 flops in all, and the flush of run 49's final netlist
 passes. Each ``scan_in`` and ``scan_out`` has a buffer of its own beside its
 pin.
 
@@ -324,8 +324,9 @@ mismatch. It compares:
 The timing values of the models and the SPEF's contents are not compared with
 anything.
 
-On run 43, ``make views`` built every view from an empty ``build/views`` in
-117 s, with the flow's extraction as the SPEF, and all 13 comparisons passed;
+On run 49, ``make views`` built every view from an empty ``build/views`` in
+about 5 minutes beside a sign-off slice, with the flow's extraction as the
+SPEF, and all 13 comparisons passed;
 the four SRAM cells were reported empty in the GDS, as the flow allows.
 
 On run 24, ``make views`` failed at the SS parasitics after 28 s, because the
