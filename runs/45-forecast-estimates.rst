@@ -198,9 +198,35 @@ The flow bars the xp and x1p sizes, among others, in synthesis and in every
 repair (``DONT_USE_CELLS``), and the synthesized netlist holds none. Run
 49's database held 7,069 of them after the floorplan, 3,170 after the resize
 step and 40,889 after the repair after placement: the flow's floorplan and
-post-placement repair steps set no barred cells. The slew misses above sit
-on such cells. Run 50 (on branch ``h/run50``) sets them in both steps; it was
-started from the floorplan when this record was written.
+post-placement repair steps set no barred cells. The worst slew miss above
+sits on such a cell. Run 50 (branch ``h/run50``) is run 49 with the barred
+cells set in both steps, from the floorplan on:
+
+=============================== ================ ================
+Figure                          Run 49           Run 50
+=============================== ================ ================
+Placed setup (ps), TNS (ns)     -24.4, -0.8      -81.2, -16.4
+Cells, area (um2)               163,359, 24,710  165,933, 25,474
+Global routes before, after     -174.4, -120.0   -178.0, -101.8
+(ps)
+Global routes TNS before,       -80.8, -49.7     -13.3, -3.9
+after (ns)
+Registers after the tree stage  267.3 to 315.9   331.6 to 358.0
+(ps)
+Router markers, first call      1,087            138
+Final setup, hold (ps)          +2.5, +5.8       -4.5, +1.1
+Router markers, final           98               81
+Skew SS / FF (ps)               68.1 / 62.3      61.5 / 54.6
+Insertion, SS (ps)              331.7            383.0
+Hold cells                      1,740            1,529
+=============================== ================ ================
+
+The router's second call took run 50's 138 markers to 15,325, so the first
+call's database was kept (as the route script provides). Run 50 shows the
+barred cells' cost at the pin edges, where they crowd the router, and the
+registers after the tree stage within 26.4 ps; but its tree came out about
+50 ps later, over the 380 ps insertion limit, and setup missed by 4.5 ps, so
+it was not taken into the main line. Its sign-off slice was not run.
 
 Not run
 -------

@@ -82,6 +82,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 47    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -203.9     -37.4     0.6       0        `45-forecast-estimates.rst`_
 48    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -169.4     -30.9     -8.3      0        `45-forecast-estimates.rst`_
 49    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -174.4     -80.8     -1.3      0        `45-forecast-estimates.rst`_
+50    RTL (40)    routed, ECO, GDS    165,933   25,474   46.02%  -178.0     -13.3     -1.3      0        `45-forecast-estimates.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -140,7 +141,10 @@ gates up the tree and mends router markers at the end of the routed repair;
 run 47 is run 46 with the skew bound at 20 ps; run 48 keeps a macro's own
 branch where no tap does better and moves late branches up the tree; run
 49, the main line, is run 48 with the bound at 20 ps (+2.5 ps, skew 68.1
-ps, 98 router markers). Runs 46 to 49 reuse run 45's placement. From run 38 on,
+ps, 98 router markers). Runs 46 to 49 reuse run 45's placement. Run 50
+sets the barred cells in the floorplan's repair and the repair after
+placement (skew 61.5 ps, but 383.0 ps of insertion and -4.5 ps), and is not
+taken in. From run 38 on,
 WNS, TNS and hold are read on global routes before the repairs, and cells
 and area are the placement report's, less its 13,514 taps. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
