@@ -222,11 +222,12 @@ Hold cells                      1,740            1,529
 =============================== ================ ================
 
 The router's second call took run 50's 138 markers to 15,325, so the first
-call's database was kept (as the route script provides). Run 50 shows the
-barred cells' cost at the pin edges, where they crowd the router, and the
-registers after the tree stage within 26.4 ps; but its tree came out about
-50 ps later, over the 380 ps insertion limit, and setup missed by 4.5 ps, so
-it was not taken into the main line. Its sign-off slice was not run.
+call's database was kept (as the route script provides). Without the barred
+cells the router's first call left 138 markers instead of 1,087, and the
+registers after the tree stage lay within 26.4 ps; why either follows from
+the cells was not looked into. Its tree came out about 50 ps later, over the
+380 ps insertion limit, and setup missed by 4.5 ps, so it was not taken into
+the main line. Its sign-off slice was not run.
 
 Not run
 -------
