@@ -1,5 +1,5 @@
-Runs 45 to 49: estimates that forecast the extraction, and the clock branches
-==========================================================================
+Runs 45 to 50: estimates that forecast the extraction, and the clock branches
+=============================================================================
 
 Run 43, the main line of the last landing, missed setup by 82.6 ps on its
 final layout and had 74.9 ps of clock skew. Its repairs worked on estimates
@@ -7,7 +7,7 @@ that were far from the routed layout: on global routes after the repairs the
 flow read -157.3 ps and 53.4 ns of negative slack, while the same layout
 after detailed routing read -94.6 ps and 9.8 ns on the router's extraction.
 The router's estimates went by the layer values alone (EST-0322 in every
-log), because no stage had read the kit's extraction rules. Runs 45 to 49
+log), because no stage had read the kit's extraction rules. Runs 45 to 50
 ran at 8 threads on run 43's RTL and outline; runs 46 to 49 reuse run 45's
 placement, whose inputs are the same.
 

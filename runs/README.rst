@@ -74,7 +74,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 39    RTL         detailed route      160,875   24,829           -252.3     -69.2     -15.7     8        `38-read-return.rst`_
 40    RTL         routed, ECO, GDS    160,648   24,800   46.02%  -304.0     -107.9    -59.6     0        `38-read-return.rst`_
 41    RTL (40)    routed, ECO, GDS    159,835   24,933   46.02%  -215.0     -64.5     -33.2     0        `38-read-return.rst`_
-42    RTL (40)    global route                         46.02%  -215.0     -64.5     -33.2     0        `38-read-return.rst`_
+42    RTL (40)    global route                           46.02%  -215.0     -64.5     -33.2     0        `38-read-return.rst`_
 43    RTL (40)    routed, ECO, GDS    159,913   24,774   46.02%  -224.4     -95.8     -9.7      0        `38-read-return.rst`_
 44    RTL (40)    routed, ECO, GDS    159,913   24,774   46.02%  -204.3     -76.2     -6.8      3        `38-read-return.rst`_
 45    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -207.1     -69.3     -5.5      0        `45-forecast-estimates.rst`_
