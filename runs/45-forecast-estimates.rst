@@ -155,8 +155,12 @@ Capacitance, port buffers      met              met              met
 
 The slack check's only failing item on run 49 is the open-items row for setup,
 which no longer has anything under it and was removed. The slew misses are
-the same nets as on run 46. The clocks check had not reported when this
-record was written.
+the same nets as on run 46. The clocks check passed all 24 items (it took
+2 hours, one timing session at a time). The whole slice ended as::
+
+    SIGNOFF FAIL fundao_qm (not signed off): 1 passed; failed: slack; open: electrical
+
+with every other check not run.
 
 On run 49's final layout the netlist checks pass: the final netlist is
 proved equal to the RTL in 57 s, the 24 chains of 1,288 or 1,289 flops trace
