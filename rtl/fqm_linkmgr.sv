@@ -148,7 +148,6 @@ module fqm_linkmgr
   ptr_t [NLW-1:0]              skid_ptr_q;
   logic [NLW-1:0][WORD_W-1:0]  skid_word_q;
   logic [NLW-1:0]              lw_ready_q;
-  logic [NSLOT-1:0][NSLOT-1:0] older_q;
   logic [NWS-1:0]              write_issue;
   logic [NWS-1:0]              write_accept;
   ptr_t [NWS-1:0]              write_new_ptr;
@@ -467,88 +466,154 @@ module fqm_linkmgr
     end
   end
 
-  // Write order. Every pending write knows which ones were accepted before
-  // it (same-cycle arrivals are ordered by slot), and only the oldest write
-  // held for a memory moves to its stage. Two writes to one cell therefore
-  // reach the memory in the order they were accepted, without comparing
-  // cells. An entry that moves from a skid slot to its register takes its
-  // row and column along.
-  logic [NSLOT-1:0]      slot_occupied;
-  logic [NSLOT-1:0][3:0] slot_bank;
-  logic [NSLOT-1:0]      slot_new;
-  logic [NSLOT-1:0]      slot_kept;
-  logic [NSLOT-1:0]      slot_moved;
-  logic [NWS-1:0]        write_blocked;
-  logic [NWS-1:0]        write_oldest;
+  // Write order. Every pending write knows which writes to its own memory
+  // were accepted before it (same-cycle arrivals are ordered by slot), and
+  // only the oldest write held for a memory moves to its stage. Two writes to
+  // one cell therefore reach the memory in the order they were accepted,
+  // without comparing cells. An entry that moves from a skid slot to its
+  // register takes its row and column along. Banks are compared only when a
+  // write is accepted, and the oldest flags are registered, so a stage loads
+  // through its select alone.
+  logic [NSLOT-1:0]            slot_new;
+  logic [NSLOT-1:0]            slot_kept;
+  logic [NSLOT-1:0]            slot_moved;
+  logic [NSLOT-1:0][3:0]       slot_bank;
+  logic [NSLOT-1:0][3:0]       slot_new_bank;
+  logic [NSLOT-1:0][NSLOT-1:0] ahead_q;
+  logic [NSLOT-1:0][NSLOT-1:0] ahead_next;
+  logic [NWS-1:0]              write_oldest_q;
+  logic [NWS-1:0]              write_oldest_next;
+  logic [NWS-1:0]              free_at;
 
+  // write_issue is worked out first, because slot_kept below reads it in the
+  // same block
   always_comb begin
     for (int x = 0; x < NWS; x++) begin
-      slot_occupied[x] = write_valid_q[x];
+      free_at[x]     = |(write_sel_q[x] & stage_free);
+      write_issue[x] = write_oldest_q[x] & free_at[x];
+    end
+    for (int x = 0; x < NWS; x++) begin
+      slot_moved[x]    = 1'b0;
+      slot_kept[x]     = write_valid_q[x] & ~write_issue[x];
+      slot_new[x]      = (x >= SPLICE_SRC) ? write_accept[x] : 1'b0;
       slot_bank[x]     = write_ptr_q[x][11:8];
+      slot_new_bank[x] = write_new_ptr[x][11:8];
     end
     for (int w = 0; w < NLW; w++) begin
-      slot_occupied[NWS + w] = skid_valid_q[w];
+      slot_kept[NWS + w]     = skid_valid_q[w] & ~write_free[w];
+      slot_moved[NWS + w]    = 1'b0;
+      slot_new[NWS + w]      = load_skid[w];
+      slot_new[w]            = load_main[w];
+      slot_moved[w]          = skid_move[w];
       slot_bank[NWS + w]     = skid_ptr_q[w][11:8];
-    end
-    for (int x = 0; x < NWS; x++) begin
-      write_blocked[x] = 1'b0;
-      for (int y = 0; y < NSLOT; y++) begin
-        write_blocked[x] = write_blocked[x] | (older_q[x][y] & slot_occupied[y] & (slot_bank[y] == slot_bank[x]));
-      end
-      write_oldest[x] = write_valid_q[x] & ~write_blocked[x];
-      write_issue[x]  = write_oldest[x] & (|(write_sel_q[x] & stage_free));
+      slot_new_bank[NWS + w] = write_new_ptr[w][11:8];
     end
   end
 
-  always_comb begin
-    for (int x = 0; x < NWS; x++) begin
-      slot_moved[x] = 1'b0;
-      slot_kept[x]  = write_valid_q[x] & ~write_issue[x];
-      slot_new[x]   = (x >= SPLICE_SRC) ? write_accept[x] : 1'b0;
-    end
-    for (int w = 0; w < NLW; w++) begin
-      slot_kept[NWS + w]  = skid_valid_q[w] & ~write_free[w];
-      slot_moved[NWS + w] = 1'b0;
-      slot_new[NWS + w]   = load_skid[w];
-      slot_new[w]         = load_main[w];
-      slot_moved[w]       = skid_move[w];
-    end
-  end
-
-  // Rows and columns after a skid entry moves up
-  logic [NSLOT-1:0][NSLOT-1:0] older_rows;
-  logic [NSLOT-1:0][NSLOT-1:0] older_moved;
+  // Rows and columns after a skid entry moves up. A new write's row holds
+  // the writes to its memory that stay and those arriving in lower slots.
+  logic [NSLOT-1:0][NSLOT-1:0] ahead_rows;
+  logic [NSLOT-1:0][NSLOT-1:0] ahead_moved;
 
   always_comb begin
-    older_rows = older_q;
+    ahead_rows = ahead_q;
     for (int w = 0; w < NLW; w++) begin
       if (skid_move[w]) begin
-        older_rows[w] = older_q[NWS + w];
+        ahead_rows[w] = ahead_q[NWS + w];
       end
     end
-    older_moved = older_rows;
+    ahead_moved = ahead_rows;
     for (int x = 0; x < NSLOT; x++) begin
       for (int w = 0; w < NLW; w++) begin
         if (skid_move[w]) begin
-          older_moved[x][w] = older_rows[x][NWS + w];
+          ahead_moved[x][w] = ahead_rows[x][NWS + w];
         end
+      end
+    end
+    for (int x = 0; x < NSLOT; x++) begin
+      for (int y = 0; y < NSLOT; y++) begin
+        if (x == y) begin
+          ahead_next[x][y] = 1'b0;
+        end else if (slot_new[x]) begin
+          ahead_next[x][y] = (slot_kept[y] & (slot_bank[y] == slot_new_bank[x]))
+                           | ((y < NLW) && slot_moved[y] && (slot_bank[NWS + (y % NLW)] == slot_new_bank[x]))
+                           | ((y < x) && slot_new[y] && (slot_new_bank[y] == slot_new_bank[x]));
+        end else if (slot_kept[y] || slot_moved[y]) begin
+          ahead_next[x][y] = ahead_moved[x][y];
+        end else begin
+          ahead_next[x][y] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Oldest flags for the next cycle, from the slots' one-hot banks. A write
+  // that stays, or moves up from its skid entry, is the oldest unless a write
+  // ahead of it stays. A new write is the oldest unless a write to its memory
+  // stays or a lower slot brings one at the same edge. Of the writes to one
+  // memory only the oldest can leave, and only if its stage is free, so the
+  // stages' state enters last. The writers' pointers arrive late as well.
+  logic [NSLOT-1:0]         slot_waiting;
+  logic [NSLOT-1:0]         slot_oldest;
+  logic [NSLOT-1:0][NB-1:0] slot_sel;
+  logic [NLW-1:0]           skid_free_at;
+  logic [NB-1:0]            bank_stays;
+  logic [NWS-1:0]           kept_clear;
+  logic [NLW-1:0]           moved_clear;
+  logic [NWS-1:0]           new_clear;
+
+  always_comb begin
+    for (int x = 0; x < NWS; x++) begin
+      slot_waiting[x] = write_valid_q[x] & ~write_oldest_q[x];
+      slot_oldest[x]  = write_oldest_q[x];
+      slot_sel[x]     = write_sel_q[x];
+    end
+    for (int w = 0; w < NLW; w++) begin
+      slot_waiting[NWS + w] = skid_valid_q[w];
+      slot_oldest[NWS + w]  = 1'b0;
+      slot_sel[NWS + w]     = bank_onehot(skid_ptr_q[w]);
+      skid_free_at[w]       = |(slot_sel[NWS + w] & stage_free);
+    end
+    for (int m = 0; m < NB; m++) begin
+      logic waiting;
+      logic oldest;
+      waiting = 1'b0;
+      oldest  = 1'b0;
+      for (int y = 0; y < NSLOT; y++) begin
+        waiting = waiting | (slot_waiting[y] & slot_sel[y][m]);
+        oldest  = oldest | (slot_oldest[y] & slot_sel[y][m]);
+      end
+      bank_stays[m] = waiting | (oldest & ~stage_free[m]);
+    end
+    for (int x = 0; x < NWS; x++) begin
+      kept_clear[x] = ~(|(ahead_q[x] & slot_waiting)) & ~((|(ahead_q[x] & slot_oldest)) & ~free_at[x]);
+    end
+    for (int w = 0; w < NLW; w++) begin
+      moved_clear[w] = ~(|(ahead_q[NWS + w] & slot_waiting)) & ~((|(ahead_q[NWS + w] & slot_oldest)) & ~skid_free_at[w]);
+    end
+    for (int x = 0; x < NWS; x++) begin
+      new_clear[x] = ~(|(bank_onehot(write_new_ptr[x]) & bank_stays));
+      for (int y = 0; y < x; y++) begin
+        if (slot_new[y] && slot_new_bank[y] == slot_new_bank[x]) begin
+          new_clear[x] = 1'b0;
+        end
+      end
+    end
+    for (int x = 0; x < NWS; x++) begin
+      write_oldest_next[x] = (slot_kept[x] & kept_clear[x]) | (slot_new[x] & new_clear[x]);
+      if (x < NLW) begin
+        write_oldest_next[x] = write_oldest_next[x] | (slot_moved[x] & moved_clear[x % NLW]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int x = 0; x < NSLOT; x++) begin
-      for (int y = 0; y < NSLOT; y++) begin
-        if (core_rst || init_q || x == y) begin
-          older_q[x][y] <= 1'b0;
-        end else if (slot_new[x]) begin
-          older_q[x][y] <= slot_kept[y] | slot_moved[y] | (slot_new[y] & (y < x));
-        end else if (slot_kept[y] || slot_moved[y]) begin
-          older_q[x][y] <= older_moved[x][y];
-        end else begin
-          older_q[x][y] <= 1'b0;
-        end
-      end
+    if (core_rst || init_q) begin
+      ahead_q        <= '0;
+      write_oldest_q <= '0;
+    end else begin
+      ahead_q        <= ahead_next;
+      write_oldest_q <= write_oldest_next;
     end
   end
 
@@ -566,9 +631,9 @@ module fqm_linkmgr
       fill_row[m]  = '0;
       fill_word[m] = '0;
       for (int x = 0; x < NWS; x++) begin
-        fill_any[m]  = fill_any[m] | (write_oldest[x] & write_sel_q[x][m]);
-        fill_row[m]  = fill_row[m] | ({8{write_oldest[x] & write_sel_q[x][m]}} & write_ptr_q[x][7:0]);
-        fill_word[m] = fill_word[m] | ({WORD_W{write_oldest[x] & write_sel_q[x][m]}} & write_word_q[x]);
+        fill_any[m]  = fill_any[m] | (write_oldest_q[x] & write_sel_q[x][m]);
+        fill_row[m]  = fill_row[m] | ({8{write_oldest_q[x] & write_sel_q[x][m]}} & write_ptr_q[x][7:0]);
+        fill_word[m] = fill_word[m] | ({WORD_W{write_oldest_q[x] & write_sel_q[x][m]}} & write_word_q[x]);
       end
       stage_fill[m] = fill_any[m] & stage_free[m];
     end
