@@ -57,6 +57,7 @@ export CORE_MARGIN           = 0
 export FLOORPLAN_DIE_AREA    = 178100
 export FLOORPLAN_ASPECT      = 1.5
 export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 
 # Rows stop 2.16 um from every macro edge, so that no cell crowds a macro pin.
@@ -88,6 +89,7 @@ export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/bank_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/read_register_rows.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/test_enables.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # Timing repair after placement
 # Setup is judged after this repair, so it runs on every endpoint.

@@ -31,11 +31,12 @@ SYNTH_INPUTS     = $(RTL_FILES) $(PROJECT_ROOT)/constraints/func.sdc \
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk $(ROUTER_SETTINGS_TCL) \
                    $(LAYER_PARASITICS_FILE) \
                    $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl channels.tcl pins.tcl \
-                     scan_swap.tcl taps.tcl pdn.tcl)
+                     scan_swap.tcl taps.tcl pdn.tcl dont_use.tcl)
 PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/bank_registers.tcl \
                    $(PROJECT_ROOT)/flow/read_register_rows.tcl $(PROJECT_ROOT)/flow/fastroute.tcl \
-                   $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl
+                   $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl \
+                   $(PROJECT_ROOT)/flow/dont_use.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/constraints/func.sdc \
                    $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl gate_clocks.tcl branch_clocks.tcl reset_hold.tcl clock_offsets.tcl \
