@@ -183,8 +183,8 @@ skew of 68.1 ps is theirs against the latest registers.
 The link manager's write staging in RTL
 ---------------------------------------
 
-Beside these runs, the link manager's write staging was rewritten on branch
-``h/linkwrite`` so that each write register's oldest flag is registered and
+Beside these runs, the link manager's write staging was rewritten (commits
+9597053 and 34b9ea3, kept in main's history but not in its tree) so that each write register's oldest flag is registered and
 a new write's bank is compared with the other slots once, at its
 acceptance. Its unit bench gives the same output as main's, and a k-induction
 proof shows the registered flag equal to main's oldest decision in every
@@ -203,7 +203,8 @@ repair (``DONT_USE_CELLS``), and the synthesized netlist holds none. Run
 49's database held 7,069 of them after the floorplan, 3,170 after the resize
 step and 40,889 after the repair after placement: the flow's floorplan and
 post-placement repair steps set no barred cells. The worst slew miss above
-sits on such a cell. Run 50 (branch ``h/run50``) is run 49 with the barred
+sits on such a cell. Run 50 (commit 21b47a5, kept in main's history but not in its tree) is run
+49 with the barred
 cells set in both steps, from the floorplan on:
 
 =============================== ================ ================
