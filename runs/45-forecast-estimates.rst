@@ -184,28 +184,27 @@ The link manager's write staging in RTL
 ---------------------------------------
 
 Beside these runs, the link manager's write staging was rewritten (commits
-9597053 and 34b9ea3, kept in main's history but not in its tree) so that each write register's oldest flag is registered and
-a new write's bank is compared with the other slots once, at its
-acceptance. Its unit bench gives the same output as main's, and a k-induction
-proof shows the registered flag equal to main's oldest decision in every
-cycle (NUM_ENGINES = 1, link memory read data free, initialization
-shortened). It adds 3,392 cells after synthesis (141,592) and, on run 43's
-flow at 4 threads, took the final setup slack from -82.6 to -3.3 ps with
-210 router markers. Since runs 45 to 49 met setup without it, it was not
-taken into main; its full bench check had not ended when this record was
-written.
+9597053 and 34b9ea3, kept in main's history but not in its tree) so that each
+write register's oldest flag is registered and a new write's bank is compared
+with the other slots once, at its acceptance. Its unit bench gives the same
+output as main's, and a k-induction proof shows the registered flag equal to
+main's oldest decision in every cycle (NUM_ENGINES = 1, link memory read data
+free, initialization shortened). It adds 3,392 cells after synthesis (141,592)
+and, on run 43's flow at 4 threads, took the final setup slack from -82.6 to
+-3.3 ps with 210 router markers. Since runs 45 to 49 met setup without it, it
+was not taken into main; its full bench check had not ended when this record
+was written.
 
 Barred cells in the layout
 --------------------------
 
 The flow bars the xp and x1p sizes, among others, in synthesis and in every
-repair (``DONT_USE_CELLS``), and the synthesized netlist holds none. Run
-49's database held 7,069 of them after the floorplan, 3,170 after the resize
-step and 40,889 after the repair after placement: the flow's floorplan and
-post-placement repair steps set no barred cells. The worst slew miss above
-sits on such a cell. Run 50 (commit 21b47a5, kept in main's history but not in its tree) is run
-49 with the barred
-cells set in both steps, from the floorplan on:
+repair (``DONT_USE_CELLS``), and the synthesized netlist holds none. Run 49's
+database held 7,069 of them after the floorplan, 3,170 after the resize step
+and 40,889 after the repair after placement: the flow's floorplan and post-
+placement repair steps set no barred cells. The worst slew miss above sits on
+such a cell. Run 50 (commit 21b47a5, kept in main's history but not in its
+tree) is run 49 with the barred cells set in both steps, from the floorplan on:
 
 =============================== ================ ================
 Figure                          Run 49           Run 50
