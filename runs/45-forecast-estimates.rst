@@ -201,8 +201,8 @@ Barred cells in the layout
 The flow bars the xp and x1p sizes, among others, in synthesis and in every
 repair (``DONT_USE_CELLS``), and the synthesized netlist holds none. Run 49's
 database held 7,069 of them after the floorplan, 3,170 after the resize step
-and 40,889 after the repair after placement: the flow's floorplan and post-
-placement repair steps set no barred cells. The worst slew miss above sits on
+and 40,889 after the repair after placement: the flow's floorplan and
+post-placement repair steps set no barred cells. The worst slew miss above sits on
 such a cell. Run 50 (commit 21b47a5, kept in main's history but not in its
 tree) is run 49 with the barred cells set in both steps, from the floorplan on:
 
