@@ -6,8 +6,8 @@ final layout and had 74.9 ps of clock skew. Its repairs worked on estimates
 that were far from the routed layout: on global routes after the repairs the
 flow read -157.3 ps and 53.4 ns of negative slack, while the same layout
 after detailed routing read -94.6 ps and 9.8 ns on the router's extraction.
-The router's estimates went by the layer values alone (EST-0322 in every
-log), because no stage had read the kit's extraction rules. Runs 45 to 50
+The router's estimates went by the layer values alone (its log says so at
+every stage), because no stage had read the kit's extraction rules. Runs 45 to 50
 ran at 8 threads on run 43's RTL and outline; runs 46 to 49 reuse run 45's
 placement, whose inputs are the same.
 
@@ -33,8 +33,8 @@ its second. The routed repair then went on for 13 rounds where run 43's had
 stopped after two, from -82.1 to -14.0 ps on its own parasitics. On the
 final layout setup was -14.4 ps, hold +6.7 ps, 71 router markers, but the
 clock report read 90.0 ps of skew at SS and 72.2 ps at FF, with 375.3 ps of
-insertion. The routed repair's last message pointed to ``-all_gains`` for the
-small gains that were left.
+insertion. The routed repair's last message pointed to its setting for small gains,
+which were all that was left.
 
 Where the skew comes from
 -------------------------
@@ -43,7 +43,7 @@ With the forecast, the arrival of every register clock pin read after the
 tree stage came within 5 ps of the final layout's, but in the west of the
 middle band (12 to 24 ps later after routing). So the late sinks were already
 late at the tree stage. The tree builder reported its own skew as 21.4 ps
-and the timer's as 65.6 ps (CTS-0912, CTS-0928). Reading the stage's own
+and the timer's as 65.6 ps. Reading the stage's own
 clock offset reports showed where the difference arises: right after the
 builder the registers spread over 21.6 ps (301.0 to 322.6 ps in run 48), and
 after the early macro clocks over 52.4 ps. The macros' tap buffers walk up
@@ -65,7 +65,7 @@ Runs 46 to 49
 
 Run 46 gives a late register clock gate a tap buffer that walks up the tree
 as the macros' taps do (13 gates moved), and ends the routed repair with the
-router's own mending of markers (``finish_route``; on run 43's final layout
+router's own mending of markers (on run 43's final layout
 98 markers fell to 68 in 18 s, and a second call mended none) and a marker
 report written anew. Run 47 is run 46 with the tree builder's skew bound at
 20 ps. Run 48 is run 46 where a macro keeps the builder's branch when no tap
@@ -73,7 +73,7 @@ comes nearer its target, and where every late branch under a parent that is
 not late gets a tap, or moves onto a net higher up, by the timer's arrivals
 at the tree stage (18 branches; the list registers' trunk went from +25.4 to
 +11.1 ps). Run 49 is run 48 with the bound at 20 ps. The routed repair of
-runs 47 to 49 makes rounds for small gains (``-all_gains``); that of run 46
+runs 47 to 49 makes rounds for small gains; that of run 46
 was rerun with it and gave the same database.
 
 =========================== ========= ========= ========= ========= ========= =========
@@ -113,9 +113,9 @@ tables' pin edges.
 What else was tried
 -------------------
 
-The router's ``repair_clock_tree`` on run 45's routed layout, bounded at 50
-ps, estimated 92.1 ps of skew before and after and changed nothing (as on
-run 41's global routes in run 42).
+The router's own repair of a standing clock tree on run 45's routed layout,
+bounded at 50 ps, estimated 92.1 ps of skew before and after and changed
+nothing (as on run 41's global routes in run 42).
 
 The sign-off slice on run 46
 ----------------------------
