@@ -36,6 +36,17 @@ its queues are empty and checking ``FREE_COUNT``, the error counters and
 AXI4-Lite handshakes, unknown control outputs after reset, the readies
 during a core reset and ``scan_out`` in functional use.
 
+Each test runs in a process of its own, and one process makes every
+AXI4-Lite write and another every read, while the tests only hand them the
+address and data. Verilator copies a task's body into each caller, so the
+bench with every test and transfer in one process gave a single C++
+function of 550,000 lines, which took about three hours to compile. Split
+this way, the bench compiles in 3 minutes at four jobs and every run prints
+the same lines as before. A write asked for while another write is open
+fails the run, and so does a read during a read. The check was seen to fail
+on the BIST test's concurrent read and write before the two channels got
+their own processes.
+
 Runs
 ----
 

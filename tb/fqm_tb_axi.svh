@@ -27,7 +27,7 @@
   endtask
 
   // A cfg_rst_n that falls during the transfer abandons it (done = 0)
-  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+  task automatic axi_write_transfer(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output logic [1:0] resp, output bit done);
     bit aw_done = 1'b0;
     bit w_done = 1'b0;
@@ -86,8 +86,8 @@
 
   // With present_now the address goes out at once, without waiting for a
   // clk_cfg edge (an access right after a reset)
-  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data,
-                          output logic [1:0] resp, output bit done, input bit present_now = 1'b0);
+  task automatic axi_read_transfer(input logic [15:0] addr, output logic [31:0] data,
+                                   output logic [1:0] resp, output bit done, input bit present_now);
     bit ar_done = 1'b0;
     bit r_done = 1'b0;
     int waited = 0;
@@ -131,6 +131,66 @@
     end
     cfg_rready = 1'b0;
     done = 1'b1;
+  endtask
+
+  // One process makes every write and another every read, and the calls
+  // below only hand them over. The simulator copies a task's body into each
+  // of its callers, and hundreds of inlined transfers made the testbench
+  // slow to compile. Reads and writes may overlap, as the channels allow.
+  logic [15:0] axi_write_addr;
+  logic [31:0] axi_write_data;
+  logic [3:0]  axi_write_strb;
+  logic [1:0]  axi_write_resp;
+  bit          axi_write_done;
+  int          axi_writes_asked = 0;
+  int          axi_writes_made = 0;
+
+  logic [15:0] axi_read_addr;
+  logic [31:0] axi_read_data;
+  bit          axi_read_now;
+  logic [1:0]  axi_read_resp;
+  bit          axi_read_done;
+  int          axi_reads_asked = 0;
+  int          axi_reads_made = 0;
+
+  initial forever begin : axi_writer
+    wait (axi_writes_asked != axi_writes_made);
+    axi_write_transfer(axi_write_addr, axi_write_data, axi_write_strb, axi_write_resp, axi_write_done);
+    axi_writes_made++;
+  end
+
+  initial forever begin : axi_reader
+    wait (axi_reads_asked != axi_reads_made);
+    axi_read_transfer(axi_read_addr, axi_read_data, axi_read_resp, axi_read_done, axi_read_now);
+    axi_reads_made++;
+  end
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, output bit done);
+    int ticket;
+    if (axi_writes_asked != axi_writes_made)
+      fail($sformatf("AXI write to 0x%04x asked while another is open", addr));
+    axi_write_addr = addr;
+    axi_write_data = data;
+    axi_write_strb = strb;
+    ticket = ++axi_writes_asked;
+    wait (axi_writes_made == ticket);
+    resp = axi_write_resp;
+    done = axi_write_done;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data,
+                          output logic [1:0] resp, output bit done, input bit present_now = 1'b0);
+    int ticket;
+    if (axi_reads_asked != axi_reads_made)
+      fail($sformatf("AXI read of 0x%04x asked while another is open", addr));
+    axi_read_addr = addr;
+    axi_read_now = present_now;
+    ticket = ++axi_reads_asked;
+    wait (axi_reads_made == ticket);
+    data = axi_read_data;
+    resp = axi_read_resp;
+    done = axi_read_done;
   endtask
 
   task automatic reg_write(input int addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);

@@ -161,9 +161,42 @@ module fundao_qm_tb;
   // Watchdog
   longint watchdog_cycles = 400000;
 
+  // Each test runs in a process of its own. The simulator builds one
+  // function for each process, and a single process holding every test
+  // was too large to compile in reasonable time.
+  string test_name = "workload";
+  bit    test_started = 1'b0;
+  bit    test_claimed = 1'b0;
+  bit    test_ended = 1'b0;
+
+`define BENCH_TEST(NAME, BODY) \
+  initial begin \
+    wait (test_started); \
+    if (test_name == NAME) begin \
+      test_claimed = 1'b1; \
+      BODY; \
+      test_ended = 1'b1; \
+    end \
+  end
+
+  `BENCH_TEST("workload", test_workload(0))
+  `BENCH_TEST("short40", test_workload(1))
+  `BENCH_TEST("latency", test_latency())
+  `BENCH_TEST("bist", test_bist())
+  `BENCH_TEST("bist_fault", test_bist_fault())
+  `BENCH_TEST("resets", test_resets())
+  `BENCH_TEST("errors", test_errors())
+  `BENCH_TEST("review", test_review())
+  `BENCH_TEST("feedback_burst", test_feedback_burst())
+  `BENCH_TEST("csr", test_csr())
+  `BENCH_TEST("registers", begin test_csr(); test_errors(); end)
+  `BENCH_TEST("harq", test_harq())
+  `BENCH_TEST("feedback_skid", test_feedback_skid())
+  `BENCH_TEST("corners", test_corners())
+  `BENCH_TEST("smoke", test_smoke())
+
   initial begin
-    string test_name = "workload";
-    int    seed = 1;
+    int seed = 1;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -183,27 +216,10 @@ module fundao_qm_tb;
 
     power_up();
 
-    case (test_name)
-      "workload":       test_workload(0);
-      "short40":        test_workload(1);
-      "latency":        test_latency();
-      "bist":           test_bist();
-      "bist_fault":     test_bist_fault();
-      "resets":         test_resets();
-      "errors":         test_errors();
-      "review":         test_review();
-      "feedback_burst": test_feedback_burst();
-      "csr":            test_csr();
-      "registers": begin
-        test_csr();
-        test_errors();
-      end
-      "harq":           test_harq();
-      "feedback_skid":  test_feedback_skid();
-      "corners":        test_corners();
-      "smoke":          test_smoke();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_started = 1'b1;
+    @(negedge clk);
+    if (test_claimed) wait (test_ended);
+    else fail($sformatf("unknown test %s", test_name));
 
     final_checks();
     $display("[%0d] %0d PDUs in, %0d out, %0d dropped, %0d new blocks, %0d retransmissions",
