@@ -428,6 +428,23 @@ take 30.9 seconds together (``feedback_skid`` 5.2 of them, 134 us of
 simulated time), within the sign-off command's 40. Not run: the sign-off command's mutant and
 coverage checks, and the mutated copies in Verilator.
 
+Mutants and coverage on commit 9df7fa0
+--------------------------------------
+
+The whole sign-off of run 49's layout ran the mutant and coverage checks on
+the RTL and bench of commit 9df7fa0, which hold every case above. The
+mutant check passes with 27 of 30 over all modules and 18 of 20 in control
+logic, and coverage is 99.53% of lines and 98.06% of branches. The draw
+left five survivors, the five that the section above argues to be
+unreachable from the ports: the kept mask's bit 3 in ``fqm_enqueue.sv``
+(424), the reset mask's bit 1 of the arbiter at link memory 10
+(``fqm_rr_arb.sv``, 44), the feedback head's reset (``fqm_feedback.sv``,
+57), the condition that records enqueue's last ``next``
+(``fqm_linkmgr.sv``, 1010) and the entry write hold against the second
+feedback stage (``fqm_harq.sv``, 760). The held-feedback compare of the
+grant unit's array entries (``fqm_grant.sv``, 368) was drawn again and is
+now caught by ``feedback_skid``.
+
 Open point: feedback at a block's first beat
 --------------------------------------------
 

@@ -83,6 +83,11 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 48    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -169.4     -30.9     -8.3      0        `45-forecast-estimates.rst`_
 49    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -174.4     -80.8     -1.3      0        `45-forecast-estimates.rst`_
 50    RTL (40)    routed, ECO, GDS    165,933   25,474   46.02%  -178.0     -13.3     -1.3      0        `45-forecast-estimates.rst`_
+51    RTL (40)    routed, ECO, GDS    168,108            46.02%  -135.7     -49.8     -1.4      0        `51-clock-trim.rst`_
+52    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -116.3     -34.0     -0.6      0        `51-clock-trim.rst`_
+53    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -209.6     -65.7     -2.0      0        `51-clock-trim.rst`_
+54    RTL (40)    routed, ECO, GDS    163,759   24,765   46.02%  -260.9     -37.3     +3.3      1        `51-clock-trim.rst`_
+55    RTL (40)    routed, ECO, GDS    163,418   24,677   46.02%  -188.9     -27.7     +3.2      0        `51-clock-trim.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -144,7 +149,15 @@ branch where no tap does better and moves late branches up the tree; run
 ps, 98 router markers). Runs 46 to 49 reuse run 45's placement. Run 50
 sets the barred cells in the floorplan's repair and the repair after
 placement (skew 61.5 ps, but 383.0 ps of insertion and -4.5 ps), and is not
-taken in. From run 38 on,
+taken in. Run 49's whole sign-off ran this session (``SIGNOFF FAIL``: 22
+checks pass, setup, hold, IR drop and clocks among them; routing, drc, lvs,
+electrical and goals open). Run 51 sets the barred cells in the repair
+after placement alone (391.2 ps of insertion); runs 52 and 53 hold early
+clock branches back after the tree stage on run 49's placement (run 53b:
+skew 52.4 ps, but -5.9 ps of setup); run 54 draws the link region's west
+edge nearer, and run 55 narrows the grid's via stacks, and both came out
+with a later tree. None is taken in, and the main line stays run 49. Run
+51's area was not kept. From run 38 on,
 WNS, TNS and hold are read on global routes before the repairs, and cells
 and area are the placement report's, less its 13,514 taps. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
@@ -184,3 +197,4 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _38-read-return.rst: 38-read-return.rst
 .. _45-forecast-estimates.rst: 45-forecast-estimates.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
+.. _51-clock-trim.rst: 51-clock-trim.rst
