@@ -23,6 +23,12 @@ place_branch_clocks $::env(REPORTS_DIR)/4_branch_clocks.txt
 global_connect
 report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_branches.txt
 
+# Early branches held back
+source $::env(FLOW_DIR)/clock_trim.tcl
+trim_early_clocks 14 18 20 $::env(REPORTS_DIR)/4_clock_trim.txt
+global_connect
+report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_trimmed.txt
+
 # clk_cfg has a tree of a hundred registers, far shorter than that of clk.
 # Paths between the two clocks are synchronous, so clk_cfg is delayed to the
 # mean of clk.
@@ -41,7 +47,7 @@ report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_balanced.txt
 # 344 ps of delay), so the built tree is kept as it is.
 set tree_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(clkbuf_|clkload|macro_clock_|gate_clock_|branch_clock_|clk_cfg_delay)} [$inst getName]] \
+  if {[regexp {^(clkbuf_|clkload|macro_clock_|gate_clock_|branch_clock_|clock_trim_|clk_cfg_delay)} [$inst getName]] \
       || [string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_cells [$inst getName]
   }
