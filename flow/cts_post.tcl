@@ -26,7 +26,7 @@ report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_branches.txt
 # Early branches held back
 # The macros' taps aim at 22 ps ahead of the registers, but on the final
 # layout the earliest came out 15 ps further ahead than at this stage (run
-# 52), so any macro over 12 ps ahead is held back toward 8.
+# 52), so any macro over 15 ps ahead is held back toward 8.
 source $::env(FLOW_DIR)/clock_trim.tcl
 trim_early_clocks 14 8 20 $::env(REPORTS_DIR)/4_clock_trim.txt
 global_connect
