@@ -11,6 +11,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin 30.0
+set west_margin 12.0
 set corridor 10.8
 set cone_limit 40000
 
@@ -63,7 +64,11 @@ foreach inst [$block getInsts] {
 # leave room there for the cells that connect the west and east halves. Run
 # 25a's region reached into the rows, and its edge cells and that traffic
 # overflowed the router along the south row.
-set x0 [expr {max([[$block getDieArea] xMin], $x0 - round($margin * $dbu))}]
+# The west edge stays closer. With 30 um there, the region's north-west
+# corner lay under the mouth of the channel between banks 2 and 3, and most
+# of the router's markers of runs 49 and 52 stood along that edge and corner
+# (37 and about 330).
+set x0 [expr {max([[$block getDieArea] xMin], $x0 - round($west_margin * $dbu))}]
 set x1 [expr {min([[$block getDieArea] xMax], $x1 + round($margin * $dbu))}]
 set y0 [expr {max($south_top + round($corridor * $dbu), $y0 - round($margin * $dbu))}]
 set y1 [expr {min($north_bottom - round($corridor * $dbu), $y1 + round($margin * $dbu))}]
