@@ -25,8 +25,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays break the deck's cut spacing above M6, so the cuts get
-# wider pitches: 0.34 um across the V6 arrays and 0.114 um on V8.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# wider pitches: 0.34 um across the V6 arrays and 0.114 um on V8. A stack
+# from M6 to M9 spans the M9 strap's 1.6 um, and its M7 pads then broke the
+# deck's 0.64 um limit on M7's width (186 markers in run 49's whole
+# sign-off), so the stacks hold two columns.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
