@@ -36,11 +36,8 @@ proc record {report label} {
 # small gains near the target, where run 45's repair stopped at -14 ps.
 # Setup is repaired to 10 ps for the same reason: run 53's repair ended at
 # -0.7 ps on its own parasitics, and the final extraction read -11.4 ps.
-# The extra rounds are for narrow misses: without them run 53b's repair
-# stopped at +3.1 ps, and the final extraction read -5.9 ps.
 remove_fillers
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 10 -setup_margin 10 \
-  -all_gains -more_rounds \
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 10 -setup_margin 10 -all_gains \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED)]
 
 # The router's own mending of the markers that the last route left (run 43's
