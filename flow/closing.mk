@@ -48,7 +48,10 @@ $(STAMPS)/eco: $(BUILD_FLOW)/route.odb FORCE
 	$(call content_stamp,$(ECO_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES) \
 	  $(patsubst $(PROJECT_ROOT)/%,%,$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)))
 
-$(BUILD_FLOW)/route.spef: $(BUILD_FLOW)/route.odb $(PROJECT_ROOT)/flow/extract.tcl
+# The extraction script is followed through the ECO's content stamp, which
+# holds it, so that a fresh checkout with new file dates extracts nothing
+# again (CI's clone rebuilt both SPEF files and the ECO after them).
+$(BUILD_FLOW)/route.spef: $(BUILD_FLOW)/route.odb $(STAMPS)/eco
 	DB_FILE=$< DEF_FILE=$(BUILD_FLOW)/route.def $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/flow/write_def.tcl \
 	  > $(BUILD_FLOW)/route_def.log 2>&1 || { tail -20 $(BUILD_FLOW)/route_def.log; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
@@ -72,7 +75,7 @@ $(BUILD_FLOW)/eco.odb: $(STAMPS)/eco $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 
 # Extraction of the final layout, which the route check and the clock report
 # read while the router's extractor refuses it
-$(BUILD_FLOW)/final.spef: $(BUILD_FLOW)/final.def $(PROJECT_ROOT)/flow/extract.tcl
+$(BUILD_FLOW)/final.spef: $(BUILD_FLOW)/final.def $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=6_extract \
 	  OPENROAD_EXE=$$(command -v $(EXTRACTOR)) EXTRACT_DEF=$< EXTRACT_SPEF=$@.tmp \
 	  > $(BUILD_FLOW)/final_spef.log 2>&1 || { tail -20 $(BUILD_FLOW)/final_spef.log; exit 1; }
