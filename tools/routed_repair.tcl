@@ -34,8 +34,10 @@ proc record {report label} {
 # read +0.3 ps, and run 35b -1.7 ps at a link memory's write data where the
 # repair, held to 5 ps, read +4.9 ps. With -all_gains the rounds go on for
 # small gains near the target, where run 45's repair stopped at -14 ps.
+# Setup is repaired to 10 ps for the same reason: run 53's repair ended at
+# -0.7 ps on its own parasitics, and the final extraction read -11.4 ps.
 remove_fillers
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 10 -all_gains \
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 10 -setup_margin 10 -all_gains \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED)]
 
 # The router's own mending of the markers that the last route left (run 43's
