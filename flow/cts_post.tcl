@@ -23,6 +23,18 @@ place_branch_clocks $::env(REPORTS_DIR)/4_branch_clocks.txt
 global_connect
 report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_branches.txt
 
+# Early branches held back
+# The macros' taps aim at 22 ps ahead of the registers, but on the final
+# layout the earliest came out 15 ps further ahead than at this stage (run
+# 52), so any macro over 14 ps ahead is held back toward 8. Registers more
+# than 12 ps ahead are held back too: in run 53b two row select registers of
+# bank 15, on a leaf that the floor of 14 ps had left alone, missed setup by
+# 5.9 ps.
+source $::env(FLOW_DIR)/clock_trim.tcl
+trim_early_clocks 12 8 20 $::env(REPORTS_DIR)/4_clock_trim.txt
+global_connect
+report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_trimmed.txt
+
 # clk_cfg has a tree of a hundred registers, far shorter than that of clk.
 # Paths between the two clocks are synchronous, so clk_cfg is delayed to the
 # mean of clk.
@@ -41,7 +53,7 @@ report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_balanced.txt
 # 344 ps of delay), so the built tree is kept as it is.
 set tree_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(clkbuf_|clkload|macro_clock_|gate_clock_|branch_clock_|clk_cfg_delay)} [$inst getName]] \
+  if {[regexp {^(clkbuf_|clkload|macro_clock_|gate_clock_|branch_clock_|clock_trim_|clk_cfg_delay)} [$inst getName]] \
       || [string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_cells [$inst getName]
   }

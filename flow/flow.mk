@@ -38,7 +38,7 @@ PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(LAYER_PARASITICS_FILE) $(PROJEC
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/constraints/func.sdc \
-                   $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl gate_clocks.tcl branch_clocks.tcl reset_hold.tcl clock_offsets.tcl \
+                   $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl gate_clocks.tcl branch_clocks.tcl clock_trim.tcl reset_hold.tcl clock_offsets.tcl \
                      clock_balance.tcl macro_clocks.tcl)
 GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/fastroute.tcl \
@@ -132,7 +132,7 @@ $(BUILD_FLOW)/cts.odb: $(STAMPS)/cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD_FLOW)/cts.sdc
 	cp $(ORFS_REPORTS)/4_clock_offsets*.txt $(ORFS_REPORTS)/4_clock_balance.txt \
-	  $(ORFS_REPORTS)/4_macro_clocks.txt $(BUILD_FLOW)/
+	  $(ORFS_REPORTS)/4_macro_clocks.txt $(ORFS_REPORTS)/4_clock_trim.txt $(BUILD_FLOW)/
 
 # Global route
 $(BUILD_FLOW)/grt.odb: $(STAMPS)/grt
