@@ -2,10 +2,11 @@
 #
 # The steps before leave a few branches well ahead of their target, and the
 # skew limit counts them. In run 49, after the tree stage, four registers of
-# one leaf (link 4's command register and two walkers) sat 29 ps ahead of
-# the mean register arrival, and six macros sat 30 to 38 ps ahead, against
-# the 22 ps aimed at (the taps' steps are coarse, and later moves loaded the
-# trunk). On the final layout that made 68.1 ps of skew against 60. A net
+# one leaf (link 4's command register and two walkers) sat 25 ps ahead of
+# the mean register arrival, and descriptor tables 0, 4 and 5 sat 29 to 39
+# ps ahead, against the 22 ps aimed at (the taps' steps are coarse, and later
+# moves loaded the trunk). On the final layout that made 68.1 ps of skew
+# against 60, with the macros up to 42 ps ahead. A net
 # that drives clock pins, and whose earliest pin lies more than the floor
 # ahead of its target, gets a buffer between its driver and its pins. Of the
 # cells tried that bring the earliest pin over the floor and keep the latest

@@ -26,9 +26,12 @@ report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_branches.txt
 # Early branches held back
 # The macros' taps aim at 22 ps ahead of the registers, but on the final
 # layout the earliest came out 15 ps further ahead than at this stage (run
-# 52), so any macro over 15 ps ahead is held back toward 8.
+# 52), so any macro over 14 ps ahead is held back toward 8. Registers more
+# than 12 ps ahead are held back too: in run 53b two row select registers of
+# bank 15, on a leaf that the floor of 14 ps had left alone, missed setup by
+# 5.9 ps.
 source $::env(FLOW_DIR)/clock_trim.tcl
-trim_early_clocks 14 8 20 $::env(REPORTS_DIR)/4_clock_trim.txt
+trim_early_clocks 12 8 20 $::env(REPORTS_DIR)/4_clock_trim.txt
 global_connect
 report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_trimmed.txt
 
