@@ -7,7 +7,7 @@ and feedback on the north, and the AXI4-Lite, clock, reset and test pins on
 the south. Its supply comes in on the M9 straps. The chip takes it as the
 views that ``make views`` writes to ``build/views`` from the final layout. The
 figures below name the run that made them. The block is not yet signed off,
-and run 49's layout still carries 98 router markers (shorts among them), so
+and run 56's layout still carries 61 router markers (4 shorts among them), so
 its views show what the hand-over will hold and are not for hand-over.
 
 Views
@@ -63,7 +63,7 @@ The views are written from extracted parasitics. The router's extractor
 refuses a layout with shorts, so by default (``VIEW_PARASITICS=openroad``)
 the views take the flow's own extraction of the final DEF
 (``build/flow/final.spef``, which ``make route_check`` writes), the one that
-the route check and the clock report read; run 49's views were made so.
+the route check and the clock report read; run 56's views were made so.
 ``VIEW_PARASITICS=extracted`` has the router extract each corner instead, and
 fails at the SPEF with the extractor's message on a layout that it refuses.
 ``VIEW_PARASITICS=placement`` builds the rest from placement estimates,
@@ -80,7 +80,8 @@ in phase at the boundary, with every other ``clk`` rising edge on a
 ``clk_cfg`` rising edge. All paths between the two clocks are synchronous and
 timed, with one core period in each direction, and the block has no
 asynchronous clock. Both pins are on M5 at the centre of the south edge, at
-x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in run 49.
+x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in runs 49 and 56,
+which share their floorplan.
 
 In scan shift the tester drives one 100 MHz clock on both pins.
 
@@ -137,16 +138,16 @@ The standalone SDC files carry the budgets as delays from the ideal clock
 edge. Each delay adds the clock arrival at the register nearest the mean,
 which is the reference that the mode's own constraints name. The timer takes
 that register's late arrival for an input's maximum and an output's minimum,
-and its early arrival otherwise, so the files do the same. Run 49's views
+and its early arrival otherwise, so the files do the same. Run 56's views
 (extracted parasitics, see "Views") gave:
 
 =========== ====== =========== ============ ===========
 Clock       Corner Mean (ps)   Early (ps)   Late (ps)
 =========== ====== =========== ============ ===========
-``clk``     SS     286.2       264.7        307.6
-``clk``     FF     197.1       183.1        211.1
-``clk_cfg`` SS     284.5       264.9        303.5
-``clk_cfg`` FF     185.0       173.0        196.8
+``clk``     SS     286.6       264.1        309.1
+``clk``     FF     197.7       183.7        211.6
+``clk_cfg`` SS     285.5       265.8        304.4
+``clk_cfg`` FF     186.4       174.7        198.1
 =========== ====== =========== ============ ===========
 
 On run 24's views the ingress input at SS, for example, read
@@ -163,10 +164,10 @@ Insertion delay
 The MAC scheduler and the PHY encoder run on ``clk`` next to this block, and
 the SoC balances its tree to them against the block's insertion delay. The
 specification limits it at SS to 380 ps on ``clk`` and 450 ps on ``clk_cfg``,
-with a skew of at most 60 ps. Run 49's clock report, on the flow's extraction
-of the final DEF, reads 331.7 ps of insertion on ``clk`` at SS (register and
-macro clock pins between 263.6 and 331.7 ps), and a skew of 68.1 ps at SS and
-62.3 ps at FF. The skew is an open item at both corners. The timing models carry the tree in every arc,
+with a skew of at most 60 ps. Run 56's clock report, on the flow's extraction
+of the final DEF, reads 332.8 ps of insertion on ``clk`` at SS (register and
+macro clock pins between 286.2 and 332.8 ps), and a skew of 46.6 ps at SS and
+50.3 ps at FF. The timing models carry the tree in every arc,
 so a top timed with them needs no latency of its own for the block. A top
 that balances by latency should use the mean arrivals in the table above.
 
@@ -174,7 +175,7 @@ Supply
 ------
 
 The supply pins are the M9 straps, 1.6 um wide and running the whole height
-from the south edge to the north edge. In run 49 there are 24 of each net,
+from the south edge to the north edge. In runs 49 and 56 there are 24 of each net,
 every 21.6 um, with ``VSS`` at x = 1.2 um and ``VDD`` at x = 4.4 um plus
 multiples of 21.6 um. Below them the grid has M8 straps, M5 and M6 straps at a
 10.8 um pitch and the M1 and M2 rails, and each SRAM has its own M5 straps.
@@ -187,8 +188,9 @@ of the specification's 3% for itself, and the drop in the SoC's grid up to the
 straps adds to it. No share is yet set aside for the level above, and any
 share it takes lowers the block's own limit. Run 19's sign-off measured 4.0%
 on ``VDD`` and 4.2% on ``VSS``; with the denser grid over the middle macros
-the sign-off's ir check measured 2.44% and 2.51% on run 30's layout. It has
-not been measured on runs 43 to 49, which have the same grid.
+the sign-off's ir check measured 2.44% and 2.51% on run 30's layout, and
+2.42% and 2.62% on run 49's in its whole sign-off. Run 56 has the same grid
+and was not measured.
 
 Pin order
 ---------
@@ -197,7 +199,7 @@ The pin order is the view ``fundao_qm_pins.csv``. Each row gives a port, its
 direction, its edge, its index along the edge (west and east from south to
 north, north and south from west to east), its layer and its rectangle in um.
 Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.048 um. Each bus
-runs from bit 0 in the order below. In run 49:
+runs from bit 0 in the order below. In runs 49 and 56:
 
 ====== ======= ===== ====================== ===========================================
 Edge   Pins    Layer Stretch (um)           Order
@@ -272,7 +274,7 @@ shift is a signed-off mode, so the views do not time a capture at speed.
 The ASAP7 scan flop has only an inverted output, and repair puts inverters as
 well as buffers on scan paths, so whether a chain inverts changes from layout
 to layout. The test program must take lengths, order and inversion from the
-final netlist and ``fundao_qm_scan_chains.txt``. In run 49's final netlist
+final netlist and ``fundao_qm_scan_chains.txt``. In run 56's final netlist
 (traced by ``scripts/scan_trace.py``):
 
 ========== ======= ============= ===================================================
@@ -284,7 +286,7 @@ Chains     Flops   ``scan_out``  Note
                                  to the ``clk_cfg`` flops
 ========== ======= ============= ===================================================
 
-The chains hold 30,913 flops in all, and the flush of run 49's final netlist
+The chains hold 30,913 flops in all, and the flush of run 56's final netlist
 passes. Each ``scan_in`` and ``scan_out`` has a buffer of its own beside its
 pin.
 
@@ -324,9 +326,9 @@ mismatch. It compares:
 The timing values of the models and the SPEF's contents are not compared with
 anything.
 
-On run 49, ``make views`` built every view from an empty ``build/views`` in
-about 5 minutes beside a sign-off slice, with the flow's extraction as the
-SPEF, and all 13 comparisons passed;
+On run 56, ``make views`` built every view beside two sign-off slices, with
+the flow's extraction as the SPEF, and all 13 comparisons passed (run 49's
+build took about 5 minutes from an empty ``build/views``);
 the four SRAM cells were reported empty in the GDS, as the flow allows.
 
 On run 24, ``make views`` failed at the SS parasitics after 28 s, because the

@@ -1,12 +1,13 @@
-Runs 51 to 55: early clock branches, and the whole sign-off of run 49
+Runs 51 to 56: early clock branches, and the whole sign-off of run 49
 =====================================================================
 
 Run 49, the main line of the last landing, met setup and hold in its
 sign-off slice but missed the 60 ps skew limit (68.1 ps at SS, 62.3 ps at
 FF), had 28 pins over the slew limit at SS and 98 router markers, and its
 whole sign-off had not been run. This session ran the whole sign-off on run
-49's layout and, beside it, runs 51 to 55 at 8 threads on run 49's netlist
-and outline. Runs 52 and 53 reuse run 49's placement.
+49's layout and, beside it, runs 51 to 56 at 8 threads on run 49's netlist
+and outline. Runs 52, 53 and 56 reuse run 49's placement, and run 56 is the
+new main line.
 
 Whole sign-off of run 49
 ------------------------
@@ -131,9 +132,40 @@ Hold cells                     1,740      1,720      1,730      1,728
 ============================== ========== ========== ========== ==========
 
 Run 53b meets the skew limit at both corners and has fewer markers, but
-misses setup by 5.9 ps on the flow's extraction where run 49 meets it, and
-it has no sign-off of its own. It stays on branch ``h/run53`` (commit
-6b964fd, in main's history), and the main line stays run 49.
+misses setup by 5.9 ps on the flow's extraction where run 49 meets it. It
+stays on branch ``h/run53`` (commit 6b964fd, in main's history).
+
+Run 56: registers held back from 12 ps
+--------------------------------------
+
+Run 56 is run 53b with the floor at 12 ps, so that register leaves more than
+12 ps ahead of the mean and macros more than 14 ps ahead of their target are
+held back. The step buffered 15 macro clock nets and 25 register leaves,
+most of them the banks' read registers (leaves 192 to 218). The leaf that
+captured run 53b's failing row selects was not among them, but the tree and
+the routes came out differently, and the routed repair ended at +9.1 ps on
+its own parasitics:
+
+============================== ========== ========== ==========
+Figure                         Run 49     Run 53b    Run 56
+============================== ========== ========== ==========
+Global routes before repair    -174.4     -209.6     -180.9
+(ps)
+Router markers, two calls      1,087, 387 770, 382   847, 194
+Final setup on final.spef (ps) +2.5       -5.9       +3.6
+Final hold (ps)                +5.8       +6.4       +7.2
+Router markers, final (shorts) 98 (27)    87         61 (4)
+Skew SS / FF (ps)              68.1/62.3  52.4/51.3  46.6/50.3
+Insertion, SS (ps)             331.7      331.1      332.8
+Hold cells                     1,740      1,728      1,727
+============================== ========== ========== ==========
+
+Of run 56's 61 markers, 24 stand at the north mouth of the channel between
+banks 2 and 3 and most of the rest at the link memories and descriptor
+tables. Run 56 is the main line from commit 17d8f0f on: the flow's files
+equal its branch's, and the build was settled with the SPEF rule of commit
+421eca2, which reran the repair on global routes and the routed repair with
+byte-equal databases. Its sign-off figures are in the README.
 
 Run 54: the link region's west edge
 -----------------------------------

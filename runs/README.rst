@@ -88,6 +88,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 53    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -209.6     -65.7     -2.0      0        `51-clock-trim.rst`_
 54    RTL (40)    routed, ECO, GDS    163,759   24,765   46.02%  -260.9     -37.3     +3.3      1        `51-clock-trim.rst`_
 55    RTL (40)    routed, ECO, GDS    163,418   24,677   46.02%  -188.9     -27.7     +3.2      0        `51-clock-trim.rst`_
+56    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -180.9     -57.5     -2.3      0        `51-clock-trim.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -156,8 +157,9 @@ after placement alone (391.2 ps of insertion); runs 52 and 53 hold early
 clock branches back after the tree stage on run 49's placement (run 53b:
 skew 52.4 ps, but -5.9 ps of setup); run 54 draws the link region's west
 edge nearer, and run 55 narrows the grid's via stacks, and both came out
-with a later tree. None is taken in, and the main line stays run 49. Run
-51's area was not kept. From run 38 on,
+with a later tree. None of these is taken in. Run 56 holds register leaves
+back from 12 ps and is the new main line (+3.6 ps of setup, 46.6 ps of skew
+at SS and 50.3 ps at FF, 61 router markers). Run 51's area was not kept. From run 38 on,
 WNS, TNS and hold are read on global routes before the repairs, and cells
 and area are the placement report's, less its 13,514 taps. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
