@@ -194,5 +194,10 @@ either change can go in.
 Not run
 -------
 
+``make power`` reads the placed database unless it is given the final one.
+Left so on run 56 it printed ``PASS`` with 3,886.6 mW at SS, read on a
+placement with no clock tree, a figure of no use; with the final database
+and SPEF it read 116.2 mW. The check does not refuse the placed database.
+
 The sign-off was not run on runs 51 to 55. The drc check draws 364 of the
 die's 1,820 windows, so markers outside them are not counted.
