@@ -165,7 +165,19 @@ banks 2 and 3 and most of the rest at the link memories and descriptor
 tables. Run 56 is the main line from commit 17d8f0f on: the flow's files
 equal its branch's, and the build was settled with the SPEF rule of commit
 421eca2, which reran the repair on global routes and the routed repair with
-byte-equal databases. Its sign-off figures are in the README.
+byte-equal databases.
+
+Two sign-off slices ran on run 56's layout. The first (slack, electrical,
+clocks and parasitics, four jobs) passed slack with 54 of 54 items (setup
++3.1 ps at SS in func and bist, hold +7.5 ps at FF) and parasitics with 3 of
+3, and left electrical open with 29 pins over the slew limit at SS (worst
+446 ps at u_xbar.return_sel_q[113] SE, the scan enable branch of run 49)
+and 1 at TT. The second (routing, lvs and drc, three jobs) found the
+router's 4 shorts in lvs. Its routing and drc checks did not finish: the
+sign-off process was killed by the kernel for want of memory while drc's
+windows ran beside the first slice. The first slice's clocks check had not
+ended 100 minutes after it started, when this record was written, so
+neither is on record for run 56.
 
 Run 54: the link region's west edge
 -----------------------------------
