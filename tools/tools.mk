@@ -35,6 +35,9 @@ ECO_SCRIPT ?= $(PROJECT_ROOT)/tools/routed_repair.tcl
 # and 49), with 98 router markers against 66.
 CTS_TOOL_ARGS ?= -max_skew 20
 
+# Four-state RTL runs of the testbench at other parameters (make bench_engines)
+BENCH_SIMULATION ?= $(PROJECT_ROOT)/tools/benchsim.sh
+
 # Gate-level runs of the netlist checks (scripts/checks.mk)
 GATE_SIMULATION ?= $(PROJECT_ROOT)/tools/gatesim.sh
 
