@@ -14,13 +14,14 @@ include tools/tools.mk
 -include flow/views.mk
 -include model/murphi/model.mk
 
-.PHONY: help ci layout_ci bench mutants coverage signoff
+.PHONY: help ci layout_ci bench bench_engines mutants coverage signoff
 
 help:
 	@echo "make ci        checks that CI runs (bench, mutants, coverage, the flow to GDS and the layout checks)"
 	@echo "make bench     sign-off's lock, design and bench checks"
 	@echo "make mutants   sign-off's mutant check (MUTANT_JOBS=8 threads)"
 	@echo "make coverage  sign-off's coverage check"
+	@echo "make bench_engines  every bench test with five engines, in the simulator"
 	@echo "make early     sign-off's early checks on the placed design"
 	@echo "make signoff   every level from a clean build, then the whole sign-off"
 	@echo "make views     hand-off views of the final layout in build/views, matched against it"
@@ -36,13 +37,19 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
+# The bench's tests at the largest engine count that the requirements accept
+BENCH_ENGINES ?= 5
+bench_engines:
+	rm -rf $(BUILD)/bench_engines
+	scripts/bench_engines.py $(BENCH_SIMULATION) $(BENCH_ENGINES) $(BUILD)/bench_engines 4
+
 # Continuous integration
 # The three function checks build their own benches side by side, beside the
 # flow at full size to GDS. The floorplan check and the early sign-off judge
 # the placed design; the route check, the clock report, the equivalence proof
 # and the netlist checks judge the final one.
 ci:
-	$(MAKE) -j 4 bench mutants coverage layout_ci
+	$(MAKE) -j 4 bench bench_engines mutants coverage layout_ci
 
 # The layout's checks run one after the other: the flow's stages share one
 # work folder.

@@ -1,7 +1,9 @@
 // Top-level self-checking testbench of fundao_qm
 `timescale 1ns/1ps
 
-module fundao_qm_tb;
+module fundao_qm_tb #(
+  parameter int ENGINES = 1
+);
 
   import fqm_pkg::*;
   import fqm_model::*;
@@ -73,7 +75,9 @@ module fundao_qm_tb;
   logic [23:0]  scan_in = '0;
   logic [23:0]  scan_out;
 
-  fundao_qm dut (
+  fundao_qm #(
+    .NUM_ENGINES (ENGINES)
+  ) dut (
     .clk         (clk),
     .clk_cfg     (clk_cfg),
     .rst_n       (rst_n),

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Run every test of the bench, as design.json lists them, at another engine count.
+
+Usage: bench_engines.py SIMULATION_SCRIPT ENGINES OUT_DIR [JOBS]
+
+Each test writes OUT_DIR/NAME.log and passes only with exit status 0 and a
+last verdict line of BENCH PASS. A summary with one line per test and a
+closing PASS or FAIL goes to OUT_DIR/summary.txt and standard output.
+"""
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+script, engines, out = sys.argv[1], sys.argv[2], os.path.abspath(sys.argv[3])
+jobs = int(sys.argv[4]) if len(sys.argv) > 4 else 4
+
+design = json.load(open(os.path.join(root, "design.json")))
+bench = design["bench"]
+models = sorted(os.path.join(root, "tb", "models", name)
+                for name in os.listdir(os.path.join(root, "tb", "models"))
+                if name.endswith(".sv"))
+sources = [os.path.join(root, name) for name in design["files"]] + models
+sources += [os.path.join(root, name) for name in bench["files"]]
+include = os.path.join(root, bench["inc"][0])
+os.makedirs(out, exist_ok=True)
+
+
+def run(plusargs):
+    words = plusargs.split()
+    name = re.sub(r"^\+test=", "", words[0])
+    log = os.path.join(out, name + ".log")
+    command = [script, bench["top"], "1", include, "ENGINES=" + engines, "--"]
+    command += sources + words
+    with open(log, "w") as handle:
+        status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                cwd=out, timeout=1800).returncode
+    verdicts = [line.strip() for line in open(log, errors="replace")
+                if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL")]
+    passed = status == 0 and verdicts and verdicts[-1] == "BENCH PASS"
+    reason = verdicts[-1] if verdicts else "no verdict"
+    return name, passed, "exit %d, %s" % (status, reason)
+
+
+with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+    try:
+        results = list(pool.map(run, bench["plusargs"]))
+    except subprocess.TimeoutExpired as error:
+        results = [("timeout", False, str(error))]
+
+lines = ["%s %s: %s" % ("PASS" if ok else "FAIL", name, why) for name, ok, why in results]
+verdict = all(ok for _, ok, _ in results) and len(results) == len(bench["plusargs"])
+lines.append("%s: %d of %d tests pass with %s engines" % (
+    "PASS" if verdict else "FAIL", sum(ok for _, ok, _ in results),
+    len(bench["plusargs"]), engines))
+open(os.path.join(out, "summary.txt"), "w").write("\n".join(lines) + "\n")
+print("\n".join(lines))
+sys.exit(0 if verdict else 1)
