@@ -88,10 +88,12 @@ In scan shift the tester drives one 100 MHz clock on both pins.
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is
-synchronized by two flops in its own clock domain and pipelined by two more,
-so every reset inside the block is synchronous. Both clocks must run while a
-reset is applied and released.
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each reset is
+synchronized by two flops in its own clock domain. The core reset then passes
+three more and acts from the seventh ``clk`` edge after ``rst_n`` falls; the
+AXI4-Lite reset passes one more and acts from the fourth ``clk_cfg`` edge.
+Every reset inside the block is therefore synchronous. Both clocks must run
+while a reset is applied and released.
 
 ============== ======================= ================================================
 Reset          Minimum low time        Clears
@@ -102,7 +104,11 @@ Reset          Minimum low time        Clears
 ============== ======================= ================================================
 
 After ``rst_n`` rises the block initializes and raises ``ing_tready``,
-``grt_ready`` and ``fb_ready`` within 300 cycles. The interface chapter
+``grt_ready`` and ``fb_ready`` within 300 cycles. A block that egress is
+sending when the core reset acts ends without ``eg_tlast``, and ``eg_tvalid``
+falls even while ``eg_tready`` is low, so the PHY encoder must drop a block
+that a core reset cuts (for example by taking ``rst_n`` as the reset of its
+input). The interface chapter
 ("Clocks and resets") gives the cycle-by-cycle behaviour of each reset alone.
 The wire from each reset pin to its first synchronizer stage is bounded to one
 period of its clock, and hold is not checked, so the SoC can drive either

@@ -11,40 +11,40 @@ stated.
 Ports
 -----
 
-========================== ===== ======= ================================================
-Port                       Dir   Clock   Use
-========================== ===== ======= ================================================
-``clk``                    in            core clock, 1.2288 GHz
-``clk_cfg``                in            AXI4-Lite clock, 614.4 MHz, divided from ``clk``
-``rst_n``                  in    async   core reset, active low
-``cfg_rst_n``              in    async   AXI4-Lite reset, active low
-``ing_tdata[127:0]``       in    clk     ingress data, byte 0 in bits 7:0
-``ing_tkeep[15:0]``        in    clk     ingress byte enables
-``ing_tlast``              in    clk     last beat of a PDU
-``ing_tuser[9:0]``         in    clk     queue of the PDU, ``{ue[7:0], bearer[1:0]}``
-``ing_tvalid``             in    clk
-``ing_tready``             out   clk
-``grt_data[63:0]``         in    clk     grant
-``grt_valid``              in    clk
-``grt_ready``              out   clk
-``fb_data[31:0]``          in    clk     ACK/NACK
-``fb_valid``               in    clk
-``fb_ready``               out   clk
-``eg_tdata[127:0]``        out   clk     egress data
-``eg_tkeep[15:0]``         out   clk
-``eg_tlast``               out   clk     last beat of a block
-``eg_tuser[15:0]``         out   clk     tag of the block's grant
-``eg_tvalid``              out   clk
-``eg_tready``              in    clk
+========================== ====== ======= ================================================
+Port                       Dir    Clock   Use
+========================== ====== ======= ================================================
+``clk``                    in             core clock, 1.2288 GHz
+``clk_cfg``                in             AXI4-Lite clock, 614.4 MHz, divided from ``clk``
+``rst_n``                  in     async   core reset, active low
+``cfg_rst_n``              in     async   AXI4-Lite reset, active low
+``ing_tdata[127:0]``       in     clk     ingress data, byte 0 in bits 7:0
+``ing_tkeep[15:0]``        in     clk     ingress byte enables
+``ing_tlast``              in     clk     last beat of a PDU
+``ing_tuser[9:0]``         in     clk     queue of the PDU, ``{ue[7:0], bearer[1:0]}``
+``ing_tvalid``             in     clk
+``ing_tready``             out    clk
+``grt_data[63:0]``         in     clk     grant
+``grt_valid``              in     clk
+``grt_ready``              out    clk
+``fb_data[31:0]``          in     clk     ACK/NACK
+``fb_valid``               in     clk
+``fb_ready``               out    clk
+``eg_tdata[127:0]``        out    clk     egress data
+``eg_tkeep[15:0]``         out    clk
+``eg_tlast``               out    clk     last beat of a block
+``eg_tuser[15:0]``         out    clk     tag of the block's grant
+``eg_tvalid``              out    clk
+``eg_tready``              in     clk
 ``cfg_aw*``, ``cfg_w*``    in/out clk_cfg AXI4-Lite write (16-bit address, 32-bit data, ``wstrb``)
 ``cfg_b*``                 in/out clk_cfg AXI4-Lite write response
 ``cfg_ar*``, ``cfg_r*``    in/out clk_cfg AXI4-Lite read
-``cfg_irq``                out   clk_cfg interrupt, active high, level
-``scan_en``                in    clk     scan shift enable (0 in functional use)
-``test_mode``              in    clk     test mode (0 in functional use)
-``scan_in[23:0]``          in    clk     scan chain inputs
-``scan_out[23:0]``         out   clk     scan chain outputs (0 in functional use)
-========================== ===== ======= ================================================
+``cfg_irq``                out    clk_cfg interrupt, active high, level
+``scan_en``                in     clk     scan shift enable (0 in functional use)
+``test_mode``              in     clk     test mode (0 in functional use)
+``scan_in[23:0]``          in     clk     scan chain inputs
+``scan_out[23:0]``         out    clk     scan chain outputs (0 in functional use)
+========================== ====== ======= ================================================
 
 Every stream and handshake port follows AXI4-Stream rules: a transfer happens at
 a rising edge of ``clk`` where valid and ready are both high, and the block's
@@ -56,31 +56,36 @@ Clocks and resets
 
 Both clocks must run whenever either reset is applied or released.
 
-========== ========================= =================================================
-Reset      Minimum low time          Effect of this reset alone
-========== ========================= =================================================
-``rst_n``  16 ``clk`` cycles         Clears the core: every queue, free list, process
-                                     and engine, the configuration registers and the
-                                     counters. ``ing_tready``, ``grt_ready`` and
-                                     ``fb_ready`` are low from the third ``clk`` edge
-                                     after ``rst_n`` falls, and the AXI4-Lite front end
-                                     accepts no transfer from the sixth. The core
-                                     logic is reset from the seventh edge, so no port
-                                     takes a transfer while the logic behind it is in
-                                     reset. After ``rst_n`` rises, the block
-                                     initializes and raises ``ing_tready``,
-                                     ``grt_ready`` and ``fb_ready`` within 300 cycles,
-                                     and the AXI4-Lite front end accepts transfers
-                                     again. A transfer that it accepted just before
-                                     the reset is completed with ``SLVERR`` and has no
-                                     effect.
-``cfg_rst_n`` 8 ``clk_cfg`` cycles   Clears the AXI4-Lite front end only. It accepts no
-                                     new transfer from the third ``clk_cfg`` edge after
-                                     ``cfg_rst_n`` falls. A transfer in progress is
-                                     abandoned without a response, and the ``valid``
-                                     outputs are low from the fourth edge. The core,
-                                     its registers and all traffic go on.
-========== ========================= =================================================
+============= ========================= =================================================
+Reset         Minimum low time          Effect of this reset alone
+============= ========================= =================================================
+``rst_n``     16 ``clk`` cycles         Clears the core: every queue, free list, process
+                                        and engine, the configuration registers and the
+                                        counters. ``ing_tready``, ``grt_ready`` and
+                                        ``fb_ready`` are low from the third ``clk`` edge
+                                        after ``rst_n`` falls, and the AXI4-Lite front end
+                                        accepts no transfer from the sixth. The core
+                                        logic is reset from the seventh edge, so no port
+                                        takes a transfer while the logic behind it is in
+                                        reset. After ``rst_n`` rises, the block
+                                        initializes and raises ``ing_tready``,
+                                        ``grt_ready`` and ``fb_ready`` within 300 cycles,
+                                        and the AXI4-Lite front end accepts transfers
+                                        again. A transfer that it accepted just before
+                                        the reset is completed with ``SLVERR`` and has no
+                                        effect. A block that egress is sending when the
+                                        core reset acts ends without ``eg_tlast``, and
+                                        ``eg_tvalid`` falls even while ``eg_tready`` is
+                                        low, so the PHY encoder must drop a block that a
+                                        core reset cuts (for example by taking ``rst_n``
+                                        as the reset of its input).
+``cfg_rst_n`` 8 ``clk_cfg`` cycles      Clears the AXI4-Lite front end only. It accepts no
+                                        new transfer from the third ``clk_cfg`` edge after
+                                        ``cfg_rst_n`` falls. A transfer in progress is
+                                        abandoned without a response, and the ``valid``
+                                        outputs are low from the fourth edge. The core,
+                                        its registers and all traffic go on.
+============= ========================= =================================================
 
 Both resets together clear everything, and the block comes up as after
 ``rst_n``. After initialization the state is: 4,096 free cells, every queue
@@ -102,17 +107,22 @@ Case                                         Outcome
 PDU of 1 to 2,047 bytes, queue below limit   appended to its queue in arrival order
 Queue's bytes plus this PDU over the limit   PDU dropped, queue's drop count +1,
 (``QUEUE_LIMIT``)                            ``ERR_STATUS.QUEUE_DROP``
-PDU longer than 2,047 bytes                  PDU dropped, ``ERR_STATUS.ING_LONG``
-                                             (not counted in the queue's drops)
+PDU longer than 2,047 bytes                  PDU dropped, ``ERR_STATUS.ING_LONG`` alone (no
+                                             ``QUEUE_DROP``, and not counted in the queue's
+                                             drops), whatever the queue holds
 Non-last beat with a keep bit clear, or a    beat taken as full (last beat: as 1 byte),
 last beat with no keep bit set               ``ERR_STATUS.ING_KEEP``
 ============================================ ==================================================
 
 ``ing_tready`` is high whenever the block is initialized, not in BIST, and the
 free pool is above the reserve floor (``RESERVE_FLOOR``). It falls only when the
-free pool reaches the floor, never because one queue is full. A PDU is taken by
-an engine only after all of it was accepted. Ingress sustains one beat per cycle
-(16 bytes per cycle) for PDUs of 40 bytes and more.
+free pool reaches the floor, never because one queue is full. The ready is a
+register in front of a two-beat buffer, so at the floor up to two beats of a PDU
+(a whole PDU of up to 30 bytes) are taken and wait at ingress, outside its queue
+and outside ``FREE_COUNT``, until a cell is free. For PDUs shorter than 40
+bytes, for which no rate is promised, ``ing_tready`` can also fall above the
+floor. A PDU is taken by an engine only after all of it was accepted. Ingress
+sustains one beat per cycle (16 bytes per cycle) for PDUs of 40 bytes and more.
 
 Grants
 ------
@@ -139,7 +149,9 @@ the head, in order, while the next PDU and its subheader fit in the bytes left.
 The first PDU that does not fit ends that bearer (it stays at the head), and
 the next bearer is tried. The PDUs present in a queue when the engine reaches
 that bearer are taken as the fit rule allows; a PDU that arrives while the
-engine works on that bearer may or may not be taken (the order is free). The
+engine works on that bearer may or may not be taken (the order is free). A PDU
+whose last beat was accepted at least 64 cycles before a new grant of its UE,
+with the pool above the floor in between, is present for that grant. The
 block is then padded to ``size``.
 
 Block format, one entry per PDU taken, in order, then padding:
@@ -150,8 +162,11 @@ Block format, one entry per PDU taken, in order, then padding:
 * padding, when bytes are left: one byte ``0x3F``, then zero bytes up to
   ``size``.
 
-The block is sent on egress once, then kept as the process's buffer: the
-process is then owned.
+The block is sent on egress once, then kept as the process's buffer. The
+process is owned from the cycle in which egress presents the first beat of its
+new block (``eg_tvalid`` with its tag). Feedback or a retransmission grant
+accepted from that cycle on acts on that block; from the release of the
+process until that cycle the process is not owned.
 
 **Retransmission grant.** The stored block of the process is sent again,
 unchanged, with this grant's tag. ``size`` is ignored.
@@ -167,7 +182,9 @@ New grant for a UE that an engine is         waits until that engine has finishe
 building a block for                         (the two blocks never share a PDU)
 Retransmission for a process not owned       dropped, ``ERR_STATUS.RETX_UNOWNED``
 Retransmission while new grants wait         passes them: retransmissions never wait behind
-                                             new grants
+                                             new grants. A retransmission grant in every
+                                             cycle holds back the start of waiting new
+                                             grants for as long as it lasts
 New grant for an owned process, then a       the new grant releases the process at the fourth
 retransmission for it                        edge after the edge that accepted it, or later
                                              while another new grant waits or is being built.
@@ -181,12 +198,13 @@ it
 
 A new grant waits until the free pool, less the cells promised to running
 engines, covers ``ceil(size / 32)`` cells, an engine is free, and its UE is not
-being served. At most eight new grants wait; ``grt_ready`` falls only while a
-ninth new grant is presented. The scheduler must therefore keep at most eight
-new grants outstanding (accepted and not yet started) for retransmissions
-never to be blocked. The blocks of new grants leave egress in the order the
-engines finish them, which need not be the grant order. A UE's blocks leave in
-grant order.
+being served. Eight new grants wait in the grant unit and two more in its
+input skid, so ``grt_ready`` falls once a tenth waits. The scheduler must
+therefore keep at most eight new grants outstanding (accepted and not yet
+started) for retransmissions never to be blocked. The blocks of new grants
+leave egress in the order the engines finish them, which need not be the grant
+order. A UE's new blocks leave in grant order; a retransmission does not wait
+for them.
 
 Feedback
 --------
@@ -214,6 +232,8 @@ Retransmission, then an ACK for its process  order free until egress presents th
                                              retransmission's first beat (``eg_tvalid`` with
                                              its tag), see below
 ACK and retransmission in the same cycle     order free, see below
+ACK and a new grant for its process in the   as ACK, then a new grant
+same cycle
 ACK, then a new grant for its process        the block is freed once, the new grant finds the
                                              process not owned and no error is counted, also
                                              while the accepted ACK still waits inside the
@@ -299,7 +319,10 @@ Writing 1 to ``BIST_CTRL.START`` runs the memory test. The block lowers
 ``ing_tready``, ``grt_ready`` and ``fb_ready`` at once, lets transfers in
 progress inside the block finish, runs March C- on all 42 macros, then
 initializes as after a reset (every queue empty, every cell free, no process
-owned) and raises the readies again. ``BIST_STATUS`` then shows done and pass,
+owned) and raises the readies again. Whether a new grant that has not started
+when the run begins is built before the march or dropped is free. A dropped
+grant counts no error and leaves its process not owned. ``BIST_STATUS`` then
+shows done and pass,
 ``BIST_FAIL_*`` the failing macros and their first failing addresses, and
 ``BIST_CYCLES`` the length (under 40,000 cycles). A PDU cut off by the start
 is dropped, and its remaining beats up to ``ing_tlast`` are accepted and

@@ -112,7 +112,9 @@ Configuration
 -------------
 
 The configuration registers drive the core directly, and a new value takes
-effect in the cycle after the write.
+effect in the cycle after the write. ``QUEUE_LIMIT`` is compared when a PDU is
+appended, after its last beat, and ``MAX_BLOCK`` when a new grant enters the
+waiting grants. A PDU or grant in flight during a write may meet either value.
 
 **RESERVE_FLOOR** (0x0010, RW, reset NUM_ENGINES x 256, which is 256 with
 one engine)
@@ -283,7 +285,9 @@ BIST
 A BIST run takes every macro away from the datapath, runs March C- on all 42
 macros in parallel and then initializes the core again, as after a reset.
 Traffic stops for the whole run, and the contents of the buffer, the queues
-and the HARQ processes are lost.
+and the HARQ processes are lost. A run leaves the configuration registers,
+``ERR_STATUS`` and the ``ERR_COUNT`` counters as they were; ``QSTAT_DROPS``
+are cleared with the descriptors.
 
 **BIST_CTRL** (0x0100, WO)
 
@@ -311,7 +315,8 @@ Bits  Field Description
 ===== ====== =====================================================
 Bits  Field  Description
 ===== ====== =====================================================
-15:0  cycles ``clk`` cycles from the start pulse to ``bist_done``
+15:0  cycles ``clk`` cycles from the start pulse to ``bist_done``,
+             saturating at 65,535
 ===== ====== =====================================================
 
 If the datapath is idle when the run starts, a run takes 20,510 + T cycles,

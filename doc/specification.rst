@@ -50,14 +50,14 @@ Data structures
 The formats of the cell, the link entry, the queue descriptor and the HARQ entry
 are in the microarchitecture chapter. Their sizes follow from the memories:
 
-====================== ===================== ========= ========================================
-Memory                 Macro                 Count     Contents
-====================== ===================== ========= ========================================
-Data bank              ``fakeram7_256x256``  16        one cell a row, 4,096 cells, 128 KB
-Link memory            ``fakeram7_256x32``   16        one link entry for each cell of its bank
-Queue descriptor table ``fakeregfile_128x64`` 8        128 queues each
-HARQ process table     ``fakeram7_2048x39``  2         2,048 processes each
-====================== ===================== ========= ========================================
+====================== ====================== ========= ========================================
+Memory                 Macro                  Count     Contents
+====================== ====================== ========= ========================================
+Data bank              ``fakeram7_256x256``   16        one cell a row, 4,096 cells, 128 KB
+Link memory            ``fakeram7_256x32``    16        one link entry for each cell of its bank
+Queue descriptor table ``fakeregfile_128x64`` 8         128 queues each
+HARQ process table     ``fakeram7_2048x39``   2         2,048 processes each
+====================== ====================== ========= ========================================
 
 A cell pointer is 12 bits (``{bank, row}``). The link entry needs 20 of its
 32 bits. The descriptor stores the tail cell's fill because the link memory has
@@ -298,20 +298,22 @@ then about 25 ps of offset and 35 ps of tree.
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs. Each is
-synchronized in its own domain by two flops and then pipelined by two more, so
-every internal reset is synchronous (ASAP7 has no scan flop with an
+``rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs. Each reset is
+synchronized by two flops in its own domain. The core reset then passes three
+more and acts from the seventh ``clk`` edge after ``rst_n`` falls; the
+AXI4-Lite reset passes one more and acts from the fourth ``clk_cfg`` edge.
+Every internal reset is therefore synchronous (ASAP7 has no scan flop with an
 asynchronous reset).
 
 The minimum lengths cover every clock, pipeline and handshake that a reset
-clears. ``core_rst`` is active from the fourth ``clk`` edge after ``rst_n``
-falls, and one active edge clears every control flop. The longest handshake in
-the core domain is the AXI4-Lite request, which spans two ``clk_cfg`` cycles
-(four ``clk`` cycles). With 16 ``clk`` cycles, ``core_rst`` is active for at
-least 12 edges, three times that. For ``cfg_rst_n`` the front end's longest
-state (a write waiting for its data, then its response) is cleared in one edge
-of ``cfg_rst``, which is active from the fourth ``clk_cfg`` edge; 8 cycles give
-four active edges.
+clears. The pipeline delays the end of a reset as much as its start, so 16
+``clk`` cycles of ``rst_n`` give 16 active edges of ``core_rst``, and one
+active edge clears every control flop. The longest handshake in the core
+domain is the AXI4-Lite request, which spans two ``clk_cfg`` cycles (four
+``clk`` cycles), so 16 edges are four times that. For ``cfg_rst_n`` the front
+end's longest state (a write waiting for its data, then its response) is
+cleared in one edge of ``cfg_rst``, and 8 ``clk_cfg`` cycles give 8 active
+edges.
 
 After ``core_rst`` ends the block rebuilds its free lists (256 cycles, all 16
 link memories in parallel) and clears the descriptors (128 cycles, all eight
