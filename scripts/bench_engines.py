@@ -4,8 +4,11 @@
 Usage: bench_engines.py SIMULATION_SCRIPT ENGINES OUT_DIR [JOBS]
 
 Each test writes OUT_DIR/NAME.log and passes only with exit status 0 and a
-last verdict line of BENCH PASS. A summary with one line per test and a
-closing PASS or FAIL goes to OUT_DIR/summary.txt and standard output.
+last verdict line of BENCH PASS. A failing test that signoff/pending lists
+(row bench_engines.NAME) is reported as LISTED and does not fail the run; a
+listed test that passes fails it, so that no row outlives its miss. A summary
+with one line per test and a closing PASS or FAIL goes to
+OUT_DIR/summary.txt and standard output.
 """
 import concurrent.futures
 import json
@@ -15,7 +18,7 @@ import subprocess
 import sys
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-script, engines, out = sys.argv[1], sys.argv[2], os.path.abspath(sys.argv[3])
+script, engines, out = os.path.abspath(sys.argv[1]), sys.argv[2], os.path.abspath(sys.argv[3])
 jobs = int(sys.argv[4]) if len(sys.argv) > 4 else 4
 
 design = json.load(open(os.path.join(root, "design.json")))
@@ -45,17 +48,40 @@ def run(plusargs):
     return name, passed, "exit %d, %s" % (status, reason)
 
 
+listed = set()
+for line in open(os.path.join(root, "signoff", "pending")):
+    match = re.match(r"bench_engines\.(\S+)\s", line)
+    if match:
+        listed.add(match.group(1))
+
 with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
     try:
         results = list(pool.map(run, bench["plusargs"]))
     except subprocess.TimeoutExpired as error:
         results = [("timeout", False, str(error))]
 
-lines = ["%s %s: %s" % ("PASS" if ok else "FAIL", name, why) for name, ok, why in results]
-verdict = all(ok for _, ok, _ in results) and len(results) == len(bench["plusargs"])
-lines.append("%s: %d of %d tests pass with %s engines" % (
+lines = []
+failures = 0
+for name, ok, why in results:
+    if ok and name in listed:
+        word = "FAIL"
+        why += ", but signoff/pending still lists it"
+    elif ok:
+        word = "PASS"
+    elif name in listed:
+        word = "LISTED"
+    else:
+        word = "FAIL"
+    failures += word == "FAIL"
+    lines.append("%s %s: %s" % (word, name, why))
+unknown = listed - set(name for name, _, _ in results)
+for name in sorted(unknown):
+    lines.append("FAIL %s: listed in signoff/pending but not a test of the bench" % name)
+    failures += 1
+verdict = failures == 0 and len(results) == len(bench["plusargs"])
+lines.append("%s: %d of %d tests pass with %s engines, %d listed" % (
     "PASS" if verdict else "FAIL", sum(ok for _, ok, _ in results),
-    len(bench["plusargs"]), engines))
+    len(bench["plusargs"]), engines, sum(line.startswith("LISTED") for line in lines)))
 open(os.path.join(out, "summary.txt"), "w").write("\n".join(lines) + "\n")
 print("\n".join(lines))
 sys.exit(0 if verdict else 1)
