@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Run every test of the bench, as design.json lists them, at another engine count.
 
+The bench instantiates the design with its own parameter values, so the run
+compiles a copy of the top whose NUM_ENGINES default is changed.
+
 Usage: bench_engines.py SIMULATION_SCRIPT ENGINES OUT_DIR [JOBS]
 
 Each test writes OUT_DIR/NAME.log and passes only with exit status 0 and a
@@ -26,7 +29,16 @@ bench = design["bench"]
 models = sorted(os.path.join(root, "tb", "models", name)
                 for name in os.listdir(os.path.join(root, "tb", "models"))
                 if name.endswith(".sv"))
-sources = [os.path.join(root, name) for name in design["files"]] + models
+top_file = os.path.join(root, "rtl", design["top"] + ".sv")
+top_text = open(top_file).read()
+pattern = r"(parameter\s+int\s+NUM_ENGINES\s*=\s*)\d+"
+if len(re.findall(pattern, top_text)) != 1:
+    sys.exit("FAIL: no single NUM_ENGINES default in " + top_file)
+os.makedirs(os.path.join(out, "rtl"), exist_ok=True)
+copy = os.path.join(out, "rtl", os.path.basename(top_file))
+open(copy, "w").write(re.sub(pattern, r"\g<1>" + engines, top_text))
+sources = [copy if os.path.join(root, name) == top_file else os.path.join(root, name)
+           for name in design["files"]] + models
 sources += [os.path.join(root, name) for name in bench["files"]]
 include = os.path.join(root, bench["inc"][0])
 os.makedirs(out, exist_ok=True)
@@ -36,7 +48,7 @@ def run(plusargs):
     words = plusargs.split()
     name = re.sub(r"^\+test=", "", words[0])
     log = os.path.join(out, name + ".log")
-    command = [script, bench["top"], "1", include, "ENGINES=" + engines, "--"]
+    command = [script, bench["top"], "1", include, "--"]
     command += sources + words
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,

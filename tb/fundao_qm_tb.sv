@@ -1,9 +1,7 @@
 // Top-level self-checking testbench of fundao_qm
 `timescale 1ns/1ps
 
-module fundao_qm_tb #(
-  parameter int ENGINES = 1
-);
+module fundao_qm_tb;
 
   import fqm_pkg::*;
   import fqm_model::*;
@@ -75,9 +73,7 @@ module fundao_qm_tb #(
   logic [23:0]  scan_in = '0;
   logic [23:0]  scan_out;
 
-  fundao_qm #(
-    .NUM_ENGINES (ENGINES)
-  ) dut (
+  fundao_qm dut (
     .clk         (clk),
     .clk_cfg     (clk_cfg),
     .rst_n       (rst_n),
