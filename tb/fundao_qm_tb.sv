@@ -161,6 +161,7 @@ module fundao_qm_tb #(
   `include "fqm_tb_tests.svh"
   `include "fqm_tb_harq.svh"
   `include "fqm_tb_corners.svh"
+  `include "fqm_tb_bist_wait.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -186,7 +187,7 @@ module fundao_qm_tb #(
   `BENCH_TEST("workload", test_workload(0))
   `BENCH_TEST("short40", test_workload(1))
   `BENCH_TEST("latency", test_latency())
-  `BENCH_TEST("bist", test_bist())
+  `BENCH_TEST("bist", begin test_bist(); test_bist_wait(); end)
   `BENCH_TEST("bist_fault", test_bist_fault())
   `BENCH_TEST("resets", test_resets())
   `BENCH_TEST("errors", test_errors())
@@ -197,6 +198,7 @@ module fundao_qm_tb #(
   `BENCH_TEST("harq", test_harq())
   `BENCH_TEST("feedback_skid", test_feedback_skid())
   `BENCH_TEST("corners", test_corners())
+  `BENCH_TEST("bist_wait", test_bist_wait())
   `BENCH_TEST("smoke", test_smoke())
 
   initial begin
