@@ -145,6 +145,7 @@ module fqm_asm
   logic setup_q;
   logic dispatch;
   logic finish;
+  logic cell_wait;
 
   assign dispatch = dsp_valid & ready_q;
 
@@ -167,8 +168,11 @@ module fqm_asm
     end
   end
 
+  // An engine that waits for a cell counts as idle. Once BIST has closed the
+  // ports no cell may come, and the flush that follows the quiet period
+  // drops its block.
   assign busy      = busy_q;
-  assign idle      = ~busy_q;
+  assign idle      = ~busy_q | cell_wait;
   assign dsp_ready = ready_q;
 
   // The gate also opens in reset, so the gated flops see core_rst.
@@ -795,6 +799,7 @@ module fqm_asm
   // so the allocator's offer (alloc_valid) reaches only two flops. The limits
   // on take_en_q assume a take in every cycle it was high.
   logic               take_en_q;
+  logic               take_asked_q;
   logic               take_cell;
   logic               new_cell_valid_q;
   ptr_t               new_cell_q;
@@ -852,14 +857,20 @@ module fqm_asm
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       take_en_q        <= 1'b0;
+      take_asked_q     <= 1'b0;
       new_cell_valid_q <= 1'b0;
       take_seen_q      <= 1'b0;
     end else begin
       new_cell_valid_q <= take_cell;
       take_seen_q      <= take_cell;
+      take_asked_q     <= take_en_q;
       take_en_q        <= taking & take_room[take_ahead];
     end
   end
+
+  // Cell asked for in the last cycle and not offered. It is formed from
+  // flops to keep alloc_valid off another load.
+  assign cell_wait = take_asked_q & ~take_seen_q;
 
   always_ff @(posedge gclk) begin
     new_cell_q <= alloc_ptr;

@@ -456,7 +456,21 @@ module fqm_enqueue
     end
   end
 
-  assign idle = ~bt_valid
+  // A beat that asked for a cell in the last cycle and got none counts as
+  // idle, because once BIST has closed the ports no cell may come, and the
+  // flush then drops its PDU. The flag comes from flops, so the floor compare
+  // gains no load.
+  logic cell_asked_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      cell_asked_q <= 1'b0;
+    end else begin
+      cell_asked_q <= bt_valid & need_cell;
+    end
+  end
+
+  assign idle = (~bt_valid | (cell_asked_q & ~took_q))
               & ~data_valid_q & ~last_valid_q & ~chain_valid_q & ~end_valid_q
               & (head_pending_q == 2'b00) & (slot_valid_q == 2'b00);
 

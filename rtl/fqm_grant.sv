@@ -592,11 +592,21 @@ module fqm_grant
 
   // Idle from a flop. Once empty, the unit only leaves idle through a grant
   // taken from the port, so idle may rise a cycle late but never early.
+  // With traffic off, new grants that still wait are left to the flush,
+  // because the cells they may wait for cannot come back.
+  logic [1:0] retx_held;
+  logic       empty;
+  logic       only_new_left;
+
+  assign retx_held     = slot_valid & slot_retx;
+  assign empty         = (slot_valid == 2'b00) & ~head_valid;
+  assign only_new_left = (retx_held == 2'b00) & ~offer_valid & ~taken;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       idle <= 1'b0;
     end else begin
-      idle <= (slot_valid == 2'b00) & ~head_valid & ~(|dsp_valid) & ~arrive;
+      idle <= (traffic_en ? empty : only_new_left) & ~(|dsp_valid) & ~arrive;
     end
   end
 

@@ -2,10 +2,11 @@
 //
 // After a core reset we start the initialization of the link manager and the
 // descriptor unit, and raise traffic_en once both report done. A BIST start
-// drops traffic_en, waits for the datapath to stay idle, hands every macro to
-// its collar with bist_sel and runs one March C- controller per macro type.
-// When the longest march has drained, we flush the traffic state and run the
-// same initialization again before traffic resumes.
+// drops traffic_en and waits until every unit is idle or waits only for cells,
+// which no unit can return once the ports are closed. We then flush the
+// traffic state, hand every macro to its collar with bist_sel and run one
+// March C- controller per macro type. When the longest march has drained, the
+// same initialization runs again before traffic resumes.
 module fqm_mbist
   import fqm_pkg::*;
 #(
@@ -45,7 +46,7 @@ module fqm_mbist
     S_SELECT,
     S_MARCH,
     S_DRAIN,
-    S_FLUSH
+    S_REINIT
   } state_t;
 
   state_t     state;
@@ -54,12 +55,14 @@ module fqm_mbist
   logic [3:0] march_running;
   logic       counting;
   logic       init_finished;
-  logic       flush_now;
+  logic       quiet_end;
+  logic       drain_end;
   logic       idle_q;
 
   assign march_start = (state == S_SELECT) && (wait_count == 5'(SELECT_CYCLES - 1));
   assign init_finished = (state == S_INIT_WAIT) && (wait_count == 5'(INIT_GUARD_CYCLES)) && init_done_link && init_done_desc;
-  assign flush_now = (state == S_DRAIN) && (wait_count == 5'(DRAIN_CYCLES - 1));
+  assign quiet_end = (state == S_QUIESCE) && idle_q && (wait_count == 5'(QUIET_CYCLES - 1));
+  assign drain_end = (state == S_DRAIN) && (wait_count == 5'(DRAIN_CYCLES - 1));
 
   // The idle inputs come from all over the die, so they are registered
   // first. The quiet period is long enough that the extra edge changes
@@ -72,14 +75,16 @@ module fqm_mbist
     end
   end
 
-  // Flush, with one copy for each unit that it clears
+  // Flush, with one copy for each unit that it clears. It comes before the
+  // march, so that a grant, PDU or block left waiting for cells is dropped
+  // and cannot take a cell while the collars own the macros.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       flush      <= 1'b0;
       flush_tree <= '0;
     end else begin
-      flush      <= flush_now;
-      flush_tree <= {NUM_FLUSH{flush_now}};
+      flush      <= quiet_end;
+      flush_tree <= {NUM_FLUSH{quiet_end}};
     end
   end
 
@@ -132,7 +137,7 @@ module fqm_mbist
         S_QUIESCE: begin
           if (!idle_q) begin
             wait_count <= '0;
-          end else if (wait_count == 5'(QUIET_CYCLES - 1)) begin
+          end else if (quiet_end) begin
             bist_sel   <= 1'b1;
             bist_busy  <= 1'b1;
             wait_count <= '0;
@@ -160,13 +165,13 @@ module fqm_mbist
         // leaves here, and their compare stops with their copy of bist_sel.
         S_DRAIN: begin
           wait_count <= wait_count + 5'd1;
-          if (flush_now) begin
+          if (drain_end) begin
             bist_sel <= 1'b0;
-            state    <= S_FLUSH;
+            state    <= S_REINIT;
           end
         end
 
-        S_FLUSH: begin
+        S_REINIT: begin
           init_start <= 1'b1;
           wait_count <= '0;
           state      <= S_INIT_WAIT;

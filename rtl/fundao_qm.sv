@@ -94,7 +94,8 @@ module fundao_qm
   localparam int FLUSH_GRANT   = 2;
   localparam int FLUSH_HARQ    = 3;
   localparam int FLUSH_EGRESS  = 4;
-  localparam int NUM_FLUSH     = 5;
+  localparam int FLUSH_ENGINE0 = 5;
+  localparam int NUM_FLUSH     = FLUSH_ENGINE0 + NE;
 
   logic                 core_hold;
   logic                 core_rst;
@@ -579,10 +580,16 @@ module fundao_qm
   );
 
   // Assembly engines
+  // An engine has no flush of its own. The flush resets it, which drops a
+  // block left waiting for cells when BIST starts.
   for (genvar e = 0; e < NE; e++) begin : g_engine
+    logic engine_rst;
+
+    assign engine_rst = unit_rst[RST_ENGINE0 + e] | unit_flush[FLUSH_ENGINE0 + e];
+
     fqm_asm u_asm (
       .clk           (clk),
-      .core_rst      (unit_rst[RST_ENGINE0 + e]),
+      .core_rst      (engine_rst),
       .scan_en       (scan_en),
       .dsp_valid     (dsp_valid[e]),
       .dsp_ready     (dsp_ready[e]),
