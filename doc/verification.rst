@@ -63,8 +63,11 @@ Run                What it covers
 ``latency``        retransmission latency and ACK to allocation, against their
                    limits of 9 and 6 cycles, and ingress at a reserve floor of 0
 ``bist``           BIST started under traffic, the register windows during the
-                   march, the state after it, and a second BIST with row 0 of
-                   every memory in use and frees queued before it
+                   march, the state after it, a second BIST with row 0 of
+                   every memory in use and frees queued before it, then
+                   ``bist_wait``: BIST while an engine, a new grant and
+                   ingress wait for cells (ingress stopped after one-beat
+                   PDUs), and BIST with ingress stopped inside a PDU
 ``bist_fault``     a stuck bit at row 5 of every macro, the failing macros and
                    rows, ``BIST_CYCLES`` from an idle start, and accesses
                    outside the BIST window
@@ -96,8 +99,9 @@ Run                What it covers
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so the register checks and the
-error cases share the ``registers`` run (``+test=csr`` and ``+test=errors``
-still run each half alone).
+error cases share the ``registers`` run, and the BIST waits share the ``bist``
+run (``+test=csr``, ``+test=errors`` and ``+test=bist_wait`` still run each
+part alone).
 
 Both workload runs measure egress twice. The rate window (6,000 cycles
 under the scheduler) gives egress as the scheduler and the engines feed it,
