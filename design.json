@@ -78,7 +78,9 @@
       "+test=feedback_burst",
       "+test=harq",
       "+test=corners",
-      "+test=feedback_skid"
+      "+test=feedback_skid",
+      "+test=short_stream",
+      "+test=reset_cut"
     ]
   },
   "spec": "doc/specification.rst",

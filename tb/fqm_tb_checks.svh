@@ -52,14 +52,24 @@
 
   bit reset_phase;
 
+  // The port's own PDU state, kept through rst_n alone. A PDU cut by that
+  // reset has its rest discarded, and both resets together start afresh.
+  bit ing_port_in_pdu;
+  bit both_resets;
+
   always @(posedge clk) begin : monitors
     if (rst_n) reset_phase = clk_cfg;
     reset_watch();
+    if (ing_tvalid && ing_tready) ing_port_in_pdu = !ing_tlast;
+    if (!rst_n && !cfg_rst_n) both_resets = 1'b1;
     if (!rst_n) core_reset_window = 1'b1;
     if (rst_n && core_reset_window) begin
       clear_traffic_state();
       model.reset();
       model.reserve_floor = reset_floor;
+      if (both_resets) ing_port_in_pdu = 1'b0;
+      ing_mon_discard = ing_port_in_pdu;
+      both_resets = 1'b0;
       core_reset_window = 1'b0;
       core_release_cycle = cycle;
       core_ready_cycle = -1;

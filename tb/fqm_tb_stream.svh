@@ -95,11 +95,14 @@
     return make_pdu(ue * 4 + $urandom_range(3, 0), length);
   endfunction
 
-  // Ingress driver
+  // Ingress driver. By default the upstream is reset with rst_n and drops
+  // its PDU; with ing_hold_in_reset it keeps its beat valid through the
+  // reset and sends the rest afterwards, as AXI4-Stream asks.
   ing_item ing_queue[$];
   ing_item ing_current;
   int      ing_beat;
   int      ing_gap_left;
+  bit      ing_hold_in_reset;
 
   function automatic void ing_present();
     int           length = ing_current.data.size();
@@ -122,7 +125,7 @@
   endfunction
 
   always @(posedge clk) begin : ing_driver
-    if (!rst_n) begin
+    if (!rst_n && !ing_hold_in_reset) begin
       ing_tvalid <= 1'b0;
       ing_current = null;
     end else begin

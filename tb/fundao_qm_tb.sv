@@ -161,6 +161,8 @@ module fundao_qm_tb #(
   `include "fqm_tb_tests.svh"
   `include "fqm_tb_harq.svh"
   `include "fqm_tb_corners.svh"
+  `include "fqm_tb_short_stream.svh"
+  `include "fqm_tb_reset_cut.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -198,6 +200,8 @@ module fundao_qm_tb #(
   `BENCH_TEST("feedback_skid", test_feedback_skid())
   `BENCH_TEST("corners", test_corners())
   `BENCH_TEST("smoke", test_smoke())
+  `BENCH_TEST("short_stream", test_short_stream())
+  `BENCH_TEST("reset_cut", test_reset_cut())
 
   initial begin
     int seed = 1;
