@@ -157,77 +157,110 @@ module fqm_desc
   // request, so its ready reaches two flags and not the stage enables.
   assign advance = ~(w_need_link_q | w_need_splice_q);
 
-  // Source selection: appends, closes, opens, status reads
-  logic          offered;
-  logic          accept;
+  // Source selection
+  // Closes, opens and status reads are picked first among themselves, from
+  // engine and CSR flops, and the pick then meets the append in a 2:1 mux,
+  // so the late append valid passes one gate before the table inputs. A
+  // side request that loses the side pick joins a batch, and only batch
+  // members are picked until it is empty. A side pick that loses to an
+  // append goes first in the next cycle that the pipeline is open, so no
+  // source can hold another off.
+  localparam int NS = 2 * NE + 1;
+
   logic          pipe_open;
-  logic          grant_app;
-  logic [NE-1:0] grant_close;
-  logic [NE-1:0] grant_open;
-  logic          grant_status;
+  logic          accept;
+  logic          use_app;
   op_t           chosen;
+  op_t           append_op;
 
   always_comb begin
-    offered      = 1'b0;
-    grant_app    = 1'b0;
-    grant_close  = '0;
-    grant_open   = '0;
-    grant_status = 1'b0;
-    chosen       = '0;
+    append_op         = '0;
+    append_op.kind    = OP_APPEND;
+    append_op.qid     = app_qid;
+    append_op.ptr_a   = app_head;
+    append_op.ptr_b   = app_tail;
+    append_op.fill_m1 = app_tail_fill_m1;
+    append_op.cells   = app_cells;
+    append_op.flag    = app_drop;
+    append_op.amount  = QBYTES_W'(app_bytes);
+  end
 
-    if (app_valid) begin
-      offered         = 1'b1;
-      grant_app       = 1'b1;
-      chosen.kind     = OP_APPEND;
-      chosen.qid      = app_qid;
-      chosen.ptr_a    = app_head;
-      chosen.ptr_b    = app_tail;
-      chosen.fill_m1  = app_tail_fill_m1;
-      chosen.cells    = app_cells;
-      chosen.flag     = app_drop;
-      chosen.amount   = QBYTES_W'(app_bytes);
-    end
+  // Side pick: closes (engine 0 first), opens, status read
+  logic [NS-1:0] side_request;
+  logic [NS-1:0] side_mask_q;
+  logic [NS-1:0] side_eligible;
+  logic [NS-1:0] side_grant;
+  logic          side_offered;
+  logic          side_turn_q;
+  logic          take_side;
+  op_t           side_pick;
+
+  assign side_request  = {qs_valid, eo_valid, ec_valid};
+  assign side_eligible = side_request & side_mask_q;
+
+  always_comb begin
+    side_offered = 1'b0;
+    side_grant   = '0;
+    side_pick    = '0;
 
     for (int e = 0; e < NE; e++) begin
-      if (!offered && ec_valid[e]) begin
-        offered        = 1'b1;
-        grant_close[e] = 1'b1;
-        chosen.kind    = OP_CLOSE;
-        chosen.qid     = ec_qid[e];
-        chosen.engine  = EW'(e);
-        chosen.ptr_a   = ec_head[e];
-        chosen.ptr_b   = ec_last[e];
-        chosen.flag    = ec_empty[e];
-        chosen.amount  = ec_bytes[e];
+      if (!side_offered && side_eligible[e]) begin
+        side_offered     = 1'b1;
+        side_grant[e]    = 1'b1;
+        side_pick.kind   = OP_CLOSE;
+        side_pick.qid    = ec_qid[e];
+        side_pick.engine = EW'(e);
+        side_pick.ptr_a  = ec_head[e];
+        side_pick.ptr_b  = ec_last[e];
+        side_pick.flag   = ec_empty[e];
+        side_pick.amount = ec_bytes[e];
       end
     end
 
     for (int e = 0; e < NE; e++) begin
-      if (!offered && eo_valid[e]) begin
-        offered       = 1'b1;
-        grant_open[e] = 1'b1;
-        chosen.kind   = OP_OPEN;
-        chosen.qid    = eo_qid[e];
-        chosen.engine = EW'(e);
+      if (!side_offered && side_eligible[NE + e]) begin
+        side_offered       = 1'b1;
+        side_grant[NE + e] = 1'b1;
+        side_pick.kind     = OP_OPEN;
+        side_pick.qid      = eo_qid[e];
+        side_pick.engine   = EW'(e);
       end
     end
 
-    if (!offered && qs_valid) begin
-      offered      = 1'b1;
-      grant_status = 1'b1;
-      chosen.kind  = OP_STATUS;
-      chosen.qid   = qs_qid;
+    if (!side_offered && side_eligible[NS-1]) begin
+      side_offered     = 1'b1;
+      side_grant[NS-1] = 1'b1;
+      side_pick.kind   = OP_STATUS;
+      side_pick.qid    = qs_qid;
     end
   end
 
+  // Append or side pick
   // Nothing enters while the write stage waits, so a held pipeline never has
   // a read in flight and the table outputs stay put.
   assign pipe_open = init_done_q & advance;
-  assign accept    = offered & pipe_open;
-  assign app_ready = grant_app & pipe_open;
-  assign ec_ready  = grant_close & {NE{pipe_open}};
-  assign eo_ready  = grant_open & {NE{pipe_open}};
-  assign qs_ready  = grant_status & pipe_open;
+  assign use_app   = app_valid & ~side_turn_q;
+  assign take_side = pipe_open & ~use_app;
+  assign accept    = pipe_open & (use_app | side_offered);
+  assign chosen    = use_app ? append_op : side_pick;
+  assign app_ready = pipe_open & use_app;
+  assign ec_ready  = side_grant[NE-1:0] & {NE{take_side}};
+  assign eo_ready  = side_grant[2*NE-1:NE] & {NE{take_side}};
+  assign qs_ready  = side_grant[NS-1] & take_side;
+
+  // The batch is kept as all ones when empty. A request that drops out
+  // leaves it, so the mask never shuts out every requester.
+  always_ff @(posedge clk) begin
+    if (core_rst || init_start) begin
+      side_mask_q <= '1;
+      side_turn_q <= 1'b0;
+    end else if (pipe_open) begin
+      side_turn_q <= side_offered & use_app;
+      if (!use_app || !side_offered) begin
+        side_mask_q <= (|(side_eligible & ~side_grant)) ? (side_eligible & ~side_grant) : '1;
+      end
+    end
+  end
 
   // Tables
   logic [NT-1:0][63:0] table_data;
