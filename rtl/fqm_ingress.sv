@@ -8,6 +8,7 @@ module fqm_ingress
 (
   input  logic                clk,
   input  logic                core_rst,
+  input  logic                cfg_rst,
   input  logic                traffic_en,
   input  logic                flush,
 
@@ -57,25 +58,28 @@ module fqm_ingress
 
   assign keep_bad = ing_tlast ? (ing_tkeep == 16'h0000) : (ing_tkeep != 16'hffff);
 
-  // Discard after a flush
-  // A PDU cut off by the drop of traffic_en is still arriving when traffic
-  // resumes, so its remaining beats are taken and dropped up to ing_tlast.
+  // Discard after a flush or a core reset
+  // A PDU cut off by the drop of traffic_en or by rst_n alone is still
+  // arriving when traffic resumes, so its remaining beats are taken and
+  // dropped up to ing_tlast. The upstream is not reset with rst_n, so the
+  // port's own PDU state is kept through core_rst, and only both resets
+  // together clear it, as at power-up.
   logic in_pdu_q;
+  logic in_pdu_next;
   logic discard_q;
   logic store;
 
-  assign store = accept & ~discard_q;
+  assign store       = accept & ~discard_q;
+  assign in_pdu_next = accept ? ~ing_tlast : in_pdu_q;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst && cfg_rst) begin
       in_pdu_q  <= 1'b0;
       discard_q <= 1'b0;
     end else begin
-      if (accept) begin
-        in_pdu_q <= ~ing_tlast;
-      end
-      if (flush) begin
-        discard_q <= accept ? ~ing_tlast : in_pdu_q;
+      in_pdu_q <= in_pdu_next;
+      if (core_rst || flush) begin
+        discard_q <= in_pdu_next;
       end else if (accept && ing_tlast) begin
         discard_q <= 1'b0;
       end

@@ -368,6 +368,7 @@ module fundao_qm
   fqm_ingress u_ingress (
     .clk         (clk),
     .core_rst    (unit_rst[RST_INGRESS]),
+    .cfg_rst     (cfg_rst),
     .traffic_en  (ports_open),
     .flush       (unit_flush[FLUSH_INGRESS]),
     .ing_tdata   (ing_tdata),
