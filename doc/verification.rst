@@ -27,6 +27,13 @@ has been quiet for 100 cycles without it. A block that appears must equal the
 stored block and leaves the count where it was, and one that never appears
 must raise the count by exactly one.
 
+The ingress driver normally drops its PDU when ``rst_n`` falls, and a test
+can have it keep the beat valid through the reset and send the rest
+afterwards instead. The ingress monitor keeps the port's PDU state through
+``rst_n`` alone, so when that reset cuts a PDU the model discards the
+following beats up to ``ing_tlast``, as after a BIST start. Both resets
+together start the port between PDUs.
+
 Each block leaving egress is checked against its grant by tag. A new block
 must hold the PDUs that the fit rule allows from the UE's queues in bearer
 order, with the right subheaders and padding. A retransmission must equal
@@ -93,6 +100,14 @@ Run                What it covers
                    arrives, also a new grant that waits behind another in
                    each entry of the grant unit's array, and an ACK that may
                    overtake a retransmission waiting for egress
+``short_stream``   new grants of 2,000 bytes and padding blocks of 32 and 100
+                   bytes while ingress sends one-cell PDUs back to back into a
+                   full queue or over 64 queues, each against the same grant
+                   with ingress quiet, and a queue status read during the
+                   stream
+``reset_cut``      ``rst_n`` alone after 2 to 63 beats of a PDU whose upstream
+                   keeps sending, with the port between PDUs, and twice within
+                   one PDU
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so the register checks and the
