@@ -274,7 +274,10 @@ module fqm_desc
     logic read_here;
     logic write_here;
 
-    assign read_here  = accept & (chosen.qid[2:0] == 3'(t));
+    // Both table matches are made ahead of the append select, so the late
+    // append valid meets only the 2:1 mux on its way to the read enable.
+    assign read_here  = pipe_open & (use_app ? (app_qid[2:0] == 3'(t))
+                                             : side_offered & (side_pick.qid[2:0] == 3'(t)));
     assign write_here = init_busy_q | (advance & w_write_q & (w_qid_q[2:0] == 3'(t)));
 
     fqm_mem_desc u_mem (
