@@ -63,8 +63,8 @@ Reset         Minimum low time          Effect of this reset alone
                                         and engine, the configuration registers and the
                                         counters. ``ing_tready``, ``grt_ready`` and
                                         ``fb_ready`` are low from the third ``clk`` edge
-                                        after ``rst_n`` falls, and the AXI4-Lite front end
-                                        accepts no transfer from the sixth. The core
+                                        after ``rst_n`` falls, and the AXI4-Lite front
+                                        end accepts no transfer from the sixth. The core
                                         logic is reset from the seventh edge, so no port
                                         takes a transfer while the logic behind it is in
                                         reset. After ``rst_n`` rises, the block
@@ -73,12 +73,14 @@ Reset         Minimum low time          Effect of this reset alone
                                         and the AXI4-Lite front end accepts transfers
                                         again. A transfer that it accepted just before
                                         the reset is completed with ``SLVERR`` and has no
-                                        effect. A block that egress is sending when the
-                                        core reset acts ends without ``eg_tlast``, and
-                                        ``eg_tvalid`` falls even while ``eg_tready`` is
-                                        low, so the PHY encoder must drop a block that a
-                                        core reset cuts (for example by taking ``rst_n``
-                                        as the reset of its input).
+                                        effect. The rest of a PDU cut by the reset is
+                                        taken and discarded up to ``ing_tlast``. A block
+                                        that egress is sending when the core reset acts
+                                        ends without ``eg_tlast``, and ``eg_tvalid``
+                                        falls even while ``eg_tready`` is low, so the PHY
+                                        encoder must drop a block that a core reset cuts
+                                        (for example by taking ``rst_n`` as the reset of
+                                        its input).
 ``cfg_rst_n`` 8 ``clk_cfg`` cycles      Clears the AXI4-Lite front end only. It accepts no
                                         new transfer from the third ``clk_cfg`` edge after
                                         ``cfg_rst_n`` falls. A transfer in progress is
@@ -88,7 +90,8 @@ Reset         Minimum low time          Effect of this reset alone
 ============= ========================= =================================================
 
 Both resets together clear everything, and the block comes up as after
-``rst_n``. After initialization the state is: 4,096 free cells, every queue
+``rst_n``. With both resets together the ingress port starts between PDUs, so
+no beat is discarded. After initialization the state is: 4,096 free cells, every queue
 empty with zero counters, no process owned.
 
 Ingress

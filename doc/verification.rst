@@ -27,6 +27,13 @@ has been quiet for 100 cycles without it. A block that appears must equal the
 stored block and leaves the count where it was, and one that never appears
 must raise the count by exactly one.
 
+The ingress driver normally drops its PDU when ``rst_n`` falls, and a test
+can have it keep the beat valid through the reset and send the rest
+afterwards instead. The ingress monitor keeps the port's PDU state through
+``rst_n`` alone, so when that reset cuts a PDU the model discards the
+following beats up to ``ing_tlast``, as after a BIST start. Both resets
+together start the port between PDUs.
+
 Each block leaving egress is checked against its grant by tag. A new block
 must hold the PDUs that the fit rule allows from the UE's queues in bearer
 order, with the right subheaders and padding. A retransmission must equal
@@ -73,7 +80,9 @@ Run                What it covers
                    outside the BIST window
 ``resets``         ``rst_n`` and ``cfg_rst_n`` alone and together in
                    mid-traffic, in every cycle of an AXI4-Lite transfer, and
-                   both in test mode
+                   both in test mode, then ``reset_cut``: ``rst_n`` alone
+                   after 2 to 63 beats of a PDU whose upstream keeps sending,
+                   with the port between PDUs, and twice within one PDU
 ``registers``      reset values, read-write and read-only registers, the
                    interrupt and the queue status read, then every error kind,
                    the queue limit, the reserve floor, parity injection,
@@ -90,7 +99,11 @@ Run                What it covers
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
-                   the middle of a block
+                   the middle of a block, then ``short_stream``: new grants of
+                   2,000 bytes and padding blocks of 32 and 100 bytes while
+                   ingress sends one-cell PDUs back to back into a full queue
+                   or over 64 queues, each against the same grant with
+                   ingress quiet, and a queue status read during the stream
 ``feedback_skid``  an ACK or NACK held in either entry of the feedback skid
                    while a new grant or a retransmission of its process
                    arrives, also a new grant that waits behind another in
@@ -98,10 +111,10 @@ Run                What it covers
                    overtake a retransmission waiting for egress
 ================== ==============================================================
 
-The sign-off command runs at most twelve runs, so the register checks and the
-error cases share the ``registers`` run, and the BIST waits share the ``bist``
-run (``+test=csr``, ``+test=errors`` and ``+test=bist_wait`` still run each
-part alone).
+The sign-off command runs at most twelve runs, so some tests share a run: the
+register checks and the error cases share ``registers``, and ``bist_wait``,
+``reset_cut`` and ``short_stream`` run after ``bist``, ``resets`` and
+``corners`` (``+test=NAME`` still runs each part alone).
 
 Both workload runs measure egress twice. The rate window (6,000 cycles
 under the scheduler) gives egress as the scheduler and the engines feed it,

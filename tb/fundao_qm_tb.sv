@@ -158,6 +158,8 @@ module fundao_qm_tb;
   `include "fqm_tb_harq.svh"
   `include "fqm_tb_corners.svh"
   `include "fqm_tb_bist_wait.svh"
+  `include "fqm_tb_short_stream.svh"
+  `include "fqm_tb_reset_cut.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -185,7 +187,7 @@ module fundao_qm_tb;
   `BENCH_TEST("latency", test_latency())
   `BENCH_TEST("bist", begin test_bist(); test_bist_wait(); end)
   `BENCH_TEST("bist_fault", test_bist_fault())
-  `BENCH_TEST("resets", test_resets())
+  `BENCH_TEST("resets", begin test_resets(); test_reset_cut(); end)
   `BENCH_TEST("errors", test_errors())
   `BENCH_TEST("review", test_review())
   `BENCH_TEST("feedback_burst", test_feedback_burst())
@@ -193,9 +195,11 @@ module fundao_qm_tb;
   `BENCH_TEST("registers", begin test_csr(); test_errors(); end)
   `BENCH_TEST("harq", test_harq())
   `BENCH_TEST("feedback_skid", test_feedback_skid())
-  `BENCH_TEST("corners", test_corners())
+  `BENCH_TEST("corners", begin test_corners(); test_short_stream(); end)
   `BENCH_TEST("bist_wait", test_bist_wait())
   `BENCH_TEST("smoke", test_smoke())
+  `BENCH_TEST("short_stream", test_short_stream())
+  `BENCH_TEST("reset_cut", test_reset_cut())
 
   initial begin
     int seed = 1;
