@@ -77,7 +77,7 @@
       "+test=review",
       "+test=feedback_burst",
       "+test=harq",
-      "+test=corners",
+      "+test=corners_pool",
       "+test=feedback_skid"
     ]
   },

@@ -61,7 +61,8 @@ Run                What it covers
                    assembly rates, and egress over blocks already built
 ``short40``        the same with 40-byte PDUs
 ``latency``        retransmission latency and ACK to allocation, against their
-                   limits of 9 and 6 cycles, and ingress at a reserve floor of 0
+                   limits of 9 and 6 cycles, and ingress at a reserve floor of
+                   0, which must stop with ``FREE_COUNT`` at 0
 ``bist``           BIST started under traffic, the register windows during the
                    march, the state after it, and a second BIST with row 0 of
                    every memory in use and frees queued before it
@@ -84,10 +85,14 @@ Run                What it covers
                    position, a full free queue, ACK races, retransmissions
                    just after a new grant of their process, and a full egress
                    request queue
-``corners``        a PDU appended while an engine claims its queue empty, a
+``corners_pool``   a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
-                   the middle of a block
+                   the middle of a block; then a 256-cell grant for every
+                   engine with ingress stopped at the reset floor, grants of
+                   10, 9 and 8 cells with ``FREE_COUNT`` at 10, and ingress of
+                   40-byte PDUs and of the workload mix while every engine
+                   builds blocks of up to 4,096 bytes
 ``feedback_skid``  an ACK or NACK held in either entry of the feedback skid
                    while a new grant or a retransmission of its process
                    arrives, also a new grant that waits behind another in
@@ -96,8 +101,15 @@ Run                What it covers
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so the register checks and the
-error cases share the ``registers`` run (``+test=csr`` and ``+test=errors``
-still run each half alone).
+error cases share the ``registers`` run, and the corner cases and the pool
+cases share ``corners_pool`` (``+test=csr``, ``+test=errors``,
+``+test=corners`` and ``+test=pool`` still run each part alone).
+
+The pool cases expect what the interface chapter states at the ports. Every
+block of a grant that the pool covers leaves egress, and ``FREE_COUNT`` reads
+the floor less the granted cells once the blocks are built (0 at the reset
+floor). With the reserve floor lowered to 64, ingress takes at least 0.99
+beats a cycle while every engine assembles, over a window of 1,024 cycles.
 
 Both workload runs measure egress twice. The rate window (6,000 cycles
 under the scheduler) gives egress as the scheduler and the engines feed it,

@@ -624,11 +624,9 @@
       set_floor(reset_floor);
     end
 
-    // With the floor at 0 the lists run dry. The interface bounds ACK to
-    // allocation only with the pool at a floor, and here the last cells can
-    // wait in the engines' offer and spare registers (two cells for each
-    // engine), out of enqueue's reach, so the restart is only required to
-    // happen and its time is printed.
+    // With the floor at 0 the lists run dry and ingress takes every cell.
+    // The interface bounds ACK to allocation only with the pool at a floor,
+    // so the restart is only required to happen and its time is printed.
     subcase("ingress at a floor of 0");
     begin
       int          owners[$];
@@ -646,8 +644,8 @@
       set_ingress(48, 8, 1000);
       wait_ingress_stall();
       reg_read(REG_FREE_COUNT, value);
-      if (value > 2 * num_engines)
-        fail($sformatf("floor 0: ingress stalled with FREE_COUNT %0d, more than the engines' offer and spare registers hold", value));
+      if (value != 0)
+        fail($sformatf("floor 0: ingress stalled with FREE_COUNT %0d, expected 0", value));
       else
         note($sformatf("floor 0: ingress stalled with FREE_COUNT %0d", value));
       ack_restarts(owners, worst_empty);
