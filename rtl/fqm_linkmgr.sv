@@ -26,6 +26,10 @@ module fqm_linkmgr
   output ptr_t [NUM_ENGINES:0]            alloc_ptr,
   input  logic [NUM_ENGINES:0]            alloc_take,
 
+  // Engine dispatch, for the cells each block will take
+  input  logic [NUM_ENGINES-1:0]          dispatch,
+  input  logic [15:0]                     dispatch_bytes,
+
   // Walks
   input  logic [NUM_ENGINES:0]            walk_start,
   input  ptr_t [NUM_ENGINES:0]            walk_first,
@@ -842,40 +846,124 @@ module fqm_linkmgr
   end
 
   // Offers. Each allocator has an offer register with a spare behind it, and
-  // the spare is full only while the offer is. Every allocator with an empty
-  // spare is matched with a prefetch FIFO from registered state alone, empty
-  // offers first, each group counted from a rotating start. A take therefore
+  // the spare is full only while the offer is. Every allocator with room for
+  // another cell is matched with a prefetch FIFO from registered state alone:
+  // enqueue first, then the engines with an empty offer, then the other
+  // engines, the engines counted from a rotating start. A take therefore
   // never reaches the FIFOs. It only moves the spare or the new cell into the
-  // offer, so an allocator can still take a cell every cycle. The
-  // allocators' start moves once per turn of the lists' start, so that every
-  // allocator meets every list whatever NA.
+  // offer, so an allocator can still take a cell every cycle. The allocators'
+  // start moves once per turn of the lists' start, so that every engine meets
+  // every list whatever NA.
+  //
+  // Every counted cell must stay within reach of whoever the pool admits. An
+  // engine is filled only up to the cells its block has still to take, so an
+  // idle engine holds none. Enqueue keeps its cells, but once the lists and
+  // FIFOs are dry while an engine still waits, its offer is hidden and lent
+  // to that engine, one cell a cycle.
+
+  localparam int OWED_W = BLOCK_LEN_W - 4;
 
   logic [NA-1:0]         offer_valid_q;
   ptr_t [NA-1:0]         offer_ptr_q;
   logic [NA-1:0]         spare_valid_q;
   ptr_t [NA-1:0]         spare_ptr_q;
+  logic                  extra_valid_q;
+  ptr_t                  extra_ptr_q;
   logic [NA-1:0]         take;
+  logic [NA-1:0]         eligible;
   logic [NA-1:0][1:0]    alloc_class;
   logic [NA-1:0][3:0]    alloc_pos;
   logic [NA-1:0][3:0]    alloc_rank;
   logic [NL-1:0][3:0]    fifo_pos;
   logic [NL-1:0][3:0]    fifo_rank;
   logic [NA-1:0][NL-1:0] refill;
+  logic [NA-1:0]         refill_lent;
   logic [NA-1:0]         refill_any;
   ptr_t [NA-1:0]         refill_ptr;
   logic [3:0]            alloc_start_q;
   logic [2:0]            fifo_start_q;
+  logic                  hide_q;
+  logic                  lend;
+  logic                  lent;
 
   assign take = alloc_take & offer_valid_q;
+  assign lend = hide_q & offer_valid_q[0] & ~(|fifo_valid);
+  assign lent = |refill_lent;
+
+  // Cells owed to each engine's block, loaded a cycle after its dispatch
+  logic [NE-1:0]             start_q;
+  logic [15:0]               start_bytes_q;
+  logic [NE-1:0][OWED_W-1:0] owed_q;
+  logic [NE-1:0]             owed_any_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      start_q <= '0;
+    end else begin
+      start_q <= dispatch;
+    end
+    if (|dispatch) begin
+      start_bytes_q <= dispatch_bytes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NE; e++) begin
+      if (core_rst || init_q) begin
+        owed_q[e]     <= '0;
+        owed_any_q[e] <= 1'b0;
+      end else if (start_q[e]) begin
+        owed_q[e]     <= OWED_W'(cells_for_bytes(start_bytes_q));
+        owed_any_q[e] <= 1'b1;
+      end else if (refill_any[e + 1]) begin
+        owed_q[e]     <= owed_q[e] - OWED_W'(1);
+        owed_any_q[e] <= owed_q[e] != OWED_W'(1);
+      end
+    end
+  end
+
+  // Enqueue's offer is hidden a cycle ahead, so that enqueue cannot take it
+  // in the cycle it is lent.
+  //
+  // While three or more lists hold cells, the engines also leave the first
+  // two FIFO heads in turn to enqueue, even with its registers full. Five
+  // busy engines drain the FIFOs, and without these cells ingress stalls in
+  // the cycles in which no list delivers. With fewer lists the engines could
+  // see only reserved heads and wait for ever.
+  logic [3:0] lists_held;
+  logic [1:0] keep_q;
 
   always_comb begin
-    for (int a = 0; a < NA; a++) begin
-      alloc_pos[a]   = (4'(a) >= alloc_start_q) ? 4'(a) - alloc_start_q : 4'(a + NA) - alloc_start_q;
-      alloc_class[a] = {spare_valid_q[a], offer_valid_q[a]};
+    lists_held = '0;
+    for (int k = 0; k < NL; k++) begin
+      lists_held = lists_held + 4'(!list_empty[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      hide_q <= 1'b0;
+      keep_q <= '0;
+    end else begin
+      hide_q <= (|owed_any_q) & ~(|fifo_valid) & (&list_empty);
+      keep_q <= (lists_held >= 4'd3) ? 2'd2 : 2'd0;
+    end
+  end
+
+  // Ranks
+  always_comb begin
+    eligible[0] = traffic & ~extra_valid_q & ~hide_q;
+    for (int a = 1; a < NA; a++) begin
+      eligible[a] = traffic & ~spare_valid_q[a] & owed_any_q[a - 1];
     end
     for (int a = 0; a < NA; a++) begin
-      alloc_rank[a] = '0;
-      for (int b = 0; b < NA; b++) begin
+      alloc_pos[a]   = (4'(a) >= alloc_start_q) ? 4'(a) - alloc_start_q : 4'(a + NA) - alloc_start_q;
+      alloc_class[a] = {~eligible[a], offer_valid_q[a]};
+    end
+    alloc_rank[0] = '0;
+    for (int a = 1; a < NA; a++) begin
+      alloc_rank[a] = (keep_q != '0) ? 4'(keep_q) : 4'(eligible[0]);
+      for (int b = 1; b < NA; b++) begin
         if (alloc_class[b] < alloc_class[a] || (alloc_class[b] == alloc_class[a] && alloc_pos[b] < alloc_pos[a])) begin
           alloc_rank[a] = alloc_rank[a] + 4'd1;
         end
@@ -892,13 +980,19 @@ module fqm_linkmgr
         end
       end
     end
+
+    // Match
+    refill_lent[0] = 1'b0;
+    for (int a = 1; a < NA; a++) begin
+      refill_lent[a] = lend & eligible[a] & (alloc_rank[a] == '0);
+    end
     for (int a = 0; a < NA; a++) begin
-      refill_ptr[a] = '0;
+      refill_ptr[a] = {PTR_W{refill_lent[a]}} & offer_ptr_q[0];
       for (int k = 0; k < NL; k++) begin
-        refill[a][k]  = traffic & ~spare_valid_q[a] & fifo_valid[k] & (alloc_rank[a] == fifo_rank[k]);
+        refill[a][k]  = eligible[a] & fifo_valid[k] & (alloc_rank[a] == fifo_rank[k]);
         refill_ptr[a] = refill_ptr[a] | ({PTR_W{refill[a][k]}} & fifo_ptr[k]);
       end
-      refill_any[a] = |refill[a];
+      refill_any[a] = (|refill[a]) | refill_lent[a];
     end
     fifo_take = '0;
     for (int a = 0; a < NA; a++) begin
@@ -918,15 +1012,12 @@ module fqm_linkmgr
     end
   end
 
-  // With the pool empty, the spliced head goes straight to an offer
+  // Engines
   always_ff @(posedge clk) begin
-    for (int a = 0; a < NA; a++) begin
+    for (int a = 1; a < NA; a++) begin
       if (core_rst || init_q) begin
         offer_valid_q[a] <= 1'b0;
         spare_valid_q[a] <= 1'b0;
-      end else if (splice_fast && alloc_start_q == 4'(a)) begin
-        offer_valid_q[a] <= 1'b1;
-        offer_ptr_q[a]   <= splice_head;
       end else if (spare_valid_q[a]) begin
         if (take[a]) begin
           offer_ptr_q[a]   <= spare_ptr_q[a];
@@ -944,7 +1035,43 @@ module fqm_linkmgr
     end
   end
 
-  assign alloc_valid = offer_valid_q;
+  // Enqueue has a second spare. Its three registers fill from the offer
+  // down, a take or a loan shifts them up, and a new cell lands in the
+  // first one left empty. With the pool empty, the spliced head goes
+  // straight to its offer. Enqueue cannot take while its offer is hidden,
+  // so the late take only selects within the other branch.
+  logic shift;
+
+  assign shift = hide_q ? lent : take[0];
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      offer_valid_q[0] <= 1'b0;
+      spare_valid_q[0] <= 1'b0;
+      extra_valid_q    <= 1'b0;
+    end else if (splice_fast) begin
+      offer_valid_q[0] <= 1'b1;
+      offer_ptr_q[0]   <= splice_head;
+    end else if (shift) begin
+      offer_valid_q[0] <= spare_valid_q[0] | refill_any[0];
+      offer_ptr_q[0]   <= spare_valid_q[0] ? spare_ptr_q[0] : refill_ptr[0];
+      spare_valid_q[0] <= extra_valid_q | (spare_valid_q[0] & refill_any[0]);
+      spare_ptr_q[0]   <= extra_valid_q ? extra_ptr_q : refill_ptr[0];
+      extra_valid_q    <= extra_valid_q & refill_any[0];
+      extra_ptr_q      <= refill_ptr[0];
+    end else if (!offer_valid_q[0]) begin
+      offer_valid_q[0] <= refill_any[0];
+      offer_ptr_q[0]   <= refill_ptr[0];
+    end else if (!spare_valid_q[0]) begin
+      spare_valid_q[0] <= refill_any[0];
+      spare_ptr_q[0]   <= refill_ptr[0];
+    end else if (!extra_valid_q) begin
+      extra_valid_q <= refill_any[0];
+      extra_ptr_q   <= refill_ptr[0];
+    end
+  end
+
+  assign alloc_valid = offer_valid_q & ~NA'(hide_q);
   assign alloc_ptr   = offer_ptr_q;
 
   // Hints. A writer links its cells in the order its allocator handed them

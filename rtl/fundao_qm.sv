@@ -497,6 +497,8 @@ module fundao_qm
     .alloc_valid    (alloc_valid),
     .alloc_ptr      (alloc_ptr),
     .alloc_take     (alloc_take),
+    .dispatch       (dsp_valid & dsp_ready),
+    .dispatch_bytes (dsp_bytes),
     .walk_start     (walk_start),
     .walk_first     (walk_first),
     .walk_last      (walk_last),
