@@ -68,7 +68,8 @@ Run                What it covers
                    assembly rates, and egress over blocks already built
 ``short40``        the same with 40-byte PDUs
 ``latency``        retransmission latency and ACK to allocation, against their
-                   limits of 9 and 6 cycles, and ingress at a reserve floor of 0
+                   limits of 9 and 6 cycles, and ingress at a reserve floor of
+                   0, which must stop with ``FREE_COUNT`` at 0
 ``bist``           BIST started under traffic, the register windows during the
                    march, the state after it, a second BIST with row 0 of
                    every memory in use and frees queued before it, then
@@ -103,7 +104,12 @@ Run                What it covers
                    2,000 bytes and padding blocks of 32 and 100 bytes while
                    ingress sends one-cell PDUs back to back into a full queue
                    or over 64 queues, each against the same grant with
-                   ingress quiet, and a queue status read during the stream
+                   ingress quiet, and a queue status read during the stream,
+                   then ``pool``: a 256-cell grant for every engine with
+                   ingress stopped at the reset floor, grants of 10, 9 and 8
+                   cells with ``FREE_COUNT`` at 10, and ingress of 40-byte
+                   PDUs and of the workload mix while every engine builds
+                   blocks of up to 4,096 bytes
 ``feedback_skid``  an ACK or NACK held in either entry of the feedback skid
                    while a new grant or a retransmission of its process
                    arrives, also a new grant that waits behind another in
@@ -112,9 +118,15 @@ Run                What it covers
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so some tests share a run: the
-register checks and the error cases share ``registers``, and ``bist_wait``,
-``reset_cut`` and ``short_stream`` run after ``bist``, ``resets`` and
-``corners`` (``+test=NAME`` still runs each part alone).
+register checks and the error cases share ``registers``, ``bist_wait`` and
+``reset_cut`` run after ``bist`` and ``resets``, and ``short_stream`` and
+``pool`` after ``corners`` (``+test=NAME`` still runs each part alone).
+
+The pool cases expect what the interface chapter states at the ports. Every
+block of a grant that the pool covers leaves egress, and ``FREE_COUNT`` reads
+the floor less the granted cells once the blocks are built (0 at the reset
+floor). With the reserve floor lowered to 64, ingress takes at least 0.99
+beats a cycle while every engine assembles, over a window of 1,024 cycles.
 
 Both workload runs measure egress twice. The rate window (6,000 cycles
 under the scheduler) gives egress as the scheduler and the engines feed it,
