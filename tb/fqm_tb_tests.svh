@@ -544,11 +544,20 @@
     longint first;
     longint idle = 0;
     ing_auto = 1'b0;
+
+    // The window leaves queues full, and at five engines the pool above the
+    // reserve floor holds little more than the six blocks. Each PDU is
+    // accepted before the next is counted, so no UE is overfilled and
+    // ingress never waits at the floor with no grant to come.
+    wait_idle(20000, "built blocks drain", 1'b0);
+    drain_all("built blocks drain");
+    wait_idle(20000, "built blocks drain");
+
     for (int sample = 0; sample < 6; sample++) begin
       int ue = 12 + sample;
       while (model.ue_block_bytes(ue) < 4096 + 1500) begin
         send_pdu(ue * 4 + $urandom_range(3, 0), short40 ? 40 : workload_sizes[$urandom_range(5, 0)]);
-        if (ing_queue.size() > 8) wait_cycles(100);
+        while (ing_queue.size() > 0) wait_cycles(10);
       end
     end
     wait_idle(20000, "built blocks fill");
