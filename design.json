@@ -78,7 +78,8 @@
       "+test=feedback_burst",
       "+test=harq",
       "+test=corners",
-      "+test=feedback_skid"
+      "+test=feedback_skid",
+      "+test=bearers"
     ]
   },
   "spec": "doc/specification.rst",
