@@ -1,12 +1,13 @@
 // Link and free-list manager: the 16 link memories, eight free lists with
 // prefetch FIFOs, the allocators' offer registers, splices, link writes and
 // the chain walkers. Link writes wait in one register per writer (with a skid
-// entry behind it) or per free list, move oldest first into a one-entry write
-// stage at their memory, and issue from there. Every memory picks one
+// entry behind it), per free list or for hint rewrites, move oldest first into
+// a one-entry write stage at their memory, and issue from there. Every memory picks one
 // operation a cycle from registered requests, walk reads included, so no path
 // runs from a macro's pins to another macro's address in one cycle. A link
 // write also stores a hint, the cell that the writer's allocator handed out
-// after the written next cell, which lets the walkers keep two reads going.
+// after the written next cell, which lets the walkers keep two reads going,
+// and an append rewrites the hint before the old tail.
 module fqm_linkmgr
   import fqm_pkg::*;
 #(
@@ -67,8 +68,9 @@ module fqm_linkmgr
   localparam int NS  = NE + 2;
   localparam int NB  = NUM_BANKS;
   localparam int NL  = NUM_LISTS;
-  localparam int NWS = NLW + NL;
+  localparam int NWS = NLW + NL + 1;
   localparam int SPLICE_SRC = NLW;
+  localparam int REHINT_SRC = NLW + NL;
 
   // Pending write entry: hint, eob, eop, fill_m1 and next. Parity is added
   // at the memory, from the write stage, to keep the XOR tree off the write
@@ -134,10 +136,10 @@ module fqm_linkmgr
   logic [NB-1:0][31:0] mem_raw;
   logic [NB-1:0][31:0] mem_rdata;
 
-  // Write registers, one per link writer and one per free list for splice
-  // link writes, and a skid entry behind each link writer's register. Slots
-  // 0 to NWS-1 are the registers (splices from SPLICE_SRC), slots NWS and up
-  // the skid entries.
+  // Write registers, one per link writer, one per free list for splice link
+  // writes and one for hint rewrites, and a skid entry behind each link
+  // writer's register. Slots 0 to NWS-1 are the registers (splices from
+  // SPLICE_SRC, then REHINT_SRC), slots NWS and up the skid entries.
   localparam int NSLOT = NWS + NLW;
 
   logic [NWS-1:0]              write_valid_q;
@@ -154,6 +156,10 @@ module fqm_linkmgr
   ptr_t [NWS-1:0]              write_new_ptr;
   logic [NWS-1:0][WORD_W-1:0]  write_new_word;
   ptr_t [NLW-1:0]              write_hint;
+  logic                        rehint_valid_q;
+  ptr_t                        rehint_cell_q;
+  ptr_t                        rehint_next_q;
+  ptr_t                        rehint_hint_q;
 
   // Write stage, one entry per memory
   logic [NB-1:0]              stage_valid_q;
@@ -421,6 +427,9 @@ module fqm_linkmgr
       write_new_ptr[SPLICE_SRC + k]  = list_tail[k];
       write_new_word[SPLICE_SRC + k] = stored_word(splice_head, splice_head, 5'd0, 1'b0, 1'b0);
     end
+    write_accept[REHINT_SRC]   = rehint_valid_q & ~write_valid_q[REHINT_SRC];
+    write_new_ptr[REHINT_SRC]  = rehint_cell_q;
+    write_new_word[REHINT_SRC] = stored_word(rehint_hint_q, rehint_next_q, 5'd31, 1'b0, 1'b0);
   end
 
   assign lw_ready = lw_ready_q;
@@ -990,12 +999,17 @@ module fqm_linkmgr
   // the one that does not continue its previous write, and the last few
   // of those are kept with their next cell.
   ptr_t                last_next_q;
+  ptr_t                last_cell_q;
+  logic                last_open_q;
+  logic                last_full_q;
   logic [STARTS-1:0]   start_valid_q;
   ptr_t [STARTS-1:0]   start_cell_q;
   ptr_t [STARTS-1:0]   start_next_q;
+  logic                continues;
   logic                chain_start;
 
-  assign chain_start = write_accept[0] & ~lw_data[0].eop & (lw_ptr[0] != last_next_q);
+  assign continues   = lw_ptr[0] == last_next_q;
+  assign chain_start = write_accept[0] & ~lw_data[0].eop & ~continues;
 
   always_ff @(posedge clk) begin
     if (core_rst || init_q) begin
@@ -1009,7 +1023,110 @@ module fqm_linkmgr
     end
     if (write_accept[0] && !lw_data[0].eop) begin
       last_next_q <= lw_data[0].next;
+      last_cell_q <= lw_ptr[0];
+      last_full_q <= (lw_data[0].fill_m1 == 5'd31) & ~lw_data[0].eob;
     end
+  end
+
+  // Whether enqueue's last write was a cell inside a PDU. A tail write
+  // clears it, so a tail is only paired with the write just before it.
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      last_open_q <= 1'b0;
+    end else if (write_accept[0]) begin
+      last_open_q <= ~lw_data[0].eop;
+    end
+  end
+
+  // The cell before an old tail was written long before the join, with the
+  // hint of whatever enqueue took next, so each append also rewrites that
+  // entry with the new PDU's first cell as its hint. Enqueue's tail writes
+  // leave the cell before each tail in a two-way table, and the append
+  // looks it up from registers a cycle after its acceptance. The rewrite
+  // stores next again, so it must be accepted before the cell can be freed
+  // and written by its next owner. It is dropped unless its register is
+  // free at the next edge, which keeps it within two edges of the append.
+  //
+  // Tails waiting for a join were taken over a few rows of every bank, so
+  // the set mixes the bank into the row, and the rest of the row is the tag.
+  localparam int SET_W = 6;
+  localparam int TAG_W = 6;
+  localparam int SETS  = 1 << SET_W;
+
+  function automatic logic [SET_W-1:0] set_of(input ptr_t ptr);
+    return {ptr[11:8] ^ ptr[5:2], ptr[1:0]};
+  endfunction
+
+  logic                               tail_note_q;
+  logic                               tail_known_q;
+  ptr_t                               tail_cell_q;
+  ptr_t                               tail_before_q;
+  logic [SETS-1:0][1:0]               before_valid_q;
+  logic [SETS-1:0][1:0][TAG_W-1:0]    before_tag_q;
+  ptr_t [SETS-1:0][1:0]               before_cell_q;
+  logic [SETS-1:0]                    before_recent_q;
+  logic                               join_q;
+  ptr_t                               join_tail_q;
+  ptr_t                               join_head_q;
+
+  // Lookup of the old tail, and the way that a tail write takes: the one
+  // that holds the same cell, else an empty one, else the older one
+  logic [SET_W-1:0] join_set;
+  logic [1:0]       join_hit;
+  logic [SET_W-1:0] tail_set;
+  logic [1:0]       tail_match;
+  logic             tail_way;
+
+  always_comb begin
+    join_set = set_of(join_tail_q);
+    tail_set = set_of(tail_cell_q);
+    for (int k = 0; k < 2; k++) begin
+      join_hit[k]   = before_valid_q[join_set][k] & (before_tag_q[join_set][k] == join_tail_q[7:2]);
+      tail_match[k] = before_valid_q[tail_set][k] & (before_tag_q[tail_set][k] == tail_cell_q[7:2]);
+    end
+    if (tail_match[0]) begin
+      tail_way = 1'b0;
+    end else if (tail_match[1]) begin
+      tail_way = 1'b1;
+    end else if (!before_valid_q[tail_set][0]) begin
+      tail_way = 1'b0;
+    end else if (!before_valid_q[tail_set][1]) begin
+      tail_way = 1'b1;
+    end else begin
+      tail_way = ~before_recent_q[tail_set];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || init_q) begin
+      tail_note_q    <= 1'b0;
+      join_q         <= 1'b0;
+      rehint_valid_q <= 1'b0;
+      before_valid_q <= '0;
+    end else begin
+      tail_note_q    <= write_accept[0] & lw_data[0].eop;
+      join_q         <= write_accept[APPEND];
+      rehint_valid_q <= join_q & (|join_hit);
+      if (join_q) begin
+        before_valid_q[join_set] <= before_valid_q[join_set] & ~join_hit;
+      end
+      if (tail_note_q) begin
+        before_valid_q[tail_set][tail_way] <= tail_known_q;
+      end
+    end
+    tail_known_q  <= continues & last_open_q & last_full_q;
+    tail_cell_q   <= lw_ptr[0];
+    tail_before_q <= last_cell_q;
+    if (tail_note_q) begin
+      before_tag_q[tail_set][tail_way]  <= tail_cell_q[7:2];
+      before_cell_q[tail_set][tail_way] <= tail_before_q;
+      before_recent_q[tail_set]         <= tail_way;
+    end
+    join_tail_q   <= lw_ptr[APPEND];
+    join_head_q   <= lw_data[APPEND].next;
+    rehint_cell_q <= before_cell_q[join_set][join_hit[1]];
+    rehint_next_q <= join_tail_q;
+    rehint_hint_q <= join_head_q;
   end
 
   always_comb begin
