@@ -93,6 +93,10 @@ Run                What it covers
                    arrives, also a new grant that waits behind another in
                    each entry of the grant unit's array, and an ACK that may
                    overtake a retransmission waiting for egress
+``bearers``        40-byte PDUs spread over the bearers of their UEs: assembly
+                   of one 8,192-byte block (also with 120-byte PDUs), a slot's
+                   four such grants against egress, and egress under full
+                   ingress over eight UEs with grants of 4,096 bytes
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so the register checks and the
