@@ -1042,13 +1042,16 @@ module fqm_linkmgr
   // hint of whatever enqueue took next, so each append also rewrites that
   // entry with the new PDU's first cell as its hint. Enqueue's tail writes
   // leave the cell before each tail in a two-way table, and the append
-  // looks it up from registers a cycle after its acceptance. The rewrite
-  // stores next again, so it must be accepted before the cell can be freed
-  // and written by its next owner. It is dropped unless its register is
-  // free at the next edge, which keeps it within two edges of the append.
+  // looks it up a cycle after its acceptance. The rewrite stores next again,
+  // so it must be accepted before the cell can be freed and written by its
+  // next owner. It is dropped unless its register is free at the next edge,
+  // which keeps it within two edges of the append.
   //
   // Tails waiting for a join were taken over a few rows of every bank, so
   // the set mixes the bank into the row, and the rest of the row is the tag.
+  // A tail write picks its way in one cycle and writes it in the next, and
+  // a hit frees its way a cycle after the lookup, so that no compare drives
+  // the table's enables.
   localparam int SET_W = 6;
   localparam int TAG_W = 6;
   localparam int SETS  = 1 << SET_W;
@@ -1061,27 +1064,35 @@ module fqm_linkmgr
   logic                               tail_known_q;
   ptr_t                               tail_cell_q;
   ptr_t                               tail_before_q;
+  logic                               fill_q;
+  logic                               fill_known_q;
+  logic [SET_W-1:0]                   fill_set_q;
+  logic                               fill_way_q;
+  logic [TAG_W-1:0]                   fill_tag_q;
+  ptr_t                               fill_cell_q;
   logic [SETS-1:0][1:0]               before_valid_q;
   logic [SETS-1:0][1:0][TAG_W-1:0]    before_tag_q;
   ptr_t [SETS-1:0][1:0]               before_cell_q;
   logic [SETS-1:0]                    before_recent_q;
   logic                               join_q;
+  logic [SET_W-1:0]                   join_set_q;
   ptr_t                               join_tail_q;
   ptr_t                               join_head_q;
+  logic                               used_q;
+  logic [SET_W-1:0]                   used_set_q;
+  logic                               used_way_q;
 
   // Lookup of the old tail, and the way that a tail write takes: the one
   // that holds the same cell, else an empty one, else the older one
-  logic [SET_W-1:0] join_set;
   logic [1:0]       join_hit;
   logic [SET_W-1:0] tail_set;
   logic [1:0]       tail_match;
   logic             tail_way;
 
   always_comb begin
-    join_set = set_of(join_tail_q);
     tail_set = set_of(tail_cell_q);
     for (int k = 0; k < 2; k++) begin
-      join_hit[k]   = before_valid_q[join_set][k] & (before_tag_q[join_set][k] == join_tail_q[7:2]);
+      join_hit[k]   = before_valid_q[join_set_q][k] & (before_tag_q[join_set_q][k] == join_tail_q[7:2]);
       tail_match[k] = before_valid_q[tail_set][k] & (before_tag_q[tail_set][k] == tail_cell_q[7:2]);
     end
     if (tail_match[0]) begin
@@ -1100,31 +1111,43 @@ module fqm_linkmgr
   always_ff @(posedge clk) begin
     if (core_rst || init_q) begin
       tail_note_q    <= 1'b0;
+      fill_q         <= 1'b0;
       join_q         <= 1'b0;
+      used_q         <= 1'b0;
       rehint_valid_q <= 1'b0;
       before_valid_q <= '0;
     end else begin
       tail_note_q    <= write_accept[0] & lw_data[0].eop;
+      fill_q         <= tail_note_q;
       join_q         <= write_accept[APPEND];
+      used_q         <= join_q & (|join_hit);
       rehint_valid_q <= join_q & (|join_hit);
-      if (join_q) begin
-        before_valid_q[join_set] <= before_valid_q[join_set] & ~join_hit;
+      if (used_q) begin
+        before_valid_q[used_set_q][used_way_q] <= 1'b0;
       end
-      if (tail_note_q) begin
-        before_valid_q[tail_set][tail_way] <= tail_known_q;
+      if (fill_q) begin
+        before_valid_q[fill_set_q][fill_way_q] <= fill_known_q;
       end
     end
     tail_known_q  <= continues & last_open_q & last_full_q;
     tail_cell_q   <= lw_ptr[0];
     tail_before_q <= last_cell_q;
-    if (tail_note_q) begin
-      before_tag_q[tail_set][tail_way]  <= tail_cell_q[7:2];
-      before_cell_q[tail_set][tail_way] <= tail_before_q;
-      before_recent_q[tail_set]         <= tail_way;
+    fill_known_q  <= tail_known_q;
+    fill_set_q    <= tail_set;
+    fill_way_q    <= tail_way;
+    fill_tag_q    <= tail_cell_q[7:2];
+    fill_cell_q   <= tail_before_q;
+    if (fill_q) begin
+      before_tag_q[fill_set_q][fill_way_q]  <= fill_tag_q;
+      before_cell_q[fill_set_q][fill_way_q] <= fill_cell_q;
+      before_recent_q[fill_set_q]           <= fill_way_q;
     end
+    join_set_q    <= set_of(lw_ptr[APPEND]);
     join_tail_q   <= lw_ptr[APPEND];
     join_head_q   <= lw_data[APPEND].next;
-    rehint_cell_q <= before_cell_q[join_set][join_hit[1]];
+    used_set_q    <= join_set_q;
+    used_way_q    <= join_hit[1];
+    rehint_cell_q <= before_cell_q[join_set_q][join_hit[1]];
     rehint_next_q <= join_tail_q;
     rehint_hint_q <= join_head_q;
   end
