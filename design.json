@@ -75,10 +75,10 @@
       "+test=resets",
       "+test=registers",
       "+test=review",
-      "+test=feedback_burst",
       "+test=harq",
       "+test=corners",
-      "+test=feedback_skid"
+      "+test=feedback_skid",
+      "+test=bearers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@ finding came with a failing case. The table keeps the case, its severity, the
 fix (or why there is none) and the test or run that covers it. A test marked
 *pending* is written down in the test plan but has not run on the design yet.
 Every bench case named here runs in the testbench's ``review``, ``bist``,
-``workload``, ``short40``, ``latency`` and ``feedback_burst`` runs, and all of
+``workload``, ``short40``, ``latency`` and ``feedback_burst`` tests, and all of
 them pass in the simulator at seed 1 on the RTL of the run table's run 11.
 
 First review

@@ -91,8 +91,6 @@ Run                What it covers
                    by its own write alone
 ``review``         the cases of the design review (see the design review
                    chapter)
-``feedback_burst`` one ACK a cycle into one HARQ table while blocks are built
-                   into it
 ``harq``           entry writes held behind queued frees at every free-queue
                    position, a full free queue, ACK races, retransmissions
                    just after a new grant of their process, and a full egress
@@ -114,13 +112,20 @@ Run                What it covers
                    while a new grant or a retransmission of its process
                    arrives, also a new grant that waits behind another in
                    each entry of the grant unit's array, and an ACK that may
-                   overtake a retransmission waiting for egress
+                   overtake a retransmission waiting for egress, then
+                   ``feedback_burst``: one ACK a cycle into one HARQ table
+                   while blocks are built into it
+``bearers``        40-byte PDUs spread over the bearers of their UEs: assembly
+                   of one 8,192-byte block (also with 120-byte PDUs), a slot's
+                   four such grants against egress, and egress under full
+                   ingress over eight UEs with grants of 4,096 bytes
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so some tests share a run: the
 register checks and the error cases share ``registers``, ``bist_wait`` and
-``reset_cut`` run after ``bist`` and ``resets``, and ``short_stream`` and
-``pool`` after ``corners`` (``+test=NAME`` still runs each part alone).
+``reset_cut`` run after ``bist`` and ``resets``, ``short_stream`` and ``pool``
+after ``corners``, and ``feedback_burst`` after ``feedback_skid``
+(``+test=NAME`` still runs each part alone).
 
 The pool cases expect what the interface chapter states at the ports. Every
 block of a grant that the pool covers leaves egress, and ``FREE_COUNT`` reads

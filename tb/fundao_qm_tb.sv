@@ -161,6 +161,7 @@ module fundao_qm_tb;
   `include "fqm_tb_short_stream.svh"
   `include "fqm_tb_reset_cut.svh"
   `include "fqm_tb_pool.svh"
+  `include "fqm_tb_bearers.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -195,10 +196,11 @@ module fundao_qm_tb;
   `BENCH_TEST("csr", test_csr())
   `BENCH_TEST("registers", begin test_csr(); test_errors(); end)
   `BENCH_TEST("harq", test_harq())
-  `BENCH_TEST("feedback_skid", test_feedback_skid())
+  `BENCH_TEST("feedback_skid", begin test_feedback_skid(); test_feedback_burst(); end)
   `BENCH_TEST("corners", begin test_corners(); test_short_stream(); test_pool(); end)
   `BENCH_TEST("bist_wait", test_bist_wait())
   `BENCH_TEST("pool", test_pool())
+  `BENCH_TEST("bearers", test_bearers())
   `BENCH_TEST("smoke", test_smoke())
   `BENCH_TEST("short_stream", test_short_stream())
   `BENCH_TEST("reset_cut", test_reset_cut())
