@@ -78,7 +78,9 @@
       "+test=feedback_burst",
       "+test=harq",
       "+test=corners",
-      "+test=feedback_skid"
+      "+test=feedback_skid",
+      "+test=egress_rate",
+      "+test=egress_retx_rate"
     ]
   },
   "spec": "doc/specification.rst",

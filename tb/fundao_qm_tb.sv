@@ -161,6 +161,7 @@ module fundao_qm_tb #(
   `include "fqm_tb_tests.svh"
   `include "fqm_tb_harq.svh"
   `include "fqm_tb_corners.svh"
+  `include "fqm_tb_egress.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -197,6 +198,8 @@ module fundao_qm_tb #(
   `BENCH_TEST("harq", test_harq())
   `BENCH_TEST("feedback_skid", test_feedback_skid())
   `BENCH_TEST("corners", test_corners())
+  `BENCH_TEST("egress_rate", test_egress_rate())
+  `BENCH_TEST("egress_retx_rate", test_egress_retx_rate())
   `BENCH_TEST("smoke", test_smoke())
 
   initial begin
