@@ -1,10 +1,12 @@
 // Egress. Finished blocks and retransmissions wait in an eight-entry request
 // queue, or go straight into the current-block registers when it is empty.
-// The current block reads its head cell and walks its chain for the rest,
-// with every bank read and walk request driven from registers here, and reads
-// are only issued while the cell buffer has room for their data, because bank
-// responses cannot be held off. Cells leave as two 16-byte beats through a
-// beat stage and a two-register output skid.
+// The current block reads its head, the middle cells from a walk of its
+// chain and its tail, and the walk of the queue head starts as soon as the
+// walker is free, so the next block's cells are known before it is loaded.
+// Every bank read and walk request is driven from registers here, and reads
+// are only issued while the cell buffer has room for their data, because
+// bank responses cannot be held off. Cells leave as two 16-byte beats
+// through a beat stage and a two-register output skid.
 module fqm_egress
   import fqm_pkg::*;
 #(
@@ -66,7 +68,9 @@ module fqm_egress
 
   localparam int NE      = NUM_ENGINES;
   localparam int Q_W     = $clog2(EG_DEPTH);
-  localparam int CELLBUF = 5;
+  // Six cells, because a cell read into the entry that a one-beat cell frees
+  // reaches the port six cycles after that beat
+  localparam int CELLBUF = 6;
   localparam int CB_W    = $clog2(CELLBUF);
 
   typedef struct packed {
@@ -172,11 +176,10 @@ module fqm_egress
   logic        cur_valid;
   request_t    cur;
   logic        cur_head_done;
-  logic        cur_walking;
   logic [8:0]  cur_left;
-  logic [8:0]  walk_left;
   logic        cur_done;
   logic        cur_open;
+  logic        cur_issued;
 
   // Request queue. A retransmission goes into the current-block registers
   // when those are open and nothing waits. Everything else is queued, the
@@ -186,6 +189,7 @@ module fqm_egress
   logic [Q_W-1:0]          q_wr;
   logic [Q_W-1:0]          q_wr_next;
   logic [Q_W-1:0]          q_rd;
+  logic [Q_W-1:0]          q_rd_next;
   logic                    q_pop;
   logic                    load_in;
   logic                    er_push;
@@ -204,6 +208,7 @@ module fqm_egress
       q_wr         <= '0;
       q_wr_next    <= Q_W'(1);
       q_rd         <= '0;
+      q_rd_next    <= Q_W'(1);
       q_count      <= '0;
       q_slot_valid <= '0;
     end else begin
@@ -217,6 +222,7 @@ module fqm_egress
       end
       if (q_pop) begin
         q_rd               <= q_rd + 1'b1;
+        q_rd_next          <= q_rd_next + 1'b1;
         q_slot_valid[q_rd] <= 1'b0;
       end
       q_count <= q_count + (Q_W + 1)'(pushes) - (Q_W + 1)'(q_pop);
@@ -239,34 +245,54 @@ module fqm_egress
     end
   end
 
+  // Queue head and the block behind it. A retransmission stands in for
+  // either one when the queue is too short, because it is queued at the
+  // same edge.
+  request_t block_next;
+  request_t block_second;
+  logic     next_one_cell;
+  logic     second_one_cell;
+
+  assign block_next      = (q_count != '0) ? q_mem[q_rd] : er_request;
+  assign block_second    = (q_count > (Q_W + 1)'(1)) ? q_mem[q_rd_next] : er_request;
+  assign next_one_cell   = block_next.len_m1[13:5] == '0;
+  assign second_one_cell = block_second.len_m1[13:5] == '0;
+
   // Next pointers taken from the walker. walk_ready is a flop that counts a
   // take in every cycle it was high and no read, so the ring has four
-  // entries for one read a cycle.
+  // entries for one read a cycle. Behind the current block's middle cells
+  // the ring may already hold those of the queue head.
   localparam int NEXT_DEPTH = 4;
 
   ptr_t [NEXT_DEPTH-1:0] next_ptr;
   logic [1:0]            next_wr;
   logic [1:0]            next_rd;
   logic [2:0]            next_count;
+  logic [8:0]            walk_left;
   logic                  walk_ready_q;
   logic                  walk_start_q;
   logic                  walk_stop_q;
+  ptr_t                  walk_first_q;
+  ptr_t                  walk_last_q;
   logic                  walk_take;
-  logic                  walk_read;
   logic                  walk_more;
+  logic                  walk_free;
+  logic                  walk_begin;
+  logic                  head_walked;
 
   assign walk_ready = walk_ready_q;
   assign walk_start = walk_start_q;
   assign walk_stop  = walk_stop_q;
-  assign walk_first = cur.head;
-  assign walk_last  = cur.tail;
+  assign walk_first = walk_first_q;
+  assign walk_last  = walk_last_q;
   assign walk_take  = walk_valid & walk_ready_q;
   assign walk_more  = (walk_left > 9'd1) | ((walk_left == 9'd1) & ~walk_take);
+  assign walk_free  = (walk_left == '0) | ((walk_left == 9'd1) & walk_take);
 
   // Read request register. rd_ready from the crossbar reaches only this
-  // register, the next-pointer read side, the read counters and cur_valid.
-  // The grant is registered before it is booked for the beats, while the
-  // block stays in the current-block registers.
+  // register, the read counters, cur_valid and ahead_q. The grant is
+  // registered before it is booked for the beats, while the block stays in
+  // the current-block registers.
   logic          rd_valid_q;
   ptr_t          rd_ptr_q;
   logic          rd_last_q;
@@ -277,10 +303,16 @@ module fqm_egress
   logic          credit;
   logic          rd_load;
   logic          block_in;
-  request_t      block_next;
+  logic          ahead_q;
+  logic          head_in;
   logic          head_want;
-  logic          walk_want;
+  logic          ring_want;
+  logic          tail_want;
+  logic          ahead_want;
+  logic          second_want;
   logic          next_want;
+  logic          ring_read;
+  logic          cell_read;
   ptr_t          next_read;
   logic          next_last;
 
@@ -293,33 +325,45 @@ module fqm_egress
   // the cell buffer.
   assign credit = (info_count + (CB_W + 1)'(granted_q) + (CB_W + 1)'(rd_valid_q)) < (CB_W + 1)'(CELLBUF);
 
-  // Next read: the head of a block as it is loaded, a head that waited for
-  // credit, or the next pointer from the ring. An entry taken from the walker
-  // into an empty ring can be read at once, and it passes through the ring
-  // entry at the write pointer.
-  assign block_in   = cur_open & (q_pop | load_in);
-  assign block_next = q_pop ? q_mem[q_rd] : er_request;
-  assign head_want  = cur_valid & ~cur_head_done;
-  assign walk_want  = cur_valid & cur_head_done & (cur_left != '0) & ((next_count != '0) | walk_take);
-  assign next_want  = credit & (block_in | head_want | walk_want);
+  // Next read. While the current block's last read is presented, the queue
+  // head's head read is loaded behind it (ahead_q), and that block enters
+  // the current-block registers one edge later, so its queue slot holds the
+  // process until then. A one-cell block that enters this way has no read
+  // left, and the head of the block behind it is loaded instead.
+  assign block_in    = cur_open & (q_pop | load_in);
+  assign cur_issued  = cur_valid & cur_head_done & (cur_left == '0);
+  assign head_in     = block_in & ~ahead_q;
+  assign head_want   = cur_valid & ~cur_head_done;
+  assign tail_want   = cur_valid & cur_head_done & (cur_left == 9'd1);
+  assign ring_want   = cur_valid & cur_head_done & (cur_left > 9'd1) & ((next_count != '0) | walk_take);
+  assign ahead_want  = cur_issued & ((q_count != '0) | er_valid);
+  assign second_want = cur_open & ahead_q & next_one_cell & ((q_count > (Q_W + 1)'(1)) | er_valid);
+  assign next_want   = credit & (head_in | head_want | tail_want | ring_want | ahead_want | second_want);
 
   always_comb begin
-    if (block_in) begin
+    if (head_in || ahead_want) begin
       next_read = block_next.head;
-      next_last = block_next.len_m1[13:5] == '0;
+      next_last = next_one_cell;
+    end else if (second_want) begin
+      next_read = block_second.head;
+      next_last = second_one_cell;
     end else if (head_want) begin
       next_read = cur.head;
       next_last = cur.len_m1[13:5] == '0;
+    end else if (tail_want) begin
+      next_read = cur.tail;
+      next_last = 1'b1;
     end else if (next_count != '0) begin
       next_read = next_ptr[next_rd];
-      next_last = cur_left == 9'd1;
+      next_last = 1'b0;
     end else begin
       next_read = walk_link.next;
-      next_last = cur_left == 9'd1;
+      next_last = 1'b0;
     end
   end
 
-  assign walk_read = rd_load & credit & walk_want;
+  assign ring_read = rd_load & credit & ring_want;
+  assign cell_read = rd_load & credit & (ring_want | tail_want);
   assign cur_done  = granted & rd_last_q;
 
   always_ff @(posedge clk) begin
@@ -337,6 +381,16 @@ module fqm_egress
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      ahead_q <= 1'b0;
+    end else if (rd_load && (ahead_want || second_want) && credit) begin
+      ahead_q <= 1'b1;
+    end else if (block_in) begin
+      ahead_q <= 1'b0;
+    end
+  end
+
   // A grant at a flush edge still returns its cell, so these are not flushed
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -350,19 +404,38 @@ module fqm_egress
     granted_last_q <= rd_last_q;
   end
 
-  // Walk control
+  // Walk control. Only blocks of three or more cells are walked, for their
+  // middle cells. A new walk needs the walker free, so the queue head is
+  // walked once the current block's last middle cell has been taken.
+  assign walk_begin = walk_free
+                    & (block_next.len_m1[13:6] != '0)
+                    & ~((q_count != '0) & head_walked)
+                    & (block_in | (cur_valid & ((q_count != '0) | er_valid)));
+
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       walk_start_q <= 1'b0;
       walk_ready_q <= 1'b0;
       walk_stop_q  <= 1'b0;
+      walk_left    <= '0;
+      head_walked  <= 1'b0;
     end else begin
-      walk_start_q <= block_in & (block_next.len_m1[13:5] != '0);
-      walk_ready_q <= ~cur_open
-                    & (cur_walking | walk_start_q)
-                    & walk_more
-                    & ((next_count + 3'(walk_take)) < 3'(NEXT_DEPTH));
+      walk_start_q <= walk_begin;
+      walk_ready_q <= walk_more & ((next_count + 3'(walk_take)) < 3'(NEXT_DEPTH));
       walk_stop_q  <= walk_take & (walk_left == 9'd1);
+      if (walk_begin) begin
+        walk_left <= block_next.len_m1[13:5] - 1'b1;
+      end else if (walk_take) begin
+        walk_left <= walk_left - 1'b1;
+      end
+      head_walked <= ~q_pop & (head_walked | (walk_begin & ~block_in));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_begin) begin
+      walk_first_q <= block_next.head;
+      walk_last_q  <= block_next.tail;
     end
   end
 
@@ -375,10 +448,10 @@ module fqm_egress
       if (walk_take) begin
         next_wr <= next_wr + 1'b1;
       end
-      if (walk_read) begin
+      if (ring_read) begin
         next_rd <= next_rd + 1'b1;
       end
-      next_count <= next_count + 3'(walk_take) - 3'(walk_read);
+      next_count <= next_count + 3'(walk_take) - 3'(ring_read);
     end
   end
 
@@ -388,11 +461,13 @@ module fqm_egress
     end
   end
 
+  // A one-cell block entering with its read presented is done at once if
+  // that read is granted at the entry edge
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       cur_valid <= 1'b0;
     end else if (cur_open) begin
-      cur_valid <= q_pop | load_in;
+      cur_valid <= block_in & ~(ahead_q & cur_done);
     end else if (cur_done) begin
       cur_valid <= 1'b0;
     end
@@ -401,22 +476,14 @@ module fqm_egress
   always_ff @(posedge clk) begin
     if (cur_open) begin
       cur           <= block_next;
-      cur_head_done <= rd_load & credit;
-      cur_walking   <= 1'b0;
+      cur_head_done <= ahead_q | (rd_load & credit);
       cur_left      <= block_next.len_m1[13:5];
-      walk_left     <= block_next.len_m1[13:5];
     end else begin
       if (rd_load && credit && head_want) begin
         cur_head_done <= 1'b1;
       end
-      if (walk_start_q) begin
-        cur_walking <= 1'b1;
-      end
-      if (walk_read) begin
+      if (cell_read) begin
         cur_left <= cur_left - 1'b1;
-      end
-      if (walk_take) begin
-        walk_left <= walk_left - 1'b1;
       end
     end
   end
