@@ -79,8 +79,7 @@
       "+test=harq",
       "+test=corners",
       "+test=feedback_skid",
-      "+test=egress_rate",
-      "+test=egress_retx_rate"
+      "+test=egress_rate"
     ]
   },
   "spec": "doc/specification.rst",

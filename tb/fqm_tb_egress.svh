@@ -85,7 +85,7 @@
     check_back_to_back(tags, 1'b1, what);
   endtask
 
-  task automatic test_egress_rate();
+  task automatic test_egress_new();
     subcase("eight new blocks of one size waiting in egress");
     foreach (egress_sizes[k]) begin
       int sizes[8];
@@ -101,7 +101,7 @@
     check_errors("egress rate");
   endtask
 
-  task automatic test_egress_retx_rate();
+  task automatic test_egress_retx();
     subcase("sixteen retransmissions granted back to back");
     foreach (retx_sizes[k]) begin
       retx_blocks(retx_sizes[k], k, $sformatf("retransmissions of %0d bytes", retx_sizes[k]));

@@ -198,8 +198,9 @@ module fundao_qm_tb #(
   `BENCH_TEST("harq", test_harq())
   `BENCH_TEST("feedback_skid", test_feedback_skid())
   `BENCH_TEST("corners", test_corners())
-  `BENCH_TEST("egress_rate", test_egress_rate())
-  `BENCH_TEST("egress_retx_rate", test_egress_retx_rate())
+  `BENCH_TEST("egress_new", test_egress_new())
+  `BENCH_TEST("egress_retx", test_egress_retx())
+  `BENCH_TEST("egress_rate", begin test_egress_new(); test_egress_retx(); end)
   `BENCH_TEST("smoke", test_smoke())
 
   initial begin
