@@ -78,8 +78,7 @@
       "+test=feedback_burst",
       "+test=harq",
       "+test=corners",
-      "+test=feedback_skid",
-      "+test=egress_rate"
+      "+test=feedback_skid"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,6 +86,7 @@
   endtask
 
   task automatic test_egress_new();
+    ack_all();
     subcase("eight new blocks of one size waiting in egress");
     foreach (egress_sizes[k]) begin
       int sizes[8];
@@ -102,6 +103,7 @@
   endtask
 
   task automatic test_egress_retx();
+    ack_all();
     subcase("sixteen retransmissions granted back to back");
     foreach (retx_sizes[k]) begin
       retx_blocks(retx_sizes[k], k, $sformatf("retransmissions of %0d bytes", retx_sizes[k]));

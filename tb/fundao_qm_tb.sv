@@ -186,7 +186,7 @@ module fundao_qm_tb #(
 
   `BENCH_TEST("workload", test_workload(0))
   `BENCH_TEST("short40", test_workload(1))
-  `BENCH_TEST("latency", test_latency())
+  `BENCH_TEST("latency", begin test_latency(); test_egress_new(); end)
   `BENCH_TEST("bist", test_bist())
   `BENCH_TEST("bist_fault", test_bist_fault())
   `BENCH_TEST("resets", test_resets())
@@ -195,7 +195,7 @@ module fundao_qm_tb #(
   `BENCH_TEST("feedback_burst", test_feedback_burst())
   `BENCH_TEST("csr", test_csr())
   `BENCH_TEST("registers", begin test_csr(); test_errors(); end)
-  `BENCH_TEST("harq", test_harq())
+  `BENCH_TEST("harq", begin test_harq(); test_egress_retx(); end)
   `BENCH_TEST("feedback_skid", test_feedback_skid())
   `BENCH_TEST("corners", test_corners())
   `BENCH_TEST("egress_new", test_egress_new())
