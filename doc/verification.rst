@@ -61,7 +61,9 @@ Run                What it covers
                    assembly rates, and egress over blocks already built
 ``short40``        the same with 40-byte PDUs
 ``latency``        retransmission latency and ACK to allocation, against their
-                   limits of 9 and 6 cycles, and ingress at a reserve floor of 0
+                   limits of 9 and 6 cycles, ingress at a reserve floor of 0,
+                   and egress over eight new blocks held ready, of each size
+                   from 16 to 1,000 bytes
 ``bist``           BIST started under traffic, the register windows during the
                    march, the state after it, and a second BIST with row 0 of
                    every memory in use and frees queued before it
@@ -82,8 +84,9 @@ Run                What it covers
                    into it
 ``harq``           entry writes held behind queued frees at every free-queue
                    position, a full free queue, ACK races, retransmissions
-                   just after a new grant of their process, and a full egress
-                   request queue
+                   just after a new grant of their process, a full egress
+                   request queue, and egress over sixteen retransmissions
+                   granted back to back
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
@@ -97,7 +100,19 @@ Run                What it covers
 
 The sign-off command runs at most twelve runs, so the register checks and the
 error cases share the ``registers`` run (``+test=csr`` and ``+test=errors``
-still run each half alone).
+still run each half alone). For the same reason the egress rate cases ride on
+``latency`` and ``harq``, and ``+test=egress_new`` and ``+test=egress_retx``
+run them alone.
+
+The egress rate cases allow no idle cycle at all, since the interface chapter
+asks for one beat a cycle with blocks ready. Each block carries one PDU of random bytes, so a cell read out of order fails
+the data check. New blocks are built while ``eg_tready`` is low, and then
+every beat from the first to the last must be taken in consecutive cycles.
+The retransmissions are granted in consecutive cycles with ``eg_tready``
+high. The first one finds egress idle and leaves at the retransmission
+latency while its chain is still walked, so a block of three or more cells
+shows a gap of three cycles after its head cell (8 beats in 11 cycles at 128
+bytes). The rate is therefore checked from that block's last beat on.
 
 Both workload runs measure egress twice. The rate window (6,000 cycles
 under the scheduler) gives egress as the scheduler and the engines feed it,
