@@ -230,17 +230,25 @@ module fqm_egress
   end
 
   // The two free slots at the write pointer are written every cycle, and
-  // only the pointer moves with the valids.
-  logic er_first;
+  // only the pointer moves with the valids. Each slot keeps a one-cell flag
+  // of its own, which keeps the length compare out of the read selection.
+  logic                er_first;
+  logic                er_one_cell;
+  logic                ef_one_cell;
+  logic [EG_DEPTH-1:0] q_one_cell;
 
-  assign er_first = er_valid & ~(cur_open & (q_count == '0));
+  assign er_first    = er_valid & ~(cur_open & (q_count == '0));
+  assign er_one_cell = er_len_m1[13:5] == '0;
+  assign ef_one_cell = ef_chosen.len_m1[13:5] == '0;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < EG_DEPTH; i++) begin
       if (er_ready && q_wr == Q_W'(i)) begin
-        q_mem[i] <= er_first ? er_request : ef_chosen;
+        q_mem[i]      <= er_first ? er_request : ef_chosen;
+        q_one_cell[i] <= er_first ? er_one_cell : ef_one_cell;
       end else if (q_count < (Q_W + 1)'(EG_DEPTH - 1) && q_wr_next == Q_W'(i)) begin
-        q_mem[i] <= ef_chosen;
+        q_mem[i]      <= ef_chosen;
+        q_one_cell[i] <= ef_one_cell;
       end
     end
   end
@@ -255,8 +263,8 @@ module fqm_egress
 
   assign block_next      = (q_count != '0) ? q_mem[q_rd] : er_request;
   assign block_second    = (q_count > (Q_W + 1)'(1)) ? q_mem[q_rd_next] : er_request;
-  assign next_one_cell   = block_next.len_m1[13:5] == '0;
-  assign second_one_cell = block_second.len_m1[13:5] == '0;
+  assign next_one_cell   = (q_count != '0) ? q_one_cell[q_rd] : er_one_cell;
+  assign second_one_cell = (q_count > (Q_W + 1)'(1)) ? q_one_cell[q_rd_next] : er_one_cell;
 
   // Next pointers taken from the walker. walk_ready is a flop that counts a
   // take in every cycle it was high and no read, so the ring has four
