@@ -68,8 +68,10 @@ Run                What it covers
                    assembly rates, and egress over blocks already built
 ``short40``        the same with 40-byte PDUs
 ``latency``        retransmission latency and ACK to allocation, against their
-                   limits of 9 and 6 cycles, and ingress at a reserve floor of
-                   0, which must stop with ``FREE_COUNT`` at 0
+                   limits of 9 and 6 cycles, ingress at a reserve floor of 0,
+                   which must stop with ``FREE_COUNT`` at 0, and egress over
+                   eight new blocks held ready, of each size from 16 to 1,000
+                   bytes
 ``bist``           BIST started under traffic, the register windows during the
                    march, the state after it, a second BIST with row 0 of
                    every memory in use and frees queued before it, then
@@ -93,8 +95,9 @@ Run                What it covers
                    chapter)
 ``harq``           entry writes held behind queued frees at every free-queue
                    position, a full free queue, ACK races, retransmissions
-                   just after a new grant of their process, and a full egress
-                   request queue
+                   just after a new grant of their process, a full egress
+                   request queue, and egress over sixteen retransmissions
+                   granted back to back
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
@@ -124,7 +127,8 @@ Run                What it covers
 The sign-off command runs at most twelve runs, so some tests share a run: the
 register checks and the error cases share ``registers``, ``bist_wait`` and
 ``reset_cut`` run after ``bist`` and ``resets``, ``short_stream`` and ``pool``
-after ``corners``, and ``feedback_burst`` after ``feedback_skid``
+after ``corners``, ``feedback_burst`` after ``feedback_skid``, and the egress
+rate cases ``egress_new`` and ``egress_retx`` after ``latency`` and ``harq``
 (``+test=NAME`` still runs each part alone).
 
 The pool cases expect what the interface chapter states at the ports. Every
@@ -132,6 +136,16 @@ block of a grant that the pool covers leaves egress, and ``FREE_COUNT`` reads
 the floor less the granted cells once the blocks are built (0 at the reset
 floor). With the reserve floor lowered to 64, ingress takes at least 0.99
 beats a cycle while every engine assembles, over a window of 1,024 cycles.
+
+The egress rate cases allow no idle cycle at all, since the interface chapter
+asks for one beat a cycle with blocks ready. Each block carries one PDU of
+random bytes, so a cell read out of order fails the data check. New blocks are built while ``eg_tready`` is low, and then
+every beat from the first to the last must be taken in consecutive cycles.
+The retransmissions are granted in consecutive cycles with ``eg_tready``
+high. The first one finds egress idle and leaves at the retransmission
+latency while its chain is still walked, so a block of three or more cells
+shows a gap of three cycles after its head cell (8 beats in 11 cycles at 128
+bytes). The rate is therefore checked from that block's last beat on.
 
 Both workload runs measure egress twice. The rate window (6,000 cycles
 under the scheduler) gives egress as the scheduler and the engines feed it,

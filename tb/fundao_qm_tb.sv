@@ -162,6 +162,7 @@ module fundao_qm_tb;
   `include "fqm_tb_reset_cut.svh"
   `include "fqm_tb_pool.svh"
   `include "fqm_tb_bearers.svh"
+  `include "fqm_tb_egress.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -186,7 +187,7 @@ module fundao_qm_tb;
 
   `BENCH_TEST("workload", test_workload(0))
   `BENCH_TEST("short40", test_workload(1))
-  `BENCH_TEST("latency", test_latency())
+  `BENCH_TEST("latency", begin test_latency(); test_egress_new(); end)
   `BENCH_TEST("bist", begin test_bist(); test_bist_wait(); end)
   `BENCH_TEST("bist_fault", test_bist_fault())
   `BENCH_TEST("resets", begin test_resets(); test_reset_cut(); end)
@@ -195,12 +196,15 @@ module fundao_qm_tb;
   `BENCH_TEST("feedback_burst", test_feedback_burst())
   `BENCH_TEST("csr", test_csr())
   `BENCH_TEST("registers", begin test_csr(); test_errors(); end)
-  `BENCH_TEST("harq", test_harq())
+  `BENCH_TEST("harq", begin test_harq(); test_egress_retx(); end)
   `BENCH_TEST("feedback_skid", begin test_feedback_skid(); test_feedback_burst(); end)
   `BENCH_TEST("corners", begin test_corners(); test_short_stream(); test_pool(); end)
   `BENCH_TEST("bist_wait", test_bist_wait())
   `BENCH_TEST("pool", test_pool())
   `BENCH_TEST("bearers", test_bearers())
+  `BENCH_TEST("egress_new", test_egress_new())
+  `BENCH_TEST("egress_retx", test_egress_retx())
+  `BENCH_TEST("egress_rate", begin test_egress_new(); test_egress_retx(); end)
   `BENCH_TEST("smoke", test_smoke())
   `BENCH_TEST("short_stream", test_short_stream())
   `BENCH_TEST("reset_cut", test_reset_cut())
