@@ -13,6 +13,9 @@ RTL_FILES ?= $(PROJECT_ROOT)/rtl/fqm_pkg.sv \
              $(filter-out %/fqm_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 SIGNOFF_CONFIG ?= signoff/fundao_qm.toml
 
+# Listed misses that the floorplan and route checks and the clock report allow
+PENDING_FILE ?= $(PROJECT_ROOT)/signoff/pending
+
 # Cells barred in synthesis and in every repair. The platform sets its own list
 # inside the flow, so this one goes on the flow's command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHLx* DLLx* \
@@ -184,7 +187,7 @@ early: $(BUILD_FLOW)/place.def
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 check_floorplan: $(BUILD_FLOW)/place.odb
-	DB_FILE=$< OUTLINE_FILE=$(BUILD_FLOW)/outline.txt PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
+	DB_FILE=$< OUTLINE_FILE=$(BUILD_FLOW)/outline.txt PENDING_FILE=$(PENDING_FILE) \
 	  MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \
 	  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
 	  $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
@@ -193,7 +196,7 @@ check_floorplan: $(BUILD_FLOW)/place.odb
 clock_report: $(BUILD_FLOW)/final.def
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl \
 	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc CLOCK_REPORT=$(BUILD_FLOW)/clock_report.txt \
-	  PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
+	  PENDING_FILE=$(PENDING_FILE) \
 	  > $(BUILD_FLOW)/clock_report.log 2>&1 || { tail -20 $(BUILD_FLOW)/clock_report.log; exit 1; }
 	cat $(BUILD_FLOW)/clock_report.txt
 	tail -1 $(BUILD_FLOW)/clock_report.txt | grep -q '^PASS'
@@ -215,7 +218,7 @@ tree_report: $(BUILD_FLOW)/$(TREE_STAGE).odb
 route_check: $(BUILD_FLOW)/final.def
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/route_check.tcl \
 	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc ROUTE_CHECK=$(BUILD_FLOW)/route_check.txt \
-	  ROUTE_DRC=$(BUILD_FLOW)/eco_drc.rpt PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
+	  ROUTE_DRC=$(BUILD_FLOW)/eco_drc.rpt PENDING_FILE=$(PENDING_FILE) \
 	  > $(BUILD_FLOW)/route_check.log 2>&1 || { tail -20 $(BUILD_FLOW)/route_check.log; exit 1; }
 	cat $(BUILD_FLOW)/route_check.txt
 	tail -1 $(BUILD_FLOW)/route_check.txt | grep -q '^PASS'

@@ -19,26 +19,19 @@ proc microns {value} {
 }
 
 # A miss that signoff/pending lists (row floorplan:NAME) is reported and
-# does not fail the check.
-set listed {}
+# does not fail the check, while a figure stays within the one that its row
+# begins with.
+source [file join [file dirname [info script]] pending_rows.tcl]
+set listed [dict create]
 if {[info exists ::env(PENDING_FILE)]} {
-  set pending [open $::env(PENDING_FILE)]
-  foreach line [split [read $pending] "\n"] {
-    if {[regexp {^floorplan:(\S+)\s} $line -> name]} {
-      lappend listed $name
-    }
-  }
-  close $pending
+  set listed [pending_rows $::env(PENDING_FILE) floorplan]
 }
 
-proc report {name ok detail} {
+proc report {name ok detail {figure ""} {worse ""}} {
   global failures listed
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } elseif {$name in $listed} {
-    puts "LISTED $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
+  lassign [listed_verdict $listed $name $ok $figure $worse] word note
+  puts "$word $name: $detail$note"
+  if {$word eq "FAIL"} {
     incr failures
   }
 }
@@ -69,9 +62,11 @@ close $record
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set outline_utilization [expr {100.0 * ([dict get $outline cell_area_um2] + [dict get $outline macro_area_um2]) / $core_area}]
 report utilization [expr {$outline_utilization >= $target_utilization}] \
-  "[format %.2f $outline_utilization]% of the core for the synthesized cells and macros, target $target_utilization%"
+  "[format %.2f $outline_utilization]% of the core for the synthesized cells and macros, target $target_utilization%" \
+  [format %.2f $outline_utilization] below
 report die_area [expr {$die_w * $die_h <= $die_area_limit}] \
-  "[format %.0f [expr {$die_w * $die_h}]] um2, at most [format %.0f $die_area_limit] um2"
+  "[format %.0f [expr {$die_w * $die_h}]] um2, at most [format %.0f $die_area_limit] um2" \
+  [format %.0f [expr {$die_w * $die_h}]] above
 
 # Placed utilization, for the record
 set placed_area 0.0

@@ -1,7 +1,8 @@
 # Insertion delay and skew of clk and clk_cfg on the extracted layout, and the
 # hold cells that repair added. A miss whose kind signoff/pending lists (row
 # clock:KIND, for extraction, untimed, insertion or skew) is reported and does
-# not fail. Ends with one PASS or FAIL line.
+# not fail while its figure stays within the one that the row begins with.
+# Ends with one PASS or FAIL line.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DB) $::env(REPORT_SDC)
@@ -19,7 +20,7 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     lappend failures [list extraction "the router's extractor refused the layout ($message): figures below are from [file tail $::env(FINAL_SPEF)]"]
   } else {
     estimate_parasitics -placement
-    lappend failures [list extraction "no extracted parasitics ($message): figures below are placement estimates"]
+    lappend failures [list extraction "no extracted parasitics ($message): figures below are placement estimates" Inf above]
   }
 }
 
@@ -78,13 +79,13 @@ foreach clock {clk clk_cfg} {
     set skew [expr {$hi - $lo}]
     puts $out [format "%-8s %-6s %7d %9.1f %9.1f %9.1f %7d" $clock $scene $timed $lo $hi $skew $untimed]
     if {$timed == 0 || $untimed > 0} {
-      lappend failures [list untimed "$clock $scene: $untimed of [llength $pins] sinks untimed"]
+      lappend failures [list untimed "$clock $scene: $untimed of [llength $pins] sinks untimed" $untimed above]
     }
     if {$hi > [dict get $limits $clock]} {
-      lappend failures [list insertion [format "%s %s: insertion %.1f ps over %.0f" $clock $scene $hi [dict get $limits $clock]]]
+      lappend failures [list insertion [format "%s %s: insertion %.1f ps over %.0f" $clock $scene $hi [dict get $limits $clock]] $hi above]
     }
     if {$skew > $skew_limit} {
-      lappend failures [list skew [format "%s %s: skew %.1f ps over %.0f" $clock $scene $skew $skew_limit]]
+      lappend failures [list skew [format "%s %s: skew %.1f ps over %.0f" $clock $scene $skew $skew_limit] $skew above]
     }
   }
 }
@@ -98,21 +99,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $out "hold cells $hold_cells"
 
-set listed {}
-set pending [open $::env(PENDING_FILE)]
-foreach line [split [read $pending] "\n"] {
-  if {[regexp {^clock:(\S+)\s} $line -> kind]} {
-    lappend listed $kind
-  }
-}
-close $pending
+source [file join [file dirname [info script]] pending_rows.tcl]
+set listed [pending_rows $::env(PENDING_FILE) clock]
 set unlisted 0
 foreach failure $failures {
-  lassign $failure kind text
-  if {$kind in $listed} {
-    puts $out "listed miss: $text"
+  lassign $failure kind text figure worse
+  lassign [listed_verdict $listed $kind 0 $figure $worse] word note
+  if {$word eq "LISTED"} {
+    puts $out "listed miss: $text$note"
   } else {
-    puts $out "miss: $text"
+    puts $out "miss: $text$note"
     incr unlisted
   }
 }

@@ -1,5 +1,6 @@
 # Checks on the routed design that CI holds the flow to. A miss that
-# signoff/pending lists (row route:NAME) is reported but does not fail.
+# signoff/pending lists (row route:NAME) is reported but does not fail, as
+# long as its figure stays within the one that the row begins with.
 # Ends with one PASS or FAIL line.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,23 +9,14 @@ set block [ord::get_db_block]
 set out [open $::env(ROUTE_CHECK) w]
 set failures 0
 
-set listed {}
-set pending [open $::env(PENDING_FILE)]
-foreach line [split [read $pending] "\n"] {
-  if {[regexp {^route:(\S+)\s} $line -> name]} {
-    lappend listed $name
-  }
-}
-close $pending
+source [file join [file dirname [info script]] pending_rows.tcl]
+set listed [pending_rows $::env(PENDING_FILE) route]
 
-proc verdict {name ok detail} {
+proc verdict {name ok detail {figure ""} {worse ""}} {
   global out failures listed
-  if {$ok} {
-    puts $out "PASS $name: $detail"
-  } elseif {$name in $listed} {
-    puts $out "LISTED $name: $detail"
-  } else {
-    puts $out "FAIL $name: $detail"
+  lassign [listed_verdict $listed $name $ok $figure $worse] word note
+  puts $out "$word $name: $detail$note"
+  if {$word eq "FAIL"} {
     incr failures
   }
 }
@@ -34,7 +26,7 @@ set ::clock_tree_built 1
 with_output_to_variable sdc_text [list read_sdc $::env(FLOW_SDC)]
 set_propagated_clock [all_clocks]
 set unmatched [regexp -all -line {(not found|matches nothing|match nothing|no .* match)} $sdc_text]
-verdict sdc_matches [expr {$unmatched == 0}] "$unmatched constraint lines match nothing"
+verdict sdc_matches [expr {$unmatched == 0}] "$unmatched constraint lines match nothing" $unmatched above
 
 # An input port that drives nothing (the AXI4-Lite address bits below the
 # word) is listed by check_setup but is no endpoint.
@@ -53,7 +45,8 @@ foreach line [split $setup_text "\n"] {
   lappend unconstrained $name
   puts $out "unconstrained $name"
 }
-verdict unconstrained_endpoints [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] unconstrained endpoints"
+verdict unconstrained_endpoints [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] unconstrained endpoints" \
+  [llength $unconstrained] above
 
 # Macros: placed, fixed, inside the core, on the grid and apart
 set core [$block getCoreArea]
@@ -82,7 +75,8 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-verdict macros [expr {$bad_macros == 0 && [llength $macros] == 42}] "[llength $macros] macros, $bad_macros illegal"
+verdict macros [expr {$bad_macros == 0 && [llength $macros] == 42}] "[llength $macros] macros, $bad_macros illegal" \
+  [expr {$bad_macros + abs([llength $macros] - 42)}] above
 
 # Supplies: every supply pin of every instance on its net
 set open_supply 0
@@ -98,7 +92,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict supplies [expr {$open_supply == 0}] "$open_supply supply pins off their nets"
+verdict supplies [expr {$open_supply == 0}] "$open_supply supply pins off their nets" $open_supply above
 
 # Routing: every signal net with two or more pins has wires
 set unrouted 0
@@ -116,17 +110,17 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-verdict routed [expr {$unrouted == 0}] "$unrouted signal nets without wires"
+verdict routed [expr {$unrouted == 0}] "$unrouted signal nets without wires" $unrouted above
 
 # Router DRC markers
 set drc_file $::env(ROUTE_DRC)
 if {![file exists $drc_file]} {
-  verdict router_drc 0 "no router DRC report at $drc_file"
+  verdict router_drc 0 "no router DRC report at $drc_file" Inf above
 } else {
   set handle [open $drc_file]
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
-  verdict router_drc [expr {$markers == 0}] "$markers router DRC markers"
+  verdict router_drc [expr {$markers == 0}] "$markers router DRC markers" $markers above
 }
 
 # Slack on extracted parasitics: setup at SS, hold at FF
@@ -144,13 +138,13 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
   set source " on the router's extraction"
 }
 if {$source eq ""} {
-  verdict setup_slack 0 "not measured without parasitics"
-  verdict hold_slack 0 "not measured without parasitics"
+  verdict setup_slack 0 "not measured without parasitics" -Inf below
+  verdict hold_slack 0 "not measured without parasitics" -Inf below
 } else {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  verdict setup_slack [expr {$setup >= 0}] [format "worst setup slack %.1f ps%s" $setup $source]
-  verdict hold_slack [expr {$hold >= 0}] [format "worst hold slack %.1f ps%s" $hold $source]
+  verdict setup_slack [expr {$setup >= 0}] [format "worst setup slack %.1f ps%s" $setup $source] $setup below
+  verdict hold_slack [expr {$hold >= 0}] [format "worst hold slack %.1f ps%s" $hold $source] $hold below
 }
 
 puts $out [expr {$failures ? "FAIL route check: $failures unlisted misses" : "PASS route check"}]
