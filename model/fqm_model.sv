@@ -66,6 +66,13 @@ package fqm_model;
     bit       owned[NUM_PROCS];
     bytes_t   stored[NUM_PROCS];
 
+    // A process is owned from the first beat of its new block, and the
+    // block's bytes are known from its last beat. Until then stored holds
+    // zeros of the block's size, and the generation tells whether the bytes
+    // still belong to the block that made the process owned.
+    bit       stored_ready[NUM_PROCS];
+    int       stored_gen[NUM_PROCS];
+
     // Error events, as a range where the order is free
     int       err_min[NUM_ERRS];
     int       err_max[NUM_ERRS];
@@ -78,8 +85,10 @@ package fqm_model;
     // must be visible to the engine that serves the grant.
     int       visible_delay = 100;
 
-    // New grants accepted and not yet seen at egress, per UE
+    // New grants accepted and not yet seen at egress, per UE, and those
+    // whose block has not yet presented its first beat
     int       pending_new[256];
+    int       unpresented_new;
 
     // A new grant for an owned process releases it at the fourth edge
     // after the edge that accepted it, when the grant path is quiet. Zero
@@ -123,10 +132,13 @@ package fqm_model;
       foreach (owned[p]) begin
         owned[p] = 0;
         stored[p].delete();
+        stored_ready[p] = 0;
+        stored_gen[p]++;
         release_due[p] = 0;
         retx_waiting[p] = 0;
       end
       foreach (pending_new[u]) pending_new[u] = 0;
+      unpresented_new = 0;
     endfunction
 
     function void count_error(int kind, int amount = 1);
@@ -428,19 +440,33 @@ package fqm_model;
       end
     endfunction
 
-    // HARQ store
-    function void store_block(int pid, bytes_t block);
+    // HARQ store. Egress presents the first beat of a new block, and the
+    // process is owned from then on. Returns the block's generation.
+    function int block_presented(int pid, int size);
       owned[pid] = 1;
-      stored[pid] = block;
+      stored[pid].delete();
+      repeat (size) stored[pid].push_back(8'h00);
+      stored_ready[pid] = 0;
+      stored_gen[pid]++;
       release_due[pid] = 0;
       blocks_new++;
+      if (unpresented_new > 0) unpresented_new--;
+      return stored_gen[pid];
+    endfunction
+
+    // Last beat of that block
+    function void block_sent(int pid, int gen, bytes_t block);
+      if (!owned[pid] || stored_gen[pid] != gen) return;
+      stored[pid] = block;
+      stored_ready[pid] = 1;
     endfunction
 
     // New grant accepted. The release edge is known only when no other new
-    // grant waits or is being built.
+    // grant waits or is being built, which is certain once every earlier
+    // new block has presented its first beat.
     function void new_grant(int pid, longint cycle);
-      int outstanding = 0;
-      foreach (pending_new[u]) outstanding += pending_new[u];
+      int outstanding = unpresented_new;
+      unpresented_new++;
       if (!owned[pid]) return;
       release_due[pid] = (outstanding == 0) ? cycle + RELEASE_EDGES : -1;
     endfunction
@@ -456,6 +482,7 @@ package fqm_model;
         end else if (cycle >= release_due[pid]) begin
           owned[pid] = 0;
           stored[pid].delete();
+          stored_ready[pid] = 0;
           release_due[pid] = 0;
         end else begin
           release_due[pid] = -1;
@@ -481,6 +508,7 @@ package fqm_model;
       if (ack) begin
         owned[pid] = 0;
         stored[pid].delete();
+        stored_ready[pid] = 0;
         overtaken = retx_waiting[pid];
         retx_waiting[pid] = 0;
         err_max[ERR_RETX_UNOWNED] += overtaken;

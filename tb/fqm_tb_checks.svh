@@ -71,6 +71,7 @@
                        cycle - core_release_cycle));
       bist_watch();
       ing_monitor();
+      eg_present_monitor();
       grt_monitor();
       fb_monitor();
       eg_monitor();

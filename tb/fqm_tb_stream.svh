@@ -32,6 +32,8 @@
     bytes_t stored_block;
     bit     started;
     bit     overtaken;
+    int     gen;
+    bit     wait_store;
   endclass
 
   function automatic bytes_t random_bytes(int length);
@@ -429,6 +431,7 @@
     if (retx) begin
       rec.stored_block = model.stored[pid];
       rec.size = rec.stored_block.size();
+      rec.wait_store = !model.stored_ready[pid];
     end else begin
       model.new_grant(pid, cycle);
       model.pending_new[ue]++;
@@ -546,7 +549,14 @@
       if (msg != "") fail($sformatf("block of process %0d (tag %0d, %0d bytes, starting %s): %s",
                                     rec.pid, rec.tag, rec.size, head_bytes(eg_mon_data), msg));
       model.pending_new[rec.ue]--;
-      model.store_block(rec.pid, eg_mon_data);
+      if (!rec.started) fail($sformatf("block of process %0d (tag %0d) left without its first beat", rec.pid, rec.tag));
+      model.block_sent(rec.pid, rec.gen, eg_mon_data);
+      if (model.stored_ready[rec.pid])
+        foreach (sb_by_tag[tag])
+          if (sb_by_tag[tag].retx && sb_by_tag[tag].pid == rec.pid && sb_by_tag[tag].wait_store) begin
+            sb_by_tag[tag].stored_block = eg_mon_data;
+            sb_by_tag[tag].wait_store = 1'b0;
+          end
     end
     delivered.push_back(rec);
     done_by_tag[rec.tag] = rec;
@@ -561,6 +571,19 @@
   longint eg_starved;
   longint eg_starved_inside;
   longint eg_starved_waiting;
+
+  // The process of a new block is owned from the cycle in which egress
+  // presents the block's first beat, so this runs ahead of the grant and
+  // feedback monitors of the same edge.
+  function automatic void eg_present_monitor();
+    if (eg_tvalid && !eg_mon_active && sb_by_tag.exists(eg_tuser)) begin
+      grant_rec rec = sb_by_tag[eg_tuser];
+      if (!rec.retx && !rec.started) begin
+        rec.started = 1'b1;
+        rec.gen = model.block_presented(rec.pid, rec.size);
+      end
+    end
+  endfunction
 
   function automatic void eg_monitor();
     if (!eg_tready) eg_ready_low++;

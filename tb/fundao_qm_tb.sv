@@ -161,6 +161,7 @@ module fundao_qm_tb #(
   `include "fqm_tb_tests.svh"
   `include "fqm_tb_harq.svh"
   `include "fqm_tb_corners.svh"
+  `include "fqm_tb_ownership.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -194,9 +195,10 @@ module fundao_qm_tb #(
   `BENCH_TEST("feedback_burst", test_feedback_burst())
   `BENCH_TEST("csr", test_csr())
   `BENCH_TEST("registers", begin test_csr(); test_errors(); end)
-  `BENCH_TEST("harq", test_harq())
+  `BENCH_TEST("harq", begin test_harq(); test_ownership(); end)
   `BENCH_TEST("feedback_skid", test_feedback_skid())
   `BENCH_TEST("corners", test_corners())
+  `BENCH_TEST("ownership", test_ownership())
   `BENCH_TEST("smoke", test_smoke())
 
   initial begin
