@@ -168,8 +168,10 @@ module fqm_harq
   logic [NT-1:0] retx_block;
   logic [NT-1:0] retx_read;
 
+  // The entry that egress takes in this cycle no longer counts, so that
+  // back-to-back retransmissions are taken one a cycle.
   assign hc_table      = hc_pid[0];
-  assign retx_inflight = 3'(h_valid & h_retx) + 3'(d_valid) + 3'(er_count);
+  assign retx_inflight = 3'(h_valid & h_retx) + 3'(d_valid) + 3'(er_count) - 3'(er_valid & er_ready);
   assign retx_room     = retx_inflight < 3'(ER_DEPTH);
   assign release_room  = ~release_valid[hc_table] & ~(h_valid & ~h_retx & (h_pid[0] == hc_table));
   assign hc_ready      = hc_retx ? retx_room : release_room;
