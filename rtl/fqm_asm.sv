@@ -1157,12 +1157,15 @@ module fqm_asm
           if (write_done && last_link_q && !link_valid) begin
             state_q    <= ST_POST;
             hw_valid_q <= 1'b1;
-            ef_valid_q <= 1'b1;
           end
         end
         default: begin
+          // The block goes to egress only once its entry is written, because
+          // the HARQ unit takes the process as owned from the block's first
+          // beat and a retransmission or free may then read the entry.
           if (hw_ready) begin
             hw_valid_q <= 1'b0;
+            ef_valid_q <= 1'b1;
           end
           if (ef_ready) begin
             ef_valid_q <= 1'b0;

@@ -36,6 +36,10 @@ module fqm_egress
   output logic [EG_HOLDS-1:0]                hold_valid,
   output logic [EG_HOLDS-1:0][PID_W-1:0]     hold_pid,
 
+  // First beat of a new block presented
+  output logic                               own_valid,
+  output logic [PID_W-1:0]                   own_pid,
+
   // Walker 0
   output logic                               walk_start,
   output ptr_t                               walk_first,
@@ -71,6 +75,7 @@ module fqm_egress
 
   typedef struct packed {
     logic [PID_W-1:0] pid;
+    logic             retx;
     ptr_t             head;
     ptr_t             tail;
     logic [13:0]      len_m1;
@@ -79,17 +84,21 @@ module fqm_egress
 
   // Per-cell facts for the beats, queued as the read is issued
   typedef struct packed {
-    logic        last;
-    logic        one_beat;
-    logic [15:0] keep;
-    logic [15:0] tag;
+    logic             last;
+    logic             one_beat;
+    logic [15:0]      keep;
+    logic [15:0]      tag;
+    logic             own;
+    logic [PID_W-1:0] pid;
   } cell_info_t;
 
   typedef struct packed {
-    logic [127:0] data;
-    logic [15:0]  keep;
-    logic         last;
-    logic [15:0]  tag;
+    logic [127:0]     data;
+    logic [15:0]      keep;
+    logic             last;
+    logic [15:0]      tag;
+    logic             own;
+    logic [PID_W-1:0] pid;
   } beat_t;
 
   // Incoming requests, the retransmission first, then engines in rotation
@@ -106,6 +115,7 @@ module fqm_egress
   always_comb begin
     for (int e = 0; e < NE; e++) begin
       ef_request[e].pid    = ef_pid[e];
+      ef_request[e].retx   = 1'b0;
       ef_request[e].head   = ef_head[e];
       ef_request[e].tail   = ef_tail[e];
       ef_request[e].len_m1 = ef_len_m1[e];
@@ -114,6 +124,7 @@ module fqm_egress
   end
 
   assign er_request.pid    = er_pid;
+  assign er_request.retx   = 1'b1;
   assign er_request.head   = er_head;
   assign er_request.tail   = er_tail;
   assign er_request.len_m1 = er_len_m1;
@@ -440,10 +451,23 @@ module fqm_egress
   cell_info_t               info_head;
   logic                     cell_load;
 
+  // The first cell booked after a last cell starts a block
+  logic booked_last;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      booked_last <= 1'b1;
+    end else if (granted_q) begin
+      booked_last <= granted_last_q;
+    end
+  end
+
   assign info_in.last     = granted_last_q;
   assign info_in.one_beat = granted_last_q & ~cur.len_m1[4];
   assign info_in.keep     = 16'hFFFF >> (4'd15 - cur.len_m1[3:0]);
   assign info_in.tag      = cur.tag;
+  assign info_in.own      = booked_last & ~cur.retx;
+  assign info_in.pid      = cur.pid;
   assign info_head        = info_mem[info_rd];
 
   always_ff @(posedge clk) begin
@@ -541,6 +565,8 @@ module fqm_egress
   assign high_in.keep = info_head.last ? info_head.keep : 16'hFFFF;
   assign high_in.last = info_head.last;
   assign high_in.tag  = info_head.tag;
+  assign high_in.own  = 1'b0;
+  assign high_in.pid  = '0;
 
   assign beat_valid = high_valid | cell_avail;
   assign cell_load  = cell_avail & ~high_valid & beat_ready;
@@ -609,10 +635,13 @@ module fqm_egress
     beat.keep = info_head.one_beat ? info_head.keep : 16'hFFFF;
     beat.last = info_head.one_beat;
     beat.tag  = info_head.tag;
+    beat.own  = info_head.own;
+    beat.pid  = info_head.pid;
     if (high_valid) begin
       beat.keep = high_beat.keep;
       beat.last = high_beat.last;
       beat.tag  = high_beat.tag;
+      beat.own  = 1'b0;
     end
     beat.data = {128{from_high}} & high_beat.data
               | {128{from_held}} & data_head[127:0]
@@ -646,6 +675,21 @@ module fqm_egress
     if (out_free) begin
       out_beat.data <= out_next.data;
     end
+  end
+
+  // The HARQ unit takes the process as owned while the first beat of its
+  // new block is presented, so own_valid rises with eg_tvalid for that beat.
+  // own_pid loads in every cycle and is only read with own_valid.
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      own_valid <= 1'b0;
+    end else begin
+      own_valid <= out_free & beat_waiting & out_next.own;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_pid <= out_next.pid;
   end
 
   assign eg_tvalid = out_valid;

@@ -2,7 +2,9 @@
 // two 1RW tables serves one access per cycle: a retransmission read first, then
 // an engine's entry write, then a chain free. An ACK only touches the owned
 // bits and queues its free, and frees read the table in the cycles left over.
-// An entry write waits while a free for its own process is still pending.
+// An entry write waits while a free for its own process is still pending. A
+// written entry stays hidden from feedback and retransmissions until egress
+// presents the first beat of its block.
 // Reads for retransmissions and for an ACK that meets an empty queue are issued
 // as the request arrives. The owned bit is looked up over two cycles while the
 // macro reads (the row of 64 bits as the request arrives, the bit from that
@@ -55,6 +57,10 @@ module fqm_harq
   // Processes that egress still reads
   input  logic [EG_HOLDS-1:0]                 eg_hold_valid,
   input  logic [EG_HOLDS-1:0][PID_W-1:0]      eg_hold_pid,
+
+  // First beat of a new block presented on egress
+  input  logic                                eg_own_valid,
+  input  logic [PID_W-1:0]                    eg_own_pid,
 
   // Chain frees to the free lists
   output logic                                sp_valid,
@@ -168,6 +174,28 @@ module fqm_harq
   logic [NT-1:0] retx_block;
   logic [NT-1:0] retx_read;
 
+  // Written entries whose block egress has not yet presented
+  localparam int PEND_DEPTH = 16;
+  localparam int PEND_W     = $clog2(PEND_DEPTH + 1);
+
+  logic [PEND_DEPTH-1:0]            pend_valid;
+  logic [PEND_DEPTH-1:0][PID_W-1:0] pend_pid;
+  logic [PEND_W-1:0]                pend_count;
+  logic                             pend_room;
+  logic                             g_hidden;
+  logic                             h_hidden;
+
+  function automatic logic pend_hit(input logic [PID_W-1:0] pid);
+    logic hit;
+    hit = 1'b0;
+    for (int i = 0; i < PEND_DEPTH; i++) begin
+      if (pend_valid[i] && pend_pid[i] == pid) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
   // The entry that egress takes in this cycle no longer counts, so that
   // back-to-back retransmissions are taken one a cycle.
   assign hc_table      = hc_pid[0];
@@ -211,11 +239,36 @@ module fqm_harq
   logic [1:0][PID_W-1:0] skid_pid_q;
   logic                  h_skid_ack;
 
+  // Feedback accepted before egress presents the first beat of its process's
+  // new block must find the process not owned, also when it reaches us after
+  // that beat. The skid entries that hold such feedback are marked as the
+  // beat is presented, and the marks follow the entries as the skid moves.
+  logic stale_head_q;
+  logic stale_skid_q;
+  logic stale_head;
+  logic stale_skid;
+
+  assign stale_head = stale_head_q | (eg_own_valid & fb_held_valid[0] & (fb_held_pid[0] == eg_own_pid));
+  assign stale_skid = stale_skid_q | (eg_own_valid & fb_held_valid[1] & (fb_held_pid[1] == eg_own_pid));
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      stale_head_q <= 1'b0;
+      stale_skid_q <= 1'b0;
+    end else if (!fb_held_valid[0] || fbk_take) begin
+      stale_head_q <= fb_held_valid[1] & stale_skid;
+      stale_skid_q <= 1'b0;
+    end else begin
+      stale_head_q <= stale_head;
+      stale_skid_q <= fb_held_valid[1] & stale_skid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst || flush) begin
       skid_ack_q <= '0;
     end else begin
-      skid_ack_q <= fb_held_valid & fb_held_ack;
+      skid_ack_q <= fb_held_valid & fb_held_ack & ~{stale_skid, stale_head};
     end
   end
 
@@ -233,8 +286,8 @@ module fqm_harq
   // feedback skid as the command was accepted. That ACK came first, but it
   // clears the owned bit only after this lookup.
   assign h_owned = h_lookup
-                 & ~(~h_retx & g_valid & g_ack & (g_pid == h_pid))
-                 & ~(h_retx & h_skid_ack);
+                 & ~(~h_retx & g_valid & g_ack & ~g_hidden & (g_pid == h_pid))
+                 & ~(h_retx & (h_skid_ack | h_hidden));
 
   // Entry writes, one engine per table in rotation
   logic [NT-1:0][NE-1:0]    hw_cand;
@@ -250,7 +303,7 @@ module fqm_harq
   always_comb begin
     for (int t = 0; t < NT; t++) begin
       for (int e = 0; e < NE; e++) begin
-        hw_cand[t][e] = hw_valid[e] & hw_clear[e] & (hw_pid[e][0] == 1'(t));
+        hw_cand[t][e] = hw_valid[e] & hw_clear[e] & pend_room & (hw_pid[e][0] == 1'(t));
       end
       hw_masked[t] = hw_cand[t] & hw_after[t];
       hw_pick[t]   = '0;
@@ -479,7 +532,7 @@ module fqm_harq
 
   always_comb begin
     for (int i = 0; i < SIDE; i++) begin
-      ack_row[i]          = owned_wipe | (g_valid & g_ack & (g_pid[11:6] == 6'(i)));
+      ack_row[i]          = owned_wipe | (g_valid & g_ack & ~g_hidden & (g_pid[11:6] == 6'(i)));
       ack_col[i]          = owned_wipe | (g_pid[5:0] == 6'(i));
       release_row_line[i] = h_valid & ~h_retx & (h_pid[11:6] == 6'(i));
       release_col_line[i] = h_pid[5:0] == 6'(i);
@@ -574,7 +627,7 @@ module fqm_harq
   endfunction
 
   assign h_lookup = owned_now(h_row_bits[h_pid[5:0]], h_pid);
-  assign g_owned  = owned_now(g_row_bits[g_pid[5:0]], g_pid);
+  assign g_owned  = owned_now(g_row_bits[g_pid[5:0]], g_pid) & ~g_hidden;
 
   // Command stage
   always_ff @(posedge clk) begin
@@ -773,7 +826,8 @@ module fqm_harq
                     | (g_valid & g_ack & (g_pid == hw_pid_q[e]))
                     | (g2_valid & (g2_pid == hw_pid_q[e]))
                     | hw_g2_hit_q[e]
-                    | (|hw_group_hit_q[e]);
+                    | (|hw_group_hit_q[e])
+                    | pend_hit(hw_pid_q[e]);
       for (int t = 0; t < NT; t++) begin
         if (hw_pid_q[e][0] == 1'(t)) begin
           if (release_valid[t] && release_row[t] == hw_pid_q[e][PID_W-1:1]) begin
@@ -792,6 +846,96 @@ module fqm_harq
       hw_clear <= '0;
     end else begin
       hw_clear <= hw_valid & ~hw_ready & hw_same & hw_same_q & ~hw_pending;
+    end
+  end
+
+  // Hidden entries. An entry write files its process here, and egress takes
+  // it out as it presents the block's first beat. Table 0 takes the lowest
+  // free slot and table 1 the highest. A write waits while fewer than two
+  // slots are free, and while its own process is still filed, so a process
+  // has one slot at most.
+  logic [PEND_DEPTH-1:0] pend_low;
+  logic [PEND_DEPTH-1:0] pend_high;
+  logic [PEND_DEPTH-1:0] pend_done;
+  logic [PEND_W-1:0]     pend_count_next;
+
+  always_comb begin
+    pend_low  = '0;
+    pend_high = '0;
+    for (int i = PEND_DEPTH - 1; i >= 0; i--) begin
+      if (!pend_valid[i]) begin
+        pend_low = PEND_DEPTH'(1) << i;
+      end
+    end
+    for (int i = 0; i < PEND_DEPTH; i++) begin
+      if (!pend_valid[i]) begin
+        pend_high = PEND_DEPTH'(1) << i;
+      end
+      pend_done[i] = pend_valid[i] & eg_own_valid & (pend_pid[i] == eg_own_pid);
+    end
+  end
+
+  assign pend_count_next = pend_count + PEND_W'(hw_write[0]) + PEND_W'(hw_write[1]) - PEND_W'(|pend_done);
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      pend_valid <= '0;
+      pend_count <= '0;
+      pend_room  <= 1'b1;
+    end else begin
+      pend_valid <= (pend_valid & ~pend_done)
+                  | ({PEND_DEPTH{hw_write[0]}} & pend_low)
+                  | ({PEND_DEPTH{hw_write[1]}} & pend_high);
+      pend_count <= pend_count_next;
+      pend_room  <= pend_count_next <= PEND_W'(PEND_DEPTH - 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PEND_DEPTH; i++) begin
+      if (hw_write[0] && pend_low[i]) begin
+        pend_pid[i] <= {hw_row[0], 1'b0};
+      end else if (hw_write[1] && pend_high[i]) begin
+        pend_pid[i] <= {hw_row[1], 1'b1};
+      end
+    end
+  end
+
+  // Hidden lookups, registered beside the owned rows. Feedback also finds a
+  // process hidden when its entry is written at the edge that accepts it, or
+  // when its skid entry was marked. A retransmission that waited on the port
+  // while the first beat was presented is remembered in the same way.
+  logic             retx_stale;
+  logic [PID_W-1:0] retx_stale_pid;
+  logic             g_write_hit;
+
+  always_comb begin
+    g_write_hit = 1'b0;
+    for (int t = 0; t < NT; t++) begin
+      if (hw_write[t] && {hw_row[t], 1'(t)} == fbk_pid) begin
+        g_write_hit = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    g_hidden <= pend_hit(fbk_pid) | g_write_hit | stale_head_q;
+    h_hidden <= pend_hit(hc_pid) | (retx_stale & (retx_stale_pid == hc_pid));
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      retx_stale <= 1'b0;
+    end else if (eg_own_valid && hc_valid && hc_retx && !hc_take && hc_pid == eg_own_pid) begin
+      retx_stale <= 1'b1;
+    end else if (hc_take && hc_retx && hc_pid == retx_stale_pid) begin
+      retx_stale <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eg_own_valid && hc_valid && hc_retx && !hc_take && hc_pid == eg_own_pid) begin
+      retx_stale_pid <= eg_own_pid;
     end
   end
 

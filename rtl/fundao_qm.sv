@@ -268,6 +268,8 @@ module fundao_qm
 
   logic [EG_HOLDS-1:0]            eg_hold_valid;
   logic [EG_HOLDS-1:0][PID_W-1:0] eg_hold_pid;
+  logic                           eg_own_valid;
+  logic [PID_W-1:0]               eg_own_pid;
 
   logic                           enqueue_idle;
   logic                           egress_idle;
@@ -688,6 +690,8 @@ module fundao_qm
     .er_ready       (er_ready),
     .eg_hold_valid  (eg_hold_valid),
     .eg_hold_pid    (eg_hold_pid),
+    .eg_own_valid   (eg_own_valid),
+    .eg_own_pid     (eg_own_pid),
     .sp_valid       (sp_valid[0]),
     .sp_head        (sp_head[0]),
     .sp_tail        (sp_tail[0]),
@@ -742,6 +746,8 @@ module fundao_qm
     .er_ready      (er_ready),
     .hold_valid    (eg_hold_valid),
     .hold_pid      (eg_hold_pid),
+    .own_valid     (eg_own_valid),
+    .own_pid       (eg_own_pid),
     .walk_start    (walk_start[0]),
     .walk_first    (walk_first[0]),
     .walk_last     (walk_last[0]),
