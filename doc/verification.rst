@@ -19,13 +19,24 @@ Monitors on every port pass what was accepted to the reference model
 (``fqm_model``), which keeps each queue's PDUs, the owned processes with
 their stored blocks, and the error counts. Counts whose order the
 specification leaves free (a PDU that meets the queue limit while an engine
-drains that queue, for example) are kept as a range. A retransmission whose
-process gets an ACK before egress presents its first beat may be sent or
-refused (interface chapter, "Feedback"). The scoreboard then allows one more
-``RETX_UNOWNED`` and settles the case when the block appears, or when egress
-has been quiet for 100 cycles without it. A block that appears must equal the
-stored block and leaves the count where it was, and one that never appears
-must raise the count by exactly one.
+drains that queue, for example) are kept as a range.
+
+The model takes a process as owned from the cycle in which egress presents
+the first beat of its new block (``eg_tvalid`` with the block's tag). The
+egress monitor marks that beat ahead of the grant and feedback monitors of
+the same edge, so feedback or a retransmission grant accepted at the edge
+that ends that cycle acts on the new block, and one accepted at an earlier
+edge finds the process not owned. The block's bytes are only known at its
+last beat, so a retransmission accepted in between is checked against them
+once the block has left.
+
+A retransmission whose process gets an ACK before egress presents the
+retransmission's first beat may be sent or refused (interface chapter,
+"Feedback"). The scoreboard then allows one more ``RETX_UNOWNED`` and
+settles the case when the block appears, or when egress has been quiet for
+100 cycles without it. A block that appears must equal the stored block and
+leaves the count where it was, and one that never appears must raise the
+count by exactly one.
 
 Each block leaving egress is checked against its grant by tag. A new block
 must hold the PDUs that the fit rule allows from the UE's queues in bearer
@@ -82,8 +93,10 @@ Run                What it covers
                    into it
 ``harq``           entry writes held behind queued frees at every free-queue
                    position, a full free queue, ACK races, retransmissions
-                   just after a new grant of their process, and a full egress
-                   request queue
+                   just after a new grant of their process, a full egress
+                   request queue, then the ownership cases: feedback and
+                   retransmissions around a new block's first beat, and
+                   retransmission bursts
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
@@ -97,7 +110,8 @@ Run                What it covers
 
 The sign-off command runs at most twelve runs, so the register checks and the
 error cases share the ``registers`` run (``+test=csr`` and ``+test=errors``
-still run each half alone).
+still run each half alone), and the ownership cases follow the ``harq`` run
+(``+test=ownership`` runs them alone).
 
 Both workload runs measure egress twice. The rate window (6,000 cycles
 under the scheduler) gives egress as the scheduler and the engines feed it,
@@ -445,18 +459,42 @@ feedback stage (``fqm_harq.sv``, 760). The held-feedback compare of the
 grant unit's array entries (``fqm_grant.sv``, 368) was drawn again and is
 now caught by ``feedback_skid``.
 
-Open point: feedback at a block's first beat
---------------------------------------------
+Ownership at a new block's first beat
+-------------------------------------
 
-A probe outside the repository sent an ACK of process B in the cycle in which
-egress presents the first beat of a new block's first transmission for B. No
-run sends feedback that early, and the RTL and the reference model disagree
-there. The RTL frees the block without an error in the usual case, but for a
-128-byte block built behind a queued free of B it counted ``FB_UNOWNED`` and
-kept the block. The reference model counts ``FB_UNOWNED`` every time, because
-it takes the process as owned only from the block's last beat. The interface
-chapter reads both ways ("the process is then owned" once the block is sent,
-against an ACK "while egress presents or sends that block"), so the case
-stays open until the interface chapter settles it and the RTL or the model
-follows.
+A process is owned from the cycle in which egress presents the first beat
+of its new block, and from the release of the process until that cycle it
+is not owned. The ownership cases of the ``harq`` run check that edge from
+the ports.
 
+* **Feedback and retransmissions around the first beat.** Process p is not
+  owned and gets a new grant of 128 bytes. Once the grant has been
+  dispatched, NACKs for p follow one a cycle (200 of them), or
+  retransmission grants for p one every third cycle (70, in each of the
+  three phases). Each one accepted before the first beat counts
+  ``FB_UNOWNED`` or ``RETX_UNOWNED``, and each later one acts on the new
+  block, so the error counts place the edge to the cycle. Each stream runs
+  once with egress idle and once behind a queued free: egress first holds a
+  retransmission of another process h of the same table for 30 cycles, and
+  the ACKs of h and p queue their frees before p's grant, so p's entry write
+  waits for them. Retransmissions come no more than every third cycle,
+  because a retransmission of p in the table or the command stage holds p's
+  free and entry write.
+* **Retransmission while the new block waits.** A 3,000-byte block leaves
+  with ``eg_tready`` high in a random quarter of the cycles, a new grant of
+  150 bytes for p follows, and a retransmission grant for p comes 100 to 380
+  cycles later, before p's block is presented. It must be refused with
+  ``RETX_UNOWNED`` and send nothing, with p owned before the new grant or
+  not.
+* **After the last beat, with frees queued.** Processes h, x and p of table
+  0 own blocks. With ``eg_tready`` high in a random third of the cycles,
+  egress sends a retransmission of h (4,096 bytes), whose ACK then queues a
+  free behind it. The ACK of x and a new grant of 8,192 bytes for x follow,
+  then the ACK of p and a new grant of 32 bytes for p. An ACK for p 3 to 31
+  cycles after p's last beat must free the block with no error, and a
+  retransmission for p 5 to 1,002 cycles after it must send the block
+  again.
+* **Retransmission bursts.** With egress idle, six retransmission grants
+  presented back to back must be taken in six consecutive cycles. With
+  ``eg_tready`` low, ten retransmissions and a new grant presented back to
+  back must be taken in eleven consecutive cycles.
