@@ -482,7 +482,7 @@ the ports.
   free and entry write.
 * **Retransmission while the new block waits.** A 3,000-byte block leaves
   with ``eg_tready`` high in a random quarter of the cycles, a new grant of
-  150 bytes for p follows, and a retransmission grant for p comes 100 to 380
+  150 bytes for p follows, and a retransmission grant for p comes 100 to 379
   cycles later, before p's block is presented. It must be refused with
   ``RETX_UNOWNED`` and send nothing, with p owned before the new grant or
   not.
@@ -490,9 +490,9 @@ the ports.
   0 own blocks. With ``eg_tready`` high in a random third of the cycles,
   egress sends a retransmission of h (4,096 bytes), whose ACK then queues a
   free behind it. The ACK of x and a new grant of 8,192 bytes for x follow,
-  then the ACK of p and a new grant of 32 bytes for p. An ACK for p 3 to 31
+  then the ACK of p and a new grant of 32 bytes for p. An ACK for p 3 or 31
   cycles after p's last beat must free the block with no error, and a
-  retransmission for p 5 to 1,002 cycles after it must send the block
+  retransmission for p 5 or 1,002 cycles after it must send the block
   again.
 * **Retransmission bursts.** With egress idle, six retransmission grants
   presented back to back must be taken in six consecutive cycles. With

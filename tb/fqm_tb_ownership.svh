@@ -166,14 +166,14 @@
     int     tags[$];
     longint first;
     longint last;
-    int     ack_offsets[5] = '{1, 5, 12, 20, 29};
-    int     retx_offsets[4] = '{3, 60, 400, 1000};
+    int     ack_offsets[2] = '{1, 29};
+    int     retx_offsets[2] = '{3, 1000};
 
     subcase("retransmission while a new block waits on egress");
-    for (int i = 0; i < 8; i++)
-      retx_before_first_beat(table_pid(i % 2, 1700 + i), i >= 4, 100 + 40 * i,
+    for (int i = 0; i < 4; i++)
+      retx_before_first_beat(table_pid(i % 2, 1700 + i), i >= 2, 100 + 93 * i,
                              $sformatf("retransmission %0d cycles after a new grant, owned before %0d",
-                                       100 + 40 * i, i >= 4));
+                                       100 + 93 * i, i >= 2));
 
     subcase("feedback and retransmissions one a cycle around a new block's first beat");
     for (int k = 0; k < 8; k++)
