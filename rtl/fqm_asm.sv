@@ -1100,6 +1100,7 @@ module fqm_asm
 
   logic eo_valid_q;
   logic hw_valid_q;
+  logic hw_done_q;
   logic ef_valid_q;
 
   always_ff @(posedge gclk) begin
@@ -1107,10 +1108,12 @@ module fqm_asm
       state_q    <= ST_IDLE;
       eo_valid_q <= 1'b0;
       hw_valid_q <= 1'b0;
+      hw_done_q  <= 1'b0;
       ef_valid_q <= 1'b0;
     end else begin
       case (state_q)
         ST_IDLE: begin
+          hw_done_q <= 1'b0;
           if (dispatch) begin
             state_q <= ST_CHECK;
           end
@@ -1153,20 +1156,24 @@ module fqm_asm
             state_q <= ST_END;
           end
         end
+        // The entry is posted once the last cell is linked, while the last
+        // writes finish, and the block goes to egress only after both. The
+        // HARQ unit takes the process as owned from the block's first beat,
+        // and a retransmission or free may read the entry from then on.
         ST_END: begin
-          if (write_done && last_link_q && !link_valid) begin
-            state_q    <= ST_POST;
+          if (last_link_q && !hw_done_q) begin
             hw_valid_q <= 1'b1;
+          end
+          if (hw_ready) begin
+            hw_valid_q <= 1'b0;
+            hw_done_q  <= 1'b1;
+          end
+          if (write_done && last_link_q && !link_valid && (hw_done_q || hw_ready)) begin
+            state_q    <= ST_POST;
+            ef_valid_q <= 1'b1;
           end
         end
         default: begin
-          // The block goes to egress only once its entry is written, because
-          // the HARQ unit takes the process as owned from the block's first
-          // beat and a retransmission or free may then read the entry.
-          if (hw_ready) begin
-            hw_valid_q <= 1'b0;
-            ef_valid_q <= 1'b1;
-          end
           if (ef_ready) begin
             ef_valid_q <= 1'b0;
           end
