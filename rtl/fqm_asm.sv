@@ -1102,18 +1102,21 @@ module fqm_asm
   logic hw_valid_q;
   logic hw_done_q;
   logic ef_valid_q;
+  logic ef_posted_q;
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       state_q    <= ST_IDLE;
       eo_valid_q <= 1'b0;
       hw_valid_q <= 1'b0;
-      hw_done_q  <= 1'b0;
-      ef_valid_q <= 1'b0;
+      hw_done_q   <= 1'b0;
+      ef_valid_q  <= 1'b0;
+      ef_posted_q <= 1'b0;
     end else begin
       case (state_q)
         ST_IDLE: begin
-          hw_done_q <= 1'b0;
+          hw_done_q   <= 1'b0;
+          ef_posted_q <= 1'b0;
           if (dispatch) begin
             state_q <= ST_CHECK;
           end
@@ -1160,6 +1163,8 @@ module fqm_asm
         // writes finish, and the block goes to egress only after both. The
         // HARQ unit takes the process as owned from the block's first beat,
         // and a retransmission or free may read the entry from then on.
+        // hw_ready reaches the post flops but not the state, because it
+        // comes late from the HARQ unit's table arbitration.
         ST_END: begin
           if (last_link_q && !hw_done_q) begin
             hw_valid_q <= 1'b1;
@@ -1168,12 +1173,23 @@ module fqm_asm
             hw_valid_q <= 1'b0;
             hw_done_q  <= 1'b1;
           end
-          if (write_done && last_link_q && !link_valid && (hw_done_q || hw_ready)) begin
-            state_q    <= ST_POST;
-            ef_valid_q <= 1'b1;
+          if (write_done && last_link_q && !link_valid) begin
+            state_q <= ST_POST;
+            if (hw_done_q || hw_ready) begin
+              ef_valid_q  <= 1'b1;
+              ef_posted_q <= 1'b1;
+            end
           end
         end
         default: begin
+          if (hw_ready) begin
+            hw_valid_q <= 1'b0;
+            hw_done_q  <= 1'b1;
+          end
+          if (!ef_posted_q && (hw_done_q || hw_ready)) begin
+            ef_valid_q  <= 1'b1;
+            ef_posted_q <= 1'b1;
+          end
           if (ef_ready) begin
             ef_valid_q <= 1'b0;
           end
@@ -1187,6 +1203,7 @@ module fqm_asm
 
   assign finish = (state_q == ST_POST)
                 & ~hw_valid_q
+                & ef_posted_q
                 & ~ef_valid_q
                 & close_idle
                 & (meta_count == '0);
