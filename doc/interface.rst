@@ -168,8 +168,9 @@ Block format, one entry per PDU taken, in order, then padding:
 The block is sent on egress once, then kept as the process's buffer. The
 process is owned from the cycle in which egress presents the first beat of its
 new block (``eg_tvalid`` with its tag). Feedback or a retransmission grant
-accepted from that cycle on acts on that block; from the release of the
-process until that cycle the process is not owned.
+accepted from that cycle on (at the edge that ends it, or later) acts on that
+block; from the release of the process until that cycle the process is not
+owned.
 
 **Retransmission grant.** The stored block of the process is sent again,
 unchanged, with this grant's tag. ``size`` is ignored.
@@ -246,7 +247,8 @@ ACK, then a new grant for its process        the block is freed once, the new gr
 A retransmission grant normally reaches the process's buffer in the cycle
 after it is accepted. It can wait inside the block, though, while earlier
 blocks fill egress (``eg_tready`` low, for example), and for a cycle behind
-other retransmissions. An ACK for the same process that is accepted in that
+other retransmissions. With egress held, the port takes at least ten
+retransmission grants in consecutive cycles before ``grt_ready`` falls. An ACK for the same process that is accepted in that
 time can then be applied first. So for an ACK accepted in the same cycle as a
 retransmission grant of its process, or later but before egress presents the
 retransmission's first beat, the block allows either outcome:
@@ -279,7 +281,9 @@ byte 0 of each beat in bits 7:0. ``eg_tkeep`` is all ones except on the last
 beat, where it keeps the remaining bytes from bit 0. ``eg_tlast`` marks the last
 beat and ``eg_tuser`` carries the grant's tag on every beat. Blocks do not
 interleave. Egress sustains one beat per cycle with ``eg_tready`` held high and
-blocks ready.
+blocks ready. A retransmission that finds egress idle leaves at the
+retransmission latency while its chain is still read, so a stored block of
+three or more cells can pause for up to three cycles after its first cell.
 
 Latency and rate
 ----------------
@@ -322,11 +326,14 @@ Writing 1 to ``BIST_CTRL.START`` runs the memory test. The block lowers
 ``ing_tready``, ``grt_ready`` and ``fb_ready`` at once, lets transfers in
 progress inside the block finish, runs March C- on all 42 macros, then
 initializes as after a reset (every queue empty, every cell free, no process
-owned) and raises the readies again. Whether a new grant that has not started
-when the run begins is built before the march or dropped is free. A dropped
-grant counts no error and leaves its process not owned. ``BIST_STATUS`` then
-shows done and pass,
+owned) and raises the readies again. ``BIST_STATUS`` then shows done and pass,
 ``BIST_FAIL_*`` the failing macros and their first failing addresses, and
-``BIST_CYCLES`` the length (under 40,000 cycles). A PDU cut off by the start
-is dropped, and its remaining beats up to ``ing_tlast`` are accepted and
-discarded after the test.
+``BIST_CYCLES`` the length (under 40,000 cycles).
+
+Whether a new grant that has not started when the run begins is built before
+the march or dropped is free. A dropped grant counts no error and leaves its
+process not owned. A block that an engine has started but cannot finish for
+want of cells is dropped and never appears on egress. A PDU cut off by the
+start is dropped, and its remaining beats up to ``ing_tlast`` are accepted and
+discarded after the test. A PDU accepted whole but still waiting for a cell
+(one or two beats at the floor) is dropped the same way, with no error.

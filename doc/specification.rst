@@ -101,10 +101,12 @@ a HARQ chain, or (while a block is sent) egress. These rules keep it so:
    ahead, so a burst of ACKs into one table does not hold up its new blocks.
 5. A chain free waits while egress holds that process (queued or being sent),
    so an ACK or a new grant never frees a block that egress still reads.
-6. After BIST every piece of traffic state in flops is cleared (owned bits,
-   HARQ queues, waiting grants, egress queue, enqueue's PDU in progress) and
-   the free lists and descriptors are rebuilt, so nothing from before the test
-   survives into the new free lists.
+6. A BIST start waits until every unit is idle or waits only for cells, which
+   no unit can return once the ports are closed. A flush then clears waiting
+   grants, enqueue's PDU in progress and the engines before the march. After
+   BIST every other piece of traffic state in flops is cleared (owned bits,
+   HARQ queues, egress queue) and the free lists and descriptors are rebuilt,
+   so nothing from before the test survives into the new free lists.
 
 The Murphi models (models chapter) settled three details that these rules
 leave open. The descriptor pipeline's compute stage bypasses the write stage
@@ -126,7 +128,10 @@ Enqueue takes a cell only while the free pool (cells on the lists, in the
 prefetch FIFOs and in the allocators' offer and spare registers) is above ``RESERVE_FLOOR``. The
 grant unit starts a new grant only when the pool, less the cells promised to
 running engines, covers the block. An engine takes exactly
-``ceil(size / 32)`` cells and each take lowers the promise by one.
+``ceil(size / 32)`` cells and each take lowers the promise by one. Every cell
+in the pool can be taken by the allocator that it admits: an idle engine holds
+no cell, and once the lists and prefetch FIFOs are empty, enqueue's cells go to
+an engine that is still owed cells.
 
 For every slot's grants to be buildable, the floor must cover one largest block
 for each engine: ``RESERVE_FLOOR >= NUM_ENGINES x ceil(MAX_BLOCK / 32)``. The
@@ -181,9 +186,12 @@ Each walker therefore keeps two reads of its chain going on alternate cycles.
 The link manager stores in every link entry a guess at the cell after next
 (the cell that the writer's allocator handed out next), and the walker checks
 the guess against the entry in between before it uses the data. Inside a PDU
-or a block the guess is right. A queue walk loses about one cycle where two
-PDUs join that were not enqueued one after the other, which at the workload's
-19 cells a PDU costs about 5% of an engine's read rate at full speed. Pops
+or a block the guess is right. Where two PDUs of a queue join that were not
+enqueued one after the other, the append also rewrites the guess in the cell
+before the old tail, which it finds in a table of recent tails. A queue walk
+then loses a cycle only at a join behind a one-cell PDU, at a join whose old
+tail the table no longer holds (about 8% of joins with 40-byte PDUs over 32
+queues), and at the start of each walk. Pops
 need no such pairing: eight lists, each popping every third cycle, give 2.67
 cells a cycle, and each list keeps four popped cells in a FIFO.
 
