@@ -110,6 +110,7 @@ module fqm_asm
     ST_OPEN,
     ST_OPEN_WAIT,
     ST_RUN,
+    ST_HOLD,
     ST_DRAIN,
     ST_NEXT,
     ST_PAD,
@@ -208,11 +209,19 @@ module fqm_asm
   logic [QID_W-1:0]    qid;
   logic [2:0]          table_sel;
   logic                running;
+  logic                fetching;
+  logic                bearer_done;
+  logic                last_bearer;
 
   assign qid       = {pid_q[11:4], bearer_q};
   assign table_sel = qid[2:0];
   assign ue        = pid_q[11:4];
   assign running   = (state_q == ST_RUN);
+  assign fetching  = (state_q == ST_RUN) | (state_q == ST_HOLD);
+
+  // Bearer finished, either drained or found empty
+  assign bearer_done = (state_q == ST_DRAIN) | (state_q == ST_NEXT);
+  assign last_bearer = (bearer_q == 2'd3) | (bytes_left_q < 16'd3);
 
   // ---------------------------------------------------------------------------
   // Signals shared between the sections below
@@ -252,6 +261,7 @@ module fqm_asm
   logic [CELL_BITS-1:0] cell_data;
 
   logic                 stop_now;
+  logic                 stale_q;
   logic                 stop_nofit;
   logic                 stop_tail;
   logic                 close_idle;
@@ -281,7 +291,7 @@ module fqm_asm
         left_m2_q    <= pdu_room - 17'(head_len_p2);
         left_m3_q    <= pdu_room - 17'(head_len_p3);
       end
-      if (state_q == ST_NEXT && bearer_q != 2'd3) begin
+      if (bearer_done && bearer_q != 2'd3) begin
         bearer_q <= bearer_q + 2'd1;
       end
     end
@@ -386,7 +396,7 @@ module fqm_asm
   assign walk_entry.fill_m1 = walk_link.fill_m1;
   assign walk_entry.ptr     = walk_ptr;
 
-  assign walk_push  = walk_valid & walk_ready_q & running & ~walk_stop_q;
+  assign walk_push  = walk_valid & walk_ready_q & fetching & ~walk_stop_q;
   assign walk_clear = (state_q == ST_DRAIN);
 
   // The ready counts a push in every cycle it was high and ignores pops, so
@@ -502,7 +512,8 @@ module fqm_asm
   // A credit is a slot in the read data buffer. It comes back in the cycle
   // the oldest read leaves, so a full buffer still issues one read a cycle.
   assign credit    = (32'(meta_count) < READ_DEPTH) | meta_pop;
-  assign read_load = running
+  assign read_load = fetching
+                   & ~stale_q
                    & walk_head_valid
                    & credit
                    & ~rd_slot_valid_q[rd_tail_q];
@@ -646,11 +657,22 @@ module fqm_asm
   assign more_queued = (walk_seg_q != parse_seg_q) | ext_valid_q;
 
   assign run_take   = running & head_valid & parse_free;
-  assign consume    = run_take | ((state_q == ST_DRAIN) & head_valid);
+  assign consume    = run_take | (stale_q & head_valid);
   assign take       = ~(meta_head.first & ~fits);
   assign stop_nofit = run_take & meta_head.first & ~fits;
   assign stop_tail  = run_take & take & meta_head.eop & meta_head.seg_end & ~more_queued;
   assign stop_now   = stop_nofit | stop_tail;
+
+  // Reads issued before a stop come back after it and are dropped. The next
+  // bearer is opened meanwhile, and its reads wait until the last of these
+  // has left the buffer.
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      stale_q <= 1'b0;
+    end else begin
+      stale_q <= stop_now | (stale_q & (meta_count != '0));
+    end
+  end
 
   assign used_bytes_add = used_bytes_q + (meta_head.first ? QBYTES_W'(pdu_len) : '0);
 
@@ -1130,20 +1152,32 @@ module fqm_asm
           if (bytes_left_q < 16'd3) begin
             state_q <= ST_PAD;
           end else begin
-            state_q <= ST_OPEN;
+            state_q    <= ST_OPEN;
+            eo_valid_q <= 1'b1;
           end
         end
         ST_OPEN: begin
           if (eo_valid_q && eo_ready) begin
             eo_valid_q <= 1'b0;
             state_q    <= ST_OPEN_WAIT;
-          end else if (close_idle) begin
-            eo_valid_q <= 1'b1;
           end
         end
+        // The next bearer is opened and walked while the last one's close and
+        // stale reads are still out. Its cells are read once the stale ones
+        // have gone and parsed once the close is back, because the close
+        // registers hold one stop at a time.
         ST_OPEN_WAIT: begin
           if (eo_resp_valid) begin
-            state_q <= eo_resp_desc.nonempty ? ST_RUN : ST_NEXT;
+            if (!eo_resp_desc.nonempty) begin
+              state_q <= ST_NEXT;
+            end else begin
+              state_q <= (close_idle && !stale_q) ? ST_RUN : ST_HOLD;
+            end
+          end
+        end
+        ST_HOLD: begin
+          if (close_idle && !stale_q) begin
+            state_q <= ST_RUN;
           end
         end
         ST_RUN: begin
@@ -1151,13 +1185,15 @@ module fqm_asm
             state_q <= ST_DRAIN;
           end
         end
-        ST_DRAIN: begin
-          if (meta_count == '0 && !walk_stop_q) begin
-            state_q <= ST_NEXT;
+        ST_DRAIN, ST_NEXT: begin
+          if (bearer_done) begin
+            if (last_bearer) begin
+              state_q <= ST_PAD;
+            end else begin
+              state_q    <= ST_OPEN;
+              eo_valid_q <= 1'b1;
+            end
           end
-        end
-        ST_NEXT: begin
-          state_q <= (bearer_q == 2'd3) ? ST_PAD : ST_CHECK;
         end
         ST_PAD: begin
           if (pad_left_q == '0) begin
@@ -1195,7 +1231,7 @@ module fqm_asm
   always_ff @(posedge gclk) begin
     // Padding runs to the end of the last cell. Only the bytes up to the
     // block size count, the rest are zeros that egress drops.
-    if ((state_q == ST_CHECK && bytes_left_q < 16'd3) || (state_q == ST_NEXT && bearer_q == 2'd3)) begin
+    if ((state_q == ST_CHECK && bytes_left_q < 16'd3) || (bearer_done && last_bearer)) begin
       pad_left_q <= 15'(bytes_left_q) + 15'(pad_round_q);
       pad_mark_q <= (bytes_left_q != '0);
     end else if (pad_load) begin
