@@ -212,6 +212,8 @@ module fqm_asm
   logic                fetching;
   logic                bearer_done;
   logic                last_bearer;
+  logic                ahead_q;
+  logic                ahead_busy;
 
   assign qid       = {pid_q[11:4], bearer_q};
   assign table_sel = qid[2:0];
@@ -220,7 +222,7 @@ module fqm_asm
   assign fetching  = (state_q == ST_RUN) | (state_q == ST_HOLD);
 
   // Bearer finished, either drained or found empty
-  assign bearer_done = (state_q == ST_DRAIN) | (state_q == ST_NEXT);
+  assign bearer_done = ((state_q == ST_DRAIN) | (state_q == ST_NEXT)) & ~ahead_busy;
   assign last_bearer = (bearer_q == 2'd3) | (bytes_left_q < 16'd3);
 
   // ---------------------------------------------------------------------------
@@ -298,6 +300,120 @@ module fqm_asm
   end
 
   // ---------------------------------------------------------------------------
+  // Look-ahead open
+
+  // Once the walk of a bearer has reached the tail, the next bearer's queue
+  // is opened and walked while the engine still parses. Its walk entries are
+  // held in the walker, and a second watch follows its appends until the
+  // switch, when the main watch takes over its state.
+  logic                   eo_valid_q;
+  logic                   la_issue;
+  logic                   la_accept;
+  logic                   la_wait_q;
+  logic                   la_ready_q;
+  logic                   la_nonempty_q;
+  logic                   la_hit;
+  logic                   la_switch;
+  logic                   la_cancel;
+  logic                   ahead_next;
+  logic                   la_watch_q;
+  logic [DESC_TABLES-1:0] la_table_hot_q;
+  logic [QID_W-1:0]       la_qid;
+  ptr_t                   la_known_tail_q;
+  ptr_t                   la_known_tail;
+  logic                   la_ext_valid_q;
+  ptr_t                   la_ext_head_q;
+  ptr_t                   la_ext_head;
+  logic                   la_tail_moved_q;
+  logic                   la_head_moved_q;
+  ptr_t                   la_bc_head_q;
+  ptr_t                   la_bc_tail_q;
+  logic                   la_sel_valid;
+  logic [QID_W-1:0]       la_sel_qid;
+  ptr_t                   la_sel_old_tail;
+  ptr_t                   la_sel_head;
+  ptr_t                   la_sel_tail;
+  logic                   la_match;
+
+  assign la_qid     = {pid_q[11:4], bearer_q + 2'd1};
+  assign la_accept  = ahead_q & eo_valid_q & eo_ready;
+  assign la_hit     = la_wait_q & eo_resp_valid & eo_resp_desc.nonempty;
+  assign ahead_busy = ahead_q & (eo_valid_q | la_wait_q);
+  assign la_switch  = bearer_done & ~last_bearer & ahead_q;
+  assign la_cancel  = bearer_done & last_bearer & ahead_q;
+  assign ahead_next = la_issue | (ahead_q & ~bearer_done);
+
+  always_ff @(posedge gclk) begin
+    la_table_hot_q <= DESC_TABLES'(1) << la_qid[2:0];
+  end
+
+  always_comb begin
+    la_sel_valid    = 1'b0;
+    la_sel_qid      = '0;
+    la_sel_old_tail = '0;
+    la_sel_head     = '0;
+    la_sel_tail     = '0;
+    for (int t = 0; t < DESC_TABLES; t++) begin
+      la_sel_valid    = la_sel_valid | (la_table_hot_q[t] & bc_valid[t]);
+      la_sel_qid      = la_sel_qid | ({QID_W{la_table_hot_q[t]}} & bc_qid[t]);
+      la_sel_old_tail = la_sel_old_tail | ({PTR_W{la_table_hot_q[t]}} & bc_old_tail[t]);
+      la_sel_head     = la_sel_head | ({PTR_W{la_table_hot_q[t]}} & bc_head[t]);
+      la_sel_tail     = la_sel_tail | ({PTR_W{la_table_hot_q[t]}} & bc_tail[t]);
+    end
+  end
+
+  assign la_known_tail = la_tail_moved_q ? la_bc_tail_q : la_known_tail_q;
+  assign la_ext_head   = la_head_moved_q ? la_bc_head_q : la_ext_head_q;
+  assign la_match      = la_watch_q
+                       & la_sel_valid
+                       & (la_sel_qid == la_qid)
+                       & (la_sel_old_tail == la_known_tail);
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      ahead_q         <= 1'b0;
+      la_wait_q       <= 1'b0;
+      la_ready_q      <= 1'b0;
+      la_watch_q      <= 1'b0;
+      la_ext_valid_q  <= 1'b0;
+      la_tail_moved_q <= 1'b0;
+      la_head_moved_q <= 1'b0;
+    end else begin
+      ahead_q         <= ahead_next;
+      la_tail_moved_q <= la_match;
+      la_head_moved_q <= la_match & ~la_ext_valid_q;
+      if (la_accept) begin
+        la_wait_q <= 1'b1;
+      end else if (la_wait_q && eo_resp_valid) begin
+        la_wait_q  <= 1'b0;
+        la_ready_q <= 1'b1;
+      end
+      if (la_hit) begin
+        la_watch_q     <= 1'b1;
+        la_ext_valid_q <= 1'b0;
+      end else if (la_match) begin
+        la_ext_valid_q <= 1'b1;
+      end
+      if (bearer_done) begin
+        la_ready_q <= 1'b0;
+        la_watch_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (la_wait_q) begin
+      la_known_tail_q <= eo_resp_desc.tail;
+      la_nonempty_q   <= eo_resp_desc.nonempty;
+    end else begin
+      la_known_tail_q <= la_known_tail;
+    end
+    la_ext_head_q <= la_ext_head;
+    la_bc_head_q  <= la_sel_head;
+    la_bc_tail_q  <= la_sel_tail;
+  end
+
+  // ---------------------------------------------------------------------------
   // Append broadcasts
 
   logic                   watch_q;
@@ -321,9 +437,10 @@ module fqm_asm
 
   // One-hot copy of the open queue's table. It follows qid one cycle late,
   // which is early enough: the watch opens three cycles after a bearer change
-  // at the earliest.
+  // at the earliest. A look-ahead switch hands over the second watch's copy
+  // with the bearer.
   always_ff @(posedge gclk) begin
-    table_hot_q <= DESC_TABLES'(1) << table_sel;
+    table_hot_q <= la_switch ? la_table_hot_q : DESC_TABLES'(1) << table_sel;
   end
 
   always_comb begin
@@ -355,8 +472,8 @@ module fqm_asm
   assign ext_head   = head_moved_q ? bc_head_q : ext_head_q;
 
   always_ff @(posedge gclk) begin
-    bc_head_q <= bc_sel_head;
-    bc_tail_q <= bc_sel_tail;
+    bc_head_q <= la_switch ? la_sel_head : bc_sel_head;
+    bc_tail_q <= la_switch ? la_sel_tail : bc_sel_tail;
   end
 
   // ---------------------------------------------------------------------------
@@ -385,6 +502,7 @@ module fqm_asm
   // The walker ends at the tail it was given. If an append moved the tail
   // since, a new walk picks up from the appended head.
   assign resume = running
+                & ~ahead_q
                 & ~walk_active_q
                 & ~walk_start_q
                 & ext_valid_q
@@ -416,12 +534,13 @@ module fqm_asm
       tail_moved_q      <= 1'b0;
       head_moved_q      <= 1'b0;
     end else begin
-      tail_moved_q      <= bc_match & ~open_wait;
-      head_moved_q      <= bc_match & (~ext_valid_q | resume) & ~open_wait;
+      tail_moved_q      <= la_switch ? la_match : bc_match & ~open_wait;
+      head_moved_q      <= la_switch ? la_match & ~la_ext_valid_q
+                                     : bc_match & (~ext_valid_q | resume) & ~open_wait;
       walk_start_q      <= 1'b0;
       walk_stop_q       <= 1'b0;
-      walk_ready_q      <= walk_ready_next;
-      walk_ready_port_q <= walk_ready_next;
+      walk_ready_q      <= walk_ready_next & ~ahead_next;
+      walk_ready_port_q <= walk_ready_next & ~ahead_next;
 
       if (segment_done) begin
         walk_active_q <= 1'b0;
@@ -440,9 +559,25 @@ module fqm_asm
         ext_valid_q <= 1'b1;
       end
 
+      if (la_hit) begin
+        walk_start_q  <= 1'b1;
+        walk_active_q <= 1'b1;
+      end
+
       if (stop_now) begin
-        watch_q       <= 1'b0;
-        walk_stop_q   <= walk_active_q & ~segment_done;
+        watch_q <= 1'b0;
+        if (!ahead_q) begin
+          walk_stop_q   <= walk_active_q & ~segment_done;
+          walk_active_q <= 1'b0;
+        end
+      end
+
+      if (la_switch) begin
+        watch_q     <= 1'b1;
+        ext_valid_q <= la_ext_valid_q | la_match;
+      end
+      if (la_cancel) begin
+        walk_stop_q   <= walk_active_q;
         walk_active_q <= 1'b0;
       end
     end
@@ -460,18 +595,25 @@ module fqm_asm
       walk_seg_q   <= '0;
       next_first_q <= 1'b1;
     end else begin
-      if (resume) begin
+      if (la_wait_q) begin
+        walk_first_q <= eo_resp_desc.head;
+        walk_last_q  <= eo_resp_desc.tail;
+        walk_end_q   <= eo_resp_desc.tail;
+      end else if (resume) begin
         walk_first_q <= ext_head;
         walk_last_q  <= known_tail;
         walk_end_q   <= known_tail;
         walk_seg_q   <= walk_seg_q + 4'd1;
       end
-      known_tail_q <= known_tail;
+      if (la_switch) begin
+        walk_seg_q <= '0;
+      end
+      known_tail_q <= la_switch ? la_known_tail : known_tail;
       if (walk_push) begin
         next_first_q <= walk_link.eop;
       end
     end
-    ext_head_q <= ext_head;
+    ext_head_q <= la_switch ? la_ext_head : ext_head;
   end
 
   assign walk_start = walk_start_q;
@@ -654,7 +796,7 @@ module fqm_asm
 
   // More of the queue is on its way when a later walk has started or an
   // append was seen past the tail that this cell ends.
-  assign more_queued = (walk_seg_q != parse_seg_q) | ext_valid_q;
+  assign more_queued = (walk_seg_q != parse_seg_q) | (ext_valid_q & ~ahead_q);
 
   assign run_take   = running & head_valid & parse_free;
   assign consume    = run_take | (stale_q & head_valid);
@@ -677,8 +819,8 @@ module fqm_asm
   assign used_bytes_add = used_bytes_q + (meta_head.first ? QBYTES_W'(pdu_len) : '0);
 
   always_ff @(posedge gclk) begin
-    if (open_wait) begin
-      run_head_q   <= eo_resp_desc.head;
+    if (open_wait || la_switch) begin
+      run_head_q   <= open_wait ? eo_resp_desc.head : walk_first_q;
       used_bytes_q <= '0;
       used_cells_q <= '0;
       parse_seg_q  <= '0;
@@ -1100,8 +1242,8 @@ module fqm_asm
       close_cells_q     <= stop_tail ? used_cells_q + COUNT_W'(1) : used_cells_q;
       close_hot_q       <= table_hot_q;
       close_head_q      <= run_head_q;
-      close_ext_valid_q <= stop_tail & bc_match;
-      close_ext_head_q  <= bc_sel_head;
+      close_ext_valid_q <= stop_tail & (bc_match | ext_valid_q);
+      close_ext_head_q  <= ext_valid_q ? ext_head : bc_sel_head;
     end else begin
       // The head is taken from every broadcast until one matches, then held
       if (!close_idle && !close_ext_valid_q) begin
@@ -1131,7 +1273,6 @@ module fqm_asm
   // ---------------------------------------------------------------------------
   // Block sequence
 
-  logic eo_valid_q;
   logic hw_valid_q;
   logic ef_valid_q;
 
@@ -1184,14 +1325,27 @@ module fqm_asm
           if (stop_now) begin
             state_q <= ST_DRAIN;
           end
+          if (la_issue) begin
+            eo_valid_q <= 1'b1;
+          end
+          if (la_accept) begin
+            eo_valid_q <= 1'b0;
+          end
         end
         ST_DRAIN, ST_NEXT: begin
+          if (la_accept) begin
+            eo_valid_q <= 1'b0;
+          end
           if (bearer_done) begin
             if (last_bearer) begin
               state_q <= ST_PAD;
-            end else begin
+            end else if (!ahead_q) begin
               state_q    <= ST_OPEN;
               eo_valid_q <= 1'b1;
+            end else if (!la_nonempty_q) begin
+              state_q <= ST_NEXT;
+            end else begin
+              state_q <= (close_idle && !stale_q) ? ST_RUN : ST_HOLD;
             end
           end
         end
@@ -1241,7 +1395,18 @@ module fqm_asm
   end
 
   assign eo_valid = eo_valid_q;
-  assign eo_qid   = qid;
+  assign eo_qid   = {pid_q[11:4], bearer_q + 2'(ahead_q)};
+
+  // The look-ahead open goes out once the walk has reached the tail, so
+  // the current bearer takes no appends after that
+  assign la_issue = running
+                  & ~ahead_q
+                  & ~eo_valid_q
+                  & (bearer_q != 2'd3)
+                  & (bytes_left_q >= 16'd3)
+                  & ~walk_active_q
+                  & ~walk_start_q
+                  & ~ext_valid_q;
 
   assign hw_valid          = hw_valid_q;
   assign hw_pid            = pid_q;
