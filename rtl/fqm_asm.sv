@@ -1161,8 +1161,85 @@ module fqm_asm
   ptr_t                   cl_bc_old_tail;
   ptr_t                   cl_bc_head;
 
+  // A stop while the close is busy waits in a second set of registers, so
+  // the next bearer need not wait for the last close before it parses.
+  logic                   pend_valid_q;
+  logic [QID_W-1:0]       pend_qid_q;
+  logic                   pend_empty_q;
+  ptr_t                   pend_head_q;
+  ptr_t                   pend_last_q;
+  logic [QBYTES_W-1:0]    pend_bytes_q;
+  logic [COUNT_W-1:0]     pend_cells_q;
+  logic [DESC_TABLES-1:0] pend_hot_q;
+  ptr_t                   pend_run_head_q;
+  logic                   pend_ext_valid_q;
+  ptr_t                   pend_ext_head_q;
+  logic                   pend_match;
+  logic                   pend_load;
+  logic                   promote;
+  logic                   close_free;
+  logic                   pd_bc_valid;
+  logic [QID_W-1:0]       pd_bc_qid;
+  ptr_t                   pd_bc_old_tail;
+  ptr_t                   pd_bc_head;
+
   assign close_idle  = (close_q == CL_IDLE);
+  assign close_free  = close_idle & ~pend_valid_q;
   assign close_start = stop_tail | (stop_nofit & (used_cells_q != '0));
+  assign pend_load   = ~close_free & ~pend_valid_q & run_take;
+  assign promote     = close_idle & pend_valid_q;
+
+  always_comb begin
+    pd_bc_valid    = 1'b0;
+    pd_bc_qid      = '0;
+    pd_bc_old_tail = '0;
+    pd_bc_head     = '0;
+    for (int t = 0; t < DESC_TABLES; t++) begin
+      pd_bc_valid    = pd_bc_valid | (pend_hot_q[t] & bc_valid[t]);
+      pd_bc_qid      = pd_bc_qid | ({QID_W{pend_hot_q[t]}} & bc_qid[t]);
+      pd_bc_old_tail = pd_bc_old_tail | ({PTR_W{pend_hot_q[t]}} & bc_old_tail[t]);
+      pd_bc_head     = pd_bc_head | ({PTR_W{pend_hot_q[t]}} & bc_head[t]);
+    end
+  end
+
+  assign pend_match = pend_valid_q
+                    & pend_empty_q
+                    & ~pend_ext_valid_q
+                    & pd_bc_valid
+                    & (pd_bc_qid == pend_qid_q)
+                    & (pd_bc_old_tail == pend_last_q);
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      pend_valid_q <= 1'b0;
+    end else if (promote) begin
+      pend_valid_q <= 1'b0;
+    end else if (close_start && !close_free) begin
+      pend_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pend_load) begin
+      pend_qid_q       <= qid;
+      pend_empty_q     <= stop_tail;
+      pend_head_q      <= meta_head.ptr;
+      pend_last_q      <= stop_tail ? meta_head.ptr : last_ptr_q;
+      pend_bytes_q     <= stop_tail ? used_bytes_add : used_bytes_q;
+      pend_cells_q     <= stop_tail ? used_cells_q + COUNT_W'(1) : used_cells_q;
+      pend_hot_q       <= table_hot_q;
+      pend_run_head_q  <= run_head_q;
+      pend_ext_valid_q <= stop_tail & (bc_match | ext_valid_q);
+      pend_ext_head_q  <= ext_valid_q ? ext_head : bc_sel_head;
+    end else begin
+      if (pend_valid_q && !pend_ext_valid_q) begin
+        pend_ext_head_q <= pd_bc_head;
+      end
+      if (pend_match) begin
+        pend_ext_valid_q <= 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     cl_bc_valid    = 1'b0;
@@ -1194,7 +1271,7 @@ module fqm_asm
     end else begin
       case (close_q)
         CL_IDLE: begin
-          if (close_start) begin
+          if (promote || (close_start && close_free)) begin
             close_q    <= CL_REQ;
             ec_valid_q <= 1'b1;
           end
@@ -1233,7 +1310,18 @@ module fqm_asm
   // parse stage takes, so only the selects wait for the fit decision. They
   // hold from the edge that starts the close.
   always_ff @(posedge gclk) begin
-    if (close_idle && run_take) begin
+    if (promote) begin
+      ec_qid_q          <= pend_qid_q;
+      ec_empty_q        <= pend_empty_q;
+      ec_head_q         <= pend_head_q;
+      ec_last_q         <= pend_last_q;
+      ec_bytes_q        <= pend_bytes_q;
+      close_cells_q     <= pend_cells_q;
+      close_hot_q       <= pend_hot_q;
+      close_head_q      <= pend_run_head_q;
+      close_ext_valid_q <= pend_ext_valid_q | pend_match;
+      close_ext_head_q  <= pend_ext_valid_q ? pend_ext_head_q : pd_bc_head;
+    end else if (close_free && run_take) begin
       ec_qid_q          <= qid;
       ec_empty_q        <= stop_tail;
       ec_head_q         <= meta_head.ptr;
@@ -1305,19 +1393,19 @@ module fqm_asm
         end
         // The next bearer is opened and walked while the last one's close and
         // stale reads are still out. Its cells are read once the stale ones
-        // have gone and parsed once the close is back, because the close
-        // registers hold one stop at a time.
+        // have gone and parsed once a waiting stop has moved into the close
+        // registers, because only two stops can be held.
         ST_OPEN_WAIT: begin
           if (eo_resp_valid) begin
             if (!eo_resp_desc.nonempty) begin
               state_q <= ST_NEXT;
             end else begin
-              state_q <= (close_idle && !stale_q) ? ST_RUN : ST_HOLD;
+              state_q <= (!pend_valid_q && !stale_q) ? ST_RUN : ST_HOLD;
             end
           end
         end
         ST_HOLD: begin
-          if (close_idle && !stale_q) begin
+          if (!pend_valid_q && !stale_q) begin
             state_q <= ST_RUN;
           end
         end
@@ -1345,7 +1433,7 @@ module fqm_asm
             end else if (!la_nonempty_q) begin
               state_q <= ST_NEXT;
             end else begin
-              state_q <= (close_idle && !stale_q) ? ST_RUN : ST_HOLD;
+              state_q <= (!pend_valid_q && !stale_q) ? ST_RUN : ST_HOLD;
             end
           end
         end
@@ -1380,6 +1468,7 @@ module fqm_asm
                 & ~hw_valid_q
                 & ~ef_valid_q
                 & close_idle
+                & ~pend_valid_q
                 & (meta_count == '0);
 
   always_ff @(posedge gclk) begin
