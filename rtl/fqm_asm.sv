@@ -302,10 +302,10 @@ module fqm_asm
   // ---------------------------------------------------------------------------
   // Look-ahead open
 
-  // Once the walk of a bearer has reached the tail, the next bearer's queue
-  // is opened and walked while the engine still parses. Its walk entries are
-  // held in the walker, and a second watch follows its appends until the
-  // switch, when the main watch takes over its state.
+  // While a bearer runs, the next bearer's queue is opened, and its walk
+  // starts as soon as the walker is free. The walker holds its entries until
+  // the switch. A second watch follows its appends until then, and the main
+  // watch takes over its state at the switch.
   logic                   eo_valid_q;
   logic                   la_issue;
   logic                   la_accept;
@@ -313,6 +313,12 @@ module fqm_asm
   logic                   la_ready_q;
   logic                   la_nonempty_q;
   logic                   la_hit;
+  logic                   la_go_q;
+  logic                   la_started_q;
+  logic                   la_start;
+  logic                   hold_next;
+  ptr_t                   la_head_q;
+  ptr_t                   la_tail_q;
   logic                   la_switch;
   logic                   la_cancel;
   logic                   ahead_next;
@@ -342,6 +348,8 @@ module fqm_asm
   assign la_switch  = bearer_done & ~last_bearer & ahead_q;
   assign la_cancel  = bearer_done & last_bearer & ahead_q;
   assign ahead_next = la_issue | (ahead_q & ~bearer_done);
+  assign la_start   = la_go_q & ~walk_active_q & ~walk_start_q & ~la_cancel;
+  assign hold_next  = (la_started_q | la_start) & ahead_next;
 
   always_ff @(posedge gclk) begin
     la_table_hot_q <= DESC_TABLES'(1) << la_qid[2:0];
@@ -378,6 +386,8 @@ module fqm_asm
       la_ext_valid_q  <= 1'b0;
       la_tail_moved_q <= 1'b0;
       la_head_moved_q <= 1'b0;
+      la_go_q         <= 1'b0;
+      la_started_q    <= 1'b0;
     end else begin
       ahead_q         <= ahead_next;
       la_tail_moved_q <= la_match;
@@ -394,6 +404,16 @@ module fqm_asm
       end else if (la_match) begin
         la_ext_valid_q <= 1'b1;
       end
+      if (la_hit) begin
+        la_go_q <= 1'b1;
+      end else if (la_start || la_cancel) begin
+        la_go_q <= 1'b0;
+      end
+      if (bearer_done) begin
+        la_started_q <= 1'b0;
+      end else if (la_start) begin
+        la_started_q <= 1'b1;
+      end
       if (bearer_done) begin
         la_ready_q <= 1'b0;
         la_watch_q <= 1'b0;
@@ -403,6 +423,8 @@ module fqm_asm
 
   always_ff @(posedge gclk) begin
     if (la_wait_q) begin
+      la_head_q       <= eo_resp_desc.head;
+      la_tail_q       <= eo_resp_desc.tail;
       la_known_tail_q <= eo_resp_desc.tail;
       la_nonempty_q   <= eo_resp_desc.nonempty;
     end else begin
@@ -503,6 +525,7 @@ module fqm_asm
   // since, a new walk picks up from the appended head.
   assign resume = running
                 & ~ahead_q
+                & ~la_go_q
                 & ~walk_active_q
                 & ~walk_start_q
                 & ext_valid_q
@@ -539,8 +562,8 @@ module fqm_asm
                                      : bc_match & (~ext_valid_q | resume) & ~open_wait;
       walk_start_q      <= 1'b0;
       walk_stop_q       <= 1'b0;
-      walk_ready_q      <= walk_ready_next & ~ahead_next;
-      walk_ready_port_q <= walk_ready_next & ~ahead_next;
+      walk_ready_q      <= walk_ready_next & ~hold_next;
+      walk_ready_port_q <= walk_ready_next & ~hold_next;
 
       if (segment_done) begin
         walk_active_q <= 1'b0;
@@ -559,24 +582,24 @@ module fqm_asm
         ext_valid_q <= 1'b1;
       end
 
-      if (la_hit) begin
-        walk_start_q  <= 1'b1;
-        walk_active_q <= 1'b1;
-      end
-
       if (stop_now) begin
         watch_q <= 1'b0;
-        if (!ahead_q) begin
+        if (!la_started_q) begin
           walk_stop_q   <= walk_active_q & ~segment_done;
           walk_active_q <= 1'b0;
         end
+      end
+
+      if (la_start) begin
+        walk_start_q  <= 1'b1;
+        walk_active_q <= 1'b1;
       end
 
       if (la_switch) begin
         watch_q     <= 1'b1;
         ext_valid_q <= la_ext_valid_q | la_match;
       end
-      if (la_cancel) begin
+      if (la_cancel && la_started_q) begin
         walk_stop_q   <= walk_active_q;
         walk_active_q <= 1'b0;
       end
@@ -595,10 +618,11 @@ module fqm_asm
       walk_seg_q   <= '0;
       next_first_q <= 1'b1;
     end else begin
-      if (la_wait_q) begin
-        walk_first_q <= eo_resp_desc.head;
-        walk_last_q  <= eo_resp_desc.tail;
-        walk_end_q   <= eo_resp_desc.tail;
+      if (la_start) begin
+        walk_first_q <= la_head_q;
+        walk_last_q  <= la_tail_q;
+        walk_end_q   <= la_tail_q;
+        next_first_q <= 1'b1;
       end else if (resume) begin
         walk_first_q <= ext_head;
         walk_last_q  <= known_tail;
@@ -609,7 +633,7 @@ module fqm_asm
         walk_seg_q <= '0;
       end
       known_tail_q <= la_switch ? la_known_tail : known_tail;
-      if (walk_push) begin
+      if (walk_push && !la_start) begin
         next_first_q <= walk_link.eop;
       end
     end
@@ -820,7 +844,7 @@ module fqm_asm
 
   always_ff @(posedge gclk) begin
     if (open_wait || la_switch) begin
-      run_head_q   <= open_wait ? eo_resp_desc.head : walk_first_q;
+      run_head_q   <= open_wait ? eo_resp_desc.head : la_head_q;
       used_bytes_q <= '0;
       used_cells_q <= '0;
       parse_seg_q  <= '0;
@@ -1486,16 +1510,13 @@ module fqm_asm
   assign eo_valid = eo_valid_q;
   assign eo_qid   = {pid_q[11:4], bearer_q + 2'(ahead_q)};
 
-  // The look-ahead open goes out once the walk has reached the tail, so
-  // the current bearer takes no appends after that
+  // The look-ahead open goes out as soon as a bearer runs. From then on the
+  // bearer takes no more appends, which leaves the walker to the next one.
   assign la_issue = running
                   & ~ahead_q
                   & ~eo_valid_q
                   & (bearer_q != 2'd3)
-                  & (bytes_left_q >= 16'd3)
-                  & ~walk_active_q
-                  & ~walk_start_q
-                  & ~ext_valid_q;
+                  & (bytes_left_q >= 16'd3);
 
   assign hw_valid          = hw_valid_q;
   assign hw_pid            = pid_q;
