@@ -121,13 +121,18 @@ Run                What it covers
 ``bearers``        40-byte PDUs spread over the bearers of their UEs: assembly
                    of one 8,192-byte block (also with 120-byte PDUs), a slot's
                    four such grants against egress, and egress under full
-                   ingress over eight UEs with grants of 4,096 bytes
+                   ingress over eight UEs with grants of 4,096 bytes, then
+                   ``lookahead``: blocks that bearer 0 fills to within two
+                   bytes while bearer 1 is already walked, each followed by a
+                   grant that takes bearer 1, and blocks with one PDU on
+                   every bearer
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so some tests share a run: the
 register checks and the error cases share ``registers``, ``bist_wait`` and
 ``reset_cut`` run after ``bist`` and ``resets``, ``short_stream`` and ``pool``
-after ``corners``, ``feedback_burst`` after ``feedback_skid``, and the egress
+after ``corners``, ``feedback_burst`` after ``feedback_skid``, ``lookahead``
+after ``bearers``, and the egress
 rate cases ``egress_new`` and ``egress_retx`` after ``latency`` and ``harq``
 (``+test=NAME`` still runs each part alone).
 

@@ -162,6 +162,7 @@ module fundao_qm_tb;
   `include "fqm_tb_reset_cut.svh"
   `include "fqm_tb_pool.svh"
   `include "fqm_tb_bearers.svh"
+  `include "fqm_tb_lookahead.svh"
   `include "fqm_tb_egress.svh"
 
   // Watchdog
@@ -201,7 +202,8 @@ module fundao_qm_tb;
   `BENCH_TEST("corners", begin test_corners(); test_short_stream(); test_pool(); end)
   `BENCH_TEST("bist_wait", test_bist_wait())
   `BENCH_TEST("pool", test_pool())
-  `BENCH_TEST("bearers", test_bearers())
+  `BENCH_TEST("bearers", begin test_bearers(); test_lookahead(); end)
+  `BENCH_TEST("lookahead", test_lookahead())
   `BENCH_TEST("egress_new", test_egress_new())
   `BENCH_TEST("egress_retx", test_egress_retx())
   `BENCH_TEST("egress_rate", begin test_egress_new(); test_egress_retx(); end)
