@@ -310,7 +310,6 @@ module fqm_asm
   logic                   la_issue;
   logic                   la_accept;
   logic                   la_wait_q;
-  logic                   la_ready_q;
   logic                   la_nonempty_q;
   logic                   la_hit;
   logic                   la_go_q;
@@ -381,7 +380,6 @@ module fqm_asm
     if (core_rst) begin
       ahead_q         <= 1'b0;
       la_wait_q       <= 1'b0;
-      la_ready_q      <= 1'b0;
       la_watch_q      <= 1'b0;
       la_ext_valid_q  <= 1'b0;
       la_tail_moved_q <= 1'b0;
@@ -394,9 +392,8 @@ module fqm_asm
       la_head_moved_q <= la_match & ~la_ext_valid_q;
       if (la_accept) begin
         la_wait_q <= 1'b1;
-      end else if (la_wait_q && eo_resp_valid) begin
-        la_wait_q  <= 1'b0;
-        la_ready_q <= 1'b1;
+      end else if (eo_resp_valid) begin
+        la_wait_q <= 1'b0;
       end
       if (la_hit) begin
         la_watch_q     <= 1'b1;
@@ -415,7 +412,6 @@ module fqm_asm
         la_started_q <= 1'b1;
       end
       if (bearer_done) begin
-        la_ready_q <= 1'b0;
         la_watch_q <= 1'b0;
       end
     end
