@@ -110,6 +110,7 @@ module fqm_asm
     ST_OPEN,
     ST_OPEN_WAIT,
     ST_RUN,
+    ST_HOLD,
     ST_DRAIN,
     ST_NEXT,
     ST_PAD,
@@ -208,11 +209,21 @@ module fqm_asm
   logic [QID_W-1:0]    qid;
   logic [2:0]          table_sel;
   logic                running;
+  logic                fetching;
+  logic                bearer_done;
+  logic                last_bearer;
+  logic                ahead_q;
+  logic                ahead_busy;
 
   assign qid       = {pid_q[11:4], bearer_q};
   assign table_sel = qid[2:0];
   assign ue        = pid_q[11:4];
   assign running   = (state_q == ST_RUN);
+  assign fetching  = (state_q == ST_RUN) | (state_q == ST_HOLD);
+
+  // Bearer finished, either drained or found empty
+  assign bearer_done = ((state_q == ST_DRAIN) | (state_q == ST_NEXT)) & ~ahead_busy;
+  assign last_bearer = (bearer_q == 2'd3) | (bytes_left_q < 16'd3);
 
   // ---------------------------------------------------------------------------
   // Signals shared between the sections below
@@ -252,6 +263,7 @@ module fqm_asm
   logic [CELL_BITS-1:0] cell_data;
 
   logic                 stop_now;
+  logic                 stale_q;
   logic                 stop_nofit;
   logic                 stop_tail;
   logic                 close_idle;
@@ -281,10 +293,142 @@ module fqm_asm
         left_m2_q    <= pdu_room - 17'(head_len_p2);
         left_m3_q    <= pdu_room - 17'(head_len_p3);
       end
-      if (state_q == ST_NEXT && bearer_q != 2'd3) begin
+      if (bearer_done && bearer_q != 2'd3) begin
         bearer_q <= bearer_q + 2'd1;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Look-ahead open
+
+  // While a bearer runs, the next bearer's queue is opened, and its walk
+  // starts as soon as the walker is free. The walker holds its entries until
+  // the switch. A second watch follows its appends until then, and the main
+  // watch takes over its state at the switch.
+  logic                   eo_valid_q;
+  logic                   la_issue;
+  logic                   la_accept;
+  logic                   la_wait_q;
+  logic                   la_nonempty_q;
+  logic                   la_hit;
+  logic                   la_go_q;
+  logic                   la_started_q;
+  logic                   la_start;
+  logic                   hold_next;
+  ptr_t                   la_head_q;
+  ptr_t                   la_tail_q;
+  logic                   la_switch;
+  logic                   la_cancel;
+  logic                   ahead_next;
+  logic                   la_watch_q;
+  logic [DESC_TABLES-1:0] la_table_hot_q;
+  logic [QID_W-1:0]       la_qid;
+  ptr_t                   la_known_tail_q;
+  ptr_t                   la_known_tail;
+  logic                   la_ext_valid_q;
+  ptr_t                   la_ext_head_q;
+  ptr_t                   la_ext_head;
+  logic                   la_tail_moved_q;
+  logic                   la_head_moved_q;
+  ptr_t                   la_bc_head_q;
+  ptr_t                   la_bc_tail_q;
+  logic                   la_sel_valid;
+  logic [QID_W-1:0]       la_sel_qid;
+  ptr_t                   la_sel_old_tail;
+  ptr_t                   la_sel_head;
+  ptr_t                   la_sel_tail;
+  logic                   la_match;
+
+  assign la_qid     = {pid_q[11:4], bearer_q + 2'd1};
+  assign la_accept  = ahead_q & eo_valid_q & eo_ready;
+  assign la_hit     = la_wait_q & eo_resp_valid & eo_resp_desc.nonempty;
+  assign ahead_busy = ahead_q & (eo_valid_q | la_wait_q);
+  assign la_switch  = bearer_done & ~last_bearer & ahead_q;
+  assign la_cancel  = bearer_done & last_bearer & ahead_q;
+  assign ahead_next = la_issue | (ahead_q & ~bearer_done);
+  assign la_start   = la_go_q & ~walk_active_q & ~walk_start_q & ~la_cancel;
+  assign hold_next  = (la_started_q | la_start) & ahead_next;
+
+  always_ff @(posedge gclk) begin
+    la_table_hot_q <= DESC_TABLES'(1) << la_qid[2:0];
+  end
+
+  always_comb begin
+    la_sel_valid    = 1'b0;
+    la_sel_qid      = '0;
+    la_sel_old_tail = '0;
+    la_sel_head     = '0;
+    la_sel_tail     = '0;
+    for (int t = 0; t < DESC_TABLES; t++) begin
+      la_sel_valid    = la_sel_valid | (la_table_hot_q[t] & bc_valid[t]);
+      la_sel_qid      = la_sel_qid | ({QID_W{la_table_hot_q[t]}} & bc_qid[t]);
+      la_sel_old_tail = la_sel_old_tail | ({PTR_W{la_table_hot_q[t]}} & bc_old_tail[t]);
+      la_sel_head     = la_sel_head | ({PTR_W{la_table_hot_q[t]}} & bc_head[t]);
+      la_sel_tail     = la_sel_tail | ({PTR_W{la_table_hot_q[t]}} & bc_tail[t]);
+    end
+  end
+
+  assign la_known_tail = la_tail_moved_q ? la_bc_tail_q : la_known_tail_q;
+  assign la_ext_head   = la_head_moved_q ? la_bc_head_q : la_ext_head_q;
+  assign la_match      = la_watch_q
+                       & la_sel_valid
+                       & (la_sel_qid == la_qid)
+                       & (la_sel_old_tail == la_known_tail);
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      ahead_q         <= 1'b0;
+      la_wait_q       <= 1'b0;
+      la_watch_q      <= 1'b0;
+      la_ext_valid_q  <= 1'b0;
+      la_tail_moved_q <= 1'b0;
+      la_head_moved_q <= 1'b0;
+      la_go_q         <= 1'b0;
+      la_started_q    <= 1'b0;
+    end else begin
+      ahead_q         <= ahead_next;
+      la_tail_moved_q <= la_match;
+      la_head_moved_q <= la_match & ~la_ext_valid_q;
+      if (la_accept) begin
+        la_wait_q <= 1'b1;
+      end else if (eo_resp_valid) begin
+        la_wait_q <= 1'b0;
+      end
+      if (la_hit) begin
+        la_watch_q     <= 1'b1;
+        la_ext_valid_q <= 1'b0;
+      end else if (la_match) begin
+        la_ext_valid_q <= 1'b1;
+      end
+      if (la_hit) begin
+        la_go_q <= 1'b1;
+      end else if (la_start || la_cancel) begin
+        la_go_q <= 1'b0;
+      end
+      if (bearer_done) begin
+        la_started_q <= 1'b0;
+      end else if (la_start) begin
+        la_started_q <= 1'b1;
+      end
+      if (bearer_done) begin
+        la_watch_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (la_wait_q) begin
+      la_head_q       <= eo_resp_desc.head;
+      la_tail_q       <= eo_resp_desc.tail;
+      la_known_tail_q <= eo_resp_desc.tail;
+      la_nonempty_q   <= eo_resp_desc.nonempty;
+    end else begin
+      la_known_tail_q <= la_known_tail;
+    end
+    la_ext_head_q <= la_ext_head;
+    la_bc_head_q  <= la_sel_head;
+    la_bc_tail_q  <= la_sel_tail;
   end
 
   // ---------------------------------------------------------------------------
@@ -311,9 +455,10 @@ module fqm_asm
 
   // One-hot copy of the open queue's table. It follows qid one cycle late,
   // which is early enough: the watch opens three cycles after a bearer change
-  // at the earliest.
+  // at the earliest. A look-ahead switch hands over the second watch's copy
+  // with the bearer.
   always_ff @(posedge gclk) begin
-    table_hot_q <= DESC_TABLES'(1) << table_sel;
+    table_hot_q <= la_switch ? la_table_hot_q : DESC_TABLES'(1) << table_sel;
   end
 
   always_comb begin
@@ -345,8 +490,8 @@ module fqm_asm
   assign ext_head   = head_moved_q ? bc_head_q : ext_head_q;
 
   always_ff @(posedge gclk) begin
-    bc_head_q <= bc_sel_head;
-    bc_tail_q <= bc_sel_tail;
+    bc_head_q <= la_switch ? la_sel_head : bc_sel_head;
+    bc_tail_q <= la_switch ? la_sel_tail : bc_sel_tail;
   end
 
   // ---------------------------------------------------------------------------
@@ -375,6 +520,8 @@ module fqm_asm
   // The walker ends at the tail it was given. If an append moved the tail
   // since, a new walk picks up from the appended head.
   assign resume = running
+                & ~ahead_q
+                & ~la_go_q
                 & ~walk_active_q
                 & ~walk_start_q
                 & ext_valid_q
@@ -386,7 +533,7 @@ module fqm_asm
   assign walk_entry.fill_m1 = walk_link.fill_m1;
   assign walk_entry.ptr     = walk_ptr;
 
-  assign walk_push  = walk_valid & walk_ready_q & running & ~walk_stop_q;
+  assign walk_push  = walk_valid & walk_ready_q & fetching & ~walk_stop_q;
   assign walk_clear = (state_q == ST_DRAIN);
 
   // The ready counts a push in every cycle it was high and ignores pops, so
@@ -406,12 +553,13 @@ module fqm_asm
       tail_moved_q      <= 1'b0;
       head_moved_q      <= 1'b0;
     end else begin
-      tail_moved_q      <= bc_match & ~open_wait;
-      head_moved_q      <= bc_match & (~ext_valid_q | resume) & ~open_wait;
+      tail_moved_q      <= la_switch ? la_match : bc_match & ~open_wait;
+      head_moved_q      <= la_switch ? la_match & ~la_ext_valid_q
+                                     : bc_match & (~ext_valid_q | resume) & ~open_wait;
       walk_start_q      <= 1'b0;
       walk_stop_q       <= 1'b0;
-      walk_ready_q      <= walk_ready_next;
-      walk_ready_port_q <= walk_ready_next;
+      walk_ready_q      <= walk_ready_next & ~hold_next;
+      walk_ready_port_q <= walk_ready_next & ~hold_next;
 
       if (segment_done) begin
         walk_active_q <= 1'b0;
@@ -431,8 +579,24 @@ module fqm_asm
       end
 
       if (stop_now) begin
-        watch_q       <= 1'b0;
-        walk_stop_q   <= walk_active_q & ~segment_done;
+        watch_q <= 1'b0;
+        if (!la_started_q) begin
+          walk_stop_q   <= walk_active_q & ~segment_done;
+          walk_active_q <= 1'b0;
+        end
+      end
+
+      if (la_start) begin
+        walk_start_q  <= 1'b1;
+        walk_active_q <= 1'b1;
+      end
+
+      if (la_switch) begin
+        watch_q     <= 1'b1;
+        ext_valid_q <= la_ext_valid_q | la_match;
+      end
+      if (la_cancel && la_started_q) begin
+        walk_stop_q   <= walk_active_q;
         walk_active_q <= 1'b0;
       end
     end
@@ -450,18 +614,26 @@ module fqm_asm
       walk_seg_q   <= '0;
       next_first_q <= 1'b1;
     end else begin
-      if (resume) begin
+      if (la_start) begin
+        walk_first_q <= la_head_q;
+        walk_last_q  <= la_tail_q;
+        walk_end_q   <= la_tail_q;
+        next_first_q <= 1'b1;
+      end else if (resume) begin
         walk_first_q <= ext_head;
         walk_last_q  <= known_tail;
         walk_end_q   <= known_tail;
         walk_seg_q   <= walk_seg_q + 4'd1;
       end
-      known_tail_q <= known_tail;
-      if (walk_push) begin
+      if (la_switch) begin
+        walk_seg_q <= '0;
+      end
+      known_tail_q <= la_switch ? la_known_tail : known_tail;
+      if (walk_push && !la_start) begin
         next_first_q <= walk_link.eop;
       end
     end
-    ext_head_q <= ext_head;
+    ext_head_q <= la_switch ? la_ext_head : ext_head;
   end
 
   assign walk_start = walk_start_q;
@@ -502,7 +674,8 @@ module fqm_asm
   // A credit is a slot in the read data buffer. It comes back in the cycle
   // the oldest read leaves, so a full buffer still issues one read a cycle.
   assign credit    = (32'(meta_count) < READ_DEPTH) | meta_pop;
-  assign read_load = running
+  assign read_load = fetching
+                   & ~stale_q
                    & walk_head_valid
                    & credit
                    & ~rd_slot_valid_q[rd_tail_q];
@@ -643,20 +816,31 @@ module fqm_asm
 
   // More of the queue is on its way when a later walk has started or an
   // append was seen past the tail that this cell ends.
-  assign more_queued = (walk_seg_q != parse_seg_q) | ext_valid_q;
+  assign more_queued = (walk_seg_q != parse_seg_q) | (ext_valid_q & ~ahead_q);
 
   assign run_take   = running & head_valid & parse_free;
-  assign consume    = run_take | ((state_q == ST_DRAIN) & head_valid);
+  assign consume    = run_take | (stale_q & head_valid);
   assign take       = ~(meta_head.first & ~fits);
   assign stop_nofit = run_take & meta_head.first & ~fits;
   assign stop_tail  = run_take & take & meta_head.eop & meta_head.seg_end & ~more_queued;
   assign stop_now   = stop_nofit | stop_tail;
 
+  // Reads issued before a stop come back after it and are dropped. The next
+  // bearer is opened meanwhile, and its reads wait until the last of these
+  // has left the buffer.
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      stale_q <= 1'b0;
+    end else begin
+      stale_q <= stop_now | (stale_q & (meta_count != '0));
+    end
+  end
+
   assign used_bytes_add = used_bytes_q + (meta_head.first ? QBYTES_W'(pdu_len) : '0);
 
   always_ff @(posedge gclk) begin
-    if (open_wait) begin
-      run_head_q   <= eo_resp_desc.head;
+    if (open_wait || la_switch) begin
+      run_head_q   <= open_wait ? eo_resp_desc.head : la_head_q;
       used_bytes_q <= '0;
       used_cells_q <= '0;
       parse_seg_q  <= '0;
@@ -997,8 +1181,85 @@ module fqm_asm
   ptr_t                   cl_bc_old_tail;
   ptr_t                   cl_bc_head;
 
+  // A stop while the close is busy waits in a second set of registers, so
+  // the next bearer need not wait for the last close before it parses.
+  logic                   pend_valid_q;
+  logic [QID_W-1:0]       pend_qid_q;
+  logic                   pend_empty_q;
+  ptr_t                   pend_head_q;
+  ptr_t                   pend_last_q;
+  logic [QBYTES_W-1:0]    pend_bytes_q;
+  logic [COUNT_W-1:0]     pend_cells_q;
+  logic [DESC_TABLES-1:0] pend_hot_q;
+  ptr_t                   pend_run_head_q;
+  logic                   pend_ext_valid_q;
+  ptr_t                   pend_ext_head_q;
+  logic                   pend_match;
+  logic                   pend_load;
+  logic                   promote;
+  logic                   close_free;
+  logic                   pd_bc_valid;
+  logic [QID_W-1:0]       pd_bc_qid;
+  ptr_t                   pd_bc_old_tail;
+  ptr_t                   pd_bc_head;
+
   assign close_idle  = (close_q == CL_IDLE);
+  assign close_free  = close_idle & ~pend_valid_q;
   assign close_start = stop_tail | (stop_nofit & (used_cells_q != '0));
+  assign pend_load   = ~close_free & ~pend_valid_q & run_take;
+  assign promote     = close_idle & pend_valid_q;
+
+  always_comb begin
+    pd_bc_valid    = 1'b0;
+    pd_bc_qid      = '0;
+    pd_bc_old_tail = '0;
+    pd_bc_head     = '0;
+    for (int t = 0; t < DESC_TABLES; t++) begin
+      pd_bc_valid    = pd_bc_valid | (pend_hot_q[t] & bc_valid[t]);
+      pd_bc_qid      = pd_bc_qid | ({QID_W{pend_hot_q[t]}} & bc_qid[t]);
+      pd_bc_old_tail = pd_bc_old_tail | ({PTR_W{pend_hot_q[t]}} & bc_old_tail[t]);
+      pd_bc_head     = pd_bc_head | ({PTR_W{pend_hot_q[t]}} & bc_head[t]);
+    end
+  end
+
+  assign pend_match = pend_valid_q
+                    & pend_empty_q
+                    & ~pend_ext_valid_q
+                    & pd_bc_valid
+                    & (pd_bc_qid == pend_qid_q)
+                    & (pd_bc_old_tail == pend_last_q);
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      pend_valid_q <= 1'b0;
+    end else if (promote) begin
+      pend_valid_q <= 1'b0;
+    end else if (close_start && !close_free) begin
+      pend_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pend_load) begin
+      pend_qid_q       <= qid;
+      pend_empty_q     <= stop_tail;
+      pend_head_q      <= meta_head.ptr;
+      pend_last_q      <= stop_tail ? meta_head.ptr : last_ptr_q;
+      pend_bytes_q     <= stop_tail ? used_bytes_add : used_bytes_q;
+      pend_cells_q     <= stop_tail ? used_cells_q + COUNT_W'(1) : used_cells_q;
+      pend_hot_q       <= table_hot_q;
+      pend_run_head_q  <= run_head_q;
+      pend_ext_valid_q <= stop_tail & (bc_match | ext_valid_q);
+      pend_ext_head_q  <= ext_valid_q ? ext_head : bc_sel_head;
+    end else begin
+      if (pend_valid_q && !pend_ext_valid_q) begin
+        pend_ext_head_q <= pd_bc_head;
+      end
+      if (pend_match) begin
+        pend_ext_valid_q <= 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     cl_bc_valid    = 1'b0;
@@ -1030,7 +1291,7 @@ module fqm_asm
     end else begin
       case (close_q)
         CL_IDLE: begin
-          if (close_start) begin
+          if (promote || (close_start && close_free)) begin
             close_q    <= CL_REQ;
             ec_valid_q <= 1'b1;
           end
@@ -1069,7 +1330,18 @@ module fqm_asm
   // parse stage takes, so only the selects wait for the fit decision. They
   // hold from the edge that starts the close.
   always_ff @(posedge gclk) begin
-    if (close_idle && run_take) begin
+    if (promote) begin
+      ec_qid_q          <= pend_qid_q;
+      ec_empty_q        <= pend_empty_q;
+      ec_head_q         <= pend_head_q;
+      ec_last_q         <= pend_last_q;
+      ec_bytes_q        <= pend_bytes_q;
+      close_cells_q     <= pend_cells_q;
+      close_hot_q       <= pend_hot_q;
+      close_head_q      <= pend_run_head_q;
+      close_ext_valid_q <= pend_ext_valid_q | pend_match;
+      close_ext_head_q  <= pend_ext_valid_q ? pend_ext_head_q : pd_bc_head;
+    end else if (close_free && run_take) begin
       ec_qid_q          <= qid;
       ec_empty_q        <= stop_tail;
       ec_head_q         <= meta_head.ptr;
@@ -1078,8 +1350,8 @@ module fqm_asm
       close_cells_q     <= stop_tail ? used_cells_q + COUNT_W'(1) : used_cells_q;
       close_hot_q       <= table_hot_q;
       close_head_q      <= run_head_q;
-      close_ext_valid_q <= stop_tail & bc_match;
-      close_ext_head_q  <= bc_sel_head;
+      close_ext_valid_q <= stop_tail & (bc_match | ext_valid_q);
+      close_ext_head_q  <= ext_valid_q ? ext_head : bc_sel_head;
     end else begin
       // The head is taken from every broadcast until one matches, then held
       if (!close_idle && !close_ext_valid_q) begin
@@ -1109,7 +1381,6 @@ module fqm_asm
   // ---------------------------------------------------------------------------
   // Block sequence
 
-  logic eo_valid_q;
   logic hw_valid_q;
   logic hw_done_q;
   logic ef_valid_q;
@@ -1136,34 +1407,61 @@ module fqm_asm
           if (bytes_left_q < 16'd3) begin
             state_q <= ST_PAD;
           end else begin
-            state_q <= ST_OPEN;
+            state_q    <= ST_OPEN;
+            eo_valid_q <= 1'b1;
           end
         end
         ST_OPEN: begin
           if (eo_valid_q && eo_ready) begin
             eo_valid_q <= 1'b0;
             state_q    <= ST_OPEN_WAIT;
-          end else if (close_idle) begin
-            eo_valid_q <= 1'b1;
           end
         end
+        // The next bearer is opened and walked while the last one's close and
+        // stale reads are still out. Its cells are read once the stale ones
+        // have gone and parsed once a waiting stop has moved into the close
+        // registers, because only two stops can be held.
         ST_OPEN_WAIT: begin
           if (eo_resp_valid) begin
-            state_q <= eo_resp_desc.nonempty ? ST_RUN : ST_NEXT;
+            if (!eo_resp_desc.nonempty) begin
+              state_q <= ST_NEXT;
+            end else begin
+              state_q <= (!pend_valid_q && !stale_q) ? ST_RUN : ST_HOLD;
+            end
+          end
+        end
+        ST_HOLD: begin
+          if (!pend_valid_q && !stale_q) begin
+            state_q <= ST_RUN;
           end
         end
         ST_RUN: begin
           if (stop_now) begin
             state_q <= ST_DRAIN;
           end
-        end
-        ST_DRAIN: begin
-          if (meta_count == '0 && !walk_stop_q) begin
-            state_q <= ST_NEXT;
+          if (la_issue) begin
+            eo_valid_q <= 1'b1;
+          end
+          if (la_accept) begin
+            eo_valid_q <= 1'b0;
           end
         end
-        ST_NEXT: begin
-          state_q <= (bearer_q == 2'd3) ? ST_PAD : ST_CHECK;
+        ST_DRAIN, ST_NEXT: begin
+          if (la_accept) begin
+            eo_valid_q <= 1'b0;
+          end
+          if (bearer_done) begin
+            if (last_bearer) begin
+              state_q <= ST_PAD;
+            end else if (!ahead_q) begin
+              state_q    <= ST_OPEN;
+              eo_valid_q <= 1'b1;
+            end else if (!la_nonempty_q) begin
+              state_q <= ST_NEXT;
+            end else begin
+              state_q <= (!pend_valid_q && !stale_q) ? ST_RUN : ST_HOLD;
+            end
+          end
         end
         ST_PAD: begin
           if (pad_left_q == '0) begin
@@ -1217,12 +1515,13 @@ module fqm_asm
                 & ef_posted_q
                 & ~ef_valid_q
                 & close_idle
+                & ~pend_valid_q
                 & (meta_count == '0);
 
   always_ff @(posedge gclk) begin
     // Padding runs to the end of the last cell. Only the bytes up to the
     // block size count, the rest are zeros that egress drops.
-    if ((state_q == ST_CHECK && bytes_left_q < 16'd3) || (state_q == ST_NEXT && bearer_q == 2'd3)) begin
+    if ((state_q == ST_CHECK && bytes_left_q < 16'd3) || (bearer_done && last_bearer)) begin
       pad_left_q <= 15'(bytes_left_q) + 15'(pad_round_q);
       pad_mark_q <= (bytes_left_q != '0);
     end else if (pad_load) begin
@@ -1232,7 +1531,15 @@ module fqm_asm
   end
 
   assign eo_valid = eo_valid_q;
-  assign eo_qid   = qid;
+  assign eo_qid   = {pid_q[11:4], bearer_q + 2'(ahead_q)};
+
+  // The look-ahead open goes out as soon as a bearer runs. From then on the
+  // bearer takes no more appends, which leaves the walker to the next one.
+  assign la_issue = running
+                  & ~ahead_q
+                  & ~eo_valid_q
+                  & (bearer_q != 2'd3)
+                  & (bytes_left_q >= 16'd3);
 
   assign hw_valid          = hw_valid_q;
   assign hw_pid            = pid_q;
