@@ -239,7 +239,8 @@ every queue and HARQ buffer is lost. A run goes as follows:
 2. To be told of the end by ``cfg_irq``, set ``IRQ_MASK.bist_mask`` (bit 16 of
    0x0024).
 3. Write 1 to ``BIST_CTRL`` (0x0100). The block lowers its readies at once
-   and lets the transfers inside it finish before the march.
+   and lets the transfers inside it finish before the march. Grants, blocks
+   and PDUs that still wait for cells are dropped without an error.
 4. Poll ``BIST_STATUS`` (0x0104) until ``done`` (bit 1) is set, or wait for
    ``cfg_irq``. Meanwhile only ``ID``, ``STATUS`` and offsets 0x0100 to
    0x03FF accept an access, and other accesses wait.

@@ -1,0 +1,90 @@
+Runs 57 and 58: RTL mends seen at the ports, laid out once
+==========================================================
+
+Nine faults were found at the ports of the RTL of run 56 (commit c1db358):
+two hangs, a BIST start that never ended, assembly stopped by a stream of
+short PDUs, HARQ ownership taken at the entry write instead of at the first
+egress beat, a core reset in mid-PDU, and four rates. Each was mended at its
+cause, and each has a bench case that fails on the RTL of c1db358 and passes
+after the mend. The bench also runs at five engines now (``make
+bench_engines``, in CI). The merged RTL was laid out as run 57 (without the
+bearer look-ahead) and run 58 (the whole set, commit c209019).
+
+RTL mends
+---------
+
+=================================== ==================================================== =====================
+Fault                               Cause and mend                                        Bench case (run)
+=================================== ==================================================== =====================
+A covered grant stalls, and a       idle allocators parked cells in their offer and       ``pool`` (corners),
+padding block at the reset floor    spare registers that no other allocator could take.   ``latency`` floor 0
+hangs the block                     An engine is now refilled only while its block is
+                                    owed cells, and enqueue's cells are lent to an
+                                    engine once the lists are empty
+BIST start never ends while a       the quiesce waited for units that waited for cells.   ``bist_wait`` (bist)
+grant or ingress waits for cells    A unit that waits only for cells counts as idle, and
+                                    the flush comes before the march and resets the
+                                    engines
+One-cell PDUs stop every engine     the descriptor pipeline picked appends first. Opens,  ``short_stream``
+                                    closes and status reads now share a fair pick that    (corners)
+                                    alternates with appends
+Ownership at the entry write        the engine posted the entry write and the egress      ``ownership`` (harq)
+                                    request together. The process is now owned from the
+                                    cycle in which egress presents the first beat, and
+                                    the engine posts to egress once its entry is taken
+Core reset in mid-PDU               ingress lost its PDU state in the reset. The rest of  ``reset_cut`` (resets)
+                                    a cut PDU is now discarded up to ``ing_tlast``
+Back-to-back retransmissions close  the HARQ intake counted the retransmission that       ``ownership`` (harq)
+the grant port                      egress took in the same cycle
+Egress below one beat a cycle on    the next block was loaded only after the last read    ``egress_new``
+small ready blocks                  of the current one. Its head read is now loaded       (latency),
+                                    behind the last read, and the queue head is walked    ``egress_retx`` (harq)
+                                    ahead
+40-byte PDUs over bearers           wrong hints at joins (147 of about 195 joins in an    ``bearers``,
+assemble at 12.3 bytes a cycle      8,192-byte block) and a bearer switch of about 21     ``lookahead``
+                                    cycles. Each append now rewrites the hint before
+                                    the old tail, and the engine opens and walks the
+                                    next bearer while the current one runs
+Ingress at 0.86 to 0.92 beats a     rotating ranks let five engines drain the prefetch    ``pool`` (corners)
+cycle with five engines             heads. Enqueue now ranks first and keeps the first
+                                    two heads while three or more lists hold cells
+=================================== ==================================================== =====================
+
+The five-engine workload test hung in its built-egress fill, which sent PDUs
+to six UEs until the pool sat at the reserve floor of 1,280 cells. The
+testbench now drains the queues first and counts each PDU once it is
+accepted.
+
+Before and after, in the simulator at one engine except the last row, which
+is at five:
+
+=========================================== ============ ============
+Figure                                      c1db358      c209019
+=========================================== ============ ============
+8,192-byte block, 256 cells at the floor    not sent     820 cycles
+Grant of 10 cells at ``FREE_COUNT`` 10       not sent     82 cycles
+``FREE_COUNT`` at floor 0 with ingress on   2            0
+BIST while a grant waits for cells          not done     20,770 cycles
+2,000-byte block beside one-cell PDUs       none in      235 cycles
+                                            4,000 cycles
+Six retransmissions, egress idle            7 edges      6 edges
+Egress, eight ready 33-byte blocks          0.63 beats   1.00 beats
+Assembly, 40-byte PDUs over four bearers    12.3 B       17.1 B
+Slot of four 8,192-byte grants (egress)     0.825 beats  0.999 beats
+Egress under full 40-byte ingress           8.2 B        12.9 B
+Ingress beside five busy engines, 40-byte   0.77 beats   0.989 beats
+=========================================== ============ ============
+
+The last row misses the 0.99 that the pool case expects by 0.001 and stays a
+listed miss (``bench_engines.corners``). The stalls left are appends that
+wait behind the engines' queue opens and closes in the descriptor pipeline.
+
+The sign-off command's bench check on commit c209019 passes every run,
+with retransmission latency 9 and ACK to allocation 6 cycles, workload
+ingress 15.979, egress 15.989 and assembly 25.547 bytes a cycle, and BIST
+22,790 cycles. On commit 7f0668b, before the look-ahead, its workload read
+14.649 bytes a cycle at egress, under the 15.84 goal: the scheduler keeps
+four new grants outstanding, and in that stimulus one 12,288-byte block was
+built while egress had drained the rest. The figure depends on how the
+scheduler's draws fall, and it is not a measure of the egress unit
+(24,576 bytes in 1,536 cycles over built blocks in every run).
