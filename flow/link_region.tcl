@@ -142,10 +142,15 @@ if {[dict size $members] >= $cone_limit} {
 }
 set cone_cells [dict size $members]
 
-# The link manager's own registers
+# The link manager's own registers, but for the table of recent tails. That
+# table is read and written a cycle off the walk loop, and its 2,500 flops in
+# the region crowded the region's west edge (run 58: 449 tracks of global
+# route overflow there, against 53 without them in run 57).
 foreach inst [$block getInsts] {
-  if {[string match {u_linkmgr.*} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
-    dict set members [$inst getName] $inst
+  set name [$inst getName]
+  if {[string match {u_linkmgr.*} $name] && ![string match {u_linkmgr.before_*} $name]
+      && [[$inst getMaster] getType] eq "CORE"} {
+    dict set members $name $inst
   }
 }
 
