@@ -385,7 +385,8 @@ banks, so the loop crossed the die twice. The flow therefore finds that logic
 by connection (the combinational cones after every link memory output and
 before every input) and holds it, with the link manager's registers, in a
 region reaching 30 um around the link cluster, but stopping 10.8 um short of
-each bank row. The band between the rows is only 22 um taller than the
+each bank row. The table of recent tails, which works a cycle off the loop,
+stays outside the region. The band between the rows is only 22 um taller than the
 cluster on each side, and a region reaching into the rows left the traffic
 between the west and east halves no room (runs, "Run 25").
 
