@@ -165,6 +165,7 @@ module fundao_qm_tb;
   `include "fqm_tb_lookahead.svh"
   `include "fqm_tb_egress.svh"
   `include "fqm_tb_ownership.svh"
+  `include "fqm_tb_hidden.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -198,7 +199,7 @@ module fundao_qm_tb;
   `BENCH_TEST("feedback_burst", test_feedback_burst())
   `BENCH_TEST("csr", test_csr())
   `BENCH_TEST("registers", begin test_csr(); test_errors(); end)
-  `BENCH_TEST("harq", begin test_harq(); test_egress_retx(); test_ownership(); end)
+  `BENCH_TEST("harq", begin test_harq(); test_egress_retx(); test_ownership(); test_hidden(); end)
   `BENCH_TEST("feedback_skid", begin test_feedback_skid(); test_feedback_burst(); end)
   `BENCH_TEST("corners", begin test_corners(); test_short_stream(); test_pool(); end)
   `BENCH_TEST("bist_wait", test_bist_wait())
@@ -212,6 +213,7 @@ module fundao_qm_tb;
   `BENCH_TEST("smoke", test_smoke())
   `BENCH_TEST("short_stream", test_short_stream())
   `BENCH_TEST("reset_cut", test_reset_cut())
+  `BENCH_TEST("hidden", test_hidden())
 
   initial begin
     int seed = 1;
