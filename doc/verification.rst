@@ -110,7 +110,10 @@ Run                What it covers
                    request queue, then egress over sixteen retransmissions
                    granted back to back, then ``ownership``: feedback and
                    retransmissions around a new block's first beat, and
-                   retransmission bursts
+                   retransmission bursts, then ``hidden``: retransmissions of
+                   processes filed as hidden in every one of the sixteen
+                   hidden slots, and of a process whose number differs from
+                   a hidden one in bit 2
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
@@ -146,7 +149,7 @@ register checks and the error cases share ``registers``, ``bist_wait`` and
 ``reset_cut`` run after ``bist`` and ``resets``, ``short_stream`` and ``pool``
 after ``corners``, ``feedback_burst`` after ``feedback_skid``, ``lookahead``
 after ``bearers``, the egress rate cases ``egress_new`` and ``egress_retx``
-after ``latency`` and ``harq``, and ``ownership`` after ``harq``
+after ``latency`` and ``harq``, and ``ownership`` and ``hidden`` after ``harq``
 (``+test=NAME`` still runs each part alone).
 
 The pool cases expect what the interface chapter states at the ports. Every
@@ -511,6 +514,52 @@ unreachable from the ports: the kept mask's bit 3 in ``fqm_enqueue.sv``
 feedback stage (``fqm_harq.sv``, 760). The held-feedback compare of the
 grant unit's array entries (``fqm_grant.sv``, 368) was drawn again and is
 now caught by ``feedback_skid``.
+
+Survivors on commit ba82eaa
+---------------------------
+
+The mutant check on the RTL of commit ba82eaa passes with 26 of 30 over all
+modules and 18 of 20 in control logic, and leaves six survivors. Three of
+them are the ones argued above (``fqm_enqueue.sv:424``, ``fqm_rr_arb.sv:44``
+and ``fqm_feedback.sv:57``), and those arguments were not redone on this
+RTL. The other three are new or have moved:
+
+* **Hidden compare of a retransmission** (``fqm_harq.sv:192``, bit 2 of the
+  process stuck at 1 in one slot's compare for ``h_hidden``), now caught by
+  ``hidden``. Every process that the ownership cases filed as hidden had bit
+  2 set, and only the lowest slot of table 0 and the highest of table 1 were
+  ever used. ``hidden`` stops egress behind a 3,000-byte block and grants
+  fourteen unowned processes of one table with bit 2 clear. The entry writes
+  that get past egress's full request queue fill slots 0 to 7 (table 0) or
+  8 to 15 (table 1) at one engine, and 0 to 8 or 7 to 15 at five, and a
+  retransmission of each one must be refused. A second case retransmits a
+  process P while the new block of P + 4 waits, which must send P's block.
+  With the compare mutated in one slot, for each of the sixteen slots, the
+  run fails at one and at five engines, for example in slot 0::
+
+      [1905] BENCH FAIL egress block of 150 bytes with tag 16 that no accepted grant carries
+      [2251] BENCH FAIL retransmissions before new blocks, table 0: ERR_COUNT RETX_UNOWNED is 13, expected 14 to 14
+      [10029] BENCH FAIL retransmission of process 3440 beside process 3444: retransmission of process 3440 not sent
+
+* **Entry write hold against the second feedback stage**
+  (``fqm_harq.sv:815``, ``hw_g2_hit_q`` stuck at 0), not reachable, as
+  argued above. A probe in a scratch copy of the HARQ unit over all twelve
+  runs at one and at five engines found no cycle with the registered
+  compare set while an engine presented an entry write. An entry write was
+  first presented at least 23 cycles after the release of its process and at
+  least 30 cycles after the last ACK of that process left the second stage,
+  where the registered compare covers one cycle. All twelve runs pass on the
+  mutated copy at one engine.
+* **Write enable of the table of cells before a tail**
+  (``fqm_linkmgr.sv:1268``, bit 4 of the tag in set 47, way 0, never
+  written). This one is not caught yet. With the bit stuck, the entry can
+  match a tail whose cell differs from the stored one in bit 6. A tail
+  written into that way and then replaced by such a tail of another queue
+  makes the first tail's join hit the wrong entry, and the rewrite then
+  stores the first tail as ``next`` of a cell in the other queue's list. That
+  would show at egress, but it needs two queues whose tail cells differ only
+  in bit 6 of the cell number in one set, in that order, and no run steers
+  cell allocation that closely.
 
 Ownership at a new block's first beat
 -------------------------------------
