@@ -552,14 +552,21 @@ RTL. The other three are new or have moved:
   mutated copy at one engine.
 * **Write enable of the table of cells before a tail**
   (``fqm_linkmgr.sv:1268``, bit 4 of the tag in set 47, way 0, never
-  written). This one is not caught yet. With the bit stuck, the entry can
-  match a tail whose cell differs from the stored one in bit 6. A tail
-  written into that way and then replaced by such a tail of another queue
-  makes the first tail's join hit the wrong entry, and the rewrite then
-  stores the first tail as ``next`` of a cell in the other queue's list. That
-  would show at egress, but it needs two queues whose tail cells differ only
-  in bit 6 of the cell number in one set, in that order, and no run steers
-  cell allocation that closely.
+  written), not reachable as a failure. The way then stores the tail of cell
+  T as the tail of T with bit 6 of the cell set to the stuck value. When the
+  bit differs, the join of T misses and its rewrite is dropped, which only
+  spoils a hint, as for the link write hints above. A wrong hit needs a join
+  of the other cell (T with bit 6 flipped) while the way still holds T. But
+  every tail is filed by its own last write, whose way choice matches the
+  stored tag first, so that cell takes over the way before it can be joined.
+  A probe in a scratch copy found every join in set 47 preceded by the fill
+  of its own tail, at least 11 cycles earlier (``workload``, ``corners`` and
+  ``bearers``). All twelve runs pass on the mutated copy at one engine, with
+  assembly at 25.28 bytes a cycle in ``workload`` (25.55 on the real RTL),
+  and 25.92 in ``short40`` and 17.14 in ``bearers`` as on the real RTL.
+
+The sign-off command's mutant and coverage checks have not been rerun on
+this bench.
 
 Ownership at a new block's first beat
 -------------------------------------
