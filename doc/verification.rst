@@ -521,8 +521,10 @@ Survivors on commit ba82eaa
 The mutant check on the RTL of commit ba82eaa passes with 26 of 30 over all
 modules and 18 of 20 in control logic, and leaves six survivors. Three of
 them are the ones argued above (``fqm_enqueue.sv:424``, ``fqm_rr_arb.sv:44``
-and ``fqm_feedback.sv:57``), and those arguments were not redone on this
-RTL. The other three are new or have moved:
+and ``fqm_feedback.sv:57``). The first two were made again in scratch copies,
+the arbiter's in the instance at link memory 10 alone, and all twelve runs of
+this bench pass on each at one engine. Their probes and the feedback head
+copy were not redone on this RTL. The other three are new or have moved:
 
 * **Hidden compare of a retransmission** (``fqm_harq.sv:192``, bit 2 of the
   process stuck at 1 in one slot's compare for ``h_hidden``), now caught by
