@@ -88,3 +88,46 @@ four new grants outstanding, and in that stimulus one 12,288-byte block was
 built while egress had drained the rest. The figure depends on how the
 scheduler's draws fall, and it is not a measure of the egress unit
 (24,576 bytes in 1,536 cycles over built blocks in every run).
+
+Layout
+------
+
+The mends added 15,500 synthesized cells (138,200 to 153,707), 3,639 of them
+registers, and 2,500 of those are the link manager's table of recent tails.
+Runs 57 and 58 went through the flow of run 56 unchanged.
+
+=========================== ============ ============ ============ ============
+Figure                      Run 56       Run 57       Run 58       Run 59
+=========================== ============ ============ ============ ============
+Setup on global routes      -180.9 ps    -238.6 ps    -231.8 ps    -123.3 ps
+After the repair there      -99.6 ps     -121.5 ps    -213.3 ps    -103.2 ps
+Overflow after the repair   0            53           449          0
+Router markers, first       194          1,042        (stopped)    648
+Router markers, final       61           (stopped)                 202
+Setup, final extraction     +3.6 ps                                -33.1 ps
+Hold, final extraction      +7.2 ps                                +7.8 ps
+Insertion delay at SS       332.8 ps                               399.1 ps
+Skew at SS / FF             46.6 / 50.3                            50.3 / 57.4
+Hold cells                  1,727                                  1,879
+=========================== ============ ============ ============ ============
+
+Run 58's global routes overflowed by 449 tracks, all along the link
+region's west edge (x 160 to 180 um, y 200 to 260 um), and the repair there
+ended at -213.3 ps, so the run was stopped before detailed routing. The flow
+puts every register of the link manager into the region around the link
+memories, and the region held 14,329 cells against 11,573 in run 56. The
+2,500 flops of the table of recent tails work a cycle off the walk loop, so
+run 59 leaves them out of the region (11,833 cells). Its global routes then
+had no overflow, and the repair there ended at -103.2 ps, about where run 56
+stood. Run 57 had been stopped in its ECO to make room for run 58.
+
+Run 59's final layout misses setup by 33.1 ps at SS on the flow's extraction
+of the final DEF, against +3.6 ps for run 56. Its worst paths on global routes
+are the crossbar's read return from the banks' read registers and the link
+manager's write staging, as in run 56, each with more cells on its way. The
+tree's insertion delay rose to 399.1 ps, over the 380 ps limit: the tree
+came out one level deeper after the placement moved, which runs 51 to 55
+showed for every placement change and whose cause has not been found. 162
+of the 202 router markers are at the north mouth of the channel of banks 2
+and 3, where the link region's north-west corner meets it (run 56: 24 of
+61 there). No further layout run fitted in the session.

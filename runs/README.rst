@@ -89,6 +89,9 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 54    RTL (40)    routed, ECO, GDS    163,759   24,765   46.02%  -260.9     -37.3     +3.3      1        `51-clock-trim.rst`_
 55    RTL (40)    routed, ECO, GDS    163,418   24,677   46.02%  -188.9     -27.7     +3.2      0        `51-clock-trim.rst`_
 56    RTL (40)    routed, ECO, GDS    163,359   24,710   46.02%  -180.9     -57.5     -2.3      0        `51-clock-trim.rst`_
+57    RTL         detailed route      184,607   27,855   47.34%  -238.6     -116.2    -6.5      53       `57-rtl-mends.rst`_
+58    RTL         global route        183,017   27,482   47.40%  -231.8     -173.7    -3.5      449      `57-rtl-mends.rst`_
+59    RTL (58)    routed, ECO, GDS    179,366   27,141   47.40%  -123.3     -30.1     -4.1      0        `57-rtl-mends.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -159,7 +162,13 @@ skew 52.4 ps, but -5.9 ps of setup); run 54 draws the link region's west
 edge nearer, and run 55 narrows the grid's via stacks, and both came out
 with a later tree. None of these is taken in. Run 56 holds register leaves
 back from 12 ps and is the new main line (+3.6 ps of setup, 46.6 ps of skew
-at SS and 50.3 ps at FF, 61 router markers). Run 51's area was not kept. From run 38 on,
+at SS and 50.3 ps at FF, 61 router markers). Runs 57 to 59 lay out the RTL
+mends of commit c209019 (57 without the engine's bearer look-ahead): run 57
+was stopped in its ECO and run 58 after global routing, and run 59 keeps the
+table of recent tails out of the link region and is the new main line
+(-33.1 ps of setup on the final layout, 399.1 ps of insertion, 202 router
+markers). Overflow for runs 57 to 59 is read after the repair on global
+routes. Run 51's area was not kept. From run 38 on,
 WNS, TNS and hold are read on global routes before the repairs, and cells
 and area are the placement report's, less its 13,514 taps. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
@@ -200,3 +209,4 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _45-forecast-estimates.rst: 45-forecast-estimates.rst
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
 .. _51-clock-trim.rst: 51-clock-trim.rst
+.. _57-rtl-mends.rst: 57-rtl-mends.rst
