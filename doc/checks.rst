@@ -118,7 +118,8 @@ Summary
      - All 42 macros are present under their names, every pin group of each
        macro has a timed path at each check, and a given SPEF is read and
        annotates every loaded driver. Negative slack is listed, and fails
-       unless ``signoff/pending`` lists it under ``per_macro_pin_slack``.
+       unless ``signoff/pending`` lists it under ``per_macro_pin_slack`` with a
+       row that begins with at least as many negative entries.
      - a copy of the database without HARQ table 1, a missing fast-corner
        SPEF, a missing SDC (no report), and bank 3's address pins
        disconnected

@@ -118,7 +118,8 @@ bist_fault_sim: $(CHECK_NETLIST) $(CELL_MODELS)
 # Per-macro slack
 # Exit 2 of the script means every group was timed and some slack is
 # negative. That fails the target unless signoff/pending lists the miss under
-# per_macro_pin_slack, as the route check does for its own rows.
+# per_macro_pin_slack with a row that begins with at least as many negative
+# entries, as the route check does for its own rows.
 macro_slack: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/macro_slack.txt.tmp
@@ -133,13 +134,17 @@ macro_slack: $(CHECK_DB)
 	{ cat $(CHECKS)/macro_slack.txt.tmp 2>/dev/null | grep -v "^\(PASS\|FAIL\) "; \
 	  echo "run time $$((SECONDS - start)) s"; \
 	  errors=$$(grep -c '^error:' $(CHECKS)/macro_slack.txt.tmp 2>/dev/null); \
+	  negative=$$(sed -n 's/^negative entries: \([0-9][0-9]*\) of .*/\1/p' $(CHECKS)/macro_slack.txt.tmp 2>/dev/null); \
+	  listed=$$(sed -n 's/^per_macro_pin_slack  *\([0-9][0-9]*\) .*/\1/p' $(PENDING_FILE)); \
 	  if ! grep -q "^PASS macro_slack" $(CHECKS)/macro_slack.txt.tmp 2>/dev/null; then \
 	    echo "FAIL macro_slack: router exit $$status, $${errors:-no} errors in the report"; \
-	  elif [ $$status -eq 2 ] && ! grep -q '^per_macro_pin_slack ' $(PROJECT_ROOT)/signoff/pending; then \
-	    echo "FAIL macro_slack: $$(sed -n 's/^negative entries: //p' $(CHECKS)/macro_slack.txt.tmp) entries negative, not listed in signoff/pending"; \
+	  elif [ $$status -eq 2 ] && ! grep -q '^per_macro_pin_slack ' $(PENDING_FILE); then \
+	    echo "FAIL macro_slack: $$negative entries negative, not listed in signoff/pending"; \
+	  elif [ $$status -eq 2 ] && { [ -z "$$negative" ] || [ -z "$$listed" ] || [ $$negative -gt $$listed ]; }; then \
+	    echo "FAIL macro_slack: $${negative:-an unread count of} entries negative, beyond the $${listed:-missing} figure of the row in signoff/pending"; \
 	  elif [ $$status -eq 2 ]; then \
-	    echo "PASS macro_slack: $$(sed -n 's/^negative entries: //p' $(CHECKS)/macro_slack.txt.tmp) entries negative, listed in signoff/pending"; \
-	  elif [ $$status -eq 0 ] && grep -q '^per_macro_pin_slack ' $(PROJECT_ROOT)/signoff/pending; then \
+	    echo "PASS macro_slack: $$negative entries negative, within the $$listed listed in signoff/pending"; \
+	  elif [ $$status -eq 0 ] && grep -q '^per_macro_pin_slack ' $(PENDING_FILE); then \
 	    echo "FAIL macro_slack: no entry negative, but signoff/pending still lists per_macro_pin_slack"; \
 	  elif [ $$status -eq 0 ] || [ $$status -eq 2 ]; then \
 	    grep "^PASS macro_slack" $(CHECKS)/macro_slack.txt.tmp; \
