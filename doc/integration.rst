@@ -6,9 +6,10 @@ ports sit on all four edges, ingress on the west, egress on the east, grants
 and feedback on the north, and the AXI4-Lite, clock, reset and test pins on
 the south. Its supply comes in on the M9 straps. The chip takes it as the
 views that ``make views`` writes to ``build/views`` from the final layout. The
-figures below name the run that made them. The block is not yet signed off,
-and run 56's layout still carries 61 router markers (4 shorts among them), so
-its views show what the hand-over will hold and are not for hand-over.
+figures below name the run that made them. The block is not yet signed off:
+run 59's layout misses setup by 33.1 ps at SS and carries 202 router markers
+(43 shorts among them), so its views show what the hand-over will hold and
+are not for hand-over.
 
 Views
 -----
@@ -63,7 +64,7 @@ The views are written from extracted parasitics. The router's extractor
 refuses a layout with shorts, so by default (``VIEW_PARASITICS=openroad``)
 the views take the flow's own extraction of the final DEF
 (``build/flow/final.spef``, which ``make route_check`` writes), the one that
-the route check and the clock report read; run 56's views were made so.
+the route check and the clock report read; run 59's views were made so.
 ``VIEW_PARASITICS=extracted`` has the router extract each corner instead, and
 fails at the SPEF with the extractor's message on a layout that it refuses.
 ``VIEW_PARASITICS=placement`` builds the rest from placement estimates,
@@ -80,8 +81,7 @@ in phase at the boundary, with every other ``clk`` rising edge on a
 ``clk_cfg`` rising edge. All paths between the two clocks are synchronous and
 timed, with one core period in each direction, and the block has no
 asynchronous clock. Both pins are on M5 at the centre of the south edge, at
-x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in runs 49 and 56,
-which share their floorplan.
+x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in runs 49, 56 and 59.
 
 In scan shift the tester drives one 100 MHz clock on both pins.
 
@@ -144,16 +144,16 @@ The standalone SDC files carry the budgets as delays from the ideal clock
 edge. Each delay adds the clock arrival at the register nearest the mean,
 which is the reference that the mode's own constraints name. The timer takes
 that register's late arrival for an input's maximum and an output's minimum,
-and its early arrival otherwise, so the files do the same. Run 56's views
+and its early arrival otherwise, so the files do the same. Run 59's views
 (extracted parasitics, see "Views") gave:
 
 =========== ====== =========== ============ ===========
 Clock       Corner Mean (ps)   Early (ps)   Late (ps)
 =========== ====== =========== ============ ===========
-``clk``     SS     286.6       264.1        309.1
-``clk``     FF     197.7       183.7        211.6
-``clk_cfg`` SS     285.5       265.8        304.4
-``clk_cfg`` FF     186.4       174.7        198.1
+``clk``     SS     342.9       319.6        366.3
+``clk``     FF     237.7       221.6        253.7
+``clk_cfg`` SS     352.2       328.3        375.3
+``clk_cfg`` FF     221.3       207.3        235.3
 =========== ====== =========== ============ ===========
 
 On run 24's views the ingress input at SS, for example, read
@@ -170,10 +170,10 @@ Insertion delay
 The MAC scheduler and the PHY encoder run on ``clk`` next to this block, and
 the SoC balances its tree to them against the block's insertion delay. The
 specification limits it at SS to 380 ps on ``clk`` and 450 ps on ``clk_cfg``,
-with a skew of at most 60 ps. Run 56's clock report, on the flow's extraction
-of the final DEF, reads 332.8 ps of insertion on ``clk`` at SS (register and
-macro clock pins between 286.2 and 332.8 ps), and a skew of 46.6 ps at SS and
-50.3 ps at FF. The timing models carry the tree in every arc,
+with a skew of at most 60 ps. Run 59's clock report, on the flow's extraction
+of the final DEF, reads 399.1 ps of insertion on ``clk`` at SS (register and
+macro clock pins between 348.8 and 399.1 ps), over the limit, and a skew of
+50.3 ps at SS and 57.4 ps at FF. The timing models carry the tree in every arc,
 so a top timed with them needs no latency of its own for the block. A top
 that balances by latency should use the mean arrivals in the table above.
 
@@ -181,7 +181,7 @@ Supply
 ------
 
 The supply pins are the M9 straps, 1.6 um wide and running the whole height
-from the south edge to the north edge. In runs 49 and 56 there are 24 of each net,
+from the south edge to the north edge. In runs 49, 56 and 59 there are 24 of each net,
 every 21.6 um, with ``VSS`` at x = 1.2 um and ``VDD`` at x = 4.4 um plus
 multiples of 21.6 um. Below them the grid has M8 straps, M5 and M6 straps at a
 10.8 um pitch and the M1 and M2 rails, and each SRAM has its own M5 straps.
@@ -195,8 +195,8 @@ straps adds to it. No share is yet set aside for the level above, and any
 share it takes lowers the block's own limit. Run 19's sign-off measured 4.0%
 on ``VDD`` and 4.2% on ``VSS``; with the denser grid over the middle macros
 the sign-off's ir check measured 2.44% and 2.51% on run 30's layout, and
-2.42% and 2.62% on run 49's in its whole sign-off. Run 56 has the same grid
-and was not measured.
+2.42% and 2.62% on run 49's in its whole sign-off. Run 59 has the same grid;
+its figures are in the README's table of targets.
 
 Pin order
 ---------
@@ -205,22 +205,22 @@ The pin order is the view ``fundao_qm_pins.csv``. Each row gives a port, its
 direction, its edge, its index along the edge (west and east from south to
 north, north and south from west to east), its layer and its rectangle in um.
 Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.048 um. Each bus
-runs from bit 0 in the order below. In runs 49 and 56:
+runs from bit 0 in the order below. In run 59:
 
 ====== ======= ===== ====================== ===========================================
 Edge   Pins    Layer Stretch (um)           Order
 ====== ======= ===== ====================== ===========================================
-west   157     M4    y = 115.680 to 123.192 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
+west   157     M4    y = 109.008 to 116.520 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
                                             ``ing_tlast``, ``ing_tvalid``,
                                             ``ing_tready``
 north  100     M5    x = 429.504 to 434.280 ``grt_data``, ``grt_valid``, ``grt_ready``,
                                             ``fb_data``, ``fb_valid``, ``fb_ready``
-east   163     M4    y = 104.640 to 112.440 ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
+east   163     M4    y = 104.304 to 112.104 ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
                                             ``eg_tlast``, ``eg_tvalid``, ``eg_tready``
 south  115     M5    x = 215.856 to 221.352 the AXI4-Lite channels, ``cfg_awaddr`` first,
                                             ending with ``cfg_irq``
 south  2       M5    x = 257.424 to 259.368 ``clk``, ``clk_cfg``
-south  52      M5    x = 262.224 to 264.696 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
+south  52      M5    x = 275.376 to 277.848 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
                                             ``test_mode``, ``scan_in``, ``scan_out``
 ====== ======= ===== ====================== ===========================================
 
@@ -281,19 +281,19 @@ shift is a signed-off mode, so the views do not time a capture at speed.
 The ASAP7 scan flop has only an inverted output, and repair puts inverters as
 well as buffers on scan paths, so whether a chain inverts changes from layout
 to layout. The test program must take lengths, order and inversion from the
-final netlist and ``fundao_qm_scan_chains.txt``. In run 56's final netlist
-(traced by ``scripts/scan_trace.py``):
+final netlist and ``fundao_qm_scan_chains.txt``. In run 59's final netlist
+(traced by the scan flush):
 
 ========== ======= ============= ===================================================
 Chains     Flops   ``scan_out``  Note
 ========== ======= ============= ===================================================
-0          1,289   inverted
-1 to 22    1,288   true
-23         1,288   true          one lockup latch, where the ``clk`` flops hand over
+0 to 15    1,440   true
+16 to 22   1,439   inverted
+23         1,439   inverted      one lockup latch, where the ``clk`` flops hand over
                                  to the ``clk_cfg`` flops
 ========== ======= ============= ===================================================
 
-The chains hold 30,913 flops in all, and the flush of run 56's final netlist
+The chains hold 34,552 flops in all, and the flush of run 59's final netlist
 passes. Each ``scan_in`` and ``scan_out`` has a buffer of its own beside its
 pin.
 
@@ -333,10 +333,10 @@ mismatch. It compares:
 The timing values of the models and the SPEF's contents are not compared with
 anything.
 
-On run 56, ``make views`` built every view beside two sign-off slices, with
-the flow's extraction as the SPEF, and all 13 comparisons passed (run 49's
-build took about 5 minutes from an empty ``build/views``);
-the four SRAM cells were reported empty in the GDS, as the flow allows.
+On run 59, ``make views`` built every view beside the whole sign-off, with
+the flow's extraction as the SPEF, and all 13 comparisons passed in about 4
+minutes from an empty ``build/views``; the four SRAM cells were reported
+empty in the GDS, as the flow allows.
 
 On run 24, ``make views`` failed at the SS parasitics after 28 s, because the
 extractor refused the layout for its shorts (101 faults). With
