@@ -519,7 +519,10 @@ Survivors on commit ba82eaa
 ---------------------------
 
 The mutant check on the RTL of commit ba82eaa passes with 26 of 30 over all
-modules and 18 of 20 in control logic, and leaves six survivors. Three of
+modules and 18 of 20 in control logic, and leaves six survivors. In the
+whole sign-off of run 59, on the bench of commit aa727c9 with ``hidden``, the
+same draw catches 27 of 30 and 18 of 20, and the five survivors left are the
+ones argued below. Three of
 them are the ones argued above (``fqm_enqueue.sv:424``, ``fqm_rr_arb.sv:44``
 and ``fqm_feedback.sv:57``). The first two were made again in scratch copies,
 the arbiter's in the instance at link memory 10 alone, and all twelve runs of

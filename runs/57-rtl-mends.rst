@@ -131,3 +131,52 @@ showed for every placement change and whose cause has not been found. 162
 of the 202 router markers are at the north mouth of the channel of banks 2
 and 3, where the link region's north-west corner meets it (run 56: 24 of
 61 there). No further layout run fitted in the session.
+
+Whole sign-off of run 59
+------------------------
+
+The sign-off command ran every check on run 59's layout with the RTL and
+bench of commit aa727c9 (``signoff run signoff/fundao_qm.toml -j 6
+--record``, beside the netlist checks and the views). Its lines:
+
+=========== ======== ============ =============================================
+Check       Verdict  Items        Figures and misses
+=========== ======== ============ =============================================
+lock        PASS     2 of 2
+size        PASS     2 of 2
+design      PASS     14 of 14
+structure   PASS     7 of 7       the listed lockup latch and unread inputs
+grid        PASS     7 of 7
+placement   PASS     4 of 4
+equiv       PASS     6 of 6
+rtl         PASS     7 of 7
+bench       PASS     16 of 16     retransmission 9, ACK 6, egress 15.99 B,
+                                  BIST 22,790 cycles
+coverage    PASS     3 of 3       (99.46% and 97.96% on the bench of c209019)
+gatesim     PASS     24 of 24
+crossings   PASS     5 of 5
+lvs         OPEN     6 of 7       35 shorts
+power       PASS     4 of 4
+electrical  OPEN     13 of 19     slew: 27 pins at SS, 1 at TT, in each mode
+parasitics  PASS     3 of 3
+slack       OPEN     52 of 54     setup -29.8 ps at SS in func and bist, 98
+                                  endpoints (``u_xbar.return_sel_q[11]`` to
+                                  ``u_xbar.rd_resp_data[26]``)
+corners     PASS     14 of 14
+mutants     PASS     2 of 2       27 of 30, 18 of 20, the five argued survivors
+macros      PASS     19 of 19
+drc         FAIL     3 of 12      M7.W.2 194, V0.M1.AUX.3 1 (listed); M4.S.2
+                                  12, M5.S.2 4, M6.S.2 8, V1.S.3 1, V4, V5 and
+                                  V6 spacing 1, 2 and 1, at the router's
+                                  markers, not yet listed when it ran
+routing     running               one tile of the router's checker done
+ir          running
+clocks      running               also sdc, constrained, exceptions, goals
+=========== ======== ============ =============================================
+
+The run was left running when the session had to land, after 2 h 50 min,
+with its timing audits at SS still going, so it gave no verdict and wrote no
+record. The lvs, electrical, slack and drc lines above were read as the run
+printed them. The drc rules at the router's markers are listed since, and
+the listed rows of the routing and clocks checks still name whole checks,
+because the run had not named their items.
