@@ -1,5 +1,5 @@
-Runs 57 and 58: RTL mends seen at the ports, laid out once
-==========================================================
+Runs 57 to 59: RTL mends seen at the ports, laid out once
+=========================================================
 
 Nine faults were found at the ports of the RTL of run 56 (commit c1db358):
 two hangs, a BIST start that never ended, assembly stopped by a stream of
