@@ -8,7 +8,8 @@ egress beat, a core reset in mid-PDU, and four rates. Each was mended at its
 cause, and each has a bench case that fails on the RTL of c1db358 and passes
 after the mend. The bench also runs at five engines now (``make
 bench_engines``, in CI). The merged RTL was laid out as run 57 (without the
-bearer look-ahead) and run 58 (the whole set, commit c209019).
+bearer look-ahead), run 58 (the whole set, commit c209019) and run 59 (the
+same with the link region changed, the new main line).
 
 RTL mends
 ---------
