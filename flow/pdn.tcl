@@ -25,8 +25,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays break the deck's cut spacing above M6, so the cuts get
-# wider pitches: 0.34 um across the V6 arrays and 0.114 um on V8.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# wider pitches: 0.34 um across the V6 arrays and 0.114 um on V8. The stacks
+# keep two columns of cuts, because across the whole M9 strap they left M7
+# pads 1.31 and 1.39 um wide, over the deck's 0.64 um (M7.W.2); two columns
+# make them 0.37 and 0.63 um.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
