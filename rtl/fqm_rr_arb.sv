@@ -1,6 +1,7 @@
 // Round-robin arbiter with a one-hot grant in the request cycle
 module fqm_rr_arb #(
-  parameter int N = 10
+  parameter int N = 10,
+  parameter bit LEAD = 1'b0
 ) (
   input  logic         clk,
   input  logic         core_rst,
@@ -39,11 +40,26 @@ module fqm_rr_arb #(
 
   assign mask_next = (|masked) ? below_masked : below_plain;
 
+  // With LEAD, port 0 stays in the mask unless it won in the last cycle, so
+  // it goes ahead of the rotation but never twice running while others wait.
+  // Its lead wins only gate the others' mask update, which keeps their
+  // rotation where it was and adds nothing to the grant path.
+  logic lead_win;
+
+  assign lead_win = LEAD && masked[0];
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       mask_q <= '1;
-    end else if (|req) begin
-      mask_q <= mask_next;
+    end else begin
+      if (|req && !lead_win) begin
+        mask_q[N-1:1] <= mask_next[N-1:1];
+      end
+      if (LEAD) begin
+        mask_q[0] <= ~grant[0];
+      end else if (|req) begin
+        mask_q[0] <= mask_next[0];
+      end
     end
   end
 

@@ -2,7 +2,10 @@
 // writers. Each bank runs its own round-robin arbiter over every port that
 // wants it, and the grants go back as the readies in the same cycle. A read
 // comes back a fixed three edges after its grant, so each reader only tracks
-// which bank it is waiting on and the responses stay in order.
+// which bank it is waiting on and the responses stay in order. Enqueue's
+// write goes ahead of the rotation unless it had the bank in the last cycle,
+// because ingress has no slack to wait with, while the engines and egress
+// are buffered.
 module fqm_xbar
   import fqm_pkg::*;
 #(
@@ -84,13 +87,21 @@ module fqm_xbar
       end
     end
 
+    // Enqueue's write is the arbiter's port 0, readers and engine writes follow
+    logic [NP-1:0] lead_req;
+    logic [NP-1:0] lead_grant;
+
+    assign lead_req = {bank_req[NP-1:NR+1], bank_req[NR-1:0], bank_req[NR]};
+    assign grant[b] = {lead_grant[NP-1:NR+1], lead_grant[0], lead_grant[NR:1]};
+
     fqm_rr_arb #(
-      .N (NP)
+      .N    (NP),
+      .LEAD (1'b1)
     ) u_arb (
       .clk      (clk),
       .core_rst (core_rst),
-      .req      (bank_req),
-      .grant    (grant[b])
+      .req      (lead_req),
+      .grant    (lead_grant)
     );
 
     always_comb begin
