@@ -141,14 +141,15 @@ Run                What it covers
                    ``lookahead``: blocks that bearer 0 fills to within two
                    bytes while bearer 1 is already walked, each followed by a
                    grant that takes bearer 1, and blocks with one PDU on
-                   every bearer
+                   every bearer, then ``ingress_sizes``: the pool case's
+                   ingress rate with PDUs of 48, 64 and 300 bytes
 ================== ==============================================================
 
 The sign-off command runs at most twelve runs, so some tests share a run: the
 register checks and the error cases share ``registers``, ``bist_wait`` and
 ``reset_cut`` run after ``bist`` and ``resets``, ``short_stream`` and ``pool``
 after ``corners``, ``feedback_burst`` after ``feedback_skid``, ``lookahead``
-after ``bearers``, the egress rate cases ``egress_new`` and ``egress_retx``
+and ``ingress_sizes`` after ``bearers``, the egress rate cases ``egress_new`` and ``egress_retx``
 after ``latency`` and ``harq``, and ``ownership`` and ``hidden`` after ``harq``
 (``+test=NAME`` still runs each part alone).
 
@@ -157,6 +158,10 @@ block of a grant that the pool covers leaves egress, and ``FREE_COUNT`` reads
 the floor less the granted cells once the blocks are built (0 at the reset
 floor). With the reserve floor lowered to 64, ingress takes at least 0.99
 beats a cycle while every engine assembles, over a window of 1,024 cycles.
+``ingress_sizes`` repeats that window with PDUs of 48 bytes (two cells in
+three beats), 64 bytes (three cells in four beats) and 300 bytes, because
+each size lines enqueue's bank writes up against the engines' reads and
+writes in its own pattern.
 
 The egress rate cases allow no idle cycle at all, since the interface chapter
 asks for one beat a cycle with blocks ready. Each block carries one PDU of

@@ -166,6 +166,7 @@ module fundao_qm_tb;
   `include "fqm_tb_egress.svh"
   `include "fqm_tb_ownership.svh"
   `include "fqm_tb_hidden.svh"
+  `include "fqm_tb_ingress_sizes.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -204,7 +205,7 @@ module fundao_qm_tb;
   `BENCH_TEST("corners", begin test_corners(); test_short_stream(); test_pool(); end)
   `BENCH_TEST("bist_wait", test_bist_wait())
   `BENCH_TEST("pool", test_pool())
-  `BENCH_TEST("bearers", begin test_bearers(); test_lookahead(); end)
+  `BENCH_TEST("bearers", begin test_bearers(); test_lookahead(); test_ingress_sizes(); end)
   `BENCH_TEST("lookahead", test_lookahead())
   `BENCH_TEST("egress_new", test_egress_new())
   `BENCH_TEST("egress_retx", test_egress_retx())
@@ -214,6 +215,7 @@ module fundao_qm_tb;
   `BENCH_TEST("short_stream", test_short_stream())
   `BENCH_TEST("reset_cut", test_reset_cut())
   `BENCH_TEST("hidden", test_hidden())
+  `BENCH_TEST("ingress_sizes", test_ingress_sizes())
 
   initial begin
     int seed = 1;
