@@ -149,9 +149,9 @@ The sign-off command runs at most twelve runs, so some tests share a run: the
 register checks and the error cases share ``registers``, ``bist_wait`` and
 ``reset_cut`` run after ``bist`` and ``resets``, ``short_stream`` and ``pool``
 after ``corners``, ``feedback_burst`` after ``feedback_skid``, ``lookahead``
-and ``ingress_sizes`` after ``bearers``, the egress rate cases ``egress_new`` and ``egress_retx``
-after ``latency`` and ``harq``, and ``ownership`` and ``hidden`` after ``harq``
-(``+test=NAME`` still runs each part alone).
+and ``ingress_sizes`` after ``bearers``, the egress rate cases ``egress_new``
+and ``egress_retx`` after ``latency`` and ``harq``, and ``ownership`` and
+``hidden`` after ``harq`` (``+test=NAME`` still runs each part alone).
 
 The pool cases expect what the interface chapter states at the ports. Every
 block of a grant that the pool covers leaves egress, and ``FREE_COUNT`` reads
