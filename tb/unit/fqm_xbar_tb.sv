@@ -345,8 +345,13 @@ module fqm_xbar_tb;
     if (!faulty) begin
       run_phase(RANDOM, 3000);
       run_phase(HOT, 1500);
+      // Enqueue's write (writer 0) leads each bank's rotation, so it waits a
+      // cycle at most, and every other port at most two rounds of the others
       for (int p = 0; p < NP; p++) begin
-        check(longest_wait[p] < NP, $sformatf("port %0d waited %0d cycles", p, longest_wait[p]));
+        int bound;
+        bound = (p == NR) ? 1 : 2 * (NP - 1);
+        check(longest_wait[p] <= bound,
+              $sformatf("port %0d waited %0d cycles, at most %0d allowed", p, longest_wait[p], bound));
         check(grants[p] > 1500 / NP / 2, $sformatf("port %0d got %0d grants", p, grants[p]));
       end
       run_phase(NEARBY, 2000);
