@@ -617,3 +617,26 @@ the ports.
   presented back to back must be taken in six consecutive cycles. With
   ``eg_tready`` low, ten retransmissions and a new grant presented back to
   back must be taken in eleven consecutive cycles.
+
+Ingress beside five engines
+---------------------------
+
+Enqueue's bank write goes ahead of each bank's rotation unless it had that
+bank in the last cycle (microarchitecture, fqm_xbar). The pool cases and
+``ingress_sizes`` check the result at the ports: ingress takes at least 0.99
+beats a cycle beside five busy engines over windows of 1,024 cycles, with
+PDUs of 40, 48, 64 and 300 bytes and the workload mix. The waits that the
+lead rule allows are checked in the crossbar's unit bench, which the
+sign-off does not run: enqueue's write waits at most one cycle for a bank,
+and every other port at most 2(NP - 1) cycles. That bench passes at one
+and at five engines, and fails when the lead's mask bit is held at one
+(ports waited 1,500 cycles).
+
+Two smaller losses were seen in scratch simulations over longer windows and
+are not mended. Over 4,096 cycles at five engines, enqueue's cell offer ran
+empty at ``FREE_COUNT`` between 100 and 1,050, because the free lists are
+popped more slowly than enqueue and five engines take cells together: 64-byte
+PDUs then read 0.995 beats a cycle and 48-byte PDUs 0.998. A few beats in
+1,024 cycles are also lost where the link manager refuses enqueue's link
+write (41-byte PDUs: 0.998). Both stay above the bench's 0.99, but the
+interface chapter asks for one beat a cycle.
