@@ -173,7 +173,9 @@ full speed reads one cell and writes one cell every cycle, and during a slot's
 burst four engines run together: 4.5 writes and 4.5 reads over 16 banks
 (56%), and about 13.5 link operations over 16 memories (84%). In that burst the
 round-robin arbitration at each memory sets the engines' rates, and the
-workload run reports them. Reads go where their data is. Writes take cells
+workload run reports them. Enqueue's writes go ahead of the rotation at each
+bank and wait at most one cycle, so ingress keeps one beat a cycle beside
+the engines. Reads go where their data is. Writes take cells
 from the free lists in rotation, so they spread over the banks.
 
 Link loops. A walk reads a cell's link entry to learn the next cell. The link
