@@ -104,11 +104,6 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN      = 5
-# The repairs before routing aim 20 ps past zero. On run 59 every failing
-# path of the final layout lost 38 to 74 ps to skew that the routed tree
-# added, and the routed repair, which can only size cells among full wires,
-# closed 70 ps of the miss at global route but not the last 33.
-export SETUP_SLACK_MARGIN     = 20
 
 # Routing layers and capacity, read by the routability-driven placement too.
 # The trunk nets (those that reach no register or macro) keep to M6 and M7.

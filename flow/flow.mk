@@ -7,7 +7,10 @@ endif
 FLOW_HOME    ?= /opt/orfs/flow
 BUILD_FLOW   ?= $(PROJECT_ROOT)/build/flow
 SYNTH_DIR    ?= $(PROJECT_ROOT)/build/synth
-NUM_CORES    ?= 8
+# Threads are pinned, because the layout depends on their number: the main
+# line is laid out at four, and synthesis runs at eight.
+NUM_CORES    ?= 4
+SYNTH_THREADS ?= 8
 
 RTL_FILES ?= $(PROJECT_ROOT)/rtl/fqm_pkg.sv \
              $(filter-out %/fqm_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
@@ -36,7 +39,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk $(ROU
                    $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl channels.tcl pins.tcl \
                      scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
-                   $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/egress_region.tcl $(PROJECT_ROOT)/flow/bank_registers.tcl \
+                   $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/bank_registers.tcl \
                    $(PROJECT_ROOT)/flow/read_register_rows.tcl $(PROJECT_ROOT)/flow/fastroute.tcl \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
@@ -98,7 +101,7 @@ $(STAMPS)/final: $(BUILD_FLOW)/eco.odb FORCE
 $(SYNTH_DIR)/fundao_qm.v: $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	  $(SYNTH) $(SYNTHESIS_SCRIPT) $@.tmp $(SYNTH_DIR)/cells.rpt $(NUM_CORES) $(RTL_FILES) \
+	  $(SYNTH) $(SYNTHESIS_SCRIPT) $@.tmp $(SYNTH_DIR)/cells.rpt $(SYNTH_THREADS) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.tmp $@
 

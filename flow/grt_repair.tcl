@@ -42,7 +42,7 @@ global_route -start_incremental
 # margin of 10% covers the difference to the routed wires.
 repair_design -slew_margin 10 -cap_margin 10
 record $report "after slew and capacitance repair"
-repair_timing -setup -sequence vt_swap -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -sequence vt_swap -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt
