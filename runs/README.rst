@@ -92,6 +92,9 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 57    RTL         detailed route      184,607   27,855   47.34%  -238.6     -116.2    -6.5      53       `57-rtl-mends.rst`_
 58    RTL         global route        183,017   27,482   47.40%  -231.8     -173.7    -3.5      449      `57-rtl-mends.rst`_
 59    RTL (58)    routed, ECO, GDS    179,366   27,141   47.40%  -123.3     -30.1     -4.1      0        `57-rtl-mends.rst`_
+60    RTL         detailed route      181,664   27,351   47.42%  -218.5     -45.9     -10.2     9        `60-crossbar-lead.rst`_
+61a   RTL (60)    placed, repaired    177,192   26,974   47.42%  -116.9     -7.6      +0.8               `60-crossbar-lead.rst`_
+61b   RTL (60)    routed, ECO, GDS    176,290   26,970   47.42%  -118.2     -2.9      +0.8      4        `60-crossbar-lead.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -167,7 +170,13 @@ mends of commit c209019 (57 without the engine's bearer look-ahead): run 57
 was stopped in its ECO and run 58 after global routing, and run 59 keeps the
 table of recent tails out of the link region and is the new main line
 (-33.1 ps of setup on the final layout, 399.1 ps of insertion, 202 router
-markers). Overflow for runs 57 to 59 is read after the repair on global
+markers). Runs 60 and 61 lay out the crossbar's lead for enqueue's writes
+(commit 8ed1c0f): run 60, with an egress port region and a 20 ps repair
+margin, was stopped in detailed routing, run 61a (margin only) after
+placement, and run 61b (run 59's flow with two-column grid via stacks, at
+four threads) is the new main line (-12.4 ps of setup on the final layout,
+365.2 ps of insertion, 282 router markers); run 61a's figures are the
+placement's. Overflow for runs 57 to 61 is read after the repair on global
 routes. Run 51's area was not kept. From run 38 on,
 WNS, TNS and hold are read on global routes before the repairs, and cells
 and area are the placement report's, less its 13,514 taps. Run 19's whole
@@ -210,3 +219,4 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _19-whole-signoff.rst: 19-whole-signoff.rst
 .. _51-clock-trim.rst: 51-clock-trim.rst
 .. _57-rtl-mends.rst: 57-rtl-mends.rst
+.. _60-crossbar-lead.rst: 60-crossbar-lead.rst
