@@ -175,6 +175,16 @@ ir          running
 clocks      running               also sdc, constrained, exceptions, goals
 =========== ======== ============ =============================================
 
+A second whole run on the same layout (``-j 10 --record``, next session)
+printed the same figures for every check above and went further: drc OPEN
+with every rule listed, macros, ir, exceptions, constrained, clocks (24 of
+24) and sdc (30 of 30) PASS. After 4 h 6 min, with only routing and goals
+left, the machine ran out of memory when a routing slice of run 61b was
+started beside it. The kernel stopped both runs for memory (exit 137), so this run
+also gave no verdict and wrote no record. The router's checker had waited
+3 h 7 min for a job slot before its first tile ran, and each of the two
+routing checks held about 12 GB.
+
 The run was left running when the session had to land, after 2 h 50 min,
 with its timing audits at SS still going, so it gave no verdict and wrote no
 record. The lvs, electrical, slack and drc lines above were read as the run
