@@ -6,10 +6,13 @@ ports sit on all four edges, ingress on the west, egress on the east, grants
 and feedback on the north, and the AXI4-Lite, clock, reset and test pins on
 the south. Its supply comes in on the M9 straps. The chip takes it as the
 views that ``make views`` writes to ``build/views`` from the final layout. The
-figures below name the run that made them. The block is not yet signed off:
-run 59's layout misses setup by 33.1 ps at SS and carries 202 router markers
-(43 shorts among them), so its views show what the hand-over will hold and
-are not for hand-over.
+figures below name the run that made them. The block is not yet signed off.
+In the sign-off's timing slice, run 61b's layout misses setup at SS by
+14.9 ps on 12 endpoints, all of them paths from ``eg_tready`` to the egress
+port registers (12.4 ps on the flow's extraction of the final DEF). Hold is
+met in every mode and corner. The layout also carries 282 router markers (72
+shorts among them). Its views therefore show what the hand-over will hold,
+but they are not for hand-over.
 
 Views
 -----
@@ -64,7 +67,7 @@ The views are written from extracted parasitics. The router's extractor
 refuses a layout with shorts, so by default (``VIEW_PARASITICS=openroad``)
 the views take the flow's own extraction of the final DEF
 (``build/flow/final.spef``, which ``make route_check`` writes), the one that
-the route check and the clock report read; run 59's views were made so.
+the route check and the clock report read. Run 61b's views were made so.
 ``VIEW_PARASITICS=extracted`` has the router extract each corner instead, and
 fails at the SPEF with the extractor's message on a layout that it refuses.
 ``VIEW_PARASITICS=placement`` builds the rest from placement estimates,
@@ -81,7 +84,8 @@ in phase at the boundary, with every other ``clk`` rising edge on a
 ``clk_cfg`` rising edge. All paths between the two clocks are synchronous and
 timed, with one core period in each direction, and the block has no
 asynchronous clock. Both pins are on M5 at the centre of the south edge, at
-x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in runs 49, 56 and 59.
+x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in runs 49, 56, 59
+and 61b.
 
 In scan shift the tester drives one 100 MHz clock on both pins.
 
@@ -144,25 +148,26 @@ The standalone SDC files carry the budgets as delays from the ideal clock
 edge. Each delay adds the clock arrival at the register nearest the mean,
 which is the reference that the mode's own constraints name. The timer takes
 that register's late arrival for an input's maximum and an output's minimum,
-and its early arrival otherwise, so the files do the same. Run 59's views
-(extracted parasitics, see "Views") gave:
+and its early arrival otherwise, so the files do the same. Run 61b's views
+(the flow's extraction, see "Views") give:
 
 =========== ====== =========== ============ ===========
 Clock       Corner Mean (ps)   Early (ps)   Late (ps)
 =========== ====== =========== ============ ===========
-``clk``     SS     342.9       319.6        366.3
-``clk``     FF     237.7       221.6        253.7
-``clk_cfg`` SS     352.2       328.3        375.3
-``clk_cfg`` FF     221.3       207.3        235.3
+``clk``     SS     324.1       301.9        346.2
+``clk``     FF     222.1       207.1        237.2
+``clk_cfg`` SS     341.6       319.1        364.1
+``clk_cfg`` FF     215.4       202.1        228.8
 =========== ====== =========== ============ ===========
 
-On run 24's views the ingress input at SS, for example, read
-``set_input_delay -clock clk -max 632.0``. We timed a few ports of run 24 at SS with the mode's own
-constraints and with the standalone file. Inputs read the same slack within
-0.1 ps. Outputs read less with the standalone file (12.6 ps at
-``ing_tready``, 34.2 ps at ``cfg_rdata[3]``), because the timer credits the
-clock path that the reference register shares with the launching register,
-and a plain number cannot.
+In run 61b's standalone ``func`` constraints at SS, for example, the ingress
+inputs read ``set_input_delay -clock clk -max 676.2``, which is the 330 ps
+budget plus the 346.2 ps late arrival. We timed a few ports of run 24 at SS
+with the mode's own constraints and with the standalone file. Inputs read
+the same slack within 0.1 ps. Outputs read less with the standalone file
+(12.6 ps at ``ing_tready``, 34.2 ps at ``cfg_rdata[3]``), because the timer
+credits the clock path that the reference register shares with the launching
+register, and a plain number cannot.
 
 Insertion delay
 ---------------
@@ -170,23 +175,27 @@ Insertion delay
 The MAC scheduler and the PHY encoder run on ``clk`` next to this block, and
 the SoC balances its tree to them against the block's insertion delay. The
 specification limits it at SS to 380 ps on ``clk`` and 450 ps on ``clk_cfg``,
-with a skew of at most 60 ps. Run 59's clock report, on the flow's extraction
-of the final DEF, reads 399.1 ps of insertion on ``clk`` at SS (register and
-macro clock pins between 348.8 and 399.1 ps), over the limit, and a skew of
-50.3 ps at SS and 57.4 ps at FF. The timing models carry the tree in every arc,
-so a top timed with them needs no latency of its own for the block. A top
-that balances by latency should use the mean arrivals in the table above.
+with a skew of at most 60 ps. Run 61b's clock report, on the flow's
+extraction of the final DEF, reads 365.2 ps of insertion on ``clk`` at SS,
+within the limit, with register and macro clock pins between 325.5 and
+365.2 ps. At FF the insertion is 258.9 ps. The skew is 39.8 ps at SS and
+43.8 ps at FF. The ``clk_cfg`` pins see 363.0 to 365.0 ps at SS and 227.3 to
+229.9 ps at FF. The timing models carry the tree in every arc, so a top
+timed with them needs no latency of its own for the block. A top that
+balances by latency should use the mean arrivals in the table above.
 
 Supply
 ------
 
 The supply pins are the M9 straps, 1.6 um wide and running the whole height
-from the south edge to the north edge. In runs 49, 56 and 59 there are 24 of each net,
-every 21.6 um, with ``VSS`` at x = 1.2 um and ``VDD`` at x = 4.4 um plus
-multiples of 21.6 um. Below them the grid has M8 straps, M5 and M6 straps at a
-10.8 um pitch and the M1 and M2 rails, and each SRAM has its own M5 straps.
-Where the rails and straps meet the outline, the LEF lists their ends as small
-``VDD`` and ``VSS`` shapes on M1, M2, M5, M6 and M8. The chip connects on M9.
+from the south edge to the north edge. In runs 49, 56, 59 and 61b there are
+24 of each net, every 21.6 um, with ``VSS`` at x = 1.2 um and ``VDD`` at
+x = 4.4 um plus multiples of 21.6 um. Below them the grid has M8 straps, M5
+and M6 straps at a 10.8 um pitch and the M1 and M2 rails, and each SRAM has
+its own M5 straps. The via stacks from M6 up to M9 have two columns of cuts.
+Where the rails and straps meet the outline, the LEF lists their ends as
+small ``VDD`` and ``VSS`` shapes on M1, M2, M5, M6 and M8. The chip connects
+on M9.
 
 The block's sign-off limits static IR drop to 3% per rail, measured with every
 M9 strap held at the supply along its whole length. This block takes the whole
@@ -195,8 +204,9 @@ straps adds to it. No share is yet set aside for the level above, and any
 share it takes lowers the block's own limit. Run 19's sign-off measured 4.0%
 on ``VDD`` and 4.2% on ``VSS``; with the denser grid over the middle macros
 the sign-off's ir check measured 2.44% and 2.51% on run 30's layout, and
-2.42% and 2.62% on run 49's in its whole sign-off. Run 59 has the same grid;
-its figures are in the README's table of targets.
+2.42% and 2.62% on run 49's in its whole sign-off. Run 61b keeps that grid
+but for the two-column stacks from M6 to M9. Its drop is measured by the
+sign-off's ir check, whose result is in the README's table of targets.
 
 Pin order
 ---------
@@ -205,22 +215,22 @@ The pin order is the view ``fundao_qm_pins.csv``. Each row gives a port, its
 direction, its edge, its index along the edge (west and east from south to
 north, north and south from west to east), its layer and its rectangle in um.
 Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.048 um. Each bus
-runs from bit 0 in the order below. In run 59:
+runs from bit 0 in the order below. In run 61b:
 
 ====== ======= ===== ====================== ===========================================
 Edge   Pins    Layer Stretch (um)           Order
 ====== ======= ===== ====================== ===========================================
-west   157     M4    y = 109.008 to 116.520 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
+west   157     M4    y = 225.888 to 233.400 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
                                             ``ing_tlast``, ``ing_tvalid``,
                                             ``ing_tready``
 north  100     M5    x = 429.504 to 434.280 ``grt_data``, ``grt_valid``, ``grt_ready``,
                                             ``fb_data``, ``fb_valid``, ``fb_ready``
-east   163     M4    y = 104.304 to 112.104 ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
+east   163     M4    y = 167.952 to 175.752 ``eg_tdata``, ``eg_tkeep``, ``eg_tuser``,
                                             ``eg_tlast``, ``eg_tvalid``, ``eg_tready``
 south  115     M5    x = 215.856 to 221.352 the AXI4-Lite channels, ``cfg_awaddr`` first,
                                             ending with ``cfg_irq``
 south  2       M5    x = 257.424 to 259.368 ``clk``, ``clk_cfg``
-south  52      M5    x = 275.376 to 277.848 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
+south  52      M5    x = 277.632 to 280.104 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
                                             ``test_mode``, ``scan_in``, ``scan_out``
 ====== ======= ===== ====================== ===========================================
 
@@ -262,9 +272,9 @@ Macros 0 to 15 are the data banks, 16 to 31 the link memories, 32 to 39 the
 descriptor tables and 40 and 41 the HARQ tables. For example, bit 3 of
 ``BIST_FAIL_LO`` set means that data bank 3 failed, and ``BIST_FAIL_ADDR_3``
 (0x020C) holds its first failing row. A run from an idle datapath takes
-20,510 cycles plus about 260 for the initialization, and the testbench
-measured 21,915 in run 19's sign-off. After the run the block initializes as
-after a reset and raises its readies again.
+20,510 cycles plus about 260 for the initialization. The simulation of run
+61b's final netlist took 20,768 cycles, and all 42 macros passed. After the
+run the block initializes as after a reset and raises its readies again.
 
 Scan
 ----
@@ -281,21 +291,21 @@ shift is a signed-off mode, so the views do not time a capture at speed.
 The ASAP7 scan flop has only an inverted output, and repair puts inverters as
 well as buffers on scan paths, so whether a chain inverts changes from layout
 to layout. The test program must take lengths, order and inversion from the
-final netlist and ``fundao_qm_scan_chains.txt``. In run 59's final netlist
+final netlist and ``fundao_qm_scan_chains.txt``. In run 61b's final netlist
 (traced by the scan flush):
 
 ========== ======= ============= ===================================================
 Chains     Flops   ``scan_out``  Note
 ========== ======= ============= ===================================================
-0 to 15    1,440   true
-16 to 22   1,439   inverted
+0 to 17    1,440   true
+18 to 22   1,439   inverted
 23         1,439   inverted      one lockup latch, where the ``clk`` flops hand over
                                  to the ``clk_cfg`` flops
 ========== ======= ============= ===================================================
 
-The chains hold 34,552 flops in all, and the flush of run 59's final netlist
-passes. Each ``scan_in`` and ``scan_out`` has a buffer of its own beside its
-pin.
+The chains hold 34,554 flops in all, and the flush of run 61b's final
+netlist passes. Each ``scan_in`` and ``scan_out`` has a buffer of its own
+beside its pin.
 
 Keep-out and straps from the level above
 ----------------------------------------
@@ -333,10 +343,9 @@ mismatch. It compares:
 The timing values of the models and the SPEF's contents are not compared with
 anything.
 
-On run 59, ``make views`` built every view beside the whole sign-off, with
-the flow's extraction as the SPEF, and all 13 comparisons passed in about 4
-minutes from an empty ``build/views``; the four SRAM cells were reported
-empty in the GDS, as the flow allows.
+On run 61b's final layout, ``make views`` built every view on 2 threads with
+the flow's extraction as the SPEF, and all 13 comparisons passed, in 240 s in
+all. The four SRAM cells were reported empty in the GDS, as the flow allows.
 
 On run 24, ``make views`` failed at the SS parasitics after 28 s, because the
 extractor refused the layout for its shorts (101 faults). With
