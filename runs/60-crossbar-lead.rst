@@ -76,7 +76,7 @@ Hold cells                       1,879        stopped      2,528
 ================================ ============ ============ ============
 
 Run 61b's markers are at the north mouths of the channels of banks 2 and 3
-(93) and of banks 3 and 4 (77), and beside the descriptor tables (69):
+(93) and of banks 4 and 5 (77), and beside the descriptor tables (69):
 Lef58EolKeepOut 73, Short 72, Metal Spacing 53, Lef58SpacingEndOfLine 42,
 Cut Spacing 31, Corner Spacing 8, NS Metal 2, Min Area 1. The final netlist
 is proved equal to the RTL (80 s).
