@@ -527,7 +527,10 @@ The mutant check on the RTL of commit ba82eaa passes with 26 of 30 over all
 modules and 18 of 20 in control logic, and leaves six survivors. In the
 whole sign-off of run 59, on the bench of commit aa727c9 with ``hidden``, the
 same draw catches 27 of 30 and 18 of 20, and the five survivors left are the
-ones argued below. Three of
+ones argued below. The RTL slice of run 61b's sign-off (commit 8ed1c0f, with
+the crossbar's lead and ``ingress_sizes``) catches the same 27 of 30 and 18
+of 20 and leaves the same five, the arbiter's now at ``fqm_rr_arb.sv:53``
+(coverage 99.58% of lines and 98.33% of branches). Three of
 them are the ones argued above (``fqm_enqueue.sv:424``, ``fqm_rr_arb.sv:44``
 and ``fqm_feedback.sv:57``). The first two were made again in scratch copies,
 the arbiter's in the instance at link memory 10 alone, and all twelve runs of
