@@ -95,6 +95,38 @@ cell, and its repair rounds were undone, so run 59's tree could not be
 mended after routing. Run 61b's tree came out 10 ps earlier at the tree stage
 and 34 ps earlier on the final layout.
 
+Sign-off slices of run 61b
+--------------------------
+
+No whole sign-off ran on run 61b. Slices (``--only``, each with its own
+folder) gave:
+
+=========== ======== =============================================================
+Slice       Verdict  Figures
+=========== ======== =============================================================
+slack       OPEN     setup -14.9 ps at SS in func and bist, 12 of 74,769 endpoints,
+                     all from ``eg_tready`` to ``u_egress.out_beat``; hold met
+electrical  FAIL     slew 15 pins at SS (listed); the slew row at TT was stale
+                     (none at TT) and is removed
+rtl slice   PASS     lock, design, bench 16 of 16, rtl, equiv, coverage (99.58%,
+                     98.33%), mutants (27 of 30, 18 of 20), gatesim 24 of 24
+drc         FAIL     M7.W.2, V0.M1.AUX.3, M6.S.2 and V1.S.3 gone; M1.W.1 2 (new),
+                     M4.S.2 4, M5.S.2 6, V4, V5, V6 spacing 1, 2, 2, at the
+                     router's markers
+lvs         OPEN     48 shorts, two of them to VDD and VSS
+layout      running  size, structure, grid, placement, crossings, parasitics,
+                     macros, corners, power PASS; ir, clocks, sdc, constrained,
+                     exceptions and goals not ended
+routing     running  a first try beside the other slices was stopped for memory
+                     (15 GB), and the second had not ended
+=========== ======== =============================================================
+
+The ir check's VDD analysis had written its node voltages before this
+landed: the lowest is 0.6784 V, 3.1% below the 0.7 V supply, where run
+49's grid read 2.42% in its whole sign-off. The two-column via stacks from
+M6 to M9 that cleared M7.W.2 may therefore cost the 3% limit; the check's
+verdict was not read.
+
 Not run
 -------
 
