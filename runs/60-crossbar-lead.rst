@@ -115,17 +115,19 @@ drc         FAIL     M7.W.2, V0.M1.AUX.3, M6.S.2 and V1.S.3 gone; M1.W.1 2 (new)
                      router's markers
 lvs         OPEN     48 shorts, two of them to VDD and VSS
 layout      running  size, structure, grid, placement, crossings, parasitics,
-                     macros, corners, power PASS; ir, clocks, sdc, constrained,
-                     exceptions and goals not ended
+                     macros, corners, power PASS; ir FAIL (3.09% VDD, 3.18% VSS);
+                     clocks, sdc, constrained, exceptions and goals not ended
 routing     running  a first try beside the other slices was stopped for memory
                      (15 GB), and the second had not ended
 =========== ======== =============================================================
 
-The ir check's VDD analysis had written its node voltages before this
-landed: the lowest is 0.6784 V, 3.1% below the 0.7 V supply, where run
-49's grid read 2.42% in its whole sign-off. The two-column via stacks from
-M6 to M9 that cleared M7.W.2 may therefore cost the 3% limit; the check's
-verdict was not read.
+The ir check fails on run 61b with a static drop of 3.09% on VDD and 3.18%
+on VSS, against 3%, worst at link memories 10 and 11 in the middle of the
+die; run 59's grid passed it, and run 49's read 2.42% and 2.62%. The
+two-column via stacks from M6 to M9 that cleared M7.W.2 take most of the
+cuts out of each crossing of the straps. Both rails are listed; the next
+grid has to keep M7 pads within 0.64 um with more cuts per crossing, for
+example as several narrow stacks side by side.
 
 Not run
 -------
