@@ -11,13 +11,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # runs parallel to M6, so M6 reaches M9 through via stacks, and M8 joins M9.
 # The M5 and M6 straps start half a pitch in, so that none hugs the die edge
 # where the pins are.
+# Each M9 strap meets every M6 strap of its net through one stack, whose
+# cuts are few (see below), so the M9 straps stand at the M6 straps' pitch
+# of 10.8 um: twice the stacks of a 21.6 um pitch, and half the M6 length
+# from any cell to the nearest stack. Run 61b, at 21.6 um, dropped 3.09% on
+# VDD and 3.18% on VSS against the specification's 3%. The stacks' M7 pads
+# cost M7 tracks under the M9 straps only; M7 carried 370 mm of run 61b's
+# signal wire against 906 mm on M6, so M6 keeps its straps as they are.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0 \
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 \
   -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
