@@ -42,6 +42,21 @@ global_route -start_incremental
 # margin of 10% covers the difference to the routed wires.
 repair_design -slew_margin 10 -cap_margin 10
 record $report "after slew and capacitance repair"
+# The SDC holds scan_en and test_mode at 0, and repair sees no slew on a net
+# with a constant, so flow/test_enables.tcl buffers their trees once, after
+# placement. On run 61b's final layout the sign-off found 13 pins of those
+# trees over the slew limit at SS: an INVxp33 that the placement's repair
+# left driving five inverters in bank 8's scan-enable tree (380 ps against
+# 320), and scan-enable pins in the wrappers of link memories 1 and 2 (up to
+# 346 ps). The trees are repaired again here, on global routes, with the
+# constants lifted.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
+estimate_parasitics -global_routing
+record $report "after slew and capacitance repair of the test enables"
 repair_timing -setup -sequence vt_swap -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0
 detailed_placement
 global_route -end_incremental -allow_congestion \
