@@ -6,6 +6,56 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# M5 kept off the pin edges of the narrow macros
+# The descriptor tables' and link memories' pins are 24 nm squares of M4 on
+# one edge of the macro, and the macros' M4 supply stripes end 24 nm inside
+# them. An M5 track runs 36 nm inside that edge, over the macro. On run 61b
+# the router ran M5 wires along that track over descriptor tables 1 and 5
+# and dropped vias onto the pins from it, whose M4 landings reached the
+# supply stripes: 11 shorts to VDD and VSS and 26 spacing markers beside
+# them. M5 is blocked over a 72 nm strip along each such pin edge, so that
+# the pins are reached from outside the macro.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set strip [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+set strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram7_256x32 fakeregfile_128x64}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  if {$west && $east} {
+    error "[$inst getName] has signal pins on both edges"
+  }
+  if {$west} {
+    set x0 [$box xMin]
+    set x1 [expr {$x0 + $strip}]
+  } else {
+    set x1 [$box xMax]
+    set x0 [expr {$x1 - $strip}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+  incr strips
+}
+if {$strips != 24} {
+  error "detail_route: $strips narrow macros found, expected 24"
+}
+puts "detail_route: M5 blocked along the pin edges of $strips narrow macros"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1
