@@ -163,8 +163,10 @@ set south_gap [expr {$die_w - 4 * $pair_w}]
 # 2 nm east of a track). Each cluster's first east pin edge is therefore put
 # a quarter pitch west of a track. Since the channel is an odd number of half
 # pitches and the pairs repeat at whole pitches, the cluster's other pin edges
-# then have a track a quarter pitch outside them too, and back to back
-# neighbours stand 8 nm apart.
+# then have a track a quarter pitch outside them too. Back to back
+# neighbours stand one M5 pitch and 8 nm apart: at 8 nm the obstructions of
+# the two macros broke the M1 to M4 spacing rules at every back-to-back pair
+# (run 61b: 30 of the router's 282 markers, none of them at a wire).
 set m5_pattern [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridPatternX 0]
 set m5_origin [microns [lindex $m5_pattern 0]]
 set m5_pitch [microns [lindex $m5_pattern 2]]
@@ -186,7 +188,7 @@ proc pitch_multiple {width pitch} {
 # Two rows of four facing pairs, links 0 to 7 above (near their north banks)
 # and 8 to 15 below, with the clock pins towards the row between them.
 set link_row_gap 10.8
-set link_pair_w [pitch_multiple [expr {2 * $link_w + $pin_channel}] $m5_pitch]
+set link_pair_w [expr {[pitch_multiple [expr {2 * $link_w + $pin_channel}] $m5_pitch] + $m5_pitch}]
 set link_cluster_w [expr {4 * $link_pair_w}]
 set link_cluster_h [expr {2 * $link_h + $link_row_gap}]
 set link_x [expr {[east_pin_edge [expr {($die_w - $link_cluster_w) / 2 + $link_w}] $m5_origin $m5_pitch] \
@@ -207,7 +209,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Two rows of two facing pairs between ingress and the link cluster.
 set desc_gap 27.0
 set desc_row_gap 10.8
-set desc_pair_w [pitch_multiple [expr {2 * $desc_w + $pin_channel}] $m5_pitch]
+set desc_pair_w [expr {[pitch_multiple [expr {2 * $desc_w + $pin_channel}] $m5_pitch] + $m5_pitch}]
 set desc_cluster_h [expr {2 * $desc_h + $desc_row_gap}]
 set desc_x [expr {[east_pin_edge [expr {$link_x - $desc_gap - 2 * $desc_pair_w + $desc_w}] $m5_origin $m5_pitch] \
   - $desc_w}]
