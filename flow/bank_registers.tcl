@@ -176,3 +176,6 @@ for {set bank 0} {$bank < 16} {incr bank} {
     $cone in the pin cones, $shared shared gates left out) in [format %.2f [expr {double($x0) / $dbu}]] to\
     [format %.2f [expr {double($x1) / $dbu}]] um"
 }
+
+# Port registers of egress, once the pins are placed
+source $::env(FLOW_DIR)/egress_region.tcl

@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/fundao_qm.v $(PROJECT_ROOT)/tools/tools.mk $(ROU
                    $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl channels.tcl pins.tcl \
                      scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_INPUTS     = $(BUILD_FLOW)/floorplan.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
-                   $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/bank_registers.tcl \
+                   $(PROJECT_ROOT)/flow/link_region.tcl $(PROJECT_ROOT)/flow/egress_region.tcl $(PROJECT_ROOT)/flow/bank_registers.tcl \
                    $(PROJECT_ROOT)/flow/read_register_rows.tcl $(PROJECT_ROOT)/flow/fastroute.tcl \
                    $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/test_enables.tcl
 CTS_INPUTS       = $(BUILD_FLOW)/place.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
