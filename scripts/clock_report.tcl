@@ -10,18 +10,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Where the router's extractor refuses the layout (shorts), the figures are
-# read on OpenROAD's extraction of the same DEF (FINAL_SPEF) if there is one,
-# else on placement estimates. Either way the refusal stays a miss.
+# The figures are read on OpenROAD's extraction of the final DEF
+# (FINAL_SPEF), the same as the sign-off's. Without that file they come from
+# the router's own extractor, or from placement estimates where it refuses
+# the layout, and either stays a miss: on run 62's final layout the router's
+# extraction read 159.5 to 224.5 ps of clk insertion at SS where the DEF's
+# extraction reads 317.6 to 400.8 ps.
 set failures {}
-if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-  if {[info exists ::env(FINAL_SPEF)] && [file exists $::env(FINAL_SPEF)]} {
-    read_spef $::env(FINAL_SPEF)
-    lappend failures [list extraction "the router's extractor refused the layout ($message): figures below are from [file tail $::env(FINAL_SPEF)]"]
-  } else {
-    estimate_parasitics -placement
-    lappend failures [list extraction "no extracted parasitics ($message): figures below are placement estimates" Inf above]
-  }
+if {[info exists ::env(FINAL_SPEF)] && [file exists $::env(FINAL_SPEF)]} {
+  read_spef $::env(FINAL_SPEF)
+} elseif {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  estimate_parasitics -placement
+  lappend failures [list extraction "no extraction of the final DEF, and the router's extractor refused the layout ($message): figures below are placement estimates" Inf above]
+} else {
+  lappend failures [list extraction "no extraction of the final DEF: figures below are on the router's extraction" Inf above]
 }
 
 set limits [dict create clk 380.0 clk_cfg 450.0]

@@ -124,17 +124,20 @@ if {![file exists $drc_file]} {
 }
 
 # Slack on extracted parasitics: setup at SS, hold at FF
-# Where the router's extractor refuses the layout, OpenROAD's extraction of
-# the same DEF (FINAL_SPEF) is read, if there is one.
+# The parasitics are OpenROAD's extraction of the final DEF (FINAL_SPEF), the
+# same as the sign-off's. The router's own extractor is used only where that
+# file is missing: on run 62's final layout, the first it did not refuse, it
+# read 159.5 to 224.5 ps of clk insertion at SS where the DEF's extraction
+# reads 317.6 to 400.8 ps.
 set source ""
-if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-  verdict extraction 0 "the extractor refused the layout: $message"
-  if {[info exists ::env(FINAL_SPEF)] && [file exists $::env(FINAL_SPEF)]} {
-    read_spef $::env(FINAL_SPEF)
-    set source " on [file tail $::env(FINAL_SPEF)]"
-  }
+if {[info exists ::env(FINAL_SPEF)] && [file exists $::env(FINAL_SPEF)]} {
+  read_spef $::env(FINAL_SPEF)
+  verdict extraction 1 "parasitics read from [file tail $::env(FINAL_SPEF)]"
+  set source " on [file tail $::env(FINAL_SPEF)]"
+} elseif {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  verdict extraction 0 "no extraction of the final DEF, and the router's extractor refused the layout: $message"
 } else {
-  verdict extraction 1 "parasitics extracted"
+  verdict extraction 0 "no extraction of the final DEF: figures on the router's extraction"
   set source " on the router's extraction"
 }
 if {$source eq ""} {
