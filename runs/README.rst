@@ -95,6 +95,10 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 60    RTL         detailed route      181,664   27,351   47.42%  -218.5     -45.9     -10.2     9        `60-crossbar-lead.rst`_
 61a   RTL (60)    placed, repaired    177,192   26,974   47.42%  -116.9     -7.6      +0.8               `60-crossbar-lead.rst`_
 61b   RTL (60)    routed, ECO, GDS    176,290   26,970   47.42%  -118.2     -2.9      +0.8      4        `60-crossbar-lead.rst`_
+62    RTL (60)    routed, ECO, GDS    179,250   27,185   47.42%  -175.4     -3.9      +3.6      13       `62-grid-and-egress.rst`_
+62b   RTL (60)    routed, ECO, GDS    180,773   27,484   47.42%  -110.9     -1.4      -10.9     3        `62-grid-and-egress.rst`_
+63a   RTL (60)    routed, ECO, GDS    179,501   27,237   47.42%  -105.4     -16.7     -14.8     18       `62-grid-and-egress.rst`_
+63b   RTL (60)    routed, ECO, GDS    180,773   27,484   47.42%  -132.7     -12.1     +2.0      4        `62-grid-and-egress.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -176,8 +180,15 @@ margin, was stopped in detailed routing, run 61a (margin only) after
 placement, and run 61b (run 59's flow with two-column grid via stacks, at
 four threads) is the new main line (-12.4 ps of setup on the final layout,
 365.2 ps of insertion, 282 router markers); run 61a's figures are the
-placement's. Overflow for runs 57 to 61 is read after the repair on global
-routes. Run 51's area was not kept. From run 38 on,
+placement's. Runs 62 and 63 lay out the same netlist with the M9 straps at
+twice the density, the test enable trees repaired again on global routes and
+M5 kept off the narrow macros' pin edges (62, with the egress port
+registers' clock held back by 35 ps), back-to-back narrow macros 56 nm apart
+(62b), without the held-back clock (63b, on run 62b's placement) and with
+the egress port registers in a small region at their pins (63a, the new
+main line: +7.2 ps of setup on the final layout, 381.4 ps of insertion, 6
+router markers). Overflow for runs 57 to 63 is read after the repair on
+global routes. Run 51's area was not kept. From run 38 on,
 WNS, TNS and hold are read on global routes before the repairs, and cells
 and area are the placement report's, less its 13,514 taps. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
@@ -220,3 +231,4 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _51-clock-trim.rst: 51-clock-trim.rst
 .. _57-rtl-mends.rst: 57-rtl-mends.rst
 .. _60-crossbar-lead.rst: 60-crossbar-lead.rst
+.. _62-grid-and-egress.rst: 62-grid-and-egress.rst
