@@ -22,13 +22,14 @@ VIEW_RCX_RULES  = $(eval VIEW_RCX_RULES := $(call flow_setting,RCX_RULES))$(VIEW
 VIEW_SET_RC     = $(eval VIEW_SET_RC := $(call flow_setting,SET_RC_TCL))$(VIEW_SET_RC)
 VIEW_GDS_EMPTY  = $(eval VIEW_GDS_EMPTY := $(call flow_setting,GDS_ALLOW_EMPTY))$(VIEW_GDS_EMPTY)
 
-# Extracted parasitics are the views' own. The router's extractor refuses a
-# layout with the router's shorts, which every layout so far has (run 43), so
-# by default (VIEW_PARASITICS=openroad) the views take the flow's own
-# extraction of the final DEF (build/flow/final.spef, flow/extract.tcl), the
-# one that the route check and the clock report read (make route_check makes
-# it). The kit has one set of extraction rules, so both corners get that file. VIEW_PARASITICS=extracted
-# has the router extract each corner instead, and VIEW_PARASITICS=placement
+# Extracted parasitics are the views' own. By default (VIEW_PARASITICS=openroad)
+# the views take the flow's own extraction of the final DEF
+# (build/flow/final.spef, flow/extract.tcl), the one that the route check and
+# the clock report read and the same as the sign-off's (make route_check makes
+# it). The kit has one set of extraction rules, so both corners get that file.
+# VIEW_PARASITICS=extracted has the router extract each corner instead; it
+# refuses a layout with shorts, and on run 62's, which it took, it read about
+# half the clock insertion of the DEF's extraction. VIEW_PARASITICS=placement
 # builds the rest from placement estimates, without SPEF.
 ifeq ($(VIEW_PARASITICS),extracted)
 view_spef = $(VIEWS)/fundao_qm_$(1).spef
