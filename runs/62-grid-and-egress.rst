@@ -128,8 +128,11 @@ drc         FAIL     V0.M1.AUX.3 2 markers inside two cells (listed); M1.W.1,
                      windows
 layout      FAIL     size, structure, grid, placement, crossings, parasitics,
                      macros, corners, power pass; ir 2.61% on VDD (pass) and
-                     3.01% on VSS (fail, listed); clocks, sdc,
-                     constrained, exceptions and goals not ended
+                     3.01% on VSS (fail, listed); clocks (24 of
+                     24), sdc, constrained, exceptions pass; goals: die area
+                     fails (listed), bench figures not measured in a slice
+                     without the bench; power 248.4 mW (macro figures are
+                     estimates); 10,420 s
 =========== ======== =============================================================
 
 The VSS drop's worst node is ``clkbuf_leaf_1_clk`` at (174.6, 77.8 um),
