@@ -167,6 +167,7 @@ module fundao_qm_tb;
   `include "fqm_tb_ownership.svh"
   `include "fqm_tb_hidden.svh"
   `include "fqm_tb_ingress_sizes.svh"
+  `include "fqm_tb_retx_wait.svh"
 
   // Watchdog
   longint watchdog_cycles = 400000;
@@ -200,7 +201,7 @@ module fundao_qm_tb;
   `BENCH_TEST("feedback_burst", test_feedback_burst())
   `BENCH_TEST("csr", test_csr())
   `BENCH_TEST("registers", begin test_csr(); test_errors(); end)
-  `BENCH_TEST("harq", begin test_harq(); test_egress_retx(); test_ownership(); test_hidden(); end)
+  `BENCH_TEST("harq", begin test_harq(); test_egress_retx(); test_ownership(); test_hidden(); test_retx_wait(); end)
   `BENCH_TEST("feedback_skid", begin test_feedback_skid(); test_feedback_burst(); end)
   `BENCH_TEST("corners", begin test_corners(); test_short_stream(); test_pool(); end)
   `BENCH_TEST("bist_wait", test_bist_wait())
@@ -216,6 +217,7 @@ module fundao_qm_tb;
   `BENCH_TEST("reset_cut", test_reset_cut())
   `BENCH_TEST("hidden", test_hidden())
   `BENCH_TEST("ingress_sizes", test_ingress_sizes())
+  `BENCH_TEST("retx_wait", test_retx_wait())
 
   initial begin
     int seed = 1;
