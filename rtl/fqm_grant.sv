@@ -35,11 +35,15 @@ module fqm_grant
   output logic                        hc_retx,
   output logic [PID_W-1:0]            hc_pid,
   output logic [15:0]                 hc_tag,
+  output logic                        hc_stale,
   input  logic                        hc_ready,
   input  logic [HARQ_TABLES-1:0]      harq_free_idle,
 
   input  logic [1:0]                  fb_held_valid,
   input  logic [1:0][PID_W-1:0]       fb_held_pid,
+
+  input  logic                        eg_own_valid,
+  input  logic [PID_W-1:0]            eg_own_pid,
 
   output logic                        idle,
   output logic [NUM_ERRS-1:0]         err_event
@@ -167,6 +171,29 @@ module fqm_grant
     end
     if (load1) begin
       slot[1] <= grt_data;
+    end
+  end
+
+  // Stale marks. A retransmission that waits here while egress presents the
+  // first beat of its process's new block was accepted before that beat, so
+  // it must find the process not owned. The mark moves with its entry, and a
+  // grant from the pins starts clear because one taken at the edge that ends
+  // that cycle acts on the new block.
+  logic [1:0] slot_stale;
+  logic [1:0] stale_now;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      stale_now[i] = slot_stale[i] | (eg_own_valid & slot_valid[i] & (slot_pid[i] == eg_own_pid));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || flush) begin
+      slot_stale <= 2'b00;
+    end else begin
+      slot_stale[0] <= load0 ? (keep1 & stale_now[1]) : stale_now[0];
+      slot_stale[1] <= ~load1 & stale_now[1];
     end
   end
 
@@ -454,6 +481,7 @@ module fqm_grant
   assign hc_retx  = retx_good;
   assign hc_pid   = pid_retx ? slot_pid[pid_sel] : offer_pid;
   assign hc_tag   = slot_tag[retx_sel];
+  assign hc_stale = slot_stale[retx_sel];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NEW_GRANTS; i++) begin

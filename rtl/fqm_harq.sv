@@ -25,6 +25,7 @@ module fqm_harq
   input  logic                                hc_retx,
   input  logic [PID_W-1:0]                    hc_pid,
   input  logic [15:0]                         hc_tag,
+  input  logic                                hc_stale,
   output logic                                hc_ready,
   output logic [HARQ_TABLES-1:0]              free_idle,
 
@@ -903,11 +904,9 @@ module fqm_harq
 
   // Hidden lookups, registered beside the owned rows. Feedback also finds a
   // process hidden when its entry is written at the edge that accepts it, or
-  // when its skid entry was marked. A retransmission that waited on the port
-  // while the first beat was presented is remembered in the same way.
-  logic             retx_stale;
-  logic [PID_W-1:0] retx_stale_pid;
-  logic             g_write_hit;
+  // when its skid entry was marked. A retransmission finds it hidden when its
+  // grant skid entry was marked in the same way (hc_stale).
+  logic g_write_hit;
 
   always_comb begin
     g_write_hit = 1'b0;
@@ -920,23 +919,7 @@ module fqm_harq
 
   always_ff @(posedge clk) begin
     g_hidden <= pend_hit(fbk_pid) | g_write_hit | stale_head_q;
-    h_hidden <= pend_hit(hc_pid) | (retx_stale & (retx_stale_pid == hc_pid));
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst || flush) begin
-      retx_stale <= 1'b0;
-    end else if (eg_own_valid && hc_valid && hc_retx && !hc_take && hc_pid == eg_own_pid) begin
-      retx_stale <= 1'b1;
-    end else if (hc_take && hc_retx && hc_pid == retx_stale_pid) begin
-      retx_stale <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (eg_own_valid && hc_valid && hc_retx && !hc_take && hc_pid == eg_own_pid) begin
-      retx_stale_pid <= eg_own_pid;
-    end
+    h_hidden <= pend_hit(hc_pid) | hc_stale;
   end
 
   // Free read stages. The splice port has its own valid flop and its own

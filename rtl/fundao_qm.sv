@@ -248,6 +248,7 @@ module fundao_qm
   logic                           hc_retx;
   logic [PID_W-1:0]               hc_pid;
   logic [15:0]                    hc_tag;
+  logic                           hc_stale;
   logic                           hc_ready;
   logic [HARQ_TABLES-1:0]         harq_free_idle;
 
@@ -576,10 +577,13 @@ module fundao_qm
     .hc_retx        (hc_retx),
     .hc_pid         (hc_pid),
     .hc_tag         (hc_tag),
+    .hc_stale       (hc_stale),
     .hc_ready       (hc_ready),
     .harq_free_idle (harq_free_idle),
     .fb_held_valid  (fb_held_valid),
     .fb_held_pid    (fb_held_pid),
+    .eg_own_valid   (eg_own_valid),
+    .eg_own_pid     (eg_own_pid),
     .idle           (grant_idle),
     .err_event      (err_grant)
   );
@@ -678,6 +682,7 @@ module fundao_qm
     .hc_retx        (hc_retx),
     .hc_pid         (hc_pid),
     .hc_tag         (hc_tag),
+    .hc_stale       (hc_stale),
     .hc_ready       (hc_ready),
     .free_idle      (harq_free_idle),
     .fbk_valid      (fbk_valid),
