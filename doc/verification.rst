@@ -113,7 +113,9 @@ Run                What it covers
                    retransmission bursts, then ``hidden``: retransmissions of
                    processes filed as hidden in every one of the sixteen
                    hidden slots, and of a process whose number differs from
-                   a hidden one in bit 2
+                   a hidden one in bit 2, then ``retx_wait``:
+                   retransmissions for a process that wait in the grant skid
+                   as its new block's first beat is presented
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
@@ -150,8 +152,9 @@ register checks and the error cases share ``registers``, ``bist_wait`` and
 ``reset_cut`` run after ``bist`` and ``resets``, ``short_stream`` and ``pool``
 after ``corners``, ``feedback_burst`` after ``feedback_skid``, ``lookahead``
 and ``ingress_sizes`` after ``bearers``, the egress rate cases ``egress_new``
-and ``egress_retx`` after ``latency`` and ``harq``, and ``ownership`` and
-``hidden`` after ``harq`` (``+test=NAME`` still runs each part alone).
+and ``egress_retx`` after ``latency`` and ``harq``, and ``ownership``,
+``hidden`` and ``retx_wait`` after ``harq`` (``+test=NAME`` still runs each
+part alone).
 
 The pool cases expect what the interface chapter states at the ports. Every
 block of a grant that the pool covers leaves egress, and ``FREE_COUNT`` reads
@@ -620,6 +623,18 @@ the ports.
   presented back to back must be taken in six consecutive cycles. With
   ``eg_tready`` low, ten retransmissions and a new grant presented back to
   back must be taken in eleven consecutive cycles.
+* **Retransmissions waiting in the grant skid** (``retx_wait``). Processes
+  R0 to R27 own 32-byte blocks and p (UE 245, process 0) owns nothing. With
+  ``eg_tready`` low, egress presents a retransmission of R0 and a new
+  32-byte block of p waits behind it. 200 cycles later retransmission grants
+  for R1 to Rn and then one or two for p are presented back to back, and
+  ``eg_tready`` rises 150 cycles after the first is taken. Every
+  retransmission for p is accepted more than 130 cycles before p's first
+  beat, so each must count ``RETX_UNOWNED`` once and send nothing. With n of
+  4 to 15 the ones for p reach the HARQ unit before the first beat. With 17
+  and one for p, or 16 and two for p, egress and the HARQ unit's
+  retransmission path are full and the ones for p still wait in the grant
+  skid (in entry 1, or in both entries) as the beat is presented.
 
 Ingress beside five engines
 ---------------------------
