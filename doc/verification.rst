@@ -114,8 +114,9 @@ Run                What it covers
                    processes filed as hidden in every one of the sixteen
                    hidden slots, and of a process whose number differs from
                    a hidden one in bit 2, then ``retx_wait``:
-                   retransmissions for a process that wait in the grant skid
-                   as its new block's first beat is presented
+                   retransmissions and NACKs for a process that wait in the
+                   grant skid or the feedback skid as its new block's first
+                   beat is presented
 ``corners``        a PDU appended while an engine claims its queue empty, a
                    queue filled to the byte at its limit, BIST cut by
                    ``rst_n`` at the end of a march element, and ``rst_n`` in
@@ -635,6 +636,15 @@ the ports.
   and one for p, or 16 and two for p, egress and the HARQ unit's
   retransmission path are full and the ones for p still wait in the grant
   skid (in entry 1, or in both entries) as the beat is presented.
+* **Feedback waiting in the feedback skid** (``retx_wait``). With
+  ``eg_tready`` low, egress holds a retransmission of h, p's new 32-byte block
+  and a retransmission of h2's 2,048-byte block. The ACKs of h2 and of 127
+  other processes of table 1 fill that table's free queue, which stays full
+  until egress has read h2's block, and NACKs for p are accepted next. They
+  wait in the feedback skid as p's first beat is presented: one in the first
+  entry, one in the second behind an ACK, or one in each. Each must count
+  ``FB_UNOWNED``, and a retransmission for p afterwards must send p's new
+  block.
 
 Ingress beside five engines
 ---------------------------
