@@ -224,4 +224,5 @@ proc place_branch_clocks {log_file} {
     head_branch $inst $in_pin $out_pin $log
   }
   close $log
+  return [llength $heads]
 }

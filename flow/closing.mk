@@ -73,8 +73,8 @@ $(BUILD_FLOW)/eco.odb: $(STAMPS)/eco $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	cp $(ORFS_RESULTS)/5_4_eco.odb $@
 	cat $(BUILD_FLOW)/eco.txt
 
-# Extraction of the final layout, which the route check and the clock report
-# read while the router's extractor refuses it
+# Extraction of the final layout, the same as the sign-off's, which the route
+# check, the clock report and the views read
 $(BUILD_FLOW)/final.spef: $(BUILD_FLOW)/final.def $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=6_extract \
 	  OPENROAD_EXE=$$(command -v $(EXTRACTOR)) EXTRACT_DEF=$< EXTRACT_SPEF=$@.tmp \

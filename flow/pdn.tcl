@@ -18,10 +18,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # VDD and 3.18% on VSS against the specification's 3%. The stacks' M7 pads
 # cost M7 tracks under the M9 straps only; M7 carried 370 mm of run 61b's
 # signal wire against 906 mm on M6, so M6 keeps its straps as they are.
+# The M5 straps stand at half the M6 pitch. A strap pair that would reach into
+# a macro's halo is left out, and at 10.8 um that left rows up to 10.6 um of
+# rail from the last strap where they end at a bank's pin edge, just where the
+# bank's read clock gate and leaf buffer sit (run 63a: 3.01% on VSS at bank
+# 11). At 5.4 um no row end is more than about 5 um from a strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 \
