@@ -73,6 +73,48 @@ $(BUILD_FLOW)/eco.odb: $(STAMPS)/eco $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	cp $(ORFS_RESULTS)/5_4_eco.odb $@
 	cat $(BUILD_FLOW)/eco.txt
 
+# Hold on the final extraction
+# The routed repair judges hold on the router's extraction. This stage reads
+# OpenROAD's extraction of the repaired layout, the one that the route check
+# and the sign-off read, and pads what misses hold there (flow/hold_eco.tcl).
+# Its margin covers the padded nets' new wires. With no cell changed it routes
+# nothing, and the ECO's marker report stands.
+HOLD_ECO_MARGIN ?= 3
+
+HOLD_INPUTS = $(BUILD_FLOW)/eco.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/route.mk \
+              $(PROJECT_ROOT)/flow/closing.mk $(PROJECT_ROOT)/flow/hold_eco.tcl $(PROJECT_ROOT)/flow/reset_hold.tcl \
+              $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/write_def.tcl $(PROJECT_ROOT)/flow/route_layers.tcl
+
+.PHONY: hold
+
+hold: $(BUILD_FLOW)/hold.odb
+
+$(STAMPS)/hold: $(BUILD_FLOW)/eco.odb FORCE
+	$(call content_stamp,$(HOLD_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES) margin $(HOLD_ECO_MARGIN))
+
+$(BUILD_FLOW)/eco.spef: $(BUILD_FLOW)/eco.odb $(STAMPS)/hold
+	DB_FILE=$< DEF_FILE=$(BUILD_FLOW)/eco.def $(ROUTER) $(ROUTER_ARGS) $(PROJECT_ROOT)/flow/write_def.tcl \
+	  > $(BUILD_FLOW)/eco_def.log 2>&1 || { tail -20 $(BUILD_FLOW)/eco_def.log; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract \
+	  OPENROAD_EXE=$$(command -v $(EXTRACTOR)) EXTRACT_DEF=$(BUILD_FLOW)/eco.def EXTRACT_SPEF=$@.tmp \
+	  > $(BUILD_FLOW)/eco_spef.log 2>&1 || { tail -20 $(BUILD_FLOW)/eco_spef.log; exit 1; }
+	rm -f $(BUILD_FLOW)/eco.def
+	mv $@.tmp $@
+
+$(BUILD_FLOW)/hold.odb: $(STAMPS)/hold $(BUILD_FLOW)/eco.spef
+	cp $(BUILD_FLOW)/eco.odb $(ORFS_RESULTS)/5_5_hold_in.odb
+	cp $(BUILD_FLOW)/eco.sdc $(ORFS_RESULTS)/5_5_hold_in.sdc
+	rm -f $(ORFS_REPORTS)/5_5_hold_drc.rpt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold \
+	  HOLD_SPEF=$(BUILD_FLOW)/eco.spef HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) \
+	  > $(BUILD_FLOW)/hold.log 2>&1 || { tail -20 $(BUILD_FLOW)/hold.log; exit 1; }
+	cp $(ORFS_REPORTS)/5_5_hold.txt $(BUILD_FLOW)/hold.txt
+	if [ -f $(ORFS_REPORTS)/5_5_hold_drc.rpt ]; then cp $(ORFS_REPORTS)/5_5_hold_drc.rpt $(BUILD_FLOW)/hold_drc.rpt; \
+	else cp $(BUILD_FLOW)/eco_drc.rpt $(BUILD_FLOW)/hold_drc.rpt; fi
+	cp $(BUILD_FLOW)/eco.sdc $(BUILD_FLOW)/hold.sdc
+	cp $(ORFS_RESULTS)/5_5_hold.odb $@
+	cat $(BUILD_FLOW)/hold.txt
+
 # Extraction of the final layout, the same as the sign-off's, which the route
 # check, the clock report and the views read
 $(BUILD_FLOW)/final.spef: $(BUILD_FLOW)/final.def $(STAMPS)/eco

@@ -51,7 +51,7 @@ GRT_INPUTS       = $(BUILD_FLOW)/cts.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT
                    $(PROJECT_ROOT)/flow/route_layers.tcl
 ROUTE_INPUTS     = $(BUILD_FLOW)/grt_repair.odb $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/detail_route.tcl
-FINAL_INPUTS     = $(BUILD_FLOW)/eco.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
+FINAL_INPUTS     = $(BUILD_FLOW)/hold.odb $(LAYER_PARASITICS_FILE) $(PROJECT_ROOT)/flow/config.mk \
                    $(PROJECT_ROOT)/flow/route.mk $(PROJECT_ROOT)/flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route final clock_report tree_report route_check early check_floorplan FORCE
@@ -94,7 +94,7 @@ $(STAMPS)/grt: $(BUILD_FLOW)/cts.odb FORCE
 $(STAMPS)/route: $(BUILD_FLOW)/grt_repair.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
 
-$(STAMPS)/final: $(BUILD_FLOW)/eco.odb FORCE
+$(STAMPS)/final: $(BUILD_FLOW)/hold.odb FORCE
 	$(call content_stamp,$(FINAL_INPUTS),$(FLOW_DONT_USE) threads $(NUM_CORES))
 
 # Synthesis
@@ -161,13 +161,14 @@ $(BUILD_FLOW)/route.odb: $(STAMPS)/route
 	cp $(ORFS_RESULTS)/5_route.odb $@
 	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD_FLOW)/route.sdc
 
-# Metal fill, final netlist, DEF, parasitics and GDS, from the ECO's database
+# Metal fill, final netlist, DEF, parasitics and GDS, from the hold stage's
+# database
 # The final report writes the database, DEF and netlist before it extracts.
 # Its extraction refuses a layout with shorts; that error is kept in
 # final_report_error.txt, which the route check then reports.
 $(BUILD_FLOW)/final.def: $(STAMPS)/final
-	cp $(BUILD_FLOW)/eco.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(BUILD_FLOW)/eco.sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(BUILD_FLOW)/hold.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD_FLOW)/hold.sdc $(ORFS_RESULTS)/5_route.sdc
 	rm -f $(BUILD_FLOW)/final_report_error.txt
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) do-6_report > $(BUILD_FLOW)/final_report.log 2>&1 || \
@@ -221,7 +222,7 @@ tree_report: $(BUILD_FLOW)/$(TREE_STAGE).odb
 route_check: $(BUILD_FLOW)/final.def
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/route_check.tcl \
 	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc ROUTE_CHECK=$(BUILD_FLOW)/route_check.txt \
-	  ROUTE_DRC=$(BUILD_FLOW)/eco_drc.rpt PENDING_FILE=$(PENDING_FILE) \
+	  ROUTE_DRC=$(BUILD_FLOW)/hold_drc.rpt PENDING_FILE=$(PENDING_FILE) \
 	  > $(BUILD_FLOW)/route_check.log 2>&1 || { tail -20 $(BUILD_FLOW)/route_check.log; exit 1; }
 	cat $(BUILD_FLOW)/route_check.txt
 	tail -1 $(BUILD_FLOW)/route_check.txt | grep -q '^PASS'
