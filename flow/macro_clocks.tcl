@@ -7,7 +7,9 @@
 # nearest the gate, so the trunk nets see only a buffer input on a short stub
 # and the register branches keep their balance. Moving the gates themselves up
 # the tree (run 19) loaded the trunk nets and spread the registers by another
-# 30 ps.
+# 30 ps. Even the taps' inputs add up where many macros choose one net, so a
+# choice is charged with the delay that the taps add to the net's other loads,
+# and a macro may share a tap that an earlier macro placed.
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -123,8 +125,26 @@ proc nearest_pin {net gate tap} {
   return $best
 }
 
+# Clock arrival at each load of a net, the macros' clock gates left out
+proc load_arrivals {net gates} {
+  set arrivals [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] in $gates} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    set at [pin_arrival $pin clk]
+    if {$at ne ""} {
+      dict set arrivals $pin $at
+    }
+  }
+  return $arrivals
+}
+
 # Tap buffer input on the given net, the buffer beside the net's pin nearest
-# the gate
+# the gate. The taps' load delays the net's other loads, and the most that
+# any of them lost against its arrival before the first tap is kept in
+# ::macro_damage.
 proc tap_on {tap gate net cell} {
   if {[[$tap getMaster] getName] ne $cell} {
     replace_cell [get_cells [$tap getName]] [get_lib_cells */$cell]
@@ -134,6 +154,16 @@ proc tap_on {tap gate net cell} {
   $tap setPlacementStatus PLACED
   reconnect [$tap findITerm A] $net
   estimate_parasitics -placement
+  set ::macro_damage 0.0
+  set name [$net getName]
+  if {[dict exists $::macro_baseline $name]} {
+    dict for {pin before} [dict get $::macro_baseline $name] {
+      set at [pin_arrival $pin clk]
+      if {$at ne "" && $at - $before > $::macro_damage} {
+        set ::macro_damage [expr {$at - $before}]
+      }
+    }
+  }
   return [pin_arrival $::macro_probe clk]
 }
 
@@ -199,7 +229,10 @@ proc macro_branch {inst target log} {
     }
   }
 
-  # Best net, size and delay of the two nearest nets
+  # Best net, size and delay of the two nearest nets. Each choice costs its
+  # miss of the target plus the delay that the taps on its net add to the
+  # net's other loads: in run 63a twelve taps on one net made the register
+  # branches below it 24 ps later, which set the clock insertion.
   set best ""
   set best_gap 1e9
   foreach entry [lrange [lsort -real -index 0 $tried] 0 1] {
@@ -207,6 +240,7 @@ proc macro_branch {inst target log} {
     foreach cell $::macro_tap_cells {
       gate_source $gate $tap $delay 0
       set at [tap_on $tap $gate $net $cell]
+      set damage $::macro_damage
       set choices [list [list $at 0]]
       if {$at < $target} {
         gate_source $gate $tap $delay 1
@@ -215,13 +249,54 @@ proc macro_branch {inst target log} {
       }
       foreach choice $choices {
         lassign $choice at use_delay
-        if {abs($at - $target) < $best_gap} {
-          set best_gap [expr {abs($at - $target)}]
+        set gap [expr {abs($at - $target) + $damage}]
+        if {$gap < $best_gap} {
+          set best_gap $gap
           set best [list $net $cell $use_delay]
         }
       }
     }
   }
+  # A tap that an earlier macro placed on one of the two nets can serve this
+  # macro too, which loads the net no further. The macro's own tap is taken
+  # off its net while that is tried.
+  set shared ""
+  disconnect_pin [get_nets [[[$tap findITerm A] getNet] getName]] [sta_pin [$tap findITerm A]]
+  foreach entry [lrange [lsort -real -index 0 $tried] 0 1] {
+    set net [lindex $entry 1]
+    if {![dict exists $::macro_taps [$net getName]]} {
+      continue
+    }
+    foreach other [dict get $::macro_taps [$net getName]] {
+      reconnect [$gate findITerm CLK] [[$other findITerm Y] getNet]
+      estimate_parasitics -placement
+      set at [pin_arrival $::macro_probe clk]
+      if {abs($at - $target) < $best_gap} {
+        set best_gap [expr {abs($at - $target)}]
+        set shared $other
+      }
+    }
+  }
+  if {$shared ne ""} {
+    reconnect [$gate findITerm CLK] [[$shared findITerm Y] getNet]
+    delete_instance [get_cells $name]
+    delete_instance [get_cells ${name}_delay]
+    delete_net [get_nets "${name}_net"]
+    delete_net [get_nets "${name}_delay_net"]
+    estimate_parasitics -placement
+    set at [pin_arrival $::macro_probe clk]
+    if {abs($at - $target) < abs($before - $target)} {
+      puts $log [format "%s %.1f -> %.1f offset %.1f, shares %s" [$inst getName] $before $at \
+        [expr {$at - $::clock_mean(clk)}] [$shared getName]]
+      return
+    }
+    reconnect [$gate findITerm CLK] $old_net
+    estimate_parasitics -placement
+    set at [pin_arrival $::macro_probe clk]
+    puts $log [format "%s %.1f kept, offset %.1f" [$inst getName] $at [expr {$at - $::clock_mean(clk)}]]
+    return
+  }
+
   lassign $best net cell use_delay
   gate_source $gate $tap $delay $use_delay
   set at [tap_on $tap $gate $net $cell]
@@ -238,7 +313,7 @@ proc macro_branch {inst target log} {
   # Back to the builder's branch when no tap comes nearer the target. A
   # macro whose tree nets lie beyond the tap's reach came out 35 to 60 ps
   # late that way (run 46: descriptor tables 0, 3, 5, 6 and 7).
-  if {abs($at - $target) >= abs($before - $target)} {
+  if {abs($at - $target) + $::macro_damage >= abs($before - $target)} {
     reconnect [$gate findITerm CLK] $old_net
     delete_instance [get_cells $kept]
     delete_net [get_nets "${name}_net"]
@@ -251,18 +326,45 @@ proc macro_branch {inst target log} {
     return
   }
   set_dont_touch [get_cells $kept]
-  puts $log [format "%s %.1f -> %.1f offset %.1f, %s%s on %s" [$inst getName] $before $at \
-    [expr {$at - $::clock_mean(clk)}] $cell [expr {$use_delay ? " and delay" : ""}] [$net getName]]
+  dict lappend ::macro_taps [$net getName] $tap
+  puts $log [format "%s %.1f -> %.1f offset %.1f, %s%s on %s, its loads %+.1f" [$inst getName] $before $at \
+    [expr {$at - $::clock_mean(clk)}] $cell [expr {$use_delay ? " and delay" : ""}] [$net getName] $::macro_damage]
 }
 
 proc place_macro_clocks {offset log_file} {
   set log [open $log_file w]
   set target [expr {$::clock_mean(clk) - $offset}]
   puts $log [format "target %.1f (mean register arrival %.1f less %.1f)" $target $::clock_mean(clk) $offset]
+  set macros {}
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match fake* [[$inst getMaster] getName]]} {
-      macro_branch $inst $target $log
+      lappend macros $inst
+      foreach name {clk wclk rclk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          set gate [branch_gate [$iterm getNet]]
+          if {$gate ne "NULL" && $gate ni $gates} {
+            lappend gates $gate
+          }
+        }
+      }
     }
+  }
+
+  # Arrivals at the loads of every net above the gates, before any tap
+  set ::macro_taps [dict create]
+  set ::macro_baseline [dict create]
+  foreach gate $gates {
+    for {set net [[$gate findITerm CLK] getNet]} {$net ne "NULL"} {set net [parent_net $net]} {
+      if {![dict exists $::macro_baseline [$net getName]]} {
+        dict set ::macro_baseline [$net getName] [load_arrivals $net $gates]
+      }
+    }
+  }
+
+  foreach inst $macros {
+    macro_branch $inst $target $log
   }
   close $log
 }
