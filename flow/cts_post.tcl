@@ -18,19 +18,9 @@ place_gate_clocks $::env(REPORTS_DIR)/4_gate_clocks.txt
 global_connect
 report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_gates.txt
 
-# A branch is judged on its mean, which can hide late sub-branches: in run
-# 63a the 1,993 sinks under clkbuf_4_2_0 came to +4.2 ps on the mean, while
-# the link manager's leaves below them stayed 30 ps late (387.7 ps at SS after
-# the tree, 381.4 ps on the final layout). So the search runs again below the
-# branches that it brought up, until it finds no late branch.
 source $::env(FLOW_DIR)/branch_clocks.tcl
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set heads [place_branch_clocks $::env(REPORTS_DIR)/4_branch_clocks_$pass.txt]
-  global_connect
-  if {$heads == 0} {
-    break
-  }
-}
+place_branch_clocks $::env(REPORTS_DIR)/4_branch_clocks_1.txt
+global_connect
 report_clock_offsets $::env(REPORTS_DIR)/4_clock_offsets_branches.txt
 
 # Early branches held back
