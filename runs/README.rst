@@ -99,6 +99,10 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 62b   RTL (60)    routed, ECO, GDS    180,773   27,484   47.42%  -110.9     -1.4      -10.9     3        `62-grid-and-egress.rst`_
 63a   RTL (60)    routed, ECO, GDS    179,501   27,237   47.42%  -105.4     -16.7     -14.8     18       `62-grid-and-egress.rst`_
 63b   RTL (60)    routed, ECO, GDS    180,773   27,484   47.42%  -132.7     -12.1     +2.0      4        `62-grid-and-egress.rst`_
+64    RTL (60)    routed, ECO, GDS    179,964   27,262   47.42%  -97.3      -9.5      +1.3      0        `64-strap-pitch-and-macro-taps.rst`_
+65    RTL         routed, ECO, GDS    181,333   27,459   47.41%  -162.3     -47.2     -4.4      10       `64-strap-pitch-and-macro-taps.rst`_
+66    RTL (65)    detailed route      181,333   27,459   47.41%  -222.5     -57.9     +1.8      9        `64-strap-pitch-and-macro-taps.rst`_
+67    RTL (65)    routed, ECO, GDS    181,333   27,459   47.41%  -202.6     -45.9     +1.4      7        `64-strap-pitch-and-macro-taps.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -232,3 +236,4 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _57-rtl-mends.rst: 57-rtl-mends.rst
 .. _60-crossbar-lead.rst: 60-crossbar-lead.rst
 .. _62-grid-and-egress.rst: 62-grid-and-egress.rst
+.. _64-strap-pitch-and-macro-taps.rst: 64-strap-pitch-and-macro-taps.rst
