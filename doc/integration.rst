@@ -7,13 +7,11 @@ and feedback on the north, and the AXI4-Lite, clock, reset and test pins on
 the south. Its supply comes in on the M9 straps. The chip takes it as the
 views that ``make views`` writes to ``build/views`` from the final layout. The
 figures below name the run that made them. The block is not yet signed off.
-In the sign-off's timing slice, run 63a's layout meets setup (+10.6 ps at
-SS) and hold in every mode and corner, with every slew, capacitance and
-fanout limit met; its routing and LVS slices find no short, open or broken
-rule. It still misses the clock insertion limit by 1.4 ps and the static
-drop limit on ``VSS`` by 0.01 points (3.01%), and the die area goal, and
-the design has no whole sign-off. Its views therefore show what the
-hand-over will hold, but they are not for hand-over.
+Run 67's layout meets the clock insertion limit (371.4 ps at SS) and hold,
+and misses setup by 3.6 ps at two link manager endpoints on the flow's
+extraction, and the die area goal. The whole sign-off's verdict on it is in
+the README. Its views therefore show what the hand-over will hold, but they
+are not for hand-over.
 
 Views
 -----
@@ -68,7 +66,7 @@ The views are written from extracted parasitics. By default
 (``VIEW_PARASITICS=openroad``) they take the flow's own extraction of the
 final DEF (``build/flow/final.spef``, which ``make route_check`` writes), the
 one that the route check and the clock report read and the same as the
-sign-off's. Run 63a's views were made so.
+sign-off's. Run 67's views were made so.
 ``VIEW_PARASITICS=extracted`` has the router extract each corner instead, and
 fails at the SPEF with the extractor's message on a layout that it refuses
 (one with shorts); on run 62, which it took, it read about half the clock
@@ -88,7 +86,7 @@ in phase at the boundary, with every other ``clk`` rising edge on a
 timed, with one core period in each direction, and the block has no
 asynchronous clock. Both pins are on M5 at the centre of the south edge, at
 x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in runs 49, 56, 59,
-61b and 63a.
+61b, 63a and 67.
 
 In scan shift the tester drives one 100 MHz clock on both pins.
 
@@ -151,21 +149,21 @@ The standalone SDC files carry the budgets as delays from the ideal clock
 edge. Each delay adds the clock arrival at the register nearest the mean,
 which is the reference that the mode's own constraints name. The timer takes
 that register's late arrival for an input's maximum and an output's minimum,
-and its early arrival otherwise, so the files do the same. Run 63a's views
+and its early arrival otherwise, so the files do the same. Run 67's views
 (the flow's extraction, see "Views") give:
 
 =========== ====== =========== ============ ===========
 Clock       Corner Mean (ps)   Early (ps)   Late (ps)
 =========== ====== =========== ============ ===========
-``clk``     SS     333.8       309.6        357.9
-``clk``     FF     231.1       215.3        246.9
-``clk_cfg`` SS     328.2       306.5        350.0
-``clk_cfg`` FF     207.7       194.6        220.7
+``clk``     SS     321.1       298.6        343.6
+``clk``     FF     219.2       204.2        234.2
+``clk_cfg`` SS     313.3       292.1        334.6
+``clk_cfg`` FF     195.1       182.8        207.4
 =========== ====== =========== ============ ===========
 
-In run 63a's standalone ``func`` constraints at SS, for example, the ingress
-inputs read ``set_input_delay -clock clk -max 687.9``, which is the 330 ps
-budget plus the 357.9 ps late arrival. We timed a few ports of run 24 at SS
+In run 67's standalone ``func`` constraints at SS, for example, the ingress
+inputs read ``set_input_delay -clock clk -max 673.6``, which is the 330 ps
+budget plus the 343.6 ps late arrival. We timed a few ports of run 24 at SS
 with the mode's own constraints and with the standalone file. Inputs read
 the same slack within 0.1 ps. Outputs read less with the standalone file
 (12.6 ps at ``ing_tready``, 34.2 ps at ``cfg_rdata[3]``), because the timer
@@ -178,13 +176,11 @@ Insertion delay
 The MAC scheduler and the PHY encoder run on ``clk`` next to this block, and
 the SoC balances its tree to them against the block's insertion delay. The
 specification limits it at SS to 380 ps on ``clk`` and 450 ps on ``clk_cfg``,
-with a skew of at most 60 ps. Run 63a's clock report, on the flow's
-extraction of the final DEF, reads 381.4 ps of insertion on ``clk`` at SS,
-1.4 ps over the limit (a listed miss: link manager registers at the end of
-the link region's branch), with register and macro clock pins between 329.5
-and 381.4 ps. At FF the insertion is 278.8 ps. The skew is 51.9 ps at SS and
-55.8 ps at FF. The ``clk_cfg`` pins see 349.4 to 350.6 ps at SS and 219.9 to
-221.4 ps at FF. The timing models carry the tree in every arc, so a top
+with a skew of at most 60 ps. Run 67's clock report, on the flow's
+extraction of the final DEF, reads 371.4 ps of insertion on ``clk`` at SS,
+with register and macro clock pins between 325.2 and 371.4 ps. At FF the
+insertion is 264.0 ps. The skew is 46.2 ps at SS and 49.2 ps at FF. The
+``clk_cfg`` pins see 334.0 to 335.1 ps at SS and 206.5 to 208.3 ps at FF. The timing models carry the tree in every arc, so a top
 timed with them needs no latency of its own for the block. A top that
 balances by latency should use the mean arrivals in the table above.
 
@@ -192,11 +188,12 @@ Supply
 ------
 
 The supply pins are the M9 straps, 1.6 um wide and running the whole height
-from the south edge to the north edge. In run 63a there are 48 of each net,
+from the south edge to the north edge. In run 67 there are 48 of each net,
 every 10.8 um, with ``VSS`` at x = 1.2 um and ``VDD`` at x = 4.4 um plus
 multiples of 10.8 um (runs 49 to 61b had 24 of each, every 21.6 um). Below
-them the grid has M8 straps every 21.6 um, M5 and M6 straps at a 10.8 um
-pitch and the M1 and M2 rails, and each SRAM has its own M5 straps. The via
+them the grid has M8 straps every 21.6 um, M6 straps every 10.8 um, M5
+straps every 5.4 um (10.8 um up to run 63a) and the M1 and M2 rails, and
+each SRAM has its own M5 straps. The via
 stacks from M6 up to M9 have two columns of cuts, one stack at each crossing
 of an M6 and an M9 strap of the same net.
 Where the rails and straps meet the outline, the LEF lists their ends as
@@ -213,9 +210,10 @@ the sign-off's ir check measured 2.44% and 2.51% on run 30's layout, and
 2.42% and 2.62% on run 49's in its whole sign-off. Run 61b's two-column
 stacks from M6 to M9 took it to 3.09% and 3.18%. Run 63a's M9 straps at
 twice the density give 2.61% on ``VDD`` and 3.01% on ``VSS``, 0.01 points
-over the limit, at bank 11's read registers in the south channel between
+over the limit, at bank 11's read clock gate in the south channel between
 banks 10 and 11, where the core grid's M5 strap pair beside bank 11's halo
-is left out.
+is left out and the rows ran 10.6 um of rail from the last strap. Run 67
+has M5 straps every 5.4 um; its figures are in the README.
 
 Pin order
 ---------
@@ -224,12 +222,12 @@ The pin order is the view ``fundao_qm_pins.csv``. Each row gives a port, its
 direction, its edge, its index along the edge (west and east from south to
 north, north and south from west to east), its layer and its rectangle in um.
 Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.048 um. Each bus
-runs from bit 0 in the order below. In run 63a:
+runs from bit 0 in the order below. In run 67:
 
 ====== ======= ===== ====================== ===========================================
 Edge   Pins    Layer Stretch (um)           Order
 ====== ======= ===== ====================== ===========================================
-west   157     M4    y = 225.696 to 233.208 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
+west   157     M4    y = 222.144 to 229.656 ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``,
                                             ``ing_tlast``, ``ing_tvalid``,
                                             ``ing_tready``
 north  100     M5    x = 429.504 to 434.280 ``grt_data``, ``grt_valid``, ``grt_ready``,
@@ -239,7 +237,7 @@ east   163     M4    y = 167.952 to 175.752 ``eg_tdata``, ``eg_tkeep``, ``eg_tus
 south  115     M5    x = 215.856 to 221.352 the AXI4-Lite channels, ``cfg_awaddr`` first,
                                             ending with ``cfg_irq``
 south  2       M5    x = 257.424 to 259.368 ``clk``, ``clk_cfg``
-south  52      M5    x = 275.328 to 277.800 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
+south  52      M5    x = 277.200 to 279.672 ``rst_n``, ``cfg_rst_n``, ``scan_en``,
                                             ``test_mode``, ``scan_in``, ``scan_out``
 ====== ======= ===== ====================== ===========================================
 
@@ -282,7 +280,7 @@ descriptor tables and 40 and 41 the HARQ tables. For example, bit 3 of
 ``BIST_FAIL_LO`` set means that data bank 3 failed, and ``BIST_FAIL_ADDR_3``
 (0x020C) holds its first failing row. A run from an idle datapath takes
 20,510 cycles plus about 260 for the initialization. The simulation of run
-63a's final netlist took 20,768 cycles, and all 42 macros passed. After the
+67's final netlist took 20,768 cycles, and all 42 macros passed. After the
 run the block initializes as after a reset and raises its readies again.
 
 Scan
@@ -300,19 +298,19 @@ shift is a signed-off mode, so the views do not time a capture at speed.
 The ASAP7 scan flop has only an inverted output, and repair puts inverters as
 well as buffers on scan paths, so whether a chain inverts changes from layout
 to layout. The test program must take lengths, order and inversion from the
-final netlist and ``fundao_qm_scan_chains.txt``. In run 63a's final netlist
+final netlist and ``fundao_qm_scan_chains.txt``. In run 67's final netlist
 (traced by the scan flush):
 
 ========== ======= ============= ===================================================
 Chains     Flops   ``scan_out``  Note
 ========== ======= ============= ===================================================
-0 to 17    1,440   true
-18 to 22   1,439   inverted
+0 to 4     1,440   true
+5 to 22    1,439   inverted
 23         1,439   inverted      one lockup latch, where the ``clk`` flops hand over
                                  to the ``clk_cfg`` flops
 ========== ======= ============= ===================================================
 
-The chains hold 34,554 flops in all, and the flush of run 63a's final
+The chains hold 34,541 flops in all, and the flush of run 67's final
 netlist passes. Each ``scan_in`` and ``scan_out`` has a buffer of its own
 beside its pin.
 
@@ -352,9 +350,9 @@ mismatch. It compares:
 The timing values of the models and the SPEF's contents are not compared with
 anything.
 
-On run 63a's final layout, ``make views`` built every view on 2 threads with
+On run 67's final layout, ``make views`` built every view on 2 threads with
 the flow's extraction as the SPEF, and all 13 comparisons passed, in about
-three minutes. The four SRAM cells were reported empty in the GDS, as the flow allows.
+four minutes beside the whole sign-off. The four SRAM cells were reported empty in the GDS, as the flow allows.
 
 On run 24, ``make views`` failed at the SS parasitics after 28 s, because the
 extractor refused the layout for its shorts (101 faults). With
