@@ -582,8 +582,13 @@ copy were not redone on this RTL. The other three are new or have moved:
   assembly at 25.28 bytes a cycle in ``workload`` (25.55 on the real RTL),
   and 25.92 in ``short40`` and 17.14 in ``bearers`` as on the real RTL.
 
-The sign-off command's mutant and coverage checks have not been rerun on
-this bench.
+The whole sign-off of run 67 ran the mutant and coverage checks on the RTL
+and bench of commit a77876a, which hold ``retx_wait``. The mutant check
+passes with 27 of 30 over all modules and 18 of 20 in control logic and
+leaves the five survivors argued above, at ``fqm_enqueue.sv:424``,
+``fqm_rr_arb.sv:53``, ``fqm_feedback.sv:57``, ``fqm_linkmgr.sv:1268`` and
+``fqm_harq.sv:816`` (the entry write hold, one line lower than before). The
+coverage check passes all three of its items.
 
 Ownership at a new block's first beat
 -------------------------------------
