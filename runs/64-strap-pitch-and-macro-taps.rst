@@ -117,4 +117,61 @@ path from ``write_ptr_q[32]`` to ``stage_flip_q[11]`` (-17.7 ps) shows how
 much the staging depends on the tree there: 65 ps of skew between a late
 launch leaf (366.0 ps) and an early capture leaf.
 
-The static drop of run 67's grid is judged by the whole sign-off below.
+Whole sign-off of run 67
+------------------------
+
+``signoff run signoff/fundao_qm.toml --record -j 6`` ran on run 67 from
+00:05 UTC, beside the project's own checks and views for its first
+25 minutes. Its summary lines, as printed (seconds from the start):
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 63 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 167 s
+    PASS  design       14 of 14 items passed, 168 s
+    PASS  placement    4 of 4 items passed, 336 s
+    PASS  grid         7 of 7 items passed, 773 s
+    PASS  lvs          7 of 7 items passed, 1119 s
+    PASS  equiv        6 of 6 items passed, 1199 s
+    PASS  crossings    5 of 5 items passed, 1861 s
+    PASS  rtl          7 of 7 items passed, 2413 s
+    PASS  coverage     3 of 3 items passed, 3046 s
+    PASS  bench        16 of 16 items passed, 3146 s
+    PASS  gatesim      24 of 24 items passed, 4632 s
+    FAIL  electrical   16 of 19 items passed, 6158 s
+    PASS  parasitics   3 of 3 items passed, 6163 s
+    OPEN  slack        52 of 54 items passed, 6178 s
+    PASS  corners      14 of 14 items passed, 6185 s
+    PASS  power        4 of 4 items passed, 6732 s
+    PASS  mutants      2 of 2 items passed, 7549 s
+    OPEN  drc          3 of 4 items passed, 7822 s
+    PASS  macros       19 of 19 items passed, 8687 s
+    PASS  ir           2 of 2 items passed, 9768 s
+    PASS  exceptions   3 of 3 items passed, 10652 s
+    PASS  constrained  26 of 26 items passed, 10654 s
+    PASS  clocks       24 of 24 items passed, 10655 s
+    PASS  sdc          30 of 30 items passed, 10656 s
+    PASS  routing      6 of 6 items passed, 12255 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        7 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       36 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL fundao_qm (not signed off): 24 passed; failed: electrical; open: drc, slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop is 1.84% on ``VDD`` and 1.63% on ``VSS`` (run 63a: 2.61%
+and 3.01%), with 249.3 mW of workload power. Setup misses by 3.27 ps at SS in
+``func`` and ``bist`` (2 of 74,745 endpoints, both listed). Electrical fails
+on one pin at SS in each mode, ``load_slew69392/A`` at 325.2 ps against
+320 ps: a BUFx3 that the repair put at the end of a 153.7 um crossbar
+quarter net (``u_xbar.quarter_data[1420]``), driven by an OR2x2 at (271.0,
+255.2 um). The routed repair ended with that pin 10% over on its own
+extraction and did not mend it. The drc check finds one V0.M1.AUX.3 marker,
+at (265.65, 172.12 um), in its 364 windows.
+Routing passes every item (no short, no open, no rule broken), and the
+coverage is 99.70% of lines and 98.47% of branches. The run's 36 figures
+are in ``runs/signoff.csv``. The slew pin was not listed when the run
+started, so electrical fails; its rows are listed now.
