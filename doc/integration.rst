@@ -213,7 +213,8 @@ twice the density give 2.61% on ``VDD`` and 3.01% on ``VSS``, 0.01 points
 over the limit, at bank 11's read clock gate in the south channel between
 banks 10 and 11, where the core grid's M5 strap pair beside bank 11's halo
 is left out and the rows ran 10.6 um of rail from the last strap. Run 67
-has M5 straps every 5.4 um; its figures are in the README.
+has M5 straps every 5.4 um, and its whole sign-off measured 1.84% on
+``VDD`` and 1.63% on ``VSS``.
 
 Pin order
 ---------
