@@ -91,7 +91,7 @@ Insertion ``clk`` at SS          377.5 ps     387.9 ps                  371.4 ps
 Skew ``clk`` at SS / FF          55.5 /       61.1 /                    46.2 /
                                  45.1 ps      60.0 ps                   49.2 ps
 Router markers                   6            6                         6
-Hold cells                       3,677        2,136                     +9.7 psC
+Hold cells                       3,677        2,136                     3,203
 ================================ ============ ============ ============ ============
 
 Figures on the final layout are read on OpenROAD's extraction of the final

@@ -103,6 +103,7 @@ Run   Netlist     Stage reached       Cells     Area um2 Util.   WNS ps     TNS 
 65    RTL         routed, ECO, GDS    181,333   27,459   47.41%  -162.3     -47.2     -4.4      10       `64-strap-pitch-and-macro-taps.rst`_
 66    RTL (65)    detailed route      181,333   27,459   47.41%  -222.5     -57.9     +1.8      9        `64-strap-pitch-and-macro-taps.rst`_
 67    RTL (65)    routed, ECO, GDS    181,333   27,459   47.41%  -202.6     -45.9     +1.4      7        `64-strap-pitch-and-macro-taps.rst`_
+68    RTL (65)    routed, ECO, GDS    181,333   27,459   47.41%  -202.6     -45.9     +1.4      7        `68-last-eco.rst`_
 ===== =========== =================== ========= ======== ======= ========== ========= ========= ======== ==========================
 
 Cells are those after placement, repair buffers included, without taps, end
@@ -191,8 +192,16 @@ registers' clock held back by 35 ps), back-to-back narrow macros 56 nm apart
 (62b), without the held-back clock (63b, on run 62b's placement) and with
 the egress port registers in a small region at their pins (63a, the new
 main line: +7.2 ps of setup on the final layout, 381.4 ps of insertion, 6
-router markers). Overflow for runs 57 to 63 is read after the repair on
-global routes. Run 51's area was not kept. From run 38 on,
+router markers). Runs 64 to 67 lay out the M5 straps at twice the density,
+macro clock taps charged with the delay they add to their net's other loads,
+and a hold stage on the extraction of the repaired DEF, on run 63a's netlist
+(64) and on the grant skid's stale marks (commit a77876a, runs 65 to 67; run
+66 was stopped in detailed routing); run 67 ends at -3.6 ps of setup on the
+final layout, with 371.4 ps of insertion. Run 68 reruns only run 67's last
+ECO, which now also mends slew and clocks the registers of near misses of
+setup through a buffer (+2.0 ps of setup, 371.0 ps of insertion, 6 router
+markers), so its other figures are run 67's. Overflow for runs 57 to 68 is
+read after the repair on global routes. Run 51's area was not kept. From run 38 on,
 WNS, TNS and hold are read on global routes before the repairs, and cells
 and area are the placement report's, less its 13,514 taps. Run 19's whole
 sign-off is recorded in `19-whole-signoff.rst`_. Area is their area, and utilization
@@ -237,3 +246,4 @@ of the synthesized area in the fixed outline (``build/flow/outline.txt``).
 .. _60-crossbar-lead.rst: 60-crossbar-lead.rst
 .. _62-grid-and-egress.rst: 62-grid-and-egress.rst
 .. _64-strap-pitch-and-macro-taps.rst: 64-strap-pitch-and-macro-taps.rst
+.. _68-last-eco.rst: 68-last-eco.rst

@@ -22,16 +22,16 @@ fundao_qm,bench_ingress40_bytes_per_cycle,16
 fundao_qm,bench_ingress_bytes_per_cycle,16
 fundao_qm,bench_retx_latency_cycles,9
 fundao_qm,bench_review_o4_ingress_bytes_per_cycle,16
-fundao_qm,cell_area_um2,27922
+fundao_qm,cell_area_um2,27922.5
 fundao_qm,core_area_um2,178041
 fundao_qm,die_area_um2,178041
 fundao_qm,excepted_endpoints,8
 fundao_qm,exceptions,8
-fundao_qm,hold_slack_ns,0.009717
+fundao_qm,hold_slack_ns,0.009718
 fundao_qm,max_delays_ns,2.4414
 fundao_qm,period_ns,0.8138
-fundao_qm,power_mw,249.324
-fundao_qm,setup_slack_ns,-0.00327
+fundao_qm,power_mw,249.331
+fundao_qm,setup_slack_ns,0.002223
 fundao_qm,synth_cells,153988
 fundao_qm,timed_endpoints,224880
-fundao_qm,wire_length_um,3.9827e+06
+fundao_qm,wire_length_um,3.98271e+06
