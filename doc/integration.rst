@@ -7,9 +7,9 @@ and feedback on the north, and the AXI4-Lite, clock, reset and test pins on
 the south. Its supply comes in on the M9 straps. The chip takes it as the
 views that ``make views`` writes to ``build/views`` from the final layout. The
 figures below name the run that made them. The block is not yet signed off.
-Run 67's layout meets the clock insertion limit (371.4 ps at SS) and hold,
-and misses setup by 3.6 ps at two link manager endpoints on the flow's
-extraction, and the die area goal. The whole sign-off's verdict on it is in
+Run 68's layout meets the clock insertion limit (371.0 ps at SS), setup
+(+2.0 ps) and hold (+9.7 ps) on the flow's extraction, and misses the die
+area goal. The whole sign-off's verdict on it is in
 the README. Its views therefore show what the hand-over will hold, but they
 are not for hand-over.
 
@@ -66,7 +66,7 @@ The views are written from extracted parasitics. By default
 (``VIEW_PARASITICS=openroad``) they take the flow's own extraction of the
 final DEF (``build/flow/final.spef``, which ``make route_check`` writes), the
 one that the route check and the clock report read and the same as the
-sign-off's. Run 67's views were made so.
+sign-off's. Run 68's views were made so.
 ``VIEW_PARASITICS=extracted`` has the router extract each corner instead, and
 fails at the SPEF with the extractor's message on a layout that it refuses
 (one with shorts); on run 62, which it took, it read about half the clock
@@ -86,7 +86,7 @@ in phase at the boundary, with every other ``clk`` rising edge on a
 timed, with one core period in each direction, and the block has no
 asynchronous clock. Both pins are on M5 at the centre of the south edge, at
 x = 257.436 um (``clk``) and 259.356 um (``clk_cfg``) in runs 49, 56, 59,
-61b, 63a and 67.
+61b, 63a, 67 and 68.
 
 In scan shift the tester drives one 100 MHz clock on both pins.
 
@@ -149,21 +149,21 @@ The standalone SDC files carry the budgets as delays from the ideal clock
 edge. Each delay adds the clock arrival at the register nearest the mean,
 which is the reference that the mode's own constraints name. The timer takes
 that register's late arrival for an input's maximum and an output's minimum,
-and its early arrival otherwise, so the files do the same. Run 67's views
+and its early arrival otherwise, so the files do the same. Run 68's views
 (the flow's extraction, see "Views") give:
 
 =========== ====== =========== ============ ===========
 Clock       Corner Mean (ps)   Early (ps)   Late (ps)
 =========== ====== =========== ============ ===========
 ``clk``     SS     321.1       298.6        343.6
-``clk``     FF     219.2       204.2        234.2
+``clk``     FF     219.2       204.1        234.3
 ``clk_cfg`` SS     313.3       292.1        334.6
 ``clk_cfg`` FF     195.1       182.8        207.4
 =========== ====== =========== ============ ===========
 
-In run 67's standalone ``func`` constraints at SS, for example, the ingress
+In run 68's standalone ``func`` constraints at SS, for example, the ingress
 inputs read ``set_input_delay -clock clk -max 673.6``, which is the 330 ps
-budget plus the 343.6 ps late arrival. We timed a few ports of run 24 at SS
+budget plus the 343.6 ps late arrival. A few ports of run 24 were timed at SS
 with the mode's own constraints and with the standalone file. Inputs read
 the same slack within 0.1 ps. Outputs read less with the standalone file
 (12.6 ps at ``ing_tready``, 34.2 ps at ``cfg_rdata[3]``), because the timer
@@ -176,10 +176,10 @@ Insertion delay
 The MAC scheduler and the PHY encoder run on ``clk`` next to this block, and
 the SoC balances its tree to them against the block's insertion delay. The
 specification limits it at SS to 380 ps on ``clk`` and 450 ps on ``clk_cfg``,
-with a skew of at most 60 ps. Run 67's clock report, on the flow's
-extraction of the final DEF, reads 371.4 ps of insertion on ``clk`` at SS,
-with register and macro clock pins between 325.2 and 371.4 ps. At FF the
-insertion is 264.0 ps. The skew is 46.2 ps at SS and 49.2 ps at FF. The
+with a skew of at most 60 ps. Run 68's clock report, on the flow's
+extraction of the final DEF, reads 371.0 ps of insertion on ``clk`` at SS,
+with register and macro clock pins between 325.2 and 371.0 ps. At FF the
+insertion is 263.5 ps. The skew is 45.8 ps at SS and 48.8 ps at FF. The
 ``clk_cfg`` pins see 334.0 to 335.1 ps at SS and 206.5 to 208.3 ps at FF. The timing models carry the tree in every arc, so a top
 timed with them needs no latency of its own for the block. A top that
 balances by latency should use the mean arrivals in the table above.
@@ -188,7 +188,7 @@ Supply
 ------
 
 The supply pins are the M9 straps, 1.6 um wide and running the whole height
-from the south edge to the north edge. In run 67 there are 48 of each net,
+from the south edge to the north edge. In run 68 there are 48 of each net,
 every 10.8 um, with ``VSS`` at x = 1.2 um and ``VDD`` at x = 4.4 um plus
 multiples of 10.8 um (runs 49 to 61b had 24 of each, every 21.6 um). Below
 them the grid has M8 straps every 21.6 um, M6 straps every 10.8 um, M5
@@ -212,9 +212,9 @@ stacks from M6 to M9 took it to 3.09% and 3.18%. Run 63a's M9 straps at
 twice the density give 2.61% on ``VDD`` and 3.01% on ``VSS``, 0.01 points
 over the limit, at bank 11's read clock gate in the south channel between
 banks 10 and 11, where the core grid's M5 strap pair beside bank 11's halo
-is left out and the rows ran 10.6 um of rail from the last strap. Run 67
-has M5 straps every 5.4 um, and its whole sign-off measured 1.84% on
-``VDD`` and 1.63% on ``VSS``.
+is left out and the rows ran 10.6 um of rail from the last strap. Runs 67
+and 68 have M5 straps every 5.4 um, and their whole sign-offs measured
+1.84% on ``VDD`` and 1.63% on ``VSS``.
 
 Pin order
 ---------
@@ -223,7 +223,7 @@ The pin order is the view ``fundao_qm_pins.csv``. Each row gives a port, its
 direction, its edge, its index along the edge (west and east from south to
 north, north and south from west to east), its layer and its rectangle in um.
 Pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.048 um. Each bus
-runs from bit 0 in the order below. In run 67:
+runs from bit 0 in the order below. In run 68:
 
 ====== ======= ===== ====================== ===========================================
 Edge   Pins    Layer Stretch (um)           Order
@@ -281,7 +281,7 @@ descriptor tables and 40 and 41 the HARQ tables. For example, bit 3 of
 ``BIST_FAIL_LO`` set means that data bank 3 failed, and ``BIST_FAIL_ADDR_3``
 (0x020C) holds its first failing row. A run from an idle datapath takes
 20,510 cycles plus about 260 for the initialization. The simulation of run
-67's final netlist took 20,768 cycles, and all 42 macros passed. After the
+68's final netlist took 20,768 cycles, and all 42 macros passed. After the
 run the block initializes as after a reset and raises its readies again.
 
 Scan
@@ -299,7 +299,7 @@ shift is a signed-off mode, so the views do not time a capture at speed.
 The ASAP7 scan flop has only an inverted output, and repair puts inverters as
 well as buffers on scan paths, so whether a chain inverts changes from layout
 to layout. The test program must take lengths, order and inversion from the
-final netlist and ``fundao_qm_scan_chains.txt``. In run 67's final netlist
+final netlist and ``fundao_qm_scan_chains.txt``. In run 68's final netlist
 (traced by the scan flush):
 
 ========== ======= ============= ===================================================
@@ -311,7 +311,7 @@ Chains     Flops   ``scan_out``  Note
                                  to the ``clk_cfg`` flops
 ========== ======= ============= ===================================================
 
-The chains hold 34,541 flops in all, and the flush of run 67's final
+The chains hold 34,541 flops in all, and the flush of run 68's final
 netlist passes. Each ``scan_in`` and ``scan_out`` has a buffer of its own
 beside its pin.
 
@@ -351,9 +351,9 @@ mismatch. It compares:
 The timing values of the models and the SPEF's contents are not compared with
 anything.
 
-On run 67's final layout, ``make views`` built every view on 2 threads with
-the flow's extraction as the SPEF, and all 13 comparisons passed, in about
-four minutes beside the whole sign-off. The four SRAM cells were reported empty in the GDS, as the flow allows.
+On run 68's final layout, ``make views`` built every view on 2 threads with
+the flow's extraction as the SPEF, and all 13 comparisons passed, in 3 min
+12 s beside the whole sign-off. The four SRAM cells were reported empty in the GDS, as the flow allows.
 
 On run 24, ``make views`` failed at the SS parasitics after 28 s, because the
 extractor refused the layout for its shorts (101 faults). With

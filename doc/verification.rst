@@ -582,10 +582,10 @@ copy were not redone on this RTL. The other three are new or have moved:
   assembly at 25.28 bytes a cycle in ``workload`` (25.55 on the real RTL),
   and 25.92 in ``short40`` and 17.14 in ``bearers`` as on the real RTL.
 
-The whole sign-off of run 67 ran the mutant and coverage checks on the RTL
-and bench of commit a77876a, which hold ``retx_wait``. The mutant check
+The whole sign-offs of runs 67 and 68 ran the mutant and coverage checks
+on the RTL and bench of commit a77876a, which hold ``retx_wait``. The mutant check
 passes with 27 of 30 over all modules and 18 of 20 in control logic and
-leaves the five survivors argued above, at ``fqm_enqueue.sv:424``,
+leaves, in both, the five survivors argued above, at ``fqm_enqueue.sv:424``,
 ``fqm_rr_arb.sv:53``, ``fqm_feedback.sv:57``, ``fqm_linkmgr.sv:1268`` and
 ``fqm_harq.sv:816`` (the entry write hold, one line lower than before). Coverage
 is 99.70% of lines and 98.47% of branches.
